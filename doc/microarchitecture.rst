@@ -1,0 +1,252 @@
+==================================
+kiln-rmd microarchitecture
+==================================
+
+1 Units
+=======
+
+The data flow runs west to east. Every unit is one module in one file under
+rtl/. SRAMs, clock gates, synchronizers and clamps are reached only through
+their wrappers (kiln_sram_256x128, kiln_sram_128x64, kiln_sram_64x256,
+kiln_clock_gate, kiln_sync, kiln_reset_sync, kiln_clamp).
+
+================  ========  ==========================================================
+Unit              Level     Function
+================  ========  ==========================================================
+kiln_ingest       top       Input register, beat decode, tile and neighbor writes,
+                            block command queue, tile buffer ownership
+kiln_srcmem       top       Four 256x128 macros, two tile buffers, two read ports
+kiln_nbrmem       top       Two 128x64 macros, top lines and left columns, ping-pong halves
+kiln_refgen       top       Reference gather, substitution, smoothing, reference register
+                            (two halves), window selection to the lanes, DC sum
+kiln_coef         top       Angular phase and taps (fC, fG), planar weights
+kiln_array        top       MULTIPLIERS signed 8x11 multipliers, operand mux, tap adder
+                            tree, rounding and clipping
+kiln_satd         top       Source fetch and transpose buffers, residual, 4x4 and 8x8
+                            Hadamard, absolute sum, mode-bit cost
+kiln_sorter       top       Keep decision wait, best three per block
+kiln_sched        top       Block sequencing, mode order, matrix and angular interleave,
+                            weight write slots, keep decision
+kiln_candout      top       Candidate record queue and output stream
+kiln_regs         top       Register port on reg_clk, four-phase handshake, register file,
+                            weight assembly and write buffer
+kiln_clamp        top       AND2 clamps on every kiln_mip output
+kiln_mip          kiln_mip  Matrix-intra partition
+kiln_mip_bdry     kiln_mip  Boundary store, downsampling, input vector p and pTemp[0]
+kiln_mip_wmem     kiln_mip  Three 64x256 weight macros, 3:1 read mux
+kiln_mip_upsample kiln_mip  Double-buffered reduced prediction, linear upsampling
+================  ========  ==========================================================
+
+2 Conventions
+=============
+
+Every module has clk and rst_n. rst_n inside the design is the synchronized,
+synchronous, active-low reset from kiln_reset_sync. No flip-flop has an
+asynchronous reset. Latencies are counted in cycles: a request in cycle t with
+latency 3 gives data that can be used (registered) in cycle t+3. Shared
+constants stand in rtl/kiln_pkg.sv.
+
+A block of size N is presented to SATD as prediction beats of 8 samples,
+sample i in bits [10i+9:10i]. The beat order is raster order inside 8x8
+sub-blocks, and sub-blocks in raster order. A 4x4 block takes two beats, each
+holding two rows (samples 0 to 3 the upper row). A transposed orientation
+(horizontal modes, and matrix modes whose prediction is produced column-wise)
+sends the beats of the transposed block. SATD forms the residual against the
+source in the same orientation, which does not change the SATD.
+
+3 Memory ports
+==============
+
+3.1 kiln_srcmem
+---------------
+
+Tile buffer b uses macros 2b (even column groups) and 2b+1 (odd column
+groups). Column group g = u div 8 of row v is at word 4v + (g div 2) of macro
+2b + (g mod 2), sample u mod 8 in bits [10i+9:10i], bits 127:80 zero.
+
+====================  =====  =====  =========================================================
+Port                  Dir    Width  Function
+====================  =====  =====  =========================================================
+wr_en                 in     1      Write both macros of buffer wr_buf at wr_addr
+wr_buf, wr_addr       in     1, 8
+wr_even, wr_odd       in     80     Group 2(k mod 4) and group 2(k mod 4)+1 of ingest beat k
+ra_en                 in     1      Read port A (SATD), never refused
+ra_buf, ra_odd        in     1, 1
+ra_addr               in     8
+ra_data               out    80     Latency 3 (SRC_READ_LATENCY)
+rb_req                in     1      Read port B (reference gather)
+rb_buf, rb_odd        in     1, 1
+rb_addr               in     8
+rb_gnt                out    1      Same cycle; refused when port A reads the same macro
+rb_data               out    80     Latency 3 after a granted request
+====================  =====  =====  =========================================================
+
+A write never meets a read of the same buffer, because a buffer is written
+only after its release.
+
+3.2 kiln_nbrmem
+---------------
+
+Macro 0 holds top lines and macro 1 left columns. Half b of a macro is words
+64b to 64b+63. Sample T[4w+s] of half b is in word 64b+w, bits [16s+9:16s].
+
+================  =====  =====  =========================================================
+Port              Dir    Width  Function
+================  =====  =====  =========================================================
+wr_req            in     1      Write request from the ingest beat buffer
+wr_sel, wr_addr   in     1, 7   Macro (0 top, 1 left), word
+wr_data           in     64
+wr_gnt            out    1      Same cycle; refused when a read uses the macro
+rd_en             in     1      Read (reference gather), never refused
+rd_sel, rd_addr   in     1, 7
+rd_data           out    64     Latency 3 (NBR_READ_LATENCY)
+================  =====  =====  =========================================================
+
+4 Unit interfaces
+=================
+
+4.1 kiln_ingest to kiln_sched and kiln_satd
+-------------------------------------------
+
+================  =====  =====  =========================================================
+Port              Dir    Width  Function
+================  =====  =====  =========================================================
+cmd_valid         out    1      A block command is at the head of the queue
+cmd_ready         in     1      sched takes it
+cmd_modes         out    67     Regular mode mask
+cmd_matrix        out    32     Matrix mode mask
+cmd_x4, cmd_y4    out    4, 4
+cmd_size          out    2
+cmd_last          out    1      Last block of the tile
+cmd_tag           out    8
+cmd_buf           out    1      Tile buffer and neighbor half of the block
+rel_valid         in     1      From kiln_satd: release tile buffer rel_buf
+rel_buf           in     1
+================  =====  =====  =========================================================
+
+4.2 kiln_sched and kiln_satd
+----------------------------
+
+kiln_satd keeps a queue of four mode descriptors. sched pushes each mode's
+descriptor as early as the queue allows, and at the latest in the cycle the
+mode starts. A block with no mode to evaluate is pushed as one descriptor
+with ds_empty set, which gives its three invalid records.
+
+================  =====  =====  =========================================================
+Port              Dir    Width  Function
+================  =====  =====  =========================================================
+ds_valid          in     1      Push a descriptor
+ds_ready          out    1      The queue has room
+ds_buf            in     1      Tile buffer
+ds_x4, ds_y4      in     4, 4
+ds_size           in     2
+ds_transposed     in     1      Beats are of the transposed block
+ds_matrix         in     1
+ds_mode           in     7      Regular mode or matrix mode k
+ds_tag            in     8
+ds_last_mode      in     1      Last descriptor of the block
+ds_last_block     in     1      Block is the last of its tile
+ds_empty          in     1      No beats; closes the block
+ds_primed         out    1      The source of the first beat of the oldest descriptor not
+                                yet started is loaded
+ds_start          in     1      sched starts that descriptor (its first beat enters the
+                                prediction pipeline, or its drain starts)
+pb_valid          in     1      Prediction beat, never refused
+pb_data           in     80
+lambda            in     8
+================  =====  =====  =========================================================
+
+sched pulses ds_start only while ds_primed is high. The first beat of a
+started descriptor reaches kiln_satd at most 12 cycles after ds_start. From
+then on kiln_satd accepts one beat in every cycle without stalling, which
+needs the source of the next sub-block to be fetched ahead (three sub-block
+buffers for transposed reads). For 4x4 and 8x8 blocks the source is read once
+per block and kept for all its modes.
+
+4.3 kiln_satd to kiln_sorter to kiln_candout
+--------------------------------------------
+
+================  =====  =====  =========================================================
+Port              Dir    Width  Function
+================  =====  =====  =========================================================
+cs_valid          out    1      One result per descriptor, in order
+cs_cost           out    28
+cs_matrix         out    1
+cs_mode           out    7
+cs_tag            out    8
+cs_size           out    2
+cs_x4, cs_y4      out    4, 4
+cs_last_mode      out    1
+cs_empty          out    1      No cost; closes the block
+kp_valid          in     1      Keep decision of the oldest matrix mode not yet decided
+kp_keep           in     1      From sched; a matrix cost waits in the sorter for it
+rec_valid         out    1      sorter to candout, one record per cycle
+rec_data          out    64     Candidate record
+blk_sent          out    1      candout: the rank 2 record of a block was accepted
+================  =====  =====  =========================================================
+
+sched starts a block only while fewer than four blocks have been started and
+not sent, so kiln_candout (12 records) never refuses a record.
+
+4.4 kiln_regs
+-------------
+
+==================  =====  =====  =====================================================
+Port                Dir    Width  Function
+==================  =====  =====  =====================================================
+matrix_en           out    1      CONTROL.MATRIX_EN
+weights_ready       out    1      Effective CONTROL.WEIGHTS_READY
+lambda              out    8
+wb_full             out    1      The write buffer holds a word
+wb_addr             out    8
+wb_data             out    256
+wb_take             in     1      sched wrote the word to its macro this cycle
+mip_in_reset        in     1      kiln_mip is held in reset
+mip_isolated        in     1      Synchronized isolation state
+blk_sent            in     1      Counts BLOCKS
+==================  =====  =====  =====================================================
+
+4.5 kiln_mip
+------------
+
+Every output of kiln_mip passes a clamp in the top. All ports are flat
+vectors, because the partition is hardened.
+
+==================  =====  =====  ======================================================
+Port                Dir    Width  Function
+==================  =====  =====  ======================================================
+bd_we               in     1      Store 8 boundary samples of a block
+bd_half             in     1      Reference half of the block
+bd_side             in     1      0 top (refT), 1 left (refL)
+bd_group            in     2      Samples 8 bd_group to 8 bd_group + 7
+bd_size             in     2      Block size code
+bd_data             in     80
+pv_half             in     1      Select the input vector of a half
+pv_transposed       in     1      and orientation
+pv_data             out    88     p[i] in bits [11i+10:11i], two's complement
+pv_ptemp0           out    10     pTemp[0]; both valid PV_LATENCY after the select
+wt_we               in     1      Write a weight word (never with wt_re)
+wt_waddr            in     8
+wt_wdata            in     256
+wt_re               in     1      Read a weight word
+wt_raddr            in     8
+wt_rdata            out    256    In the cycle after wt_re (WT_READ_LATENCY 1), not registered
+rd_we               in     1      Store a word of reduced prediction
+rd_buf              in     1      Reduced buffer
+rd_word             in     4      Word q of the product (section 3.5.1 of the specification)
+rd_half             in     1      Boundary half the product belongs to
+rd_size             in     2
+rd_transposed       in     1
+rd_data             in     80     Eight outputs (class 0) or four in bits 39:0
+up_start            in     1      Start draining reduced buffer up_buf
+up_buf              in     1
+up_data             out    80     Beat i in cycle up_start + UP_LATENCY + i
+scan_en             in     1
+scan_in             in     2
+scan_out            out    2
+==================  =====  =====  ======================================================
+
+A drain may start in the cycle after the previous drain's last beat was
+started, so drains can run back to back. The boundary half used by a reduced
+buffer stays loaded until its drain ends, because a reference half is
+released only after its block's last beat has left SATD.
