@@ -127,41 +127,50 @@ rel_buf           in     1
 4.2 kiln_sched and kiln_satd
 ----------------------------
 
-kiln_satd keeps a queue of four mode descriptors. sched pushes each mode's
-descriptor as early as the queue allows, and at the latest in the cycle the
-mode starts. A block with no mode to evaluate is pushed as one descriptor
-with ds_empty set, which gives its three invalid records.
+kiln_satd takes its work from three queues: mode descriptors (eight), beats
+from the array side (ARR_FIFO_DEPTH, 24) and beats from kiln_mip
+(MIP_FIFO_DEPTH, 8). Regular modes (planar, DC, angular) take their beats from
+the array queue and matrix modes from the kiln_mip queue, in descriptor order.
+kiln_satd pops a beat only when it holds the source for it, so it may stall.
+sched pushes a beat only against a credit: it counts beats pushed or in flight
+towards each queue and never exceeds the queue's depth, and each pop returns a
+credit. Because the queues decouple the two sides, the array can run ahead of
+SATD during matrix drains and DC, and a matrix product can be computed while
+SATD works through the queued beats. A block with no mode to evaluate is
+pushed as one descriptor with ds_empty set, which gives its three invalid
+records.
 
 ================  =====  =====  =========================================================
 Port              Dir    Width  Function
 ================  =====  =====  =========================================================
-ds_valid          in     1      Push a descriptor
-ds_ready          out    1      The queue has room
+ds_valid          in     1      Push a descriptor, at the latest when its first beat is
+                                pushed towards kiln_satd
+ds_ready          out    1      The descriptor queue has room
 ds_buf            in     1      Tile buffer
 ds_x4, ds_y4      in     4, 4
 ds_size           in     2
 ds_transposed     in     1      Beats are of the transposed block
-ds_matrix         in     1
+ds_matrix         in     1      Beats come from the kiln_mip queue
 ds_mode           in     7      Regular mode or matrix mode k
 ds_tag            in     8
 ds_last_mode      in     1      Last descriptor of the block
 ds_last_block     in     1      Block is the last of its tile
 ds_empty          in     1      No beats; closes the block
-ds_primed         out    1      The source of the first beat of the oldest descriptor not
-                                yet started is loaded
-ds_start          in     1      sched starts that descriptor (its first beat enters the
-                                prediction pipeline, or its drain starts)
-pb_valid          in     1      Prediction beat, never refused
-pb_data           in     80
+arr_valid         in     1      Push a beat into the array queue
+arr_data          in     80
+arr_pop           out    1      A beat left the array queue (credit return)
+mip_valid         in     1      Push a beat into the kiln_mip queue
+mip_data          in     80
+mip_pop           out    1      A beat left the kiln_mip queue (credit return)
 lambda            in     8
+rel_valid         out    1      Release tile buffer rel_buf (to kiln_ingest)
+rel_buf           out    1
 ================  =====  =====  =========================================================
 
-sched pulses ds_start only while ds_primed is high. The first beat of a
-started descriptor reaches kiln_satd at most 12 cycles after ds_start. From
-then on kiln_satd accepts one beat in every cycle without stalling, which
-needs the source of the next sub-block to be fetched ahead (three sub-block
-buffers for transposed reads). For 4x4 and 8x8 blocks the source is read once
-per block and kept for all its modes.
+In steady state kiln_satd consumes one beat in every cycle. It reads the
+source of the next sub-block ahead (three sub-block buffers, because a
+transposed sub-block needs all eight rows before its first beat). For 4x4 and
+8x8 blocks the source is read once per block and kept for all its modes.
 
 4.3 kiln_satd to kiln_sorter to kiln_candout
 --------------------------------------------
@@ -186,7 +195,7 @@ blk_sent          out    1      candout: the rank 2 record of a block was accept
 ================  =====  =====  =========================================================
 
 sched starts a block only while fewer than four blocks have been started and
-not sent, so kiln_candout (12 records) never refuses a record.
+not sent (CAND_BLOCKS), so kiln_candout (12 records) never refuses a record.
 
 4.4 kiln_regs
 -------------
@@ -238,15 +247,40 @@ rd_half             in     1      Boundary half the product belongs to
 rd_size             in     2
 rd_transposed       in     1
 rd_data             in     80     Eight outputs (class 0) or four in bits 39:0
-up_start            in     1      Start draining reduced buffer up_buf
+up_en               in     1      Compute one beat of reduced buffer up_buf
 up_buf              in     1
-up_data             out    80     Beat i in cycle up_start + UP_LATENCY + i
+up_beat             in     7      Beat index, 0 to N N / 8 - 1
+up_data             out    80     UP_LATENCY cycles after up_en
 scan_en             in     1
 scan_in             in     2
 scan_out            out    2
 ==================  =====  =====  ======================================================
 
-A drain may start in the cycle after the previous drain's last beat was
-started, so drains can run back to back. The boundary half used by a reduced
+Beats are computed independently, so a drain may pause between beats and
+the next drain may follow in the next cycle. The boundary half used by a reduced
 buffer stays loaded until its drain ends, because a reference half is
 released only after its block's last beat has left SATD.
+
+5 Wrappers
+==========
+
+The wrappers and their ports are listed below. SRAM read data appears in the
+cycle after ce with we low and holds until the next access.
+
+==================  ============================================================================
+Wrapper             Ports
+==================  ============================================================================
+kiln_sram_256x128   clk, ce, we, addr[7:0], wdata[127:0], rdata[127:0] (fakeram_256x128)
+kiln_sram_128x64    clk, ce, we, addr[6:0], wdata[63:0], rdata[63:0] (fakeram7_128x64)
+kiln_sram_64x256    clk, ce, we, addr[5:0], wdata[255:0], rdata[255:0] (fakeram7_64x256)
+kiln_clock_gate     clk, enable, test_enable, gated_clk (ICGx1_ASAP7_75t_R)
+kiln_sync           #(WIDTH, RESET_VALUE) clk, rst_n, d[WIDTH-1:0], q[WIDTH-1:0], two stages
+kiln_reset_sync     clk, rst_n_in (pin), rst_n_out; two stages, no reset of their own
+kiln_clamp          #(WIDTH) enable, d[WIDTH-1:0], q[WIDTH-1:0] (AND2x2_ASAP7_75t_R each bit)
+==================  ============================================================================
+
+kiln_regs has, besides section 4.4, the ports clk, rst_n, reg_clk, reg_rst_n
+(synchronized in the top), the register port pins and scan_en for its clock
+gate. The top synchronizes pwr_mip_iso_n with kiln_sync, registers
+mip_rst_n = rst_n and the synchronized pin, and feeds the raw pin to the
+clamps.

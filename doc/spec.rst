@@ -306,10 +306,12 @@ release a buffer always precede the beats that wait for it.
 One mode of a 16x16 block takes 32 cycles (256 samples at 8 per cycle), for
 angular, planar, DC and matrix modes alike, and blocks follow each other with
 no idle cycle while commands are queued. A 32x32 mode takes 128 cycles, an
-8x8 mode 8 and a 4x4 mode 2. The first matrix mode of a block is computed
-while the block's DC mode drains, so the rate holds for every block that
-requests DC with its matrix modes. A block that requests matrix modes but not
-DC spends about 20 extra cycles before its first matrix mode.
+8x8 mode 8 and a 4x4 mode 2. The SATD unit sets this rate. The array needs 32
+cycles for a 16x16 angular or planar mode, 16 for a matrix product and none
+for DC, and it runs ahead of the SATD unit by up to 24 beats, so the rate
+holds for any mix of modes. Only a matrix product that is needed while the
+array queue is empty, as after an idle period, delays the SATD unit, by up to
+16 cycles.
 
 4.3 Order of evaluation
 -----------------------

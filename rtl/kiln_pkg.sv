@@ -14,11 +14,12 @@ package kiln_pkg;
   localparam int WT_READ_LATENCY  = 1;
   localparam int PV_LATENCY       = 2;
   localparam int UP_LATENCY       = 4;
-  localparam int DS_START_MAX     = 12;
 
   // Queue sizes
   localparam int CMD_DEPTH        = 4;
-  localparam int DS_DEPTH         = 4;
+  localparam int DS_DEPTH         = 8;
+  localparam int ARR_FIFO_DEPTH   = 24;
+  localparam int MIP_FIFO_DEPTH   = 8;
   localparam int CAND_BLOCKS      = 4;
 
   // Register map
