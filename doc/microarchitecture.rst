@@ -10,32 +10,32 @@ rtl/. SRAMs, clock gates, synchronizers and clamps are reached only through
 their wrappers (kiln_sram_256x128, kiln_sram_128x64, kiln_sram_64x256,
 kiln_clock_gate, kiln_sync, kiln_reset_sync, kiln_clamp).
 
-================  ========  ==========================================================
-Unit              Level     Function
-================  ========  ==========================================================
-kiln_ingest       top       Input register, beat decode, tile and neighbor writes,
-                            block command queue, tile buffer ownership
-kiln_srcmem       top       Four 256x128 macros, two tile buffers, two read ports
-kiln_nbrmem       top       Two 128x64 macros, top lines and left columns, ping-pong halves
-kiln_refgen       top       Reference gather, substitution, smoothing, reference register
-                            (two halves), window selection to the lanes, DC sum
-kiln_coef         top       Angular phase and taps (fC, fG), planar weights
-kiln_array        top       MULTIPLIERS signed 8x11 multipliers, operand mux, tap adder
-                            tree, rounding and clipping
-kiln_satd         top       Source fetch and transpose buffers, residual, 4x4 and 8x8
-                            Hadamard, absolute sum, mode-bit cost
-kiln_sorter       top       Keep decision wait, best three per block
-kiln_sched        top       Block sequencing, mode order, matrix and angular interleave,
-                            weight write slots, keep decision
-kiln_candout      top       Candidate record queue and output stream
-kiln_regs         top       Register port on reg_clk, four-phase handshake, register file,
-                            weight assembly and write buffer
-kiln_clamp        top       AND2 clamps on every kiln_mip output
-kiln_mip          kiln_mip  Matrix-intra partition
-kiln_mip_bdry     kiln_mip  Boundary store, downsampling, input vector p and pTemp[0]
-kiln_mip_wmem     kiln_mip  Three 64x256 weight macros, 3:1 read mux
-kiln_mip_upsample kiln_mip  Double-buffered reduced prediction, linear upsampling
-================  ========  ==========================================================
+=================  ========  ==========================================================
+Unit               Level     Function
+=================  ========  ==========================================================
+kiln_ingest        top       Input register, beat decode, tile and neighbor writes,
+                             block command queue, tile buffer ownership
+kiln_srcmem        top       Four 256x128 macros, two tile buffers, two read ports
+kiln_nbrmem        top       Two 128x64 macros, top lines and left columns, ping-pong halves
+kiln_refgen        top       Reference gather, substitution, smoothing, reference register
+                             (two halves), window selection to the lanes, DC sum
+kiln_coef          top       Angular phase and taps (fC, fG), planar weights
+kiln_array         top       MULTIPLIERS signed 8x11 multipliers, operand mux, tap adder
+                             tree, rounding and clipping
+kiln_satd          top       Source fetch and transpose buffers, residual, 4x4 and 8x8
+                             Hadamard, absolute sum, mode-bit cost
+kiln_sorter        top       Keep decision wait, best three per block
+kiln_sched         top       Block sequencing, mode order, matrix and angular interleave,
+                             weight write slots, keep decision
+kiln_candout       top       Candidate record queue and output stream
+kiln_regs          top       Register port on reg_clk, four-phase handshake, register file,
+                             weight assembly and write buffer
+kiln_clamp         top       AND2 clamps on every kiln_mip output
+kiln_mip           kiln_mip  Matrix-intra partition
+kiln_mip_bdry      kiln_mip  Boundary store, downsampling, input vector p and pTemp[0]
+kiln_mip_wmem      kiln_mip  Three 64x256 weight macros, 3:1 read mux
+kiln_mip_upsample  kiln_mip  Double-buffered reduced prediction, linear upsampling
+=================  ========  ==========================================================
 
 2 Conventions
 =============

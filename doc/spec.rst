@@ -24,8 +24,8 @@ Predictions follow the intra sample prediction of ITU-T H.266 (clause
 * the matrix weights are data, loaded over the register port as signed 8-bit
   values (section 3.5), so the standard's table is one of many legal loads.
 
-The ports and registers are listed in the interface description (section 2
-of that document). This document defines the function exactly, so that a
+The ports and registers are listed in the interface description (sections 1
+and 3 of that document). This document defines the function exactly, so that a
 reference model can be written from it.
 
 2 Data formats
@@ -161,7 +161,7 @@ and pred[x][y] uses ref[y+d+j] with d = ((x+1) A) >> 5 and phase = ((x+1) A)
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The taps are the cubic set fC or the smoothing set fG. fG is used when the
-mode is not 2, 34 or 66 and min(|mode-50|, |mode-18|) exceeds the threshold
+mode is not 2, 34 or 66 and min(abs(mode - 50), abs(mode - 18)) exceeds the threshold
 24, 14, 2 or 0 for N = 4, 8, 16 or 32. fC is used otherwise, so 4x4 blocks
 always use fC. The sets, for phases 0 to 31, are
 
@@ -253,8 +253,8 @@ and has no effect.
 The residual is r = S - pred over the block. Its SATD is the sum over
 sub-blocks of size 8x8 (N >= 8) or one 4x4 block (N = 4):
 
-* 8x8: (sum of |H8 r H8| + 2) >> 2;
-* 4x4: (sum of |H4 r H4| + 1) >> 1;
+* 8x8: (sum of abs(H8 r H8) + 2) >> 2;
+* 4x4: (sum of abs(H4 r H4) + 1) >> 1;
 
 with H8 and H4 the unnormalized Hadamard matrices of entries +1 and -1.
 
@@ -384,7 +384,7 @@ following table gives the effect of each reset alone.
 Reset        Effect
 ===========  ===============================================================================
 rst_n        Clears the core: tiles, queued commands, blocks in flight, records not yet sent,
-             and the registers of section 2 of the interface description. src_ready and
+             and the registers of section 3 of the interface description. src_ready and
              cand_valid are low. kiln_mip is in reset, so WEIGHTS_LOST is set. Beats accepted
              before the reset takes effect are lost. A register access in progress is
              completed after the reset, on the reset register state.

@@ -1,0 +1,394 @@
+==================================
+kiln-rmd implementation plan
+==================================
+
+1 Design
+========
+
+kiln-rmd is implemented on two levels in ASAP7: the top, kiln_rmd, and the
+hardened matrix-intra partition kiln_mip, which sits on its own switchable
+supply VDD_MIP. The function is defined in the specification, and the units
+and their contracts in the microarchitecture.
+
+The planned size at synthesis is 50,000 logic cells, 44,000 of them in the
+top's own logic and 6,000 in kiln_mip, and nine SRAM macros. The macros are
+listed below with their sizes from the kit's LEF.
+
+=================  ==============  =========  =====  =========  ==========================  ========
+Macro              Size (um)       Area um2   Count  Total um2  Use                         Level
+=================  ==============  =========  =====  =========  ==========================  ========
+fakeram_256x128    16.72 x 84.00   1,404.5    4      5,617.9    Source tiles (S0 to S3)     top
+fakeram7_128x64    16.72 x 21.60   361.2      2      722.3      Neighbor lines (N0, N1)     top
+fakeram7_64x256    33.25 x 46.80   1,556.1    3      4,668.3    Weights (W0 to W2)          kiln_mip
+Total                                         9      11,008.5
+=================  ==============  =========  =====  =========  ==========================  ========
+
+The macros are sized by the data they hold:
+
+* Source: two tiles of 64 rows, each row in 8 words of 8 samples, are 1,024
+  words of 80 bits, so four macros of 256 words are needed (bits 127:80
+  unused).
+* Neighbor: a line of 129 samples at four samples a word takes 33 words, so
+  a 64-word half of each macro holds one tile's line, and two halves hold two
+  tiles.
+* Weights: the 4,736 weights take 160 words of 32 (32 for class 0, 32 for
+  class 1 and 96 for class 2, padded with an eighth input), within the 192
+  words of three macros.
+
+2 Outline
+=========
+
+The outline is a 2:1 rectangle sized for 54% utilization, counting cells,
+taps and macros over the core. The figures are derived below. The cell area
+is an estimate, and the outline is fixed at RTL freeze from the measured
+synthesis area.
+
+===================================================  ============
+Item                                                 Value
+===================================================  ============
+Macro area                                           11,008 um2
+Cell area, 50,000 cells at 0.148 um2 (estimate)      7,400 um2
+Core area at 54%, (11,008 + 7,400) / 0.54            34,090 um2
+Width at 2:1, square root of 2 x 34,090              261.1 um
+Outline, rounded up                                  262 x 131 um
+Outline on the 0.27 x 0.054 um site grid             262.44 x 131.22 um
+Core area of the outline                             34,438 um2
+Utilization of the outline                           53.5%
+===================================================  ============
+
+The mean cell area of 0.148 um2 lies between a two-input gate (0.058 to
+0.131 um2) and a scan flip-flop (SDFHx1, 0.365 um2) of the kit.
+
+kiln_mip takes 125 x 62 um (124.956 x 61.83 um on the grid), or 7,750 um2.
+Its macros cover 4,668 um2 and its 6,000 cells about 888 um2, which is 72%
+of its area but only 29% of the 3,082 um2 left beside the macros. The top
+keeps 26,711 um2 for 6,340 um2 of macros and about 6,512 um2 of cells, or
+48%.
+
+3 Floorplan
+===========
+
+3.1 Regions
+-----------
+
+The data flow runs west to east, from the sample pins to the candidate pins.
+The first placement of each region is listed below, with x east and y north
+from the southwest corner.
+
+=================  ===========  ==================  ==================================================
+Region             x (um)       y (um)              Contents
+=================  ===========  ==================  ==================================================
+Ingest             0 to 12      0 to 131            Sample stream pins, input register, tile and
+                                                    neighbor write control, command queue
+Source memories    12 to 103    47 to 131           S0 to S3 and channels A and B
+Neighbor memories  74 to 91     0 to 44             N0 and N1, stacked
+Neighbor channel   91 to 108    0 to 44             Neighbor read logic
+Register port      12 to 74     0 to 44             kiln_regs, register port, isolation and scan pins
+Reference, array   103 to 205   64 to 131           kiln_refgen, kiln_coef, kiln_array, kiln_sched
+kiln_mip           108 to 233   0 to 62             Three weight macros on its south edge,
+                                                    boundary and upsampling logic
+SATD and output    205 to 262   64 to 131           kiln_satd, kiln_sorter, kiln_candout,
+                   233 to 262   0 to 64             candidate stream pins
+=================  ===========  ==================  ==================================================
+
+3.2 Macros
+----------
+
+Every macro has its pins on its west side at R0, on M4. Only R0 and MY are
+used, so the pins face west or east, toward a channel or the logic that uses
+them. The top's macro positions follow from the regions, as listed below.
+
+=====  ======  =================  =================  ==========================
+Macro  Orient  x (um)             y (um)             Pins face
+=====  ======  =================  =================  ==========================
+S0     MY      12.00 to 28.72     47.0 to 131.0      Channel A
+S1     R0      40.72 to 57.44     47.0 to 131.0      Channel A
+S2     MY      57.44 to 74.16     47.0 to 131.0      Channel B
+S3     R0      86.16 to 102.88    47.0 to 131.0      Channel B
+N0     MY      74.00 to 90.72     0.0 to 21.6        Neighbor channel
+N1     MY      74.00 to 90.72     21.6 to 43.2       Neighbor channel
+=====  ======  =================  =================  ==========================
+
+Channels A (28.72 to 40.72 um) and B (74.16 to 86.16 um) are 12 um wide and
+hold the read and write registers of their macros. The source macros are
+flush with the north edge. In kiln_mip the three weight macros stand in a row
+on its south edge and fill 99.75 um of its 125 um, and the remaining
+25.25 um forms the channels that their pins face.
+
+3.3 Pins
+--------
+
+The top's pins are placed by edge as listed below. The pitch is the edge span
+divided by the pin count, against a track pitch of 0.048 um on M4 and M5.
+
+==========  ===============================================  =====  ==================  ========
+Edge        Ports                                            Pins   Span                Pitch
+==========  ===============================================  =====  ==================  ========
+Southwest   clk, rst_n                                       2      corner
+West        src_valid, src_ready, src_type, src_data         164    y 0 to 131          0.80 um
+East        cand_valid, cand_ready, cand_data                66     y 0 to 131          1.98 um
+South       Register port (73), pwr_mip_iso_n, scan_en,      109    x 12 to 108         0.88 um
+            scan_in, scan_out
+==========  ===============================================  =====  ==================  ========
+
+The south pins stay west of kiln_mip, because top signals cannot cross its
+area on M1 to M7. kiln_mip has 467 inputs and 436 outputs. Its pins are
+planned as listed below.
+
+==========  ===============================================  =====  ==================  ========
+Edge        Ports                                            Pins   Span                Pitch
+==========  ===============================================  =====  ==================  ========
+West        clk, rst_n, wt_we, wt_waddr, wt_wdata, scan_en,  270    y 0 to 62           0.23 um
+            scan_in
+North       Every output, the boundary, input vector,         633    x 108 to 233        0.20 um
+            reduced store and upsampling inputs, wt_re,
+            wt_raddr
+==========  ===============================================  =====  ==================  ========
+
+3.4 Routing layers
+------------------
+
+Signals use M1 to M7, and M8 and M9 carry power only. kiln_mip has its own
+grid up to M7, so top signals route around it and never over it.
+
+4 Supply
+========
+
+4.1 Power domains
+-----------------
+
+The domains are listed below. Both supplies run at the same voltage, so no
+level shifter is needed.
+
+==========  =========  ====================================  ==================================  =====
+Domain      Supply     Contents                              Grid                                Bumps
+==========  =========  ====================================  ==================================  =====
+Always-on   VDD        Everything outside kiln_mip, with     Top grid, M1 rails to M9            11
+                       the clamps and the isolation
+                       synchronizer
+kiln_mip    VDD_MIP    kiln_mip and its three weight         Own grid to M7, pins on M7; the     3
+                       macros                                top's M8 and M9 drop onto them
+Ground      VSS        Both domains, joined in metal         Both grids                          14
+==========  =========  ====================================  ==================================  =====
+
+Every kiln_mip output passes an AND2 clamp in the top, placed next to the
+partition edge, with pwr_mip_iso_n as its second input. There is no
+retention, so the weights are reloaded after every power-up. A UPF file
+describes the two domains and the isolation on the existing clamps.
+
+4.2 Peak power
+--------------
+
+The peak is the all-matrix 4x4 phase of the workload run, in which the array,
+SATD and a weight macro are busy every cycle. Its power at the typical corner
+is estimated below, with macros counted as the specification gives and the
+logic split by cell count. The logic figure is an estimate.
+
+=================================================  ==========  ============
+Item                                               VDD (mW)    VDD_MIP (mW)
+=================================================  ==========  ============
+Source macros, 4 x 3.0 mW                          12.0
+Neighbor macros, 2 x 1.5 mW                        3.0
+Weight macros, 3 x 3.0 mW                                      9.0
+Logic, 50 mW split 44,000 to 6,000 (estimate)      44.0        6.0
+Total                                              59.0        15.0
+=================================================  ==========  ============
+
+4.3 Bumps
+---------
+
+The supply comes from a 40 um bump array: seven columns at x = 11, 51, 91,
+131, 171, 211 and 251 um and four rows at y = 6, 46, 86 and 126 um, 28
+bumps in all. The six bumps over kiln_mip (x = 131, 171 and 211 um, y = 6
+and 46 um) carry VDD_MIP and VSS in a checkerboard, and the other 22 carry
+VDD and VSS in a checkerboard, 11 each. Rows 86 and 126 lie over the band
+above kiln_mip, so that band is fed from directly above. Each bump is a set
+of feed points on the wide M9 straps under its pad.
+
+The load on each bump at the typical corner (0.70 V) follows from the peak
+power, as listed below. The VSS bumps carry the current of both supplies.
+
+=========  =====  ==========  ===========  ============  ================
+Net        Bumps  Power (mW)  mW per bump  mA per bump   mA at 1.25 peak
+=========  =====  ==========  ===========  ============  ================
+VDD        11     59.0        5.4          7.7           9.6
+VDD_MIP    3      15.0        5.0          7.1           8.9
+VSS        14     74.0        5.3          7.6           9.4
+=========  =====  ==========  ===========  ============  ================
+
+4.4 Static IR drop
+------------------
+
+The specification allows 3% static drop per rail at 1.25 times peak power.
+Drop is linear in current, so at the measured peak the limit is 2.4%. The
+drops of the two levels add, so the limit is shared as listed below.
+
+=========  =====  ==========  =====================================================
+Level      Share  At 0.70 V   Path
+=========  =====  ==========  =====================================================
+kiln_rmd   2.0%   14.0 mV     Bumps to the cell rails, and for VDD_MIP from the
+                              bumps to kiln_mip's M7 pins
+kiln_mip   0.4%   2.8 mV      kiln_mip's M7 pins to its own cell rails
+Sum        2.4%   16.8 mV
+=========  =====  ==========  =====================================================
+
+kiln_mip takes the smaller share because its grid stops at M7 and is fed
+over its whole area from the top's straps. The check is signoff ir at each
+level, on the window of the peak phase, with the bumps as the power sources.
+
+5 Clocking
+==========
+
+The clocks are listed below. The two clocks are asynchronous to each other.
+
+=========  ========  ============================================================
+Clock      Period    Tree
+=========  ========  ============================================================
+clk        1.0 ns    From the southwest corner over both levels, every macro clock
+                     pin included
+reg_clk    10 ns     Register port region only, from the south edge
+=========  ========  ============================================================
+
+clk enters at the southwest corner and runs on M6 and M7 to a central trunk,
+then as a balanced tree. The route to the trunk runs west of kiln_mip and
+then along its north side, because top wires cannot cross its area. kiln_mip's clock pin is on its west
+edge (x = 108 um) and is left out of the top's tree build. It is driven from
+an early tap of the trunk where the trunk passes that edge, so that the
+insertion inside kiln_mip ends level with the top's leaves.
+
+The SRAM clock pins are disconnected before the tree is built and joined to
+the register tree afterwards, in the top and in kiln_mip alike. A macro is
+then clocked level with the flip-flops around it, not on an early macro
+tree, which keeps hold repair at its inputs small.
+
+The insertion delay budget is listed below. The target bounds every clk
+register and macro clock pin of both levels at every corner.
+
+================================================  ============
+Path                                              Budget (ps)
+================================================  ============
+clk pin to the top's leaves                       300
+clk pin to kiln_mip's clock pin, through the tap  150
+kiln_mip's clock pin to its leaves                150
+Latest leaf of either level                       300
+Target                                            350
+Margin                                            50
+================================================  ============
+
+Skew is at most 80 ps over the same pins of both levels at every corner. The
+weight read counts the whole 80 ps between a weight macro and a lane
+register (section 6.1). The check is the flat skew and insertion script over
+both levels.
+
+6 Timing budgets
+================
+
+6.1 Weight read
+---------------
+
+The weight read crosses from a weight macro in kiln_mip, through the 3:1 mux,
+the clamp and the operand mux, into the lane operand registers of the top in
+one cycle. Its budget at SS is listed below. The macro figure rests on a
+typical-only SRAM model and is an estimate.
+
+===============================================================  =========  ======
+Item                                                             Level      ps
+===============================================================  =========  ======
+Macro clock to output, 218 ps with 10% derate (estimate)         kiln_mip   240
+3:1 mux and wire to the kiln_mip edge                            kiln_mip   120
+Clamp                                                            top        25
+Wire and operand mux to the lane register                        top        150
+Setup, and 5% OCV on the data path                               top        60
+Clock skew, macro against register                               top        80
+Setup uncertainty                                                top        30
+Total                                                                       705
+Margin                                                                      295
+Period                                                                      1000
+===============================================================  =========  ======
+
+The leaves of both levels end level (section 5), so the period is split at
+the leaves. kiln_mip's outputs are given 550 ps, for 360 ps of items and
+190 ps of margin, and the top keeps 450 ps, for 345 ps of items and 105 ps of
+margin. kiln_mip's clock pin is 150 ps ahead of the leaves, and the top
+captures 150 ps after that pin, so referred to the pin the output delay of
+kiln_mip is 450 - 150 = 300 ps. kiln_mip's own run counts its insertion and
+the 30 ps setup uncertainty against that, so it expects 160 ps of slack on
+this path (1000 - 300 - 30 - 150 - 360).
+
+6.2 Ports
+---------
+
+The port budgets of the specification, and the time they leave inside for
+setup, are listed below. Budgets count from the mean clock arrival at the
+registers, so the insertion delay does not consume them. Every input is
+driven by BUFx4_ASAP7_75t_R and every output loaded with 5 fF.
+
+=====================================  =====================  ===========  ===========
+Ports                                  Modes                  Outside      Inside
+=====================================  =====================  ===========  ===========
+src_valid, src_type, src_data,         func, func_mip_off     0.40 ns      0.57 ns
+cand_ready
+src_ready, cand_valid, cand_data       func, func_mip_off     0.50 ns      0.47 ns
+reg_req, reg_we, reg_addr, reg_wdata   func, func_mip_off     4.5 ns       5.2 ns
+reg_ack, reg_rdata                     func, func_mip_off     4.5 ns       5.2 ns
+Every port on clk                      shift                  3.0 ns       6.97 ns
+Every port on reg_clk                  shift                  3.0 ns       6.7 ns
+rst_n, reg_rst_n, pwr_mip_iso_n        every mode             async        -
+=====================================  =====================  ===========  ===========
+
+The inside time is the period less the outside budget and the setup
+uncertainty. The asynchronous inputs, and every crossing between clk and
+reg_clk, are bounded by a maximum delay of 1.0 ns that ignores clock latency,
+with no hold check. There are no multicycle paths.
+
+7 Modes
+=======
+
+The timing modes are listed below. The names are fixed, because the locked
+limits use them.
+
+=============  ========  ========  =======  ================================  ==================
+Mode           clk       reg_clk   scan_en  pwr_mip_iso_n                     Levels
+=============  ========  ========  =======  ================================  ==================
+func           1.0 ns    10 ns     0        Free, bounded as asynchronous     kiln_rmd, kiln_mip
+func_mip_off   1.0 ns    10 ns     0        0, so no path leaves kiln_mip     kiln_rmd
+shift          10 ns     10 ns     1        1, both rails up                  kiln_rmd, kiln_mip
+=============  ========  ========  =======  ================================  ==================
+
+Clock uncertainty on clk is 30 ps for setup and 8 ps for hold in every mode,
+and on reg_clk 300 ps for both, since the specification gives one figure.
+
+8 Scan
+======
+
+The flip-flops are mapped without scan in synthesis and swapped for SDFH scan
+flip-flops afterwards, then stitched by location into 17 chains: chains 0 to
+15 on clk, two of them inside kiln_mip through its scan ports, and chain 16
+on reg_clk. The scan ports are in the RTL. Chains never mix clocks, so no
+lockup element is needed, and no chain ends on the first stage of a
+synchronizer. Every clock gate passes the clock while scan_en is high.
+kiln_mip's scan outputs pass their clamps, which are open in shift because
+both rails are up. Shift runs at 100 MHz, and the project's scan shift
+simulation flushes every chain.
+
+9 Cell counts and hold repair
+=============================
+
+The cell counts of section 1 are at synthesis. Hold repair comes on top, for
+two causes. Every reg_clk register-to-register path needs 300 ps of hold at
+FF, since the hold uncertainty equals the setup figure. Every macro input
+needs about 50 ps of hold at every corner. The macro inputs are counted
+below.
+
+=================  ===============================  =====  ======
+Macro              Inputs (address, data, we, ce)   Count  Total
+=================  ===============================  =====  ======
+fakeram_256x128    8 + 128 + 2 = 138                4      552
+fakeram7_128x64    7 + 64 + 2 = 73                  2      146
+fakeram7_64x256    6 + 256 + 2 = 264                3      792
+Total                                                      1,490
+=================  ===============================  =====  ======
+
+The HB delay cells are freed for hold repair, so that a few delay cells
+replace chains of buffers. The first routed pass reports hold buffers by
+cause. SLVT cells stay at most 35% of the instances.
