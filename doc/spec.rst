@@ -394,4 +394,10 @@ reg_rst_n    Clears the reg_clk side of the register port. reg_ack is low. A req
 
 reg_ack stays low while either reset is in effect, and src_ready and
 cand_valid stay low while rst_n is in effect, so no port accepts a transfer
-while the logic behind it is in reset.
+while the logic behind it is in reset. The register side sees the core reset
+through a two-flop synchronizer, so an acknowledge that was already high falls
+within two reg_clk edges after rst_n takes effect. The first access after a
+core reset waits about 31 cycles of clk on the core side, so that a
+completion sampled before the reset cannot be taken twice. A block command
+waits until the one-beat neighbor buffer is empty, so that the gather of its
+block never reads a neighbor word that is still to be written.

@@ -1,0 +1,54 @@
+{
+  "top": "kiln_mip",
+  "files": [
+    "rtl/kiln_clock_gate.sv",
+    "rtl/kiln_sram_64x256.sv",
+    "rtl/kiln_mip_bdry.sv",
+    "rtl/kiln_mip_wmem.sv",
+    "rtl/kiln_mip_upsample.sv",
+    "rtl/kiln_mip.sv"
+  ],
+  "inc": [],
+  "clocks": [{"port": "clk", "period_ns": 1.0, "target_ns": 1.0}],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "bench": {
+    "top": "kiln_rmd_tb",
+    "files": [
+      "rtl/kiln_pkg.sv",
+      "rtl/kiln_array.sv",
+      "rtl/kiln_candout.sv",
+      "rtl/kiln_clamp.sv",
+      "rtl/kiln_coef.sv",
+      "rtl/kiln_ingest.sv",
+      "rtl/kiln_nbrmem.sv",
+      "rtl/kiln_refgen.sv",
+      "rtl/kiln_regs.sv",
+      "rtl/kiln_reset_sync.sv",
+      "rtl/kiln_satd.sv",
+      "rtl/kiln_satd_beatq.sv",
+      "rtl/kiln_satd_srcbuf.sv",
+      "rtl/kiln_satd_xform.sv",
+      "rtl/kiln_sched.sv",
+      "rtl/kiln_sorter.sv",
+      "rtl/kiln_sram_128x64.sv",
+      "rtl/kiln_sram_256x128.sv",
+      "rtl/kiln_srcmem.sv",
+      "rtl/kiln_sync.sv",
+      "rtl/kiln_rmd.sv",
+      "tb/kiln_model.sv",
+      "tb/kiln_rmd_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "instance": "dut.u_mip",
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/spec.rst",
+  "model": "tb/kiln_model.sv",
+  "macros": ["fakeram7_64x256"],
+  "platform": "asap7",
+  "flow": {"config": "flow/kiln_mip/config.mk", "sdc": ["constraints/kiln_mip_func.sdc"]},
+  "goal": {"figure": null, "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,197 @@
+# ----------------------------------------------------------------
+# kiln_rmd.toml  Sign-off configuration, top level
+# ----------------------------------------------------------------
+
+include  = "signoff/kiln_rmd.limits.toml"
+design   = "design.json"
+patience = 4
+
+[files]
+synth = "build/kiln_rmd/synth/kiln_rmd.v"
+odb   = "build/kiln_rmd/final/kiln_rmd.odb"
+gds   = "build/kiln_rmd/final/kiln_rmd.gds"
+
+# ----------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/kiln_rmd_func.sdc"]
+
+[[mode]]
+name = "func_mip_off"
+sdc  = ["constraints/kiln_rmd_func_mip_off.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/kiln_rmd_shift.sdc"]
+
+# Scan ports in the functional modes, where scan_en holds them idle.
+# Chains 0 to 15 take the stream budgets and chain 16 the register
+# port's.
+[[timing.port]]
+name      = ["scan_*"]
+modes     = ["func", "func_mip_off"]
+input_ns  = [0.0, 0.4]
+output_ns = [0.0, 0.5]
+
+# ----------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name  = "fakeram7_128x64"
+model = ["sim/fakeram7_128x64.v"]
+
+# Inside kiln_mip, which is simulated as its RTL here
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["sim/fakeram7_64x256.v"]
+
+[[macro]]
+name = "kiln_mip"
+lef  = "build/kiln_mip/views/kiln_mip.lef"
+gds  = "build/kiln_mip/final/kiln_mip.gds"
+lib  = { SS = "build/kiln_mip/views/kiln_mip_SS.lib", TT = "build/kiln_mip/views/kiln_mip_TT.lib", FF = "build/kiln_mip/views/kiln_mip_FF.lib" }
+
+# ----------------------------------------------------------------
+# Clock-domain crossings
+# ----------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+modes  = ["func", "func_mip_off"]
+reason = "Core reset pin, two-flop synchronizer on clk"
+
+[[crossing]]
+scheme = "reset"
+from   = ["reg_rst_n"]
+modes  = ["func", "func_mip_off"]
+reason = "Register port reset pin, two-flop synchronizer on reg_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["pwr_mip_iso_n"]
+to     = ["u_iso_sync.stage1"]
+modes  = ["func"]
+reason = "Isolation control from the power controller, synchronized on clk for kiln_mip's reset and the scheduler"
+
+# The raw isolation control also drives every kiln_mip output clamp.
+# A matrix result is kept only if the synchronized control stayed
+# released from its first weight read to five cycles after its last
+# sample, so a capture made while the control changes is dropped.
+[[crossing]]
+scheme = "other"
+from   = ["pwr_mip_iso_n"]
+modes  = ["func"]
+reason = "Clamp enable; results captured around an isolation change are dropped by the keep decision"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.request"]
+modes  = ["func", "func_mip_off"]
+reason = "Register request, reg_clk to clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.done"]
+modes  = ["func", "func_mip_off"]
+reason = "Register acknowledge, clk to reg_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.wb_full"]
+modes  = ["func", "func_mip_off"]
+reason = "Write buffer full flag, clk to reg_clk; a weight write starts only while it is clear"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core_reset_sync.stage2"]
+modes  = ["func", "func_mip_off"]
+reason = "Copy of the synchronized core reset in the reg_clk domain, which holds reg_ack low during a core reset"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.request_we", "u_regs.request_addr", "u_regs.request_wdata"]
+modes  = ["func", "func_mip_off"]
+reason = "Request fields, held by the reg_clk side while the request is high and taken after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.read_data"]
+modes  = ["func", "func_mip_off"]
+reason = "Read data, held by the clk side until the request falls and taken after the synchronized acknowledge"
+
+# Shift runs each chain on one clock. The synchronizer stages shift
+# like other chain flops, and the resets hold no value.
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "reg_rst_n"]
+modes  = ["shift"]
+reason = "Scan shift; chains never mix clocks, and a reset during shift is outside the test protocol"
+
+# ----------------------------------------------------------------
+# Logic inserted after synthesis
+# ----------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "Scan flops are swapped in and stitched by location after placement; the RTL ties scan_out low"
+
+# ----------------------------------------------------------------
+# Power and IR drop
+# ----------------------------------------------------------------
+
+# The all-matrix 4x4 phase of the workload run is the peak.
+[power]
+workload = "test=workload"
+from_ns  = "peak_start_ns"
+to_ns    = "peak_end_ns"
+
+# Bumps sit on a 40 um array, rows at y = 6 + 40 j and columns at
+# x = 11 + 40 k, power where j + k is even and ground where it is odd.
+# The six over kiln_mip (j = 0 and 1, k = 3 to 5) carry VDD_MIP.
+# Under each column the power strap on M9 runs at x - 4 and the ground
+# strap at x + 4, and each bump feeds its strap at y - 4, y and y + 4.
+[power.sources]
+VDD = [
+  ["M9",   7.0,   2.0], ["M9",   7.0,   6.0], ["M9",   7.0,  10.0],   # bump 11, 6
+  ["M9",  87.0,   2.0], ["M9",  87.0,   6.0], ["M9",  87.0,  10.0],   # bump 91, 6
+  ["M9", 247.0,   2.0], ["M9", 247.0,   6.0], ["M9", 247.0,  10.0],   # bump 251, 6
+  ["M9",  47.0,  42.0], ["M9",  47.0,  46.0], ["M9",  47.0,  50.0],   # bump 51, 46
+  ["M9",   7.0,  82.0], ["M9",   7.0,  86.0], ["M9",   7.0,  90.0],   # bump 11, 86
+  ["M9",  87.0,  82.0], ["M9",  87.0,  86.0], ["M9",  87.0,  90.0],   # bump 91, 86
+  ["M9", 167.0,  82.0], ["M9", 167.0,  86.0], ["M9", 167.0,  90.0],   # bump 171, 86
+  ["M9", 247.0,  82.0], ["M9", 247.0,  86.0], ["M9", 247.0,  90.0],   # bump 251, 86
+  ["M9",  47.0, 122.0], ["M9",  47.0, 126.0], ["M9",  47.0, 130.0],   # bump 51, 126
+  ["M9", 127.0, 122.0], ["M9", 127.0, 126.0], ["M9", 127.0, 130.0],   # bump 131, 126
+  ["M9", 207.0, 122.0], ["M9", 207.0, 126.0], ["M9", 207.0, 130.0],   # bump 211, 126
+]
+VDD_MIP = [
+  ["M9", 167.0,   2.0], ["M9", 167.0,   6.0], ["M9", 167.0,  10.0],   # bump 171, 6
+  ["M9", 127.0,  42.0], ["M9", 127.0,  46.0], ["M9", 127.0,  50.0],   # bump 131, 46
+  ["M9", 207.0,  42.0], ["M9", 207.0,  46.0], ["M9", 207.0,  50.0],   # bump 211, 46
+]
+VSS = [
+  ["M9",  55.0,   2.0], ["M9",  55.0,   6.0], ["M9",  55.0,  10.0],   # bump 51, 6
+  ["M9", 135.0,   2.0], ["M9", 135.0,   6.0], ["M9", 135.0,  10.0],   # bump 131, 6
+  ["M9", 215.0,   2.0], ["M9", 215.0,   6.0], ["M9", 215.0,  10.0],   # bump 211, 6
+  ["M9",  15.0,  42.0], ["M9",  15.0,  46.0], ["M9",  15.0,  50.0],   # bump 11, 46
+  ["M9",  95.0,  42.0], ["M9",  95.0,  46.0], ["M9",  95.0,  50.0],   # bump 91, 46
+  ["M9", 175.0,  42.0], ["M9", 175.0,  46.0], ["M9", 175.0,  50.0],   # bump 171, 46
+  ["M9", 255.0,  42.0], ["M9", 255.0,  46.0], ["M9", 255.0,  50.0],   # bump 251, 46
+  ["M9",  55.0,  82.0], ["M9",  55.0,  86.0], ["M9",  55.0,  90.0],   # bump 51, 86
+  ["M9", 135.0,  82.0], ["M9", 135.0,  86.0], ["M9", 135.0,  90.0],   # bump 131, 86
+  ["M9", 215.0,  82.0], ["M9", 215.0,  86.0], ["M9", 215.0,  90.0],   # bump 211, 86
+  ["M9",  15.0, 122.0], ["M9",  15.0, 126.0], ["M9",  15.0, 130.0],   # bump 11, 126
+  ["M9",  95.0, 122.0], ["M9",  95.0, 126.0], ["M9",  95.0, 130.0],   # bump 91, 126
+  ["M9", 175.0, 122.0], ["M9", 175.0, 126.0], ["M9", 175.0, 130.0],   # bump 171, 126
+  ["M9", 255.0, 122.0], ["M9", 255.0, 126.0], ["M9", 255.0, 130.0],   # bump 251, 126
+]
