@@ -1,0 +1,172 @@
+# ----------------------------------------------------------------
+# place.tcl  Placement, scan stitching and electrical repair
+# ----------------------------------------------------------------
+
+set design $::env(DESIGN)
+read_db build/$design/pdn.odb
+source [file join [file dirname [info script]] settings.tcl]
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+file mkdir $build/reports
+
+# ----------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------
+
+# A constraint that matches nothing stops the flow.
+utl::redirectStringBegin
+read_sdc $sdc_file
+set sdc_messages [utl::redirectStringEnd]
+puts -nonewline $sdc_messages
+if {[regexp -line {^\[WARNING STA-\d+\].*(not found|matches nothing)} $sdc_messages line]} {
+    error "place: $line"
+}
+
+# ----------------------------------------------------------------
+# Global placement
+# ----------------------------------------------------------------
+
+global_placement -timing_driven -density $target_density($design) \
+    -pad_left 1 -pad_right 1
+
+# ----------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------
+
+# Flops are grouped by clock, cut into vertical strips of equal count,
+# one a chain, and each strip is walked in 10 um bands from south to
+# north, alternating direction. A synchronizer's second stage follows
+# its first, so no chain ends on a first stage.
+set band [expr {10.0 * $dbu}]
+
+set flops [dict create]
+set second_stages [dict create]
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set name [$inst getName]
+    set clocks [lsort -unique [lmap clock [get_property [get_pins $name/CLK] clocks] {
+        get_name $clock
+    }]]
+    if {[llength $clocks] != 1} {
+        error "place: flop $name has clocks {$clocks}"
+    }
+    set first [string map {stage2 stage1} $name]
+    if {$first ne $name && [$block findInst $first] ne "NULL"} {
+        dict set second_stages $first $name
+        continue
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    dict lappend flops $clocks [list $name $x $y]
+}
+
+set chain_report [open $build/reports/scan_chains.txt w]
+foreach {clock indices} $scan_ports($design) {
+    set members [lsort -integer -index 1 [dict get $flops $clock]]
+    set count [llength $indices]
+    set total [llength $members]
+    for {set k 0} {$k < $count} {incr k} {
+        set strip [lrange $members [expr {$k * $total / $count}] \
+                                   [expr {($k + 1) * $total / $count - 1}]]
+        set keyed {}
+        foreach flop $strip {
+            lassign $flop name x y
+            set row [expr {int($y / $band)}]
+            lappend keyed [list $name $row [expr {$row % 2 ? -$x : $x}]]
+        }
+        set order {}
+        foreach flop [lsort -integer -index 1 [lsort -integer -index 2 $keyed]] {
+            set name [lindex $flop 0]
+            lappend order $name
+            if {[dict exists $second_stages $name]} {
+                lappend order [dict get $second_stages $name]
+            }
+        }
+
+        set index [lindex $indices $k]
+        set previous [[[$block findBTerm "scan_in\[$index\]"] getNet] getName]
+        foreach name $order {
+            connect_pin $previous $name/SI
+            set previous [[[[$block findInst $name] findITerm QN] getNet] getName]
+        }
+        connect_pin $previous scan_out_buffer_$index/A
+        puts $chain_report "chain $index $clock [llength $order] [join $order { }]"
+    }
+}
+close $chain_report
+
+write_db $build/place_global.odb
+
+# ----------------------------------------------------------------
+# Flow checks
+# ----------------------------------------------------------------
+
+# A macro off the die, turned other than R0 or MY, or over another
+# macro stops the flow, and so do unconstrained endpoints.
+set die [$block getDieArea]
+set macros [lmap inst [$block getInsts] {
+    expr {[[$inst getMaster] isBlock] ? $inst : [continue]}
+}]
+foreach inst $macros {
+    set box [$inst getBBox]
+    if {[$inst getOrient] ni {R0 MY} || ![$inst isFixed]
+        || [$box xMin] < [$die xMin] || [$box yMin] < [$die yMin]
+        || [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
+        error "place: macro [$inst getName] is off the die, unfixed or turned [$inst getOrient]"
+    }
+    foreach other $macros {
+        set other_box [$other getBBox]
+        if {$other ne $inst && [$other_box xMin] < [$box xMax] && [$other_box xMax] > [$box xMin]
+            && [$other_box yMin] < [$box yMax] && [$other_box yMax] > [$box yMin]} {
+            error "place: macros [$inst getName] and [$other getName] overlap"
+        }
+    }
+}
+
+utl::redirectStringBegin
+check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops \
+    -generated_clocks
+set setup_messages [string trim [utl::redirectStringEnd]]
+if {$setup_messages ne ""} {
+    puts $setup_messages
+    error "place: check_setup is not clean"
+}
+
+# ----------------------------------------------------------------
+# Repair and legalization
+# ----------------------------------------------------------------
+
+buffer_ports -buffer_cell $port_buffer
+# The resizer leaves a net under case analysis alone, so scan_en, which
+# reaches every flop, is freed while the nets are buffered. Timing repair
+# then works on the worst functional paths only. The full repair comes
+# after the clock tree, where the tree's skew is known.
+estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -setup_margin $setup_margin -repair_tns 0 -skip_last_gasp
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# ----------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------
+
+estimate_parasitics -placement
+report_design_area
+report_worst_slack -max
+report_tns
+report_checks -path_delay max -scenes SS -group_path_count 10 -endpoint_path_count 1 \
+    -fields {slew cap fanout} -digits 1 > $build/reports/place_setup.txt
+report_checks -path_delay max -scenes SS -group_path_count 20 -format end \
+    > $build/reports/place_setup_ends.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators \
+    > $build/reports/place_electrical.txt
+
+write_db $build/place.odb

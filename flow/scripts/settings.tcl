@@ -1,0 +1,151 @@
+# ----------------------------------------------------------------
+# settings.tcl  Libraries and settings shared by every stage
+# ----------------------------------------------------------------
+
+set design   $::env(DESIGN)
+set build    build/$design
+set platform $::env(FLOW_HOME)/platforms/asap7
+
+# ----------------------------------------------------------------
+# Physical views
+# ----------------------------------------------------------------
+
+set macro_masters(kiln_mip) {fakeram7_64x256}
+set macro_masters(kiln_rmd) {fakeram_256x128 fakeram7_128x64}
+
+set lef_files [list $platform/lef/asap7_tech_1x_201209.lef]
+foreach vt {R L SL} {
+    lappend lef_files $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach master $macro_masters($design) {
+    lappend lef_files $platform/lef/$master.lef
+}
+if {$design eq "kiln_rmd"} {
+    lappend lef_files build/kiln_mip/views/kiln_mip.lef
+}
+
+# A stage that starts from a netlist reads the LEF, later ones the database.
+if {[[ord::get_db] getTech] eq "NULL"} {
+    foreach lef $lef_files {
+        read_lef $lef
+    }
+}
+
+# ----------------------------------------------------------------
+# Timing views
+# ----------------------------------------------------------------
+
+# Corners are named as the kit's Liberty files end. Views of a block are
+# written one corner a session (VIEW_CORNER), because with several loaded
+# the fast view takes the slow clock to output.
+if {[info exists ::env(VIEW_CORNER)]} {
+    set corners [list $::env(VIEW_CORNER)]
+} else {
+    set corners {SS FF}
+}
+define_corners {*}$corners
+source $platform/liberty_suppressions.tcl
+
+foreach corner $corners {
+    foreach vt {RVT LVT SLVT} {
+        foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz
+                       OA_%s_%s_nldm_211120.lib.gz SIMPLE_%s_%s_nldm_211120.lib.gz
+                       SEQ_%s_%s_nldm_220123.lib} {
+            read_liberty -corner $corner \
+                $platform/lib/NLDM/asap7sc7p5t_[format $group $vt $corner]
+        }
+    }
+    # The SRAM models are typical only, and the SDC derates them.
+    foreach master $macro_masters($design) {
+        read_liberty -corner $corner $platform/lib/NLDM/$master.lib
+    }
+    if {$design eq "kiln_rmd"} {
+        read_liberty -corner $corner build/kiln_mip/views/kiln_mip_$corner.lib
+    }
+}
+
+# A stage that starts from the netlist links it here.
+if {[[ord::get_db] getChip] eq "NULL"} {
+    read_verilog $build/synth/$design.v
+    link_design $design
+}
+
+# ----------------------------------------------------------------
+# Cell choice
+# ----------------------------------------------------------------
+
+# DFFHQx4 has no scan twin, so only DFFHQN flops are mapped and swapped.
+# The HB delay cells stay barred until hold repair, which frees them.
+set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}]
+
+set site_name            asap7sc7p5t
+set tap_master           TAPCELL_ASAP7_75t_L
+set port_buffer          BUFx4_ASAP7_75t_R
+
+# ----------------------------------------------------------------
+# Parasitics and layers
+# ----------------------------------------------------------------
+
+source $platform/setRC.tcl
+
+# The kit gives M8 and M9 no resistance, which stops drop analysis.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+
+# Clock wires are estimated on M5, not at the kit's 51 ohm/um.
+set_wire_rc -clock -layer M5
+
+# Signals stay on M2 to M7 (M1 is the cells' own), M8 and M9 carry power.
+set signal_layers {M2 M7}
+set clock_layers  {M4 M7}
+if {[llength [[ord::get_db_block] getTrackGrids]] > 0} {
+    set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+}
+
+# ----------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------
+
+# Up to placement the functional mode is timed with scan_en held at 0,
+# as the constraints hold it. Hold repair after the clock tree leaves it
+# free (SCAN_ENABLE_FREE), so that shift paths are repaired too.
+set sdc_file constraints/${design}_func.sdc
+
+# ----------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------
+
+# The outline follows the synthesized area. The top is a 2:1 rectangle
+# at the specification's 54% (cells after the scan swap, SRAMs and the
+# whole of kiln_mip over the core). kiln_mip is 125 um wide, under the
+# top's array, and as tall as its macros and its cells at half density
+# need. The core stops a row short of the south and north edges and four
+# sites short of the others, so that no rail or strap ends on the edge.
+set utilization_target   0.54
+set mip_width            124.956
+set mip_cell_density     0.50
+set scan_area_growth     1.25
+set core_margin          {0.216 0.270}
+
+# Keep-outs around macros, wider on the pin side
+set macro_halo           1.08
+set macro_pin_halo       2.16
+
+# ----------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------
+
+# Chains by clock, named by their scan_in and scan_out bits. Chains 14
+# and 15 of the top run through kiln_mip, whose own two chains are
+# wired to them in the RTL.
+set scan_ports(kiln_rmd) {clk {0 1 2 3 4 5 6 7 8 9 10 11 12 13} reg_clk {16}}
+set scan_ports(kiln_mip) {clk {0 1}}
+set scan_buffer          BUFx2_ASAP7_75t_R
+
+# ----------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------
+
+set target_density(kiln_rmd) 0.62
+set target_density(kiln_mip) 0.70
+set setup_margin             0.0

@@ -1,0 +1,921 @@
+// ----------------------------------------------------------------
+// kiln_sched.sv  Block sequencing, mode order and array issue
+// ----------------------------------------------------------------
+
+module kiln_sched
+  import kiln_pkg::ARR_FIFO_DEPTH;
+  import kiln_pkg::MIP_FIFO_DEPTH;
+  import kiln_pkg::CAND_BLOCKS;
+  import kiln_pkg::UP_LATENCY;
+  import kiln_pkg::RD_FIFO_DEPTH;
+(
+  input  logic         clk,
+  input  logic         rst_n,
+
+  // Block commands from kiln_ingest
+  input  logic         cmd_valid,
+  output logic         cmd_ready,
+  input  logic [66:0]  cmd_modes,
+  input  logic [31:0]  cmd_matrix,
+  input  logic [3:0]   cmd_x4,
+  input  logic [3:0]   cmd_y4,
+  input  logic [1:0]   cmd_size,
+  input  logic         cmd_last,
+  input  logic [7:0]   cmd_tag,
+  input  logic         cmd_buf,
+
+  // Reference gather
+  output logic         gs_valid,
+  input  logic         gs_busy,
+  output logic         gs_half,
+  output logic         gs_buf,
+  output logic [3:0]   gs_x4,
+  output logic [3:0]   gs_y4,
+  output logic [1:0]   gs_size,
+  input  logic         gd_valid,
+  input  logic         gd_half,
+
+  // Beat issue
+  output logic         is_beat,
+  output logic         is_planar,
+  output logic [6:0]   is_mode,
+  output logic [1:0]   is_size,
+  output logic         is_half,
+  output logic [4:0]   is_row,
+  output logic [4:0]   is_x0,
+  output logic         is_first,
+  output logic         is_ext_buf,
+  output logic         is_dc,
+  output logic         is_dc_half,
+  output logic         is_mx,
+  output logic [7:0]   is_mx_addr,
+  output logic         is_mx_buf,
+  output logic [3:0]   is_mx_word,
+  output logic         is_mx_transposed,
+
+  // Mode descriptors and credits of kiln_satd
+  output logic         ds_valid,
+  input  logic         ds_ready,
+  output logic         ds_buf,
+  output logic [3:0]   ds_x4,
+  output logic [3:0]   ds_y4,
+  output logic [1:0]   ds_size,
+  output logic         ds_transposed,
+  output logic         ds_matrix,
+  output logic [6:0]   ds_mode,
+  output logic [7:0]   ds_tag,
+  output logic         ds_last_mode,
+  output logic         ds_last_block,
+  output logic         ds_empty,
+  input  logic         arr_pop,
+  input  logic         mip_pop,
+  input  logic         arr_push,
+  input  logic         mip_push,
+
+  // Reduced prediction queue of kiln_array
+  input  logic         rd_pending,
+  input  logic         rd_pending_last,
+  input  logic         rd_pending_buf,
+  input  logic [1:0]   rd_pending_size,
+  input  logic         rd_transposed,
+  output logic         rd_take,
+
+  // Upsampler drain
+  output logic         up_en,
+  output logic         up_buf,
+  output logic [6:0]   up_beat,
+
+  // Weights and matrix availability
+  input  logic         matrix_en,
+  input  logic         weights_ready,
+  input  logic         mip_ready,
+  input  logic         wb_full,
+  output logic         wb_take,
+  output logic         wt_we,
+
+  // Keep decisions, to kiln_sorter
+  output logic         kp_valid,
+  output logic         kp_keep,
+
+  input  logic         blk_sent
+);
+
+  // ----------------------------------------------------------------
+  // Block intake
+  // ----------------------------------------------------------------
+
+  // Mode order: planar, angular 2 to 66, DC, then matrix k. Bit 66 of the
+  // ordered mask is DC and bit 67 + k is matrix mode k. Matrix bits enter
+  // the mask only when the matrix picker issues the mode.
+  localparam int ORDER = 99;
+
+  logic              half_busy [2];
+  logic              gathered  [2];
+  logic              pick_done [2];
+  logic [ORDER-1:0]  block_mask [2];
+  logic [3:0]        block_x4 [2];
+  logic [3:0]        block_y4 [2];
+  logic [1:0]        block_size [2];
+  logic [7:0]        block_tag [2];
+  logic              block_buf [2];
+  logic              block_last [2];
+  logic [31:0]       block_request [2];
+  logic              matrix_done [2];
+  logic [15:0]       block_arr_beats [2];
+  logic [15:0]       block_mip_beats [2];
+
+  logic              accept_half;
+  logic [2:0]        outstanding;
+  logic              accept;
+  logic [ORDER-1:0]  ordered;
+  logic [31:0]       requested;
+  logic [5:0]        matrix_modes;
+
+  always_comb begin
+    case (cmd_size)
+      2'd0:    matrix_modes = 6'd32;
+      2'd1:    matrix_modes = 6'd16;
+      default: matrix_modes = 6'd12;
+    endcase
+    ordered[0]     = cmd_modes[0];
+    ordered[65:1]  = cmd_modes[66:2];
+    ordered[66]    = cmd_modes[1];
+    ordered[98:67] = 32'd0;
+    for (int k = 0; k < 32; k++)
+      requested[k] = cmd_matrix[k] && 6'(k) < matrix_modes;
+  end
+
+  assign accept    = cmd_valid && !half_busy[accept_half] && !gs_busy
+                  && outstanding < 3'(CAND_BLOCKS);
+  assign cmd_ready = accept;
+
+  assign gs_valid = accept;
+  assign gs_half  = accept_half;
+  assign gs_buf   = cmd_buf;
+  assign gs_x4    = cmd_x4;
+  assign gs_y4    = cmd_y4;
+  assign gs_size  = cmd_size;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      outstanding <= 3'd0;
+    else
+      outstanding <= outstanding + 3'(accept) - 3'(blk_sent);
+  end
+
+  // ----------------------------------------------------------------
+  // Mode picker
+  // ----------------------------------------------------------------
+
+  logic             pick_half;
+  logic             pick_active;
+  logic [ORDER-1:0] pick_mask;
+  logic [ORDER-1:0] pick_first_bit;
+  logic [ORDER-1:0] pick_rest;
+  logic [6:0]       pick_position;
+  logic             pick_regular;
+  logic             pick_matrix;
+  logic             pick_empty;
+  logic             pick_last;
+  logic             pick_known;
+  logic             matrix_allowed;
+  logic             pick_fire;
+  logic             beat_room;
+  logic             product_room;
+  logic [6:0]       pick_mode;
+  logic [8:0]       pick_beats;
+
+  assign matrix_allowed = matrix_en && weights_ready && mip_ready;
+  assign pick_active    = half_busy[pick_half] && gathered[pick_half] && !pick_done[pick_half];
+  assign pick_mask      = block_mask[pick_half];
+
+  // The last descriptor of a block is known once no mode remains and the
+  // matrix picker has decided every requested matrix mode.
+  always_comb begin
+    pick_first_bit = pick_mask & (~pick_mask + ORDER'(1));
+    pick_rest      = pick_mask & ~pick_first_bit;
+    pick_position  = 7'd0;
+    for (int p = ORDER - 1; p >= 0; p--) begin
+      if (pick_mask[p])
+        pick_position = 7'(p);
+    end
+
+    pick_regular = |pick_mask[66:0];
+    pick_matrix  = !pick_regular && |pick_mask[98:67];
+    pick_empty   = pick_mask == '0 && matrix_done[pick_half];
+    pick_last    = pick_rest == '0 && matrix_done[pick_half];
+    pick_known   = pick_empty || pick_rest != '0 || matrix_done[pick_half];
+
+    if (pick_position == 7'd0)
+      pick_mode = 7'd0;
+    else if (pick_position == 7'd66)
+      pick_mode = 7'd1;
+    else if (pick_position < 7'd66)
+      pick_mode = pick_position + 7'd1;
+    else
+      pick_mode = pick_position - 7'd67;
+
+    case (block_size[pick_half])
+      2'd0:    pick_beats = 9'd2;
+      2'd1:    pick_beats = 9'd8;
+      2'd2:    pick_beats = 9'd32;
+      default: pick_beats = 9'd128;
+    endcase
+  end
+
+  // ----------------------------------------------------------------
+  // Matrix picker
+  // ----------------------------------------------------------------
+
+  // Matrix modes are issued to the product engine in block order as soon
+  // as their block is gathered, well ahead of their descriptors. The
+  // matrix condition is sampled as each mode is issued, and a mode not
+  // issued is skipped.
+  logic        matrix_half;
+  logic        matrix_active;
+  logic [31:0] matrix_request;
+  logic [31:0] matrix_first_bit;
+  logic [4:0]  matrix_k;
+  logic        matrix_issue;
+  logic        matrix_skip;
+  logic        matrix_finish;
+
+  assign matrix_active  = half_busy[matrix_half] && gathered[matrix_half] && !matrix_done[matrix_half];
+  assign matrix_request = block_request[matrix_half];
+
+  always_comb begin
+    matrix_first_bit = matrix_request & (~matrix_request + 32'd1);
+    matrix_k         = 5'd0;
+    for (int k = 31; k >= 0; k--) begin
+      if (matrix_request[k])
+        matrix_k = 5'(k);
+    end
+  end
+
+  assign matrix_finish = matrix_active && matrix_request == 32'd0;
+  assign matrix_issue  = matrix_active && matrix_request != 32'd0 && matrix_allowed && product_room;
+  assign matrix_skip   = matrix_active && matrix_request != 32'd0 && !matrix_allowed;
+
+  // Descriptors wait in a short local queue, so that matrix products can
+  // start further ahead of SATD than its descriptor queue reaches. No beat
+  // of a mode is issued before its descriptor has been pushed.
+  localparam int LOCAL = 4;
+
+  logic [30:0] local_queue [LOCAL];
+  logic [2:0]  local_count;
+  logic [1:0]  local_write;
+  logic [1:0]  local_read;
+  logic        local_pop;
+  logic [5:0]  pick_seq;
+  logic [5:0]  sent_seq;
+
+  assign pick_fire = pick_active && local_count != 3'(LOCAL) && pick_known
+                  && (!pick_regular || beat_room);
+  assign local_pop = ds_valid && ds_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      local_count <= 3'd0;
+      local_write <= 2'd0;
+      local_read  <= 2'd0;
+      pick_seq    <= 6'd0;
+      sent_seq    <= 6'd0;
+    end else begin
+      local_count <= local_count + 3'(pick_fire) - 3'(local_pop);
+      if (pick_fire) begin
+        local_write <= local_write + 2'd1;
+        pick_seq    <= pick_seq + 6'd1;
+      end
+      if (local_pop) begin
+        local_read <= local_read + 2'd1;
+        sent_seq   <= sent_seq + 6'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pick_fire)
+      local_queue[local_write] <= {block_buf[pick_half], block_x4[pick_half], block_y4[pick_half],
+                                   block_size[pick_half],
+                                   pick_regular && pick_mode >= 7'd2 && pick_mode < 7'd34,
+                                   pick_matrix, pick_empty ? 7'd0 : pick_mode, block_tag[pick_half],
+                                   pick_empty || pick_last, block_last[pick_half], pick_empty};
+  end
+
+  assign ds_valid = local_count != 3'd0;
+  assign {ds_buf, ds_x4, ds_y4, ds_size, ds_transposed, ds_matrix, ds_mode, ds_tag,
+          ds_last_mode, ds_last_block, ds_empty} = local_queue[local_read];
+
+  // A mode picked as sequence number s has its descriptor in kiln_satd
+  // once s is behind sent_seq.
+  function automatic logic sent(input logic [5:0] sequence_number, input logic [5:0] sent_count);
+    logic [5:0] distance;
+    distance = sent_count - sequence_number;
+    return distance != 6'd0 && !distance[5];
+  endfunction
+
+  // ----------------------------------------------------------------
+  // Half bookkeeping and release
+  // ----------------------------------------------------------------
+
+  // Every read of a reference half, of its DC value and of its kiln_mip
+  // boundary ends before the beat it serves enters a SATD queue, so a half
+  // is released once all its block's beats have been pushed. Each queue
+  // receives the blocks in order, so its pushes are counted against the
+  // oldest block that still has beats to push there.
+  logic        arr_half;
+  logic        mip_half;
+  logic [15:0] arr_pushed;
+  logic [15:0] mip_pushed;
+  logic        arr_complete;
+  logic        mip_complete;
+  logic        arr_done [2];
+  logic        mip_done [2];
+  logic        release_half;
+  logic        oldest_complete;
+
+  assign arr_complete    = half_busy[arr_half] && pick_done[arr_half] && !arr_done[arr_half]
+                        && arr_pushed == block_arr_beats[arr_half];
+  assign mip_complete    = half_busy[mip_half] && pick_done[mip_half] && !mip_done[mip_half]
+                        && mip_pushed == block_mip_beats[mip_half];
+  assign oldest_complete = half_busy[release_half] && arr_done[release_half] && mip_done[release_half];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      accept_half  <= 1'b0;
+      pick_half    <= 1'b0;
+      matrix_half  <= 1'b0;
+      release_half <= 1'b0;
+      arr_half     <= 1'b0;
+      mip_half     <= 1'b0;
+      arr_pushed   <= 16'd0;
+      mip_pushed   <= 16'd0;
+      for (int h = 0; h < 2; h++) begin
+        half_busy[h] <= 1'b0;
+        gathered[h]  <= 1'b0;
+        pick_done[h] <= 1'b0;
+        arr_done[h]  <= 1'b0;
+        mip_done[h]  <= 1'b0;
+      end
+    end else begin
+      if (accept) begin
+        half_busy[accept_half] <= 1'b1;
+        gathered[accept_half]  <= 1'b0;
+        pick_done[accept_half] <= 1'b0;
+        arr_done[accept_half]  <= 1'b0;
+        mip_done[accept_half]  <= 1'b0;
+        accept_half            <= !accept_half;
+      end
+      if (gd_valid)
+        gathered[gd_half] <= 1'b1;
+      if (pick_fire && (pick_empty || pick_last)) begin
+        pick_done[pick_half] <= 1'b1;
+        pick_half            <= !pick_half;
+      end
+      if (matrix_finish)
+        matrix_half <= !matrix_half;
+
+      if (arr_complete) begin
+        arr_done[arr_half] <= 1'b1;
+        arr_half           <= !arr_half;
+        arr_pushed         <= 16'(arr_push);
+      end else begin
+        arr_pushed <= arr_pushed + 16'(arr_push);
+      end
+      if (mip_complete) begin
+        mip_done[mip_half] <= 1'b1;
+        mip_half           <= !mip_half;
+        mip_pushed         <= 16'(mip_push);
+      end else begin
+        mip_pushed <= mip_pushed + 16'(mip_push);
+      end
+
+      if (oldest_complete) begin
+        half_busy[release_half] <= 1'b0;
+        release_half            <= !release_half;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      block_x4[accept_half]   <= cmd_x4;
+      block_y4[accept_half]   <= cmd_y4;
+      block_size[accept_half] <= cmd_size;
+      block_tag[accept_half]  <= cmd_tag;
+      block_buf[accept_half]  <= cmd_buf;
+      block_last[accept_half] <= cmd_last;
+    end
+    for (int h = 0; h < 2; h++) begin
+      if (accept && accept_half == 1'(h)) begin
+        block_mask[h]    <= ordered;
+        block_request[h] <= requested;
+        matrix_done[h]   <= 1'b0;
+        block_arr_beats[h] <= 16'd0;
+        block_mip_beats[h] <= 16'd0;
+      end else begin
+        if (pick_fire && pick_half == 1'(h)) begin
+          if (matrix_issue && matrix_half == 1'(h))
+            block_mask[h] <= pick_rest | {pick_rest[98:67] | matrix_first_bit, 67'd0};
+          else
+            block_mask[h] <= pick_rest;
+          if (pick_regular)
+            block_arr_beats[h] <= block_arr_beats[h] + 16'(pick_beats);
+          if (pick_matrix)
+            block_mip_beats[h] <= block_mip_beats[h] + 16'(pick_beats);
+        end else if (matrix_issue && matrix_half == 1'(h)) begin
+          block_mask[h] <= block_mask[h] | {matrix_first_bit, 67'd0};
+        end
+        if ((matrix_issue || matrix_skip) && matrix_half == 1'(h))
+          block_request[h] <= matrix_request & ~matrix_first_bit;
+        if (matrix_finish && matrix_half == 1'(h))
+          matrix_done[h] <= 1'b1;
+      end
+    end
+  end
+
+  // ----------------------------------------------------------------
+  // Mode queues
+  // ----------------------------------------------------------------
+
+  localparam int QUEUE = 4;
+
+  // Regular modes: sequence, DC flag, planar flag, mode, half, size
+  logic [17:0] beat_queue [QUEUE];
+  logic [2:0]  beat_count;
+  logic [1:0]  beat_write;
+  logic [1:0]  beat_read;
+  logic        beat_pop;
+
+  // Matrix modes: k, half, size
+  logic [7:0]  product_queue [QUEUE];
+  logic [2:0]  product_count;
+  logic [1:0]  product_write;
+  logic [1:0]  product_read;
+  logic        product_pop;
+
+  logic        beat_push;
+  logic        product_push;
+
+  assign beat_room    = beat_count != 3'(QUEUE);
+  assign product_room = product_count != 3'(QUEUE);
+  assign beat_push    = pick_fire && pick_regular;
+  assign product_push = matrix_issue;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat_count    <= 3'd0;
+      beat_write    <= 2'd0;
+      beat_read     <= 2'd0;
+      product_count <= 3'd0;
+      product_write <= 2'd0;
+      product_read  <= 2'd0;
+    end else begin
+      beat_count    <= beat_count + 3'(beat_push) - 3'(beat_pop);
+      product_count <= product_count + 3'(product_push) - 3'(product_pop);
+      if (beat_push)
+        beat_write <= beat_write + 2'd1;
+      if (beat_pop)
+        beat_read <= beat_read + 2'd1;
+      if (product_push)
+        product_write <= product_write + 2'd1;
+      if (product_pop)
+        product_read <= product_read + 2'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (beat_push)
+      beat_queue[beat_write] <= {pick_seq, pick_mode == 7'd1, pick_mode == 7'd0, pick_mode,
+                                 pick_half, block_size[pick_half]};
+    if (product_push)
+      product_queue[product_write] <= {matrix_k, matrix_half, block_size[matrix_half]};
+  end
+
+  // ----------------------------------------------------------------
+  // Beat engine
+  // ----------------------------------------------------------------
+
+  logic        beat_valid;
+  logic        beat_dc;
+  logic        beat_planar;
+  logic [6:0]  beat_mode;
+  logic        beat_half;
+  logic [1:0]  beat_size;
+  logic [7:0]  beat_index;
+  logic [7:0]  beat_last_index;
+  logic        beat_last;
+  logic [4:0]  arr_credit;
+  logic        arr_space;
+  logic        issue_regular;
+  logic        issue_dc;
+  logic        ext_buf;
+  logic        product_issue;
+  logic [4:0]  next_row;
+  logic [4:0]  next_x0;
+
+  logic        beat_sent;
+
+  assign beat_valid  = beat_count != 3'd0;
+  assign beat_sent   = beat_index != 8'd0 || sent(beat_queue[beat_read][17:12], sent_seq);
+  assign beat_dc     = beat_queue[beat_read][11];
+  assign beat_planar = beat_queue[beat_read][10];
+  assign beat_mode   = beat_queue[beat_read][9:3];
+  assign beat_half   = beat_queue[beat_read][2];
+  assign beat_size   = beat_queue[beat_read][1:0];
+
+  always_comb begin
+    case (beat_size)
+      2'd0:    beat_last_index = 8'd1;
+      2'd1:    beat_last_index = 8'd7;
+      2'd2:    beat_last_index = 8'd31;
+      default: beat_last_index = 8'd127;
+    endcase
+    case (beat_size)
+      2'd0: begin
+        next_row = {3'd0, beat_index[0], 1'b0};
+        next_x0  = 5'd0;
+      end
+      2'd1: begin
+        next_row = {2'd0, beat_index[2:0]};
+        next_x0  = 5'd0;
+      end
+      2'd2: begin
+        next_row = {1'b0, beat_index[4], beat_index[2:0]};
+        next_x0  = {1'b0, beat_index[3], 3'd0};
+      end
+      default: begin
+        next_row = {beat_index[6:5], beat_index[2:0]};
+        next_x0  = {beat_index[4:3], 3'd0};
+      end
+    endcase
+  end
+
+  assign beat_last     = beat_index == beat_last_index;
+  assign arr_space     = arr_credit != 5'(ARR_FIFO_DEPTH);
+  assign issue_dc      = beat_valid && beat_sent && beat_dc && arr_space;
+  assign issue_regular = beat_valid && beat_sent && !beat_dc && arr_space && !product_issue;
+  assign beat_pop      = (issue_dc || issue_regular) && beat_last;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat_index <= 8'd0;
+      arr_credit <= 5'd0;
+      ext_buf    <= 1'b0;
+    end else begin
+      if (issue_dc || issue_regular)
+        beat_index <= beat_last ? 8'd0 : beat_index + 8'd1;
+      if (issue_regular && beat_index == 8'd0)
+        ext_buf <= !ext_buf;
+      arr_credit <= arr_credit + 5'(issue_dc || issue_regular) - 5'(arr_pop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      is_beat <= 1'b0;
+      is_dc   <= 1'b0;
+    end else begin
+      is_beat <= issue_regular;
+      is_dc   <= issue_dc;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue_regular) begin
+      is_planar  <= beat_planar;
+      is_mode    <= beat_mode;
+      is_row     <= next_row;
+      is_x0      <= next_x0;
+      is_first   <= beat_index == 8'd0;
+      is_ext_buf <= beat_index == 8'd0 ? !ext_buf : ext_buf;
+    end
+    if (issue_dc)
+      is_dc_half <= beat_half;
+  end
+
+  // ----------------------------------------------------------------
+  // Product engine
+  // ----------------------------------------------------------------
+
+  // Words are issued against credits of the reduced prediction queue, so
+  // a product may pause between words.
+  logic        product_valid;
+  logic [4:0]  product_k;
+  logic        product_half;
+  logic [1:0]  product_size;
+  logic        product_active;
+  logic [3:0]  product_word;
+  logic [3:0]  product_last_word;
+  logic        product_buf;
+  logic        product_policy;
+  logic        product_transposed;
+  logic [3:0]  product_matrix;
+  logic [7:0]  product_addr;
+  logic [3:0]  issue_word;
+  logic        product_first;
+  logic [4:0]  rd_credit;
+  logic        wt_we_q;
+
+  assign product_valid = product_count != 3'd0;
+  assign product_k     = product_queue[product_read][7:3];
+  assign product_half  = product_queue[product_read][2];
+  assign product_size  = product_queue[product_read][1:0];
+
+  // While its own block or an older one still has regular beats to issue,
+  // a product takes an array cycle only when the array queue holds enough
+  // beats to cover it, because SATD then needs every array cycle. The
+  // level leaves the eleven-cycle credit loop of the queue plus two beats
+  // in reserve. The older of the two live blocks is the one next released.
+  localparam int STEAL_LEVEL = 12;
+
+  logic beat_later;
+
+  assign beat_later     = beat_half != product_half && product_half == release_half;
+  assign product_policy = !beat_valid || beat_dc || beat_later
+                       || arr_credit >= 5'(STEAL_LEVEL);
+
+  assign product_issue = product_valid && rd_credit != 5'(RD_FIFO_DEPTH) && product_policy
+                      && (product_active || (!wb_full && !wt_we_q));
+  assign product_first = product_issue && !product_active;
+  assign issue_word    = product_active ? product_word : 4'd0;
+
+  always_comb begin
+    case (product_size)
+      2'd0: begin
+        product_last_word  = 4'd1;
+        product_transposed = product_k >= 5'd16;
+        product_matrix     = 4'(product_k >= 5'd16 ? product_k - 5'd16 : product_k);
+        product_addr       = {3'd0, product_matrix, issue_word[0]};
+      end
+      2'd1: begin
+        product_last_word  = 4'd3;
+        product_transposed = product_k >= 5'd8;
+        product_matrix     = 4'(product_k >= 5'd8 ? product_k - 5'd8 : product_k);
+        product_addr       = 8'd32 + {3'd0, product_matrix[2:0], issue_word[1:0]};
+      end
+      default: begin
+        product_last_word  = 4'd15;
+        product_transposed = product_k >= 5'd6;
+        product_matrix     = 4'(product_k >= 5'd6 ? product_k - 5'd6 : product_k);
+        product_addr       = 8'd64 + {product_matrix, issue_word};
+      end
+    endcase
+  end
+
+  assign product_pop = product_issue && issue_word == product_last_word;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      product_active <= 1'b0;
+      product_word   <= 4'd0;
+      product_buf    <= 1'b0;
+      rd_credit      <= 5'd0;
+    end else begin
+      if (product_pop) begin
+        product_active <= 1'b0;
+        product_word   <= 4'd0;
+        product_buf    <= !product_buf;
+      end else if (product_issue) begin
+        product_active <= 1'b1;
+        product_word   <= issue_word + 4'd1;
+      end
+      rd_credit <= rd_credit + 5'(product_issue) - 5'(rd_take);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      is_mx <= 1'b0;
+    else
+      is_mx <= product_issue;
+  end
+
+  // Regular beats and matrix words share is_size and is_half.
+  always_ff @(posedge clk) begin
+    if (product_issue) begin
+      is_size          <= product_size;
+      is_half          <= product_half;
+      is_mx_addr       <= product_addr;
+      is_mx_buf        <= product_buf;
+      is_mx_word       <= issue_word;
+      is_mx_transposed <= product_transposed;
+    end else if (issue_regular) begin
+      is_size <= beat_size;
+      is_half <= beat_half;
+    end
+  end
+
+  // ----------------------------------------------------------------
+  // Reduced buffers and drain engine
+  // ----------------------------------------------------------------
+
+  // A queued word enters its reduced buffer once the buffer's previous
+  // drain has been issued. kiln_mip stores a word one cycle after rd_we
+  // and reads a beat two cycles after the drain decision, so a buffer may
+  // be drained from the cycle of its last word and refilled from the cycle
+  // after its last drain decision.
+  typedef enum logic [1:0] {
+    BUFFER_FREE,
+    BUFFER_WRITING,
+    BUFFER_FULL,
+    BUFFER_DRAINING
+  } buffer_state_t;
+
+  buffer_state_t buffer_state [2];
+  logic [1:0]    buffer_size [2];
+  logic [4:0]    buffer_words [2];
+  logic          buffer_transposed [2];
+
+  logic       drain_buf;
+  logic [6:0] drain_beat;
+  logic [6:0] drain_last_beat;
+  logic [3:0] mip_credit;
+  logic       drain_issue;
+  logic       drain_last;
+  logic       drain_ready;
+  logic [4:0] drain_words;
+  logic [4:0] drain_need;
+
+  assign rd_take = rd_pending && (buffer_state[rd_pending_buf] == BUFFER_FREE
+                               || buffer_state[rd_pending_buf] == BUFFER_WRITING);
+
+  // A drain starts only after its mode's descriptor has reached kiln_satd.
+  logic [5:0] matrix_sent;
+  logic [5:0] drains_started;
+  logic       drain_sent;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      matrix_sent    <= 6'd0;
+      drains_started <= 6'd0;
+    end else begin
+      if (local_pop && ds_matrix && !ds_empty)
+        matrix_sent <= matrix_sent + 6'd1;
+      if (drain_issue && drain_beat == 7'd0)
+        drains_started <= drains_started + 6'd1;
+    end
+  end
+
+  assign drain_sent = drain_beat != 7'd0 || matrix_sent != drains_started;
+
+  // Words stored in the drained buffer, this cycle's write included,
+  // because kiln_mip stores a word before it reads for the beat.
+  assign drain_words = buffer_words[drain_buf] + 5'(rd_take && rd_pending_buf == drain_buf);
+
+  // A beat of a block that is not transposed needs the reduced rows of
+  // its own band of eight rows only, so a drain may overtake its product.
+  always_comb begin
+    case (buffer_size[drain_buf])
+      2'd0: begin
+        drain_last_beat = 7'd1;
+        drain_need      = 5'd1 + 5'(drain_beat[0]);
+      end
+      2'd1: begin
+        drain_last_beat = 7'd7;
+        drain_need      = 5'd1 + 5'(drain_beat[2:1]);
+      end
+      2'd2: begin
+        drain_last_beat = 7'd31;
+        drain_need      = drain_beat[4] ? 5'd16 : 5'd8;
+      end
+      default: begin
+        drain_last_beat = 7'd127;
+        drain_need      = {drain_beat[6:5], 2'b00} + 5'd4;
+      end
+    endcase
+    if (buffer_transposed[drain_buf])
+      drain_need = 5'd4 << buffer_size[drain_buf];
+    if (buffer_size[drain_buf] == 2'd0 && buffer_transposed[drain_buf])
+      drain_need = 5'd2;
+    if (buffer_size[drain_buf] == 2'd3 && buffer_transposed[drain_buf])
+      drain_need = 5'd16;
+    drain_ready = buffer_state[drain_buf] == BUFFER_FULL
+               || buffer_state[drain_buf] == BUFFER_DRAINING
+               || (buffer_state[drain_buf] == BUFFER_WRITING && drain_words >= drain_need);
+  end
+
+  assign drain_issue = drain_ready && mip_credit != 4'(MIP_FIFO_DEPTH) && drain_sent;
+  assign drain_last  = drain_beat == drain_last_beat;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      buffer_state[0] <= BUFFER_FREE;
+      buffer_state[1] <= BUFFER_FREE;
+      buffer_words[0] <= 5'd0;
+      buffer_words[1] <= 5'd0;
+      drain_buf       <= 1'b0;
+      drain_beat      <= 7'd0;
+      mip_credit      <= 4'd0;
+      up_en           <= 1'b0;
+    end else begin
+      if (rd_take) begin
+        buffer_state[rd_pending_buf] <= rd_pending_last ? BUFFER_FULL : BUFFER_WRITING;
+        buffer_words[rd_pending_buf] <= buffer_words[rd_pending_buf] + 5'd1;
+      end
+      if (drain_issue) begin
+        if (drain_last) begin
+          buffer_state[drain_buf] <= BUFFER_FREE;
+          buffer_words[drain_buf] <= 5'd0;
+          drain_buf               <= !drain_buf;
+          drain_beat              <= 7'd0;
+        end else begin
+          if (buffer_state[drain_buf] == BUFFER_FULL)
+            buffer_state[drain_buf] <= BUFFER_DRAINING;
+          drain_beat <= drain_beat + 7'd1;
+        end
+      end
+      up_en      <= drain_issue;
+      mip_credit <= mip_credit + 4'(drain_issue) - 4'(mip_pop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rd_take) begin
+      buffer_size[rd_pending_buf]       <= rd_pending_size;
+      buffer_transposed[rd_pending_buf] <= rd_transposed;
+    end
+    if (drain_issue) begin
+      up_buf  <= drain_buf;
+      up_beat <= drain_beat;
+    end
+  end
+
+  // ----------------------------------------------------------------
+  // Weight write slot
+  // ----------------------------------------------------------------
+
+  // The write takes a cycle in which no weight read can fall: no word is
+  // issued, and none issued in the last three cycles is still ahead of its
+  // read.
+  logic [2:0] matrix_recent;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      matrix_recent <= 3'd0;
+      wt_we_q       <= 1'b0;
+    end else begin
+      matrix_recent <= {matrix_recent[1:0], product_issue};
+      wt_we_q       <= wb_full && !wt_we_q && !product_issue && matrix_recent == 3'd0;
+    end
+  end
+
+  assign wt_we   = wt_we_q;
+  assign wb_take = wt_we_q;
+
+  // ----------------------------------------------------------------
+  // Keep decisions
+  // ----------------------------------------------------------------
+
+  // A record per matrix mode opens at its first weight read and closes
+  // five cycles after its last beat has left kiln_mip. It is kept only if
+  // kiln_mip stayed out of isolation and reset over that whole time.
+  localparam int RECORDS     = 16;
+  localparam int OPEN_DELAY  = 4;
+  localparam int CLOSE_DELAY = 1 + UP_LATENCY + 5;
+
+  logic [OPEN_DELAY-1:0]  open_line;
+  logic [CLOSE_DELAY-1:0] close_line;
+  logic [RECORDS-1:0]     record_live;
+  logic [RECORDS-1:0]     record_dropped;
+  logic [3:0]             open_pointer;
+  logic [3:0]             close_pointer;
+  logic                   record_open;
+  logic                   record_close;
+
+  assign record_open  = open_line[OPEN_DELAY-1];
+  assign record_close = close_line[CLOSE_DELAY-1];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      open_line      <= '0;
+      close_line     <= '0;
+      record_live    <= '0;
+      record_dropped <= '0;
+      open_pointer   <= 4'd0;
+      close_pointer  <= 4'd0;
+      kp_valid       <= 1'b0;
+      kp_keep        <= 1'b0;
+    end else begin
+      open_line  <= {open_line[OPEN_DELAY-2:0], product_first};
+      close_line <= {close_line[CLOSE_DELAY-2:0], drain_issue && drain_last};
+
+      for (int r = 0; r < RECORDS; r++) begin
+        if (record_live[r] && !mip_ready)
+          record_dropped[r] <= 1'b1;
+      end
+      if (record_open) begin
+        record_live[open_pointer]    <= 1'b1;
+        record_dropped[open_pointer] <= !mip_ready;
+        open_pointer                 <= open_pointer + 4'd1;
+      end
+      if (record_close) begin
+        record_live[close_pointer] <= 1'b0;
+        close_pointer              <= close_pointer + 4'd1;
+      end
+      kp_valid <= record_close;
+      kp_keep  <= record_close && !record_dropped[close_pointer] && mip_ready;
+    end
+  end
+
+endmodule

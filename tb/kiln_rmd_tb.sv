@@ -1,0 +1,1865 @@
+// ----------------------------------------------------------------
+// kiln_rmd_tb.sv  Self-checking top-level testbench of kiln_rmd
+// ----------------------------------------------------------------
+
+`timescale 1ns/1ps
+
+module kiln_rmd_tb;
+
+  import kiln_model::*;
+
+  // ----------------------------------------------------------------
+  // Design under test
+  // ----------------------------------------------------------------
+
+  logic         clk;
+  logic         rst_n;
+  logic         reg_clk;
+  logic         reg_rst_n;
+  logic         src_valid;
+  logic         src_ready;
+  logic [1:0]   src_type;
+  logic [159:0] src_data;
+  logic         cand_valid;
+  logic         cand_ready;
+  logic [63:0]  cand_data;
+  logic         reg_req;
+  logic         reg_we;
+  logic [3:0]   reg_addr;
+  logic [31:0]  reg_wdata;
+  logic         reg_ack;
+  logic [31:0]  reg_rdata;
+  logic         pwr_mip_iso_n;
+  logic         scan_en;
+  logic [16:0]  scan_in;
+  logic [16:0]  scan_out;
+
+  kiln_rmd dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .reg_clk       (reg_clk),
+    .reg_rst_n     (reg_rst_n),
+    .src_valid     (src_valid),
+    .src_ready     (src_ready),
+    .src_type      (src_type),
+    .src_data      (src_data),
+    .cand_valid    (cand_valid),
+    .cand_ready    (cand_ready),
+    .cand_data     (cand_data),
+    .reg_req       (reg_req),
+    .reg_we        (reg_we),
+    .reg_addr      (reg_addr),
+    .reg_wdata     (reg_wdata),
+    .reg_ack       (reg_ack),
+    .reg_rdata     (reg_rdata),
+    .pwr_mip_iso_n (pwr_mip_iso_n),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // ----------------------------------------------------------------
+  // Constants
+  // ----------------------------------------------------------------
+
+  localparam int BEAT_SOURCE  = 0;
+  localparam int BEAT_TOP     = 1;
+  localparam int BEAT_LEFT    = 2;
+  localparam int BEAT_COMMAND = 3;
+
+  localparam int MATRIX_OFF     = 0;
+  localparam int MATRIX_ON      = 1;
+  localparam int MATRIX_UNKNOWN = 2;
+
+  localparam logic [31:0] ID_VALUE = 32'h4b52_4d01;
+
+  // A register access that takes longer than this many reg_clk cycles,
+  // core reset excluded, is reported as a failure.
+  localparam int REG_ACCESS_BOUND = 40;
+
+  // Cycles allowed for a register write to reach the scheduler, and for
+  // the isolation synchronizer and in-flight keep decisions to settle
+  localparam int SETTLE_CYCLES = 24;
+
+  // ----------------------------------------------------------------
+  // Clocks and run control
+  // ----------------------------------------------------------------
+
+  real    clk_period = 1.0;
+  longint cycle      = 0;
+  int     errors     = 0;
+  string  test_name  = "workload";
+  int     seed       = 1;
+  longint limit_ns   = 2000000;
+
+  initial begin
+    clk = 1'b0;
+    void'($value$plusargs("period_ns=%f", clk_period));
+    forever #(clk_period / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    reg_clk = 1'b0;
+    #3.3;
+    forever #5.0 reg_clk = ~reg_clk;
+  end
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+  end
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= 12) begin
+      $display("ERROR at %0.1f ns (cycle %0d): %s", $realtime, cycle, message);
+    end
+  endfunction
+
+  task automatic finish_run();
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d errors", errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  // Watchdog
+  initial begin
+    #1;
+    while ($realtime < real'(limit_ns)) begin
+      #1000;
+      if (errors > 12) begin
+        $display("too many errors, stopping");
+        finish_run();
+      end
+    end
+    fail($sformatf("watchdog: run exceeded %0d ns (%0d beats, %0d commands, %0d blocks in flight, %0d finished)",
+                   limit_ns, beat_queue.size(), command_queue.size(), inflight.size(), finished.size()));
+    finish_run();
+  end
+
+  // ----------------------------------------------------------------
+  // Bench state
+  // ----------------------------------------------------------------
+
+  class block_entry;
+    logic [159:0] command;
+    kiln_result   result;
+    int           regular_count;
+    int           matrix_count;
+    longint       accept_cycle;
+    longint       done_cycle;
+    int           index;
+    logic [63:0]  records [3];
+
+    function automatic bit matrix_shown();
+      for (int r = 0; r < 3; r++) begin
+        if (records[r][10] && records[r][11]) begin
+          return 1;
+        end
+      end
+      return 0;
+    endfunction
+  endclass
+
+  typedef struct packed {
+    logic [1:0]   kind;
+    logic [159:0] data;
+  } beat_t;
+
+  beat_t       beat_queue    [$];
+  block_entry  command_queue [$];
+  block_entry  inflight      [$];
+  block_entry  finished      [$];
+  logic [63:0] seen          [3];
+  int          seen_count    = 0;
+  int          block_counter = 0;
+  int          tag_counter   = 0;
+
+  bit monitors_on        = 0;
+  bit verbose            = 0;
+  int src_gap_percent    = 0;
+  int cand_stall_percent = 0;
+  bit src_pause          = 0;
+  bit cand_hold          = 0;
+  longint last_record_cycle = 0;
+
+  // Register state as software knows it
+  bit     model_matrix_en = 0;
+  bit     model_ready     = 0;
+  bit     model_lost      = 1;
+  int     model_lambda    = 16;
+  int     model_address   = 0;
+  longint blocks_sent     = 0;
+
+  // Pin and reset state as driven
+  bit core_in_reset = 0;
+  bit reg_in_reset  = 0;
+  bit isolated      = 0;
+  bit reg_abort     = 0;
+  bit reg_busy      = 0;
+  int reg_worst     = 0;
+
+  kiln_weights weights;
+  kiln_weights next_weights;
+
+  // Matrix availability over time, as a list of changes
+  longint availability_time  [$];
+  int     availability_value [$];
+
+  function automatic void set_availability(int value);
+    availability_time.push_back(cycle);
+    availability_value.push_back(value);
+  endfunction
+
+  function automatic int availability_over(longint first, longint last);
+    int value = MATRIX_OFF;
+    for (int i = 0; i < availability_time.size(); i++) begin
+      if (availability_time[i] <= first) begin
+        value = availability_value[i];
+      end
+    end
+    for (int i = 0; i < availability_time.size(); i++) begin
+      if (availability_time[i] > first && availability_time[i] <= last && availability_value[i] != value) begin
+        return MATRIX_UNKNOWN;
+      end
+    end
+    return value;
+  endfunction
+
+  // ----------------------------------------------------------------
+  // Record decoding and checking
+  // ----------------------------------------------------------------
+
+  function automatic string describe(logic [63:0] record);
+    if (!record[10]) begin
+      return $sformatf("%016h (tag %0d rank %0d invalid)", record, record[7:0], record[9:8]);
+    end
+    return $sformatf("%016h (tag %0d rank %0d %s %0d cost %0d)", record, record[7:0], record[9:8],
+                     record[11] ? "matrix" : "mode", record[18:12], record[47:20]);
+  endfunction
+
+  function automatic string describe_block(block_entry entry);
+    return $sformatf("block %0d tag %0d size %0d at x4 %0d y4 %0d", entry.index, entry.command[117:110],
+                     4 << entry.command[108:107], entry.command[102:99], entry.command[106:103]);
+  endfunction
+
+  function automatic void report_mismatch(block_entry entry, logic [63:0] expected [3], string note);
+    fail($sformatf("%s: records differ from the model%s", describe_block(entry), note));
+    if (errors <= 12) begin
+      for (int r = 0; r < 3; r++) begin
+        $display("    rank %0d expected %s", r, describe(expected[r]));
+        $display("    rank %0d seen     %s", r, describe(seen[r]));
+      end
+    end
+  endfunction
+
+  // Accepts the records of any set of surviving matrix modes
+  function automatic void check_any_survivors(block_entry entry);
+    kiln_result result = entry.result;
+    logic [63:0] expected [3];
+    longint keys [3];
+    int     valid_count = 0;
+    bit     shown [99];
+    bit     bad = 0;
+    string  why = "";
+    for (int i = 0; i < 99; i++) begin
+      shown[i] = 0;
+    end
+    result.records('0, expected);
+    for (int r = 0; r < 3; r++) begin
+      logic [63:0] record = seen[r];
+      int mode = int'(record[18:12]);
+      int cost = int'(record[47:20]);
+      if (record[7:0] != expected[r][7:0] || record[9:8] != 2'(r) || record[57:48] != expected[r][57:48]
+          || record[63:58] != 0 || record[19] != 0) begin
+        bad = 1;
+        why = "header fields";
+      end else if (!record[10]) begin
+        if (record[47:10] != 0) begin
+          bad = 1;
+          why = "invalid entry with fields set";
+        end
+      end else begin
+        if (r != valid_count) begin
+          bad = 1;
+          why = "valid entry after an invalid one";
+        end
+        valid_count++;
+        if (record[11]) begin
+          if (mode >= 32 || result.matrix_cost[mode] < 0 || result.matrix_cost[mode] != cost) begin
+            bad = 1;
+            why = $sformatf("matrix mode %0d cost %0d, model %0d", mode, cost,
+                            (mode < 32) ? result.matrix_cost[mode] : -1);
+          end else if (shown[67 + mode]) begin
+            bad = 1;
+            why = "matrix mode repeated";
+          end else begin
+            shown[67 + mode] = 1;
+          end
+        end else begin
+          if (mode >= 67 || result.regular_cost[mode] < 0 || result.regular_cost[mode] != cost) begin
+            bad = 1;
+            why = $sformatf("mode %0d cost %0d, model %0d", mode, cost,
+                            (mode < 67) ? result.regular_cost[mode] : -1);
+          end else if (shown[mode]) begin
+            bad = 1;
+            why = "mode repeated";
+          end else begin
+            shown[mode] = 1;
+          end
+        end
+        keys[r] = rank_key(cost, record[11], mode);
+        if (r > 0 && keys[r] <= keys[r - 1]) begin
+          bad = 1;
+          why = "ranks out of order";
+        end
+      end
+    end
+    // Every regular mode survives
+    for (int m = 0; m < 67 && !bad; m++) begin
+      if (result.regular_cost[m] >= 0 && !shown[m]) begin
+        if (valid_count < 3 || rank_key(result.regular_cost[m], 0, m) < keys[2]) begin
+          bad = 1;
+          why = $sformatf("mode %0d missing from the ranking", m);
+        end
+      end
+    end
+    if (bad) begin
+      report_mismatch(entry, expected, $sformatf(" for every set of surviving matrix modes (%s); expected shows none kept", why));
+    end
+  endfunction
+
+  function automatic void check_block(block_entry entry);
+    logic [63:0] expected [3];
+    int state = availability_over(entry.accept_cycle, cycle);
+    if (state == MATRIX_UNKNOWN) begin
+      check_any_survivors(entry);
+      return;
+    end
+    entry.result.records((state == MATRIX_ON) ? '1 : '0, expected);
+    if (seen[0] !== expected[0] || seen[1] !== expected[1] || seen[2] !== expected[2]) begin
+      report_mismatch(entry, expected, (state == MATRIX_ON) ? " (matrix modes on)" : " (matrix modes off)");
+    end
+  endfunction
+
+  // ----------------------------------------------------------------
+  // Sample stream driver
+  // ----------------------------------------------------------------
+
+  initial begin
+    src_valid = 1'b0;
+    src_type  = '0;
+    src_data  = '0;
+  end
+
+  // Inputs change at the falling edge, so that flops behind a clock
+  // gate never see them at the rising edge that drove them.
+  bit src_take       = 0;
+  int beats_accepted = 0;
+  int beats_at_fall  = 0;
+
+  always @(posedge clk) begin
+    block_entry entry;
+    src_take <= !src_valid;
+    if (src_valid && src_ready) begin
+      beats_accepted++;
+      if (src_type == 2'(BEAT_COMMAND)) begin
+        if (command_queue.size() == 0) begin
+          fail("command accepted with none queued");
+        end else begin
+          entry = command_queue.pop_front();
+          entry.accept_cycle = cycle;
+          inflight.push_back(entry);
+        end
+      end
+      src_take <= 1;
+    end
+  end
+
+  always @(negedge clk) begin
+    beat_t beat;
+    cand_ready = !cand_hold && $urandom_range(99) >= cand_stall_percent;
+    if (src_take) begin
+      if (beat_queue.size() > 0 && !src_pause && $urandom_range(99) >= src_gap_percent) begin
+        beat = beat_queue.pop_front();
+        src_valid = 1'b1;
+        src_type  = beat.kind;
+        src_data  = beat.data;
+      end else begin
+        src_valid = 1'b0;
+        src_type  = 2'($urandom);
+        src_data  = {$urandom, $urandom, $urandom, $urandom, $urandom};
+      end
+    end
+  end
+
+  // ----------------------------------------------------------------
+  // Candidate monitor
+  // ----------------------------------------------------------------
+
+  logic        cand_pending = 0;
+  logic [63:0] cand_previous = '0;
+
+  initial begin
+    cand_ready = 1'b1;
+  end
+
+  always @(posedge clk) begin
+    block_entry entry;
+    if (!monitors_on) begin
+    end else if (core_in_reset) begin
+      if (cand_valid || src_ready) begin
+        fail($sformatf("core in reset but src_ready %0b cand_valid %0b", src_ready, cand_valid));
+      end
+    end else begin
+      if (cand_pending && (!cand_valid || cand_data != cand_previous)) begin
+        fail($sformatf("cand_valid or cand_data changed before acceptance (%s)", describe(cand_previous)));
+      end
+      if (cand_valid && cand_ready) begin
+        last_record_cycle = cycle;
+        if (inflight.size() == 0) begin
+          fail($sformatf("record with no block in flight: %s", describe(cand_data)));
+        end else begin
+          seen[seen_count] = cand_data;
+          seen_count++;
+          if (seen_count == 3) begin
+            entry = inflight.pop_front();
+            entry.done_cycle = cycle;
+            entry.records    = seen;
+            if (verbose) begin
+              $display("%s done at cycle %0d, accepted at %0d, %0d regular and %0d matrix modes", describe_block(entry),
+                       cycle, entry.accept_cycle, entry.regular_count, entry.matrix_count);
+            end
+            check_block(entry);
+            finished.push_back(entry);
+            blocks_sent++;
+            seen_count = 0;
+          end
+        end
+      end
+    end
+    cand_pending  <= cand_valid && !cand_ready && !core_in_reset;
+    cand_previous <= cand_data;
+  end
+
+
+
+  // ----------------------------------------------------------------
+  // Stimulus helpers
+  // ----------------------------------------------------------------
+
+  function automatic int noise(int span);
+    return int'($urandom_range(2 * span)) - span;
+  endfunction
+
+  function automatic int clip(int value);
+    return (value < 0) ? 0 : (value > 1023) ? 1023 : value;
+  endfunction
+
+  // Style 0 uniform noise, 1 smooth planes, 2 directional stripes, 3 flat
+  function automatic kiln_tile new_tile(int style);
+    kiln_tile tile    = new();
+    int       base    = $urandom_range(900, 100);
+    int       slope_u = noise(12);
+    int       slope_v = noise(12);
+    int       dx      = noise(7);
+    int       dy      = noise(7);
+    int       low     = $urandom_range(400);
+    int       high    = $urandom_range(1023, 600);
+    int       period  = $urandom_range(12, 3);
+    int       value;
+    for (int v = -1; v < 128; v++) begin
+      for (int u = -1; u < 128; u++) begin
+        if ((v == -1) || (u == -1) || (u < 64 && v < 64)) begin
+          case (style)
+            0:       value = $urandom_range(1023);
+            1:       value = clip(base + (slope_u * u) / 4 + (slope_v * v) / 4 + noise(10));
+            3:       value = base;
+            default: value = clip(((((u * dx + v * dy + 4096) / period) % 2) != 0 ? high : low) + noise(40));
+          endcase
+          if (v == -1) begin
+            tile.top[u + 1] = value;
+          end else if (u == -1) begin
+            tile.left[v + 1] = value;
+          end else begin
+            tile.source[v][u] = value;
+          end
+        end
+      end
+    end
+    tile.left[0] = tile.top[0];
+    return tile;
+  endfunction
+
+  // Weight values: style 0 full range, 1 moderate so matrix modes compete
+  function automatic void randomize_weights(kiln_weights target, int first, int count, int style);
+    for (int a = first; a < first + count; a++) begin
+      for (int j = 0; j < 32; j++) begin
+        target.weight[a][j] = (style == 0) ? int'($urandom_range(255)) - 128 : noise(14);
+      end
+    end
+  endfunction
+
+  function automatic logic [159:0] source_beat(kiln_tile tile, int k);
+    logic [159:0] beat;
+    for (int i = 0; i < 16; i++) begin
+      beat[10 * i +: 10] = 10'(tile.source[k / 4][16 * (k % 4) + i]);
+    end
+    return beat;
+  endfunction
+
+  function automatic logic [159:0] line_beat(kiln_tile tile, bit left, int j);
+    logic [159:0] beat;
+    for (int i = 0; i < 16; i++) begin
+      int index = 16 * j + i;
+      if (index > 128) begin
+        beat[10 * i +: 10] = 10'($urandom);
+      end else begin
+        beat[10 * i +: 10] = 10'(left ? tile.left[index] : tile.top[index]);
+      end
+    end
+    return beat;
+  endfunction
+
+  // Order 0 sources first, 1 neighbor lines first, 2 shuffled
+  function automatic void queue_tile(kiln_tile tile, int order);
+    beat_t beats [$];
+    beat_t lines [$];
+    for (int k = 0; k < 256; k++) begin
+      beats.push_back({2'(BEAT_SOURCE), source_beat(tile, k)});
+    end
+    for (int j = 0; j < 9; j++) begin
+      lines.push_back({2'(BEAT_TOP), line_beat(tile, 0, j)});
+      lines.push_back({2'(BEAT_LEFT), line_beat(tile, 1, j)});
+    end
+    case (order)
+      0: begin
+        beats = {beats, lines};
+      end
+      1: begin
+        beats = {lines, beats};
+      end
+      default: begin
+        // Random interleave that keeps the order within each type
+        beat_t merged [$];
+        while (beats.size() > 0 || lines.size() > 0) begin
+          if (lines.size() == 0 || (beats.size() > 0 && $urandom_range(274) >= 18)) begin
+            merged.push_back(beats.pop_front());
+          end else begin
+            merged.push_back(lines.pop_front());
+          end
+        end
+        beats = merged;
+      end
+    endcase
+    foreach (beats[i]) begin
+      beat_queue.push_back(beats[i]);
+    end
+  endfunction
+
+  function automatic block_entry queue_block(kiln_tile tile, int size_code, int x4, int y4,
+                                             logic [66:0] modes, logic [31:0] matrix, bit last);
+    block_entry entry = new();
+    logic [159:0] command = '0;
+    command[66:0]    = modes;
+    command[98:67]   = matrix;
+    command[102:99]  = 4'(x4);
+    command[106:103] = 4'(y4);
+    command[108:107] = 2'(size_code);
+    command[109]     = last;
+    command[117:110] = 8'(tag_counter);
+    tag_counter      = (tag_counter + 1) % 256;
+    entry.command    = command;
+    entry.index      = block_counter++;
+    entry.result     = new(tile, weights, command, model_lambda, 1'b1);
+    entry.regular_count = $countones(modes);
+    entry.matrix_count  = 0;
+    for (int k = 0; k < matrix_modes(4 << size_code); k++) begin
+      entry.matrix_count += int'(matrix[k]);
+    end
+    beat_queue.push_back({2'(BEAT_COMMAND), command});
+    command_queue.push_back(entry);
+    return entry;
+  endfunction
+
+  function automatic logic [66:0] mode_mask(int list [$]);
+    logic [66:0] mask = '0;
+    foreach (list[i]) begin
+      mask[list[i]] = 1'b1;
+    end
+    return mask;
+  endfunction
+
+  function automatic logic [31:0] matrix_mask(int list [$]);
+    logic [31:0] mask = '0;
+    foreach (list[i]) begin
+      mask[list[i]] = 1'b1;
+    end
+    return mask;
+  endfunction
+
+  function automatic logic [66:0] random_angular(int count);
+    logic [66:0] mask = '0;
+    while ($countones(mask) < count) begin
+      mask[$urandom_range(66, 2)] = 1'b1;
+    end
+    return mask;
+  endfunction
+
+  function automatic logic [31:0] random_matrix(int size_code, int count);
+    logic [31:0] mask = '0;
+    int total = matrix_modes(4 << size_code);
+    while ($countones(mask) < count && $countones(mask) < total) begin
+      mask[$urandom_range(total - 1)] = 1'b1;
+    end
+    return mask;
+  endfunction
+
+  function automatic int random_position(int size_code);
+    int step = 1 << size_code;
+    return step * $urandom_range(16 / step - 1);
+  endfunction
+
+  // Cycles per mode from block completion times, skipping the fill
+  function automatic real cycles_per_mode(block_entry list [$], int skip);
+    longint modes = 0;
+    if (list.size() <= skip + 1) begin
+      return 0.0;
+    end
+    for (int i = skip + 1; i < list.size(); i++) begin
+      modes += list[i].regular_count + list[i].matrix_count;
+    end
+    return real'(list[list.size() - 1].done_cycle - list[skip].done_cycle) / real'(modes);
+  endfunction
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_idle(int limit = 400000);
+    int waited = 0;
+    while (beat_queue.size() > 0 || command_queue.size() > 0 || inflight.size() > 0 || src_valid) begin
+      @(posedge clk);
+      waited++;
+      if (inflight.size() > 0) begin
+        if (cycle - last_record_cycle > 60000 && cycle - inflight[0].accept_cycle > 60000) begin
+          fail($sformatf("no record for 60000 cycles with %0d blocks in flight, oldest %s", inflight.size(),
+                         describe_block(inflight[0])));
+          finish_run();
+        end
+      end
+      if (waited > limit) begin
+        fail($sformatf("stream not drained after %0d cycles (%0d beats, %0d commands, %0d blocks left)",
+                       limit, beat_queue.size(), command_queue.size(), inflight.size()));
+        finish_run();
+      end
+    end
+    wait_cycles(4);
+  endtask
+
+  // ----------------------------------------------------------------
+  // Register port
+  // ----------------------------------------------------------------
+
+  initial begin
+    reg_req   = 1'b0;
+    reg_we    = 1'b0;
+    reg_addr  = '0;
+    reg_wdata = '0;
+  end
+
+  // Inputs change 1 ns after the edge: tasks resume in a different
+  // scheduling region from the design's flops, so a non-blocking drive
+  // at the edge could be seen a cycle early.
+  task automatic drive_request(bit request, bit write, int address, logic [31:0] data);
+    #1;
+    reg_req   = request;
+    reg_we    = write;
+    reg_addr  = 4'(address);
+    reg_wdata = data;
+  endtask
+
+  // One process runs every access, so that the callers stay small
+  typedef struct {
+    bit          write;
+    int          address;
+    logic [31:0] data;
+  } reg_request_t;
+
+  reg_request_t reg_requests [$];
+  logic [31:0]  reg_results  [int];
+  bit           reg_done     [int];
+  int           reg_issued    = 0;
+  int           reg_completed = 0;
+
+  initial begin
+    reg_request_t request;
+    logic [31:0]  read_data;
+    bit           done;
+    int           waited;
+    forever begin
+      while (reg_requests.size() == 0) begin
+        @(posedge reg_clk);
+      end
+      request   = reg_requests[0];
+      done      = 0;
+      read_data = '0;
+      while (reg_busy) begin
+        @(posedge reg_clk);
+      end
+      reg_busy = 1;
+      @(posedge reg_clk);
+      drive_request(1'b1, request.write, request.address, request.data);
+      waited = 0;
+      do begin
+        @(posedge reg_clk);
+        if (!core_in_reset) begin
+          waited++;
+        end
+        if (waited > REG_ACCESS_BOUND) begin
+          fail($sformatf("register %s of index %0d not acknowledged within %0d reg_clk cycles",
+                         request.write ? "write" : "read", request.address, REG_ACCESS_BOUND));
+          finish_run();
+        end
+      end while (!reg_ack && !reg_abort);
+      if (reg_abort) begin
+        reg_req = 1'b0;
+      end else begin
+        if (waited > reg_worst) begin
+          reg_worst = waited;
+        end
+        read_data = reg_rdata;
+        drive_request(1'b0, request.write, request.address, request.data);
+        waited = 0;
+        do begin
+          @(posedge reg_clk);
+          waited++;
+          if (waited > REG_ACCESS_BOUND) begin
+            fail("reg_ack not lowered after reg_req fell");
+            finish_run();
+          end
+        end while (reg_ack && !reg_abort);
+        done = 1;
+      end
+      reg_busy = 0;
+      reg_results[reg_completed + 1] = read_data;
+      reg_done[reg_completed + 1]    = done;
+      void'(reg_requests.pop_front());
+      reg_completed++;
+    end
+  end
+
+  // done is 0 when a register reset aborted the access
+  task automatic reg_access(input bit write, input int address, input logic [31:0] data,
+                            output logic [31:0] read_data, output bit done);
+    int ticket;
+    reg_requests.push_back('{write, address, data});
+    reg_issued++;
+    ticket = reg_issued;
+    while (reg_completed < ticket) begin
+      @(posedge reg_clk);
+    end
+    read_data = reg_results[ticket];
+    done      = reg_done[ticket];
+  endtask
+
+  task automatic reg_write(int address, logic [31:0] data);
+    logic [31:0] unused;
+    bit done;
+    reg_access(1, address, data, unused, done);
+  endtask
+
+  task automatic reg_read(int address, output logic [31:0] data);
+    bit done;
+    reg_access(0, address, '0, data, done);
+  endtask
+
+  task automatic read_check(int address, logic [31:0] expected, logic [31:0] mask, string what);
+    logic [31:0] data;
+    reg_read(address, data);
+    if ((data & mask) !== (expected & mask)) begin
+      fail($sformatf("%s: register %0d read %08h, expected %08h under mask %08h", what, address, data,
+                     expected, mask));
+    end
+  endtask
+
+  // reg_ack must only rise for a request and stay low in either reset
+  logic reg_ack_previous = 0;
+  always @(posedge reg_clk) begin
+    if (monitors_on && reg_ack && !reg_ack_previous && !reg_req && !reg_in_reset) begin
+      fail($sformatf("reg_ack rose with no request (req %0b we %0b addr %0d)", reg_req, reg_we, reg_addr));
+    end
+    if (monitors_on && reg_in_reset && reg_ack) begin
+      fail("reg_ack high in register reset");
+    end
+    reg_ack_previous <= reg_ack;
+  end
+
+  function automatic bit mip_in_reset();
+    return isolated || core_in_reset;
+  endfunction
+
+  function automatic int expected_availability();
+    return (model_matrix_en && model_ready && !mip_in_reset()) ? MATRIX_ON : MATRIX_OFF;
+  endfunction
+
+  task automatic write_control(bit matrix_en, bit ready);
+    set_availability(MATRIX_UNKNOWN);
+    reg_write(1, {30'b0, ready, matrix_en});
+    model_matrix_en = matrix_en;
+    model_ready     = ready && !model_lost && !mip_in_reset();
+    wait_cycles(SETTLE_CYCLES);
+    set_availability(expected_availability());
+    read_check(1, {30'b0, model_ready, model_matrix_en}, 32'h3, "CONTROL after write");
+  endtask
+
+  task automatic clear_lost();
+    reg_write(2, 32'h1);
+    model_lost = mip_in_reset();
+  endtask
+
+  // Writes count words from first; the model copy follows only effective writes
+  task automatic load_words(kiln_weights source, int first, int count);
+    logic [255:0] word;
+    reg_write(4, 32'(first));
+    model_address = first;
+    for (int a = first; a < first + count; a++) begin
+      word = source.word(a);
+      for (int part = 0; part < 8; part++) begin
+        reg_write(5, word[32 * part +: 32]);
+      end
+      if (mip_in_reset()) begin
+        model_lost = 1;
+      end else if (a < 192) begin
+        weights.weight[a] = source.weight[a];
+      end
+      model_address = (a + 1) % 256;
+    end
+  endtask
+
+  // Clear, load and set ready, as software does after power-up
+  task automatic enable_matrix(int first [$], int count [$]);
+    clear_lost();
+    foreach (first[i]) begin
+      load_words(next_weights, first[i], count[i]);
+    end
+    write_control(1, 1);
+    if (!model_ready) begin
+      fail("WEIGHTS_READY did not set after a load");
+    end
+  endtask
+
+  // ----------------------------------------------------------------
+  // Resets and isolation
+  // ----------------------------------------------------------------
+
+  task automatic flush_bench();
+    beat_queue.delete();
+    command_queue.delete();
+    inflight.delete();
+    seen_count = 0;
+    src_valid  = 1'b0;
+  endtask
+
+  // Pin falls after a clk edge; the core must be in reset from the
+  // third edge on, so candidate records must hold until then.
+  task automatic core_reset_assert();
+    @(posedge clk);
+    #(clk_period * 0.3);
+    rst_n = 1'b0;
+    beats_at_fall = beats_accepted;
+    repeat (3) @(posedge clk);
+    #(clk_period * 0.2);
+    core_in_reset = 1;
+    flush_bench();
+    model_matrix_en = 0;
+    model_ready     = 0;
+    model_lost      = 1;
+    model_lambda    = 16;
+    model_address   = 0;
+    blocks_sent     = 0;
+    set_availability(MATRIX_OFF);
+  endtask
+
+  // The release needs three edges; keep checking the ports until then
+  task automatic core_reset_release();
+    @(posedge clk);
+    #(clk_period * 0.3);
+    rst_n = 1'b1;
+    repeat (2) @(posedge clk);
+    #(clk_period * 0.1);
+    core_in_reset = 0;
+    last_record_cycle = cycle;
+  endtask
+
+  task automatic reg_reset_assert();
+    @(posedge reg_clk);
+    #1.7;
+    reg_rst_n = 1'b0;
+    repeat (3) @(posedge reg_clk);
+    #0.5;
+    reg_abort    = 1;
+    reg_in_reset = 1;
+    @(posedge reg_clk);
+    #0.5;
+    reg_abort = 0;
+  endtask
+
+  task automatic reg_reset_release();
+    @(posedge reg_clk);
+    #1.7;
+    reg_rst_n = 1'b1;
+    repeat (2) @(posedge reg_clk);
+    #0.5;
+    reg_in_reset = 0;
+  endtask
+
+  task automatic set_isolation(bit low);
+    #(clk_period * 0.37);
+    pwr_mip_iso_n = !low;
+    if (low) begin
+      set_availability(MATRIX_UNKNOWN);
+      isolated    = 1;
+      model_lost  = 1;
+      model_ready = 0;
+      fork
+        begin
+          wait_cycles(SETTLE_CYCLES);
+          if (isolated) begin
+            set_availability(MATRIX_OFF);
+          end
+        end
+      join_none
+    end else begin
+      isolated = 0;
+    end
+  endtask
+
+  task automatic startup();
+    rst_n         = 1'b0;
+    reg_rst_n     = 1'b0;
+    pwr_mip_iso_n = 1'b1;
+    scan_en       = 1'b0;
+    scan_in       = '0;
+    core_in_reset = 0;
+    reg_in_reset  = 0;
+    weights       = new();
+    next_weights  = new();
+    set_availability(MATRIX_OFF);
+    repeat (4) @(posedge reg_clk);
+    #1.7;
+    reg_rst_n = 1'b1;
+    @(posedge clk);
+    #(clk_period * 0.3);
+    rst_n = 1'b1;
+    repeat (3) @(posedge clk);
+    monitors_on = 1;
+    repeat (5) @(posedge clk);
+  endtask
+
+  // ----------------------------------------------------------------
+  // Workload: sustained 16x16 phase, then the all-matrix 4x4 peak
+  // ----------------------------------------------------------------
+
+  function automatic logic [66:0] realistic_modes();
+    logic [66:0] modes = '0;
+    int centre;
+    modes[0] = 1'b1;
+    modes[1] = 1'b1;
+    for (int m = 2; m <= 66; m += 4) begin
+      modes[m] = 1'b1;
+    end
+    for (int i = 0; i < 2; i++) begin
+      centre = 4 * $urandom_range(16) + 2;
+      for (int d = -2; d <= 2; d++) begin
+        if (centre + d >= 2 && centre + d <= 66) begin
+          modes[centre + d] = 1'b1;
+        end
+      end
+    end
+    return modes;
+  endfunction
+
+  task automatic test_workload();
+    kiln_tile   tile;
+    block_entry sustained [$];
+    block_entry peak [$];
+    int         blocks_16 = 20;
+    int         blocks_4  = 40;
+    real        rate;
+    real        peak_rate;
+    void'($value$plusargs("blocks=%d", blocks_16));
+    limit_ns = 400000;
+
+    randomize_weights(next_weights, 0, 32, 1);
+    randomize_weights(next_weights, 64, 96, 0);
+    tile = new_tile(2);
+    queue_tile(tile, 0);
+    enable_matrix('{0, 64}, '{32, 96});
+
+    // Sustained phase
+    for (int b = 0; b < blocks_16; b++) begin
+      int in_tile = b % 16;
+      if (b > 0 && in_tile == 0) begin
+        tile = new_tile(1 + b / 16 % 2);
+        queue_tile(tile, 0);
+      end
+      sustained.push_back(queue_block(tile, 2, 4 * (in_tile % 4), 4 * (in_tile / 4), realistic_modes(), '1,
+                                      in_tile == 15 || b == blocks_16 - 1));
+    end
+
+    // Peak phase, queued behind so that no idle cycle separates them
+    tile = new_tile(0);
+    queue_tile(tile, 0);
+    for (int b = 0; b < blocks_4; b++) begin
+      peak.push_back(queue_block(tile, 0, b % 16, b / 16, '0, '1, b == blocks_4 - 1));
+    end
+
+    wait_idle();
+    rate = cycles_per_mode(sustained, 2);
+    $display("sustained phase: %0d blocks of 16x16, %0d modes each on average", sustained.size(),
+             (sustained[1].regular_count + sustained[1].matrix_count));
+    $display("FIGURE cycles_per_mode %0.3f", rate);
+    peak_rate = cycles_per_mode(peak, 3);
+    $display("FIGURE peak_start_ns %0.1f", real'(peak[3].done_cycle) * clk_period);
+    $display("FIGURE peak_end_ns %0.1f", real'(peak[peak.size() - 4].done_cycle) * clk_period);
+    $display("FIGURE cycles_per_mode_peak %0.3f", peak_rate);
+    if (peak_rate != 2.0) begin
+      fail($sformatf("all-matrix 4x4 phase ran at %0.3f cycles per mode, the specification states 2", peak_rate));
+    end
+    if (rate > 32.0) begin
+      $display("note: sustained rate above the specification's 32 cycles per mode");
+    end
+    read_check(6, 32'(blocks_sent), '1, "BLOCKS after the workload");
+  endtask
+
+  // ----------------------------------------------------------------
+  // Every block size
+  // ----------------------------------------------------------------
+
+  task automatic test_sizes();
+    kiln_tile   tile;
+    block_entry rate_blocks [$];
+    real        rate_4;
+    real        rate_8;
+    limit_ns = 600000;
+
+    randomize_weights(next_weights, 0, 32, 1);
+    randomize_weights(next_weights, 32, 32, 1);
+    randomize_weights(next_weights, 64, 32, 1);
+    tile = new_tile(2);
+    queue_tile(tile, 2);
+    enable_matrix('{0, 32, 64}, '{32, 32, 32});
+
+    // Every regular mode in threes, every matrix mode in threes
+    for (int size_code = 0; size_code < 4; size_code++) begin
+      int count = matrix_modes(4 << size_code);
+      for (int m = 0; m < 67; m += 3) begin
+        int list [$] = '{m};
+        if (m + 1 < 67) list.push_back(m + 1);
+        if (m + 2 < 67) list.push_back(m + 2);
+        void'(queue_block(tile, size_code, random_position(size_code), random_position(size_code),
+                          mode_mask(list), '0, 0));
+      end
+      for (int k = 0; k < count; k += 3) begin
+        logic [31:0] mask = '0;
+        for (int j = k; j < k + 3 && j < count; j++) begin
+          // Class 2 loads only matrices 0 and 1
+          if (size_code < 2 || j % 6 < 2) begin
+            mask[j] = 1'b1;
+          end
+        end
+        if (mask == 0) begin
+          mask[(size_code < 2) ? k : 0] = 1'b1;
+        end
+        void'(queue_block(tile, size_code, random_position(size_code), random_position(size_code),
+                          '0, mask, 0));
+      end
+    end
+
+    // Corner and edge positions, modes 40 and 50 on 4x4
+    void'(queue_block(tile, 0, 0, 0, mode_mask('{40, 50}), '0, 0));
+    void'(queue_block(tile, 0, 15, 0, mode_mask('{40, 50, 18}), '0, 0));
+    void'(queue_block(tile, 0, 0, 15, mode_mask('{40, 50, 34}), '0, 0));
+    void'(queue_block(tile, 0, 15, 15, mode_mask('{40, 50, 66}), '0, 0));
+    void'(queue_block(tile, 3, 8, 8, mode_mask('{2, 34, 66}), '0, 0));
+    void'(queue_block(tile, 3, 0, 0, mode_mask('{0, 19, 49}), '0, 0));
+    void'(queue_block(tile, 2, 12, 0, mode_mask('{0, 1, 2}), 32'h41, 0));
+
+    // Rate of 4x4 and 8x8 blocks with long mode lists
+    for (int b = 0; b < 10; b++) begin
+      rate_blocks.push_back(queue_block(tile, 0, $urandom_range(15), $urandom_range(15),
+                                        mode_mask('{0, 1, 40, 50}) | random_angular(20), random_matrix(0, 6), 0));
+    end
+    wait_idle();
+    rate_4 = cycles_per_mode(rate_blocks, 2);
+    rate_blocks.delete();
+    for (int b = 0; b < 10; b++) begin
+      rate_blocks.push_back(queue_block(tile, 1, 2 * $urandom_range(7), 2 * $urandom_range(7),
+                                        mode_mask('{0, 1}) | random_angular(20), random_matrix(1, 6), b == 9));
+    end
+    wait_idle();
+    rate_8 = cycles_per_mode(rate_blocks, 2);
+    $display("FIGURE cycles_per_mode_4x4 %0.3f", rate_4);
+    $display("FIGURE cycles_per_mode_8x8 %0.3f", rate_8);
+    if (rate_4 > 2.0) begin
+      fail($sformatf("4x4 blocks ran at %0.3f cycles per mode, the specification states 2", rate_4));
+    end
+    if (rate_8 > 8.0) begin
+      fail($sformatf("8x8 blocks ran at %0.3f cycles per mode, the specification states 8", rate_8));
+    end
+    read_check(6, 32'(blocks_sent), '1, "BLOCKS");
+  endtask
+
+  // ----------------------------------------------------------------
+  // Matrix modes at the end of consecutive large blocks
+  // ----------------------------------------------------------------
+
+  task automatic test_matrix_order();
+    kiln_tile   tile;
+    block_entry pairs [$];
+    logic [31:0] class_2;
+    real        rate;
+    limit_ns = 500000;
+
+    randomize_weights(next_weights, 64, 32, 1);
+    class_2 = matrix_mask('{0, 1, 6, 7});
+    tile = new_tile(1);
+    queue_tile(tile, 1);
+    enable_matrix('{64}, '{32});
+
+    // Large blocks, each ending with matrix modes, different references
+    for (int b = 0; b < 10; b++) begin
+      int size_code = 2 + b % 2;
+      logic [66:0] modes = (b % 3 == 0) ? mode_mask('{1}) : (b % 3 == 1) ? '0 : mode_mask('{0, 1, 50});
+      void'(queue_block(tile, size_code, random_position(size_code), random_position(size_code),
+                        modes, class_2, 0));
+    end
+
+    // Matrix modes without DC, after blocks without matrix modes
+    for (int b = 0; b < 6; b++) begin
+      void'(queue_block(tile, 2, random_position(2), random_position(2), mode_mask('{0}) | random_angular(3),
+                        '0, 0));
+      void'(queue_block(tile, 3, random_position(3), random_position(3), mode_mask('{18}), class_2, 0));
+    end
+
+    // Rate of planar and angular blocks followed by matrix blocks without DC
+    for (int b = 0; b < 12; b++) begin
+      if (b % 2 == 0) begin
+        pairs.push_back(queue_block(tile, 2, random_position(2), random_position(2),
+                                    mode_mask('{0}) | random_angular(10), '0, 0));
+      end else begin
+        pairs.push_back(queue_block(tile, 2, random_position(2), random_position(2), random_angular(3),
+                                    class_2, b == 11));
+      end
+    end
+    wait_idle();
+    rate = cycles_per_mode(pairs, 1);
+    $display("FIGURE cycles_per_mode_no_dc %0.3f", rate);
+    if (rate > 32.0) begin
+      fail($sformatf("blocks with matrix modes and no DC ran at %0.3f cycles per mode, above 32", rate));
+    end
+  endtask
+
+  // ----------------------------------------------------------------
+  // Stalls on both streams and tile buffer release
+  // ----------------------------------------------------------------
+
+  task automatic test_stalls();
+    kiln_tile tile;
+    limit_ns = 600000;
+    randomize_weights(next_weights, 0, 8, 1);
+    randomize_weights(next_weights, 32, 8, 1);
+    randomize_weights(next_weights, 64, 16, 1);
+    enable_matrix('{0, 32, 64}, '{8, 8, 16});
+    src_gap_percent    = 30;
+    cand_stall_percent = 50;
+
+    for (int t = 0; t < 4; t++) begin
+      tile = new_tile(t % 3);
+      // Neighbor lines of the next tile arrive while the top row of this
+      // one gathers, since the top-row blocks come last
+      queue_tile(tile, (t == 0) ? 2 : 1);
+      for (int b = 0; b < 6; b++) begin
+        int size_code = (b < 3) ? 2 : b % 2;
+        int x4 = random_position(size_code);
+        logic [31:0] matrix = '0;
+        if (size_code == 0) matrix = matrix_mask('{0, 1, 2, 3, 16, 17});
+        if (size_code == 1) matrix = matrix_mask('{0, 1, 8, 9});
+        if (size_code == 2) matrix = matrix_mask('{0, 6});
+        void'(queue_block(tile, size_code, x4, (b < 3) ? random_position(size_code) : 0,
+                          random_angular(3) | mode_mask('{1}), matrix, 0));
+      end
+      // A long last block keeps the buffer busy while the next tiles wait
+      void'(queue_block(tile, 3, 8 * $urandom_range(1), 0, random_angular(4), '0, 1));
+    end
+
+    fork
+      begin
+        // Long candidate stalls let the record queue fill
+        for (int i = 0; i < 6; i++) begin
+          wait_cycles($urandom_range(3000, 1000));
+          cand_hold = 1;
+          wait_cycles($urandom_range(600, 100));
+          cand_hold = 0;
+        end
+      end
+    join_none
+    wait_idle();
+    src_gap_percent    = 0;
+    cand_stall_percent = 0;
+    read_check(6, 32'(blocks_sent), '1, "BLOCKS after stalls");
+  endtask
+
+  // ----------------------------------------------------------------
+  // Register port
+  // ----------------------------------------------------------------
+
+  task automatic test_registers();
+    kiln_tile    tile;
+    logic [31:0] data;
+    int          lambda;
+    limit_ns = 500000;
+
+    // Reset values and unmapped addresses
+    read_check(0, ID_VALUE, '1, "ID");
+    read_check(1, 32'h0, '1, "CONTROL reset");
+    read_check(2, 32'h1, '1, "STATUS reset");
+    read_check(3, 32'd16, '1, "LAMBDA reset");
+    read_check(4, 32'h0, '1, "WEIGHT_ADDR reset");
+    read_check(5, 32'h0, '1, "WEIGHT_DATA reads 0");
+    read_check(6, 32'h0, '1, "BLOCKS reset");
+    for (int a = 7; a < 16; a++) begin
+      reg_write(a, $urandom);
+      read_check(a, 32'h0, '1, "unmapped address");
+    end
+    read_check(1, 32'h0, '1, "CONTROL after unmapped writes");
+    read_check(3, 32'd16, '1, "LAMBDA after unmapped writes");
+    read_check(4, 32'h0, '1, "WEIGHT_ADDR after unmapped writes");
+
+    // Read-only registers ignore writes
+    reg_write(0, 32'h1234_5678);
+    read_check(0, ID_VALUE, '1, "ID after a write");
+    reg_write(6, 32'hffff_ffff);
+    read_check(6, 32'h0, '1, "BLOCKS after a write");
+
+    // Read and write fields
+    reg_write(3, 32'h0000_00a5);
+    read_check(3, 32'ha5, 32'hff, "LAMBDA");
+    reg_write(3, 32'hffff_ff5a);
+    read_check(3, 32'h5a, 32'hff, "LAMBDA");
+    reg_write(4, 32'h0000_0077);
+    read_check(4, 32'h77, 32'hff, "WEIGHT_ADDR");
+    reg_write(4, 32'h0000_00c3);
+    read_check(4, 32'hc3, 32'hff, "WEIGHT_ADDR");
+
+    // WEIGHTS_READY rules and the W1C bit
+    write_control(1, 1);
+    read_check(1, 32'h1, 32'h3, "WEIGHTS_READY refused while WEIGHTS_LOST");
+    reg_write(2, 32'h0000_000e);
+    read_check(2, 32'h1, 32'h7, "STATUS after writing 0 to WEIGHTS_LOST");
+    clear_lost();
+    read_check(2, 32'h0, 32'hf, "STATUS after clearing WEIGHTS_LOST");
+    write_control(0, 1);
+    read_check(1, 32'h2, 32'h3, "WEIGHTS_READY set");
+    write_control(1, 0);
+    read_check(1, 32'h1, 32'h3, "MATRIX_EN alone");
+    reg_write(2, 32'h1);
+    read_check(2, 32'h0, 32'hf, "STATUS after a second clear");
+
+    // Weight load, part count restart and the dropped addresses
+    randomize_weights(next_weights, 0, 32, 1);
+    randomize_weights(next_weights, 32, 32, 1);
+    clear_lost();
+    load_words(next_weights, 0, 16);
+    read_check(4, 32'd16, 32'hff, "WEIGHT_ADDR after 16 words");
+    reg_write(4, 32'd16);
+    for (int part = 0; part < 3; part++) begin
+      reg_write(5, $urandom);
+    end
+    load_words(next_weights, 16, 16);
+    read_check(4, 32'd32, 32'hff, "WEIGHT_ADDR after a restarted word");
+    reg_write(4, 32'd192);
+    for (int i = 0; i < 64; i++) begin
+      reg_write(5, $urandom);
+    end
+    read_check(4, 32'd200, 32'hff, "WEIGHT_ADDR after dropped words");
+    write_control(1, 1);
+
+    // Blocks under a new LAMBDA check the dropped words too
+    lambda = $urandom_range(255);
+    reg_write(3, 32'(lambda));
+    model_lambda = lambda;
+    tile = new_tile(1);
+    queue_tile(tile, 0);
+    for (int b = 0; b < 12; b++) begin
+      void'(queue_block(tile, 0, random_position(0), random_position(0), mode_mask('{1}) | random_angular(1),
+                        random_matrix(0, 8), 0));
+    end
+    wait_idle();
+    read_check(6, 32'(blocks_sent), '1, "BLOCKS");
+    read_check(2, 32'h0, 32'hf, "STATUS idle");
+
+    // Weight update during matrix-only traffic, bounded per access
+    for (int b = 0; b < 120; b++) begin
+      void'(queue_block(tile, 0, b % 16, (b / 16) % 16, '0, '1, 0));
+    end
+    reg_worst = 0;
+    wait_cycles(200);
+    load_words(next_weights, 32, 8);
+    $display("longest register access during matrix traffic: %0d reg_clk cycles", reg_worst);
+    if (inflight.size() == 0) begin
+      fail("matrix traffic ended before the weight update");
+    end
+    wait_idle();
+    for (int b = 0; b < 10; b++) begin
+      void'(queue_block(tile, 1, random_position(1), random_position(1), mode_mask('{1}),
+                        matrix_mask('{0, 1, 8, 9}), b == 9));
+    end
+    wait_idle();
+    read_check(6, 32'(blocks_sent), '1, "BLOCKS");
+  endtask
+
+  // ----------------------------------------------------------------
+  // Core reset alone in mid-traffic
+  // ----------------------------------------------------------------
+
+  task automatic test_core_reset();
+    kiln_tile    tile;
+    logic [31:0] data;
+    bit          done;
+    limit_ns = 400000;
+
+    randomize_weights(next_weights, 0, 8, 1);
+    enable_matrix('{0}, '{8});
+    reg_write(3, 32'd90);
+    model_lambda = 90;
+
+    for (int round = 0; round < 2; round++) begin
+      // Traffic with records waiting at the port
+      tile = new_tile(round);
+      queue_tile(tile, 0);
+      for (int b = 0; b < 12; b++) begin
+        void'(queue_block(tile, 1, random_position(1), random_position(1), random_angular(4),
+                          matrix_mask('{0, 1, 8}), b == 11));
+      end
+      tile = new_tile(2);
+      queue_tile(tile, 0);
+      while (blocks_sent < 3) begin
+        @(posedge clk);
+      end
+      // A record waits and the next tile streams when the pin falls
+      cand_hold = 1;
+      while (!cand_valid || !src_valid || !src_ready) begin
+        @(posedge clk);
+      end
+      core_reset_assert();
+      $display("core reset: %0d beats accepted after the pin fell, then lost", beats_accepted - beats_at_fall);
+      if (beats_accepted == beats_at_fall) begin
+        fail("no beat accepted between the pin falling and the third edge");
+      end
+      cand_hold = 0;
+      wait_cycles(30);
+
+      // An access started in reset completes on the reset state
+      fork
+        begin
+          if (round == 0) begin
+            reg_access(0, 3, '0, data, done);
+            if (data !== 32'd16) begin
+              fail($sformatf("LAMBDA read across core reset returned %0d, reset value 16", data));
+            end
+          end else begin
+            reg_access(1, 3, 32'd40, data, done);
+          end
+        end
+      join_none
+      wait_cycles(40);
+      if (reg_ack) begin
+        fail("reg_ack high in core reset");
+      end
+
+      // A new tile waits at the port for the first cycle after reset
+      if (round == 1) begin
+        model_lambda = 40;
+      end
+      tile = new_tile(1);
+      queue_tile(tile, 0);
+      for (int b = 0; b < 6; b++) begin
+        void'(queue_block(tile, 0, random_position(0), random_position(0), random_angular(3), '0, b == 5));
+      end
+      core_reset_release();
+      while (reg_busy) begin
+        @(posedge clk);
+      end
+      wait_idle();
+      read_check(1, 32'h0, '1, "CONTROL after core reset");
+      read_check(2, 32'h1, 32'h5, "STATUS after core reset");
+      read_check(3, 32'(model_lambda), '1, "LAMBDA after core reset");
+      read_check(4, 32'h0, '1, "WEIGHT_ADDR after core reset");
+      read_check(6, 32'd6, '1, "BLOCKS after core reset");
+      if (round == 0) begin
+        enable_matrix('{0}, '{8});
+      end
+    end
+  endtask
+
+  // ----------------------------------------------------------------
+  // Register reset alone in mid-traffic
+  // ----------------------------------------------------------------
+
+  task automatic test_reg_reset();
+    kiln_tile    tile;
+    logic [31:0] data;
+    bit          done;
+    limit_ns = 400000;
+
+    randomize_weights(next_weights, 0, 32, 1);
+    randomize_weights(next_weights, 32, 8, 1);
+    enable_matrix('{0, 32}, '{32, 8});
+    reg_write(3, 32'd33);
+    model_lambda = 33;
+
+    tile = new_tile(1);
+    queue_tile(tile, 0);
+    for (int b = 0; b < 160; b++) begin
+      void'(queue_block(tile, 0, b % 16, b / 16, (b % 5 == 0) ? mode_mask('{1}) : '0, '1, 0));
+    end
+    wait_cycles(300);
+
+    // Reset while an acknowledge is held: it must hold for two edges
+    fork
+      begin
+        while (reg_busy) @(posedge reg_clk);
+        reg_busy = 1;
+        @(posedge reg_clk);
+        drive_request(1'b1, 1'b0, 0, '0);
+        while (!reg_ack) @(posedge reg_clk);
+        fork
+          reg_reset_assert();
+        join_none
+        wait (!reg_rst_n);
+        for (int edge_count = 1; edge_count <= 4; edge_count++) begin
+          @(posedge reg_clk);
+          if (edge_count <= 3 && !reg_ack) begin
+            fail($sformatf("reg_ack fell at register clock edge %0d after reset, expected the third", edge_count));
+          end
+          if (edge_count == 4 && reg_ack) begin
+            fail("reg_ack still high after the register reset took effect");
+          end
+        end
+        drive_request(1'b0, 1'b0, 0, '0);
+        reg_busy = 0;
+      end
+    join
+    wait_cycles(50);
+    reg_reset_release();
+    read_check(0, ID_VALUE, '1, "ID after register reset");
+    read_check(3, 32'd33, '1, "LAMBDA kept through register reset");
+    read_check(1, 32'h3, '1, "CONTROL kept through register reset");
+
+    // Reset while a weight write waits behind matrix reads
+    reg_write(4, 32'd32);
+    for (int part = 0; part < 8; part++) begin
+      reg_write(5, next_weights.word(32)[32 * part +: 32]);
+    end
+    weights.weight[32] = next_weights.weight[32];
+    fork
+      begin
+        reg_access(1, 5, next_weights.word(33)[31:0], data, done);
+      end
+      begin
+        @(posedge reg_clk);
+        @(posedge reg_clk);
+        if (reg_req && !reg_ack) begin
+          $display("register reset with a weight write waiting");
+        end else begin
+          $display("register reset with no access waiting");
+        end
+        reg_reset_assert();
+        wait_cycles(40);
+        // First cycle after reset: a read
+        @(posedge reg_clk);
+        #1.7;
+        reg_rst_n = 1'b1;
+        reg_req   = 1'b1;
+        reg_we    = 1'b0;
+        reg_addr  = 4'd3;
+        repeat (2) @(posedge reg_clk);
+        #0.5;
+        reg_in_reset = 0;
+      end
+    join
+    begin
+      int waited = 0;
+      while (reg_busy) @(posedge reg_clk);
+      reg_busy = 1;
+      while (!reg_ack) begin
+        @(posedge reg_clk);
+        waited++;
+        if (waited > REG_ACCESS_BOUND) begin
+          fail("read after register reset not acknowledged");
+          finish_run();
+        end
+      end
+      if (reg_rdata !== 32'd33) begin
+        fail($sformatf("first read after register reset returned %08h, LAMBDA is 33", reg_rdata));
+      end
+      drive_request(1'b0, 1'b0, 3, '0);
+      while (reg_ack) @(posedge reg_clk);
+      reg_busy = 0;
+    end
+    read_check(0, ID_VALUE, '1, "ID");
+    read_check(4, 32'd33, 32'hff, "WEIGHT_ADDR");
+
+    // Restart the interrupted word and check class 1 results
+    load_words(next_weights, 33, 7);
+    wait_idle();
+    for (int b = 0; b < 10; b++) begin
+      void'(queue_block(tile, 1, random_position(1), random_position(1), '0, matrix_mask('{0, 1, 8, 9}), b == 9));
+    end
+    wait_idle();
+    read_check(6, 32'(blocks_sent), '1, "BLOCKS");
+  endtask
+
+  // ----------------------------------------------------------------
+  // Isolation of kiln_mip
+  // ----------------------------------------------------------------
+
+  // 4x4 matrix modes of matrices 0 to 4, which use words 0 to 9
+  function automatic logic [31:0] first_matrices(int count);
+    logic [31:0] mask = '0;
+    while ($countones(mask) < count) begin
+      mask[$urandom_range(4) + 16 * $urandom_range(1)] = 1'b1;
+    end
+    return mask;
+  endfunction
+
+  task automatic isolation_pulse(int length);
+    set_isolation(1);
+    wait_cycles(length);
+    set_isolation(0);
+  endtask
+
+  task automatic test_isolation();
+    kiln_tile    tile;
+    block_entry  entry;
+    logic [31:0] data;
+    longint      reference_delay;
+    int          lowest_kept = -1;
+    int          highest_dropped = -1;
+    limit_ns = 700000;
+
+    randomize_weights(next_weights, 0, 10, 1);
+    randomize_weights(next_weights, 64, 16, 1);
+    enable_matrix('{0, 64}, '{10, 16});
+    reg_write(3, 32'd8);
+    model_lambda = 8;
+    tile = new_tile(1);
+    queue_tile(tile, 0);
+
+    // Isolation in mid-traffic
+    for (int b = 0; b < 40; b++) begin
+      int size_code = (b % 4 == 3) ? 2 : 0;
+      void'(queue_block(tile, size_code, random_position(size_code), random_position(size_code),
+                        mode_mask('{1}) | random_angular(1), (size_code == 2) ? matrix_mask('{0, 6}) : first_matrices(4),
+                        0));
+    end
+    wait_cycles(600);
+    isolation_pulse(300);
+    wait_cycles(20);
+    read_check(2, 32'h1, 32'h7, "STATUS after isolation");
+    read_check(1, 32'h1, 32'h3, "CONTROL after isolation");
+    wait_idle();
+
+    // Matrix modes stay off until a full load
+    write_control(1, 1);
+    for (int b = 0; b < 6; b++) begin
+      void'(queue_block(tile, 0, random_position(0), random_position(0), mode_mask('{1}), '1, 0));
+    end
+    wait_idle();
+
+    // Power cycle with reload; writes in reset have no effect
+    set_isolation(1);
+    wait_cycles(40);
+    read_check(2, 32'h7, 32'h7, "STATUS while isolated");
+    clear_lost();
+    read_check(2, 32'h1, 32'h1, "WEIGHTS_LOST while isolated");
+    load_words(next_weights, 0, 2);
+    write_control(1, 1);
+    read_check(1, 32'h1, 32'h3, "WEIGHTS_READY while isolated");
+    for (int b = 0; b < 6; b++) begin
+      void'(queue_block(tile, 0, random_position(0), random_position(0), mode_mask('{1}), '1, 0));
+    end
+    wait_idle();
+
+    // Load across the isolation release
+    clear_lost();
+    reg_write(4, 32'd0);
+    model_address = 0;
+    for (int part = 0; part < 8; part++) begin
+      reg_write(5, next_weights.word(0)[32 * part +: 32]);
+      if (part == 4) begin
+        set_isolation(0);
+        wait_cycles(10);
+      end
+    end
+    load_words(next_weights, 1, 9);
+    model_lost = 1;
+    write_control(1, 1);
+    read_check(1, 32'h1, 32'h3, "WEIGHTS_READY after a load across isolation release");
+    read_check(2, 32'h1, 32'h7, "STATUS after a load across isolation release");
+    for (int b = 0; b < 6; b++) begin
+      void'(queue_block(tile, 0, random_position(0), random_position(0), mode_mask('{1}), '1, 0));
+    end
+    wait_idle();
+
+    // Core reset in mid-word
+    clear_lost();
+    reg_write(4, 32'd0);
+    for (int part = 0; part < 4; part++) begin
+      reg_write(5, next_weights.word(0)[32 * part +: 32]);
+    end
+    core_reset_assert();
+    wait_cycles(20);
+    core_reset_release();
+    for (int part = 4; part < 8; part++) begin
+      reg_write(5, next_weights.word(0)[32 * part +: 32]);
+    end
+    write_control(1, 1);
+    read_check(1, 32'h1, 32'h3, "WEIGHTS_READY after core reset in mid-word");
+    tile = new_tile(2);
+    queue_tile(tile, 0);
+    for (int b = 0; b < 4; b++) begin
+      void'(queue_block(tile, 0, random_position(0), random_position(0), mode_mask('{1}), '1, 0));
+    end
+    wait_idle();
+
+    // Full load brings matrix modes back
+    reg_write(3, 32'd8);
+    model_lambda = 8;
+    enable_matrix('{0, 64}, '{10, 16});
+    for (int b = 0; b < 8; b++) begin
+      void'(queue_block(tile, 2 * (b % 2), 4 * (b % 4), 4 * (b / 4), mode_mask('{1}),
+                        (b % 2 == 0) ? first_matrices(5) : matrix_mask('{0, 6}), 0));
+    end
+    wait_idle();
+
+    // Isolation swept over the end of a matrix mode. Each trial starts
+    // idle, so a later isolation may never drop a mode that an earlier
+    // one kept; two cycles are allowed for a different internal phase.
+    entry = queue_block(tile, 0, 5, 5, mode_mask('{1}), matrix_mask('{20}), 0);
+    wait_idle();
+    reference_delay = entry.done_cycle - entry.accept_cycle;
+    if (!entry.matrix_shown()) begin
+      fail("matrix mode 20 missing without isolation");
+    end
+    for (int offset = int'(reference_delay) + 2; offset >= 0 && offset >= int'(reference_delay) - 36; offset--) begin
+      entry = queue_block(tile, 0, 5, 5, mode_mask('{1}), matrix_mask('{20}), 0);
+      while (inflight.size() == 0) begin
+        @(posedge clk);
+      end
+      wait_cycles(offset);
+      isolation_pulse(12);
+      wait_idle();
+      if (entry.matrix_shown()) begin
+        lowest_kept = offset;
+        if (highest_dropped > offset + 2) begin
+          fail($sformatf("matrix mode kept with isolation %0d cycles after the command, dropped at %0d",
+                         offset, highest_dropped));
+        end
+      end else if (highest_dropped < 0) begin
+        highest_dropped = offset;
+      end
+      clear_lost();
+      load_words(next_weights, 8, 2);
+      write_control(1, 1);
+    end
+    $display("isolation sweep: records %0d cycles after the command, kept down to offset %0d, dropped from %0d",
+             reference_delay, lowest_kept, highest_dropped);
+    if (lowest_kept < 0 || highest_dropped < 0) begin
+      fail("isolation sweep did not see both outcomes");
+    end
+    read_check(6, 32'(blocks_sent), '1, "BLOCKS");
+  endtask
+
+  // ----------------------------------------------------------------
+  // Zero, one and two surviving modes
+  // ----------------------------------------------------------------
+
+  task automatic test_few_modes();
+    kiln_tile tile;
+    limit_ns = 300000;
+    randomize_weights(next_weights, 0, 8, 1);
+    randomize_weights(next_weights, 32, 8, 1);
+    randomize_weights(next_weights, 64, 16, 1);
+    enable_matrix('{0, 32, 64}, '{8, 8, 16});
+    tile = new_tile(0);
+    queue_tile(tile, 2);
+
+    for (int size_code = 0; size_code < 4; size_code++) begin
+      int count = matrix_modes(4 << size_code);
+      int x4 = random_position(size_code);
+      int y4 = random_position(size_code);
+      void'(queue_block(tile, size_code, x4, y4, '0, '0, 0));
+      void'(queue_block(tile, size_code, x4, y4, mode_mask('{$urandom_range(66)}), '0, 0));
+      void'(queue_block(tile, size_code, x4, y4, '0, matrix_mask('{0}), 0));
+      void'(queue_block(tile, size_code, x4, y4, mode_mask('{1}), matrix_mask('{count / 2}), 0));
+      void'(queue_block(tile, size_code, x4, y4, random_angular(2), '0, 0));
+      void'(queue_block(tile, size_code, x4, y4, '0, matrix_mask('{0, count / 2}), 0));
+      // Matrix bits at and above 2M are ignored
+      if (count < 32) begin
+        void'(queue_block(tile, size_code, x4, y4, '0, ~((32'h1 << count) - 1), 0));
+        void'(queue_block(tile, size_code, x4, y4, mode_mask('{0}), ~((32'h1 << count) - 1) | 32'h1, 0));
+      end
+    end
+    wait_idle();
+
+    // Flat tiles make many modes tie, which the mode number and the
+    // matrix flag must break
+    void'(queue_block(tile, 0, 0, 0, '0, '0, 1));
+    tile = new_tile(3);
+    queue_tile(tile, 0);
+    for (int round = 0; round < 2; round++) begin
+      model_lambda = (round == 0) ? 0 : 4 * $urandom_range(1, 40);
+      reg_write(3, 32'(model_lambda));
+      for (int size_code = 0; size_code < 4; size_code++) begin
+        int count = matrix_modes(4 << size_code);
+        logic [31:0] matrix = (size_code == 0) ? matrix_mask('{0, 1, 16}) : (size_code == 1) ? matrix_mask('{0, 8})
+                                                                                            : matrix_mask('{0, 6});
+        void'(queue_block(tile, size_code, 0, 0, random_angular(6), matrix, 0));
+        void'(queue_block(tile, size_code, 0, 0, mode_mask('{0, 1}) | random_angular(6), matrix, 0));
+        void'(queue_block(tile, size_code, 0, 0, random_angular(2), matrix, round == 1 && size_code == 3));
+      end
+      wait_idle();
+    end
+    reg_write(3, 32'd16);
+    model_lambda = 16;
+    tile = new_tile(0);
+    queue_tile(tile, 2);
+
+    // With MATRIX_EN clear, matrix modes are skipped
+    write_control(0, 1);
+    for (int size_code = 0; size_code < 4; size_code++) begin
+      void'(queue_block(tile, size_code, 0, 0, '0, matrix_mask('{0}), 0));
+      void'(queue_block(tile, size_code, 0, 0, mode_mask('{50}), matrix_mask('{0}), size_code == 3));
+    end
+    wait_idle();
+    read_check(6, 32'(blocks_sent), '1, "BLOCKS");
+  endtask
+
+  // ----------------------------------------------------------------
+  // Run selection
+  // ----------------------------------------------------------------
+
+  bit started = 0;
+
+  task automatic end_run();
+    wait_idle();
+    $display("%0d blocks checked, %0d cycles", finished.size(), cycle);
+    finish_run();
+  endtask
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    verbose = $test$plusargs("verbose");
+    startup();
+    read_check(0, ID_VALUE, '1, "ID");
+    started = 1;
+    case (test_name)
+      "workload",
+      "sizes",
+      "matrix_order",
+      "stalls",
+      "registers",
+      "core_reset",
+      "reg_reset",
+      "isolation",
+      "few_modes": begin
+      end
+      default: begin
+        fail($sformatf("unknown test %s", test_name));
+        finish_run();
+      end
+    endcase
+  end
+
+  // One process for each run keeps the generated code in small parts
+  initial begin
+    wait (started);
+    if (test_name == "workload") begin
+      test_workload();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "sizes") begin
+      test_sizes();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "matrix_order") begin
+      test_matrix_order();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "stalls") begin
+      test_stalls();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "registers") begin
+      test_registers();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "core_reset") begin
+      test_core_reset();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "reg_reset") begin
+      test_reg_reset();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "isolation") begin
+      test_isolation();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "few_modes") begin
+      test_few_modes();
+      end_run();
+    end
+  end
+
+endmodule
