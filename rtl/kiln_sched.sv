@@ -256,9 +256,11 @@ module kiln_sched
   assign matrix_issue  = matrix_active && matrix_request != 32'd0 && matrix_allowed && product_room;
   assign matrix_skip   = matrix_active && matrix_request != 32'd0 && !matrix_allowed;
 
-  // Descriptors wait in a short local queue, so that matrix products can
-  // start further ahead of SATD than its descriptor queue reaches. No beat
-  // of a mode is issued before its descriptor has been pushed.
+  // Descriptors wait in a short local queue, so that the array can run
+  // further ahead of SATD than its descriptor queue reaches. A regular beat
+  // may then enter the array queue before its descriptor reaches kiln_satd,
+  // which holds it there until the descriptor arrives. A drain waits for
+  // its descriptor, because the kiln_mip queue is short.
   localparam int LOCAL = 4;
 
   logic [30:0] local_queue [LOCAL];
@@ -266,8 +268,6 @@ module kiln_sched
   logic [1:0]  local_write;
   logic [1:0]  local_read;
   logic        local_pop;
-  logic [5:0]  pick_seq;
-  logic [5:0]  sent_seq;
 
   assign pick_fire = pick_active && local_count != 3'(LOCAL) && pick_known
                   && (!pick_regular || beat_room);
@@ -278,18 +278,12 @@ module kiln_sched
       local_count <= 3'd0;
       local_write <= 2'd0;
       local_read  <= 2'd0;
-      pick_seq    <= 6'd0;
-      sent_seq    <= 6'd0;
     end else begin
       local_count <= local_count + 3'(pick_fire) - 3'(local_pop);
-      if (pick_fire) begin
+      if (pick_fire)
         local_write <= local_write + 2'd1;
-        pick_seq    <= pick_seq + 6'd1;
-      end
-      if (local_pop) begin
+      if (local_pop)
         local_read <= local_read + 2'd1;
-        sent_seq   <= sent_seq + 6'd1;
-      end
     end
   end
 
@@ -306,13 +300,6 @@ module kiln_sched
   assign {ds_buf, ds_x4, ds_y4, ds_size, ds_transposed, ds_matrix, ds_mode, ds_tag,
           ds_last_mode, ds_last_block, ds_empty} = local_queue[local_read];
 
-  // A mode picked as sequence number s has its descriptor in kiln_satd
-  // once s is behind sent_seq.
-  function automatic logic sent(input logic [5:0] sequence_number, input logic [5:0] sent_count);
-    logic [5:0] distance;
-    distance = sent_count - sequence_number;
-    return distance != 6'd0 && !distance[5];
-  endfunction
 
   // ----------------------------------------------------------------
   // Half bookkeeping and release
@@ -440,8 +427,8 @@ module kiln_sched
 
   localparam int QUEUE = 4;
 
-  // Regular modes: sequence, DC flag, planar flag, mode, half, size
-  logic [17:0] beat_queue [QUEUE];
+  // Regular modes: DC flag, planar flag, mode, half, size
+  logic [11:0] beat_queue [QUEUE];
   logic [2:0]  beat_count;
   logic [1:0]  beat_write;
   logic [1:0]  beat_read;
@@ -486,7 +473,7 @@ module kiln_sched
 
   always_ff @(posedge clk) begin
     if (beat_push)
-      beat_queue[beat_write] <= {pick_seq, pick_mode == 7'd1, pick_mode == 7'd0, pick_mode,
+      beat_queue[beat_write] <= {pick_mode == 7'd1, pick_mode == 7'd0, pick_mode,
                                  pick_half, block_size[pick_half]};
     if (product_push)
       product_queue[product_write] <= {matrix_k, matrix_half, block_size[matrix_half]};
@@ -514,10 +501,7 @@ module kiln_sched
   logic [4:0]  next_row;
   logic [4:0]  next_x0;
 
-  logic        beat_sent;
-
   assign beat_valid  = beat_count != 3'd0;
-  assign beat_sent   = beat_index != 8'd0 || sent(beat_queue[beat_read][17:12], sent_seq);
   assign beat_dc     = beat_queue[beat_read][11];
   assign beat_planar = beat_queue[beat_read][10];
   assign beat_mode   = beat_queue[beat_read][9:3];
@@ -553,8 +537,8 @@ module kiln_sched
 
   assign beat_last     = beat_index == beat_last_index;
   assign arr_space     = arr_credit != 5'(ARR_FIFO_DEPTH);
-  assign issue_dc      = beat_valid && beat_sent && beat_dc && arr_space;
-  assign issue_regular = beat_valid && beat_sent && !beat_dc && arr_space && !product_issue;
+  assign issue_dc      = beat_valid && beat_dc && arr_space;
+  assign issue_regular = beat_valid && !beat_dc && arr_space && !product_issue;
   assign beat_pop      = (issue_dc || issue_regular) && beat_last;
 
   always_ff @(posedge clk) begin
@@ -627,7 +611,7 @@ module kiln_sched
   // beats to cover it, because SATD then needs every array cycle. The
   // level leaves the eleven-cycle credit loop of the queue plus two beats
   // in reserve. The older of the two live blocks is the one next released.
-  localparam int STEAL_LEVEL = 12;
+  localparam int STEAL_LEVEL = 13;
 
   logic beat_later;
 
@@ -784,12 +768,14 @@ module kiln_sched
         drain_need      = {drain_beat[6:5], 2'b00} + 5'd4;
       end
     endcase
-    if (buffer_transposed[drain_buf])
-      drain_need = 5'd4 << buffer_size[drain_buf];
-    if (buffer_size[drain_buf] == 2'd0 && buffer_transposed[drain_buf])
-      drain_need = 5'd2;
-    if (buffer_size[drain_buf] == 2'd3 && buffer_transposed[drain_buf])
-      drain_need = 5'd16;
+    // A transposed word fills a column, so every beat needs all words.
+    if (buffer_transposed[drain_buf]) begin
+      case (buffer_size[drain_buf])
+        2'd0:    drain_need = 5'd2;
+        2'd1:    drain_need = 5'd4;
+        default: drain_need = 5'd16;
+      endcase
+    end
     drain_ready = buffer_state[drain_buf] == BUFFER_FULL
                || buffer_state[drain_buf] == BUFFER_DRAINING
                || (buffer_state[drain_buf] == BUFFER_WRITING && drain_words >= drain_need);

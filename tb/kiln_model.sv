@@ -557,7 +557,7 @@ package kiln_model;
                 best_cost[s]   = best_cost[s - 1];
               end
               best[r]        = key;
-              best_matrix[r] = is_matrix;
+              best_matrix[r] = int'(is_matrix);
               best_mode[r]   = mode;
               best_cost[r]   = cost;
               if (count < 3) begin
@@ -569,7 +569,7 @@ package kiln_model;
         end
       end
       for (int r = 0; r < 3; r++) begin
-        record[r] = make_record(tag, r, r < count, (r < count) ? best_matrix[r] : 0,
+        record[r] = make_record(tag, r, r < count, (r < count) ? best_matrix[r][0] : 1'b0,
                                 (r < count) ? best_mode[r] : 0, (r < count) ? best_cost[r] : 0,
                                 size_code, x4, y4);
       end

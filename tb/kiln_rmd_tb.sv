@@ -147,10 +147,11 @@ module kiln_rmd_tb;
   class block_entry;
     logic [159:0] command;
     kiln_result   result;
-    int           regular_count;
-    int           matrix_count;
+    int           regular_total;
+    int           matrix_total;
     longint       accept_cycle;
     longint       done_cycle;
+    real          done_ns;
     int           index;
     logic [63:0]  records [3];
 
@@ -180,9 +181,9 @@ module kiln_rmd_tb;
 
   bit monitors_on        = 0;
   bit verbose            = 0;
+  bit trace              = 0;
   int src_gap_percent    = 0;
   int cand_stall_percent = 0;
-  bit src_pause          = 0;
   bit cand_hold          = 0;
   longint last_record_cycle = 0;
 
@@ -191,7 +192,6 @@ module kiln_rmd_tb;
   bit     model_ready     = 0;
   bit     model_lost      = 1;
   int     model_lambda    = 16;
-  int     model_address   = 0;
   longint blocks_sent     = 0;
 
   // Pin and reset state as driven
@@ -381,9 +381,13 @@ module kiln_rmd_tb;
 
   always @(negedge clk) begin
     beat_t beat;
+    if (trace) begin
+      $display("trace cycle %0d rst_n %0b src %0b%0b type %0d cand %0b%0b reg %0b%0b", cycle, rst_n, src_valid,
+               src_ready, src_type, cand_valid, cand_ready, reg_req, reg_ack);
+    end
     cand_ready = !cand_hold && $urandom_range(99) >= cand_stall_percent;
     if (src_take) begin
-      if (beat_queue.size() > 0 && !src_pause && $urandom_range(99) >= src_gap_percent) begin
+      if (beat_queue.size() > 0 && $urandom_range(99) >= src_gap_percent) begin
         beat = beat_queue.pop_front();
         src_valid = 1'b1;
         src_type  = beat.kind;
@@ -409,12 +413,11 @@ module kiln_rmd_tb;
 
   always @(posedge clk) begin
     block_entry entry;
-    if (!monitors_on) begin
-    end else if (core_in_reset) begin
+    if (monitors_on && core_in_reset) begin
       if (cand_valid || src_ready) begin
         fail($sformatf("core in reset but src_ready %0b cand_valid %0b", src_ready, cand_valid));
       end
-    end else begin
+    end else if (monitors_on) begin
       if (cand_pending && (!cand_valid || cand_data != cand_previous)) begin
         fail($sformatf("cand_valid or cand_data changed before acceptance (%s)", describe(cand_previous)));
       end
@@ -428,10 +431,11 @@ module kiln_rmd_tb;
           if (seen_count == 3) begin
             entry = inflight.pop_front();
             entry.done_cycle = cycle;
+            entry.done_ns    = $realtime;
             entry.records    = seen;
             if (verbose) begin
               $display("%s done at cycle %0d, accepted at %0d, %0d regular and %0d matrix modes", describe_block(entry),
-                       cycle, entry.accept_cycle, entry.regular_count, entry.matrix_count);
+                       cycle, entry.accept_cycle, entry.regular_total, entry.matrix_total);
             end
             check_block(entry);
             finished.push_back(entry);
@@ -444,8 +448,6 @@ module kiln_rmd_tb;
     cand_pending  <= cand_valid && !cand_ready && !core_in_reset;
     cand_previous <= cand_data;
   end
-
-
 
   // ----------------------------------------------------------------
   // Stimulus helpers
@@ -575,10 +577,10 @@ module kiln_rmd_tb;
     entry.command    = command;
     entry.index      = block_counter++;
     entry.result     = new(tile, weights, command, model_lambda, 1'b1);
-    entry.regular_count = $countones(modes);
-    entry.matrix_count  = 0;
+    entry.regular_total = $countones(modes);
+    entry.matrix_total  = 0;
     for (int k = 0; k < matrix_modes(4 << size_code); k++) begin
-      entry.matrix_count += int'(matrix[k]);
+      entry.matrix_total += int'(matrix[k]);
     end
     beat_queue.push_back({2'(BEAT_COMMAND), command});
     command_queue.push_back(entry);
@@ -630,7 +632,7 @@ module kiln_rmd_tb;
       return 0.0;
     end
     for (int i = skip + 1; i < list.size(); i++) begin
-      modes += list[i].regular_count + list[i].matrix_count;
+      modes += longint'(list[i].regular_total + list[i].matrix_total);
     end
     return real'(list[list.size() - 1].done_cycle - list[skip].done_cycle) / real'(modes);
   endfunction
@@ -786,9 +788,15 @@ module kiln_rmd_tb;
     end
   endtask
 
-  // reg_ack must only rise for a request and stay low in either reset
+  // reg_ack must only rise for a request, hold until the request falls
+  // and stay low in either reset
   logic reg_ack_previous = 0;
+  logic reg_req_previous = 0;
   always @(posedge reg_clk) begin
+    if (monitors_on && reg_ack_previous && !reg_ack && reg_req && reg_req_previous && !reg_in_reset
+        && !core_in_reset && rst_n) begin
+      fail("reg_ack fell while reg_req was high");
+    end
     if (monitors_on && reg_ack && !reg_ack_previous && !reg_req && !reg_in_reset) begin
       fail($sformatf("reg_ack rose with no request (req %0b we %0b addr %0d)", reg_req, reg_we, reg_addr));
     end
@@ -796,6 +804,7 @@ module kiln_rmd_tb;
       fail("reg_ack high in register reset");
     end
     reg_ack_previous <= reg_ack;
+    reg_req_previous <= reg_req;
   end
 
   function automatic bit mip_in_reset();
@@ -825,7 +834,6 @@ module kiln_rmd_tb;
   task automatic load_words(kiln_weights source, int first, int count);
     logic [255:0] word;
     reg_write(4, 32'(first));
-    model_address = first;
     for (int a = first; a < first + count; a++) begin
       word = source.word(a);
       for (int part = 0; part < 8; part++) begin
@@ -836,7 +844,6 @@ module kiln_rmd_tb;
       end else if (a < 192) begin
         weights.weight[a] = source.weight[a];
       end
-      model_address = (a + 1) % 256;
     end
   endtask
 
@@ -879,7 +886,6 @@ module kiln_rmd_tb;
     model_ready     = 0;
     model_lost      = 1;
     model_lambda    = 16;
-    model_address   = 0;
     blocks_sent     = 0;
     set_availability(MATRIX_OFF);
   endtask
@@ -1021,11 +1027,11 @@ module kiln_rmd_tb;
     wait_idle();
     rate = cycles_per_mode(sustained, 2);
     $display("sustained phase: %0d blocks of 16x16, %0d modes each on average", sustained.size(),
-             (sustained[1].regular_count + sustained[1].matrix_count));
+             (sustained[1].regular_total + sustained[1].matrix_total));
     $display("FIGURE cycles_per_mode %0.3f", rate);
     peak_rate = cycles_per_mode(peak, 3);
-    $display("FIGURE peak_start_ns %0.1f", real'(peak[3].done_cycle) * clk_period);
-    $display("FIGURE peak_end_ns %0.1f", real'(peak[peak.size() - 4].done_cycle) * clk_period);
+    $display("FIGURE peak_start_ns %0.1f", peak[3].done_ns);
+    $display("FIGURE peak_end_ns %0.1f", peak[peak.size() - 4].done_ns);
     $display("FIGURE cycles_per_mode_peak %0.3f", peak_rate);
     if (peak_rate != 2.0) begin
       fail($sformatf("all-matrix 4x4 phase ran at %0.3f cycles per mode, the specification states 2", peak_rate));
@@ -1220,7 +1226,6 @@ module kiln_rmd_tb;
 
   task automatic test_registers();
     kiln_tile    tile;
-    logic [31:0] data;
     int          lambda;
     limit_ns = 500000;
 
@@ -1351,17 +1356,31 @@ module kiln_rmd_tb;
       while (blocks_sent < 3) begin
         @(posedge clk);
       end
-      // A record waits and the next tile streams when the pin falls
-      cand_hold = 1;
-      while (!cand_valid || !src_valid || !src_ready) begin
-        @(posedge clk);
+
+      if (round == 0) begin
+        // A record waits at the port when the pin falls
+        cand_hold = 1;
+        while (!cand_valid) begin
+          @(posedge clk);
+        end
+        core_reset_assert();
+        cand_hold = 0;
+      end else begin
+        // Source beats stream when the pin falls; those taken are lost
+        int target;
+        while (command_queue.size() > 0) begin
+          @(posedge clk);
+        end
+        target = beats_accepted + 20;
+        while (beats_accepted < target) begin
+          @(posedge clk);
+        end
+        core_reset_assert();
+        $display("core reset: %0d beats accepted after the pin fell, then lost", beats_accepted - beats_at_fall);
+        if (beats_accepted == beats_at_fall) begin
+          fail("no beat accepted between the pin falling and the third edge");
+        end
       end
-      core_reset_assert();
-      $display("core reset: %0d beats accepted after the pin fell, then lost", beats_accepted - beats_at_fall);
-      if (beats_accepted == beats_at_fall) begin
-        fail("no beat accepted between the pin falling and the third edge");
-      end
-      cand_hold = 0;
       wait_cycles(30);
 
       // An access started in reset completes on the reset state
@@ -1547,7 +1566,6 @@ module kiln_rmd_tb;
   task automatic test_isolation();
     kiln_tile    tile;
     block_entry  entry;
-    logic [31:0] data;
     longint      reference_delay;
     int          lowest_kept = -1;
     int          highest_dropped = -1;
@@ -1599,7 +1617,6 @@ module kiln_rmd_tb;
     // Load across the isolation release
     clear_lost();
     reg_write(4, 32'd0);
-    model_address = 0;
     for (int part = 0; part < 8; part++) begin
       reg_write(5, next_weights.word(0)[32 * part +: 32]);
       if (part == 4) begin
@@ -1727,7 +1744,6 @@ module kiln_rmd_tb;
       model_lambda = (round == 0) ? 0 : 4 * $urandom_range(1, 40);
       reg_write(3, 32'(model_lambda));
       for (int size_code = 0; size_code < 4; size_code++) begin
-        int count = matrix_modes(4 << size_code);
         logic [31:0] matrix = (size_code == 0) ? matrix_mask('{0, 1, 16}) : (size_code == 1) ? matrix_mask('{0, 8})
                                                                                             : matrix_mask('{0, 6});
         void'(queue_block(tile, size_code, 0, 0, random_angular(6), matrix, 0));
@@ -1768,6 +1784,7 @@ module kiln_rmd_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
     verbose = $test$plusargs("verbose");
+    trace   = $test$plusargs("trace");
     startup();
     read_check(0, ID_VALUE, '1, "ID");
     started = 1;
