@@ -313,9 +313,6 @@ module kiln_coef
   logic signed [7:0] limit;
   logic [6:0]        start_a;
   logic [4:0]        start_b;
-  logic [10:0]       clamp_a;
-  logic [6:0]        clamp_b;
-  logic [7:0]        raw_a;
   logic [31:0]       taps_a;
   logic [31:0]       taps_b;
 
@@ -341,13 +338,6 @@ module kiln_coef
       start_b = 5'd12 + 5'(base_b);
     end
 
-    for (int m = 0; m < 11; m++)
-      clamp_a[m] = !s2_planar && (base_a + 8'(m)) > limit;
-    for (int m = 0; m < 7; m++)
-      clamp_b[m] = !s2_planar && (base_b + 8'(m)) > limit;
-    for (int l = 0; l < 8; l++)
-      raw_a[l] = !s2_planar && (base_a + 8'(l + 1)) == limit;
-
     taps_a = s2_gauss ? gauss_taps(s2_product_a[4:1]) : cubic_taps(s2_product_a[4:0]);
     taps_b = s2_gauss ? gauss_taps(s2_product_b[4:1]) : cubic_taps(s2_product_b[4:0]);
   end
@@ -359,6 +349,9 @@ module kiln_coef
   logic [4:0]  s3_x0;
   logic [31:0] s3_taps_a;
   logic [31:0] s3_taps_b;
+  logic signed [7:0] s3_base_a;
+  logic signed [7:0] s3_base_b;
+  logic signed [7:0] s3_limit;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -375,6 +368,9 @@ module kiln_coef
       s3_x0         <= s2_x0;
       s3_taps_a     <= taps_a;
       s3_taps_b     <= taps_b;
+      s3_base_a     <= base_a;
+      s3_base_b     <= base_b;
+      s3_limit      <= limit;
       wn_planar     <= s2_planar;
       wn_size       <= s2_size;
       wn_half       <= s2_half;
@@ -385,9 +381,6 @@ module kiln_coef
       wn_row        <= s2_row;
       wn_start_a    <= start_a;
       wn_start_b    <= start_b;
-      wn_clamp_a    <= clamp_a;
-      wn_clamp_b    <= clamp_b;
-      wn_raw_a      <= raw_a;
     end
   end
 
@@ -422,10 +415,19 @@ module kiln_coef
     end
   end
 
+  // Window elements past reference index 2N repeat the last reference,
+  // and a smoothed centre at index 2N is taken unsmoothed. The flags are
+  // used in the second window stage.
   always_ff @(posedge clk) begin
     if (s3_valid) begin
       for (int l = 0; l < LANES; l++)
         lane_coef[32*l +: 32] <= lane_taps[l];
+      for (int m = 0; m < 11; m++)
+        wn_clamp_a[m] <= !s3_planar && (s3_base_a + 8'(m)) > s3_limit;
+      for (int m = 0; m < 7; m++)
+        wn_clamp_b[m] <= !s3_planar && (s3_base_b + 8'(m)) > s3_limit;
+      for (int l = 0; l < 8; l++)
+        wn_raw_a[l] <= !s3_planar && (s3_base_a + 8'(l + 1)) == s3_limit;
     end
   end
 

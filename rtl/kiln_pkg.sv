@@ -21,7 +21,7 @@ package kiln_pkg;
   localparam int ARR_FIFO_DEPTH   = 24;
   localparam int MIP_FIFO_DEPTH   = 8;
   localparam int CAND_BLOCKS      = 4;
-  localparam int RD_FIFO_DEPTH    = 16;
+  localparam int RD_FIFO_DEPTH    = 12;
 
   // Register map
   localparam logic [3:0] REG_ID          = 4'd0;

@@ -654,9 +654,6 @@ module kiln_refgen
   logic       w1_half;
   logic       w1_transposed;
   logic       w1_filtered;
-  logic [10:0] w1_clamp_a;
-  logic [6:0] w1_clamp_b;
-  logic [7:0] w1_raw_a;
 
   always_ff @(posedge clk) begin
     if (wn_valid) begin
@@ -670,9 +667,6 @@ module kiln_refgen
       w1_half        <= wn_half;
       w1_transposed  <= wn_transposed;
       w1_filtered    <= wn_filtered;
-      w1_clamp_a     <= wn_clamp_a;
-      w1_clamp_b     <= wn_clamp_b;
-      w1_raw_a       <= wn_raw_a;
     end
   end
 
@@ -694,17 +688,17 @@ module kiln_refgen
 
     for (int m = 0; m < 11; m++) begin
       window_a[m] = w1_transposed ? fine[10 - m] : fine[m];
-      if (w1_clamp_a[m])
+      if (wn_clamp_a[m])
         window_a[m] = w1_end;
     end
     for (int m = 0; m < 7; m++) begin
       window_b[m] = w1_transposed ? w1_small[6 - m] : w1_small[m];
-      if (w1_clamp_b[m])
+      if (wn_clamp_b[m])
         window_b[m] = w1_end;
     end
 
     for (int l = 0; l < LANES; l++) begin
-      if (w1_filtered && !w1_raw_a[l])
+      if (w1_filtered && !wn_raw_a[l])
         center[l] = smooth(window_a[l], window_a[l+1], window_a[l+2]);
       else
         center[l] = window_a[l+1];

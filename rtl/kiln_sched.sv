@@ -109,6 +109,58 @@ module kiln_sched
   // the mask only when the matrix picker issues the mode.
   localparam int ORDER = 99;
 
+  // Lowest set bit, searched in groups of eight so that no carry ripples
+  // through the mask
+  function automatic logic [ORDER-1:0] lowest_one(input logic [ORDER-1:0] mask);
+    logic [103:0] padded;
+    logic [12:0]  group_any;
+    logic [12:0]  group_below;
+    logic [103:0] first;
+    padded = {5'd0, mask};
+    for (int g = 0; g < 13; g++)
+      group_any[g] = |padded[8*g +: 8];
+    for (int g = 0; g < 13; g++) begin
+      group_below[g] = 1'b0;
+      for (int h = 0; h < g; h++)
+        group_below[g] = group_below[g] | group_any[h];
+    end
+    for (int p = 0; p < 104; p++) begin
+      first[p] = padded[p] && !group_below[p / 8];
+      for (int q = 8 * (p / 8); q < p; q++)
+        first[p] = first[p] && !padded[q];
+    end
+    return first[ORDER-1:0];
+  endfunction
+
+  // At least two bits set, from pairs within and across groups of eight
+  function automatic logic at_least_two(input logic [ORDER-1:0] mask);
+    logic [103:0] padded;
+    logic [12:0]  group_any;
+    logic         result;
+    padded = {5'd0, mask};
+    result = 1'b0;
+    for (int g = 0; g < 13; g++) begin
+      group_any[g] = |padded[8*g +: 8];
+      for (int i = 0; i < 8; i++)
+        for (int j = i + 1; j < 8; j++)
+          result = result | (padded[8*g + i] & padded[8*g + j]);
+    end
+    for (int g = 0; g < 13; g++)
+      for (int h = g + 1; h < 13; h++)
+        result = result | (group_any[g] & group_any[h]);
+    return result;
+  endfunction
+
+  function automatic logic [6:0] one_hot_index(input logic [ORDER-1:0] one_hot);
+    logic [6:0] index;
+    index = 7'd0;
+    for (int p = 0; p < ORDER; p++) begin
+      if (one_hot[p])
+        index = index | 7'(p);
+    end
+    return index;
+  endfunction
+
   logic              half_busy [2];
   logic              gathered  [2];
   logic              pick_done [2];
@@ -178,6 +230,7 @@ module kiln_sched
   logic             pick_empty;
   logic             pick_last;
   logic             pick_known;
+  logic             pick_multiple;
   logic             matrix_allowed;
   logic             pick_fire;
   logic             beat_room;
@@ -192,19 +245,16 @@ module kiln_sched
   // The last descriptor of a block is known once no mode remains and the
   // matrix picker has decided every requested matrix mode.
   always_comb begin
-    pick_first_bit = pick_mask & (~pick_mask + ORDER'(1));
+    pick_first_bit = lowest_one(pick_mask);
     pick_rest      = pick_mask & ~pick_first_bit;
-    pick_position  = 7'd0;
-    for (int p = ORDER - 1; p >= 0; p--) begin
-      if (pick_mask[p])
-        pick_position = 7'(p);
-    end
+    pick_position  = one_hot_index(pick_first_bit);
 
-    pick_regular = |pick_mask[66:0];
-    pick_matrix  = !pick_regular && |pick_mask[98:67];
-    pick_empty   = pick_mask == '0 && matrix_done[pick_half];
-    pick_last    = pick_rest == '0 && matrix_done[pick_half];
-    pick_known   = pick_empty || pick_rest != '0 || matrix_done[pick_half];
+    pick_multiple = at_least_two(pick_mask);
+    pick_regular  = |pick_mask[66:0];
+    pick_matrix   = !pick_regular && |pick_mask[98:67];
+    pick_empty    = pick_mask == '0 && matrix_done[pick_half];
+    pick_last     = !pick_multiple && matrix_done[pick_half];
+    pick_known    = pick_multiple || matrix_done[pick_half];
 
     if (pick_position == 7'd0)
       pick_mode = 7'd0;
@@ -244,12 +294,10 @@ module kiln_sched
   assign matrix_request = block_request[matrix_half];
 
   always_comb begin
-    matrix_first_bit = matrix_request & (~matrix_request + 32'd1);
-    matrix_k         = 5'd0;
-    for (int k = 31; k >= 0; k--) begin
-      if (matrix_request[k])
-        matrix_k = 5'(k);
-    end
+    logic [ORDER-1:0] first;
+    first            = lowest_one({67'd0, matrix_request});
+    matrix_first_bit = first[31:0];
+    matrix_k         = 5'(one_hot_index(first));
   end
 
   assign matrix_finish = matrix_active && matrix_request == 32'd0;
@@ -856,7 +904,7 @@ module kiln_sched
   // A record per matrix mode opens at its first weight read and closes
   // five cycles after its last beat has left kiln_mip. It is kept only if
   // kiln_mip stayed out of isolation and reset over that whole time.
-  localparam int RECORDS     = 16;
+  localparam int RECORDS     = 32;
   localparam int OPEN_DELAY  = 4;
   localparam int CLOSE_DELAY = 1 + UP_LATENCY + 5;
 
@@ -864,8 +912,8 @@ module kiln_sched
   logic [CLOSE_DELAY-1:0] close_line;
   logic [RECORDS-1:0]     record_live;
   logic [RECORDS-1:0]     record_dropped;
-  logic [3:0]             open_pointer;
-  logic [3:0]             close_pointer;
+  logic [4:0]             open_pointer;
+  logic [4:0]             close_pointer;
   logic                   record_open;
   logic                   record_close;
 
@@ -878,8 +926,8 @@ module kiln_sched
       close_line     <= '0;
       record_live    <= '0;
       record_dropped <= '0;
-      open_pointer   <= 4'd0;
-      close_pointer  <= 4'd0;
+      open_pointer   <= 5'd0;
+      close_pointer  <= 5'd0;
       kp_valid       <= 1'b0;
       kp_keep        <= 1'b0;
     end else begin
@@ -893,14 +941,20 @@ module kiln_sched
       if (record_open) begin
         record_live[open_pointer]    <= 1'b1;
         record_dropped[open_pointer] <= !mip_ready;
-        open_pointer                 <= open_pointer + 4'd1;
+        open_pointer                 <= open_pointer + 5'd1;
       end
       if (record_close) begin
         record_live[close_pointer] <= 1'b0;
-        close_pointer              <= close_pointer + 4'd1;
+        close_pointer              <= close_pointer + 5'd1;
       end
       kp_valid <= record_close;
       kp_keep  <= record_close && !record_dropped[close_pointer] && mip_ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      record_bound: assert (!(record_open && record_live[open_pointer] && !record_close));
     end
   end
 

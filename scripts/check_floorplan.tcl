@@ -186,7 +186,8 @@ if {$design eq "kiln_rmd"} {
 # ----------------------------------------------------------------
 
 # A chain is traced from its scan_in through buffers, SI and QN to its
-# scan_out. At the top, chains 14 and 15 pass through kiln_mip.
+# scan_out. At the top, chains 14 and 15 pass through kiln_mip and its
+# output clamps.
 proc buffer_cell {inst} {
     return [regexp {^(BUF|HB)} [[$inst getMaster] getName]]
 }
@@ -203,7 +204,8 @@ proc next_scan_pins {net} {
             lappend found $iterm
         } elseif {[[$inst getMaster] isBlock]} {
             lappend found $iterm
-        } elseif {[buffer_cell $inst] || [string match scan_out_buffer* [$inst getName]]} {
+        } elseif {[buffer_cell $inst] || [string match scan_out_buffer* [$inst getName]]
+                  || [string match *clamp* [$inst getName]]} {
             set output [[$inst findITerm Y] getNet]
             if {$output ne "NULL"} {
                 lappend found {*}[next_scan_pins $output]

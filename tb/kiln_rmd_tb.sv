@@ -994,27 +994,29 @@ module kiln_rmd_tb;
     block_entry sustained [$];
     block_entry peak [$];
     int         blocks_16 = 20;
+    int         per_tile  = 4;
     int         blocks_4  = 40;
     real        rate;
     real        peak_rate;
-    void'($value$plusargs("blocks=%d", blocks_16));
     limit_ns = 400000;
 
     randomize_weights(next_weights, 0, 32, 1);
-    randomize_weights(next_weights, 64, 96, 0);
+    randomize_weights(next_weights, 64, 96, 1);
     tile = new_tile(2);
     queue_tile(tile, 0);
     enable_matrix('{0, 64}, '{32, 96});
 
-    // Sustained phase
+    // Sustained phase over five tiles, so that tile loads overlap the
+    // blocks of the tile before in both buffers
     for (int b = 0; b < blocks_16; b++) begin
-      int in_tile = b % 16;
+      int in_tile = b % per_tile;
+      int place   = (5 * b) % 16;
       if (b > 0 && in_tile == 0) begin
-        tile = new_tile(1 + b / 16 % 2);
+        tile = new_tile(1 + b / per_tile % 2);
         queue_tile(tile, 0);
       end
-      sustained.push_back(queue_block(tile, 2, 4 * (in_tile % 4), 4 * (in_tile / 4), realistic_modes(), '1,
-                                      in_tile == 15 || b == blocks_16 - 1));
+      sustained.push_back(queue_block(tile, 2, 4 * (place % 4), 4 * (place / 4), realistic_modes(), '1,
+                                      in_tile == per_tile - 1 || b == blocks_16 - 1));
     end
 
     // Peak phase, queued behind so that no idle cycle separates them
@@ -1037,7 +1039,7 @@ module kiln_rmd_tb;
       fail($sformatf("all-matrix 4x4 phase ran at %0.3f cycles per mode, the specification states 2", peak_rate));
     end
     if (rate > 32.0) begin
-      $display("note: sustained rate above the specification's 32 cycles per mode");
+      fail($sformatf("sustained 16x16 phase ran at %0.3f cycles per mode, the specification states 32", rate));
     end
     read_check(6, 32'(blocks_sent), '1, "BLOCKS after the workload");
   endtask
@@ -1131,11 +1133,17 @@ module kiln_rmd_tb;
     real        rate;
     limit_ns = 500000;
 
-    randomize_weights(next_weights, 64, 32, 1);
+    randomize_weights(next_weights, 64, 96, 1);
     class_2 = matrix_mask('{0, 1, 6, 7});
-    tile = new_tile(1);
+    tile = new_tile(2);
     queue_tile(tile, 1);
-    enable_matrix('{64}, '{32});
+    enable_matrix('{64}, '{96});
+
+    // Every class 2 matrix, both orientations reported
+    for (int m = 0; m < 6; m++) begin
+      void'(queue_block(tile, 2, random_position(2), random_position(2), '0, matrix_mask('{m, m + 6}), 0));
+      void'(queue_block(tile, 3, random_position(3), random_position(3), '0, matrix_mask('{m, m + 6}), 0));
+    end
 
     // Large blocks, each ending with matrix modes, different references
     for (int b = 0; b < 10; b++) begin
@@ -1569,6 +1577,10 @@ module kiln_rmd_tb;
     longint      reference_delay;
     int          lowest_kept = -1;
     int          highest_dropped = -1;
+    int          offset;
+    int          pending [$];
+    bit          fine = 0;
+    int          trials = 0;
     limit_ns = 700000;
 
     randomize_weights(next_weights, 0, 10, 1);
@@ -1674,7 +1686,11 @@ module kiln_rmd_tb;
     if (!entry.matrix_shown()) begin
       fail("matrix mode 20 missing without isolation");
     end
-    for (int offset = int'(reference_delay) + 2; offset >= 0 && offset >= int'(reference_delay) - 36; offset--) begin
+    // Steps of four down to the first drop, then every cycle above it and
+    // two more steps below it
+    offset = int'(reference_delay) + 2;
+    while (offset >= 0 && trials < 24) begin
+      trials++;
       entry = queue_block(tile, 0, 5, 5, mode_mask('{1}), matrix_mask('{20}), 0);
       while (inflight.size() == 0) begin
         @(posedge clk);
@@ -1683,23 +1699,43 @@ module kiln_rmd_tb;
       isolation_pulse(12);
       wait_idle();
       if (entry.matrix_shown()) begin
-        lowest_kept = offset;
-        if (highest_dropped > offset + 2) begin
-          fail($sformatf("matrix mode kept with isolation %0d cycles after the command, dropped at %0d",
-                         offset, highest_dropped));
+        if (lowest_kept < 0 || offset < lowest_kept) begin
+          lowest_kept = offset;
         end
-      end else if (highest_dropped < 0) begin
+      end else if (offset > highest_dropped) begin
         highest_dropped = offset;
+      end
+      if (lowest_kept >= 0 && highest_dropped > lowest_kept + 2) begin
+        fail($sformatf("matrix mode kept with isolation %0d cycles after the command, dropped at %0d",
+                       lowest_kept, highest_dropped));
       end
       clear_lost();
       load_words(next_weights, 8, 2);
       write_control(1, 1);
+      if (!fine && highest_dropped >= 0) begin
+        fine    = 1;
+        pending = '{offset + 3, offset + 2, offset + 1, offset - 4, offset - 8};
+      end
+      if (fine) begin
+        if (pending.size() == 0) begin
+          break;
+        end
+        offset = pending.pop_front();
+      end else begin
+        offset -= 4;
+      end
     end
     $display("isolation sweep: records %0d cycles after the command, kept down to offset %0d, dropped from %0d",
              reference_delay, lowest_kept, highest_dropped);
     if (lowest_kept < 0 || highest_dropped < 0) begin
       fail("isolation sweep did not see both outcomes");
     end
+
+    // No keep decision may be left over from the sweep
+    for (int b = 0; b < 4; b++) begin
+      void'(queue_block(tile, 0, random_position(0), random_position(0), '0, first_matrices(4), 0));
+    end
+    wait_idle();
     read_check(6, 32'(blocks_sent), '1, "BLOCKS");
   endtask
 
