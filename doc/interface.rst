@@ -86,7 +86,14 @@ while kiln_mip is in reset. MIP_ISOLATED is the synchronized state of
 pwr_mip_iso_n (1 when low). MIP_RESET is 1 while kiln_mip is held in reset.
 WEIGHT_ADDR reads the address of the next word to be written. It is 8 bits
 wide and wraps from 255 to 0, and a write of it takes effect in any state of
-kiln_mip. A word whose address is 192 or above is dropped.
+kiln_mip. A word whose address is 192 or above is dropped. Only WEIGHT_DATA
+writes wait for the write buffer; reads and writes of other registers do not.
+Reserved bits read 0, and writes to read-only registers have no effect.
+
+An access completes within 40 cycles of reg_clk, except a WEIGHT_DATA write
+that waits for the write buffer (section 5.2) and an access that meets a
+reset. MIP_ISOLATED, MIP_RESET and WEIGHTS_LOST follow a change of
+pwr_mip_iso_n within 24 cycles of clk.
 
 4 Sample stream
 ===============

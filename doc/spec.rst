@@ -256,7 +256,10 @@ sub-blocks of size 8x8 (N >= 8) or one 4x4 block (N = 4):
 * 8x8: (sum of abs(H8 r H8) + 2) >> 2;
 * 4x4: (sum of abs(H4 r H4) + 1) >> 1;
 
-with H8 and H4 the unnormalized Hadamard matrices of entries +1 and -1.
+with H4 and H8 the symmetric Hadamard matrices of natural (Sylvester) order,
+H2 = [[1, 1], [1, -1]], H4 = H2 x H2 and H8 = H4 x H2 (Kronecker products),
+entries +1 and -1, unnormalized. Row order and signs do not change the sum,
+but a column order other than that of H r H would.
 
 The mode-bit estimate is bits = 2 for planar, 3 for DC, 6 for an angular mode
 and 5 for a matrix mode. The cost of a mode is
@@ -394,7 +397,10 @@ reg_rst_n    Clears the reg_clk side of the register port. reg_ack is low. A req
 
 reg_ack stays low while either reset is in effect, and src_ready and
 cand_valid stay low while rst_n is in effect, so no port accepts a transfer
-while the logic behind it is in reset. The register side sees the core reset
+while the logic behind it is in reset. At the ports, a beat or record offered
+before the reset takes effect is still offered at the first three edges after
+the pin falls, and src_ready and cand_valid are low from the third edge until
+two edges after the pin rises. The register side sees the core reset
 through a two-flop synchronizer, so an acknowledge that was already high falls
 within two reg_clk edges after rst_n takes effect. The first access after a
 core reset waits about 31 cycles of clk on the core side, so that a
