@@ -281,6 +281,10 @@ kiln_clamp          #(WIDTH) enable, d[WIDTH-1:0], q[WIDTH-1:0] (AND2x2_ASAP7_75
 
 kiln_regs has, besides section 4.4, the ports clk, rst_n, reg_clk, reg_rst_n
 (synchronized in the top), the register port pins and scan_en for its clock
-gate. The top synchronizes pwr_mip_iso_n with kiln_sync, registers
+gates. kiln_refgen, kiln_array, kiln_satd, kiln_sorter, kiln_candout and
+kiln_mip also take scan_en, which drives the test enable of their clock gates.
+Their register banks are written through one gate per entry or group
+instead of a hold multiplexer on every bit, because ASAP7 has no flip-flop
+with an enable. The top synchronizes pwr_mip_iso_n with kiln_sync, registers
 mip_rst_n = rst_n and the synchronized pin, and feeds the raw pin to the
 clamps.

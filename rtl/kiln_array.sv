@@ -9,6 +9,7 @@ module kiln_array
 ) (
   input  logic                      clk,
   input  logic                      rst_n,
+  input  logic                      scan_en,
 
   // Beat issue
   input  logic                      is_beat,
@@ -146,15 +147,93 @@ module kiln_array
   end
 
   // ----------------------------------------------------------------
-  // Multiply
+  // Multiply and tap sum
   // ----------------------------------------------------------------
 
-  logic signed [18:0] product [MULTIPLIERS];
-  logic [9:0]         product_ptemp0;
+  // Each coefficient is recoded into four radix-4 Booth digits. The 16
+  // partial products of a lane and one constant row are reduced in carry
+  // save form, and only the two final rows are registered. A partial
+  // product q + neg, with q = (0, s or 2s) inverted when neg is set, has
+  // its sign bit inverted and -2^11 moved into the constant row.
+  localparam int WIDTH = 21;
+  localparam int ROWS  = 17;
+
+  // Rows left after each carry save level, three rows into two
+  localparam int LEVELS = 6;
+  localparam int LEVEL_ROWS [LEVELS+1] = '{17, 12, 8, 6, 4, 3, 2};
+
+  // Constant row: -2^(2j+11) for the four digits of four multipliers
+  localparam logic [WIDTH-1:0] SIGN_CORRECTION = WIDTH'(-(4 * (2**11 + 2**13 + 2**15 + 2**17)));
+
+  function automatic logic [WIDTH-1:0] partial_product(
+    input logic [7:0]  coef,
+    input logic [10:0] sample,
+    input int          digit
+  );
+    logic        low;
+    logic        middle;
+    logic        high;
+    logic        one;
+    logic        two;
+    logic [11:0] magnitude;
+    logic [11:0] row;
+    low       = digit == 0 ? 1'b0 : coef[2*digit - 1];
+    middle    = coef[2*digit];
+    high      = coef[2*digit + 1];
+    one       = low ^ middle;
+    two       = (high && !middle && !low) || (!high && middle && low);
+    magnitude = ({12{one}} & {sample[10], sample}) | ({12{two}} & {sample, 1'b0});
+    row       = magnitude ^ {12{high}};
+    return WIDTH'({!row[11], row[10:0]}) << (2 * digit);
+  endfunction
+
+  logic [WIDTH-1:0] lane_sum_row   [LANES];
+  logic [WIDTH-1:0] lane_carry_row [LANES];
+
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      logic [WIDTH-1:0] rows [ROWS];
+      logic [WIDTH-1:0] next [ROWS];
+      logic [2:0]       top_increments;
+
+      // The increment of digit j fills a free low bit of digit j + 1, and
+      // the four increments of the top digits go into the constant row.
+      top_increments = 3'd0;
+      for (int t = 0; t < 4; t++) begin
+        for (int j = 0; j < 4; j++) begin
+          rows[4*t + j] = partial_product(operand_coef[4*l + t], operand_sample[4*l + t], j);
+          if (j > 0)
+            rows[4*t + j][2*j - 2] = operand_coef[4*l + t][2*j - 1];
+        end
+        top_increments = top_increments + 3'(operand_coef[4*l + t][7]);
+      end
+      rows[16]      = SIGN_CORRECTION;
+      rows[16][8:6] = top_increments;
+
+      for (int v = 0; v < LEVELS; v++) begin
+        for (int g = 0; g < LEVEL_ROWS[v] / 3; g++) begin
+          next[2*g]     = rows[3*g] ^ rows[3*g + 1] ^ rows[3*g + 2];
+          next[2*g + 1] = WIDTH'(((rows[3*g] & rows[3*g + 1]) | (rows[3*g] & rows[3*g + 2])
+                                  | (rows[3*g + 1] & rows[3*g + 2])) << 1);
+        end
+        for (int r = 3 * (LEVEL_ROWS[v] / 3); r < LEVEL_ROWS[v]; r++)
+          next[r - LEVEL_ROWS[v] / 3] = rows[r];
+        for (int r = 0; r < LEVEL_ROWS[v+1]; r++)
+          rows[r] = next[r];
+      end
+
+      lane_sum_row[l]   = rows[0];
+      lane_carry_row[l] = rows[1];
+    end
+  end
+
+  logic [WIDTH-1:0] product_sum   [LANES];
+  logic [WIDTH-1:0] product_carry [LANES];
+  logic [9:0]       product_ptemp0;
 
   always_ff @(posedge clk) begin
-    for (int i = 0; i < MULTIPLIERS; i++)
-      product[i] <= 19'(operand_coef[i] * operand_sample[i]);
+    product_sum    <= lane_sum_row;
+    product_carry  <= lane_carry_row;
     product_ptemp0 <= operand_ptemp0;
   end
 
@@ -167,8 +246,7 @@ module kiln_array
 
   always_ff @(posedge clk) begin
     for (int l = 0; l < LANES; l++)
-      lane_sum[l] <= 21'(product[4*l]) + 21'(product[4*l+1])
-                   + 21'(product[4*l+2]) + 21'(product[4*l+3]);
+      lane_sum[l] <= signed'(product_sum[l] + product_carry[l]);
     sum_ptemp0 <= product_ptemp0;
   end
 
@@ -228,10 +306,8 @@ module kiln_array
       out_arr <= stage_dc[7] || stage_beat[7];
   end
 
-  always_ff @(posedge clk) begin
-    if (stage_dc[7] || stage_beat[7])
-      out_data <= beat_result;
-  end
+  always_ff @(posedge clk)
+    out_data <= beat_result;
 
   assign arr_valid = out_arr;
   assign arr_data  = out_data;
@@ -244,12 +320,18 @@ module kiln_array
   // which is only after the buffer's previous drain has read it.
   localparam int POINTER = $clog2(RD_FIFO_DEPTH);
 
-  logic [79:0]        queue_data       [RD_FIFO_DEPTH];
-  logic               queue_buf        [RD_FIFO_DEPTH];
-  logic [3:0]         queue_word       [RD_FIFO_DEPTH];
-  logic               queue_half       [RD_FIFO_DEPTH];
-  logic [1:0]         queue_size       [RD_FIFO_DEPTH];
-  logic               queue_transposed [RD_FIFO_DEPTH];
+  typedef struct packed {
+    logic [79:0] data;
+    logic        buffer;
+    logic [3:0]  word;
+    logic        half;
+    logic [1:0]  size;
+    logic        transposed;
+  } queue_entry_t;
+
+  queue_entry_t       queue_in;
+  wire  queue_entry_t queue_entry [RD_FIFO_DEPTH];
+  queue_entry_t       queue_head;
   logic [POINTER-1:0] queue_write;
   logic [POINTER-1:0] queue_read;
   logic [POINTER:0]   queue_count;
@@ -271,25 +353,43 @@ module kiln_array
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (queue_push) begin
-      queue_data[queue_write]       <= matrix_result;
-      queue_buf[queue_write]        <= stage_buf[7];
-      queue_word[queue_write]       <= stage_word[7];
-      queue_half[queue_write]       <= stage_half[7];
-      queue_size[queue_write]       <= stage_size[7];
-      queue_transposed[queue_write] <= stage_transposed[7];
-    end
+  assign queue_in = '{
+    data:       matrix_result,
+    buffer:     stage_buf[7],
+    word:       stage_word[7],
+    half:       stage_half[7],
+    size:       stage_size[7],
+    transposed: stage_transposed[7]
+  };
+
+  // One clock gate per entry
+  for (genvar e = 0; e < RD_FIFO_DEPTH; e++) begin : g_entry
+    logic         entry_clk;
+    queue_entry_t entry;
+
+    kiln_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (queue_push && queue_write == POINTER'(e)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk)
+      entry <= queue_in;
+
+    assign queue_entry[e] = entry;
   end
+
+  assign queue_head = queue_entry[queue_read];
 
   assign rd_pending    = queue_count != '0;
   assign rd_we         = rd_take;
-  assign rd_buf        = queue_buf[queue_read];
-  assign rd_word       = queue_word[queue_read];
-  assign rd_half       = queue_half[queue_read];
-  assign rd_size       = queue_size[queue_read];
-  assign rd_transposed = queue_transposed[queue_read];
-  assign rd_data       = queue_data[queue_read];
+  assign rd_buf        = queue_head.buffer;
+  assign rd_word       = queue_head.word;
+  assign rd_half       = queue_head.half;
+  assign rd_size       = queue_head.size;
+  assign rd_transposed = queue_head.transposed;
+  assign rd_data       = queue_head.data;
 
   always_comb begin
     case (rd_size)

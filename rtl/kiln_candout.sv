@@ -5,6 +5,7 @@
 module kiln_candout (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        rec_valid,
   input  logic [63:0] rec_data,
@@ -22,7 +23,10 @@ module kiln_candout (
   localparam int  DEPTH      = RECORDS - 1;
   localparam int  PTR_WIDTH  = $clog2(DEPTH);
 
-  logic [63:0]          entry [DEPTH];
+  // Bits 63:58 of a record are reserved and always zero, so they are not stored
+  localparam int  FIELD_BITS = 58;
+
+  logic [FIELD_BITS-1:0] entry [DEPTH];
   logic [DEPTH-1:0]     write_select;
   logic [DEPTH-1:0]     read_select;
   logic [PTR_WIDTH:0]   count;
@@ -39,13 +43,23 @@ module kiln_candout (
   assign queue_push  = rec_valid && !bypass;
   assign queue_pop   = out_load && !queue_empty;
 
-  // Queue, with one-hot pointers
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < DEPTH; k++) begin
-      if (queue_push && write_select[k]) begin
-        entry[k] <= rec_data;
-      end
+  // Queue, with one-hot pointers and one clock gate per entry
+  for (genvar k = 0; k < DEPTH; k++) begin : slot
+    logic                  entry_clk;
+    logic [FIELD_BITS-1:0] stored;
+
+    kiln_clock_gate entry_gate (
+      .clk         (clk),
+      .enable      (queue_push && write_select[k]),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      stored <= rec_data[FIELD_BITS-1:0];
     end
+
+    assign entry[k] = stored;
   end
 
   always_ff @(posedge clk) begin
@@ -71,7 +85,7 @@ module kiln_candout (
   always_comb begin
     head_data = '0;
     for (int k = 0; k < DEPTH; k++) begin
-      head_data = head_data | (entry[k] & {64{read_select[k]}});
+      head_data = head_data | 64'(entry[k] & {FIELD_BITS{read_select[k]}});
     end
   end
 
@@ -83,17 +97,25 @@ module kiln_candout (
   end
 
   // Output register
+  logic output_clk;
+
+  kiln_clock_gate output_gate (
+    .clk         (clk),
+    .enable      (queue_pop || bypass),
+    .test_enable (scan_en),
+    .gated_clk   (output_clk)
+  );
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cand_valid <= 1'b0;
     end else if (out_load) begin
       cand_valid <= !queue_empty || rec_valid;
     end
-    if (queue_pop) begin
-      cand_data <= head_data;
-    end else if (bypass) begin
-      cand_data <= rec_data;
-    end
+  end
+
+  always_ff @(posedge output_clk) begin
+    cand_data <= queue_pop ? head_data : rec_data;
   end
 
   // Block count

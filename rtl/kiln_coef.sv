@@ -213,23 +213,24 @@ module kiln_coef
       s1_valid <= is_beat;
   end
 
+  // Stage registers run free, since every stage is used only in the cycle
+  // after its load. The beat counter and the accumulators keep enables.
   always_ff @(posedge clk) begin
-    if (is_beat) begin
-      s1_planar     <= is_planar;
-      s1_size       <= is_size;
-      s1_half       <= is_half;
-      s1_row        <= is_row;
-      s1_x0         <= is_x0;
-      s1_first      <= is_first;
-      s1_ext_buf    <= is_ext_buf;
-      s1_angle      <= issue_angle;
-      s1_inverse    <= inverse_of(6'(-issue_angle));
-      s1_transposed <= !is_planar && is_mode < 7'd34;
-      s1_filtered   <= is_size != 2'd0 && (is_planar || issue_edge_mode);
-      s1_gauss      <= !is_planar && !issue_edge_mode && issue_distance > issue_threshold;
-      s1_ext        <= !is_planar && issue_angle < 0 && issue_angle != -7'sd32;
-      s1_beat       <= is_first ? 5'd0 : s1_beat + 5'(!s1_beat[4]);
-    end
+    s1_planar     <= is_planar;
+    s1_size       <= is_size;
+    s1_half       <= is_half;
+    s1_row        <= is_row;
+    s1_x0         <= is_x0;
+    s1_first      <= is_first;
+    s1_ext_buf    <= is_ext_buf;
+    s1_angle      <= issue_angle;
+    s1_inverse    <= inverse_of(6'(-issue_angle));
+    s1_transposed <= !is_planar && is_mode < 7'd34;
+    s1_filtered   <= is_size != 2'd0 && (is_planar || issue_edge_mode);
+    s1_gauss      <= !is_planar && !issue_edge_mode && issue_distance > issue_threshold;
+    s1_ext        <= !is_planar && issue_angle < 0 && issue_angle != -7'sd32;
+    if (is_beat)
+      s1_beat <= is_first ? 5'd0 : s1_beat + 5'(!s1_beat[4]);
   end
 
   // ----------------------------------------------------------------
@@ -269,20 +270,20 @@ module kiln_coef
   // The accumulators hold n |I| + 256 for entries n - 1 = 2 beat and
   // 2 beat + 1, so that the projected index is bits 19:9.
   always_ff @(posedge clk) begin
+    s2_planar     <= s1_planar;
+    s2_size       <= s1_size;
+    s2_half       <= s1_half;
+    s2_row        <= s1_row;
+    s2_x0         <= s1_x0;
+    s2_ext_buf    <= s1_ext_buf;
+    s2_transposed <= s1_transposed;
+    s2_filtered   <= s1_filtered;
+    s2_gauss      <= s1_gauss;
+    s2_ext        <= s1_ext;
+    s2_product_a  <= 12'(row_a * s1_angle);
+    s2_product_b  <= 12'(row_b * s1_angle);
+    s2_beat       <= s1_beat;
     if (s1_valid) begin
-      s2_planar     <= s1_planar;
-      s2_size       <= s1_size;
-      s2_half       <= s1_half;
-      s2_row        <= s1_row;
-      s2_x0         <= s1_x0;
-      s2_ext_buf    <= s1_ext_buf;
-      s2_transposed <= s1_transposed;
-      s2_filtered   <= s1_filtered;
-      s2_gauss      <= s1_gauss;
-      s2_ext        <= s1_ext;
-      s2_product_a  <= 12'(row_a * s1_angle);
-      s2_product_b  <= 12'(row_b * s1_angle);
-      s2_beat       <= s1_beat;
       if (s1_first) begin
         s2_acc0 <= {5'd0, s1_inverse} + 20'd256;
         s2_acc1 <= {4'd0, s1_inverse, 1'b0} + 20'd256;
@@ -361,27 +362,25 @@ module kiln_coef
   end
 
   always_ff @(posedge clk) begin
-    if (s2_valid) begin
-      s3_planar     <= s2_planar;
-      s3_size       <= s2_size;
-      s3_row        <= s2_row;
-      s3_x0         <= s2_x0;
-      s3_taps_a     <= taps_a;
-      s3_taps_b     <= taps_b;
-      s3_base_a     <= base_a;
-      s3_base_b     <= base_b;
-      s3_limit      <= limit;
-      wn_planar     <= s2_planar;
-      wn_size       <= s2_size;
-      wn_half       <= s2_half;
-      wn_transposed <= s2_transposed;
-      wn_filtered   <= s2_filtered;
-      wn_ext        <= s2_ext;
-      wn_ext_buf    <= s2_ext_buf;
-      wn_row        <= s2_row;
-      wn_start_a    <= start_a;
-      wn_start_b    <= start_b;
-    end
+    s3_planar     <= s2_planar;
+    s3_size       <= s2_size;
+    s3_row        <= s2_row;
+    s3_x0         <= s2_x0;
+    s3_taps_a     <= taps_a;
+    s3_taps_b     <= taps_b;
+    s3_base_a     <= base_a;
+    s3_base_b     <= base_b;
+    s3_limit      <= limit;
+    wn_planar     <= s2_planar;
+    wn_size       <= s2_size;
+    wn_half       <= s2_half;
+    wn_transposed <= s2_transposed;
+    wn_filtered   <= s2_filtered;
+    wn_ext        <= s2_ext;
+    wn_ext_buf    <= s2_ext_buf;
+    wn_row        <= s2_row;
+    wn_start_a    <= start_a;
+    wn_start_b    <= start_b;
   end
 
   assign wn_valid = s3_valid;
@@ -419,16 +418,14 @@ module kiln_coef
   // and a smoothed centre at index 2N is taken unsmoothed. The flags are
   // used in the second window stage.
   always_ff @(posedge clk) begin
-    if (s3_valid) begin
-      for (int l = 0; l < LANES; l++)
-        lane_coef[32*l +: 32] <= lane_taps[l];
-      for (int m = 0; m < 11; m++)
-        wn_clamp_a[m] <= !s3_planar && (s3_base_a + 8'(m)) > s3_limit;
-      for (int m = 0; m < 7; m++)
-        wn_clamp_b[m] <= !s3_planar && (s3_base_b + 8'(m)) > s3_limit;
-      for (int l = 0; l < 8; l++)
-        wn_raw_a[l] <= !s3_planar && (s3_base_a + 8'(l + 1)) == s3_limit;
-    end
+    for (int l = 0; l < LANES; l++)
+      lane_coef[32*l +: 32] <= lane_taps[l];
+    for (int m = 0; m < 11; m++)
+      wn_clamp_a[m] <= !s3_planar && (s3_base_a + 8'(m)) > s3_limit;
+    for (int m = 0; m < 7; m++)
+      wn_clamp_b[m] <= !s3_planar && (s3_base_b + 8'(m)) > s3_limit;
+    for (int l = 0; l < 8; l++)
+      wn_raw_a[l] <= !s3_planar && (s3_base_a + 8'(l + 1)) == s3_limit;
   end
 
 endmodule

@@ -9,6 +9,7 @@ module kiln_refgen
 ) (
   input  logic                      clk,
   input  logic                      rst_n,
+  input  logic                      scan_en,
 
   // Gather command from kiln_sched
   input  logic                      gs_valid,
@@ -82,7 +83,20 @@ module kiln_refgen
   // corner and 65 + x for the top sample x.
   localparam int CHAIN = 129;
 
-  logic [9:0] chain [2][CHAIN];
+  wire  [9:0] top_ref    [2][64];
+  wire  [9:0] left_ref   [2][64];
+  wire  [9:0] corner_ref [2];
+  logic [9:0] chain      [2][CHAIN];
+
+  always_comb begin
+    for (int h = 0; h < 2; h++) begin
+      for (int k = 0; k < 64; k++) begin
+        chain[h][k]      = left_ref[h][63 - k];
+        chain[h][65 + k] = top_ref[h][k];
+      end
+      chain[h][64] = corner_ref[h];
+    end
+  end
 
   // ----------------------------------------------------------------
   // Gather requests
@@ -93,7 +107,6 @@ module kiln_refgen
     TOP,
     LEFT,
     WAIT,
-    POST,
     FINAL
   } gather_state_t;
 
@@ -224,19 +237,14 @@ module kiln_refgen
   logic        ret_last;
   logic [79:0] ret_data;
 
-  logic [6:0] post_count;
-  logic [6:0] post_chunks;
-  logic       final_wait;
-
-  assign post_chunks = g_size[1] ? 7'(size_n >> 2) : 7'd2;
+  logic [1:0] final_wait;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state      <= IDLE;
       req_valid  <= 1'b0;
       g_count    <= 7'd0;
-      post_count <= 7'd0;
-      final_wait <= 1'b0;
+      final_wait <= 2'd0;
     end else begin
       case (state)
         IDLE: begin
@@ -263,21 +271,15 @@ module kiln_refgen
         end
         WAIT: begin
           if (ret_valid && ret_last) begin
-            state      <= POST;
-            post_count <= 7'd0;
-          end
-        end
-        POST: begin
-          post_count <= post_count + 7'd1;
-          if (post_count == post_chunks - 7'd1) begin
             state      <= FINAL;
-            final_wait <= 1'b1;
+            final_wait <= 2'd2;
           end
         end
         default: begin
-          final_wait <= 1'b0;
-          if (!final_wait)
+          if (final_wait == 2'd0)
             state <= IDLE;
+          else
+            final_wait <= final_wait - 2'd1;
         end
       endcase
     end
@@ -340,15 +342,24 @@ module kiln_refgen
   // Reference register writes
   // ----------------------------------------------------------------
 
-  // Neighbor words hold four samples in 16-bit slots. A top line word
-  // starts one sample left of a group of four, so each group takes the
-  // last three samples of the previous word and the first of the current.
-  logic [9:0] slot [4];
-  logic [9:0] word_sample [8];
-  logic [9:0] previous_slot [1:3];
-  logic [9:0] column_sample;
-  logic       write_enable [CHAIN];
-  logic [9:0] write_data [CHAIN];
+  // Every write is a group of four samples at x or y = 4g to 4g + 3, one
+  // clock gate per group. Neighbor words hold four samples in 16-bit
+  // slots and start one sample before a group, so group g of a side is
+  // completed by word g + 1. Source columns arrive one row at a time and
+  // are collected into groups.
+  logic [9:0]  slot [4];
+  logic [9:0]  word_sample [8];
+  logic [9:0]  previous_slot [1:3];
+  logic [9:0]  column_sample;
+  logic [9:0]  column_stage [3];
+  logic [9:0]  neighbor_group [4];
+  logic [9:0]  top_bus [2][4];
+  logic [9:0]  left_bus [4];
+  logic [9:0]  top_data [16][4];
+  logic [15:0] top_we;
+  logic [15:0] left_we;
+  logic        corner_we;
+  logic [9:0]  corner_data;
 
   always_comb begin
     for (int s = 0; s < 4; s++)
@@ -357,149 +368,222 @@ module kiln_refgen
       word_sample[s] = ret_data[10*s +: 10];
     column_sample = g_bx[2] ? word_sample[3] : word_sample[7];
 
-    for (int k = 0; k < CHAIN; k++) begin
-      write_enable[k] = 1'b0;
-      write_data[k]   = column_sample;
+    neighbor_group[0] = previous_slot[1];
+    neighbor_group[1] = previous_slot[2];
+    neighbor_group[2] = previous_slot[3];
+    neighbor_group[3] = slot[0];
+
+    for (int s = 0; s < 4; s++) begin
+      if (ret_kind == KIND_TOP_NBR) begin
+        top_bus[0][s] = neighbor_group[s];
+        top_bus[1][s] = neighbor_group[s];
+      end else begin
+        top_bus[0][s] = g_bx[2] ? word_sample[4 + s] : word_sample[s];
+        top_bus[1][s] = g_bx[2] ? word_sample[s] : word_sample[4 + s];
+      end
+      if (ret_kind == KIND_LEFT_NBR)
+        left_bus[s] = neighbor_group[s];
+      else if (s == 3)
+        left_bus[s] = column_sample;
+      else
+        left_bus[s] = column_stage[s];
     end
 
-    // Top samples, k = 65 + x
-    for (int k = 65; k < CHAIN; k++) begin
-      logic [6:0] u;
-      u = 7'(k - 65) + 7'(g_bx);
+    // Top groups; past the tile edge (u of 64 and above) the last source
+    // sample is repeated
+    for (int g = 0; g < 16; g++) begin
+      logic [3:0] u_pair;
+      logic       beyond;
+      u_pair    = 4'((5'(g) + 5'(g_bx[5:2])) >> 1);
+      beyond    = u_pair[3] && ret_kind == KIND_TOP_SRC;
+      top_we[g] = 1'b0;
       case (ret_kind)
-        KIND_TOP_SRC: begin
-          if (u[6:3] == {1'b0, ret_index[2:0]}) begin
-            write_enable[k] = 1'b1;
-            write_data[k]   = word_sample[u[2:0]];
-          end else if (ret_index[2:0] == 3'd7 && u >= 7'd64) begin
-            write_enable[k] = 1'b1;
-            write_data[k]   = word_sample[7];
-          end
-        end
-        KIND_TOP_NBR: begin
-          if (ret_index != 6'd0 && 6'((k - 65) / 4) == ret_index - 6'd1) begin
-            write_enable[k] = 1'b1;
-            case ((k - 65) % 4)
-              0:       write_data[k] = previous_slot[1];
-              1:       write_data[k] = previous_slot[2];
-              2:       write_data[k] = previous_slot[3];
-              default: write_data[k] = slot[0];
-            endcase
-          end
-        end
+        KIND_TOP_SRC:
+          top_we[g] = u_pair == {1'b0, ret_index[2:0]} || (ret_index[2:0] == 3'd7 && u_pair[3]);
+        KIND_TOP_NBR:
+          top_we[g] = ret_index != 6'd0 && ret_index - 6'd1 == 6'(g);
+        default: ;
+      endcase
+      for (int s = 0; s < 4; s++)
+        top_data[g][s] = beyond ? word_sample[7] : top_bus[g % 2][s];
+    end
+
+    // Left groups
+    for (int g = 0; g < 16; g++) begin
+      left_we[g] = 1'b0;
+      case (ret_kind)
+        KIND_LEFT_SRC:
+          left_we[g] = ret_index[1:0] == 2'd3 && ret_index[5:2] == 4'(g);
+        KIND_LEFT_NBR:
+          left_we[g] = ret_index != 6'd0 && ret_index - 6'd1 == 6'(g);
         default: ;
       endcase
     end
 
-    // Corner, k = 64
+    // Corner
+    corner_we   = 1'b0;
+    corner_data = slot[0];
     case (ret_kind)
       KIND_TOP_SRC: begin
-        write_enable[64] = !left_nbr && ret_index[2:0] == left_group;
-        write_data[64]   = column_sample;
+        corner_we   = !left_nbr && ret_index[2:0] == left_group;
+        corner_data = column_sample;
       end
-      KIND_TOP_NBR: begin
-        write_enable[64] = ret_index == 6'd0;
-        write_data[64]   = slot[0];
-      end
-      KIND_LEFT_NBR: begin
-        write_enable[64] = ret_index == 6'd0 && !top_nbr;
-        write_data[64]   = slot[0];
-      end
+      KIND_TOP_NBR:
+        corner_we = ret_index == 6'd0;
+      KIND_LEFT_NBR:
+        corner_we = ret_index == 6'd0 && !top_nbr;
       default: ;
     endcase
-
-    // Left samples, k = 63 - y
-    for (int k = 0; k < 64; k++) begin
-      case (ret_kind)
-        KIND_LEFT_NBR: begin
-          if (6'((64 - k) / 4) == ret_index) begin
-            write_enable[k] = 1'b1;
-            write_data[k]   = slot[(64 - k) % 4];
-          end
-        end
-        KIND_LEFT_SRC: begin
-          write_enable[k] = ret_index == 6'(63 - k);
-          write_data[k]   = column_sample;
-        end
-        default: ;
-      endcase
-    end
   end
 
-  always_ff @(posedge clk) begin
-    if (ret_valid) begin
-      for (int k = 0; k < CHAIN; k++) begin
-        if (write_enable[k])
-          chain[g_half][k] <= write_data[k];
+  for (genvar h = 0; h < 2; h++) begin : g_store
+    for (genvar g = 0; g < 16; g++) begin : g_group
+      logic       top_clk;
+      logic       left_clk;
+      logic [9:0] top_sample  [4];
+      logic [9:0] left_sample [4];
+
+      kiln_clock_gate u_top_gate (
+        .clk         (clk),
+        .enable      (ret_valid && top_we[g] && g_half == 1'(h)),
+        .test_enable (scan_en),
+        .gated_clk   (top_clk)
+      );
+
+      kiln_clock_gate u_left_gate (
+        .clk         (clk),
+        .enable      (ret_valid && left_we[g] && g_half == 1'(h)),
+        .test_enable (scan_en),
+        .gated_clk   (left_clk)
+      );
+
+      always_ff @(posedge top_clk)
+        top_sample <= top_data[g];
+
+      always_ff @(posedge left_clk)
+        left_sample <= left_bus;
+
+      for (genvar s = 0; s < 4; s++) begin : g_sample
+        assign top_ref[h][4*g + s]  = top_sample[s];
+        assign left_ref[h][4*g + s] = left_sample[s];
       end
     end
+
+    logic       corner_clk;
+    logic [9:0] corner_sample;
+
+    kiln_clock_gate u_corner_gate (
+      .clk         (clk),
+      .enable      (ret_valid && corner_we && g_half == 1'(h)),
+      .test_enable (scan_en),
+      .gated_clk   (corner_clk)
+    );
+
+    always_ff @(posedge corner_clk)
+      corner_sample <= corner_data;
+
+    assign corner_ref[h] = corner_sample;
   end
 
   always_ff @(posedge clk) begin
-    if (ret_valid && ret_kind == KIND_TOP_NBR) begin
+    if (ret_valid && (ret_kind == KIND_TOP_NBR || ret_kind == KIND_LEFT_NBR)) begin
       previous_slot[1] <= slot[1];
       previous_slot[2] <= slot[2];
       previous_slot[3] <= slot[3];
     end
+    if (ret_valid && ret_kind == KIND_LEFT_SRC && ret_index[1:0] != 2'd3)
+      column_stage[ret_index[1:0]] <= column_sample;
   end
 
   // ----------------------------------------------------------------
   // Boundary load, DC sum and planar corners
   // ----------------------------------------------------------------
 
-  logic [79:0] chunk;
-  logic        chunk_side;
-  logic [1:0]  chunk_group;
+  logic [2:0]  side_chunks;
+  logic [3:0]  top_pair;
+  logic [5:0]  single_group;
+  logic        single_valid;
+  logic [9:0]  single_bus [4];
+  logic [9:0]  boundary_hold [4];
+  logic        top_emit;
+  logic        single_emit;
   logic [16:0] dc_sum;
   logic [16:0] dc_next;
   logic [9:0]  dc_q [2];
   logic [9:0]  top_n_q [2];
   logic [9:0]  left_n_q [2];
 
+  // The boundary goes to kiln_mip in chunks of eight samples as the gather
+  // writes them. A source word of the top row brings a whole chunk, other
+  // writes bring four samples, so the even group waits in a holding
+  // register. A 4x4 block sends its single group in the low half.
   always_comb begin
-    logic [6:0] groups;
-    groups      = g_size[1] ? 7'(size_n >> 3) : 7'd1;
-    chunk_side  = post_count >= groups;
-    chunk_group = 2'(chunk_side ? post_count - groups : post_count);
-    for (int i = 0; i < 8; i++) begin
-      if (chunk_side)
-        chunk[10*i +: 10] = chain[g_half][63 - 8*chunk_group - i];
-      else
-        chunk[10*i +: 10] = chain[g_half][65 + 8*chunk_group + i];
-    end
+    side_chunks  = g_size[1] ? 3'(size_n >> 3) : 3'd1;
+    top_pair     = 4'({1'b0, ret_index[2:0]} - {1'b0, g_bx[5:3]});
+    single_group = ret_kind == KIND_LEFT_SRC ? {2'b00, ret_index[5:2]} : ret_index - 6'd1;
+    single_valid = ret_kind == KIND_LEFT_SRC ? ret_index[1:0] == 2'd3 : ret_index != 6'd0;
+    for (int s = 0; s < 4; s++)
+      single_bus[s] = ret_kind == KIND_LEFT_SRC ? left_bus[s] : neighbor_group[s];
+    top_emit    = ret_kind == KIND_TOP_SRC && top_pair < 4'(side_chunks);
+    single_emit = ret_kind != KIND_TOP_SRC && single_valid
+               && (g_size == 2'd0 ? single_group == 6'd0
+                                  : single_group < 6'({side_chunks, 1'b0}) && single_group[0]);
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n)
       bd_we <= 1'b0;
     else
-      bd_we <= state == POST;
+      bd_we <= ret_valid && (top_emit || single_emit);
   end
 
   always_ff @(posedge clk) begin
-    if (state == POST) begin
-      bd_half  <= g_half;
-      bd_side  <= chunk_side;
-      bd_group <= chunk_group;
-      bd_size  <= g_size;
-      bd_data  <= chunk;
+    if (ret_valid && ret_kind != KIND_TOP_SRC && single_valid && !single_group[0])
+      boundary_hold <= single_bus;
+    if (ret_valid && (top_emit || single_emit)) begin
+      bd_half <= g_half;
+      bd_size <= g_size;
+      for (int s = 0; s < 4; s++) begin
+        if (top_emit) begin
+          bd_data[10*s +: 10]       <= top_bus[0][s];
+          bd_data[10*(4 + s) +: 10] <= top_bus[1][s];
+        end else begin
+          bd_data[10*s +: 10]       <= g_size == 2'd0 ? single_bus[s] : boundary_hold[s];
+          bd_data[10*(4 + s) +: 10] <= single_bus[s];
+        end
+      end
+      bd_side  <= ret_kind == KIND_LEFT_SRC || ret_kind == KIND_LEFT_NBR;
+      bd_group <= top_emit ? top_pair[1:0] : single_group[2:1];
     end
   end
 
-  always_comb begin
-    logic [12:0] chunk_sum;
-    chunk_sum = 13'd0;
+  // Chunk sum registered before the accumulation
+  logic [12:0] chunk_sum;
+  logic        chunk_sum_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      chunk_sum_valid <= 1'b0;
+    else
+      chunk_sum_valid <= bd_we;
+  end
+
+  always_ff @(posedge clk) begin
+    logic [12:0] sum;
+    sum = 13'd0;
     for (int i = 0; i < 8; i++) begin
       if (i < 4 || g_size != 2'd0)
-        chunk_sum = chunk_sum + 13'(bd_data[10*i +: 10]);
+        sum = sum + 13'(bd_data[10*i +: 10]);
     end
-    dc_next = dc_sum + 17'(chunk_sum);
+    chunk_sum <= sum;
   end
+
+  assign dc_next = dc_sum + 17'(chunk_sum);
 
   always_ff @(posedge clk) begin
     if (state == IDLE)
       dc_sum <= 17'd0;
-    else if (bd_we)
+    else if (chunk_sum_valid)
       dc_sum <= dc_next;
   end
 
@@ -508,34 +592,51 @@ module kiln_refgen
     return 10'(({2'b00, a} + {1'b0, b, 1'b0} + {2'b00, c} + 12'd2) >> 2);
   endfunction
 
+  // Corner samples picked after the last write, smoothed at the end
+  logic [9:0] corner_pick_top  [3];
+  logic [9:0] corner_pick_left [3];
   logic [9:0] corner_top;
   logic [9:0] corner_left;
   logic [9:0] dc_result;
 
+  always_ff @(posedge clk) begin
+    if (state == FINAL && final_wait != 2'd0) begin
+      for (int m = 0; m < 3; m++) begin
+        case (g_size)
+          2'd0: begin
+            corner_pick_top[m]  <= chain[g_half][68 + m];
+            corner_pick_left[m] <= chain[g_half][60 - m];
+          end
+          2'd1: begin
+            corner_pick_top[m]  <= chain[g_half][72 + m];
+            corner_pick_left[m] <= chain[g_half][56 - m];
+          end
+          2'd2: begin
+            corner_pick_top[m]  <= chain[g_half][80 + m];
+            corner_pick_left[m] <= chain[g_half][48 - m];
+          end
+          default: begin
+            corner_pick_top[m]  <= chain[g_half][96 + m];
+            corner_pick_left[m] <= chain[g_half][32 - m];
+          end
+        endcase
+      end
+    end
+  end
+
   always_comb begin
-    case (g_size)
-      2'd0: begin
-        corner_top  = chain[g_half][69];
-        corner_left = chain[g_half][59];
-      end
-      2'd1: begin
-        corner_top  = smooth(chain[g_half][72], chain[g_half][73], chain[g_half][74]);
-        corner_left = smooth(chain[g_half][56], chain[g_half][55], chain[g_half][54]);
-      end
-      2'd2: begin
-        corner_top  = smooth(chain[g_half][80], chain[g_half][81], chain[g_half][82]);
-        corner_left = smooth(chain[g_half][48], chain[g_half][47], chain[g_half][46]);
-      end
-      default: begin
-        corner_top  = smooth(chain[g_half][96], chain[g_half][97], chain[g_half][98]);
-        corner_left = smooth(chain[g_half][32], chain[g_half][31], chain[g_half][30]);
-      end
-    endcase
+    if (g_size == 2'd0) begin
+      corner_top  = corner_pick_top[1];
+      corner_left = corner_pick_left[1];
+    end else begin
+      corner_top  = smooth(corner_pick_top[0], corner_pick_top[1], corner_pick_top[2]);
+      corner_left = smooth(corner_pick_left[0], corner_pick_left[1], corner_pick_left[2]);
+    end
     dc_result = 10'((dc_sum + 17'(size_n)) >> (3 + g_size));
   end
 
   always_ff @(posedge clk) begin
-    if (state == FINAL && !final_wait) begin
+    if (state == FINAL && final_wait == 2'd0) begin
       dc_q[g_half]     <= dc_result;
       top_n_q[g_half]  <= corner_top;
       left_n_q[g_half] <= corner_left;
@@ -546,7 +647,7 @@ module kiln_refgen
     if (!rst_n)
       gd_valid <= 1'b0;
     else
-      gd_valid <= state == FINAL && !final_wait;
+      gd_valid <= state == FINAL && final_wait == 2'd0;
   end
 
   assign gd_half  = g_half;
@@ -556,31 +657,47 @@ module kiln_refgen
   // Projected references
   // ----------------------------------------------------------------
 
-  // Entry n - 1 of a buffer holds ref[-n] of the running mode.
-  logic [9:0] projection [2][32];
+  // Entry n - 1 holds ref[-n] of the running mode. One buffer is enough:
+  // a beat's window reads it in the cycle after its fill, so the first
+  // fill of the next mode lands on the clock edge that ends the last read.
+  wire  [9:0] projection [32];
+  logic [9:0] side_sample [33];
+  logic [9:0] fill_sample [2];
 
-  function automatic logic [7:0] projected_position(
+  function automatic logic [5:0] projected_offset(
     input logic [10:0] index,
-    input logic [1:0]  size,
-    input logic        transposed
+    input logic [1:0]  size
   );
-    logic [6:0] limited;
     logic [6:0] size_limit;
     size_limit = 7'd4 << size;
-    limited    = index > 11'(size_limit) ? size_limit : index[6:0];
-    return transposed ? 8'd64 + 8'(limited) : 8'd64 - 8'(limited);
+    return index > 11'(size_limit) ? 6'(size_limit) : index[5:0];
   endfunction
 
-  logic [7:0] fill_position [2];
+  // Offset 0 is the corner, offset n the side sample n - 1
+  always_comb begin
+    side_sample[0] = corner_ref[fl_half];
+    for (int n = 1; n < 33; n++)
+      side_sample[n] = fl_transposed ? top_ref[fl_half][n - 1] : left_ref[fl_half][n - 1];
+    fill_sample[0] = side_sample[projected_offset(fl_index0, fl_size)];
+    fill_sample[1] = side_sample[projected_offset(fl_index1, fl_size)];
+  end
 
-  assign fill_position[0] = projected_position(fl_index0, fl_size, fl_transposed);
-  assign fill_position[1] = projected_position(fl_index1, fl_size, fl_transposed);
+  for (genvar p = 0; p < 16; p++) begin : g_projection
+    logic       pair_clk;
+    logic [9:0] pair [2];
 
-  always_ff @(posedge clk) begin
-    if (fl_valid) begin
-      projection[fl_buf][fl_entry]        <= chain[fl_half][fill_position[0]];
-      projection[fl_buf][fl_entry + 5'd1] <= chain[fl_half][fill_position[1]];
-    end
+    kiln_clock_gate u_pair_gate (
+      .clk         (clk),
+      .enable      (fl_valid && fl_entry[4:1] == 4'(p)),
+      .test_enable (scan_en),
+      .gated_clk   (pair_clk)
+    );
+
+    always_ff @(posedge pair_clk)
+      pair <= fill_sample;
+
+    assign projection[2*p]     = pair[0];
+    assign projection[2*p + 1] = pair[1];
   end
 
   // ----------------------------------------------------------------
@@ -590,57 +707,100 @@ module kiln_refgen
   // Source j of the extraction is chain index j - 2. Negative references of
   // a projected mode replace the chain samples that the linear layout
   // would give.
-  localparam int SOURCE = CHAIN + 4;
+  localparam int SOURCE = CHAIN + 9;
 
+  logic [9:0] near [CHAIN];
   logic [9:0] source [SOURCE];
 
   always_comb begin
+    for (int k = 0; k < CHAIN; k++)
+      near[k] = chain[wn_half][k];
     for (int j = 0; j < SOURCE; j++) begin
       if (j < 2 || j >= CHAIN + 2)
         source[j] = 10'd0;
       else
-        source[j] = chain[wn_half][j - 2];
+        source[j] = near[j - 2];
     end
     if (wn_ext) begin
       for (int n = 0; n < 32; n++) begin
         if (wn_transposed)
-          source[65 + n + 2] = projection[wn_ext_buf][n];
+          source[65 + n + 2] = projection[n];
         else
-          source[63 - n + 2] = projection[wn_ext_buf][n];
+          source[63 - n + 2] = projection[n];
       end
     end
   end
 
-  // Coarse shift by multiples of 8, 18 samples kept
+  // Coarse shift by multiples of 8 in log stages, 18 samples kept
+  logic [9:0] shift_64 [74];
+  logic [9:0] shift_32 [42];
+  logic [9:0] shift_16 [26];
   logic [9:0] coarse [18];
+
+  always_comb begin
+    for (int i = 0; i < 74; i++)
+      shift_64[i] = wn_start_a[6] ? source[i + 64] : source[i];
+    for (int i = 0; i < 42; i++)
+      shift_32[i] = wn_start_a[5] ? shift_64[i + 32] : shift_64[i];
+    for (int i = 0; i < 26; i++)
+      shift_16[i] = wn_start_a[4] ? shift_32[i + 16] : shift_32[i];
+    for (int i = 0; i < 18; i++)
+      coarse[i] = wn_start_a[3] ? shift_16[i + 8] : shift_16[i];
+  end
+
+  // Window B: chain 52 to 75, 4x4 blocks only
+  logic [9:0] small_16 [22];
+  logic [9:0] small_8 [14];
+  logic [9:0] small_4 [10];
+  logic [9:0] small_2 [8];
   logic [9:0] small_window [7];
+
+  always_comb begin
+    for (int i = 0; i < 22; i++)
+      small_16[i] = wn_start_b[4] ? source[54 + i + 16] : source[54 + i];
+    for (int i = 0; i < 14; i++)
+      small_8[i] = wn_start_b[3] ? small_16[i + 8] : small_16[i];
+    for (int i = 0; i < 10; i++)
+      small_4[i] = wn_start_b[2] ? small_8[i + 4] : small_8[i];
+    for (int i = 0; i < 8; i++)
+      small_2[i] = wn_start_b[1] ? small_4[i + 2] : small_4[i];
+    for (int i = 0; i < 7; i++)
+      small_window[i] = wn_start_b[0] ? small_2[i + 1] : small_2[i];
+  end
+
+  // Left samples L[y+1], L[y], L[y-1] of the planar row, from chain
+  // index 62 - y + m
+  logic [9:0] row_16 [18];
+  logic [9:0] row_8 [10];
+  logic [9:0] row_4 [6];
+  logic [9:0] row_2 [4];
+  logic [9:0] row_1 [3];
   logic [9:0] row_left [3];
   logic [9:0] end_sample;
 
   always_comb begin
-    for (int m = 0; m < 18; m++) begin
-      logic [7:0] j;
-      j = {wn_start_a[6:3], 3'b000} + 8'(m);
-      coarse[m] = j < 8'(SOURCE) ? source[j] : 10'd0;
-    end
-
-    // Window B: chain 52 to 75, 4x4 blocks only
-    for (int m = 0; m < 7; m++)
-      small_window[m] = source[52 + 2 + 32'(wn_start_b) + m];
-
-    // Left samples L[y+1], L[y], L[y-1] of the planar row
+    for (int i = 0; i < 18; i++)
+      row_16[i] = wn_row[4] ? near[64 - i - 16] : near[64 - i];
+    for (int i = 0; i < 10; i++)
+      row_8[i] = wn_row[3] ? row_16[i + 8] : row_16[i];
+    for (int i = 0; i < 6; i++)
+      row_4[i] = wn_row[2] ? row_8[i + 4] : row_8[i];
+    for (int i = 0; i < 4; i++)
+      row_2[i] = wn_row[1] ? row_4[i + 2] : row_4[i];
+    for (int i = 0; i < 3; i++)
+      row_1[i] = wn_row[0] ? row_2[i + 1] : row_2[i];
     for (int m = 0; m < 3; m++)
-      row_left[m] = chain[wn_half][62 - 32'(wn_row) + m];
+      row_left[m] = row_1[2 - m];
 
     case ({wn_transposed, wn_size})
-      3'b000:  end_sample = chain[wn_half][72];
-      3'b001:  end_sample = chain[wn_half][80];
-      3'b010:  end_sample = chain[wn_half][96];
-      3'b011:  end_sample = chain[wn_half][128];
-      3'b100:  end_sample = chain[wn_half][56];
-      3'b101:  end_sample = chain[wn_half][48];
-      3'b110:  end_sample = chain[wn_half][32];
-      default: end_sample = chain[wn_half][0];
+      3'b000:  end_sample = near[72];
+      3'b001:  end_sample = near[80];
+      3'b010:  end_sample = near[96];
+      3'b011:  end_sample = near[128];
+      3'b100:  end_sample = near[56];
+      3'b101:  end_sample = near[48];
+      3'b110:  end_sample = near[32];
+      default: end_sample = near[0];
     endcase
   end
 
@@ -655,25 +815,26 @@ module kiln_refgen
   logic       w1_transposed;
   logic       w1_filtered;
 
+  // Free running: the lanes use the stage only in the cycle after a window
   always_ff @(posedge clk) begin
-    if (wn_valid) begin
-      w1_coarse      <= coarse;
-      w1_small       <= small_window;
-      w1_row_left    <= row_left;
-      w1_end         <= end_sample;
-      w1_fine        <= wn_start_a[2:0];
-      w1_planar      <= wn_planar;
-      w1_small_block <= wn_size == 2'd0;
-      w1_half        <= wn_half;
-      w1_transposed  <= wn_transposed;
-      w1_filtered    <= wn_filtered;
-    end
+    w1_coarse      <= coarse;
+    w1_small       <= small_window;
+    w1_row_left    <= row_left;
+    w1_end         <= end_sample;
+    w1_fine        <= wn_start_a[2:0];
+    w1_planar      <= wn_planar;
+    w1_small_block <= wn_size == 2'd0;
+    w1_half        <= wn_half;
+    w1_transposed  <= wn_transposed;
+    w1_filtered    <= wn_filtered;
   end
 
   // ----------------------------------------------------------------
   // Window stage 2
   // ----------------------------------------------------------------
 
+  logic [9:0] fine_4 [15];
+  logic [9:0] fine_2 [13];
   logic [9:0] fine [11];
   logic [9:0] window_a [11];
   logic [9:0] window_b [7];
@@ -683,8 +844,12 @@ module kiln_refgen
   logic [9:0] tap [LANES][4];
 
   always_comb begin
+    for (int i = 0; i < 15; i++)
+      fine_4[i] = w1_fine[2] ? w1_coarse[i + 4] : w1_coarse[i];
+    for (int i = 0; i < 13; i++)
+      fine_2[i] = w1_fine[1] ? fine_4[i + 2] : fine_4[i];
     for (int m = 0; m < 11; m++)
-      fine[m] = w1_coarse[32'(w1_fine) + m];
+      fine[m] = w1_fine[0] ? fine_2[m + 1] : fine_2[m];
 
     for (int m = 0; m < 11; m++) begin
       window_a[m] = w1_transposed ? fine[10 - m] : fine[m];

@@ -408,6 +408,7 @@ module kiln_rmd
   ) u_refgen (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .gs_valid      (gs_valid),
     .gs_busy       (gs_busy),
     .gs_half       (gs_half),
@@ -503,6 +504,7 @@ module kiln_rmd
   ) u_array (
     .clk              (clk),
     .rst_n            (core_rst_n),
+    .scan_en          (scan_en),
     .is_beat          (is_beat),
     .is_planar        (is_planar),
     .is_size          (is_size),
@@ -637,6 +639,7 @@ module kiln_rmd
   kiln_satd u_satd (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .ds_valid      (ds_valid),
     .ds_ready      (ds_ready),
     .ds_buf        (ds_buf),
@@ -679,6 +682,7 @@ module kiln_rmd
   kiln_sorter u_sorter (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
     .cs_valid     (cs_valid),
     .cs_cost      (cs_cost),
     .cs_matrix    (cs_matrix),
@@ -698,6 +702,7 @@ module kiln_rmd
   kiln_candout u_candout (
     .clk        (clk),
     .rst_n      (core_rst_n),
+    .scan_en    (scan_en),
     .rec_valid  (rec_valid),
     .rec_data   (rec_data),
     .cand_valid (cand_valid),

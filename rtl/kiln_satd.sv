@@ -5,6 +5,7 @@
 module kiln_satd (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // Mode descriptors
   input  logic        ds_valid,
@@ -78,7 +79,6 @@ module kiln_satd (
     logic [6:0] mode;
     logic       last_mode;
     logic       empty;
-    logic [1:0] kind;
   } result_info_t;
 
   localparam int         DS_DEPTH     = kiln_pkg::DS_DEPTH;
@@ -107,6 +107,12 @@ module kiln_satd (
   // consume (beats). An entry is freed when its last beat is popped.
 
   descriptor_t       queue [DS_DEPTH];
+
+  // Each side reads only some fields of its entry
+  /* verilator lint_off UNUSEDSIGNAL */
+  descriptor_t       fetch_entry;
+  descriptor_t       consume_entry;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [DS_PTR:0]   write_ptr;
   logic [DS_PTR:0]   fetch_ptr;
   logic [DS_PTR:0]   consume_ptr;
@@ -118,9 +124,20 @@ module kiln_satd (
                       && write_ptr[DS_PTR-1:0] == consume_ptr[DS_PTR-1:0]);
   assign ds_push  = ds_valid && ds_ready;
 
-  always_ff @(posedge clk) begin
-    if (ds_push) begin
-      queue[write_ptr[DS_PTR-1:0]] <= '{
+  // One clock gate per entry
+  for (genvar k = 0; k < DS_DEPTH; k++) begin : entry
+    logic        entry_clk;
+    descriptor_t stored;
+
+    kiln_clock_gate entry_gate (
+      .clk         (clk),
+      .enable      (ds_push && write_ptr[DS_PTR-1:0] == DS_PTR'(k)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      stored <= '{
         buffer:     ds_buf,
         x4:         ds_x4,
         y4:         ds_y4,
@@ -134,23 +151,43 @@ module kiln_satd (
         empty:      ds_empty
       };
     end
+
+    assign queue[k] = stored;
   end
+
+  // The read sides also keep one-hot copies of their pointers, so that an
+  // entry is selected without a decoder in the consume and fetch paths.
+  logic [DS_DEPTH-1:0] fetch_select;
+  logic [DS_DEPTH-1:0] consume_select;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_ptr   <= '0;
-      fetch_ptr   <= '0;
-      consume_ptr <= '0;
+      write_ptr      <= '0;
+      fetch_ptr      <= '0;
+      consume_ptr    <= '0;
+      fetch_select   <= DS_DEPTH'(1);
+      consume_select <= DS_DEPTH'(1);
     end else begin
       if (ds_push) begin
         write_ptr <= write_ptr + 1'b1;
       end
       if (fetch_done) begin
-        fetch_ptr <= fetch_ptr + 1'b1;
+        fetch_ptr    <= fetch_ptr + 1'b1;
+        fetch_select <= {fetch_select[DS_DEPTH-2:0], fetch_select[DS_DEPTH-1]};
       end
       if (consume_done) begin
-        consume_ptr <= consume_ptr + 1'b1;
+        consume_ptr    <= consume_ptr + 1'b1;
+        consume_select <= {consume_select[DS_DEPTH-2:0], consume_select[DS_DEPTH-1]};
       end
+    end
+  end
+
+  always_comb begin
+    fetch_entry   = '0;
+    consume_entry = '0;
+    for (int k = 0; k < DS_DEPTH; k++) begin
+      fetch_entry   = fetch_entry | (queue[k] & {$bits(descriptor_t){fetch_select[k]}});
+      consume_entry = consume_entry | (queue[k] & {$bits(descriptor_t){consume_select[k]}});
     end
   end
 
@@ -207,10 +244,6 @@ module kiln_satd (
   // or 8x8 block is read once, at its first descriptor, and its slot stays
   // until the block's last descriptor has been consumed.
 
-  // Each side reads only some fields of its entry
-  /* verilator lint_off UNUSEDSIGNAL */
-  descriptor_t fetch_entry;
-  /* verilator lint_on UNUSEDSIGNAL */
   logic        fetch_pending;
   logic        fetch_in_block;
   logic [3:0]  fetch_sub;
@@ -227,7 +260,6 @@ module kiln_satd (
   logic [2:0]  fetch_group;
   logic [5:0]  fetch_line;
 
-  assign fetch_entry      = queue[fetch_ptr[DS_PTR-1:0]];
   assign fetch_pending    = fetch_ptr != write_ptr;
   assign fetch_small      = !fetch_entry.size[1];
   assign fetch_needs_read = fetch_pending && !fetch_entry.empty
@@ -360,6 +392,7 @@ module kiln_satd (
   ) u_array_queue (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .push      (arr_valid),
     .push_data (arr_data),
     .pop       (array_pop),
@@ -372,6 +405,7 @@ module kiln_satd (
   ) u_matrix_queue (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .push      (mip_valid),
     .push_data (mip_data),
     .pop       (matrix_pop),
@@ -379,13 +413,11 @@ module kiln_satd (
     .head_data (matrix_head)
   );
 
-  /* verilator lint_off UNUSEDSIGNAL */
-  descriptor_t consume_entry;
-  /* verilator lint_on UNUSEDSIGNAL */
   logic [6:0]  consume_beat;
 
   kiln_satd_srcbuf u_source (
     .clk           (clk),
+    .scan_en       (scan_en),
     .wr_en         (track_valid[TRACK-1]),
     .wr_slot       (track_slot[TRACK-1]),
     .wr_row        (track_row[TRACK-1]),
@@ -409,7 +441,6 @@ module kiln_satd (
   logic       consume_last_beat;
   logic [6:0] consume_beat_last;
 
-  assign consume_entry   = queue[consume_ptr[DS_PTR-1:0]];
   assign consume_pending = consume_ptr != write_ptr;
   assign consume_skip    = consume_pending && consume_entry.empty;
   assign consume_pop     = consume_pending && !consume_entry.empty && slot_ready[use_slot]
@@ -469,6 +500,7 @@ module kiln_satd (
   kiln_satd_xform u_xform (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .in_valid      (consume_pop),
     .in_pred       (consume_entry.matrix ? matrix_head : array_head),
     .in_source     (beat_source),
@@ -484,21 +516,8 @@ module kiln_satd (
   // Descriptor fields, delayed to the cost
   // ----------------------------------------------------------------
 
-  logic [1:0]         consume_kind;
   logic               info_valid [INFO_DELAY];
   result_info_t       info [INFO_DELAY];
-
-  always_comb begin
-    if (consume_entry.matrix) begin
-      consume_kind = KIND_MATRIX;
-    end else if (consume_entry.mode == 7'd0) begin
-      consume_kind = KIND_PLANAR;
-    end else if (consume_entry.mode == 7'd1) begin
-      consume_kind = KIND_DC;
-    end else begin
-      consume_kind = KIND_ANGULAR;
-    end
-  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -519,8 +538,7 @@ module kiln_satd (
       matrix:    consume_entry.matrix,
       mode:      consume_entry.mode,
       last_mode: consume_entry.last_mode,
-      empty:     consume_entry.empty,
-      kind:      consume_kind
+      empty:     consume_entry.empty
     };
     for (int k = 1; k < INFO_DELAY; k++) begin
       info[k] <= info[k-1];
@@ -557,10 +575,24 @@ module kiln_satd (
     bit_cost[KIND_MATRIX]  <= 9'(({1'b0, lambda, 2'b00} + {3'b000, lambda}) >> 2);
   end
 
+  // Mode kind, decoded where the bit cost is selected
+  logic [1:0]   out_kind;
   logic [8:0]   out_bit_cost;
 
+  always_comb begin
+    if (info[INFO_DELAY-2].matrix) begin
+      out_kind = KIND_MATRIX;
+    end else if (info[INFO_DELAY-2].mode == 7'd0) begin
+      out_kind = KIND_PLANAR;
+    end else if (info[INFO_DELAY-2].mode == 7'd1) begin
+      out_kind = KIND_DC;
+    end else begin
+      out_kind = KIND_ANGULAR;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    out_bit_cost <= bit_cost[info[INFO_DELAY-2].kind];
+    out_bit_cost <= bit_cost[out_kind];
   end
 
   always_ff @(posedge clk) begin

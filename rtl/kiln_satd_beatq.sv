@@ -7,6 +7,7 @@ module kiln_satd_beatq #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        push,
   input  logic [79:0] push_data,
@@ -24,13 +25,23 @@ module kiln_satd_beatq #(
   logic [DEPTH-1:0]   read_select;
   logic [PTR_WIDTH:0] count;
 
-  // Storage
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < DEPTH; k++) begin
-      if (push && write_select[k]) begin
-        entry[k] <= push_data;
-      end
+  // Storage, one clock gate per entry
+  for (genvar k = 0; k < DEPTH; k++) begin : slot
+    logic        entry_clk;
+    logic [79:0] stored;
+
+    kiln_clock_gate entry_gate (
+      .clk         (clk),
+      .enable      (push && write_select[k]),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      stored <= push_data;
     end
+
+    assign entry[k] = stored;
   end
 
   // Pointers

@@ -4,6 +4,7 @@
 
 module kiln_satd_srcbuf (
   input  logic        clk,
+  input  logic        scan_en,
 
   // Fill from read port A
   input  logic        wr_en,
@@ -41,15 +42,34 @@ module kiln_satd_srcbuf (
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int s = 0; s < SLOTS; s++) begin
-      for (int r = 0; r < 8; r++) begin
-        if (wr_en && wr_slot == 2'(s) && (wr_row == 3'(r) || (wr_small && r >= 4 && wr_row == 3'(r - 4)))) begin
-          for (int c = 0; c < 8; c++) begin
-            sample[s][r][c] <= write_word[10*c +: 10];
-          end
+  // Row storage, one clock gate per row of each slot
+  for (genvar s = 0; s < SLOTS; s++) begin : slot
+    for (genvar r = 0; r < 8; r++) begin : row
+      logic       row_write;
+      logic       row_clk;
+      logic [9:0] stored [8];
+
+      if (r >= 4) begin : upper
+        assign row_write = wr_en && wr_slot == 2'(s)
+                           && (wr_row == 3'(r) || (wr_small && wr_row == 3'(r - 4)));
+      end else begin : lower
+        assign row_write = wr_en && wr_slot == 2'(s) && wr_row == 3'(r);
+      end
+
+      kiln_clock_gate row_gate (
+        .clk         (clk),
+        .enable      (row_write),
+        .test_enable (scan_en),
+        .gated_clk   (row_clk)
+      );
+
+      always_ff @(posedge row_clk) begin
+        for (int c = 0; c < 8; c++) begin
+          stored[c] <= write_word[10*c +: 10];
         end
       end
+
+      assign sample[s][r] = stored;
     end
   end
 

@@ -9,6 +9,7 @@
 module kiln_satd_xform (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        in_valid,
   input  logic [79:0] in_pred,
@@ -145,16 +146,33 @@ module kiln_satd_xform (
   assign row_write   = row_valid && !row_small;
   assign drain_start = row_write && row_index == 3'd7;
 
-  always_ff @(posedge clk) begin
-    for (int r = 0; r < 8; r++) begin
-      for (int c = 0; c < 8; c++) begin
-        if (row_write && !store_by_column && row_index == 3'(r)) begin
-          store[r][c] <= row_out[c];
+  // One clock gate per element, since a line is a row or a column in turn
+  for (genvar r = 0; r < 8; r++) begin : store_row
+    for (genvar c = 0; c < 8; c++) begin : store_column
+      logic               element_write;
+      logic               element_clk;
+      logic signed [13:0] stored;
+
+      assign element_write = row_write && row_index == (store_by_column ? 3'(c) : 3'(r));
+
+      kiln_clock_gate element_gate (
+        .clk         (clk),
+        .enable      (element_write),
+        .test_enable (scan_en),
+        .gated_clk   (element_clk)
+      );
+
+      if (r == c) begin : diagonal
+        always_ff @(posedge element_clk) begin
+          stored <= row_out[r];
         end
-        if (row_write && store_by_column && row_index == 3'(c)) begin
-          store[r][c] <= row_out[r];
+      end else begin : off_diagonal
+        always_ff @(posedge element_clk) begin
+          stored <= store_by_column ? row_out[r] : row_out[c];
         end
       end
+
+      assign store[r][c] = stored;
     end
   end
 
@@ -194,9 +212,13 @@ module kiln_satd_xform (
   logic signed [15:0] column_b [8];
   logic signed [16:0] column_c [8];
   logic        [15:0] magnitude [8];
+  logic        [7:0]  negative;
   logic        [16:0] pair_sum [4];
+  logic        [3:0]  pair_carry;
   logic        [17:0] quad_sum [2];
+  logic        [1:0]  quad_carry;
   logic        [18:0] column_sum;
+  logic               column_carry;
   logic        [21:0] block_sum;
   logic        [19:0] sub8_satd;
 
@@ -255,26 +277,36 @@ module kiln_satd_xform (
   end
 
   // Absolute values, at most 64 x 1023
+  // The magnitude is kept in ones' complement and each negative value adds
+  // its 1 as the carry-in of a later adder, to avoid a 17-bit increment.
   always_ff @(posedge clk) begin
     for (int i = 0; i < 8; i++) begin
-      magnitude[i] <= column_c[i][16] ? 16'(-column_c[i]) : 16'(column_c[i]);
+      magnitude[i] <= 16'(column_c[i] ^ {17{column_c[i][16]}});
+      negative[i]  <= column_c[i][16];
     end
   end
 
   // Sum of eight
   always_ff @(posedge clk) begin
     for (int j = 0; j < 4; j++) begin
-      pair_sum[j] <= 17'(magnitude[2*j]) + 17'(magnitude[2*j+1]);
+      pair_sum[j]   <= 17'(magnitude[2*j]) + 17'(magnitude[2*j+1]) + 17'(negative[2*j]);
+      pair_carry[j] <= negative[2*j+1];
     end
-    quad_sum[0] <= 18'(pair_sum[0]) + 18'(pair_sum[1]);
-    quad_sum[1] <= 18'(pair_sum[2]) + 18'(pair_sum[3]);
-    column_sum  <= 19'(quad_sum[0]) + 19'(quad_sum[1]);
+    quad_sum[0]   <= 18'(pair_sum[0]) + 18'(pair_sum[1]) + 18'(pair_carry[0]);
+    quad_sum[1]   <= 18'(pair_sum[2]) + 18'(pair_sum[3]) + 18'(pair_carry[2]);
+    quad_carry    <= {pair_carry[3], pair_carry[1]};
+    column_sum    <= 19'(quad_sum[0]) + 19'(quad_sum[1]) + 19'(quad_carry[0]);
+    column_carry  <= quad_carry[1];
   end
 
   // Sub-block sum and rounding
   always_ff @(posedge clk) begin
     if (col_valid[COLUMN_STAGES-2]) begin
-      block_sum <= col_first[COLUMN_STAGES-2] ? 22'(column_sum) : block_sum + 22'(column_sum);
+      if (col_first[COLUMN_STAGES-2]) begin
+        block_sum <= 22'(column_sum) + 22'(column_carry);
+      end else begin
+        block_sum <= block_sum + 22'(column_sum) + 22'(column_carry);
+      end
     end
     sub8_satd <= 20'((block_sum + 22'd2) >> 2);
   end
@@ -302,70 +334,103 @@ module kiln_satd_xform (
 
   logic signed [13:0] beat0 [8];
   logic signed [13:0] beat1 [8];
+  logic               beat0_write;
   logic               take_sum;
+  logic               beat0_clk;
+  logic               beat1_clk;
+  logic signed [14:0] level4_sum [8];
+  logic signed [14:0] level4_difference [8];
   logic               diff_pending;
-  logic signed [14:0] beat_sum [8];
-  logic signed [14:0] beat_difference [8];
-  logic signed [14:0] level4 [8];
   logic               level4_valid;
   logic               level4_first;
   logic        [13:0] quad_magnitude [8];
+  logic        [7:0]  quad_negative;
   logic        [14:0] quad_pair [4];
+  logic        [3:0]  quad_pair_carry;
   logic        [15:0] quad_half [2];
+  logic        [1:0]  quad_half_carry;
   logic        [16:0] quad_total;
+  logic               quad_total_carry;
   logic        [16:0] quad_held;
+  logic               quad_held_carry;
   logic        [17:0] small_sum;
+  logic               small_carry;
   logic        [16:0] sub4_satd;
   logic [3:0]         quad_valid;
   logic [3:0]         quad_first;
   logic               small_valid;
   logic               sub4_valid;
 
-  assign take_sum = row_valid && row_small && row_index[0];
+  assign beat0_write = row_valid && row_small && !row_index[0];
+  assign take_sum    = row_valid && row_small && row_index[0];
 
+  kiln_clock_gate beat0_gate (
+    .clk         (clk),
+    .enable      (beat0_write),
+    .test_enable (scan_en),
+    .gated_clk   (beat0_clk)
+  );
+
+  kiln_clock_gate beat1_gate (
+    .clk         (clk),
+    .enable      (take_sum),
+    .test_enable (scan_en),
+    .gated_clk   (beat1_clk)
+  );
+
+  always_ff @(posedge beat0_clk) begin
+    beat0 <= row_out;
+  end
+
+  always_ff @(posedge beat1_clk) begin
+    beat1 <= row_out;
+  end
+
+  // Sums and differences are formed every cycle from registers only, and
+  // the select moves into the absolute value stage to keep the adders short.
   always_ff @(posedge clk) begin
-    if (row_valid && row_small && !row_index[0]) begin
-      beat0 <= row_out;
-    end
-    if (take_sum) begin
-      beat1 <= row_out;
+    for (int i = 0; i < 8; i++) begin
+      level4_sum[i]        <= 15'(beat0[i]) + 15'(row_out[i]);
+      level4_difference[i] <= 15'(beat0[i]) - 15'(beat1[i]);
     end
   end
 
-  // Both operands of each adder come straight from registers
+  // Absolute values, at most 16 x 1023, in ones' complement as above
+  logic signed [14:0] level4 [8];
+
   always_comb begin
     for (int i = 0; i < 8; i++) begin
-      beat_sum[i]        = 15'(beat0[i]) + 15'(row_out[i]);
-      beat_difference[i] = 15'(beat0[i]) - 15'(beat1[i]);
+      level4[i] = level4_first ? level4_sum[i] : level4_difference[i];
     end
   end
 
   always_ff @(posedge clk) begin
-    level4 <= take_sum ? beat_sum : beat_difference;
-  end
-
-  // Absolute values, at most 16 x 1023
-  always_ff @(posedge clk) begin
     for (int i = 0; i < 8; i++) begin
-      quad_magnitude[i] <= level4[i][14] ? 14'(-level4[i]) : 14'(level4[i]);
+      quad_magnitude[i] <= 14'(level4[i] ^ {15{level4[i][14]}});
+      quad_negative[i]  <= level4[i][14];
     end
   end
 
   always_ff @(posedge clk) begin
     for (int j = 0; j < 4; j++) begin
-      quad_pair[j] <= 15'(quad_magnitude[2*j]) + 15'(quad_magnitude[2*j+1]);
+      quad_pair[j]       <= 15'(quad_magnitude[2*j]) + 15'(quad_magnitude[2*j+1]) + 15'(quad_negative[2*j]);
+      quad_pair_carry[j] <= quad_negative[2*j+1];
     end
-    quad_half[0] <= 16'(quad_pair[0]) + 16'(quad_pair[1]);
-    quad_half[1] <= 16'(quad_pair[2]) + 16'(quad_pair[3]);
-    quad_total   <= 17'(quad_half[0]) + 17'(quad_half[1]);
+    quad_half[0]     <= 16'(quad_pair[0]) + 16'(quad_pair[1]) + 16'(quad_pair_carry[0]);
+    quad_half[1]     <= 16'(quad_pair[2]) + 16'(quad_pair[3]) + 16'(quad_pair_carry[2]);
+    quad_half_carry  <= {quad_pair_carry[3], quad_pair_carry[1]};
+    quad_total       <= 17'(quad_half[0]) + 17'(quad_half[1]) + 17'(quad_half_carry[0]);
+    quad_total_carry <= quad_half_carry[1];
   end
 
   always_ff @(posedge clk) begin
     if (quad_valid[3] && quad_first[3]) begin
-      quad_held <= quad_total;
+      quad_held       <= quad_total;
+      quad_held_carry <= quad_total_carry;
     end
-    small_sum <= 18'(quad_held) + 18'(quad_total);
-    sub4_satd <= 17'((small_sum + 18'd1) >> 1);
+    small_sum   <= 18'(quad_held) + 18'(quad_total) + 18'(quad_total_carry);
+    small_carry <= quad_held_carry;
+    sub4_satd   <= 17'((small_sum + {16'd0, small_carry, !small_carry}) >> 1);
   end
 
   always_ff @(posedge clk) begin

@@ -5,6 +5,7 @@
 module kiln_sorter (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // Mode costs from kiln_satd
   input  logic        cs_valid,
@@ -66,9 +67,20 @@ module kiln_sorter (
   logic        head_valid;
   logic        head_load;
 
-  always_ff @(posedge clk) begin
-    if (cs_valid) begin
-      cost_queue[cost_write] <= '{
+  // One clock gate per entry
+  for (genvar k = 0; k < COST_DEPTH; k++) begin : entry
+    logic        entry_clk;
+    cost_entry_t stored;
+
+    kiln_clock_gate entry_gate (
+      .clk         (clk),
+      .enable      (cs_valid && cost_write == 3'(k)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      stored <= '{
         cost:      cs_cost,
         matrix:    cs_matrix,
         mode:      cs_mode,
@@ -80,6 +92,8 @@ module kiln_sorter (
         empty:     cs_empty
       };
     end
+
+    assign cost_queue[k] = stored;
   end
 
   assign cost_take = head_load && cost_count != 4'd0;
@@ -111,15 +125,25 @@ module kiln_sorter (
   end
 
   // Head register
+  logic head_clk;
+
+  kiln_clock_gate head_gate (
+    .clk         (clk),
+    .enable      (cost_take),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head_valid <= 1'b0;
     end else if (head_load) begin
       head_valid <= cost_take;
     end
-    if (cost_take) begin
-      head <= cost_queue[cost_read];
-    end
+  end
+
+  always_ff @(posedge head_clk) begin
+    head <= cost_queue[cost_read];
   end
 
   // ----------------------------------------------------------------
@@ -255,17 +279,38 @@ module kiln_sorter (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (head_done && closes) begin
+  logic emit_load;
+  logic emit_clk;
+  logic info_clk;
+
+  assign emit_load = head_done && closes;
+
+  kiln_clock_gate emit_gate (
+    .clk         (clk),
+    .enable      (emit_load || emit_left != 2'd0),
+    .test_enable (scan_en),
+    .gated_clk   (emit_clk)
+  );
+
+  kiln_clock_gate info_gate (
+    .clk         (clk),
+    .enable      (emit_load),
+    .test_enable (scan_en),
+    .gated_clk   (info_clk)
+  );
+
+  always_ff @(posedge emit_clk) begin
+    if (emit_load) begin
       emit_key   <= next_key;
       emit_valid <= next_valid;
-      emit_info  <= '{tag: head.tag, size: head.size, x4: head.x4, y4: head.y4};
-    end else if (emit_left != 2'd0) begin
-      emit_key[0]   <= emit_key[1];
-      emit_key[1]   <= emit_key[2];
-      emit_valid[0] <= emit_valid[1];
-      emit_valid[1] <= emit_valid[2];
+    end else begin
+      emit_key   <= '{emit_key[1], emit_key[2], 36'd0};
+      emit_valid <= {1'b0, emit_valid[2:1]};
     end
+  end
+
+  always_ff @(posedge info_clk) begin
+    emit_info <= '{tag: head.tag, size: head.size, x4: head.x4, y4: head.y4};
   end
 
   // Record fields, zero except tag, rank, size and position when unused
