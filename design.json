@@ -73,7 +73,8 @@
       "+test=core_reset +seed=6",
       "+test=reg_reset +seed=7",
       "+test=isolation +seed=8",
-      "+test=few_modes +seed=9"
+      "+test=few_modes +seed=9",
+      "+test=matrix_drop +seed=10"
     ]
   },
   "spec": "doc/spec.rst",

@@ -154,6 +154,8 @@ module kiln_rmd_tb;
     real          done_ns;
     int           index;
     logic [63:0]  records [3];
+    bit           keep_known;
+    logic [31:0]  keep_mask;
 
     function automatic bit matrix_shown();
       for (int r = 0; r < 3; r++) begin
@@ -186,6 +188,7 @@ module kiln_rmd_tb;
   int cand_stall_percent = 0;
   bit cand_hold          = 0;
   longint last_record_cycle = 0;
+  int     highest_cost      = 0;
 
   // Register state as software knows it
   bit     model_matrix_en = 0;
@@ -335,6 +338,13 @@ module kiln_rmd_tb;
   function automatic void check_block(block_entry entry);
     logic [63:0] expected [3];
     int state = availability_over(entry.accept_cycle, cycle);
+    if (entry.keep_known) begin
+      entry.result.records(entry.keep_mask, expected);
+      if (seen[0] !== expected[0] || seen[1] !== expected[1] || seen[2] !== expected[2]) begin
+        report_mismatch(entry, expected, $sformatf(" (matrix modes kept %08h)", entry.keep_mask));
+      end
+      return;
+    end
     if (state == MATRIX_UNKNOWN) begin
       check_any_survivors(entry);
       return;
@@ -428,6 +438,9 @@ module kiln_rmd_tb;
         end else begin
           seen[seen_count] = cand_data;
           seen_count++;
+          if (cand_data[10] && int'(cand_data[47:20]) > highest_cost) begin
+            highest_cost = int'(cand_data[47:20]);
+          end
           if (seen_count == 3) begin
             entry = inflight.pop_front();
             entry.done_cycle = cycle;
@@ -461,7 +474,8 @@ module kiln_rmd_tb;
     return (value < 0) ? 0 : (value > 1023) ? 1023 : value;
   endfunction
 
-  // Style 0 uniform noise, 1 smooth planes, 2 directional stripes, 3 flat
+  // Style 0 uniform noise, 1 smooth planes, 2 directional stripes, 3 flat,
+  // 4 full-scale binary noise against references at 0
   function automatic kiln_tile new_tile(int style);
     kiln_tile tile    = new();
     int       base    = $urandom_range(900, 100);
@@ -480,6 +494,7 @@ module kiln_rmd_tb;
             0:       value = $urandom_range(1023);
             1:       value = clip(base + (slope_u * u) / 4 + (slope_v * v) / 4 + noise(10));
             3:       value = base;
+            4:       value = (u < 0 || v < 0) ? 0 : 1023 * $urandom_range(1);
             default: value = clip(((((u * dx + v * dy + 4096) / period) % 2) != 0 ? high : low) + noise(40));
           endcase
           if (v == -1) begin
@@ -1804,6 +1819,113 @@ module kiln_rmd_tb;
   endtask
 
   // ----------------------------------------------------------------
+  // Matrix bookkeeping across blocks and inside one long mode
+  // ----------------------------------------------------------------
+
+  // A 32x32 block with DC and matrix mode 0, from idle. With isolate set,
+  // a short isolation pulse falls well inside the drain of the matrix
+  // mode, which must then be dropped.
+  task automatic long_matrix_trial(kiln_tile tile, bit isolate, longint reference_delay,
+                                   output block_entry entry);
+    entry = queue_block(tile, 3, 8, 8, mode_mask('{1}), matrix_mask('{0}), 0);
+    if (isolate) begin
+      entry.keep_known = 1;
+      entry.keep_mask  = '0;
+    end
+    while (inflight.size() == 0) begin
+      @(posedge clk);
+    end
+    if (isolate) begin
+      wait_cycles(int'(reference_delay) - 100);
+      isolation_pulse(12);
+    end
+    wait_idle();
+    if (isolate) begin
+      clear_lost();
+      load_words(next_weights, 64, 1);
+      write_control(1, 1);
+    end
+  endtask
+
+  task automatic test_matrix_drop();
+    kiln_tile    tile;
+    kiln_tile    contrast;
+    block_entry  entry;
+    block_entry  blocks [$];
+    longint      reference_delay;
+    int          issued = 0;
+    limit_ns = 300000;
+
+    randomize_weights(next_weights, 0, 32, 1);
+    randomize_weights(next_weights, 32, 4, 1);
+    randomize_weights(next_weights, 64, 16, 1);
+    enable_matrix('{0, 32, 64}, '{32, 4, 16});
+    tile = new_tile(2);
+    queue_tile(tile, 0);
+
+    // The matrix modes of a small block finish while the large block
+    // before it, with no matrix mode, still sends beats, and some are
+    // followed by a block with no mode at all. The blocks after them must
+    // still be released and ranked.
+    for (int round = 0; round < 4; round++) begin
+      int size_code = (round % 2 == 0) ? 3 : 2;
+      blocks.push_back(queue_block(tile, size_code, random_position(size_code), random_position(size_code),
+                                   mode_mask('{0}) | random_angular(4), '0, 0));
+      if (round < 2) begin
+        blocks.push_back(queue_block(tile, 0, random_position(0), random_position(0), '0,
+                                     matrix_mask('{$urandom_range(15), 16 + $urandom_range(15)}), 0));
+      end else begin
+        blocks.push_back(queue_block(tile, 1, random_position(1), random_position(1), '0,
+                                     matrix_mask('{8 * (round % 2)}), 0));
+      end
+      if (round % 2 == 1) begin
+        blocks.push_back(queue_block(tile, 0, random_position(0), random_position(0), '0, '0, 0));
+      end
+      blocks.push_back(queue_block(tile, 0, random_position(0), random_position(0), mode_mask('{1}),
+                                   random_matrix(0, 3), 0));
+      blocks.push_back(queue_block(tile, 2, random_position(2), random_position(2), mode_mask('{1}),
+                                   matrix_mask('{0, 6}), 0));
+    end
+    wait_idle();
+    foreach (blocks[i]) begin
+      issued += blocks[i].matrix_total;
+    end
+
+    // Isolation inside a long matrix mode, in two trials sixteen matrix
+    // modes apart so that the dropped mode meets different bookkeeping
+    // entries
+    long_matrix_trial(tile, 0, 0, entry);
+    reference_delay = entry.done_cycle - entry.accept_cycle;
+    if (!entry.matrix_shown() || reference_delay < 250) begin
+      fail($sformatf("32x32 matrix reference: records after %0d cycles, matrix mode shown %0b", reference_delay,
+                     entry.matrix_shown()));
+    end
+    for (int trial = 0; trial < 2; trial++) begin
+      long_matrix_trial(tile, 1, reference_delay, entry);
+      for (int b = 0; b < 15; b++) begin
+        void'(queue_block(tile, 0, random_position(0), random_position(0), mode_mask('{1}),
+                          matrix_mask('{$urandom_range(31)}), 0));
+      end
+      wait_idle();
+    end
+    issued += 33;
+    $display("matrix drop: reference %0d cycles, %0d matrix modes issued", reference_delay, issued);
+
+    // Full-scale noise sets the upper cost bits
+    contrast = new_tile(4);
+    void'(queue_block(tile, 0, 0, 0, '0, '0, 1));
+    queue_tile(contrast, 0);
+    reg_write(3, 32'd255);
+    model_lambda = 255;
+    for (int b = 0; b < 4; b++) begin
+      void'(queue_block(contrast, 3, 8 * (b % 2), 8 * (b / 2), mode_mask('{0, 1, 18, 50}) | random_angular(2),
+                        matrix_mask('{0, 6}), b == 3));
+    end
+    wait_idle();
+    read_check(6, 32'(blocks_sent), '1, "BLOCKS");
+  endtask
+
+  // ----------------------------------------------------------------
   // Run selection
   // ----------------------------------------------------------------
 
@@ -1811,7 +1933,7 @@ module kiln_rmd_tb;
 
   task automatic end_run();
     wait_idle();
-    $display("%0d blocks checked, %0d cycles", finished.size(), cycle);
+    $display("%0d blocks checked, %0d cycles, highest cost %0d", finished.size(), cycle, highest_cost);
     finish_run();
   endtask
 
@@ -1833,7 +1955,8 @@ module kiln_rmd_tb;
       "core_reset",
       "reg_reset",
       "isolation",
-      "few_modes": begin
+      "few_modes",
+      "matrix_drop": begin
       end
       default: begin
         fail($sformatf("unknown test %s", test_name));
@@ -1911,6 +2034,14 @@ module kiln_rmd_tb;
     wait (started);
     if (test_name == "few_modes") begin
       test_few_modes();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "matrix_drop") begin
+      test_matrix_drop();
       end_run();
     end
   end
