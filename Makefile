@@ -154,14 +154,19 @@ check-floorplan: build/kiln_mip/place.odb build/kiln_rmd/place.odb
 .PHONY: ci-flow
 ci-flow: build/kiln_rmd/place.odb
 
+# Every step runs, and any failure fails the whole.
 .PHONY: ci
 ci:
-	signoff run signoff/kiln_mip.toml --only lock,design,bench
-	signoff run signoff/kiln_rmd.toml --only lock,design,bench
-	$(MAKE) ci-flow
-	signoff run signoff/kiln_mip.toml --early build/kiln_mip/place.odb
-	signoff run signoff/kiln_rmd.toml --early build/kiln_rmd/place.odb
-	$(MAKE) check-floorplan
+	status=0; \
+	for level in $(LEVELS); do \
+	    signoff run signoff/$$level.toml --only lock,design,bench || status=1; \
+	done; \
+	$(MAKE) ci-flow || status=1; \
+	for level in $(LEVELS); do \
+	    signoff run signoff/$$level.toml --early build/$$level/place.odb || status=1; \
+	done; \
+	$(MAKE) check-floorplan || status=1; \
+	exit $$status
 
 .PHONY: clean
 clean:

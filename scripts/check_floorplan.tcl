@@ -245,7 +245,7 @@ foreach bterm [$block getBTerms] {
             set mterm [[$pin getMTerm] getName]
             regexp {scan_in\[(\d+)\]} $mterm -> block_index
             set net [[$inst findITerm "scan_out\[$block_index\]"] getNet]
-            lappend flops "[$inst getName]/chain$block_index"
+            lappend flops "kiln_mip chain $block_index"
             continue
         }
         lappend flops [$inst getName]
@@ -256,7 +256,7 @@ foreach bterm [$block getBTerms] {
     set clocks {}
     set stage_names {}
     foreach flop $flops {
-        if {[string match */chain* $flop]} {
+        if {[string match "kiln_mip chain *" $flop]} {
             lappend clocks clk
             continue
         }
@@ -330,8 +330,8 @@ foreach clock {clk reg_clk} {
 # Routing layers
 # ----------------------------------------------------------------
 
-# Signals use M7 at most. M8 and M9 carry only supply, and kiln_mip's
-# pins, supply pins included, stop at M7.
+# Signals and signal pins use M7 at most, M8 and M9 carry only supply,
+# and kiln_mip's supply pins are on M7.
 set tech [[ord::get_db] getTech]
 set m7_level [[$tech findLayer M7] getRoutingLevel]
 check {[lindex $signal_layers end] eq "M7"} "flow's top signal layer [lindex $signal_layers end]"
@@ -354,6 +354,9 @@ foreach net [$block getNets] {
 check {$high_signal == 0} "no signal wire above M7 ($high_signal)"
 
 foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
     foreach bpin [$bterm getBPins] {
         foreach box [$bpin getBoxes] {
             set level [[$box getTechLayer] getRoutingLevel]

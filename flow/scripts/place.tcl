@@ -127,13 +127,31 @@ foreach inst $macros {
     }
 }
 
+# check_setup lists an endpoint that only a set_max_delay bounds (a
+# reset synchronizer's first stage) as unconstrained. It has a slack,
+# and sign-off counts it as constrained, so only endpoints without one
+# stop the flow here.
 utl::redirectStringBegin
 check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops \
     -generated_clocks
-set setup_messages [string trim [utl::redirectStringEnd]]
-if {$setup_messages ne ""} {
+set setup_messages [utl::redirectStringEnd]
+set problems {}
+set section ""
+foreach line [split $setup_messages "\n"] {
+    if {[regexp {^Warning: (.*)} $line -> section] || [string trim $line] eq ""} {
+        continue
+    }
+    set name [string trim $line]
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    if {[string match "*unconstrained endpoints*" $section] && $pin ne ""
+        && [get_property $pin slack_max] < 1e29} {
+        continue
+    }
+    lappend problems "$section $name"
+}
+if {[llength $problems] > 0} {
     puts $setup_messages
-    error "place: check_setup is not clean"
+    error "place: check_setup is not clean: [lindex $problems 0]"
 }
 
 # ----------------------------------------------------------------
@@ -141,16 +159,21 @@ if {$setup_messages ne ""} {
 # ----------------------------------------------------------------
 
 buffer_ports -buffer_cell $port_buffer
+
 # The resizer leaves a net under case analysis alone, so scan_en, which
-# reaches every flop, is freed while the nets are buffered. Timing repair
-# then works on the worst functional paths only. The full repair comes
-# after the clock tree, where the tree's skew is known.
+# reaches every flop, is freed while the nets are buffered.
 estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
+
+# Timing repair works on the worst functional paths only. The full
+# repair comes after the clock tree, where its skew is known.
 repair_timing -setup -setup_margin $setup_margin -repair_tns 0 -skip_last_gasp
-detailed_placement
+
+# A long-wire buffer can land over kiln_mip, whose middle lies some
+# 60 um from the nearest row, so the legalizer may move that far.
+detailed_placement -max_displacement {1200 150}
 optimize_mirroring
 check_placement -verbose
 
