@@ -18,33 +18,28 @@ module kiln_coef
   input  logic [4:0]               is_row,
   input  logic [4:0]               is_x0,
   input  logic                     is_first,
-  input  logic                     is_ext_buf,
 
   // Projection fill, two entries per beat
   output logic                     fl_valid,
-  output logic                     fl_buf,
   output logic                     fl_half,
   output logic                     fl_transposed,
   output logic [1:0]               fl_size,
-  output logic [4:0]               fl_entry,
+  output logic [3:0]               fl_pair,
   output logic [10:0]              fl_index0,
   output logic [10:0]              fl_index1,
 
   // Window description
-  output logic                     wn_valid,
   output logic                     wn_planar,
   output logic [1:0]               wn_size,
   output logic                     wn_half,
   output logic                     wn_transposed,
   output logic                     wn_filtered,
   output logic                     wn_ext,
-  output logic                     wn_ext_buf,
   output logic [4:0]               wn_row,
   output logic [6:0]               wn_start_a,
   output logic [4:0]               wn_start_b,
   output logic [10:0]              wn_clamp_a,
   output logic [6:0]               wn_clamp_b,
-  output logic [7:0]               wn_raw_a,
 
   // Lane coefficients, lane L tap t in bits [8(4L+t)+7:8(4L+t)]
   output logic [8*MULTIPLIERS-1:0] lane_coef
@@ -177,7 +172,6 @@ module kiln_coef
   logic [4:0]        s1_row;
   logic [4:0]        s1_x0;
   logic              s1_first;
-  logic              s1_ext_buf;
   logic signed [6:0] s1_angle;
   logic [14:0]       s1_inverse;
   logic              s1_transposed;
@@ -222,7 +216,6 @@ module kiln_coef
     s1_row        <= is_row;
     s1_x0         <= is_x0;
     s1_first      <= is_first;
-    s1_ext_buf    <= is_ext_buf;
     s1_angle      <= issue_angle;
     s1_inverse    <= inverse_of(6'(-issue_angle));
     s1_transposed <= !is_planar && is_mode < 7'd34;
@@ -243,7 +236,6 @@ module kiln_coef
   logic               s2_half;
   logic [4:0]         s2_row;
   logic [4:0]         s2_x0;
-  logic               s2_ext_buf;
   logic               s2_transposed;
   logic               s2_filtered;
   logic               s2_gauss;
@@ -275,7 +267,6 @@ module kiln_coef
     s2_half       <= s1_half;
     s2_row        <= s1_row;
     s2_x0         <= s1_x0;
-    s2_ext_buf    <= s1_ext_buf;
     s2_transposed <= s1_transposed;
     s2_filtered   <= s1_filtered;
     s2_gauss      <= s1_gauss;
@@ -295,11 +286,10 @@ module kiln_coef
   end
 
   assign fl_valid      = s2_valid && s2_ext && !s2_beat[4];
-  assign fl_buf        = s2_ext_buf;
   assign fl_half       = s2_half;
   assign fl_transposed = s2_transposed;
   assign fl_size       = s2_size;
-  assign fl_entry      = {s2_beat[3:0], 1'b0};
+  assign fl_pair       = s2_beat[3:0];
   assign fl_index0     = s2_acc0[19:9];
   assign fl_index1     = s2_acc1[19:9];
 
@@ -343,9 +333,9 @@ module kiln_coef
     taps_b = s2_gauss ? gauss_taps(s2_product_b[4:1]) : cubic_taps(s2_product_b[4:0]);
   end
 
-  logic        s3_valid;
   logic        s3_planar;
   logic [1:0]  s3_size;
+  logic        s3_filtered;
   logic [4:0]  s3_row;
   logic [4:0]  s3_x0;
   logic [31:0] s3_taps_a;
@@ -355,15 +345,9 @@ module kiln_coef
   logic signed [7:0] s3_limit;
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
-      s3_valid <= 1'b0;
-    else
-      s3_valid <= s2_valid;
-  end
-
-  always_ff @(posedge clk) begin
     s3_planar     <= s2_planar;
     s3_size       <= s2_size;
+    s3_filtered   <= s2_filtered;
     s3_row        <= s2_row;
     s3_x0         <= s2_x0;
     s3_taps_a     <= taps_a;
@@ -377,19 +361,20 @@ module kiln_coef
     wn_transposed <= s2_transposed;
     wn_filtered   <= s2_filtered;
     wn_ext        <= s2_ext;
-    wn_ext_buf    <= s2_ext_buf;
     wn_row        <= s2_row;
     wn_start_a    <= start_a;
     wn_start_b    <= start_b;
   end
 
-  assign wn_valid = s3_valid;
-
   // ----------------------------------------------------------------
   // Stage 4: lane coefficients
   // ----------------------------------------------------------------
 
-  // Planar lane taps weigh T[x], L[N], L[y] and T[N].
+  // Planar lane taps weigh T[x], L[N], L[y] and T[N]. Modes 2, 34 and 66
+  // have phase 0, so a smoothed reference is made by the taps (1, 2, 1) / 4
+  // on the unfiltered window, except at reference index 2N.
+  localparam logic [31:0] SMOOTH_TAPS = {8'd0, 8'd16, 8'd32, 8'd16};
+
   logic [7:0]  size_n;
   logic [31:0] lane_taps [LANES];
 
@@ -407,6 +392,8 @@ module kiln_coef
       end
       if (s3_planar)
         lane_taps[l] = {x + 8'd1, size_n - 8'd1 - x, y + 8'd1, size_n - 8'd1 - y};
+      else if (s3_filtered && (s3_base_a + 8'(l + 1)) != s3_limit)
+        lane_taps[l] = SMOOTH_TAPS;
       else if (s3_size == 2'd0 && l >= 4)
         lane_taps[l] = s3_taps_b;
       else
@@ -424,8 +411,6 @@ module kiln_coef
       wn_clamp_a[m] <= !s3_planar && (s3_base_a + 8'(m)) > s3_limit;
     for (int m = 0; m < 7; m++)
       wn_clamp_b[m] <= !s3_planar && (s3_base_b + 8'(m)) > s3_limit;
-    for (int l = 0; l < 8; l++)
-      wn_raw_a[l] <= !s3_planar && (s3_base_a + 8'(l + 1)) == s3_limit;
   end
 
 endmodule

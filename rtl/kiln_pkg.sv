@@ -6,13 +6,9 @@ package kiln_pkg;
 
   // Array size
   localparam int MULTIPLIERS      = 32;
-  localparam int LANES            = MULTIPLIERS / 4;
 
   // Unit latencies, in cycles
   localparam int SRC_READ_LATENCY = 3;
-  localparam int NBR_READ_LATENCY = 3;
-  localparam int WT_READ_LATENCY  = 1;
-  localparam int PV_LATENCY       = 2;
   localparam int UP_LATENCY       = 4;
 
   // Queue sizes

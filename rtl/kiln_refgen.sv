@@ -46,29 +46,25 @@ module kiln_refgen
 
   // Projection fill from kiln_coef
   input  logic                      fl_valid,
-  input  logic                      fl_buf,
   input  logic                      fl_half,
   input  logic                      fl_transposed,
   input  logic [1:0]                fl_size,
-  input  logic [4:0]                fl_entry,
+  input  logic [3:0]                fl_pair,
   input  logic [10:0]               fl_index0,
   input  logic [10:0]               fl_index1,
 
   // Window description from kiln_coef
-  input  logic                      wn_valid,
   input  logic                      wn_planar,
   input  logic [1:0]                wn_size,
   input  logic                      wn_half,
   input  logic                      wn_transposed,
   input  logic                      wn_filtered,
   input  logic                      wn_ext,
-  input  logic                      wn_ext_buf,
   input  logic [4:0]                wn_row,
   input  logic [6:0]                wn_start_a,
   input  logic [4:0]                wn_start_b,
   input  logic [10:0]               wn_clamp_a,
   input  logic [6:0]                wn_clamp_b,
-  input  logic [7:0]                wn_raw_a,
 
   // Lane samples, lane L tap t in bits [11(4L+t)+10:11(4L+t)]
   output logic [11*MULTIPLIERS-1:0] lane_sample,
@@ -132,13 +128,17 @@ module kiln_refgen
   assign size_n     = 7'd4 << g_size;
   assign top_nbr    = g_by == 6'd0;
   assign left_nbr   = g_bx == 6'd0;
-  assign left_group = 3'((g_bx - 6'd1) >> 3);
+  assign top_first  = left_nbr ? 3'd0 : left_group;
 
-  always_comb begin
+  // Source column group left of the block and last top group, set with
+  // the command to keep them off the request path
+  always_ff @(posedge clk) begin
     logic [7:0] top_end;
-    top_end   = 8'(g_bx) + 8'(size_n) + 8'(size_n) - 8'd1;
-    top_first = left_nbr ? 3'd0 : left_group;
-    top_last  = top_end >= 8'd64 ? 3'd7 : 3'(top_end >> 3);
+    top_end = {2'b00, gs_x4, 2'b00} + (8'd8 << gs_size) - 8'd1;
+    if (state == IDLE && gs_valid) begin
+      left_group <= 3'((gs_x4 - 4'd1) >> 1);
+      top_last   <= top_end >= 8'd64 ? 3'd7 : 3'(top_end >> 3);
+    end
   end
 
   // Request register, presented to the memories
@@ -272,7 +272,7 @@ module kiln_refgen
         WAIT: begin
           if (ret_valid && ret_last) begin
             state      <= FINAL;
-            final_wait <= 2'd2;
+            final_wait <= 2'd3;
           end
         end
         default: begin
@@ -557,25 +557,31 @@ module kiln_refgen
     end
   end
 
-  // Chunk sum registered before the accumulation
+  // DC sum: half chunks, chunk, accumulation
+  logic [11:0] half_sum [2];
+  logic        half_sum_valid;
   logic [12:0] chunk_sum;
   logic        chunk_sum_valid;
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!rst_n) begin
+      half_sum_valid  <= 1'b0;
       chunk_sum_valid <= 1'b0;
-    else
-      chunk_sum_valid <= bd_we;
+    end else begin
+      half_sum_valid  <= bd_we;
+      chunk_sum_valid <= half_sum_valid;
+    end
   end
 
   always_ff @(posedge clk) begin
-    logic [12:0] sum;
-    sum = 13'd0;
-    for (int i = 0; i < 8; i++) begin
-      if (i < 4 || g_size != 2'd0)
-        sum = sum + 13'(bd_data[10*i +: 10]);
+    for (int h = 0; h < 2; h++) begin
+      logic [10:0] pair_low;
+      logic [10:0] pair_high;
+      pair_low    = 11'(bd_data[40*h +: 10]) + 11'(bd_data[40*h + 10 +: 10]);
+      pair_high   = 11'(bd_data[40*h + 20 +: 10]) + 11'(bd_data[40*h + 30 +: 10]);
+      half_sum[h] <= h == 1 && g_size == 2'd0 ? 12'd0 : 12'(pair_low) + 12'(pair_high);
     end
-    chunk_sum <= sum;
+    chunk_sum <= 13'(half_sum[0]) + 13'(half_sum[1]);
   end
 
   assign dc_next = dc_sum + 17'(chunk_sum);
@@ -592,15 +598,18 @@ module kiln_refgen
     return 10'(({2'b00, a} + {1'b0, b, 1'b0} + {2'b00, c} + 12'd2) >> 2);
   endfunction
 
-  // Corner samples picked after the last write, smoothed at the end
-  logic [9:0] corner_pick_top  [3];
-  logic [9:0] corner_pick_left [3];
-  logic [9:0] corner_top;
-  logic [9:0] corner_left;
-  logic [9:0] dc_result;
+  // Corner samples: pick after the last write, add the outer pair, then
+  // finish (a + 2b + c + 2) >> 2 as (((a + c) >> 1) + b + 1) >> 1.
+  logic [9:0]  corner_pick_top  [3];
+  logic [9:0]  corner_pick_left [3];
+  logic [9:0]  corner_outer_top;
+  logic [9:0]  corner_outer_left;
+  logic [9:0]  corner_top;
+  logic [9:0]  corner_left;
+  logic [9:0]  dc_result;
 
   always_ff @(posedge clk) begin
-    if (state == FINAL && final_wait != 2'd0) begin
+    if (state == FINAL && final_wait == 2'd3) begin
       for (int m = 0; m < 3; m++) begin
         case (g_size)
           2'd0: begin
@@ -622,6 +631,8 @@ module kiln_refgen
         endcase
       end
     end
+    corner_outer_top  <= 10'((11'(corner_pick_top[0]) + 11'(corner_pick_top[2])) >> 1);
+    corner_outer_left <= 10'((11'(corner_pick_left[0]) + 11'(corner_pick_left[2])) >> 1);
   end
 
   always_comb begin
@@ -629,8 +640,8 @@ module kiln_refgen
       corner_top  = corner_pick_top[1];
       corner_left = corner_pick_left[1];
     end else begin
-      corner_top  = smooth(corner_pick_top[0], corner_pick_top[1], corner_pick_top[2]);
-      corner_left = smooth(corner_pick_left[0], corner_pick_left[1], corner_pick_left[2]);
+      corner_top  = 10'((11'(corner_outer_top) + 11'(corner_pick_top[1]) + 11'd1) >> 1);
+      corner_left = 10'((11'(corner_outer_left) + 11'(corner_pick_left[1]) + 11'd1) >> 1);
     end
     dc_result = 10'((dc_sum + 17'(size_n)) >> (3 + g_size));
   end
@@ -661,25 +672,26 @@ module kiln_refgen
   // a beat's window reads it in the cycle after its fill, so the first
   // fill of the next mode lands on the clock edge that ends the last read.
   wire  [9:0] projection [32];
-  logic [9:0] side_sample [33];
+  logic [9:0] side_sample [64];
+  logic [9:0] side_end;
+  logic [6:0] side_limit;
   logic [9:0] fill_sample [2];
 
-  function automatic logic [5:0] projected_offset(
-    input logic [10:0] index,
-    input logic [1:0]  size
-  );
-    logic [6:0] size_limit;
-    size_limit = 7'd4 << size;
-    return index > 11'(size_limit) ? 6'(size_limit) : index[5:0];
-  endfunction
-
-  // Offset 0 is the corner, offset n the side sample n - 1
+  // Offset 0 is the corner, offset n the side sample n - 1. An index past
+  // N takes side sample N - 1; the compare runs beside the select.
   always_comb begin
     side_sample[0] = corner_ref[fl_half];
-    for (int n = 1; n < 33; n++)
-      side_sample[n] = fl_transposed ? top_ref[fl_half][n - 1] : left_ref[fl_half][n - 1];
-    fill_sample[0] = side_sample[projected_offset(fl_index0, fl_size)];
-    fill_sample[1] = side_sample[projected_offset(fl_index1, fl_size)];
+    for (int n = 1; n < 64; n++)
+      side_sample[n] = n < 33 ? (fl_transposed ? top_ref[fl_half][n - 1] : left_ref[fl_half][n - 1]) : 10'd0;
+    side_limit = 7'd4 << fl_size;
+    case (fl_size)
+      2'd0:    side_end = side_sample[4];
+      2'd1:    side_end = side_sample[8];
+      2'd2:    side_end = side_sample[16];
+      default: side_end = side_sample[32];
+    endcase
+    fill_sample[0] = fl_index0 > 11'(side_limit) ? side_end : side_sample[fl_index0[5:0]];
+    fill_sample[1] = fl_index1 > 11'(side_limit) ? side_end : side_sample[fl_index1[5:0]];
   end
 
   for (genvar p = 0; p < 16; p++) begin : g_projection
@@ -688,7 +700,7 @@ module kiln_refgen
 
     kiln_clock_gate u_pair_gate (
       .clk         (clk),
-      .enable      (fl_valid && fl_entry[4:1] == 4'(p)),
+      .enable      (fl_valid && fl_pair == 4'(p)),
       .test_enable (scan_en),
       .gated_clk   (pair_clk)
     );
@@ -838,7 +850,7 @@ module kiln_refgen
   logic [9:0] fine [11];
   logic [9:0] window_a [11];
   logic [9:0] window_b [7];
-  logic [9:0] center [LANES];
+  logic [9:0] planar_top [LANES];
   logic [9:0] row_sample_a;
   logic [9:0] row_sample_b;
   logic [9:0] tap [LANES][4];
@@ -862,11 +874,13 @@ module kiln_refgen
         window_b[m] = w1_end;
     end
 
+    // Planar takes T[x] from the first stage, since its window always
+    // starts two samples into the coarse window.
     for (int l = 0; l < LANES; l++) begin
-      if (w1_filtered && !wn_raw_a[l])
-        center[l] = smooth(window_a[l], window_a[l+1], window_a[l+2]);
+      if (w1_filtered)
+        planar_top[l] = smooth(w1_coarse[l+2], w1_coarse[l+3], w1_coarse[l+4]);
       else
-        center[l] = window_a[l+1];
+        planar_top[l] = w1_coarse[l+3];
     end
 
     if (w1_small_block) begin
@@ -879,7 +893,7 @@ module kiln_refgen
 
     for (int l = 0; l < LANES; l++) begin
       if (w1_planar) begin
-        tap[l][0] = w1_small_block ? center[l % 4] : center[l];
+        tap[l][0] = w1_small_block ? planar_top[l % 4] : planar_top[l];
         tap[l][1] = left_n_q[w1_half];
         tap[l][2] = w1_small_block && l >= 4 ? row_sample_b : row_sample_a;
         tap[l][3] = top_n_q[w1_half];
@@ -888,7 +902,7 @@ module kiln_refgen
           tap[l][t] = window_b[l - 4 + t];
       end else begin
         tap[l][0] = window_a[l];
-        tap[l][1] = center[l];
+        tap[l][1] = window_a[l + 1];
         tap[l][2] = window_a[l + 2];
         tap[l][3] = window_a[l + 3];
       end

@@ -137,7 +137,6 @@ module kiln_rmd
   logic [4:0]   is_row;
   logic [4:0]   is_x0;
   logic         is_first;
-  logic         is_ext_buf;
   logic         is_dc;
   logic         is_dc_half;
   logic         is_mx;
@@ -148,27 +147,23 @@ module kiln_rmd
 
   // Projection fill and window
   logic         fl_valid;
-  logic         fl_buf;
   logic         fl_half;
   logic         fl_transposed;
   logic [1:0]   fl_size;
-  logic [4:0]   fl_entry;
+  logic [3:0]   fl_pair;
   logic [10:0]  fl_index0;
   logic [10:0]  fl_index1;
-  logic         wn_valid;
   logic         wn_planar;
   logic [1:0]   wn_size;
   logic         wn_half;
   logic         wn_transposed;
   logic         wn_filtered;
   logic         wn_ext;
-  logic         wn_ext_buf;
   logic [4:0]   wn_row;
   logic [6:0]   wn_start_a;
   logic [4:0]   wn_start_b;
   logic [10:0]  wn_clamp_a;
   logic [6:0]   wn_clamp_b;
-  logic [7:0]   wn_raw_a;
 
   logic [11*MULTIPLIERS-1:0] lane_sample;
   logic [8*MULTIPLIERS-1:0]  lane_coef;
@@ -358,7 +353,6 @@ module kiln_rmd
     .is_row           (is_row),
     .is_x0            (is_x0),
     .is_first         (is_first),
-    .is_ext_buf       (is_ext_buf),
     .is_dc            (is_dc),
     .is_dc_half       (is_dc_half),
     .is_mx            (is_mx),
@@ -435,27 +429,23 @@ module kiln_rmd
     .bd_size       (bd_size),
     .bd_data       (bd_data),
     .fl_valid      (fl_valid),
-    .fl_buf        (fl_buf),
     .fl_half       (fl_half),
     .fl_transposed (fl_transposed),
     .fl_size       (fl_size),
-    .fl_entry      (fl_entry),
+    .fl_pair       (fl_pair),
     .fl_index0     (fl_index0),
     .fl_index1     (fl_index1),
-    .wn_valid      (wn_valid),
     .wn_planar     (wn_planar),
     .wn_size       (wn_size),
     .wn_half       (wn_half),
     .wn_transposed (wn_transposed),
     .wn_filtered   (wn_filtered),
     .wn_ext        (wn_ext),
-    .wn_ext_buf    (wn_ext_buf),
     .wn_row        (wn_row),
     .wn_start_a    (wn_start_a),
     .wn_start_b    (wn_start_b),
     .wn_clamp_a    (wn_clamp_a),
     .wn_clamp_b    (wn_clamp_b),
-    .wn_raw_a      (wn_raw_a),
     .lane_sample   (lane_sample),
     .dc_value      (dc_value)
   );
@@ -473,29 +463,24 @@ module kiln_rmd
     .is_row        (is_row),
     .is_x0         (is_x0),
     .is_first      (is_first),
-    .is_ext_buf    (is_ext_buf),
     .fl_valid      (fl_valid),
-    .fl_buf        (fl_buf),
     .fl_half       (fl_half),
     .fl_transposed (fl_transposed),
     .fl_size       (fl_size),
-    .fl_entry      (fl_entry),
+    .fl_pair       (fl_pair),
     .fl_index0     (fl_index0),
     .fl_index1     (fl_index1),
-    .wn_valid      (wn_valid),
     .wn_planar     (wn_planar),
     .wn_size       (wn_size),
     .wn_half       (wn_half),
     .wn_transposed (wn_transposed),
     .wn_filtered   (wn_filtered),
     .wn_ext        (wn_ext),
-    .wn_ext_buf    (wn_ext_buf),
     .wn_row        (wn_row),
     .wn_start_a    (wn_start_a),
     .wn_start_b    (wn_start_b),
     .wn_clamp_a    (wn_clamp_a),
     .wn_clamp_b    (wn_clamp_b),
-    .wn_raw_a      (wn_raw_a),
     .lane_coef     (lane_coef)
   );
 

@@ -44,7 +44,6 @@ module kiln_sched
   output logic [4:0]   is_row,
   output logic [4:0]   is_x0,
   output logic         is_first,
-  output logic         is_ext_buf,
   output logic         is_dc,
   output logic         is_dc_half,
   output logic         is_mx,
@@ -544,7 +543,6 @@ module kiln_sched
   logic        arr_space;
   logic        issue_regular;
   logic        issue_dc;
-  logic        ext_buf;
   logic        product_issue;
   logic [4:0]  next_row;
   logic [4:0]  next_x0;
@@ -593,12 +591,9 @@ module kiln_sched
     if (!rst_n) begin
       beat_index <= 8'd0;
       arr_credit <= 5'd0;
-      ext_buf    <= 1'b0;
     end else begin
       if (issue_dc || issue_regular)
         beat_index <= beat_last ? 8'd0 : beat_index + 8'd1;
-      if (issue_regular && beat_index == 8'd0)
-        ext_buf <= !ext_buf;
       arr_credit <= arr_credit + 5'(issue_dc || issue_regular) - 5'(arr_pop);
     end
   end
@@ -620,7 +615,6 @@ module kiln_sched
       is_row     <= next_row;
       is_x0      <= next_x0;
       is_first   <= beat_index == 8'd0;
-      is_ext_buf <= beat_index == 8'd0 ? !ext_buf : ext_buf;
     end
     if (issue_dc)
       is_dc_half <= beat_half;
