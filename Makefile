@@ -159,7 +159,7 @@ ci-flow: build/kiln_rmd/place.odb
 ci:
 	status=0; \
 	for level in $(LEVELS); do \
-	    signoff run signoff/$$level.toml --only lock,design,bench || status=1; \
+	    signoff run signoff/$$level.toml --only lock,design,bench,mutants || status=1; \
 	done; \
 	$(MAKE) ci-flow || status=1; \
 	for level in $(LEVELS); do \
