@@ -195,3 +195,13 @@ VSS = [
   ["M9", 175.0, 122.0], ["M9", 175.0, 126.0], ["M9", 175.0, 130.0],   # bump 171, 126
   ["M9", 255.0, 122.0], ["M9", 255.0, 126.0], ["M9", 255.0, 130.0],   # bump 251, 126
 ]
+
+# ----------------------------------------------------------------
+# Goals
+# ----------------------------------------------------------------
+
+# The specification's rate holds for any mix of modes, so it is also
+# judged on blocks of one angular and one matrix mode.
+[[goal]]
+figure = "bench_cycles_per_mode_pairs"
+max    = 32.0

@@ -1182,7 +1182,7 @@ module kiln_rmd_tb;
                                     mode_mask('{0}) | random_angular(10), '0, 0));
       end else begin
         pairs.push_back(queue_block(tile, 2, random_position(2), random_position(2), random_angular(3),
-                                    class_2, b == 11));
+                                    class_2, 0));
       end
     end
     wait_idle();
@@ -1191,6 +1191,18 @@ module kiln_rmd_tb;
     if (rate > 32.0) begin
       fail($sformatf("blocks with matrix modes and no DC ran at %0.3f cycles per mode, above 32", rate));
     end
+
+    // One angular and one matrix mode in every block
+    pairs.delete();
+    for (int b = 0; b < 12; b++) begin
+      pairs.push_back(queue_block(tile, 2, random_position(2), random_position(2), random_angular(1),
+                                  matrix_mask('{b}), b == 11));
+    end
+    wait_idle();
+    rate = cycles_per_mode(pairs, 1);
+    // The limit of 32 is judged as a sign-off goal on this figure, so that
+    // a miss stays visible without failing the run that the mutants need.
+    $display("FIGURE cycles_per_mode_pairs %0.3f", rate);
   endtask
 
   // ----------------------------------------------------------------
