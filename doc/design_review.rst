@@ -116,9 +116,20 @@ The findings on function and throughput are listed below.
        angular and 12 matrix modes a block still took 32.9 cycles a
        mode. A workload that always includes DC does not show it.
      - serious
-     - As R3.
+     - As R3, which holds for blocks of three angular and four matrix
+       modes. Still open for blocks of exactly one angular and one
+       matrix mode, which run at 43.5 cycles a mode. A cycle trace
+       shows two limits. The left column of a block at bx = 16j lies on
+       one source macro, which then serves 32 SATD reads and 35 gather
+       reads in a 64-cycle block. And a reference half is released only
+       when its block's drain ends, too late for the block after next.
+       Removing the bandwidth limit alone gave 34.5. The fix needs SATD
+       to keep a 16x16 block's source for all its modes (about 10% more
+       cells) and an earlier half release or a third boundary half.
      - +test=matrix_order: 16x16 blocks of a few angular modes and
-       matrix modes without DC, cycles per mode at most 32.
+       matrix modes without DC (bench limit 32), and blocks of one
+       angular and one matrix mode (FIGURE cycles_per_mode_pairs,
+       sign-off goal at most 32, listed as open).
    * - R16
      - In the all-matrix 4x4 phase a product takes 2 array cycles and
        about 4 cycles of latency before its 2-cycle drain. If each

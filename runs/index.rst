@@ -1,0 +1,31 @@
+============================
+kiln-rmd implementation runs
+============================
+
+1 Runs
+======
+
+Every run that decided something is listed below, newest last. Setup
+figures are at SS (0.63 V, 100 C) with the constraints' 5% derates, 10% on
+the typical-only SRAM views, 30 ps uncertainty and ideal clocks, because no
+run has reached the clock tree yet. Hold, overflow and DRC need a routed
+database and are not measured. Cell counts include buffers.
+
+=====  ==========  =========  ==============  =========  ===========  =========  ==========  ======  ================
+Run    Commit      Level      Stage reached   WNS (ps)   TNS (ns)     Hold (ps)  Overflow    DRC     Area
+=====  ==========  =========  ==============  =========  ===========  =========  ==========  ======  ================
+r01    20d1e2d     both       synthesis       n/a        n/a          n/a        n/a         n/a     149,871 and 12,409 cells
+r02    20d1e2d     kiln_mip   placement       +47.6      0            n/a        n/a         n/a     125.0 x 72.6 um, 76.7%
+r03    20d1e2d     kiln_rmd   placement       -208.8     -205         n/a        n/a         n/a     364.0 x 182.0 um, 55.0%
+r04    00cffcc     kiln_rmd   synthesis       n/a        n/a          n/a        n/a         n/a     103,648 cells
+=====  ==========  =========  ==============  =========  ===========  =========  ==========  ======  ================
+
+2 Records
+=========
+
+.. toctree::
+
+   r01_first_synthesis
+   r02_kiln_mip_place
+   r03_top_first_place
+   r04_area
