@@ -22,7 +22,7 @@ STAGES := floorplan scan pdn place
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 # kiln_mip's views for the top come from this stage's database.
-MIP_VIEW_SOURCE := place
+MIP_VIEW_SOURCE := cts
 
 .PHONY: all
 all: $(foreach level,$(LEVELS),$(level)-place)
@@ -109,6 +109,17 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
+# kiln_mip's clock tree, from which its views are written
+build/kiln_mip/hash/cts.sha: FORCE
+	$(call stamp,$(STAGE_TCL) flow/scripts/cts.tcl $(call SDC_FILES,kiln_mip))
+
+build/kiln_mip/cts.odb: build/kiln_mip/place.odb build/kiln_mip/hash/cts.sha
+	@mkdir -p build/kiln_mip/logs
+	DESIGN=kiln_mip $(OPENROAD) flow/scripts/cts.tcl 2>&1 | tee build/kiln_mip/logs/cts.log
+
+.PHONY: kiln_mip-cts
+kiln_mip-cts: build/kiln_mip/cts.odb
+
 # The top places kiln_mip from its abstract and times it by its models.
 MIP_VIEWS := $(addprefix build/kiln_mip/views/,kiln_mip.lef kiln_mip_SS.lib kiln_mip_TT.lib kiln_mip_FF.lib)
 
@@ -118,7 +129,7 @@ build/kiln_mip/hash/views.sha: FORCE
 $(MIP_VIEWS) &: build/kiln_mip/$(MIP_VIEW_SOURCE).odb build/kiln_mip/hash/views.sha
 	@mkdir -p build/kiln_mip/logs
 	for corner in SS TT FF; do \
-	    DESIGN=kiln_mip VIEW_SOURCE=$(MIP_VIEW_SOURCE) VIEW_CORNER=$$corner \
+	    DESIGN=kiln_mip VIEW_SOURCE=$(MIP_VIEW_SOURCE) VIEW_CORNER=$$corner TIMING_VIEWS=1 \
 	        $(OPENROAD) flow/scripts/views.tcl 2>&1 | tee build/kiln_mip/logs/views_$$corner.log; \
 	done
 

@@ -23,6 +23,14 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
 
+# Until the top's tree exists, kiln_mip's clock pin takes the early tap
+# that the plan gives it, so that the partition's own insertion (its
+# 150 ps budget) ends level with the top's ideal leaves.
+set mip_insertion 150
+if {!([info exists ::clock_tree_built] && $::clock_tree_built)} {
+    set_clock_latency [expr {-$mip_insertion}] [get_pins u_mip/clk]
+}
+
 # ----------------------------------------------------------------
 # Surrounding logic
 # ----------------------------------------------------------------

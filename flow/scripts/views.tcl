@@ -9,6 +9,10 @@ source [file join [file dirname [info script]] settings.tcl]
 set corner $::env(VIEW_CORNER)
 file mkdir $build/views
 
+# Views from a database with a clock tree carry its real insertion.
+if {$::env(VIEW_SOURCE) eq "cts"} {
+    set ::clock_tree_built 1
+}
 read_sdc $sdc_file
 estimate_parasitics -placement
 
