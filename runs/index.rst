@@ -9,7 +9,9 @@ Every run that decided something is listed below, newest last. Setup
 figures are at SS (0.63 V, 100 C) with the constraints' 5% derates, 10% on
 the typical-only SRAM views, 30 ps uncertainty and ideal clocks, because no
 run has reached the clock tree yet. Hold, overflow and DRC need a routed
-database and are not measured. Cell counts include buffers.
+database and are not measured. Cell counts include buffers. The pictures
+are the flow's image stage (flow/scripts/image.tcl, 1600 pixels wide),
+reduced with ImageMagick (convert -resize 800x -colors 64).
 
 =====  ==========  =========  ==============  =========  ===========  =========  ==========  ======  ================
 Run    Commit      Level      Stage reached   WNS (ps)   TNS (ns)     Hold (ps)  Overflow    DRC     Area
@@ -18,14 +20,16 @@ r01    20d1e2d     both       synthesis       n/a        n/a          n/a       
 r02    20d1e2d     kiln_mip   placement       +47.6      0            n/a        n/a         n/a     125.0 x 72.6 um, 76.7%
 r03    20d1e2d     kiln_rmd   placement       -208.8     -205         n/a        n/a         n/a     364.0 x 182.0 um, 55.0%
 r04    00cffcc     kiln_rmd   synthesis       n/a        n/a          n/a        n/a         n/a     103,648 cells
+r05    00cffcc     kiln_rmd   placement       -202.5     -7.75        n/a        n/a         n/a     340.7 x 170.4 um, 55%
 =====  ==========  =========  ==============  =========  ===========  =========  ==========  ======  ================
 
 2 Records
 =========
 
-.. toctree::
+The record of each run is in the file of that name:
 
-   r01_first_synthesis
-   r02_kiln_mip_place
-   r03_top_first_place
-   r04_area
+* r01_first_synthesis.rst
+* r02_kiln_mip_place.rst
+* r03_top_first_place.rst
+* r04_area.rst
+* r05_top_place.rst

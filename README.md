@@ -9,7 +9,7 @@ matrix-intra section is the hardened partition kiln_mip on the switchable
 supply VDD_MIP. The function is defined in doc/spec.rst, the ports and
 registers in doc/interface.rst.
 
-![kiln_rmd after placement (run r05)](runs/kiln_rmd_place.png)
+![kiln_rmd after placement (run r05)](runs/kiln_rmd_place_r05.png)
 
 The design is **not signed off**. Both levels are synthesized at full size
 and placed on the designed floorplan; clock tree, routing and the full
