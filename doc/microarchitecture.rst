@@ -288,3 +288,31 @@ instead of a hold multiplexer on every bit, because ASAP7 has no flip-flop
 with an enable. The top synchronizes pwr_mip_iso_n with kiln_sync, registers
 mip_rst_n = rst_n and the synchronized pin, and feeds the raw pin to the
 clamps.
+
+6 Timing rules of the built units
+=================================
+
+The units keep the contracts above with the following additions, which the
+testbench exercises.
+
+* kiln_sched keeps a local queue of four descriptors in front of kiln_satd,
+  so a regular beat can reach the array queue before its descriptor.
+  kiln_satd holds such beats until the descriptor arrives. Matrix drains
+  wait for their descriptor.
+* A reference half is released when every beat of its block has been
+  pushed towards kiln_satd. Every read of the half, its DC value and its
+  kiln_mip boundary ends before that push.
+* Reduced words wait in the array's queue (RD_FIFO_DEPTH) until their
+  reduced buffer has been drained, so rd_we comes from the queue head.
+* A drain may start before its product has finished, once the reduced rows
+  that its beats read are stored. Transposed products finish first.
+* A matrix mode is issued to the product engine as soon as its block is
+  gathered, and the matrix condition of the specification (section 4.3) is
+  sampled then.
+* kiln_satd returns a credit (arr_pop, mip_pop) one cycle after the pop,
+  and a result (cs_valid) 26 cycles after a descriptor's last beat.
+* kiln_ingest holds a block command until the one-beat neighbor buffer is
+  empty, and clears the write buffer's full flag while kiln_mip is in
+  reset, because the word cannot be written then.
+* A reduced buffer may be refilled from the cycle of its last beat request,
+  and a boundary half rewritten from the cycle after it.
