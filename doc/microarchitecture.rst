@@ -312,7 +312,7 @@ testbench exercises.
 * kiln_satd returns a credit (arr_pop, mip_pop) one cycle after the pop,
   and a result (cs_valid) 26 cycles after a descriptor's last beat.
 * kiln_ingest holds a block command until the one-beat neighbor buffer is
-  empty, and clears the write buffer's full flag while kiln_mip is in
+  empty. kiln_regs clears the write buffer's full flag while kiln_mip is in
   reset, because the word cannot be written then.
 * A reduced buffer may be refilled from the cycle of its last beat request,
   and a boundary half rewritten from the cycle after it.
