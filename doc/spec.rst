@@ -312,9 +312,14 @@ no idle cycle while commands are queued. A 32x32 mode takes 128 cycles, an
 8x8 mode 8 and a 4x4 mode 2. The SATD unit sets this rate. The array needs 32
 cycles for a 16x16 angular or planar mode, 16 for a matrix product and none
 for DC, and it runs ahead of the SATD unit by up to 24 beats, so the rate
-holds for any mix of modes. Only a matrix product that is needed while the
-array queue is empty, as after an idle period, delays the SATD unit, by up to
-16 cycles.
+holds for any mix of modes in blocks of three modes or more. Only a matrix
+product that is needed while the array queue is empty, as after an idle
+period, delays the SATD unit, by up to 16 cycles.
+
+A stream of 16x16 blocks of exactly two modes does not reach the rate
+(43.5 cycles per mode for one angular and one matrix mode), because the
+reference gather of the next block takes longer than two modes. This misses
+the requirement and is listed as open.
 
 4.3 Order of evaluation
 -----------------------

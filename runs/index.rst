@@ -7,11 +7,13 @@ kiln-rmd implementation runs
 
 Every run that decided something is listed below, newest last. Setup
 figures are at SS (0.63 V, 100 C) with the constraints' 5% derates, 10% on
-the typical-only SRAM views, 30 ps uncertainty and ideal clocks, because no
-run has reached the clock tree yet. Hold, overflow and DRC need a routed
+the typical-only SRAM views, 30 ps uncertainty and ideal clocks, except
+where a row says that a tree was built. They rest on typical-only SRAM
+models and are estimates. Hold, overflow and DRC need a routed
 database and are not measured. Cell counts include buffers. The pictures
 are the flow's image stage (flow/scripts/image.tcl, 1600 pixels wide),
-reduced with ImageMagick (convert -resize 800x -colors 64).
+reduced with ImageMagick (convert -resize 800x -colors 64). The kiln_mip
+clock-tree row is timed with its propagated tree.
 
 =====  ==========  =========  ==============  =========  ===========  =========  ==========  ======  ================
 Run    Commit      Level      Stage reached   WNS (ps)   TNS (ns)     Hold (ps)  Overflow    DRC     Area
@@ -21,6 +23,8 @@ r02    20d1e2d     kiln_mip   placement       +47.6      0            n/a       
 r03    20d1e2d     kiln_rmd   placement       -208.8     -205         n/a        n/a         n/a     364.0 x 182.0 um, 55.0%
 r04    00cffcc     kiln_rmd   synthesis       n/a        n/a          n/a        n/a         n/a     103,648 cells
 r05    00cffcc     kiln_rmd   placement       -202.5     -7.75        n/a        n/a         n/a     340.7 x 170.4 um, 55%
+r06    b72998e     kiln_mip   clock tree      -272.0     -66.9        n/a        n/a         n/a     125.0 x 72.6 um
+r06    b72998e     kiln_rmd   placement       +13.1      0            n/a        n/a         n/a     340.7 x 170.4 um, 54%
 =====  ==========  =========  ==============  =========  ===========  =========  ==========  ======  ================
 
 2 Records
@@ -33,3 +37,4 @@ The record of each run is in the file of that name:
 * r03_top_first_place.rst
 * r04_area.rst
 * r05_top_place.rst
+* r06_top_place.rst

@@ -9,7 +9,7 @@ matrix-intra section is the hardened partition kiln_mip on the switchable
 supply VDD_MIP. The function is defined in doc/spec.rst, the ports and
 registers in doc/interface.rst.
 
-![kiln_rmd after placement (run r05)](runs/kiln_rmd_place_r05.png)
+![kiln_rmd after placement (run r06)](runs/kiln_rmd_place_r06.png)
 
 The design is **not signed off**. Both levels are synthesized at full size
 and placed on the designed floorplan; clock tree, routing and the full
@@ -24,20 +24,21 @@ tree is built.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at SS | 1.0 GHz, slack >= 0 | kiln_mip +47.6 ps placed; top see run r05 | r02 20d1e2d; r05 |
-| Throughput, 16x16 sustained | 32 cycles per mode | 32.0 | bench workload, 171f88c |
-| Throughput, matrix modes without DC | 32 cycles per mode | 32.0 (3 angular + 4 matrix a block) | bench matrix_order, 171f88c |
-| Throughput, one angular and one matrix mode a block | 32 cycles per mode | **43.5, open** | bench matrix_order, 22fcd4b |
-| Peak phase (all-matrix 4x4) | array and SATD busy every cycle | 2.0 cycles per mode | bench workload, 171f88c |
-| 4x4 and 8x8 modes | 2 and 8 cycles | 2.0 and 8.0 | bench sizes, 171f88c |
-| Cells at synthesis | about 44,000 top, 6,000 kiln_mip | 103,648 top, 12,508 kiln_mip | r04 00cffcc; r01 20d1e2d |
-| Size bar (logic cells) | 132,000 top, 18,000 kiln_mip | 95,685 top, 11,691 kiln_mip | r04 00cffcc; r01 20d1e2d |
-| SLVT share | at most 35% | 18.9% top, 19.8% kiln_mip (synthesis) | r04; r01 |
-| Utilization at placement | 54% | see run r05 | r05 |
-| Clock skew, insertion | 80 ps, 350 ps | not measured (no clock tree) | |
+| Core clock, setup at SS, placed | slack >= 0 (milestone: >= -50 ps) | top +13.1 ps, kiln_mip +47.6 ps | r06 b72998e; r02 20d1e2d |
+| Core clock, setup at SS, kiln_mip after its own tree | slack >= 0 | -272.0 ps (weight outputs), open | r06 b72998e |
+| Throughput, 16x16 sustained | 32 cycles per mode | 32.0 | bench workload, b72998e |
+| Throughput, matrix modes without DC | 32 cycles per mode | 32.0 (3 angular + 4 matrix a block) | bench matrix_order, b72998e |
+| Throughput, one angular and one matrix mode a block | 32 cycles per mode | **43.5, open** | bench matrix_order, b72998e |
+| Peak phase (all-matrix 4x4) | array and SATD busy every cycle | 2.0 cycles per mode | bench workload, b72998e |
+| 4x4 and 8x8 modes | 2 and 8 cycles | 2.0 and 8.0 | bench sizes, b72998e |
+| Cells at synthesis | about 44,000 top, 6,000 kiln_mip | 103,555 top, 12,508 kiln_mip | r06 b72998e; r01 20d1e2d |
+| Size bar (logic cells, buffers aside) | 132,000 top, 18,000 kiln_mip | 95,826 top, 11,691 kiln_mip | r06; r01 |
+| SLVT share | at most 35% | 22.7% top, 19.8% kiln_mip (synthesis) | r06; r01 |
+| Utilization at placement | 54% | 54% (outline 340.7 x 170.4 um) | r06 |
+| Clock skew, insertion | 80 ps, 350 ps | kiln_mip alone: 218 ps skew, 365 ps insertion, open | r06 |
 | Hold at SS and FF | slack >= 0 | not measured | |
 | Static IR drop | 3% per rail at 1.25 x peak | not measured | |
-| Modes func, func_mip_off, shift | constraints clean | early check passes on both levels | r05 |
+| Constraints, modes func, func_mip_off, shift | sdc, constrained, exceptions clean | early check passes on both placed levels | CI, b72998e |
 
 ## Using the repository
 
@@ -47,9 +48,10 @@ The test command, which CI runs, is
 
 It runs `signoff run --only lock,design,bench,mutants` at both levels, the
 flow through placement of both levels, `signoff run --early` on each placed
-database and the floorplan check (scripts/check_floorplan.tcl). It takes
-about 90 minutes on four threads, far above the 20 minutes aimed at, mostly
-in timing-driven placement of the top. `make` alone rebuilds every database
+database and the floorplan check (scripts/check_floorplan.tcl). It took
+about 50 minutes in a fresh clone (commit b72998e), far above the 20
+minutes aimed at, mostly in synthesis and timing-driven placement of the
+top. `make` alone rebuilds every database
 through placement from committed files; stages rerun when the content of
 their inputs changes.
 
