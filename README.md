@@ -6,8 +6,8 @@ every requested mode (planar, DC, angular 2 to 66 and the matrix modes) on 32
 shared signed 8x11 multipliers, measures the SATD of the residual, adds a
 mode-bit estimate and returns the three cheapest modes of each block. The
 matrix-intra section is the hardened partition kiln_mip on the switchable
-supply VDD_MIP. The function is defined in doc/spec.rst, the ports and
-registers in doc/interface.rst.
+supply VDD_MIP. The specification, the interface description, the plan
+and the design review are in doc/.
 
 ![kiln_rmd after placement (run r06)](runs/kiln_rmd_place_r06.png)
 
@@ -17,7 +17,7 @@ sign-off run are still to come.
 
 ## Targets and results
 
-Each figure names the run (runs/index.rst) and the commit that made it.
+Each figure names the run (the run table in runs/) and the commit that made it.
 Setup slack is at SS with 5% OCV, 10% on the typical-only SRAM views,
 30 ps uncertainty and ideal clocks, so it is an estimate until the clock
 tree is built.
