@@ -2,7 +2,7 @@
 # kiln_rmd.toml  Sign-off configuration, top level
 # ----------------------------------------------------------------
 
-include  = "signoff/kiln_rmd.limits.toml"
+include  = ["signoff/kiln_rmd.limits.toml", "signoff/kiln_rmd_bumps.toml"]
 design   = "design.json"
 patience = 4
 
@@ -157,44 +157,9 @@ to_ns    = "peak_end_ns"
 
 # Bumps sit on a 40 um array, rows at y = 6 + 40 j and columns at
 # x = 11 + 40 k, power where j + k is even and ground where it is odd.
-# The six over kiln_mip (j = 0 and 1, k = 3 to 5) carry VDD_MIP.
-# Under each column the power strap on M9 runs at x - 4 and the ground
-# strap at x + 4, and each bump feeds its strap at y - 4, y and y + 4.
-[power.sources]
-VDD = [
-  ["M9",   7.0,   2.0], ["M9",   7.0,   6.0], ["M9",   7.0,  10.0],   # bump 11, 6
-  ["M9",  87.0,   2.0], ["M9",  87.0,   6.0], ["M9",  87.0,  10.0],   # bump 91, 6
-  ["M9", 247.0,   2.0], ["M9", 247.0,   6.0], ["M9", 247.0,  10.0],   # bump 251, 6
-  ["M9",  47.0,  42.0], ["M9",  47.0,  46.0], ["M9",  47.0,  50.0],   # bump 51, 46
-  ["M9",   7.0,  82.0], ["M9",   7.0,  86.0], ["M9",   7.0,  90.0],   # bump 11, 86
-  ["M9",  87.0,  82.0], ["M9",  87.0,  86.0], ["M9",  87.0,  90.0],   # bump 91, 86
-  ["M9", 167.0,  82.0], ["M9", 167.0,  86.0], ["M9", 167.0,  90.0],   # bump 171, 86
-  ["M9", 247.0,  82.0], ["M9", 247.0,  86.0], ["M9", 247.0,  90.0],   # bump 251, 86
-  ["M9",  47.0, 122.0], ["M9",  47.0, 126.0], ["M9",  47.0, 130.0],   # bump 51, 126
-  ["M9", 127.0, 122.0], ["M9", 127.0, 126.0], ["M9", 127.0, 130.0],   # bump 131, 126
-  ["M9", 207.0, 122.0], ["M9", 207.0, 126.0], ["M9", 207.0, 130.0],   # bump 211, 126
-]
-VDD_MIP = [
-  ["M9", 167.0,   2.0], ["M9", 167.0,   6.0], ["M9", 167.0,  10.0],   # bump 171, 6
-  ["M9", 127.0,  42.0], ["M9", 127.0,  46.0], ["M9", 127.0,  50.0],   # bump 131, 46
-  ["M9", 207.0,  42.0], ["M9", 207.0,  46.0], ["M9", 207.0,  50.0],   # bump 211, 46
-]
-VSS = [
-  ["M9",  55.0,   2.0], ["M9",  55.0,   6.0], ["M9",  55.0,  10.0],   # bump 51, 6
-  ["M9", 135.0,   2.0], ["M9", 135.0,   6.0], ["M9", 135.0,  10.0],   # bump 131, 6
-  ["M9", 215.0,   2.0], ["M9", 215.0,   6.0], ["M9", 215.0,  10.0],   # bump 211, 6
-  ["M9",  15.0,  42.0], ["M9",  15.0,  46.0], ["M9",  15.0,  50.0],   # bump 11, 46
-  ["M9",  95.0,  42.0], ["M9",  95.0,  46.0], ["M9",  95.0,  50.0],   # bump 91, 46
-  ["M9", 175.0,  42.0], ["M9", 175.0,  46.0], ["M9", 175.0,  50.0],   # bump 171, 46
-  ["M9", 255.0,  42.0], ["M9", 255.0,  46.0], ["M9", 255.0,  50.0],   # bump 251, 46
-  ["M9",  55.0,  82.0], ["M9",  55.0,  86.0], ["M9",  55.0,  90.0],   # bump 51, 86
-  ["M9", 135.0,  82.0], ["M9", 135.0,  86.0], ["M9", 135.0,  90.0],   # bump 131, 86
-  ["M9", 215.0,  82.0], ["M9", 215.0,  86.0], ["M9", 215.0,  90.0],   # bump 211, 86
-  ["M9",  15.0, 122.0], ["M9",  15.0, 126.0], ["M9",  15.0, 130.0],   # bump 11, 126
-  ["M9",  95.0, 122.0], ["M9",  95.0, 126.0], ["M9",  95.0, 130.0],   # bump 91, 126
-  ["M9", 175.0, 122.0], ["M9", 175.0, 126.0], ["M9", 175.0, 130.0],   # bump 171, 126
-  ["M9", 255.0, 122.0], ["M9", 255.0, 126.0], ["M9", 255.0, 130.0],   # bump 251, 126
-]
+# Those over kiln_mip carry VDD_MIP. Under each column the power strap on
+# M9 runs at x - 4 and the ground strap at x + 4. The feed points follow
+# the outline, so they stand in a file of their own.
 
 # ----------------------------------------------------------------
 # Goals
