@@ -205,6 +205,12 @@ VDD and VSS in a checkerboard, 11 each. Rows 86 and 126 lie over the band
 above kiln_mip, so that band is fed from directly above. Each bump is a set
 of feed points on the wide M9 straps under its pad.
 
+The outline that synthesis gave (340.7 x 170.4 um, run r06) holds five rows
+and nine columns, 45 bumps. The six over kiln_mip are unchanged, and the
+other 39 carry VDD (20) and VSS (19). The feed points are generated for the
+outline in use (scripts/bumps.py), and the loads per bump below, which are
+for the first outline, fall accordingly.
+
 The load on each bump at the typical corner (0.70 V) follows from the peak
 power, as listed below. The VSS bumps carry the current of both supplies.
 
