@@ -74,7 +74,8 @@
       "+test=reg_reset +seed=7",
       "+test=isolation +seed=8",
       "+test=few_modes +seed=9",
-      "+test=matrix_drop +seed=10"
+      "+test=matrix_drop +seed=10",
+      "+test=gather +seed=11"
     ]
   },
   "spec": "doc/spec.rst",

@@ -42,7 +42,7 @@
     "data": [],
     "seconds": 40,
     "instance": "dut.u_mip",
-    "plusargs": ["+test=workload +seed=1", "+test=sizes +seed=2", "+test=matrix_order +seed=3", "+test=stalls +seed=4", "+test=registers +seed=5", "+test=core_reset +seed=6", "+test=reg_reset +seed=7", "+test=isolation +seed=8", "+test=few_modes +seed=9", "+test=matrix_drop +seed=10"]
+    "plusargs": ["+test=workload +seed=1", "+test=sizes +seed=2", "+test=matrix_order +seed=3", "+test=stalls +seed=4", "+test=registers +seed=5", "+test=core_reset +seed=6", "+test=reg_reset +seed=7", "+test=isolation +seed=8", "+test=few_modes +seed=9", "+test=matrix_drop +seed=10", "+test=gather +seed=11"]
   },
   "spec": "doc/spec.rst",
   "model": "tb/kiln_model.sv",

@@ -188,6 +188,7 @@ module kiln_rmd_tb;
   int cand_stall_percent = 0;
   bit cand_hold          = 0;
   longint last_record_cycle = 0;
+  longint records_accepted  = 0;
   int     highest_cost      = 0;
 
   // Register state as software knows it
@@ -433,6 +434,7 @@ module kiln_rmd_tb;
       end
       if (cand_valid && cand_ready) begin
         last_record_cycle = cycle;
+        records_accepted++;
         if (inflight.size() == 0) begin
           fail($sformatf("record with no block in flight: %s", describe(cand_data)));
         end else begin
@@ -1938,6 +1940,60 @@ module kiln_rmd_tb;
   endtask
 
   // ----------------------------------------------------------------
+  // Reference gather at every position, full record queue
+  // ----------------------------------------------------------------
+
+  task automatic test_gather();
+    kiln_tile tile;
+    longint   target;
+    limit_ns = 300000;
+
+    // Every column position of every size on rows inside the tile and on
+    // the top row, in both tile buffers. Modes 66, 62 and 58 read the top
+    // references up to 2N - 1, so every group of the gather is costed.
+    for (int t = 0; t < 2; t++) begin
+      tile = new_tile(0);
+      queue_tile(tile, 2);
+      for (int size_code = 0; size_code < 4; size_code++) begin
+        int step = 1 << size_code;
+        for (int x4 = 0; x4 < 16; x4 += step) begin
+          int rows [$] = '{0, step * $urandom_range(16 / step - 1, 1)};
+          foreach (rows[i]) begin
+            void'(queue_block(tile, size_code, x4, rows[i], mode_mask('{66, 62, 58}), '0, 0));
+            void'(queue_block(tile, size_code, x4, rows[i], mode_mask('{0, 1, 50}), '0, 0));
+          end
+        end
+      end
+      void'(queue_block(tile, 0, 0, 0, mode_mask('{0}), '0, 1));
+    end
+    wait_idle();
+
+    // Candidate records held back until the record queue is full. Each
+    // release lets three records through, so the queue head moves by
+    // three entries of eleven and is full once at every entry.
+    tile = new_tile(0);
+    queue_tile(tile, 0);
+    for (int b = 0; b < 40; b++) begin
+      void'(queue_block(tile, 0, random_position(0), random_position(0), random_angular(3), '0, b == 39));
+    end
+    cand_hold = 1;
+    wait_cycles(1500);
+    for (int episode = 0; episode < 24; episode++) begin
+      wait_cycles(400);
+      target = records_accepted + 3;
+      cand_hold = 0;
+      while (records_accepted < target) begin
+        @(posedge clk);
+        #(clk_period * 0.1);
+      end
+      cand_hold = 1;
+    end
+    cand_hold = 0;
+    wait_idle();
+    read_check(6, 32'(blocks_sent), '1, "BLOCKS after the gather sweep");
+  endtask
+
+  // ----------------------------------------------------------------
   // Run selection
   // ----------------------------------------------------------------
 
@@ -1968,7 +2024,8 @@ module kiln_rmd_tb;
       "reg_reset",
       "isolation",
       "few_modes",
-      "matrix_drop": begin
+      "matrix_drop",
+      "gather": begin
       end
       default: begin
         fail($sformatf("unknown test %s", test_name));
@@ -2054,6 +2111,14 @@ module kiln_rmd_tb;
     wait (started);
     if (test_name == "matrix_drop") begin
       test_matrix_drop();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "gather") begin
+      test_gather();
       end_run();
     end
   end

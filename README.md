@@ -51,7 +51,9 @@ flow through placement of both levels, `signoff run --early` on each placed
 database and the floorplan check (scripts/check_floorplan.tcl). It took
 about 50 minutes in a fresh clone (commit b72998e), far above the 20
 minutes aimed at, mostly in synthesis and timing-driven placement of the
-top. `make` alone rebuilds every database
+top. The floorplan check was seen to fail on a damaged copy of kiln_mip's placed
+database (one macro turned to MX and one scan input opened gave six misses).
+`make` alone rebuilds every database
 through placement from committed files; stages rerun when the content of
 their inputs changes.
 
