@@ -38,3 +38,4 @@ The record of each run is in the file of that name:
 * r04_area.rst
 * r05_top_place.rst
 * r06_top_place.rst
+* r07_bench_mutants.rst

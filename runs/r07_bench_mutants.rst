@@ -4,7 +4,7 @@ r07 Testbench and mutants
 
 The testbench has eleven runs, which took 30.5 s together on a loaded
 machine. Sign-off's design, bench and mutants checks were run at both
-levels on the tree that follows commit 5b5cbc8 (lock, design, bench and
+levels on the tree committed with this record (lock, design, bench and
 mutants all PASS). The first mutant runs left survivors, and each got a
 run that catches it where the ports can show it:
 
