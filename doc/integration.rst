@@ -16,9 +16,12 @@ interface description, and the function in the specification.
 2 Hand-off views
 ================
 
-The views are built by make from the routed database and written to
+The views are to be built by make from the routed database into
 build/kiln_rmd/views/, except the constraints and the power intent, which
-are committed sources. They are listed below.
+are committed sources. The design has not been routed yet, so only the
+constraints, the power intent and kiln_mip's own LEF and Liberty (written
+from its clock-tree database for the top's placement) exist today. The
+planned views are listed below.
 
 =========  ================================================  ====================================
 View       Files                                             Notes
@@ -42,9 +45,9 @@ derate, so their macro arcs are estimates.
 
 clk (1.0 GHz) enters at the southwest corner, and reg_clk (100 MHz) on the
 south edge. The two clocks are asynchronous to each other. The insertion
-delay from the clk pin to any register or macro clock pin is at most 350 ps,
-and the port budgets count from the mean clock arrival at the port
-registers.
+delay from the clk pin to any register or macro clock pin is to be at most
+350 ps (not yet built or measured), and the port budgets count from the
+mean clock arrival at the port registers.
 
 Every flip-flop has a synchronous reset, and each reset pin passes a
 two-flop synchronizer. The following rules apply to the integration:
