@@ -10,19 +10,18 @@ SHELL       := bash
 export FLOW_HOME ?= /opt/orfs/flow
 export TMPDIR    ?= /tmp
 
-# One thread count for every tool, so that runs repeat exactly
+# One thread count for each stage, so that runs repeat exactly. The
+# top's stages from global routing on take eight, where routing dominates.
 NUM_CORES := 4
 OPENROAD  := openroad -exit -no_init -threads $(NUM_CORES)
+threads   = $(if $(and $(filter kiln_rmd,$(1)),$(filter grt route eco final,$(2))),8,$(NUM_CORES))
 
 LEVELS := kiln_mip kiln_rmd
-STAGES := floorplan scan pdn place
+STAGES := floorplan scan pdn place cts grt route eco
 
 # The platform bars DONT_USE_CELLS from a design's config.mk, so they
 # go on the command line. DFFHQx4 has no scan twin.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
-
-# kiln_mip's views for the top come from this stage's database.
-MIP_VIEW_SOURCE := cts
 
 .PHONY: all
 all: $(foreach level,$(LEVELS),$(level)-place)
@@ -73,9 +72,10 @@ build/$(1)/synth/$(1).v: build/$(1)/hash/synth.sha
 .PHONY: $(1)-synth
 $(1)-synth: build/$(1)/synth/$(1).v
 
-# Stages after synthesis, each from the database of the one before
+# Stages after synthesis, each from the database of the one before.
+# A stage's stamp holds its scripts and constraints.
 build/$(1)/hash/floorplan.sha: FORCE
-	$$(call stamp,$$(STAGE_TCL) flow/scripts/floorplan.tcl $$(call SDC_FILES,$(1)))
+	$$(call stamp,$$(STAGE_TCL) flow/scripts/floorplan.tcl $$(call SDC_FILES,$(1)) $$(EARLY_VIEWS_$(1)))
 
 build/$(1)/hash/scan.sha: FORCE
 	$$(call stamp,$$(STAGE_TCL) flow/scripts/scan.tcl)
@@ -84,60 +84,141 @@ build/$(1)/hash/pdn.sha: FORCE
 	$$(call stamp,$$(STAGE_TCL) flow/scripts/pdn.tcl)
 
 build/$(1)/hash/place.sha: FORCE
-	$$(call stamp,$$(STAGE_TCL) flow/scripts/place.tcl $$(call SDC_FILES,$(1)))
+	$$(call stamp,$$(STAGE_TCL) flow/scripts/place.tcl $$(call SDC_FILES,$(1)) $$(EARLY_VIEWS_$(1)))
+
+build/$(1)/hash/cts.sha: FORCE
+	$$(call stamp,$$(STAGE_TCL) flow/scripts/cts.tcl $$(call SDC_FILES,$(1)) $$(EARLY_VIEWS_$(1)))
+
+build/$(1)/hash/grt.sha: FORCE
+	$$(call stamp,$$(STAGE_TCL) flow/scripts/grt.tcl $$(call SDC_FILES,$(1)))
+
+build/$(1)/hash/route.sha: FORCE
+	$$(call stamp,$$(STAGE_TCL) flow/scripts/route.tcl)
+
+build/$(1)/hash/eco.sha: FORCE
+	$$(call stamp,$$(STAGE_TCL) flow/scripts/eco.tcl $$(call SDC_FILES,$(1)))
+
+build/$(1)/hash/final.sha: FORCE
+	$$(call stamp,$$(STAGE_TCL) flow/scripts/final.tcl $$(call SDC_FILES,$(1)),$$(FINAL_SOURCE_$(1)))
 
 build/$(1)/floorplan.odb: build/$(1)/synth/$(1).v build/$(1)/hash/floorplan.sha
 build/$(1)/scan.odb:      build/$(1)/floorplan.odb build/$(1)/hash/scan.sha
 build/$(1)/pdn.odb:       build/$(1)/scan.odb build/$(1)/hash/pdn.sha
 build/$(1)/place.odb:     build/$(1)/pdn.odb build/$(1)/hash/place.sha
+build/$(1)/cts.odb:       build/$(1)/place.odb build/$(1)/hash/cts.sha
+build/$(1)/grt.odb:       build/$(1)/cts.odb build/$(1)/hash/grt.sha
+build/$(1)/route.odb:     build/$(1)/grt.odb build/$(1)/hash/route.sha
+build/$(1)/eco.odb:       build/$(1)/route.odb build/$(1)/hash/eco.sha
 
 $(foreach stage,$(STAGES),
 build/$(1)/$(stage).odb:
 	@mkdir -p build/$(1)/logs
-	DESIGN=$(1) $$(OPENROAD) flow/scripts/$(stage).tcl 2>&1 | tee build/$(1)/logs/$(stage).log
+	DESIGN=$(1) MIP_VIEWS=$$(call views_for,$(stage)) \
+	    openroad -exit -no_init -threads $$(call threads,$(1),$(stage)) flow/scripts/$(stage).tcl 2>&1 \
+	    | tee build/$(1)/logs/$(stage).log
 
 .PHONY: $(1)-$(stage)
 $(1)-$(stage): build/$(1)/$(stage).odb
 )
 
-# Layout picture
+# Fill, parasitics, netlist and DEF
+build/$(1)/final/$(1).odb: build/$(1)/$$(FINAL_SOURCE_$(1)).odb build/$(1)/hash/final.sha
+	@mkdir -p build/$(1)/logs
+	DESIGN=$(1) FINAL_SOURCE=$$(FINAL_SOURCE_$(1)) \
+	    openroad -exit -no_init -threads $$(call threads,$(1),final) flow/scripts/final.tcl 2>&1 \
+	    | tee build/$(1)/logs/final.log
+
+.PHONY: $(1)-final
+$(1)-final: build/$(1)/final/$(1).odb
+
+# GDS, from the DEF and the cells' layouts
+build/$(1)/final/$(1).gds: build/$(1)/final/$(1).odb $$(GDS_INPUTS_$(1))
+	@mkdir -p build/$(1)/objects
+	$$(PYTHON_EXE) $$(FLOW_HOME)/util/generate_klayout_tech.py \
+	    --template $$(PLATFORM_DIR)/KLayout/asap7.lyt --output build/$(1)/objects/klayout.lyt \
+	    --lef-files $$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $$(CELL_LEFS) $$(MACRO_LEFS_$(1)) \
+	    --reference-dir build/$(1)/final
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(1) \
+	    -rd in_def=build/$(1)/final/$(1).def -rd in_files="$$(CELL_GDS) $$(GDS_INPUTS_$(1))" \
+	    -rd seal_file= -rd out_file=$$@ -rd tech_file=build/$(1)/objects/klayout.lyt \
+	    -rd layer_map= -r $$(FLOW_HOME)/util/def2stream.py 2>&1 | tee build/$(1)/logs/gds.log
+
+.PHONY: $(1)-gds
+$(1)-gds: build/$(1)/final/$(1).gds
+
+# Layout pictures
 build/$(1)/place.png: build/$(1)/place.odb flow/scripts/image.tcl
 	DESIGN=$(1) IMAGE_SOURCE=place QT_QPA_PLATFORM=offscreen $$(OPENROAD) flow/scripts/image.tcl 2>&1 \
 	    | tee build/$(1)/logs/image.log
 
+build/$(1)/final.png: build/$(1)/final/$(1).odb flow/scripts/image.tcl
+	DESIGN=$(1) IMAGE_SOURCE=final QT_QPA_PLATFORM=offscreen $$(OPENROAD) flow/scripts/image.tcl 2>&1 \
+	    | tee build/$(1)/logs/image.log
+
 endef
+
+# ----------------------------------------------------------------
+# Views and files of the levels
+# ----------------------------------------------------------------
+
+PYTHON_EXE  ?= python3
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+CELL_LEFS    = $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+CELL_GDS     = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+MACRO_LEFS_kiln_mip = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+MACRO_LEFS_kiln_rmd = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_128x64.lef \
+                      build/kiln_mip/views/kiln_mip.lef
+GDS_INPUTS_kiln_mip =
+GDS_INPUTS_kiln_rmd = build/kiln_mip/final/kiln_mip.gds
+
+# The top's flow runs on kiln_mip's early views, written from its clock
+# tree, so that it need not wait for kiln_mip's routing. Sign-off and the
+# hand-off take the views of kiln_mip's final database.
+VIEW_NAMES  = kiln_mip.lef kiln_mip_SS.lib kiln_mip_TT.lib kiln_mip_FF.lib kiln_mip_insertion.tcl
+EARLY_VIEWS = $(addprefix build/kiln_mip/views_early/,$(VIEW_NAMES))
+FINAL_VIEWS = $(addprefix build/kiln_mip/views/,$(VIEW_NAMES))
+EARLY_VIEWS_kiln_rmd = $(EARLY_VIEWS)
+
+views_for = build/kiln_mip/views_early
+
+# The final stage starts from the routed database, or from its ECO.
+FINAL_SOURCE_kiln_mip := route
+FINAL_SOURCE_kiln_rmd := route
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
-# kiln_mip's clock tree, from which its views are written
-build/kiln_mip/hash/cts.sha: FORCE
-	$(call stamp,$(STAGE_TCL) flow/scripts/cts.tcl $(call SDC_FILES,kiln_mip))
-
-build/kiln_mip/cts.odb: build/kiln_mip/place.odb build/kiln_mip/hash/cts.sha
-	@mkdir -p build/kiln_mip/logs
-	DESIGN=kiln_mip $(OPENROAD) flow/scripts/cts.tcl 2>&1 | tee build/kiln_mip/logs/cts.log
-
-.PHONY: kiln_mip-cts
-kiln_mip-cts: build/kiln_mip/cts.odb
-
-# The top places kiln_mip from its abstract and times it by its models.
-MIP_VIEWS := $(addprefix build/kiln_mip/views/,kiln_mip.lef kiln_mip_SS.lib kiln_mip_TT.lib kiln_mip_FF.lib)
+# A view set is rewritten only where its content changed. The top's
+# stamps hold the views' content, so an equal view runs nothing again.
+define write_views
+	@mkdir -p build/kiln_mip/logs $(2).new
+	for corner in SS TT FF; do \
+	    DESIGN=kiln_mip VIEW_SOURCE=$(1) VIEW_CORNER=$$corner VIEW_DIR=$(2).new TIMING_VIEWS=1 \
+	        $(OPENROAD) flow/scripts/views.tcl 2>&1 | tee build/kiln_mip/logs/views_$(1)_$$corner.log; \
+	done
+	mkdir -p $(2)
+	for name in $(VIEW_NAMES); do \
+	    cmp -s $(2).new/$$name $(2)/$$name || mv $(2).new/$$name $(2)/$$name; \
+	done
+	rm -rf $(2).new
+	touch $@
+endef
 
 build/kiln_mip/hash/views.sha: FORCE
-	$(call stamp,$(STAGE_TCL) flow/scripts/views.tcl $(call SDC_FILES,kiln_mip),$(MIP_VIEW_SOURCE))
+	$(call stamp,$(STAGE_TCL) flow/scripts/views.tcl $(call SDC_FILES,kiln_mip))
 
-$(MIP_VIEWS) &: build/kiln_mip/$(MIP_VIEW_SOURCE).odb build/kiln_mip/hash/views.sha
-	@mkdir -p build/kiln_mip/logs
-	for corner in SS TT FF; do \
-	    DESIGN=kiln_mip VIEW_SOURCE=$(MIP_VIEW_SOURCE) VIEW_CORNER=$$corner TIMING_VIEWS=1 \
-	        $(OPENROAD) flow/scripts/views.tcl 2>&1 | tee build/kiln_mip/logs/views_$$corner.log; \
-	done
+build/kiln_mip/views_early/done: build/kiln_mip/cts.odb build/kiln_mip/hash/views.sha
+	$(call write_views,cts,build/kiln_mip/views_early)
+
+build/kiln_mip/views/done: build/kiln_mip/final/kiln_mip.odb build/kiln_mip/hash/views.sha
+	$(call write_views,final,build/kiln_mip/views)
 
 .PHONY: views
-views: $(MIP_VIEWS)
+views: build/kiln_mip/views_early/done build/kiln_mip/views/done
 
-build/kiln_rmd/floorplan.odb: $(MIP_VIEWS)
-build/kiln_rmd/place.odb: $(MIP_VIEWS)
+build/kiln_rmd/hash/floorplan.sha build/kiln_rmd/hash/place.sha build/kiln_rmd/hash/cts.sha: \
+    | build/kiln_mip/views_early/done
+build/kiln_rmd/final/kiln_rmd.gds: build/kiln_mip/views/done
 
 # ----------------------------------------------------------------
 # Stage groups
@@ -170,13 +251,38 @@ ci-flow: build/kiln_rmd/place.odb
 ci:
 	status=0; \
 	for level in $(LEVELS); do \
-	    signoff run signoff/$$level.toml --only lock,design,bench,mutants || status=1; \
+	    signoff run signoff/$$level.toml --only lock,design,bench,mutants,coverage || status=1; \
 	done; \
 	$(MAKE) ci-flow || status=1; \
 	for level in $(LEVELS); do \
 	    signoff run signoff/$$level.toml --early build/$$level/place.odb || status=1; \
 	done; \
 	$(MAKE) check-floorplan || status=1; \
+	exit $$status
+
+# ----------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------
+
+# Every level to GDS, the sign-off command on each, then the project's
+# own checks. Each runs whatever failed before it, and any failure fails
+# the whole.
+SIGNOFF_FILES = build/kiln_mip/final/kiln_mip.gds build/kiln_rmd/final/kiln_rmd.gds \
+                build/kiln_mip/views/done
+
+.PHONY: signoff
+signoff: $(SIGNOFF_FILES)
+	status=0; \
+	for level in $(LEVELS); do \
+	    signoff run signoff/$$level.toml --out build/signoff/$$level || status=1; \
+	done; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
+
+.PHONY: own-checks
+own-checks: $(SIGNOFF_FILES)
+	status=0; \
+	$(foreach check,$(OWN_CHECKS),$(check) || status=1;) \
 	exit $$status
 
 .PHONY: clean

@@ -26,14 +26,13 @@ sdc  = ["constraints/kiln_mip_shift.sdc"]
 # Port budgets
 # ----------------------------------------------------------------
 
-# Counted from the edge at the clock pin, as the top sees the block
-# through its Liberty view. Every input comes from a top register, every
-# output goes to a clamp in the top.
+# Counted from the mean arrival at the registers, which the top's early
+# tap clocks level with its own. Every input comes from a top register,
+# every output goes to a clamp in the top.
 [[timing.port]]
 name      = ["*"]
 input_ns  = [0.0, 0.4]
 output_ns = [0.0, 0.45]
-against   = "pin"
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 5.0
 

@@ -61,6 +61,10 @@ set_isolation iso_mip_outputs -domain PD_MIP \
     -clamp_value          0 \
     -location             parent
 
+# Timing repair may size a clamp or change its threshold voltage, so
+# every AND2 of the library is allowed.
 use_interface_cell mip_clamps -strategy iso_mip_outputs -domain PD_MIP \
-    -lib_cells {AND2x2_ASAP7_75t_R} \
+    -lib_cells {AND2x2_ASAP7_75t_R  AND2x4_ASAP7_75t_R  AND2x6_ASAP7_75t_R
+                AND2x2_ASAP7_75t_L  AND2x4_ASAP7_75t_L  AND2x6_ASAP7_75t_L
+                AND2x2_ASAP7_75t_SL AND2x4_ASAP7_75t_SL AND2x6_ASAP7_75t_SL} \
     -inst_list {u_pv_clamp u_ptemp_clamp u_wt_clamp u_up_clamp u_scan_clamp}

@@ -1,43 +1,357 @@
 # ----------------------------------------------------------------
-# cts.tcl  Clock tree of a level
+# cts.tcl  Clock tree, macro clocks and post-tree repair
 # ----------------------------------------------------------------
 
 set design $::env(DESIGN)
 read_db build/$design/place.odb
 source [file join [file dirname [info script]] settings.tcl]
 
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+file mkdir $build/reports
+
 read_sdc $sdc_file
 estimate_parasitics -placement
+
+# ----------------------------------------------------------------
+# Clock cells
+# ----------------------------------------------------------------
+
+# The tree is built of SLVT buffers, which take about a quarter off
+# each stage at SS, so that insertion stays inside its budget. The
+# wrapper's ICGx1 is too weak to drive a leaf net unbuffered, so every
+# gate becomes the SLVT x2 cell.
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set root_buffer   BUFx16f_ASAP7_75t_SL
+set clock_gate    ICGx2_ASAP7_75t_SL
+unset_dont_use [get_lib_cells [concat $clock_buffers $root_buffer $clock_gate]]
+
+set gates {}
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        lappend gates $inst
+        replace_cell [get_cells [$inst getName]] $clock_gate
+    }
+}
+
+# ----------------------------------------------------------------
+# Macro clock pins set aside
+# ----------------------------------------------------------------
+
+# The tree builder would put macros on a tree of their own with delay
+# chains of its choosing. Their clock pins leave the net while the
+# register tree is built and join its nearest leaf afterwards.
+set macro_clocks {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} {
+        continue
+    }
+    set iterm [$inst findITerm clk]
+    lappend macro_clocks [list $inst [[$iterm getNet] getName]]
+    $iterm disconnect
+}
 
 # ----------------------------------------------------------------
 # Tree
 # ----------------------------------------------------------------
 
-repair_clock_inverters
+# Gates with a few registers drive them directly, one gate delay
+# behind the leaves, and only wider gated nets get a subtree.
+# Only the gates on clk take part in the balancing below.
+set gated_tree_sinks 16
+set core_net   [[$block findBTerm clk] getNet]
+set clock_nets [list [$core_net getName]]
+if {[$block findBTerm reg_clk] ne "NULL"} {
+    lappend clock_nets [[[$block findBTerm reg_clk] getNet] getName]
+}
+set core_gates {}
+foreach inst $gates {
+    if {[[$inst findITerm CLK] getNet] eq $core_net} {
+        lappend core_gates $inst
+    }
+    set net [[$inst findITerm GCLK] getNet]
+    if {[llength [$net getITerms]] - 1 > $gated_tree_sinks} {
+        lappend clock_nets [$net getName]
+    }
+}
 
-clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_R \
-    -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
-    -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
+# The tree builder splits its net list at blanks, so the names, which
+# hold escaped brackets, are joined rather than passed as a Tcl list.
+repair_clock_inverters
+clock_tree_synthesis -clk_nets [join $clock_nets " "] -root_buf $root_buffer -buf_list $clock_buffers \
+    -sink_clustering_enable -no_insertion_delay -repair_clock_nets -dont_use_dummy_load
+
+# ----------------------------------------------------------------
+# Leaves for the macros
+# ----------------------------------------------------------------
+
+# A leaf is a net that a tree buffer drives and a register clock pin
+# loads. Each macro takes the leaf whose buffer is nearest its pin.
+proc pin_location {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+        set box [[$iterm getInst] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    return [list $x $y]
+}
+
+# Only the ungated tree counts: a walk from the clock port through
+# buffers, which stops at the clock gates.
+set tree_buffers {}
+set pending [list [[$block findBTerm clk] getNet]]
+while {[llength $pending] > 0} {
+    set pending [lassign $pending net]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+            lappend tree_buffers $inst
+            lappend pending [[$inst findITerm Y] getNet]
+        }
+    }
+}
+
+set leaves {}
+foreach inst $tree_buffers {
+    set net [[$inst findITerm Y] getNet]
+    foreach iterm [$net getITerms] {
+        if {[string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+            lappend leaves [list $net {*}[pin_location [$inst findITerm Y]] $iterm]
+            break
+        }
+    }
+}
+
+foreach entry $macro_clocks {
+    lassign $entry inst net_name
+    if {[[$inst getMaster] getName] eq "kiln_mip"} {
+        continue
+    }
+    set iterm [$inst findITerm clk]
+    lassign [pin_location $iterm] pin_x pin_y
+    set best ""
+    set best_distance 1e30
+    foreach leaf $leaves {
+        lassign $leaf net x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    $iterm connect $best
+    puts [format "cts: %s clock on %s, %.1f um away" [$inst getName] [$best getName] \
+        [expr {$best_distance / $dbu}]]
+}
+
+# ----------------------------------------------------------------
+# Branch balancing
+# ----------------------------------------------------------------
+
+# Gates hang at the leaves of the tree, so registers behind a gate
+# with a subtree of its own are clocked about two buffers after the
+# rest, and ungated registers one gate earlier. Each subtree's gate
+# moves up to a nearby tree net whose arrival brings its registers onto
+# the target, and each ungated leaf gets one more buffer. The target is
+# the mean arrival at registers that a gate drives directly, the
+# largest group.
+set ::clock_tree_built 1
+read_sdc $sdc_file
+estimate_parasitics -placement
+
+proc pin_arrival {inst pin} {
+    return [get_property [get_pins [$inst getName]/$pin] arrival_max_rise]
+}
+
+proc mean {values} {
+    return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+proc registers_below {net} {
+    set registers {}
+    set pending [list $net]
+    while {[llength $pending] > 0} {
+        set pending [lassign $pending net]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match SDFH* $master] && [$iterm getMTerm] ne "NULL"
+                && [[$iterm getMTerm] getName] eq "CLK"} {
+                lappend registers $inst
+            } elseif {[$iterm isInputSignal] && [string match BUF* $master]} {
+                lappend pending [[$inst findITerm Y] getNet]
+            }
+        }
+    }
+    return $registers
+}
+
+set direct_arrivals {}
+set subtree_gates {}
+foreach inst $core_gates {
+    set net [[$inst findITerm GCLK] getNet]
+    if {[lsearch -exact $clock_nets [$net getName]] >= 0} {
+        lappend subtree_gates $inst
+        continue
+    }
+    foreach register [registers_below $net] {
+        lappend direct_arrivals [pin_arrival $register CLK]
+    }
+}
+set target [mean $direct_arrivals]
+puts [format "cts: balancing target %.1f ps over %d gated registers" $target [llength $direct_arrivals]]
+
+# A far tap costs wire, so distance counts 0.2 ps a micron.
+foreach gate $subtree_gates {
+    set branch [expr {[mean [lmap register [registers_below [[$gate findITerm GCLK] getNet]] {
+        pin_arrival $register CLK
+    }]] - [pin_arrival $gate CLK]}]
+    set wanted [expr {$target - $branch}]
+    lassign [pin_location [$gate findITerm CLK]] gate_x gate_y
+    set best ""
+    set best_cost 1e30
+    foreach buffer $tree_buffers {
+        lassign [pin_location [$buffer findITerm Y]] x y
+        set distance [expr {(abs($x - $gate_x) + abs($y - $gate_y)) / double($dbu)}]
+        set cost [expr {abs([pin_arrival $buffer Y] - $wanted) + 0.2 * $distance}]
+        if {$cost < $best_cost} {
+            set best $buffer
+            set best_cost $cost
+        }
+    }
+    set clock_pin [$gate findITerm CLK]
+    $clock_pin disconnect
+    $clock_pin connect [[$best findITerm Y] getNet]
+}
+
+set leaf_buffer [[ord::get_db] findMaster BUFx8_ASAP7_75t_SL]
+set added 0
+foreach leaf $leaves {
+    lassign $leaf net x y
+    set registers [registers_below $net]
+    set arrivals [lmap register $registers {pin_arrival $register CLK}]
+    if {[llength $arrivals] == 0 || [mean $arrivals] > $target - 20.0} {
+        continue
+    }
+    set driver [lindex [lmap iterm [$net getITerms] {
+        expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}
+    }] 0]
+    set buffer [odb::dbInst_create $block $leaf_buffer clkbuf_balance_$added]
+    set delayed [odb::dbNet_create $block clknet_balance_$added]
+    $delayed setSigType CLOCK
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            $iterm disconnect
+            $iterm connect $delayed
+        }
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $delayed
+    set box [$driver getBBox]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    incr added
+}
+global_connect
+puts "cts: $added ungated leaves delayed by one buffer"
+
+# ----------------------------------------------------------------
+# Early tap for kiln_mip
+# ----------------------------------------------------------------
+
+# kiln_mip's own tree takes mip_insertion from its pin to its registers
+# (the views step measures it). Its pin is driven by a buffer of its own
+# from the tree net whose arrival is closest to the top's mean leaf
+# arrival less that insertion and the buffer, so that both levels'
+# registers are clocked together.
+if {$design eq "kiln_rmd"} {
+    set ::clock_tree_built 1
+    read_sdc $sdc_file
+    estimate_parasitics -placement
+    source $mip_views/kiln_mip_insertion.tcl
+
+    set arrivals {}
+    foreach leaf $leaves {
+        set iterm [lindex $leaf 3]
+        lappend arrivals [get_property [get_pins [[$iterm getInst] getName]/CLK] arrival_max_rise]
+    }
+    set mean_leaf [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    set tap_buffer_delay 40.0
+    set tap_target [expr {$mean_leaf - $mip_insertion - $tap_buffer_delay}]
+
+    set best ""
+    set best_error 1e30
+    foreach inst $tree_buffers {
+        set arrival [get_property [get_pins [$inst getName]/Y] arrival_max_rise]
+        set error [expr {abs($arrival - $tap_target)}]
+        if {$error < $best_error} {
+            set best $inst
+            set best_error $error
+        }
+    }
+
+    set mip [$block findInst u_mip]
+    set mip_pin [$mip findITerm clk]
+    lassign [pin_location $mip_pin] pin_x pin_y
+    lassign [pin_location [$best findITerm Y]] tap_x tap_y
+    set tap_net [[$best findITerm Y] getNet]
+    set tap [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL] \
+        clkbuf_mip_tap]
+    set mip_clock [odb::dbNet_create $block clknet_mip_tap]
+    $mip_clock setSigType CLOCK
+    [$tap findITerm A] connect $tap_net
+    [$tap findITerm Y] connect $mip_clock
+    $mip_pin connect $mip_clock
+    $tap setLocation [expr {round(($pin_x + $tap_x) / 2)}] [expr {round(($pin_y + $tap_y) / 2)}]
+    $tap setPlacementStatus PLACED
+    global_connect
+    puts [format "cts: kiln_mip tap on %s, target %.1f ps, mean leaf %.1f ps" \
+        [$tap_net getName] $tap_target $mean_leaf]
+}
+
+# ----------------------------------------------------------------
+# Repair with the tree
+# ----------------------------------------------------------------
 
 # Port budgets count from the mean arrival at the registers once the
 # tree exists, so the constraints are read again with clocks propagated.
 set ::clock_tree_built 1
 read_sdc $sdc_file
+detailed_placement
 estimate_parasitics -placement
 
-detailed_placement
+repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
+
+# Hold is repaired with the scan enable free, so that shift paths are
+# repaired too, and with the HB delay cells allowed.
+set ::env(SCAN_ENABLE_FREE) 1
+read_sdc $sdc_file
+estimate_parasitics -placement
+unset_dont_use [get_lib_cells HB*]
+repair_timing -hold -hold_margin $hold_margin -skip_last_gasp
+set_dont_use [get_lib_cells HB*]
+unset ::env(SCAN_ENABLE_FREE)
+read_sdc $sdc_file
+
+detailed_placement -max_displacement {1200 150}
 check_placement -verbose
 
 # ----------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------
 
-file mkdir $build/reports
+estimate_parasitics -placement
 report_clock_skew -setup > $build/reports/cts_skew.txt
-report_clock_min_period > $build/reports/cts_period.txt
-report_checks -path_delay max -group_path_count 20 -format end -corner SS > $build/reports/cts_setup_ends.txt
-report_checks -path_delay max -corner SS -fields {fanout cap slew} > $build/reports/cts_setup.txt
+report_checks -path_delay max -scenes SS -group_path_count 20 -format end \
+    > $build/reports/cts_setup_ends.txt
+report_checks -path_delay max -scenes SS -fields {fanout cap slew} -digits 1 \
+    > $build/reports/cts_setup.txt
+report_checks -path_delay min -scenes FF -fields {fanout cap slew} -digits 1 \
+    > $build/reports/cts_hold.txt
 report_worst_slack -max
+report_worst_slack -min
 report_tns
 
 write_db $build/cts.odb

@@ -160,6 +160,16 @@ if {[llength $problems] > 0} {
 
 buffer_ports -buffer_cell $port_buffer
 
+# Nets out of kiln_mip reach their clamps unbuffered, because a buffer
+# there would see a floating input while VDD_MIP is off.
+if {$design eq "kiln_rmd"} {
+    foreach iterm [[$block findInst u_mip] getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            [$iterm getNet] setDoNotTouch 1
+        }
+    }
+}
+
 # The resizer leaves a net under case analysis alone, so scan_en, which
 # reaches every flop, is freed while the nets are buffered.
 estimate_parasitics -placement

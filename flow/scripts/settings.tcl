@@ -20,8 +20,15 @@ foreach vt {R L SL} {
 foreach master $macro_masters($design) {
     lappend lef_files $platform/lef/$master.lef
 }
+# The top is placed with kiln_mip's early views, from its clock-tree
+# database, and takes the final ones from its own clock tree on.
+if {[info exists ::env(MIP_VIEWS)]} {
+    set mip_views $::env(MIP_VIEWS)
+} else {
+    set mip_views build/kiln_mip/views
+}
 if {$design eq "kiln_rmd"} {
-    lappend lef_files build/kiln_mip/views/kiln_mip.lef
+    lappend lef_files $mip_views/kiln_mip.lef
 }
 
 # A stage that starts from a netlist reads the LEF, later ones the database.
@@ -60,7 +67,7 @@ foreach corner $corners {
         read_liberty -corner $corner $platform/lib/NLDM/$master.lib
     }
     if {$design eq "kiln_rmd"} {
-        read_liberty -corner $corner build/kiln_mip/views/kiln_mip_$corner.lib
+        read_liberty -corner $corner $mip_views/kiln_mip_$corner.lib
     }
 }
 
@@ -149,3 +156,11 @@ set scan_buffer          BUFx2_ASAP7_75t_R
 set target_density(kiln_rmd) 0.62
 set target_density(kiln_mip) 0.70
 set setup_margin             0.0
+
+# ----------------------------------------------------------------
+# Clock tree and routing
+# ----------------------------------------------------------------
+
+# Hold is repaired to 10 ps, because flat timing across both levels
+# read hold inside a block some 5 ps worse than the block alone.
+set hold_margin              10.0

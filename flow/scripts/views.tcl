@@ -3,21 +3,51 @@
 # ----------------------------------------------------------------
 
 set design $::env(DESIGN)
-read_db build/$design/$::env(VIEW_SOURCE).odb
+set source $::env(VIEW_SOURCE)
+if {$source eq "final"} {
+    read_db build/$design/final/$design.odb
+} else {
+    read_db build/$design/$source.odb
+}
 source [file join [file dirname [info script]] settings.tcl]
 
-set corner $::env(VIEW_CORNER)
-file mkdir $build/views
+set corner   $::env(VIEW_CORNER)
+set view_dir $::env(VIEW_DIR)
+file mkdir $view_dir
 
-# Views from a database with a clock tree carry its real insertion.
-if {$::env(VIEW_SOURCE) eq "cts"} {
-    set ::clock_tree_built 1
-}
+# Views carry the tree's real insertion, with the routed parasitics
+# once they exist.
+set ::clock_tree_built 1
 read_sdc $sdc_file
-estimate_parasitics -placement
+if {$source eq "final"} {
+    read_spef build/$design/final/$design.spef
+} else {
+    estimate_parasitics -placement
+}
 
 write_timing_model -scene $corner -library_name ${design}_$corner -cell_name $design \
-    $build/views/${design}_$corner.lib
+    $view_dir/${design}_$corner.lib
+
+# ----------------------------------------------------------------
+# Abstract and insertion
+# ----------------------------------------------------------------
+
+# The top's early tap for this block aims at the mean arrival at its
+# registers, measured from its clock pin at SS.
 if {$corner eq "SS"} {
-    write_abstract_lef -bloat_occupied_layers $build/views/$design.lef
+    write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef
+
+    set arrivals {}
+    foreach pin [get_pins -hierarchical */CLK] {
+        set master [get_property [get_cells -of_objects $pin] ref_name]
+        if {[string match SDFH* $master]} {
+            lappend arrivals [get_property $pin arrival_max_rise]
+        }
+    }
+    set insertion [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    set file [open $view_dir/${design}_insertion.tcl w]
+    puts $file "# Written by flow/scripts/views.tcl from $source"
+    puts $file [format "set mip_insertion %.1f" $insertion]
+    close $file
+    puts [format "views: mean insertion %.1f ps over %d registers" $insertion [llength $arrivals]]
 }

@@ -1,0 +1,73 @@
+# ----------------------------------------------------------------
+# grt.tcl  Global routing, repair and antennas
+# ----------------------------------------------------------------
+
+set design $::env(DESIGN)
+read_db build/$design/cts.odb
+source [file join [file dirname [info script]] settings.tcl]
+
+file mkdir $build/reports
+set ::clock_tree_built 1
+read_sdc $sdc_file
+
+# ----------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------
+
+# M2 carries the cell pins' access and keeps half of its tracks free.
+# The kit's 25% on the layers above left a few gcells one track short
+# in the logic band over kiln_mip's weight macros.
+set_global_routing_layer_adjustment M2 0.50
+set_global_routing_layer_adjustment M3-M7 0.15
+
+global_route -congestion_iterations 30 \
+    -congestion_report_file $build/reports/grt_congestion.rpt -verbose
+
+# ----------------------------------------------------------------
+# Repair with routed parasitics
+# ----------------------------------------------------------------
+
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+
+repair_design
+repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
+
+set ::env(SCAN_ENABLE_FREE) 1
+read_sdc $sdc_file
+estimate_parasitics -global_routing
+unset_dont_use [get_lib_cells HB*]
+repair_timing -hold -hold_margin $hold_margin -skip_last_gasp
+set_dont_use [get_lib_cells HB*]
+unset ::env(SCAN_ENABLE_FREE)
+read_sdc $sdc_file
+
+global_route -start_incremental
+detailed_placement -max_displacement {1200 150}
+global_route -end_incremental -congestion_report_file $build/reports/grt_congestion_repair.rpt
+
+# ----------------------------------------------------------------
+# Antennas
+# ----------------------------------------------------------------
+
+repair_antennas -iterations 5 -ratio_margin 30
+check_placement -verbose
+
+# ----------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------
+
+estimate_parasitics -global_routing
+report_design_area
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_checks -path_delay max -scenes SS -group_path_count 10 -endpoint_path_count 1 \
+    -fields {slew cap fanout} -digits 1 > $build/reports/grt_setup.txt
+report_checks -path_delay min -scenes FF -group_path_count 10 -endpoint_path_count 1 \
+    -fields {slew cap fanout} -digits 1 > $build/reports/grt_hold.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators \
+    > $build/reports/grt_electrical.txt
+
+write_db $build/grt.odb
