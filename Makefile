@@ -279,10 +279,14 @@ signoff: $(SIGNOFF_FILES)
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 
+# The project's own checks, each a script that exits non-zero on a miss
 .PHONY: own-checks
 own-checks: $(SIGNOFF_FILES)
 	status=0; \
-	$(foreach check,$(OWN_CHECKS),$(check) || status=1;) \
+	python3 scripts/scan_shift.py || status=1; \
+	python3 scripts/reset_xcheck.py || status=1; \
+	python3 scripts/xprop_check.py || status=1; \
+	scripts/check_clamps.sh || status=1; \
 	exit $$status
 
 .PHONY: clean

@@ -242,7 +242,8 @@ foreach leaf $leaves {
     set delayed [odb::dbNet_create $block clknet_balance_$added]
     $delayed setSigType CLOCK
     foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
+        set master [[$iterm getInst] getMaster]
+        if {[$iterm isInputSignal] && ([string match SDFH* [$master getName]] || [$master isBlock])} {
             $iterm disconnect
             $iterm connect $delayed
         }
@@ -263,9 +264,9 @@ puts "cts: $added ungated leaves delayed by one buffer"
 
 # kiln_mip's own tree takes mip_insertion from its pin to its registers
 # (the views step measures it). Its pin is driven by a buffer of its own
-# from the tree net whose arrival is closest to the top's mean leaf
-# arrival less that insertion and the buffer, so that both levels'
-# registers are clocked together.
+# from the tree net whose arrival is closest to the mean arrival at the
+# top's clk registers less that insertion and the buffer, so that both
+# levels' registers are clocked together.
 if {$design eq "kiln_rmd"} {
     set ::clock_tree_built 1
     read_sdc $sdc_file
@@ -273,13 +274,17 @@ if {$design eq "kiln_rmd"} {
     source $mip_views/kiln_mip_insertion.tcl
 
     set arrivals {}
-    foreach leaf $leaves {
-        set iterm [lindex $leaf 3]
-        lappend arrivals [get_property [get_pins [[$iterm getInst] getName]/CLK] arrival_max_rise]
+    foreach inst [$block getInsts] {
+        if {[string match SDFH* [[$inst getMaster] getName]]} {
+            set pin [get_pins [$inst getName]/CLK]
+            if {[get_name [lindex [get_property $pin clocks] 0]] eq "clk"} {
+                lappend arrivals [get_property $pin arrival_max_rise]
+            }
+        }
     }
-    set mean_leaf [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    set mean_arrival [mean $arrivals]
     set tap_buffer_delay 40.0
-    set tap_target [expr {$mean_leaf - $mip_insertion - $tap_buffer_delay}]
+    set tap_target [expr {$mean_arrival - $mip_insertion - $tap_buffer_delay}]
 
     set best ""
     set best_error 1e30
@@ -307,8 +312,8 @@ if {$design eq "kiln_rmd"} {
     $tap setLocation [expr {round(($pin_x + $tap_x) / 2)}] [expr {round(($pin_y + $tap_y) / 2)}]
     $tap setPlacementStatus PLACED
     global_connect
-    puts [format "cts: kiln_mip tap on %s, target %.1f ps, mean leaf %.1f ps" \
-        [$tap_net getName] $tap_target $mean_leaf]
+    puts [format "cts: kiln_mip tap on %s, target %.1f ps, mean register arrival %.1f ps" \
+        [$tap_net getName] $tap_target $mean_arrival]
 }
 
 # ----------------------------------------------------------------

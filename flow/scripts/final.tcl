@@ -13,10 +13,10 @@ file mkdir $final_dir $build/reports
 # Fill
 # ----------------------------------------------------------------
 
-filler_placement [lmap vt {R L SL} {
+filler_placement [concat {*}[lmap vt {R L SL} {
     list FILLERxp5_ASAP7_75t_$vt FILLER_ASAP7_75t_$vt DECAPx1_ASAP7_75t_$vt DECAPx2_ASAP7_75t_$vt \
         DECAPx4_ASAP7_75t_$vt DECAPx6_ASAP7_75t_$vt DECAPx10_ASAP7_75t_$vt
-}]
+}]]
 global_connect
 check_placement -verbose
 
