@@ -69,6 +69,6 @@ reason = "Scan flops are swapped in and stitched by location after placement; th
 # Tested in place by the top's bench. The all-matrix 4x4 phase of its
 # workload run is the peak, and the supply enters over the M7 pins.
 [power]
-workload = "test=workload"
+workload = "test=workload,seed=1"
 from_ns  = "peak_start_ns"
 to_ns    = "peak_end_ns"

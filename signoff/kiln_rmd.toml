@@ -151,7 +151,7 @@ reason = "Scan flops are swapped in and stitched by location after placement; th
 
 # The all-matrix 4x4 phase of the workload run is the peak.
 [power]
-workload = "test=workload"
+workload = "test=workload,seed=1"
 from_ns  = "peak_start_ns"
 to_ns    = "peak_end_ns"
 

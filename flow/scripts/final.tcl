@@ -21,6 +21,17 @@ global_connect
 check_placement -verbose
 
 # ----------------------------------------------------------------
+# Hand-off files
+# ----------------------------------------------------------------
+
+# Extraction drops the router's patches, so the database, DEF and
+# netlist are written before it.
+write_db      $final_dir/$design.odb
+write_def     $final_dir/$design.def
+write_verilog -remove_cells {FILLER* DECAP* TAPCELL*} $final_dir/$design.v
+file copy -force $sdc_file $final_dir/$design.sdc
+
+# ----------------------------------------------------------------
 # Parasitics
 # ----------------------------------------------------------------
 
@@ -28,15 +39,6 @@ check_placement -verbose
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $final_dir/$design.spef
-
-# ----------------------------------------------------------------
-# Hand-off files
-# ----------------------------------------------------------------
-
-write_db      $final_dir/$design.odb
-write_def     $final_dir/$design.def
-write_verilog -remove_cells {FILLER* DECAP* TAPCELL*} $final_dir/$design.v
-file copy -force $sdc_file $final_dir/$design.sdc
 
 # ----------------------------------------------------------------
 # Reports

@@ -14,11 +14,19 @@ read_sdc $sdc_file
 # Routing
 # ----------------------------------------------------------------
 
-# M2 carries the cell pins' access and keeps half of its tracks free.
-# The kit's 25% on the layers above left a few gcells one track short
-# in the logic band over kiln_mip's weight macros.
-set_global_routing_layer_adjustment M2 0.50
-set_global_routing_layer_adjustment M3-M7 0.15
+# M2 carries the cell pins' access, so it keeps more of its tracks free.
+# In kiln_mip the kit's 25% on the layers above left a few gcells one
+# track short in the logic band over the weight macros. The top is used
+# to 18% overall, but every route between its west and east halves south
+# of y = 86 um passes the band north of kiln_mip, which overflowed with
+# any reserve on M3 to M7.
+if {$design eq "kiln_rmd"} {
+    set_global_routing_layer_adjustment M2 0.25
+    set_global_routing_layer_adjustment M3-M7 0.0
+} else {
+    set_global_routing_layer_adjustment M2 0.50
+    set_global_routing_layer_adjustment M3-M7 0.15
+}
 
 global_route -congestion_iterations 30 \
     -congestion_report_file $build/reports/grt_congestion.rpt -verbose
