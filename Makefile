@@ -74,8 +74,11 @@ $(1)-synth: build/$(1)/synth/$(1).v
 
 # Stages after synthesis, each from the database of the one before.
 # A stage's stamp holds its scripts and constraints.
-build/$(1)/hash/floorplan.sha: FORCE
-	$$(call stamp,$$(STAGE_TCL) flow/scripts/floorplan.tcl $$(call SDC_FILES,$(1)) $$(EARLY_VIEWS_$(1)))
+# The floorplan takes the synthesized netlist by content, so that a
+# synthesis run that gives the same netlist starts nothing again.
+build/$(1)/hash/floorplan.sha: FORCE | build/$(1)/synth/$(1).v
+	$$(call stamp,build/$(1)/synth/$(1).v $$(STAGE_TCL) flow/scripts/floorplan.tcl \
+	    $$(call SDC_FILES,$(1)) $$(EARLY_VIEWS_$(1)))
 
 build/$(1)/hash/scan.sha: FORCE
 	$$(call stamp,$$(STAGE_TCL) flow/scripts/scan.tcl)
@@ -101,7 +104,7 @@ build/$(1)/hash/eco.sha: FORCE
 build/$(1)/hash/final.sha: FORCE
 	$$(call stamp,$$(STAGE_TCL) flow/scripts/final.tcl $$(call SDC_FILES,$(1)),$$(FINAL_SOURCE_$(1)))
 
-build/$(1)/floorplan.odb: build/$(1)/synth/$(1).v build/$(1)/hash/floorplan.sha
+build/$(1)/floorplan.odb: build/$(1)/hash/floorplan.sha
 build/$(1)/scan.odb:      build/$(1)/floorplan.odb build/$(1)/hash/scan.sha
 build/$(1)/pdn.odb:       build/$(1)/scan.odb build/$(1)/hash/pdn.sha
 build/$(1)/place.odb:     build/$(1)/pdn.odb build/$(1)/hash/place.sha
@@ -287,6 +290,9 @@ own-checks: $(SIGNOFF_FILES)
 	python3 scripts/reset_xcheck.py || status=1; \
 	python3 scripts/xprop_check.py || status=1; \
 	scripts/check_clamps.sh || status=1; \
+	sta -no_init -no_splash -exit scripts/flat_timing.tcl || status=1; \
+	sta -no_init -no_splash -exit scripts/clock_skew.tcl || status=1; \
+	$(OPENROAD) scripts/cell_share.tcl || status=1; \
 	exit $$status
 
 .PHONY: clean
