@@ -19,18 +19,27 @@ estimate_parasitics -placement
 
 # The tree is built of SLVT buffers, which take about a quarter off
 # each stage at SS, so that insertion stays inside its budget. The
-# wrapper's ICGx1 is too weak to drive a leaf net unbuffered, so every
-# gate becomes the SLVT x2 cell.
+# wrapper's ICGx1 is too weak to drive a leaf net unbuffered, so a gate
+# that drives its registers directly becomes the SLVT x4 cell, which
+# keeps their clock slew under 60 ps at TT, and a gate with a subtree
+# the SLVT x2 cell.
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set root_buffer   BUFx16f_ASAP7_75t_SL
-set clock_gate    ICGx2_ASAP7_75t_SL
-unset_dont_use [get_lib_cells [concat $clock_buffers $root_buffer $clock_gate]]
+set direct_gate   ICGx4_ASAP7_75t_SL
+set subtree_gate  ICGx2_ASAP7_75t_SL
+set gated_tree_sinks 16
+unset_dont_use [get_lib_cells [concat $clock_buffers $root_buffer $direct_gate $subtree_gate]]
 
 set gates {}
 foreach inst [$block getInsts] {
     if {[string match ICG* [[$inst getMaster] getName]]} {
         lappend gates $inst
-        replace_cell [get_cells [$inst getName]] $clock_gate
+        set sinks [expr {[llength [[[$inst findITerm GCLK] getNet] getITerms]] - 1}]
+        if {$sinks > $gated_tree_sinks} {
+            replace_cell [get_cells [$inst getName]] $subtree_gate
+        } else {
+            replace_cell [get_cells [$inst getName]] $direct_gate
+        }
     }
 }
 
@@ -59,7 +68,6 @@ foreach inst [$block getInsts] {
 # Gates with a few registers drive them directly, one gate delay
 # behind the leaves, and only wider gated nets get a subtree.
 # Only the gates on clk take part in the balancing below.
-set gated_tree_sinks 16
 set core_net   [[$block findBTerm clk] getNet]
 set clock_nets [list [$core_net getName]]
 if {[$block findBTerm reg_clk] ne "NULL"} {

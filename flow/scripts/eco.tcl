@@ -34,6 +34,7 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
 
 set ::env(SCAN_ENABLE_FREE) 1

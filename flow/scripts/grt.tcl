@@ -39,7 +39,9 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 
-repair_design
+# Routed slews come out above the estimates on the long select nets of
+# kiln_mip's weight mux, so slew and load keep a margin here.
+repair_design -slew_margin 15 -cap_margin 15
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
 
 set ::env(SCAN_ENABLE_FREE) 1
@@ -61,6 +63,7 @@ global_route -end_incremental -congestion_report_file $build/reports/grt_congest
 
 repair_antennas -iterations 5 -ratio_margin 30
 check_placement -verbose
+write_db $build/grt.odb
 
 # ----------------------------------------------------------------
 # Reports
@@ -77,5 +80,3 @@ report_checks -path_delay min -scenes FF -group_path_count 10 -endpoint_path_cou
     -fields {slew cap fanout} -digits 1 > $build/reports/grt_hold.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators \
     > $build/reports/grt_electrical.txt
-
-write_db $build/grt.odb

@@ -54,11 +54,20 @@ if {$design eq "kiln_mip"} {
 } else {
     define_pdn_grid -name core -voltage_domains CORE
 }
-add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch  5.40 -offset 0.300 \
+# kiln_mip takes its 0.4% of drop from its M7 pins alone, so its M5 and
+# M7 straps stand twice as dense as the top's.
+if {$design eq "kiln_mip"} {
+    set m5_pitch 2.70
+    set m7_pitch 5.40
+} else {
+    set m5_pitch 5.40
+    set m7_pitch 10.80
+}
+add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch $m5_pitch -offset 0.300 \
     -nets $core_nets
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch  5.40 -offset 0.513 \
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.40 -offset 0.513 \
     -nets $core_nets
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.512 -pitch 10.80 -offset 1.000 \
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.512 -pitch $m7_pitch -offset 1.000 \
     -nets $core_nets -extend_to_boundary
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins \
     -nets $core_nets
