@@ -58,7 +58,8 @@
     "top": "kiln_rmd_tb",
     "files": [
       "tb/kiln_model.sv",
-      "tb/kiln_rmd_tb.sv"
+      "tb/kiln_rmd_tb.sv",
+      "tb/kiln_checks.sv"
     ],
     "inc": [],
     "data": [],

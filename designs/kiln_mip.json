@@ -36,7 +36,8 @@
       "rtl/kiln_sync.sv",
       "rtl/kiln_rmd.sv",
       "tb/kiln_model.sv",
-      "tb/kiln_rmd_tb.sv"
+      "tb/kiln_rmd_tb.sv",
+      "tb/kiln_checks.sv"
     ],
     "inc": [],
     "data": [],

@@ -399,11 +399,4 @@ module kiln_array
     endcase
   end
 
-  // The scheduler holds a credit for every word in the pipeline or here.
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      queue_bound: assert (!(queue_push && !rd_take && queue_count == (POINTER+1)'(RD_FIFO_DEPTH)));
-    end
-  end
-
 endmodule

@@ -89,13 +89,6 @@ module kiln_candout (
     end
   end
 
-  // The scheduler limits the blocks in flight, so a record is never refused
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      no_record_overflow: assert (!queue_push || count != (PTR_WIDTH+1)'(DEPTH) || queue_pop);
-    end
-  end
-
   // Output register
   logic output_clk;
 

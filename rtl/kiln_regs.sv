@@ -336,10 +336,4 @@ module kiln_regs
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (!(part_write && wb_full));
-    end
-  end
-
 endmodule

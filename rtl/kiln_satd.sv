@@ -482,13 +482,6 @@ module kiln_satd (
     end
   end
 
-  // The consume pointer never passes the fetch pointer
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      no_consume_overtake: assert (!consume_done || consume_ptr != fetch_ptr || fetch_done);
-    end
-  end
-
   // ----------------------------------------------------------------
   // Transforms
   // ----------------------------------------------------------------
@@ -551,15 +544,12 @@ module kiln_satd (
 
   logic [23:0] desc_sum;
   logic [23:0] satd_total;
-  logic        total_valid;
   logic [8:0]  bit_cost [4];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       desc_sum    <= '0;
-      total_valid <= 1'b0;
     end else begin
-      total_valid <= sub_valid && sub_desc_last;
       if (sub_valid) begin
         desc_sum <= sub_desc_last ? 24'd0 : desc_sum + 24'(sub_satd);
       end
@@ -614,12 +604,6 @@ module kiln_satd (
     cs_y4        <= info[INFO_DELAY-1].y4;
     cs_last_mode <= info[INFO_DELAY-1].last_mode;
     cs_empty     <= info[INFO_DELAY-1].empty;
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      no_cost_misalign: assert (total_valid == (info_valid[INFO_DELAY-1] && !info[INFO_DELAY-1].empty));
-    end
   end
 
 endmodule

@@ -65,14 +65,6 @@ module kiln_satd_beatq #(
     end
   end
 
-  // The pushing side counts credits, so these never fire in a legal system
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      no_overflow: assert (!(push && !pop && count == (PTR_WIDTH+1)'(DEPTH)));
-      no_underflow: assert (!(pop && count == '0));
-    end
-  end
-
   // Head
   always_comb begin
     head_data = '0;

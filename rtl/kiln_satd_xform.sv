@@ -197,12 +197,6 @@ module kiln_satd_xform (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      no_drain_overlap: assert (!drain_start || (!drain_active || drain_line == 3'd7));
-    end
-  end
-
   // ----------------------------------------------------------------
   // 8x8 column transform
   // ----------------------------------------------------------------
@@ -482,12 +476,6 @@ module kiln_satd_xform (
     end
     sub_satd      <= sub8_valid ? sub8_satd : 20'(delay_satd[SMALL_DELAY-1]);
     sub_desc_last <= sub8_valid ? sub8_desc_last : 1'b1;
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      no_result_collision: assert (!(sub8_valid && delay_valid[SMALL_DELAY-1]));
-    end
   end
 
 endmodule

@@ -946,10 +946,4 @@ module kiln_sched
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      record_bound: assert (!(record_open && record_live[open_pointer] && !record_close));
-    end
-  end
-
 endmodule

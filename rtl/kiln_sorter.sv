@@ -118,12 +118,6 @@ module kiln_sorter (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      no_cost_overflow: assert (!cs_valid || cost_count != 4'(COST_DEPTH) || cost_take);
-    end
-  end
-
   // Head register
   logic head_clk;
 
@@ -179,12 +173,6 @@ module kiln_sorter (
       end else if (keep_take && !kp_valid) begin
         keep_count <= keep_count - 1'b1;
       end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      no_keep_overflow: assert (!kp_valid || keep_count != 6'(KEEP_DEPTH) || keep_take);
     end
   end
 

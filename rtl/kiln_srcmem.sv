@@ -142,13 +142,4 @@ module kiln_srcmem (
     end
   end
 
-  // A buffer is written only after its release, so a write never
-  // shares a macro with a read.
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (!(wr_en && ra_en && wr_buf == ra_buf));
-      assert (!(wr_en && rb_req && wr_buf == rb_buf));
-    end
-  end
-
 endmodule

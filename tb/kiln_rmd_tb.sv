@@ -1375,8 +1375,8 @@ module kiln_rmd_tb;
     bit          done;
     limit_ns = 400000;
 
-    randomize_weights(next_weights, 0, 8, 1);
-    enable_matrix('{0}, '{8});
+    randomize_weights(next_weights, 32, 8, 1);
+    enable_matrix('{32}, '{8});
     reg_write(3, 32'd90);
     model_lambda = 90;
 
@@ -1458,7 +1458,7 @@ module kiln_rmd_tb;
       read_check(4, 32'h0, '1, "WEIGHT_ADDR after core reset");
       read_check(6, 32'd6, '1, "BLOCKS after core reset");
       if (round == 0) begin
-        enable_matrix('{0}, '{8});
+        enable_matrix('{32}, '{8});
       end
     end
   endtask
