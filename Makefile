@@ -178,7 +178,7 @@ GDS_INPUTS_kiln_rmd = build/kiln_mip/final/kiln_mip.gds
 # The top's flow runs on kiln_mip's early views, written from its clock
 # tree, so that it need not wait for kiln_mip's routing. Sign-off and the
 # hand-off take the views of kiln_mip's final database.
-VIEW_NAMES  = kiln_mip.lef kiln_mip_SS.lib kiln_mip_TT.lib kiln_mip_FF.lib kiln_mip_insertion.tcl
+VIEW_NAMES  = $(call view_names,kiln_mip)
 EARLY_VIEWS = $(addprefix build/kiln_mip/views_early/,$(VIEW_NAMES))
 FINAL_VIEWS = $(addprefix build/kiln_mip/views/,$(VIEW_NAMES))
 EARLY_VIEWS_kiln_rmd = $(EARLY_VIEWS)
@@ -193,17 +193,19 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
 # A view set is rewritten only where its content changed. The top's
 # stamps hold the views' content, so an equal view runs nothing again.
+view_names = $(1).lef $(1)_SS.lib $(1)_TT.lib $(1)_FF.lib $(1)_insertion.tcl
+
 define write_views
-	@mkdir -p build/kiln_mip/logs $(2).new
+	@mkdir -p build/$(1)/logs $(3).new
 	for corner in SS TT FF; do \
-	    DESIGN=kiln_mip VIEW_SOURCE=$(1) VIEW_CORNER=$$corner VIEW_DIR=$(2).new TIMING_VIEWS=1 \
-	        $(OPENROAD) flow/scripts/views.tcl 2>&1 | tee build/kiln_mip/logs/views_$(1)_$$corner.log; \
+	    DESIGN=$(1) VIEW_SOURCE=$(2) VIEW_CORNER=$$corner VIEW_DIR=$(3).new TIMING_VIEWS=1 \
+	        $(OPENROAD) flow/scripts/views.tcl 2>&1 | tee build/$(1)/logs/views_$(2)_$$corner.log; \
 	done
-	mkdir -p $(2)
-	for name in $(VIEW_NAMES); do \
-	    cmp -s $(2).new/$$name $(2)/$$name || mv $(2).new/$$name $(2)/$$name; \
+	mkdir -p $(3)
+	for name in $(call view_names,$(1)); do \
+	    cmp -s $(3).new/$$name $(3)/$$name || mv $(3).new/$$name $(3)/$$name; \
 	done
-	rm -rf $(2).new
+	rm -rf $(3).new
 	touch $@
 endef
 
@@ -211,10 +213,20 @@ build/kiln_mip/hash/views.sha: FORCE
 	$(call stamp,$(STAGE_TCL) flow/scripts/views.tcl $(call SDC_FILES,kiln_mip))
 
 build/kiln_mip/views_early/done: build/kiln_mip/cts.odb build/kiln_mip/hash/views.sha
-	$(call write_views,cts,build/kiln_mip/views_early)
+	$(call write_views,kiln_mip,cts,build/kiln_mip/views_early)
 
 build/kiln_mip/views/done: build/kiln_mip/final/kiln_mip.odb build/kiln_mip/hash/views.sha
-	$(call write_views,final,build/kiln_mip/views)
+	$(call write_views,kiln_mip,final,build/kiln_mip/views)
+
+# The top's own views for the encoder, with kiln_mip's final views inside
+build/kiln_rmd/views/done: build/kiln_rmd/final/kiln_rmd.odb build/kiln_mip/views/done \
+    build/kiln_mip/hash/views.sha
+	$(call write_views,kiln_rmd,final,build/kiln_rmd/views)
+
+# Every hand-off file: GDS, LEF, Liberty, netlist, SPEF and SDC of both
+# levels, and the power intent
+.PHONY: handoff
+handoff: build/kiln_rmd/final/kiln_rmd.gds build/kiln_mip/final/kiln_mip.gds build/kiln_rmd/views/done
 
 .PHONY: views
 views: build/kiln_mip/views_early/done build/kiln_mip/views/done

@@ -16,21 +16,20 @@ interface description, and the function in the specification.
 2 Hand-off views
 ================
 
-The views are to be built by make from the routed database into
-build/kiln_rmd/views/, except the constraints and the power intent, which
-are committed sources. The design has not been routed yet, so only the
-constraints, the power intent and kiln_mip's own LEF and Liberty (written
-from its clock-tree database for the top's placement) exist today. The
-planned views are listed below.
+The views are built by make from committed files (``make handoff``). The
+routed files of each level stand in build/LEVEL/final/, the timing views
+and abstracts in build/LEVEL/views/, and the constraints and power intent
+are committed sources. They are listed below.
 
 =========  ================================================  ====================================
 View       Files                                             Notes
 =========  ================================================  ====================================
-GDS        kiln_rmd.gds                                      kiln_mip merged in
-LEF        kiln_rmd.lef                                      Abstract of the routed block
-Liberty    kiln_rmd_slow.lib, kiln_rmd_fast.lib              One corner each, functional mode
-Netlist    kiln_rmd.v, kiln_mip.v                            Final netlists, scan included
-SPEF       kiln_rmd.spef, kiln_mip.spef                      ASAP7 has one extraction set
+GDS        final/kiln_rmd.gds                                kiln_mip's GDS merged in
+LEF        views/kiln_rmd.lef                                Abstract of the routed block
+Liberty    views/kiln_rmd_SS.lib, _TT.lib, _FF.lib           One corner each, functional mode
+Netlist    final/kiln_rmd.v, final/kiln_mip.v                Final netlists, scan included
+SPEF       final/kiln_rmd.spef, final/kiln_mip.spef          ASAP7 has one extraction set
+DEF        final/kiln_rmd.def, final/kiln_mip.def
 SDC        constraints/kiln_rmd_func.sdc,                    One file per mode
            constraints/kiln_rmd_func_mip_off.sdc,
            constraints/kiln_rmd_shift.sdc
@@ -38,7 +37,11 @@ UPF        upf/kiln_rmd.upf                                  Domains, supplies, 
 =========  ================================================  ====================================
 
 The Liberty views carry the SRAM timing from typical-only models with a 10%
-derate, so their macro arcs are estimates.
+derate, so their macro arcs are estimates. The top's netlists are flat, so
+the clamps that the UPF names by their kiln_clamp instances (u_wt_clamp and
+the others) appear as cells named u_wt_clamp/bit_clamp[i].and_gate. The
+design is not signed off, and the files carry the misses listed in the
+README.
 
 3 Clocks and resets
 ===================
@@ -46,7 +49,7 @@ derate, so their macro arcs are estimates.
 clk (1.0 GHz) enters at the southwest corner, and reg_clk (100 MHz) on the
 south edge. The two clocks are asynchronous to each other. The insertion
 delay from the clk pin to any register or macro clock pin is to be at most
-350 ps (not yet built or measured), and the port budgets count from the
+350 ps (not met yet, see the README), and the port budgets count from the
 mean clock arrival at the port registers.
 
 Every flip-flop has a synchronous reset, and each reset pin passes a

@@ -38,32 +38,29 @@ The macros are sized by the data they hold:
 2 Outline
 =========
 
-The outline is a 2:1 rectangle sized for 54% utilization, counting cells,
-taps and macros over the core. The figures are derived below. The cell area
-is an estimate, and the outline is fixed at RTL freeze from the measured
-synthesis area.
+The outline is a 2:1 rectangle sized for the specification's 54%
+utilization, counting cells, taps and macros over the core. It was first
+estimated at 262 x 131 um for 50,000 cells, and is fixed at RTL freeze from
+the measured synthesis area, as derived below. Flip-flops count at the size
+of their scan twins, and kiln_mip counts as a macro of its own outline.
 
-===================================================  ============
+===================================================  ==============
 Item                                                 Value
-===================================================  ============
-Macro area                                           11,008 um2
-Cell area, 50,000 cells at 0.148 um2 (estimate)      7,400 um2
-Core area at 54%, (11,008 + 7,400) / 0.54            34,090 um2
-Width at 2:1, square root of 2 x 34,090              261.1 um
-Outline, rounded up                                  262 x 131 um
-Outline on the 0.27 x 0.054 um site grid             262.44 x 131.22 um
-Core area of the outline                             34,438 um2
-Utilization of the outline                           53.5%
-===================================================  ============
+===================================================  ==============
+Six SRAM macros of the top                           6,340 um2
+kiln_mip, 124.956 x 72.63 um                         9,076 um2
+Top cells at synthesis, flops at scan size           15,675 um2
+Core area at 54%, (6,340 + 9,076 + 15,675) / 0.54    57,576 um2
+Core height, 629 rows of 0.27 um                     169.83 um
+Outline at 2:1 with the core margins                 340.74 x 170.37 um
+Core area of the outline                             57,794 um2
+Utilization of the outline                           53.8%
+===================================================  ==============
 
-The mean cell area of 0.148 um2 lies between a two-input gate (0.058 to
-0.131 um2) and a scan flip-flop (SDFHx1, 0.365 um2) of the kit.
-
-kiln_mip takes 125 x 62 um (124.956 x 61.83 um on the grid), or 7,750 um2.
-Its macros cover 4,668 um2 and its 6,000 cells about 888 um2, which is 72%
-of its area but only 29% of the 3,082 um2 left beside the macros. The top
-keeps 26,711 um2 for 6,340 um2 of macros and about 6,512 um2 of cells, or
-48%.
+kiln_mip is 124.956 um wide, so that it fits under the top's array. Its
+height holds its three weight macros (4,668 um2) and its cells (2,143 um2 at
+synthesis, flops at scan size) at half density beside them, which gives
+72.63 um.
 
 3 Floorplan
 ===========
@@ -72,23 +69,26 @@ keeps 26,711 um2 for 6,340 um2 of macros and about 6,512 um2 of cells, or
 -----------
 
 The data flow runs west to east, from the sample pins to the candidate pins.
-The first placement of each region is listed below, with x east and y north
-from the southwest corner.
+The regions of the freeze outline are listed below, with x east and y north
+from the southwest corner. Macros and kiln_mip are placed by the floorplan
+script, and the placer puts each unit's cells near the macros and pins that
+it uses, without fences.
 
 =================  ===========  ==================  ==================================================
 Region             x (um)       y (um)              Contents
 =================  ===========  ==================  ==================================================
-Ingest             0 to 12      0 to 131            Sample stream pins, input register, tile and
+Ingest             0 to 12      0 to 170.4          Sample stream pins, input register, tile and
                                                     neighbor write control, command queue
-Source memories    12 to 103    47 to 131           S0 to S3 and channels A and B
-Neighbor memories  74 to 91     0 to 44             N0 and N1, stacked
+Source memories    12 to 103    86.4 to 170.4       S0 to S3 and channels A and B
+Neighbor memories  74 to 91     0 to 43.2           N0 and N1, stacked
 Neighbor channel   91 to 108    0 to 44             Neighbor read logic
-Register port      12 to 74     0 to 44             kiln_regs, register port, isolation and scan pins
-Reference, array   103 to 205   64 to 131           kiln_refgen, kiln_coef, kiln_array, kiln_sched
-kiln_mip           108 to 233   0 to 62             Three weight macros on its south edge,
+Register port      12 to 74     0 to 86             kiln_regs, register port, isolation and scan pins
+Reference, array   103 to 250   72.6 to 170.4       kiln_refgen, kiln_coef, kiln_array, kiln_sched,
+                                                    the clamps along kiln_mip's north edge
+kiln_mip           108 to 233   0 to 72.6           Three weight macros on its south edge,
                                                     boundary and upsampling logic
-SATD and output    205 to 262   64 to 131           kiln_satd, kiln_sorter, kiln_candout,
-                   233 to 262   0 to 64             candidate stream pins
+SATD and output    250 to 340.7 0 to 170.4          kiln_satd, kiln_sorter, kiln_candout,
+                                                    candidate stream pins
 =================  ===========  ==================  ==================================================
 
 3.2 Macros
@@ -101,12 +101,12 @@ them. The top's macro positions follow from the regions, as listed below.
 =====  ======  =================  =================  ==========================
 Macro  Orient  x (um)             y (um)             Pins face
 =====  ======  =================  =================  ==========================
-S0     MY      12.00 to 28.72     47.0 to 131.0      Channel A
-S1     R0      40.72 to 57.44     47.0 to 131.0      Channel A
-S2     MY      57.44 to 74.16     47.0 to 131.0      Channel B
-S3     R0      86.16 to 102.88    47.0 to 131.0      Channel B
+S0     MY      12.00 to 28.72     86.35 to 170.35    Channel A
+S1     R0      40.72 to 57.44     86.35 to 170.35    Channel A
+S2     MY      57.44 to 74.16     86.35 to 170.35    Channel B
+S3     R0      86.16 to 102.88    86.35 to 170.35    Channel B
 N0     MY      74.00 to 90.72     0.0 to 21.6        Neighbor channel
-N1     MY      74.00 to 90.72     21.6 to 43.2       Neighbor channel
+N1     MY      74.00 to 90.72     22.08 to 43.68     Neighbor channel
 =====  ======  =================  =================  ==========================
 
 Channels A (28.72 to 40.72 um) and B (74.16 to 86.16 um) are 12 um wide and
@@ -118,31 +118,32 @@ on its south edge and fill 99.75 um of its 125 um, and the remaining
 3.3 Pins
 --------
 
-The top's pins are placed by edge as listed below. The pitch is the edge span
+The top's pins are placed by edge as listed below. The pitch is the span
 divided by the pin count, against a track pitch of 0.048 um on M4 and M5.
 
 ==========  ===============================================  =====  ==================  ========
 Edge        Ports                                            Pins   Span                Pitch
 ==========  ===============================================  =====  ==================  ========
-Southwest   clk, rst_n                                       2      corner
-West        src_valid, src_ready, src_type, src_data         164    y 0 to 131          0.80 um
-East        cand_valid, cand_ready, cand_data                66     y 0 to 131          1.98 um
-South       Register port (73), pwr_mip_iso_n, scan_en,      109    x 12 to 108         0.88 um
-            scan_in, scan_out
+South       clk, rst_n, at the southwest corner              2      x 1 to 3
+West        src_valid, src_ready, src_type, src_data         164    y 4 to 166          0.99 um
+East        cand_valid, cand_ready, cand_data                66     y 85 to 166         1.23 um
+South       Register port                                    73     x 4 to 40           0.49 um
+South       pwr_mip_iso_n, scan_en, scan_in, scan_out        36     x 42 to 72          0.83 um
 ==========  ===============================================  =====  ==================  ========
 
 The south pins stay west of kiln_mip, because top signals cannot cross its
-area on M1 to M7. kiln_mip has 467 inputs and 436 outputs. Its pins are
-planned as listed below.
+area on M1 to M7. kiln_mip's pins are listed below. Every pin but the clock,
+reset and scan pins faces the top's logic on its north edge.
 
 ==========  ===============================================  =====  ==================  ========
 Edge        Ports                                            Pins   Span                Pitch
 ==========  ===============================================  =====  ==================  ========
-West        clk, rst_n, wt_we, wt_waddr, wt_wdata, scan_en,  270    y 0 to 62           0.23 um
-            scan_in
-North       Every output, the boundary, input vector,         633    x 108 to 233        0.20 um
-            reduced store and upsampling inputs, wt_re,
-            wt_raddr
+West        clk, rst_n                                       2      y 50 to 52
+West        scan_en, scan_in, scan_out                       5      y 53 to 60          1.40 um
+North       bd_*, pv_* (boundary and input vector)           187    x 2 to 30           0.15 um
+North       wt_* (weight read and write)                     532    x 31 to 94          0.12 um
+North       rd_* (reduced prediction store)                  90     x 95 to 109         0.16 um
+North       up_* (upsampling)                                89     x 110 to 123        0.15 um
 ==========  ===============================================  =====  ==================  ========
 
 3.4 Routing layers
@@ -255,17 +256,32 @@ clk        1.0 ns    From the southwest corner over both levels, every macro clo
 reg_clk    10 ns     Register port region only, from the south edge
 =========  ========  ============================================================
 
-clk enters at the southwest corner and runs on M6 and M7 to a central trunk,
-then as a balanced tree. The route to the trunk runs west of kiln_mip and
-then along its north side, because top wires cannot cross its area. kiln_mip's clock pin is on its west
-edge (x = 108 um) and is left out of the top's tree build. It is driven from
-an early tap of the trunk where the trunk passes that edge, so that the
-insertion inside kiln_mip ends level with the top's leaves.
+clk enters at the southwest corner. The tree builder takes it from there
+along a trunk of repeaters to the middle of the core and then as a balanced
+tree, one of the top's registers and one of kiln_mip's. The tree is built
+of SLVT buffers, which take about a quarter off each stage at SS. kiln_mip's
+clock pin is on its west edge (x = 108 um), beside the trunk, and is left out
+of the top's tree build. After the tree is built it is driven by a buffer of
+its own from the tree net whose arrival, plus kiln_mip's own mean insertion
+(written with its views), comes closest to the mean arrival at the top's
+registers. Both levels' registers are then clocked together.
 
-The SRAM clock pins are disconnected before the tree is built and joined to
-the register tree afterwards, in the top and in kiln_mip alike. A macro is
-then clocked level with the flip-flops around it, not on an early macro
-tree, which keeps hold repair at its inputs small.
+The SRAM clock pins are disconnected before the tree is built and each joins
+the leaf of the register tree nearest its pin afterwards, in the top and in
+kiln_mip alike. A macro is then clocked level with the flip-flops around it,
+not on an early macro tree, which keeps hold repair at its inputs small.
+
+Clock gates are the ICG cells of the wrapper, changed to the SLVT x2 cell so
+that a gate drives up to 16 registers directly. The tree builder puts every
+gate on a leaf, so registers behind a gate are clocked one gate delay later
+than ungated ones, and two buffers more behind a gate with a subtree of its
+own (more than 16 registers). The clock-tree stage therefore balances the
+branches after the tree is built:
+
+* each gate with a subtree moves up to the tree net near it whose arrival
+  brings its registers onto the mean arrival of the registers that gates
+  drive directly, and
+* each leaf of ungated registers more than 20 ps early gets one more buffer.
 
 The insertion delay budget is listed below. The target bounds every clk
 register and macro clock pin of both levels at every corner.
@@ -315,11 +331,8 @@ Period                                                                      1000
 The leaves of both levels end level (section 5), so the period is split at
 the leaves. kiln_mip's outputs are given 550 ps, for 360 ps of items and
 190 ps of margin, and the top keeps 450 ps, for 345 ps of items and 105 ps of
-margin. kiln_mip's clock pin is 150 ps ahead of the leaves, and the top
-captures 150 ps after that pin, so referred to the pin the output delay of
-kiln_mip is 450 - 150 = 300 ps. kiln_mip's own run counts its insertion and
-the 30 ps setup uncertainty against that, so it expects 160 ps of slack on
-this path (1000 - 300 - 30 - 150 - 360).
+margin. kiln_mip's port budgets therefore count from the mean arrival at its
+own registers, as the top's do: 400 ps on inputs and 450 ps on outputs.
 
 6.2 Ports
 ---------

@@ -9,11 +9,13 @@ Every run that decided something is listed below, newest last. Setup
 figures are at SS (0.63 V, 100 C) with the constraints' 5% derates, 10% on
 the typical-only SRAM views, 30 ps uncertainty and ideal clocks, except
 where a row says that a tree was built. They rest on typical-only SRAM
-models and are estimates. Hold, overflow and DRC need a routed
-database and are not measured. Cell counts include buffers. The pictures
+models and are estimates. Hold, overflow and DRC are given only where the
+row's stage has them. Cell counts include buffers. The pictures
 are the flow's image stage (flow/scripts/image.tcl, 1600 pixels wide),
-reduced with ImageMagick (convert -resize 800x -colors 64). The kiln_mip
-clock-tree row is timed with its propagated tree.
+reduced with ImageMagick (convert -resize 800x -colors 64). Rows after a
+clock tree are timed with the propagated tree, and the sign-off row with
+sign-off's own extraction. The r08 figures of setup and TNS are sign-off's
+output setup at SS, its DRC count is sign-off's after routing.
 
 =====  ==========  =========  ==============  =========  ===========  =========  ==========  ======  ================
 Run    Commit      Level      Stage reached   WNS (ps)   TNS (ns)     Hold (ps)  Overflow    DRC     Area
@@ -25,6 +27,9 @@ r04    00cffcc     kiln_rmd   synthesis       n/a        n/a          n/a       
 r05    00cffcc     kiln_rmd   placement       -202.5     -7.75        n/a        n/a         n/a     340.7 x 170.4 um, 55%
 r06    b72998e     kiln_mip   clock tree      -272.0     -66.9        n/a        n/a         n/a     125.0 x 72.6 um
 r06    b72998e     kiln_rmd   placement       +13.1      0            n/a        n/a         n/a     340.7 x 170.4 um, 54%
+r08    6359f77     kiln_mip   sign-off        -23.5      -0.47        +6.8       0           0       125.0 x 72.6 um, 80%
+r09    36b7f36     kiln_rmd   placement       +9.3       0            n/a        n/a         n/a     340.7 x 170.4 um, 54%
+r09    3c3d398     kiln_rmd   global route    -18.6      -0.05        +9.5       0           n/a     340.7 x 170.4 um, 58%
 =====  ==========  =========  ==============  =========  ===========  =========  ==========  ======  ================
 
 2 Records
@@ -39,3 +44,5 @@ The record of each run is in the file of that name:
 * r05_top_place.rst
 * r06_top_place.rst
 * r07_bench_mutants.rst
+* r08_kiln_mip_route.rst
+* r09_top_route.rst

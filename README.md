@@ -9,36 +9,46 @@ matrix-intra section is the hardened partition kiln_mip on the switchable
 supply VDD_MIP. The specification, the interface description, the plan
 and the design review are in doc/.
 
-![kiln_rmd after placement (run r06)](runs/kiln_rmd_place_r06.png)
+![kiln_mip after routing (run r08)](runs/kiln_mip_final_r08.png)
 
-The design is **not signed off**. Both levels are synthesized at full size
-and placed on the designed floorplan; clock tree, routing and the full
-sign-off run are still to come.
+The design is **not signed off**. kiln_mip has been taken to a routed GDS
+and through the full sign-off run, which it fails on the items listed below;
+the top has its clock tree and global routing, and its detailed routing,
+GDS and sign-off run are still to come.
+
+## RTL freeze
+
+The RTL is frozen at commit 700926d. Its measured synthesis area is
+20,428 um2 for the top (103,749 cells, of which 6,340 um2 are its six SRAM
+macros) and 6,469 um2 for kiln_mip (12,508 cells, of which 4,668 um2 are its
+three weight macros). The outline that 54% utilization gives at 2:1, with
+kiln_mip counted as a macro of its own outline, is 340.74 x 170.37 um, and
+the floorplan stands on it (implementation plan, section 2). The top's
+layout of run r09 was made from the netlist of the RTL before the freeze,
+which differs only in immediate assertions that have since moved into the
+testbench.
 
 ## Targets and results
 
-Each figure names the run (the run table in runs/) and the commit that made it.
-Setup slack is at SS with 5% OCV, 10% on the typical-only SRAM views,
-30 ps uncertainty and ideal clocks, so it is an estimate until the clock
-tree is built.
+Each figure names the run (the run table in runs/) and the commit that made
+it. Setup figures are at SS with 5% OCV, 10% on the typical-only SRAM views
+and 30 ps uncertainty, so every figure that involves an SRAM is an estimate.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at SS, placed | slack >= 0 (milestone: >= -50 ps) | top +13.1 ps, kiln_mip +47.6 ps | r06 b72998e; r02 20d1e2d |
-| Core clock, setup at SS, kiln_mip after its own tree | slack >= 0 | -272.0 ps (weight outputs), open | r06 b72998e |
-| Throughput, 16x16 sustained | 32 cycles per mode | 32.0 | bench workload, b72998e |
-| Throughput, matrix modes without DC | 32 cycles per mode | 32.0 (3 angular + 4 matrix a block) | bench matrix_order, b72998e |
-| Throughput, one angular and one matrix mode a block | 32 cycles per mode | **43.5, open** | bench matrix_order, b72998e |
-| Peak phase (all-matrix 4x4) | array and SATD busy every cycle | 2.0 cycles per mode | bench workload, b72998e |
-| 4x4 and 8x8 modes | 2 and 8 cycles | 2.0 and 8.0 | bench sizes, b72998e |
-| Cells at synthesis | about 44,000 top, 6,000 kiln_mip | 103,555 top, 12,508 kiln_mip | r06 b72998e; r01 20d1e2d |
-| Size bar (logic cells, buffers aside) | 132,000 top, 18,000 kiln_mip | 95,826 top, 11,691 kiln_mip | r06; r01 |
-| SLVT share | at most 35% | 22.7% top, 19.8% kiln_mip (synthesis) | r06; r01 |
-| Utilization at placement | 54% | 54% (outline 340.7 x 170.4 um) | r06 |
-| Clock skew, insertion | 80 ps, 350 ps | kiln_mip alone: 218 ps skew, 365 ps insertion, open | r06 |
-| Hold at SS and FF | slack >= 0 | not measured | |
-| Static IR drop | 3% per rail at 1.25 x peak | not measured | |
-| Constraints, modes func, func_mip_off, shift | sdc, constrained, exceptions clean | early check passes on both placed levels | CI, b72998e |
+| Core clock, setup at SS | slack >= 0 | kiln_mip routed: -23.5 ps (outputs), top after global routing: -18.6 ps | r08 6359f77; r09 3c3d398 |
+| Hold at SS and FF | slack >= 0 | kiln_mip routed: +6.8 ps; top after global routing: +9.5 ps | r08; r09 |
+| Throughput, 16x16 sustained | 32 cycles per mode | 32.0 | bench workload, 700926d |
+| Throughput, matrix modes without DC | 32 cycles per mode | 32.0 (3 angular + 4 matrix a block) | bench matrix_order, 700926d |
+| Throughput, one angular and one matrix mode a block | 32 cycles per mode | **43.5, open** | bench matrix_order, 700926d |
+| Peak phase (all-matrix 4x4) | array and SATD busy every cycle | 2.0 cycles per mode | bench workload, 700926d |
+| Cells at synthesis | about 44,000 top, 6,000 kiln_mip | 103,749 top, 12,508 kiln_mip | 700926d |
+| SLVT share | at most 35% | 17.6% top (placed), 14.9% kiln_mip (routed) | r09; r08 |
+| Utilization at RTL freeze | 54% | 54.4% (outline 340.7 x 170.4 um) | r09 36b7f36 |
+| Clock skew, insertion | 80 ps, 350 ps | **kiln_mip alone 71 ps, 223 ps; top about 420 ps, open** | r08; r09 |
+| Static IR drop | 3% per rail at 1.25 x peak | **kiln_mip: 0.57% VDD_MIP, 0.77% VSS against its 0.4% share**; top not run | r08 |
+| Coverage | 90% of lines and branches | 99.9% and 99.7% top, 100% and 97.5% kiln_mip | 3383d49 |
+| Routing, DRC, LVS (kiln_mip) | clean | routing, DRC and LVS pass | r08 |
 
 ## Using the repository
 
@@ -46,21 +56,29 @@ The test command, which CI runs, is
 
     make ci
 
-It runs `signoff run --only lock,design,bench,mutants` at both levels, the
-flow through placement of both levels, `signoff run --early` on each placed
-database and the floorplan check (scripts/check_floorplan.tcl). It took
-about 50 minutes in a fresh clone (commit b72998e), far above the 20
-minutes aimed at, mostly in synthesis and timing-driven placement of the
-top. The floorplan check was seen to fail on a damaged copy of kiln_mip's placed
-database (one macro turned to MX and one scan input opened gave six misses).
-`make` alone rebuilds every database
-through placement from committed files; stages rerun when the content of
-their inputs changes.
+It runs `signoff run --only lock,design,bench,mutants,coverage` at both
+levels, the flow through placement of both levels (kiln_mip through its
+clock tree, whose early views the top is placed with), `signoff run --early`
+on each placed database and the floorplan check (scripts/check_floorplan.tcl).
+It took about 50 minutes in a fresh clone before coverage joined it, far
+above the 20 minutes aimed at, mostly in synthesis and timing-driven
+placement of the top.
+
+`make signoff` rebuilds both levels to GDS, runs the sign-off command on
+each and then the project's own checks: scan shift through every chain
+(scripts/scan_shift.py), the four-state reset check (scripts/reset_xcheck.py),
+the four-state run with kiln_mip's outputs unknown (scripts/xprop_check.py),
+the clamp and UPF check (scripts/check_clamps.sh), flat timing across both
+levels (scripts/flat_timing.tcl), skew and insertion over both levels
+(scripts/clock_skew.tcl) and the SLVT share and utilization
+(scripts/cell_share.tcl). Each was seen to fail on a damaged input. It takes
+hours. `make handoff` builds the hand-off files (integration notes,
+section 2). Stages rerun when the content of their inputs changes.
 
 Tools needed, all used where they are installed: the `signoff` command (the
 project's sign-off; only SIGNOFF PASS is signed off), OpenROAD and
 OpenROAD-flow-scripts with its ASAP7 platform, Yosys with read_slang,
-Verilator and KLayout.
+Verilator, Icarus Verilog, OpenSTA and KLayout.
 
 ## Layout
 
@@ -68,7 +86,7 @@ Verilator and KLayout.
 |---|---|
 | rtl/ | SystemVerilog, one module per file |
 | sim/ | Simulation models of the two SRAM macros whose kit model is empty |
-| tb/ | Reference model and self-checking testbench |
+| tb/ | Reference model, self-checking testbench, bound checks, gate-level benches |
 | constraints/ | SDC by level and mode |
 | upf/ | Power intent of both domains |
 | flow/ | Synthesis settings and the Tcl stages after synthesis |
@@ -80,6 +98,9 @@ Verilator and KLayout.
 ## Open items
 
 The open sign-off items stand in signoff/pending. The main ones are the
-rate of blocks with exactly two modes (43.5 cycles per mode, design review
-R15), the clock tree and everything after it, and the cell count, which is
-2.4 times the plan.
+top's detailed routing and sign-off, the clock insertion of the top (about
+420 ps against 350 ps), kiln_mip's weight outputs (-23.5 ps), slews and
+static drop, the rate of blocks with exactly two modes (43.5 cycles per
+mode, design review R15), and the cell count, which is 2.4 times the plan.
+The ECO stage (flow/scripts/eco.tcl) stops in its incremental global route
+and is not used yet.
