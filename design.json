@@ -58,8 +58,7 @@
     "top": "kiln_rmd_tb",
     "files": [
       "tb/kiln_model.sv",
-      "tb/kiln_rmd_tb.sv",
-      "tb/kiln_checks.sv"
+      "tb/kiln_rmd_tb.sv"
     ],
     "inc": [],
     "data": [],

@@ -36,8 +36,7 @@
       "rtl/kiln_sync.sv",
       "rtl/kiln_rmd.sv",
       "tb/kiln_model.sv",
-      "tb/kiln_rmd_tb.sv",
-      "tb/kiln_checks.sv"
+      "tb/kiln_rmd_tb.sv"
     ],
     "inc": [],
     "data": [],

@@ -255,7 +255,9 @@ The findings on the physical budgets are listed below.
      - Four bump rows at y = 6, 46, 86 and 126 um, 28 bumps, about
        5.4 mW per VDD bump, and wide M8 and M9 straps.
      - signoff ir on the first routed grid of each level, with the
-       bumps as power sources.
+       bumps as power sources. kiln_mip read 0.57% on VDD_MIP and 0.77%
+       on VSS against its 0.4% share (run r08), open; the top is not
+       run yet.
    * - R11
      - kiln_mip's own clock latency was left out of the budget: 300 ps
        to the top's leaves and about 85 ps inside kiln_mip gave 385 ps
@@ -265,7 +267,9 @@ The findings on the physical budgets are listed below.
        The budget is 300 ps to the top's leaves and 150 ps inside
        kiln_mip, with both ending level.
      - The flat skew and insertion script over both levels at every
-       corner.
+       corner. kiln_mip alone has 71 ps of skew and 223 ps of insertion
+       at SS (run r08), and the top's registers are clocked up to about
+       420 ps after the pin (run r09), open.
    * - R12
      - The power run was not the specified peak, because a 16x16 matrix
        mode leaves the array idle half the time.
@@ -275,7 +279,8 @@ The findings on the physical budgets are listed below.
        is read every cycle. Its start and end are printed as FIGUREs
        and bound the power window, and the run proves 2 cycles per
        mode inside it (R16).
-     - +test=workload, then signoff power and ir on that window.
+     - +test=workload, then signoff power and ir on that window
+       (kiln_mip 24.6 mW in run r08).
    * - R13
      - The planned cell counts left out hold repair: 300 ps of hold
        uncertainty on reg_clk at FF, and about 50 ps at each of the
@@ -284,3 +289,6 @@ The findings on the physical budgets are listed below.
      - The counts are at synthesis, with hold buffers counted on top,
        and the HB delay cells are freed for hold repair.
      - The first routed pass, with hold buffers reported by cause.
+       The trees took 1,706 hold buffers in kiln_mip and 9,491 in the
+       top, most of them on scan paths between registers of different
+       leaves and on the reg_clk paths (runs r08 and r09).

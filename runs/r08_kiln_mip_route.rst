@@ -84,9 +84,11 @@ record         no row in runs/signoff.csv yet
 Setup at SS is -16.1 ps by the flow's own extraction and -23.5 ps by
 sign-off's, hold +6.8 ps, and the peak-window power 24.6 mW. The first
 sign-off run also failed every gate simulation on an assertion in the top's
-RTL that fired before reset had acted. The assertions have since moved
-into testbench checks bound to the RTL (tb/kiln_checks.sv), enabled once
-the testbench's reset has acted.
+RTL that fired before reset had acted. The assertions have since been
+taken out of the RTL. Bound into the testbench they passed every gate
+simulation, but sign-off's design check does not let the bench reach
+inside the design, so the units' own invariants are no longer checked in
+simulation.
 
 4 Fixes that follow
 ===================

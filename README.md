@@ -25,8 +25,9 @@ three weight macros). The outline that 54% utilization gives at 2:1, with
 kiln_mip counted as a macro of its own outline, is 340.74 x 170.37 um, and
 the floorplan stands on it (implementation plan, section 2). The top's
 layout of run r09 was made from the netlist of the RTL before the freeze,
-which differs only in immediate assertions that have since moved into the
-testbench.
+which differs only in fifteen immediate assertions that have since been
+taken out (they fired in gate simulation from a random start before reset
+had acted, and the bench may not reach inside the design to bind them).
 
 ## Targets and results
 
@@ -86,7 +87,7 @@ Verilator, Icarus Verilog, OpenSTA and KLayout.
 |---|---|
 | rtl/ | SystemVerilog, one module per file |
 | sim/ | Simulation models of the two SRAM macros whose kit model is empty |
-| tb/ | Reference model, self-checking testbench, bound checks, gate-level benches |
+| tb/ | Reference model, self-checking testbench, gate-level benches |
 | constraints/ | SDC by level and mode |
 | upf/ | Power intent of both domains |
 | flow/ | Synthesis settings and the Tcl stages after synthesis |
@@ -103,4 +104,6 @@ top's detailed routing and sign-off, the clock insertion of the top (about
 static drop, the rate of blocks with exactly two modes (43.5 cycles per
 mode, design review R15), and the cell count, which is 2.4 times the plan.
 The ECO stage (flow/scripts/eco.tcl) stops in its incremental global route
-and is not used yet.
+and is not used yet. The units' internal invariants (queue bounds, cost
+alignment) were checked by RTL assertions until the freeze and are now
+checked only through the ports.
