@@ -261,16 +261,20 @@ check-floorplan: build/kiln_mip/place.odb build/kiln_rmd/place.odb
 .PHONY: ci-flow
 ci-flow: build/kiln_rmd/place.odb
 
-# Every step runs, and any failure fails the whole.
+# Every step runs, and any failure fails the whole. Each sign-off run has
+# a folder of its own, since a run empties its folder and a level's run
+# may leave files in the other level's default one.
 .PHONY: ci
 ci:
 	status=0; \
 	for level in $(LEVELS); do \
-	    signoff run signoff/$$level.toml --only lock,design,bench,mutants,coverage || status=1; \
+	    signoff run signoff/$$level.toml --only lock,design,bench,mutants,coverage \
+	        --out build/ci/$$level || status=1; \
 	done; \
 	$(MAKE) ci-flow || status=1; \
 	for level in $(LEVELS); do \
-	    signoff run signoff/$$level.toml --early build/$$level/place.odb || status=1; \
+	    signoff run signoff/$$level.toml --early build/$$level/place.odb \
+	        --out build/ci/early_$$level || status=1; \
 	done; \
 	$(MAKE) check-floorplan || status=1; \
 	exit $$status
