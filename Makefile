@@ -11,10 +11,11 @@ export FLOW_HOME ?= /opt/orfs/flow
 export TMPDIR    ?= /tmp
 
 # One thread count for each stage, so that runs repeat exactly. The
-# top's stages from global routing on take eight, where routing dominates.
+# top's global routing and final stage take eight. Its detailed routing
+# stays at four, because at eight it needed more than 35 GB.
 NUM_CORES := 4
 OPENROAD  := openroad -exit -no_init -threads $(NUM_CORES)
-threads   = $(if $(and $(filter kiln_rmd,$(1)),$(filter grt route eco final,$(2))),8,$(NUM_CORES))
+threads   = $(if $(and $(filter kiln_rmd,$(1)),$(filter grt final,$(2))),8,$(NUM_CORES))
 
 LEVELS := kiln_mip kiln_rmd
 STAGES := floorplan scan pdn place cts grt route eco

@@ -50,3 +50,19 @@ none on M3 to M7 it ends with no overflow, at 18% use::
 
 Repair with routed parasitics then brought setup from -278 ps to -18.6 ps
 (TNS -51 ps) and hold to +9.5 ps, at 58% utilization.
+
+3 Detailed routing
+==================
+
+Detailed routing at eight threads was stopped by the kernel's
+out-of-memory killer halfway through its first pass, at 35 GB of resident
+memory, with 12,351 violations counted at 30% of the pass::
+
+   Completing 50% with 12351 violations.
+   elapsed time = 00:12:45, memory = 31978.65 (MB).
+   Out of memory: Killed process 8017 (openroad.bin) total-vm:35353532kB
+
+It was started again at four threads, where it takes less memory, and had
+not finished when these records were written. The top has no routed
+database, GDS or sign-off run yet. The cause of the violation count in
+the first pass is not yet traced.
