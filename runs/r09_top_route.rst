@@ -62,7 +62,16 @@ memory, with 12,351 violations counted at 30% of the pass::
    elapsed time = 00:12:45, memory = 31978.65 (MB).
    Out of memory: Killed process 8017 (openroad.bin) total-vm:35353532kB
 
-It was started again at four threads, where it takes less memory, and had
-not finished when these records were written. The top has no routed
-database, GDS or sign-off run yet. The cause of the violation count in
-the first pass is not yet traced.
+At four threads it grew just as fast, about 10 GB for each tenth of the
+first pass, and counted the same 12,351 violations at 30%::
+
+   Completing 10% with 0 violations.      memory = 11763.89 (MB)
+   Completing 20% with 0 violations.      memory = 21989.17 (MB)
+   Completing 30% with 12351 violations.  memory = 29373.40 (MB)
+
+So the thread count is not the cause, and the first pass alone would need
+far more than the machine's 47 GB. That run was stopped at 30%, to leave
+memory for other work. The top has no routed database, GDS or sign-off
+run yet. Where the violations and the memory arise is not traced; the
+band north of kiln_mip, where global routing needed every track of M3 to
+M7, is the first place to look.
