@@ -252,7 +252,8 @@ images: $(foreach level,$(LEVELS),build/$(level)/place.png)
 .PHONY: check-floorplan
 check-floorplan: build/kiln_mip/place.odb build/kiln_rmd/place.odb
 	for level in $(LEVELS); do \
-	    DESIGN=$$level $(OPENROAD) scripts/check_floorplan.tcl 2>&1 \
+	    DESIGN=$$level MIP_VIEWS=build/kiln_mip/views_early \
+	        $(OPENROAD) scripts/check_floorplan.tcl 2>&1 \
 	        | tee build/$$level/logs/check_floorplan.log; \
 	done
 

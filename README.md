@@ -9,12 +9,13 @@ matrix-intra section is the hardened partition kiln_mip on the switchable
 supply VDD_MIP. The specification, the interface description, the plan
 and the design review are in doc/.
 
-![kiln_mip after routing (run r08)](runs/kiln_mip_final_r08.png)
+![kiln_mip after routing (run r10)](runs/kiln_mip_final_r10.png)
 
 The design is **not signed off**. kiln_mip has been taken to a routed GDS
-and through the full sign-off run, which it fails on the items listed below;
-the top has its clock tree and global routing, and its detailed routing,
-GDS and sign-off run are still to come.
+and through the full sign-off run (run r10), which passes 23 checks and
+misses output setup, clock slew and slew by small margins. The top has its
+clock tree and global routing; its detailed routing runs out of memory in
+its first pass, so its GDS and sign-off run are still to come.
 
 ## RTL freeze
 
@@ -37,8 +38,8 @@ and 30 ps uncertainty, so every figure that involves an SRAM is an estimate.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at SS | slack >= 0 | kiln_mip routed: -23.5 ps (outputs), top after global routing: -18.6 ps | r08 6359f77; r09 3c3d398 |
-| Hold at SS and FF | slack >= 0 | kiln_mip routed: +6.8 ps; top after global routing: +9.5 ps | r08; r09 |
+| Core clock, setup at SS | slack >= 0 | **kiln_mip routed: -35.0 ps (23 weight outputs)**; top after global routing: -18.6 ps | r10 3c3d398; r09 3c3d398 |
+| Hold at SS and FF | slack >= 0 | kiln_mip routed: +4.8 ps; top after global routing: +9.5 ps | r10; r09 |
 | Throughput, 16x16 sustained | 32 cycles per mode | 32.0 | bench workload, 700926d |
 | Throughput, matrix modes without DC | 32 cycles per mode | 32.0 (3 angular + 4 matrix a block) | bench matrix_order, 700926d |
 | Throughput, one angular and one matrix mode a block | 32 cycles per mode | **43.5, open** | bench matrix_order, 700926d |
@@ -46,10 +47,11 @@ and 30 ps uncertainty, so every figure that involves an SRAM is an estimate.
 | Cells at synthesis | about 44,000 top, 6,000 kiln_mip | 103,749 top, 12,508 kiln_mip | 700926d |
 | SLVT share | at most 35% | 17.6% top (placed), 14.9% kiln_mip (routed) | r09; r08 |
 | Utilization at RTL freeze | 54% | 54.4% (outline 340.7 x 170.4 um) | r09 36b7f36 |
-| Clock skew, insertion | 80 ps, 350 ps | **kiln_mip alone 71 ps, 223 ps; top about 420 ps, open** | r08; r09 |
-| Static IR drop | 3% per rail at 1.25 x peak | **kiln_mip: 0.57% VDD_MIP, 0.77% VSS against its 0.4% share**; top not run | r08 |
+| Clock skew, insertion | 80 ps, 350 ps | **kiln_mip alone 71 ps, 223 ps (run r08); top about 420 ps, open** | r08; r09 |
+| Clock slew at TT | 60 ps | **kiln_mip: one pin at 61.9 ps** | r10 |
+| Static IR drop | 3% per rail at 1.25 x peak | kiln_mip within its 0.4% share; top not run | r10 |
 | Coverage | 90% of lines and branches | 99.9% and 99.7% top, 100% and 97.5% kiln_mip | 3383d49 |
-| Routing, DRC, LVS (kiln_mip) | clean | routing, DRC and LVS pass | r08 |
+| Routing, DRC, LVS, gate simulation (kiln_mip) | clean | all pass | r10 |
 
 ## Using the repository
 
@@ -100,8 +102,7 @@ Verilator, Icarus Verilog, OpenSTA and KLayout.
 
 The open sign-off items stand in signoff/pending. The main ones are the
 top's detailed routing and sign-off, the clock insertion of the top (about
-420 ps against 350 ps), kiln_mip's weight outputs (-23.5 ps), slews and
-static drop, the rate of blocks with exactly two modes (43.5 cycles per
+420 ps against 350 ps), kiln_mip's weight outputs (-35.0 ps) and slews, the rate of blocks with exactly two modes (43.5 cycles per
 mode, design review R15), and the cell count, which is 2.4 times the plan.
 The ECO stage (flow/scripts/eco.tcl) stops in its incremental global route
 and is not used yet. The units' internal invariants (queue bounds, cost
