@@ -7,7 +7,8 @@ scripts, +9.3 ps worst setup slack with ideal clocks, 54% utilization)
 through the clock tree of commit 795ffe6 and the global routing of commit
 3c3d398, on kiln_mip's early views (written from its clock-tree database,
 163.5 ps mean insertion). The stages were run one by one with the
-Makefile's command lines.
+Makefile's command lines. The layout picture after this placement is
+kiln_rmd_place_r09.png.
 
 1 Clock tree
 ============
