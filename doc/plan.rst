@@ -286,16 +286,19 @@ branches after the tree is built:
 The insertion delay budget is listed below. The target bounds every clk
 register and macro clock pin of both levels at every corner.
 
-================================================  ============
-Path                                              Budget (ps)
-================================================  ============
-clk pin to the top's leaves                       300
-clk pin to kiln_mip's clock pin, through the tap  150
-kiln_mip's clock pin to its leaves                150
-Latest leaf of either level                       300
-Target                                            350
+The measured figures are at SS with placement parasitics for the top
+(run r09) and with routed parasitics for kiln_mip (runs r08 and r10).
+
+================================================  ============  ==========================
+Path                                              Budget (ps)   Measured (ps)
+================================================  ============  ==========================
+clk pin to the top's leaves                       300           mean 399, up to about 420
+clk pin to kiln_mip's clock pin, through the tap  150           about 195 (tap target)
+kiln_mip's clock pin to its leaves                150           mean 157, 152 to 223
+Latest leaf of either level                       300           about 420
+Target                                            350           missed by about 70
 Margin                                            50
-================================================  ============
+================================================  ============  ==========================
 
 Skew is at most 80 ps over the same pins of both levels at every corner. The
 weight read counts the whole 80 ps between a weight macro and a lane
