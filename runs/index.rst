@@ -48,3 +48,4 @@ The record of each run is in the file of that name:
 * r08_kiln_mip_route.rst
 * r09_top_route.rst
 * r10_kiln_mip_signoff.rst
+* r11_own_checks.rst
