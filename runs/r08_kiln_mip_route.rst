@@ -1,6 +1,6 @@
-=========================================
+===========================================
 r08  kiln_mip clock tree, routing, sign-off
-=========================================
+===========================================
 
 kiln_mip was taken from its placed database of commit 36b7f36 through the
 clock tree, global and detailed routing, fill, extraction and GDS, and the

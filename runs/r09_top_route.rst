@@ -1,6 +1,6 @@
-=====================================
+======================================
 r09  Top clock tree and global routing
-=====================================
+======================================
 
 The top was taken from its placed database (placed again at commit 36b7f36's
 scripts, +9.3 ps worst setup slack with ideal clocks, 54% utilization)

@@ -1,6 +1,6 @@
-=====================================
+======================================
 r10  kiln_mip second pass and sign-off
-=====================================
+======================================
 
 kiln_mip was built again by make from synthesis to GDS with the scripts of
 commit 3c3d398, which answer run r08's misses: gates that drive their

@@ -1,6 +1,6 @@
-=========================================
+==================================================
 r11  Own checks on placed files and damaged copies
-=========================================
+==================================================
 
 The project's own checks were written and run on netlists and databases
 written from the placed levels (the top's placed databases of runs r06 and r09 and
