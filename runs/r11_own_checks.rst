@@ -13,22 +13,22 @@ to see it fail. None has run on the final files of both levels.
 
 The results are listed below.
 
-=================  ==================================================================  ======
+=================  ==================================================================  =======
 Check              Result                                                              Time
-=================  ==================================================================  ======
-scan_shift.py      17 chains: 1,434 or 1,435 flops on chains 0 to 13, 1,551 and 1,552  24 min
-                   through kiln_mip, 82 on reg_clk; lengths add up to the 23,185 and
-                   82 scan flops of each clock
+=================  ==================================================================  =======
+scan_shift.py      17 chains: 1,434 or 1,435 flops on chains 0 to 13, 1,551 and        24 min
+                   1,552 through kiln_mip, 82 on reg_clk; lengths add up to the
+                   23,185 and 82 scan flops of each clock
 reset_xcheck.py    src_ready, cand_valid and reg_ack known from the third edge of      42 s
                    reset, low in reset, idle values after it
-xprop_check.py     36 of 36 angular records match the model with every kiln_mip       4 min
+xprop_check.py     36 of 36 angular records match the model with every kiln_mip        4 min
                    output unknown; no unknown past any of 436 clamps
-check_clamps.sh    436 crossing nets, each to one clamp enabled from pwr_mip_iso_n;   2 s
-                   the UPF's isolation names exactly those clamps
-flat_timing.tcl    runs on stand-ins, fails (a plain tree on the top)                  9 min
-clock_skew.tcl     runs on stand-ins, fails (same tree)                                2.5 min
+check_clamps.sh    436 crossing nets, each to one clamp enabled from                   2 s
+                   pwr_mip_iso_n; the UPF's isolation names exactly those clamps
+flat_timing.tcl    runs on stand-ins and fails there (a plain tree on the top)         9 min
+clock_skew.tcl     runs on stand-ins and fails there (the same tree)                   2.5 min
 cell_share.tcl     17.6% SLVT and 54.41% utilization on the top's placed database      3 s
-=================  ==================================================================  ======
+=================  ==================================================================  =======
 
 The four-state run starts flip-flops at 0. From an unknown start,
 src_ready and cand_valid turn unknown at cycle 1,518 of traffic, through
