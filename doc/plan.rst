@@ -87,7 +87,7 @@ Reference, array   103 to 250   72.6 to 170.4       kiln_refgen, kiln_coef, kiln
                                                     the clamps along kiln_mip's north edge
 kiln_mip           108 to 233   0 to 72.6           Three weight macros on its south edge,
                                                     boundary and upsampling logic
-SATD and output    250 to 340.7 0 to 170.4          kiln_satd, kiln_sorter, kiln_candout,
+SATD and output    250 to 341   0 to 170.4          kiln_satd, kiln_sorter, kiln_candout,
                                                     candidate stream pins
 =================  ===========  ==================  ==================================================
 
