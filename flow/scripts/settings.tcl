@@ -20,8 +20,8 @@ foreach vt {R L SL} {
 foreach master $macro_masters($design) {
     lappend lef_files $platform/lef/$master.lef
 }
-# The top is placed with kiln_mip's early views, from its clock-tree
-# database, and takes the final ones from its own clock tree on.
+# The top's stages take kiln_mip's early views, from its clock-tree
+# database (MIP_VIEWS), and the checks after them its final ones.
 if {[info exists ::env(MIP_VIEWS)]} {
     set mip_views $::env(MIP_VIEWS)
 } else {
