@@ -63,10 +63,11 @@ It runs `signoff run --only lock,design,bench,mutants,coverage` at both
 levels, the flow through placement of both levels (kiln_mip through its
 clock tree, whose early views the top is placed with), `signoff run --early`
 on each placed database and the floorplan check (scripts/check_floorplan.tcl).
-In a fresh clone of commit cecd92f it took about 56 minutes, far above the
+In a fresh clone of commit 0143e39 it took about 56 minutes, far above the
 20 minutes aimed at, mostly in mutants, synthesis and timing-driven
-placement of the top; the floorplan check of that run failed on a view
-path, which was fixed, and the run repeated in the same clone passed.
+placement of the top. The floorplan check of that run failed on a view
+path, which commit f6fb17f fixed, and the run repeated in the same clone
+at commit cecd92f passed.
 
 `make signoff` rebuilds both levels to GDS, runs the sign-off command on
 each and then the project's own checks: scan shift through every chain
