@@ -70,8 +70,10 @@ first pass, and counted the same 12,351 violations at 30%::
    Completing 20% with 0 violations.      memory = 21989.17 (MB)
    Completing 30% with 12351 violations.  memory = 29373.40 (MB)
 
-So the thread count is not the cause, and the first pass alone would need
-far more than the machine's 47 GB. That run was stopped at 30%, to leave
+So the thread count is not the cause. kiln_mip's routing peaked at 7 GB
+on 9,000 um2 of core, and scaled by core area (58,000 um2) the top would
+need about 45 GB (an estimate by proportion), about what this machine has
+(47 GB). The first pass alone was on course for more than that. That run was stopped at 30%, to leave
 memory for other work. The top has no routed database, GDS or sign-off
 run yet. Where the violations and the memory arise is not traced; the
 band north of kiln_mip, where global routing needed every track of M3 to
