@@ -40,6 +40,6 @@ run. kiln_mip's own tree, from which its views come, misses its targets::
 
 The outputs miss because the read select of the weight multiplexer drives
 256 loads from a flop behind the late gated branch. Both are work for the
-clock-tree stage of the next milestone. The same commit passed CI in a
+clock-tree stage. The same commit passed CI in a
 fresh clone (make ci), including the early constraint checks and the
 floorplan check on both placed databases.
