@@ -11,11 +11,13 @@ export FLOW_HOME ?= /opt/orfs/flow
 export TMPDIR    ?= /tmp
 
 # One thread count for each stage, so that runs repeat exactly. The
-# top's global routing and final stage take eight. Its detailed routing
-# stays at four, because at eight it needed more than 35 GB.
+# top's global routing and final stage take eight, and its detailed
+# routing eleven: its memory, about 38 GB at 80% of the first pass, was
+# the same at four and eight threads, and at four the first pass alone
+# took over an hour (runs r09, r12).
 NUM_CORES := 4
 OPENROAD  := openroad -exit -no_init -threads $(NUM_CORES)
-threads   = $(if $(and $(filter kiln_rmd,$(1)),$(filter grt final,$(2))),8,$(NUM_CORES))
+threads   = $(if $(filter kiln_rmd,$(1)),$(if $(filter route,$(2)),11,$(if $(filter grt final,$(2)),8,$(NUM_CORES))),$(NUM_CORES))
 
 LEVELS := kiln_mip kiln_rmd
 STAGES := floorplan scan pdn place cts grt route eco
@@ -100,7 +102,7 @@ build/$(1)/hash/route.sha: FORCE
 	$$(call stamp,$$(STAGE_TCL) flow/scripts/route.tcl)
 
 build/$(1)/hash/eco.sha: FORCE
-	$$(call stamp,$$(STAGE_TCL) flow/scripts/eco.tcl $$(call SDC_FILES,$(1)))
+	$$(call stamp,$$(STAGE_TCL) flow/scripts/eco.tcl flow/scripts/extract.tcl $$(call SDC_FILES,$(1)))
 
 build/$(1)/hash/final.sha: FORCE
 	$$(call stamp,$$(STAGE_TCL) flow/scripts/final.tcl $$(call SDC_FILES,$(1)),$$(FINAL_SOURCE_$(1)))

@@ -15,10 +15,26 @@ file mkdir $build/reports
 
 set ::clock_tree_built 1
 read_sdc $sdc_file
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+
+# Extraction in this session timed kiln_mip's outputs 150 ps better than
+# sign-off, and it drops the router's patches from the database in
+# memory, after which detailed routing counted 330,471 violations at 30%
+# of its first pass. So the SPEF comes from a session of its own
+# (extract.tcl) and is read for each corner.
+set script_dir [file dirname [info script]]
+proc eco_parasitics {source spef} {
+    global design corners script_dir
+    exec env DESIGN=$design EXTRACT_SOURCE=$source EXTRACT_SPEF=$spef \
+        openroad -exit -no_init -threads [ord::thread_count] \
+        [file join $script_dir extract.tcl] >@ stdout 2>@ stderr
+    foreach corner $corners {
+        read_spef -corner $corner $spef
+    }
+}
+eco_parasitics $build/route.odb $build/reports/eco_before.spef
 report_worst_slack -max
 report_worst_slack -min
+report_tns
 
 # ----------------------------------------------------------------
 # Repair
@@ -33,7 +49,58 @@ foreach inst [$block getInsts] {
     }
 }
 
+# The same layer reserve as global routing (grt.tcl), so that the new
+# guides count the tracks as the first ones did.
+if {$design eq "kiln_rmd"} {
+    set_global_routing_layer_adjustment M2 0.25
+    set_global_routing_layer_adjustment M3-M7 0.0
+} else {
+    set_global_routing_layer_adjustment M2 0.50
+    set_global_routing_layer_adjustment M3-M7 0.15
+}
 global_route -start_incremental
+
+# reg_clk's 300 ps of hold uncertainty puts chains of HB cells after some
+# of its registers. Where a chain's end also feeds a crossing into clk,
+# which has no hold check, the crossing carries the chain's delay for
+# nothing and misses its 1 ns bound. The crossing's first pin after the
+# chain moves to the net ahead of the chain, and hold repair below mends
+# any register path that this shortens.
+set moved_nets [dict create]
+foreach path_end [find_timing_paths -path_delay max -slack_max 0 \
+                      -group_path_count 1000 -endpoint_path_count 1] {
+    if {[get_full_name [get_property $path_end startpoint_clock]]
+        eq [get_full_name [get_property $path_end endpoint_clock]]} {
+        continue
+    }
+    set iterms [lmap point [get_property $path_end points] {
+        sta::sta_to_db_pin [get_property $point pin]
+    }]
+    set first -1
+    set last  -1
+    for {set i 0} {$i < [llength $iterms]} {incr i} {
+        set iterm [lindex $iterms $i]
+        if {$iterm ne "NULL" && [string match HB* [[[$iterm getInst] getMaster] getName]]} {
+            if {$first < 0} {
+                set first $i
+            }
+            set last $i
+        }
+    }
+    if {$first < 0 || $last + 1 >= [llength $iterms]} {
+        continue
+    }
+    set load   [lindex $iterms [expr {$last + 1}]]
+    set chain  [$load getNet]
+    set source [[lindex $iterms $first] getNet]
+    $load disconnect
+    $load connect $source
+    dict set moved_nets [$chain getName] 1
+    dict set moved_nets [$source getName] 1
+    puts "eco: [[$load getInst] getName]/[[$load getMTerm] getName] moved ahead of the hold chain\
+          on [$source getName]"
+}
+
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
 
@@ -53,25 +120,58 @@ foreach inst [$block getInsts] {
 }
 
 # A net whose pins changed or moved loses its wires and is routed again.
-set touched 0
+set changed 0
+set touched $moved_nets
+foreach name [dict keys $moved_nets] {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $before $name]
         && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
         continue
     }
+    incr changed
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-            incr touched
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set touched [$net getName] 1
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
         }
     }
 }
-puts "eco: $touched nets to route again"
-global_route -end_incremental -congestion_report_file $build/reports/eco_congestion.rpt
+puts "eco: $changed cells new, resized or moved; [dict size $touched] nets to route again"
+
+# The guides restored from the database count some gcells over capacity
+# that detailed routing has already resolved, so congestion is allowed
+# here and judged by the detailed router.
+global_route -end_incremental -allow_congestion \
+    -congestion_report_file $build/reports/eco_congestion.rpt
 
 detailed_route -output_drc $build/reports/eco_drc.rpt -or_seed 1 -verbose 1
+for {set round 1} {$round <= 3 && [check_antennas] > 0} {incr round} {
+    repair_antennas -ratio_margin 30
+    detailed_route -output_drc $build/reports/eco_drc.rpt -or_seed 1 -verbose 1
+}
 check_antennas -report_file $build/reports/eco_antennas.txt
 
 write_db $build/eco.odb
+
+# ----------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------
+
+eco_parasitics $build/eco.odb $build/reports/eco_after.spef
+report_design_area
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_checks -path_delay max -scenes SS -group_path_count 10 -endpoint_path_count 1 \
+    -fields {slew cap fanout} -digits 1 > $build/reports/eco_setup.txt
+report_checks -path_delay min -scenes FF -group_path_count 10 -endpoint_path_count 1 \
+    -fields {slew cap fanout} -digits 1 > $build/reports/eco_hold.txt
