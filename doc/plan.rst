@@ -112,8 +112,13 @@ N1     MY      74.00 to 90.72     22.08 to 43.68     Neighbor channel
 Channels A (28.72 to 40.72 um) and B (74.16 to 86.16 um) are 12 um wide and
 hold the read and write registers of their macros. The source macros are
 flush with the north edge. In kiln_mip the three weight macros stand in a row
-on its south edge and fill 99.75 um of its 125 um, and the remaining
-25.25 um forms the channels that their pins face.
+on its south edge and fill 99.75 um of its 125 um. W0 (MY, 0 to 33.25 um)
+and W1 (R0, 45.85 to 79.10 um) face the channel between them, and W2 (R0,
+91.706 to 124.956 um, flush with the east edge) faces the channel between
+W1 and W2, so that all three read ports face the middle, where the 3:1 read
+mux and the weight outputs are. W2 faced east until run r13: its read data
+then ran from the east edge to the mux, 74 um away, and the weight outputs
+missed setup by 35 ps (run r10).
 
 3.3 Pins
 --------

@@ -67,10 +67,15 @@ set macro_plan(kiln_rmd) {
     fakeram7_128x64    1      74.000   22.080  MY
     kiln_mip           0     108.000    0.000  R0
 }
+# In kiln_mip, macro 2 stands flush with the east edge and faces west,
+# so that all three read ports face the middle, where the 3:1 read mux
+# and the weight outputs are. Facing east, its read data ran from the
+# east edge past the macro to the mux, 74 um away, and missed output setup
+# by 35 ps (run r10).
 set macro_plan(kiln_mip) {
     fakeram7_64x256    0       0.000    0.000  MY
     fakeram7_64x256    1      45.850    0.000  R0
-    fakeram7_64x256    2      79.100    0.000  MY
+    fakeram7_64x256    2      91.706    0.000  R0
 }
 
 proc instances_of {master_name} {
