@@ -31,6 +31,7 @@ r08    6359f77     kiln_mip   sign-off        -23.5      -0.47        +6.8      
 r09    36b7f36     kiln_rmd   placement       +9.3       0            n/a        n/a         n/a     340.7 x 170.4 um, 54%
 r09    3c3d398     kiln_rmd   global route    -18.6      -0.05        +9.5       0           n/a     340.7 x 170.4 um, 58%
 r10    3c3d398     kiln_mip   sign-off        -35.0      -0.26        +4.8       0           0       125.0 x 72.6 um, 80%
+r13    0489e66     kiln_mip   global route    +20.2      0            +0.55      0           n/a     125.0 x 72.6 um, 80%
 =====  ==========  =========  ==============  =========  ===========  =========  ==========  ======  ================
 
 2 Records
@@ -49,3 +50,4 @@ The record of each run is in the file of that name:
 * r09_top_route.rst
 * r10_kiln_mip_signoff.rst
 * r11_own_checks.rst
+* r13_kiln_mip_floorplan.rst
