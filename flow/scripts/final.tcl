@@ -44,9 +44,13 @@ write_spef $final_dir/$design.spef
 # Reports
 # ----------------------------------------------------------------
 
+# The SPEF is read for each corner, so that the fast corner's reports
+# rest on it as well as the slow corner's.
 set ::clock_tree_built 1
 read_sdc $sdc_file
-read_spef $final_dir/$design.spef
+foreach corner $corners {
+    read_spef -corner $corner $final_dir/$design.spef
+}
 report_design_area
 report_worst_slack -max
 report_worst_slack -min
