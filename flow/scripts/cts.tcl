@@ -132,6 +132,11 @@ foreach inst $tree_buffers {
     }
 }
 
+# A leaf takes one macro at most, and its buffer becomes a BUFx12f: with
+# two weight macros (25 fF each) on one BUFx8 leaf, the registers beside
+# them saw 62.7 ps of clock slew at TT against 60 ps (run r13).
+set macro_leaf_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
+set taken [dict create]
 foreach entry $macro_clocks {
     lassign $entry inst net_name
     if {[[$inst getMaster] getName] eq "kiln_mip"} {
@@ -143,13 +148,24 @@ foreach entry $macro_clocks {
     set best_distance 1e30
     foreach leaf $leaves {
         lassign $leaf net x y
+        if {[dict exists $taken [$net getName]]} {
+            continue
+        }
         set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
         if {$distance < $best_distance} {
             set best $net
             set best_distance $distance
         }
     }
+    if {$best eq ""} {
+        error "cts: no free leaf for the clock of [$inst getName]"
+    }
+    dict set taken [$best getName] 1
     $iterm connect $best
+    set driver [[$best getFirstOutput] getInst]
+    if {[[$driver getMaster] getName] in {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL}} {
+        $driver swapMaster $macro_leaf_buffer
+    }
     puts [format "cts: %s clock on %s, %.1f um away" [$inst getName] [$best getName] \
         [expr {$best_distance / $dbu}]]
 }

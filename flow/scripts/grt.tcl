@@ -42,7 +42,16 @@ report_worst_slack -min
 # Routed slews come out above the estimates on the long select nets of
 # kiln_mip's weight mux, so slew and load keep a margin here.
 repair_design -slew_margin 15 -cap_margin 15
-repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
+
+# kiln_mip's routed setup came out 22 ps below this stage's estimate on
+# the same macro input (+20.2 ps here, -2.1 ps routed, run r13), so its
+# repair here keeps 25 ps in hand.
+if {$design eq "kiln_mip"} {
+    set grt_setup_margin 25.0
+} else {
+    set grt_setup_margin $setup_margin
+}
+repair_timing -setup -setup_margin $grt_setup_margin -skip_last_gasp
 
 set ::env(SCAN_ENABLE_FREE) 1
 read_sdc $sdc_file
