@@ -32,6 +32,7 @@ r09    36b7f36     kiln_rmd   placement       +9.3       0            n/a       
 r09    3c3d398     kiln_rmd   global route    -18.6      -0.05        +9.5       0           n/a     340.7 x 170.4 um, 58%
 r10    3c3d398     kiln_mip   sign-off        -35.0      -0.26        +4.8       0           0       125.0 x 72.6 um, 80%
 r13    0489e66     kiln_mip   global route    +20.2      0            +0.55      0           n/a     125.0 x 72.6 um, 80%
+r14    052dd3b     kiln_mip   sign-off        -5.2       -0.005       +4.4       0           0       125.0 x 72.6 um, 80%
 =====  ==========  =========  ==============  =========  ===========  =========  ==========  ======  ================
 
 2 Records
@@ -50,4 +51,6 @@ The record of each run is in the file of that name:
 * r09_top_route.rst
 * r10_kiln_mip_signoff.rst
 * r11_own_checks.rst
+* r12_top_detailed_route.rst
 * r13_kiln_mip_floorplan.rst
+* r14_kiln_mip_signoff.rst
