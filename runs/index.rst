@@ -33,6 +33,7 @@ r09    3c3d398     kiln_rmd   global route    -18.6      -0.05        +9.5      
 r10    3c3d398     kiln_mip   sign-off        -35.0      -0.26        +4.8       0           0       125.0 x 72.6 um, 80%
 r13    0489e66     kiln_mip   global route    +20.2      0            +0.55      0           n/a     125.0 x 72.6 um, 80%
 r14    052dd3b     kiln_mip   sign-off        -5.2       -0.005       +4.4       0           0       125.0 x 72.6 um, 80%
+r15    b6df407     kiln_mip   sign-off        -7.7       -0.016       +0.6       0           0       125.0 x 72.6 um, 80%
 =====  ==========  =========  ==============  =========  ===========  =========  ==========  ======  ================
 
 2 Records
@@ -54,3 +55,4 @@ The record of each run is in the file of that name:
 * r12_top_detailed_route.rst
 * r13_kiln_mip_floorplan.rst
 * r14_kiln_mip_signoff.rst
+* r15_kiln_mip_signoff.rst

@@ -9,13 +9,16 @@ matrix-intra section is the hardened partition kiln_mip on the switchable
 supply VDD_MIP. The specification, the interface description, the plan
 and the design review are in doc/.
 
-![kiln_mip after routing (run r10)](runs/kiln_mip_final_r10.png)
+![kiln_mip after routing (run r15)](runs/kiln_mip_final_r15.png)
 
 The design is **not signed off**. kiln_mip has been taken to a routed GDS
-and through the full sign-off run (run r10), which passes 23 checks and
-misses output setup, clock slew and slew by small margins. The top has its
-clock tree and global routing; its detailed routing runs out of memory in
-its first pass, so its GDS and sign-off run are still to come.
+and through the full sign-off run four times; the last (run r15, with weight
+macro 2 turned to face the read mux) passes 23 checks and misses setup by
+7.7 ps on four ends and the static drop on VSS (0.50% against its 0.4%
+share). The top has its clock tree and global routing; its detailed
+routing, which needs about 41 GB and runs at eleven threads, was still in
+progress when this was written (run r12), so its GDS and sign-off run are
+still to come.
 
 ## RTL freeze
 
@@ -38,8 +41,8 @@ and 30 ps uncertainty, so every figure that involves an SRAM is an estimate.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at SS | slack >= 0 | **kiln_mip routed: -35.0 ps (23 weight outputs)**; top after global routing: -18.6 ps | r10 3c3d398; r09 3c3d398 |
-| Hold at SS and FF | slack >= 0 | kiln_mip routed: +4.8 ps; top after global routing: +9.5 ps | r10; r09 |
+| Core clock, setup at SS | slack >= 0 | **kiln_mip routed: -7.7 ps (2 weight outputs, 2 write inputs)**; top after global routing: -18.6 ps | r15 b6df407; r09 3c3d398 |
+| Hold at SS and FF | slack >= 0 | kiln_mip routed: +0.6 ps; top after global routing: +9.5 ps | r15; r09 |
 | Throughput, 16x16 sustained | 32 cycles per mode | 32.0 | bench workload, 700926d |
 | Throughput, matrix modes without DC | 32 cycles per mode | 32.0 (3 angular + 4 matrix a block) | bench matrix_order, 700926d |
 | Throughput, one angular and one matrix mode a block | 32 cycles per mode | **43.5, open** | bench matrix_order, 700926d |
@@ -47,11 +50,11 @@ and 30 ps uncertainty, so every figure that involves an SRAM is an estimate.
 | Cells at synthesis | about 44,000 top, 6,000 kiln_mip | 103,749 top, 12,508 kiln_mip | 700926d |
 | SLVT share | at most 35% | 17.6% top (placed), 14.9% kiln_mip (routed) | r09; r08 |
 | Utilization at RTL freeze | 54% | 54.4% (outline 340.7 x 170.4 um) | r09 36b7f36 |
-| Clock skew, insertion | 80 ps, 350 ps | **kiln_mip alone 71 ps, 223 ps (run r08); top about 420 ps, open** | r08; r09 |
-| Clock slew at TT | 60 ps | **kiln_mip: one pin at 61.9 ps** | r10 |
-| Static IR drop | 3% per rail at 1.25 x peak | kiln_mip within its 0.4% share; top not run | r10 |
-| Coverage | 90% of lines and branches | 99.9% and 99.7% top, 100% and 97.5% kiln_mip | 3383d49 |
-| Routing, DRC, LVS, gate simulation (kiln_mip) | clean | all pass | r10 |
+| Clock skew, insertion | 80 ps, 350 ps | kiln_mip alone 78 ps (sign-off), 152.4 ps mean from its pin; **top about 420 ps, open** | r15; r09 |
+| Clock slew at TT | 60 ps | kiln_mip: 45.0 ps | r15 |
+| Static IR drop | 3% per rail at 1.25 x peak | **kiln_mip: VDD_MIP 0.28%, VSS 0.50% against its 0.4% share**; top not run | r15 |
+| Coverage | 90% of lines and branches | 99.9% and 99.7% top, 100% and 97.5% kiln_mip | 3383d49; r15 |
+| Routing, DRC, LVS, gate simulation (kiln_mip) | clean | all pass | r15 |
 
 ## Using the repository
 
@@ -104,9 +107,16 @@ Verilator, Icarus Verilog, OpenSTA and KLayout.
 
 The open sign-off items stand in signoff/pending. The main ones are the
 top's detailed routing and sign-off, the clock insertion of the top (about
-420 ps against 350 ps), kiln_mip's weight outputs (-35.0 ps) and slews, the rate of blocks with exactly two modes (43.5 cycles per
-mode, design review R15), and the cell count, which is 2.4 times the plan.
-The ECO stage (flow/scripts/eco.tcl) stops in its incremental global route
-and is not used yet. The units' internal invariants (queue bounds, cost
-alignment) were checked by RTL assertions until the freeze and are now
-checked only through the ports.
+420 ps against 350 ps), kiln_mip's last setup misses (-7.7 ps) and its VSS
+drop at the east end of the rows in the channel between weight macros 0
+and 1, where the rows stop short of a VSS strap, the rate of blocks with
+exactly two modes (43.5 cycles per mode, design review R15), and the cell
+count, which is 2.4 times the plan. The ECO stage (flow/scripts/eco.tcl)
+now repairs with routed parasitics read for each corner, but it can only
+size cells there, and its routing, which runs over the whole block, has not
+been finished on any database. The units' internal invariants (queue
+bounds, cost alignment) were checked by RTL assertions until the freeze
+and are now checked only through the ports.
+
+The top's detailed routing needs about 41 GB at its peak (run r12); on a
+machine of 47 GB, run it with nothing large beside it, or with swap.
