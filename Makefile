@@ -96,13 +96,13 @@ build/$(1)/hash/cts.sha: FORCE
 	$$(call stamp,$$(STAGE_TCL) flow/scripts/cts.tcl $$(call SDC_FILES,$(1)) $$(EARLY_VIEWS_$(1)))
 
 build/$(1)/hash/grt.sha: FORCE
-	$$(call stamp,$$(STAGE_TCL) flow/scripts/grt.tcl $$(call SDC_FILES,$(1)))
+	$$(call stamp,$$(STAGE_TCL) flow/scripts/grt.tcl flow/scripts/hold_chains.tcl $$(call SDC_FILES,$(1)))
 
 build/$(1)/hash/route.sha: FORCE
 	$$(call stamp,$$(STAGE_TCL) flow/scripts/route.tcl)
 
 build/$(1)/hash/eco.sha: FORCE
-	$$(call stamp,$$(STAGE_TCL) flow/scripts/eco.tcl flow/scripts/extract.tcl $$(call SDC_FILES,$(1)))
+	$$(call stamp,$$(STAGE_TCL) flow/scripts/eco.tcl flow/scripts/extract.tcl flow/scripts/hold_chains.tcl $$(call SDC_FILES,$(1)))
 
 build/$(1)/hash/final.sha: FORCE
 	$$(call stamp,$$(STAGE_TCL) flow/scripts/final.tcl $$(call SDC_FILES,$(1)),$$(FINAL_SOURCE_$(1)))

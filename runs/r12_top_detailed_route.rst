@@ -48,3 +48,21 @@ memory for the top, and has not yet finished on any database. The routing
 after the ECO ran its first pass over the whole block, so at the top it
 would likely cost about as much as the first routing (an estimate from
 kiln_mip's).
+
+3 Crossings off the hold chains
+===============================
+
+The top's seven setup misses at global routing (run r09, worst -18.6 ps)
+are reg_clk-to-clk crossings from the register port's request registers
+(u_regs/request_wdata, request_addr, request_we) to their clk copies.
+Each passes seven HB4xp67 hold cells (about 830 ps at SS) on a net that
+also feeds other loads, although the crossing has no hold check (a 1 ns
+bound). flow/scripts/hold_chains.tcl moves each such crossing's first pin
+after the chain onto the net ahead of it. Tried on the top's global-route
+database in a session of its own (global-route parasitics), it moved the
+seven pins, and the worst setup slack went from -18.57 ps to -3.57 ps (an
+output path, scan_out[12], clk to clk); the two worst crossings then read
++839 and +834 ps against their bound, hold at FF into the same registers
++43.9 and +58.4 ps, and a second call found nothing more to move. The
+global-route stage now calls it ahead of hold repair, and the ECO stage
+ahead of its repair; neither has run with it yet.

@@ -5,6 +5,7 @@
 set design $::env(DESIGN)
 read_db build/$design/route.odb
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] hold_chains.tcl]
 
 set block [ord::get_db_block]
 file mkdir $build/reports
@@ -60,45 +61,10 @@ if {$design eq "kiln_rmd"} {
 }
 global_route -start_incremental
 
-# reg_clk's 300 ps of hold uncertainty puts chains of HB cells after some
-# of its registers. Where a chain's end also feeds a crossing into clk,
-# which has no hold check, the crossing carries the chain's delay for
-# nothing and misses its 1 ns bound. The crossing's first pin after the
-# chain moves to the net ahead of the chain, and hold repair below mends
-# any register path that this shortens.
+# Crossings off reg_clk's hold chains (hold_chains.tcl)
 set moved_nets [dict create]
-foreach path_end [find_timing_paths -path_delay max -slack_max 0 \
-                      -group_path_count 1000 -endpoint_path_count 1] {
-    if {[get_full_name [get_property $path_end startpoint_clock]]
-        eq [get_full_name [get_property $path_end endpoint_clock]]} {
-        continue
-    }
-    set iterms [lmap point [get_property $path_end points] {
-        sta::sta_to_db_pin [get_property $point pin]
-    }]
-    set first -1
-    set last  -1
-    for {set i 0} {$i < [llength $iterms]} {incr i} {
-        set iterm [lindex $iterms $i]
-        if {$iterm ne "NULL" && [string match HB* [[[$iterm getInst] getMaster] getName]]} {
-            if {$first < 0} {
-                set first $i
-            }
-            set last $i
-        }
-    }
-    if {$first < 0 || $last + 1 >= [llength $iterms]} {
-        continue
-    }
-    set load   [lindex $iterms [expr {$last + 1}]]
-    set chain  [$load getNet]
-    set source [[lindex $iterms $first] getNet]
-    $load disconnect
-    $load connect $source
-    dict set moved_nets [$chain getName] 1
-    dict set moved_nets [$source getName] 1
-    puts "eco: [[$load getInst] getName]/[[$load getMTerm] getName] moved ahead of the hold chain\
-          on [$source getName]"
+foreach name [move_crossings_off_hold_chains 0] {
+    dict set moved_nets $name 1
 }
 
 repair_design -slew_margin 10 -cap_margin 10

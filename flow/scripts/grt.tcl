@@ -5,6 +5,7 @@
 set design $::env(DESIGN)
 read_db build/$design/cts.odb
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] hold_chains.tcl]
 
 file mkdir $build/reports
 set ::clock_tree_built 1
@@ -53,6 +54,11 @@ if {$design eq "kiln_mip"} {
 }
 repair_timing -setup -setup_margin $grt_setup_margin -skip_last_gasp
 
+# Crossings come off reg_clk's hold chains before hold repair, which
+# then mends any register path that the move shortens.
+global_route -start_incremental
+move_crossings_off_hold_chains 0
+
 set ::env(SCAN_ENABLE_FREE) 1
 read_sdc $sdc_file
 estimate_parasitics -global_routing
@@ -62,7 +68,6 @@ set_dont_use [get_lib_cells HB*]
 unset ::env(SCAN_ENABLE_FREE)
 read_sdc $sdc_file
 
-global_route -start_incremental
 detailed_placement -max_displacement {1200 150}
 global_route -end_incremental -congestion_report_file $build/reports/grt_congestion_repair.rpt
 
