@@ -56,14 +56,21 @@ if {$design eq "kiln_mip"} {
 }
 # kiln_mip takes its 0.4% of drop from its M7 pins alone, so its M5 and
 # M7 straps stand twice as dense as the top's.
+# Its M5 offset puts a VDD_MIP and a VSS strap within 1.55 um of each end
+# of every row, the short rows in the channels between its weight macros
+# included. At 0.300 rail ends stood up to 2.6 um from their straps, and
+# the VSS drop at one of them was 0.50% against kiln_mip's 0.4% share
+# (run r15).
 if {$design eq "kiln_mip"} {
-    set m5_pitch 2.70
-    set m7_pitch 5.40
+    set m5_pitch  2.70
+    set m5_offset 1.356
+    set m7_pitch  5.40
 } else {
-    set m5_pitch 5.40
-    set m7_pitch 10.80
+    set m5_pitch  5.40
+    set m5_offset 0.300
+    set m7_pitch  10.80
 }
-add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch $m5_pitch -offset 0.300 \
+add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch $m5_pitch -offset $m5_offset \
     -nets $core_nets
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.40 -offset 0.513 \
     -nets $core_nets
