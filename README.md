@@ -109,7 +109,8 @@ The open sign-off items stand in signoff/pending. The main ones are the
 top's detailed routing and sign-off, the clock insertion of the top (about
 420 ps against 350 ps), kiln_mip's last setup misses (-7.7 ps) and its VSS
 drop at the east end of the rows in the channel between weight macros 0
-and 1, where the rows stop short of a VSS strap, the rate of blocks with
+and 1, where the rows stop short of a VSS strap (the grid's M5 straps have
+moved for it in commit 275e501, not yet signed off), the rate of blocks with
 exactly two modes (43.5 cycles per mode, design review R15), and the cell
 count, which is 2.4 times the plan. The ECO stage (flow/scripts/eco.tcl)
 now repairs with routed parasitics read for each corner, but it can only
