@@ -13,8 +13,8 @@ and the design review are in doc/.
 
 The design is **not signed off**. kiln_mip has been taken to a routed GDS
 and through the full sign-off run four times; the last (run r15, with weight
-macro 2 turned to face the read mux) passes 23 checks and misses setup by
-7.7 ps on four ends and the static drop on VSS (0.50% against its 0.4%
+macro 2 turned to face the read mux) passes 25 checks and is open on setup
+(-7.7 ps on four ends) and the static drop on VSS (0.50% against its 0.4%
 share). The top has its clock tree and global routing; its detailed
 routing, which needs about 41 GB and runs at eleven threads, was still in
 progress when this was written (run r12), so its GDS and sign-off run are
