@@ -66,3 +66,27 @@ output path, scan_out[12], clk to clk); the two worst crossings then read
 +43.9 and +58.4 ps, and a second call found nothing more to move. The
 global-route stage now calls it ahead of hold repair, and the ECO stage
 ahead of its repair; neither has run with it yet.
+
+4 Where the routing stalls
+==========================
+
+At eleven threads the passes counted 50,612, 15,147, 13,399, 7,544, 7,225
+and 7,145 violations, each of the later passes taking about an hour, most
+of it on one thread. The router's report after the fifth pass
+(route_drc.rpt-5.rpt, read by a short Python count) places 6,744 of the
+7,145 in one box of 15 x 19 um, x = 100.0 to 114.8 um and y = 70.5 to
+89.6 um, just above kiln_mip's northwest corner (108, 72.6), and nearly all
+of them on nets of u_refgen (kiln_refgen) and its clock nets::
+
+   types:  Lef58EolKeepOut 2,754  Short 2,186  Metal Spacing 969
+           Lef58SpacingEndOfLine 610  Lef58CutSpacingTable 442  Cut Short 175
+   layers: M3 2,059  M4 1,627  M2 1,558  M5 798  M6 392  (vias 617)
+   10 um squares: (100, 70) 3,738  (100, 80) 2,977  (30, 0) 354  others 76
+
+Global routing showed no overflow there only because it was given no
+reserve on M3 to M7 (run r09). The corner is where the reference region's
+logic meets the band north of kiln_mip that every route between the top's
+halves passes, so the next pass needs less logic or more room at that
+corner (a partial placement blockage or a region reserve for global
+routing), judged at global routing with the kit's reserves restored. The
+routing was left running at landing; it cannot end clean in this state.
