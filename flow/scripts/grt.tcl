@@ -21,9 +21,19 @@ read_sdc $sdc_file
 # to 18% overall, but every route between its west and east halves south
 # of y = 86 um passes the band north of kiln_mip, which overflowed with
 # any reserve on M3 to M7.
+#
+# At the top's northwest corner of kiln_mip, where detailed routing left
+# nearly all its violations on M2 to M4 (run r12), those layers keep half
+# their tracks, so that global routing takes the through routes round
+# that corner and shows its overflow there rather than leaving it to
+# detailed routing. The box is placement's partial blockage.
 if {$design eq "kiln_rmd"} {
     set_global_routing_layer_adjustment M2 0.25
     set_global_routing_layer_adjustment M3-M7 0.0
+    foreach layer {M2 M3 M4} {
+        set_global_routing_region_adjustment {96.0 72.6 122.0 92.0} \
+            -layer $layer -adjustment 0.5
+    }
 } else {
     set_global_routing_layer_adjustment M2 0.50
     set_global_routing_layer_adjustment M3-M7 0.15
@@ -45,10 +55,11 @@ report_worst_slack -min
 repair_design -slew_margin 15 -cap_margin 15
 
 # kiln_mip's routed setup came out 22 ps below this stage's estimate on
-# the same macro input (+20.2 ps here, -2.1 ps routed, run r13), so its
-# repair here keeps 25 ps in hand.
+# the same macro input (+20.2 ps here, -2.1 ps routed, run r13), and with
+# 25 ps kept in hand it still ended at -7.7 ps (run r15), some 33 ps
+# below, so its repair here keeps 40 ps in hand.
 if {$design eq "kiln_mip"} {
-    set grt_setup_margin 25.0
+    set grt_setup_margin 40.0
 } else {
     set grt_setup_margin $setup_margin
 }
@@ -63,7 +74,9 @@ set ::env(SCAN_ENABLE_FREE) 1
 read_sdc $sdc_file
 estimate_parasitics -global_routing
 unset_dont_use [get_lib_cells HB*]
-repair_timing -hold -hold_margin $hold_margin -skip_last_gasp
+# Hold repair keeps the same setup margin: in run r15 two hold buffers
+# on a weight write input left it -5.0 ps short of setup at sign-off.
+repair_timing -hold -hold_margin $hold_margin -setup_margin $grt_setup_margin -skip_last_gasp
 set_dont_use [get_lib_cells HB*]
 unset ::env(SCAN_ENABLE_FREE)
 read_sdc $sdc_file

@@ -10,6 +10,32 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 file mkdir $build/reports
 
+# Share of a box (x1 y1 x2 y2 in um) that standard cells cover, counting
+# each cell's overlap with the box, and outside any macro.
+proc report_area_in_box {box} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    lassign [lmap v $box {expr {round($v * $dbu)}}] x1 y1 x2 y2
+    set cells 0.0
+    set macros 0.0
+    foreach inst [$block getInsts] {
+        set b [$inst getBBox]
+        set w [expr {min([$b xMax], $x2) - max([$b xMin], $x1)}]
+        set h [expr {min([$b yMax], $y2) - max([$b yMin], $y1)}]
+        if {$w <= 0 || $h <= 0} {
+            continue
+        }
+        if {[[$inst getMaster] isBlock]} {
+            set macros [expr {$macros + double($w) * $h}]
+        } else {
+            set cells [expr {$cells + double($w) * $h}]
+        }
+    }
+    set free [expr {double($x2 - $x1) * ($y2 - $y1) - $macros}]
+    puts [format "box {%s}: cells cover %.1f%% of %.1f um2 outside macros" \
+        $box [expr {100.0 * $cells / $free}] [expr {$free / ($dbu * $dbu)}]]
+}
+
 # ----------------------------------------------------------------
 # Constraints
 # ----------------------------------------------------------------
@@ -27,8 +53,23 @@ if {[regexp -line {^\[WARNING STA-\d+\].*(not found|matches nothing)} $sdc_messa
 # Global placement
 # ----------------------------------------------------------------
 
+# At the top, 6,744 of the 7,145 violations left after the sixth pass of
+# detailed routing lay in one box, x = 100.0 to 114.8 um and y = 70.5 to
+# 89.6 um, at kiln_mip's northwest corner, where kiln_refgen's logic meets
+# the band north of kiln_mip that every route between the top's halves
+# passes (run r12). A partial blockage a little larger than that box
+# holds its cells to 40% of the area, leaving tracks to the through
+# routes and to the pins of kiln_mip's boundary ports.
+set congested_corner {96.0 72.6 122.0 92.0}
+if {$design eq "kiln_rmd"} {
+    create_blockage -region $congested_corner -max_density 40
+}
+
 global_placement -timing_driven -density $target_density($design) \
     -pad_left 1 -pad_right 1
+if {$design eq "kiln_rmd"} {
+    report_area_in_box $congested_corner
+}
 
 # ----------------------------------------------------------------
 # Scan chains
@@ -195,6 +236,9 @@ estimate_parasitics -placement
 report_design_area
 report_worst_slack -max
 report_tns
+if {$design eq "kiln_rmd"} {
+    report_area_in_box $congested_corner
+}
 report_checks -path_delay max -scenes SS -group_path_count 10 -endpoint_path_count 1 \
     -fields {slew cap fanout} -digits 1 > $build/reports/place_setup.txt
 report_checks -path_delay max -scenes SS -group_path_count 20 -format end \
