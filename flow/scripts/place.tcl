@@ -59,7 +59,10 @@ if {[regexp -line {^\[WARNING STA-\d+\].*(not found|matches nothing)} $sdc_messa
 # the band north of kiln_mip that every route between the top's halves
 # passes (run r12). A partial blockage a little larger than that box
 # holds its cells to 40% of the area, leaving tracks to the through
-# routes and to the pins of kiln_mip's boundary ports.
+# routes and to the pins of kiln_mip's boundary ports. The legalizer
+# takes any blockage as a hard one and then finds the taps and end caps
+# inside it out of their rows (DPL-0004), so it is removed once global
+# placement has spread the cells.
 set congested_corner {96.0 72.6 122.0 92.0}
 if {$design eq "kiln_rmd"} {
     create_blockage -region $congested_corner -max_density 40
@@ -69,6 +72,9 @@ global_placement -timing_driven -density $target_density($design) \
     -pad_left 1 -pad_right 1
 if {$design eq "kiln_rmd"} {
     report_area_in_box $congested_corner
+    foreach blockage [$block getBlockages] {
+        odb::dbBlockage_destroy $blockage
+    }
 }
 
 # ----------------------------------------------------------------
