@@ -157,6 +157,17 @@ North       up_* (upsampling)                                89     x 110 to 123
 Signals use M1 to M7, and M8 and M9 carry power only. kiln_mip has its own
 grid up to M7, so top signals route around it and never over it.
 
+Every top route between the west and east halves south of y = 86 um
+therefore passes the band north of kiln_mip, and at kiln_mip's northwest
+corner that band also takes kiln_refgen's logic and the 187 boundary and
+vector pins at 0.15 um pitch. Detailed routing left 6,744 of its 7,145
+violations in a 15 x 19 um box there (run r12). The box x = 96 to 122 um,
+y = 72.6 to 92 um is therefore kept to 40% cell density during global
+placement (a partial blockage, removed before legalization), and global
+routing keeps half the tracks of M2 to M4 in it, so that through routes
+go round it. Elsewhere at the top global routing keeps 25% of M2 and none
+of M3 to M7, since the band overflowed with any reserve there (run r09).
+
 4 Supply
 ========
 

@@ -181,8 +181,18 @@ foreach entry $macro_clocks {
 # the target, and each ungated leaf gets one more buffer. The target is
 # the mean arrival at registers that a gate drives directly, the
 # largest group.
+#
+# read_sdc adds to what an earlier read set, so the ideal latency that
+# the top's constraints give kiln_mip's clock pin before the tree exists
+# would stay and hide the tap's real arrival from every later step: hold
+# repair then padded kiln_mip's outputs by some 390 ps that they do not
+# need (9,522 hold buffers in the first try of run r16). It goes here,
+# once the tree is built.
 set ::clock_tree_built 1
 read_sdc $sdc_file
+if {$design eq "kiln_rmd"} {
+    unset_clock_latency [get_pins u_mip/clk]
+}
 estimate_parasitics -placement
 
 proc pin_arrival {inst pin} {
