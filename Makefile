@@ -189,7 +189,7 @@ EARLY_VIEWS_kiln_rmd = $(EARLY_VIEWS)
 views_for = build/kiln_mip/views_early
 
 # The final stage starts from the routed database, or from its ECO.
-FINAL_SOURCE_kiln_mip := route
+FINAL_SOURCE_kiln_mip := eco
 FINAL_SOURCE_kiln_rmd := route
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))

@@ -38,8 +38,115 @@ report_worst_slack -min
 report_tns
 
 # ----------------------------------------------------------------
-# Repair
+# Threshold-voltage swaps
 # ----------------------------------------------------------------
+
+# A cell on a failing setup path takes the SLVT twin of its master. The
+# three flavors of a cell share one layout outline and pin geometry, so
+# the routing stands as it is and the parasitics stay valid; only the
+# GDS changes. A swap that leaves a hold path through the cell below
+# the hold margin, where it was not already, is undone.
+proc fastest_twin {master_name} {
+    if {![regexp {^(.*)_ASAP7_75t_(R|L)$} $master_name -> base]} {
+        return ""
+    }
+    set twin ${base}_ASAP7_75t_SL
+    set db [ord::get_db]
+    set from [$db findMaster $master_name]
+    set to [$db findMaster $twin]
+    if {$to eq "NULL" || [$to getWidth] != [$from getWidth] || [$to getHeight] != [$from getHeight]} {
+        return ""
+    }
+    return $twin
+}
+
+proc output_hold_slack {cell} {
+    set worst 1e30
+    foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+        set worst [expr {min($worst, [get_property $pin slack_min])}]
+    }
+    return $worst
+}
+
+# Cells are kept as objects, since their names hold brackets that a
+# pattern would read.
+proc swap_failing_paths {setup_margin hold_margin} {
+    set swapped [dict create]
+    for {set round 1} {$round <= 10} {incr round} {
+        set paths [find_timing_paths -path_delay max -scenes SS -group_path_count 500 \
+            -endpoint_path_count 1 -slack_max $setup_margin]
+        # The paths go stale once a cell is replaced, so their cells are
+        # listed first.
+        set candidates [dict create]
+        foreach path $paths {
+            foreach point [get_property $path points] {
+                set pin [get_property $point pin]
+                if {[get_property $pin direction] eq "output"} {
+                    dict set candidates [get_cells -of_objects $pin] 1
+                }
+            }
+        }
+        set failing [llength $paths]
+        set count 0
+        foreach cell [dict keys $candidates] {
+            if {[dict exists $swapped $cell]} {
+                continue
+            }
+            set master [get_property $cell ref_name]
+            set twin [fastest_twin $master]
+            if {$twin eq ""} {
+                continue
+            }
+            set hold_before [output_hold_slack $cell]
+            replace_cell $cell [lindex [get_lib_cells */$twin] 0]
+            dict set swapped $cell [list $master $hold_before]
+            incr count
+        }
+        puts "eco: round $round, $failing failing ends, $count cells swapped"
+        if {$count == 0} {
+            break
+        }
+    }
+    set undone 0
+    dict for {cell entry} $swapped {
+        lassign $entry master hold_before
+        if {[output_hold_slack $cell] < min($hold_before, $hold_margin)} {
+            replace_cell $cell [lindex [get_lib_cells */$master] 0]
+            dict unset swapped $cell
+            incr undone
+        }
+    }
+    puts "eco: [dict size $swapped] cells swapped to SLVT, $undone swaps undone for hold"
+    foreach cell [dict keys $swapped] {
+        puts "eco: swapped [get_name $cell] [lindex [dict get $swapped $cell] 0]"
+    }
+    return [dict size $swapped]
+}
+
+# This session's timing of kiln_mip's routed database read +2.6 ps where
+# sign-off read -7.5 ps on the same weight outputs (run r16), so paths
+# within 15 ps of failing are taken as failing.
+set eco_setup_margin 15.0
+swap_failing_paths $eco_setup_margin $hold_margin
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# ----------------------------------------------------------------
+# Repair with new routing
+# ----------------------------------------------------------------
+
+# Sizing, buffering and hold repair need new routing. That part has not
+# yet finished a routing pass on any database (it reroutes the whole
+# block), so it runs only with ECO_REROUTE=1.
+if {!([info exists ::env(ECO_REROUTE)] && $::env(ECO_REROUTE))} {
+    write_db $build/eco.odb
+    report_checks -path_delay max -scenes SS -group_path_count 10 -endpoint_path_count 1 \
+        -fields {slew cap fanout} -digits 1 > $build/reports/eco_setup.txt
+    report_checks -path_delay min -scenes FF -group_path_count 10 -endpoint_path_count 1 \
+        -fields {slew cap fanout} -digits 1 > $build/reports/eco_hold.txt
+    exit
+}
 
 # Every placed cell is locked, so that only new and resized cells move.
 set before [dict create]

@@ -26,21 +26,31 @@ read_sdc $sdc_file
 # nearly all its violations on M2 to M4 (run r12), those layers keep half
 # their tracks, so that global routing takes the through routes round
 # that corner and shows its overflow there rather than leaving it to
-# detailed routing. The box is placement's partial blockage.
+# detailed routing. The boxes are placement's partial blockage less 2 um
+# next to kiln_mip and source macro 3: a region over a blocked gcell
+# wraps its capacity of 0 round to 65,534 (GRT-0113), which the first
+# try of run r16 met.
 if {$design eq "kiln_rmd"} {
     set_global_routing_layer_adjustment M2 0.25
     set_global_routing_layer_adjustment M3-M7 0.0
     foreach layer {M2 M3 M4} {
-        set_global_routing_region_adjustment {96.0 72.6 122.0 92.0} \
-            -layer $layer -adjustment 0.5
+        foreach box {{96.0 74.6 122.0 84.3} {104.9 84.3 122.0 92.0}} {
+            set_global_routing_region_adjustment $box -layer $layer -adjustment 0.5
+        }
     }
 } else {
     set_global_routing_layer_adjustment M2 0.50
     set_global_routing_layer_adjustment M3-M7 0.15
 }
 
+utl::redirectStringBegin
 global_route -congestion_iterations 30 \
     -congestion_report_file $build/reports/grt_congestion.rpt -verbose
+set grt_messages [utl::redirectStringEnd]
+puts -nonewline $grt_messages
+if {[regexp -line {^\[WARNING GRT-0113\].*} $grt_messages line]} {
+    error "grt: a capacity wrapped round: $line"
+}
 
 # ----------------------------------------------------------------
 # Repair with routed parasitics
