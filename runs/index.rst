@@ -34,6 +34,7 @@ r10    3c3d398     kiln_mip   sign-off        -35.0      -0.26        +4.8      
 r13    0489e66     kiln_mip   global route    +20.2      0            +0.55      0           n/a     125.0 x 72.6 um, 80%
 r14    052dd3b     kiln_mip   sign-off        -5.2       -0.005       +4.4       0           0       125.0 x 72.6 um, 80%
 r15    b6df407     kiln_mip   sign-off        -7.7       -0.016       +0.6       0           0       125.0 x 72.6 um, 80%
+r16    d657bec     kiln_mip   sign-off        +11.5      0            +5.1       0           0       125.0 x 72.6 um, 80.3%
 =====  ==========  =========  ==============  =========  ===========  =========  ==========  ======  ================
 
 2 Records
@@ -56,3 +57,4 @@ The record of each run is in the file of that name:
 * r13_kiln_mip_floorplan.rst
 * r14_kiln_mip_signoff.rst
 * r15_kiln_mip_signoff.rst
+* r16_kiln_mip_signoff.rst

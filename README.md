@@ -9,16 +9,14 @@ matrix-intra section is the hardened partition kiln_mip on the switchable
 supply VDD_MIP. The specification, the interface description, the plan
 and the design review are in doc/.
 
-![kiln_mip after routing (run r15)](runs/kiln_mip_final_r15.png)
+![kiln_mip after routing (run r16)](runs/kiln_mip_final_r16.png)
 
-The design is **not signed off**. kiln_mip has been taken to a routed GDS
-and through the full sign-off run four times; the last (run r15, with weight
-macro 2 turned to face the read mux) passes 25 checks and is open on setup
-(-7.7 ps on four ends) and the static drop on VSS (0.50% against its 0.4%
-share). The top has its clock tree and global routing; its detailed
-routing, which needs about 41 GB and runs at eleven threads, was still in
-progress when this was written (run r12), so its GDS and sign-off run are
-still to come.
+The design is **not signed off**. kiln_mip is: its run r16 (the M5 straps
+moved for its VSS drop, and an ECO that swapped 35 cells on its weight
+output paths to SLVT) ends SIGNOFF PASS with 27 checks passed. The top is
+not: it has been placed, clocked and globally routed again with relief at
+kiln_mip's northwest corner, where its earlier detailed routing stalled
+(run r12), but it has no routed database, GDS or sign-off run yet (run r17).
 
 ## RTL freeze
 
@@ -41,20 +39,22 @@ and 30 ps uncertainty, so every figure that involves an SRAM is an estimate.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at SS | slack >= 0 | **kiln_mip routed: -7.7 ps (2 weight outputs, 2 write inputs)**; top after global routing: -18.6 ps | r15 b6df407; r09 3c3d398 |
-| Hold at SS and FF | slack >= 0 | kiln_mip routed: +0.6 ps; top after global routing: +9.5 ps | r15; r09 |
+| Core clock, setup at SS | slack >= 0 | kiln_mip signed off: +11.5 ps; **top: not routed**, -18.6 ps after global routing | r16 d657bec; r09 3c3d398 |
+| Hold at SS and FF | slack >= 0 | kiln_mip signed off: +5.1 ps (FF); top after global routing: +9.5 ps | r16; r09 |
 | Throughput, 16x16 sustained | 32 cycles per mode | 32.0 | bench workload, 700926d |
 | Throughput, matrix modes without DC | 32 cycles per mode | 32.0 (3 angular + 4 matrix a block) | bench matrix_order, 700926d |
 | Throughput, one angular and one matrix mode a block | 32 cycles per mode | **43.5, open** | bench matrix_order, 700926d |
 | Peak phase (all-matrix 4x4) | array and SATD busy every cycle | 2.0 cycles per mode | bench workload, 700926d |
 | Cells at synthesis | about 44,000 top, 6,000 kiln_mip | 103,749 top, 12,508 kiln_mip | 700926d |
-| SLVT share | at most 35% | 17.6% top (placed), 14.9% kiln_mip (routed) | r09; r08 |
+| SLVT share | at most 35% | 17.6% top (placed), 14.9% kiln_mip (routed, before the ECO's 35 swaps) | r09; r08 |
 | Utilization at RTL freeze | 54% | 54.4% (outline 340.7 x 170.4 um) | r09 36b7f36 |
-| Clock skew, insertion | 80 ps, 350 ps | kiln_mip alone 78 ps (sign-off), 152.4 ps mean from its pin; **top about 420 ps, open** | r15; r09 |
-| Clock slew at TT | 60 ps | kiln_mip: 45.0 ps | r15 |
-| Static IR drop | 3% per rail at 1.25 x peak | **kiln_mip: VDD_MIP 0.28%, VSS 0.50% against its 0.4% share**; top not run | r15 |
-| Coverage | 90% of lines and branches | 99.9% and 99.7% top, 100% and 97.5% kiln_mip | 3383d49; r15 |
-| Routing, DRC, LVS, gate simulation (kiln_mip) | clean | all pass | r15 |
+| Clock skew, insertion | 80 ps, 350 ps | kiln_mip alone 70.7 ps (sign-off), 157.2 ps mean from its pin; **top: 387.3 ps mean register arrival after its tree, with placement parasitics, open** | r16; r17 153a5c1 |
+| Clock slew at TT | 60 ps | kiln_mip: 42.4 ps | r16 |
+| Static IR drop | 3% per rail at 1.25 x peak | kiln_mip: VSS 0.30%, VDD_MIP 0.27% (its share 0.4%); **top not run** | r16 |
+| Coverage | 90% of lines and branches | 99.9% and 99.7% top, 100% and 97.5% kiln_mip | 3383d49; r16 |
+| Routing, DRC, LVS, gate simulation (kiln_mip) | clean | all pass | r16 |
+| kiln_mip sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | r16 d657bec |
+| Top sign-off | SIGNOFF PASS | **not run: no routed database** | r17 |
 
 ## Using the repository
 
@@ -106,18 +106,16 @@ Verilator, Icarus Verilog, OpenSTA and KLayout.
 ## Open items
 
 The open sign-off items stand in signoff/pending. The main ones are the
-top's detailed routing and sign-off, the clock insertion of the top (about
-420 ps against 350 ps), kiln_mip's last setup misses (-7.7 ps) and its VSS
-drop at the east end of the rows in the channel between weight macros 0
-and 1, where the rows stop short of a VSS strap (the grid's M5 straps have
-moved for it in commit 275e501, not yet signed off), the rate of blocks with
-exactly two modes (43.5 cycles per mode, design review R15), and the cell
-count, which is 2.4 times the plan. The ECO stage (flow/scripts/eco.tcl)
-now repairs with routed parasitics read for each corner, but it can only
-size cells there, and its routing, which runs over the whole block, has not
-been finished on any database. The units' internal invariants (queue
-bounds, cost alignment) were checked by RTL assertions until the freeze
-and are now checked only through the ports.
+top's detailed routing and sign-off, the clock insertion of the top (387 ps
+of mean register arrival against 350 ps), the rate of blocks with exactly
+two modes (43.5 cycles per mode, design review R15), and the cell count,
+which is 2.4 times the plan. The ECO stage (flow/scripts/eco.tcl) swaps
+cells on near-failing paths to their SLVT twins, which needs no new
+routing (run r16); its sizing, buffering and hold repair with new routing
+(ECO_REROUTE=1) reroutes the whole block and has not been finished on any
+database. The units' internal invariants (queue bounds, cost alignment)
+were checked by RTL assertions until the freeze and are now checked only
+through the ports.
 
 The top's detailed routing needs about 41 GB at its peak (run r12); on a
 machine of 47 GB, run it with nothing large beside it, or with swap.
