@@ -163,10 +163,12 @@ corner that band also takes kiln_refgen's logic and the 187 boundary and
 vector pins at 0.15 um pitch. Detailed routing left 6,744 of its 7,145
 violations in a 15 x 19 um box there (run r12). The box x = 96 to 122 um,
 y = 72.6 to 92 um is therefore kept to 40% cell density during global
-placement (a partial blockage, removed before legalization), and global
-routing keeps half the tracks of M2 to M4 in it, so that through routes
-go round it. Elsewhere at the top global routing keeps 25% of M2 and none
-of M3 to M7, since the band overflowed with any reserve there (run r09).
+placement (a partial blockage, removed before legalization); it held the
+cells to 17.6% of the box (run r17). Half the tracks of M2 to M4 kept in
+the box at global routing as well left the router in its overflow
+iterations for 111 minutes without an end, so global routing keeps, as
+everywhere at the top, 25% of M2 and none of M3 to M7, since the band
+overflowed with any reserve there (run r09).
 
 4 Supply
 ========

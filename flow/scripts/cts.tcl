@@ -184,10 +184,10 @@ foreach entry $macro_clocks {
 #
 # read_sdc adds to what an earlier read set, so the ideal latency that
 # the top's constraints give kiln_mip's clock pin before the tree exists
-# would stay and hide the tap's real arrival from every later step: hold
-# repair then padded kiln_mip's outputs by some 390 ps that they do not
-# need (9,522 hold buffers in the first try of run r16). It goes here,
-# once the tree is built.
+# would stay and hide the tap's real arrival from every later step: in
+# the first try of run r17 the repair after the tree then read -103.9 ps
+# of setup, against -1.2 ps without it. It goes here, once the tree is
+# built.
 set ::clock_tree_built 1
 read_sdc $sdc_file
 if {$design eq "kiln_rmd"} {

@@ -23,21 +23,16 @@ read_sdc $sdc_file
 # any reserve on M3 to M7.
 #
 # At the top's northwest corner of kiln_mip, where detailed routing left
-# nearly all its violations on M2 to M4 (run r12), those layers keep half
-# their tracks, so that global routing takes the through routes round
-# that corner and shows its overflow there rather than leaving it to
-# detailed routing. The boxes are placement's partial blockage less 2 um
-# next to kiln_mip and source macro 3: a region over a blocked gcell
-# wraps its capacity of 0 round to 65,534 (GRT-0113), which the first
-# try of run r16 met.
+# nearly all its violations (run r12), placement's partial blockage
+# thins the cells instead. Half the tracks of M2 to M4 kept there as
+# well left global routing in its overflow iterations for 111 minutes
+# without an end, where the blockage alone routed with no overflow in
+# 51 minutes (run r17). A region over a blocked gcell also wraps its
+# capacity of 0 round to 65,534 (GRT-0113), so such a warning stops the
+# stage.
 if {$design eq "kiln_rmd"} {
     set_global_routing_layer_adjustment M2 0.25
     set_global_routing_layer_adjustment M3-M7 0.0
-    foreach layer {M2 M3 M4} {
-        foreach box {{96.0 74.6 122.0 84.3} {104.9 84.3 122.0 92.0}} {
-            set_global_routing_region_adjustment $box -layer $layer -adjustment 0.5
-        }
-    }
 } else {
     set_global_routing_layer_adjustment M2 0.50
     set_global_routing_layer_adjustment M3-M7 0.15

@@ -1,0 +1,59 @@
+===================================================
+r17  Top placed, clocked and routed again: corner relief
+===================================================
+
+The top was built again from synthesis on a new machine, on kiln_mip's
+early views of run r16 (its clock-tree database, 150.8 ps mean insertion),
+with the stages run one by one by the Makefile's command lines (floorplan,
+scan and power grid at commit 7592b03, placement at 56c2a09's script,
+the clock tree at 153a5c1 (its script has since changed only in a comment), global routing as given below). Synthesis gave
+the same outline as before, 340.74 x 170.37 um.
+
+1 Placement with a partial blockage
+===================================
+
+Run r12's detailed routing left 6,744 of its 7,145 violations in one box at
+kiln_mip's northwest corner. A partial blockage (40%) over x = 96 to
+122 um, y = 72.6 to 92 um now holds the cells there during global
+placement: they covered 17.1% of the box's 465 um2 after global placement,
+and 17.6% after legalization and repair.
+
+The first placement stopped in legalization with DPL-0004: the legalizer
+takes any blockage as a hard one, and found the 56 taps and end caps that
+stand inside the box out of their rows. The blockage is now removed once
+global placement is done (commit 56c2a09), and the stage was finished from
+its global-placement database. Setup with ideal clocks: -7.5 ps on one
+kiln_refgen register (TNS -7.5 ps), 55% utilization.
+
+2 Clock tree
+============
+
+The first tree's repair read -103.9 ps of setup (TNS -4.7 ns) and added
+9,522 hold buffers. Its hold report showed kiln_mip's clock pin with an
+ideal latency of -150 ps: read_sdc adds to what an earlier read set, so
+the ideal latency that the top's constraints give kiln_mip's pin before the
+tree exists stayed through every later read in the stage, and hid the
+tap's real arrival. The stage now removes it once the tree is built
+(commit 153a5c1). Built again, the tree's repair read -1.2 ps of setup
+(TNS -1.2 ps) and added 10,016 hold buffers for 10,341 ends that started
+with hold misses, so the latency was not what drove the hold buffers. The
+ends were not sorted by kind; the worst ones in the reports are scan
+shifts (QN to SI), on clk between registers on different leaves and on
+reg_clk with its 300 ps hold uncertainty, where hold stayed at -234 ps
+(the register port's request registers, as in run r09).
+
+The balancing target, the mean arrival at registers that a gate drives
+directly, was 391.3 ps; 998 ungated leaves got one more buffer, and the
+mean arrival over the top's clk registers was 387.3 ps at SS with
+placement parasitics, against 350 ps (about 420 ps in run r09). kiln_mip's
+pin hangs on clknet_1_0_1_clk (target 196.5 ps).
+
+3 Global routing
+================
+
+The first try kept half of M2 to M4 in the whole blockage box. Because the
+box touches kiln_mip and source macro 3, whose gcells have no capacity,
+the router wrapped those capacities round to 65,534 (43 GRT-0113
+warnings), and its resource table showed more derated than original
+tracks on M2 to M4. That try was stopped. The stage now stops on any
+GRT-0113, and the reserve covers the box less 2 um next to both macros.
