@@ -35,6 +35,8 @@ r13    0489e66     kiln_mip   global route    +20.2      0            +0.55     
 r14    052dd3b     kiln_mip   sign-off        -5.2       -0.005       +4.4       0           0       125.0 x 72.6 um, 80%
 r15    b6df407     kiln_mip   sign-off        -7.7       -0.016       +0.6       0           0       125.0 x 72.6 um, 80%
 r16    d657bec     kiln_mip   sign-off        +11.5      0            +5.1       0           0       125.0 x 72.6 um, 80.3%
+r17    56c2a09     kiln_rmd   placement       -7.5       -0.0075      n/a        n/a         n/a     340.7 x 170.4 um, 55%
+r17    af32091     kiln_rmd   global route    -14.9      -0.030       +9.5       0           n/a     340.7 x 170.4 um, 58%
 =====  ==========  =========  ==============  =========  ===========  =========  ==========  ======  ================
 
 2 Records
@@ -58,3 +60,4 @@ The record of each run is in the file of that name:
 * r14_kiln_mip_signoff.rst
 * r15_kiln_mip_signoff.rst
 * r16_kiln_mip_signoff.rst
+* r17_top_corner.rst

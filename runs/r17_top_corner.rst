@@ -23,7 +23,9 @@ takes any blockage as a hard one, and found the 56 taps and end caps that
 stand inside the box out of their rows. The blockage is now removed once
 global placement is done (commit 56c2a09), and the stage was finished from
 its global-placement database. Setup with ideal clocks: -7.5 ps on one
-kiln_refgen register (TNS -7.5 ps), 55% utilization.
+kiln_refgen register (TNS -7.5 ps), 55% utilization. The layout picture after
+placement is kiln_rmd_place_r17.png, where the thinned box shows at
+kiln_mip's northwest corner.
 
 2 Clock tree
 ============
@@ -57,3 +59,38 @@ the router wrapped those capacities round to 65,534 (43 GRT-0113
 warnings), and its resource table showed more derated than original
 tracks on M2 to M4. That try was stopped. The stage now stops on any
 GRT-0113, and the reserve covers the box less 2 um next to both macros.
+
+Kept in the box less 2 um next to both macros, the reserve left global
+routing in its overflow iterations for 111 minutes without an end (the
+stage's output was held back by the check on GRT-0113, so the overflow
+figures of those iterations were not seen), and that try was stopped too.
+Beside it, the same stage without the reserve, the partial blockage of
+placement alone, routed with no overflow in 51 minutes (29 extra
+iterations) at 18.0% use, 1,088,550 um of wire::
+
+   M2             1052506        373598           35.50%             0 /  0 /  0
+   M3             1979525        650593           32.87%             0 /  0 /  0
+   M4             1520922        251305           16.52%             0 /  0 /  0
+   Total          8473251       1527360           18.03%             0 /  0 /  0
+
+so the reserve was taken out (commit af32091), and that database went on.
+With global-route parasitics, setup read -88.8 ps before repair and
++0.96 ps after it; hold repair then added 1,376 buffers, and the stage
+ended at 58% utilization with these figures:
+
+=====================================  ==================  ==================
+Item                                   Run r09             Run r17
+=====================================  ==================  ==================
+Setup at SS, worst                     -18.6 ps            -14.9 ps
+Setup at SS, TNS                       -51 ps              -30.4 ps
+Hold at FF, worst                      +9.5 ps             +9.5 ps
+Overflow                               0                   0
+Utilization                            58%                 58%
+=====================================  ==================  ==================
+
+The worst ends are u_regs/lambda[3] to kiln_satd's bit_cost registers
+(-14.9 and -7.6 ps) and one register-port crossing under its 1 ns bound,
+request_wdata[17] to access_wdata[17] (-7.6 ps). 17 pins exceed the
+320 ps slew limit in the stage's report (grt_electrical.txt), up to 510 ps
+on u_regs/wire9394/A; 13 of them are inputs of kiln_refgen cells _44739_
+to _44766_. Why the repair at this stage left them was not traced.

@@ -39,8 +39,8 @@ and 30 ps uncertainty, so every figure that involves an SRAM is an estimate.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at SS | slack >= 0 | kiln_mip signed off: +11.5 ps; **top: not routed**, -18.6 ps after global routing | r16 d657bec; r09 3c3d398 |
-| Hold at SS and FF | slack >= 0 | kiln_mip signed off: +5.1 ps (FF); top after global routing: +9.5 ps | r16; r09 |
+| Core clock, setup at SS | slack >= 0 | kiln_mip signed off: +11.5 ps; **top: not routed**, -14.9 ps after global routing | r16 d657bec; r17 af32091 |
+| Hold at SS and FF | slack >= 0 | kiln_mip signed off: +5.1 ps (FF); top after global routing: +9.5 ps | r16; r17 |
 | Throughput, 16x16 sustained | 32 cycles per mode | 32.0 | bench workload, 700926d |
 | Throughput, matrix modes without DC | 32 cycles per mode | 32.0 (3 angular + 4 matrix a block) | bench matrix_order, 700926d |
 | Throughput, one angular and one matrix mode a block | 32 cycles per mode | **43.5, open** | bench matrix_order, 700926d |
