@@ -70,7 +70,8 @@ In a fresh clone of commit 0143e39 it took about 56 minutes, far above the
 20 minutes aimed at, mostly in mutants, synthesis and timing-driven
 placement of the top. The floorplan check of that run failed on a view
 path, which commit f6fb17f fixed, and the run repeated in the same clone
-at commit cecd92f passed.
+at commit cecd92f passed. A fresh clone of commit 4ade558 passed in 80
+minutes, on a machine that was routing the top beside it.
 
 `make signoff` rebuilds both levels to GDS, runs the sign-off command on
 each and then the project's own checks: scan shift through every chain
