@@ -94,3 +94,20 @@ request_wdata[17] to access_wdata[17] (-7.6 ps). 17 pins exceed the
 320 ps slew limit in the stage's report (grt_electrical.txt), up to 510 ps
 on u_regs/wire9394/A; 13 of them are inputs of kiln_refgen cells _44739_
 to _44766_. Why the repair at this stage left them was not traced.
+
+4 Detailed routing
+==================
+
+Detailed routing of that database started at eleven threads (the
+Makefile's command line, with the 24 GB swap file of run r12 made again on
+the new machine). Its first pass counted as run r12's did at the same
+points, more slowly::
+
+   Completing 30% with 12493 violations.  elapsed 00:12:38, 30.6 GB
+   Completing 40% with 12493 violations.  elapsed 00:21:26, 30.8 GB
+   Completing 50% with 12493 violations.  elapsed 00:28:52, 33.1 GB
+
+(run r12: 12,351 at 30% after 5 min 14 s). The first pass had not ended
+when this was written, so whether the corner's violations are gone is not
+yet known; the routing cannot outlive the session, so the next one starts
+it again from the global-route database.
