@@ -93,7 +93,15 @@ The worst ends are u_regs/lambda[3] to kiln_satd's bit_cost registers
 request_wdata[17] to access_wdata[17] (-7.6 ps). 17 pins exceed the
 320 ps slew limit in the stage's report (grt_electrical.txt), up to 510 ps
 on u_regs/wire9394/A; 13 of them are inputs of kiln_refgen cells _44739_
-to _44766_. Why the repair at this stage left them was not traced.
+to _44766_. A short session on the global-route database read their nets:
+the 13 kiln_refgen pins are the loads of one TIELOx1 (u_refgen/_23502_,
+32 loads over 46 x 55 um), which no stage splits (the flow does not call
+repair_tie_fanout), and the three worst are long-wire buffer nets of the
+register port (u_regs/net20512, net20509, net20508), each a BUFx16f
+driving one load across a box 130 to 163 um wide from x = 105 um at
+y = 9 to 36 um, that is, from kiln_mip's west side to its east side, which
+the route must go round. Why the repair at this stage left them was not
+traced.
 
 4 Detailed routing
 ==================
