@@ -115,7 +115,14 @@ points, more slowly::
    Completing 40% with 12493 violations.  elapsed 00:21:26, 30.8 GB
    Completing 50% with 12493 violations.  elapsed 00:28:52, 33.1 GB
 
-(run r12: 12,351 at 30% after 5 min 14 s). The first pass had not ended
-when this was written, so whether the corner's violations are gone is not
-yet known; the routing cannot outlive the session, so the next one starts
-it again from the global-route database.
+   Completing 80% with 32356 violations.  elapsed 01:01:16, 38.7 GB
+   Number of violations = 50535.          elapsed 01:29:15, peak 41.5 GB
+
+(run r12: 12,351 at 30% after 5 min 14 s, and 50,612 after the first pass
+in 37 min 21 s, at 41.2 GB). The first pass thus counts nearly as run
+r12's did, 2.4 times more slowly on this machine, and it gives no report
+of where its violations lie (the router reports every fifth pass). In
+run r12 the corner's share showed only from the later passes, which had
+not run when this was written, so whether the corner's violations are
+gone is not yet known; the routing cannot outlive the session, so the
+next one starts it again from the global-route database.
