@@ -12,12 +12,13 @@ export TMPDIR    ?= /tmp
 
 # One thread count for each stage, so that runs repeat exactly. The
 # top's global routing and final stage take eight, and its detailed
-# routing eleven: its memory, about 38 GB at 80% of the first pass, was
-# the same at four and eight threads, and at four the first pass alone
-# took over an hour (runs r09, r12).
+# routing fourteen: its memory, about 38 GB at 80% of the first pass, was
+# the same at four and eight threads, at four the first pass alone took
+# over an hour (runs r09, r12), and its violation counts were the same at
+# four, eleven and fourteen threads (runs r12, r17, r18).
 NUM_CORES := 4
 OPENROAD  := openroad -exit -no_init -threads $(NUM_CORES)
-threads   = $(if $(filter kiln_rmd,$(1)),$(if $(filter route,$(2)),11,$(if $(filter grt final,$(2)),8,$(NUM_CORES))),$(NUM_CORES))
+threads   = $(if $(filter kiln_rmd,$(1)),$(if $(filter route,$(2)),14,$(if $(filter grt final,$(2)),8,$(NUM_CORES))),$(NUM_CORES))
 
 LEVELS := kiln_mip kiln_rmd
 STAGES := floorplan scan pdn place cts grt route eco
@@ -190,7 +191,7 @@ views_for = build/kiln_mip/views_early
 
 # The final stage starts from the routed database, or from its ECO.
 FINAL_SOURCE_kiln_mip := eco
-FINAL_SOURCE_kiln_rmd := route
+FINAL_SOURCE_kiln_rmd := eco
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 

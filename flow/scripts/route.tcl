@@ -2,20 +2,41 @@
 # route.tcl  Detailed routing
 # ----------------------------------------------------------------
 
+# The top's passes take one to one and a half hours each on the
+# machines of runs r17 and r18, longer than a session leaves, and a run
+# that is stopped keeps nothing. So a run can end after a given number
+# of passes (ROUTE_END_ITER) and write route.odb as it stands, with its
+# violations, and a later run can go on from that database
+# (ROUTE_RESUME=1), where the router keeps the existing wires. Without
+# either, the stage routes the global-route database to the end.
 set design $::env(DESIGN)
-read_db build/$design/grt.odb
+set resume [expr {[info exists ::env(ROUTE_RESUME)] && $::env(ROUTE_RESUME)}]
+if {$resume} {
+    read_db build/$design/route.odb
+} else {
+    read_db build/$design/grt.odb
+}
 source [file join [file dirname [info script]] settings.tcl]
 
 file mkdir $build/reports
 
-# The layers come from set_routing_layers in the settings.
-detailed_route -output_drc $build/reports/route_drc.rpt -drc_report_iter_step 5 \
-    -or_seed 1 -verbose 1
+set route_args [list -output_drc $build/reports/route_drc.rpt -drc_report_iter_step 5 \
+    -or_seed 1 -verbose 1]
+set partial [expr {[info exists ::env(ROUTE_END_ITER)] && $::env(ROUTE_END_ITER) ne ""}]
+if {$partial} {
+    lappend route_args -droute_end_iter $::env(ROUTE_END_ITER)
+}
 
-# Diodes, then another routing pass, while antennas remain
-for {set round 1} {$round <= 3 && [check_antennas] > 0} {incr round} {
-    repair_antennas -ratio_margin 30
-    detailed_route -output_drc $build/reports/route_drc.rpt -or_seed 1 -verbose 1
+# The layers come from set_routing_layers in the settings.
+detailed_route {*}$route_args
+
+# Diodes, then another routing pass, while antennas remain; a run that
+# stops early leaves them to the run that finishes.
+if {!$partial} {
+    for {set round 1} {$round <= 3 && [check_antennas] > 0} {incr round} {
+        repair_antennas -ratio_margin 30
+        detailed_route -output_drc $build/reports/route_drc.rpt -or_seed 1 -verbose 1
+    }
 }
 check_antennas -report_file $build/reports/route_antennas.txt
 
