@@ -3,11 +3,12 @@
 # ----------------------------------------------------------------
 
 # The top's passes take one to one and a half hours each on the
-# machines of runs r17 and r18, longer than a session leaves, and a run
-# that is stopped keeps nothing. So a run can end after a given number
-# of passes (ROUTE_END_ITER) and write route.odb as it stands, with its
-# violations, and a later run can go on from that database
-# (ROUTE_RESUME=1), where the router keeps the existing wires. Without
+# machines of runs r17 and r18, and a run that is stopped keeps nothing.
+# So a run can end early and write route.odb as it stands, with its
+# violations: ROUTE_END_ITER is the router's -droute_end_iter, and at 1
+# it ran two passes, numbers 0 and 1 (run r18). A later run can start
+# from that database (ROUTE_RESUME=1); whether the router then keeps the
+# existing wires, and how long it takes, has not been seen yet. Without
 # either, the stage routes the global-route database to the end.
 set design $::env(DESIGN)
 set resume [expr {[info exists ::env(ROUTE_RESUME)] && $::env(ROUTE_RESUME)}]
