@@ -170,6 +170,18 @@ iterations for 111 minutes without an end, so global routing keeps, as
 everywhere at the top, 25% of M2 and none of M3 to M7, since the band
 overflowed with any reserve there (run r09).
 
+That relief did not cure the corner: after two detailed-routing passes
+4,929 of 14,564 violations lay in the two 10 um squares at x = 100 to
+110 um, y = 70 to 90 um (run r18). The cause is the floorplan. Source
+macro 3 ends at (102.88, 86.35) and kiln_mip starts at (108.0, 72.63),
+so a route from the southwest of the die to the east or northeast passes
+a window 5.1 um wide and 13.7 um tall between their corners, unless it
+goes north through the 12 um channels between the source macros. The
+next floorplan has to widen that window (source macro 3 moved away from
+the corner, since it already stands at the north edge, or kiln_mip moved
+east) and be judged at global routing with the
+kit's reserves on M3 to M7; this is open.
+
 4 Supply
 ========
 

@@ -15,7 +15,8 @@ are the flow's image stage (flow/scripts/image.tcl, 1600 pixels wide),
 reduced with ImageMagick (convert -resize 800x -colors 64). Rows after a
 clock tree are timed with the propagated tree, and the sign-off row with
 sign-off's own extraction. The r08 figures of setup and TNS are sign-off's
-output setup at SS, its DRC count is sign-off's after routing.
+output setup at SS, its DRC count is sign-off's after routing. The r18
+DRC count is the detailed router's own, after its second pass.
 
 =====  ==========  =========  ==============  =========  ===========  =========  ==========  ======  ================
 Run    Commit      Level      Stage reached   WNS (ps)   TNS (ns)     Hold (ps)  Overflow    DRC     Area
@@ -37,6 +38,7 @@ r15    b6df407     kiln_mip   sign-off        -7.7       -0.016       +0.6      
 r16    d657bec     kiln_mip   sign-off        +11.5      0            +5.1       0           0       125.0 x 72.6 um, 80.3%
 r17    56c2a09     kiln_rmd   placement       -7.5       -0.0075      n/a        n/a         n/a     340.7 x 170.4 um, 55%
 r17    af32091     kiln_rmd   global route    -14.9      -0.030       +9.5       0           n/a     340.7 x 170.4 um, 58%
+r18    aca12e7     kiln_rmd   detail route    n/a        n/a          n/a        n/a         14,564  two passes, no database
 =====  ==========  =========  ==============  =========  ===========  =========  ==========  ======  ================
 
 2 Records
@@ -61,3 +63,4 @@ The record of each run is in the file of that name:
 * r15_kiln_mip_signoff.rst
 * r16_kiln_mip_signoff.rst
 * r17_top_corner.rst
+* r18_top_two_passes.rst (with r18_route_drc.txt)

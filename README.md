@@ -17,6 +17,10 @@ output paths to SLVT) ends SIGNOFF PASS with 27 checks passed. The top is
 not: it has been placed, clocked and globally routed again with relief at
 kiln_mip's northwest corner, where its earlier detailed routing stalled
 (run r12), but it has no routed database, GDS or sign-off run yet (run r17).
+Two detailed-routing passes of run r18 left 14,564 violations, a third of
+them still at that corner, which the floorplan pinches to a window 5.1 um
+wide between source macro 3 and kiln_mip; that run's database was lost
+(run record r18).
 
 ## RTL freeze
 
@@ -54,7 +58,8 @@ and 30 ps uncertainty, so every figure that involves an SRAM is an estimate.
 | Coverage | 90% of lines and branches | 99.9% and 99.7% top, 100% and 97.5% kiln_mip | 3383d49; r16 |
 | Routing, DRC, LVS, gate simulation (kiln_mip) | clean | all pass | r16 |
 | kiln_mip sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | r16 d657bec |
-| Top sign-off | SIGNOFF PASS | **not run: no routed database** | r17 |
+| Top routing | clean | **14,564 router violations after two passes, no database kept** | r18 aca12e7 |
+| Top sign-off | SIGNOFF PASS | **not run: no routed database** | r17, r18 |
 
 ## Using the repository
 
@@ -107,7 +112,9 @@ Verilator, Icarus Verilog, OpenSTA and KLayout.
 ## Open items
 
 The open sign-off items stand in signoff/pending. The main ones are the
-top's detailed routing and sign-off, the clock insertion of the top (387 ps
+top's detailed routing and sign-off (its floorplan leaves a window 5.1 um
+wide and 13.7 um tall between source macro 3 and kiln_mip's northwest
+corner for the routes from the southwest of the die, run r18), the clock insertion of the top (387 ps
 of mean register arrival against 350 ps), the rate of blocks with exactly
 two modes (43.5 cycles per mode, design review R15), and the cell count,
 which is 2.4 times the plan. The ECO stage (flow/scripts/eco.tcl) swaps
@@ -118,5 +125,12 @@ database. The units' internal invariants (queue bounds, cost alignment)
 were checked by RTL assertions until the freeze and are now checked only
 through the ports.
 
-The top's detailed routing needs about 41 GB at its peak (run r12); on a
-machine of 47 GB, run it with nothing large beside it, or with swap.
+The top's detailed routing needs about 41 GB at its peak (run r12), and
+47.8 GB in its second pass (run r18); on a machine of 47 GB, run it with
+nothing large beside it, and with swap. Each of its passes takes about an
+hour, so the route stage can stop after a given pass (ROUTE_END_ITER, the
+router's -droute_end_iter) and write its database as it stands, and start
+again from that database (ROUTE_RESUME=1); flow/scripts/route.tcl says
+what has been seen of both. flow/scripts/drc_summary.py counts a router
+report by type, layer and square of the die. Do not edit a script that
+a running stage reads: OpenROAD reads on from the changed file (run r18).
