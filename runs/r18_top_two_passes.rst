@@ -37,10 +37,10 @@ the run was going, and OpenROAD read the rest of the script from the
 changed file at a shifted offset: the error, 'invalid command name
 "antennas"' on line 44, names a word of the new comment line 'while
 antennas remain; a run that ...', read as a command. Only the router's violation report (route_drc.rpt) was
-kept. The stage was started again unchanged at commit c8db9fa, in the
-last two hours of the session; whether it wrote route.odb before the
-session ended is not known at landing. A script that a run reads is not
-to be edited until the run ends.
+kept. The stage was started again unchanged at commit c8db9fa, and
+stopped at 30% of its first pass when the session landed, since it could
+not end before then and no run outlives a session. A script that a run
+reads is not to be edited until the run ends.
 
 3 Where the violations lie
 ==========================
