@@ -180,7 +180,9 @@ goes north through the 12 um channels between the source macros. The
 next floorplan has to widen that window (source macro 3 moved away from
 the corner, since it already stands at the north edge, or kiln_mip moved
 east) and be judged at global routing with the
-kit's reserves on M3 to M7; this is open.
+kit's reserves on M3 to M7; this is open. With kiln_mip at x = 128 um, a
+global route of the placed top with the platform's 25% reserve on M2 to
+M7 left no overflow at the window (run r19, an experiment).
 
 4 Supply
 ========

@@ -3,7 +3,9 @@
 # drc_summary.py  Where the detailed router's violations lie
 # ----------------------------------------------------------------
 """Count the violations of a detailed-routing report (detailed_route
--output_drc) by type, by layer and by square of the die.
+-output_drc), or the overflowed gcells of a global-routing congestion
+report (global_route -congestion_report_file), by type, by layer and by
+square of the die.
 
     python3 flow/scripts/drc_summary.py REPORT [--square UM] [--top N]
 
@@ -20,7 +22,7 @@ import sys
 
 TYPE = re.compile(r"^violation type:\s*(.+?)\s*$")
 SOURCES = re.compile(r"^\s*srcs:")
-CONGESTION = re.compile(r"^\s*congestion information:")
+CONGESTION = re.compile(r"^\s*(congestion information|comment):")
 BOX = re.compile(
     r"^\s*bbox = \(\s*([-\d.]+),\s*([-\d.]+)\s*\) - \(\s*([-\d.]+),\s*([-\d.]+)\s*\) on Layer (\S+)\s*$")
 
