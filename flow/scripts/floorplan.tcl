@@ -57,6 +57,15 @@ source $platform/openRoad/make_tracks.tcl
 # east. A y that is a multiple of 0.048 um puts the pins on M4 tracks,
 # and "north" places a macro flush with the north edge.
 #
+# kiln_mip stood at x = 108 um until run r19. Its northwest corner then
+# left a window 5.1 um wide between itself and source macro 3's
+# southeast corner, which every route from the southwest of the die to
+# the east had to pass, and detailed routing stalled there (runs r12,
+# r18). At x = 148 um the window is 45.1 um wide. The step of 40 um is
+# the bump pitch, so the bumps over kiln_mip keep their places on its
+# M9 straps: an x of 128 um would put VSS bump (131, 6) over kiln_mip
+# where its grid has no strap.
+#
 #   Master             Index  x        y       Orient
 set macro_plan(kiln_rmd) {
     fakeram_256x128    0      12.000   north   MY
@@ -65,7 +74,7 @@ set macro_plan(kiln_rmd) {
     fakeram_256x128    3      86.160   north   R0
     fakeram7_128x64    0      74.000    0.000  MY
     fakeram7_128x64    1      74.000   22.080  MY
-    kiln_mip           0     108.000    0.000  R0
+    kiln_mip           0     148.000    0.000  R0
 }
 # In kiln_mip, macro 2 stands flush with the east edge and faces west,
 # so that all three read ports face the middle, where the 3:1 read mux

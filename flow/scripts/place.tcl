@@ -55,16 +55,22 @@ if {[regexp -line {^\[WARNING STA-\d+\].*(not found|matches nothing)} $sdc_messa
 
 # At the top, 6,744 of the 7,145 violations left after the sixth pass of
 # detailed routing lay in one box, x = 100.0 to 114.8 um and y = 70.5 to
-# 89.6 um, at kiln_mip's northwest corner, where kiln_refgen's logic meets
-# the band north of kiln_mip that every route between the top's halves
-# passes (run r12). A partial blockage a little larger than that box
-# holds its cells to 40% of the area, leaving tracks to the through
-# routes and to the pins of kiln_mip's boundary ports. The legalizer
-# takes any blockage as a hard one and then finds the taps and end caps
-# inside it out of their rows (DPL-0004), so it is removed once global
-# placement has spread the cells.
-set congested_corner {96.0 72.6 122.0 92.0}
+# 89.6 um, at kiln_mip's northwest corner (then at 108.0, 72.63), where
+# kiln_refgen's logic meets the band north of kiln_mip that every route
+# between the top's halves passes (run r12). A partial blockage from
+# 12 um west to 14 um east of that corner and 19.4 um north of it holds
+# its cells to 40% of the area, leaving tracks to the through routes and
+# to the pins of kiln_mip's boundary ports, which stand at 0.15 um pitch
+# there. It follows kiln_mip wherever the floorplan puts it. The
+# legalizer takes any blockage as a hard one and then finds the taps and
+# end caps inside it out of their rows (DPL-0004), so it is removed once
+# global placement has spread the cells.
 if {$design eq "kiln_rmd"} {
+    set mip_box [[$block findInst u_mip] getBBox]
+    set corner_x [expr {double([$mip_box xMin]) / $dbu}]
+    set corner_y [expr {double([$mip_box yMax]) / $dbu}]
+    set congested_corner [list [expr {$corner_x - 12.0}] $corner_y \
+        [expr {$corner_x + 14.0}] [expr {$corner_y + 19.4}]]
     create_blockage -region $congested_corner -max_density 40
 }
 
@@ -223,6 +229,22 @@ estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
+
+# Synthesis leaves one tie cell per unit, and repair_design does not
+# buffer its net: at the top one TIELOx1 drove 192 pins in kiln_srcmem
+# and another 32 in kiln_refgen, whose routed slews reached 379 ps
+# against 320 ps (run r17). Each load gets a tie cell of its own beside
+# it, which the legalization below puts in a row.
+foreach master [lsort -unique [lmap inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    expr {[string match TIE* $name] ? $name : [continue]}
+}]] {
+    set cell [lindex [get_lib_cells $master] 0]
+    set port [lindex [lmap pin [get_lib_pins -of_objects $cell] {
+        expr {[get_property $pin direction] eq "output" ? [get_name $pin] : [continue]}
+    }] 0]
+    repair_tie_fanout -separation 0 [get_name [get_property $cell library]]/$master/$port
+}
 
 # Timing repair works on the worst functional paths only. The full
 # repair comes after the clock tree, where its skew is known.
