@@ -81,13 +81,13 @@ Ingest             0 to 12      0 to 170.4          Sample stream pins, input re
                                                     neighbor write control, command queue
 Source memories    12 to 103    86.4 to 170.4       S0 to S3 and channels A and B
 Neighbor memories  74 to 91     0 to 43.2           N0 and N1, stacked
-Neighbor channel   91 to 108    0 to 44             Neighbor read logic
+Neighbor channel   91 to 148    0 to 44             Neighbor read logic
 Register port      12 to 74     0 to 86             kiln_regs, register port, isolation and scan pins
-Reference, array   103 to 250   72.6 to 170.4       kiln_refgen, kiln_coef, kiln_array, kiln_sched,
+Reference, array   103 to 273   72.6 to 170.4       kiln_refgen, kiln_coef, kiln_array, kiln_sched,
                                                     the clamps along kiln_mip's north edge
-kiln_mip           108 to 233   0 to 72.6           Three weight macros on its south edge,
+kiln_mip           148 to 273   0 to 72.6           Three weight macros on its south edge,
                                                     boundary and upsampling logic
-SATD and output    250 to 341   0 to 170.4          kiln_satd, kiln_sorter, kiln_candout,
+SATD and output    273 to 341   0 to 170.4          kiln_satd, kiln_sorter, kiln_candout,
                                                     candidate stream pins
 =================  ===========  ==================  ==================================================
 
@@ -239,10 +239,15 @@ above kiln_mip, so that band is fed from directly above. Each bump is a set
 of feed points on the wide M9 straps under its pad.
 
 The outline that synthesis gave (340.7 x 170.4 um, run r06) holds five rows
-and nine columns, 45 bumps. The six over kiln_mip are unchanged, and the
-other 39 carry VDD (20) and VSS (19). The feed points are generated for the
-outline in use (scripts/bumps.py), and the loads per bump below, which are
-for the first outline, fall accordingly.
+and nine columns, 45 bumps. Six lie over kiln_mip, and the other 39 carry
+VDD (20) and VSS (19). The feed points are generated for the outline in use
+(scripts/bumps.py), and the loads per bump below, which are for the first
+outline, fall accordingly. Since kiln_mip moved to x = 148 um (section 3.4)
+the six over it are those at x = 171, 211 and 251 um, y = 6 and 46 um. The
+move is one bump pitch, so each of them stands on a strap of kiln_mip's own
+M8 and M9 grid, as at x = 108 um. The generator stops on a bump whose M9
+strap would cross kiln_mip's edge or lie where that grid has none; at
+x = 128 um bump (131, 6) did so.
 
 The load on each bump at the typical corner (0.70 V) follows from the peak
 power, as listed below. The VSS bumps carry the current of both supplies.
@@ -292,7 +297,7 @@ clk enters at the southwest corner. The tree builder takes it from there
 along a trunk of repeaters to the middle of the core and then as a balanced
 tree, one of the top's registers and one of kiln_mip's. The tree is built
 of SLVT buffers, which take about a quarter off each stage at SS. kiln_mip's
-clock pin is on its west edge (x = 108 um), beside the trunk, and is left out
+clock pin is on its west edge (x = 148 um), beside the trunk, and is left out
 of the top's tree build. After the tree is built it is driven by a buffer of
 its own from the tree net whose arrival, plus kiln_mip's own mean insertion
 (written with its views), comes closest to the mean arrival at the top's

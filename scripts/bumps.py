@@ -17,6 +17,7 @@ pitch = 40.0
 first_x = 11.0
 first_y = 6.0
 strap_offset = 4.0
+strap_half_width = 0.8
 
 rows = [first_y + pitch * j for j in range(int((args.height - first_y - strap_offset) // pitch) + 1)]
 columns = [first_x + pitch * k for k in range(int((args.width - first_x - strap_offset) // pitch) + 1)]
@@ -25,9 +26,19 @@ sources = {"VDD": [], "VDD_MIP": [], "VSS": []}
 for j, y in enumerate(rows):
     for k, x in enumerate(columns):
         power = (j + k) % 2 == 0
-        over_mip = args.mip[0] <= x <= args.mip[2] and args.mip[1] <= y <= args.mip[3]
-        net = ("VDD_MIP" if over_mip else "VDD") if power else "VSS"
         strap_x = x - strap_offset if power else x + strap_offset
+        # The M9 strap decides the net: over kiln_mip the grid is its own
+        # and carries VDD_MIP. That grid lays its straps in pairs, VDD_MIP
+        # and then VSS 8 um east, from the first pair that lies wholly on
+        # kiln_mip, so a strap across its edge, or a VSS strap whose
+        # VDD_MIP partner is off kiln_mip, is not there to be fed.
+        on_mip = [args.mip[0] <= sx - strap_half_width and sx + strap_half_width <= args.mip[2]
+                  and args.mip[1] <= y <= args.mip[3] for sx in (strap_x, strap_x - 2 * strap_offset)]
+        near_edge = any(abs(strap_x - edge) < strap_half_width for edge in (args.mip[0], args.mip[2]))
+        if args.mip[1] <= y <= args.mip[3] and (near_edge or (not power and on_mip[0] and not on_mip[1])):
+            raise SystemExit(f"bumps: bump ({x:g}, {y:g}) feeds x = {strap_x:g} on M9, "
+                             f"where kiln_mip's grid at x = {args.mip[0]:g} to {args.mip[2]:g} has no strap")
+        net = ("VDD_MIP" if on_mip[0] else "VDD") if power else "VSS"
         points = ", ".join(f'["M9", {strap_x:6.1f}, {y + dy:6.1f}]' for dy in (-strap_offset, 0.0, strap_offset))
         sources[net].append(f"  {points},   # bump {x:g}, {y:g}")
 
