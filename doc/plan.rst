@@ -176,13 +176,19 @@ That relief did not cure the corner: after two detailed-routing passes
 macro 3 ends at (102.88, 86.35) and kiln_mip starts at (108.0, 72.63),
 so a route from the southwest of the die to the east or northeast passes
 a window 5.1 um wide and 13.7 um tall between their corners, unless it
-goes north through the 12 um channels between the source macros. The
-next floorplan has to widen that window (source macro 3 moved away from
-the corner, since it already stands at the north edge, or kiln_mip moved
-east) and be judged at global routing with the
-kit's reserves on M3 to M7; this is open. With kiln_mip at x = 128 um, a
-global route of the placed top with the platform's 25% reserve on M2 to
-M7 left no overflow at the window (run r19, an experiment).
+goes north through the 12 um channels between the source macros.
+
+The floorplan therefore moves kiln_mip east. With kiln_mip at x = 128 um
+a global route of the placed top with the platform's 25% reserve on M2 to
+M7 left no overflow at the window (run r19, an experiment), but there
+the VSS bump at (131, 6) would stand where kiln_mip's grid has no M9
+strap (section 4.3). kiln_mip stands at x = 148 um, one bump pitch
+east of its first place, so that its bumps keep their straps, and the
+window at its northwest corner is 45.1 um wide. The relief box follows
+kiln_mip's corner (x - 12 to x + 14 um, from its top edge 19.4 um north).
+The two register-port nets that run r19's global route left across
+kiln_mip were nets of long-wire buffers that placement put on either
+side of it; run r20 reads whether global routing detours them.
 
 4 Supply
 ========

@@ -112,11 +112,11 @@ Verilator, Icarus Verilog, OpenSTA and KLayout.
 ## Open items
 
 The open sign-off items stand in signoff/pending. The main ones are the
-top's detailed routing and sign-off (its floorplan leaves a window 5.1 um
-wide and 13.7 um tall between source macro 3 and kiln_mip's northwest
-corner for the routes from the southwest of the die, run r18; with
-kiln_mip moved east to x = 128 um a global route of the placed top left no
-overflow there, run r19, an experiment not yet in the flow), the clock insertion of the top (387 ps
+top's detailed routing and sign-off (the floorplan of runs r12 to r18
+left a window 5.1 um wide and 13.7 um tall between source macro 3 and
+kiln_mip's northwest corner for the routes from the southwest of the die,
+run r18; kiln_mip now stands at x = 148 um, which widens it to 45.1 um,
+commit 1463859, and run r20 takes that floorplan through the flow), the clock insertion of the top (387 ps
 of mean register arrival against 350 ps), the rate of blocks with exactly
 two modes (43.5 cycles per mode, design review R15), and the cell count,
 which is 2.4 times the plan. The ECO stage (flow/scripts/eco.tcl) swaps
