@@ -17,22 +17,20 @@ read_sdc $sdc_file
 
 # M2 carries the cell pins' access, so it keeps more of its tracks free.
 # In kiln_mip the kit's 25% on the layers above left a few gcells one
-# track short in the logic band over the weight macros. The top is used
-# to 18% overall, but every route between its west and east halves south
-# of y = 86 um passes the band north of kiln_mip, which overflowed with
-# any reserve on M3 to M7.
+# track short in the logic band over the weight macros.
 #
-# At the top's northwest corner of kiln_mip, where detailed routing left
-# nearly all its violations (run r12), placement's partial blockage
-# thins the cells instead. Half the tracks of M2 to M4 kept there as
-# well left global routing in its overflow iterations for 111 minutes
-# without an end, where the blockage alone routed with no overflow in
-# 51 minutes (run r17). A region over a blocked gcell also wraps its
-# capacity of 0 round to 65,534 (GRT-0113), so such a warning stops the
-# stage.
+# The top keeps the kit's 25% on M2 to M7. With kiln_mip at x = 108 um
+# every route between the top's west and east halves south of y = 86 um
+# passed a window 5.1 um wide at kiln_mip's northwest corner, which
+# overflowed with any reserve on M3 to M7 (runs r09, r17) and where
+# detailed routing stalled (runs r12, r18). With kiln_mip at x = 148 um
+# the placed top routed globally with that reserve and no overflow
+# (run r20, 30 iterations). The partial blockage of placement still
+# thins the cells at kiln_mip's northwest corner. A region over a
+# blocked gcell wraps its capacity of 0 round to 65,534 (GRT-0113), so
+# such a warning stops the stage.
 if {$design eq "kiln_rmd"} {
-    set_global_routing_layer_adjustment M2 0.25
-    set_global_routing_layer_adjustment M3-M7 0.0
+    set_global_routing_layer_adjustment M2-M7 0.25
 } else {
     set_global_routing_layer_adjustment M2 0.50
     set_global_routing_layer_adjustment M3-M7 0.15
