@@ -69,9 +69,14 @@ if {$design eq "kiln_mip"} {
 repair_timing -setup -setup_margin $grt_setup_margin -skip_last_gasp
 
 # Crossings come off reg_clk's hold chains before hold repair, which
-# then mends any register path that the move shortens.
+# then mends any register path that the move shortens. A crossing whose
+# slack was above 0 here but went through a chain that hold repair then
+# lengthened missed its 1 ns bound by up to 22.7 ps (eight request_wdata
+# to access_wdata crossings, run r20), so every crossing within 100 ps
+# of its bound moves, before hold repair and again after it.
+set crossing_slack 100.0
 global_route -start_incremental
-move_crossings_off_hold_chains 0
+move_crossings_off_hold_chains $crossing_slack
 
 set ::env(SCAN_ENABLE_FREE) 1
 read_sdc $sdc_file
@@ -83,6 +88,17 @@ repair_timing -hold -hold_margin $hold_margin -setup_margin $grt_setup_margin -s
 set_dont_use [get_lib_cells HB*]
 unset ::env(SCAN_ENABLE_FREE)
 read_sdc $sdc_file
+
+if {[llength [move_crossings_off_hold_chains $crossing_slack]] > 0} {
+    set ::env(SCAN_ENABLE_FREE) 1
+    read_sdc $sdc_file
+    estimate_parasitics -global_routing
+    unset_dont_use [get_lib_cells HB*]
+    repair_timing -hold -hold_margin $hold_margin -setup_margin $grt_setup_margin -skip_last_gasp
+    set_dont_use [get_lib_cells HB*]
+    unset ::env(SCAN_ENABLE_FREE)
+    read_sdc $sdc_file
+}
 
 detailed_placement -max_displacement {1200 150}
 global_route -end_incremental -congestion_report_file $build/reports/grt_congestion_repair.rpt
