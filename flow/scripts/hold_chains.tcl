@@ -21,8 +21,9 @@ proc move_crossings_off_hold_chains {slack_max} {
         }
         set iterms {}
         foreach point [get_property $path_end points] {
+            # A point without a pin (NULL) stands for a clock source.
             set pin [get_property $point pin]
-            if {[get_property $pin is_port]} {
+            if {$pin eq "NULL" || [get_property $pin is_port]} {
                 lappend iterms NULL
             } else {
                 lappend iterms [sta::sta_to_db_pin $pin]
