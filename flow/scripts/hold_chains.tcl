@@ -15,15 +15,18 @@ proc move_crossings_off_hold_chains {slack_max} {
     set moved_nets [dict create]
     foreach path_end [find_timing_paths -path_delay max -slack_max $slack_max \
                           -group_path_count 1000 -endpoint_path_count 1] {
-        if {[get_full_name [get_property $path_end startpoint_clock]]
-            eq [get_full_name [get_property $path_end endpoint_clock]]} {
+        # A path from an input without a clock (pwr_mip_iso_n, which a
+        # maximum delay bounds) has no start clock and is no crossing.
+        set start_clock [get_property $path_end startpoint_clock]
+        set end_clock   [get_property $path_end endpoint_clock]
+        if {$start_clock eq "NULL" || $end_clock eq "NULL"
+            || [get_full_name $start_clock] eq [get_full_name $end_clock]} {
             continue
         }
         set iterms {}
         foreach point [get_property $path_end points] {
-            # A point without a pin (NULL) stands for a clock source.
             set pin [get_property $point pin]
-            if {$pin eq "NULL" || [get_property $pin is_port]} {
+            if {[get_property $pin is_port]} {
                 lappend iterms NULL
             } else {
                 lappend iterms [sta::sta_to_db_pin $pin]
