@@ -40,6 +40,8 @@ r17    56c2a09     kiln_rmd   placement       -7.5       -0.0075      n/a       
 r17    af32091     kiln_rmd   global route    -14.9      -0.030       +9.5       0           n/a     340.7 x 170.4 um, 58%
 r18    aca12e7     kiln_rmd   detail route    n/a        n/a          n/a        n/a         14,564  two passes, no database
 r19    e69185b+    kiln_rmd   placement       +6.0       0            n/a        438         n/a     kiln_mip at x = 128 um, 54%
+r20    d289a39     kiln_rmd   placement       +3.72      0            n/a        n/a         n/a     kiln_mip at x = 148 um, 54%
+r20    5782527     kiln_rmd   global route    +2.38      0            +10.01     0           n/a     340.7 x 170.4 um, 58%
 =====  ==========  =========  ==============  =========  ===========  =========  ==========  ======  ================
 
 2 Records
@@ -66,3 +68,4 @@ The record of each run is in the file of that name:
 * r17_top_corner.rst
 * r18_top_two_passes.rst (with r18_route_drc.txt)
 * r19_top_window.rst (an experiment: e69185b with two lines changed, overflow from a global route of the placed database)
+* r20_top_window_open.rst

@@ -1,0 +1,101 @@
+=========================================================
+r20  Top with kiln_mip at x = 148 um, through global routing
+=========================================================
+
+Both levels were built again from synthesis on a new machine, by make,
+from commit d289a39 (kiln_mip at x = 148 um, commit 1463859), at the
+Makefile's thread counts: four for every stage of kiln_mip and for the
+top's placement and clock tree, eight for the top's global routing.
+Synthesis gave the netlists of the RTL freeze again: 103,749 cells at the
+top and the same outline, 340.74 x 170.37 um.
+
+1 Placement
+===========
+
+Setup with ideal clocks +3.72 ps, TNS 0, 54% utilization (31,457 um2 of
+cells, taps and macros). The relief box follows kiln_mip's northwest
+corner, x = 136.0 to 162.0 um, y = 72.63 to 92.03 um; its cells cover
+18.6% of its 504.4 um2 after legalization and repair. The repair gave
+every tie-cell load a tie cell of its own (269 inserted). The layout
+picture is kiln_rmd_place_r20.png.
+
+The placed database was routed globally twice outside the flow, by a
+script kept outside the repository, at two threads, as in run r19:
+
+===========================================  ========  =====================
+Reserve, congestion iterations               Overflow  Wire length
+===========================================  ========  =====================
+25% on M2 to M7, 10 iterations               219       955,522 um
+25% on M2, none on M3 to M7, 30 iterations   0         947,654 um
+25% on M2 to M7, 30 iterations               0         953,056 um
+===========================================  ========  =====================
+
+All 219 overflowed gcells of the first belonged to one net,
+u_sched/net8100, on a row at y = 44 um straight across kiln_mip. It is a
+net of placement's long-wire buffering: a scheduler register at
+(66, 32) um drives, through two BUFx3 and two BUFx16f cells, one INVx1 at
+(291.9, 33.3) um east of kiln_mip, and the last BUFx16f was legalized at
+(145.4, 33.3) um, west of kiln_mip's edge at 148 um. With 30 iterations
+the router took it round kiln_mip. The 25% reserve on M2 to M7 also
+routed with no overflow, so the top's global-routing stage now keeps the
+kit's 25% on M2 to M7 (commit eae11a1), where since run r09 it kept none
+on M3 to M7 because the window at x = 108 um overflowed with any.
+
+2 Clock tree
+============
+
+The balancing target was 390.2 ps over 916 gated registers; 1,030
+ungated leaves got one more buffer, and the mean arrival at the top's
+clk registers was 386.0 ps at SS with placement parasitics, against
+350 ps (387.3 ps in run r17). kiln_mip's pin hangs on clknet_1_0_1_clk
+(target 195.2 ps). Setup after the tree's repair +1.32 ps; hold repair
+put in 9,894 buffers and stopped at -234.3 ps on the register port's
+scan paths on reg_clk, whose 300 ps of hold uncertainty the repair does
+not reach, as in runs r09 and r17.
+
+3 Global routing
+================
+
+The first run of the stage was started with the stage's old layer
+reserve: the clock tree ended while the new reserve was being committed,
+so make started global routing from the old script. It routed with no
+overflow in 4 min 12 s and was stopped, since the script had changed
+under it (run r18 showed what a running stage reads from a changed
+script).
+
+The second run, with the kit's 25% on M2 to M7, routed with no overflow
+in 4 min 42 s (21.85% of the tracks used). Setup read -38.97 ps before
+repair and +7.0 ps after it, but hold repair then put 549 buffers in and
+the stage ended at -22.75 ps (TNS -0.090 ns): eight reg_clk to clk
+crossings, request_wdata to access_wdata in the register port, each
+through seven HB4xp67 cells (about 830 ps at SS) against its 1 ns bound.
+The move of crossings off hold chains (flow/scripts/hold_chains.tcl)
+had run before hold repair with a bound of 0 ps and found nothing to
+move; the crossings were at +7 ps or more then. The stage now moves every
+crossing within 100 ps of its bound, before hold repair and again after
+it, with another hold repair when anything moved (commit 98f065b).
+
+The third run stopped in the move with STA-2204. A guard on path points
+without a pin (commit 7a5ac4b) did not help: the fourth run stopped in
+the same place. A traced copy of the stage up to the move, kept outside
+the repository, showed the cause: a path from pwr_mip_iso_n, which a
+maximum delay bounds and no clock launches, has no start clock. Such
+paths are now passed over and the guard is taken back (commit 5782527).
+
+The fifth run, at commit 5782527, ended as follows. The move found
+nothing before hold repair and moved 37 crossing pins after it, and the
+second hold repair put 10 more buffers in.
+
+=====================================  ==================
+Item                                   Fifth run
+=====================================  ==================
+Overflow                               0
+Tracks used (M2 to M7, 25% reserve)    21.85%
+Wire length                            1,010,587 um
+Setup at SS, global-route parasitics   +2.38 ps
+TNS                                    0
+Hold at FF                             +10.01 ps
+Hold buffers (tree, then routing)      9,894, then 559
+Utilization                            58% (33,414 um2)
+Run time                               25 min (global route 3 min 23 s)
+=====================================  ==================
