@@ -64,7 +64,13 @@ source $platform/openRoad/make_tracks.tcl
 # r18). At x = 148 um the window is 45.1 um wide. The step of 40 um is
 # the bump pitch, so the bumps over kiln_mip keep their places on its
 # M9 straps: an x of 128 um would put VSS bump (131, 6) over kiln_mip
-# where its grid has no strap.
+# where its grid has no strap. kiln_mip's signal pins are on its own M5
+# tracks (0.048 um pitch) and M4 tracks, so its x is a multiple of
+# 0.24 um, which puts them on the top's M5 tracks and its M8 straps on
+# the top's M8 and M9 pitch: at 148.000 um the router found no access
+# point on them (DRT-0073, run r20), and 148.080 um is the nearest
+# multiple east. The M9 straps over it stand at x = 7 + 20k um either
+# way, so the bumps keep theirs.
 #
 #   Master             Index  x        y       Orient
 set macro_plan(kiln_rmd) {
@@ -74,7 +80,7 @@ set macro_plan(kiln_rmd) {
     fakeram_256x128    3      86.160   north   R0
     fakeram7_128x64    0      74.000    0.000  MY
     fakeram7_128x64    1      74.000   22.080  MY
-    kiln_mip           0     148.000    0.000  R0
+    kiln_mip           0     148.080    0.000  R0
 }
 # In kiln_mip, macro 2 stands flush with the east edge and faces west,
 # so that all three read ports face the middle, where the 3:1 read mux
