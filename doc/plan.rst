@@ -182,9 +182,13 @@ The floorplan therefore moves kiln_mip east. With kiln_mip at x = 128 um
 a global route of the placed top with the platform's 25% reserve on M2 to
 M7 left no overflow at the window (run r19, an experiment), but there
 the VSS bump at (131, 6) would stand where kiln_mip's grid has no M9
-strap (section 4.3). kiln_mip stands at x = 148 um, one bump pitch
+strap (section 4.3). kiln_mip stands at x = 148.08 um, one bump pitch
 east of its first place, so that its bumps keep their straps, and the
-window at its northwest corner is 45.1 um wide. The relief box follows
+window at its northwest corner is 45.2 um wide. The 0.08 um over the
+pitch put its x on a multiple of 0.24 um, so that its M5 signal pins lie
+on the top's M5 tracks; at 148.000 um detailed routing found no access
+point on them (run r20), and the floorplan check now tests every macro
+signal pin against the tracks of its layer. The relief box follows
 kiln_mip's corner (x - 12 to x + 14 um, from its top edge 19.4 um north).
 The two register-port nets that run r19's global route left across
 kiln_mip were nets of long-wire buffers that placement put on either

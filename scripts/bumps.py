@@ -8,7 +8,7 @@ import argparse
 parser = argparse.ArgumentParser()
 parser.add_argument("width", type=float)
 parser.add_argument("height", type=float)
-parser.add_argument("--mip", type=float, nargs=4, default=[148.0, 0.0, 272.956, 72.63],
+parser.add_argument("--mip", type=float, nargs=4, default=[148.08, 0.0, 273.036, 72.63],
                     metavar=("X0", "Y0", "X1", "Y1"))
 args = parser.parse_args()
 

@@ -118,6 +118,60 @@ foreach inst $macros {
     }
 }
 
+# Every signal pin of a macro lies on a track of its layer, in the
+# layer's direction, or the router finds no access point on it
+# (DRT-0073 on kiln_mip's M5 pins at x = 148.000 um, run r20).
+proc track_set {layer} {
+    set grid [[ord::get_db_block] findTrackGrid $layer]
+    if {$grid eq "NULL"} {
+        return {}
+    }
+    set tracks [dict create]
+    set coordinates [expr {[$layer getDirection] eq "VERTICAL" ? [$grid getGridX] : [$grid getGridY]}]
+    foreach coordinate $coordinates {
+        dict set tracks $coordinate 1
+    }
+    return $tracks
+}
+
+set track_sets [dict create]
+foreach inst $macros {
+    set box [$inst getBBox]
+    set off_track {}
+    set pins 0
+    foreach mterm [[$inst getMaster] getMTerms] {
+        if {[$mterm getSigType] in {POWER GROUND}} {
+            continue
+        }
+        foreach mpin [$mterm getMPins] {
+            foreach shape [$mpin getGeometry] {
+                set layer [$shape getTechLayer]
+                if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} {
+                    continue
+                }
+                if {![dict exists $track_sets [$layer getName]]} {
+                    dict set track_sets [$layer getName] [track_set $layer]
+                }
+                set tracks [dict get $track_sets [$layer getName]]
+                set x2 [expr {[$shape xMin] + [$shape xMax]}]
+                if {[$inst getOrient] eq "MY"} {
+                    set x2 [expr {2 * [$box xMax] - $x2}]
+                } else {
+                    set x2 [expr {2 * [$box xMin] + $x2}]
+                }
+                set y2 [expr {2 * [$box yMin] + [$shape yMin] + [$shape yMax]}]
+                set centre [expr {[$layer getDirection] eq "VERTICAL" ? $x2 : $y2}]
+                incr pins
+                if {$centre % 2 != 0 || ![dict exists $tracks [expr {$centre / 2}]]} {
+                    lappend off_track "[$mterm getName] ([$layer getName])"
+                }
+            }
+        }
+    }
+    check {$pins > 0 && [llength $off_track] == 0} \
+        "[$inst getName] signal pins on tracks ([llength $off_track] of $pins off: [join [lrange $off_track 0 2] {, }])"
+}
+
 # ----------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------
