@@ -99,3 +99,41 @@ Hold buffers (tree, then routing)      9,894, then 559
 Utilization                            58% (33,414 um2)
 Run time                               25 min (global route 3 min 23 s)
 =====================================  ==================
+
+4 kiln_mip again
+================
+
+kiln_mip was built again from synthesis on this machine by make at four
+threads: floorplan to clock tree at commit d289a39, global routing,
+detailed routing, ECO and final stage from the databases that followed
+(the global-routing stage read the script of commit d289a39, and the
+ECO stage that of commit 5782527; the later changes to the shared
+scripts touch only the top's branches). The one difference from run r16
+in its scripts is the tie repair of placement, which left one unconnected
+tie cell out. Its figures came out near those of run r16:
+
+=====================================  ==================  ==================
+Item                                   Run r16             Run r20
+=====================================  ==================  ==================
+Global routing: setup, hold            +33.8 ps, +2.25 ps  +33.81 ps, +2.25 ps
+Detailed routing: passes, run time     9, 2 h 35 min       10, 2 h 53 min
+Violations after each pass             7,311 1,922 ...     7,395 1,911 1,610
+                                                           195 81 21 16 13 13 0
+ECO: cells swapped to SLVT             35                  55
+Sign-off: output setup at SS           +11.5 ps            +18.4 ps
+Sign-off: hold at FF                   +5.1 ps             +3.7 ps
+Sign-off: IR drop VDD_MIP, VSS         0.27%, 0.30%        0.27%, 0.30%
+Sign-off: clock slew at TT             42.4 ps             42.7 ps
+Sign-off: verdict                      SIGNOFF PASS, 27    SIGNOFF PASS, 27
+=====================================  ==================  ==================
+
+The sign-off command ran with --record (about 10 minutes); runs/signoff.csv
+holds its figures. Setup and hold figures that involve a weight macro
+rest on its typical-only model and are estimates. The layout picture
+is kiln_mip_final_r20.png.
+
+By content stamps the Makefile now holds kiln_mip's databases from global
+routing on as out of date, because grt.tcl, floorplan.tcl and
+hold_chains.tcl, which both levels read, changed in the top's branches
+after kiln_mip passed those stages; its views and GDS were made with make's
+-o on its final database, and make signoff would route kiln_mip again.

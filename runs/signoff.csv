@@ -7,15 +7,15 @@ kiln_mip,bench_cycles_per_mode_pairs,43.5
 kiln_mip,bench_cycles_per_mode_peak,2
 kiln_mip,bench_peak_end_ns,119766
 kiln_mip,bench_peak_start_ns,117654
-kiln_mip,cell_area_um2,2512.02
+kiln_mip,cell_area_um2,2511.97
 kiln_mip,core_area_um2,8976.94
 kiln_mip,die_area_um2,9075.55
 kiln_mip,excepted_endpoints,0
 kiln_mip,exceptions,2
-kiln_mip,hold_slack_ns,0.00509
+kiln_mip,hold_slack_ns,0.003744
 kiln_mip,period_ns,1
-kiln_mip,power_mw,24.7728
-kiln_mip,setup_slack_ns,0.011496
+kiln_mip,power_mw,24.7846
+kiln_mip,setup_slack_ns,0.018353
 kiln_mip,synth_cells,12508
 kiln_mip,timed_endpoints,15202
-kiln_mip,wire_length_um,181404
+kiln_mip,wire_length_um,181381
