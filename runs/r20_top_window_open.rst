@@ -132,8 +132,8 @@ holds its figures. Setup and hold figures that involve a weight macro
 rest on its typical-only model and are estimates. The layout picture
 is kiln_mip_final_r20.png.
 
-By content stamps the Makefile now holds kiln_mip's databases from global
-routing on as out of date, because grt.tcl, floorplan.tcl and
+By content stamps the Makefile now holds every kiln_mip database from
+its floorplan on as out of date, because grt.tcl, floorplan.tcl and
 hold_chains.tcl, which both levels read, changed in the top's branches
 after kiln_mip passed those stages; its views and GDS were made with make's
 -o on its final database, and make signoff would route kiln_mip again.
