@@ -137,3 +137,39 @@ its floorplan on as out of date, because grt.tcl, floorplan.tcl and
 hold_chains.tcl, which both levels read, changed in the top's branches
 after kiln_mip passed those stages; its views and GDS were made with make's
 -o on its final database, and make signoff would route kiln_mip again.
+
+5 No access to kiln_mip's pins, and the top again at 148.08 um
+=============================================================
+
+The top's detailed routing, started from the database of section 3 with
+ROUTE_END_ITER=1, stopped in pin access after four minutes with
+DRT-0073, no access point for u_mip/bd_data[0]. kiln_mip's 896 signal
+pins on its north edge are on M5, on its own M5 tracks (0.048 um pitch
+from an offset of 0.012 um); at x = 108 um they fell on the top's M5
+tracks, at x = 148.000 um 0.016 um off them. The floorplan now puts
+kiln_mip at x = 148.080 um, a multiple of 0.24 um, which keeps its M5 pins
+on the top's M5 tracks and its M8 straps on the M8 and M9 pitch; the M9
+straps over kiln_mip stand at x = 7 + 20k um either way, so the bump
+feed points did not change (commit 923478a). The floorplan check now
+tests every macro signal pin against the tracks of its layer: on a copy
+of the floorplan with kiln_mip at 148.000 um it failed with 896 of 903
+pins off, and it passes on the new floorplan and on kiln_mip's weight
+macros (commit fd5bd81).
+
+The top was built again from its floorplan at commit 923478a:
+
+=====================================  ==================  ==================
+Item                                   kiln_mip at 148.000  kiln_mip at 148.080
+=====================================  ==================  ==================
+Placement: setup, TNS                  +3.72 ps, 0         +3.23 ps, 0
+Placement: utilization                 54%, 31,457 um2     54%, 31,463 um2
+Relief box: cells after repair         18.6%               18.3%
+Clock tree: balancing target           390.2 ps            393.5 ps
+Clock tree: ungated leaves delayed     1,030               1,024
+Clock tree: mean clk register arrival  386.0 ps            388.2 ps
+Clock tree: hold buffers               9,894               9,807
+Clock tree: setup, hold after repair   +1.32, -234.30 ps   +1.28, -233.71 ps
+=====================================  ==================  ==================
+
+The hold figure after the tree is that of the register port's scan paths
+on reg_clk, as in section 2.
