@@ -173,3 +173,14 @@ Clock tree: setup, hold after repair   +1.32, -234.30 ps   +1.28, -233.71 ps
 
 The hold figure after the tree is that of the register port's scan paths
 on reg_clk, as in section 2.
+
+Global routing at 148.080 um (commit 923478a, 8 threads) routed with no
+overflow in 3 min 57 s, 21.89% of the tracks used, 1,011,421 um of wire.
+Setup read -30.18 ps before repair. The move took 37 crossing pins off
+their hold chains after the first hold repair (979 buffers), and the
+second hold repair put 143 more in. The stage ended at 58% utilization
+(33,434 um2) with setup -5.06 ps and TNS -0.018 ns at SS on nine clk
+paths from u_array's queue_read registers into u_sched's drain_beat
+registers (23 cells, most of them RVT, 397.7 ps launch and 326.5 ps
+capture clock arrival), and hold +9.71 ps at FF. These are left to the
+ECO stage's SLVT swaps on the routed database.
