@@ -41,7 +41,10 @@ r17    af32091     kiln_rmd   global route    -14.9      -0.030       +9.5      
 r18    aca12e7     kiln_rmd   detail route    n/a        n/a          n/a        n/a         14,564  two passes, no database
 r19    e69185b+    kiln_rmd   placement       +6.0       0            n/a        438         n/a     kiln_mip at x = 128 um, 54%
 r20    d289a39     kiln_rmd   placement       +3.72      0            n/a        n/a         n/a     kiln_mip at x = 148 um, 54%
-r20    5782527     kiln_rmd   global route    +2.38      0            +10.01     0           n/a     340.7 x 170.4 um, 58%
+r20    5782527     kiln_rmd   global route    +2.38      0            +10.01     0           n/a     kiln_mip at x = 148.000 um, 58%
+r20    d289a39     kiln_mip   sign-off        +18.4      0            +3.7       0           0       125.0 x 72.6 um, 80.3%
+r20    923478a     kiln_rmd   placement       +3.23      0            n/a        n/a         n/a     kiln_mip at x = 148.08 um, 54%
+r20    923478a     kiln_rmd   global route    -5.06      -0.018       +9.71      0           n/a     340.7 x 170.4 um, 58%
 =====  ==========  =========  ==============  =========  ===========  =========  ==========  ======  ================
 
 2 Records

@@ -184,3 +184,35 @@ paths from u_array's queue_read registers into u_sched's drain_beat
 registers (23 cells, most of them RVT, 397.7 ps launch and 326.5 ps
 capture clock arrival), and hold +9.71 ps at FF. These are left to the
 ECO stage's SLVT swaps on the routed database.
+
+6 Detailed routing, first pass
+==============================
+
+The route stage ran from that database with ROUTE_END_ITER=0 and
+fourteen threads, so that it would end inside the session: one pass,
+after which it wrote route.odb with its violations. Pin access found a
+point on every kiln_mip pin. The pass took 50 min 16 s with a peak of
+41.8 GB; the log counts 37,754 violations after it, against 50,535 after
+the same pass in runs r12, r17 and r18. The router's report, written
+before its last count, holds 32,458; flow/scripts/drc_summary.py counts
+it by type, layer and square (excerpt r20_route_drc.txt)::
+
+   layers: M2 20,977  M3 7,694  M4 2,068  M5 566 ...
+   10 um squares: (30, 0) 490  (90, 60) 333  (100, 60) 231  (110, 40) 223
+
+No square holds more than 1.6% of them, and the relief box at kiln_mip's
+northwest corner (x = 136 to 162 um) is not among the worst eight. In
+run r18 the two squares of the old window held 34% after two passes.
+Whether later passes converge has not been seen: the routed database is
+in the build folder of this machine only, and the next run either
+resumes from it (ROUTE_RESUME=1) or routes from global routing to the
+end (about an hour a pass).
+
+7 Not done
+==========
+
+* Later routing passes, the ECO (setup -5.06 ps at global routing), the
+  final stage, GDS, the top's sign-off run and the project's own checks
+  on final databases.
+* The top's clock insertion, 388.2 ps against 350 ps, is unchanged.
+* kiln_mip's databases are stale by stamp (section 4).

@@ -9,18 +9,19 @@ matrix-intra section is the hardened partition kiln_mip on the switchable
 supply VDD_MIP. The specification, the interface description, the plan
 and the design review are in doc/.
 
-![kiln_mip after routing (run r16)](runs/kiln_mip_final_r16.png)
+![kiln_mip after routing (run r20)](runs/kiln_mip_final_r20.png)
 
-The design is **not signed off**. kiln_mip is: its run r16 (the M5 straps
-moved for its VSS drop, and an ECO that swapped 35 cells on its weight
-output paths to SLVT) ends SIGNOFF PASS with 27 checks passed. The top is
-not: it has been placed, clocked and globally routed again with relief at
-kiln_mip's northwest corner, where its earlier detailed routing stalled
-(run r12), but it has no routed database, GDS or sign-off run yet (run r17).
-Two detailed-routing passes of run r18 left 14,564 violations, a third of
-them still at that corner, which the floorplan pinches to a window 5.1 um
-wide between source macro 3 and kiln_mip; that run's database was lost
-(run record r18).
+The design is **not signed off**. kiln_mip is: built again from synthesis
+in run r20, it ends SIGNOFF PASS with 27 checks passed, as in run r16. The
+top is not: it has no routed database, GDS or sign-off run yet. Its earlier
+detailed routing stalled at kiln_mip's northwest corner, where the
+floorplan left a window 5.1 um wide between source macro 3 and kiln_mip
+(runs r12, r18). kiln_mip now stands at x = 148.08 um, which widens that
+window to 45.2 um, and the top, placed and clocked again, routed globally
+with the kit's 25% reserve on M2 to M7 and no overflow (run r20).
+One detailed-routing pass then left 37,754 violations spread over the
+die, against 50,535 after the same pass before; later passes have not
+run (run r20).
 
 ## RTL freeze
 
@@ -43,8 +44,8 @@ and 30 ps uncertainty, so every figure that involves an SRAM is an estimate.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at SS | slack >= 0 | kiln_mip signed off: +11.5 ps; **top: not routed**, -14.9 ps after global routing | r16 d657bec; r17 af32091 |
-| Hold at SS and FF | slack >= 0 | kiln_mip signed off: +5.1 ps (FF); top after global routing: +9.5 ps | r16; r17 |
+| Core clock, setup at SS | slack >= 0 | kiln_mip signed off: +18.4 ps; **top: not routed**, -5.06 ps after global routing | r20 d289a39; r20 923478a |
+| Hold at SS and FF | slack >= 0 | kiln_mip signed off: +3.7 ps (FF); top after global routing: +9.71 ps | r20 d289a39; r20 923478a |
 | Throughput, 16x16 sustained | 32 cycles per mode | 32.0 | bench workload, 700926d |
 | Throughput, matrix modes without DC | 32 cycles per mode | 32.0 (3 angular + 4 matrix a block) | bench matrix_order, 700926d |
 | Throughput, one angular and one matrix mode a block | 32 cycles per mode | **43.5, open** | bench matrix_order, 700926d |
@@ -52,13 +53,13 @@ and 30 ps uncertainty, so every figure that involves an SRAM is an estimate.
 | Cells at synthesis | about 44,000 top, 6,000 kiln_mip | 103,749 top, 12,508 kiln_mip | 700926d |
 | SLVT share | at most 35% | 17.6% top (placed), 14.9% kiln_mip (routed, before the ECO's 35 swaps) | r09; r08 |
 | Utilization at RTL freeze | 54% | 54.4% (outline 340.7 x 170.4 um) | r09 36b7f36 |
-| Clock skew, insertion | 80 ps, 350 ps | kiln_mip alone 70.7 ps (sign-off), 157.2 ps mean from its pin; **top: 387.3 ps mean register arrival after its tree, with placement parasitics, open** | r16; r17 153a5c1 |
-| Clock slew at TT | 60 ps | kiln_mip: 42.4 ps | r16 |
-| Static IR drop | 3% per rail at 1.25 x peak | kiln_mip: VSS 0.30%, VDD_MIP 0.27% (its share 0.4%); **top not run** | r16 |
-| Coverage | 90% of lines and branches | 99.9% and 99.7% top, 100% and 97.5% kiln_mip | 3383d49; r16 |
-| Routing, DRC, LVS, gate simulation (kiln_mip) | clean | all pass | r16 |
-| kiln_mip sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | r16 d657bec |
-| Top routing | clean | **14,564 router violations after two passes, no database kept** | r18 aca12e7 |
+| Clock skew, insertion | 80 ps, 350 ps | kiln_mip alone 70.7 ps (sign-off), 157.2 ps mean from its pin; **top: 388.2 ps mean register arrival after its tree, with placement parasitics, open** | r16; r20 923478a |
+| Clock slew at TT | 60 ps | kiln_mip: 42.7 ps | r20 d289a39 |
+| Static IR drop | 3% per rail at 1.25 x peak | kiln_mip: VSS 0.30%, VDD_MIP 0.27% (its share 0.4%); **top not run** | r20 d289a39 |
+| Coverage | 90% of lines and branches | 99.9% and 99.7% top, 100% and 97.5% kiln_mip | 3383d49; r20 d289a39 |
+| Routing, DRC, LVS, gate simulation (kiln_mip) | clean | all pass | r20 d289a39 |
+| kiln_mip sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | r20 d289a39 (ECO stage at 5782527) |
+| Top routing | clean | **37,754 router violations after one pass (ended there), later passes not run** | r20 923478a |
 | Top sign-off | SIGNOFF PASS | **not run: no routed database** | r17, r18 |
 
 ## Using the repository
@@ -116,7 +117,7 @@ top's detailed routing and sign-off (the floorplan of runs r12 to r18
 left a window 5.1 um wide and 13.7 um tall between source macro 3 and
 kiln_mip's northwest corner for the routes from the southwest of the die,
 run r18; kiln_mip now stands at x = 148 um, which widens it to 45.1 um,
-commit 1463859, and run r20 takes that floorplan through the flow), the clock insertion of the top (387 ps
+commit 923478a, and one routing pass of run r20 left no cluster there), the clock insertion of the top (387 ps
 of mean register arrival against 350 ps), the rate of blocks with exactly
 two modes (43.5 cycles per mode, design review R15), and the cell count,
 which is 2.4 times the plan. The ECO stage (flow/scripts/eco.tcl) swaps
