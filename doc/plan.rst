@@ -252,7 +252,7 @@ The outline that synthesis gave (340.7 x 170.4 um, run r06) holds five rows
 and nine columns, 45 bumps. Six lie over kiln_mip, and the other 39 carry
 VDD (20) and VSS (19). The feed points are generated for the outline in use
 (scripts/bumps.py), and the loads per bump below, which are for the first
-outline, fall accordingly. Since kiln_mip moved to x = 148 um (section 3.4)
+outline, fall accordingly. Since kiln_mip moved to x = 148.08 um (section 3.4)
 the six over it are those at x = 171, 211 and 251 um, y = 6 and 46 um. The
 move is one bump pitch, so each of them stands on a strap of kiln_mip's own
 M8 and M9 grid, as at x = 108 um. The generator stops on a bump whose M9
@@ -307,7 +307,7 @@ clk enters at the southwest corner. The tree builder takes it from there
 along a trunk of repeaters to the middle of the core and then as a balanced
 tree, one of the top's registers and one of kiln_mip's. The tree is built
 of SLVT buffers, which take about a quarter off each stage at SS. kiln_mip's
-clock pin is on its west edge (x = 148 um), beside the trunk, and is left out
+clock pin is on its west edge (x = 148.08 um), beside the trunk, and is left out
 of the top's tree build. After the tree is built it is driven by a buffer of
 its own from the tree net whose arrival, plus kiln_mip's own mean insertion
 (written with its views), comes closest to the mean arrival at the top's
