@@ -117,7 +117,7 @@ top's detailed routing and sign-off (the floorplan of runs r12 to r18
 left a window 5.1 um wide and 13.7 um tall between source macro 3 and
 kiln_mip's northwest corner for the routes from the southwest of the die,
 run r18; kiln_mip now stands at x = 148.08 um, which widens it to 45.2 um,
-commit 923478a, and one routing pass of run r20 left no cluster there), the clock insertion of the top (387 ps
+commit 923478a, and one routing pass of run r20 left no cluster there), the clock insertion of the top (388 ps
 of mean register arrival against 350 ps), the rate of blocks with exactly
 two modes (43.5 cycles per mode, design review R15), and the cell count,
 which is 2.4 times the plan. The ECO stage (flow/scripts/eco.tcl) swaps
