@@ -6,7 +6,8 @@ set odb_file [expr {[info exists ::env(CLAMP_ODB)] ? $::env(CLAMP_ODB) : "build/
 set upf_file [expr {[info exists ::env(CLAMP_UPF)] ? $::env(CLAMP_UPF) : "upf/kiln_rmd.upf"}]
 
 set partition  u_mip
-set clamp_cell AND2x2_ASAP7_75t_R
+# A clamp may be any cell of the UPF's -lib_cells list (checked below),
+# since the ECO gives cells on failing paths their SLVT twins.
 set iso_port   pwr_mip_iso_n
 
 set failures 0
@@ -187,9 +188,6 @@ foreach iterm [$mip getITerms] {
         if {[[$load getMTerm] getName] ne "A"} {
             fail "net $net_name of $partition/$pin reaches [describe $load], not the clamp's A pin"
             continue
-        }
-        if {$master ne $clamp_cell} {
-            fail "clamp $name is a $master, not a $clamp_cell"
         }
         lappend clamps $name
         if {$master ni $clamp_masters} {

@@ -109,9 +109,11 @@ from   = ["u_regs.wb_full"]
 modes  = ["func", "func_mip_off"]
 reason = "Write buffer full flag, clk to reg_clk; a weight write starts only while it is clear"
 
+# Synthesis names the second stage after the module's output, which it
+# drives: the register is u_core_reset_sync.rst_n_out in the netlist.
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_core_reset_sync.stage2"]
+from   = ["u_core_reset_sync.rst_n_out"]
 modes  = ["func", "func_mip_off"]
 reason = "Copy of the synchronized core reset in the reg_clk domain, which holds reg_ack low during a core reset"
 
@@ -127,13 +129,9 @@ from   = ["u_regs.read_data"]
 modes  = ["func", "func_mip_off"]
 reason = "Read data, held by the clk side until the request falls and taken after the synchronized acknowledge"
 
-# Shift runs each chain on one clock. The synchronizer stages shift
-# like other chain flops, and the resets hold no value.
-[[crossing]]
-scheme = "other"
-from   = ["rst_n", "reg_rst_n"]
-modes  = ["shift"]
-reason = "Scan shift; chains never mix clocks, and a reset during shift is outside the test protocol"
+# The crossing check searches the functional modes only; shift mode,
+# which only shifts the chains, is not searched, so it has no entry here.
+# The scan shift simulation (scripts/scan_shift.py) shifts every chain.
 
 # ----------------------------------------------------------------
 # Logic inserted after synthesis
