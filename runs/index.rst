@@ -16,7 +16,9 @@ reduced with ImageMagick (convert -resize 800x -colors 64). Rows after a
 clock tree are timed with the propagated tree, and the sign-off row with
 sign-off's own extraction. The r08 figures of setup and TNS are sign-off's
 output setup at SS, its DRC count is sign-off's after routing. The r18
-DRC count is the detailed router's own, after its second pass.
+DRC count is the detailed router's own, after its second pass. The r21
+rows are the ECO stage's timing with its own extraction, before and after
+its swaps, and the router's count.
 
 =====  ==========  =========  ==============  =========  ===========  =========  ==========  ======  ================
 Run    Commit      Level      Stage reached   WNS (ps)   TNS (ns)     Hold (ps)  Overflow    DRC     Area
@@ -45,6 +47,8 @@ r20    5782527     kiln_rmd   global route    +2.38      0            +10.01    
 r20    d289a39     kiln_mip   sign-off        +18.4      0            +3.7       0           0       125.0 x 72.6 um, 80.3%
 r20    923478a     kiln_rmd   placement       +3.23      0            n/a        n/a         n/a     kiln_mip at x = 148.08 um, 54%
 r20    923478a     kiln_rmd   global route    -5.06      -0.018       +9.71      0           n/a     340.7 x 170.4 um, 58%
+r21    57506e9     kiln_rmd   detailed route  -3.64      -0.004       +2.43      n/a         0       10 passes, 2 h 58 min
+r21    57506e9     kiln_rmd   ECO, final      +20.79     0            +2.43      n/a         0       62 SLVT swaps, 58%
 =====  ==========  =========  ==============  =========  ===========  =========  ==========  ======  ================
 
 2 Records
@@ -72,3 +76,4 @@ The record of each run is in the file of that name:
 * r18_top_two_passes.rst (with r18_route_drc.txt)
 * r19_top_window.rst (an experiment: e69185b with two lines changed, overflow from a global route of the placed database)
 * r20_top_window_open.rst
+* r21_top_routed.rst

@@ -13,15 +13,15 @@ and the design review are in doc/.
 
 The design is **not signed off**. kiln_mip is: built again from synthesis
 in run r20, it ends SIGNOFF PASS with 27 checks passed, as in run r16. The
-top is not: it has no routed database, GDS or sign-off run yet. Its earlier
-detailed routing stalled at kiln_mip's northwest corner, where the
-floorplan left a window 5.1 um wide between source macro 3 and kiln_mip
-(runs r12, r18). kiln_mip now stands at x = 148.08 um, which widens that
-window to 45.2 um, and the top, placed and clocked again, routed globally
-with the kit's 25% reserve on M2 to M7 and no overflow (run r20).
-One detailed-routing pass then left 37,754 violations spread over the
-die, against 50,535 after the same pass before; later passes have not
-run (run r20).
+top now has a routed database and GDS (run r21): with kiln_mip at
+x = 148.08 um, detailed routing ended after ten passes with no violation,
+and the ECO's 62 SLVT swaps left setup at +20.79 ps and hold at +2.43 ps
+in the flow's own timing. Its first full sign-off run was still running
+when this was written; of the checks that had ended, electrical (slew)
+failed, crossings failed on two configuration entries that commit 036cd06
+mends, and the rest passed, timing in every mode included (run r21).
+
+![kiln_rmd after routing (run r21)](runs/kiln_rmd_final_r21.png)
 
 ## RTL freeze
 
@@ -44,23 +44,23 @@ and 30 ps uncertainty, so every figure that involves an SRAM is an estimate.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at SS | slack >= 0 | kiln_mip signed off: +18.4 ps; **top: not routed**, -5.06 ps after global routing | r20 d289a39; r20 923478a |
-| Hold at SS and FF | slack >= 0 | kiln_mip signed off: +3.7 ps (FF); top after global routing: +9.71 ps | r20 d289a39; r20 923478a |
+| Core clock, setup at SS | slack >= 0 | kiln_mip signed off: +18.4 ps; top: sign-off's slack check passed (figure not yet read); flat timing across both levels +10.2 ps | r20 d289a39; r21 57506e9 |
+| Hold at SS and FF | slack >= 0 | kiln_mip signed off: +3.7 ps (FF); top: sign-off's slack check passed; flat timing +2.4 ps (func, FF), **-8.5 ps in shift at FF, 85 ends, open** | r20 d289a39; r21 57506e9 |
 | Throughput, 16x16 sustained | 32 cycles per mode | 32.0 | bench workload, 700926d |
 | Throughput, matrix modes without DC | 32 cycles per mode | 32.0 (3 angular + 4 matrix a block) | bench matrix_order, 700926d |
 | Throughput, one angular and one matrix mode a block | 32 cycles per mode | **43.5, open** | bench matrix_order, 700926d |
 | Peak phase (all-matrix 4x4) | array and SATD busy every cycle | 2.0 cycles per mode | bench workload, 700926d |
 | Cells at synthesis | about 44,000 top, 6,000 kiln_mip | 103,749 top, 12,508 kiln_mip | 700926d |
-| SLVT share | at most 35% | 17.6% top (placed), 14.9% kiln_mip (routed, before the ECO's 35 swaps) | r09; r08 |
+| SLVT share | at most 35% | 16.7% of logic cells over both final databases (15.9% of all) | r21 57506e9 |
 | Utilization at RTL freeze | 54% | 54.4% (outline 340.7 x 170.4 um) | r09 36b7f36 |
-| Clock skew, insertion | 80 ps, 350 ps | kiln_mip alone 70.7 ps (sign-off), 157.2 ps mean from its pin; **top: 388.2 ps mean register arrival after its tree, with placement parasitics, open** | r16; r20 923478a |
+| Clock skew, insertion | 80 ps, 350 ps | kiln_mip alone 70.7 ps (sign-off), 157.2 ps mean from its pin; **over both levels 126.1 ps and 411.6 ps at SS, open** | r16; r21 57506e9 |
 | Clock slew at TT | 60 ps | kiln_mip: 42.7 ps | r20 d289a39 |
 | Static IR drop | 3% per rail at 1.25 x peak | kiln_mip: VSS 0.30%, VDD_MIP 0.27% (its share 0.4%); **top not run** | r20 d289a39 |
 | Coverage | 90% of lines and branches | 99.9% and 99.7% top, 100% and 97.5% kiln_mip | 3383d49; r20 d289a39 |
 | Routing, DRC, LVS, gate simulation (kiln_mip) | clean | all pass | r20 d289a39 |
 | kiln_mip sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | r20 d289a39 (ECO stage at 5782527) |
-| Top routing | clean | **37,754 router violations after one pass (ended there), later passes not run** | r20 923478a |
-| Top sign-off | SIGNOFF PASS | **not run: no routed database** | r17, r18 |
+| Top routing | clean | 0 router violations after ten passes, 0 antenna violations | r21 57506e9 |
+| Top sign-off | SIGNOFF PASS | **first full run under way; electrical (52 slew pins at SS) and crossings (mended in 036cd06) failed** | r21 57506e9 |
 
 ## Using the repository
 
@@ -113,12 +113,11 @@ Verilator, Icarus Verilog, OpenSTA and KLayout.
 ## Open items
 
 The open sign-off items stand in signoff/pending. The main ones are the
-top's detailed routing and sign-off (the floorplan of runs r12 to r18
-left a window 5.1 um wide and 13.7 um tall between source macro 3 and
-kiln_mip's northwest corner for the routes from the southwest of the die,
-run r18; kiln_mip now stands at x = 148.08 um, which widens it to 45.2 um,
-commit 923478a, and one routing pass of run r20 left no cluster there), the clock insertion of the top (388 ps
-of mean register arrival against 350 ps), the rate of blocks with exactly
+end of the top's first sign-off run and its slew misses in
+u_satd/u_source (run r21), the shift-mode hold misses at FF that flat
+timing finds, the unknown control outputs of the four-state run with
+kiln_mip's outputs unknown on the final netlist, the clock insertion and skew over both levels (411.6 ps and 126.1 ps at
+SS against 350 ps and 80 ps, run r21), the rate of blocks with exactly
 two modes (43.5 cycles per mode, design review R15), and the cell count,
 which is 2.4 times the plan. The ECO stage (flow/scripts/eco.tcl) swaps
 cells on near-failing paths to their SLVT twins, which needs no new
@@ -133,7 +132,10 @@ The top's detailed routing needs about 41 GB at its peak (run r12), and
 nothing large beside it, and with swap. Each of its passes takes about an
 hour, so the route stage can stop after a given pass (ROUTE_END_ITER, the
 router's -droute_end_iter) and write its database as it stands, and start
-again from that database (ROUTE_RESUME=1); flow/scripts/route.tcl says
-what has been seen of both. flow/scripts/drc_summary.py counts a router
+again from that database (ROUTE_RESUME=1). A start from run r20's
+pass-0 database stopped after 7 minutes with DRT-1231 (pins without an
+access point beside the existing wires, run r21), so ROUTE_RESUME does
+not serve as written; routed to the end from global routing, the top
+took 3 h 6 min at 14 threads and 46.7 GB at its peak (run r21). flow/scripts/drc_summary.py counts a router
 report by type, layer and square of the die. Do not edit a script that
 a running stage reads: OpenROAD reads on from the changed file (run r18).
