@@ -106,6 +106,22 @@ if args.start != "x":
     if primed == 0:
         stop("no flip-flop or latch primitive found in the cell models")
 
+# A flop loads only on a rising clock edge: a clock that goes from
+# unknown to 0 has had none, and a change of data alone is none. The
+# kit's table keeps the state in those cases only where the other input
+# is known, and the bench sets its clocks to 0 at time 0, in a race with
+# the data. In the top's netlist after the clock tree, the core reset's
+# first synchronizer stage so went unknown at time 0, the core reset was
+# unknown for the first cycle, registers without a reset took unknowns
+# that their own feedback kept (block_mip_beats in kiln_sched), and
+# src_ready went unknown at cycle 1524, with nothing from kiln_mip on the
+# path. Two rows keep the state in those cases.
+cells, settled = re.subn(r"(primitive\s+altos_dff\s*\(q,\s*v,\s*clk,\s*d,\s*xcr\);.*?\btable\b)",
+                         lambda match: f"{match.group(1)}\n\t\t? (x0) ? ? : ? : -;\n\t\t? ? * ? : ? : -;",
+                         cells, flags=re.S)
+if settled == 0:
+    stop("no altos_dff primitive found in the cell models")
+
 # Flip-flop outputs change 10 ps after the clock edge. Clock buffers and
 # clock gates have no delay here, so without it a flop on a deeper clock
 # branch could take the new value of the flop that drives it.
