@@ -19,13 +19,16 @@ if {![info exists ::env(FLAT_CORNER)]} {
 # The asynchronous inputs have no input delay, only the set_max_delay
 # bound of the constraints, and the first stage of each synchronizer is
 # bounded by it alone. Such an endpoint has a slack, so it counts as
-# constrained, and only endpoints without one are misses.
+# constrained, and only endpoints without one are misses. OpenSTA words
+# that warning "There are N input ports missing set_input_delay."; any
+# other input in it, or another wording, stays a miss.
 set asynchronous {rst_n reg_rst_n pwr_mip_iso_n}
 set warnings {}
 foreach warning [sta::check_timing_cmd 1 1 1 1 0 1 1] {
     set items {}
+    set no_input_delay [regexp {input ports missing set_input_delay} [lindex $warning 0]]
     foreach item [lrange $warning 1 end] {
-        if {[string match "*input delay*" [lindex $warning 0]] && [lsearch -exact $asynchronous $item] >= 0} {
+        if {$no_input_delay && [lsearch -exact $asynchronous $item] >= 0} {
             continue
         }
         lappend items $item
