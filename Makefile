@@ -12,16 +12,16 @@ export TMPDIR    ?= /tmp
 
 # One thread count for each stage, so that runs repeat exactly. The
 # top's global routing and final stage take eight, and its detailed
-# routing fourteen: its memory, about 38 GB at 80% of the first pass, was
+# routing (and the slew stage's) fourteen: its memory, about 38 GB at 80% of the first pass, was
 # the same at four and eight threads, at four the first pass alone took
 # over an hour (runs r09, r12), and its violation counts were the same at
 # four, eleven and fourteen threads (runs r12, r17, r18).
 NUM_CORES := 4
 OPENROAD  := openroad -exit -no_init -threads $(NUM_CORES)
-threads   = $(if $(filter kiln_rmd,$(1)),$(if $(filter route,$(2)),14,$(if $(filter grt final,$(2)),8,$(NUM_CORES))),$(NUM_CORES))
+threads   = $(if $(filter kiln_rmd,$(1)),$(if $(filter route slew,$(2)),14,$(if $(filter grt final,$(2)),8,$(NUM_CORES))),$(NUM_CORES))
 
 LEVELS := kiln_mip kiln_rmd
-STAGES := floorplan scan pdn place cts grt route eco
+STAGES := floorplan scan pdn place cts grt route eco slew
 
 # The platform bars DONT_USE_CELLS from a design's config.mk, so they
 # go on the command line. DFFHQx4 has no scan twin.
@@ -103,7 +103,12 @@ build/$(1)/hash/route.sha: FORCE
 	$$(call stamp,$$(STAGE_TCL) flow/scripts/route.tcl)
 
 build/$(1)/hash/eco.sha: FORCE
-	$$(call stamp,$$(STAGE_TCL) flow/scripts/eco.tcl flow/scripts/extract.tcl flow/scripts/hold_chains.tcl $$(call SDC_FILES,$(1)))
+	$$(call stamp,$$(STAGE_TCL) flow/scripts/eco.tcl flow/scripts/eco_common.tcl flow/scripts/extract.tcl \
+	    flow/scripts/hold_chains.tcl $$(call SDC_FILES,$(1)))
+
+build/$(1)/hash/slew.sha: FORCE
+	$$(call stamp,$$(STAGE_TCL) flow/scripts/slew.tcl flow/scripts/eco_common.tcl flow/scripts/extract.tcl \
+	    $$(call SDC_FILES,$(1)))
 
 build/$(1)/hash/final.sha: FORCE
 	$$(call stamp,$$(STAGE_TCL) flow/scripts/final.tcl $$(call SDC_FILES,$(1)),$$(FINAL_SOURCE_$(1)))
@@ -116,6 +121,7 @@ build/$(1)/cts.odb:       build/$(1)/place.odb build/$(1)/hash/cts.sha
 build/$(1)/grt.odb:       build/$(1)/cts.odb build/$(1)/hash/grt.sha
 build/$(1)/route.odb:     build/$(1)/grt.odb build/$(1)/hash/route.sha
 build/$(1)/eco.odb:       build/$(1)/route.odb build/$(1)/hash/eco.sha
+build/$(1)/slew.odb:      build/$(1)/eco.odb build/$(1)/hash/slew.sha
 
 $(foreach stage,$(STAGES),
 build/$(1)/$(stage).odb:

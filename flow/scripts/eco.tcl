@@ -6,6 +6,7 @@ set design $::env(DESIGN)
 read_db build/$design/route.odb
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] hold_chains.tcl]
+source [file join [file dirname [info script]] eco_common.tcl]
 
 set block [ord::get_db_block]
 file mkdir $build/reports
@@ -17,21 +18,6 @@ file mkdir $build/reports
 set ::clock_tree_built 1
 read_sdc $sdc_file
 
-# Extraction in this session timed kiln_mip's outputs 150 ps better than
-# sign-off, and it drops the router's patches from the database in
-# memory, after which detailed routing counted 330,471 violations at 30%
-# of its first pass. So the SPEF comes from a session of its own
-# (extract.tcl) and is read for each corner.
-set script_dir [file dirname [info script]]
-proc eco_parasitics {source spef} {
-    global design corners script_dir
-    exec env DESIGN=$design EXTRACT_SOURCE=$source EXTRACT_SPEF=$spef \
-        openroad -exit -no_init -threads [ord::thread_count] \
-        [file join $script_dir extract.tcl] >@ stdout 2>@ stderr
-    foreach corner $corners {
-        read_spef -corner $corner $spef
-    }
-}
 eco_parasitics $build/route.odb $build/reports/eco_before.spef
 report_worst_slack -max
 report_worst_slack -min
@@ -148,14 +134,7 @@ if {!([info exists ::env(ECO_REROUTE)] && $::env(ECO_REROUTE))} {
     exit
 }
 
-# Every placed cell is locked, so that only new and resized cells move.
-set before [dict create]
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-    }
-}
+set before [eco_snapshot]
 
 # The same layer reserve as global routing (grt.tcl), so that the new
 # guides count the tracks as the first ones did.
@@ -185,66 +164,11 @@ set_dont_use [get_lib_cells HB*]
 unset ::env(SCAN_ENABLE_FREE)
 read_sdc $sdc_file
 
+eco_lock_unchanged $before
 detailed_placement
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
-        $inst setPlacementStatus PLACED
-    }
-}
 
-# A net whose pins changed or moved loses its wires and is routed again.
-set changed 0
-set touched $moved_nets
+# Nets whose pins moved off a hold chain are routed again too.
 foreach name [dict keys $moved_nets] {
-    set net [$block findNet $name]
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
+    eco_destroy_wire [$block findNet $name]
 }
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name]
-        && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-        continue
-    }
-    incr changed
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set touched [$net getName] 1
-            if {[$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-            }
-        }
-    }
-}
-puts "eco: $changed cells new, resized or moved; [dict size $touched] nets to route again"
-
-# The guides restored from the database count some gcells over capacity
-# that detailed routing has already resolved, so congestion is allowed
-# here and judged by the detailed router.
-global_route -end_incremental -allow_congestion \
-    -congestion_report_file $build/reports/eco_congestion.rpt
-
-detailed_route -output_drc $build/reports/eco_drc.rpt -or_seed 1 -verbose 1
-for {set round 1} {$round <= 3 && [check_antennas] > 0} {incr round} {
-    repair_antennas -ratio_margin 30
-    detailed_route -output_drc $build/reports/eco_drc.rpt -or_seed 1 -verbose 1
-}
-check_antennas -report_file $build/reports/eco_antennas.txt
-
-write_db $build/eco.odb
-
-# ----------------------------------------------------------------
-# Reports
-# ----------------------------------------------------------------
-
-eco_parasitics $build/eco.odb $build/reports/eco_after.spef
-report_design_area
-report_worst_slack -max
-report_worst_slack -min
-report_tns
-report_checks -path_delay max -scenes SS -group_path_count 10 -endpoint_path_count 1 \
-    -fields {slew cap fanout} -digits 1 > $build/reports/eco_setup.txt
-report_checks -path_delay min -scenes FF -group_path_count 10 -endpoint_path_count 1 \
-    -fields {slew cap fanout} -digits 1 > $build/reports/eco_hold.txt
+eco_route_changes eco $before
