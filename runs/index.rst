@@ -18,7 +18,9 @@ sign-off's own extraction. The r08 figures of setup and TNS are sign-off's
 output setup at SS, its DRC count is sign-off's after routing. The r18
 DRC count is the detailed router's own, after its second pass. The r21
 rows are the ECO stage's timing with its own extraction, before and after
-its swaps, and the router's count.
+its swaps, and the router's count. The r22 sign-off rows give sign-off's
+worst setup (SS) and hold (FF) over every mode, and 0 in DRC where its drc
+check passed.
 
 =====  ==========  =========  ==============  =========  ===========  =========  ==========  ======  ================
 Run    Commit      Level      Stage reached   WNS (ps)   TNS (ns)     Hold (ps)  Overflow    DRC     Area
@@ -49,6 +51,9 @@ r20    923478a     kiln_rmd   placement       +3.23      0            n/a       
 r20    923478a     kiln_rmd   global route    -5.06      -0.018       +9.71      0           n/a     340.7 x 170.4 um, 58%
 r21    57506e9     kiln_rmd   detailed route  -3.64      -0.004       +2.43      n/a         0       10 passes, 2 h 58 min
 r21    57506e9     kiln_rmd   ECO, final      +20.79     0            +2.43      n/a         0       62 SLVT swaps, 58%
+r22    ddc1614     kiln_mip   sign-off        +18.4      0            +3.7       0           0       as r20, SIGNOFF PASS
+r22    ddc1614     kiln_rmd   detailed route  -3.64      -0.004       +2.43      n/a         0       as r21, 1 h 25 min
+r22    ddc1614     kiln_rmd   sign-off        +7.8       0            +2.4       n/a         0       58%, SIGNOFF FAIL
 =====  ==========  =========  ==============  =========  ===========  =========  ==========  ======  ================
 
 2 Records
@@ -77,3 +82,4 @@ The record of each run is in the file of that name:
 * r19_top_window.rst (an experiment: e69185b with two lines changed, overflow from a global route of the placed database)
 * r20_top_window_open.rst
 * r21_top_routed.rst
+* r22_rebuild_signoff.rst

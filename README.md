@@ -11,15 +11,15 @@ and the design review are in doc/.
 
 ![kiln_mip after routing (run r20)](runs/kiln_mip_final_r20.png)
 
-The design is **not signed off**. kiln_mip is: built again from synthesis
-in run r20, it ends SIGNOFF PASS with 27 checks passed, as in run r16. The
-top now has a routed database and GDS (run r21): with kiln_mip at
-x = 148.08 um, detailed routing ended after ten passes with no violation,
-and the ECO's 62 SLVT swaps left setup at +20.79 ps and hold at +2.43 ps
-in the flow's own timing. Its first full sign-off run was still running
-when this was written; of the checks that had ended, electrical (slew)
-failed, crossings failed on two configuration entries that commit 036cd06
-mends, and the rest passed, timing in every mode included (run r21).
+The design is **not signed off**. kiln_mip is: rebuilt from synthesis in
+run r22, it ends SIGNOFF PASS with 27 checks passed, with the figures of
+runs r16 and r20. The top has a routed database and GDS (runs r21 and
+r22, the same layout), and its first full sign-off run (run r22) ends
+SIGNOFF FAIL: 24 checks pass, timing in every mode, DRC, LVS, routing
+and IR drop among them; rtl fails (the netlist against the RTL, not yet
+traced), and the slew of one net of 107 loads, the clock-pin slew and
+the rate of one-angular-one-matrix blocks are open. A rebuild with that
+net split (run r23, commit 3624d8e) was routing when this was written.
 
 ![kiln_rmd after routing (run r21)](runs/kiln_rmd_final_r21.png)
 
@@ -44,23 +44,23 @@ and 30 ps uncertainty, so every figure that involves an SRAM is an estimate.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at SS | slack >= 0 | kiln_mip signed off: +18.4 ps; top: sign-off's slack check passed (figure not yet read); flat timing across both levels +10.2 ps | r20 d289a39; r21 57506e9 |
-| Hold at SS and FF | slack >= 0 | kiln_mip signed off: +3.7 ps (FF); top: sign-off's slack check passed; flat timing +2.4 ps (func, FF), **-8.5 ps in shift at FF, 85 ends, open** | r20 d289a39; r21 57506e9 |
+| Core clock, setup at SS | slack >= 0 | kiln_mip signed off: +18.4 ps; top (sign-off): +7.8 ps; flat timing across both levels +10.2 ps | r22 ddc1614 |
+| Hold at SS and FF | slack >= 0 | kiln_mip signed off: +3.7 ps (FF); top (sign-off): +2.4 ps (FF), in every mode; flat timing +2.4 ps (func, FF), **-8.5 ps in shift at FF, 85 ends (84 on scan flops' D pins), open** | r22 ddc1614 |
 | Throughput, 16x16 sustained | 32 cycles per mode | 32.0 | bench workload, 700926d |
 | Throughput, matrix modes without DC | 32 cycles per mode | 32.0 (3 angular + 4 matrix a block) | bench matrix_order, 700926d |
 | Throughput, one angular and one matrix mode a block | 32 cycles per mode | **43.5, open** | bench matrix_order, 700926d |
 | Peak phase (all-matrix 4x4) | array and SATD busy every cycle | 2.0 cycles per mode | bench workload, 700926d |
 | Cells at synthesis | about 44,000 top, 6,000 kiln_mip | 103,749 top, 12,508 kiln_mip | 700926d |
-| SLVT share | at most 35% | 16.7% of logic cells over both final databases (15.9% of all) | r21 57506e9 |
+| SLVT share | at most 35% | 16.7% of logic cells over both final databases (15.9% of all) | r22 ddc1614 |
 | Utilization at RTL freeze | 54% | 54.4% (outline 340.7 x 170.4 um) | r09 36b7f36 |
-| Clock skew, insertion | 80 ps, 350 ps | kiln_mip alone 70.7 ps (sign-off), 157.2 ps mean from its pin; **over both levels 126.1 ps and 411.6 ps at SS, open** | r16; r21 57506e9 |
-| Clock slew at TT | 60 ps | kiln_mip: 42.7 ps | r20 d289a39 |
-| Static IR drop | 3% per rail at 1.25 x peak | kiln_mip: VSS 0.30%, VDD_MIP 0.27% (its share 0.4%); **top not run** | r20 d289a39 |
+| Clock skew, insertion | 80 ps, 350 ps | kiln_mip alone 70.7 ps (sign-off), 157.2 ps mean from its pin; top (sign-off) skew 97.2 ps, mean arrival 332.5 ps; **over both levels 126.1 ps and 411.6 ps at SS, open** | r16; r22 ddc1614 |
+| Clock slew at TT | 60 ps | kiln_mip: 42.7 ps; **top: 93.9 ps, 707 of 20,164 pins over, open** | r22 ddc1614 |
+| Static IR drop | 3% per rail at 1.25 x peak | kiln_mip: VSS 0.30%, VDD_MIP 0.27% (its share 0.4%); top: 1.73% (12.1 mV) at its worst rail, sign-off's ir check at its workload power with the bumps as sources | r22 ddc1614 |
 | Coverage | 90% of lines and branches | 99.9% and 99.7% top, 100% and 97.5% kiln_mip | 3383d49; r20 d289a39 |
-| Routing, DRC, LVS, gate simulation (kiln_mip) | clean | all pass | r20 d289a39 |
-| kiln_mip sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | r20 d289a39 (ECO stage at 5782527) |
-| Top routing | clean | 0 router violations after ten passes, 0 antenna violations | r21 57506e9 |
-| Top sign-off | SIGNOFF PASS | **first full run under way; electrical (52 slew pins at SS) and crossings (mended in 036cd06) failed** | r21 57506e9 |
+| Routing, DRC, LVS, gate simulation | clean | both levels pass | r22 ddc1614 |
+| kiln_mip sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | r22 ddc1614 (as r20) |
+| Top routing | clean | 0 router violations after ten passes, 0 antenna violations; sign-off's routing and drc pass | r21 57506e9; r22 ddc1614 |
+| Top sign-off | SIGNOFF PASS | **SIGNOFF FAIL: rtl fails; electrical (55 pins of one net at 0.365 ns), clocks (clock-pin slew) and goals (R15) open** | r22 ddc1614 |
 
 ## Using the repository
 
@@ -112,20 +112,28 @@ Verilator, Icarus Verilog, OpenSTA and KLayout.
 
 ## Open items
 
-The open sign-off items stand in signoff/pending. The main ones are the
-end of the top's first sign-off run and its slew misses in
-u_satd/u_source (run r21), the shift-mode hold misses at FF that flat
-timing finds, the unknown control outputs of the four-state run with
-kiln_mip's outputs unknown on the final netlist, the clock insertion and skew over both levels (411.6 ps and 126.1 ps at
-SS against 350 ps and 80 ps, run r21), the rate of blocks with exactly
-two modes (43.5 cycles per mode, design review R15), and the cell count,
-which is 2.4 times the plan. The ECO stage (flow/scripts/eco.tcl) swaps
-cells on near-failing paths to their SLVT twins, which needs no new
-routing (run r16); its sizing, buffering and hold repair with new routing
-(ECO_REROUTE=1) reroutes the whole block and has not been finished on any
-database. The units' internal invariants (queue bounds, cost alignment)
-were checked by RTL assertions until the freeze and are now checked only
-through the ports.
+The open sign-off items stand in signoff/pending. The main ones, from the
+top's first full sign-off run (run r22): the rtl check, which finds 162
+registers whose next state differs from the RTL and some 950 registers
+without a partner on each side, while the final netlist equals the
+synthesized one (equiv) and both pass the bench (gatesim), not yet
+traced; the slew of u_satd/u_source/net5200 (107 loads, 365 ps routed
+against 320 ps), which commit 3624d8e splits at global routing (run r23
+under way); the clock-pin slew at TT (93.9 ps against 60 ps) and the
+insertion and skew over both levels (411.6 ps and 126.1 ps at SS against
+350 ps and 80 ps); the shift-mode hold misses at FF that flat timing finds
+and sign-off does not; the rate of blocks with exactly two modes (43.5
+cycles per mode, design review R15); and the cell count, which is 2.4
+times the plan. The ECO stage (flow/scripts/eco.tcl) swaps cells on
+near-failing paths to their SLVT twins, which needs no new routing (run
+r16). Repairs with new routing on a routed database (eco.tcl with
+ECO_REROUTE=1, and the slew stage, flow/scripts/slew.tcl) are not part of
+the flow: on kiln_mip's routed database the router's first pass counted
+6,721 violations, about as many as a route from scratch, and it ended
+with 2,865 (run r22), and both now stop on
+any violation that the router leaves. The units' internal invariants
+(queue bounds, cost alignment) were checked by RTL assertions until the
+freeze and are now checked only through the ports.
 
 The top's detailed routing needs about 41 GB at its peak (run r12), and
 47.8 GB in its second pass (run r18); on a machine of 47 GB, run it with
@@ -136,6 +144,7 @@ again from that database (ROUTE_RESUME=1). A start from run r20's
 pass-0 database stopped after 7 minutes with DRT-1231 (pins without an
 access point beside the existing wires, run r21), so ROUTE_RESUME does
 not serve as written; routed to the end from global routing, the top
-took 3 h 6 min at 14 threads and 46.7 GB at its peak (run r21). flow/scripts/drc_summary.py counts a router
+took 3 h 6 min at 14 threads and 46.7 GB at its peak (run r21), and
+1 h 25 min on the faster machine of run r22. flow/scripts/drc_summary.py counts a router
 report by type, layer and square of the die. Do not edit a script that
 a running stage reads: OpenROAD reads on from the changed file (run r18).
