@@ -99,9 +99,14 @@ scan_shift       pass    every chain of both final netlists, 1,117 s
 ===============  ======  =================================================
 
 The flat session's mean clk arrival at FF (236.7 ps) is within 2 ps of
-sign-off's (234.9 ps), so the shift-mode difference does not come from
-the port budgets; what sign-off times in shift at FF (+2.4 ps, as in
-func) and the flat session does not agree on has not been traced.
+sign-off's (234.9 ps), but the register that the constraints take as the
+budgets' reference differs: sign-off's session took
+u_satd/u_xform/store_row[1].store_column[4].stored[7], the flat one
+u_satd/u_xform/small_sum[11], whose early arrival is 199.1 ps. The worst
+end, src_data[143] into u_ingest/spare_data[143]/D, reads +10.5 ps of
+hold in sign-off's shift run at FF and -8.5 ps flat. Why the pick
+differs (sign-off loads every corner, the flat session one) has not been
+traced.
 
 4 The four-state run with kiln_mip unknown
 ==========================================
