@@ -67,8 +67,9 @@ with the configuration of commit 036cd06, took 31 minutes::
 * open, clocks: clock-pin slew at TT 93.9 ps against 60 ps at 707 of
   20,164 pins; mean clk arrival 332.5 ps (SS), clock skew 97.2 ps, port
   skew 36.7 ps. A session of this machine at TT on the final database
-  found all 707 pins on 60 leaf nets driven directly by an ICGx4 clock
-  gate: cts.tcl gives a gate of at most 16 sinks no subtree, which kept
+  found all 707 pins on the 60 leaf nets of u_satd/u_xform's store
+  elements (element_gate, 14 registers each, 61.0 to 93.9 ps), each
+  driven directly by an ICGx4 clock gate: cts.tcl gives a gate of at most 16 sinks no subtree, which kept
   kiln_mip's clock slew under 60 ps (run r13) but not the top's.
 * open, goals: 43.5 cycles per mode on blocks of one angular and one
   matrix mode (design review R15).
