@@ -57,7 +57,15 @@ with the configuration of commit 036cd06, took 31 minutes::
   differ, and 950 RTL and 954 netlist registers have no partner. equiv
   (final netlist against the synthesized one) and gatesim pass, so the
   difference lies between the RTL and synthesis as the check reads them.
-  Not traced; listed in signoff/pending.
+  Part of it is register naming: synthesis packs unpacked arrays four
+  entries to a word (u_array.lane_sum, eight 21-bit entries in the RTL,
+  is two 84-bit words in the netlist), so registers paired by name are
+  different bits. A synthesis with read_slang's --no-implicit-memories,
+  taken to its floorplan database in a scratch copy and run through
+  ``--only rtl``, left 77 registers differing, 119 undecided and 1,396
+  RTL and 1,282 netlist registers unpartnered, since the arrays then
+  become flat vectors (operand_coef[100] against operand_coef[31][6]); it
+  is not adopted. The rest is not traced; listed in signoff/pending.
 * open, electrical: the slew limit of 0.32 ns, 46 to 55 pins a corner,
   worst 0.3497 ns at SS and 0.3648 ns at FF. Every such pin is a load of
   u_satd/u_source/net5200, which the placement buffer place5200
