@@ -78,7 +78,8 @@ with the configuration of commit 036cd06, took 31 minutes::
   found all 707 pins on the 60 leaf nets of u_satd/u_xform's store
   elements (element_gate, 14 registers each, 61.0 to 93.9 ps), each
   driven directly by an ICGx4 clock gate: cts.tcl gives a gate of at most 16 sinks no subtree, which kept
-  kiln_mip's clock slew under 60 ps (run r13) but not the top's.
+  kiln_mip's clock slew under 60 ps (run r13) but not the top's. The
+  14 registers of such an element lie in a box of up to 42 x 26 um.
 * open, goals: 43.5 cycles per mode on blocks of one angular and one
   matrix mode (design review R15).
 
