@@ -55,15 +55,6 @@ report_worst_slack -min
 
 # Routed slews come out above the estimates on the long select nets of
 # kiln_mip's weight mux, so slew and load keep a margin here.
-#
-# In the top, one net missed the slew limit once routed: the placement
-# buffer u_satd/u_source/place5200 (BUFx10) drove 107 loads within
-# 16.7 x 5.9 um, 252 ps here and 365 ps on the routed parasitics, at 55
-# pins (runs r21 and r22). The widest nets keep their slew here, so the
-# top's repair splits every net of more than 64 loads (75 nets).
-if {$design eq "kiln_rmd"} {
-    set_max_fanout 64 [current_design]
-}
 repair_design -slew_margin 15 -cap_margin 15
 
 # kiln_mip's routed setup came out 22 ps below this stage's estimate on
