@@ -54,6 +54,8 @@ r21    57506e9     kiln_rmd   ECO, final      +20.79     0            +2.43     
 r22    ddc1614     kiln_mip   sign-off        +18.4      0            +3.7       0           0       as r20, SIGNOFF PASS
 r22    ddc1614     kiln_rmd   detailed route  -3.64      -0.004       +2.43      n/a         0       as r21, 1 h 25 min
 r22    ddc1614     kiln_rmd   sign-off        +7.8       0            +2.4       n/a         0       58%, SIGNOFF FAIL
+r23    3624d8e     kiln_rmd   global route    +0.32      0            +9.51      0           n/a     fanout limit 64, 2,233 slew misses
+r23    3624d8e     kiln_rmd   ECO, final      +16.76     0            +3.50      n/a         0       2,240 slew misses; reverted
 =====  ==========  =========  ==============  =========  ===========  =========  ==========  ======  ================
 
 2 Records
@@ -83,3 +85,4 @@ The record of each run is in the file of that name:
 * r20_top_window_open.rst
 * r21_top_routed.rst
 * r22_rebuild_signoff.rst
+* r23_top_fanout_limit.rst (an experiment, reverted in 153350e)

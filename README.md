@@ -18,8 +18,9 @@ r22, the same layout), and its first full sign-off run (run r22) ends
 SIGNOFF FAIL: 24 checks pass, timing in every mode, DRC, LVS, routing
 and IR drop among them; rtl fails (the netlist against the RTL; part of it
 is register naming, the rest not yet traced), and the slew of one net of 107 loads, the clock-pin slew and
-the rate of one-angular-one-matrix blocks are open. A rebuild with that
-net split (run r23, commit 3624d8e) was routing when this was written.
+the rate of one-angular-one-matrix blocks are open. A fanout limit at
+global routing, meant to split that net (run r23), left 2,240 slew misses
+on the weak buffers that it put in, and was reverted.
 
 ![kiln_rmd after routing (run r21)](runs/kiln_rmd_final_r21.png)
 
@@ -119,8 +120,7 @@ without a partner on each side, while the final netlist equals the
 synthesized one (equiv) and both pass the bench (gatesim); synthesis
 packs unpacked arrays four entries to a word, so that registers paired
 by name are different bits, and the rest is not yet traced; the slew of u_satd/u_source/net5200 (107 loads, 365 ps routed
-against 320 ps), which commit 3624d8e splits at global routing (run r23
-under way); the clock-pin slew at TT (93.9 ps against 60 ps) and the
+against 320 ps; a fanout limit at global routing made it worse, run r23); the clock-pin slew at TT (93.9 ps against 60 ps) and the
 insertion and skew over both levels (411.6 ps and 126.1 ps at SS against
 350 ps and 80 ps); the shift-mode hold misses at FF that flat timing finds
 and sign-off does not; the rate of blocks with exactly two modes (43.5
