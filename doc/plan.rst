@@ -40,9 +40,16 @@ The macros are sized by the data they hold:
 
 The outline is a 2:1 rectangle sized for the specification's 54%
 utilization, counting cells, taps and macros over the core. It was first
-estimated at 262 x 131 um for 50,000 cells, and is fixed at RTL freeze from
+estimated at 262 x 131 um for 50,000 cells, and was fixed at RTL freeze from
 the measured synthesis area, as derived below. Flip-flops count at the size
 of their scan twins, and kiln_mip counts as a macro of its own outline.
+From the freeze on, the floorplan script takes the top's outline as the
+fixed figure of 340.74 x 170.37 um (58,052 um2, the specification's limit on
+the die area) and no longer from the synthesized area, so an RTL change
+after the freeze moves utilization, not the outline. The script prints the
+utilization that the new netlist gives. kiln_mip's outline is still
+computed from its own netlist, with its width and its place in the top
+unchanged.
 
 ===================================================  ==============
 Item                                                 Value

@@ -70,3 +70,9 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_cycles_per_mode"
 max    = 32.0
+
+# Outline at RTL freeze: 54% utilization on a 2:1 rectangle,
+# 340.74 x 170.37 um
+[[goal]]
+figure = "die_area_um2"
+max    = 58052.0

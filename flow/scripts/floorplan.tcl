@@ -32,10 +32,10 @@ lassign $core_margin margin_x margin_y
 set row 0.270
 set site 0.054
 if {$design eq "kiln_rmd"} {
-    set core_size [expr {($cell_area + $macro_area) / $utilization_target}]
-    set rows  [expr {int(ceil(sqrt($core_size / 2.0) / $row))}]
-    set height [expr {$rows * $row + 2 * $margin_y}]
-    set width  [expr {round(2.0 * $height / $site) * $site}]
+    lassign $top_outline width height
+    set core_area [expr {($width - 2 * $margin_x) * ($height - 2 * $margin_y)}]
+    puts [format "floorplan: utilization %.1f%% of the fixed outline" \
+        [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
 } else {
     set core_size [expr {$macro_area + $cell_area / $mip_cell_density}]
     set width $mip_width

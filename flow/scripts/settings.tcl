@@ -122,13 +122,14 @@ set sdc_file constraints/${design}_func.sdc
 # Floorplan
 # ----------------------------------------------------------------
 
-# The outline follows the synthesized area. The top is a 2:1 rectangle
-# at the specification's 54% (cells after the scan swap, SRAMs and the
-# whole of kiln_mip over the core). kiln_mip is 125 um wide, under the
+# The top's outline is fixed at the RTL freeze's figure, a 2:1
+# rectangle at 54% utilization of that netlist (cells after the scan
+# swap, SRAMs and the whole of kiln_mip over the core), so that later
+# RTL changes keep the floorplan. kiln_mip is 125 um wide, under the
 # top's array, and as tall as its macros and its cells at half density
 # need. The core stops a row short of the south and north edges and four
 # sites short of the others, so that no rail or strap ends on the edge.
-set utilization_target   0.54
+set top_outline          {340.740 170.370}
 set mip_width            124.956
 set mip_cell_density     0.50
 set scan_area_growth     1.25
