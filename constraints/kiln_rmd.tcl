@@ -60,8 +60,26 @@ set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeram7_128x64]
 # Budgets count from the mean clock arrival at the registers once
 # the tree is built, and from the clock edge before.
 source /opt/signoff/sdc.tcl
-set core_clock     [at_mean_arrival clk]
-set register_clock [at_mean_arrival reg_clk]
+
+# The flat session of both levels links kiln_mip's netlist, whose
+# registers would move the mean. It names the registers that the top's
+# own session chose (reference_pin, a clock and pin list).
+if {[info exists ::reference_pin]} {
+    set core_clock     [list -clock clk     -reference_pin [get_pins [dict get $::reference_pin clk]]]
+    set register_clock [list -clock reg_clk -reference_pin [get_pins [dict get $::reference_pin reg_clk]]]
+} else {
+    set core_clock     [at_mean_arrival clk]
+    set register_clock [at_mean_arrival reg_clk]
+}
+
+# Hold repair (SCAN_ENABLE_FREE) sees the inputs 20 ps early. The
+# reference register of the port budgets moves with the tree and with
+# the registers a session counts, by 19 ps between the top alone and
+# both levels flat in run r22, so the input paths keep that margin.
+set input_min 0
+if {[info exists ::env(SCAN_ENABLE_FREE)] && $::env(SCAN_ENABLE_FREE)} {
+    set input_min -20
+}
 
 # Scan chains 0 to 15 run on clk, chain 16 on reg_clk
 set core_scan_in  {}
@@ -76,7 +94,7 @@ set core_inputs  [get_ports [concat {src_valid src_type* src_data* cand_ready sc
 set core_outputs [get_ports [concat {src_ready cand_valid cand_data*} $core_scan_out]]
 
 set_input_delay  -max $core_input  {*}$core_clock $core_inputs
-set_input_delay  -min 0            {*}$core_clock $core_inputs
+set_input_delay  -min $input_min   {*}$core_clock $core_inputs
 set_output_delay -max $core_output {*}$core_clock $core_outputs
 set_output_delay -min 0            {*}$core_clock $core_outputs
 
@@ -85,7 +103,7 @@ set register_inputs  [get_ports {reg_req reg_we reg_addr* reg_wdata* scan_in[16]
 set register_outputs [get_ports {reg_ack reg_rdata* scan_out[16]}]
 
 set_input_delay  -max $register_input  {*}$register_clock $register_inputs
-set_input_delay  -min 0                {*}$register_clock $register_inputs
+set_input_delay  -min $input_min       {*}$register_clock $register_inputs
 set_output_delay -max $register_output {*}$register_clock $register_outputs
 set_output_delay -min 0                {*}$register_clock $register_outputs
 

@@ -14,8 +14,10 @@ proc setting {name default} {
 }
 
 # Without FLAT_CORNER the calling script drives one sta session for each
-# mode and corner, and prints the summary line of each.
-proc run_sessions {check script modes corners} {
+# mode and corner, and prints the summary line of each. With references,
+# an openroad session of the top alone first finds the port budgets'
+# reference registers (flat_reference.tcl).
+proc run_sessions {check script modes corners {references 0}} {
     set reports [setting CHECK_REPORTS build/checks_sta]
     file mkdir $reports
     set failures 0
@@ -24,7 +26,28 @@ proc run_sessions {check script modes corners} {
             set log [file join $reports ${check}_${mode}_$corner.log]
             set ::env(FLAT_MODE)   $mode
             set ::env(FLAT_CORNER) $corner
+            set ::env(FLAT_REFERENCES) ""
             set start  [clock seconds]
+            if {$references} {
+                set reference_log [file join $reports ${check}_${mode}_${corner}_reference.log]
+                set pass [file join [file dirname $script] flat_reference.tcl]
+                if {[catch {exec openroad -no_init -no_splash -threads 2 -exit $pass >& $reference_log}]} {
+                    puts "$check mode=$mode corner=$corner result=ERROR"
+                    puts "  the reference pass failed, $reference_log"
+                    incr failures
+                    continue
+                }
+                set channel [open $reference_log]
+                set pairs {}
+                foreach line [split [read $channel] \n] {
+                    if {[regexp {^reference (\S+) (\S+)$} $line -> clock pin]} {
+                        lappend pairs $clock $pin
+                    }
+                }
+                close $channel
+                puts "  reference registers: $pairs"
+                set ::env(FLAT_REFERENCES) $pairs
+            }
             set status [catch {exec [info nameofexecutable] -no_init -no_splash -threads 2 -exit $script >& $log}]
             set seconds [expr {[clock seconds] - $start}]
 
@@ -45,7 +68,7 @@ proc run_sessions {check script modes corners} {
             }
         }
     }
-    unset ::env(FLAT_MODE) ::env(FLAT_CORNER)
+    unset ::env(FLAT_MODE) ::env(FLAT_CORNER) ::env(FLAT_REFERENCES)
     return $failures
 }
 
@@ -188,6 +211,10 @@ if {[llength $loaded] > 0} {
 # functional modes hold scan_en at 0 whatever the flow's setting.
 set ::clock_tree_built 1
 unset -nocomplain ::env(SCAN_ENABLE_FREE)
+set references [setting FLAT_REFERENCES ""]
+if {$references ne ""} {
+    set ::reference_pin $references
+}
 read_sdc $sdc_file
 
 # OpenSTA passes no rising edge through an ICG whose SE is held at 1,

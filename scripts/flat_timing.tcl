@@ -5,7 +5,7 @@
 source [file join [file dirname [info script]] flat_setup.tcl]
 
 if {![info exists ::env(FLAT_CORNER)]} {
-    set failures [run_sessions flat_timing [info script] {func func_mip_off shift} {SS FF}]
+    set failures [run_sessions flat_timing [info script] {func func_mip_off shift} {SS FF} 1]
     puts [expr {$failures ? "flat_timing FAIL in $failures of 6 sessions" : "flat_timing PASS"}]
     exit [expr {$failures > 0}]
 }
