@@ -168,3 +168,9 @@ to_ns    = "peak_end_ns"
 [[goal]]
 figure = "bench_cycles_per_mode_pairs"
 max    = 32.0
+
+# Blocks of one to eight modes, in nine kinds of list with and without
+# planar, DC and matrix modes. The figure is that of the slowest list.
+[[goal]]
+figure = "bench_cycles_per_mode_lists"
+max    = 32.0

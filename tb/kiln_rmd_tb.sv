@@ -1205,6 +1205,110 @@ module kiln_rmd_tb;
     // The limit of 32 is judged as a sign-off goal on this figure, so that
     // a miss stays visible without failing the run that the mutants need.
     $display("FIGURE cycles_per_mode_pairs %0.3f", rate);
+
+    mode_list_rates();
+  endtask
+
+  // ----------------------------------------------------------------
+  // Rates of 16x16 mode lists of one to eight modes
+  // ----------------------------------------------------------------
+
+  localparam int LIST_KINDS = 9;
+
+  function automatic string list_name(int kind);
+    case (kind)
+      0:       return "angular";
+      1:       return "matrix";
+      2:       return "angular and matrix";
+      3:       return "planar and angular";
+      4:       return "DC and angular";
+      5:       return "planar, DC and angular";
+      6:       return "planar and matrix";
+      7:       return "DC and matrix";
+      default: return "planar, DC, angular and matrix";
+    endcase
+  endfunction
+
+  // Returns 0 where the kind has no list of that length. A mixed list
+  // takes its odd mode as angular.
+  function automatic bit list_modes(int kind, int length, output logic [66:0] modes, output logic [31:0] matrix);
+    // Planar, DC, and the fewest angular and matrix modes of each kind
+    int table_row [LIST_KINDS][4] = '{'{0, 0, 1, 0}, '{0, 0, 0, 1}, '{0, 0, 1, 1},
+                                      '{1, 0, 0, 0}, '{0, 1, 0, 0}, '{1, 1, 0, 0},
+                                      '{1, 0, 0, 1}, '{0, 1, 0, 1}, '{1, 1, 1, 1}};
+    int planar  = table_row[kind][0];
+    int dc      = table_row[kind][1];
+    int others  = length - planar - dc;
+    int angular = table_row[kind][3] == 0 ? others : table_row[kind][2] == 0 ? 0 : (others + 1) / 2;
+    modes  = '0;
+    matrix = '0;
+    if (others < 0 || angular < table_row[kind][2] || others - angular < table_row[kind][3]) begin
+      return 0;
+    end
+    modes[0] = 1'(planar);
+    modes[1] = 1'(dc);
+    modes    = modes | random_angular(angular);
+    matrix   = random_matrix(2, others - angular);
+    return 1;
+  endfunction
+
+  // Each list runs on enough blocks that the fill of the first ones and
+  // the tail of the list before are left out of its rate. The rate is
+  // judged as a sign-off goal on the worst list, not here, so that a miss
+  // does not fail the run.
+  task automatic mode_list_rates();
+    kiln_tile    tile;
+    block_entry  blocks [$];
+    int          first  [LIST_KINDS][9];
+    int          count  [LIST_KINDS][9];
+    logic [66:0] modes;
+    logic [31:0] matrix;
+    int          skip = 2;
+    real         rate;
+    real         worst = 0.0;
+    string       worst_list;
+    string       row;
+
+    tile = new_tile(1);
+    queue_tile(tile, 0);
+    for (int kind = 0; kind < LIST_KINDS; kind++) begin
+      for (int length = 1; length <= 8; length++) begin
+        int measured = (length < 4) ? (16 + length - 1) / length : 4;
+        int total    = skip + 1 + measured;
+        first[kind][length] = blocks.size();
+        count[kind][length] = 0;
+        for (int b = 0; b < total; b++) begin
+          bit last = kind == LIST_KINDS - 1 && length == 8 && b == total - 1;
+          if (!list_modes(kind, length, modes, matrix)) begin
+            break;
+          end
+          blocks.push_back(queue_block(tile, 2, random_position(2), random_position(2), modes, matrix, last));
+          count[kind][length]++;
+        end
+      end
+    end
+    wait_idle();
+
+    $display("cycles per mode on 16x16 blocks, by kind and length of the mode list");
+    $display("  %-32s%8d%8d%8d%8d%8d%8d%8d%8d", "kind", 1, 2, 3, 4, 5, 6, 7, 8);
+    for (int kind = 0; kind < LIST_KINDS; kind++) begin
+      row = $sformatf("  %-32s", list_name(kind));
+      for (int length = 1; length <= 8; length++) begin
+        if (count[kind][length] == 0) begin
+          row = {row, "       -"};
+          continue;
+        end
+        rate = cycles_per_mode(blocks[first[kind][length] : first[kind][length] + count[kind][length] - 1], skip);
+        row = {row, $sformatf("%8.2f", rate)};
+        if (rate > worst) begin
+          worst      = rate;
+          worst_list = $sformatf("%s, length %0d", list_name(kind), length);
+        end
+      end
+      $display("%s", row);
+    end
+    $display("slowest list: %s", worst_list);
+    $display("FIGURE cycles_per_mode_lists %0.3f", worst);
   endtask
 
   // ----------------------------------------------------------------
