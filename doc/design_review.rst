@@ -129,6 +129,9 @@ The findings on function and throughput are listed below.
      - +test=matrix_order: 16x16 blocks of a few angular modes and
        matrix modes without DC (bench limit 32), and blocks of one
        angular and one matrix mode (FIGURE cycles_per_mode_pairs,
+       sign-off goal at most 32, listed as open). Lists of one to eight
+       modes in nine kinds, with and without planar, DC and matrix
+       modes (FIGURE cycles_per_mode_lists for the slowest list,
        sign-off goal at most 32, listed as open).
    * - R16
      - In the all-matrix 4x4 phase a product takes 2 array cycles and
