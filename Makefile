@@ -22,6 +22,7 @@ threads   = $(if $(filter kiln_rmd,$(1)),$(if $(filter route slew,$(2)),14,$(if 
 
 LEVELS := kiln_mip kiln_rmd
 STAGES := floorplan scan pdn place cts grt route eco slew
+ECO_STAGES := eco slew
 
 # The platform bars DONT_USE_CELLS from a design's config.mk, so they
 # go on the command line. DFFHQx4 has no scan twin.
@@ -103,12 +104,12 @@ build/$(1)/hash/route.sha: FORCE
 	$$(call stamp,$$(STAGE_TCL) flow/scripts/route.tcl)
 
 build/$(1)/hash/eco.sha: FORCE
-	$$(call stamp,$$(STAGE_TCL) flow/scripts/eco.tcl flow/scripts/eco_common.tcl flow/scripts/extract.tcl \
-	    flow/scripts/hold_chains.tcl $$(call SDC_FILES,$(1)))
+	$$(call stamp,$$(STAGE_TCL) flow/scripts/eco.tcl flow/scripts/eco_common.tcl flow/scripts/eco_route.tcl \
+	    flow/scripts/extract.tcl flow/scripts/hold_chains.tcl $$(call SDC_FILES,$(1)))
 
 build/$(1)/hash/slew.sha: FORCE
-	$$(call stamp,$$(STAGE_TCL) flow/scripts/slew.tcl flow/scripts/eco_common.tcl flow/scripts/extract.tcl \
-	    $$(call SDC_FILES,$(1)))
+	$$(call stamp,$$(STAGE_TCL) flow/scripts/slew.tcl flow/scripts/eco_common.tcl flow/scripts/eco_route.tcl \
+	    flow/scripts/extract.tcl $$(call SDC_FILES,$(1)))
 
 build/$(1)/hash/final.sha: FORCE
 	$$(call stamp,$$(STAGE_TCL) flow/scripts/final.tcl $$(call SDC_FILES,$(1)),$$(FINAL_SOURCE_$(1)))
@@ -123,13 +124,39 @@ build/$(1)/route.odb:     build/$(1)/grt.odb build/$(1)/hash/route.sha
 build/$(1)/eco.odb:       build/$(1)/route.odb build/$(1)/hash/eco.sha
 build/$(1)/slew.odb:      build/$(1)/eco.odb build/$(1)/hash/slew.sha
 
-$(foreach stage,$(STAGES),
+$(foreach stage,$(filter-out $(ECO_STAGES),$(STAGES)),
 build/$(1)/$(stage).odb:
 	@mkdir -p build/$(1)/logs
 	DESIGN=$(1) MIP_VIEWS=$$(call views_for,$(stage)) \
 	    openroad -exit -no_init -threads $$(call threads,$(1),$(stage)) flow/scripts/$(stage).tcl 2>&1 \
 	    | tee build/$(1)/logs/$(stage).log
+)
 
+# A stage on the routed database edits it in one session and, where it
+# wrote an unrouted database, routes that in another with the route
+# stage's threads. The routing session ends with status 3 when a pin of
+# an untouched net had no access point; it has then listed that net,
+# whose wires the next session clears before it routes again.
+$(foreach stage,$(ECO_STAGES),
+build/$(1)/$(stage).odb:
+	@mkdir -p build/$(1)/logs
+	rm -f build/$(1)/$(stage)_unrouted.odb build/$(1)/$(stage)_access_nets.txt
+	DESIGN=$(1) MIP_VIEWS=$$(call views_for,$(stage)) \
+	    openroad -exit -no_init -threads $$(call threads,$(1),$(stage)) flow/scripts/$(stage).tcl 2>&1 \
+	    | tee build/$(1)/logs/$(stage).log
+	if [ -f build/$(1)/$(stage)_unrouted.odb ]; then \
+	    for attempt in 1 2 3 4; do \
+	        status=0; \
+	        DESIGN=$(1) ECO_STAGE=$(stage) MIP_VIEWS=$$(call views_for,$(stage)) \
+	            openroad -exit -no_init -threads $$(call threads,$(1),route) flow/scripts/eco_route.tcl 2>&1 \
+	            | tee -a build/$(1)/logs/$(stage).log || status=$$$$?; \
+	        if [ $$$$status -ne 3 ]; then exit $$$$status; fi; \
+	    done; \
+	    exit 1; \
+	fi
+)
+
+$(foreach stage,$(STAGES),
 .PHONY: $(1)-$(stage)
 $(1)-$(stage): build/$(1)/$(stage).odb
 )

@@ -122,9 +122,9 @@ report_tns
 # Repair with new routing
 # ----------------------------------------------------------------
 
-# Sizing, buffering and hold repair need new routing. That part has not
-# yet finished a routing pass on any database (it reroutes the whole
-# block), so it runs only with ECO_REROUTE=1.
+# Sizing, buffering and hold repair need new routing, which runs in a
+# session of its own (eco_route.tcl) on eco_unrouted.odb. This part
+# runs only with ECO_REROUTE=1.
 if {!([info exists ::env(ECO_REROUTE)] && $::env(ECO_REROUTE))} {
     write_db $build/eco.odb
     report_checks -path_delay max -scenes SS -group_path_count 10 -endpoint_path_count 1 \
@@ -139,19 +139,18 @@ set before [eco_snapshot]
 # The same layer reserve as global routing (grt.tcl), so that the new
 # guides count the tracks as the first ones did.
 if {$design eq "kiln_rmd"} {
-    set_global_routing_layer_adjustment M2 0.25
-    set_global_routing_layer_adjustment M3-M7 0.0
+    set_global_routing_layer_adjustment M2-M7 0.25
 } else {
     set_global_routing_layer_adjustment M2 0.50
     set_global_routing_layer_adjustment M3-M7 0.15
 }
+
+# Every edit from here on marks its nets for new guides, and only those
+# nets are routed again; the rest keep their guides and wires.
 global_route -start_incremental
 
 # Crossings off reg_clk's hold chains (hold_chains.tcl)
-set moved_nets [dict create]
-foreach name [move_crossings_off_hold_chains 0] {
-    dict set moved_nets $name 1
-}
+set moved_nets [move_crossings_off_hold_chains 0]
 
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
@@ -164,11 +163,23 @@ set_dont_use [get_lib_cells HB*]
 unset ::env(SCAN_ENABLE_FREE)
 read_sdc $sdc_file
 
-eco_lock_unchanged $before
+set locked [eco_lock_unchanged $before]
 detailed_placement
+eco_unlock_cells $locked
+check_placement -verbose
 
-# Nets whose pins moved off a hold chain are routed again too.
-foreach name [dict keys $moved_nets] {
+# ----------------------------------------------------------------
+# New guides
+# ----------------------------------------------------------------
+
+eco_changed_nets $before
+foreach name $moved_nets {
     eco_destroy_wire [$block findNet $name]
 }
-eco_route_changes eco $before
+
+# The guides restored from the database count some gcells over
+# capacity that detailed routing has already resolved, so congestion
+# is allowed here and judged by the detailed router.
+global_route -end_incremental -allow_congestion \
+    -congestion_report_file $build/reports/eco_congestion.rpt
+write_db $build/eco_unrouted.odb

@@ -7,8 +7,8 @@
 # r21), on a database whose global-routing repair had kept 15% of slew
 # in hand by its own estimate. This stage reads the routed parasitics
 # of the ECO's database, lets repair_design buffer and size the nets
-# that miss, places only the new and resized cells, and routes again
-# only the nets that those touch.
+# that miss, places only the new and resized cells, and gives new
+# guides only to the nets that those touch, which eco_route.tcl routes.
 
 set design $::env(DESIGN)
 read_db build/$design/eco.odb
@@ -66,9 +66,12 @@ set_dont_use [get_lib_cells HB*]
 unset ::env(SCAN_ENABLE_FREE)
 read_sdc $sdc_file
 
-eco_lock_unchanged $before
+set locked [eco_lock_unchanged $before]
 detailed_placement
+eco_unlock_cells $locked
 check_placement -verbose
-eco_route_changes slew $before
-set violators [electrical_violators $build/reports/slew_after.txt]
-puts "slew: $violators slew or capacitance violations after repair and routing"
+
+eco_changed_nets $before
+global_route -end_incremental -allow_congestion \
+    -congestion_report_file $build/reports/slew_congestion.rpt
+write_db $build/slew_unrouted.odb
