@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------
 
 # Extraction drops the router's patches from the database in memory, so
-# a stage that goes on to route (eco.tcl) takes its SPEF from here.
+# the stages on a routed database take their SPEF from here.
 # EXTRACT_SOURCE names the database and EXTRACT_SPEF the file written.
 
 set design $::env(DESIGN)

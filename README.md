@@ -128,11 +128,14 @@ cycles per mode, design review R15); and the cell count, which is 2.4
 times the plan. The ECO stage (flow/scripts/eco.tcl) swaps cells on
 near-failing paths to their SLVT twins, which needs no new routing (run
 r16). Repairs with new routing on a routed database (eco.tcl with
-ECO_REROUTE=1, and the slew stage, flow/scripts/slew.tcl) are not part of
-the flow: on kiln_mip's routed database the router's first pass counted
-6,721 violations, about as many as a route from scratch, and it ended
-with 2,865 (run r22), and both now stop on
-any violation that the router leaves. The units' internal invariants
+ECO_REROUTE=1, and the slew stage, flow/scripts/slew.tcl) give new guides
+only to the nets that they change. They are then routed in a session of
+their own (flow/scripts/eco_route.tcl), which keeps every other wire and
+stops on any violation that the router leaves. On kiln_mip, the ECO stage
+with ECO_REROUTE=1 routed 145 changed nets to 0 violations in five passes
+and 20 minutes (run r26). A repair of run r22 had ended at 2,865, because
+it retried in the session that had stopped. Neither stage is in the flow
+by default, and neither has been run on the top. The units' internal invariants
 (queue bounds, cost alignment) were checked by RTL assertions until the
 freeze and are now checked only through the ports.
 
