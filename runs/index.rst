@@ -57,7 +57,7 @@ r22    ddc1614     kiln_rmd   detailed route  -3.64      -0.004       +2.43     
 r22    ddc1614     kiln_rmd   sign-off        +7.8       0            +2.4       n/a         0       58%, SIGNOFF FAIL
 r23    3624d8e     kiln_rmd   global route    +0.32      0            +9.51      0           n/a     fanout limit 64, 2,233 slew misses
 r23    3624d8e     kiln_rmd   ECO, final      +16.76     0            +3.50      n/a         0       2,240 slew misses; reverted
-r26    3c404b1     kiln_mip   ECO, reroute    +16.82     0            +4.59      n/a         0       145 nets rerouted, 5 passes
+r26    3c404b1     kiln_mip   ECO, reroute    +16.82     0            +4.59      n/a         0       145 nets, 5 passes; sign-off hold -0.8 ps
 =====  ==========  =========  ==============  =========  ===========  =========  ==========  ======  ================
 
 2 Records

@@ -99,15 +99,27 @@ with --only routing,antenna,drc,lvs (SIGNOFF PARTIAL, 3 passed):
     N/A   antenna      the kit has no antenna rules
 
 The drc check ran on 36 of the die's 104 windows, as it does by default.
+Sign-off's slack and electrical checks were run on the same files. The
+electrical check passes. The slack check fails at FF in both modes, on
+the path whose hold slack the stage read as +4.59 ps:
+
+    fail hold/func/FF: -0.000787 ns (at least 0), wt_we to weights/weight_macro[2].weight_ram/u_macro/we_in; 1 of 7165 endpoints miss
+
+Sign-off read +20.4 ps of setup on these files. Run r22's files pass
+hold at +3.7 ps, so this repair's result is not adopted.
 
 4 Open points
 =============
 
-Hold fell from +7.55 to +4.59 ps, on wt_we into weights/weight_macro[2]'s
-macro, through hold buffers hold1665 and hold1455. Hold repair to 10 ps
-left some ends (RSZ-0064), and it worked on estimates for the new nets.
-The figure is still above 0 ps, but it is further below the flow's 10 ps
-margin.
+Hold fell from +7.55 to +4.59 ps in the stage's timing, and to -0.8 ps
+in sign-off's, on wt_we into weights/weight_macro[2]'s macro through
+weights/hold1665 and weights/hold1455. Those cells and input876 have the
+same masters and places as in run r22. The edit that made the path
+faster, whether a buffer on a neighboring load or a rerouted net, has
+not been traced. Hold repair to 10 ps left some ends (RSZ-0064), and it
+timed the new nets by estimate. The routing converges, but the repair
+needs a larger hold margin, or hold repair after routing, before the
+ECO stage with rerouting can join the flow.
 
 The first pass still covers the whole die. It takes about 8 minutes, as
 long as in a route from global routing, and track assignment runs on

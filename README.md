@@ -133,7 +133,8 @@ only to the nets that they change. They are then routed in a session of
 their own (flow/scripts/eco_route.tcl), which keeps every other wire and
 stops on any violation that the router leaves. On kiln_mip, the ECO stage
 with ECO_REROUTE=1 routed 145 changed nets to 0 violations in five passes
-and 20 minutes (run r26). A repair of run r22 had ended at 2,865, because
+and 20 minutes (run r26), but sign-off then read -0.8 ps of hold at FF on
+one weight-macro input. A repair of run r22 had ended at 2,865, because
 it retried in the session that had stopped. Neither stage is in the flow
 by default, and neither has been run on the top. The units' internal invariants
 (queue bounds, cost alignment) were checked by RTL assertions until the
