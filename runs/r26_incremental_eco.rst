@@ -114,10 +114,13 @@ hold at +3.7 ps, so this repair's result is not adopted.
 Hold fell from +7.55 to +4.59 ps in the stage's timing, and to -0.8 ps
 in sign-off's, on wt_we into weights/weight_macro[2]'s macro through
 weights/hold1665 and weights/hold1455. Those cells and input876 have the
-same masters and places as in run r22. The edit that made the path
-faster, whether a buffer on a neighboring load or a rerouted net, has
-not been traced. Hold repair to 10 ps left some ends (RSZ-0064), and it
-timed the new nets by estimate. The routing converges, but the repair
+same masters and places as in run r22. The last net, weights/net1453,
+drove the we_in pins of all three weight macros. repair_design split it
+for slew with weights/wire3395 (BUFx3) and
+weights/weight_macro[0].weight_ram/load_slew3394, which now drive
+macros 1 and 0, so hold1455 drives macro 2 alone and its path is
+faster. Hold repair to 10 ps came after that split and left some ends
+(RSZ-0064). It timed the split nets by estimate. The routing converges, but the repair
 needs a larger hold margin, or hold repair after routing, before the
 ECO stage with rerouting can join the flow.
 
