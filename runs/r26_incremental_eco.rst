@@ -120,9 +120,9 @@ for slew with weights/wire3395 (BUFx3) and
 weights/weight_macro[0].weight_ram/load_slew3394, which now drive
 macros 1 and 0, so hold1455 drives macro 2 alone and its path is
 faster. Hold repair to 10 ps came after that split and left some ends
-(RSZ-0064). It timed the split nets by estimate. The routing converges, but the repair
-needs a larger hold margin, or hold repair after routing, before the
-ECO stage with rerouting can join the flow.
+(RSZ-0064). It timed the split nets by estimate. The routing converges,
+but the repair needs a larger hold margin, or hold repair after routing,
+before the ECO stage with rerouting can join the flow.
 
 The first pass still covers the whole die. It takes about 8 minutes, as
 long as in a route from global routing, and track assignment runs on
@@ -132,6 +132,7 @@ costs about 10 minutes.
 
 The 2,865 violations of run r22's trial are put down to the in-session
 retry from what the probes showed. That trial (a 280 ps slew limit on a
-constraints copy) was not repeated. The slew stage itself was not run,
+constraints copy) was not repeated. The stop on violations left after routing
+was not reached in this run, since the router ended at 0. The slew stage itself was not run,
 because kiln_mip has no slew misses at the specification's limit. The
 top was not rerouted here, since its router needs 41 to 47 GB.
