@@ -116,16 +116,17 @@ The findings on function and throughput are listed below.
        angular and 12 matrix modes a block still took 32.9 cycles a
        mode. A workload that always includes DC does not show it.
      - serious
-     - As R3, which holds for blocks of three angular and four matrix
-       modes. Still open for blocks of exactly one angular and one
-       matrix mode, which run at 43.5 cycles a mode. A cycle trace
-       shows two limits. The left column of a block at bx = 16j lies on
-       one source macro, which then serves 32 SATD reads and 35 gather
-       reads in a 64-cycle block. And a reference half is released only
-       when its block's drain ends, too late for the block after next.
-       Removing the bandwidth limit alone gave 34.5. The fix needs SATD
-       to keep a 16x16 block's source for all its modes (about 10% more
-       cells) and an earlier half release or a third boundary half.
+     - The RTL ran these blocks at 43.5 cycles a mode. The left column
+       of a block at bx = 16j lay on one source macro, which served 32
+       SATD reads and 35 gather reads in a 64-cycle block, and the next
+       block was gathered too late for its product. Fix: the source
+       layout alternates the macro of a column group by row, the
+       reference register has three slots, the gather of one block
+       overlaps the end of the previous, and kiln_mip's two boundary
+       halves are loaded from the register when free (microarchitecture,
+       sections 3.1, 4.6 and 7). Expected 32 cycles a mode for every
+       list of two modes or more. Blocks of exactly one mode stay below
+       the rate (about 35), which the specification states.
      - +test=matrix_order: 16x16 blocks of a few angular modes and
        matrix modes without DC (bench limit 32), and blocks of one
        angular and one matrix mode (FIGURE cycles_per_mode_pairs,

@@ -57,6 +57,11 @@ Core area of the outline                             57,794 um2
 Utilization of the outline                           53.8%
 ===================================================  ==============
 
+The reference slots and boundary load of the microarchitecture (section
+7.3) add an estimated 919 um2 of cells to the top. In the frozen outline
+the utilization then rises to about 55.4%, above the specification's 54%,
+which is judged at RTL freeze.
+
 kiln_mip is 124.956 um wide, so that it fits under the top's array. Its
 height holds its three weight macros (4,668 um2) and its cells (2,143 um2 at
 synthesis, flops at scan size) at half density beside them, which gives

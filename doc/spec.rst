@@ -312,14 +312,15 @@ no idle cycle while commands are queued. A 32x32 mode takes 128 cycles, an
 8x8 mode 8 and a 4x4 mode 2. The SATD unit sets this rate. The array needs 32
 cycles for a 16x16 angular or planar mode, 16 for a matrix product and none
 for DC, and it runs ahead of the SATD unit by up to 24 beats, so the rate
-holds for any mix of modes in blocks of three modes or more. Only a matrix
+holds for any mix of modes in blocks of two modes or more. Only a matrix
 product that is needed while the array queue is empty, as after an idle
 period, delays the SATD unit, by up to 16 cycles.
 
-A stream of 16x16 blocks of exactly two modes does not reach the rate
-(43.5 cycles per mode for one angular and one matrix mode), because the
-reference gather of the next block takes longer than two modes. This misses
-the requirement and is listed as open.
+A stream of 16x16 blocks of exactly one mode does not reach the rate,
+because the block's 32 source reads and its reference gather do not fit
+into 32 cycles. Such a stream runs at 32 cycles per mode for blocks on the
+left edge of the tile, at up to 41 for blocks inside it, and at about 35 for
+random positions. This misses the requirement and is listed as open.
 
 4.3 Order of evaluation
 -----------------------
@@ -357,8 +358,8 @@ power-up.
 ---------------------------------
 
 A matrix mode is kept only if the synchronized isolation stayed released from
-its first weight read until five cycles after its last predicted sample left
-kiln_mip. Otherwise the mode is dropped and takes no rank. The rest of the
+the load of its block's boundary into kiln_mip until five cycles after its
+last predicted sample left kiln_mip. Otherwise the mode is dropped and takes no rank. The rest of the
 block is unaffected.
 
 5.3 Weight load
