@@ -20,6 +20,7 @@ module kiln_ingest
   output logic [7:0]   tile_wr_addr,
   output logic [79:0]  tile_wr_even,
   output logic [79:0]  tile_wr_odd,
+  output logic [39:0]  tile_wr_column,
 
   // Neighbor writes, to kiln_nbrmem
   output logic         nbr_wr_req,
@@ -178,6 +179,39 @@ module kiln_ingest
   assign tile_wr_addr = source_count;
   assign tile_wr_even = beat_data[79:0];
   assign tile_wr_odd  = beat_data[159:80];
+
+  // ----------------------------------------------------------------
+  // Packed left columns
+  // ----------------------------------------------------------------
+
+  // Columns 15, 31 and 47 are the left columns of the 16x16 blocks inside
+  // the tile. Each is also written four rows to a word, in bits 119:80 of
+  // the odd group word of row 4r+3 (row 4r in the low bits), so that the
+  // gather reads such a column with a quarter of the requests. Rows 4r to
+  // 4r+2 wait in column_hold.
+  logic [1:0] beat_position;
+  logic [1:0] beat_row;
+  logic [9:0] column_hold [3][3];
+
+  assign beat_position = source_count[1:0];
+  assign beat_row      = source_count[3:2];
+
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < 3; j++) begin
+      for (int r = 0; r < 3; r++) begin
+        if (tile_wr_en && beat_position == 2'(j) && beat_row == 2'(r))
+          column_hold[j][r] <= beat_data[159:150];
+      end
+    end
+  end
+
+  always_comb begin
+    tile_wr_column = 40'd0;
+    for (int j = 0; j < 3; j++) begin
+      if (beat_position == 2'(j))
+        tile_wr_column = {beat_data[159:150], column_hold[j][2], column_hold[j][1], column_hold[j][0]};
+    end
+  end
 
   // ----------------------------------------------------------------
   // Neighbor beat buffer

@@ -29,6 +29,7 @@ module kiln_refgen
   output logic [7:0]                rb_addr,
   input  logic                      rb_gnt,
   input  logic [79:0]               rb_data,
+  input  logic [39:0]               rb_column,
 
   // Neighbor read port
   output logic                      nb_rd_en,
@@ -121,6 +122,7 @@ module kiln_refgen
   logic [6:0]    size_n;
   logic          top_nbr;
   logic          left_nbr;
+  logic          left_packed;
   logic [2:0]    top_first;
   logic [2:0]    top_last;
   logic [2:0]    left_group;
@@ -130,14 +132,16 @@ module kiln_refgen
   assign left_nbr   = g_bx == 6'd0;
   assign top_first  = left_nbr ? 3'd0 : left_group;
 
-  // Source column group left of the block and last top group, set with
-  // the command to keep them off the request path
+  // Source column group left of the block, last top group and packed
+  // left column (bx of 16, 32 or 48), set with the command to keep them
+  // off the request path
   always_ff @(posedge clk) begin
     logic [7:0] top_end;
     top_end = {2'b00, gs_x4, 2'b00} + (8'd8 << gs_size) - 8'd1;
     if (state == IDLE && gs_valid) begin
-      left_group <= 3'((gs_x4 - 4'd1) >> 1);
-      top_last   <= top_end >= 8'd64 ? 3'd7 : 3'(top_end >> 3);
+      left_group  <= 3'((gs_x4 - 4'd1) >> 1);
+      top_last    <= top_end >= 8'd64 ? 3'd7 : 3'(top_end >> 3);
+      left_packed <= gs_x4[1:0] == 2'd0 && gs_x4 != 4'd0;
     end
   end
 
@@ -151,6 +155,8 @@ module kiln_refgen
   logic [1:0] req_kind;
   logic [5:0] req_index;
   logic       req_last;
+  logic       req_column;
+  logic       req_beyond;
   logic       req_accept;
 
   assign req_accept = req_valid && (req_nbr || rb_gnt);
@@ -172,6 +178,8 @@ module kiln_refgen
   logic [1:0] next_kind;
   logic [5:0] next_index;
   logic       next_phase_end;
+  logic       next_column;
+  logic       next_beyond;
 
   always_comb begin
     logic [5:0] word;
@@ -185,6 +193,8 @@ module kiln_refgen
     next_kind      = KIND_TOP_SRC;
     next_index     = 6'(g_count);
     next_phase_end = 1'b0;
+    next_column    = 1'b0;
+    next_beyond    = 1'b0;
     word           = 6'd0;
     group          = 3'd0;
     row            = 7'd0;
@@ -212,6 +222,14 @@ module kiln_refgen
         next_nbr_addr  = {g_buf, word};
         next_kind      = KIND_LEFT_NBR;
         next_phase_end = g_count == 7'(size_n >> 1);
+      end else if (left_packed) begin
+        row            = 7'(g_by) + {g_count[4:0], 2'b11};
+        next_odd       = 1'b1;
+        next_src_addr  = {row >= 7'd63 ? 6'd63 : row[5:0], left_group[2:1]};
+        next_kind      = KIND_LEFT_SRC;
+        next_column    = 1'b1;
+        next_beyond    = row > 7'd63;
+        next_phase_end = g_count == 7'(size_n >> 1) - 7'd1;
       end else begin
         row            = 7'(g_by) + g_count;
         next_odd       = left_group[0];
@@ -230,6 +248,8 @@ module kiln_refgen
   logic [5:0] tag_index [1:RETURN_DELAY];
   logic       tag_last  [1:RETURN_DELAY];
   logic       tag_nbr   [1:RETURN_DELAY];
+  logic       tag_column [1:RETURN_DELAY];
+  logic       tag_beyond [1:RETURN_DELAY];
 
   logic        ret_valid;
   logic [1:0]  ret_kind;
@@ -303,6 +323,8 @@ module kiln_refgen
       req_kind     <= next_kind;
       req_index    <= next_index;
       req_last     <= state == LEFT && next_phase_end;
+      req_column   <= next_column;
+      req_beyond   <= next_beyond;
     end
   end
 
@@ -325,17 +347,28 @@ module kiln_refgen
     tag_kind[1]  <= req_kind;
     tag_index[1] <= req_index;
     tag_last[1]  <= req_last;
-    tag_nbr[1]   <= req_nbr;
+    tag_nbr[1]    <= req_nbr;
+    tag_column[1] <= req_column;
+    tag_beyond[1] <= req_beyond;
     for (int s = 2; s <= RETURN_DELAY; s++) begin
-      tag_kind[s]  <= tag_kind[s-1];
-      tag_index[s] <= tag_index[s-1];
-      tag_last[s]  <= tag_last[s-1];
-      tag_nbr[s]   <= tag_nbr[s-1];
+      tag_kind[s]   <= tag_kind[s-1];
+      tag_index[s]  <= tag_index[s-1];
+      tag_last[s]   <= tag_last[s-1];
+      tag_nbr[s]    <= tag_nbr[s-1];
+      tag_column[s] <= tag_column[s-1];
+      tag_beyond[s] <= tag_beyond[s-1];
     end
     ret_kind  <= tag_kind[RETURN_DELAY];
     ret_index <= tag_index[RETURN_DELAY];
     ret_last  <= tag_last[RETURN_DELAY];
-    ret_data  <= tag_nbr[RETURN_DELAY] ? {16'd0, nb_rd_data} : rb_data;
+    if (tag_nbr[RETURN_DELAY])
+      ret_data <= {16'd0, nb_rd_data};
+    else if (tag_column[RETURN_DELAY] && tag_beyond[RETURN_DELAY])
+      ret_data <= {40'd0, {4{rb_column[39:30]}}};
+    else if (tag_column[RETURN_DELAY])
+      ret_data <= {40'd0, rb_column};
+    else
+      ret_data <= rb_data;
   end
 
   // ----------------------------------------------------------------
@@ -346,7 +379,8 @@ module kiln_refgen
   // clock gate per group. Neighbor words hold four samples in 16-bit
   // slots and start one sample before a group, so group g of a side is
   // completed by word g + 1. Source columns arrive one row at a time and
-  // are collected into groups.
+  // are collected into groups, except a packed column, whose words hold
+  // a group each. Rows past the tile repeat row 63.
   logic [9:0]  slot [4];
   logic [9:0]  word_sample [8];
   logic [9:0]  previous_slot [1:3];
@@ -383,6 +417,8 @@ module kiln_refgen
       end
       if (ret_kind == KIND_LEFT_NBR)
         left_bus[s] = neighbor_group[s];
+      else if (left_packed)
+        left_bus[s] = word_sample[s];
       else if (s == 3)
         left_bus[s] = column_sample;
       else
@@ -413,7 +449,7 @@ module kiln_refgen
       left_we[g] = 1'b0;
       case (ret_kind)
         KIND_LEFT_SRC:
-          left_we[g] = ret_index[1:0] == 2'd3 && ret_index[5:2] == 4'(g);
+          left_we[g] = left_packed ? ret_index == 6'(g) : ret_index[1:0] == 2'd3 && ret_index[5:2] == 4'(g);
         KIND_LEFT_NBR:
           left_we[g] = ret_index != 6'd0 && ret_index - 6'd1 == 6'(g);
         default: ;
@@ -491,7 +527,7 @@ module kiln_refgen
       previous_slot[2] <= slot[2];
       previous_slot[3] <= slot[3];
     end
-    if (ret_valid && ret_kind == KIND_LEFT_SRC && ret_index[1:0] != 2'd3)
+    if (ret_valid && ret_kind == KIND_LEFT_SRC && !left_packed && ret_index[1:0] != 2'd3)
       column_stage[ret_index[1:0]] <= column_sample;
   end
 
@@ -520,8 +556,16 @@ module kiln_refgen
   always_comb begin
     side_chunks  = g_size[1] ? 3'(size_n >> 3) : 3'd1;
     top_pair     = 4'({1'b0, ret_index[2:0]} - {1'b0, g_bx[5:3]});
-    single_group = ret_kind == KIND_LEFT_SRC ? {2'b00, ret_index[5:2]} : ret_index - 6'd1;
-    single_valid = ret_kind == KIND_LEFT_SRC ? ret_index[1:0] == 2'd3 : ret_index != 6'd0;
+    if (ret_kind == KIND_LEFT_SRC && left_packed) begin
+      single_group = ret_index;
+      single_valid = 1'b1;
+    end else if (ret_kind == KIND_LEFT_SRC) begin
+      single_group = {2'b00, ret_index[5:2]};
+      single_valid = ret_index[1:0] == 2'd3;
+    end else begin
+      single_group = ret_index - 6'd1;
+      single_valid = ret_index != 6'd0;
+    end
     for (int s = 0; s < 4; s++)
       single_bus[s] = ret_kind == KIND_LEFT_SRC ? left_bus[s] : neighbor_group[s];
     top_emit    = ret_kind == KIND_TOP_SRC && top_pair < 4'(side_chunks);

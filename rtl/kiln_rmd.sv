@@ -82,6 +82,7 @@ module kiln_rmd
   logic [7:0]   tile_wr_addr;
   logic [79:0]  tile_wr_even;
   logic [79:0]  tile_wr_odd;
+  logic [39:0]  tile_wr_column;
   logic         nbr_wr_req;
   logic         nbr_wr_sel;
   logic [6:0]   nbr_wr_addr;
@@ -112,6 +113,7 @@ module kiln_rmd
   logic [7:0]   rb_addr;
   logic         rb_gnt;
   logic [79:0]  rb_data;
+  logic [39:0]  rb_column;
   logic         nb_rd_en;
   logic         nb_rd_sel;
   logic [6:0]   nb_rd_addr;
@@ -254,55 +256,58 @@ module kiln_rmd
   // ----------------------------------------------------------------
 
   kiln_ingest u_ingest (
-    .clk          (clk),
-    .rst_n        (core_rst_n),
-    .src_valid    (src_valid),
-    .src_ready    (src_ready),
-    .src_type     (src_type),
-    .src_data     (src_data),
-    .tile_wr_en   (tile_wr_en),
-    .tile_wr_buf  (tile_wr_buf),
-    .tile_wr_addr (tile_wr_addr),
-    .tile_wr_even (tile_wr_even),
-    .tile_wr_odd  (tile_wr_odd),
-    .nbr_wr_req   (nbr_wr_req),
-    .nbr_wr_sel   (nbr_wr_sel),
-    .nbr_wr_addr  (nbr_wr_addr),
-    .nbr_wr_data  (nbr_wr_data),
-    .nbr_wr_gnt   (nbr_wr_gnt),
-    .cmd_valid    (cmd_valid),
-    .cmd_ready    (cmd_ready),
-    .cmd_modes    (cmd_modes),
-    .cmd_matrix   (cmd_matrix),
-    .cmd_x4       (cmd_x4),
-    .cmd_y4       (cmd_y4),
-    .cmd_size     (cmd_size),
-    .cmd_last     (cmd_last),
-    .cmd_tag      (cmd_tag),
-    .cmd_buf      (cmd_buf),
-    .rel_valid    (rel_valid),
-    .rel_buf      (rel_buf)
+    .clk            (clk),
+    .rst_n          (core_rst_n),
+    .src_valid      (src_valid),
+    .src_ready      (src_ready),
+    .src_type       (src_type),
+    .src_data       (src_data),
+    .tile_wr_en     (tile_wr_en),
+    .tile_wr_buf    (tile_wr_buf),
+    .tile_wr_addr   (tile_wr_addr),
+    .tile_wr_even   (tile_wr_even),
+    .tile_wr_odd    (tile_wr_odd),
+    .tile_wr_column (tile_wr_column),
+    .nbr_wr_req     (nbr_wr_req),
+    .nbr_wr_sel     (nbr_wr_sel),
+    .nbr_wr_addr    (nbr_wr_addr),
+    .nbr_wr_data    (nbr_wr_data),
+    .nbr_wr_gnt     (nbr_wr_gnt),
+    .cmd_valid      (cmd_valid),
+    .cmd_ready      (cmd_ready),
+    .cmd_modes      (cmd_modes),
+    .cmd_matrix     (cmd_matrix),
+    .cmd_x4         (cmd_x4),
+    .cmd_y4         (cmd_y4),
+    .cmd_size       (cmd_size),
+    .cmd_last       (cmd_last),
+    .cmd_tag        (cmd_tag),
+    .cmd_buf        (cmd_buf),
+    .rel_valid      (rel_valid),
+    .rel_buf        (rel_buf)
   );
 
   kiln_srcmem u_srcmem (
-    .clk     (clk),
-    .rst_n   (core_rst_n),
-    .wr_en   (tile_wr_en),
-    .wr_buf  (tile_wr_buf),
-    .wr_addr (tile_wr_addr),
-    .wr_even (tile_wr_even),
-    .wr_odd  (tile_wr_odd),
-    .ra_en   (ra_en),
-    .ra_buf  (ra_buf),
-    .ra_odd  (ra_odd),
-    .ra_addr (ra_addr),
-    .ra_data (ra_data),
-    .rb_req  (rb_req),
-    .rb_buf  (rb_buf),
-    .rb_odd  (rb_odd),
-    .rb_addr (rb_addr),
-    .rb_gnt  (rb_gnt),
-    .rb_data (rb_data)
+    .clk       (clk),
+    .rst_n     (core_rst_n),
+    .wr_en     (tile_wr_en),
+    .wr_buf    (tile_wr_buf),
+    .wr_addr   (tile_wr_addr),
+    .wr_even   (tile_wr_even),
+    .wr_odd    (tile_wr_odd),
+    .wr_column (tile_wr_column),
+    .ra_en     (ra_en),
+    .ra_buf    (ra_buf),
+    .ra_odd    (ra_odd),
+    .ra_addr   (ra_addr),
+    .ra_data   (ra_data),
+    .rb_req    (rb_req),
+    .rb_buf    (rb_buf),
+    .rb_odd    (rb_odd),
+    .rb_addr   (rb_addr),
+    .rb_gnt    (rb_gnt),
+    .rb_data   (rb_data),
+    .rb_column (rb_column)
   );
 
   kiln_nbrmem u_nbrmem (
@@ -418,6 +423,7 @@ module kiln_rmd
     .rb_addr       (rb_addr),
     .rb_gnt        (rb_gnt),
     .rb_data       (rb_data),
+    .rb_column     (rb_column),
     .nb_rd_en      (nb_rd_en),
     .nb_rd_sel     (nb_rd_sel),
     .nb_rd_addr    (nb_rd_addr),

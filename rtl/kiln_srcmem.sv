@@ -12,6 +12,7 @@ module kiln_srcmem (
   input  logic [7:0]  wr_addr,
   input  logic [79:0] wr_even,
   input  logic [79:0] wr_odd,
+  input  logic [39:0] wr_column,
 
   // Read port A, SATD source fetch
   input  logic        ra_en,
@@ -26,7 +27,8 @@ module kiln_srcmem (
   input  logic        rb_odd,
   input  logic [7:0]  rb_addr,
   output logic        rb_gnt,
-  output logic [79:0] rb_data
+  output logic [79:0] rb_data,
+  output logic [39:0] rb_column
 );
 
   localparam int MACROS = 4;
@@ -51,6 +53,7 @@ module kiln_srcmem (
   logic [7:0]        macro_addr [MACROS];
   logic [79:0]       even_data;
   logic [79:0]       odd_data;
+  logic [39:0]       column_data;
 
   always_ff @(posedge clk) begin
     for (int m = 0; m < MACROS; m++) begin
@@ -74,8 +77,9 @@ module kiln_srcmem (
 
   always_ff @(posedge clk) begin
     if (wr_en) begin
-      even_data <= wr_even;
-      odd_data  <= wr_odd;
+      even_data   <= wr_even;
+      odd_data    <= wr_odd;
+      column_data <= wr_column;
     end
   end
 
@@ -115,7 +119,8 @@ module kiln_srcmem (
   // ----------------------------------------------------------------
 
   // Macro 2b holds the even column groups of buffer b, macro 2b+1 the
-  // odd ones. Bits 127:80 are written as zero.
+  // odd ones. Bits 119:80 of an odd macro carry the packed left column
+  // from kiln_ingest, and every other unused bit is written as zero.
   logic [127:0] macro_rdata [MACROS];
 
   for (genvar m = 0; m < MACROS; m++) begin : g_macro
@@ -124,7 +129,7 @@ module kiln_srcmem (
       .ce    (macro_ce[m]),
       .we    (macro_we[m]),
       .addr  (macro_addr[m]),
-      .wdata ((m % 2 == 0) ? {48'd0, even_data} : {48'd0, odd_data}),
+      .wdata ((m % 2 == 0) ? {48'd0, even_data} : {8'd0, column_data, odd_data}),
       .rdata (macro_rdata[m])
     );
   end
@@ -138,7 +143,8 @@ module kiln_srcmem (
       ra_data <= macro_rdata[ra_macro_access][79:0];
     end
     if (rb_valid_access) begin
-      rb_data <= macro_rdata[rb_macro_access][79:0];
+      rb_data   <= macro_rdata[rb_macro_access][79:0];
+      rb_column <= macro_rdata[rb_macro_access][119:80];
     end
   end
 
