@@ -38,6 +38,11 @@ module kiln_refgen
   input  logic [63:0]               nb_rd_data,
 
   // Boundary load into kiln_mip
+  input  logic                      bl_valid,
+  input  logic                      bl_slot,
+  input  logic                      bl_half,
+  input  logic [1:0]                bl_size,
+  output logic                      bl_done,
   output logic                      bd_we,
   output logic                      bd_half,
   output logic                      bd_side,
@@ -532,7 +537,7 @@ module kiln_refgen
   end
 
   // ----------------------------------------------------------------
-  // Boundary load, DC sum and planar corners
+  // DC sum and planar corners
   // ----------------------------------------------------------------
 
   logic [2:0]  side_chunks;
@@ -543,15 +548,17 @@ module kiln_refgen
   logic [9:0]  boundary_hold [4];
   logic        top_emit;
   logic        single_emit;
+  logic        stream_we;
+  logic [79:0] stream_data;
   logic [16:0] dc_sum;
   logic [16:0] dc_next;
   logic [9:0]  dc_q [2];
   logic [9:0]  top_n_q [2];
   logic [9:0]  left_n_q [2];
 
-  // The boundary goes to kiln_mip in chunks of eight samples as the gather
-  // writes them. A source word of the top row brings a whole chunk, other
-  // writes bring four samples, so the even group waits in a holding
+  // The DC sum takes the boundary in chunks of eight samples as the
+  // gather writes them. A source word of the top row brings a whole chunk,
+  // other writes bring four samples, so the even group waits in a holding
   // register. A 4x4 block sends its single group in the low half.
   always_comb begin
     side_chunks  = g_size[1] ? 3'(size_n >> 3) : 3'd1;
@@ -576,28 +583,24 @@ module kiln_refgen
 
   always_ff @(posedge clk) begin
     if (!rst_n)
-      bd_we <= 1'b0;
+      stream_we <= 1'b0;
     else
-      bd_we <= ret_valid && (top_emit || single_emit);
+      stream_we <= ret_valid && (top_emit || single_emit);
   end
 
   always_ff @(posedge clk) begin
     if (ret_valid && ret_kind != KIND_TOP_SRC && single_valid && !single_group[0])
       boundary_hold <= single_bus;
     if (ret_valid && (top_emit || single_emit)) begin
-      bd_half <= g_half;
-      bd_size <= g_size;
       for (int s = 0; s < 4; s++) begin
         if (top_emit) begin
-          bd_data[10*s +: 10]       <= top_bus[0][s];
-          bd_data[10*(4 + s) +: 10] <= top_bus[1][s];
+          stream_data[10*s +: 10]       <= top_bus[0][s];
+          stream_data[10*(4 + s) +: 10] <= top_bus[1][s];
         end else begin
-          bd_data[10*s +: 10]       <= g_size == 2'd0 ? single_bus[s] : boundary_hold[s];
-          bd_data[10*(4 + s) +: 10] <= single_bus[s];
+          stream_data[10*s +: 10]       <= g_size == 2'd0 ? single_bus[s] : boundary_hold[s];
+          stream_data[10*(4 + s) +: 10] <= single_bus[s];
         end
       end
-      bd_side  <= ret_kind == KIND_LEFT_SRC || ret_kind == KIND_LEFT_NBR;
-      bd_group <= top_emit ? top_pair[1:0] : single_group[2:1];
     end
   end
 
@@ -612,7 +615,7 @@ module kiln_refgen
       half_sum_valid  <= 1'b0;
       chunk_sum_valid <= 1'b0;
     end else begin
-      half_sum_valid  <= bd_we;
+      half_sum_valid  <= stream_we;
       chunk_sum_valid <= half_sum_valid;
     end
   end
@@ -621,8 +624,8 @@ module kiln_refgen
     for (int h = 0; h < 2; h++) begin
       logic [10:0] pair_low;
       logic [10:0] pair_high;
-      pair_low    = 11'(bd_data[40*h +: 10]) + 11'(bd_data[40*h + 10 +: 10]);
-      pair_high   = 11'(bd_data[40*h + 20 +: 10]) + 11'(bd_data[40*h + 30 +: 10]);
+      pair_low    = 11'(stream_data[40*h +: 10]) + 11'(stream_data[40*h + 10 +: 10]);
+      pair_high   = 11'(stream_data[40*h + 20 +: 10]) + 11'(stream_data[40*h + 30 +: 10]);
       half_sum[h] <= h == 1 && g_size == 2'd0 ? 12'd0 : 12'(pair_low) + 12'(pair_high);
     end
     chunk_sum <= 13'(half_sum[0]) + 13'(half_sum[1]);
@@ -707,6 +710,70 @@ module kiln_refgen
 
   assign gd_half  = g_half;
   assign dc_value = {dc_q[1], dc_q[0]};
+
+  // ----------------------------------------------------------------
+  // Boundary load into kiln_mip
+  // ----------------------------------------------------------------
+
+  // kiln_sched starts a load when a kiln_mip half is free, which may be
+  // long after the gather. The unfiltered refT goes first, then refL, one
+  // chunk of eight samples per cycle: one chunk a side up to 8x8, two for
+  // 16x16 and four for 32x32. A 4x4 side uses the low four samples.
+  logic       load_active;
+  logic       load_slot;
+  logic       load_half;
+  logic [1:0] load_size;
+  logic       load_side;
+  logic [1:0] load_chunk;
+  logic [1:0] load_last_chunk;
+  logic       load_end;
+
+  assign load_last_chunk = load_size == 2'd3 ? 2'd3 : {1'b0, load_size == 2'd2};
+  assign load_end        = load_active && load_side && load_chunk == load_last_chunk;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      load_active <= 1'b0;
+      load_side   <= 1'b0;
+      load_chunk  <= 2'd0;
+      bd_we       <= 1'b0;
+      bl_done     <= 1'b0;
+    end else begin
+      if (bl_valid) begin
+        load_active <= 1'b1;
+        load_side   <= 1'b0;
+        load_chunk  <= 2'd0;
+      end else if (load_active && load_chunk == load_last_chunk) begin
+        load_active <= !load_side;
+        load_side   <= 1'b1;
+        load_chunk  <= 2'd0;
+      end else if (load_active) begin
+        load_chunk <= load_chunk + 2'd1;
+      end
+      bd_we   <= load_active;
+      bl_done <= load_end;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (bl_valid) begin
+      load_slot <= bl_slot;
+      load_half <= bl_half;
+      load_size <= bl_size;
+    end
+    if (load_active) begin
+      bd_half  <= load_half;
+      bd_side  <= load_side;
+      bd_group <= load_chunk;
+      bd_size  <= load_size;
+      for (int s = 0; s < 8; s++) begin
+        if (load_side)
+          bd_data[10*s +: 10] <= left_ref[load_slot][8*load_chunk + s];
+        else
+          bd_data[10*s +: 10] <= top_ref[load_slot][8*load_chunk + s];
+      end
+    end
+  end
 
   // ----------------------------------------------------------------
   // Projected references

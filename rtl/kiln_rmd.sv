@@ -129,6 +129,11 @@ module kiln_rmd
   logic [1:0]   gs_size;
   logic         gd_valid;
   logic         gd_half;
+  logic         bl_valid;
+  logic         bl_slot;
+  logic         bl_half;
+  logic [1:0]   bl_size;
+  logic         bl_done;
 
   // Beat issue
   logic         is_beat;
@@ -350,6 +355,11 @@ module kiln_rmd
     .gs_size          (gs_size),
     .gd_valid         (gd_valid),
     .gd_half          (gd_half),
+    .bl_valid         (bl_valid),
+    .bl_slot          (bl_slot),
+    .bl_half          (bl_half),
+    .bl_size          (bl_size),
+    .bl_done          (bl_done),
     .is_beat          (is_beat),
     .is_planar        (is_planar),
     .is_mode          (is_mode),
@@ -381,10 +391,10 @@ module kiln_rmd
     .arr_pop          (arr_pop),
     .mip_pop          (mip_pop),
     .arr_push         (arr_valid),
-    .mip_push         (mip_valid),
     .rd_pending       (rd_pending),
     .rd_pending_last  (rd_pending_last),
     .rd_pending_buf   (rd_buf),
+    .rd_pending_half  (rd_half),
     .rd_pending_size  (rd_size),
     .rd_transposed    (rd_transposed),
     .rd_take          (rd_take),
@@ -428,6 +438,11 @@ module kiln_rmd
     .nb_rd_sel     (nb_rd_sel),
     .nb_rd_addr    (nb_rd_addr),
     .nb_rd_data    (nb_rd_data),
+    .bl_valid      (bl_valid),
+    .bl_slot       (bl_slot),
+    .bl_half       (bl_half),
+    .bl_size       (bl_size),
+    .bl_done       (bl_done),
     .bd_we         (bd_we),
     .bd_half       (bd_half),
     .bd_side       (bd_side),

@@ -35,6 +35,13 @@ module kiln_sched
   input  logic         gd_valid,
   input  logic         gd_half,
 
+  // Boundary load into kiln_mip
+  output logic         bl_valid,
+  output logic         bl_slot,
+  output logic         bl_half,
+  output logic [1:0]   bl_size,
+  input  logic         bl_done,
+
   // Beat issue
   output logic         is_beat,
   output logic         is_planar,
@@ -69,12 +76,12 @@ module kiln_sched
   input  logic         arr_pop,
   input  logic         mip_pop,
   input  logic         arr_push,
-  input  logic         mip_push,
 
   // Reduced prediction queue of kiln_array
   input  logic         rd_pending,
   input  logic         rd_pending_last,
   input  logic         rd_pending_buf,
+  input  logic         rd_pending_half,
   input  logic [1:0]   rd_pending_size,
   input  logic         rd_transposed,
   output logic         rd_take,
@@ -173,7 +180,9 @@ module kiln_sched
   logic [31:0]       block_request [2];
   logic              matrix_done [2];
   logic [15:0]       block_arr_beats [2];
-  logic [15:0]       block_mip_beats [2];
+  logic [2:0]        block_sequence [2];
+  logic              block_loaded [2];
+  logic              block_boundary [2];
 
   logic              accept_half;
   logic [2:0]        outstanding;
@@ -181,6 +190,7 @@ module kiln_sched
   logic [ORDER-1:0]  ordered;
   logic [31:0]       requested;
   logic [5:0]        matrix_modes;
+  logic [2:0]        accept_sequence;
 
   always_comb begin
     case (cmd_size)
@@ -207,11 +217,17 @@ module kiln_sched
   assign gs_y4    = cmd_y4;
   assign gs_size  = cmd_size;
 
+  // The sequence number orders blocks for the product policy, and is
+  // unique among the blocks in flight (at most CAND_BLOCKS).
   always_ff @(posedge clk) begin
-    if (!rst_n)
-      outstanding <= 3'd0;
-    else
+    if (!rst_n) begin
+      outstanding     <= 3'd0;
+      accept_sequence <= 3'd0;
+    end else begin
       outstanding <= outstanding + 3'(accept) - 3'(blk_sent);
+      if (accept)
+        accept_sequence <= accept_sequence + 3'd1;
+    end
   end
 
   // ----------------------------------------------------------------
@@ -276,18 +292,23 @@ module kiln_sched
   // Matrix picker
   // ----------------------------------------------------------------
 
-  // Matrix modes are issued to the product engine in block order as soon
-  // as their block is gathered, well ahead of their descriptors. The
-  // matrix condition is sampled as each mode is issued, and a mode not
-  // issued is skipped.
+  // Matrix modes are issued to the product engine in block order, well
+  // ahead of their descriptors, once the block's boundary has been loaded
+  // into a kiln_mip boundary half. The matrix condition is sampled as each
+  // mode is issued, and a mode not issued is skipped. A block that skips
+  // all its matrix modes before its load takes no boundary half.
   logic        matrix_half;
   logic        matrix_active;
+  logic        matrix_pending;
   logic [31:0] matrix_request;
   logic [31:0] matrix_first_bit;
   logic [4:0]  matrix_k;
   logic        matrix_issue;
   logic        matrix_skip;
   logic        matrix_finish;
+  logic        load_start;
+  logic        load_wait;
+  logic        boundary_next;
 
   assign matrix_active  = half_busy[matrix_half] && gathered[matrix_half] && !matrix_done[matrix_half];
   assign matrix_request = block_request[matrix_half];
@@ -299,10 +320,10 @@ module kiln_sched
     matrix_k         = 5'(one_hot_index(first));
   end
 
-  assign matrix_finish = matrix_active && matrix_request == 32'd0;
-  assign matrix_issue  = matrix_active && matrix_request != 32'd0 && matrix_allowed && product_room;
-  assign matrix_skip   = matrix_active && matrix_request != 32'd0 && !matrix_allowed;
-
+  assign matrix_pending = matrix_active && matrix_request != 32'd0;
+  assign matrix_finish  = matrix_active && matrix_request == 32'd0;
+  assign matrix_issue   = matrix_pending && block_loaded[matrix_half] && matrix_allowed && product_room;
+  assign matrix_skip    = matrix_pending && !load_wait && !matrix_allowed;
   // Descriptors wait in a short local queue, so that the array can run
   // further ahead of SATD than its descriptor queue reaches. A regular beat
   // may then enter the array queue before its descriptor reaches kiln_satd,
@@ -352,27 +373,23 @@ module kiln_sched
   // Half bookkeeping and release
   // ----------------------------------------------------------------
 
-  // Every read of a reference half, of its DC value and of its kiln_mip
-  // boundary ends before the beat it serves enters a SATD queue, so a half
-  // is released once all its block's beats have been pushed. Each queue
+  // Every read of a reference half and of its DC value ends before the
+  // beat it serves enters the array queue, and the boundary load ends
+  // before the block's matrix modes are decided, so a half is released
+  // once its block's descriptors are picked and its regular beats pushed.
+  // Matrix drains read only the kiln_mip boundary half. The array queue
   // receives the blocks in order, so its pushes are counted against the
   // oldest block that still has beats to push there.
   logic        arr_half;
-  logic        mip_half;
   logic [15:0] arr_pushed;
-  logic [15:0] mip_pushed;
   logic        arr_complete;
-  logic        mip_complete;
   logic        arr_done [2];
-  logic        mip_done [2];
   logic        release_half;
   logic        oldest_complete;
 
   assign arr_complete    = half_busy[arr_half] && pick_done[arr_half] && !arr_done[arr_half]
                         && arr_pushed == block_arr_beats[arr_half];
-  assign mip_complete    = half_busy[mip_half] && pick_done[mip_half] && !mip_done[mip_half]
-                        && mip_pushed == block_mip_beats[mip_half];
-  assign oldest_complete = half_busy[release_half] && arr_done[release_half] && mip_done[release_half];
+  assign oldest_complete = half_busy[release_half] && arr_done[release_half];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -381,15 +398,13 @@ module kiln_sched
       matrix_half  <= 1'b0;
       release_half <= 1'b0;
       arr_half     <= 1'b0;
-      mip_half     <= 1'b0;
       arr_pushed   <= 16'd0;
-      mip_pushed   <= 16'd0;
       for (int h = 0; h < 2; h++) begin
-        half_busy[h] <= 1'b0;
-        gathered[h]  <= 1'b0;
-        pick_done[h] <= 1'b0;
-        arr_done[h]  <= 1'b0;
-        mip_done[h]  <= 1'b0;
+        half_busy[h]    <= 1'b0;
+        gathered[h]     <= 1'b0;
+        pick_done[h]    <= 1'b0;
+        arr_done[h]     <= 1'b0;
+        block_loaded[h] <= 1'b0;
       end
     end else begin
       if (accept) begin
@@ -397,11 +412,16 @@ module kiln_sched
         gathered[accept_half]  <= 1'b0;
         pick_done[accept_half] <= 1'b0;
         arr_done[accept_half]  <= 1'b0;
-        mip_done[accept_half]  <= 1'b0;
         accept_half            <= !accept_half;
       end
       if (gd_valid)
         gathered[gd_half] <= 1'b1;
+      for (int h = 0; h < 2; h++) begin
+        if (accept && accept_half == 1'(h))
+          block_loaded[h] <= 1'b0;
+        else if (bl_done && matrix_half == 1'(h))
+          block_loaded[h] <= 1'b1;
+      end
       if (pick_fire && (pick_empty || pick_last)) begin
         pick_done[pick_half] <= 1'b1;
         pick_half            <= !pick_half;
@@ -415,13 +435,6 @@ module kiln_sched
         arr_pushed         <= 16'(arr_push);
       end else begin
         arr_pushed <= arr_pushed + 16'(arr_push);
-      end
-      if (mip_complete) begin
-        mip_done[mip_half] <= 1'b1;
-        mip_half           <= !mip_half;
-        mip_pushed         <= 16'(mip_push);
-      end else begin
-        mip_pushed <= mip_pushed + 16'(mip_push);
       end
 
       if (oldest_complete) begin
@@ -439,14 +452,16 @@ module kiln_sched
       block_tag[accept_half]  <= cmd_tag;
       block_buf[accept_half]  <= cmd_buf;
       block_last[accept_half] <= cmd_last;
+      block_sequence[accept_half] <= accept_sequence;
     end
+    if (load_start)
+      block_boundary[matrix_half] <= boundary_next;
     for (int h = 0; h < 2; h++) begin
       if (accept && accept_half == 1'(h)) begin
         block_mask[h]    <= ordered;
         block_request[h] <= requested;
         matrix_done[h]   <= 1'b0;
         block_arr_beats[h] <= 16'd0;
-        block_mip_beats[h] <= 16'd0;
       end else begin
         if (pick_fire && pick_half == 1'(h)) begin
           if (matrix_issue && matrix_half == 1'(h))
@@ -455,8 +470,6 @@ module kiln_sched
             block_mask[h] <= pick_rest;
           if (pick_regular)
             block_arr_beats[h] <= block_arr_beats[h] + 16'(pick_beats);
-          if (pick_matrix)
-            block_mip_beats[h] <= block_mip_beats[h] + 16'(pick_beats);
         end else if (matrix_issue && matrix_half == 1'(h)) begin
           block_mask[h] <= block_mask[h] | {matrix_first_bit, 67'd0};
         end
@@ -474,15 +487,15 @@ module kiln_sched
 
   localparam int QUEUE = 4;
 
-  // Regular modes: DC flag, planar flag, mode, half, size
-  logic [11:0] beat_queue [QUEUE];
+  // Regular modes: sequence, DC flag, planar flag, mode, half, size
+  logic [14:0] beat_queue [QUEUE];
   logic [2:0]  beat_count;
   logic [1:0]  beat_write;
   logic [1:0]  beat_read;
   logic        beat_pop;
 
-  // Matrix modes: k, half, size
-  logic [7:0]  product_queue [QUEUE];
+  // Matrix modes: sequence, k, boundary half, size
+  logic [10:0] product_queue [QUEUE];
   logic [2:0]  product_count;
   logic [1:0]  product_write;
   logic [1:0]  product_read;
@@ -520,10 +533,11 @@ module kiln_sched
 
   always_ff @(posedge clk) begin
     if (beat_push)
-      beat_queue[beat_write] <= {pick_mode == 7'd1, pick_mode == 7'd0, pick_mode,
+      beat_queue[beat_write] <= {block_sequence[pick_half], pick_mode == 7'd1, pick_mode == 7'd0, pick_mode,
                                  pick_half, block_size[pick_half]};
     if (product_push)
-      product_queue[product_write] <= {matrix_k, matrix_half, block_size[matrix_half]};
+      product_queue[product_write] <= {block_sequence[matrix_half], matrix_k, block_boundary[matrix_half],
+                                       block_size[matrix_half]};
   end
 
   // ----------------------------------------------------------------
@@ -531,6 +545,7 @@ module kiln_sched
   // ----------------------------------------------------------------
 
   logic        beat_valid;
+  logic [2:0]  beat_sequence;
   logic        beat_dc;
   logic        beat_planar;
   logic [6:0]  beat_mode;
@@ -547,12 +562,13 @@ module kiln_sched
   logic [4:0]  next_row;
   logic [4:0]  next_x0;
 
-  assign beat_valid  = beat_count != 3'd0;
-  assign beat_dc     = beat_queue[beat_read][11];
-  assign beat_planar = beat_queue[beat_read][10];
-  assign beat_mode   = beat_queue[beat_read][9:3];
-  assign beat_half   = beat_queue[beat_read][2];
-  assign beat_size   = beat_queue[beat_read][1:0];
+  assign beat_valid    = beat_count != 3'd0;
+  assign beat_sequence = beat_queue[beat_read][14:12];
+  assign beat_dc       = beat_queue[beat_read][11];
+  assign beat_planar   = beat_queue[beat_read][10];
+  assign beat_mode     = beat_queue[beat_read][9:3];
+  assign beat_half     = beat_queue[beat_read][2];
+  assign beat_size     = beat_queue[beat_read][1:0];
 
   always_comb begin
     case (beat_size)
@@ -627,6 +643,7 @@ module kiln_sched
   // Words are issued against credits of the reduced prediction queue, so
   // a product may pause between words.
   logic        product_valid;
+  logic [2:0]  product_sequence;
   logic [4:0]  product_k;
   logic        product_half;
   logic [1:0]  product_size;
@@ -643,23 +660,27 @@ module kiln_sched
   logic [4:0]  rd_credit;
   logic        wt_we_q;
 
-  assign product_valid = product_count != 3'd0;
-  assign product_k     = product_queue[product_read][7:3];
-  assign product_half  = product_queue[product_read][2];
-  assign product_size  = product_queue[product_read][1:0];
+  assign product_valid    = product_count != 3'd0;
+  assign product_sequence = product_queue[product_read][10:8];
+  assign product_k        = product_queue[product_read][7:3];
+  assign product_half     = product_queue[product_read][2];
+  assign product_size     = product_queue[product_read][1:0];
 
   // While its own block or an older one still has regular beats to issue,
   // a product takes an array cycle only when the array queue holds enough
   // beats to cover it, because SATD then needs every array cycle. The
   // level leaves the eleven-cycle credit loop of the queue plus two beats
-  // in reserve. The older of the two live blocks is the one next released.
+  // in reserve. Sequence numbers of blocks in flight lie within three of
+  // each other, so the beat is later when the difference is 1 to 3.
   localparam int STEAL_LEVEL = 13;
 
-  logic beat_later;
+  logic       beat_later;
+  logic [2:0] sequence_distance;
 
-  assign beat_later     = beat_half != product_half && product_half == release_half;
-  assign product_policy = !beat_valid || beat_dc || beat_later
-                       || arr_credit >= 5'(STEAL_LEVEL);
+  assign sequence_distance = beat_sequence - product_sequence;
+  assign beat_later        = sequence_distance != 3'd0 && !sequence_distance[2];
+  assign product_policy    = !beat_valid || beat_dc || beat_later
+                          || arr_credit >= 5'(STEAL_LEVEL);
 
   assign product_issue = product_valid && rd_credit != 5'(RD_FIFO_DEPTH) && product_policy
                       && (product_active || (!wb_full && !wt_we_q));
@@ -752,6 +773,7 @@ module kiln_sched
   logic [1:0]    buffer_size [2];
   logic [4:0]    buffer_words [2];
   logic          buffer_transposed [2];
+  logic          buffer_boundary [2];
 
   logic       drain_buf;
   logic [6:0] drain_beat;
@@ -759,6 +781,7 @@ module kiln_sched
   logic [3:0] mip_credit;
   logic       drain_issue;
   logic       drain_last;
+  logic       drain_end;
   logic       drain_ready;
   logic [4:0] drain_words;
   logic [4:0] drain_need;
@@ -825,6 +848,7 @@ module kiln_sched
 
   assign drain_issue = drain_ready && mip_credit != 4'(MIP_FIFO_DEPTH) && drain_sent;
   assign drain_last  = drain_beat == drain_last_beat;
+  assign drain_end   = drain_issue && drain_last;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -862,10 +886,79 @@ module kiln_sched
     if (rd_take) begin
       buffer_size[rd_pending_buf]       <= rd_pending_size;
       buffer_transposed[rd_pending_buf] <= rd_transposed;
+      buffer_boundary[rd_pending_buf]   <= rd_pending_half;
     end
     if (drain_issue) begin
       up_buf  <= drain_buf;
       up_beat <= drain_beat;
+    end
+  end
+
+  // ----------------------------------------------------------------
+  // Boundary halves
+  // ----------------------------------------------------------------
+
+  // The two boundary halves of kiln_mip are given to loading blocks in
+  // turn. A half is freed once its block has decided every matrix mode
+  // and each issued mode has had its last drain decision, and is loaded
+  // again two cycles later at the earliest. The upsampler reads the
+  // boundary up to three cycles after a drain decision, and a load write
+  // takes effect four cycles after the load starts. The clean flag holds
+  // whether kiln_mip stayed out of isolation and reset since the load
+  // started, for the keep decision.
+  logic       boundary_busy [2];
+  logic       boundary_closed [2];
+  logic       boundary_clean [2];
+  logic [5:0] boundary_issued [2];
+  logic [5:0] boundary_drained [2];
+
+  assign load_start = matrix_pending && !block_loaded[matrix_half] && !load_wait && matrix_allowed
+                   && !boundary_busy[boundary_next];
+
+  assign bl_valid = load_start;
+  assign bl_slot  = matrix_half;
+  assign bl_half  = boundary_next;
+  assign bl_size  = block_size[matrix_half];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      boundary_next <= 1'b0;
+      load_wait     <= 1'b0;
+      for (int b = 0; b < 2; b++) begin
+        boundary_busy[b]    <= 1'b0;
+        boundary_closed[b]  <= 1'b0;
+        boundary_clean[b]   <= 1'b0;
+        boundary_issued[b]  <= 6'd0;
+        boundary_drained[b] <= 6'd0;
+      end
+    end else begin
+      if (load_start) begin
+        boundary_next <= !boundary_next;
+        load_wait     <= 1'b1;
+      end else if (bl_done) begin
+        load_wait <= 1'b0;
+      end
+
+      for (int b = 0; b < 2; b++) begin
+        if (load_start && boundary_next == 1'(b)) begin
+          boundary_busy[b]    <= 1'b1;
+          boundary_closed[b]  <= 1'b0;
+          boundary_clean[b]   <= mip_ready;
+          boundary_issued[b]  <= 6'd0;
+          boundary_drained[b] <= 6'd0;
+        end else begin
+          if (boundary_busy[b] && boundary_closed[b] && boundary_issued[b] == boundary_drained[b])
+            boundary_busy[b] <= 1'b0;
+          if (matrix_finish && block_loaded[matrix_half] && block_boundary[matrix_half] == 1'(b))
+            boundary_closed[b] <= 1'b1;
+          if (!mip_ready)
+            boundary_clean[b] <= 1'b0;
+          if (matrix_issue && block_boundary[matrix_half] == 1'(b))
+            boundary_issued[b] <= boundary_issued[b] + 6'd1;
+          if (drain_end && buffer_boundary[drain_buf] == 1'(b))
+            boundary_drained[b] <= boundary_drained[b] + 6'd1;
+        end
+      end
     end
   end
 
@@ -897,12 +990,16 @@ module kiln_sched
 
   // A record per matrix mode opens at its first weight read and closes
   // five cycles after its last beat has left kiln_mip. It is kept only if
-  // kiln_mip stayed out of isolation and reset over that whole time.
+  // kiln_mip stayed out of isolation and reset over that whole time, and
+  // since the load of its boundary half, which the record takes from the
+  // half's clean flag when it opens. The flag stays valid until then,
+  // because a half is freed only after the last drain of its block.
   localparam int RECORDS     = 32;
   localparam int OPEN_DELAY  = 4;
   localparam int CLOSE_DELAY = 1 + UP_LATENCY + 5;
 
   logic [OPEN_DELAY-1:0]  open_line;
+  logic [OPEN_DELAY-1:0]  open_boundary;
   logic [CLOSE_DELAY-1:0] close_line;
   logic [RECORDS-1:0]     record_live;
   logic [RECORDS-1:0]     record_dropped;
@@ -917,6 +1014,7 @@ module kiln_sched
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       open_line      <= '0;
+      open_boundary  <= '0;
       close_line     <= '0;
       record_live    <= '0;
       record_dropped <= '0;
@@ -925,8 +1023,9 @@ module kiln_sched
       kp_valid       <= 1'b0;
       kp_keep        <= 1'b0;
     end else begin
-      open_line  <= {open_line[OPEN_DELAY-2:0], product_first};
-      close_line <= {close_line[CLOSE_DELAY-2:0], drain_issue && drain_last};
+      open_line     <= {open_line[OPEN_DELAY-2:0], product_first};
+      open_boundary <= {open_boundary[OPEN_DELAY-2:0], product_half};
+      close_line    <= {close_line[CLOSE_DELAY-2:0], drain_end};
 
       for (int r = 0; r < RECORDS; r++) begin
         if (record_live[r] && !mip_ready)
@@ -934,7 +1033,7 @@ module kiln_sched
       end
       if (record_open) begin
         record_live[open_pointer]    <= 1'b1;
-        record_dropped[open_pointer] <= !mip_ready;
+        record_dropped[open_pointer] <= !mip_ready || !boundary_clean[open_boundary[OPEN_DELAY-1]];
         open_pointer                 <= open_pointer + 5'd1;
       end
       if (record_close) begin
