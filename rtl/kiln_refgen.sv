@@ -130,6 +130,9 @@ module kiln_refgen
   logic          left_packed;
   logic [2:0]    top_first;
   logic [2:0]    top_last;
+  logic          top_pass;
+  logic [3:0]    pass_first;
+  logic [3:0]    pass_group;
   logic [2:0]    left_group;
 
   assign size_n     = 7'd4 << g_size;
@@ -149,6 +152,13 @@ module kiln_refgen
       left_packed <= gs_x4[1:0] == 2'd0 && gs_x4 != 4'd0;
     end
   end
+
+  // Port A reads eight rows of one macro in a row, so the source top row
+  // is requested even groups first, then odd groups, and then the left
+  // column, which changes macro once where a packed column follows. Only
+  // a 4x4 block at x4 = 15 has no even group, and starts with the odd.
+  assign pass_first = top_pass ? {1'b0, top_first | 3'd1} : {1'b0, top_first} + {3'd0, top_first[0]};
+  assign pass_group = pass_first + {g_count[2:0], 1'b0};
 
   // Request register, presented to the memories
   logic       req_valid;
@@ -212,12 +222,12 @@ module kiln_refgen
         next_kind      = KIND_TOP_NBR;
         next_phase_end = g_count == 7'(size_n >> 1);
       end else begin
-        group          = top_first + 3'(g_count);
+        group          = pass_group[2:0];
         next_odd       = group[0];
         next_src_addr  = {g_by - 6'd1, group[2:1]};
         next_kind      = KIND_TOP_SRC;
         next_index     = {3'd0, group};
-        next_phase_end = group == top_last;
+        next_phase_end = pass_group + 4'd2 > {1'b0, top_last};
       end
     end else begin
       if (left_nbr) begin
@@ -267,6 +277,7 @@ module kiln_refgen
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state      <= IDLE;
+      top_pass   <= 1'b0;
       req_valid  <= 1'b0;
       g_count    <= 7'd0;
       final_wait <= 2'd0;
@@ -274,8 +285,9 @@ module kiln_refgen
       case (state)
         IDLE: begin
           if (gs_valid) begin
-            state   <= TOP;
-            g_count <= 7'd0;
+            state    <= TOP;
+            g_count  <= 7'd0;
+            top_pass <= gs_x4 == 4'd15;
           end
         end
         TOP, LEFT: begin
@@ -285,7 +297,10 @@ module kiln_refgen
               state     <= WAIT;
             end else begin
               req_valid <= 1'b1;
-              if (next_phase_end) begin
+              if (next_phase_end && state == TOP && !top_nbr && !top_pass) begin
+                g_count  <= 7'd0;
+                top_pass <= 1'b1;
+              end else if (next_phase_end) begin
                 g_count <= 7'd0;
                 state   <= state == TOP ? LEFT : state;
               end else begin
