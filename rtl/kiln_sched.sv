@@ -901,9 +901,10 @@ module kiln_sched
   // The two boundary halves of kiln_mip are given to loading blocks in
   // turn. A half is freed once its block has decided every matrix mode
   // and each issued mode has had its last drain decision, and is loaded
-  // again two cycles later at the earliest. The upsampler reads the
+  // again three cycles later at the earliest. The upsampler reads the
   // boundary up to three cycles after a drain decision, and a load write
-  // takes effect four cycles after the load starts. The clean flag holds
+  // takes effect four cycles after the load starts. The drain count takes
+  // the decision a cycle late, off the drain issue path. The clean flag holds
   // whether kiln_mip stayed out of isolation and reset since the load
   // started, for the keep decision.
   logic       boundary_busy [2];
@@ -911,6 +912,20 @@ module kiln_sched
   logic       boundary_clean [2];
   logic [5:0] boundary_issued [2];
   logic [5:0] boundary_drained [2];
+  logic       drained_valid;
+  logic       drained_boundary;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      drained_valid <= 1'b0;
+    else
+      drained_valid <= drain_end;
+  end
+
+  always_ff @(posedge clk) begin
+    if (drain_end)
+      drained_boundary <= buffer_boundary[drain_buf];
+  end
 
   assign load_start = matrix_pending && !block_loaded[matrix_half] && !load_wait && matrix_allowed
                    && !boundary_busy[boundary_next];
@@ -955,7 +970,7 @@ module kiln_sched
             boundary_clean[b] <= 1'b0;
           if (matrix_issue && block_boundary[matrix_half] == 1'(b))
             boundary_issued[b] <= boundary_issued[b] + 6'd1;
-          if (drain_end && buffer_boundary[drain_buf] == 1'(b))
+          if (drained_valid && drained_boundary == 1'(b))
             boundary_drained[b] <= boundary_drained[b] + 6'd1;
         end
       end
