@@ -11,7 +11,9 @@ partition boundary and the corners, the clock and power plans, and the
 design's own hazards. Every finding was fixed in the plan or closed with a
 reason, and each names the testbench run or the flow run that covers it.
 Findings R1 to R13 come from the first pass and R14 to R18 from a second
-pass over the same plan. Results of the runs are kept with the runs, not
+pass over the same plan. R19 to R27 come from a review of the rate change
+that R15 needed, made from the requirements, the specification and the
+changed plan. Results of the runs are kept with the runs, not
 here.
 
 A finding is serious where the case gives wrong candidates, a hang or a
@@ -118,19 +120,19 @@ The findings on function and throughput are listed below.
      - serious
      - The RTL ran these blocks at 43.5 cycles a mode. The left column
        of a block at bx = 16j lay on one source macro, which served 32
-       SATD reads and 35 gather reads in a 64-cycle block, and the next
-       block was gathered too late for its product. Fix: the source
-       layout alternates the macro of a column group by row, the
-       reference register has three slots, the gather of one block
-       overlaps the end of the previous, and kiln_mip's two boundary
-       halves are loaded from the register when free (microarchitecture,
-       sections 3.1, 4.6 and 7). Expected 32 cycles a mode for every
-       list of two modes or more. Blocks of exactly one mode stay below
-       the rate (about 35), which the specification states.
+       SATD reads and 35 gather reads in a 64-cycle block, and a
+       reference half was released only after its block's drains, too
+       late for the block after next. Fix: the left columns of inner
+       16x16 blocks are packed four rows to a source word (R19), a
+       reference half is released once its regular beats are pushed,
+       kiln_mip's boundary halves are loaded by copy when free, and the
+       gather requests the top row by macro (microarchitecture, sections
+       3.1, 4.6 and 7). Blocks of two to eight modes run at 32.0 cycles a
+       mode, and blocks of one mode do not (R19, R24).
      - +test=matrix_order: 16x16 blocks of a few angular modes and
        matrix modes without DC (bench limit 32), and blocks of one
        angular and one matrix mode (FIGURE cycles_per_mode_pairs,
-       sign-off goal at most 32, listed as open).
+       sign-off goal at most 32, now 32.0).
    * - R16
      - In the all-matrix 4x4 phase a product takes 2 array cycles and
        about 4 cycles of latency before its 2-cycle drain. If each
@@ -157,6 +159,121 @@ The findings on function and throughput are listed below.
      - +test=few_modes: blocks of every size with no mode and with one
        and two modes. +test=isolation: matrix modes dropped in
        mid-traffic.
+   * - R19
+     - 16x16 blocks of one mode inside the tile. A block needs 32 source
+       reads by SATD and 37 gather requests (5 top words, 32 left rows),
+       69 reads in 64 macro slots, so no order of requests keeps 32
+       cycles a mode.
+     - serious
+     - Columns 15, 31 and 47 are also written four rows to a word in
+       bits 119:80 of the odd source macro, so an inner block's gather
+       takes 13 requests and the fullest macro 27 of its 32 slots.
+       Blocks of one mode still miss the rate (38 to 42 cycles a mode
+       for angular, planar and DC, 32 to 37 for matrix), because the
+       gather of a block takes about as long as the block while SATD
+       reads every cycle, and the two reference halves let it run only
+       one block ahead. The figures stand in the specification
+       (section 4.2), and the rate is listed as open.
+     - Runs to come: +test=mode_lists, sustained one-mode streams of
+       angular, DC and matrix modes at random and inner positions,
+       cycles per mode against 32.
+   * - R20
+     - Utilization. The plan's three reference slots and boundary load
+       added about 919 um2 of cells, 55.4% of the frozen outline, above
+       the specification's 54%.
+     - serious
+     - Two reference halves are kept. The packed columns and the
+       boundary load add 347 um2 at synthesis (106,887 cells), about
+       54.4% of the outline with flops at scan size.
+     - The floorplan check in CI on the placed top.
+   * - R21
+     - 4x4 and 8x8 blocks with short lists. The specification claimed
+       the rate for blocks of two modes or more of any size. An 8x8
+       block of two angular modes needs 19 gather requests for 16 SATD
+       cycles, and with at most four blocks unsent a 4x4 stream of two
+       modes a block cannot reach 2 cycles a mode.
+     - serious
+     - The specification (section 4.2) now gives the measured rate by
+       list length: 8x8 reaches 8 cycles a mode from six modes a block,
+       4x4 reaches 2 from eighteen, and two-mode lists take about 16
+       and 10.5.
+     - Runs to come: +test=mode_lists, sustained 8x8 streams of two
+       modes and 4x4 streams of two, four and six modes at inner
+       positions.
+   * - R22
+     - Isolation in mid-drain. A 3-cycle isolation pulse ends just
+       before block n's last drain, and block n+2's load reuses the
+       half. If the keep record were held per boundary half or per
+       reference half, the reuse would clear it and a corrupt mode
+       would be kept.
+     - serious
+     - The keep record is held per matrix mode until its decision. It
+       opens at the mode's first weight read with the clean flag of its
+       boundary half, which is set when the load starts and cleared by
+       any cycle of kiln_mip reset (microarchitecture, section 4.7).
+     - Runs to come: a 3-cycle isolation pulse swept over every cycle
+       of one block's life in a stream of one angular and one matrix
+       mode a block, record counts against the model.
+   * - R23
+     - Boundary reuse. The last beat of a matrix drain reads the
+       boundary (an 8x8 mode 15 reads refT[7] in its last beat), and a
+       load into the same half one cycle after the last drain request
+       would be seen by that read.
+     - serious
+     - kiln_mip_upsample reads refL two cycles and refT three cycles
+       after a drain decision, and a write is visible two cycles after
+       bd_we. A half may be written from the second cycle after its
+       block's last drain decision, and kiln_sched loads it again from
+       the third at the earliest, with the first write in the fifth
+       (microarchitecture, sections 4.5 and 4.6).
+     - Runs to come: back-to-back 8x8 blocks with all 16 matrix modes
+       and different boundaries, against the model.
+   * - R24
+     - The one-mode figures (up to 41 cycles a mode) did not match the
+       plan's own count, blocks on the top row need 41 requests, and
+       blocks on the bottom row read their clamped rows from one macro.
+     - minor
+     - The figures are measured on every position set and stated in the
+       specification (section 4.2). A packed word past row 63 is read as
+       the word of row 63 with its last sample repeated, so the bottom
+       row takes the same 8 left requests as any other.
+     - Runs to come: one-mode and two-mode streams limited to by = 0 and
+       by = 48.
+   * - R25
+     - Matrix modes skipped late. Issue waits for the boundary load,
+       which waits for a half, and the plan did not say how a block
+       whose matrix modes are all skipped is closed, or how its tile is
+       released when it is the tile's last block.
+     - minor
+     - The last regular descriptor of a block is picked only after
+       every matrix mode is issued or skipped, and carries
+       ds_last_mode. A block with no mode left closes with one ds_empty
+       descriptor. ds_last_block goes with the closing descriptor, so
+       the tile is released as for any block (microarchitecture,
+       section 4.7).
+     - Runs to come: a 4x4 stream of one angular and one matrix mode a
+       block, CONTROL.MATRIX_EN cleared in mid-stream and separately an
+       isolation pulse, three records a block and the next tile's beats
+       accepted.
+   * - R26
+     - 4x4 boundary load. The plan gave one bd_we write for a 4x4
+       block, but a write carries eight samples of one side.
+     - minor
+     - A load writes each side separately, one write a side for 4x4
+       (samples in bits 39:0) and 8x8, two for 16x16 and four for 32x32
+       (microarchitecture, section 4.6).
+     - Runs to come: model comparison on an all-matrix 4x4 stream.
+       +test=workload runs one now.
+   * - R27
+     - A short isolation pulse. The clamps take the raw pin, so a 600 ps
+       low pulse ending 100 ps before a clock edge can zero a weight on
+       its way into a lane register while the synchronizer samples high
+       and never opens the keep window.
+     - minor
+     - pwr_mip_iso_n must stay low for at least 3 ns, three cycles of
+       clk (specification, section 5.1, and interface, section 1).
+     - Gate-level simulation with SDF and a pulse during a product, not
+       run.
 
 2.2 Registers, resets and isolation
 -----------------------------------

@@ -40,6 +40,10 @@ scan_out            out    17      Scan chain outputs
 Both streams transfer a beat in a cycle where valid and ready are both high.
 A source that raises valid holds the beat until it is accepted.
 
+pwr_mip_iso_n must stay low for at least 3 ns (three cycles of clk) each
+time it falls. A shorter low pulse may let a corrupt matrix mode be kept
+(specification, section 5.1).
+
 2 Candidate record
 ==================
 

@@ -14,11 +14,12 @@ kiln_clock_gate, kiln_sync, kiln_reset_sync, kiln_clamp).
 Unit               Level     Function
 =================  ========  ==========================================================
 kiln_ingest        top       Input register, beat decode, tile and neighbor writes,
-                             block command queue, tile buffer ownership
+                             packed left columns, block command queue, tile buffer
+                             ownership
 kiln_srcmem        top       Four 256x128 macros, two tile buffers, two read ports
 kiln_nbrmem        top       Two 128x64 macros, top lines and left columns, ping-pong halves
 kiln_refgen        top       Reference gather, substitution, smoothing, reference register
-                             (three slots), window selection to the lanes, DC sum,
+                             (two halves), window selection to the lanes, DC sum,
                              boundary load into kiln_mip
 kiln_coef          top       Angular phase and taps (fC, fG), planar weights
 kiln_array         top       MULTIPLIERS signed 8x11 multipliers, operand mux, tap adder
@@ -26,9 +27,9 @@ kiln_array         top       MULTIPLIERS signed 8x11 multipliers, operand mux, t
 kiln_satd          top       Source fetch and transpose buffers, residual, 4x4 and 8x8
                              Hadamard, absolute sum, mode-bit cost
 kiln_sorter        top       Keep decision wait, best three per block
-kiln_sched         top       Block sequencing, reference slots and boundary halves, mode
-                             order, matrix and angular interleave, weight write slots,
-                             keep decision
+kiln_sched         top       Block sequencing, reference and boundary halves, mode order,
+                             matrix and angular interleave, weight write slots, keep
+                             decision
 kiln_candout       top       Candidate record queue and output stream
 kiln_regs          top       Register port on reg_clk, four-phase handshake, register file,
                              weight assembly and write buffer
@@ -62,29 +63,34 @@ source in the same orientation, which does not change the SATD.
 3.1 kiln_srcmem
 ---------------
 
-Tile buffer b uses macros 2b and 2b+1. Column group g = u div 8 of row v is
-at word 4v + (g div 2) of macro 2b + ((g + v) mod 2), sample u mod 8 in bits
-[10i+9:10i], bits 127:80 zero. The macro of a group alternates from row to
-row, so a reference column, and every sub-block of eight rows, is read half
-from each macro. The two groups of an ingest beat still go to different
-macros at the same word address.
+Tile buffer b uses macros 2b (even column groups) and 2b+1 (odd column
+groups). Column group g = u div 8 of row v is at word 4v + (g div 2) of macro
+2b + (g mod 2), sample u mod 8 in bits [10i+9:10i].
+
+Columns 15, 31 and 47, the left columns of the 16x16 blocks inside the tile,
+are also stored packed. Bits [80+10j+9:80+10j] of the word of row 4r+3 and
+group g = 1, 3 or 5 hold column 8g+7 of row 4r+j, j = 0 to 3, so a left
+column of 2N rows takes N/2 reads instead of 2N. kiln_ingest holds rows 4r
+to 4r+2 of the three columns in 90 flip-flops until row 4r+3 arrives. Bits
+127:80 of every other word are not read.
 
 ====================  =====  =====  =========================================================
 Port                  Dir    Width  Function
 ====================  =====  =====  =========================================================
 wr_en                 in     1      Write both macros of buffer wr_buf at wr_addr
 wr_buf, wr_addr       in     1, 8
-wr_even, wr_odd       in     80     Group 2(k mod 4) and group 2(k mod 4)+1 of ingest beat k,
-                                    exchanged between the macros in odd rows (wr_addr bit 2)
+wr_even, wr_odd       in     80     Group 2(k mod 4) and group 2(k mod 4)+1 of ingest beat k
+wr_column             in     40     Packed column 16(k mod 4)+15, bits 119:80 of the odd macro
 ra_en                 in     1      Read port A (SATD), never refused
-ra_buf, ra_odd        in     1, 1   ra_odd selects macro 2b+1, set by the reader to (g + v) mod 2
+ra_buf, ra_odd        in     1, 1
 ra_addr               in     8
 ra_data               out    80     Latency 3 (SRC_READ_LATENCY)
 rb_req                in     1      Read port B (reference gather)
-rb_buf, rb_odd        in     1, 1   As ra_odd
+rb_buf, rb_odd        in     1, 1
 rb_addr               in     8
 rb_gnt                out    1      Same cycle; refused when port A reads the same macro
 rb_data               out    80     Latency 3 after a granted request
+rb_column             out    40     Bits 119:80 of the same word
 ====================  =====  =====  =========================================================
 
 A write never meets a read of the same buffer, because a buffer is written
@@ -264,72 +270,104 @@ scan_out            out    2
 
 Beats are computed independently, so a drain may pause between beats and
 the next drain may follow in the next cycle. bd_half, pv_half and rd_half
-name a boundary half of kiln_mip, which is not the reference slot of the
-block (section 4.6). The boundary half used by a reduced buffer stays loaded
-until the last drain of its block has been requested.
+name a boundary half of kiln_mip, which need not be the reference half of
+the block (section 4.6).
 
-4.6 Reference slots and boundary halves
----------------------------------------
+The boundary is read at fixed cycles after a drain decision. With the
+decision in cycle d (up_en in cycle d+1), kiln_mip_upsample reads the left
+boundary samples in cycle d+2 and refT in cycle d+3. A bd_we write in cycle
+w is visible from cycle w+2, and reaches the input vector from cycle w+3.
+The input vector of a product whose first word is issued in cycle p is read
+in cycle p+4.
 
-kiln_refgen holds the references of three blocks in three reference slots
-of 129 samples, each with its DC value and planar corners. kiln_sched
-assigns the slots to blocks in turn and keeps the state of each block (mode
-mask, matrix requests, beat counts) in the same slot. A block is accepted
-when its slot is free, fewer than CAND_BLOCKS blocks are unsent, and the
-gather can take a command. So the gather works up to two blocks ahead of
-the block that SATD is evaluating.
+4.6 Reference halves and boundary halves
+----------------------------------------
 
-The gather takes a new command in the cycle after the last request of the
-previous one has been granted. Its return pipeline carries the slot, size
-and position with each word, and the DC sum and corner samples have one
-register set per slot, so the final step of one gather overlaps the
-requests of the next. A 16x16 block inside the tile needs 37 requests (5
-top words and 32 left rows), and the next gather starts 38 to 45 cycles
-after it, depending on refusals by read port A.
+kiln_refgen holds the references of two blocks in two reference halves of
+129 samples, each with its DC value and planar corners, and kiln_mip holds
+the boundaries of two blocks in two boundary halves. The two pairs are
+assigned separately.
 
-kiln_mip has two boundary halves, and its ports are unchanged. kiln_sched
-gives a boundary half, in block order, to each block that requests matrix
-modes, and frees it in the cycle after the last drain of that block has
-been requested, or when every matrix mode of the block has been skipped.
-When the half is free and the block is gathered, kiln_refgen copies the
-unfiltered boundary from the block's reference slot into the half (the
-boundary load). The gather no longer writes kiln_mip. The load takes one
-bd_we write for a 4x4 block, two for 8x8, four for 16x16 and eight for
-32x32, in the chunk order and format of section 4.5, and uses no array
-cycle. A matrix mode is issued to the product engine only after its
-block's boundary load, and its product entry carries the boundary half
-(pv_half, rd_half).
+kiln_sched gives the reference halves to blocks in turn as it accepts them,
+and keeps each block's state (mode mask, matrix requests, beat counts) with
+its half. A block is accepted when its half is free, fewer than CAND_BLOCKS
+blocks are unsent and the gather is idle. A reference half is released when
+every descriptor of its block has been picked and every regular beat of it
+has been pushed into the array queue. Matrix drains read only the boundary
+half, so a block that ends with matrix modes releases its reference half
+before its drains, and the block after next is gathered during them.
+
+The gather requests the top row first and then the left column. Port A
+reads the eight rows of a source sub-block from one macro in a row, so the
+source top row is requested even groups first, then odd groups. A packed
+left column (section 3.1) then follows on the odd macro with no change of
+macro. A 16x16 block inside the tile takes 13 requests (5 top words and 8
+packed words).
+
+kiln_sched gives the boundary halves in block order. When its matrix picker
+reaches a block with a matrix mode still to decide and the matrix condition
+holds, it waits for the next boundary half to be free and starts the
+boundary load. kiln_refgen then copies the unfiltered refT and refL of the
+block's reference half into the boundary half, eight samples a cycle in the
+bd_we format of section 4.5. A side takes one write for 4x4 and 8x8 (a 4x4
+side in bits 39:0), two for 16x16 and four for 32x32, so a load takes 2, 2,
+4 or 8 cycles and uses no array cycle and no weight macro. bl_done comes
+with the last write, and the block's matrix modes are issued from the next
+cycle. The DC sum is still taken from the gather, which no longer writes
+kiln_mip. A block whose matrix condition fails before its load skips its
+matrix modes and takes no boundary half.
+
+A boundary half is free once its block has decided every matrix mode and
+each issued mode has had its last drain decision. With that decision in
+cycle d, the half may be written from cycle d+2 (section 4.5). kiln_sched
+counts the decision in cycle d+1, frees the half in cycle d+3 and starts
+the next load then at the earliest, so the first write of that load comes
+in cycle d+5.
 
 The interface between kiln_sched and kiln_refgen is listed below. Signals
-not listed keep their function, with a slot number where they named a
-reference half.
+not listed keep their function.
 
 ================  =====  =====  =========================================================
 Port              Dir    Width  Function
 ================  =====  =====  =========================================================
-gs_valid          in     1      Start the gather of a block
-gs_busy           out    1      The gather cannot take a command (a request is pending
-                                and not the last of its block)
-gs_slot           in     2      Reference slot, 0 to 2
-gd_valid          out    1      The block in gd_slot is gathered, DC and corners written
-gd_slot           out    2
-bl_valid          in     1      Load the boundary of slot bl_slot into kiln_mip half
-                                bl_half
-bl_slot           in     2
+gs_valid          in     1      Start the gather of a block into reference half gs_half
+gs_busy           out    1      The gather cannot take a command
+gd_valid          out    1      The block in gd_half is gathered, DC and corners written
+bl_valid          in     1      Load the boundary of reference half bl_slot into boundary
+                                half bl_half
+bl_slot           in     1
 bl_half           in     1
 bl_size           in     2
-bl_done           out    1      The last bd_we of the load was sent
-is_slot           in     2      Slot read by a regular beat (window, DC, planar corners)
+bl_done           out    1      The last bd_we of the load is sent in this cycle
 ================  =====  =====  =========================================================
 
-A reference slot is released when every beat of its block has been pushed
-towards kiln_satd and its boundary load is done. A boundary half is
-rewritten only from the cycle after the last drain request of the block
-that used it, so the boundary reuse of two blocks with matrix modes in a
-row is kept as before. The keep record of a matrix mode opens at its
-block's boundary load instead of at its first weight read, so an isolation
-pulse between the load and the product drops the mode (specification,
-section 5.2).
+kiln_sched also takes rd_pending_half, the boundary half of the reduced
+word at the head of the array's queue, so that it can count the drains of
+each boundary half.
+
+4.7 Keep records and closing a block
+------------------------------------
+
+kiln_sched keeps one record for every issued matrix mode, 32 in all, in
+issue order. A record opens at the mode's first weight read and closes with
+its keep decision five cycles after the mode's last sample has left
+kiln_mip. It is marked dropped if kiln_mip is in reset (isolation or core
+reset) at any cycle in between, or if the clean flag of its boundary half
+is clear when it opens. The clean flag is set when the load of the half
+starts and cleared by any cycle of kiln_mip reset after that. Every product
+of a block starts before the block's last drain decision, so the flag is
+read while the half still holds that block. The record is held per mode
+until its decision, so freeing a boundary half or releasing a reference
+half never changes a decision.
+
+The last regular descriptor of a block is picked only after every matrix
+mode of the block has been issued or skipped. It carries ds_last_mode when
+the block issues no matrix mode, and a block with no mode left is closed by
+one ds_empty descriptor. The closing descriptor carries ds_last_block, so
+the tile buffer of a tile whose last block loses its matrix modes is
+released when SATD reads that descriptor, as for any other block. A load in
+progress when the matrix condition fails completes, and the block's
+remaining modes are then skipped.
 
 5 Wrappers
 ==========
@@ -369,9 +407,10 @@ testbench exercises.
   so a regular beat can reach the array queue before its descriptor.
   kiln_satd holds such beats until the descriptor arrives. Matrix drains
   wait for their descriptor.
-* A reference slot is released when every beat of its block has been
-  pushed towards kiln_satd and its boundary load is done. Every read of
-  the slot and its DC value ends before that push.
+* A reference half is released when every descriptor of its block has
+  been picked and every regular beat of it has been pushed into the array
+  queue. Every read of the half and its DC value ends before that push, and
+  the boundary load ends before the block's matrix modes are decided.
 * Reduced words wait in the array's queue (RD_FIFO_DEPTH) until their
   reduced buffer has been drained, so rd_we comes from the queue head.
 * A drain may start before its product has finished, once the reduced rows
@@ -384,8 +423,10 @@ testbench exercises.
 * kiln_ingest holds a block command until the one-beat neighbor buffer is
   empty. kiln_regs clears the write buffer's full flag while kiln_mip is in
   reset, because the word cannot be written then.
-* A reduced buffer may be refilled from the cycle of its last beat request,
-  and a boundary half reloaded from the cycle after it.
+* A reduced buffer may be refilled from the cycle of its last beat request.
+  A boundary half may be written from the second cycle after the last drain
+  decision of its block, and is loaded again from the third at the
+  earliest.
 
 7 Rate of 16x16 blocks
 ======================
@@ -393,9 +434,9 @@ testbench exercises.
 7.1 Limits
 ----------
 
-A 16x16 block of M modes has 32 M SATD cycles. Four resources must fit
-into that time, as listed below for a block inside the tile (bx and by
-above 0).
+A 16x16 block of M modes has 32 M SATD cycles. The resources below must fit
+into that time. The figures are for a block inside the tile (bx and by of
+16 or 32).
 
 ==========================  ==================================  ==========================
 Resource                    Use per block                       Fits when
@@ -403,86 +444,95 @@ Resource                    Use per block                       Fits when
 SATD                        32 M beats                          Always (sets the rate)
 Array                       32 per planar or angular mode,      Always
                             16 per matrix product, none for DC
-Each source macro           16 M SATD reads and at most 19      M of 2 or more
-                            gather reads (of 37)
-Gather                      37 requests, 38 to 45 cycles        M of 2 or more
+Odd source macro            16 M SATD reads, 3 top words and    M of 1 or more
+                            8 packed left words
+Gather                      13 requests, about 25 to 35 cycles  M of 2 or more
+                            with the refusals of port A
+Reference half              Gather, then beats up to 24 ahead   M of 2 or more
+                            of SATD, then release
 ==========================  ==================================  ==========================
 
-The layout of section 3.1 is what keeps the source macros within this
-limit. With the odd groups on one macro, the left column of a block at
-bx = 16j would lie on that macro, which would then serve 32 SATD reads and
-35 gather reads in the 64 cycles of a two-mode block.
+Port A reads every cycle while a 16x16 block is evaluated, eight rows on
+one macro and then eight on the other. A gather request to the macro that
+port A is reading waits, so the 11 odd-macro requests of an inner block
+take about 19 to 27 cycles, and the whole gather, with its 3-cycle read
+latency and 4-cycle final step, about 25 to 35 cycles.
 
-The latency chain is the second limit. A block's first beats must be in
-the array queue, and its first source sub-block in SATD, when the previous
-block's last beat is consumed. With slot release at the end of the block
-two places ahead (E(n-3) below), block n is gathered about 45 cycles after
-E(n-3), which is two block times before its first beat is needed. Its
-angular beats then fill the array queue during the previous block's matrix
-drain, and its product runs in the array cycles that the queue leaves, so
-the product is complete before its drain. Two slots would not be enough.
-The gather would end only about 20 cycles before the block's first beat,
-and the array would then need 32 cycles for the angular mode and 16 for the
-product before the matrix drain could start, about 12 cycles late in every
-block of one angular and one matrix mode.
+The reference half limits the rate through a loop of two blocks: block n+2
+is accepted when block n releases its half, and block n releases it when
+its regular beats have entered the array queue. For one angular mode a
+block, that loop is the gather of block n+2 (about 33 cycles), its first
+beats and the push of its 32 beats behind the 24 queued beats of block n+1
+(about 45 cycles), about 80 cycles for two blocks of 32. With two modes or
+more a block, the loop has 128 cycles or more, and a block that ends with
+matrix modes releases its half before its drains.
 
-The boundary half of block n is the one that block n-2 used. It is free
-about 10 cycles before block n-2's last beat, and the load, the input
-vector and the product of block n then follow within the next block time.
+A matrix product needs the boundary half freed by the block two matrix
+blocks earlier, at its last drain decision. The load of 4 cycles, the
+product of 16 words and, for a transposed mode, the storage of all 16
+words must then end before the first drain beat is needed. For a block of
+one transposed matrix mode that leaves about 4 cycles, and for longer
+lists at least 36.
 
-7.2 Expected rate by mode list
-------------------------------
+7.2 Rate by mode list
+---------------------
 
-The rates below are derived by cycle count for sustained streams of 16x16
-blocks. They are estimates, not yet simulated. Positions are random, as in
-the testbench, unless stated.
+The rates below were measured by simulation of sustained streams of 16
+blocks of 16x16 at random positions, inside the tile, on the top row
+(by = 0), on the bottom row (by = 48) and on the left edge (bx = 0), at
+commit 31136e7. They stand outside the testbench, whose matrix_order run
+measures the pairs of one angular and one matrix mode.
 
 ======================================================  ================  ==================
 Mode list per block                                     Cycles per mode   Bound
 ======================================================  ================  ==================
-One mode of any kind, blocks on the left tile edge      32
-One mode of any kind, blocks inside the tile            38 to 41          Gather requests
-One mode of any kind, random positions                  about 35          Gather requests
-Two modes: angular and matrix, angular and DC,          32
-DC and matrix, two angular, two matrix
-Three to eight modes, with or without planar and DC     32
+One angular, planar or DC mode                          38.2 to 42.1      Reference half loop
+One matrix mode, not transposed                         32.0 to 34.3      Gather, load and product
+One matrix mode, transposed                             34.5 to 36.5      Gather, load and product
+Two modes: angular and matrix, angular and DC,          32.0
+DC and matrix, two angular, two transposed matrix
+Three modes (two angular and one matrix)                32.0
+Seven or eight modes with planar, DC and matrix         32.0
 ======================================================  ================  ==================
 
-A block of exactly one mode misses the rate. Its 32 source reads and up to
-41 gather requests exceed the 32 cycles of the mode, and the two source
-macros have 64 read slots in that time against 69 reads, so no order of
-requests reaches 32 cycles. Meeting it would take a store of the left
-reference columns outside the source macros. The specification states the
-condition (section 4.2 of the specification).
+A stream of blocks of exactly one mode misses the rate, and the
+specification states the figures (section 4.2 of the specification).
+Meeting it would need a third reference half, so that the gather runs two
+blocks ahead, and a gather that issues to either macro out of order or
+overlaps the next block's requests, because a gather under the read load
+of a one-mode block takes about as long as the block. From their register
+and multiplexer bits, the two together come to about 3,400 cells. The
+matrix figures were measured but not traced, so their bound is inferred
+from the order of events.
 
-For a list with matrix modes the boundary load of the next block must end
-before its first product. A block of one transposed matrix mode leaves
-about 4 cycles of margin there, and every longer list leaves at least 36.
-
-The all-matrix 4x4 phase keeps 2 cycles per mode: its blocks have 32
+The all-matrix 4x4 phase keeps 2 cycles per mode. Its blocks have 32
 matrix modes, so a boundary half is free about 60 cycles before the next
-block's first product, and the single load write does not use the array
+block's first product, and its load of two writes does not use the array
 or a weight macro.
 
 7.3 Cost
 --------
 
-The reference slots, the boundary load and the layout add the cells below
-to the top, estimated from the register and multiplexer bits at the kit's
-scan flip-flop (0.3645 um2) and two-input AND-OR (0.0875 um2) sizes, before
-hold repair. kiln_mip is unchanged.
+The top's synthesis (make kiln_rmd-synth, three threads) gives the cell
+counts and areas below before the change (commit 0b480a1) and after it
+(commit 31136e7). Areas are in um2, macros excluded, flops at their
+synthesized size. kiln_mip is unchanged.
 
-===========  ==================================================  ======  ======
-Unit         Addition                                            Cells   um2
-===========  ==================================================  ======  ======
-kiln_refgen  Third slot: 1,290 flops, 33 clock gates             1,330   479
-kiln_refgen  Three-way slot select of the window and projection  1,940   170
-kiln_refgen  Boundary load select, 80 bits of 24 chunks          920     95
-kiln_refgen  Overlapped gather: slot tags, DC sums, corners      120     28
-kiln_sched   Third block slot, boundary half owners and flags    700     131
-kiln_srcmem  Write group exchange, read macro select by row      170     16
-Total                                                            5,180   919
-===========  ==================================================  ======  ======
+===========  =============  =============  ======  =======================================
+Unit         Cells before   Cells after    um2     Change
+===========  =============  =============  ======  =======================================
+kiln_refgen  25,021         27,881         +271.7  Boundary load select and control,
+                                                   packed column read, gather order
+kiln_srcmem  2,346          2,906          +61.8   Packed column write and read data
+kiln_ingest  5,113          5,549          +54.3   Column hold registers and write select
+kiln_sched   6,199          6,276          +12.3   Boundary halves replace the kiln_mip
+                                                   push counts
+Other units  64,783         64,275         -53.3   RTL unchanged; kiln_array, kiln_satd,
+                                                   kiln_sorter and kiln_coef moved
+                                                   between the two synthesis runs
+Total        103,462        106,887        +346.8
+===========  =============  =============  ======  =======================================
 
-This is 5.7% of the top's cell count at synthesis and 5.9% of its cell
-area.
+The total is 3.3% more cells and 2.4% more cell area. With flip-flops at
+scan size the top's cells grow from 15,675 to about 16,043 um2, and the
+utilization of the frozen outline from 53.8% to about 54.4%.

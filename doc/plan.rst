@@ -64,10 +64,10 @@ Core area of the outline                             57,794 um2
 Utilization of the outline                           53.8%
 ===================================================  ==============
 
-The reference slots and boundary load of the microarchitecture (section
-7.3) add an estimated 919 um2 of cells to the top. In the frozen outline
-the utilization then rises to about 55.4%, above the specification's 54%,
-which is judged at RTL freeze.
+The packed left columns and the boundary load of the microarchitecture
+(section 7.3) add 347 um2 of cells to the top at synthesis, about 368 um2
+with flip-flops at scan size. In the frozen outline the utilization then
+rises from 53.8% to about 54.4%.
 
 kiln_mip is 124.956 um wide, so that it fits under the top's array. Its
 height holds its three weight macros (4,668 um2) and its cells (2,143 um2 at

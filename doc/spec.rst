@@ -311,16 +311,37 @@ angular, planar, DC and matrix modes alike, and blocks follow each other with
 no idle cycle while commands are queued. A 32x32 mode takes 128 cycles, an
 8x8 mode 8 and a 4x4 mode 2. The SATD unit sets this rate. The array needs 32
 cycles for a 16x16 angular or planar mode, 16 for a matrix product and none
-for DC, and it runs ahead of the SATD unit by up to 24 beats, so the rate
-holds for any mix of modes in blocks of two modes or more. Only a matrix
-product that is needed while the array queue is empty, as after an idle
-period, delays the SATD unit, by up to 16 cycles.
+for DC, and it runs ahead of the SATD unit by up to 24 beats, so for 16x16
+blocks the rate holds for any mix of modes in blocks of two modes or more.
+Only a matrix product that is needed while the array queue is empty, as
+after an idle period, delays the SATD unit, by up to 16 cycles.
 
-A stream of 16x16 blocks of exactly one mode does not reach the rate,
-because the block's 32 source reads and its reference gather do not fit
-into 32 cycles. Such a stream runs at 32 cycles per mode for blocks on the
-left edge of the tile, at up to 41 for blocks inside it, and at about 35 for
-random positions. This misses the requirement and is listed as open.
+Blocks with few modes take longer, because every block also has its
+references gathered, and at most four blocks may be in flight between their
+acceptance and their last record. The rates that the design gives for
+sustained streams of such blocks, measured by simulation, are listed below. A 16x16 block of one
+mode misses the required rate, which is listed as open.
+
+==========  ===============================  ===============
+Size        Modes per block                  Cycles per mode
+==========  ===============================  ===============
+16x16       1 (angular, planar or DC)        38 to 42
+16x16       1 (matrix)                       32 to 37
+8x8         2                                15.0 to 16.2
+8x8         3                                10.9
+8x8         4                                8.7 to 9.3
+8x8         5                                8.1
+8x8         6 or more                        8
+4x4         2                                10.4 to 10.9
+4x4         4                                5.3 to 5.5
+4x4         6                                3.7 to 3.9
+4x4         8                                3.1
+4x4         10                               2.6
+4x4         12                               2.3
+4x4         14                               2.2
+4x4         16                               2.03
+4x4         18 or more                       2
+==========  ===============================  ===============
 
 4.3 Order of evaluation
 -----------------------
@@ -354,13 +375,19 @@ While kiln_mip is in reset, WEIGHTS_READY is held at 0 and WEIGHTS_LOST is
 set. There is no retention, so the weights must be reloaded after every
 power-up.
 
+Each time pwr_mip_iso_n falls, it must stay low for at least 3 ns (three
+cycles of clk). The clamps take the pin itself and the reset takes its
+synchronized copy, so a shorter pulse could zero a value on its way into a
+register of the always-on domain without being seen by the synchronizer,
+and a corrupt matrix mode could be kept.
+
 5.2 Matrix modes across isolation
 ---------------------------------
 
 A matrix mode is kept only if the synchronized isolation stayed released from
-the load of its block's boundary into kiln_mip until five cycles after its
-last predicted sample left kiln_mip. Otherwise the mode is dropped and takes no rank. The rest of the
-block is unaffected.
+the start of the load of its block's boundary into kiln_mip until five
+cycles after its last predicted sample left kiln_mip. Otherwise the mode is
+dropped and takes no rank. The rest of the block is unaffected.
 
 5.3 Weight load
 ---------------

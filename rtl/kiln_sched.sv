@@ -324,6 +324,7 @@ module kiln_sched
   assign matrix_finish  = matrix_active && matrix_request == 32'd0;
   assign matrix_issue   = matrix_pending && block_loaded[matrix_half] && matrix_allowed && product_room;
   assign matrix_skip    = matrix_pending && !load_wait && !matrix_allowed;
+
   // Descriptors wait in a short local queue, so that the array can run
   // further ahead of SATD than its descriptor queue reaches. A regular beat
   // may then enter the array queue before its descriptor reaches kiln_satd,

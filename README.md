@@ -49,9 +49,10 @@ and 30 ps uncertainty, so every figure that involves an SRAM is an estimate.
 | Hold at SS and FF | slack >= 0 | kiln_mip signed off: +3.7 ps (FF); top (sign-off): +2.4 ps (FF), in every mode; flat timing +2.4 ps (func, FF), **-8.5 ps in shift at FF, 85 ends (84 on scan flops' D pins), open** | r22 ddc1614 |
 | Throughput, 16x16 sustained | 32 cycles per mode | 32.0 | bench workload, 700926d |
 | Throughput, matrix modes without DC | 32 cycles per mode | 32.0 (3 angular + 4 matrix a block) | bench matrix_order, 700926d |
-| Throughput, one angular and one matrix mode a block | 32 cycles per mode | **43.5, open** | bench matrix_order, 700926d |
+| Throughput, one angular and one matrix mode a block | 32 cycles per mode | 32.0 | bench matrix_order, 31136e7 |
+| Throughput, one mode a 16x16 block | 32 cycles per mode | **38 to 42 (angular, planar, DC), 32 to 37 (matrix), open** | simulation outside the bench, 31136e7 |
 | Peak phase (all-matrix 4x4) | array and SATD busy every cycle | 2.0 cycles per mode | bench workload, 700926d |
-| Cells at synthesis | about 44,000 top, 6,000 kiln_mip | 103,749 top, 12,508 kiln_mip | 700926d |
+| Cells at synthesis | about 44,000 top, 6,000 kiln_mip | 106,887 top (31136e7), 12,508 kiln_mip (700926d) | 31136e7; 700926d |
 | SLVT share | at most 35% | 16.7% of logic cells over both final databases (15.9% of all) | r22 ddc1614 |
 | Utilization at RTL freeze | 54% | 54.4% (outline 340.7 x 170.4 um) | r09 36b7f36 |
 | Clock skew, insertion | 80 ps, 350 ps | kiln_mip alone 70.7 ps (sign-off), 157.2 ps mean from its pin; top (sign-off) skew 97.2 ps, mean arrival 332.5 ps; **over both levels 126.1 ps and 411.6 ps at SS, open** | r16; r22 ddc1614 |
@@ -123,8 +124,8 @@ by name are different bits, and the rest is not yet traced; the slew of u_satd/u
 against 320 ps; a fanout limit at global routing made it worse, run r23); the clock-pin slew at TT (93.9 ps against 60 ps) and the
 insertion and skew over both levels (411.6 ps and 126.1 ps at SS against
 350 ps and 80 ps); the shift-mode hold misses at FF that flat timing finds
-and sign-off does not; the rate of blocks with exactly two modes (43.5
-cycles per mode, design review R15); and the cell count, which is 2.4
+and sign-off does not; the rate of 16x16 blocks of exactly one mode (38 to
+42 cycles per mode, design review R19); and the cell count, which is 2.4
 times the plan. The ECO stage (flow/scripts/eco.tcl) swaps cells on
 near-failing paths to their SLVT twins, which needs no new routing (run
 r16). Repairs with new routing on a routed database (eco.tcl with
