@@ -83,8 +83,9 @@ reason = "Isolation control from the power controller, synchronized on clk for k
 
 # The raw isolation control also drives every kiln_mip output clamp.
 # A matrix result is kept only if the synchronized control stayed
-# released from its first weight read to five cycles after its last
-# sample, so a capture made while the control changes is dropped.
+# released from the start of its boundary load to five cycles after its
+# last sample, so a capture made while the control changes is dropped.
+# The pin must stay low for at least 3 ns each time it falls.
 [[crossing]]
 scheme = "other"
 from   = ["pwr_mip_iso_n"]
