@@ -29,6 +29,7 @@ module kiln_refgen
   output logic [7:0]                rb_addr,
   input  logic                      rb_gnt,
   input  logic [79:0]               rb_data,
+  input  logic [39:0]               rb_column,
 
   // Neighbor read port
   output logic                      nb_rd_en,
@@ -37,6 +38,11 @@ module kiln_refgen
   input  logic [63:0]               nb_rd_data,
 
   // Boundary load into kiln_mip
+  input  logic                      bl_valid,
+  input  logic                      bl_slot,
+  input  logic                      bl_half,
+  input  logic [1:0]                bl_size,
+  output logic                      bl_done,
   output logic                      bd_we,
   output logic                      bd_half,
   output logic                      bd_side,
@@ -121,8 +127,12 @@ module kiln_refgen
   logic [6:0]    size_n;
   logic          top_nbr;
   logic          left_nbr;
+  logic          left_packed;
   logic [2:0]    top_first;
   logic [2:0]    top_last;
+  logic          top_pass;
+  logic [3:0]    pass_first;
+  logic [3:0]    pass_group;
   logic [2:0]    left_group;
 
   assign size_n     = 7'd4 << g_size;
@@ -130,16 +140,25 @@ module kiln_refgen
   assign left_nbr   = g_bx == 6'd0;
   assign top_first  = left_nbr ? 3'd0 : left_group;
 
-  // Source column group left of the block and last top group, set with
-  // the command to keep them off the request path
+  // Source column group left of the block, last top group and packed
+  // left column (bx of 16, 32 or 48), set with the command to keep them
+  // off the request path
   always_ff @(posedge clk) begin
     logic [7:0] top_end;
     top_end = {2'b00, gs_x4, 2'b00} + (8'd8 << gs_size) - 8'd1;
     if (state == IDLE && gs_valid) begin
-      left_group <= 3'((gs_x4 - 4'd1) >> 1);
-      top_last   <= top_end >= 8'd64 ? 3'd7 : 3'(top_end >> 3);
+      left_group  <= 3'((gs_x4 - 4'd1) >> 1);
+      top_last    <= top_end >= 8'd64 ? 3'd7 : 3'(top_end >> 3);
+      left_packed <= gs_x4[1:0] == 2'd0 && gs_x4 != 4'd0;
     end
   end
+
+  // Port A reads eight rows of one macro in a row, so the source top row
+  // is requested even groups first, then odd groups, and then the left
+  // column, which changes macro once where a packed column follows. Only
+  // a 4x4 block at x4 = 15 has no even group, and starts with the odd.
+  assign pass_first = top_pass ? {1'b0, top_first | 3'd1} : {1'b0, top_first} + {3'd0, top_first[0]};
+  assign pass_group = pass_first + {g_count[2:0], 1'b0};
 
   // Request register, presented to the memories
   logic       req_valid;
@@ -151,6 +170,8 @@ module kiln_refgen
   logic [1:0] req_kind;
   logic [5:0] req_index;
   logic       req_last;
+  logic       req_column;
+  logic       req_beyond;
   logic       req_accept;
 
   assign req_accept = req_valid && (req_nbr || rb_gnt);
@@ -172,6 +193,8 @@ module kiln_refgen
   logic [1:0] next_kind;
   logic [5:0] next_index;
   logic       next_phase_end;
+  logic       next_column;
+  logic       next_beyond;
 
   always_comb begin
     logic [5:0] word;
@@ -185,6 +208,8 @@ module kiln_refgen
     next_kind      = KIND_TOP_SRC;
     next_index     = 6'(g_count);
     next_phase_end = 1'b0;
+    next_column    = 1'b0;
+    next_beyond    = 1'b0;
     word           = 6'd0;
     group          = 3'd0;
     row            = 7'd0;
@@ -197,12 +222,12 @@ module kiln_refgen
         next_kind      = KIND_TOP_NBR;
         next_phase_end = g_count == 7'(size_n >> 1);
       end else begin
-        group          = top_first + 3'(g_count);
+        group          = pass_group[2:0];
         next_odd       = group[0];
         next_src_addr  = {g_by - 6'd1, group[2:1]};
         next_kind      = KIND_TOP_SRC;
         next_index     = {3'd0, group};
-        next_phase_end = group == top_last;
+        next_phase_end = pass_group + 4'd2 > {1'b0, top_last};
       end
     end else begin
       if (left_nbr) begin
@@ -212,6 +237,14 @@ module kiln_refgen
         next_nbr_addr  = {g_buf, word};
         next_kind      = KIND_LEFT_NBR;
         next_phase_end = g_count == 7'(size_n >> 1);
+      end else if (left_packed) begin
+        row            = 7'(g_by) + {g_count[4:0], 2'b11};
+        next_odd       = 1'b1;
+        next_src_addr  = {row >= 7'd63 ? 6'd63 : row[5:0], left_group[2:1]};
+        next_kind      = KIND_LEFT_SRC;
+        next_column    = 1'b1;
+        next_beyond    = row > 7'd63;
+        next_phase_end = g_count == 7'(size_n >> 1) - 7'd1;
       end else begin
         row            = 7'(g_by) + g_count;
         next_odd       = left_group[0];
@@ -230,6 +263,8 @@ module kiln_refgen
   logic [5:0] tag_index [1:RETURN_DELAY];
   logic       tag_last  [1:RETURN_DELAY];
   logic       tag_nbr   [1:RETURN_DELAY];
+  logic       tag_column [1:RETURN_DELAY];
+  logic       tag_beyond [1:RETURN_DELAY];
 
   logic        ret_valid;
   logic [1:0]  ret_kind;
@@ -242,6 +277,7 @@ module kiln_refgen
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state      <= IDLE;
+      top_pass   <= 1'b0;
       req_valid  <= 1'b0;
       g_count    <= 7'd0;
       final_wait <= 2'd0;
@@ -249,8 +285,9 @@ module kiln_refgen
       case (state)
         IDLE: begin
           if (gs_valid) begin
-            state   <= TOP;
-            g_count <= 7'd0;
+            state    <= TOP;
+            g_count  <= 7'd0;
+            top_pass <= gs_x4 == 4'd15;
           end
         end
         TOP, LEFT: begin
@@ -260,7 +297,10 @@ module kiln_refgen
               state     <= WAIT;
             end else begin
               req_valid <= 1'b1;
-              if (next_phase_end) begin
+              if (next_phase_end && state == TOP && !top_nbr && !top_pass) begin
+                g_count  <= 7'd0;
+                top_pass <= 1'b1;
+              end else if (next_phase_end) begin
                 g_count <= 7'd0;
                 state   <= state == TOP ? LEFT : state;
               end else begin
@@ -303,6 +343,8 @@ module kiln_refgen
       req_kind     <= next_kind;
       req_index    <= next_index;
       req_last     <= state == LEFT && next_phase_end;
+      req_column   <= next_column;
+      req_beyond   <= next_beyond;
     end
   end
 
@@ -325,17 +367,28 @@ module kiln_refgen
     tag_kind[1]  <= req_kind;
     tag_index[1] <= req_index;
     tag_last[1]  <= req_last;
-    tag_nbr[1]   <= req_nbr;
+    tag_nbr[1]    <= req_nbr;
+    tag_column[1] <= req_column;
+    tag_beyond[1] <= req_beyond;
     for (int s = 2; s <= RETURN_DELAY; s++) begin
-      tag_kind[s]  <= tag_kind[s-1];
-      tag_index[s] <= tag_index[s-1];
-      tag_last[s]  <= tag_last[s-1];
-      tag_nbr[s]   <= tag_nbr[s-1];
+      tag_kind[s]   <= tag_kind[s-1];
+      tag_index[s]  <= tag_index[s-1];
+      tag_last[s]   <= tag_last[s-1];
+      tag_nbr[s]    <= tag_nbr[s-1];
+      tag_column[s] <= tag_column[s-1];
+      tag_beyond[s] <= tag_beyond[s-1];
     end
     ret_kind  <= tag_kind[RETURN_DELAY];
     ret_index <= tag_index[RETURN_DELAY];
     ret_last  <= tag_last[RETURN_DELAY];
-    ret_data  <= tag_nbr[RETURN_DELAY] ? {16'd0, nb_rd_data} : rb_data;
+    if (tag_nbr[RETURN_DELAY])
+      ret_data <= {16'd0, nb_rd_data};
+    else if (tag_column[RETURN_DELAY] && tag_beyond[RETURN_DELAY])
+      ret_data <= {40'd0, {4{rb_column[39:30]}}};
+    else if (tag_column[RETURN_DELAY])
+      ret_data <= {40'd0, rb_column};
+    else
+      ret_data <= rb_data;
   end
 
   // ----------------------------------------------------------------
@@ -346,7 +399,8 @@ module kiln_refgen
   // clock gate per group. Neighbor words hold four samples in 16-bit
   // slots and start one sample before a group, so group g of a side is
   // completed by word g + 1. Source columns arrive one row at a time and
-  // are collected into groups.
+  // are collected into groups, except a packed column, whose words hold
+  // a group each. Rows past the tile repeat row 63.
   logic [9:0]  slot [4];
   logic [9:0]  word_sample [8];
   logic [9:0]  previous_slot [1:3];
@@ -383,6 +437,8 @@ module kiln_refgen
       end
       if (ret_kind == KIND_LEFT_NBR)
         left_bus[s] = neighbor_group[s];
+      else if (left_packed)
+        left_bus[s] = word_sample[s];
       else if (s == 3)
         left_bus[s] = column_sample;
       else
@@ -413,7 +469,7 @@ module kiln_refgen
       left_we[g] = 1'b0;
       case (ret_kind)
         KIND_LEFT_SRC:
-          left_we[g] = ret_index[1:0] == 2'd3 && ret_index[5:2] == 4'(g);
+          left_we[g] = left_packed ? ret_index == 6'(g) : ret_index[1:0] == 2'd3 && ret_index[5:2] == 4'(g);
         KIND_LEFT_NBR:
           left_we[g] = ret_index != 6'd0 && ret_index - 6'd1 == 6'(g);
         default: ;
@@ -491,12 +547,12 @@ module kiln_refgen
       previous_slot[2] <= slot[2];
       previous_slot[3] <= slot[3];
     end
-    if (ret_valid && ret_kind == KIND_LEFT_SRC && ret_index[1:0] != 2'd3)
+    if (ret_valid && ret_kind == KIND_LEFT_SRC && !left_packed && ret_index[1:0] != 2'd3)
       column_stage[ret_index[1:0]] <= column_sample;
   end
 
   // ----------------------------------------------------------------
-  // Boundary load, DC sum and planar corners
+  // DC sum and planar corners
   // ----------------------------------------------------------------
 
   logic [2:0]  side_chunks;
@@ -507,21 +563,31 @@ module kiln_refgen
   logic [9:0]  boundary_hold [4];
   logic        top_emit;
   logic        single_emit;
+  logic        stream_we;
+  logic [79:0] stream_data;
   logic [16:0] dc_sum;
   logic [16:0] dc_next;
   logic [9:0]  dc_q [2];
   logic [9:0]  top_n_q [2];
   logic [9:0]  left_n_q [2];
 
-  // The boundary goes to kiln_mip in chunks of eight samples as the gather
-  // writes them. A source word of the top row brings a whole chunk, other
-  // writes bring four samples, so the even group waits in a holding
+  // The DC sum takes the boundary in chunks of eight samples as the
+  // gather writes them. A source word of the top row brings a whole chunk,
+  // other writes bring four samples, so the even group waits in a holding
   // register. A 4x4 block sends its single group in the low half.
   always_comb begin
     side_chunks  = g_size[1] ? 3'(size_n >> 3) : 3'd1;
     top_pair     = 4'({1'b0, ret_index[2:0]} - {1'b0, g_bx[5:3]});
-    single_group = ret_kind == KIND_LEFT_SRC ? {2'b00, ret_index[5:2]} : ret_index - 6'd1;
-    single_valid = ret_kind == KIND_LEFT_SRC ? ret_index[1:0] == 2'd3 : ret_index != 6'd0;
+    if (ret_kind == KIND_LEFT_SRC && left_packed) begin
+      single_group = ret_index;
+      single_valid = 1'b1;
+    end else if (ret_kind == KIND_LEFT_SRC) begin
+      single_group = {2'b00, ret_index[5:2]};
+      single_valid = ret_index[1:0] == 2'd3;
+    end else begin
+      single_group = ret_index - 6'd1;
+      single_valid = ret_index != 6'd0;
+    end
     for (int s = 0; s < 4; s++)
       single_bus[s] = ret_kind == KIND_LEFT_SRC ? left_bus[s] : neighbor_group[s];
     top_emit    = ret_kind == KIND_TOP_SRC && top_pair < 4'(side_chunks);
@@ -532,28 +598,24 @@ module kiln_refgen
 
   always_ff @(posedge clk) begin
     if (!rst_n)
-      bd_we <= 1'b0;
+      stream_we <= 1'b0;
     else
-      bd_we <= ret_valid && (top_emit || single_emit);
+      stream_we <= ret_valid && (top_emit || single_emit);
   end
 
   always_ff @(posedge clk) begin
     if (ret_valid && ret_kind != KIND_TOP_SRC && single_valid && !single_group[0])
       boundary_hold <= single_bus;
     if (ret_valid && (top_emit || single_emit)) begin
-      bd_half <= g_half;
-      bd_size <= g_size;
       for (int s = 0; s < 4; s++) begin
         if (top_emit) begin
-          bd_data[10*s +: 10]       <= top_bus[0][s];
-          bd_data[10*(4 + s) +: 10] <= top_bus[1][s];
+          stream_data[10*s +: 10]       <= top_bus[0][s];
+          stream_data[10*(4 + s) +: 10] <= top_bus[1][s];
         end else begin
-          bd_data[10*s +: 10]       <= g_size == 2'd0 ? single_bus[s] : boundary_hold[s];
-          bd_data[10*(4 + s) +: 10] <= single_bus[s];
+          stream_data[10*s +: 10]       <= g_size == 2'd0 ? single_bus[s] : boundary_hold[s];
+          stream_data[10*(4 + s) +: 10] <= single_bus[s];
         end
       end
-      bd_side  <= ret_kind == KIND_LEFT_SRC || ret_kind == KIND_LEFT_NBR;
-      bd_group <= top_emit ? top_pair[1:0] : single_group[2:1];
     end
   end
 
@@ -568,7 +630,7 @@ module kiln_refgen
       half_sum_valid  <= 1'b0;
       chunk_sum_valid <= 1'b0;
     end else begin
-      half_sum_valid  <= bd_we;
+      half_sum_valid  <= stream_we;
       chunk_sum_valid <= half_sum_valid;
     end
   end
@@ -577,8 +639,8 @@ module kiln_refgen
     for (int h = 0; h < 2; h++) begin
       logic [10:0] pair_low;
       logic [10:0] pair_high;
-      pair_low    = 11'(bd_data[40*h +: 10]) + 11'(bd_data[40*h + 10 +: 10]);
-      pair_high   = 11'(bd_data[40*h + 20 +: 10]) + 11'(bd_data[40*h + 30 +: 10]);
+      pair_low    = 11'(stream_data[40*h +: 10]) + 11'(stream_data[40*h + 10 +: 10]);
+      pair_high   = 11'(stream_data[40*h + 20 +: 10]) + 11'(stream_data[40*h + 30 +: 10]);
       half_sum[h] <= h == 1 && g_size == 2'd0 ? 12'd0 : 12'(pair_low) + 12'(pair_high);
     end
     chunk_sum <= 13'(half_sum[0]) + 13'(half_sum[1]);
@@ -663,6 +725,70 @@ module kiln_refgen
 
   assign gd_half  = g_half;
   assign dc_value = {dc_q[1], dc_q[0]};
+
+  // ----------------------------------------------------------------
+  // Boundary load into kiln_mip
+  // ----------------------------------------------------------------
+
+  // kiln_sched starts a load when a kiln_mip half is free, which may be
+  // long after the gather. The unfiltered refT goes first, then refL, one
+  // chunk of eight samples per cycle: one chunk a side up to 8x8, two for
+  // 16x16 and four for 32x32. A 4x4 side uses the low four samples.
+  logic       load_active;
+  logic       load_slot;
+  logic       load_half;
+  logic [1:0] load_size;
+  logic       load_side;
+  logic [1:0] load_chunk;
+  logic [1:0] load_last_chunk;
+  logic       load_end;
+
+  assign load_last_chunk = load_size == 2'd3 ? 2'd3 : {1'b0, load_size == 2'd2};
+  assign load_end        = load_active && load_side && load_chunk == load_last_chunk;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      load_active <= 1'b0;
+      load_side   <= 1'b0;
+      load_chunk  <= 2'd0;
+      bd_we       <= 1'b0;
+      bl_done     <= 1'b0;
+    end else begin
+      if (bl_valid) begin
+        load_active <= 1'b1;
+        load_side   <= 1'b0;
+        load_chunk  <= 2'd0;
+      end else if (load_active && load_chunk == load_last_chunk) begin
+        load_active <= !load_side;
+        load_side   <= 1'b1;
+        load_chunk  <= 2'd0;
+      end else if (load_active) begin
+        load_chunk <= load_chunk + 2'd1;
+      end
+      bd_we   <= load_active;
+      bl_done <= load_end;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (bl_valid) begin
+      load_slot <= bl_slot;
+      load_half <= bl_half;
+      load_size <= bl_size;
+    end
+    if (load_active) begin
+      bd_half  <= load_half;
+      bd_side  <= load_side;
+      bd_group <= load_chunk;
+      bd_size  <= load_size;
+      for (int s = 0; s < 8; s++) begin
+        if (load_side)
+          bd_data[10*s +: 10] <= left_ref[load_slot][8*load_chunk + s];
+        else
+          bd_data[10*s +: 10] <= top_ref[load_slot][8*load_chunk + s];
+      end
+    end
+  end
 
   // ----------------------------------------------------------------
   // Projected references

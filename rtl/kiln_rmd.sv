@@ -82,6 +82,7 @@ module kiln_rmd
   logic [7:0]   tile_wr_addr;
   logic [79:0]  tile_wr_even;
   logic [79:0]  tile_wr_odd;
+  logic [39:0]  tile_wr_column;
   logic         nbr_wr_req;
   logic         nbr_wr_sel;
   logic [6:0]   nbr_wr_addr;
@@ -112,6 +113,7 @@ module kiln_rmd
   logic [7:0]   rb_addr;
   logic         rb_gnt;
   logic [79:0]  rb_data;
+  logic [39:0]  rb_column;
   logic         nb_rd_en;
   logic         nb_rd_sel;
   logic [6:0]   nb_rd_addr;
@@ -127,6 +129,11 @@ module kiln_rmd
   logic [1:0]   gs_size;
   logic         gd_valid;
   logic         gd_half;
+  logic         bl_valid;
+  logic         bl_slot;
+  logic         bl_half;
+  logic [1:0]   bl_size;
+  logic         bl_done;
 
   // Beat issue
   logic         is_beat;
@@ -254,55 +261,58 @@ module kiln_rmd
   // ----------------------------------------------------------------
 
   kiln_ingest u_ingest (
-    .clk          (clk),
-    .rst_n        (core_rst_n),
-    .src_valid    (src_valid),
-    .src_ready    (src_ready),
-    .src_type     (src_type),
-    .src_data     (src_data),
-    .tile_wr_en   (tile_wr_en),
-    .tile_wr_buf  (tile_wr_buf),
-    .tile_wr_addr (tile_wr_addr),
-    .tile_wr_even (tile_wr_even),
-    .tile_wr_odd  (tile_wr_odd),
-    .nbr_wr_req   (nbr_wr_req),
-    .nbr_wr_sel   (nbr_wr_sel),
-    .nbr_wr_addr  (nbr_wr_addr),
-    .nbr_wr_data  (nbr_wr_data),
-    .nbr_wr_gnt   (nbr_wr_gnt),
-    .cmd_valid    (cmd_valid),
-    .cmd_ready    (cmd_ready),
-    .cmd_modes    (cmd_modes),
-    .cmd_matrix   (cmd_matrix),
-    .cmd_x4       (cmd_x4),
-    .cmd_y4       (cmd_y4),
-    .cmd_size     (cmd_size),
-    .cmd_last     (cmd_last),
-    .cmd_tag      (cmd_tag),
-    .cmd_buf      (cmd_buf),
-    .rel_valid    (rel_valid),
-    .rel_buf      (rel_buf)
+    .clk            (clk),
+    .rst_n          (core_rst_n),
+    .src_valid      (src_valid),
+    .src_ready      (src_ready),
+    .src_type       (src_type),
+    .src_data       (src_data),
+    .tile_wr_en     (tile_wr_en),
+    .tile_wr_buf    (tile_wr_buf),
+    .tile_wr_addr   (tile_wr_addr),
+    .tile_wr_even   (tile_wr_even),
+    .tile_wr_odd    (tile_wr_odd),
+    .tile_wr_column (tile_wr_column),
+    .nbr_wr_req     (nbr_wr_req),
+    .nbr_wr_sel     (nbr_wr_sel),
+    .nbr_wr_addr    (nbr_wr_addr),
+    .nbr_wr_data    (nbr_wr_data),
+    .nbr_wr_gnt     (nbr_wr_gnt),
+    .cmd_valid      (cmd_valid),
+    .cmd_ready      (cmd_ready),
+    .cmd_modes      (cmd_modes),
+    .cmd_matrix     (cmd_matrix),
+    .cmd_x4         (cmd_x4),
+    .cmd_y4         (cmd_y4),
+    .cmd_size       (cmd_size),
+    .cmd_last       (cmd_last),
+    .cmd_tag        (cmd_tag),
+    .cmd_buf        (cmd_buf),
+    .rel_valid      (rel_valid),
+    .rel_buf        (rel_buf)
   );
 
   kiln_srcmem u_srcmem (
-    .clk     (clk),
-    .rst_n   (core_rst_n),
-    .wr_en   (tile_wr_en),
-    .wr_buf  (tile_wr_buf),
-    .wr_addr (tile_wr_addr),
-    .wr_even (tile_wr_even),
-    .wr_odd  (tile_wr_odd),
-    .ra_en   (ra_en),
-    .ra_buf  (ra_buf),
-    .ra_odd  (ra_odd),
-    .ra_addr (ra_addr),
-    .ra_data (ra_data),
-    .rb_req  (rb_req),
-    .rb_buf  (rb_buf),
-    .rb_odd  (rb_odd),
-    .rb_addr (rb_addr),
-    .rb_gnt  (rb_gnt),
-    .rb_data (rb_data)
+    .clk       (clk),
+    .rst_n     (core_rst_n),
+    .wr_en     (tile_wr_en),
+    .wr_buf    (tile_wr_buf),
+    .wr_addr   (tile_wr_addr),
+    .wr_even   (tile_wr_even),
+    .wr_odd    (tile_wr_odd),
+    .wr_column (tile_wr_column),
+    .ra_en     (ra_en),
+    .ra_buf    (ra_buf),
+    .ra_odd    (ra_odd),
+    .ra_addr   (ra_addr),
+    .ra_data   (ra_data),
+    .rb_req    (rb_req),
+    .rb_buf    (rb_buf),
+    .rb_odd    (rb_odd),
+    .rb_addr   (rb_addr),
+    .rb_gnt    (rb_gnt),
+    .rb_data   (rb_data),
+    .rb_column (rb_column)
   );
 
   kiln_nbrmem u_nbrmem (
@@ -345,6 +355,11 @@ module kiln_rmd
     .gs_size          (gs_size),
     .gd_valid         (gd_valid),
     .gd_half          (gd_half),
+    .bl_valid         (bl_valid),
+    .bl_slot          (bl_slot),
+    .bl_half          (bl_half),
+    .bl_size          (bl_size),
+    .bl_done          (bl_done),
     .is_beat          (is_beat),
     .is_planar        (is_planar),
     .is_mode          (is_mode),
@@ -376,10 +391,10 @@ module kiln_rmd
     .arr_pop          (arr_pop),
     .mip_pop          (mip_pop),
     .arr_push         (arr_valid),
-    .mip_push         (mip_valid),
     .rd_pending       (rd_pending),
     .rd_pending_last  (rd_pending_last),
     .rd_pending_buf   (rd_buf),
+    .rd_pending_half  (rd_half),
     .rd_pending_size  (rd_size),
     .rd_transposed    (rd_transposed),
     .rd_take          (rd_take),
@@ -418,10 +433,16 @@ module kiln_rmd
     .rb_addr       (rb_addr),
     .rb_gnt        (rb_gnt),
     .rb_data       (rb_data),
+    .rb_column     (rb_column),
     .nb_rd_en      (nb_rd_en),
     .nb_rd_sel     (nb_rd_sel),
     .nb_rd_addr    (nb_rd_addr),
     .nb_rd_data    (nb_rd_data),
+    .bl_valid      (bl_valid),
+    .bl_slot       (bl_slot),
+    .bl_half       (bl_half),
+    .bl_size       (bl_size),
+    .bl_done       (bl_done),
     .bd_we         (bd_we),
     .bd_half       (bd_half),
     .bd_side       (bd_side),
