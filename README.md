@@ -50,8 +50,7 @@ and 30 ps uncertainty, so every figure that involves an SRAM is an estimate.
 | Throughput, 16x16 sustained | 32 cycles per mode | 32.0 | bench workload, 700926d |
 | Throughput, matrix modes without DC | 32 cycles per mode | 32.0 (3 angular + 4 matrix a block) | bench matrix_order, 700926d |
 | Throughput, one angular and one matrix mode a block | 32 cycles per mode | 32.0 | bench matrix_order, 31136e7 |
-| Throughput, one mode a 16x16 block | 32 cycles per mode | **38 to 42 (angular, planar, DC), 32 to 37 (matrix), open** | simulation outside the bench, 31136e7 |
-| Throughput, lists of one to eight modes a block, nine kinds | 32 cycles per mode | **62.8 at one mode (DC), 37.7 at three, 33.6 at four, 32.0 from five, open** | bench matrix_order, 0c9a678 |
+| Throughput, lists of one to eight modes a 16x16 block, nine kinds | 32 cycles per mode | 32.0 for every list of two to eight modes; **one mode 35.6 to 41.1, open** | bench matrix_order, df0b68a |
 | Peak phase (all-matrix 4x4) | array and SATD busy every cycle | 2.0 cycles per mode | bench workload, 700926d |
 | Cells at synthesis | about 44,000 top, 6,000 kiln_mip | 106,887 top (31136e7), 12,508 kiln_mip (700926d) | 31136e7; 700926d |
 | SLVT share | at most 35% | 16.7% of logic cells over both final databases (15.9% of all) | r22 ddc1614 |
