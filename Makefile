@@ -61,7 +61,7 @@ define level_rules
 
 # Synthesis
 build/$(1)/hash/synth.sha: FORCE
-	$$(call stamp,$$(RTL_FILES_$(1)) flow/$(1)/config.mk,$$(DONT_USE) $$(NUM_CORES))
+	$$(call stamp,$$(RTL_FILES_$(1)) flow/$(1)/config.mk flow/scripts/synth_memories.tcl,$$(DONT_USE) $$(NUM_CORES))
 
 build/$(1)/synth/$(1).v: build/$(1)/hash/synth.sha
 	@mkdir -p build/$(1)/synth build/$(1)/logs

@@ -10,6 +10,7 @@ export PLATFORM               = asap7
 export VERILOG_FILES          = $(shell python3 -c "import json; \
                                   print(' '.join(json.load(open('designs/kiln_mip.json'))['files']))")
 export SYNTH_HDL_FRONTEND     = slang
+export SYNTH_CANONICALIZE_TCL = flow/scripts/synth_memories.tcl
 export SDC_FILE               = constraints/kiln_mip_func.sdc
 export ABC_CLOCK_PERIOD_IN_PS = 1000
 

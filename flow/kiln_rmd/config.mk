@@ -10,6 +10,7 @@ export PLATFORM               = asap7
 # kiln_mip is hardened on its own, so it stays a black box here.
 export VERILOG_FILES          = $(sort $(wildcard rtl/*.sv))
 export SYNTH_HDL_FRONTEND     = slang
+export SYNTH_CANONICALIZE_TCL = flow/scripts/synth_memories.tcl
 export SYNTH_BLACKBOXES       = kiln_mip
 export SDC_FILE               = constraints/kiln_rmd_func.sdc
 export ABC_CLOCK_PERIOD_IN_PS = 1000
