@@ -30,5 +30,6 @@ export ADDER_MAP_FILE         =
 export SYNTH_ARGS             = -noabc
 export ABC_AREA               = 0
 export SYNTH_HIERARCHICAL     = 1
+export SYNTH_OPT_HIER         = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 export SYNTH_REPEATABLE_BUILD = 1
