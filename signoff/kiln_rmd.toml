@@ -134,6 +134,18 @@ reason = "Read data, held by the clk side until the request falls and taken afte
 # The scan shift simulation (scripts/scan_shift.py) shifts every chain.
 
 # ----------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------
+
+# Synthesis optimizes constants across module boundaries, so the output
+# register drops the record's reserved bits and ties them low.
+[[allow]]
+what   = "constant_output"
+names  = ["cand_data[19]", "cand_data[58]", "cand_data[59]", "cand_data[60]",
+          "cand_data[61]", "cand_data[62]", "cand_data[63]"]
+reason = "Reserved bits of the candidate record, which always read 0"
+
+# ----------------------------------------------------------------
 # Logic inserted after synthesis
 # ----------------------------------------------------------------
 
