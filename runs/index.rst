@@ -20,7 +20,8 @@ DRC count is the detailed router's own, after its second pass. The r21
 rows are the ECO stage's timing with its own extraction, before and after
 its swaps, and the router's count. The r22 sign-off rows give sign-off's
 worst setup (SS) and hold (FF) over every mode, and 0 in DRC where its drc
-check passed.
+check passed. The r24 rows give the cell count at synthesis and sign-off's
+rtl check on the scan stage's database.
 
 =====  ==========  =========  ==============  =========  ===========  =========  ==========  ======  ================
 Run    Commit      Level      Stage reached   WNS (ps)   TNS (ns)     Hold (ps)  Overflow    DRC     Area
@@ -56,6 +57,8 @@ r22    ddc1614     kiln_rmd   detailed route  -3.64      -0.004       +2.43     
 r22    ddc1614     kiln_rmd   sign-off        +7.8       0            +2.4       n/a         0       58%, SIGNOFF FAIL
 r23    3624d8e     kiln_rmd   global route    +0.32      0            +9.51      0           n/a     fanout limit 64, 2,233 slew misses
 r23    3624d8e     kiln_rmd   ECO, final      +16.76     0            +3.50      n/a         0       2,240 slew misses; reverted
+r24    9a5b596     kiln_rmd   scan            n/a        n/a          n/a        n/a         n/a     104,722 cells, rtl pass
+r24    9a5b596     kiln_mip   scan            n/a        n/a          n/a        n/a         n/a     12,449 cells, rtl pass
 =====  ==========  =========  ==============  =========  ===========  =========  ==========  ======  ================
 
 2 Records
@@ -86,3 +89,4 @@ The record of each run is in the file of that name:
 * r21_top_routed.rst
 * r22_rebuild_signoff.rst
 * r23_top_fanout_limit.rst (an experiment, reverted in 153350e)
+* r24_rtl_names.rst

@@ -16,8 +16,8 @@ run r22, it ends SIGNOFF PASS with 27 checks passed, with the figures of
 runs r16 and r20. The top has a routed database and GDS (runs r21 and
 r22, the same layout), and its first full sign-off run (run r22) ends
 SIGNOFF FAIL: 24 checks pass, timing in every mode, DRC, LVS, routing
-and IR drop among them; rtl fails (the netlist against the RTL; part of it
-is register naming, the rest not yet traced), and the slew of one net of 107 loads, the clock-pin slew and
+and IR drop among them; rtl fails (the netlist against the RTL, traced to
+synthesis and fixed there in run r24, not yet on final files), and the slew of one net of 107 loads, the clock-pin slew and
 the rate of one-angular-one-matrix blocks are open. A fanout limit at
 global routing, meant to split that net (run r23), left 2,240 slew misses
 on the weak buffers that it put in, and was reverted.
@@ -114,12 +114,11 @@ Verilator, Icarus Verilog, OpenSTA and KLayout.
 ## Open items
 
 The open sign-off items stand in signoff/pending. The main ones, from the
-top's first full sign-off run (run r22): the rtl check, which finds 162
-registers whose next state differs from the RTL and some 950 registers
-without a partner on each side, while the final netlist equals the
-synthesized one (equiv) and both pass the bench (gatesim); synthesis
-packs unpacked arrays four entries to a word, so that registers paired
-by name are different bits, and the rest is not yet traced; the slew of u_satd/u_source/net5200 (107 loads, 365 ps routed
+top's first full sign-off run (run r22): the rtl check, which failed on
+registers that synthesis had named by packed word, kept where the
+flattened RTL drops them, or left without a name; synthesis was changed
+for all three, and the check passes on a scan database of the new
+netlist (run r24), so the final files must be rebuilt from it; the slew of u_satd/u_source/net5200 (107 loads, 365 ps routed
 against 320 ps; a fanout limit at global routing made it worse, run r23); the clock-pin slew at TT (93.9 ps against 60 ps) and the
 insertion and skew over both levels (411.6 ps and 126.1 ps at SS against
 350 ps and 80 ps); the shift-mode hold misses at FF that flat timing finds
