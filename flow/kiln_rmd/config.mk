@@ -10,6 +10,7 @@ export PLATFORM               = asap7
 # kiln_mip is hardened on its own, so it stays a black box here.
 export VERILOG_FILES          = $(sort $(wildcard rtl/*.sv))
 export SYNTH_HDL_FRONTEND     = slang
+export SYNTH_CANONICALIZE_TCL = flow/scripts/synth_memories.tcl
 export SYNTH_BLACKBOXES       = kiln_mip
 export SDC_FILE               = constraints/kiln_rmd_func.sdc
 export ABC_CLOCK_PERIOD_IN_PS = 1000
@@ -29,5 +30,6 @@ export ADDER_MAP_FILE         =
 export SYNTH_ARGS             = -noabc
 export ABC_AREA               = 0
 export SYNTH_HIERARCHICAL     = 1
+export SYNTH_OPT_HIER         = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 export SYNTH_REPEATABLE_BUILD = 1
