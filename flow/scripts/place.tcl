@@ -246,6 +246,88 @@ foreach master [lsort -unique [lmap inst [$block getInsts] {
     repair_tie_fanout -separation 0 [get_name [get_property $cell library]]/$master/$port
 }
 
+# ----------------------------------------------------------------
+# High-fanout nets
+# ----------------------------------------------------------------
+
+# repair_design leaves a compact net of many loads on one strong buffer,
+# since its estimate of that net's slew is far below the limit, but the
+# routed net is much slower: u_satd/u_source/net5200, 107 loads on a
+# BUFx10 in 16.7 x 5.9 um, read 127 ps here, 252 ps at global routing
+# and 365 ps routed (run r22). Every data net of more loads than
+# fanout_limit is therefore split into clusters of at most half as many
+# nearby loads, halving along the longer side of their box, and each
+# cluster gets a buffer at its centre. The repair after the split sizes
+# the new buffers. The split follows the tie repair, so that no constant
+# is buffered. kiln_mip has no limit and is placed as before.
+proc load_clusters {loads limit} {
+    if {[llength $loads] <= $limit} {
+        return [list $loads]
+    }
+    set xs [lmap load $loads {lindex $load 1}]
+    set ys [lmap load $loads {lindex $load 2}]
+    set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $loads]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [load_clusters [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+                   [load_clusters [lrange $sorted $half end] $limit]]
+}
+
+if {[info exists fanout_limit($design)]} {
+    set limit $fanout_limit($design)
+    set wide_nets {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} {
+            continue
+        }
+        set driver ""
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            } elseif {[$iterm isInputSignal]} {
+                lassign [$iterm getAvgXY] found x y
+                lappend loads [list [$iterm getName] $x $y]
+            }
+        }
+        if {$driver ne "" && [llength $loads] > $limit
+            && [llength [get_property [get_pins [$driver getName]] clocks]] == 0} {
+            lappend wide_nets [list [$net getName] $loads]
+        }
+    }
+
+    set cluster_count 0
+    foreach entry $wide_nets {
+        lassign $entry name loads
+        foreach cluster [load_clusters $loads [expr {$limit / 2}]] {
+            set sum_x 0
+            set sum_y 0
+            foreach load $cluster {
+                incr sum_x [lindex $load 1]
+                incr sum_y [lindex $load 2]
+            }
+            set count [llength $cluster]
+            set location [list [expr {double($sum_x) / $count / $dbu}] \
+                               [expr {double($sum_y) / $count / $dbu}]]
+            insert_buffer -buffer_cell $fanout_buffer -net [get_nets $name] \
+                -load_pins [lmap load $cluster {get_pins [lindex $load 0]}] -location $location \
+                -buffer_name fanout_split -net_name fanout_split
+            incr cluster_count
+        }
+    }
+    puts "place: [llength $wide_nets] nets split behind $cluster_count buffers"
+
+    estimate_parasitics -placement
+    unset_case_analysis [get_ports scan_en]
+    repair_design
+    set_case_analysis 0 [get_ports scan_en]
+}
+
+# ----------------------------------------------------------------
+# Timing repair and legalization
+# ----------------------------------------------------------------
+
 # Timing repair works on the worst functional paths only. The full
 # repair comes after the clock tree, where its skew is known.
 repair_timing -setup -setup_margin $setup_margin -repair_tns 0 -skip_last_gasp

@@ -158,6 +158,10 @@ set target_density(kiln_rmd) 0.62
 set target_density(kiln_mip) 0.70
 set setup_margin             0.0
 
+# Data nets of more loads are split behind buffers
+set fanout_limit(kiln_rmd)   64
+set fanout_buffer            BUFx4_ASAP7_75t_R
+
 # ----------------------------------------------------------------
 # Clock tree and routing
 # ----------------------------------------------------------------
