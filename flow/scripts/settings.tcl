@@ -102,6 +102,16 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 # Clock wires are estimated on M5, not at the kit's 51 ohm/um.
 set_wire_rc -clock -layer M5
 
+# The top's signal wires are estimated at placement with 55 ohm/um, not
+# the kit's 32 ohm/um. Routed, its nets of eight or more loads had 53
+# ohm per um of Steiner length, as each pin adds about 3.5 vias of some
+# 17 ohm, and 55 ohm/um brought the median placement slew of every
+# fanout class within 7% of the routed one (run r27). The kit's
+# capacitance and its layer values at global routing matched extraction.
+if {$design eq "kiln_rmd"} {
+    set_wire_rc -signal -resistance 5.5E-02 -capacitance 1.73323E-01
+}
+
 # Signals stay on M2 to M7 (M1 is the cells' own), M8 and M9 carry power.
 set signal_layers {M2 M7}
 set clock_layers  {M4 M7}
