@@ -361,7 +361,10 @@ read_sdc $sdc_file
 detailed_placement
 estimate_parasitics -placement
 
-repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
+# A pin swap on a clamp would move the dont-touch net out of kiln_mip
+# (ODB-0372 on u_scan_clamp/bit_clamp[1].and_gate/A, run r27), so none
+# is tried.
+repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -skip_pin_swap
 
 # Hold is repaired with the scan enable free, so that shift paths are
 # repaired too, and with the HB delay cells allowed.
