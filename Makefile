@@ -94,7 +94,8 @@ build/$(1)/hash/place.sha: FORCE
 	$$(call stamp,$$(STAGE_TCL) flow/scripts/place.tcl $$(call SDC_FILES,$(1)) $$(EARLY_VIEWS_$(1)))
 
 build/$(1)/hash/cts.sha: FORCE
-	$$(call stamp,$$(STAGE_TCL) flow/scripts/cts.tcl $$(call SDC_FILES,$(1)) $$(EARLY_VIEWS_$(1)))
+	$$(call stamp,$$(STAGE_TCL) flow/scripts/cts.tcl flow/scripts/tree_$(1).tcl $$(call SDC_FILES,$(1)) \
+	    $$(EARLY_VIEWS_$(1)))
 
 build/$(1)/hash/grt.sha: FORCE
 	$$(call stamp,$$(STAGE_TCL) flow/scripts/grt.tcl flow/scripts/hold_chains.tcl $$(call SDC_FILES,$(1)))

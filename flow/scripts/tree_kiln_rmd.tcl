@@ -1,0 +1,622 @@
+# ----------------------------------------------------------------
+# tree_kiln_rmd.tcl  Trunk, balanced distribution and leaves of the top
+# ----------------------------------------------------------------
+
+# ----------------------------------------------------------------
+# Clock cells
+# ----------------------------------------------------------------
+
+# Every register passes the same stages: two trunk repeaters, three
+# levels of distribution, a tap or a clock gate, and a leaf buffer or a
+# clock gate. All are SLVT, which takes about a quarter off each stage
+# at SS, and there are as few stages as the loads allow, since each
+# costs over 20 ps at SS however light its load.
+set trunk_buffer  BUFx24_ASAP7_75t_SL
+set node_buffer   BUFx24_ASAP7_75t_SL
+set tap_buffer    BUFx16f_ASAP7_75t_SL
+set leaf_buffer   BUFx12f_ASAP7_75t_SL
+set macro_buffer  BUFx12f_ASAP7_75t_SL
+set branch_gate   ICGx4_ASAP7_75t_SL
+set leaf_gate     ICGx8DC_ASAP7_75t_SL
+set mip_buffers   {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
+                   BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+unset_dont_use [get_lib_cells [lsort -unique [concat $trunk_buffer $node_buffer $tap_buffer \
+    $leaf_buffer $macro_buffer $branch_gate $leaf_gate $mip_buffers]]]
+
+# Group sizes, in sinks or loads and in microns of width plus height.
+# A gate whose registers fit one leaf group drives them itself.
+set leaf_sinks     32
+set leaf_span      40.0
+set gate_span      30.0
+set tap_loads      16
+set tap_span       60.0
+set node_loads     5
+set trunk_step     150.0
+
+# ----------------------------------------------------------------
+# Locations
+# ----------------------------------------------------------------
+
+proc pin_location {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+        set box [[$iterm getInst] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    return [list [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]]
+}
+
+proc located {iterms} {
+    return [lmap iterm $iterms {list $iterm {*}[pin_location $iterm]}]
+}
+
+proc centroid {items} {
+    set x 0.0
+    set y 0.0
+    foreach item $items {
+        set x [expr {$x + [lindex $item 1]}]
+        set y [expr {$y + [lindex $item 2]}]
+    }
+    return [list [expr {$x / [llength $items]}] [expr {$y / [llength $items]}]]
+}
+
+proc distance {from to} {
+    return [expr {abs([lindex $from 0] - [lindex $to 0]) + abs([lindex $from 1] - [lindex $to 1])}]
+}
+
+# Recursive bisection at the median of the longer side, until a group
+# holds few enough items in a small enough box.
+proc split_by_location {items max_count max_span} {
+    set xs [lmap item $items {lindex $item 1}]
+    set ys [lmap item $items {lindex $item 2}]
+    set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $items] <= $max_count && $width + $height <= $max_span} {
+        return [list $items]
+    }
+    set axis   [expr {$width >= $height ? 1 : 2}]
+    set sorted [lsort -real -index $axis $items]
+    set half   [expr {[llength $sorted] / 2}]
+    return [concat [split_by_location [lrange $sorted 0 [expr {$half - 1}]] $max_count $max_span] \
+                   [split_by_location [lrange $sorted $half end] $max_count $max_span]]
+}
+
+# A buffer that would land on a macro goes to the macro's nearest edge,
+# and every buffer stays inside the core.
+set core [$block getCoreArea]
+set core_box [lmap value [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] {
+    expr {$value / double($dbu)}
+}]
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend macro_boxes [list [expr {[$box xMin] / double($dbu) - 1.0}] [expr {[$box yMin] / double($dbu) - 1.0}] \
+                                  [expr {[$box xMax] / double($dbu) + 1.0}] [expr {[$box yMax] / double($dbu) + 1.0}]]
+    }
+}
+
+proc clear_of_macros {x y} {
+    lassign $::core_box core_x0 core_y0 core_x1 core_y1
+    set x [expr {min(max($x, $core_x0 + 1.0), $core_x1 - 1.0)}]
+    set y [expr {min(max($y, $core_y0 + 1.0), $core_y1 - 1.0)}]
+    foreach box $::macro_boxes {
+        lassign $box x0 y0 x1 y1
+        if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} {
+            continue
+        }
+        set moves [list [list [expr {$x - $x0}] $x0 $y] [list [expr {$x1 - $x}] $x1 $y] \
+                        [list [expr {$y - $y0}] $x $y0] [list [expr {$y1 - $y}] $x $y1]]
+        foreach move [lsort -real -index 0 $moves] {
+            lassign $move -> new_x new_y
+            if {$new_x > $core_x0 && $new_x < $core_x1 && $new_y > $core_y0 && $new_y < $core_y1} {
+                set x $new_x
+                set y $new_y
+                break
+            }
+        }
+    }
+    return [list $x $y]
+}
+
+# ----------------------------------------------------------------
+# Buffers and nets
+# ----------------------------------------------------------------
+
+# A new buffer drives a new net, which takes over the given loads. Its
+# input joins the driving net once that exists.
+proc add_driver {master name x y loads} {
+    lassign [clear_of_macros $x $y] x y
+    set cell [[ord::get_db] findMaster $master]
+    set inst [odb::dbInst_create $::block $cell $name]
+    $inst setLocation [expr {round($x * $::dbu - [$cell getWidth] / 2.0)}] \
+                      [expr {round($y * $::dbu - [$cell getHeight] / 2.0)}]
+    $inst setPlacementStatus PLACED
+    set net [odb::dbNet_create $::block clknet_[string range $name 7 end]]
+    $net setSigType CLOCK
+    [$inst findITerm Y] connect $net
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    return [list [$inst findITerm A] $x $y]
+}
+
+proc input_of {inst} {
+    set iterm [$inst findITerm A]
+    if {$iterm eq "NULL"} {
+        set iterm [$inst findITerm CLK]
+    }
+    return $iterm
+}
+
+# ----------------------------------------------------------------
+# Sinks
+# ----------------------------------------------------------------
+
+# The core clock's loads are registers, clock gates, the six SRAMs and
+# kiln_mip. The SRAMs hang on the register tree as sinks of their own,
+# and kiln_mip gets a branch of the trunk.
+set clock_port [$block findBTerm clk]
+set core_net   [$clock_port getNet]
+set free_sinks {}
+set macro_pins {}
+set gates      {}
+foreach iterm [$core_net getITerms] {
+    set inst   [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[[$inst getMaster] isBlock]} {
+        if {$master ne "kiln_mip"} {
+            lappend macro_pins $iterm
+        }
+    } elseif {[string match ICG* $master]} {
+        lappend gates $inst
+    } elseif {[string match SDFH* $master]} {
+        lappend free_sinks $iterm
+    } else {
+        error "cts: unexpected clock load [$inst getName] ($master)"
+    }
+}
+set mip_pin [[$block findInst u_mip] findITerm clk]
+$mip_pin disconnect
+
+# ----------------------------------------------------------------
+# Register port clock
+# ----------------------------------------------------------------
+
+# reg_clk has one small region and only needs a legal tree.
+repair_clock_inverters
+clock_tree_synthesis -clk_nets [[[$block findBTerm reg_clk] getNet] getName] \
+    -root_buf $tap_buffer -buf_list [list $leaf_buffer $tap_buffer] \
+    -sink_clustering_enable -dont_use_dummy_load
+
+# ----------------------------------------------------------------
+# Leaves
+# ----------------------------------------------------------------
+
+proc gate_sinks {gate} {
+    set sinks {}
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            if {![string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+                error "cts: gate [$gate getName] drives [[$iterm getInst] getName]"
+            }
+            lappend sinks $iterm
+        }
+    }
+    return $sinks
+}
+
+# A gate whose registers are few and close together stands at the leaf
+# level and drives them directly. Any other gate stands at the tap level
+# and drives one leaf buffer for each group of its registers, so its
+# registers pass as many stages as ungated ones.
+set leaf_count   0
+set leaf_gate_pins   {}
+set branch_gate_pins {}
+set leaf_level   {}
+set branch_level {}
+set branch_gates 0
+foreach gate $gates {
+    set groups [split_by_location [located [gate_sinks $gate]] $leaf_sinks $gate_span]
+    if {[llength $groups] == 1} {
+        replace_cell [get_cells [$gate getName]] $leaf_gate
+        lappend leaf_gate_pins [$gate getName]/CLK
+        lappend leaf_level [list [input_of $gate] {*}[pin_location [input_of $gate]]]
+        continue
+    }
+    replace_cell [get_cells [$gate getName]] $branch_gate
+    lappend branch_gate_pins [$gate getName]/CLK
+    set gated_net [[$gate findITerm GCLK] getNet]
+    foreach group [split_by_location [located [gate_sinks $gate]] $leaf_sinks $leaf_span] {
+        lassign [add_driver $leaf_buffer clkbuf_leaf_$leaf_count {*}[centroid $group] \
+                     [lmap item $group {lindex $item 0}]] input
+        $input connect $gated_net
+        incr leaf_count
+    }
+    lappend branch_level [list [input_of $gate] {*}[pin_location [input_of $gate]]]
+    incr branch_gates
+}
+set gated_leaves $leaf_count
+
+foreach group [split_by_location [located $free_sinks] $leaf_sinks $leaf_span] {
+    lappend leaf_level [add_driver $leaf_buffer clkbuf_leaf_$leaf_count {*}[centroid $group] \
+                            [lmap item $group {lindex $item 0}]]
+    incr leaf_count
+}
+
+# An SRAM clock pin (about 25 fF) takes a leaf of its own beside it.
+foreach iterm $macro_pins {
+    lappend leaf_level [add_driver $macro_buffer clkbuf_leaf_$leaf_count {*}[pin_location $iterm] \
+                            [list $iterm]]
+    incr leaf_count
+}
+puts [format "cts: %d leaf buffers (%d behind gates), %d gates at the leaf level, %d at the tap level" \
+          $leaf_count $gated_leaves [expr {[llength $gates] - $branch_gates}] $branch_gates]
+
+# ----------------------------------------------------------------
+# Taps
+# ----------------------------------------------------------------
+
+# Ungated leaves and leaf-level gates are grouped under taps, which
+# stand at the level of the other clock gates.
+set tap_count 0
+foreach group [split_by_location $leaf_level $tap_loads $tap_span] {
+    lappend branch_level [add_driver $tap_buffer clkbuf_tap_$tap_count {*}[centroid $group] \
+                              [lmap item $group {lindex $item 0}]]
+    incr tap_count
+}
+puts "cts: $tap_count taps and $branch_gates gates at the tap level"
+
+# ----------------------------------------------------------------
+# Distribution
+# ----------------------------------------------------------------
+
+# The tap level is quartered, each part at the median of its longer
+# side and each half again, down to groups small enough for one node.
+# A node stands at the centre of what it drives, so every branch of a
+# level has the same number of stages and wire of about the same
+# length.
+set tree_nets {}
+proc halves {items axis} {
+    set sorted [lsort -real -index $axis $items]
+    set half   [expr {[llength $sorted] / 2}]
+    return [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]
+}
+
+# Quarters are two by two: halves across the longer side, then each
+# half across the other side.
+proc build_node {items levels name} {
+    if {$levels > 0} {
+        set xs [lmap item $items {lindex $item 1}]
+        set ys [lmap item $items {lindex $item 2}]
+        set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+        set children {}
+        foreach half [halves $items $axis] {
+            foreach quarter [halves $half [expr {3 - $axis}]] {
+                lappend children [build_node $quarter [expr {$levels - 1}] $name[llength $children]]
+            }
+        }
+        set items $children
+    }
+    set node [add_driver $::node_buffer clkbuf_node$name {*}[centroid $items] \
+                  [lmap item $items {lindex $item 0}]]
+    lappend ::tree_nets [[[[lindex $node 0] getInst] findITerm Y] getNet]
+    return $node
+}
+
+set levels [expr {max(0, round(log([llength $branch_level] / double($node_loads)) / log(4)))}]
+lassign [build_node $branch_level $levels ""] root_input root_x root_y
+puts [format "cts: %d nodes at the lowest level, root at %.1f %.1f um" [expr {1 << (2 * $levels)}] $root_x $root_y]
+
+# ----------------------------------------------------------------
+# Trunk
+# ----------------------------------------------------------------
+
+# From the clock pin at the southwest corner the trunk runs north, then
+# east to the root, with a repeater every trunk_step. Walking back from
+# the root, each repeater drives the one after it.
+proc point_along {start corner end length} {
+    set first [distance $start $corner]
+    if {$length <= $first} {
+        set fraction [expr {$first > 0 ? $length / $first : 0.0}]
+        set a $start
+        set b $corner
+    } else {
+        set second [distance $corner $end]
+        set fraction [expr {$second > 0 ? ($length - $first) / $second : 0.0}]
+        set a $corner
+        set b $end
+    }
+    return [list [expr {[lindex $a 0] + $fraction * ([lindex $b 0] - [lindex $a 0])}] \
+                 [expr {[lindex $a 1] + $fraction * ([lindex $b 1] - [lindex $a 1])}]]
+}
+
+set port_box    [$clock_port getBBox]
+set port_point  [list [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $dbu}] \
+                      [expr {([$port_box yMin] + [$port_box yMax]) / 2.0 / $dbu}]]
+set root_point  [list $root_x $root_y]
+set trunk_start [list [lindex $port_point 0] [expr {[lindex $port_point 1] + 1.0}]]
+set corner      [list [lindex $port_point 0] $root_y]
+set trunk_length [expr {[distance $trunk_start $corner] + [distance $corner $root_point]}]
+set repeaters   [expr {max(1, int(ceil($trunk_length / $trunk_step)))}]
+
+set trunk {}
+set load $root_input
+for {set index [expr {$repeaters - 1}]} {$index >= 0} {incr index -1} {
+    set point [point_along $trunk_start $corner $root_point [expr {$index * $trunk_length / $repeaters}]]
+    set repeater [add_driver $trunk_buffer clkbuf_trunk_$index {*}$point [list $load]]
+    set load [lindex $repeater 0]
+    set trunk [linsert $trunk 0 $repeater]
+    lappend tree_nets [[[$load getInst] findITerm Y] getNet]
+}
+$load connect $core_net
+puts [format "cts: trunk of %d repeaters over %.1f um" $repeaters $trunk_length]
+
+# ----------------------------------------------------------------
+# Arrivals
+# ----------------------------------------------------------------
+
+global_connect
+detailed_placement
+
+# read_sdc adds to what an earlier read set, so the ideal latency that
+# the constraints give kiln_mip's clock pin before the tree exists would
+# stay and hide the branch's real arrival from every later step (run
+# r17). It goes once the tree is built.
+set ::clock_tree_built 1
+read_sdc $sdc_file
+unset_clock_latency [get_pins u_mip/clk]
+estimate_parasitics -placement
+
+proc mean {values} {
+    return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+proc arrival {name} {
+    return [get_property [get_pins $name] arrival_max_rise]
+}
+
+set gated_pins {}
+set free_pins  {}
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set driver [[[[$inst findITerm CLK] getNet] getFirstOutput] getInst]
+    if {![string match clkbuf_leaf_* [$driver getName]]} {
+        continue
+    }
+    set branch [[[[$driver findITerm A] getNet] getFirstOutput] getInst]
+    if {[string match ICG* [[$branch getMaster] getName]]} {
+        lappend gated_pins [$inst getName]/CLK
+    } else {
+        lappend free_pins [$inst getName]/CLK
+    }
+}
+
+# ----------------------------------------------------------------
+# Sizing
+# ----------------------------------------------------------------
+
+# Wire below a node grows with the spread of what it drives, so the
+# branches of one level do not arrive together. From the top level
+# down, each cell takes the size that brings the mean arrival at its
+# registers nearest the median of its level. This moves no cell in the
+# tree and adds no stage. The slew limit at SS keeps register clock
+# pins below the 60 ps of the typical corner.
+set buffer_sizes {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
+                  BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set gate_sizes   {ICGx3_ASAP7_75t_SL ICGx4_ASAP7_75t_SL ICGx5_ASAP7_75t_SL ICGx6p67DC_ASAP7_75t_SL
+                  ICGx8DC_ASAP7_75t_SL}
+set sizing_slew  70.0
+unset_dont_use [get_lib_cells [concat $buffer_sizes $gate_sizes]]
+
+proc registers_below {inst} {
+    set registers {}
+    set pending [list $inst]
+    while {[llength $pending] > 0} {
+        set pending [lassign $pending cell]
+        set output [$cell findITerm Y]
+        if {$output eq "NULL"} {
+            set output [$cell findITerm GCLK]
+        }
+        foreach iterm [[$output getNet] getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set load [$iterm getInst]
+            if {[string match SDFH* [[$load getMaster] getName]] || [[$load getMaster] isBlock]} {
+                lappend registers [$load getName]/[[$iterm getMTerm] getName]
+            } else {
+                lappend pending $load
+            }
+        }
+    }
+    return $registers
+}
+
+# A master swap drops the estimate of every net on the cell, so those
+# nets are estimated again before timing is read.
+proc refresh_parasitics {cells} {
+    set names {}
+    foreach inst $cells {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                dict set names [$net getName] 1
+            }
+        }
+    }
+    foreach name [dict keys $names] {
+        est::estimate_parasitic_net [sta::find_net $name]
+    }
+    sta::delays_invalid
+}
+
+proc register_figures {registers} {
+    return [list [mean [lmap pin $registers {arrival $pin}]] \
+                 [tcl::mathfunc::max {*}[lmap pin $registers {get_property [get_pins $pin] slew_max_rise}]]]
+}
+
+# Every cell of a level is tried at each size together, once for each
+# size, and then takes its best.
+proc size_level {label cells} {
+    set registers [lmap inst $cells {registers_below $inst}]
+    set originals [lmap inst $cells {$inst getMaster}]
+    set means [lmap pins $registers {lindex [register_figures $pins] 0}]
+    set target [lindex [lsort -real $means] [expr {[llength $means] / 2}]]
+    set spread_before [expr {[tcl::mathfunc::max {*}$means] - [tcl::mathfunc::min {*}$means]}]
+
+    set trials [lmap inst $cells {list}]
+    for {set size 0} {$size < [llength $::buffer_sizes]} {incr size} {
+        foreach inst $cells {
+            set sizes [expr {[$inst findITerm GCLK] eq "NULL" ? $::buffer_sizes : $::gate_sizes}]
+            if {$size < [llength $sizes]} {
+                $inst swapMaster [[ord::get_db] findMaster [lindex $sizes $size]]
+            }
+        }
+        refresh_parasitics $cells
+        set trials [lmap inst $cells pins $registers trial $trials {
+            concat $trial [list [list [$inst getMaster] {*}[register_figures $pins]]]
+        }]
+    }
+
+    foreach inst $cells original $originals trial $trials {
+        set best $original
+        set best_error 1e30
+        foreach entry $trial {
+            lassign $entry master value slew
+            if {$slew <= $::sizing_slew && abs($value - $target) < $best_error} {
+                set best $master
+                set best_error [expr {abs($value - $target)}]
+            }
+        }
+        $inst swapMaster $best
+    }
+    refresh_parasitics $cells
+    set means [lmap pins $registers {lindex [register_figures $pins] 0}]
+    puts [format "cts: %-18s %5d cells, spread of mean arrivals %5.1f ps before sizing, %5.1f after" \
+              $label [llength $cells] $spread_before \
+              [expr {[tcl::mathfunc::max {*}$means] - [tcl::mathfunc::min {*}$means]}]]
+}
+
+proc cells_named {pattern} {
+    return [lmap inst [$::block getInsts] {expr {[string match $pattern [$inst getName]] ? $inst : [continue]}}]
+}
+
+for {set depth 1} {$depth <= $levels} {incr depth} {
+    size_level "distribution $depth" [cells_named clkbuf_node[string repeat {[0-3]} $depth]]
+}
+size_level "tap level" [concat [cells_named clkbuf_tap_*] \
+    [lmap pin $branch_gate_pins {$block findInst [string range $pin 0 end-4]}]]
+size_level "leaf level" [concat [cells_named clkbuf_leaf_*] \
+    [lmap pin $leaf_gate_pins {$block findInst [string range $pin 0 end-4]}]]
+
+set mean_arrival [mean [lmap pin [concat $gated_pins $free_pins] {arrival $pin}]]
+
+# ----------------------------------------------------------------
+# Branch to kiln_mip
+# ----------------------------------------------------------------
+
+# kiln_mip's own tree takes mip_insertion from its pin to its registers
+# (the views step measures it). Its pin on the west edge is fed by a
+# branch that leaves the trunk, or the root's net, where the arrival
+# plus the branch's own stages at the trunk's delay a stage reaches the
+# pin that much before the mean arrival at the top's registers. The
+# root's loads all share the branch's extra load, so it skews nothing.
+source $mip_views/kiln_mip_insertion.tcl
+set mip_target [expr {$mean_arrival - $mip_insertion}]
+set first_output [[lindex $trunk 0 0] getInst]
+set last_output  [[lindex $trunk end 0] getInst]
+set stage_delay [expr {[llength $trunk] > 1 ?
+    ([arrival [$last_output getName]/Y] - [arrival [$first_output getName]/Y]) / ([llength $trunk] - 1) : 25.0}]
+
+lassign [pin_location $mip_pin] pin_x pin_y
+set mip_point [list [expr {$pin_x - 2.0}] $pin_y]
+set best ""
+set best_error 1e30
+foreach repeater [concat $trunk [list [list $root_input]]] {
+    set inst [[lindex $repeater 0] getInst]
+    set start [pin_location [$inst findITerm Y]]
+    set length [distance $start $mip_point]
+    set stages [expr {max(1, int(ceil($length / $trunk_step)))}]
+    set estimate [expr {[arrival [$inst getName]/Y] + $stages * $stage_delay}]
+    if {abs($estimate - $mip_target) < $best_error} {
+        set best_error [expr {abs($estimate - $mip_target)}]
+        set best [list $inst $start $length $stages]
+    }
+}
+lassign $best source start length stages
+
+set corner [list [lindex $start 0] $pin_y]
+set load $mip_pin
+for {set index $stages} {$index >= 1} {incr index -1} {
+    set point [point_along $start $corner $mip_point [expr {$index * $length / $stages}]]
+    set repeater [add_driver $trunk_buffer clkbuf_mip_$index {*}$point [list $load]]
+    set load [lindex $repeater 0]
+    lappend tree_nets [[[$load getInst] findITerm Y] getNet]
+}
+$load connect [[$source findITerm Y] getNet]
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
+# The buffer beside the pin is sized to bring the pin onto the target.
+set mip_tap [$block findInst clkbuf_mip_$stages]
+set best ""
+set best_error 1e30
+foreach master $mip_buffers {
+    $mip_tap swapMaster [[ord::get_db] findMaster $master]
+    refresh_parasitics [list $mip_tap]
+    set error [expr {abs([arrival u_mip/clk] - $mip_target)}]
+    if {$error < $best_error} {
+        set best $master
+        set best_error $error
+    }
+}
+$mip_tap swapMaster [[ord::get_db] findMaster $best]
+refresh_parasitics [list $mip_tap]
+puts [format "cts: kiln_mip branch from %s, %d stages over %.1f um, %s beside the pin" \
+          [$source getName] $stages $length $best]
+puts [format "cts: kiln_mip pin at %.1f ps against %.1f ps (mean register arrival %.1f less %.1f)" \
+          [arrival u_mip/clk] $mip_target $mean_arrival $mip_insertion]
+
+# ----------------------------------------------------------------
+# Levels
+# ----------------------------------------------------------------
+
+proc level_summary {label pins} {
+    set values [lmap pin $pins {arrival $pin}]
+    puts [format "cts: %-24s %6d pins  min %6.1f  mean %6.1f  max %6.1f ps" $label [llength $values] \
+              [tcl::mathfunc::min {*}$values] [mean $values] [tcl::mathfunc::max {*}$values]]
+}
+
+proc input_pins {pattern} {
+    return [lmap pin [get_pins $pattern] {get_full_name $pin}]
+}
+
+level_summary "trunk end"              [list clkbuf_node/A]
+level_summary "nodes"                  [input_pins clkbuf_node?*/A]
+level_summary "taps"                   [input_pins clkbuf_tap_*/A]
+level_summary "tap-level gates"        $branch_gate_pins
+level_summary "leaf-level gates"       $leaf_gate_pins
+level_summary "leaf buffers"           [input_pins clkbuf_leaf_*/A]
+level_summary "gated registers"        $gated_pins
+level_summary "ungated registers"      $free_pins
+level_summary "SRAM clock pins"        [lmap iterm $macro_pins {expr {"[[$iterm getInst] getName]/clk"}}]
+level_summary "kiln_mip clock pin"     [list u_mip/clk]
+
+# ----------------------------------------------------------------
+# Routing rule
+# ----------------------------------------------------------------
+
+# Trunk and distribution nets are routed at double width and spacing,
+# which halves their resistance and their coupling.
+create_ndr -name clock_trunk -spacing {M2:M7 *2} -width {M2:M7 *2}
+foreach net $tree_nets {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+}
+puts "cts: [llength $tree_nets] trunk and distribution nets on the double rule"
