@@ -310,54 +310,100 @@ clk        1.0 ns    From the southwest corner over both levels, every macro clo
 reg_clk    10 ns     Register port region only, from the south edge
 =========  ========  ============================================================
 
-clk enters at the southwest corner. The tree builder takes it from there
-along a trunk of repeaters to the middle of the core and then as a balanced
-tree, one of the top's registers and one of kiln_mip's. The tree is built
-of SLVT buffers, which take about a quarter off each stage at SS. kiln_mip's
-clock pin is on its west edge (x = 148.08 um), beside the trunk, and is left out
-of the top's tree build. After the tree is built it is driven by a buffer of
-its own from the tree net whose arrival, plus kiln_mip's own mean insertion
-(written with its views), comes closest to the mean arrival at the top's
-registers. Both levels' registers are then clocked together.
+clk enters at the southwest corner. The top's tree is laid out by its own
+script from the placed registers, level by level, so that every register
+passes the same stages. They are listed below, from the clock pin down.
+Every cell of the tree is SLVT, which takes about a quarter off each stage
+at SS.
 
-The SRAM clock pins are disconnected before the tree is built and each joins
-the leaf of the register tree nearest its pin afterwards, in the top and in
-kiln_mip alike. A macro is then clocked level with the flip-flops around it,
-not on an early macro tree, which keeps hold repair at its inputs small.
+=================  ==========================================  ==============================
+Level              Cells                                       Placed
+=================  ==========================================  ==============================
+Trunk              Two BUFx24 repeaters                        North from the pin, then east
+                                                               to the root, one every 150 um
+Distribution       Root and three levels of BUFx24 nodes,      Each at the centre of what it
+                   each driving four (64 at the lowest level)  drives
+Tap level          Taps (BUFx16f) and the clock gates whose    Tap at the centre of its group
+                   registers need more than one leaf
+Leaf level         Leaf buffers (BUFx12f) and the clock gates  Leaf at the centre of its group
+                   whose registers form one leaf group
+=================  ==========================================  ==============================
 
-Clock gates are the ICG cells of the wrapper, changed to the SLVT x2 cell so
-that a gate drives up to 16 registers directly. The tree builder puts every
-gate on a leaf, so registers behind a gate are clocked one gate delay later
-than ungated ones, and two buffers more behind a gate with a subtree of its
-own (more than 16 registers). The clock-tree stage therefore balances the
-branches after the tree is built:
+The distribution quarters the tap level at the median of its longer side
+and each half at the median of the other side, three times, so that every
+node of a level drives a quarter of its parent's cells and the nodes of a
+level see wire of about the same length. Leaf groups hold at most 32
+registers within 40 um (width plus height). A clock gate whose registers
+fit one group within 20 um, the gate's own pin included, drives them
+itself, as an ICGx8DC, and stands at the leaf level. Every other gate stands at the tap level, as an ICGx4,
+and drives one leaf buffer for each group of its registers. Taps group at
+most 16 ungated leaves and leaf-level gates within 60 um. The 60 store
+elements of u_satd/u_xform, whose 14 registers lie up to 69 um apart, so
+get two to four leaves each. An SRAM clock pin takes a leaf buffer of its
+own beside the pin.
 
-* each gate with a subtree moves up to the tree net near it whose arrival
-  brings its registers onto the mean arrival of the registers that gates
-  drive directly, and
-* each leaf of ungated registers more than 20 ps early gets one more buffer.
+Wire under a node grows with the spread of what it drives, so after the
+tree is placed each distribution node, tap-level cell and leaf-level cell,
+level by level from the top, takes the size that brings the mean arrival
+at its registers nearest the median of its level. Sizing moves no cell in
+the tree and adds no stage. A size is taken only if it keeps the clock
+slew at the registers under 70 ps at SS, which holds them under 60 ps at
+TT. The trunk and distribution nets carry a non-default rule of double
+width and spacing on M2 to M7. reg_clk, with 82 registers, gets the tree
+builder's own tree. kiln_mip keeps the tree builder's tree too, with its
+SRAM clock pins hung on the nearest register leaf and its gated and
+ungated branches balanced after the build (run r16).
 
-The insertion delay budget is listed below. The target bounds every clk
-register and macro clock pin of both levels at every corner.
+kiln_mip's clock pin is on its west edge (x = 148.08 um). It is fed by a
+branch that leaves the trunk or the root's net at the point whose
+arrival, with the branch's own stages, brings the pin to the mean arrival
+at the top's registers less kiln_mip's own mean insertion (written with
+its views) and a lead of 25 ps. The root's loads all share the branch's
+load, so it skews nothing. The lead is needed because kiln_mip's
+registers reach 54 ps past their mean but only 31 ps before it, and its
+early views read 6.5 ps under its final ones. The buffer beside the pin is
+sized to land the pin on that target.
 
-The measured figures are at SS with placement parasitics for the top
-(run r09) and with routed parasitics for kiln_mip (runs r08 and r10).
+The budget of each level is listed below with the figures of run r25 at
+SS, placement parasitics for the top (clock wires estimated on M5) and
+routed parasitics for kiln_mip. The level figures are the stage's own mean
+arrivals, with the constraints' 5% derate. The latest sinks come from the
+flat skew and insertion script, without derates.
 
-================================================  ============  ==========================
-Path                                              Budget (ps)   Measured (ps)
-================================================  ============  ==========================
-clk pin to the top's leaves                       300           mean 399, up to about 420
-clk pin to kiln_mip's clock pin, through the tap  150           about 195 (tap target)
-kiln_mip's clock pin to its leaves                150           mean 157, 152 to 223
-Latest leaf of either level                       300           about 420
-Target                                            350           missed by about 70
-Margin                                            50
-================================================  ============  ==========================
+==================================================  ============  ==========================
+Level                                               Budget (ps)   Measured, run r25 (ps)
+==================================================  ============  ==========================
+Trunk, clk pin to the root                          80            134
+Distribution, root to the tap level                 120           217
+Tap or tap-level gate                               35            38
+Leaf buffer or leaf-level gate to the registers     30            31
+Mean at the top's registers                         265           419
+Top's latest register past its mean                 35            31 (flat, latest 428.1)
+clk pin to kiln_mip's clock pin                     83            255
+kiln_mip's clock pin to its registers, mean         157           151 (early views)
+kiln_mip's latest register past its mean            54            latest 448.9 (flat)
+Latest sink of either level                         300           448.9
+Target                                              350           missed by 99
+==================================================  ============  ==========================
+
+The budgets follow from the stage figures measured. A stage costs 25 ps
+or more at SS however light its load, and a 140 um stage of trunk
+estimated on M5 costs about 65 ps, about half of it in the wire, so the
+budgets of trunk and distribution hold only where those nets see less
+than half the resistance of M5. That is what the double rule on M6 and
+M7 gives, but the placement estimate does not model it.
 
 Skew is at most 80 ps over the same pins of both levels at every corner. The
 weight read counts the whole 80 ps between a weight macro and a lane
 register (section 6.1). The check is the flat skew and insertion script over
-both levels.
+both levels. kiln_mip's own registers spread over 85 ps at SS (from 140.5
+to 225.8 ps after its clock buffer, early against late arrival, on its
+final files),
+because the ten registers behind the gate of
+u_mip/upsampler/entry_line[0].entry_column[0].entry_buffer[0] arrive 40 ps
+after the rest of kiln_mip. The skew over both levels therefore cannot
+come under about 85 ps at SS until that branch of kiln_mip's tree is
+mended. The top's own registers spread over 67 ps in run r25.
 
 6 Timing budgets
 ================

@@ -27,7 +27,7 @@ unset_dont_use [get_lib_cells [lsort -unique [concat $trunk_buffer $node_buffer 
 # A gate whose registers fit one leaf group drives them itself.
 set leaf_sinks     32
 set leaf_span      40.0
-set gate_span      30.0
+set gate_span      20.0
 set tap_loads      16
 set tap_span       60.0
 set node_loads     5
@@ -208,8 +208,10 @@ proc gate_sinks {gate} {
     return $sinks
 }
 
-# A gate whose registers are few and close together stands at the leaf
-# level and drives them directly. Any other gate stands at the tap level
+# A gate whose registers are few and close together, and close to the
+# gate itself, stands at the leaf level and drives them directly. The
+# placer can leave a gate 25 um from its registers (u_regs/g_part),
+# which gave 79 ps of clock slew at TT after global routing in run r25. Any other gate stands at the tap level
 # and drives one leaf buffer for each group of its registers, so its
 # registers pass as many stages as ungated ones.
 set leaf_count   0
@@ -219,7 +221,8 @@ set leaf_level   {}
 set branch_level {}
 set branch_gates 0
 foreach gate $gates {
-    set groups [split_by_location [located [gate_sinks $gate]] $leaf_sinks $gate_span]
+    set output [$gate findITerm GCLK]
+    set groups [split_by_location [located [concat $output [gate_sinks $gate]]] [expr {$leaf_sinks + 1}] $gate_span]
     if {[llength $groups] == 1} {
         replace_cell [get_cells [$gate getName]] $leaf_gate
         lappend leaf_gate_pins [$gate getName]/CLK
@@ -527,8 +530,14 @@ set mean_arrival [mean [lmap pin [concat $gated_pins $free_pins] {arrival $pin}]
 # plus the branch's own stages at the trunk's delay a stage reaches the
 # pin that much before the mean arrival at the top's registers. The
 # root's loads all share the branch's extra load, so it skews nothing.
+#
+# kiln_mip's registers reach 54 ps past their mean but only 31 ps before
+# it (its final files, run r22), and its early views read 6.5 ps under
+# the final ones. Its mean is therefore aimed mip_lead before the top's,
+# which keeps its latest registers near the top's latest.
 source $mip_views/kiln_mip_insertion.tcl
-set mip_target [expr {$mean_arrival - $mip_insertion}]
+set mip_lead   25.0
+set mip_target [expr {$mean_arrival - $mip_insertion - $mip_lead}]
 set first_output [[lindex $trunk 0 0] getInst]
 set last_output  [[lindex $trunk end 0] getInst]
 set stage_delay [expr {[llength $trunk] > 1 ?
@@ -581,8 +590,8 @@ $mip_tap swapMaster [[ord::get_db] findMaster $best]
 refresh_parasitics [list $mip_tap]
 puts [format "cts: kiln_mip branch from %s, %d stages over %.1f um, %s beside the pin" \
           [$source getName] $stages $length $best]
-puts [format "cts: kiln_mip pin at %.1f ps against %.1f ps (mean register arrival %.1f less %.1f)" \
-          [arrival u_mip/clk] $mip_target $mean_arrival $mip_insertion]
+puts [format "cts: kiln_mip pin at %.1f ps against %.1f ps (mean register arrival %.1f less %.1f and %.1f)" \
+          [arrival u_mip/clk] $mip_target $mean_arrival $mip_insertion $mip_lead]
 
 # ----------------------------------------------------------------
 # Levels
