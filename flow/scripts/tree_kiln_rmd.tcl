@@ -6,9 +6,9 @@
 # Clock cells
 # ----------------------------------------------------------------
 
-# Every register passes the same stages: two trunk repeaters, three
-# levels of distribution, a tap or a clock gate, and a leaf buffer or a
-# clock gate. All are SLVT, which takes about a quarter off each stage
+# Every register passes the same stages: two trunk repeaters, the root
+# and three levels of nodes, a tap or a clock gate, and a leaf buffer or
+# a clock gate. All are SLVT, which takes about a quarter off each stage
 # at SS, and there are as few stages as the loads allow, since each
 # costs over 20 ps at SS however light its load.
 set trunk_buffer  BUFx24_ASAP7_75t_SL
@@ -37,12 +37,11 @@ set trunk_step     150.0
 # Locations
 # ----------------------------------------------------------------
 
+# Pin positions in microns, the cell's origin for a pin without shapes
 proc pin_location {iterm} {
     lassign [$iterm getAvgXY] found x y
     if {!$found} {
-        set box [[$iterm getInst] getBBox]
-        set x [expr {([$box xMin] + [$box xMax]) / 2}]
-        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        lassign [[$iterm getInst] getLocation] x y
     }
     return [list [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]]
 }
@@ -209,11 +208,12 @@ proc gate_sinks {gate} {
 }
 
 # A gate whose registers are few and close together, and close to the
-# gate itself, stands at the leaf level and drives them directly. The
-# placer can leave a gate 25 um from its registers (u_regs/g_part),
-# which gave 79 ps of clock slew at TT after global routing in run r25. Any other gate stands at the tap level
-# and drives one leaf buffer for each group of its registers, so its
-# registers pass as many stages as ungated ones.
+# gate itself, stands at the leaf level and drives them directly. Any
+# other gate stands at the tap level and drives one leaf buffer for each
+# group of its registers, so its registers pass as many stages as
+# ungated ones. The placer can leave a gate 25 um from its registers
+# (u_regs/g_part), which read 79 ps of clock slew at TT after global
+# routing when such a gate drove them itself (run r25).
 set leaf_count   0
 set leaf_gate_pins   {}
 set branch_gate_pins {}
@@ -276,11 +276,11 @@ puts "cts: $tap_count taps and $branch_gates gates at the tap level"
 # Distribution
 # ----------------------------------------------------------------
 
-# The tap level is quartered, each part at the median of its longer
-# side and each half again, down to groups small enough for one node.
-# A node stands at the centre of what it drives, so every branch of a
-# level has the same number of stages and wire of about the same
-# length.
+# The tap level is quartered two by two, halves at the median across
+# the longer side and each half at the median across the other, down
+# to groups small enough for one node. A node stands at the centre of
+# what it drives, so every branch of a level has the same number of
+# stages and wire of about the same length.
 set tree_nets {}
 proc halves {items axis} {
     set sorted [lsort -real -index $axis $items]
@@ -288,8 +288,6 @@ proc halves {items axis} {
     return [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]
 }
 
-# Quarters are two by two: halves across the longer side, then each
-# half across the other side.
 proc build_node {items levels name} {
     if {$levels > 0} {
         set xs [lmap item $items {lindex $item 1}]
