@@ -373,18 +373,22 @@ flat skew and insertion script, without derates.
 ==================================================  ============  ==========================
 Level                                               Budget (ps)   Measured, run r25 (ps)
 ==================================================  ============  ==========================
-Trunk, clk pin to the root                          80            134
-Distribution, root to the tap level                 120           217
-Tap or tap-level gate                               35            38
+Trunk, clk pin to the root                          80            133
+Distribution, root to the tap level                 120           215
+Tap or tap-level gate                               35            36
 Leaf buffer or leaf-level gate to the registers     30            31
-Mean at the top's registers                         265           419
-Top's latest register past its mean                 35            31 (flat, latest 428.1)
-clk pin to kiln_mip's clock pin                     83            255
+Mean at the top's registers                         265           415
+Top's latest register past its mean                 35            30
+clk pin to kiln_mip's clock pin                     83            252
 kiln_mip's clock pin to its registers, mean         157           151 (early views)
-kiln_mip's latest register past its mean            54            latest 448.9 (flat)
-Latest sink of either level                         300           448.9
-Target                                              350           missed by 99
+kiln_mip's latest register past its mean            54            latest 445.5 (flat)
+Latest sink of either level                         300           445.5
+Target                                              350           missed by 96
 ==================================================  ============  ==========================
+
+After global routing of the same run, with the router's layers, the
+latest sink read 392.8 ps at SS and 287.1 ps at FF, and the skew 84.4 ps
+and 74.1 ps. The top's own registers then spread over 57 ps at SS.
 
 The budgets follow from the stage figures measured. A stage costs 25 ps
 or more at SS however light its load, and a 140 um stage of trunk
@@ -403,7 +407,7 @@ because the ten registers behind the gate of
 u_mip/upsampler/entry_line[0].entry_column[0].entry_buffer[0] arrive 40 ps
 after the rest of kiln_mip. The skew over both levels therefore cannot
 come under about 85 ps at SS until that branch of kiln_mip's tree is
-mended. The top's own registers spread over 67 ps in run r25.
+mended. The top's own registers spread over 64 ps in run r25.
 
 6 Timing budgets
 ================

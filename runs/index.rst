@@ -56,6 +56,10 @@ r22    ddc1614     kiln_rmd   detailed route  -3.64      -0.004       +2.43     
 r22    ddc1614     kiln_rmd   sign-off        +7.8       0            +2.4       n/a         0       58%, SIGNOFF FAIL
 r23    3624d8e     kiln_rmd   global route    +0.32      0            +9.51      0           n/a     fanout limit 64, 2,233 slew misses
 r23    3624d8e     kiln_rmd   ECO, final      +16.76     0            +3.50      n/a         0       2,240 slew misses; reverted
+r25    d385ebe+    kiln_rmd   clock tree      -20.42     -0.024       +9.95      n/a         n/a     designed tree, first try
+r25    d385ebe+    kiln_rmd   global route    +1.28      0            +10.00     0           n/a     57%, 106 clock pins over 60 ps
+r25    0e56296     kiln_rmd   clock tree      -5.89      -0.007       +9.95      n/a         n/a     designed tree, 119,879 cells
+r25    0e56296     kiln_rmd   global route    +5.90      0            +9.99      0           n/a     57%, skew 84.4 ps at SS
 =====  ==========  =========  ==============  =========  ===========  =========  ==========  ======  ================
 
 2 Records
@@ -86,3 +90,4 @@ The record of each run is in the file of that name:
 * r21_top_routed.rst
 * r22_rebuild_signoff.rst
 * r23_top_fanout_limit.rst (an experiment, reverted in 153350e)
+* r25_clock_tree.rst
