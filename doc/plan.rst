@@ -335,11 +335,12 @@ node of a level drives a quarter of its parent's cells and the nodes of a
 level see wire of about the same length. Leaf groups hold at most 32
 registers within 40 um (width plus height). A clock gate whose registers
 fit one group within 20 um, the gate's own pin included, drives them
-itself, as an ICGx8DC, and stands at the leaf level. Every other gate stands at the tap level, as an ICGx4,
-and drives one leaf buffer for each group of its registers. Taps group at
-most 16 ungated leaves and leaf-level gates within 60 um. The 60 store
-elements of u_satd/u_xform, whose 14 registers lie up to 69 um apart, so
-get two to four leaves each. An SRAM clock pin takes a leaf buffer of its
+itself, as an ICGx8DC, and stands at the leaf level. Every other gate
+stands at the tap level, as an ICGx4, and drives one leaf buffer for each
+group of its registers. Taps group at most 16 ungated leaves and
+leaf-level gates within 60 um. The 60 store elements of u_satd/u_xform,
+whose 14 registers lie up to 69 um apart, so mostly get two or more
+leaves. An SRAM clock pin takes a leaf buffer of its
 own beside the pin.
 
 Wire under a node grows with the spread of what it drives, so after the
@@ -347,8 +348,8 @@ tree is placed each distribution node, tap-level cell and leaf-level cell,
 level by level from the top, takes the size that brings the mean arrival
 at its registers nearest the median of its level. Sizing moves no cell in
 the tree and adds no stage. A size is taken only if it keeps the clock
-slew at the registers under 70 ps at SS, which holds them under 60 ps at
-TT. The trunk and distribution nets carry a non-default rule of double
+slew at the registers under 70 ps at SS. In run r25 no register clock pin
+read over 54.2 ps at TT after global routing. The trunk and distribution nets carry a non-default rule of double
 width and spacing on M2 to M7. reg_clk, with 82 registers, gets the tree
 builder's own tree. kiln_mip keeps the tree builder's tree too, with its
 SRAM clock pins hung on the nearest register leaf and its gated and
