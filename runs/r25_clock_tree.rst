@@ -129,7 +129,7 @@ every clock wire on M5 at 19 ohm/um. With the trunk and distribution at
 half of M7's resistance, as the double rule on M6 and M7 would give, a
 trial of the first try's tree read 355.8 ps and 81.6 ps at SS and
 254.7 ps and 64.6 ps at FF (placement estimate at 6.1 ohm/um and 0.185 fF/um for every
-clock wire, not a flow setting). Global routing put 0.27% of M7's tracks
+clock wire, not a flow setting). Global routing put 0.3% of M7's tracks
 to use, so the trunk does not reach M7 by itself, and no command of the
 router holds a net to a layer range. Extraction after detailed routing is
 the figure that decides.
