@@ -60,6 +60,10 @@ r23    3624d8e     kiln_rmd   global route    +0.32      0            +9.51     
 r23    3624d8e     kiln_rmd   ECO, final      +16.76     0            +3.50      n/a         0       2,240 slew misses; reverted
 r24    9a5b596     kiln_rmd   scan            n/a        n/a          n/a        n/a         n/a     104,722 cells, rtl pass
 r24    9a5b596     kiln_mip   scan            n/a        n/a          n/a        n/a         n/a     12,449 cells, rtl pass
+r25    d385ebe+    kiln_rmd   clock tree      -20.42     -0.024       +9.95      n/a         n/a     designed tree, first try
+r25    d385ebe+    kiln_rmd   global route    +1.28      0            +10.00     0           n/a     57%, 106 clock pins over 60 ps
+r25    0e56296     kiln_rmd   clock tree      -5.89      -0.007       +9.95      n/a         n/a     designed tree, 119,879 cells
+r25    0e56296     kiln_rmd   global route    +5.90      0            +9.99      0           n/a     57%, skew 84.4 ps at SS
 r26    3c404b1     kiln_mip   ECO, reroute    +16.82     0            +4.59      n/a         0       145 nets, 5 passes; sign-off hold -0.8 ps
 =====  ==========  =========  ==============  =========  ===========  =========  ==========  ======  ================
 
@@ -92,6 +96,7 @@ The record of each run is in the file of that name:
 * r22_rebuild_signoff.rst
 * r23_top_fanout_limit.rst (an experiment, reverted in 153350e)
 * r24_rtl_names.rst
+* r25_clock_tree.rst
 * r26_incremental_eco.rst
 * r28_floorplan_southeast.rst (a reading of the layout)
 * r29_route_memory.rst (first-pass trials on kiln_mip)
