@@ -75,7 +75,8 @@
       "+test=isolation +seed=8",
       "+test=few_modes +seed=9",
       "+test=matrix_drop +seed=10",
-      "+test=gather +seed=11"
+      "+test=gather +seed=11",
+      "+test=isolation_stream +seed=12"
     ]
   },
   "spec": "doc/spec.rst",

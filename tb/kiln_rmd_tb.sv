@@ -196,6 +196,7 @@ module kiln_rmd_tb;
   bit     model_ready     = 0;
   bit     model_lost      = 1;
   int     model_lambda    = 16;
+  int     control_writes  = 0;
   longint blocks_sent     = 0;
 
   // Pin and reset state as driven
@@ -833,6 +834,7 @@ module kiln_rmd_tb;
   endfunction
 
   task automatic write_control(bit matrix_en, bit ready);
+    control_writes++;
     set_availability(MATRIX_UNKNOWN);
     reg_write(1, {30'b0, ready, matrix_en});
     model_matrix_en = matrix_en;
@@ -940,7 +942,10 @@ module kiln_rmd_tb;
     reg_in_reset = 0;
   endtask
 
+  // Any pulse that the synchronizer sees clears WEIGHTS_READY, so matrix
+  // modes stay off after a short pulse too, until CONTROL is written again.
   task automatic set_isolation(bit low);
+    int writes = control_writes;
     #(clk_period * 0.37);
     pwr_mip_iso_n = !low;
     if (low) begin
@@ -951,7 +956,7 @@ module kiln_rmd_tb;
       fork
         begin
           wait_cycles(SETTLE_CYCLES);
-          if (isolated) begin
+          if (control_writes == writes) begin
             set_availability(MATRIX_OFF);
           end
         end
@@ -1866,10 +1871,190 @@ module kiln_rmd_tb;
 
     // No keep decision may be left over from the sweep
     for (int b = 0; b < 4; b++) begin
-      void'(queue_block(tile, 0, random_position(0), random_position(0), '0, first_matrices(4), 0));
+      void'(queue_block(tile, 0, random_position(0), random_position(0), '0, first_matrices(4), b == 3));
     end
     wait_idle();
+
+    test_late_skip();
     read_check(6, 32'(blocks_sent), '1, "BLOCKS");
+  endtask
+
+  // ----------------------------------------------------------------
+  // Matrix modes skipped at the end of a tile
+  // ----------------------------------------------------------------
+
+  // A tile of 4x4 blocks of one angular and one matrix mode each. The
+  // CONTROL write, or the pulse, lands two cycles later in each trial,
+  // from the last command to the last records. The write waits for a
+  // reg_clk edge, so its trials also start at five phases of reg_clk.
+  // Every trial starts idle, so a tile that is not released stops the
+  // trial two after it. As in the stream sweep, the pulse powers nothing
+  // down and the weights are not reloaded.
+  int skip_outcomes [2][5] = '{'{0, 0, 0, 0, 0}, '{0, 0, 0, 0, 0}};
+
+  task automatic skip_trial(int trial, bit isolate);
+    kiln_tile   tile = new_tile(trial % 3);
+    block_entry blocks [$];
+    block_entry last;
+    int         shown = 0;
+    @(posedge reg_clk);
+    wait_cycles(isolate ? 0 : 2 * (trial % 5));
+    queue_tile(tile, 0);
+    for (int b = 0; b < 4; b++) begin
+      last = queue_block(tile, 0, $urandom_range(14, 1), $urandom_range(14, 1), random_angular(1),
+                         matrix_mask('{16 * (b % 2)}), b == 3);
+      blocks.push_back(last);
+    end
+    last.accept_cycle = 0;
+    while (last.accept_cycle == 0) begin
+      @(posedge clk);
+    end
+
+    if (isolate) begin
+      wait_cycles(2 * trial);
+      isolation_pulse(3);
+      wait_idle();
+      clear_lost();
+    end else begin
+      wait_cycles(10 * (trial / 5));
+      write_control(0, 1);
+      wait_idle();
+    end
+    foreach (blocks[b]) begin
+      shown += int'(blocks[b].matrix_shown());
+    end
+    skip_outcomes[isolate][shown]++;
+    write_control(1, 1);
+  endtask
+
+  task automatic test_late_skip();
+    for (int trial = 0; trial < 40; trial++) begin
+      skip_trial(trial, 0);
+    end
+    for (int trial = 0; trial < 60; trial++) begin
+      skip_trial(trial, 1);
+    end
+    for (int isolate = 0; isolate < 2; isolate++) begin
+      $display("late skip by %s: trials with 0 to 4 matrix modes kept %0d %0d %0d %0d %0d",
+               isolate ? "isolation" : "MATRIX_EN", skip_outcomes[isolate][0], skip_outcomes[isolate][1],
+               skip_outcomes[isolate][2], skip_outcomes[isolate][3], skip_outcomes[isolate][4]);
+    end
+  endtask
+
+  // ----------------------------------------------------------------
+  // Isolation swept over one block of a sustained 16x16 stream
+  // ----------------------------------------------------------------
+
+  localparam int STREAM_BLOCKS = 7;
+  localparam int STREAM_TARGET = 3;
+
+  int          stream_x4      [STREAM_BLOCKS];
+  int          stream_y4      [STREAM_BLOCKS];
+  logic [66:0] stream_modes   [STREAM_BLOCKS];
+  logic [31:0] stream_matrix  [STREAM_BLOCKS];
+  block_entry  stream_entries [STREAM_BLOCKS];
+
+  // The same blocks from idle, with a 3-cycle pulse a given number of
+  // cycles after the first command is accepted, or none
+  task automatic stream_trial(kiln_tile tile, int offset);
+    for (int i = 0; i < STREAM_BLOCKS; i++) begin
+      stream_entries[i] = queue_block(tile, 2, stream_x4[i], stream_y4[i], stream_modes[i], stream_matrix[i], 0);
+    end
+    while (inflight.size() == 0) begin
+      @(posedge clk);
+    end
+    if (offset >= 0) begin
+      wait_cycles(offset);
+      isolation_pulse(3);
+    end
+    wait_idle();
+  endtask
+
+  function automatic string offset_run(bit kept, int first, int last);
+    return $sformatf(" %s %0d-%0d", kept ? string'("kept") : string'("dropped"), first, last);
+  endfunction
+
+  task automatic test_isolation_stream();
+    kiln_tile tile;
+    longint   start;
+    longint   finish      [STREAM_BLOCKS];
+    bit       kept        [STREAM_BLOCKS];
+    int       run_start   [STREAM_BLOCKS];
+    int       kept_runs   [STREAM_BLOCKS];
+    int       dropped     [STREAM_BLOCKS];
+    string    outcome     [STREAM_BLOCKS];
+    int       first_offset;
+    int       last_offset;
+    limit_ns = 1000000;
+
+    randomize_weights(next_weights, 64, 16, 1);
+    tile = new_tile(0);
+    queue_tile(tile, 0);
+    enable_matrix('{64}, '{16});
+    for (int i = 0; i < STREAM_BLOCKS; i++) begin
+      stream_x4[i]     = random_position(2);
+      stream_y4[i]     = random_position(2);
+      stream_modes[i]  = random_angular(1);
+      stream_matrix[i] = matrix_mask('{6 * (i % 2)});
+      kept[i]          = 0;
+      run_start[i]     = 0;
+      kept_runs[i]     = 0;
+      dropped[i]       = 0;
+      outcome[i]       = "";
+    end
+
+    // Reference without a pulse
+    stream_trial(tile, -1);
+    start = stream_entries[0].accept_cycle;
+    for (int i = 0; i < STREAM_BLOCKS; i++) begin
+      finish[i] = stream_entries[i].done_cycle - start;
+      if (!stream_entries[i].matrix_shown()) begin
+        fail($sformatf("stream block %0d lost its matrix mode without isolation", i));
+      end
+    end
+
+    // Every pulse position from the records of the block two ahead of the
+    // target to those of the target. The pulse clears WEIGHTS_READY but
+    // powers nothing down, so the macros keep their words and no reload is
+    // needed between trials.
+    first_offset = int'(finish[STREAM_TARGET - 2]);
+    last_offset  = int'(finish[STREAM_TARGET]) + 2;
+    for (int offset = first_offset; offset <= last_offset; offset++) begin
+      stream_trial(tile, offset);
+      for (int i = 0; i < STREAM_BLOCKS; i++) begin
+        bit shown = stream_entries[i].matrix_shown();
+        if (offset == first_offset || shown != kept[i]) begin
+          if (offset > first_offset) begin
+            outcome[i] = {outcome[i], offset_run(kept[i], run_start[i], offset - 1)};
+          end
+          kept_runs[i] += int'(shown);
+          run_start[i]  = offset;
+          kept[i]       = shown;
+        end
+        dropped[i] += int'(!shown);
+      end
+      clear_lost();
+      write_control(1, 1);
+    end
+
+    // A mode issued before the pulse but read after it is kept, so the
+    // outcome may switch from dropped to kept twice as the pulse moves
+    // later, and never more often.
+    for (int i = 0; i < STREAM_BLOCKS; i++) begin
+      outcome[i] = {outcome[i], offset_run(kept[i], run_start[i], last_offset)};
+      $display("isolation stream: block %0d, records %0d cycles after the first command, pulse at offset%s", i,
+               finish[i], outcome[i]);
+      if (kept_runs[i] > 2) begin
+        fail($sformatf("stream block %0d: matrix mode kept in %0d separate runs of pulse offsets", i, kept_runs[i]));
+      end
+    end
+    if (dropped[STREAM_TARGET] == 0 || !kept[STREAM_TARGET]) begin
+      fail("isolation stream sweep did not see both outcomes for its target block");
+    end
+
+    void'(queue_block(tile, 2, 0, 0, random_angular(1), matrix_mask('{0}), 1));
+    wait_idle();
+    read_check(6, 32'(blocks_sent), '1, "BLOCKS after the isolation stream");
   endtask
 
   // ----------------------------------------------------------------
@@ -2129,7 +2314,8 @@ module kiln_rmd_tb;
       "isolation",
       "few_modes",
       "matrix_drop",
-      "gather": begin
+      "gather",
+      "isolation_stream": begin
       end
       default: begin
         fail($sformatf("unknown test %s", test_name));
@@ -2223,6 +2409,14 @@ module kiln_rmd_tb;
     wait (started);
     if (test_name == "gather") begin
       test_gather();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "isolation_stream") begin
+      test_isolation_stream();
       end_run();
     end
   end
