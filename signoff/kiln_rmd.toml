@@ -174,3 +174,27 @@ max    = 32.0
 [[goal]]
 figure = "bench_cycles_per_mode_lists"
 max    = 32.0
+
+# Blocks of one angular and one matrix mode on the top row, on the bottom
+# row, and clear of the tile edges
+[[goal]]
+figure = "bench_cycles_per_mode_pairs_top"
+max    = 32.0
+
+[[goal]]
+figure = "bench_cycles_per_mode_pairs_bottom"
+max    = 32.0
+
+[[goal]]
+figure = "bench_cycles_per_mode_pairs_inner"
+max    = 32.0
+
+# 4x4 blocks of four and six angular modes at inner positions, which the
+# specification's rate covers from three modes on
+[[goal]]
+figure = "bench_cycles_per_mode_4x4_four"
+max    = 2.0
+
+[[goal]]
+figure = "bench_cycles_per_mode_4x4_six"
+max    = 2.0

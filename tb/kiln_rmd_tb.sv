@@ -196,7 +196,6 @@ module kiln_rmd_tb;
   bit     model_ready     = 0;
   bit     model_lost      = 1;
   int     model_lambda    = 16;
-  int     control_writes  = 0;
   longint blocks_sent     = 0;
 
   // Pin and reset state as driven
@@ -834,7 +833,6 @@ module kiln_rmd_tb;
   endfunction
 
   task automatic write_control(bit matrix_en, bit ready);
-    control_writes++;
     set_availability(MATRIX_UNKNOWN);
     reg_write(1, {30'b0, ready, matrix_en});
     model_matrix_en = matrix_en;
@@ -942,10 +940,7 @@ module kiln_rmd_tb;
     reg_in_reset = 0;
   endtask
 
-  // Any pulse that the synchronizer sees clears WEIGHTS_READY, so matrix
-  // modes stay off after a short pulse too, until CONTROL is written again.
   task automatic set_isolation(bit low);
-    int writes = control_writes;
     #(clk_period * 0.37);
     pwr_mip_iso_n = !low;
     if (low) begin
@@ -956,7 +951,7 @@ module kiln_rmd_tb;
       fork
         begin
           wait_cycles(SETTLE_CYCLES);
-          if (control_writes == writes) begin
+          if (isolated) begin
             set_availability(MATRIX_OFF);
           end
         end
@@ -1212,6 +1207,7 @@ module kiln_rmd_tb;
     $display("FIGURE cycles_per_mode_pairs %0.3f", rate);
 
     mode_list_rates();
+    short_list_rates();
   endtask
 
   // ----------------------------------------------------------------
@@ -1314,6 +1310,98 @@ module kiln_rmd_tb;
     end
     $display("slowest list: %s", worst_list);
     $display("FIGURE cycles_per_mode_lists %0.3f", worst);
+  endtask
+
+  // ----------------------------------------------------------------
+  // Short lists by block row, and small blocks at inner positions
+  // ----------------------------------------------------------------
+
+  // Row 0 is the top row of 16x16 blocks, 1 the bottom row, 2 inner
+  // blocks clear of every tile edge
+  function automatic void place_16x16(int row, output int x4, output int y4);
+    x4 = (row == 2) ? 4 * $urandom_range(2, 1) : random_position(2);
+    y4 = (row == 0) ? 0 : (row == 1) ? 12 : 4 * $urandom_range(2, 1);
+  endfunction
+
+  // Kinds of one-mode list: 0 angular, 1 DC, 2 matrix; kind 3 is one
+  // angular and one matrix mode
+  function automatic block_entry short_block(kiln_tile tile, int row, int kind, bit last);
+    int          x4;
+    int          y4;
+    logic [66:0] modes  = '0;
+    logic [31:0] matrix = '0;
+    place_16x16(row, x4, y4);
+    if (kind == 0 || kind == 3) modes = random_angular(1);
+    if (kind == 1) modes = mode_mask('{1});
+    if (kind >= 2) matrix = random_matrix(2, 1);
+    return queue_block(tile, 2, x4, y4, modes, matrix, last);
+  endfunction
+
+  function automatic block_entry small_block(kiln_tile tile, int size_code, int count, bit last);
+    int step = 1 << size_code;
+    int x4   = step * $urandom_range(16 / step - 2, 1);
+    int y4   = step * $urandom_range(16 / step - 2, 1);
+    return queue_block(tile, size_code, x4, y4, random_angular(count), '0, last);
+  endfunction
+
+  task automatic short_list_rates();
+    string       row_name   [3] = '{"top", "bottom", "inner"};
+    string       kind_name  [4] = '{"angular", "DC", "matrix", "angular and matrix"};
+    int          small_size [4] = '{1, 0, 0, 0};
+    int          small_count[4] = '{2, 2, 4, 6};
+    string       small_name [4] = '{"8x8_two", "4x4_two", "4x4_four", "4x4_six"};
+    block_entry  blocks [$];
+    int          first  [4][3];
+    int          total  [4];
+    int          small_first [4];
+    int          skip = 2;
+    kiln_tile    tile;
+    real         rate;
+    real         worst;
+
+    tile = new_tile(1);
+    queue_tile(tile, 0);
+    for (int kind = 0; kind < 4; kind++) begin
+      total[kind] = (kind == 3) ? skip + 1 + 8 : skip + 1 + 16;
+      for (int row = 0; row < 3; row++) begin
+        first[kind][row] = blocks.size();
+        for (int b = 0; b < total[kind]; b++) begin
+          blocks.push_back(short_block(tile, row, kind, 0));
+        end
+      end
+    end
+    for (int list = 0; list < 4; list++) begin
+      small_first[list] = blocks.size();
+      for (int b = 0; b < 40; b++) begin
+        blocks.push_back(small_block(tile, small_size[list], small_count[list], list == 3 && b == 39));
+      end
+    end
+    wait_idle();
+
+    $display("cycles per mode on 16x16 blocks of one or two modes, by block row");
+    $display("  %-24s%10s%10s%10s", "list", row_name[0], row_name[1], row_name[2]);
+    for (int kind = 0; kind < 4; kind++) begin
+      string line = $sformatf("  %-24s", kind_name[kind]);
+      for (int row = 0; row < 3; row++) begin
+        rate = cycles_per_mode(blocks[first[kind][row] : first[kind][row] + total[kind] - 1], skip);
+        line = {line, $sformatf("%10.2f", rate)};
+      end
+      $display("%s", line);
+    end
+    for (int row = 0; row < 3; row++) begin
+      worst = 0.0;
+      for (int kind = 0; kind < 3; kind++) begin
+        rate = cycles_per_mode(blocks[first[kind][row] : first[kind][row] + total[kind] - 1], skip);
+        worst = (rate > worst) ? rate : worst;
+      end
+      $display("FIGURE cycles_per_mode_one_%s %0.3f", row_name[row], worst);
+      rate = cycles_per_mode(blocks[first[3][row] : first[3][row] + total[3] - 1], skip);
+      $display("FIGURE cycles_per_mode_pairs_%s %0.3f", row_name[row], rate);
+    end
+    for (int list = 0; list < 4; list++) begin
+      rate = cycles_per_mode(blocks[small_first[list] : small_first[list] + 39], 4);
+      $display("FIGURE cycles_per_mode_%s %0.3f", small_name[list], rate);
+    end
   endtask
 
   // ----------------------------------------------------------------
@@ -2213,6 +2301,19 @@ module kiln_rmd_tb;
     end
     issued += 33;
     $display("matrix drop: reference %0d cycles, %0d matrix modes issued", reference_delay, issued);
+
+    // Back-to-back 8x8 blocks at distinct positions, all 16 matrix modes
+    // and then modes 7 and 15 alone. The last beat of a drain uses the
+    // boundary (refL[7], or refT[7] when transposed) while the blocks behind
+    // it load theirs.
+    randomize_weights(next_weights, 36, 28, 1);
+    load_words(next_weights, 36, 28);
+    for (int b = 0; b < 24; b++) begin
+      int place = (11 * b + 3) % 64;
+      void'(queue_block(tile, 1, 2 * (place % 8), 2 * (place / 8), '0, (b < 12) ? 32'h0000_ffff : matrix_mask('{7, 15}),
+                        0));
+    end
+    wait_idle();
 
     // Full-scale noise sets the upper cost bits
     contrast = new_tile(4);
