@@ -1971,6 +1971,9 @@ module kiln_rmd_tb;
   // Matrix modes skipped at the end of a tile
   // ----------------------------------------------------------------
 
+  // Trials by number of matrix modes kept, for a CONTROL write and a pulse
+  int skip_outcomes [2][5] = '{'{0, 0, 0, 0, 0}, '{0, 0, 0, 0, 0}};
+
   // A tile of 4x4 blocks of one angular and one matrix mode each. The
   // CONTROL write, or the pulse, lands two cycles later in each trial,
   // from the last command to the last records. The write waits for a
@@ -1978,8 +1981,6 @@ module kiln_rmd_tb;
   // Every trial starts idle, so a tile that is not released stops the
   // trial two after it. As in the stream sweep, the pulse powers nothing
   // down and the weights are not reloaded.
-  int skip_outcomes [2][5] = '{'{0, 0, 0, 0, 0}, '{0, 0, 0, 0, 0}};
-
   task automatic skip_trial(int trial, bit isolate);
     kiln_tile   tile = new_tile(trial % 3);
     block_entry blocks [$];
@@ -2101,8 +2102,8 @@ module kiln_rmd_tb;
       end
     end
 
-    // Every pulse position from the records of the block two ahead of the
-    // target to those of the target. The pulse clears WEIGHTS_READY but
+    // Every pulse position from the records of the block two places before
+    // the target to those of the target. The pulse clears WEIGHTS_READY but
     // powers nothing down, so the macros keep their words and no reload is
     // needed between trials.
     first_offset = int'(finish[STREAM_TARGET - 2]);
@@ -2309,9 +2310,9 @@ module kiln_rmd_tb;
     randomize_weights(next_weights, 36, 28, 1);
     load_words(next_weights, 36, 28);
     for (int b = 0; b < 24; b++) begin
-      int place = (11 * b + 3) % 64;
-      void'(queue_block(tile, 1, 2 * (place % 8), 2 * (place / 8), '0, (b < 12) ? 32'h0000_ffff : matrix_mask('{7, 15}),
-                        0));
+      int          place  = (11 * b + 3) % 64;
+      logic [31:0] matrix = (b < 12) ? 32'h0000_ffff : matrix_mask('{7, 15});
+      void'(queue_block(tile, 1, 2 * (place % 8), 2 * (place / 8), '0, matrix, 0));
     end
     wait_idle();
 

@@ -51,6 +51,8 @@ and 30 ps uncertainty, so every figure that involves an SRAM is an estimate.
 | Throughput, matrix modes without DC | 32 cycles per mode | 32.0 (3 angular + 4 matrix a block) | bench matrix_order, 700926d |
 | Throughput, one angular and one matrix mode a block | 32 cycles per mode | **43.5, open** | bench matrix_order, 700926d |
 | Throughput, lists of one to eight modes a block, nine kinds | 32 cycles per mode | **62.8 at one mode (DC), 37.7 at three, 33.6 at four, 32.0 from five, open** | bench matrix_order, 0c9a678 |
+| Throughput, one angular and one matrix mode a block, by block row | 32 cycles per mode | **42.1 top row, 41.3 bottom row, 47.6 inner, open** | bench matrix_order, f62796a |
+| Throughput, 4x4 blocks of four and six angular modes, inner | 2 cycles per mode | **5.74 and 4.02, open** | bench matrix_order, f62796a |
 | Peak phase (all-matrix 4x4) | array and SATD busy every cycle | 2.0 cycles per mode | bench workload, 700926d |
 | Cells at synthesis | about 44,000 top, 6,000 kiln_mip | 103,749 top, 12,508 kiln_mip | 700926d |
 | SLVT share | at most 35% | 16.7% of logic cells over both final databases (15.9% of all) | r22 ddc1614 |
