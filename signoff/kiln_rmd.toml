@@ -190,12 +190,33 @@ max    = 32.0
 figure = "bench_cycles_per_mode_pairs_inner"
 max    = 32.0
 
-# 4x4 blocks of four and six angular modes at inner positions, which the
-# specification's rate covers from three modes on
+# Short lists, held to the upper end of the rates that the specification
+# states for them: the slowest one-mode 16x16 list in each block row, 8x8
+# blocks of two modes and 4x4 blocks of two, four and six
+[[goal]]
+figure = "bench_cycles_per_mode_one_top"
+max    = 42.0
+
+[[goal]]
+figure = "bench_cycles_per_mode_one_bottom"
+max    = 42.0
+
+[[goal]]
+figure = "bench_cycles_per_mode_one_inner"
+max    = 42.0
+
+[[goal]]
+figure = "bench_cycles_per_mode_8x8_two"
+max    = 16.2
+
+[[goal]]
+figure = "bench_cycles_per_mode_4x4_two"
+max    = 10.9
+
 [[goal]]
 figure = "bench_cycles_per_mode_4x4_four"
-max    = 2.0
+max    = 5.5
 
 [[goal]]
 figure = "bench_cycles_per_mode_4x4_six"
-max    = 2.0
+max    = 3.9

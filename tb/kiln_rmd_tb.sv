@@ -2102,11 +2102,11 @@ module kiln_rmd_tb;
       end
     end
 
-    // Every pulse position from the records of the block two places before
-    // the target to those of the target. The pulse clears WEIGHTS_READY but
+    // Every pulse position from the records of the block three places
+    // before the target to those of the target. The pulse clears WEIGHTS_READY but
     // powers nothing down, so the macros keep their words and no reload is
     // needed between trials.
-    first_offset = int'(finish[STREAM_TARGET - 2]);
+    first_offset = int'(finish[STREAM_TARGET - 3]);
     last_offset  = int'(finish[STREAM_TARGET]) + 2;
     for (int offset = first_offset; offset <= last_offset; offset++) begin
       stream_trial(tile, offset);
@@ -2126,9 +2126,9 @@ module kiln_rmd_tb;
       write_control(1, 1);
     end
 
-    // A mode issued before the pulse but read after it is kept, so the
-    // outcome may switch from dropped to kept twice as the pulse moves
-    // later, and never more often.
+    // A mode issued before the pulse, whose keep window opens after it, is
+    // kept, so the outcome may switch from dropped to kept twice as the
+    // pulse moves later, and never more often.
     for (int i = 0; i < STREAM_BLOCKS; i++) begin
       outcome[i] = {outcome[i], offset_run(kept[i], run_start[i], last_offset)};
       $display("isolation stream: block %0d, records %0d cycles after the first command, pulse at offset%s", i,
