@@ -177,9 +177,12 @@ The findings on function and throughput are listed below.
        reads every cycle, and the two reference halves let it run only
        one block ahead. The figures stand in the specification
        (section 4.2), and the rate is listed as open.
-     - Runs to come: +test=mode_lists, sustained one-mode streams of
-       angular, DC and matrix modes at random and inner positions,
-       cycles per mode against 32.
+     - +test=matrix_order: sustained one-mode streams of angular, DC
+       and matrix modes on the top row, the bottom row and inside the
+       tile (FIGURE cycles_per_mode_one_top, _bottom and _inner, each
+       the slowest of the three kinds, sign-off goals at most 42), and
+       one-mode lists at random positions (FIGURE
+       cycles_per_mode_lists, goal at most 32, open).
    * - R20
      - Utilization. The plan's three reference slots and boundary load
        added about 919 um2 of cells, 55.4% of the frozen outline, above
@@ -200,9 +203,11 @@ The findings on function and throughput are listed below.
        list length: 8x8 reaches 8 cycles a mode from six modes a block,
        4x4 reaches 2 from eighteen, and two-mode lists take about 16
        and 10.5.
-     - Runs to come: +test=mode_lists, sustained 8x8 streams of two
-       modes and 4x4 streams of two, four and six modes at inner
-       positions.
+     - +test=matrix_order: sustained 8x8 streams of two angular modes
+       and 4x4 streams of two, four and six, at inner positions (FIGURE
+       cycles_per_mode_8x8_two and cycles_per_mode_4x4_two, _four and
+       _six, sign-off goals at the upper ends of the specification's
+       rates).
    * - R22
      - Isolation in mid-drain. A 3-cycle isolation pulse ends just
        before block n's last drain, and block n+2's load reuses the
@@ -214,9 +219,12 @@ The findings on function and throughput are listed below.
        opens at the mode's first weight read with the clean flag of its
        boundary half, which is set when the load starts and cleared by
        any cycle of kiln_mip reset (microarchitecture, section 4.7).
-     - Runs to come: a 3-cycle isolation pulse swept over every cycle
-       of one block's life in a stream of one angular and one matrix
-       mode a block, record counts against the model.
+     - +test=isolation_stream: a 3-cycle pulse at every cycle from the
+       records of the block three places before the target to the
+       target's own, in a stream of seven 16x16 blocks of one angular
+       and one matrix mode. Every block's records are checked against
+       the model, and the run fails if a block's matrix mode is kept in
+       more than two separate runs of pulse offsets.
    * - R23
      - Boundary reuse. The last beat of a matrix drain reads the
        boundary (an 8x8 mode 15 reads refT[7] in its last beat), and a
@@ -229,8 +237,9 @@ The findings on function and throughput are listed below.
        block's last drain decision, and kiln_sched loads it again from
        the third at the earliest, with the first write in the fifth
        (microarchitecture, sections 4.5 and 4.6).
-     - Runs to come: back-to-back 8x8 blocks with all 16 matrix modes
-       and different boundaries, against the model.
+     - +test=matrix_drop: 24 back-to-back 8x8 blocks at distinct
+       positions, 12 with all 16 matrix modes and 12 with modes 7 and
+       15, against the model.
    * - R24
      - The one-mode figures (up to 41 cycles a mode) did not match the
        plan's own count, blocks on the top row need 41 requests, and
@@ -240,8 +249,11 @@ The findings on function and throughput are listed below.
        specification (section 4.2). A packed word past row 63 is read as
        the word of row 63 with its last sample repeated, so the bottom
        row takes the same 8 left requests as any other.
-     - Runs to come: one-mode and two-mode streams limited to by = 0 and
-       by = 48.
+     - +test=matrix_order: streams of one mode, and of one angular and
+       one matrix mode, on the top row (by = 0), the bottom row (by =
+       48) and inside the tile (FIGURE cycles_per_mode_one_top, _bottom
+       and _inner, goals at most 42, and cycles_per_mode_pairs_top,
+       _bottom and _inner, goals at most 32).
    * - R25
      - Matrix modes skipped late. Issue waits for the boundary load,
        which waits for a half, and the plan did not say how a block
@@ -254,10 +266,11 @@ The findings on function and throughput are listed below.
        descriptor. ds_last_block goes with the closing descriptor, so
        the tile is released as for any block (microarchitecture,
        section 4.7).
-     - Runs to come: a 4x4 stream of one angular and one matrix mode a
-       block, CONTROL.MATRIX_EN cleared in mid-stream and separately an
-       isolation pulse, three records a block and the next tile's beats
-       accepted.
+     - +test=isolation: tiles of four 4x4 blocks of one angular and one
+       matrix mode, with CONTROL.MATRIX_EN cleared (40 trials) or a
+       3-cycle pulse (60 trials) landing between the last command and
+       the last records. Every block gives three records with its
+       angular mode ranked, and the next tile's beats are taken.
    * - R26
      - 4x4 boundary load. The plan gave one bd_we write for a 4x4
        block, but a write carries eight samples of one side.
@@ -265,8 +278,8 @@ The findings on function and throughput are listed below.
      - A load writes each side separately, one write a side for 4x4
        (samples in bits 39:0) and 8x8, two for 16x16 and four for 32x32
        (microarchitecture, section 4.6).
-     - Runs to come: model comparison on an all-matrix 4x4 stream.
-       +test=workload runs one now.
+     - +test=workload: the all-matrix 4x4 phase, 40 blocks of all 32
+       matrix modes, against the model.
    * - R27
      - A short isolation pulse. The clamps take the raw pin, so a 600 ps
        low pulse ending 100 ps before a clock edge can zero a weight on

@@ -51,6 +51,9 @@ and 30 ps uncertainty, so every figure that involves an SRAM is an estimate.
 | Throughput, matrix modes without DC | 32 cycles per mode | 32.0 (3 angular + 4 matrix a block) | bench matrix_order, 700926d |
 | Throughput, one angular and one matrix mode a block | 32 cycles per mode | 32.0 | bench matrix_order, 31136e7 |
 | Throughput, lists of one to eight modes a 16x16 block, nine kinds | 32 cycles per mode | 32.0 for every list of two to eight modes; **one mode 35.6 to 41.1, open** | bench matrix_order, df0b68a |
+| Throughput, one angular and one matrix mode a 16x16 block, by block row | 32 cycles per mode | 32.0 on the top row, the bottom row and inside | bench matrix_order, 45ea88e |
+| Throughput, one mode a 16x16 block, by block row | 38 to 42 cycles per mode (specification, section 4.2) | 40.5 top, 41.9 bottom, 41.0 inside (slowest of angular, DC and matrix) | bench matrix_order, 45ea88e |
+| Throughput, 8x8 two modes, 4x4 two, four and six modes, inside | 15.0 to 16.2; 10.4 to 10.9, 5.3 to 5.5, 3.7 to 3.9 (specification, section 4.2) | 16.07; 10.80, 5.46, 3.75 | bench matrix_order, 45ea88e |
 | Peak phase (all-matrix 4x4) | array and SATD busy every cycle | 2.0 cycles per mode | bench workload, 700926d |
 | Cells at synthesis | about 44,000 top, 6,000 kiln_mip | 106,887 top (31136e7), 12,508 kiln_mip (700926d) | 31136e7; 700926d |
 | SLVT share | at most 35% | 16.7% of logic cells over both final databases (15.9% of all) | r22 ddc1614 |
