@@ -187,3 +187,48 @@ max    = 32.0
 [[goal]]
 figure = "bench_cycles_per_mode_lists"
 max    = 32.0
+
+# Blocks of one angular and one matrix mode on the top row, on the bottom
+# row, and clear of the tile edges
+[[goal]]
+figure = "bench_cycles_per_mode_pairs_top"
+max    = 32.0
+
+[[goal]]
+figure = "bench_cycles_per_mode_pairs_bottom"
+max    = 32.0
+
+[[goal]]
+figure = "bench_cycles_per_mode_pairs_inner"
+max    = 32.0
+
+# Short lists, held to the upper end of the rates that the specification
+# states for them: the slowest one-mode 16x16 list in each block row, 8x8
+# blocks of two modes and 4x4 blocks of two, four and six
+[[goal]]
+figure = "bench_cycles_per_mode_one_top"
+max    = 42.0
+
+[[goal]]
+figure = "bench_cycles_per_mode_one_bottom"
+max    = 42.0
+
+[[goal]]
+figure = "bench_cycles_per_mode_one_inner"
+max    = 42.0
+
+[[goal]]
+figure = "bench_cycles_per_mode_8x8_two"
+max    = 16.2
+
+[[goal]]
+figure = "bench_cycles_per_mode_4x4_two"
+max    = 10.9
+
+[[goal]]
+figure = "bench_cycles_per_mode_4x4_four"
+max    = 5.5
+
+[[goal]]
+figure = "bench_cycles_per_mode_4x4_six"
+max    = 3.9

@@ -1207,6 +1207,7 @@ module kiln_rmd_tb;
     $display("FIGURE cycles_per_mode_pairs %0.3f", rate);
 
     mode_list_rates();
+    short_list_rates();
   endtask
 
   // ----------------------------------------------------------------
@@ -1309,6 +1310,98 @@ module kiln_rmd_tb;
     end
     $display("slowest list: %s", worst_list);
     $display("FIGURE cycles_per_mode_lists %0.3f", worst);
+  endtask
+
+  // ----------------------------------------------------------------
+  // Short lists by block row, and small blocks at inner positions
+  // ----------------------------------------------------------------
+
+  // Row 0 is the top row of 16x16 blocks, 1 the bottom row, 2 inner
+  // blocks clear of every tile edge
+  function automatic void place_16x16(int row, output int x4, output int y4);
+    x4 = (row == 2) ? 4 * $urandom_range(2, 1) : random_position(2);
+    y4 = (row == 0) ? 0 : (row == 1) ? 12 : 4 * $urandom_range(2, 1);
+  endfunction
+
+  // Kinds of one-mode list: 0 angular, 1 DC, 2 matrix; kind 3 is one
+  // angular and one matrix mode
+  function automatic block_entry short_block(kiln_tile tile, int row, int kind, bit last);
+    int          x4;
+    int          y4;
+    logic [66:0] modes  = '0;
+    logic [31:0] matrix = '0;
+    place_16x16(row, x4, y4);
+    if (kind == 0 || kind == 3) modes = random_angular(1);
+    if (kind == 1) modes = mode_mask('{1});
+    if (kind >= 2) matrix = random_matrix(2, 1);
+    return queue_block(tile, 2, x4, y4, modes, matrix, last);
+  endfunction
+
+  function automatic block_entry small_block(kiln_tile tile, int size_code, int count, bit last);
+    int step = 1 << size_code;
+    int x4   = step * $urandom_range(16 / step - 2, 1);
+    int y4   = step * $urandom_range(16 / step - 2, 1);
+    return queue_block(tile, size_code, x4, y4, random_angular(count), '0, last);
+  endfunction
+
+  task automatic short_list_rates();
+    string       row_name   [3] = '{"top", "bottom", "inner"};
+    string       kind_name  [4] = '{"angular", "DC", "matrix", "angular and matrix"};
+    int          small_size [4] = '{1, 0, 0, 0};
+    int          small_count[4] = '{2, 2, 4, 6};
+    string       small_name [4] = '{"8x8_two", "4x4_two", "4x4_four", "4x4_six"};
+    block_entry  blocks [$];
+    int          first  [4][3];
+    int          total  [4];
+    int          small_first [4];
+    int          skip = 2;
+    kiln_tile    tile;
+    real         rate;
+    real         worst;
+
+    tile = new_tile(1);
+    queue_tile(tile, 0);
+    for (int kind = 0; kind < 4; kind++) begin
+      total[kind] = (kind == 3) ? skip + 1 + 8 : skip + 1 + 16;
+      for (int row = 0; row < 3; row++) begin
+        first[kind][row] = blocks.size();
+        for (int b = 0; b < total[kind]; b++) begin
+          blocks.push_back(short_block(tile, row, kind, 0));
+        end
+      end
+    end
+    for (int list = 0; list < 4; list++) begin
+      small_first[list] = blocks.size();
+      for (int b = 0; b < 40; b++) begin
+        blocks.push_back(small_block(tile, small_size[list], small_count[list], list == 3 && b == 39));
+      end
+    end
+    wait_idle();
+
+    $display("cycles per mode on 16x16 blocks of one or two modes, by block row");
+    $display("  %-24s%10s%10s%10s", "list", row_name[0], row_name[1], row_name[2]);
+    for (int kind = 0; kind < 4; kind++) begin
+      string line = $sformatf("  %-24s", kind_name[kind]);
+      for (int row = 0; row < 3; row++) begin
+        rate = cycles_per_mode(blocks[first[kind][row] : first[kind][row] + total[kind] - 1], skip);
+        line = {line, $sformatf("%10.2f", rate)};
+      end
+      $display("%s", line);
+    end
+    for (int row = 0; row < 3; row++) begin
+      worst = 0.0;
+      for (int kind = 0; kind < 3; kind++) begin
+        rate = cycles_per_mode(blocks[first[kind][row] : first[kind][row] + total[kind] - 1], skip);
+        worst = (rate > worst) ? rate : worst;
+      end
+      $display("FIGURE cycles_per_mode_one_%s %0.3f", row_name[row], worst);
+      rate = cycles_per_mode(blocks[first[3][row] : first[3][row] + total[3] - 1], skip);
+      $display("FIGURE cycles_per_mode_pairs_%s %0.3f", row_name[row], rate);
+    end
+    for (int list = 0; list < 4; list++) begin
+      rate = cycles_per_mode(blocks[small_first[list] : small_first[list] + 39], 4);
+      $display("FIGURE cycles_per_mode_%s %0.3f", small_name[list], rate);
+    end
   endtask
 
   // ----------------------------------------------------------------
@@ -1866,10 +1959,191 @@ module kiln_rmd_tb;
 
     // No keep decision may be left over from the sweep
     for (int b = 0; b < 4; b++) begin
-      void'(queue_block(tile, 0, random_position(0), random_position(0), '0, first_matrices(4), 0));
+      void'(queue_block(tile, 0, random_position(0), random_position(0), '0, first_matrices(4), b == 3));
     end
     wait_idle();
+
+    test_late_skip();
     read_check(6, 32'(blocks_sent), '1, "BLOCKS");
+  endtask
+
+  // ----------------------------------------------------------------
+  // Matrix modes skipped at the end of a tile
+  // ----------------------------------------------------------------
+
+  // Trials by number of matrix modes kept, for a CONTROL write and a pulse
+  int skip_outcomes [2][5] = '{'{0, 0, 0, 0, 0}, '{0, 0, 0, 0, 0}};
+
+  // A tile of 4x4 blocks of one angular and one matrix mode each. The
+  // CONTROL write, or the pulse, lands two cycles later in each trial,
+  // from the last command to the last records. The write waits for a
+  // reg_clk edge, so its trials also start at five phases of reg_clk.
+  // Every trial starts idle, so a tile that is not released stops the
+  // trial two after it. As in the stream sweep, the pulse powers nothing
+  // down and the weights are not reloaded.
+  task automatic skip_trial(int trial, bit isolate);
+    kiln_tile   tile = new_tile(trial % 3);
+    block_entry blocks [$];
+    block_entry last;
+    int         shown = 0;
+    @(posedge reg_clk);
+    wait_cycles(isolate ? 0 : 2 * (trial % 5));
+    queue_tile(tile, 0);
+    for (int b = 0; b < 4; b++) begin
+      last = queue_block(tile, 0, $urandom_range(14, 1), $urandom_range(14, 1), random_angular(1),
+                         matrix_mask('{16 * (b % 2)}), b == 3);
+      blocks.push_back(last);
+    end
+    last.accept_cycle = 0;
+    while (last.accept_cycle == 0) begin
+      @(posedge clk);
+    end
+
+    if (isolate) begin
+      wait_cycles(2 * trial);
+      isolation_pulse(3);
+      wait_idle();
+      clear_lost();
+    end else begin
+      wait_cycles(10 * (trial / 5));
+      write_control(0, 1);
+      wait_idle();
+    end
+    foreach (blocks[b]) begin
+      shown += int'(blocks[b].matrix_shown());
+    end
+    skip_outcomes[isolate][shown]++;
+    write_control(1, 1);
+  endtask
+
+  task automatic test_late_skip();
+    for (int trial = 0; trial < 40; trial++) begin
+      skip_trial(trial, 0);
+    end
+    for (int trial = 0; trial < 60; trial++) begin
+      skip_trial(trial, 1);
+    end
+    for (int isolate = 0; isolate < 2; isolate++) begin
+      $display("late skip by %s: trials with 0 to 4 matrix modes kept %0d %0d %0d %0d %0d",
+               isolate ? "isolation" : "MATRIX_EN", skip_outcomes[isolate][0], skip_outcomes[isolate][1],
+               skip_outcomes[isolate][2], skip_outcomes[isolate][3], skip_outcomes[isolate][4]);
+    end
+  endtask
+
+  // ----------------------------------------------------------------
+  // Isolation swept over one block of a sustained 16x16 stream
+  // ----------------------------------------------------------------
+
+  localparam int STREAM_BLOCKS = 7;
+  localparam int STREAM_TARGET = 3;
+
+  int          stream_x4      [STREAM_BLOCKS];
+  int          stream_y4      [STREAM_BLOCKS];
+  logic [66:0] stream_modes   [STREAM_BLOCKS];
+  logic [31:0] stream_matrix  [STREAM_BLOCKS];
+  block_entry  stream_entries [STREAM_BLOCKS];
+
+  // The same blocks from idle, with a 3-cycle pulse a given number of
+  // cycles after the first command is accepted, or none
+  task automatic stream_trial(kiln_tile tile, int offset);
+    for (int i = 0; i < STREAM_BLOCKS; i++) begin
+      stream_entries[i] = queue_block(tile, 2, stream_x4[i], stream_y4[i], stream_modes[i], stream_matrix[i], 0);
+    end
+    while (inflight.size() == 0) begin
+      @(posedge clk);
+    end
+    if (offset >= 0) begin
+      wait_cycles(offset);
+      isolation_pulse(3);
+    end
+    wait_idle();
+  endtask
+
+  function automatic string offset_run(bit kept, int first, int last);
+    return $sformatf(" %s %0d-%0d", kept ? string'("kept") : string'("dropped"), first, last);
+  endfunction
+
+  task automatic test_isolation_stream();
+    kiln_tile tile;
+    longint   start;
+    longint   finish      [STREAM_BLOCKS];
+    bit       kept        [STREAM_BLOCKS];
+    int       run_start   [STREAM_BLOCKS];
+    int       kept_runs   [STREAM_BLOCKS];
+    int       dropped     [STREAM_BLOCKS];
+    string    outcome     [STREAM_BLOCKS];
+    int       first_offset;
+    int       last_offset;
+    limit_ns = 1000000;
+
+    randomize_weights(next_weights, 64, 16, 1);
+    tile = new_tile(0);
+    queue_tile(tile, 0);
+    enable_matrix('{64}, '{16});
+    for (int i = 0; i < STREAM_BLOCKS; i++) begin
+      stream_x4[i]     = random_position(2);
+      stream_y4[i]     = random_position(2);
+      stream_modes[i]  = random_angular(1);
+      stream_matrix[i] = matrix_mask('{6 * (i % 2)});
+      kept[i]          = 0;
+      run_start[i]     = 0;
+      kept_runs[i]     = 0;
+      dropped[i]       = 0;
+      outcome[i]       = "";
+    end
+
+    // Reference without a pulse
+    stream_trial(tile, -1);
+    start = stream_entries[0].accept_cycle;
+    for (int i = 0; i < STREAM_BLOCKS; i++) begin
+      finish[i] = stream_entries[i].done_cycle - start;
+      if (!stream_entries[i].matrix_shown()) begin
+        fail($sformatf("stream block %0d lost its matrix mode without isolation", i));
+      end
+    end
+
+    // Every pulse position from the records of the block three places
+    // before the target to those of the target. The pulse clears WEIGHTS_READY but
+    // powers nothing down, so the macros keep their words and no reload is
+    // needed between trials.
+    first_offset = int'(finish[STREAM_TARGET - 3]);
+    last_offset  = int'(finish[STREAM_TARGET]) + 2;
+    for (int offset = first_offset; offset <= last_offset; offset++) begin
+      stream_trial(tile, offset);
+      for (int i = 0; i < STREAM_BLOCKS; i++) begin
+        bit shown = stream_entries[i].matrix_shown();
+        if (offset == first_offset || shown != kept[i]) begin
+          if (offset > first_offset) begin
+            outcome[i] = {outcome[i], offset_run(kept[i], run_start[i], offset - 1)};
+          end
+          kept_runs[i] += int'(shown);
+          run_start[i]  = offset;
+          kept[i]       = shown;
+        end
+        dropped[i] += int'(!shown);
+      end
+      clear_lost();
+      write_control(1, 1);
+    end
+
+    // A mode issued before the pulse, whose keep window opens after it, is
+    // kept, so the outcome may switch from dropped to kept twice as the
+    // pulse moves later, and never more often.
+    for (int i = 0; i < STREAM_BLOCKS; i++) begin
+      outcome[i] = {outcome[i], offset_run(kept[i], run_start[i], last_offset)};
+      $display("isolation stream: block %0d, records %0d cycles after the first command, pulse at offset%s", i,
+               finish[i], outcome[i]);
+      if (kept_runs[i] > 2) begin
+        fail($sformatf("stream block %0d: matrix mode kept in %0d separate runs of pulse offsets", i, kept_runs[i]));
+      end
+    end
+    if (dropped[STREAM_TARGET] == 0 || !kept[STREAM_TARGET]) begin
+      fail("isolation stream sweep did not see both outcomes for its target block");
+    end
+
+    void'(queue_block(tile, 2, 0, 0, random_angular(1), matrix_mask('{0}), 1));
+    wait_idle();
+    read_check(6, 32'(blocks_sent), '1, "BLOCKS after the isolation stream");
   endtask
 
   // ----------------------------------------------------------------
@@ -2029,6 +2303,19 @@ module kiln_rmd_tb;
     issued += 33;
     $display("matrix drop: reference %0d cycles, %0d matrix modes issued", reference_delay, issued);
 
+    // Back-to-back 8x8 blocks at distinct positions, all 16 matrix modes
+    // and then modes 7 and 15 alone. The last beat of a drain uses the
+    // boundary (refL[7], or refT[7] when transposed) while the blocks behind
+    // it load theirs.
+    randomize_weights(next_weights, 36, 28, 1);
+    load_words(next_weights, 36, 28);
+    for (int b = 0; b < 24; b++) begin
+      int          place  = (11 * b + 3) % 64;
+      logic [31:0] matrix = (b < 12) ? 32'h0000_ffff : matrix_mask('{7, 15});
+      void'(queue_block(tile, 1, 2 * (place % 8), 2 * (place / 8), '0, matrix, 0));
+    end
+    wait_idle();
+
     // Full-scale noise sets the upper cost bits
     contrast = new_tile(4);
     void'(queue_block(tile, 0, 0, 0, '0, '0, 1));
@@ -2129,7 +2416,8 @@ module kiln_rmd_tb;
       "isolation",
       "few_modes",
       "matrix_drop",
-      "gather": begin
+      "gather",
+      "isolation_stream": begin
       end
       default: begin
         fail($sformatf("unknown test %s", test_name));
@@ -2223,6 +2511,14 @@ module kiln_rmd_tb;
     wait (started);
     if (test_name == "gather") begin
       test_gather();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "isolation_stream") begin
+      test_isolation_stream();
       end_run();
     end
   end
