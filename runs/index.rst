@@ -86,3 +86,4 @@ The record of each run is in the file of that name:
 * r21_top_routed.rst
 * r22_rebuild_signoff.rst
 * r23_top_fanout_limit.rst (an experiment, reverted in 153350e)
+* r27_slew_and_wire_rc.rst

@@ -20,7 +20,10 @@ and IR drop among them; rtl fails (the netlist against the RTL; part of it
 is register naming, the rest not yet traced), and the slew of one net of 107 loads, the clock-pin slew and
 the rate of one-angular-one-matrix blocks are open. A fanout limit at
 global routing, meant to split that net (run r23), left 2,240 slew misses
-on the weak buffers that it put in, and was reverted.
+on the weak buffers that it put in, and was reverted. Placement now splits
+every data net of more than 64 loads into clusters behind buffers and
+estimates signal wires with their routed resistance (run r27), which has
+not yet been routed.
 
 ![kiln_rmd after routing (run r21)](runs/kiln_rmd_final_r21.png)
 
