@@ -56,6 +56,8 @@ r22    ddc1614     kiln_rmd   detailed route  -3.64      -0.004       +2.43     
 r22    ddc1614     kiln_rmd   sign-off        +7.8       0            +2.4       n/a         0       58%, SIGNOFF FAIL
 r23    3624d8e     kiln_rmd   global route    +0.32      0            +9.51      0           n/a     fanout limit 64, 2,233 slew misses
 r23    3624d8e     kiln_rmd   ECO, final      +16.76     0            +3.50      n/a         0       2,240 slew misses; reverted
+r27    7a6669e     kiln_rmd   placement       +13.75     0            n/a        n/a         n/a     23 nets split, 87 buffers, 55%
+r27    7a6669e     kiln_rmd   global route    +5.92      0            +10.00     n/a         n/a     0 slew misses, 58%
 =====  ==========  =========  ==============  =========  ===========  =========  ==========  ======  ================
 
 2 Records

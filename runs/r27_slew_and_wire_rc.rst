@@ -85,8 +85,8 @@ adapts to it (section 3).
 repair_design leaves a net such as net5200 alone because no estimate
 before routing puts its slew near the limit (148 ps at its worst load at
 placement, 179 ps at 55 ohm/um, 259 ps at global routing of run r22's
-clock-tree database), and no fanout limit is set. Run r23's routed nets show what
-load counts are safe: on a BUFx4 or stronger driver, the worst routed
+clock-tree database), and no fanout limit is set. Run r23's routed nets
+show what load counts are safe: on a BUFx4 or stronger driver, the worst routed
 slew was 238 ps for 16 to 23 loads, 251 ps for 32 to 39, 269 ps for 40 to
 47 and 247 ps for 56 to 63, and 365 ps for the 107 loads of run r22.
 
@@ -97,29 +97,82 @@ centre (insert_buffer), and repair_design runs again to size the new
 buffers. A first try before the tie repair also split the 192-load tie
 net in kiln_srcmem, so the split now follows it. A limit of 48 with
 clusters of 48, tried on run r22's placed database, split 226 nets with
-460 buffers and left setup at -19.3 ps after repair, most of it in the
-clamp enable chain of pwr_mip_iso_n, so 64 was kept.
+460 buffers. Setup fell to -93.0 ps, on the clamp enable chain of
+pwr_mip_iso_n, which it had split three times, and repair left -19.3 ps,
+so 64 was kept.
 
 ::
 
    place: 23 nets split behind 87 buffers
    [INFO RSZ-0094] Found 22 endpoints with setup violations.
-   final | ... | 10.902 | ... | 0 | scan_out[7]
+   [INFO RSZ-0051] Resized 91 instances: 1 up, 0 up match, 0 down, 90 VT
+   Design area 31535 um^2 55% utilization.
+   worst slack max 13.75
 
 3 Results
 =========
 
-Figures of the placement are that stage's own; the slew counts and worst
-slew come from a session on each database, at SS and FF with the
-constraints' limits (the worst slew over every pin with the limit lifted).
+The figures come from a session on each database at SS and FF with the
+constraints' limits. The worst slew is taken over every pin, with the
+limit lifted.
 
-RESULTS_TABLE
+The placement of run r22 (the main build's database, commit ddc1614) is
+set against that of this run below. Figures in two columns are with the
+kit's 32.3 ohm/um and with 55 ohm/um.
+
+=================================  ========================  ========================
+Placement                          Run r22                   Run r27
+=================================  ========================  ========================
+Cells (no taps), of them buffers   101,946, 5,720            102,767, 6,541 (87 split)
+Design area, utilization           31,463 um2, 54%           31,535 um2, 55%
+Setup at SS                        +3.2 ps, -86.4 ps         +49.9 ps, +13.8 ps
+Slew misses                        0, 77                     0, 2
+Worst slew                         298 ps, 498 ps            304 ps, 320 ps
+Widest data net                    107 loads (net5200)       64 loads
+=================================  ========================  ========================
+
+The clock-tree stage then gave the figures below (its own, at 55 ohm/um
+in run r27), and global routing of each clock-tree database before any
+repair (the kit's layer values) the ones after them.
+
+=================================  ========================  ========================
+Clock tree, global routing         Run r22                   Run r27
+=================================  ========================  ========================
+Clock-tree stage: setup, hold      +1.3 ps, -233.7 ps        -6.6 ps, -235.3 ps
+Hold buffers at the clock tree     9,807                     9,760
+Routed estimate: cells, buffers    115,276, 9,244            116,044, 10,059
+Design area, utilization           33,282 um2, 58%           33,347 um2, 58%
+Setup at SS, hold at FF            -30.2 ps, -233.6 ps       +5.9 ps, -233.7 ps
+Slew misses, worst                 3, 408 ps                 2, 480 ps (wire9602/A)
+net5200's worst load               259 ps                    split
+=================================  ========================  ========================
+
+Before routing, run r27 reads better setup and the same slew picture,
+with the widest data net at 64 loads. The global-routing stage itself
+(flow/scripts/grt.tcl, 20 min at four threads) repaired 8 slew misses
+and 1 capacitance miss with 12 buffers in 7 nets, found no setup miss,
+and put in 1,197 and then 3 hold buffers. Its end is compared below with
+run r22's, whose figures are those of its record (the database is gone).
+
+=================================  ========================  ========================
+End of global routing              Run r22                   Run r27
+=================================  ========================  ========================
+Setup at SS, hold at FF            -5.06 ps, +9.71 ps        +5.92 ps, +10.00 ps
+Slew misses                        0                         0
+Design area, utilization           58%                       33,486 um2, 58%
+=================================  ========================  ========================
 
 4 Not done
 ==========
 
 Nothing was routed, so the routed slew of the split nets, and whether
-the fix removes the electrical miss at sign-off, are not known. kiln_mip
+the fix removes the electrical miss at sign-off, are not known. A net of
+49 to 64 loads stays whole whatever its driver: u_nbrmem/net8550 has 64
+loads on a BUFx3, where run r23's BUFx2 nets of 64 loads routed at 320
+to 440 ps, so the repair at global routing must catch such a net. The
+clock-tree stage's setup repair stopped on ODB-0372 in the first try
+(a pin swap on u_scan_clamp/bit_clamp[1].and_gate, whose input net is
+dont-touch), so it now runs without pin swaps (commit 7a6669e). kiln_mip
 keeps the kit's wire values and no fanout limit, since it passed sign-off
 without a slew miss, and was not rebuilt. The clock wires' estimate is
 unchanged. The layer values at global routing also apply to clock nets
