@@ -65,6 +65,8 @@ r25    d385ebe+    kiln_rmd   global route    +1.28      0            +10.00    
 r25    0e56296     kiln_rmd   clock tree      -5.89      -0.007       +9.95      n/a         n/a     designed tree, 119,879 cells
 r25    0e56296     kiln_rmd   global route    +5.90      0            +9.99      0           n/a     57%, skew 84.4 ps at SS
 r26    3c404b1     kiln_mip   ECO, reroute    +16.82     0            +4.59      n/a         0       145 nets, 5 passes; sign-off hold -0.8 ps
+r27    7a6669e     kiln_rmd   placement       +13.75     0            n/a        n/a         n/a     23 nets split, 87 buffers, 55%
+r27    7a6669e     kiln_rmd   global route    +5.92      0            +10.00     n/a         n/a     0 slew misses, 58%
 =====  ==========  =========  ==============  =========  ===========  =========  ==========  ======  ================
 
 2 Records
@@ -98,5 +100,6 @@ The record of each run is in the file of that name:
 * r24_rtl_names.rst
 * r25_clock_tree.rst
 * r26_incremental_eco.rst
+* r27_slew_and_wire_rc.rst
 * r28_floorplan_southeast.rst (a reading of the layout)
 * r29_route_memory.rst (first-pass trials on kiln_mip)
