@@ -336,6 +336,33 @@ module kiln_rmd_tb;
     end
   endfunction
 
+  // A mode is kept only if kiln_mip stayed available from its block's
+  // boundary load on, and matrix modes run in ascending k, so while the
+  // availability only falls the kept modes are the first few requested.
+  function automatic bit availability_falls(longint first, longint last);
+    if (availability_over(first, first) != MATRIX_ON) begin
+      return 0;
+    end
+    for (int i = 0; i < availability_time.size(); i++) begin
+      if (availability_time[i] > first && availability_time[i] <= last && availability_value[i] == MATRIX_ON) begin
+        return 0;
+      end
+    end
+    return 1;
+  endfunction
+
+  function automatic void check_leading_run(block_entry entry);
+    logic [63:0] expected [3];
+    for (int count = 0; count <= 32; count++) begin
+      entry.result.records(32'((64'h1 << count) - 1), expected);
+      if (seen[0] === expected[0] && seen[1] === expected[1] && seen[2] === expected[2]) begin
+        return;
+      end
+    end
+    entry.result.records('0, expected);
+    report_mismatch(entry, expected, " for every leading run of matrix modes; expected shows none kept");
+  endfunction
+
   function automatic void check_block(block_entry entry);
     logic [63:0] expected [3];
     int state = availability_over(entry.accept_cycle, cycle);
@@ -344,6 +371,10 @@ module kiln_rmd_tb;
       if (seen[0] !== expected[0] || seen[1] !== expected[1] || seen[2] !== expected[2]) begin
         report_mismatch(entry, expected, $sformatf(" (matrix modes kept %08h)", entry.keep_mask));
       end
+      return;
+    end
+    if (state == MATRIX_UNKNOWN && availability_falls(entry.accept_cycle, cycle)) begin
+      check_leading_run(entry);
       return;
     end
     if (state == MATRIX_UNKNOWN) begin
@@ -2036,6 +2067,8 @@ module kiln_rmd_tb;
 
   localparam int STREAM_BLOCKS = 7;
   localparam int STREAM_TARGET = 3;
+  localparam int PAIR_FIRST    = 20;
+  localparam int PAIR_OFFSETS  = 32;
 
   int          stream_x4      [STREAM_BLOCKS];
   int          stream_y4      [STREAM_BLOCKS];
@@ -2062,6 +2095,37 @@ module kiln_rmd_tb;
   function automatic string offset_run(bit kept, int first, int last);
     return $sformatf(" %s %0d-%0d", kept ? string'("kept") : string'("dropped"), first, last);
   endfunction
+
+  // A 16x16 block of matrix modes 0 and 6 alone, from idle, with a 3-cycle
+  // pulse at each offset from 20 to 51 cycles after its command. That
+  // covers the span from the first weight read of mode 0 to that of mode
+  // 6, which opens its keep record after the pulse on a half loaded before
+  // it. Each offset is tried twice, because consecutive loads alternate
+  // between the two kiln_mip boundary halves. The records show both modes,
+  // so a mode 6 kept after mode 0 was dropped fails the leading run check.
+  task automatic pair_sweep(kiln_tile tile);
+    block_entry entry;
+    longint     reference_delay;
+    int         outcomes [3] = '{0, 0, 0};
+
+    entry = queue_block(tile, 2, 4, 8, '0, matrix_mask('{0, 6}), 0);
+    wait_idle();
+    reference_delay = entry.done_cycle - entry.accept_cycle;
+    for (int trial = 0; trial < 2 * PAIR_OFFSETS; trial++) begin
+      entry = queue_block(tile, 2, 4, 8, '0, matrix_mask('{0, 6}), 0);
+      while (inflight.size() == 0) begin
+        @(posedge clk);
+      end
+      wait_cycles(PAIR_FIRST + trial / 2);
+      isolation_pulse(3);
+      wait_idle();
+      outcomes[entry.records[0][10] + entry.records[1][10]]++;
+      clear_lost();
+      write_control(1, 1);
+    end
+    $display("isolation pair: records %0d cycles after the command, trials with 0, 1 and 2 matrix modes kept %0d %0d %0d",
+             reference_delay, outcomes[0], outcomes[1], outcomes[2]);
+  endtask
 
   task automatic test_isolation_stream();
     kiln_tile tile;
@@ -2140,6 +2204,8 @@ module kiln_rmd_tb;
     if (dropped[STREAM_TARGET] == 0 || !kept[STREAM_TARGET]) begin
       fail("isolation stream sweep did not see both outcomes for its target block");
     end
+
+    pair_sweep(tile);
 
     void'(queue_block(tile, 2, 0, 0, random_angular(1), matrix_mask('{0}), 1));
     wait_idle();
