@@ -2119,7 +2119,7 @@ module kiln_rmd_tb;
       wait_cycles(PAIR_FIRST + trial / 2);
       isolation_pulse(3);
       wait_idle();
-      outcomes[entry.records[0][10] + entry.records[1][10]]++;
+      outcomes[int'(entry.records[0][10]) + int'(entry.records[1][10])]++;
       clear_lost();
       write_control(1, 1);
     end
