@@ -89,7 +89,9 @@ edge still survives in the full draw. The kiln_mip level's survivors
 (write_valid and sum_valid of kiln_mip_bdry stuck at 1, and the
 upsampler's beat_valid held by reset) are those explained in run r07.
 
-The bench check passed on this tree at both levels (all twelve runs at
-the top, the eleven runs of kiln_mip's configuration), and the top's runs
-took 25.7 s together on a loaded machine. The top-level mutants check took
-1,104 s and kiln_mip's 316 s. Coverage and gate simulation were not run.
+The mutants checks ran on d279f9d, whose bench check passed at both levels
+(all twelve runs at the top, the eleven runs of kiln_mip's configuration).
+The top-level check took 1,104 s and kiln_mip's 316 s. The next commit
+changes only the sweep's printed tally. Its bench check at the top passed
+too, with the twelve runs taking 24.2 s together on a loaded machine.
+Coverage and gate simulation were not run.
