@@ -103,4 +103,4 @@ The record of each run is in the file of that name:
 * r27_slew_and_wire_rc.rst
 * r28_floorplan_southeast.rst (a reading of the layout)
 * r29_route_memory.rst (first-pass trials on kiln_mip)
-* r30_bench_survivors.rst (bench and mutants only)
+* r32_bench_survivors.rst (bench and mutants only)

@@ -1,5 +1,5 @@
 ===================================
-r30 Bench against control survivors
+r32 Bench against control survivors
 ===================================
 
 Before this change, sign-off's mutants check caught 29 of 30 mutants overall
