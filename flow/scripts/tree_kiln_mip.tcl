@@ -160,22 +160,20 @@ foreach entry $macro_clocks {
 }
 
 # ----------------------------------------------------------------
+# ----------------------------------------------------------------
 # Branch balancing
 # ----------------------------------------------------------------
 
 # Gates hang at the leaves of the tree, so registers behind a gate
 # with a subtree of its own are clocked about two buffers after the
-# rest, and ungated registers one gate earlier. Each subtree's gate
-# moves up to a nearby tree net whose arrival brings its registers onto
-# the target, and each ungated leaf gets one more buffer. The target is
-# the mean arrival at registers that a gate drives directly, the
-# largest group.
+# rest, and ungated registers one gate earlier. The target is the mean
+# arrival at registers that a gate drives directly, the largest group.
 set ::clock_tree_built 1
 read_sdc $sdc_file
 estimate_parasitics -placement
 
-proc pin_arrival {inst pin} {
-    return [get_property [get_pins [$inst getName]/$pin] arrival_max_rise]
+proc arrival {pin} {
+    return [get_property [get_pins $pin] arrival_max_rise]
 }
 
 proc mean {values} {
@@ -189,11 +187,14 @@ proc registers_below {net} {
         set pending [lassign $pending net]
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
-            set master [[$inst getMaster] getName]
-            if {[string match SDFH* $master] && [$iterm getMTerm] ne "NULL"
-                && [[$iterm getMTerm] getName] eq "CLK"} {
-                lappend registers $inst
-            } elseif {[$iterm isInputSignal] && [string match BUF* $master]} {
+            set master [$inst getMaster]
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            if {[$master isBlock] || ([string match SDFH* [$master getName]]
+                                      && [[$iterm getMTerm] getName] eq "CLK")} {
+                lappend registers [$inst getName]/[[$iterm getMTerm] getName]
+            } elseif {[string match BUF* [$master getName]]} {
                 lappend pending [[$inst findITerm Y] getNet]
             }
         }
@@ -201,73 +202,189 @@ proc registers_below {net} {
     return $registers
 }
 
-set direct_arrivals {}
-set subtree_gates {}
+proc group_mean {registers} {
+    return [mean [lmap pin $registers {arrival $pin}]]
+}
+
+# A move changes two nets, and only those are estimated again: the
+# timer then updates incrementally, where a full update takes about 3 s.
+proc refresh {args} {
+    foreach net $args {
+        est::estimate_parasitic_net [sta::find_net [$net getName]]
+    }
+}
+
+proc target_arrival {} {
+    set registers {}
+    foreach inst $::core_gates {
+        set net [[$inst findITerm GCLK] getNet]
+        if {[lsearch -exact $::clock_nets [$net getName]] < 0} {
+            lappend registers {*}[registers_below $net]
+        }
+    }
+    return [list [group_mean $registers] [llength $registers]]
+}
+
+# The old balancing picked each tap from arrivals that did not count the
+# wire to the moved pin, and hung up to ten gates on one shared net. The
+# gates came out up to 23 ps late, the net slowed every leaf below it,
+# and a gate left 42 um from its leaf buffer clocked its ten registers
+# 40 ps after the rest (final files of run r22). So each tap is now
+# tried: the pin is moved, the two nets are estimated again, and the
+# tap that leaves the sinks of the block closest together wins. The
+# score is their standard deviation plus half their spread, and any
+# rise of their mean above its value before balancing counts twice, so
+# that insertion does not grow. Five taps are tried, the present one and
+# those whose arrival best fits the branch, at 0.2 ps a micron.
+set sink_pins [all_registers -clock clk -clock_pins]
+set leaf_buffer [[ord::get_db] findMaster BUFx8_ASAP7_75t_SL]
+set tap_slew_limit 60.0
+
+proc sink_figures {} {
+    set times [lmap pin $::sink_pins {get_property $pin arrival_max_rise}]
+    set average [mean $times]
+    set squares 0.0
+    foreach time $times {
+        set squares [expr {$squares + ($time - $average) ** 2}]
+    }
+    return [list $average [expr {sqrt($squares / [llength $times])}] \
+                 [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]]
+}
+
+proc score {} {
+    lassign [sink_figures] average deviation spread
+    return [expr {$deviation + 0.5 * $spread + 2.0 * max(0.0, $average - $::start_mean)}]
+}
+
+proc retap {inst pin registers target} {
+    set iterm [$inst findITerm $pin]
+    set home  [$iterm getNet]
+    set pin_name [$inst getName]/$pin
+    lassign [pin_location $iterm] x y
+
+    set wanted [expr {$target - ([group_mean $registers] - [arrival $pin_name])}]
+    set scored {}
+    foreach buffer $::tree_buffers {
+        if {[dict exists $::taken [[[$buffer findITerm Y] getNet] getName]]} {
+            continue
+        }
+        lassign [pin_location [$buffer findITerm Y]] buffer_x buffer_y
+        set distance [expr {(abs($buffer_x - $x) + abs($buffer_y - $y)) / double($::dbu)}]
+        lappend scored [list [expr {abs([arrival [$buffer getName]/Y] - $wanted) + 0.2 * $distance}] \
+                            [[$buffer findITerm Y] getNet]]
+    }
+    set trials [list $home]
+    foreach entry [lsort -real -index 0 $scored] {
+        set net [lindex $entry 1]
+        if {[llength $trials] == 5} {
+            break
+        }
+        if {[lsearch -exact $trials $net] < 0} {
+            lappend trials $net
+        }
+    }
+
+    set best $home
+    set best_score 1e30
+    foreach net $trials {
+        $iterm disconnect
+        $iterm connect $net
+        refresh $home $net
+        set value [score]
+        if {[get_property [get_pins $pin_name] slew_max_rise] > $::tap_slew_limit} {
+            set value [expr {$value + 1000.0}]
+        }
+        if {$value < $best_score} {
+            set best $net
+            set best_score $value
+        }
+        $iterm disconnect
+        $iterm connect $home
+        refresh $home $net
+    }
+    if {$best ne $home} {
+        $iterm disconnect
+        $iterm connect $best
+        refresh $home $best
+    }
+    return $best
+}
+
+# Subtree gates, and any gate more than 15 um from the driver of its
+# clock net, are tapped again, the largest first and then once more,
+# since each move loads the nets that the others were tried on.
+set far_gate_distance 15.0
+set moved_gates {}
 foreach inst $core_gates {
     set net [[$inst findITerm GCLK] getNet]
     if {[lsearch -exact $clock_nets [$net getName]] >= 0} {
-        lappend subtree_gates $inst
+        lappend moved_gates [list [llength [registers_below $net]] $inst]
         continue
     }
-    foreach register [registers_below $net] {
-        lappend direct_arrivals [pin_arrival $register CLK]
+    set clock_pin [$inst findITerm CLK]
+    lassign [pin_location $clock_pin] x y
+    lassign [pin_location [[$clock_pin getNet] getFirstOutput]] driver_x driver_y
+    if {(abs($driver_x - $x) + abs($driver_y - $y)) / double($dbu) > $far_gate_distance} {
+        lappend moved_gates [list [llength [registers_below $net]] $inst]
     }
 }
-set target [mean $direct_arrivals]
-puts [format "cts: balancing target %.1f ps over %d gated registers" $target [llength $direct_arrivals]]
+set moved_gates [lmap entry [lsort -integer -decreasing -index 0 $moved_gates] {lindex $entry 1}]
 
-# A far tap costs wire, so distance counts 0.2 ps a micron.
-foreach gate $subtree_gates {
-    set branch [expr {[mean [lmap register [registers_below [[$gate findITerm GCLK] getNet]] {
-        pin_arrival $register CLK
-    }]] - [pin_arrival $gate CLK]}]
-    set wanted [expr {$target - $branch}]
-    lassign [pin_location [$gate findITerm CLK]] gate_x gate_y
-    set best ""
-    set best_cost 1e30
-    foreach buffer $tree_buffers {
-        lassign [pin_location [$buffer findITerm Y]] x y
-        set distance [expr {(abs($x - $gate_x) + abs($y - $gate_y)) / double($dbu)}]
-        set cost [expr {abs([pin_arrival $buffer Y] - $wanted) + 0.2 * $distance}]
-        if {$cost < $best_cost} {
-            set best $buffer
-            set best_cost $cost
+lassign [target_arrival] target count
+lassign [sink_figures] start_mean deviation spread
+puts [format "cts: balancing target %.1f ps over %d gated registers" $target $count]
+puts [format "cts: sinks before balancing: mean %.1f ps, deviation %.1f ps, spread %.1f ps" \
+          $start_mean $deviation $spread]
+foreach pass {1 2 3} {
+    foreach gate $moved_gates {
+        set registers [registers_below [[$gate findITerm GCLK] getNet]]
+        set tap [retap $gate CLK $registers $target]
+        if {$pass == 3} {
+            puts [format "cts:   %-60s on %-28s %6.1f ps" [$gate getName] [$tap getName] \
+                      [group_mean $registers]]
         }
     }
-    set clock_pin [$gate findITerm CLK]
-    $clock_pin disconnect
-    $clock_pin connect [[$best findITerm Y] getNet]
 }
 
-set leaf_buffer [[ord::get_db] findMaster BUFx8_ASAP7_75t_SL]
+# Ungated leaves more than 10 ps early take one more buffer, tapped the
+# same way. Only the registers on the leaf net itself count, because
+# earlier buffers may already tap it. A macro stays on its leaf: behind one more buffer its clock
+# pin, some 30 um from the leaf, was among the latest sinks and saw
+# 67 ps of slew at TT. Leaves with a macro take no other taps.
 set added 0
 foreach leaf $leaves {
     lassign $leaf net x y
-    set registers [registers_below $net]
-    set arrivals [lmap register $registers {pin_arrival $register CLK}]
-    if {[llength $arrivals] == 0 || [mean $arrivals] > $target - 20.0} {
+    set registers {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+            lappend registers [[$iterm getInst] getName]/CLK
+        }
+    }
+    if {[llength $registers] == 0 || [group_mean $registers] > $target - 10.0} {
         continue
     }
-    set driver [lindex [lmap iterm [$net getITerms] {
-        expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}
-    }] 0]
-    set buffer [odb::dbInst_create $block $leaf_buffer clkbuf_balance_$added]
+    set driver [[$net getFirstOutput] getInst]
     set delayed [odb::dbNet_create $block clknet_balance_$added]
     $delayed setSigType CLOCK
     foreach iterm [$net getITerms] {
-        set master [[$iterm getInst] getMaster]
-        if {[$iterm isInputSignal] && ([string match SDFH* [$master getName]] || [$master isBlock])} {
+        if {[$iterm isInputSignal] && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
             $iterm disconnect
             $iterm connect $delayed
         }
     }
+    set buffer [odb::dbInst_create $block $leaf_buffer clkbuf_balance_$added]
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $delayed
     set box [$driver getBBox]
     $buffer setLocation [$box xMin] [$box yMin]
     $buffer setPlacementStatus PLACED
+    refresh $net $delayed
+    set tap [retap $buffer A $registers $target]
+    puts [format "cts:   %-60s on %-28s %6.1f ps" [$buffer getName] [$tap getName] [group_mean $registers]]
     incr added
 }
 global_connect
-puts "cts: $added ungated leaves delayed by one buffer"
-
+lassign [sink_figures] average deviation spread
+puts [format "cts: %d ungated leaves delayed by one buffer" $added]
+puts [format "cts: sinks after balancing: mean %.1f ps, deviation %.1f ps, spread %.1f ps" \
+          $average $deviation $spread]
