@@ -160,7 +160,6 @@ foreach entry $macro_clocks {
 }
 
 # ----------------------------------------------------------------
-# ----------------------------------------------------------------
 # Branch balancing
 # ----------------------------------------------------------------
 
@@ -225,17 +224,16 @@ proc target_arrival {} {
     return [list [group_mean $registers] [llength $registers]]
 }
 
-# The old balancing picked each tap from arrivals that did not count the
-# wire to the moved pin, and hung up to ten gates on one shared net. The
-# gates came out up to 23 ps late, the net slowed every leaf below it,
-# and a gate left 42 um from its leaf buffer clocked its ten registers
-# 40 ps after the rest (final files of run r22). So each tap is now
-# tried: the pin is moved, the two nets are estimated again, and the
-# tap that leaves the sinks of the block closest together wins. The
-# score is their standard deviation plus half their spread, and any
-# rise of their mean above its value before balancing counts twice, so
-# that insertion does not grow. Five taps are tried, the present one and
-# those whose arrival best fits the branch, at 0.2 ps a micron.
+# Each tap is tried, not picked from arrivals, since a moved pin's wire
+# and the load it adds to a shared net show only once the net is
+# estimated again. Picked from arrivals, up to ten gates hung on one
+# net, which slowed every leaf below it, and one gate was left 42 um
+# from its leaf buffer, so its ten registers were clocked 40 ps after
+# the rest (final files of run r22). The tap that leaves the block's
+# sinks closest together wins: the score is their standard deviation
+# plus half their spread, and a rise of their mean counts twice, so
+# that insertion does not grow. The present tap and the four whose
+# arrival best fits the branch are tried, at 0.2 ps a micron.
 set sink_pins [all_registers -clock clk -clock_pins]
 set leaf_buffer [[ord::get_db] findMaster BUFx8_ASAP7_75t_SL]
 set tap_slew_limit 60.0
@@ -311,7 +309,7 @@ proc retap {inst pin registers target} {
 }
 
 # Subtree gates, and any gate more than 15 um from the driver of its
-# clock net, are tapped again, the largest first and then once more,
+# clock net, are tapped again in three passes, the largest first,
 # since each move loads the nets that the others were tried on.
 set far_gate_distance 15.0
 set moved_gates {}
