@@ -236,7 +236,13 @@ proc target_arrival {} {
 # arrival best fits the branch are tried, at 0.2 ps a micron.
 set sink_pins [all_registers -clock clk -clock_pins]
 set leaf_buffer [[ord::get_db] findMaster BUFx8_ASAP7_75t_SL]
-set tap_slew_limit 60.0
+
+# Routed, a long tap wire came out far slower than its estimate: 84 ps
+# of slew at a bank gate at SS after global routing, against under
+# 60 ps here. So the slew at the moved pin is held to 45 ps at this
+# stage, and no tap is tried further than 40 um from the pin.
+set tap_distance_limit 40.0
+set tap_slew_limit     45.0
 
 proc sink_figures {} {
     set times [lmap pin $::sink_pins {get_property $pin arrival_max_rise}]
@@ -268,6 +274,9 @@ proc retap {inst pin registers target} {
         }
         lassign [pin_location [$buffer findITerm Y]] buffer_x buffer_y
         set distance [expr {(abs($buffer_x - $x) + abs($buffer_y - $y)) / double($::dbu)}]
+        if {$distance > $::tap_distance_limit} {
+            continue
+        }
         lappend scored [list [expr {abs([arrival [$buffer getName]/Y] - $wanted) + 0.2 * $distance}] \
                             [[$buffer findITerm Y] getNet]]
     }
