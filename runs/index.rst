@@ -23,6 +23,8 @@ worst setup (SS) and hold (FF) over every mode, and 0 in DRC where its drc
 check passed. The r24 rows give the cell count at synthesis and sign-off's
 rtl check on the scan stage's database. The r26 row is the ECO stage's
 timing with its own extraction after rerouting, and the router's count.
+The r31 rows give the spread of kiln_mip's late clock arrivals at SS
+from the stage's database.
 
 =====  ==========  =========  ==============  =========  ===========  =========  ==========  ======  ================
 Run    Commit      Level      Stage reached   WNS (ps)   TNS (ns)     Hold (ps)  Overflow    DRC     Area
@@ -67,6 +69,10 @@ r25    0e56296     kiln_rmd   global route    +5.90      0            +9.99     
 r26    3c404b1     kiln_mip   ECO, reroute    +16.82     0            +4.59      n/a         0       145 nets, 5 passes; sign-off hold -0.8 ps
 r27    7a6669e     kiln_rmd   placement       +13.75     0            n/a        n/a         n/a     23 nets split, 87 buffers, 55%
 r27    7a6669e     kiln_rmd   global route    +5.92      0            +10.00     n/a         n/a     0 slew misses, 58%
+r31    92c502e     kiln_mip   clock tree      +5.81      0            +8.46      n/a         n/a     spread 49.4 ps at SS, before
+r31    92c502e     kiln_mip   global route    -2.45      -0.002       -4.03      0           n/a     7,220 um2, 81%, before
+r31    85745a0     kiln_mip   clock tree      +15.12     0            +10.00     n/a         n/a     taps tried, spread 43.6 ps at SS
+r31    85745a0     kiln_mip   global route    +35.41     0            +7.77      0           n/a     7,191 um2, 80%, spread 52.8 ps
 =====  ==========  =========  ==============  =========  ===========  =========  ==========  ======  ================
 
 2 Records
@@ -103,3 +109,4 @@ The record of each run is in the file of that name:
 * r27_slew_and_wire_rc.rst
 * r28_floorplan_southeast.rst (a reading of the layout)
 * r29_route_memory.rst (first-pass trials on kiln_mip)
+* r31_kiln_mip_tree.rst
