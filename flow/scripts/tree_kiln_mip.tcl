@@ -226,14 +226,13 @@ proc target_arrival {} {
 
 # Each tap is tried, not picked from arrivals, since a moved pin's wire
 # and the load it adds to a shared net show only once the net is
-# estimated again. Picked from arrivals, up to ten gates hung on one
-# net, which slowed every leaf below it, and one gate was left 42 um
-# from its leaf buffer, so its ten registers were clocked 40 ps after
-# the rest (final files of run r22). The tap that leaves the block's
-# sinks closest together wins: the score is their standard deviation
-# plus half their spread, and a rise of their mean counts twice, so
-# that insertion does not grow. The present tap and the four whose
-# arrival best fits the branch are tried, at 0.2 ps a micron.
+# estimated again. Picked from arrivals, ten gates hung on one net,
+# which slowed every leaf below it, and their registers came last. The
+# tap that leaves the block's sinks closest together wins: the score is
+# their standard deviation plus half their spread, and a rise of their
+# mean counts twice, so that insertion does not grow. The present tap
+# and the four whose arrival best fits the branch are tried, at 0.2 ps
+# a micron.
 set sink_pins [all_registers -clock clk -clock_pins]
 set leaf_buffer [[ord::get_db] findMaster BUFx8_ASAP7_75t_SL]
 
@@ -319,7 +318,10 @@ proc retap {inst pin registers target} {
 
 # Subtree gates, and any gate more than 15 um from the driver of its
 # clock net, are tapped again in three passes, the largest first,
-# since each move loads the nets that the others were tried on.
+# since each move loads the nets that the others were tried on. The
+# builder clusters a gate's clock pin with sinks up to 50 um apart, and
+# one gate left 42 um from its leaf buffer clocked its ten registers
+# 40 ps after the rest (final files of run r22).
 set far_gate_distance 15.0
 set moved_gates {}
 foreach inst $core_gates {
