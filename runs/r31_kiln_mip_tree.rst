@@ -105,6 +105,7 @@ with the global-routing session ending in estimate_parasitics
 -global_routing -spef_file. The arrivals were read one corner a session
 (VIEW_CORNER) from the stage's database and those parasitics. The stage
 took 3 min 22 s (1 min 33 s before), and global routing 1 min 40 s.
+The commits after 85745a0 change comments only.
 
 4 Open
 ======
