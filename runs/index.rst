@@ -109,5 +109,5 @@ The record of each run is in the file of that name:
 * r27_slew_and_wire_rc.rst
 * r28_floorplan_southeast.rst (a reading of the layout)
 * r29_route_memory.rst (first-pass trials on kiln_mip)
-* r32_bench_survivors.rst (bench and mutants only)
 * r31_kiln_mip_tree.rst
+* r32_bench_survivors.rst (bench and mutants only)
