@@ -355,7 +355,9 @@ at its registers nearest the median of its level. Sizing moves no cell in
 the tree and adds no stage. A size is taken only if it keeps the clock
 slew at the registers under 70 ps at SS. In run r25 no register clock pin
 read over 54.2 ps at TT after global routing. The trunk and distribution nets carry a non-default rule of double
-width and spacing on M2 to M7. reg_clk, with 82 registers, gets the tree
+spacing on M2 to M7. A rule of double width as well left 168 Rect Only
+violations on those nets on M4 and M5 that the router did not clear
+(run r30), so the wires keep the layers' own width. reg_clk, with 82 registers, gets the tree
 builder's own tree. kiln_mip keeps the tree builder's tree too, with its
 SRAM clock pins hung on the nearest register leaf and its gated and
 ungated branches balanced after the build (run r16).
@@ -400,8 +402,9 @@ The budgets follow from the stage figures measured. A stage costs 25 ps
 or more at SS however light its load, and a 140 um stage of trunk
 estimated on M5 costs about 65 ps, about half of it in the wire, so the
 budgets of trunk and distribution hold only where those nets see less
-than half the resistance of M5. That is what the double rule on M6 and
-M7 gives, but the placement estimate does not model it.
+than half the resistance of M5. A double width on M6 and M7 would give
+that, but it broke the Rect Only rule on M4 and M5 (run r30), and global
+routing cannot hold a net to the upper layers.
 
 Skew is at most 80 ps over the same pins of both levels at every corner. The
 weight read counts the whole 80 ps between a weight macro and a lane

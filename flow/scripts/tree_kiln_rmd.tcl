@@ -620,10 +620,13 @@ level_summary "kiln_mip clock pin"     [list u_mip/clk]
 # Routing rule
 # ----------------------------------------------------------------
 
-# Trunk and distribution nets are routed at double width and spacing,
-# which halves their resistance and their coupling.
-create_ndr -name clock_trunk -spacing {M2:M7 *2} -width {M2:M7 *2}
+# Trunk and distribution nets are routed at double spacing, which
+# halves their coupling. At double width as well, their wires and via
+# pads on M4 and M5 merged into shapes that were not rectangles, and the
+# router's count stalled at 184 violations after 17 passes, 168 of them
+# Rect Only on these nets (run r30).
+create_ndr -name clock_spacing -spacing {M2:M7 *2}
 foreach net $tree_nets {
-    assign_ndr -ndr clock_trunk -net [$net getName]
+    assign_ndr -ndr clock_spacing -net [$net getName]
 }
 puts "cts: [llength $tree_nets] trunk and distribution nets on the double rule"
