@@ -11,19 +11,15 @@ and the design review are in doc/.
 
 ![kiln_mip after routing (run r20)](runs/kiln_mip_final_r20.png)
 
-The design is **not signed off**. kiln_mip is: rebuilt from synthesis in
-run r22, it ends SIGNOFF PASS with 27 checks passed, with the figures of
-runs r16 and r20. The top has a routed database and GDS (runs r21 and
-r22, the same layout), and its first full sign-off run (run r22) ends
-SIGNOFF FAIL: 24 checks pass, timing in every mode, DRC, LVS, routing
-and IR drop among them; rtl fails (the netlist against the RTL, traced to
-synthesis and fixed there in run r24, not yet on final files), and the slew of one net of 107 loads, the clock-pin slew and
-the rate of one-angular-one-matrix blocks are open. A fanout limit at
-global routing, meant to split that net (run r23), left 2,240 slew misses
-on the weak buffers that it put in, and was reverted. Placement now splits
-every data net of more than 64 loads into clusters behind buffers and
-estimates signal wires with their routed resistance (run r27), which has
-not yet been routed.
+The design is **not signed off**. The last full sign-off on record is run
+r22 (kiln_mip SIGNOFF PASS, the top SIGNOFF FAIL on rtl, electrical, clocks
+and the rate goal). Since then the RTL carries the rate change of design
+review R15 (every 16x16 list of two or more modes at 32 cycles per mode),
+synthesis keeps the RTL's register names (the rtl check passes on the scan
+databases, run r24), placement splits data nets of more than 64 loads and
+estimates wires as they route (run r27), and the top's clock tree is laid
+out by level (run r25). Run r30 takes all of it through both levels'
+layouts; its figures are in the run table and its record.
 
 ![kiln_rmd after routing (run r21)](runs/kiln_rmd_final_r21.png)
 
@@ -58,9 +54,10 @@ and 30 ps uncertainty, so every figure that involves an SRAM is an estimate.
 | Throughput, one mode a 16x16 block, by block row | 38 to 42 cycles per mode (specification, section 4.2) | 40.5 top, 41.9 bottom, 41.0 inside (slowest of angular, DC and matrix) | bench matrix_order, 45ea88e |
 | Throughput, 8x8 two modes, 4x4 two, four and six modes, inside | 15.0 to 16.2; 10.4 to 10.9, 5.3 to 5.5, 3.7 to 3.9 (specification, section 4.2) | 16.07; 10.80, 5.46, 3.75 | bench matrix_order, 45ea88e |
 | Peak phase (all-matrix 4x4) | array and SATD busy every cycle | 2.0 cycles per mode | bench workload, 700926d |
-| Cells at synthesis | about 44,000 top, 6,000 kiln_mip | 106,887 top (31136e7), 12,508 kiln_mip (700926d) | 31136e7; 700926d |
+| Cells at synthesis | about 44,000 top, 6,000 kiln_mip | 107,923 top, 12,449 kiln_mip (RTL with the rate change, names kept) | r30 447cca3 |
 | SLVT share | at most 35% | 16.7% of logic cells over both final databases (15.9% of all) | r22 ddc1614 |
 | Utilization at RTL freeze | 54% | 54.4% (outline 340.7 x 170.4 um) | r09 36b7f36 |
+| Utilization of the fixed outline, rate change included | 54% at freeze (58 +- 4% in the floorplan check) | 54.4% at the floorplan, 58% after global routing | r30 447cca3 |
 | Clock skew, insertion | 80 ps, 350 ps | kiln_mip alone 70.7 ps (sign-off), 157.2 ps mean from its pin; top (sign-off) skew 97.2 ps, mean arrival 332.5 ps; **over both levels 126.1 ps and 411.6 ps at SS, open** | r16; r22 ddc1614 |
 | Clock slew at TT | 60 ps | kiln_mip: 42.7 ps; **top: 93.9 ps, 707 of 20,164 pins over, open** | r22 ddc1614 |
 | Static IR drop | 3% per rail at 1.25 x peak | kiln_mip: VSS 0.30%, VDD_MIP 0.27% (its share 0.4%); top: 1.73% (12.1 mV) at its worst rail, sign-off's ir check at its workload power with the bumps as sources | r22 ddc1614 |
@@ -120,18 +117,17 @@ Verilator, Icarus Verilog, OpenSTA and KLayout.
 
 ## Open items
 
-The open sign-off items stand in signoff/pending. The main ones, from the
-top's first full sign-off run (run r22): the rtl check, which failed on
-registers that synthesis had named by packed word, kept where the
-flattened RTL drops them, or left without a name; synthesis was changed
-for all three, and the check passes on a scan database of the new
-netlist (run r24), so the final files must be rebuilt from it; the slew of u_satd/u_source/net5200 (107 loads, 365 ps routed
-against 320 ps; a fanout limit at global routing made it worse, run r23); the clock-pin slew at TT (93.9 ps against 60 ps) and the
-insertion and skew over both levels (411.6 ps and 126.1 ps at SS against
-350 ps and 80 ps); the shift-mode hold misses at FF that flat timing finds
-and sign-off does not; the rate of 16x16 blocks of exactly one mode (38 to
-42 cycles per mode, design review R19); and the cell count, which is 2.4
-times the plan. The ECO stage (flow/scripts/eco.tcl) swaps cells on
+The open sign-off items stand in signoff/pending, each with its figure and
+cause. In short: the rate of 16x16 blocks of exactly one mode (35.6 to
+41.1 cycles per mode against 32, design review R19); clock insertion over
+both levels (392.8 ps at SS at global routing of run r25, against 350 ps),
+set by the trunk and distribution on the lower layers, and skew at SS,
+set inside kiln_mip (run r31 lowered its mean but not its spread); and
+the items that wait for a routed run's sign-off (rtl, electrical, clock
+slew, flat timing in shift). The cell count is 2.4 times the plan's
+estimate. Detailed routing of the top needs about 41 GB; its memory
+follows the routed area, and the largest single item is the power grid's
+M1 to M2 via arrays (run r29). The ECO stage (flow/scripts/eco.tcl) swaps cells on
 near-failing paths to their SLVT twins, which needs no new routing (run
 r16). Repairs with new routing on a routed database (eco.tcl with
 ECO_REROUTE=1, and the slew stage, flow/scripts/slew.tcl) give new guides
