@@ -57,7 +57,7 @@ and 30 ps uncertainty, so every figure that involves an SRAM is an estimate.
 | Cells at synthesis | about 44,000 top, 6,000 kiln_mip | 107,923 top, 12,449 kiln_mip (RTL with the rate change, names kept) | r30 447cca3 |
 | SLVT share | at most 35% | 16.7% of logic cells over both final databases (15.9% of all) | r22 ddc1614 |
 | Utilization at RTL freeze | 54% | 54.4% (outline 340.7 x 170.4 um) | r09 36b7f36 |
-| Utilization of the fixed outline, rate change included | 54% at freeze (58 +- 4% in the floorplan check) | 54.4% at the floorplan, 58% after global routing | r30 447cca3 |
+| Utilization of the fixed outline, rate change included | 54% at freeze (54 +- 4% in the floorplan check) | 54.4% at the floorplan, 58% after global routing | r30 447cca3 |
 | Clock skew, insertion | 80 ps, 350 ps | kiln_mip alone 70.7 ps (sign-off), 157.2 ps mean from its pin; top (sign-off) skew 97.2 ps, mean arrival 332.5 ps; **over both levels 126.1 ps and 411.6 ps at SS, open** | r16; r22 ddc1614 |
 | Clock slew at TT | 60 ps | kiln_mip: 42.7 ps; **top: 93.9 ps, 707 of 20,164 pins over, open** | r22 ddc1614 |
 | Static IR drop | 3% per rail at 1.25 x peak | kiln_mip: VSS 0.30%, VDD_MIP 0.27% (its share 0.4%); top: 1.73% (12.1 mV) at its worst rail, sign-off's ir check at its workload power with the bumps as sources | r22 ddc1614 |
