@@ -107,7 +107,8 @@ set_wire_rc -clock -layer M5
 # ohm per um of Steiner length, as each pin adds about 3.5 vias of some
 # 17 ohm, and 55 ohm/um brought the median placement slew of every
 # fanout class within 7% of the routed one (run r27). The kit's
-# capacitance and its layer values at global routing matched extraction.
+# capacitance and its layer values stay, since slews at global routing
+# matched the routed ones at the mean.
 if {$design eq "kiln_rmd"} {
     set_wire_rc -signal -resistance 5.5E-02 -capacitance 1.73323E-01
 }
