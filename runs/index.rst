@@ -69,6 +69,10 @@ r25    0e56296     kiln_rmd   global route    +5.90      0            +9.99     
 r26    3c404b1     kiln_mip   ECO, reroute    +16.82     0            +4.59      n/a         0       145 nets, 5 passes; sign-off hold -0.8 ps
 r27    7a6669e     kiln_rmd   placement       +13.75     0            n/a        n/a         n/a     23 nets split, 87 buffers, 55%
 r27    7a6669e     kiln_rmd   global route    +5.92      0            +10.00     n/a         n/a     0 slew misses, 58%
+r30    447cca3     kiln_mip   final           -4.33      n/a          +6.28      n/a         0       81%, tree before r31
+r30    447cca3     kiln_rmd   clock tree      -24.99     n/a          +5.99      n/a         n/a     10,163 hold buffers
+r30    447cca3     kiln_rmd   global route    +1.44      n/a          +10.00     0           n/a     58%, 1,030 hold buffers
+r30    447cca3     kiln_rmd   detailed route  n/a        n/a          n/a        n/a         184     double-width rule, stopped
 r31    92c502e     kiln_mip   clock tree      +5.81      0            +8.46      n/a         n/a     spread 49.4 ps at SS, before
 r31    92c502e     kiln_mip   global route    -2.45      -0.002       -4.03      0           n/a     7,220 um2, 81%, before
 r31    85745a0     kiln_mip   clock tree      +15.12     0            +10.00     n/a         n/a     taps tried, spread 43.6 ps at SS
@@ -109,5 +113,6 @@ The record of each run is in the file of that name:
 * r27_slew_and_wire_rc.rst
 * r28_floorplan_southeast.rst (a reading of the layout)
 * r29_route_memory.rst (first-pass trials on kiln_mip)
+* r30_top_route_ndr.rst (cut off with its machine)
 * r31_kiln_mip_tree.rst
 * r32_bench_survivors.rst (bench and mutants only)
