@@ -21,6 +21,29 @@ global_connect
 check_placement -verbose
 
 # ----------------------------------------------------------------
+# Net names
+# ----------------------------------------------------------------
+
+# insert_buffer names a buffer and its net from one stem, so a net can
+# carry the name of another buffer. A SPEF reader then takes the net's
+# internal nodes (NAME:1) for pins of that instance and drops the net's
+# parasitics. Such nets get a suffix of their own.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$block findInst $name] ne "NULL"} {
+        set suffix 0
+        while {[$block findNet ${name}_net$suffix] ne "NULL"} {
+            incr suffix
+        }
+        $net rename ${name}_net$suffix
+        incr renamed
+    }
+}
+puts "final: $renamed nets renamed apart from instances"
+
+# ----------------------------------------------------------------
 # Hand-off files
 # ----------------------------------------------------------------
 
