@@ -60,13 +60,14 @@ SDC_FILES   = constraints/$(1)_func.sdc constraints/$(1).tcl
 
 define level_rules
 
-# Synthesis
+# Synthesis. The flow's two synthesis goals run one after the other,
+# also under make -j, since the second reads what the first writes.
 build/$(1)/hash/synth.sha: FORCE
 	$$(call stamp,$$(RTL_FILES_$(1)) flow/$(1)/config.mk flow/scripts/synth_memories.tcl,$$(DONT_USE) $$(NUM_CORES))
 
 build/$(1)/synth/$(1).v: build/$(1)/hash/synth.sha
 	@mkdir -p build/$(1)/synth build/$(1)/logs
-	$$(MAKE) -f $$(FLOW_HOME)/Makefile --no-print-directory \
+	$$(MAKE) -j1 -f $$(FLOW_HOME)/Makefile --no-print-directory \
 	    DESIGN_CONFIG=flow/$(1)/config.mk FLOW_VARIANT=base WORK_HOME=build/$(1)/synth \
 	    RESULTS_DIR=build/$(1)/synth LOG_DIR=build/$(1)/synth/logs \
 	    REPORTS_DIR=build/$(1)/synth/reports OBJECTS_DIR=build/$(1)/synth/objects \
