@@ -215,8 +215,12 @@ GDS_INPUTS_kiln_mip =
 GDS_INPUTS_kiln_rmd = build/kiln_mip/final/kiln_mip.gds
 
 # The top's flow runs on kiln_mip's early views, written from its clock
-# tree, so that it need not wait for kiln_mip's routing. Sign-off and the
-# hand-off take the views of kiln_mip's final database.
+# tree, so that it need not wait for kiln_mip's routing. CI writes them
+# from kiln_mip's placement (EARLY_VIEW_SOURCE=place), which saves the
+# clock tree stage: the abstract is the same, and the timing arcs take
+# the plan's insertion in place of the tree's. Sign-off and the hand-off
+# take the views of kiln_mip's final database.
+EARLY_VIEW_SOURCE ?= cts
 VIEW_NAMES  = $(call view_names,kiln_mip)
 EARLY_VIEWS = $(addprefix build/kiln_mip/views_early/,$(VIEW_NAMES))
 FINAL_VIEWS = $(addprefix build/kiln_mip/views/,$(VIEW_NAMES))
@@ -251,8 +255,12 @@ endef
 build/kiln_mip/hash/views.sha: FORCE
 	$(call stamp,$(STAGE_TCL) flow/scripts/views.tcl $(call SDC_FILES,kiln_mip))
 
-build/kiln_mip/views_early/done: build/kiln_mip/cts.odb build/kiln_mip/hash/views.sha
-	$(call write_views,kiln_mip,cts,build/kiln_mip/views_early)
+build/kiln_mip/hash/views_early.sha: FORCE
+	$(call stamp,$(STAGE_TCL) flow/scripts/views.tcl $(call SDC_FILES,kiln_mip),$(EARLY_VIEW_SOURCE))
+
+build/kiln_mip/views_early/done: build/kiln_mip/$(EARLY_VIEW_SOURCE).odb build/kiln_mip/hash/views_early.sha
+	$(call write_views,kiln_mip,$(EARLY_VIEW_SOURCE),build/kiln_mip/views_early)
+
 
 build/kiln_mip/views/done: build/kiln_mip/final/kiln_mip.odb build/kiln_mip/hash/views.sha
 	$(call write_views,kiln_mip,final,build/kiln_mip/views)

@@ -16,9 +16,16 @@ set view_dir $::env(VIEW_DIR)
 file mkdir $view_dir
 
 # Views carry the tree's real insertion, with the routed parasitics
-# once they exist.
-set ::clock_tree_built 1
+# once they exist. A placed block has no tree, so its views take ideal
+# clocks with the plan's 150 ps of insertion inside kiln_mip, which the
+# top's constraints assume until the top's own tree is built.
+if {$source ne "place"} {
+    set ::clock_tree_built 1
+}
 read_sdc $sdc_file
+if {$source eq "place"} {
+    set_clock_latency 150 [all_clocks]
+}
 if {$source eq "final"} {
     read_spef build/$design/final/$design.spef
 } else {
