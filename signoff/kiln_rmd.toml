@@ -6,6 +6,9 @@ include  = ["signoff/kiln_rmd.limits.toml", "signoff/kiln_rmd_bumps.toml"]
 design   = "design.json"
 patience = 4
 
+[vars]
+mip_views = "views"
+
 [files]
 synth = "build/kiln_rmd/synth/kiln_rmd.v"
 odb   = "build/kiln_rmd/final/kiln_rmd.odb"
@@ -52,11 +55,14 @@ model = ["sim/fakeram7_128x64.v"]
 name  = "fakeram7_64x256"
 model = ["sim/fakeram7_64x256.v"]
 
+# Sign-off takes kiln_mip's final views. CI's early run of the placed
+# top takes the early views that the top was placed with
+# (-D mip_views=views_early).
 [[macro]]
 name = "kiln_mip"
-lef  = "build/kiln_mip/views/kiln_mip.lef"
+lef  = "build/kiln_mip/$mip_views/kiln_mip.lef"
 gds  = "build/kiln_mip/final/kiln_mip.gds"
-lib  = { SS = "build/kiln_mip/views/kiln_mip_SS.lib", TT = "build/kiln_mip/views/kiln_mip_TT.lib", FF = "build/kiln_mip/views/kiln_mip_FF.lib" }
+lib  = { SS = "build/kiln_mip/$mip_views/kiln_mip_SS.lib", TT = "build/kiln_mip/$mip_views/kiln_mip_TT.lib", FF = "build/kiln_mip/$mip_views/kiln_mip_FF.lib" }
 
 # ----------------------------------------------------------------
 # Clock-domain crossings
