@@ -261,7 +261,6 @@ build/kiln_mip/hash/views_early.sha: FORCE
 build/kiln_mip/views_early/done: build/kiln_mip/$(EARLY_VIEW_SOURCE).odb build/kiln_mip/hash/views_early.sha
 	$(call write_views,kiln_mip,$(EARLY_VIEW_SOURCE),build/kiln_mip/views_early)
 
-
 build/kiln_mip/views/done: build/kiln_mip/final/kiln_mip.odb build/kiln_mip/hash/views.sha
 	$(call write_views,kiln_mip,final,build/kiln_mip/views)
 
@@ -303,29 +302,60 @@ check-floorplan: build/kiln_mip/place.odb build/kiln_rmd/place.odb
 	        | tee build/$$level/logs/check_floorplan.log; \
 	done
 
-# The flow through placement of the top, which stops on an unmatched
-# constraint, an unconstrained endpoint, an illegal macro or an open
-# supply pin.
-.PHONY: ci-flow
-ci-flow: build/kiln_rmd/place.odb
+# ----------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------
 
-# Every step runs, and any failure fails the whole. Each sign-off run has
-# a folder of its own, since a run empties its folder and a level's run
-# may leave files in the other level's default one.
+# CI takes the flow through placement, which stops on an unmatched
+# constraint, an unconstrained endpoint, an illegal macro or an open
+# supply pin: kiln_mip's placement, which gives the top its early views,
+# and the top's placement without repair, legalized.
+CI_PLACED_kiln_mip := place
+CI_PLACED_kiln_rmd := place_norepair
+
+build/kiln_rmd/place_norepair.odb: build/kiln_rmd/pdn.odb build/kiln_rmd/hash/place.sha
+	@mkdir -p build/kiln_rmd/logs
+	DESIGN=kiln_rmd PLACE_REPAIR=0 MIP_VIEWS=$(views_for) \
+	    openroad -exit -no_init -threads $(call threads,kiln_rmd,place) flow/scripts/place.tcl 2>&1 \
+	    | tee build/kiln_rmd/logs/place_norepair.log
+
+.PHONY: ci-flow
+ci-flow: $(foreach level,$(LEVELS),build/$(level)/$(CI_PLACED_$(level)).odb)
+
+# The early run of the top judges kiln_mip's paths on the views that the
+# top was placed with.
+CI_EARLY_VARS_kiln_rmd := -D mip_views=views_early
+
+# Each level has three steps: the function checks, the early constraint
+# check of its placed database and the floorplan check. The function
+# checks may take every core, at low priority, so that the flow, whose
+# stages set the total time, keeps the cores that it uses.
+CI_CORES := $(shell nproc)
+
+define ci_rules
+.PHONY: ci-function-$(1) ci-early-$(1) ci-floorplan-$(1)
+ci-function-$(1):
+	nice -n 10 signoff run signoff/$(1).toml --only lock,design,bench,mutants,coverage \
+	    -j $(CI_CORES) --out build/ci/$(1)
+
+ci-early-$(1): build/$(1)/$(CI_PLACED_$(1)).odb
+	signoff run signoff/$(1).toml --early $$< $(CI_EARLY_VARS_$(1)) --out build/ci/early_$(1)
+
+ci-floorplan-$(1): build/$(1)/$(CI_PLACED_$(1)).odb
+	DESIGN=$(1) CHECK_SOURCE=$(CI_PLACED_$(1)) MIP_VIEWS=$(views_for) \
+	    $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee build/$(1)/logs/check_floorplan_ci.log
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call ci_rules,$(level))))
+
+CI_STEPS := $(foreach level,$(LEVELS),ci-function-$(level) ci-early-$(level) ci-floorplan-$(level))
+
+# The steps run side by side, each sign-off run in a folder of its own,
+# since a run empties its folder. Every step that can run does, and any
+# failure fails the whole.
 .PHONY: ci
 ci:
-	status=0; \
-	for level in $(LEVELS); do \
-	    signoff run signoff/$$level.toml --only lock,design,bench,mutants,coverage \
-	        --out build/ci/$$level || status=1; \
-	done; \
-	$(MAKE) ci-flow || status=1; \
-	for level in $(LEVELS); do \
-	    signoff run signoff/$$level.toml --early build/$$level/place.odb \
-	        --out build/ci/early_$$level || status=1; \
-	done; \
-	$(MAKE) check-floorplan || status=1; \
-	exit $$status
+	$(MAKE) --keep-going --jobs=8 --output-sync=target EARLY_VIEW_SOURCE=place $(CI_STEPS)
 
 # ----------------------------------------------------------------
 # Sign-off

@@ -10,6 +10,11 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 file mkdir $build/reports
 
+# CI places the top without repair (PLACE_REPAIR=0), into files of its
+# own, so that it can run beside the full stage.
+set place_repair [expr {![info exists ::env(PLACE_REPAIR)] || $::env(PLACE_REPAIR)}]
+set suffix       [expr {$place_repair ? "" : "_norepair"}]
+
 # Share of a box (x1 y1 x2 y2 in um) that standard cells cover, counting
 # each cell's overlap with the box, and outside any macro.
 proc report_area_in_box {box} {
@@ -74,8 +79,10 @@ if {$design eq "kiln_rmd"} {
     create_blockage -region $congested_corner -max_density 40
 }
 
-global_placement -timing_driven -density $target_density($design) \
-    -pad_left 1 -pad_right 1
+# Without repair (PLACE_REPAIR=0) the placement is not timing-driven,
+# because the timing-driven passes run and keep the resizer's repair.
+global_placement {*}[expr {$place_repair ? "-timing_driven" : ""}] \
+    -density $target_density($design) -pad_left 1 -pad_right 1
 if {$design eq "kiln_rmd"} {
     report_area_in_box $congested_corner
     foreach blockage [$block getBlockages] {
@@ -117,7 +124,7 @@ foreach inst [$block getInsts] {
     dict lappend flops $clocks [list $name $x $y]
 }
 
-set chain_report [open $build/reports/scan_chains.txt w]
+set chain_report [open $build/reports/scan_chains$suffix.txt w]
 foreach {clock indices} $scan_ports($design) {
     set members [lsort -integer -index 1 [dict get $flops $clock]]
     set count [llength $indices]
@@ -152,7 +159,9 @@ foreach {clock indices} $scan_ports($design) {
 }
 close $chain_report
 
-write_db $build/place_global.odb
+if {$place_repair} {
+    write_db $build/place_global.odb
+}
 
 # ----------------------------------------------------------------
 # Flow checks
@@ -210,6 +219,15 @@ if {[llength $problems] > 0} {
 # ----------------------------------------------------------------
 # Repair and legalization
 # ----------------------------------------------------------------
+
+# CI's placement of the top stops here: the cells are legalized as
+# they stand, with no port buffer or repair, and the stage ends.
+if {!$place_repair} {
+    detailed_placement -max_displacement {1200 150}
+    check_placement -verbose
+    write_db $build/place$suffix.odb
+    exit
+}
 
 buffer_ports -buffer_cell $port_buffer
 
