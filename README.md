@@ -73,16 +73,47 @@ The test command, which CI runs, is
 
     make ci
 
-It runs `signoff run --only lock,design,bench,mutants,coverage` at both
-levels, the flow through placement of both levels (kiln_mip through its
-clock tree, whose early views the top is placed with), `signoff run --early`
-on each placed database and the floorplan check (scripts/check_floorplan.tcl).
-In a fresh clone of commit 0143e39 it took about 56 minutes, far above the
-20 minutes aimed at, mostly in mutants, synthesis and timing-driven
-placement of the top. The floorplan check of that run failed on a view
-path, which commit f6fb17f fixed, and the run repeated in the same clone
-at commit cecd92f passed. A fresh clone of commit 4ade558 passed in 80
-minutes, on a machine that was routing the top beside it.
+Its steps are listed below. They run side by side under make -k, every
+step that can run does, and any failure fails the whole.
+
+| Step | Level | What runs |
+|---|---|---|
+| Function | kiln_mip, kiln_rmd | `signoff run --only lock,design,bench,mutants,coverage`, at low priority on every core |
+| Flow | kiln_mip | Synthesis to placement, and the early views written from the placed database |
+| Flow | kiln_rmd | Synthesis to global placement without repair, legalized (place_norepair.odb) |
+| Early | kiln_mip, kiln_rmd | `signoff run --early` on the placed database, the top's with kiln_mip's early views |
+| Floorplan | kiln_mip, kiln_rmd | The floorplan and scan check (scripts/check_floorplan.tcl) on the placed database |
+
+The top's placement in CI (PLACE_REPAIR=0) is the placement stage up to
+its flow checks, then legalization. Its global placement is not
+timing-driven, since the timing-driven passes keep the resizer's
+buffering, and it adds no port buffers and runs no repair. The stage
+still stops on each fault that CI is for. A constraint that matches
+nothing stops it as the constraints are read. check_setup runs on the
+placed netlist under the same constraints, which the timing-driven
+passes do not change, and stops it on an unconstrained endpoint. The
+macros are fixed at the floorplan, and one off the die, unfixed, turned
+other than R0 or MY, or over another stops it. The power grid stage
+stops on any unconnected supply pin, and this placement adds no cell
+after it (the full stage adds about 7,100, which the clock tree stage
+connects). kiln_mip's early views are written from its placement in CI
+(EARLY_VIEW_SOURCE=place), with ideal clocks and the plan's 150 ps of
+insertion. The abstract is the same as from its clock tree, and the
+clock-to-output arcs lie within about 20 ps at SS. CI judges no slack.
+The floorplan check reads the top's utilization before the repair's
+buffers (54.8% in run r34).
+
+In a fresh clone of commit c1b8657 `make ci` passed from an empty build
+folder in 43 min 20 s, held to 4 of the machine's 15 cores (taskset)
+beside a full build of both levels that ran at higher priority (run
+r34). The top was placed after 17 min 35 s, and the function checks,
+with the least share of those cores, set the rest. Before, CI took 56 to
+80 minutes, much of it in the top's timing-driven global placement (30
+of the placement stage's 37.5 minutes in the full build of commit
+d321171). On the 15 cores that CI has to itself, the unloaded stage
+times give about 17 minutes, set by the flow (an estimate). CI no longer
+runs kiln_mip's clock tree or the repair half of the top's placement,
+which only the full build tries.
 
 `make signoff` rebuilds both levels to GDS, runs the sign-off command on
 each and then the project's own checks: scan shift through every chain
