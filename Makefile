@@ -37,11 +37,12 @@ all: $(foreach level,$(LEVELS),$(level)-place)
 
 # A stamp holds the hash of a stage's committed inputs and settings, and
 # is rewritten only when that changes. Stages depend on stamps, not on
-# the dates of a fresh checkout.
+# the dates of a fresh checkout. Each make writes its own temporary
+# file, so that two makes in one build folder can stamp the same stage.
 define stamp
 	@mkdir -p $(@D)
-	@{ echo '$(2)'; cat $(1); } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$$(mktemp $@.XXXXXX); { echo '$(2)'; cat $(1); } | sha256sum > $$new; \
+	    if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 .PHONY: FORCE
