@@ -13,28 +13,34 @@ tree, then the early runs and the floorplan check.
 
 Each sign-off group was run alone at each level, from the worktree of
 commit d321171, with its own output folder, beside a full build of both
-levels (load average 6 to 12 on 15 cores).
+levels. The load is the one-minute load average of the 15-core machine
+at the end of the run.
 
 The group times are listed below.
 
-=========  ========  ====  ==========  ====================================
-Group      Level     -j    Time        Notes
-=========  ========  ====  ==========  ====================================
-design     kiln_mip  15    10 s
-design     kiln_rmd  15    13 s
-bench      kiln_mip  4     2 min 23 s
-bench      kiln_rmd  4     3 min 7 s   15 s Verilator, 2 min 20 s C++, 20 s runs
-coverage   kiln_mip  4     3 min 29 s
-coverage   kiln_rmd  4     3 min 13 s
-mutants    kiln_mip  6     5 min 33 s
-mutants    kiln_rmd  6     9 min 32 s  1 min to the build, 2 min C++, 5.5 min mutant runs
-early      kiln_rmd  15    3 min 6 s   top placed without repair, kiln_mip's early views
-floorplan  kiln_rmd  4     1 min 36 s  scripts/check_floorplan.tcl
-=========  ========  ====  ==========  ====================================
+=========  ========  ====  ===========  =====  ====================================
+Group      Level     -j    Time         Load   Notes
+=========  ========  ====  ===========  =====  ====================================
+design     kiln_mip  15    10 s         3
+design     kiln_rmd  15    13 s         3
+bench      kiln_mip  4     2 min 23 s   9
+bench      kiln_rmd  4     3 min 7 s    3      15 s Verilator, 2 min 20 s C++, 20 s runs
+bench      kiln_rmd  2     4 min 6 s    31
+coverage   kiln_mip  4     3 min 29 s   9
+coverage   kiln_rmd  4     3 min 13 s   6
+mutants    kiln_mip  6     5 min 33 s   12
+mutants    kiln_mip  4     6 min 24 s   36
+mutants    kiln_rmd  6     9 min 32 s   10     1 min to the build, 2 min C++, 5.5 min mutant runs
+mutants    kiln_rmd  4     15 min 42 s  24     load 24 to 36 during the run
+early      kiln_rmd  15    3 min 6 s    11     top placed without repair, kiln_mip's early views
+floorplan  kiln_rmd  4     1 min 36 s   11     scripts/check_floorplan.tcl
+=========  ========  ====  ===========  =====  ====================================
 
-A bench build compiles with at most four cores whatever -j is, so -j
-shortens only the runs, and in mutants the mutant runs and the proofs of
-survivors. All groups of one run start together and share its cores.
+A bench build compiles with at most four cores whatever -j is, so above
+four -j shortens only the runs, and in mutants the mutant runs and the
+proofs of survivors. All groups of one run start together and share its
+cores. The runs at a lower -j met a far higher load, so the pairs show
+the direction and not the scaling.
 
 The stage times of the full build of commit d321171 (four threads a
 stage) are read from its logs' dates and listed below.
