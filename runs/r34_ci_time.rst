@@ -143,11 +143,12 @@ top function checks        43 min 19 s
 
 It passed in 43 min 20 s, at a peak of 2.6 GB in one process. On 4 cores
 the function checks set the time. On the 15 cores that CI has to itself,
-the flow sets it: with the unloaded stage times above (top synthesis
-6 min 47 s, its floorplan, scan and pdn 4 min 33 s, its placement without
-repair 2 min 50 s and its early run 3 min 6 s) the top's early run would
-end after about 17 minutes, while kiln_mip's views are ready after about
-6. This is an estimate, not a run.
+the flow sets it: with the stage times of section 1, taken with the
+cores that each stage asked for (top synthesis 6 min 47 s, its
+floorplan, scan and pdn 4 min 33 s, its placement without repair
+2 min 50 s and its early run 3 min 6 s), the top's early run would end
+after about 17 minutes, while kiln_mip's views are ready after about 6.
+This is an estimate, not a run.
 
 5 Not checked
 =============

@@ -112,8 +112,9 @@ r34). The top was placed after 17 min 35 s, and the function checks,
 with the least share of those cores, set the rest. Before, CI took 56 to
 80 minutes, much of it in the top's timing-driven global placement (30
 of the placement stage's 37.5 minutes in the full build of commit
-d321171). On the 15 cores that CI has to itself, the unloaded stage
-times give about 17 minutes, set by the flow (an estimate). CI no longer
+d321171). On the 15 cores that CI has to itself, the stage times taken
+with the cores that each stage asks for give about 17 minutes, set by
+the flow (an estimate). CI no longer
 runs kiln_mip's clock tree or the repair half of the top's placement,
 which only the full build tries.
 
