@@ -150,6 +150,14 @@ floorplan, scan and pdn 4 min 33 s, its placement without repair
 after about 17 minutes, while kiln_mip's views are ready after about 6.
 This is an estimate, not a run.
 
+A second run, in a fresh clone of commit 706285b (the stamps through a
+temporary file of each make, and these documents), was stopped after
+8 min 37 s by a guard on free memory, which had fallen to 8 GB as the
+full build's detailed routing of the top grew. By then kiln_mip's flow,
+its early views and its floorplan check had passed under make -j, and
+the top's synthesis was running. CI's time on the final commit is
+therefore not measured.
+
 5 Not checked
 =============
 
