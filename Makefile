@@ -37,11 +37,12 @@ all: $(foreach level,$(LEVELS),$(level)-place)
 
 # A stamp holds the hash of a stage's committed inputs and settings, and
 # is rewritten only when that changes. Stages depend on stamps, not on
-# the dates of a fresh checkout.
+# the dates of a fresh checkout. Each make writes its own temporary
+# file, so that two makes in one build folder can stamp the same stage.
 define stamp
 	@mkdir -p $(@D)
-	@{ echo '$(2)'; cat $(1); } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$$(mktemp $@.XXXXXX); { echo '$(2)'; cat $(1); } | sha256sum > $$new; \
+	    if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 .PHONY: FORCE
@@ -60,13 +61,14 @@ SDC_FILES   = constraints/$(1)_func.sdc constraints/$(1).tcl
 
 define level_rules
 
-# Synthesis
+# Synthesis. The flow's two synthesis goals run one after the other,
+# also under make -j, since the second reads what the first writes.
 build/$(1)/hash/synth.sha: FORCE
 	$$(call stamp,$$(RTL_FILES_$(1)) flow/$(1)/config.mk flow/scripts/synth_memories.tcl,$$(DONT_USE) $$(NUM_CORES))
 
 build/$(1)/synth/$(1).v: build/$(1)/hash/synth.sha
 	@mkdir -p build/$(1)/synth build/$(1)/logs
-	$$(MAKE) -f $$(FLOW_HOME)/Makefile --no-print-directory \
+	$$(MAKE) -j1 -f $$(FLOW_HOME)/Makefile --no-print-directory \
 	    DESIGN_CONFIG=flow/$(1)/config.mk FLOW_VARIANT=base WORK_HOME=build/$(1)/synth \
 	    RESULTS_DIR=build/$(1)/synth LOG_DIR=build/$(1)/synth/logs \
 	    REPORTS_DIR=build/$(1)/synth/reports OBJECTS_DIR=build/$(1)/synth/objects \
@@ -214,8 +216,12 @@ GDS_INPUTS_kiln_mip =
 GDS_INPUTS_kiln_rmd = build/kiln_mip/final/kiln_mip.gds
 
 # The top's flow runs on kiln_mip's early views, written from its clock
-# tree, so that it need not wait for kiln_mip's routing. Sign-off and the
-# hand-off take the views of kiln_mip's final database.
+# tree, so that it need not wait for kiln_mip's routing. CI writes them
+# from kiln_mip's placement (EARLY_VIEW_SOURCE=place), which saves the
+# clock tree stage: the abstract is the same, and the timing arcs take
+# the plan's insertion in place of the tree's. Sign-off and the hand-off
+# take the views of kiln_mip's final database.
+EARLY_VIEW_SOURCE ?= cts
 VIEW_NAMES  = $(call view_names,kiln_mip)
 EARLY_VIEWS = $(addprefix build/kiln_mip/views_early/,$(VIEW_NAMES))
 FINAL_VIEWS = $(addprefix build/kiln_mip/views/,$(VIEW_NAMES))
@@ -250,8 +256,11 @@ endef
 build/kiln_mip/hash/views.sha: FORCE
 	$(call stamp,$(STAGE_TCL) flow/scripts/views.tcl $(call SDC_FILES,kiln_mip))
 
-build/kiln_mip/views_early/done: build/kiln_mip/cts.odb build/kiln_mip/hash/views.sha
-	$(call write_views,kiln_mip,cts,build/kiln_mip/views_early)
+build/kiln_mip/hash/views_early.sha: FORCE
+	$(call stamp,$(STAGE_TCL) flow/scripts/views.tcl $(call SDC_FILES,kiln_mip),$(EARLY_VIEW_SOURCE))
+
+build/kiln_mip/views_early/done: build/kiln_mip/$(EARLY_VIEW_SOURCE).odb build/kiln_mip/hash/views_early.sha
+	$(call write_views,kiln_mip,$(EARLY_VIEW_SOURCE),build/kiln_mip/views_early)
 
 build/kiln_mip/views/done: build/kiln_mip/final/kiln_mip.odb build/kiln_mip/hash/views.sha
 	$(call write_views,kiln_mip,final,build/kiln_mip/views)
@@ -294,29 +303,60 @@ check-floorplan: build/kiln_mip/place.odb build/kiln_rmd/place.odb
 	        | tee build/$$level/logs/check_floorplan.log; \
 	done
 
-# The flow through placement of the top, which stops on an unmatched
-# constraint, an unconstrained endpoint, an illegal macro or an open
-# supply pin.
-.PHONY: ci-flow
-ci-flow: build/kiln_rmd/place.odb
+# ----------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------
 
-# Every step runs, and any failure fails the whole. Each sign-off run has
-# a folder of its own, since a run empties its folder and a level's run
-# may leave files in the other level's default one.
+# CI takes the flow through placement, which stops on an unmatched
+# constraint, an unconstrained endpoint, an illegal macro or an open
+# supply pin: kiln_mip's placement, which gives the top its early views,
+# and the top's placement without repair, legalized.
+CI_PLACED_kiln_mip := place
+CI_PLACED_kiln_rmd := place_norepair
+
+build/kiln_rmd/place_norepair.odb: build/kiln_rmd/pdn.odb build/kiln_rmd/hash/place.sha
+	@mkdir -p build/kiln_rmd/logs
+	DESIGN=kiln_rmd PLACE_REPAIR=0 MIP_VIEWS=$(views_for) \
+	    openroad -exit -no_init -threads $(call threads,kiln_rmd,place) flow/scripts/place.tcl 2>&1 \
+	    | tee build/kiln_rmd/logs/place_norepair.log
+
+.PHONY: ci-flow
+ci-flow: $(foreach level,$(LEVELS),build/$(level)/$(CI_PLACED_$(level)).odb)
+
+# The early run of the top judges kiln_mip's paths on the views that the
+# top was placed with.
+CI_EARLY_VARS_kiln_rmd := -D mip_views=views_early
+
+# Each level has three steps: the function checks, the early constraint
+# check of its placed database and the floorplan check. The function
+# checks may take every core, at low priority, so that the flow, whose
+# stages set the total time, keeps the cores that it uses.
+CI_CORES := $(shell nproc)
+
+define ci_rules
+.PHONY: ci-function-$(1) ci-early-$(1) ci-floorplan-$(1)
+ci-function-$(1):
+	nice -n 10 signoff run signoff/$(1).toml --only lock,design,bench,mutants,coverage \
+	    -j $(CI_CORES) --out build/ci/$(1)
+
+ci-early-$(1): build/$(1)/$(CI_PLACED_$(1)).odb
+	signoff run signoff/$(1).toml --early $$< $(CI_EARLY_VARS_$(1)) --out build/ci/early_$(1)
+
+ci-floorplan-$(1): build/$(1)/$(CI_PLACED_$(1)).odb
+	DESIGN=$(1) CHECK_SOURCE=$(CI_PLACED_$(1)) MIP_VIEWS=$(views_for) \
+	    $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee build/$(1)/logs/check_floorplan_ci.log
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call ci_rules,$(level))))
+
+CI_STEPS := $(foreach level,$(LEVELS),ci-function-$(level) ci-early-$(level) ci-floorplan-$(level))
+
+# The steps run side by side, each sign-off run in a folder of its own,
+# since a run empties its folder. Every step that can run does, and any
+# failure fails the whole.
 .PHONY: ci
 ci:
-	status=0; \
-	for level in $(LEVELS); do \
-	    signoff run signoff/$$level.toml --only lock,design,bench,mutants,coverage \
-	        --out build/ci/$$level || status=1; \
-	done; \
-	$(MAKE) ci-flow || status=1; \
-	for level in $(LEVELS); do \
-	    signoff run signoff/$$level.toml --early build/$$level/place.odb \
-	        --out build/ci/early_$$level || status=1; \
-	done; \
-	$(MAKE) check-floorplan || status=1; \
-	exit $$status
+	$(MAKE) --keep-going --jobs=8 --output-sync=target EARLY_VIEW_SOURCE=place $(CI_STEPS)
 
 # ----------------------------------------------------------------
 # Sign-off
