@@ -24,7 +24,7 @@ check passed. The r24 rows give the cell count at synthesis and sign-off's
 rtl check on the scan stage's database. The r26 row is the ECO stage's
 timing with its own extraction after rerouting, and the router's count.
 The r31 rows give the spread of kiln_mip's late clock arrivals at SS
-from the stage's database. The r34 row is CI's placement of the top,
+from the stage's database. The r36 row is CI's placement of the top,
 without repair, with the floorplan check's utilization.
 
 =====  ==========  =========  ==============  =========  ===========  =========  ==========  ======  ================
@@ -78,7 +78,7 @@ r31    92c502e     kiln_mip   clock tree      +5.81      0            +8.46     
 r31    92c502e     kiln_mip   global route    -2.45      -0.002       -4.03      0           n/a     7,220 um2, 81%, before
 r31    85745a0     kiln_mip   clock tree      +15.12     0            +10.00     n/a         n/a     taps tried, spread 43.6 ps at SS
 r31    85745a0     kiln_mip   global route    +35.41     0            +7.77      0           n/a     7,191 um2, 80%, spread 52.8 ps
-r34    c1b8657     kiln_rmd   CI placement    n/a        n/a          n/a        n/a         n/a     54.8%, no repair
+r36    c1b8657     kiln_rmd   CI placement    n/a        n/a          n/a        n/a         n/a     54.8%, no repair
 =====  ==========  =========  ==============  =========  ===========  =========  ==========  ======  ================
 
 2 Records
@@ -118,4 +118,4 @@ The record of each run is in the file of that name:
 * r30_top_route_ndr.rst (cut off with its machine)
 * r31_kiln_mip_tree.rst
 * r32_bench_survivors.rst (bench and mutants only)
-* r34_ci_time.rst (the time of CI, and its steps side by side)
+* r36_ci_time.rst (the time of CI, and its steps side by side)

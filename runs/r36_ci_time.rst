@@ -1,5 +1,5 @@
 ==========================================
-r34  Time of CI
+r36  Time of CI
 ==========================================
 
 CI took 56 minutes in a fresh clone of commit 0143e39 and 80 minutes in

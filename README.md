@@ -101,14 +101,14 @@ connects). kiln_mip's early views are written from its placement in CI
 insertion. The abstract is the same as from its clock tree, and the
 clock-to-output arcs lie within about 20 ps at SS. CI judges no slack.
 The floorplan check reads the top's utilization before the repair's
-buffers (54.8% in run r34). In a build folder of the full flow, make ci
+buffers (54.8% in run r36). In a build folder of the full flow, make ci
 rewrites kiln_mip's early views from its placement, so the next full
 make runs the top's stages again from its floorplan.
 
 In a fresh clone of commit c1b8657 `make ci` passed from an empty build
 folder in 43 min 20 s, held to 4 of the machine's 15 cores (taskset)
 beside a full build of both levels that ran at higher priority (run
-r34). The top was placed after 17 min 35 s, and the function checks,
+r36). The top was placed after 17 min 35 s, and the function checks,
 with the least share of those cores, set the rest. Before, CI took 56 to
 80 minutes, much of it in the top's timing-driven global placement (30
 of the placement stage's 37.5 minutes in the full build of commit
