@@ -231,13 +231,24 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
 # A view set is rewritten only where its content changed. The top's
 # stamps hold the views' content, so an equal view runs nothing again.
-view_names = $(1).lef $(1)_SS.lib $(1)_TT.lib $(1)_FF.lib $(1)_insertion.tcl
+# Timing views are written for the functional modes, one corner a
+# session. The functional mode's keep the plain names that the top's
+# flow and sign-off read.
+CORNERS          := SS TT FF
+VIEW_MODES_kiln_mip := func
+VIEW_MODES_kiln_rmd := func func_mip_off
+
+lib_names  = $(foreach mode,$(VIEW_MODES_$(1)),\
+                 $(foreach corner,$(CORNERS),$(1)_$(if $(filter func,$(mode)),,$(mode)_)$(corner).lib))
+view_names = $(1).lef $(call lib_names,$(1)) $(1)_insertion.tcl
 
 define write_views
 	@mkdir -p build/$(1)/logs $(3).new
-	for corner in SS TT FF; do \
-	    DESIGN=$(1) VIEW_SOURCE=$(2) VIEW_CORNER=$$corner VIEW_DIR=$(3).new TIMING_VIEWS=1 \
-	        $(OPENROAD) flow/scripts/views.tcl 2>&1 | tee build/$(1)/logs/views_$(2)_$$corner.log; \
+	for mode in $(VIEW_MODES_$(1)); do \
+	    for corner in $(CORNERS); do \
+	        DESIGN=$(1) VIEW_SOURCE=$(2) VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEW_DIR=$(3).new TIMING_VIEWS=1 \
+	            $(OPENROAD) flow/scripts/views.tcl 2>&1 | tee build/$(1)/logs/views_$(2)_$${mode}_$$corner.log; \
+	    done; \
 	done
 	mkdir -p $(3)
 	for name in $(call view_names,$(1)); do \
@@ -247,8 +258,13 @@ define write_views
 	touch $@
 endef
 
+view_sdc = $(foreach mode,$(VIEW_MODES_$(1)),constraints/$(1)_$(mode).sdc) constraints/$(1).tcl
+
 build/kiln_mip/hash/views.sha: FORCE
-	$(call stamp,$(STAGE_TCL) flow/scripts/views.tcl $(call SDC_FILES,kiln_mip))
+	$(call stamp,$(STAGE_TCL) flow/scripts/views.tcl $(call view_sdc,kiln_mip))
+
+build/kiln_rmd/hash/views.sha: FORCE
+	$(call stamp,$(STAGE_TCL) flow/scripts/views.tcl $(call view_sdc,kiln_rmd))
 
 build/kiln_mip/views_early/done: build/kiln_mip/cts.odb build/kiln_mip/hash/views.sha
 	$(call write_views,kiln_mip,cts,build/kiln_mip/views_early)
@@ -258,13 +274,8 @@ build/kiln_mip/views/done: build/kiln_mip/final/kiln_mip.odb build/kiln_mip/hash
 
 # The top's own views for the encoder, with kiln_mip's final views inside
 build/kiln_rmd/views/done: build/kiln_rmd/final/kiln_rmd.odb build/kiln_mip/views/done \
-    build/kiln_mip/hash/views.sha
+    build/kiln_rmd/hash/views.sha
 	$(call write_views,kiln_rmd,final,build/kiln_rmd/views)
-
-# Every hand-off file: GDS, LEF, Liberty, netlist, SPEF and SDC of both
-# levels, and the power intent
-.PHONY: handoff
-handoff: build/kiln_rmd/final/kiln_rmd.gds build/kiln_mip/final/kiln_mip.gds build/kiln_rmd/views/done
 
 .PHONY: views
 views: build/kiln_mip/views_early/done build/kiln_mip/views/done
@@ -272,6 +283,79 @@ views: build/kiln_mip/views_early/done build/kiln_mip/views/done
 build/kiln_rmd/hash/floorplan.sha build/kiln_rmd/hash/place.sha build/kiln_rmd/hash/cts.sha: \
     | build/kiln_mip/views_early/done
 build/kiln_rmd/final/kiln_rmd.gds: build/kiln_mip/views/done
+
+# ----------------------------------------------------------------
+# Hand-off
+# ----------------------------------------------------------------
+
+# One folder a level, from the final database, its views and the
+# committed constraints and power intent. The stamp holds the content
+# of every input, so a rebuilt but equal final file runs nothing again.
+HANDOFF_MODES_kiln_mip := func shift
+HANDOFF_MODES_kiln_rmd := func func_mip_off shift
+
+handoff_names = $(1).gds $(1).lef $(call lib_names,$(1)) $(1).v $(1)_pg.v \
+                $(foreach corner,$(CORNERS),$(1)_$(corner).spef) \
+                $(foreach mode,$(HANDOFF_MODES_$(1)),$(1)_$(mode).sdc) $(1).upf
+handoff_inputs = $(addprefix build/$(1)/final/$(1).,odb spef v gds) \
+                 $(addprefix build/$(1)/views/,$(call view_names,$(1))) \
+                 $(foreach mode,$(HANDOFF_MODES_$(1)),constraints/$(1)_$(mode).sdc) constraints/$(1).tcl \
+                 upf/$(1).upf $(STAGE_TCL) flow/scripts/handoff.tcl
+
+define handoff_rules
+
+build/$(1)/hash/handoff.sha: FORCE | build/$(1)/final/$(1).gds build/$(1)/views/done
+	$$(call stamp,$$(call handoff_inputs,$(1)))
+
+# The kit has one set of RC rules, so the SPEF of each corner is the
+# same extraction under the corner's name.
+build/handoff/$(1)/done: build/$(1)/hash/handoff.sha
+	@mkdir -p build/$(1)/logs build/handoff/$(1).new
+	for mode in $$(HANDOFF_MODES_$(1)); do \
+	    DESIGN=$(1) HANDOFF_MODE=$$$$mode HANDOFF_DIR=build/handoff/$(1).new \
+	        $$(OPENROAD) flow/scripts/handoff.tcl 2>&1 | tee build/$(1)/logs/handoff_$$$$mode.log; \
+	done
+	cp build/$(1)/final/$(1).gds build/$(1)/final/$(1).v upf/$(1).upf build/handoff/$(1).new/
+	cp build/$(1)/views/$(1).lef $$(addprefix build/$(1)/views/,$$(call lib_names,$(1))) build/handoff/$(1).new/
+	for corner in $$(CORNERS); do \
+	    cp build/$(1)/final/$(1).spef build/handoff/$(1).new/$(1)_$$$$corner.spef; \
+	done
+	mkdir -p build/handoff/$(1)
+	for name in $$(call handoff_names,$(1)); do \
+	    cmp -s build/handoff/$(1).new/$$$$name build/handoff/$(1)/$$$$name \
+	        || mv build/handoff/$(1).new/$$$$name build/handoff/$(1)/$$$$name; \
+	done
+	rm -rf build/handoff/$(1).new
+	cd build/handoff/$(1) && sha256sum $$(call handoff_names,$(1)) > SHA256SUMS
+	touch $$@
+
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call handoff_rules,$(level))))
+
+# The top's power netlist and constraints read kiln_mip's final views.
+build/kiln_rmd/hash/handoff.sha: | build/kiln_mip/views/done
+
+.PHONY: handoff
+handoff: $(foreach level,$(LEVELS),build/handoff/$(level)/done)
+
+# Each view read back by the tool that consumes it: OpenSTA times each
+# netlist with its SPEF and constraints at the slow and fast corners,
+# OpenROAD places each LEF abstract in a harness that OpenSTA times with
+# its Liberty, and KLayout opens each GDS. Any failure fails the whole.
+.PHONY: handoff-check
+handoff-check: handoff
+	@mkdir -p build/handoff/check
+	status=0; \
+	$(foreach level,$(LEVELS),\
+	    $(foreach mode,$(HANDOFF_MODES_$(level)),$(foreach corner,SS FF,\
+	        HANDOFF_LEVEL=$(level) HANDOFF_MODE=$(mode) HANDOFF_CORNER=$(corner) \
+	            sta -no_init -no_splash -exit scripts/handoff_timing.tcl \
+	            2>&1 | tee build/handoff/check/timing_$(level)_$(mode)_$(corner).log || status=1;)) \
+	    HANDOFF_LEVEL=$(level) $(OPENROAD) scripts/handoff_harness.tcl 2>&1 \
+	        | tee build/handoff/check/harness_$(level).log || status=1; \
+	    $(PYTHON_EXE) scripts/handoff_gds.py $(level) 2>&1 | tee build/handoff/check/gds_$(level).log || status=1;) \
+	exit $$status
 
 # ----------------------------------------------------------------
 # Stage groups

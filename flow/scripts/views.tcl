@@ -15,18 +15,29 @@ set corner   $::env(VIEW_CORNER)
 set view_dir $::env(VIEW_DIR)
 file mkdir $view_dir
 
+# The functional mode's views keep the plain names that the top's flow
+# and sign-off read. Another mode's carry its name.
+set mode func
+if {[info exists ::env(VIEW_MODE)]} {
+    set mode $::env(VIEW_MODE)
+}
+set view_name ${design}_$corner
+if {$mode ne "func"} {
+    set view_name ${design}_${mode}_$corner
+}
+
 # Views carry the tree's real insertion, with the routed parasitics
 # once they exist.
 set ::clock_tree_built 1
-read_sdc $sdc_file
+read_sdc constraints/${design}_$mode.sdc
 if {$source eq "final"} {
     read_spef build/$design/final/$design.spef
 } else {
     estimate_parasitics -placement
 }
 
-write_timing_model -scene $corner -library_name ${design}_$corner -cell_name $design \
-    $view_dir/${design}_$corner.lib
+write_timing_model -scene $corner -library_name $view_name -cell_name $design \
+    $view_dir/$view_name.lib
 
 # ----------------------------------------------------------------
 # Abstract and insertion
@@ -34,7 +45,7 @@ write_timing_model -scene $corner -library_name ${design}_$corner -cell_name $de
 
 # The top's early tap for this block aims at the mean arrival at its
 # registers, measured from its clock pin at SS.
-if {$corner eq "SS"} {
+if {$corner eq "SS" && $mode eq "func"} {
     write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef
 
     set arrivals {}
