@@ -43,11 +43,10 @@ write_timing_model -scene $corner -library_name $view_name -cell_name $design \
 # Abstract and insertion
 # ----------------------------------------------------------------
 
-# The top's early tap for this block aims at the mean arrival at its
-# registers, measured from its clock pin at SS.
-if {$corner eq "SS" && $mode eq "func"} {
-    write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef
-
+# Clock arrival at the registers, the macro clock pins and the clock
+# pin of any block inside, late and with the constraints' derates, for
+# the integration notes
+if {$mode eq "func"} {
     set arrivals {}
     foreach pin [get_pins -hierarchical */CLK] {
         set master [get_property [get_cells -of_objects $pin] ref_name]
@@ -56,6 +55,30 @@ if {$corner eq "SS" && $mode eq "func"} {
         }
     }
     set insertion [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    puts [format "views: %s clk arrival at %d registers mean %.1f min %.1f max %.1f ps" $corner \
+        [llength $arrivals] $insertion [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+
+    set macro_arrivals {}
+    foreach master $macro_masters($design) {
+        foreach cell [get_cells -hierarchical -filter "ref_name==$master"] {
+            lappend macro_arrivals [get_property [get_pins -of_objects $cell -filter "lib_pin_name==clk"] \
+                arrival_max_rise]
+        }
+    }
+    puts [format "views: %s clk arrival at %d macro clock pins min %.1f max %.1f ps" $corner \
+        [llength $macro_arrivals] [tcl::mathfunc::min {*}$macro_arrivals] [tcl::mathfunc::max {*}$macro_arrivals]]
+
+    foreach pin [get_pins -quiet u_mip/clk] {
+        puts [format "views: %s clk arrival at %s %.1f ps" $corner [get_full_name $pin] \
+            [get_property $pin arrival_max_rise]]
+    }
+}
+
+# The top's early tap for this block aims at the mean arrival at its
+# registers, measured from its clock pin at SS.
+if {$corner eq "SS" && $mode eq "func"} {
+    write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef
+
     set file [open $view_dir/${design}_insertion.tcl w]
     puts $file "# Written by flow/scripts/views.tcl from $source"
     puts $file [format "set mip_insertion %.1f" $insertion]
