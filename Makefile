@@ -229,6 +229,17 @@ FINAL_SOURCE_kiln_rmd := eco
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
+# Sessions of the views, the hand-off and its read-back, each with its
+# own log, run SESSIONS at a time and share the stage's threads. The
+# command sees its item (a mode, a corner or both) as $$1.
+SESSIONS       ?= 1
+session_threads = $(shell echo $$(( $(NUM_CORES) / $(SESSIONS) > 0 ? $(NUM_CORES) / $(SESSIONS) : 1 )))
+
+define sessions
+	printf '%s\n' $(1) | xargs -P $(SESSIONS) -I{} bash -o pipefail -c \
+	    '$(2) > $(3)_$$1.log 2>&1 || { tail -20 $(3)_$$1.log; exit 1; }' session {}
+endef
+
 # A view set is rewritten only where its content changed. The top's
 # stamps hold the views' content, so an equal view runs nothing again.
 # Timing views are written for the functional modes, one corner a
@@ -244,12 +255,9 @@ view_names = $(1).lef $(call lib_names,$(1)) $(1)_insertion.tcl
 
 define write_views
 	@mkdir -p build/$(1)/logs $(3).new
-	for mode in $(VIEW_MODES_$(1)); do \
-	    for corner in $(CORNERS); do \
-	        DESIGN=$(1) VIEW_SOURCE=$(2) VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEW_DIR=$(3).new TIMING_VIEWS=1 \
-	            $(OPENROAD) flow/scripts/views.tcl 2>&1 | tee build/$(1)/logs/views_$(2)_$${mode}_$$corner.log; \
-	    done; \
-	done
+	$(call sessions,$(foreach mode,$(VIEW_MODES_$(1)),$(foreach corner,$(CORNERS),$(mode):$(corner))),\
+	    DESIGN=$(1) VIEW_SOURCE=$(2) VIEW_MODE=$${1%%:*} VIEW_CORNER=$${1##*:} VIEW_DIR=$(3).new TIMING_VIEWS=1 \
+	        openroad -exit -no_init -threads $(session_threads) flow/scripts/views.tcl,build/$(1)/logs/views_$(2))
 	mkdir -p $(3)
 	for name in $(call view_names,$(1)); do \
 	    cmp -s $(3).new/$$name $(3)/$$name || mv $(3).new/$$name $(3)/$$name; \
@@ -311,10 +319,9 @@ build/$(1)/hash/handoff.sha: FORCE | build/$(1)/final/$(1).gds build/$(1)/views/
 # same extraction under the corner's name.
 build/handoff/$(1)/done: build/$(1)/hash/handoff.sha
 	@mkdir -p build/$(1)/logs build/handoff/$(1).new
-	for mode in $$(HANDOFF_MODES_$(1)); do \
-	    DESIGN=$(1) HANDOFF_MODE=$$$$mode HANDOFF_DIR=build/handoff/$(1).new \
-	        $$(OPENROAD) flow/scripts/handoff.tcl 2>&1 | tee build/$(1)/logs/handoff_$$$$mode.log; \
-	done
+	$$(call sessions,$$(HANDOFF_MODES_$(1)),\
+	    DESIGN=$(1) HANDOFF_MODE=$$$$1 HANDOFF_DIR=build/handoff/$(1).new \
+	        openroad -exit -no_init -threads $$(session_threads) flow/scripts/handoff.tcl,build/$(1)/logs/handoff)
 	cp build/$(1)/final/$(1).gds build/$(1)/final/$(1).v upf/$(1).upf build/handoff/$(1).new/
 	cp build/$(1)/views/$(1).lef $$(addprefix build/$(1)/views/,$$(call lib_names,$(1))) build/handoff/$(1).new/
 	for corner in $$(CORNERS); do \
@@ -345,16 +352,18 @@ handoff: $(foreach level,$(LEVELS),build/handoff/$(level)/done)
 # its Liberty, and KLayout opens each GDS. Any failure fails the whole.
 .PHONY: handoff-check
 handoff-check: handoff
-	@mkdir -p build/handoff/check
+	rm -rf build/handoff/check
+	mkdir -p build/handoff/check
 	status=0; \
 	$(foreach level,$(LEVELS),\
-	    $(foreach mode,$(HANDOFF_MODES_$(level)),$(foreach corner,SS FF,\
-	        HANDOFF_LEVEL=$(level) HANDOFF_MODE=$(mode) HANDOFF_CORNER=$(corner) \
-	            sta -no_init -no_splash -exit scripts/handoff_timing.tcl \
-	            2>&1 | tee build/handoff/check/timing_$(level)_$(mode)_$(corner).log || status=1;)) \
-	    HANDOFF_LEVEL=$(level) $(OPENROAD) scripts/handoff_harness.tcl 2>&1 \
-	        | tee build/handoff/check/harness_$(level).log || status=1; \
-	    $(PYTHON_EXE) scripts/handoff_gds.py $(level) 2>&1 | tee build/handoff/check/gds_$(level).log || status=1;) \
+	    $(call sessions,$(foreach mode,$(HANDOFF_MODES_$(level)),$(mode):SS $(mode):FF),\
+	        HANDOFF_LEVEL=$(level) HANDOFF_MODE=$${1%%:*} HANDOFF_CORNER=$${1##*:} \
+	            sta -no_init -no_splash -exit scripts/handoff_timing.tcl,build/handoff/check/timing_$(level)) \
+	        || status=1; \
+	    HANDOFF_LEVEL=$(level) $(OPENROAD) scripts/handoff_harness.tcl > build/handoff/check/harness_$(level).log 2>&1 \
+	        || status=1; \
+	    $(PYTHON_EXE) scripts/handoff_gds.py $(level) > build/handoff/check/gds_$(level).log 2>&1 || status=1;) \
+	grep -h "^handoff_[a-z]* level=" build/handoff/check/*.log; \
 	exit $$status
 
 # ----------------------------------------------------------------
