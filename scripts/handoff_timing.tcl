@@ -86,6 +86,38 @@ foreach {name side} {setup max hold min} {
 if {[llength $loaded] > 0} {
     set result FAIL
 }
-append line " unannotated_drivers=[llength $loaded] result=$result"
+append line " unannotated_drivers=[llength $loaded]"
+
+# ----------------------------------------------------------------
+# Power netlist
+# ----------------------------------------------------------------
+
+# Read once, in the functional session at SS. It must hold the same
+# instances as the plain netlist, and the taps and decaps besides. Taps
+# have no Liberty view and link as black boxes.
+if {$mode eq "func" && $corner eq "SS"} {
+    set power_netlist $folder/$level/${level}_pg.v
+    if {![file isfile $power_netlist] || [file size $power_netlist] == 0} {
+        error "missing hand-off file $power_netlist"
+    }
+    set plain [llength [get_cells -hierarchical *]]
+    read_verilog $power_netlist
+    link_design $level
+    set cells [get_cells -hierarchical *]
+    set supply_cells 0
+    foreach cell $cells {
+        if {[string match TAPCELL* [get_property $cell ref_name]]
+            || [string match DECAP* [get_property $cell ref_name]]} {
+            incr supply_cells
+        }
+    }
+    if {[llength $cells] - $supply_cells != $plain} {
+        puts "power netlist: [llength $cells] instances, $supply_cells taps and decaps, plain netlist $plain"
+        set result FAIL
+    }
+    append line " power_netlist_instances=[llength $cells] taps_decaps=$supply_cells"
+}
+
+append line " result=$result"
 puts $line
 exit [expr {$result ne "PASS"}]

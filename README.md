@@ -92,8 +92,11 @@ the clamp and UPF check (scripts/check_clamps.sh), flat timing across both
 levels (scripts/flat_timing.tcl), skew and insertion over both levels
 (scripts/clock_skew.tcl) and the SLVT share and utilization
 (scripts/cell_share.tcl). Each was seen to fail on a damaged input. It takes
-hours. `make handoff` builds the hand-off files (integration notes,
-section 2). Stages rerun when the content of their inputs changes.
+hours. `make handoff` builds the hand-off views of both levels into
+build/handoff/, and `make handoff-check` reads each back with the tool
+that consumes it (integration notes, sections 12 and 13); `SESSIONS=N`
+runs their sessions N at a time. Stages rerun when the content of their
+inputs changes.
 
 Tools needed, all used where they are installed: the `signoff` command (the
 project's sign-off; only SIGNOFF PASS is signed off), OpenROAD and
@@ -108,7 +111,7 @@ Verilator, Icarus Verilog, OpenSTA and KLayout.
 | sim/ | Simulation models of the two SRAM macros whose kit model is empty |
 | tb/ | Reference model, self-checking testbench, gate-level benches |
 | constraints/ | SDC by level and mode |
-| upf/ | Power intent of both domains |
+| upf/ | Power intent of the top and of kiln_mip |
 | flow/ | Synthesis settings and the Tcl stages after synthesis |
 | scripts/ | The project's own checks |
 | signoff/ | Sign-off configurations, the specification's limits and open items |
