@@ -51,12 +51,18 @@ if {$mode eq "func"} {
     foreach pin [get_pins -hierarchical */CLK] {
         set master [get_property [get_cells -of_objects $pin] ref_name]
         if {[string match SDFH* $master]} {
-            lappend arrivals [get_property $pin arrival_max_rise]
+            set clocks [get_property $pin clocks]
+            set clock [expr {[llength $clocks] ? [get_name [lindex $clocks 0]] : "no clock"}]
+            dict lappend arrivals $clock [get_property $pin arrival_max_rise]
         }
     }
-    set insertion [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-    puts [format "views: %s clk arrival at %d registers mean %.1f min %.1f max %.1f ps" $corner \
-        [llength $arrivals] $insertion [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+    dict for {clock times} $arrivals {
+        puts [format "views: %s %s arrival at %d registers mean %.1f min %.1f max %.1f ps" $corner $clock \
+            [llength $times] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] \
+            [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+    }
+    set core_arrivals [dict get $arrivals clk]
+    set insertion [expr {[tcl::mathop::+ {*}$core_arrivals] / [llength $core_arrivals]}]
 
     set macro_arrivals {}
     foreach master $macro_masters($design) {
@@ -83,5 +89,5 @@ if {$corner eq "SS" && $mode eq "func"} {
     puts $file "# Written by flow/scripts/views.tcl from $source"
     puts $file [format "set mip_insertion %.1f" $insertion]
     close $file
-    puts [format "views: mean insertion %.1f ps over %d registers" $insertion [llength $arrivals]]
+    puts [format "views: mean insertion %.1f ps over %d registers" $insertion [llength $core_arrivals]]
 }
