@@ -24,7 +24,9 @@ check passed. The r24 rows give the cell count at synthesis and sign-off's
 rtl check on the scan stage's database. The r26 row is the ECO stage's
 timing with its own extraction after rerouting, and the router's count.
 The r31 rows give the spread of kiln_mip's late clock arrivals at SS
-from the stage's database.
+from the stage's database. The r34 rows give the hand-off read-back's
+OpenSTA slacks (setup at SS, hold at FF) on databases with parasitics
+estimated from placement.
 
 =====  ==========  =========  ==============  =========  ===========  =========  ==========  ======  ================
 Run    Commit      Level      Stage reached   WNS (ps)   TNS (ns)     Hold (ps)  Overflow    DRC     Area
@@ -73,6 +75,8 @@ r31    92c502e     kiln_mip   clock tree      +5.81      0            +8.46     
 r31    92c502e     kiln_mip   global route    -2.45      -0.002       -4.03      0           n/a     7,220 um2, 81%, before
 r31    85745a0     kiln_mip   clock tree      +15.12     0            +10.00     n/a         n/a     taps tried, spread 43.6 ps at SS
 r31    85745a0     kiln_mip   global route    +35.41     0            +7.77      0           n/a     7,191 um2, 80%, spread 52.8 ps
+r34    4976a30     kiln_mip   hand-off        +15.1      n/a          +10.0      n/a         n/a     clock-tree stand-in, read-back pass
+r34    4976a30     kiln_rmd   hand-off        -60.4      n/a          +3.0       n/a         n/a     r33 global route stand-in, read-back fail
 =====  ==========  =========  ==============  =========  ===========  =========  ==========  ======  ================
 
 2 Records
@@ -111,3 +115,4 @@ The record of each run is in the file of that name:
 * r29_route_memory.rst (first-pass trials on kiln_mip)
 * r31_kiln_mip_tree.rst
 * r32_bench_survivors.rst (bench and mutants only)
+* r34_handoff_views.rst (on stand-ins for run r33's final databases)
