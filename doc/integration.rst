@@ -203,17 +203,19 @@ them by balancing its launching and capturing registers against that
 arrival. Every input is timed as driven by BUFx4_ASAP7_75t_R and every
 output as loaded with 5 fF.
 
-=====================================  =====================  ==============
-Ports                                  Modes                  Budget outside
-=====================================  =====================  ==============
-src_valid, src_type, src_data,         func, func_mip_off     0.40 ns
-cand_ready
-src_ready, cand_valid, cand_data       func, func_mip_off     0.50 ns
-reg_req, reg_we, reg_addr, reg_wdata   func, func_mip_off     4.5 ns
-reg_ack, reg_rdata                     func, func_mip_off     4.5 ns
-scan_in, scan_out, scan_en             shift                  3.0 ns
-rst_n, reg_rst_n, pwr_mip_iso_n        every mode             asynchronous
-=====================================  =====================  ==============
+=========================================  =====================  ==============
+Ports                                      Modes                  Budget outside
+=========================================  =====================  ==============
+src_valid, src_type, src_data,             func, func_mip_off     0.40 ns
+cand_ready, scan_en, scan_in[15:0]
+src_ready, cand_valid, cand_data,          func, func_mip_off     0.50 ns
+scan_out[15:0]
+reg_req, reg_we, reg_addr, reg_wdata,      func, func_mip_off     4.5 ns
+scan_in[16]
+reg_ack, reg_rdata, scan_out[16]           func, func_mip_off     4.5 ns
+Every port on clk or reg_clk               shift                  3.0 ns
+rst_n, reg_rst_n, pwr_mip_iso_n            every mode             asynchronous
+=========================================  =====================  ==============
 
 The Liberty views give the same ports as arcs against the clk and reg_clk
 pins. Their setup and hold constraints and clock-to-output delays include
@@ -240,7 +242,7 @@ rst_n        src_ready and cand_valid are low from the third edge until
              two edges after the pin rises. Tiles, commands, blocks in
              flight and unsent records are lost. Beats accepted before
              the reset takes effect are lost. kiln_mip is held in reset,
-             so the weights must be reloaded (section 7). reg_ack stays
+             so the weights must be reloaded (section 8). reg_ack stays
              low, and an access in progress completes after the reset on
              the reset register state.
 reg_rst_n    reg_ack is low. An access already passed to the core
