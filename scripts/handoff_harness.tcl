@@ -51,23 +51,17 @@ foreach mterm [$master getMTerms] {
 # ----------------------------------------------------------------
 
 # One harness port for each pin of the abstract, buses kept whole
-proc bus_name {pin} {
-    if {[regexp {^(.*)\[(\d+)\]$} $pin -> base bit]} {
-        return [list $base $bit]
-    }
-    return [list $pin ""]
-}
-
 set buses {}
 dict for {pin direction} $signal_pins {
-    lassign [bus_name $pin] base bit
-    if {![dict exists $buses $base]} {
-        dict set buses $base [list $direction -1]
+    set base $pin
+    set high -1
+    if {[regexp {^(.*)\[(\d+)\]$} $pin -> base bit]} {
+        set high $bit
     }
-    if {$bit ne ""} {
-        lassign [dict get $buses $base] known high
-        dict set buses $base [list $direction [expr {max($high, $bit)}]]
+    if {[dict exists $buses $base]} {
+        set high [expr {max($high, [lindex [dict get $buses $base] 1])}]
     }
+    dict set buses $base [list $direction $high]
 }
 
 set harness $check/harness_$level.v
@@ -180,9 +174,9 @@ create_clock -name clk -period 1000 [get_ports clk]
 set clocks clk
 if {[llength [get_ports -quiet reg_clk]]} {
     create_clock -name reg_clk -period 10000 [get_ports reg_clk]
+    set_clock_groups -asynchronous -group clk -group reg_clk
     lappend clocks reg_clk
 }
-set_clock_groups -asynchronous -group clk -group [lrange $clocks 1 end]
 
 set timed_inputs  {}
 set timed_outputs {}
