@@ -300,3 +300,203 @@ def simulate(work, image, plusargs, timeout):
         if re.search(r"\berror\b", line, re.I):
             raise CheckError(f"vvp: {line.strip()} (see {log})")
     return lines, seconds
+
+
+# ----------------------------------------------------------------
+# Four-state runs with kiln_mip unknown
+# ----------------------------------------------------------------
+
+XPROP_BENCH = REPO / "tb/gate/kiln_xprop_tb.v"
+XPROP_BENCH_TOP = "kiln_xprop_tb"
+XPROP_STUB = REPO / "tb/gate/kiln_xprop_mip_stub.v"
+XPROP_VECTORS = REPO / "tb/gate/kiln_xprop_vectors.sv"
+MODEL = REPO / "tb/kiln_model.sv"
+VECTOR_FILES = ("stream.txt", "records.txt", "registers.txt")
+CLAMP_NAME = re.compile(r"^(.+)/bit_clamp\[(\d+)\]\.and_gate$")
+SEQUENTIAL_PRIMITIVE = re.compile(r"\baltos_(dff|latch)\w*\s*(#\([^)]*\))?\s*\(\s*\w+\s*,\s*notifier\b")
+
+
+def four_state_models(work, start):
+    """Cell and 256x128 macro models for the four-state runs; returns their files.
+
+    start is "0", "1" or "x", the initial state of every flip-flop and latch
+    primitive.
+    """
+    cell_files = sorted((KIT_VERILOG / "stdcell").glob("asap7sc7p5t_*_RVT_*.v"))
+    if len(cell_files) != len(STDCELL_MODELS):
+        raise CheckError(f"expected {len(STDCELL_MODELS)} ASAP7 RVT cell model files in "
+                         f"{KIT_VERILOG / 'stdcell'}, found {len(cell_files)}")
+    cells = "".join(path.read_text() for path in cell_files)
+
+    # Icarus rejects ifnone on edge-sensitive paths. They only give delays,
+    # and the run has none, so those lines are dropped.
+    cells = re.sub(r"^\s*ifnone\s*\(\s*(posedge|negedge)[^\n]*\n", "", cells, flags=re.M)
+
+    # Registers without reset start at a known state. Left unknown, they
+    # keep X through reconvergent logic (Q and not Q) that the RTL resolves,
+    # and that would hide the unknowns that come from kiln_mip.
+    primitive_head = r"(primitive\s+altos_(?!\w*_err\b)\w+\s*\([^)]*\);\s*output\s+q;\s*reg\s+q;[^;]*;)(\s*table\b)"
+    if start != "x":
+        cells, primed = re.subn(primitive_head, lambda match: f"{match.group(1)}\n\tinitial q = 1'b{start};"
+                                f"{match.group(2)}", cells)
+        if primed == 0:
+            raise CheckError("no flip-flop or latch primitive found in the cell models")
+
+    # A flop loads only on a rising clock edge: a clock that goes from
+    # unknown to 0 has had none, and a change of data alone is none. The
+    # kit's table keeps the state in those cases only where the other input
+    # is known, and the bench sets its clocks to 0 at time 0, in a race with
+    # the data. In the top's netlist after the clock tree, the core reset's
+    # first synchronizer stage so went unknown at time 0, the core reset was
+    # unknown for the first cycle, registers without a reset took unknowns
+    # that their own feedback kept (block_mip_beats in kiln_sched), and
+    # src_ready went unknown at cycle 1524, with nothing from kiln_mip on the
+    # path. Two rows keep the state in those cases.
+    cells, settled = re.subn(r"(primitive\s+altos_dff\s*\(q,\s*v,\s*clk,\s*d,\s*xcr\);.*?\btable\b)",
+                             lambda match: f"{match.group(1)}\n\t\t? (x0) ? ? : ? : -;\n\t\t? ? * ? : ? : -;",
+                             cells, flags=re.S)
+    if settled == 0:
+        raise CheckError("no altos_dff primitive found in the cell models")
+
+    # Flip-flop outputs change 10 ps after the clock edge. Clock buffers and
+    # clock gates have no delay here, so without it a flop on a deeper clock
+    # branch could take the new value of the flop that drives it.
+    cells, delayed = re.subn(r"^(\s*altos_dff(?:_r|_s|_sr_0|_sr_1)?)\s*\(", r"\1 #(0.01) (", cells, flags=re.M)
+    if delayed == 0:
+        raise CheckError("no flip-flop instance found in the cell models")
+
+    work = Path(work)
+    files = []
+    for threshold in ("R", "L", "SL"):
+        copy = work / f"asap7_cells_{threshold}.v"
+        copy.write_text(re.sub(r"_ASAP7_75t_R\b", f"_ASAP7_75t_{threshold}", cells))
+        files.append(copy)
+
+    # The kit's 256x128 model ORs a write into the old word. The copy
+    # overwrites it, and leaves out the specify block, whose path syntax
+    # Icarus does not read.
+    ram_text = KIT_RAM_MODEL.read_text()
+    ram_text, writes = re.subn(r"mem\[addr_in\]\s*<=\s*\(wd_in\)\s*\|\s*\(mem\[addr_in\]\);",
+                               "mem[addr_in] <= wd_in;", ram_text)
+    ram_text, blocks = re.subn(r"\n\s*specify\b.*?\bendspecify\b", "\n", ram_text, flags=re.S)
+    if writes != 1 or blocks != 1:
+        raise CheckError(f"{KIT_RAM_MODEL} is not the expected model (write lines {writes}, "
+                         f"specify blocks {blocks})")
+    ram_copy = work / KIT_RAM_MODEL.name
+    ram_copy.write_text(ram_text)
+    files.append(ram_copy)
+    return files
+
+
+def sequential_cells(model_files):
+    """Names of the cells whose state sits in a primitive with a notifier input."""
+    found = set()
+    for path in model_files:
+        text = Path(path).read_text()
+        for match in re.finditer(r"^\s*module\s+(\w+)\b.*?^\s*endmodule", text, re.S | re.M):
+            if SEQUENTIAL_PRIMITIVE.search(match.group(0)):
+                found.add(match.group(1))
+    if not found:
+        raise CheckError("no sequential cell found in the models")
+    return found
+
+
+def output_bits(ports):
+    """Output ports and widths of a module, from read_netlist's port table."""
+    return [(name, width) for name, (way, width) in ports.items() if way == "output"]
+
+
+def stub_ports():
+    """Ports of the kiln_mip stub as a read_netlist port table."""
+    ports = {}
+    for match in re.finditer(r"^\s*(input|output)\s*(\[(\d+):(\d+)\])?\s*(\w+)\s*;", XPROP_STUB.read_text(),
+                             flags=re.M):
+        width = 1 if match.group(2) is None else abs(int(match.group(3)) - int(match.group(4))) + 1
+        ports[match.group(5)] = (match.group(1), width)
+    if not ports:
+        raise CheckError(f"no ports found in {XPROP_STUB}")
+    return ports
+
+
+def netlist_clamps(top):
+    """Clamp cells of the top's netlist module, as (group, bit, instance name)."""
+    clamps = []
+    for cell, name, _ in top.instances:
+        match = CLAMP_NAME.match(name)
+        if match:
+            if not cell.startswith("AND2x2_ASAP7_75t_"):
+                raise CheckError(f"clamp {name} is a {cell}")
+            clamps.append((match.group(1), int(match.group(2)), name))
+    return sorted(clamps)
+
+
+def write_clamp_monitor(path, clamps, source, reference):
+    """The bench's include of clamp outputs; reference gives the path of one clamp output."""
+    lines = [f"localparam integer CLAMP_BITS = {len(clamps)};", "", "wire [CLAMP_BITS-1:0] clamp_q;", ""]
+    for index, clamp in enumerate(clamps):
+        lines.append(f"assign clamp_q[{index}] = {reference(clamp)};")
+    lines += ["", "task show_clamp;", "  input integer index;", "  begin", "    case (index)"]
+    for index, (group, bit, _) in enumerate(clamps):
+        lines.append(f'      {index}: $display("    %0s", "{group}/bit_clamp[{bit}]");')
+    lines += ["    endcase", "  end", "endtask", ""]
+    Path(path).write_text(f"// Generated by scripts/{source} from the linked design\n" + "\n".join(lines))
+
+
+def build_vectors(work, run, seed, timeout):
+    """Vectors of one run from the reference model; returns their folder."""
+    work = Path(work)
+    folder = work / f"vectors_{run}"
+    folder.mkdir(parents=True, exist_ok=True)
+    for name in VECTOR_FILES:
+        (folder / name).unlink(missing_ok=True)
+    for path in (MODEL, XPROP_VECTORS):
+        if not path.is_file():
+            raise CheckError(f"missing file {path}")
+    run_tool(["verilator", "--binary", "-j", "2", "--build-jobs", "2", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+              "--top-module", "kiln_xprop_vectors", "-Mdir", work / "vectors_obj", MODEL, XPROP_VECTORS],
+             work / "vectors_build.log", timeout)
+    run_tool([work / "vectors_obj/Vkiln_xprop_vectors", f"+out={folder}", f"+run={run}", f"+seed={seed}"],
+             work / f"vectors_{run}.log", timeout)
+    for name in VECTOR_FILES:
+        if not (folder / name).is_file() or (folder / name).stat().st_size == 0:
+            raise CheckError(f"vector file {name} of run {run} was not written")
+    return folder
+
+
+def judge_xprop_log(lines, vectors):
+    """Failures of a run of the four-state bench, and the records that it compared."""
+    failures = []
+    text = [line for line in lines if line.strip()]
+
+    # Verilator adds its own report after $finish, each line led by "- "
+    while text and text[-1].startswith("- "):
+        text.pop()
+    if not text or text[-1].strip() != "XPROP PASS":
+        failures.append("the bench did not end with XPROP PASS")
+    failures += [line.strip() for line in text if line.startswith("ERROR")][:20]
+
+    # Every vector line must have been read and used
+    beats = len((Path(vectors) / "stream.txt").read_text().splitlines())
+    records = len((Path(vectors) / "records.txt").read_text().splitlines())
+    counts = [re.fullmatch(r"cycles \d+, beats (\d+) of (\d+), records (\d+) of (\d+), clamp bits \d+", line)
+              for line in text]
+    counts = [match for match in counts if match]
+    compared = [re.fullmatch(r"records compared (\d+), matching (\d+)", line) for line in text]
+    compared = [match for match in compared if match]
+    if len(counts) != 1 or [int(value) for value in counts[0].groups()] != [beats, beats, records, records]:
+        failures.append(f"the run did not use all {beats} beats and {records} records")
+    if len(compared) != 1:
+        failures.append("no count of compared records")
+        return failures, 0, 0
+    return failures, int(compared[0].group(1)), int(compared[0].group(2))
+
+
+def corrupt_record(vectors, index):
+    """Flips bit 20, the cost's lowest bit, of one expected record; returns the new record."""
+    record_file = Path(vectors) / "records.txt"
+    records = record_file.read_text().splitlines()
+    if not 0 <= index < len(records):
+        raise CheckError(f"record {index} is outside the {len(records)} records")
+    records[index] = f"{int(records[index], 16) ^ (1 << 20):016x}"
+    record_file.write_text("\n".join(records) + "\n")
+    return records[index]

@@ -1,5 +1,5 @@
 // ----------------------------------------------------------------
-// kiln_xprop_tb.v  Gate-level run with kiln_mip isolated and unknown
+// kiln_xprop_tb.v  Four-state runs with kiln_mip unknown
 // ----------------------------------------------------------------
 
 `timescale 1ns/1ps
@@ -60,6 +60,10 @@ module kiln_xprop_tb;
   // script: CLAMP_BITS, clamp_q and the task show_clamp
   `include "kiln_xprop_clamps.vh"
 
+  // Tasks supply_off and supply_on, written by the run script for the
+  // kiln_mip that the run links
+  `include "kiln_xprop_supply.vh"
+
   // Inputs of the isolated partition, watched for activity only
   wire [1:0]   mip_control = {dut.u_mip.rst_n, dut.u_mip.scan_en};
   wire [463:0] mip_inputs  = {dut.u_mip.bd_we, dut.u_mip.bd_half, dut.u_mip.bd_side, dut.u_mip.bd_group,
@@ -108,7 +112,9 @@ module kiln_xprop_tb;
   reg     streaming     = 1'b0;
   reg     beat_taken    = 1'b0;
   integer beat_index    = 0;
+  integer beat_limit    = 0;
   integer record_index  = 0;
+  integer record_errors = 0;
   integer beat_count    = 0;
   integer record_count  = 0;
   integer mip_active    = 0;
@@ -141,6 +147,7 @@ module kiln_xprop_tb;
     begin
       $display("cycles %0d, beats %0d of %0d, records %0d of %0d, clamp bits %0d",
                cycle, beat_index, beat_count, record_index, record_count, CLAMP_BITS);
+      $display("records compared %0d, matching %0d", record_index, record_index - record_errors);
       $display("clamp samples %0d, port samples %0d", clamp_checks, port_checks);
       $display("kiln_mip inputs: clock pin rose %0d times, data and control changed in %0d cycles, rst_n %b",
                mip_clock, mip_active, mip_control[1]);
@@ -261,10 +268,11 @@ module kiln_xprop_tb;
   endtask
 
   // Clamp outputs depend only on the isolation pin, so they are judged
-  // from the first edge, reset or not.
+  // from the first edge, reset or not, whenever the pin is low.
   always @(posedge clk) begin
     #0.2;
-    check_clamps;
+    if (pwr_mip_iso_n === 1'b0)
+      check_clamps;
   end
 
   always @(posedge dut.u_mip.clk)
@@ -293,7 +301,7 @@ module kiln_xprop_tb;
   // sampled 0.1 ns before the rising edge, where they are settled.
   always @(negedge clk) begin
     if (streaming && (!src_valid || beat_taken)) begin
-      if (beat_index < beat_count) begin
+      if (beat_index < beat_limit) begin
         src_valid  = 1'b1;
         src_type   = beat_kind[beat_index];
         src_data   = beat_data[beat_index];
@@ -308,7 +316,8 @@ module kiln_xprop_tb;
     cand_ready = (cycle % 7) != 3;
 
     #0.4;
-    check_clamps;
+    if (pwr_mip_iso_n === 1'b0)
+      check_clamps;
     if (ports_live) begin
       check_stream_ports;
       if (src_valid && src_ready === 1'b1)
@@ -319,6 +328,7 @@ module kiln_xprop_tb;
           $display("    seen     %016h", cand_data);
         end else begin
           if (cand_data !== expected[record_index]) begin
+            record_errors = record_errors + 1;
             fail("candidate record differs from the model");
             if (errors <= SHOWN_ERRORS) begin
               $display("    record %0d (tag %0d rank %0d)", record_index, expected[record_index][7:0],
@@ -377,14 +387,21 @@ module kiln_xprop_tb;
     end
   endtask
 
-  // Waits for every beat and record, then for a quiet period in which no
-  // further record may appear
+  // Sends beats up to beat_end and waits for records up to record_end,
+  // then for a quiet period in which no further record may appear
   task run_stream;
+    input integer beat_end;
+    input integer record_end;
     integer waited;
     begin
-      streaming = 1'b1;
-      waited    = 0;
-      while (record_index < record_count || beat_index < beat_count) begin
+      if (beat_end > beat_count || record_end > record_count || beat_end < beat_index) begin
+        fail("stream step beyond the vectors");
+        finish_run;
+      end
+      beat_limit = beat_end;
+      streaming  = 1'b1;
+      waited     = 0;
+      while (record_index < record_end || beat_index < beat_end) begin
         @(posedge clk);
         waited = waited + 1;
         if (waited > DRAIN_BOUND) begin
@@ -393,7 +410,20 @@ module kiln_xprop_tb;
         end
       end
       repeat (QUIET_CYCLES) @(posedge clk);
-      $display("stream drained in %0d cycles", waited);
+      if (record_index != record_end)
+        fail("records beyond those of the stream step");
+      $display("stream drained in %0d cycles, beats %0d, records %0d", waited, beat_index, record_index);
+    end
+  endtask
+
+  // The pin changes between clk edges, as an asynchronous input may
+  task set_isolation_pin;
+    input value;
+    begin
+      @(posedge clk);
+      #0.37;
+      pwr_mip_iso_n = value;
+      $display("pwr_mip_iso_n %0d at cycle %0d", value, cycle);
     end
   endtask
 
@@ -407,6 +437,8 @@ module kiln_xprop_tb;
   reg [31:0]    mask;
   reg [31:0]    read_data;
   integer       fields;
+  integer       tries;
+  integer       count;
   reg [8*160-1:0] message;
 
   initial begin
@@ -459,8 +491,59 @@ module kiln_xprop_tb;
                    value, mask);
           fail(message);
         end
+      end else if (operation == "u") begin
+        fields = $fscanf(register_file, "%h %h %h %d\n", address, value, mask, tries);
+        if (fields != 4) begin
+          fail("unreadable register poll in the vectors");
+          finish_run;
+        end
+        count = 0;
+        read_data = ~value;
+        while (count < tries && (read_data & mask) !== (value & mask)) begin
+          reg_access(1'b0, address[3:0], 32'd0, read_data);
+          count = count + 1;
+        end
+        if ((read_data & mask) !== (value & mask)) begin
+          $sformat(message, "register %0d read %08h after %0d reads, expected %08h under mask %08h", address,
+                   read_data, count, value, mask);
+          fail(message);
+        end
       end else if (operation == "s") begin
-        run_stream;
+        fields = $fscanf(register_file, "%d %d\n", value, mask);
+        if (fields != 2) begin
+          fail("unreadable stream step in the vectors");
+          finish_run;
+        end
+        run_stream(value, mask);
+      end else if (operation == "c") begin
+        fields = $fscanf(register_file, "%d\n", value);
+        if (fields != 1) begin
+          fail("unreadable wait in the vectors");
+          finish_run;
+        end
+        repeat (value) @(posedge clk);
+      end else if (operation == "i") begin
+        fields = $fscanf(register_file, "%d\n", value);
+        if (fields != 1) begin
+          fail("unreadable isolation step in the vectors");
+          finish_run;
+        end
+        set_isolation_pin(value[0]);
+      end else if (operation == "p") begin
+        fields = $fscanf(register_file, "%d\n", value);
+        if (fields != 1) begin
+          fail("unreadable supply step in the vectors");
+          finish_run;
+        end
+        @(posedge clk);
+        #0.3;
+        if (value[0]) begin
+          supply_on;
+          $display("VDD_MIP on at cycle %0d", cycle);
+        end else begin
+          supply_off;
+          $display("VDD_MIP off at cycle %0d", cycle);
+        end
       end else begin
         fail("unknown operation in the register vectors");
         finish_run;

@@ -1,5 +1,5 @@
 // ----------------------------------------------------------------
-// kiln_xprop_vectors.sv  Vectors for the isolated gate-level run
+// kiln_xprop_vectors.sv  Vectors for the four-state kiln_mip runs
 // ----------------------------------------------------------------
 
 module kiln_xprop_vectors;
@@ -11,15 +11,18 @@ module kiln_xprop_vectors;
   localparam int BEAT_LEFT    = 2;
   localparam int BEAT_COMMAND = 3;
 
-  localparam int LAMBDA = 20;
 
   string       directory = ".";
+  string       run_name  = "isolated";
   int          seed      = 1;
   int          stream_file;
   int          register_file;
   int          record_file;
   int          blocks    = 0;
+  int          beats     = 0;
+  int          records   = 0;
   int          tag       = 0;
+  int          lambda    = 16;
   kiln_weights weights;
 
   // ----------------------------------------------------------------
@@ -77,6 +80,7 @@ module kiln_xprop_vectors;
 
   function automatic void put_beat(int kind, logic [159:0] data);
     $fdisplay(stream_file, "%0d %040h", kind, data);
+    beats++;
   endfunction
 
   // Source rows and neighbor lines interleaved, one line beat after
@@ -108,10 +112,10 @@ module kiln_xprop_vectors;
     end
   endfunction
 
-  // Matrix modes stay requested, so that the run also shows that the
-  // scheduler skips them while kiln_mip is isolated.
+  // keep selects the matrix modes that the records rank: none while
+  // kiln_mip is isolated, every requested one while it runs
   function automatic void send_block(kiln_tile tile, int size_code, int x4, int y4, int modes [$],
-                                     int matrix [$], bit last);
+                                     int matrix [$], bit last, bit keep = 1'b0);
     logic [159:0] command = '0;
     logic [63:0]  record [3];
     kiln_result   result;
@@ -129,11 +133,12 @@ module kiln_xprop_vectors;
     tag++;
     put_beat(BEAT_COMMAND, command);
 
-    result = new(tile, weights, command, LAMBDA, 1'b0);
-    result.records('0, record);
+    result = new(tile, weights, command, lambda, keep);
+    result.records(keep ? '1 : '0, record);
     for (int r = 0; r < 3; r++) begin
       $fdisplay(record_file, "%016h", record[r]);
     end
+    records += 3;
     blocks++;
   endfunction
 
@@ -149,30 +154,68 @@ module kiln_xprop_vectors;
     $fdisplay(register_file, "r %0h %08h %08h", address, expected, mask);
   endfunction
 
+  // Reads until the masked value matches, at most tries times
+  function automatic void poll_register(int address, logic [31:0] expected, logic [31:0] mask, int tries);
+    $fdisplay(register_file, "u %0h %08h %08h %0d", address, expected, mask, tries);
+  endfunction
+
+  // Streams every beat and record written so far
+  function automatic void stream();
+    $fdisplay(register_file, "s %0d %0d", beats, records);
+  endfunction
+
+  function automatic void wait_cycles(int count);
+    $fdisplay(register_file, "c %0d", count);
+  endfunction
+
+  function automatic void set_isolation_pin(bit value);
+    $fdisplay(register_file, "i %0d", value);
+  endfunction
+
+  function automatic void set_supply(bit on);
+    $fdisplay(register_file, "p %0d", on);
+  endfunction
+
+  function automatic void randomize_words(int first, int count);
+    for (int a = first; a < first + count; a++) begin
+      for (int j = 0; j < 32; j++) begin
+        weights.weight[a][j] = noise(14);
+      end
+    end
+  endfunction
+
+  // Weight words as software writes them, eight parts each
+  function automatic void load_words(int first, int count);
+    logic [255:0] word;
+    write_register(4, 32'(first));
+    for (int a = first; a < first + count; a++) begin
+      word = weights.word(a);
+      for (int part = 0; part < 8; part++) begin
+        write_register(5, word[32 * part +: 32]);
+      end
+    end
+  endfunction
+
   // ----------------------------------------------------------------
   // Run
   // ----------------------------------------------------------------
 
-  initial begin
-    kiln_tile tile;
+  // ----------------------------------------------------------------
+  // Isolated throughout
+  // ----------------------------------------------------------------
 
-    void'($value$plusargs("out=%s", directory));
-    void'($value$plusargs("seed=%d", seed));
-    void'($urandom(seed));
-    weights       = new();
-    stream_file   = $fopen({directory, "/stream.txt"}, "w");
-    register_file = $fopen({directory, "/registers.txt"}, "w");
-    record_file   = $fopen({directory, "/records.txt"}, "w");
-    if (stream_file == 0 || register_file == 0 || record_file == 0) begin
-      $fatal(1, "cannot write vectors to %s", directory);
-    end
+  // Matrix modes stay requested, so that the run also shows that the
+  // scheduler skips them while kiln_mip is isolated.
+  task automatic isolated_run();
+    kiln_tile tile;
 
     // STATUS while isolated: WEIGHTS_LOST, MIP_ISOLATED, MIP_RESET set,
     // write buffer empty
     read_register(0, 32'h4b52_4d01, 32'hffff_ffff);
     read_register(2, 32'h0000_0007, 32'h0000_000f);
-    write_register(3, 32'(LAMBDA));
-    read_register(3, 32'(LAMBDA), 32'h0000_00ff);
+    lambda = 20;
+    write_register(3, 32'(lambda));
+    read_register(3, 32'(lambda), 32'h0000_00ff);
 
     // Weight writes and WEIGHTS_READY are ignored while kiln_mip is in
     // reset, and WEIGHTS_LOST cannot be cleared
@@ -185,8 +228,6 @@ module kiln_xprop_vectors;
     write_register(1, 32'h0000_0003);
     read_register(1, 32'h0000_0001, 32'h0000_0003);
     read_register(2, 32'h0000_0007, 32'h0000_000f);
-
-    $fdisplay(register_file, "s");
 
     // Tile 0, every size below 32x32, matrix modes requested on some
     tile = new_tile(0);
@@ -207,14 +248,120 @@ module kiln_xprop_vectors;
     send_block(tile, 0, 5, 11, '{0, 1, 18, 29, 50, 63}, '{8}, 0);
     send_block(tile, 2, 0, 12, '{0, 1, 2, 8, 14, 20, 26, 32, 38, 44, 50, 56, 62}, '{}, 0);
     send_block(tile, 2, 8, 12, '{0, 1, 18, 34, 50}, '{}, 1);
+    stream();
 
     read_register(6, 32'(blocks), 32'hffff_ffff);
     read_register(2, 32'h0000_0007, 32'h0000_000f);
+  endtask
+
+  // ----------------------------------------------------------------
+  // VDD_MIP off and on again
+  // ----------------------------------------------------------------
+
+  // Words 0 to 3 hold 4x4 matrices 0 and 1, words 32 to 35 the 8x8
+  // matrix 0. Only those are loaded, to keep the gate-level run short.
+  task automatic matrix_blocks(kiln_tile tile, bit keep);
+    send_block(tile, 0, 0, 0, '{1}, '{0, 1, 16, 17}, 0, keep);
+    send_block(tile, 1, 2, 4, '{}, '{0, 8}, 0, keep);
+    send_block(tile, 0, 9, 15, '{26}, '{0, 1, 16, 17}, 0, keep);
+    send_block(tile, 1, 14, 14, '{1, 34}, '{0, 8}, 1, keep);
+  endtask
+
+  task automatic reload();
+    write_register(2, 32'h0000_0001);
+    load_words(0, 4);
+    load_words(32, 4);
+    write_register(1, 32'h0000_0003);
+    read_register(1, 32'h0000_0003, 32'h0000_0003);
+    read_register(2, 32'h0000_0000, 32'h0000_000f);
+  endtask
+
+  // The pin is released after reset, the weights loaded and matrix modes
+  // run. kiln_mip is then isolated and its supply switched off, so every
+  // output is unknown and the weights are lost, while blocks run on
+  // angular modes. After power-up with the pin still low, the pin is
+  // released, MIP_RESET polled, new weights loaded and matrix modes run
+  // again.
+  task automatic power_cycle_run();
+    kiln_tile tile;
+
+    lambda = 8;
+    write_register(3, 32'(lambda));
+    set_isolation_pin(1);
+    poll_register(2, 32'h0000_0001, 32'h0000_0007, 20);
+    randomize_words(0, 4);
+    randomize_words(32, 4);
+    reload();
+    tile = new_tile(1);
+    send_tile(tile);
+    matrix_blocks(tile, 1);
+    stream();
+
+    // Isolate, then switch the supply off
+    set_isolation_pin(0);
+    wait_cycles(8);
+    set_supply(0);
+    poll_register(2, 32'h0000_0007, 32'h0000_0007, 20);
+    read_register(1, 32'h0000_0001, 32'h0000_0003);
+
+    // Writes while off have no effect
+    write_register(2, 32'h0000_0001);
+    load_words(0, 1);
+    write_register(1, 32'h0000_0003);
+    read_register(1, 32'h0000_0001, 32'h0000_0003);
+    read_register(2, 32'h0000_0007, 32'h0000_0007);
+
+    tile = new_tile(0);
+    send_tile(tile);
+    matrix_blocks(tile, 0);
+    stream();
+
+    // Power-up with the pin low for some cycles of clk, then release
+    set_supply(1);
+    wait_cycles(16);
+    set_isolation_pin(1);
+    poll_register(2, 32'h0000_0001, 32'h0000_0007, 20);
+    read_register(1, 32'h0000_0001, 32'h0000_0003);
+    randomize_words(0, 4);
+    randomize_words(32, 4);
+    reload();
+    tile = new_tile(1);
+    send_tile(tile);
+    send_block(tile, 0, 4, 8, '{0, 50}, '{0, 1, 16, 17}, 0, 1);
+    matrix_blocks(tile, 1);
+    stream();
+
+    read_register(6, 32'(blocks), 32'hffff_ffff);
+  endtask
+
+  // ----------------------------------------------------------------
+  // Run
+  // ----------------------------------------------------------------
+
+  initial begin
+    void'($value$plusargs("out=%s", directory));
+    void'($value$plusargs("run=%s", run_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    weights       = new();
+    stream_file   = $fopen({directory, "/stream.txt"}, "w");
+    register_file = $fopen({directory, "/registers.txt"}, "w");
+    record_file   = $fopen({directory, "/records.txt"}, "w");
+    if (stream_file == 0 || register_file == 0 || record_file == 0) begin
+      $fatal(1, "cannot write vectors to %s", directory);
+    end
+
+    case (run_name)
+      "isolated":    isolated_run();
+      "power_cycle": power_cycle_run();
+      default:       $fatal(1, "unknown run %s", run_name);
+    endcase
 
     $fclose(stream_file);
     $fclose(register_file);
     $fclose(record_file);
-    $display("vectors: %0d blocks, seed %0d, in %s", blocks, seed, directory);
+    $display("vectors: run %s, %0d blocks, %0d beats, %0d records, seed %0d, in %s", run_name, blocks, beats,
+             records, seed, directory);
     $finish(0);
   end
 
