@@ -344,6 +344,7 @@ own-checks: $(SIGNOFF_FILES)
 	python3 scripts/scan_shift.py || status=1; \
 	python3 scripts/reset_xcheck.py || status=1; \
 	python3 scripts/xprop_check.py || status=1; \
+	python3 scripts/power_cycle.py || status=1; \
 	scripts/check_clamps.sh || status=1; \
 	sta -no_init -no_splash -exit scripts/flat_timing.tcl || status=1; \
 	sta -no_init -no_splash -exit scripts/clock_skew.tcl || status=1; \

@@ -231,6 +231,19 @@ partition edge, with pwr_mip_iso_n as its second input. There is no
 retention, so the weights are reloaded after every power-up. A UPF file
 describes the two domains and the isolation on the existing clamps.
 
+Three of the project's own checks cover the domain. The clamp check reads
+the top's final database and the UPF, and requires every kiln_mip output
+to reach exactly one clamp enabled from pwr_mip_iso_n. The isolated run
+simulates the top's final netlist with every kiln_mip output unknown and
+compares each candidate record with the reference model. The power-cycle
+run loads weights and runs matrix modes, isolates kiln_mip and switches
+VDD_MIP off while angular blocks run, then powers up, reloads other weights
+and runs matrix modes again, each record compared with the model. In its
+netlist run every kiln_mip output is forced unknown while the supply is off,
+and every flip-flop, latch and weight word of kiln_mip turns unknown at
+power-up. The RTL run is two-state, so random values stand for the unknown
+outputs and the lost weights, and kiln_mip's registers keep their values.
+
 4.2 Peak power
 --------------
 

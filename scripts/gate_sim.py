@@ -5,6 +5,7 @@
 import os
 import re
 import subprocess
+import sys
 import time
 from pathlib import Path
 
@@ -42,6 +43,18 @@ KNOWN_COMPILER_NOTES = (
 
 class CheckError(Exception):
     pass
+
+
+def finish(main, title):
+    """Runs a check's main, which returns its failures, and exits with the verdict."""
+    try:
+        failures = main()
+    except CheckError as error:
+        failures = [str(error)]
+    for failure in failures:
+        print(f"FAIL {failure}")
+    print(f"{title} {'FAIL' if failures else 'PASS'}")
+    sys.exit(1 if failures else 0)
 
 
 # ----------------------------------------------------------------

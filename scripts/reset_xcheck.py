@@ -128,19 +128,8 @@ def main():
             print(f"{name} unknown bits at the end (qualified data, not judged): {data[name]}")
     print(f"run time: compile {compile_seconds:.0f} s, simulation {run_seconds:.0f} s, "
           f"total {time.monotonic() - started:.0f} s")
-    if failures:
-        for failure in failures:
-            print(f"FAIL {failure}")
-        print("RESET XCHECK FAIL")
-        return 1
-    print("RESET XCHECK PASS")
-    return 0
+    return failures
 
 
 if __name__ == "__main__":
-    try:
-        sys.exit(main())
-    except gate_sim.CheckError as error:
-        print(f"FAIL {error}")
-        print("RESET XCHECK FAIL")
-        sys.exit(1)
+    gate_sim.finish(main, "RESET XCHECK")

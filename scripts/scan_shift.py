@@ -170,19 +170,8 @@ def main():
     print(f"cycles shifted {cycles}, RAM warnings {ram_warnings}")
     print(f"run time: netlists {read_seconds:.0f} s, compile {compile_seconds:.0f} s, "
           f"simulation {run_seconds:.0f} s, total {time.monotonic() - started:.0f} s")
-    if failures:
-        for failure in failures:
-            print(f"FAIL {failure}")
-        print("SCAN SHIFT FAIL")
-        return 1
-    print("SCAN SHIFT PASS")
-    return 0
+    return failures
 
 
 if __name__ == "__main__":
-    try:
-        sys.exit(main())
-    except gate_sim.CheckError as error:
-        print(f"FAIL {error}")
-        print("SCAN SHIFT FAIL")
-        sys.exit(1)
+    gate_sim.finish(main, "SCAN SHIFT")

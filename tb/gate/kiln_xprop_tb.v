@@ -515,34 +515,26 @@ module kiln_xprop_tb;
           finish_run;
         end
         run_stream(value, mask);
-      end else if (operation == "c") begin
+      end else if (operation == "c" || operation == "i" || operation == "p") begin
         fields = $fscanf(register_file, "%d\n", value);
         if (fields != 1) begin
-          fail("unreadable wait in the vectors");
+          fail("unreadable wait, isolation or supply step in the vectors");
           finish_run;
         end
-        repeat (value) @(posedge clk);
-      end else if (operation == "i") begin
-        fields = $fscanf(register_file, "%d\n", value);
-        if (fields != 1) begin
-          fail("unreadable isolation step in the vectors");
-          finish_run;
-        end
-        set_isolation_pin(value[0]);
-      end else if (operation == "p") begin
-        fields = $fscanf(register_file, "%d\n", value);
-        if (fields != 1) begin
-          fail("unreadable supply step in the vectors");
-          finish_run;
-        end
-        @(posedge clk);
-        #0.3;
-        if (value[0]) begin
-          supply_on;
-          $display("VDD_MIP on at cycle %0d", cycle);
+        if (operation == "c") begin
+          repeat (value) @(posedge clk);
+        end else if (operation == "i") begin
+          set_isolation_pin(value[0]);
         end else begin
-          supply_off;
-          $display("VDD_MIP off at cycle %0d", cycle);
+          @(posedge clk);
+          #0.3;
+          if (value[0]) begin
+            supply_on;
+            $display("VDD_MIP on at cycle %0d", cycle);
+          end else begin
+            supply_off;
+            $display("VDD_MIP off at cycle %0d", cycle);
+          end
         end
       end else begin
         fail("unknown operation in the register vectors");

@@ -267,7 +267,10 @@ module kiln_xprop_vectors;
     send_block(tile, 1, 14, 14, '{1, 34}, '{0, 8}, 1, keep);
   endtask
 
+  // New weight values, loaded as software does after power-up
   task automatic reload();
+    randomize_words(0, 4);
+    randomize_words(32, 4);
     write_register(2, 32'h0000_0001);
     load_words(0, 4);
     load_words(32, 4);
@@ -289,8 +292,6 @@ module kiln_xprop_vectors;
     write_register(3, 32'(lambda));
     set_isolation_pin(1);
     poll_register(2, 32'h0000_0001, 32'h0000_0007, 20);
-    randomize_words(0, 4);
-    randomize_words(32, 4);
     reload();
     tile = new_tile(1);
     send_tile(tile);
@@ -322,8 +323,6 @@ module kiln_xprop_vectors;
     set_isolation_pin(1);
     poll_register(2, 32'h0000_0001, 32'h0000_0007, 20);
     read_register(1, 32'h0000_0001, 32'h0000_0003);
-    randomize_words(0, 4);
-    randomize_words(32, 4);
     reload();
     tile = new_tile(1);
     send_tile(tile);

@@ -88,8 +88,10 @@ minutes, on a machine that was routing the top beside it.
 each and then the project's own checks: scan shift through every chain
 (scripts/scan_shift.py), the four-state reset check (scripts/reset_xcheck.py),
 the four-state run with kiln_mip's outputs unknown (scripts/xprop_check.py),
-the clamp and UPF check (scripts/check_clamps.sh), flat timing across both
-levels (scripts/flat_timing.tcl), skew and insertion over both levels
+VDD_MIP off and on again with a weight reload, on the RTL and on both
+netlists (scripts/power_cycle.py), the clamp and UPF check
+(scripts/check_clamps.sh), flat timing across both levels
+(scripts/flat_timing.tcl), skew and insertion over both levels
 (scripts/clock_skew.tcl) and the SLVT share and utilization
 (scripts/cell_share.tcl). Each was seen to fail on a damaged input. It takes
 hours. `make handoff` builds the hand-off files (integration notes,
