@@ -340,12 +340,30 @@ signoff: $(SIGNOFF_FILES)
 # The project's own checks, each a script that exits non-zero on a miss
 .PHONY: own-checks
 own-checks: $(SIGNOFF_FILES)
+	$(MAKE) final-checks
+
+# The same checks on final files that stand elsewhere, for example
+#   make final-checks CHECK_TOP=/path/kiln_rmd/final CHECK_MIP=/path/kiln_mip/final CHECK_WORK=build/checks_r33
+# Nothing is written beside those files.
+CHECK_TOP  ?= build/kiln_rmd/final
+CHECK_MIP  ?= build/kiln_mip/final
+CHECK_WORK ?= build/checks
+
+.PHONY: final-checks
+final-checks:
 	status=0; \
-	python3 scripts/scan_shift.py || status=1; \
-	python3 scripts/reset_xcheck.py || status=1; \
-	python3 scripts/xprop_check.py || status=1; \
-	python3 scripts/power_cycle.py || status=1; \
-	scripts/check_clamps.sh || status=1; \
+	python3 scripts/scan_shift.py $(CHECK_TOP)/kiln_rmd.v $(CHECK_MIP)/kiln_mip.v \
+	    --work $(CHECK_WORK)/scan || status=1; \
+	python3 scripts/reset_xcheck.py $(CHECK_TOP)/kiln_rmd.v $(CHECK_MIP)/kiln_mip.v \
+	    --work $(CHECK_WORK)/reset || status=1; \
+	python3 scripts/xprop_check.py $(CHECK_TOP)/kiln_rmd.v --work $(CHECK_WORK)/xprop || status=1; \
+	python3 scripts/power_cycle.py $(CHECK_TOP)/kiln_rmd.v $(CHECK_MIP)/kiln_mip.v \
+	    --work $(CHECK_WORK)/power_cycle || status=1; \
+	scripts/check_clamps.sh $(CHECK_TOP)/kiln_rmd.odb || status=1; \
+	export KILN_RMD_NETLIST=$(CHECK_TOP)/kiln_rmd.v KILN_MIP_NETLIST=$(CHECK_MIP)/kiln_mip.v \
+	    KILN_RMD_SPEF=$(CHECK_TOP)/kiln_rmd.spef KILN_MIP_SPEF=$(CHECK_MIP)/kiln_mip.spef \
+	    KILN_RMD_ODB=$(CHECK_TOP)/kiln_rmd.odb KILN_MIP_ODB=$(CHECK_MIP)/kiln_mip.odb \
+	    KILN_RMD_PLACED_ODB=$(CHECK_TOP)/../place.odb CHECK_REPORTS=$(CHECK_WORK)/sta; \
 	sta -no_init -no_splash -exit scripts/flat_timing.tcl || status=1; \
 	sta -no_init -no_splash -exit scripts/clock_skew.tcl || status=1; \
 	$(OPENROAD) scripts/cell_share.tcl || status=1; \

@@ -94,7 +94,9 @@ netlists (scripts/power_cycle.py), the clamp and UPF check
 (scripts/flat_timing.tcl), skew and insertion over both levels
 (scripts/clock_skew.tcl) and the SLVT share and utilization
 (scripts/cell_share.tcl). Each was seen to fail on a damaged input. It takes
-hours. `make handoff` builds the hand-off files (integration notes,
+hours. `make final-checks` runs the same checks on final files kept
+elsewhere (CHECK_TOP and CHECK_MIP name the two final folders, CHECK_WORK
+the folder for their work files). `make handoff` builds the hand-off files (integration notes,
 section 2). Stages rerun when the content of their inputs changes.
 
 Tools needed, all used where they are installed: the `signoff` command (the
