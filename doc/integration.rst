@@ -77,7 +77,11 @@ The power-up sequence is as follows:
 
 1. Switch VDD_MIP on, with pwr_mip_iso_n still low and clk running. Keep
    the pin low until VDD_MIP is within range and for at least one rising
-   edge of clk after that, so that every flip-flop in kiln_mip is reset.
+   edge of clk after that, so that every flip-flop with a reset in kiln_mip
+   is reset. The datapath registers have no reset. In the project's
+   power-cycle run, which makes every register of kiln_mip unknown at
+   power-up, 4x4 and 8x8 matrix modes after the reload match the
+   reference model.
 2. Drive pwr_mip_iso_n high.
 3. Read STATUS until MIP_RESET reads 0.
 4. Reload the weights (section 6).
