@@ -80,7 +80,7 @@ The power-up sequence is as follows:
    edge of clk after that, so that every flip-flop with a reset in kiln_mip
    is reset. The datapath registers have no reset. In the project's
    power-cycle run, which makes every register of kiln_mip unknown at
-   power-up, 4x4 and 8x8 matrix modes after the reload match the
+   power-up, 4x4, 8x8 and 16x16 matrix modes after the reload match the
    reference model.
 2. Drive pwr_mip_iso_n high.
 3. Read STATUS until MIP_RESET reads 0.

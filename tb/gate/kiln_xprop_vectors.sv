@@ -259,10 +259,12 @@ module kiln_xprop_vectors;
   // ----------------------------------------------------------------
 
   // Words 0 to 3 hold 4x4 matrices 0 and 1, words 32 to 35 the 8x8
-  // matrix 0. Only those are loaded, to keep the gate-level run short.
+  // matrix 0 and words 64 to 79 the 16x16 matrix 0. Only those are
+  // loaded, to keep the gate-level run short.
   task automatic matrix_blocks(kiln_tile tile, bit keep);
     send_block(tile, 0, 0, 0, '{1}, '{0, 1, 16, 17}, 0, keep);
     send_block(tile, 1, 2, 4, '{}, '{0, 8}, 0, keep);
+    send_block(tile, 2, 8, 4, '{1}, '{0, 6}, 0, keep);
     send_block(tile, 0, 9, 15, '{26}, '{0, 1, 16, 17}, 0, keep);
     send_block(tile, 1, 14, 14, '{1, 34}, '{0, 8}, 1, keep);
   endtask
@@ -271,9 +273,11 @@ module kiln_xprop_vectors;
   task automatic reload();
     randomize_words(0, 4);
     randomize_words(32, 4);
+    randomize_words(64, 16);
     write_register(2, 32'h0000_0001);
     load_words(0, 4);
     load_words(32, 4);
+    load_words(64, 16);
     write_register(1, 32'h0000_0003);
     read_register(1, 32'h0000_0003, 32'h0000_0003);
     read_register(2, 32'h0000_0000, 32'h0000_000f);
