@@ -310,9 +310,12 @@ if {[info exists fanout_limit($design)]} {
             set count [llength $cluster]
             set location [list [expr {double($sum_x) / $count / $dbu}] \
                                [expr {double($sum_y) / $count / $dbu}]]
+            # Buffers and nets take different prefixes, because each
+            # numbers its names on its own and a buffer named like a net
+            # is illegal Verilog (23 such names in run r33's top).
             insert_buffer -buffer_cell $fanout_buffer -net [get_nets $name] \
                 -load_pins [lmap load $cluster {get_pins [lindex $load 0]}] -location $location \
-                -buffer_name fanout_split -net_name fanout_split
+                -buffer_name fanout_split -net_name fanout_net
             incr cluster_count
         }
     }
