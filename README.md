@@ -122,15 +122,19 @@ which only the full build tries.
 each and then the project's own checks: scan shift through every chain
 (scripts/scan_shift.py), the four-state reset check (scripts/reset_xcheck.py),
 the four-state run with kiln_mip's outputs unknown (scripts/xprop_check.py),
-the clamp and UPF check (scripts/check_clamps.sh), flat timing across both
-levels (scripts/flat_timing.tcl), skew and insertion over both levels
+VDD_MIP off and on again with a weight reload, on the RTL and on both
+netlists (scripts/power_cycle.py), the clamp and UPF check
+(scripts/check_clamps.sh), flat timing across both levels
+(scripts/flat_timing.tcl), skew and insertion over both levels
 (scripts/clock_skew.tcl) and the SLVT share and utilization
 (scripts/cell_share.tcl). Each was seen to fail on a damaged input. It takes
-hours. `make handoff` builds the hand-off views of both levels into
-build/handoff/, and `make handoff-check` reads each back with the tool
-that consumes it (integration notes, sections 12 and 13); `SESSIONS=N`
-runs their sessions N at a time. Stages rerun when the content of their
-inputs changes.
+hours. `make final-checks` runs the same checks on final files kept
+elsewhere (CHECK_TOP and CHECK_MIP name the two final folders, CHECK_WORK
+the folder for their work files). `make handoff` builds the hand-off
+views of both levels into build/handoff/, and `make handoff-check` reads
+each back with the tool that consumes it (integration notes, sections 12
+and 13); `SESSIONS=N` runs their sessions N at a time. Stages rerun when
+the content of their inputs changes.
 
 Tools needed, all used where they are installed: the `signoff` command (the
 project's sign-off; only SIGNOFF PASS is signed off), OpenROAD and
