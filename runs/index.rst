@@ -80,6 +80,11 @@ r31    92c502e     kiln_mip   clock tree      +5.81      0            +8.46     
 r31    92c502e     kiln_mip   global route    -2.45      -0.002       -4.03      0           n/a     7,220 um2, 81%, before
 r31    85745a0     kiln_mip   clock tree      +15.12     0            +10.00     n/a         n/a     taps tried, spread 43.6 ps at SS
 r31    85745a0     kiln_mip   global route    +35.41     0            +7.77      0           n/a     7,191 um2, 80%, spread 52.8 ps
+r33    d321171     kiln_mip   final           -19.79     -0.089       +1.89      n/a         0       ECO swaps 123 cells
+r33    b99e5c6     kiln_mip   sign-off        -13.97     n/a          +3.84      n/a         0       SIGNOFF FAIL: slack, electrical
+r33    d321171     kiln_rmd   global route    +4.13      0            +10.00     0           n/a     58%, 1,016 hold buffers
+r33    d321171     kiln_rmd   detailed route  n/a        n/a          n/a        n/a         0       2 h 29 min, 44.3 GB
+r33    b99e5c6     kiln_rmd   sign-off        +27.47     0            -0.09      n/a         0       58%, SIGNOFF FAIL
 r36    c1b8657     kiln_rmd   CI placement    n/a        n/a          n/a        n/a         n/a     54.8%, no repair
 r37    4976a30     kiln_mip   hand-off        +15.1      n/a          +10.0      n/a         n/a     clock-tree stand-in, read-back pass
 r37    4976a30     kiln_rmd   hand-off        -60.4      n/a          +3.0       n/a         n/a     r33 global route stand-in, read-back fail
@@ -122,5 +127,8 @@ The record of each run is in the file of that name:
 * r30_top_route_ndr.rst (cut off with its machine)
 * r31_kiln_mip_tree.rst
 * r32_bench_survivors.rst (bench and mutants only)
+* r33_rebuild_signoff.rst
+* r34_one_mode_trace.rst
+* r35_one_mode_rtl.rst
 * r36_ci_time.rst (the time of CI, and its steps side by side)
 * r37_handoff_views.rst (on stand-ins for run r33's final databases)
