@@ -111,3 +111,4 @@ The record of each run is in the file of that name:
 * r29_route_memory.rst (first-pass trials on kiln_mip)
 * r31_kiln_mip_tree.rst
 * r32_bench_survivors.rst (bench and mutants only)
+* r34_one_mode_trace.rst (bench trace only, no RTL change)
