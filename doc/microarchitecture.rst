@@ -497,13 +497,8 @@ Seven or eight modes with planar, DC and matrix         32.0
 
 A stream of blocks of exactly one mode misses the rate, and the
 specification states the figures (section 4.2 of the specification).
-Meeting it would need a third reference half, so that the gather runs two
-blocks ahead, and a gather that issues to either macro out of order or
-overlaps the next block's requests, because a gather under the read load
-of a one-mode block takes about as long as the block. From their register
-and multiplexer bits, the two together come to about 3,400 cells. The
-matrix figures were measured but not traced, so their bound is inferred
-from the order of events.
+Section 7.4 gives the cause from a cycle trace and the change that is
+planned to meet the rate.
 
 The all-matrix 4x4 phase keeps 2 cycles per mode. Its blocks have 32
 matrix modes, so a boundary half is free about 60 cycles before the next
@@ -536,3 +531,244 @@ Total        103,462        106,887        +346.8
 The total is 3.3% more cells and 2.4% more cell area. With flip-flops at
 scan size the top's cells grow from 15,675 to about 16,043 um2, and the
 utilization of the frozen outline from 53.8% to about 54.4%.
+
+7.4 Blocks of one mode
+----------------------
+
+This section is the design of the change for streams of 16x16 blocks of
+exactly one mode. It is not yet in the RTL. Its figures come from the
+trace of run r34 (commit d321171), which ran sustained streams of 14
+16x16 blocks of one mode inside the tile (bx and by of 16 or 32), on the
+top row and on the bottom row, with a cycle monitor on kiln_refgen,
+kiln_srcmem, kiln_sched, kiln_array's queue and kiln_satd.
+Figures after the change are estimates from the measured step times.
+
+7.4.1 Present design
+~~~~~~~~~~~~~~~~~~~~
+
+With one angular, planar or DC mode a block, the two reference halves
+form a loop over two blocks. Block n+2 is accepted when block n releases
+its half, and its first beat must be issued by the time block n+1's 32
+beats are issued, 33 cycles after block n's last beat. The steps of that
+loop for a block gathered while SATD reads every cycle are listed below,
+counted from block n's last issued beat.
+
+==============================================  ===============  =========================
+Step                                            Cycles           Cause
+==============================================  ===============  =========================
+Last beat through the array into its queue,     11               Release counts pushes
+count, release
+Release to acceptance                           1
+Acceptance to the first gather request          2
+First to last of 13 requests (5 top words,      23 (12 to 31)    11 (0 to 19) refused by
+8 packed words)                                                  port A on the odd macro
+Last request to gathered (read, final step)     9
+Gathered to the first issued beat               3                Pick, descriptor
+Total                                           49 (38 to 57)    Limit 33
+==============================================  ===============  =========================
+
+The array therefore stops for 16 cycles in every second block (24 where
+19 requests were refused), and SATD with it: the next descriptor is late,
+and the first source sub-block is read 13 cycles after the descriptor.
+The block of the other
+half is gathered while SATD waits, with no refusal (23 cycles from
+acceptance to gathered), and is ready before it is needed. Two blocks
+take 80 cycles, 40.0 per block in the trace, and the testbench's streams
+give 39.3 to 41.9 cycles per mode by block row and at random positions.
+Angular, planar and DC give the same trace, because DC beats take the
+array's issue slots like other beats. SATD waits 2.7 cycles per block for
+a descriptor and 5.3 for its source.
+
+A block of one matrix mode releases its reference half two cycles after
+its pick, so the halves do not limit it. Its rate is set by the gather
+(23 to 45 cycles from acceptance to gathered, 0 to 22 requests refused)
+and by the limit of four blocks in flight: a block takes about 130
+cycles from acceptance to its records, and in the trace the gather sat
+idle with a free half for 43 cycles of ten blocks because four blocks
+were unsent. The trace gives 35.2 cycles per block, and the testbench
+33.9 to 36.1.
+
+Two parts of the change were tried on the present RTL in the same run.
+The release was counted at the array's issue (kiln_sched's push count fed
+from is_beat and is_dc, which accepts the next block four cycles after the
+last beat), and port B's grant was forced to 1, which gives a gather with
+no refusal but wrong data, so the second and third columns below are for
+timing only. The rates of those streams are listed below, in cycles per
+mode.
+
+=================  ========  ============  ============  ==============
+Mode, block row    Present   Release at    Port B never  Both
+                             issue         refused
+=================  ========  ============  ============  ==============
+Angular, inner     40.7      40.7          34.3          32.0
+Angular, top       41.5      38.6          36.3          32.6
+Angular, bottom    42.6      39.8          not run       32.0
+DC, inner          39.3      39.3          not run       32.0
+Planar, inner      39.3      39.3          not run       32.0
+Matrix, inner      35.5      35.5          32.3          32.3
+Matrix, top        33.6      33.6          32.6          32.6
+Matrix, bottom     36.2      36.2          not run       32.4
+=================  ========  ============  ============  ==============
+
+The earlier release alone gains nothing inside the tile, because the
+gather then starts while port A reads the odd macro for longer, and 19
+requests are refused instead of 11. Neither part alone is enough. With
+both, the top row still loses 0.6 cycles to its 17 requests in a row, and
+matrix blocks wait for the limit of four blocks in flight. With the
+release at issue and correct data, every testbench run passed, with 32.0
+cycles per mode in the workload and 2.0 in its peak phase.
+
+7.4.2 Change by unit
+~~~~~~~~~~~~~~~~~~~~
+
+The changes to kiln_ingest, kiln_srcmem, kiln_refgen and kiln_sched
+below take a block of one angular, planar or DC mode to 32 cycles, and the
+fifth block in flight takes the matrix case there. kiln_mip and its ports
+are unchanged, and so are the two reference halves, the beat queues and
+the order of evaluation.
+
+==============  ==========================================================
+Unit            Change
+==============  ==========================================================
+kiln_ingest     The packed left column of section 3.1 is also written into
+                bits 119:80 of the even macro's word at the same address.
+                Those bits are not used today, and the column hold
+                registers already exist.
+kiln_srcmem     Port B takes two requests a cycle: a top word on a fixed
+                macro and a packed word on either macro. The top word is
+                granted when port A leaves its macro free, and otherwise
+                the packed word is granted on the macro that port A does
+                not read. A tag through the read latency selects the
+                column bits of the macro that served it.
+kiln_refgen     The gather keeps two request streams, the top side and the
+                left side, each in its own order. A neighbor word and a
+                source word are issued in the same cycle, and two source
+                words are never issued together. Each stream has its own
+                return register, tag pipeline and DC chunk adder, and both
+                feed dc_sum. top_we and left_we are already separate.
+kiln_sched      A reference half is released one cycle after the last
+                regular beat of its block is issued, instead of after the
+                last push into the array queue (section 4.6). The other
+                conditions of the release stay.
+kiln_candout,   CAND_BLOCKS rises from 4 to 5: 15 records, and sequence
+kiln_sched      numbers of four bits, because blocks in flight then lie
+                within four of each other (the product policy of
+                kiln_sched).
+==============  ==========================================================
+
+The earlier release is safe because the next gather writes later than
+every read of the released half. The last issued beat reads the half in
+window stage 1, four cycles after issue, and in the projection fill three
+cycles after issue. kiln_array reads the DC value of the half eight cycles
+after issue. The next block is accepted two cycles after the last issue at
+the earliest, its first group is written at the end of the seventh cycle
+after its acceptance, and its DC value and corners at the end of its
+gather, more than 20 cycles after it.
+
+7.4.3 Trace after the change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The loop of section 7.4.1 after the change is listed below, in cycles from
+block n's last issued beat. A neighbor word needs no source macro, so on
+the tile's top row and left column the two streams run together. The
+corner block (bx = by = 0) reads 18 neighbor words on the one neighbor
+read port.
+
+==============================  =======  ==========  =============  ======
+Step                            Inner    Top row,    Corner block   Inner
+                                         left edge                  now
+==============================  =======  ==========  =============  ======
+Release and acceptance          2        2           2              12
+To the first request            2        2           2              2
+First to last request           12       8           17             23
+Last request to gathered        9        9           9              9
+Gathered to the first beat      3        3           3              3
+First beat, after the last      28       24          33             49
+==============================  =======  ==========  =============  ======
+
+Every case meets the limit of 33 cycles, the corner block with no margin.
+SATD also needs the first source sub-block of block n+2, which is ready 13
+cycles after the descriptor, and the descriptor goes out with the first
+beat. A first beat issued c cycles after block n's last beat is therefore
+in time for SATD while the array runs at least c - 20 beats ahead of it:
+8 inside the tile and 13 on the corner block, against 13 to 14 in the
+trace, where a stall only adds to the lead. The expected figures are 32.0
+cycles per mode for angular, planar and DC on every row. The trial of
+section 7.4.1, with acceptance two cycles later than planned here and a
+gather without refusals, gave 32.0 inside the tile and on the bottom row.
+The two streams, which the top row and the left edge need, were not
+simulated.
+
+A matrix block gathers in 23 cycles inside the tile and 19 on the top
+row, well within 32, so the gather stops limiting it. The limit on blocks
+in flight then leaves about 32.3 to 32.6 cycles per mode, as in the
+timing-only trial. With five blocks in flight the window is 160 cycles
+against a latency of about 130, so the expected figure is 32.0. That part
+was not simulated.
+
+The rates in section 4.2 of the specification describe the RTL as it
+stands, and change with it: one-mode 16x16 blocks to 32, and the short
+8x8 and 4x4 lists, which the four-block limit sets today, to figures that
+are measured when the RTL is built.
+
+7.4.4 Cost
+~~~~~~~~~~
+
+The cost is estimated from register and multiplexer bits, not
+synthesized. Areas use the 0.101 um2 per cell of section 7.3.
+
+============================  ======================================  ===========
+Unit                          Logic                                   Cells
+============================  ======================================  ===========
+kiln_ingest                   Column write data to the even macro     about 20
+kiln_srcmem                   Second request, grant, 40-bit column    about 80
+                              select, tags
+kiln_refgen                   Second request register, return         about 650
+                              register (80 bits) and tags, DC chunk
+                              adder, stream counters
+kiln_sched                    Release counted at issue                about 0
+kiln_candout, kiln_sched      Three records of 64 bits, wider         about 300
+                              sequence numbers
+Total                                                                 about 1,050
+============================  ======================================  ===========
+
+The total is about 105 um2 of cells, and the utilization of the frozen
+outline rises from about 54.4% to about 54.6%. A third reference half
+would add 1,290 register bits and 33 clock gates with the selects on the
+window, fill and boundary load paths (about 3,400 cells, about 55.0%),
+and would still need a faster gather, since a gather under load takes 35
+cycles.
+
+7.4.5 Other cases
+~~~~~~~~~~~~~~~~~
+
+Tile release is unchanged. The column copy in the even macro is written
+with its tile, and a buffer is written only after its release, so port A
+and port B never read a word that is being written.
+
+Boundary reuse (design review R2 and R23) is unchanged. The boundary
+load still copies from the reference half before the block's matrix modes
+are issued, and the half is still released only after every descriptor of
+its block has been picked. Reduced buffers keep their own boundary halves.
+
+A matrix mode dropped on isolation is decided as before, by its keep
+record and the clean flag of its boundary half. Matrix modes are issued
+only to the blocks that hold one of the two boundary halves, so a fifth
+block in flight adds no undecided mode, and the 32 keep records stay.
+
+The all-matrix 4x4 phase keeps 2 cycles per mode. Its blocks have no
+regular beats, so their halves are released after their picks as today,
+and array and SATD remain the bound. A fifth block in flight does not
+change it.
+
+The weight-write hold-off is unchanged. A one-mode matrix block at 32
+cycles takes 16 product cycles, so the write buffer still finds a free
+cycle within one product time.
+
+A core reset clears the new request streams, return tags, release count
+and record queue with the rest of the core, and the column copy is tile
+data that is lost with the tiles, as today. No new crossing is added.
+
+Neighbor writes (design review R4) still wait for cycles that the gather
+leaves free. The longest run of neighbor reads stays 18 cycles, on the
+corner block.
