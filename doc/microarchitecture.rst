@@ -603,20 +603,25 @@ Mode, block row    Present   Release at    Port B never  Both
 Angular, inner     40.7      40.7          34.3          32.0
 Angular, top       41.5      38.6          36.3          32.6
 Angular, bottom    42.6      39.8          not run       32.0
+Angular, left      42.9      not run       not run       32.0
+Angular, corner    36.5      not run       not run       32.9
 DC, inner          39.3      39.3          not run       32.0
 Planar, inner      39.3      39.3          not run       32.0
 Matrix, inner      35.5      35.5          32.3          32.3
 Matrix, top        33.6      33.6          32.6          32.6
 Matrix, bottom     36.2      36.2          not run       32.4
+Matrix, left       33.9      not run       not run       32.3
+Matrix, corner     32.6      not run       not run       32.6
 =================  ========  ============  ============  ==============
 
 The earlier release alone gains nothing inside the tile, because the
 gather then starts while port A reads the odd macro for longer, and 19
 requests are refused instead of 11. Neither part alone is enough. With
-both, the top row still loses 0.6 cycles to its 17 requests in a row, and
-matrix blocks wait for the limit of four blocks in flight. With the
-release at issue and correct data, every testbench run passed, with 32.0
-cycles per mode in the workload and 2.0 in its peak phase.
+both, the top row still loses 0.6 cycles to its 17 requests in a row and
+the corner block 0.9 to its 18, and matrix blocks wait for the limit of
+four blocks in flight. With the release at issue and correct data, every
+testbench run passed, with 32.0 cycles per mode in the workload and 2.0
+in its peak phase.
 
 7.4.2 Change by unit
 ~~~~~~~~~~~~~~~~~~~~
@@ -634,77 +639,90 @@ kiln_ingest     The packed left column of section 3.1 is also written into
                 bits 119:80 of the even macro's word at the same address.
                 Those bits are not used today, and the column hold
                 registers already exist.
-kiln_srcmem     Port B takes two requests a cycle: a top word on a fixed
-                macro and a packed word on either macro. The top word is
-                granted when port A leaves its macro free, and otherwise
-                the packed word is granted on the macro that port A does
-                not read. A tag through the read latency selects the
-                column bits of the macro that served it.
-kiln_refgen     The gather keeps two request streams, the top side and the
-                left side, each in its own order. A neighbor word and a
-                source word are issued in the same cycle, and two source
-                words are never issued together. Each stream has its own
-                return register, tag pipeline and DC chunk adder, and both
-                feed dc_sum. top_we and left_we are already separate.
-kiln_sched      A reference half is released one cycle after the last
-                regular beat of its block is issued, instead of after the
-                last push into the array queue (section 4.6). The other
-                conditions of the release stay.
+kiln_srcmem     Port B takes two requests a cycle and grants one: a top
+                word on a fixed macro, and a packed word that either
+                macro can serve. The top word is granted when port A
+                leaves its macro free, and otherwise the packed word is
+                granted on the macro that port A does not read. A tag
+                through the read latency selects the column bits of the
+                macro that served it.
+kiln_refgen     The gather keeps two request registers, the top side and
+                the left side, each with its own count, and presents both.
+                Neighbor words are presented on the same registers and are
+                granted by kiln_nbrmem as today. One word is granted a
+                cycle, so the return path, the reference register writes
+                and the DC sum stay as they are.
+kiln_sched      Each regular mode in the beat queue carries a flag for the
+                last regular mode of its block. When its last beat is
+                issued and every descriptor of the block has been picked,
+                the reference half is released in the same cycle, instead
+                of after the last push into the array queue (section 4.6).
 kiln_candout,   CAND_BLOCKS rises from 4 to 5: 15 records, and sequence
 kiln_sched      numbers of four bits, because blocks in flight then lie
                 within four of each other (the product policy of
                 kiln_sched).
 ==============  ==========================================================
 
+The top word goes first whenever its macro is free, so the five top words
+of an inner block are never left waiting behind the packed words. Inside
+the tile the 13 requests then take 13 cycles wherever port A stands in
+its runs of eight reads on one macro.
+
 The earlier release is safe because the next gather writes later than
 every read of the released half. The last issued beat reads the half in
-window stage 1, four cycles after issue, and in the projection fill three
-cycles after issue. kiln_array reads the DC value of the half eight cycles
-after issue. The next block is accepted two cycles after the last issue at
-the earliest, its first group is written at the end of the seventh cycle
-after its acceptance, and its DC value and corners at the end of its
-gather, more than 20 cycles after it.
+the projection fill three cycles after issue, in window stage 1 four
+cycles after issue and its planar corners in window stage 2 a cycle
+later. kiln_array reads the DC value of the half eight cycles after
+issue. The next block is accepted in the cycle after the last issue at
+the earliest, its first group is written at the end of the sixth cycle
+after its acceptance, seven cycles after the last issue, and its DC value
+and corners at the end of its gather, more than 20 cycles after it.
 
 7.4.3 Trace after the change
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The loop of section 7.4.1 after the change is listed below, in cycles from
-block n's last issued beat. A neighbor word needs no source macro, so on
-the tile's top row and left column the two streams run together. The
-corner block (bx = by = 0) reads 18 neighbor words on the one neighbor
-read port.
+block n's last issued beat. A block on the top row reads 9 neighbor words
+and 8 packed words, a block on the left edge 4 top words and 9 neighbor
+words, and the corner block (bx = by = 0) 18 neighbor words.
 
-==============================  =======  ==========  =============  ======
-Step                            Inner    Top row,    Corner block   Inner
-                                         left edge                  now
-==============================  =======  ==========  =============  ======
-Release and acceptance          2        2           2              12
-To the first request            2        2           2              2
-First to last request           12       8           17             23
-Last request to gathered        9        9           9              9
-Gathered to the first beat      3        3           3              3
-First beat, after the last      28       24          33             49
-==============================  =======  ==========  =============  ======
+========================  ======  =======  =========  ======  ======
+Step                      Inner,  Left     Top row    Corner  Inner
+                          bottom  edge                        now
+========================  ======  =======  =========  ======  ======
+Release and acceptance    1       1        1          1       12
+To the first request      2       2        2          2       2
+First to last request     12      12       16         17      23
+Last request to gathered  9       9        9          9       9
+Gathered to the first     3       3        3          3       3
+beat
+First beat, after the     27      27       31         32      49
+last
+========================  ======  =======  =========  ======  ======
 
-Every case meets the limit of 33 cycles, the corner block with no margin.
-SATD also needs the first source sub-block of block n+2, which is ready 13
-cycles after the descriptor, and the descriptor goes out with the first
-beat. A first beat issued c cycles after block n's last beat is therefore
-in time for SATD while the array runs at least c - 20 beats ahead of it:
-8 inside the tile and 13 on the corner block, against 13 to 14 in the
-trace, where a stall only adds to the lead. The expected figures are 32.0
-cycles per mode for angular, planar and DC on every row. The trial of
-section 7.4.1, with acceptance two cycles later than planned here and a
-gather without refusals, gave 32.0 inside the tile and on the bottom row.
-The two streams, which the top row and the left edge need, were not
-simulated.
+Every case meets the limit of 33 cycles, the corner block with one cycle
+to spare. SATD also needs the first source sub-block of block n+2, which
+is ready 13 cycles after the descriptor, and the descriptor goes out with
+the first beat. A first beat issued c cycles after block n's last beat is
+therefore in time for SATD while the array runs at least c - 20 beats
+ahead of it: 7 inside the tile and 12 on the corner block, against 13 to
+14 in the trace, where a stall only adds to the lead. The expected
+figures are 32.0 cycles per mode for angular, planar and DC at every
+position.
 
-A matrix block gathers in 23 cycles inside the tile and 19 on the top
-row, well within 32, so the gather stops limiting it. The limit on blocks
-in flight then leaves about 32.3 to 32.6 cycles per mode, as in the
-timing-only trial. With five blocks in flight the window is 160 cycles
-against a latency of about 130, so the expected figure is 32.0. That part
-was not simulated.
+The trial of section 7.4.1 accepted the next block four cycles after the
+last beat, three later than planned, and had a gather without refusals.
+It gave 32.0 inside the tile, on the bottom row and on the left edge,
+32.6 on the top row and 32.9 on the corner block, which is what the steps
+above give for a loop three cycles longer (34 and 35 cycles). The column
+copy, the grant to either macro and the release in the cycle of the last
+issue were not simulated.
+
+A matrix block gathers in 23 to 29 cycles, well within 32, so the gather
+stops limiting it. The limit on blocks in flight then leaves about 32.3
+to 32.6 cycles per mode, as in the timing-only trial. With five blocks in
+flight the window is 160 cycles against a latency of about 130, so the
+expected figure is 32.0. That part was not simulated.
 
 The rates in section 4.2 of the specification describe the RTL as it
 stands, and change with it: one-mode 16x16 blocks to 32, and the short
@@ -723,17 +741,17 @@ Unit                          Logic                                   Cells
 kiln_ingest                   Column write data to the even macro     about 20
 kiln_srcmem                   Second request, grant, 40-bit column    about 80
                               select, tags
-kiln_refgen                   Second request register, return         about 650
-                              register (80 bits) and tags, DC chunk
-                              adder, stream counters
-kiln_sched                    Release counted at issue                about 0
+kiln_refgen                   Second request register and count,      about 200
+                              request select
+kiln_sched                    Last-mode flag in the beat queue,       about 20
+                              release at issue
 kiln_candout, kiln_sched      Three records of 64 bits, wider         about 300
                               sequence numbers
-Total                                                                 about 1,050
+Total                                                                 about 620
 ============================  ======================================  ===========
 
-The total is about 105 um2 of cells, and the utilization of the frozen
-outline rises from about 54.4% to about 54.6%. A third reference half
+The total is about 63 um2 of cells, and the utilization of the frozen
+outline rises from about 54.4% to about 54.5%. A third reference half
 would add 1,290 register bits and 33 clock gates with the selects on the
 window, fill and boundary load paths (about 3,400 cells, about 55.0%),
 and would still need a faster gather, since a gather under load takes 35
@@ -765,8 +783,8 @@ The weight-write hold-off is unchanged. A one-mode matrix block at 32
 cycles takes 16 product cycles, so the write buffer still finds a free
 cycle within one product time.
 
-A core reset clears the new request streams, return tags, release count
-and record queue with the rest of the core, and the column copy is tile
+A core reset clears the second request register, the grant tags, the
+last-mode flags and the record queue with the rest of the core, and the column copy is tile
 data that is lost with the tiles, as today. No new crossing is added.
 
 Neighbor writes (design review R4) still wait for cycles that the gather

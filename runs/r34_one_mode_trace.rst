@@ -15,8 +15,9 @@ The bench was built with Verilator (--binary --timing) as sign-off builds
 it, with plain models of the clock gate and AND2 cells, the kit's model of
 the 256x128 macro with its writes corrected, and a temporary run that is
 not kept in the repository. That run streamed 14 16x16 blocks of one mode
-(angular, DC, planar or matrix, seed 21) inside the tile, on the top row
-or on the bottom row, after a tile load, and a
+(angular, DC, planar or matrix, seed 21) inside the tile, on the top row,
+on the bottom row, on the left edge (bx = 0, by of 16 or 32) or on the
+corner (bx = by = 0), after a tile load, and a
 monitor printed a line a cycle with the request of port B (granted or
 refused), the macro read by port A, the gather state, the reference halves
 and blocks in flight, the issue of beats and products, kiln_sched's array
@@ -45,14 +46,14 @@ last pop of the block before.
 2 Results
 =========
 
-Two builds then tried parts of the planned change, for timing. In the
-first, port B's grant was forced to 1, so the gather was never refused
-and read wrong data, and the run's errors were suppressed. The second fed
-kiln_sched's push count from is_beat and is_dc instead of the array
+Parts of the planned change were then tried for timing. A plusarg of the
+temporary run forced port B's grant to 1, so the gather was never refused
+and read wrong data, and the run's errors were suppressed. A second build
+fed kiln_sched's push count from is_beat and is_dc instead of the array
 queue's push, in a copy of kiln_rmd.sv outside the repository, so that a
 reference half is released at issue and the next block accepted four
-cycles after the last beat. The rates of the trace streams, in cycles per
-mode, are listed below.
+cycles after the last beat. The last column takes both. The rates of the
+trace streams, in cycles per mode, are listed below.
 
 =================  ========  ============  ============  ======
 Mode, block row    Present   Release at    Port B never  Both
@@ -61,11 +62,15 @@ Mode, block row    Present   Release at    Port B never  Both
 Angular, inner     40.7      40.7          34.3          32.0
 Angular, top       41.5      38.6          36.3          32.6
 Angular, bottom    42.6      39.8          not run       32.0
+Angular, left      42.9      not run       not run       32.0
+Angular, corner    36.5      not run       not run       32.9
 DC, inner          39.3      39.3          not run       32.0
 Planar, inner      39.3      39.3          not run       32.0
 Matrix, inner      35.5      35.5          32.3          32.3
 Matrix, top        33.6      33.6          32.6          32.6
 Matrix, bottom     36.2      36.2          not run       32.4
+Matrix, left       33.9      not run       not run       32.3
+Matrix, corner     32.6      not run       not run       32.6
 =================  ========  ============  ============  ======
 
 In the present design SATD waits 2.7 cycles per angular block for a
@@ -98,9 +103,10 @@ microarchitecture. No RTL in the repository changed.
 3 Not checked
 =============
 
-Blocks on the left edge and the corner block were not run. The two
-request streams of the gather, the column copy in the even macro and a
-fifth block in flight were not simulated, and the release was tried two
-cycles later than planned. The matrix latency from acceptance to the last
+DC and planar blocks were run inside the tile only, and the middle two
+columns of the table were not run on every row. The column copy in the
+even macro, the grant of a packed word to either macro, the two request
+registers of the gather and a fifth block in flight were not simulated,
+and the release was tried three cycles later than planned. The matrix latency from acceptance to the last
 record was derived from the trace's pops and the 26-cycle result latency
 of kiln_satd, not read from the records.
