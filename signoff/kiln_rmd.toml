@@ -59,6 +59,22 @@ gds  = "build/kiln_mip/final/kiln_mip.gds"
 lib  = { SS = "build/kiln_mip/views/kiln_mip_SS.lib", TT = "build/kiln_mip/views/kiln_mip_TT.lib", FF = "build/kiln_mip/views/kiln_mip_FF.lib" }
 
 # ----------------------------------------------------------------
+# Further bench runs
+# ----------------------------------------------------------------
+
+# design.json holds the twelve runs that the bench check takes, the most
+# it allows. These runs of the same bench count for coverage and
+# mutants only. The one-mode phase sweep (test=one_mode_phase) runs
+# inside the matrix_order run, so that its figure reaches the goals.
+[[extra_bench]]
+top       = "kiln_rmd_tb"
+files     = ["tb/kiln_model.sv", "tb/kiln_rmd_tb.sv"]
+timescale = "1ns/1ps"
+plusargs  = ["+test=release_late_pick +seed=13",
+             "+test=left_fixed +seed=14",
+             "+test=tile_release_tail +seed=15"]
+
+# ----------------------------------------------------------------
 # Clock-domain crossings
 # ----------------------------------------------------------------
 
@@ -200,6 +216,15 @@ max    = 32.0
 
 [[goal]]
 figure = "bench_cycles_per_mode_pairs_inner"
+max    = 32.0
+
+# One-mode blocks inside the tile, on the top row, on the left edge and
+# in the corner, with horizontal, transposed matrix and mixed modes,
+# each stream with cand_ready stalls of 0 to 16 cycles that move
+# acceptance against the source reads. The figure is that of the
+# slowest segment.
+[[goal]]
+figure = "bench_cycles_per_mode_one_phase"
 max    = 32.0
 
 # Short lists, held to the upper end of the rates that the specification

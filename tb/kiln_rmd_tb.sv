@@ -689,14 +689,14 @@ module kiln_rmd_tb;
     repeat (count) @(posedge clk);
   endtask
 
-  task automatic wait_idle(int limit = 400000);
+  task automatic wait_idle(int limit = 400000, int quiet = 60000);
     int waited = 0;
     while (beat_queue.size() > 0 || command_queue.size() > 0 || inflight.size() > 0 || src_valid) begin
       @(posedge clk);
       waited++;
       if (inflight.size() > 0) begin
-        if (cycle - last_record_cycle > 60000 && cycle - inflight[0].accept_cycle > 60000) begin
-          fail($sformatf("no record for 60000 cycles with %0d blocks in flight, oldest %s", inflight.size(),
+        if (cycle - last_record_cycle > quiet && cycle - inflight[0].accept_cycle > quiet) begin
+          fail($sformatf("no record for %0d cycles with %0d blocks in flight, oldest %s", quiet, inflight.size(),
                          describe_block(inflight[0])));
           finish_run();
         end
@@ -1239,6 +1239,7 @@ module kiln_rmd_tb;
 
     mode_list_rates();
     short_list_rates();
+    one_mode_phase(0);
   endtask
 
   // ----------------------------------------------------------------
@@ -1934,6 +1935,45 @@ module kiln_rmd_tb;
     end
     wait_idle();
 
+    // Isolation with every block the ports take in flight. The
+    // specification allows four blocks between acceptance and their last
+    // record. With cand_ready held low the stream is fed until src_ready
+    // has stayed low for 200 cycles, and the pulse comes while the records
+    // are held, or 40 or 120 cycles after they are let go, while the
+    // blocks that waited run their matrix modes.
+    for (int round = 0; round < 3; round++) begin
+      block_entry held [$];
+      int         refused = 0;
+      int         shown   = 0;
+      cand_hold = 1;
+      for (int b = 0; b < 16; b++) begin
+        held.push_back(queue_block(tile, 2 * (b % 2), 4 * (b % 4), 4 * ((b / 4) % 4), mode_mask('{1}),
+                                   (b % 2 == 0) ? first_matrices(4) : matrix_mask('{0, 6}), 0));
+      end
+      while (refused < 200 && (beat_queue.size() > 0 || src_valid)) begin
+        @(posedge clk);
+        refused = (src_valid && !src_ready) ? refused + 1 : 0;
+      end
+      $display("isolation with the records held: %0d commands accepted, %0d waiting at the port",
+               inflight.size(), command_queue.size());
+      if (round == 0) begin
+        isolation_pulse(20);
+        wait_cycles(40);
+        cand_hold = 0;
+      end else begin
+        cand_hold = 0;
+        wait_cycles(40 + 80 * (round - 1));
+        isolation_pulse(20);
+      end
+      wait_idle();
+      foreach (held[b]) begin
+        shown += int'(held[b].matrix_shown());
+      end
+      $display("isolation with the records held: matrix modes shown by %0d of %0d blocks", shown, held.size());
+      clear_lost();
+      write_control(1, 1);
+    end
+
     // Isolation swept over the end of a matrix mode. Each trial starts
     // idle, so a later isolation may never drop a mode that an earlier
     // one kept; two cycles are allowed for a different internal phase.
@@ -2451,6 +2491,300 @@ module kiln_rmd_tb;
   endtask
 
   // ----------------------------------------------------------------
+  // One-mode 16x16 streams, phase swept by record stalls
+  // ----------------------------------------------------------------
+
+  localparam int PHASE_PLACES   = 4;
+  localparam int PHASE_KINDS    = 3;
+  localparam int PHASE_STALLS   = 16;
+  localparam int PHASE_SEGMENT  = 10;
+
+  // Places: 0 inside the tile, 1 top row, 2 left edge, 3 corner
+  function automatic void phase_place(int place, output int x4, output int y4);
+    x4 = (place <= 1) ? 4 * $urandom_range(2, 1) : 0;
+    y4 = (place == 0 || place == 2) ? 4 * $urandom_range(2, 1) : 0;
+  endfunction
+
+  // Kinds: 0 mode 18, 1 transposed matrix modes 6 and 7, 2 a random mix
+  // of modes 18 and 50, matrix modes 0, 1, 6 and 7, and DC
+  function automatic void phase_mode(int kind, output logic [66:0] modes, output logic [31:0] matrix);
+    int pick = (kind == 2) ? $urandom_range(4) : kind;
+    modes  = '0;
+    matrix = '0;
+    case (pick)
+      0:       modes[18] = 1'b1;
+      1:       matrix[6 + $urandom_range(1)] = 1'b1;
+      2:       modes[50] = 1'b1;
+      3:       matrix[$urandom_range(1)] = 1'b1;
+      default: modes[1] = 1'b1;
+    endcase
+  endfunction
+
+  // Each stream runs PHASE_STALLS + 1 segments of PHASE_SEGMENT blocks.
+  // Segment s holds cand_ready low for s cycles from the first record of
+  // its first block, which delays acceptance while the record queue is
+  // full and so moves the next gathers against the source reads of
+  // SATD. The rate of a segment is taken from the records of its second
+  // block to those of its last, so the stalled records themselves are
+  // not counted. The limit of 32 is judged as a sign-off goal on the
+  // worst segment. The matrix_order run calls it after its own weight
+  // load, so that the figure reaches sign-off.
+  task automatic one_mode_phase(bit load);
+    string       place_name [PHASE_PLACES] = '{"inner", "top", "left", "corner"};
+    string       kind_name  [PHASE_KINDS]  = '{"mode 18", "transposed matrix", "mixed"};
+    block_entry  blocks [$];
+    kiln_tile    tile;
+    logic [66:0] modes;
+    logic [31:0] matrix;
+    int          x4;
+    int          y4;
+    int          streams = PHASE_PLACES * PHASE_KINDS;
+    int          per_stream = (PHASE_STALLS + 1) * PHASE_SEGMENT;
+    real         rate;
+    real         worst = 0.0;
+    real         stream_worst;
+    int          worst_stall;
+    string       worst_case = "";
+    string       line;
+    if (load) begin
+      randomize_weights(next_weights, 64, 32, 1);
+      enable_matrix('{64}, '{32});
+    end
+    tile = new_tile(2);
+    queue_tile(tile, 0);
+
+    for (int kind = 0; kind < PHASE_KINDS; kind++) begin
+      for (int place = 0; place < PHASE_PLACES; place++) begin
+        for (int b = 0; b < per_stream; b++) begin
+          bit last = kind == PHASE_KINDS - 1 && place == PHASE_PLACES - 1 && b == per_stream - 1;
+          phase_place(place, x4, y4);
+          phase_mode(kind, modes, matrix);
+          blocks.push_back(queue_block(tile, 2, x4, y4, modes, matrix, last));
+        end
+      end
+    end
+
+    fork
+      begin
+        for (int stream = 0; stream < streams; stream++) begin
+          for (int stall = 1; stall <= PHASE_STALLS; stall++) begin
+            block_entry previous = blocks[stream * per_stream + stall * PHASE_SEGMENT - 1];
+            while (previous.done_cycle == 0) begin
+              @(posedge clk);
+            end
+            while (!cand_valid) begin
+              @(posedge clk);
+            end
+            cand_hold = 1;
+            wait_cycles(stall);
+            cand_hold = 0;
+          end
+        end
+      end
+    join_none
+    wait_idle(200000, 4000);
+
+    $display("cycles per mode on one-mode 16x16 streams, by stall of cand_ready in cycles");
+    line = $sformatf("  %-26s", "place, modes");
+    for (int stall = 0; stall <= PHASE_STALLS; stall++) begin
+      line = {line, $sformatf("%6d", stall)};
+    end
+    $display("%s", line);
+    for (int stream = 0; stream < streams; stream++) begin
+      int kind  = stream / PHASE_PLACES;
+      int place = stream % PHASE_PLACES;
+      line = $sformatf("  %-26s", $sformatf("%s, %s", place_name[place], kind_name[kind]));
+      stream_worst = 0.0;
+      worst_stall  = 0;
+      for (int stall = 0; stall <= PHASE_STALLS; stall++) begin
+        int first = stream * per_stream + stall * PHASE_SEGMENT;
+        rate = cycles_per_mode(blocks[first : first + PHASE_SEGMENT - 1], 1);
+        line = {line, $sformatf("%6.1f", rate)};
+        if (rate > stream_worst) begin
+          stream_worst = rate;
+          worst_stall  = stall;
+        end
+      end
+      $display("%s", line);
+      if (stream_worst > worst) begin
+        worst      = stream_worst;
+        worst_case = $sformatf("%s, %s, stall %0d", place_name[place], kind_name[kind], worst_stall);
+      end
+    end
+    $display("slowest segment: %s", worst_case);
+    $display("FIGURE cycles_per_mode_one_phase %0.3f", worst);
+  endtask
+
+  task automatic test_one_mode_phase();
+    limit_ns = 400000;
+    one_mode_phase(1);
+  endtask
+
+  // ----------------------------------------------------------------
+  // Long matrix lists behind one regular mode
+  // ----------------------------------------------------------------
+
+  // The regular mode of each block is evaluated before its matrix
+  // modes are all picked, so a block whose reference half is released
+  // only at that mode's last beat would never release it. A stream that
+  // stops is reported after QUIET_CYCLES without a record.
+  localparam int QUIET_CYCLES = 3000;
+
+  task automatic test_release_late_pick();
+    kiln_tile   tile;
+    block_entry stream_8 [$];
+    block_entry stream_4 [$];
+    real        rate_8;
+    real        rate_4;
+    limit_ns = 300000;
+
+    randomize_weights(next_weights, 0, 64, 1);
+    tile = new_tile(0);
+    queue_tile(tile, 2);
+    enable_matrix('{0}, '{64});
+
+    for (int b = 0; b < 24; b++) begin
+      logic [66:0] modes = (b % 3 == 0) ? mode_mask('{50}) : random_angular(1);
+      stream_8.push_back(queue_block(tile, 1, random_position(1), random_position(1), modes, 32'h0000_ffff, 0));
+    end
+    for (int b = 0; b < 32; b++) begin
+      stream_4.push_back(queue_block(tile, 0, random_position(0), random_position(0), mode_mask('{0}), '1,
+                                     b == 31));
+    end
+    wait_idle(100000, QUIET_CYCLES);
+
+    rate_8 = cycles_per_mode(stream_8, 2);
+    rate_4 = cycles_per_mode(stream_4, 2);
+    $display("8x8 blocks of one angular and 16 matrix modes, 4x4 blocks of planar and 32 matrix modes");
+    $display("FIGURE cycles_per_mode_8x8_late_pick %0.3f", rate_8);
+    $display("FIGURE cycles_per_mode_4x4_late_pick %0.3f", rate_4);
+    if (rate_8 > 8.0) begin
+      fail($sformatf("8x8 blocks of 17 modes ran at %0.3f cycles per mode, the specification states 8", rate_8));
+    end
+    if (rate_4 > 2.0) begin
+      fail($sformatf("4x4 blocks of 33 modes ran at %0.3f cycles per mode, the specification states 2", rate_4));
+    end
+    read_check(6, 32'(blocks_sent), '1, "BLOCKS after the long matrix lists");
+  endtask
+
+  // ----------------------------------------------------------------
+  // Left columns on a fixed source macro
+  // ----------------------------------------------------------------
+
+  // A block that SATD reads from the even macro: a 16x16 block, whose
+  // sub-blocks start on the even macro, or an 8x8 block at an even
+  // column group
+  function automatic block_entry even_reader(kiln_tile tile, int choice);
+    int          x4;
+    logic [66:0] modes;
+    if (choice % 2 == 0) begin
+      modes = (choice % 4 == 0) ? mode_mask('{18}) : mode_mask('{50});
+      return queue_block(tile, 2, random_position(2), random_position(2), modes, '0, 0);
+    end
+    x4 = 4 * $urandom_range(3);
+    return queue_block(tile, 1, x4, random_position(1), random_angular(2), '0, 0);
+  endfunction
+
+  // 8x8 blocks at bx = 8, 24, 40 and 56 read their left column from
+  // columns 7, 23, 39 and 55, and 4x4 blocks clear of bx = 0, 16, 32 and
+  // 48 from columns that are not stored packed. Each follows a block
+  // that SATD reads from the even macro. The second pass adds gaps to
+  // the sample stream, which move the gathers against those reads.
+  task automatic test_left_fixed();
+    kiln_tile tile;
+    int       left_4 [$] = '{1, 2, 3, 5, 6, 7, 9, 10, 11, 13, 14, 15};
+    int       left_8 [4] = '{2, 6, 10, 14};
+    int       count  = 0;
+    limit_ns = 300000;
+
+    for (int pass = 0; pass < 2; pass++) begin
+      src_gap_percent = (pass == 0) ? 0 : 25;
+      tile = new_tile(pass == 0 ? 0 : 2);
+      queue_tile(tile, 0);
+      for (int round = 0; round < 4; round++) begin
+        foreach (left_8[i]) begin
+          void'(even_reader(tile, round + i));
+          void'(queue_block(tile, 1, left_8[i], random_position(1), mode_mask('{0, 2, 18}), '0, 0));
+          count++;
+        end
+        for (int i = 0; i < 6; i++) begin
+          void'(even_reader(tile, round + i));
+          void'(queue_block(tile, 0, left_4[$urandom_range(left_4.size() - 1)], $urandom_range(15),
+                            mode_mask('{0, 1, 2, 18}), '0, round == 3 && i == 5));
+          count++;
+        end
+      end
+      wait_idle(100000, QUIET_CYCLES);
+    end
+    src_gap_percent = 0;
+    $display("left columns on a fixed macro: %0d blocks after a block read from the even macro", count);
+    read_check(6, 32'(blocks_sent), '1, "BLOCKS after the fixed left columns");
+  endtask
+
+  // ----------------------------------------------------------------
+  // Tiles ending with a 32x32 block at (0,0)
+  // ----------------------------------------------------------------
+
+  // Each tile ends with a 32x32 block at (0,0), whose last mode reads the
+  // whole tile from its first rows again. Tile t+2 waits for the buffer of
+  // tile t, so its first rows are written right after that buffer is
+  // released. Consecutive tiles of a buffer differ in every sample.
+  localparam int TAIL_TILES = 6;
+
+  task automatic test_tile_release_tail();
+    kiln_tile    tile;
+    block_entry  tail [TAIL_TILES];
+    int          first_beat [TAIL_TILES];
+    longint      beat_cycle [TAIL_TILES];
+    logic [66:0] modes;
+    logic [31:0] matrix;
+    limit_ns = 300000;
+
+    randomize_weights(next_weights, 64, 16, 1);
+    enable_matrix('{64}, '{16});
+
+    for (int t = 0; t < TAIL_TILES; t++) begin
+      tile = new_tile((t % 2 == 0) ? 0 : 4);
+      first_beat[t] = beats_accepted + beat_queue.size();
+      beat_cycle[t] = 0;
+      queue_tile(tile, 0);
+      for (int b = 0; b < t % 3; b++) begin
+        void'(queue_block(tile, b, random_position(b), random_position(b), random_angular(2), '0, 0));
+      end
+      // Last mode horizontal, vertical, DC or transposed matrix
+      matrix = '0;
+      case (t % 4)
+        0:       modes = mode_mask('{0, 50, 18});
+        1:       modes = mode_mask('{0, 18, 66});
+        2:       modes = mode_mask('{0, 1, 34});
+        default: begin
+          modes  = mode_mask('{0, 50});
+          matrix = matrix_mask('{0, 6});
+        end
+      endcase
+      tail[t] = queue_block(tile, 3, 0, 0, modes, matrix, 1);
+    end
+
+    fork
+      begin
+        for (int t = 2; t < TAIL_TILES; t++) begin
+          while (beats_accepted <= first_beat[t]) begin
+            @(posedge clk);
+          end
+          beat_cycle[t] = cycle;
+        end
+      end
+    join_none
+    wait_idle(100000, QUIET_CYCLES);
+
+    for (int t = 2; t < TAIL_TILES; t++) begin
+      $display("tile %0d: first source beat accepted %0d cycles before the last record of tile %0d",
+               t, tail[t - 2].done_cycle - beat_cycle[t], t - 2);
+    end
+    read_check(6, 32'(blocks_sent), '1, "BLOCKS after the tile tails");
+  endtask
+
+  // ----------------------------------------------------------------
   // Run selection
   // ----------------------------------------------------------------
 
@@ -2483,7 +2817,11 @@ module kiln_rmd_tb;
       "few_modes",
       "matrix_drop",
       "gather",
-      "isolation_stream": begin
+      "isolation_stream",
+      "one_mode_phase",
+      "release_late_pick",
+      "left_fixed",
+      "tile_release_tail": begin
       end
       default: begin
         fail($sformatf("unknown test %s", test_name));
@@ -2585,6 +2923,38 @@ module kiln_rmd_tb;
     wait (started);
     if (test_name == "isolation_stream") begin
       test_isolation_stream();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "one_mode_phase") begin
+      test_one_mode_phase();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "release_late_pick") begin
+      test_release_late_pick();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "left_fixed") begin
+      test_left_fixed();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "tile_release_tail") begin
+      test_tile_release_tail();
       end_run();
     end
   end
