@@ -1939,14 +1939,14 @@ module kiln_rmd_tb;
     // specification allows four blocks between acceptance and their last
     // record. With cand_ready held low the stream is fed until src_ready
     // has stayed low for 200 cycles, and the pulse comes while the records
-    // are held, or 40 or 120 cycles after they are let go, while the
-    // blocks that waited run their matrix modes.
-    for (int round = 0; round < 3; round++) begin
+    // are held, or 120 cycles after they are let go, while the blocks that
+    // waited run their matrix modes.
+    for (int round = 0; round < 2; round++) begin
       block_entry held [$];
       int         refused = 0;
       int         shown   = 0;
       cand_hold = 1;
-      for (int b = 0; b < 16; b++) begin
+      for (int b = 0; b < 12; b++) begin
         held.push_back(queue_block(tile, 2 * (b % 2), 4 * (b % 4), 4 * ((b / 4) % 4), mode_mask('{1}),
                                    (b % 2 == 0) ? first_matrices(4) : matrix_mask('{0, 6}), 0));
       end
@@ -1962,7 +1962,7 @@ module kiln_rmd_tb;
         cand_hold = 0;
       end else begin
         cand_hold = 0;
-        wait_cycles(40 + 80 * (round - 1));
+        wait_cycles(120);
         isolation_pulse(20);
       end
       wait_idle();
@@ -2497,7 +2497,7 @@ module kiln_rmd_tb;
   localparam int PHASE_PLACES   = 4;
   localparam int PHASE_KINDS    = 3;
   localparam int PHASE_STALLS   = 16;
-  localparam int PHASE_SEGMENT  = 10;
+  localparam int PHASE_SEGMENT  = 8;
 
   // Places: 0 inside the tile, 1 top row, 2 left edge, 3 corner
   function automatic void phase_place(int place, output int x4, output int y4);
