@@ -13,7 +13,9 @@ reason, and each names the testbench run or the flow run that covers it.
 Findings R1 to R13 come from the first pass and R14 to R18 from a second
 pass over the same plan. R19 to R27 come from a review of the rate change
 that R15 needed, made from the requirements, the specification and the
-changed plan. Results of the runs are kept with the runs, not
+changed plan. R28 to R33 come from a review of the change for blocks of
+one mode (microarchitecture, section 7.4), made from the specification
+and that section. Results of the runs are kept with the runs, not
 here.
 
 A finding is serious where the case gives wrong candidates, a hang or a
@@ -291,7 +293,124 @@ The findings on function and throughput are listed below.
      - Gate-level simulation with SDF and a pulse during a product, not
        run.
 
-2.2 Registers, resets and isolation
+2.2 Blocks of one mode
+----------------------
+
+The findings on the change for 16x16 blocks of one mode are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 8 31 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R28
+     - Block n+2 inside the tile at (16,16) is gathered while block
+       n+1, of horizontal mode 18, is evaluated. A transposed block
+       reads 16 source rows on the even macro and then 16 on the odd,
+       not eight and eight as the plan assumed, and one top request
+       register asked for even groups first. The even groups waited
+       through the odd macro's reads, and the gather's loop took 49
+       cycles against 33 (48 on the left edge, 45 for a matrix block's
+       gather). The claim that port B takes 13 cycles wherever port A
+       stands did not hold.
+     - serious
+     - The top row is kept as a list of even groups and a list of odd
+       groups, and each cycle the next word goes to the macro that port
+       A leaves free, known a cycle ahead. Behind a transposed block the
+       last inner or left-edge request comes 17 cycles after the first,
+       and the loop takes 32 cycles, within 33 (microarchitecture, sections
+       7.1 and 7.4.3). Reading transposed sub-blocks in the source's
+       raster order was not taken, because it changes the beat order of
+       the issue, the projection fill and the drains.
+     - +test=one_mode_phase: one-mode streams with block n+1 horizontal
+       (mode 18) or a transposed matrix mode, inside and on the left
+       edge, with cand_ready stalls of 1 to 16 cycles to sweep the
+       phase, FIGURE cycles_per_mode_one_inner and cycles_per_mode_lists
+       at most 32.
+   * - R29
+     - An 8x8 block of one angular mode and 16 matrix modes. Its
+       angular beats are issued before most of its matrix descriptors
+       are picked, because the local queue and kiln_satd's queue hold
+       only 12. Releasing the half in the cycle of the last issue
+       required every pick to be done in that cycle, so the half was
+       never released and the stream hung. A 4x4 block of planar and 32
+       matrix modes failed the same way.
+     - serious
+     - Each half has an issue flag, set by the last beat of the block's
+       last regular mode (marked at its pick) or at acceptance for a
+       block with no regular mode. The half is released in the later of
+       that issue and the block's last pick (microarchitecture, sections
+       4.6, 6 and 7.4.4).
+     - +test=release_late_pick: sustained 8x8 streams of one angular and
+       16 matrix modes and 4x4 streams of planar and 32 matrix modes,
+       against the model, with a bound on the release of every accepted
+       half.
+   * - R30
+     - An 8x8 block at (8,8) reads its left column, column 7, one row a
+       word from the even macro. The grant rule knew only top words on
+       a fixed macro and packed words on either, so with port A on the
+       even macro the left word was served by the odd macro at the same
+       address, and bits 119:80 of that word, which hold no column for
+       row 8, became p[-1][0]. Every 8x8 block at bx = 8, 24, 40 or 56
+       and 4x4 blocks away from columns 15, 31 and 47 were exposed. The
+       port table had no ports for the change.
+     - serious
+     - Every left word has a kind: neighbor, packed (either macro) or
+       single-row (its own macro only). A single-row word is presented
+       only when port A leaves its macro free, and a top word goes first
+       when both could. The ports are in the tables of section 3.1
+       (microarchitecture, section 7.4.3).
+     - +test=left_fixed: 8x8 blocks at bx = 8, 24, 40 and 56, each right
+       after blocks whose SATD reads the even macro, against the model.
+   * - R31
+     - The plan presented two requests a cycle. On the top row a
+       neighbor word and a packed word could both be served and return
+       together on the one-word path, on the corner two neighbor words
+       met on kiln_nbrmem's single read port, and on the left edge the
+       neighbor read depended on kiln_srcmem's grant in the same cycle,
+       a path from port A's registers in kiln_satd through kiln_srcmem,
+       kiln_refgen and kiln_nbrmem into kiln_ingest with no budget.
+     - minor
+     - kiln_refgen presents at most one word a cycle, chosen a cycle
+       ahead from kiln_satd's registered request of the next cycle
+       (ra_ahead_en, ra_ahead_buf, ra_ahead_odd), and registers it, so
+       port B is never refused and no grant returns. A left word follows
+       the last top neighbor word. The new path has a budget of 405 ps
+       at SS (microarchitecture, sections 6 and 7.4.3).
+     - STA at SS of the paths from u_satd's ra_ahead registers to
+       u_refgen's request registers, against 750 ps, on the
+       synthesized netlist (wire load only) and after placement.
+       +test=one_mode_phase: top-row, left-edge and corner one-mode
+       streams against the model.
+   * - R32
+     - The plan said a tile buffer is released when SATD reads the
+       tile's closing descriptor. 16x16 and 32x32 blocks read their
+       source again for each mode, so if the tile ends with a 32x32
+       block at (0,0), the next tile's writes could start while port A
+       still reads the last mode.
+     - minor
+     - The RTL releases the buffer when the data of the closing
+       descriptor's last port A read has landed, and the document now
+       says so (microarchitecture, sections 4.7 and 7.4.6).
+     - +test=tile_release_tail: tiles back to back, each ending with a
+       32x32 block at (0,0), against the model.
+   * - R33
+     - The four-bit sequence numbers and the product policy that
+       compares them were not defined, and the specification still
+       allowed four blocks in flight.
+     - minor
+     - Sequence numbers count acceptances in four bits, are held with
+       the reference half and copied into the beat and product queue
+       entries, and a product goes before a beat of a later block, a
+       difference of 1 to 4 (microarchitecture, section 7.4.5). The
+       specification allows five blocks in flight (section 4.2).
+     - Document check. +test=isolation with five blocks in flight.
+
+2.3 Registers, resets and isolation
 -----------------------------------
 
 The findings on the register port, the resets and the power domain are
@@ -367,7 +486,7 @@ listed below.
      - +test=registers: weight writes during all-matrix 4x4 traffic,
        each access acknowledged within 40 reg_clk cycles.
 
-2.3 Budgets
+2.4 Budgets
 -----------
 
 The findings on the physical budgets are listed below.

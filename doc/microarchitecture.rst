@@ -71,8 +71,10 @@ Columns 15, 31 and 47, the left columns of the 16x16 blocks inside the tile,
 are also stored packed. Bits [80+10j+9:80+10j] of the word of row 4r+3 and
 group g = 1, 3 or 5 hold column 8g+7 of row 4r+j, j = 0 to 3, so a left
 column of 2N rows takes N/2 reads instead of 2N. kiln_ingest holds rows 4r
-to 4r+2 of the three columns in 90 flip-flops until row 4r+3 arrives. Bits
-127:80 of every other word are not read.
+to 4r+2 of the three columns in 90 flip-flops until row 4r+3 arrives. The
+same 40 bits are also written into bits 119:80 of the even macro's word
+at the same address (group g - 1), so either macro of the buffer can serve
+a packed word. Bits 127:80 of every other word are not read.
 
 ====================  =====  =====  =========================================================
 Port                  Dir    Width  Function
@@ -80,21 +82,32 @@ Port                  Dir    Width  Function
 wr_en                 in     1      Write both macros of buffer wr_buf at wr_addr
 wr_buf, wr_addr       in     1, 8
 wr_even, wr_odd       in     80     Group 2(k mod 4) and group 2(k mod 4)+1 of ingest beat k
-wr_column             in     40     Packed column 16(k mod 4)+15, bits 119:80 of the odd macro
+wr_column             in     40     Packed column 16(k mod 4)+15, bits 119:80 of both macros
 ra_en                 in     1      Read port A (SATD), never refused
 ra_buf, ra_odd        in     1, 1
 ra_addr               in     8
 ra_data               out    80     Latency 3 (SRC_READ_LATENCY)
-rb_req                in     1      Read port B (reference gather)
-rb_buf, rb_odd        in     1, 1
+rb_req                in     1      Read port B (reference gather), never refused
+rb_buf, rb_odd        in     1, 1   Never the macro of port A in the same cycle
 rb_addr               in     8
-rb_gnt                out    1      Same cycle; refused when port A reads the same macro
-rb_data               out    80     Latency 3 after a granted request
-rb_column             out    40     Bits 119:80 of the same word
+rb_data               out    80     Latency 3
+rb_column             out    40     Bits 119:80 of the word, from the macro that served it
+====================  =====  =====  =========================================================
+
+kiln_refgen chooses port B's macro a cycle ahead from port A's request of
+the next cycle, which kiln_satd holds in registers and gives as the ports
+below (section 7.4.3). Port A's own ports follow one cycle later.
+
+====================  =====  =====  =========================================================
+Port                  Dir    Width  Function
+====================  =====  =====  =========================================================
+ra_ahead_en           out    1      From kiln_satd to kiln_refgen: ra_en of the next cycle
+ra_ahead_buf          out    1      ra_buf of the next cycle
+ra_ahead_odd          out    1      ra_odd of the next cycle
 ====================  =====  =====  =========================================================
 
 A write never meets a read of the same buffer, because a buffer is written
-only after its release.
+only after its release (section 7.4.6).
 
 3.2 kiln_nbrmem
 ---------------
@@ -206,8 +219,8 @@ rec_data          out    64     Candidate record
 blk_sent          out    1      candout: the rank 2 record of a block was accepted
 ================  =====  =====  =========================================================
 
-sched starts a block only while fewer than four blocks have been started and
-not sent (CAND_BLOCKS), so kiln_candout (12 records) never refuses a record.
+sched starts a block only while fewer than five blocks have been started and
+not sent (CAND_BLOCKS), so kiln_candout (15 records) never refuses a record.
 
 4.4 kiln_regs
 -------------
@@ -289,20 +302,23 @@ the boundaries of two blocks in two boundary halves. The two pairs are
 assigned separately.
 
 kiln_sched gives the reference halves to blocks in turn as it accepts them,
-and keeps each block's state (mode mask, matrix requests, beat counts) with
-its half. A block is accepted when its half is free, fewer than CAND_BLOCKS
-blocks are unsent and the gather is idle. A reference half is released when
-every descriptor of its block has been picked and every regular beat of it
-has been pushed into the array queue. Matrix drains read only the boundary
-half, so a block that ends with matrix modes releases its reference half
-before its drains, and the block after next is gathered during them.
+and keeps each block's state (mode mask, matrix requests, sequence number,
+issue flag) with its half. A block is accepted when its half is free, fewer
+than CAND_BLOCKS blocks are unsent and the gather is idle. A reference half
+is released in the later of the cycle in which the last beat of its
+block's last regular mode is issued and the cycle in which the block's
+last descriptor is picked (section 7.4.4). Matrix drains read only the
+boundary half, so a block that ends with matrix modes releases its
+reference half before its drains, and the block after next is gathered
+during them.
 
-The gather requests the top row first and then the left column. Port A
-reads the eight rows of a source sub-block from one macro in a row, so the
-source top row is requested even groups first, then odd groups. A packed
-left column (section 3.1) then follows on the odd macro with no change of
-macro. A 16x16 block inside the tile takes 13 requests (5 top words and 8
-packed words).
+The gather reads the top side of the block from two lists of source
+words, even groups and odd groups, or from neighbor words in order, and
+the left side from neighbor, packed or single-row words in order. It
+presents at most one word a cycle, a top word first, each on a macro that
+port A leaves free in that cycle, and a left word only after the last top
+neighbor word (section 7.4.3). A 16x16 block inside the tile takes 13
+requests (5 top words and 8 packed words).
 
 kiln_sched gives the boundary halves in block order. When its matrix picker
 reaches a block with a matrix mode still to decide and the matrix condition
@@ -365,7 +381,10 @@ mode of the block has been issued or skipped. It carries ds_last_mode when
 the block issues no matrix mode, and a block with no mode left is closed by
 one ds_empty descriptor. The closing descriptor carries ds_last_block, so
 the tile buffer of a tile whose last block loses its matrix modes is
-released when SATD reads that descriptor, as for any other block. A load in
+released after that descriptor's source reads, as for any other block.
+The release comes when the data of the descriptor's last port A read has
+landed (section 7.4.6), which for a 16x16 or 32x32 block is after the
+last row of its last mode. A load in
 progress when the matrix condition fails completes, and the block's
 remaining modes are then skipped.
 
@@ -407,10 +426,20 @@ testbench exercises.
   so a regular beat can reach the array queue before its descriptor.
   kiln_satd holds such beats until the descriptor arrives. Matrix drains
   wait for their descriptor.
-* A reference half is released when every descriptor of its block has
-  been picked and every regular beat of it has been pushed into the array
-  queue. Every read of the half and its DC value ends before that push, and
-  the boundary load ends before the block's matrix modes are decided.
+* A reference half is released in the later of two cycles: the one in
+  which the last beat of its block's last regular mode is issued (at
+  acceptance for a block with no regular mode), and the one in which the
+  block's last descriptor is picked (section 7.4.4). Every read of the
+  half ends within five cycles of the issue and the read of its DC value
+  within eight, and the next gather's first write is visible eight cycles
+  after the issue at the earliest.
+* kiln_refgen never presents a port B request on the macro that port A
+  reads in the same cycle, which it knows a cycle ahead from kiln_satd's
+  ra_ahead_en, ra_ahead_buf and ra_ahead_odd. A top neighbor word and a
+  left word are never presented in the same cycle, and a left word
+  follows the last top neighbor word (section 7.4.3).
+* A tile buffer is released when the data of the last port A read of the
+  tile's closing descriptor has landed (section 7.4.6).
 * Reduced words wait in the array's queue (RD_FIFO_DEPTH) until their
   reduced buffer has been drained, so rd_we comes from the queue head.
 * A drain may start before its product has finished, once the reduced rows
@@ -427,6 +456,30 @@ testbench exercises.
   A boundary half may be written from the second cycle after the last drain
   decision of its block, and is loaded again from the third at the
   earliest.
+
+The port B choice puts one new path across the floorplan, from kiln_satd's
+ra_ahead registers (x of 205 um and above) to kiln_refgen's request
+registers (x of 103 to 205 um). It replaces the path from port A's
+registers through kiln_srcmem's grant back into kiln_refgen, and the
+request registers drive kiln_srcmem and kiln_nbrmem as before. Its budget
+at SS is listed below. It is held to 750 ps, three quarters of the period,
+to leave room for the detours of a path that crosses two units.
+
+==============================================  ====
+Item                                            ps
+==============================================  ====
+ra_ahead register, clock to output              50
+Wire and buffers to kiln_refgen, up to 150 um   100
+Busy macro, list choice and priority, 6 levels  150
+Word select into the request registers          60
+Setup, and 5% OCV on the data path              45
+Total                                           405
+==============================================  ====
+
+The either-bank grant of the first plan would have put port A's macro onto
+the address select of both macros and onto the tag in the same cycle. With
+the choice made a cycle ahead, kiln_srcmem's address select takes only
+registered inputs, as before.
 
 7 Rate of 16x16 blocks
 ======================
@@ -445,27 +498,32 @@ SATD                        32 M beats                          Always (sets the
 Array                       32 per planar or angular mode,      Always
                             16 per matrix product, none for DC
 Odd source macro            16 M SATD reads, 3 top words and    M of 1 or more
-                            8 packed left words
-Gather                      13 requests, about 25 to 35 cycles  M of 2 or more
-                            with the refusals of port A
-Reference half              Gather, then beats up to 24 ahead   M of 2 or more
-                            of SATD, then release
+                            up to 8 packed left words
+Gather                      13 requests in 13 to 18 cycles,     M of 1 or more
+                            each presented on a free macro
+Reference half              Gather, then beats up to 24 ahead   M of 1 or more
+                            of SATD, then release at the last
+                            issue
 ==========================  ==================================  ==========================
 
-Port A reads every cycle while a 16x16 block is evaluated, eight rows on
-one macro and then eight on the other. A gather request to the macro that
-port A is reading waits, so the 11 odd-macro requests of an inner block
-take about 19 to 27 cycles, and the whole gather, with its 3-cycle read
-latency and 4-cycle final step, about 25 to 35 cycles.
+Port A reads every cycle while a 16x16 block is evaluated. For a block
+that is not transposed it reads eight rows on one macro and then eight
+on the other. A transposed block sends its beats in the raster order of
+the transposed block, so port A reads its two even-group sub-blocks, 16
+rows on the even macro, and then 16 rows on the odd macro. kiln_refgen
+knows port A's macro a cycle ahead and presents each gather word on a
+macro that port A leaves free, so the 13 requests of an inner block take
+13 cycles behind a block that is not transposed and at most 18 behind a
+transposed one (section 7.4.3).
 
 The reference half limits the rate through a loop of two blocks: block n+2
-is accepted when block n releases its half, and block n releases it when
-its regular beats have entered the array queue. For one angular mode a
-block, that loop is the gather of block n+2 (about 33 cycles), its first
-beats and the push of its 32 beats behind the 24 queued beats of block n+1
-(about 45 cycles), about 80 cycles for two blocks of 32. With two modes or
-more a block, the loop has 128 cycles or more, and a block that ends with
-matrix modes releases its half before its drains.
+is accepted when block n releases its half, and its first beat must be
+issued by the time block n+1's 32 beats are issued, 33 cycles after block
+n's last beat. The half is released in the cycle of the block's last
+regular issue, or at its last pick if that comes later (section 7.4.4),
+and the loop then takes 27 to 32 cycles (section 7.4.7). With two modes
+or more a block, the loop has 65 cycles or more, and a block that ends
+with matrix modes releases its half before its drains.
 
 A matrix product needs the boundary half freed by the block two matrix
 blocks earlier, at its last drain decision. The load of 4 cycles, the
@@ -626,110 +684,241 @@ in its peak phase.
 7.4.2 Change by unit
 ~~~~~~~~~~~~~~~~~~~~
 
-The changes to kiln_ingest, kiln_srcmem, kiln_refgen and kiln_sched
-below take a block of one angular, planar or DC mode to 32 cycles, and the
-fifth block in flight takes the matrix case there. kiln_mip and its ports
-are unchanged, and so are the two reference halves, the beat queues and
-the order of evaluation.
+The changes by unit are listed below. They take a block of one angular,
+planar or DC mode to 32 cycles at every position, and the fifth block in
+flight takes the matrix case there. kiln_mip and its ports are unchanged,
+and so are kiln_ingest, the two reference halves, the beat queues and the
+order of evaluation.
 
 ==============  ==========================================================
 Unit            Change
 ==============  ==========================================================
-kiln_ingest     The packed left column of section 3.1 is also written into
-                bits 119:80 of the even macro's word at the same address.
-                Those bits are not used today, and the column hold
-                registers already exist.
-kiln_srcmem     Port B takes two requests a cycle and grants one: a top
-                word on a fixed macro, and a packed word that either
-                macro can serve. The top word is granted when port A
-                leaves its macro free, and otherwise the packed word is
-                granted on the macro that port A does not read. A tag
-                through the read latency selects the column bits of the
-                macro that served it.
-kiln_refgen     The gather keeps two request registers, the top side and
-                the left side, each with its own count, and presents both.
-                Neighbor words are presented on the same registers and are
-                granted by kiln_nbrmem as today. One word is granted a
-                cycle, so the return path, the reference register writes
-                and the DC sum stay as they are.
-kiln_sched      Each regular mode in the beat queue carries a flag for the
-                last regular mode of its block. When its last beat is
-                issued and every descriptor of the block has been picked,
-                the reference half is released in the same cycle, instead
-                of after the last push into the array queue (section 4.6).
-kiln_candout,   CAND_BLOCKS rises from 4 to 5: 15 records, and sequence
-kiln_sched      numbers of four bits, because blocks in flight then lie
-                within four of each other (the product policy of
-                kiln_sched).
+kiln_srcmem     The packed left column of section 3.1 is written into
+                bits 119:80 of both macros of the buffer, at the same
+                address and in the same write. Port B is never refused,
+                because kiln_refgen never names the macro that port A
+                reads in the same cycle, and rb_gnt is removed. rb_column
+                still gives bits 119:80 of the macro that served the
+                request.
+kiln_satd       Port A's request passes two registers instead of one. The
+                first is an output (ra_ahead_en, ra_ahead_buf,
+                ra_ahead_odd) and names the macro that port A reads in
+                the next cycle. The latency from ra_en to ra_data is
+                unchanged, and kiln_satd's own read tracking takes one
+                more stage.
+kiln_refgen     The gather picks at most one request a cycle, one cycle
+                ahead, from the top side and the left side of the block
+                (section 7.4.3), and registers it. Each side keeps its
+                own counts. The return path, the reference register
+                writes and the DC sum are unchanged.
+kiln_sched      The reference half is released once the last beat of the
+                block's last regular mode has been issued and the block's
+                last descriptor has been picked, whichever comes later
+                (section 7.4.4). The array queue's push count is removed.
+                Blocks in flight rise to five, with sequence numbers of
+                four bits (section 7.4.5).
+kiln_candout    15 records (CAND_BLOCKS of 5).
 ==============  ==========================================================
 
-The top word goes first whenever its macro is free, so the five top words
-of an inner block are never left waiting behind the packed words. Inside
-the tile the 13 requests then take 13 cycles wherever port A stands in
-its runs of eight reads on one macro.
+7.4.3 Gather order and port B
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The earlier release is safe because the next gather writes later than
-every read of the released half. The last issued beat reads the half in
-the projection fill three cycles after issue, in window stage 1 four
-cycles after issue and its planar corners in window stage 2 a cycle
-later. kiln_array reads the DC value of the half eight cycles after
-issue. The next block is accepted in the cycle after the last issue at
-the earliest, its first group is written at the end of the sixth cycle
-after its acceptance, seven cycles after the last issue, and its DC value
-and corners at the end of its gather, more than 20 cycles after it.
+The gather reads the top side of the block and then, or alongside it,
+the left side. The top side is either the source row above the block,
+kept as a list of even groups and a list of odd groups, or neighbor
+words in order (by = 0). The left side is a sequence of neighbor words
+(bx = 0), packed words (bx of 16, 32 or 48) or single-row words, which
+hold one sample of the left column each. Single-row words are used by
+8x8 blocks at bx = 8, 24, 40 and 56 and by 4x4 blocks away from columns
+15, 31 and 47. Each cycle kiln_refgen presents at most one word, chosen
+by the rules below from the next word of each list.
 
-7.4.3 Trace after the change
+===================  ===============  =============================================
+Word                 Memory, macro    Presented when
+===================  ===============  =============================================
+Top source, even     kiln_srcmem,     Port A does not read the even macro of the
+group                even             block's buffer in that cycle
+Top source, odd      kiln_srcmem,     Port A does not read the odd macro of the
+group                odd              buffer in that cycle
+Top neighbor         kiln_nbrmem      Always
+Left packed          kiln_srcmem,     Always, on the macro that port A does not
+                     either           read, and on the odd macro when both are free
+Left single-row      kiln_srcmem,     Port A does not read that macro in that cycle
+                     its own
+Left neighbor        kiln_nbrmem      Always
+===================  ===============  =============================================
+
+A top word goes before a left word. Between the two top lists, the one
+with more words left goes first, the odd list on a tie. When the top
+side is made of neighbor words, the left side starts only after the
+last top word. Neighbor words and single-row words of both sides share
+the holding registers of the return path (the previous neighbor slots,
+the column stage and the DC sum's even group), so they must not
+interleave. Source top words carry a whole chunk of eight samples and
+touch none of them, so in every other pairing the two sides interleave
+freely.
+
+The choice for cycle t is made in cycle t-1 from kiln_satd's
+ra_ahead_en, ra_ahead_buf and ra_ahead_odd, which are flip-flops and
+name port A's macro in cycle t, and the chosen word is registered. A
+word presented to kiln_srcmem is therefore always served, and no
+combinational path runs from kiln_srcmem's arbitration into kiln_refgen
+or kiln_nbrmem. nb_rd_en stays a flip-flop output, and kiln_nbrmem
+still gives the gather priority over the ingest beat buffer in the same
+cycle, as before. The timing budget of the new path is in section 6.
+
+Port A reads the source of a 16x16 block that is not transposed in runs
+of eight rows on one macro. A transposed block (horizontal modes and
+transposed matrix modes) sends its beats in the raster order of the
+transposed block, so port A reads source sub-blocks (0,0) and (1,0),
+16 rows on the even macro, and then (0,1) and (1,1) on the odd macro.
+Every 16x16 block starts on the even macro, because bx/8 is even. The
+sub-block order of transposed blocks is kept. Reading them in the
+source's raster order would halve the longest run, but it changes the
+beat order of kiln_sched's issue, the projection fill of kiln_coef and
+the drain order of kiln_mip, and the lists alone keep every case within
+the limit.
+
+The gather's first and last requests are counted below for a block of
+one mode in each position, with port A at the least favourable phase.
+The loop of section 7.4.1 adds 1 cycle for release and acceptance, 2 to
+the first request, 9 from the last request to gathered and 3 to the
+first beat, against a limit of 33.
+
+=================  ========  ============================================  =====  ====
+Block position     Requests  Worst phase of port A                         First  Loop
+                                                                           to
+                                                                           last
+=================  ========  ============================================  =====  ====
+Inside, bottom     13        Runs of eight, any phase: 13 in 13 cycles     12     27
+row
+Inside, behind a   13        16 even reads from the first request: odd     17     32
+transposed block             groups 1, 3, 5 in cycles 0 to 2, packed
+                             words 3 to 10, even groups 2, 4 in 16, 17
+Left edge          13        Runs of eight: 13 in 13 cycles                12     27
+Left edge, behind  13        Odd groups 1, 3 in cycles 0, 1, neighbor      17     32
+a transposed                 words 2 to 10, even groups 0, 2 in 16, 17
+block
+Top row            17        9 neighbor words, then 8 packed words,        16     31
+                             never waiting
+Corner             18        9 top and 9 left neighbor words               17     32
+=================  ========  ============================================  =====  ====
+
+A matrix block gathers in at most 2 + 17 + 9 = 28 cycles from its
+acceptance, within its 32.
+
+7.4.4 Reference half release
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The loop of section 7.4.1 after the change is listed below, in cycles from
-block n's last issued beat. A block on the top row reads 9 neighbor words
-and 8 packed words, a block on the left edge 4 top words and 9 neighbor
-words, and the corner block (bx = by = 0) 18 neighbor words.
+Each reference half has an issue flag. A regular mode is marked as the
+block's last regular mode when it is picked with no regular mode left
+in the block's mask, and the mark travels with it in the beat queue.
+The flag is set in the cycle in which the last beat of the marked mode
+is issued, or at acceptance for a block that requests no regular mode.
+The half is released in the first cycle in which the flag is set, or
+the marked beat is issued, and the block's last descriptor has been
+picked. Both events come in block order, so halves are still released
+in turn.
 
-========================  ======  =======  =========  ======  ======
-Step                      Inner,  Left     Top row    Corner  Inner
-                          bottom  edge                        now
-========================  ======  =======  =========  ======  ======
-Release and acceptance    1       1        1          1       12
-To the first request      2       2        2          2       2
-First to last request     12      12       16         17      23
-Last request to gathered  9       9        9          9       9
-Gathered to the first     3       3        3          3       3
+The last beat can be issued before the block's last pick. An 8x8 block
+of one angular mode and 16 matrix modes has its angular descriptor
+picked after its matrix modes have been issued to the product engine,
+and its 8 beats issue in about 8 cycles. Its 16 matrix descriptors
+follow in pick order, and the local queue (4) and kiln_satd's descriptor
+queue (8) hold at most 12 of them, so the last ones are picked only
+after SATD has costed several more modes. The half is then released at
+the last pick. A 4x4 block of planar and 32 matrix modes behaves in the
+same way.
+
+The release is safe because the next gather writes later than every
+read of the released half. The last issued beat reads the half in the
+projection fill three cycles after issue, in window stage 1 four cycles
+after issue and its planar corners in window stage 2 a cycle later.
+kiln_array reads the DC value of the half eight cycles after issue. The
+next block is accepted in the cycle after the release at the earliest,
+its first group is written at the end of the sixth cycle after its
+acceptance and is visible eight cycles after the last issue, and its DC
+value and corners are written at the end of its gather, more than 15
+cycles after it. The boundary load copies from the reference half
+before the block's matrix modes are issued, and the block's last
+descriptor is picked only after them (section 4.7), so the load is
+complete before the release.
+
+7.4.5 Blocks in flight and sequence numbers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+kiln_sched accepts a block only while fewer than CAND_BLOCKS = 5 blocks
+are accepted and not sent, and kiln_candout holds 15 records, so it
+still never refuses a record. A block takes about 130 cycles from
+acceptance to its last record, so five blocks cover a window of 160
+cycles at 32 cycles a block.
+
+The sequence number orders blocks for the product policy of section
+6. kiln_sched counts acceptances in four bits and stores the count with
+the block's reference half. It is copied into every beat queue entry
+and every product queue entry of the block. The product at the head of
+the product queue may take an array cycle before the regular beat at
+the head of the beat queue when that beat belongs to a later block,
+that is when the beat's number minus the product's, modulo 16, is 1 to
+4. Blocks in flight are at most five consecutive acceptances, so any
+two numbers in flight differ by at most four, and four bits keep the
+sign of the difference (three bits would take a difference of four for
+minus four).
+
+7.4.6 Tile release
+~~~~~~~~~~~~~~~~~~
+
+A tile buffer is released when the last port A read of the tile's
+closing descriptor has returned its data, not when the descriptor is
+read. kiln_satd marks that read when it is issued and gives rel_valid
+when its data lands, SRC_READ_LATENCY + 1 cycles after ra_en. 16x16 and
+32x32 blocks read their source again for every mode, so a tile whose
+last command is a 32x32 block at (0,0) is released only after the last
+row of its last mode has been read. The next tile's writes into the
+buffer, which use both macros, the column copy included, therefore
+never meet a read of port A or port B.
+
+7.4.7 Trace after the change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The loop of section 7.4.1 after the change is listed below, in cycles
+from block n's last issued beat, for the favourable and the least
+favourable phase of port A (section 7.4.3).
+
+========================  =======  =======  =========  ======  ======
+Step                      Inner,   Left     Top row    Corner  Inner
+                          bottom   edge                        before
+========================  =======  =======  =========  ======  ======
+Release and acceptance    1        1        1          1       12
+To the first request      2        2        2          2       2
+First to last request     12, 17   12, 17   16         17      23
+Last request to gathered  9        9        9          9       9
+Gathered to the first     3        3        3          3       3
 beat
-First beat, after the     27      27       31         32      49
+First beat, after the     27, 32   27, 32   31         32      49
 last
-========================  ======  =======  =========  ======  ======
+========================  =======  =======  =========  ======  ======
 
-Every case meets the limit of 33 cycles, the corner block with one cycle
-to spare. SATD also needs the first source sub-block of block n+2, which
-is ready 13 cycles after the descriptor, and the descriptor goes out with
-the first beat. A first beat issued c cycles after block n's last beat is
-therefore in time for SATD while the array runs at least c - 20 beats
-ahead of it: 7 inside the tile and 12 on the corner block, against 13 to
-14 in the trace, where a stall only adds to the lead. The expected
-figures are 32.0 cycles per mode for angular, planar and DC at every
-position.
+Every case meets the limit of 33 cycles. SATD also needs the first
+source sub-block of block n+2, which is ready 14 cycles after the
+descriptor with the second port A register, and the descriptor goes out
+with the first beat at the latest. A first beat issued c cycles after
+block n's last beat is therefore in time for SATD while the array runs
+at least c - 19 beats ahead of it, 8 inside the tile and 13 on the
+corner block, against 13 to 14 in the trace. The expected figures are
+32.0 cycles per mode for angular, planar and DC at every position.
 
-The trial of section 7.4.1 accepted the next block four cycles after the
-last beat, three later than planned, and had a gather without refusals.
-It gave 32.0 inside the tile, on the bottom row and on the left edge,
-32.6 on the top row and 32.9 on the corner block, which is what the steps
-above give for a loop three cycles longer (34 and 35 cycles). The column
-copy, the grant to either macro and the release in the cycle of the last
-issue were not simulated.
+A matrix block gathers in 23 to 28 cycles, so the gather stops limiting
+it. With four blocks in flight the timing-only trial of section 7.4.1
+left 32.3 to 32.6 cycles per mode, and with five the window is 160
+cycles against a latency of about 130, so the expected figure is 32.0.
 
-A matrix block gathers in 23 to 29 cycles, well within 32, so the gather
-stops limiting it. The limit on blocks in flight then leaves about 32.3
-to 32.6 cycles per mode, as in the timing-only trial. With five blocks in
-flight the window is 160 cycles against a latency of about 130, so the
-expected figure is 32.0. That part was not simulated.
+The rates in section 4.2 of the specification change with the RTL:
+one-mode 16x16 blocks to 32, and the short 8x8 and 4x4 lists, which the
+limit of blocks in flight sets, to the figures measured when the RTL is
+built.
 
-The rates in section 4.2 of the specification describe the RTL as it
-stands, and change with it: one-mode 16x16 blocks to 32, and the short
-8x8 and 4x4 lists, which the four-block limit sets today, to figures that
-are measured when the RTL is built.
-
-7.4.4 Cost
+7.4.8 Cost
 ~~~~~~~~~~
 
 The cost is estimated from register and multiplexer bits, not
@@ -738,36 +927,31 @@ synthesized. Areas use the 0.101 um2 per cell of section 7.3.
 ============================  ======================================  ===========
 Unit                          Logic                                   Cells
 ============================  ======================================  ===========
-kiln_ingest                   Column write data to the even macro     about 20
-kiln_srcmem                   Second request, grant, 40-bit column    about 80
-                              select, tags
-kiln_refgen                   Second request register and count,      about 200
-                              request select
-kiln_sched                    Last-mode flag in the beat queue,       about 20
-                              release at issue
-kiln_candout, kiln_sched      Three records of 64 bits, wider         about 300
-                              sequence numbers
-Total                                                                 about 620
+kiln_srcmem                   Grant removed, column into both macros  about -10
+kiln_satd                     Second port A register, tracking stage  about 40
+kiln_refgen                   Two group lists, side counts and done   about 250
+                              flags, pick
+kiln_sched                    Last-regular flag, issue flags, wider   about -60
+                              sequence numbers; push counts removed
+kiln_candout                  Three records of 58 bits                about 300
+Total                                                                 about 520
 ============================  ======================================  ===========
 
-The total is about 63 um2 of cells, and the utilization of the frozen
+The total is about 53 um2 of cells, and the utilization of the frozen
 outline rises from about 54.4% to about 54.5%. A third reference half
 would add 1,290 register bits and 33 clock gates with the selects on the
 window, fill and boundary load paths (about 3,400 cells, about 55.0%),
-and would still need a faster gather, since a gather under load takes 35
-cycles.
+and would still need a faster gather.
 
-7.4.5 Other cases
+7.4.9 Other cases
 ~~~~~~~~~~~~~~~~~
 
-Tile release is unchanged. The column copy in the even macro is written
-with its tile, and a buffer is written only after its release, so port A
-and port B never read a word that is being written.
+The column copy is written with its tile, and a buffer is written only
+after its release (section 7.4.6), so port A and port B never read a
+word that is being written.
 
-Boundary reuse (design review R2 and R23) is unchanged. The boundary
-load still copies from the reference half before the block's matrix modes
-are issued, and the half is still released only after every descriptor of
-its block has been picked. Reduced buffers keep their own boundary halves.
+Boundary reuse (design review R2 and R23) is unchanged. Reduced buffers
+keep their own boundary halves.
 
 A matrix mode dropped on isolation is decided as before, by its keep
 record and the clean flag of its boundary half. Matrix modes are issued
@@ -775,17 +959,18 @@ only to the blocks that hold one of the two boundary halves, so a fifth
 block in flight adds no undecided mode, and the 32 keep records stay.
 
 The all-matrix 4x4 phase keeps 2 cycles per mode. Its blocks have no
-regular beats, so their halves are released after their picks as today,
-and array and SATD remain the bound. A fifth block in flight does not
-change it.
+regular mode, so their issue flags are set at acceptance and their
+halves are released at their last picks, as before, and array and SATD
+remain the bound.
 
 The weight-write hold-off is unchanged. A one-mode matrix block at 32
 cycles takes 16 product cycles, so the write buffer still finds a free
 cycle within one product time.
 
-A core reset clears the second request register, the grant tags, the
-last-mode flags and the record queue with the rest of the core, and the column copy is tile
-data that is lost with the tiles, as today. No new crossing is added.
+A core reset clears the gather's lists and flags, the second port A
+register, the issue flags and the record queue with the rest of the
+core, and the column copy is tile data that is lost with the tiles, as
+before. No new crossing is added.
 
 Neighbor writes (design review R4) still wait for cycles that the gather
 leaves free. The longest run of neighbor reads stays 18 cycles, on the

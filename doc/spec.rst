@@ -317,7 +317,7 @@ Only a matrix product that is needed while the array queue is empty, as
 after an idle period, delays the SATD unit, by up to 16 cycles.
 
 Blocks with few modes take longer, because every block also has its
-references gathered, and at most four blocks may be in flight between their
+references gathered, and at most five blocks may be in flight between their
 acceptance and their last record. The rates that the design gives for
 sustained streams of such blocks, measured by simulation, are listed below. A 16x16 block of one
 mode misses the required rate, which is listed as open.
