@@ -16,7 +16,7 @@ package kiln_pkg;
   localparam int DS_DEPTH         = 8;
   localparam int ARR_FIFO_DEPTH   = 24;
   localparam int MIP_FIFO_DEPTH   = 8;
-  localparam int CAND_BLOCKS      = 4;
+  localparam int CAND_BLOCKS      = 5;
   localparam int RD_FIFO_DEPTH    = 12;
 
   // Register map

@@ -22,12 +22,16 @@ module kiln_refgen
   output logic                      gd_valid,
   output logic                      gd_half,
 
+  // Port A's request of the next cycle, from kiln_satd
+  input  logic                      ra_ahead_en,
+  input  logic                      ra_ahead_buf,
+  input  logic                      ra_ahead_odd,
+
   // Source read port B
   output logic                      rb_req,
   output logic                      rb_buf,
   output logic                      rb_odd,
   output logic [7:0]                rb_addr,
-  input  logic                      rb_gnt,
   input  logic [79:0]               rb_data,
   input  logic [39:0]               rb_column,
 
@@ -104,10 +108,9 @@ module kiln_refgen
   // Gather requests
   // ----------------------------------------------------------------
 
-  typedef enum logic [2:0] {
+  typedef enum logic [1:0] {
     IDLE,
-    TOP,
-    LEFT,
+    GATHER,
     WAIT,
     FINAL
   } gather_state_t;
@@ -123,44 +126,129 @@ module kiln_refgen
   logic [5:0]    g_bx;
   logic [5:0]    g_by;
   logic [1:0]    g_size;
-  logic [6:0]    g_count;
   logic [6:0]    size_n;
   logic          top_nbr;
   logic          left_nbr;
   logic          left_packed;
-  logic [2:0]    top_first;
-  logic [2:0]    top_last;
-  logic          top_pass;
-  logic [3:0]    pass_first;
-  logic [3:0]    pass_group;
   logic [2:0]    left_group;
+  logic [2:0]    top_last;
 
-  assign size_n     = 7'd4 << g_size;
-  assign top_nbr    = g_by == 6'd0;
-  assign left_nbr   = g_bx == 6'd0;
-  assign top_first  = left_nbr ? 3'd0 : left_group;
+  assign size_n   = 7'd4 << g_size;
+  assign top_nbr  = g_by == 6'd0;
+  assign left_nbr = g_bx == 6'd0;
 
-  // Source column group left of the block, last top group and packed
-  // left column (bx of 16, 32 or 48), set with the command to keep them
-  // off the request path
+  // Side counts. The source top row is kept as two lists, even groups and
+  // odd groups, so that its next word can go to whichever macro port A
+  // leaves free. Neighbor words and left words are taken in order.
+  logic [3:0] even_group;
+  logic [3:0] odd_group;
+  logic       even_done;
+  logic       odd_done;
+  logic [6:0] top_count;
+  logic       top_done;
+  logic [6:0] left_count;
+  logic       left_done;
+
+  // Port A's macro in the cycle of the request, from kiln_satd's
+  // registered request of the next cycle
+  logic busy_even;
+  logic busy_odd;
+
+  assign busy_even = ra_ahead_en && ra_ahead_buf == g_buf && !ra_ahead_odd;
+  assign busy_odd  = ra_ahead_en && ra_ahead_buf == g_buf && ra_ahead_odd;
+
+  // Word choice for the next cycle: a top word before a left word, the
+  // longer top list first (odd on a tie). Left words wait for the last top
+  // neighbor word, because neighbor and single-row words of both sides
+  // share the holding registers of the return path.
+  logic       even_ok;
+  logic       odd_ok;
+  logic       top_nbr_ok;
+  logic       left_ok;
+  logic       odd_first_pick;
+  logic       take_even;
+  logic       take_odd;
+  logic       take_top_nbr;
+  logic       take_left;
+  logic       take_any;
+  logic       even_end;
+  logic       odd_end;
+  logic       top_end_word;
+  logic       left_end;
+  logic       pick_last;
+  logic [2:0] even_left;
+  logic [2:0] odd_left;
+  logic [6:0] left_row;
+  logic [6:0] packed_row;
+
+  assign even_left = 3'(({1'b0, top_last} - even_group) >> 1);
+  assign odd_left  = 3'(({1'b0, top_last} - odd_group) >> 1);
+
+  assign even_ok        = !even_done && !busy_even;
+  assign odd_ok         = !odd_done && !busy_odd;
+  assign top_nbr_ok     = !top_done && top_nbr;
+  assign left_ok        = !left_done && (top_done || !top_nbr)
+                       && (left_nbr || left_packed || !(left_group[0] ? busy_odd : busy_even));
+  assign odd_first_pick = odd_ok && (!even_ok || odd_left >= even_left);
+
+  assign take_odd     = odd_first_pick;
+  assign take_even    = even_ok && !odd_first_pick;
+  assign take_top_nbr = !even_ok && !odd_ok && top_nbr_ok;
+  assign take_left    = !even_ok && !odd_ok && !top_nbr_ok && left_ok;
+  assign take_any     = take_even || take_odd || take_top_nbr || take_left;
+
+  assign left_row   = 7'(g_by) + left_count;
+  assign packed_row = 7'(g_by) + {left_count[4:0], 2'b11};
+
+  assign even_end     = even_group + 4'd2 > {1'b0, top_last};
+  assign odd_end      = odd_group + 4'd2 > {1'b0, top_last};
+  assign top_end_word = top_count == 7'(size_n >> 1);
+
+  always_comb begin
+    if (left_nbr)
+      left_end = left_count == 7'(size_n >> 1);
+    else if (left_packed)
+      left_end = left_count == 7'(size_n >> 1) - 7'd1;
+    else
+      left_end = left_count == 7'(size_n + size_n - 7'd1);
+  end
+
+  assign pick_last = take_any
+                  && (even_done || (take_even && even_end))
+                  && (odd_done || (take_odd && odd_end))
+                  && (top_done || (take_top_nbr && top_end_word))
+                  && (left_done || (take_left && left_end));
+
+  // Source column group left of the block, last top group, packed left
+  // column (bx of 16, 32 or 48) and the first word of each top list, set
+  // with the command to keep them off the request path. Only a 4x4 block
+  // at x4 = 15 has no even group.
   always_ff @(posedge clk) begin
     logic [7:0] top_end;
-    top_end = {2'b00, gs_x4, 2'b00} + (8'd8 << gs_size) - 8'd1;
+    logic [2:0] top_first;
+    logic [3:0] even_first;
+    logic [3:0] odd_first;
+    logic [2:0] last_group;
+    top_end    = {2'b00, gs_x4, 2'b00} + (8'd8 << gs_size) - 8'd1;
+    top_first  = gs_x4 == 4'd0 ? 3'd0 : 3'((gs_x4 - 4'd1) >> 1);
+    last_group = top_end >= 8'd64 ? 3'd7 : 3'(top_end >> 3);
+    even_first = {1'b0, top_first} + {3'd0, top_first[0]};
+    odd_first  = {1'b0, top_first | 3'd1};
     if (state == IDLE && gs_valid) begin
       left_group  <= 3'((gs_x4 - 4'd1) >> 1);
-      top_last    <= top_end >= 8'd64 ? 3'd7 : 3'(top_end >> 3);
+      top_last    <= last_group;
       left_packed <= gs_x4[1:0] == 2'd0 && gs_x4 != 4'd0;
+      even_group  <= even_first;
+      odd_group   <= odd_first;
+    end else if (state == GATHER) begin
+      if (take_even)
+        even_group <= even_group + 4'd2;
+      if (take_odd)
+        odd_group <= odd_group + 4'd2;
     end
   end
 
-  // Port A reads eight rows of one macro in a row, so the source top row
-  // is requested even groups first, then odd groups, and then the left
-  // column, which changes macro once where a packed column follows. Only
-  // a 4x4 block at x4 = 15 has no even group, and starts with the odd.
-  assign pass_first = top_pass ? {1'b0, top_first | 3'd1} : {1'b0, top_first} + {3'd0, top_first[0]};
-  assign pass_group = pass_first + {g_count[2:0], 1'b0};
-
-  // Request register, presented to the memories
+  // Request register, presented to the memories and never refused
   logic       req_valid;
   logic       req_nbr;
   logic       req_sel;
@@ -172,9 +260,6 @@ module kiln_refgen
   logic       req_last;
   logic       req_column;
   logic       req_beyond;
-  logic       req_accept;
-
-  assign req_accept = req_valid && (req_nbr || rb_gnt);
 
   assign rb_req     = req_valid && !req_nbr;
   assign rb_buf     = g_buf;
@@ -184,7 +269,7 @@ module kiln_refgen
   assign nb_rd_sel  = req_sel;
   assign nb_rd_addr = req_nbr_addr;
 
-  // Next request of the running phase
+  // Fields of the chosen word
   logic       next_nbr;
   logic       next_sel;
   logic [6:0] next_nbr_addr;
@@ -192,66 +277,46 @@ module kiln_refgen
   logic [7:0] next_src_addr;
   logic [1:0] next_kind;
   logic [5:0] next_index;
-  logic       next_phase_end;
   logic       next_column;
   logic       next_beyond;
 
   always_comb begin
-    logic [5:0] word;
-    logic [2:0] group;
-    logic [6:0] row;
-    next_nbr       = 1'b0;
-    next_sel       = 1'b0;
-    next_nbr_addr  = 7'd0;
-    next_odd       = 1'b0;
-    next_src_addr  = 8'd0;
-    next_kind      = KIND_TOP_SRC;
-    next_index     = 6'(g_count);
-    next_phase_end = 1'b0;
-    next_column    = 1'b0;
-    next_beyond    = 1'b0;
-    word           = 6'd0;
-    group          = 3'd0;
-    row            = 7'd0;
-    if (state == TOP) begin
-      if (top_nbr) begin
-        word           = 6'(g_bx >> 2) + 6'(g_count);
-        next_nbr       = 1'b1;
-        next_sel       = 1'b0;
-        next_nbr_addr  = {g_buf, word};
-        next_kind      = KIND_TOP_NBR;
-        next_phase_end = g_count == 7'(size_n >> 1);
-      end else begin
-        group          = pass_group[2:0];
-        next_odd       = group[0];
-        next_src_addr  = {g_by - 6'd1, group[2:1]};
-        next_kind      = KIND_TOP_SRC;
-        next_index     = {3'd0, group};
-        next_phase_end = pass_group + 4'd2 > {1'b0, top_last};
-      end
+    logic [3:0] group;
+    group         = take_odd ? odd_group : even_group;
+    next_nbr      = 1'b0;
+    next_sel      = 1'b0;
+    next_nbr_addr = 7'd0;
+    next_odd      = 1'b0;
+    next_src_addr = 8'd0;
+    next_kind     = KIND_TOP_SRC;
+    next_index    = 6'(left_count);
+    next_column   = 1'b0;
+    next_beyond   = 1'b0;
+    if (take_even || take_odd) begin
+      next_odd      = take_odd;
+      next_src_addr = {g_by - 6'd1, group[2:1]};
+      next_index    = {3'd0, group[2:0]};
+    end else if (take_top_nbr) begin
+      next_nbr      = 1'b1;
+      next_nbr_addr = {g_buf, 6'(g_bx >> 2) + 6'(top_count)};
+      next_kind     = KIND_TOP_NBR;
+      next_index    = 6'(top_count);
+    end else if (left_nbr) begin
+      next_nbr      = 1'b1;
+      next_sel      = 1'b1;
+      next_nbr_addr = {g_buf, 6'(g_by >> 2) + 6'(left_count)};
+      next_kind     = KIND_LEFT_NBR;
+    end else if (left_packed) begin
+      // Either macro holds the packed column; the odd one when both are free
+      next_odd      = !busy_odd;
+      next_src_addr = {packed_row >= 7'd63 ? 6'd63 : packed_row[5:0], left_group[2:1]};
+      next_kind     = KIND_LEFT_SRC;
+      next_column   = 1'b1;
+      next_beyond   = packed_row > 7'd63;
     end else begin
-      if (left_nbr) begin
-        word           = 6'(g_by >> 2) + 6'(g_count);
-        next_nbr       = 1'b1;
-        next_sel       = 1'b1;
-        next_nbr_addr  = {g_buf, word};
-        next_kind      = KIND_LEFT_NBR;
-        next_phase_end = g_count == 7'(size_n >> 1);
-      end else if (left_packed) begin
-        row            = 7'(g_by) + {g_count[4:0], 2'b11};
-        next_odd       = 1'b1;
-        next_src_addr  = {row >= 7'd63 ? 6'd63 : row[5:0], left_group[2:1]};
-        next_kind      = KIND_LEFT_SRC;
-        next_column    = 1'b1;
-        next_beyond    = row > 7'd63;
-        next_phase_end = g_count == 7'(size_n >> 1) - 7'd1;
-      end else begin
-        row            = 7'(g_by) + g_count;
-        next_odd       = left_group[0];
-        next_src_addr  = {row >= 7'd63 ? 6'd63 : row[5:0], left_group[2:1]};
-        next_kind      = KIND_LEFT_SRC;
-        next_phase_end = g_count == 7'(size_n + size_n - 7'd1);
-      end
+      next_odd      = left_group[0];
+      next_src_addr = {left_row >= 7'd63 ? 6'd63 : left_row[5:0], left_group[2:1]};
+      next_kind     = KIND_LEFT_SRC;
     end
   end
 
@@ -277,39 +342,46 @@ module kiln_refgen
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state      <= IDLE;
-      top_pass   <= 1'b0;
       req_valid  <= 1'b0;
-      g_count    <= 7'd0;
       final_wait <= 2'd0;
+      even_done  <= 1'b1;
+      odd_done   <= 1'b1;
+      top_done   <= 1'b1;
+      left_done  <= 1'b1;
+      top_count  <= 7'd0;
+      left_count <= 7'd0;
     end else begin
       case (state)
         IDLE: begin
           if (gs_valid) begin
-            state    <= TOP;
-            g_count  <= 7'd0;
-            top_pass <= gs_x4 == 4'd15;
+            state      <= GATHER;
+            top_count  <= 7'd0;
+            left_count <= 7'd0;
+            top_done   <= gs_y4 != 4'd0;
+            left_done  <= 1'b0;
+            even_done  <= gs_y4 == 4'd0 || gs_x4 == 4'd15;
+            odd_done   <= gs_y4 == 4'd0;
           end
         end
-        TOP, LEFT: begin
-          if (!req_valid || req_accept) begin
-            if (req_valid && req_last) begin
-              req_valid <= 1'b0;
-              state     <= WAIT;
-            end else begin
-              req_valid <= 1'b1;
-              if (next_phase_end && state == TOP && !top_nbr && !top_pass) begin
-                g_count  <= 7'd0;
-                top_pass <= 1'b1;
-              end else if (next_phase_end) begin
-                g_count <= 7'd0;
-                state   <= state == TOP ? LEFT : state;
-              end else begin
-                g_count <= g_count + 7'd1;
-              end
-            end
+        GATHER: begin
+          req_valid <= take_any;
+          if (pick_last)
+            state <= WAIT;
+          if (take_even)
+            even_done <= even_end;
+          if (take_odd)
+            odd_done <= odd_end;
+          if (take_top_nbr) begin
+            top_count <= top_count + 7'd1;
+            top_done  <= top_end_word;
+          end
+          if (take_left) begin
+            left_count <= left_count + 7'd1;
+            left_done  <= left_end;
           end
         end
         WAIT: begin
+          req_valid <= 1'b0;
           if (ret_valid && ret_last) begin
             state      <= FINAL;
             final_wait <= 2'd3;
@@ -325,7 +397,6 @@ module kiln_refgen
     end
   end
 
-  // The last request is marked when the left phase presents its end.
   always_ff @(posedge clk) begin
     if (state == IDLE && gs_valid) begin
       g_half <= gs_half;
@@ -334,7 +405,7 @@ module kiln_refgen
       g_by   <= {gs_y4, 2'b00};
       g_size <= gs_size;
     end
-    if ((state == TOP || state == LEFT) && (!req_valid || req_accept)) begin
+    if (state == GATHER) begin
       req_nbr      <= next_nbr;
       req_sel      <= next_sel;
       req_nbr_addr <= next_nbr_addr;
@@ -342,7 +413,7 @@ module kiln_refgen
       req_src_addr <= next_src_addr;
       req_kind     <= next_kind;
       req_index    <= next_index;
-      req_last     <= state == LEFT && next_phase_end;
+      req_last     <= pick_last;
       req_column   <= next_column;
       req_beyond   <= next_beyond;
     end
@@ -356,7 +427,7 @@ module kiln_refgen
         tag_valid[s] <= 1'b0;
       ret_valid <= 1'b0;
     end else begin
-      tag_valid[1] <= req_accept;
+      tag_valid[1] <= req_valid;
       for (int s = 2; s <= RETURN_DELAY; s++)
         tag_valid[s] <= tag_valid[s-1];
       ret_valid <= tag_valid[RETURN_DELAY];

@@ -102,6 +102,9 @@ module kiln_rmd
   logic         rel_buf;
 
   // Memories
+  logic         ra_ahead_en;
+  logic         ra_ahead_buf;
+  logic         ra_ahead_odd;
   logic         ra_en;
   logic         ra_buf;
   logic         ra_odd;
@@ -111,7 +114,6 @@ module kiln_rmd
   logic         rb_buf;
   logic         rb_odd;
   logic [7:0]   rb_addr;
-  logic         rb_gnt;
   logic [79:0]  rb_data;
   logic [39:0]  rb_column;
   logic         nb_rd_en;
@@ -310,7 +312,6 @@ module kiln_rmd
     .rb_buf    (rb_buf),
     .rb_odd    (rb_odd),
     .rb_addr   (rb_addr),
-    .rb_gnt    (rb_gnt),
     .rb_data   (rb_data),
     .rb_column (rb_column)
   );
@@ -390,7 +391,6 @@ module kiln_rmd
     .ds_empty         (ds_empty),
     .arr_pop          (arr_pop),
     .mip_pop          (mip_pop),
-    .arr_push         (arr_valid),
     .rd_pending       (rd_pending),
     .rd_pending_last  (rd_pending_last),
     .rd_pending_buf   (rd_buf),
@@ -427,11 +427,13 @@ module kiln_rmd
     .gs_size       (gs_size),
     .gd_valid      (gd_valid),
     .gd_half       (gd_half),
+    .ra_ahead_en   (ra_ahead_en),
+    .ra_ahead_buf  (ra_ahead_buf),
+    .ra_ahead_odd  (ra_ahead_odd),
     .rb_req        (rb_req),
     .rb_buf        (rb_buf),
     .rb_odd        (rb_odd),
     .rb_addr       (rb_addr),
-    .rb_gnt        (rb_gnt),
     .rb_data       (rb_data),
     .rb_column     (rb_column),
     .nb_rd_en      (nb_rd_en),
@@ -666,6 +668,9 @@ module kiln_rmd
     .mip_data      (mip_data),
     .mip_pop       (mip_pop),
     .lambda        (lambda),
+    .ra_ahead_en   (ra_ahead_en),
+    .ra_ahead_buf  (ra_ahead_buf),
+    .ra_ahead_odd  (ra_ahead_odd),
     .ra_en         (ra_en),
     .ra_buf        (ra_buf),
     .ra_odd        (ra_odd),

@@ -32,7 +32,10 @@ module kiln_satd (
 
   input  logic [7:0]  lambda,
 
-  // Source read port A
+  // Source read port A, and its request of the next cycle
+  output logic        ra_ahead_en,
+  output logic        ra_ahead_buf,
+  output logic        ra_ahead_odd,
   output logic        ra_en,
   output logic        ra_buf,
   output logic        ra_odd,
@@ -326,20 +329,29 @@ module kiln_satd (
     end
   end
 
-  // Read port A, registered
+  // Read port A, two registers. The first tells kiln_refgen a cycle
+  // ahead which macro port A takes, so that the gather can keep off it.
+  logic [7:0] ra_ahead_addr;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      ra_en <= 1'b0;
+      ra_ahead_en <= 1'b0;
+      ra_en       <= 1'b0;
     end else begin
-      ra_en <= fetch_issue;
+      ra_ahead_en <= fetch_issue;
+      ra_en       <= ra_ahead_en;
     end
-    ra_buf  <= fetch_entry.buffer;
-    ra_odd  <= fetch_group[0];
-    ra_addr <= {fetch_line, fetch_group[2:1]};
+    ra_ahead_buf  <= fetch_entry.buffer;
+    ra_ahead_odd  <= fetch_group[0];
+    ra_ahead_addr <= {fetch_line, fetch_group[2:1]};
+    ra_buf        <= ra_ahead_buf;
+    ra_odd        <= ra_ahead_odd;
+    ra_addr       <= ra_ahead_addr;
   end
 
-  // Read tracking, one stage for the port register and three for the macro
-  localparam int TRACK = kiln_pkg::SRC_READ_LATENCY + 1;
+  // Read tracking, two stages for the port registers and three for the
+  // macro
+  localparam int TRACK = kiln_pkg::SRC_READ_LATENCY + 2;
 
   logic [TRACK-1:0] track_valid;
   logic [TRACK-1:0] track_release;

@@ -75,7 +75,6 @@ module kiln_sched
   output logic         ds_empty,
   input  logic         arr_pop,
   input  logic         mip_pop,
-  input  logic         arr_push,
 
   // Reduced prediction queue of kiln_array
   input  logic         rd_pending,
@@ -179,8 +178,7 @@ module kiln_sched
   logic              block_last [2];
   logic [31:0]       block_request [2];
   logic              matrix_done [2];
-  logic [15:0]       block_arr_beats [2];
-  logic [2:0]        block_sequence [2];
+  logic [3:0]        block_sequence [2];
   logic              block_loaded [2];
   logic              block_boundary [2];
 
@@ -190,7 +188,7 @@ module kiln_sched
   logic [ORDER-1:0]  ordered;
   logic [31:0]       requested;
   logic [5:0]        matrix_modes;
-  logic [2:0]        accept_sequence;
+  logic [3:0]        accept_sequence;
 
   always_comb begin
     case (cmd_size)
@@ -217,16 +215,17 @@ module kiln_sched
   assign gs_y4    = cmd_y4;
   assign gs_size  = cmd_size;
 
-  // The sequence number orders blocks for the product policy, and is
-  // unique among the blocks in flight (at most CAND_BLOCKS).
+  // The sequence number orders blocks for the product policy. Blocks in
+  // flight (at most CAND_BLOCKS, five) lie within four of each other, so
+  // four bits keep the sign of a difference.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       outstanding     <= 3'd0;
-      accept_sequence <= 3'd0;
+      accept_sequence <= 4'd0;
     end else begin
       outstanding <= outstanding + 3'(accept) - 3'(blk_sent);
       if (accept)
-        accept_sequence <= accept_sequence + 3'd1;
+        accept_sequence <= accept_sequence + 4'd1;
     end
   end
 
@@ -251,7 +250,7 @@ module kiln_sched
   logic             beat_room;
   logic             product_room;
   logic [6:0]       pick_mode;
-  logic [8:0]       pick_beats;
+  logic             pick_final;
 
   assign matrix_allowed = matrix_en && weights_ready && mip_ready;
   assign pick_active    = half_busy[pick_half] && gathered[pick_half] && !pick_done[pick_half];
@@ -280,12 +279,8 @@ module kiln_sched
     else
       pick_mode = pick_position - 7'd67;
 
-    case (block_size[pick_half])
-      2'd0:    pick_beats = 9'd2;
-      2'd1:    pick_beats = 9'd8;
-      2'd2:    pick_beats = 9'd32;
-      default: pick_beats = 9'd128;
-    endcase
+    // Last regular mode of the block; no regular mode enters the mask later
+    pick_final = pick_regular && pick_rest[66:0] == '0;
   end
 
   // ----------------------------------------------------------------
@@ -374,23 +369,22 @@ module kiln_sched
   // Half bookkeeping and release
   // ----------------------------------------------------------------
 
-  // Every read of a reference half and of its DC value ends before the
-  // beat it serves enters the array queue, and the boundary load ends
-  // before the block's matrix modes are decided, so a half is released
-  // once its block's descriptors are picked and its regular beats pushed.
-  // Matrix drains read only the kiln_mip boundary half. The array queue
-  // receives the blocks in order, so its pushes are counted against the
-  // oldest block that still has beats to push there.
-  logic        arr_half;
-  logic [15:0] arr_pushed;
-  logic        arr_complete;
-  logic        arr_done [2];
-  logic        release_half;
-  logic        oldest_complete;
+  // A half is released once the last beat of its block's last regular
+  // mode has been issued and its last descriptor picked, in whichever
+  // order they come. The last issued beat reads the half up to five
+  // cycles after issue and its DC value eight, and the next gather's
+  // first write is visible eight cycles after the release at the
+  // earliest. The boundary load ends before the block's matrix modes are
+  // issued, and they are issued before its last pick. Both events come
+  // in block order, so halves are released in turn.
+  logic issue_done [2];
+  logic issue_final;
+  logic beat_half;
+  logic release_half;
+  logic oldest_complete;
 
-  assign arr_complete    = half_busy[arr_half] && pick_done[arr_half] && !arr_done[arr_half]
-                        && arr_pushed == block_arr_beats[arr_half];
-  assign oldest_complete = half_busy[release_half] && arr_done[release_half];
+  assign oldest_complete = half_busy[release_half] && pick_done[release_half]
+                        && (issue_done[release_half] || (issue_final && beat_half == release_half));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -398,22 +392,22 @@ module kiln_sched
       pick_half    <= 1'b0;
       matrix_half  <= 1'b0;
       release_half <= 1'b0;
-      arr_half     <= 1'b0;
-      arr_pushed   <= 16'd0;
       for (int h = 0; h < 2; h++) begin
         half_busy[h]    <= 1'b0;
         gathered[h]     <= 1'b0;
         pick_done[h]    <= 1'b0;
-        arr_done[h]     <= 1'b0;
+        issue_done[h]   <= 1'b0;
         block_loaded[h] <= 1'b0;
       end
     end else begin
+      if (issue_final)
+        issue_done[beat_half] <= 1'b1;
       if (accept) begin
-        half_busy[accept_half] <= 1'b1;
-        gathered[accept_half]  <= 1'b0;
-        pick_done[accept_half] <= 1'b0;
-        arr_done[accept_half]  <= 1'b0;
-        accept_half            <= !accept_half;
+        half_busy[accept_half]  <= 1'b1;
+        gathered[accept_half]   <= 1'b0;
+        pick_done[accept_half]  <= 1'b0;
+        issue_done[accept_half] <= ordered[66:0] == '0;
+        accept_half             <= !accept_half;
       end
       if (gd_valid)
         gathered[gd_half] <= 1'b1;
@@ -429,14 +423,6 @@ module kiln_sched
       end
       if (matrix_finish)
         matrix_half <= !matrix_half;
-
-      if (arr_complete) begin
-        arr_done[arr_half] <= 1'b1;
-        arr_half           <= !arr_half;
-        arr_pushed         <= 16'(arr_push);
-      end else begin
-        arr_pushed <= arr_pushed + 16'(arr_push);
-      end
 
       if (oldest_complete) begin
         half_busy[release_half] <= 1'b0;
@@ -462,15 +448,12 @@ module kiln_sched
         block_mask[h]    <= ordered;
         block_request[h] <= requested;
         matrix_done[h]   <= 1'b0;
-        block_arr_beats[h] <= 16'd0;
       end else begin
         if (pick_fire && pick_half == 1'(h)) begin
           if (matrix_issue && matrix_half == 1'(h))
             block_mask[h] <= pick_rest | {pick_rest[98:67] | matrix_first_bit, 67'd0};
           else
             block_mask[h] <= pick_rest;
-          if (pick_regular)
-            block_arr_beats[h] <= block_arr_beats[h] + 16'(pick_beats);
         end else if (matrix_issue && matrix_half == 1'(h)) begin
           block_mask[h] <= block_mask[h] | {matrix_first_bit, 67'd0};
         end
@@ -488,15 +471,16 @@ module kiln_sched
 
   localparam int QUEUE = 4;
 
-  // Regular modes: sequence, DC flag, planar flag, mode, half, size
-  logic [14:0] beat_queue [QUEUE];
+  // Regular modes: sequence, last regular mode, DC flag, planar flag,
+  // mode, half, size
+  logic [16:0] beat_queue [QUEUE];
   logic [2:0]  beat_count;
   logic [1:0]  beat_write;
   logic [1:0]  beat_read;
   logic        beat_pop;
 
   // Matrix modes: sequence, k, boundary half, size
-  logic [10:0] product_queue [QUEUE];
+  logic [11:0] product_queue [QUEUE];
   logic [2:0]  product_count;
   logic [1:0]  product_write;
   logic [1:0]  product_read;
@@ -534,8 +518,8 @@ module kiln_sched
 
   always_ff @(posedge clk) begin
     if (beat_push)
-      beat_queue[beat_write] <= {block_sequence[pick_half], pick_mode == 7'd1, pick_mode == 7'd0, pick_mode,
-                                 pick_half, block_size[pick_half]};
+      beat_queue[beat_write] <= {block_sequence[pick_half], pick_final, pick_mode == 7'd1, pick_mode == 7'd0,
+                                 pick_mode, pick_half, block_size[pick_half]};
     if (product_push)
       product_queue[product_write] <= {block_sequence[matrix_half], matrix_k, block_boundary[matrix_half],
                                        block_size[matrix_half]};
@@ -546,11 +530,11 @@ module kiln_sched
   // ----------------------------------------------------------------
 
   logic        beat_valid;
-  logic [2:0]  beat_sequence;
+  logic [3:0]  beat_sequence;
+  logic        beat_final;
   logic        beat_dc;
   logic        beat_planar;
   logic [6:0]  beat_mode;
-  logic        beat_half;
   logic [1:0]  beat_size;
   logic [7:0]  beat_index;
   logic [7:0]  beat_last_index;
@@ -564,7 +548,8 @@ module kiln_sched
   logic [4:0]  next_x0;
 
   assign beat_valid    = beat_count != 3'd0;
-  assign beat_sequence = beat_queue[beat_read][14:12];
+  assign beat_sequence = beat_queue[beat_read][16:13];
+  assign beat_final    = beat_queue[beat_read][12];
   assign beat_dc       = beat_queue[beat_read][11];
   assign beat_planar   = beat_queue[beat_read][10];
   assign beat_mode     = beat_queue[beat_read][9:3];
@@ -603,6 +588,7 @@ module kiln_sched
   assign issue_dc      = beat_valid && beat_dc && arr_space;
   assign issue_regular = beat_valid && !beat_dc && arr_space && !product_issue;
   assign beat_pop      = (issue_dc || issue_regular) && beat_last;
+  assign issue_final   = beat_pop && beat_final;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -644,7 +630,7 @@ module kiln_sched
   // Words are issued against credits of the reduced prediction queue, so
   // a product may pause between words.
   logic        product_valid;
-  logic [2:0]  product_sequence;
+  logic [3:0]  product_sequence;
   logic [4:0]  product_k;
   logic        product_half;
   logic [1:0]  product_size;
@@ -662,7 +648,7 @@ module kiln_sched
   logic        wt_we_q;
 
   assign product_valid    = product_count != 3'd0;
-  assign product_sequence = product_queue[product_read][10:8];
+  assign product_sequence = product_queue[product_read][11:8];
   assign product_k        = product_queue[product_read][7:3];
   assign product_half     = product_queue[product_read][2];
   assign product_size     = product_queue[product_read][1:0];
@@ -671,15 +657,15 @@ module kiln_sched
   // a product takes an array cycle only when the array queue holds enough
   // beats to cover it, because SATD then needs every array cycle. The
   // level leaves the eleven-cycle credit loop of the queue plus two beats
-  // in reserve. Sequence numbers of blocks in flight lie within three of
-  // each other, so the beat is later when the difference is 1 to 3.
+  // in reserve. Sequence numbers of blocks in flight lie within four of
+  // each other, so the beat is later when the difference is 1 to 4.
   localparam int STEAL_LEVEL = 13;
 
   logic       beat_later;
-  logic [2:0] sequence_distance;
+  logic [3:0] sequence_distance;
 
   assign sequence_distance = beat_sequence - product_sequence;
-  assign beat_later        = sequence_distance != 3'd0 && !sequence_distance[2];
+  assign beat_later        = sequence_distance != 4'd0 && !sequence_distance[3];
   assign product_policy    = !beat_valid || beat_dc || beat_later
                           || arr_credit >= 5'(STEAL_LEVEL);
 

@@ -26,7 +26,6 @@ module kiln_srcmem (
   input  logic        rb_buf,
   input  logic        rb_odd,
   input  logic [7:0]  rb_addr,
-  output logic        rb_gnt,
   output logic [79:0] rb_data,
   output logic [39:0] rb_column
 );
@@ -34,15 +33,17 @@ module kiln_srcmem (
   localparam int MACROS = 4;
 
   // ----------------------------------------------------------------
-  // Arbitration
+  // Macro selects
   // ----------------------------------------------------------------
 
+  // kiln_refgen never names port A's macro on port B, because it picks
+  // its word a cycle ahead from port A's next request, so port B has no
+  // grant.
   logic [1:0] ra_macro;
   logic [1:0] rb_macro;
 
   assign ra_macro = {ra_buf, ra_odd};
   assign rb_macro = {rb_buf, rb_odd};
-  assign rb_gnt   = rb_req && !(ra_en && ra_macro == rb_macro);
 
   // ----------------------------------------------------------------
   // Request register
@@ -61,7 +62,7 @@ module kiln_srcmem (
         macro_ce[m] <= 1'b0;
         macro_we[m] <= 1'b0;
       end else begin
-        macro_ce[m] <= (wr_en && wr_buf == m[1]) || (ra_en && ra_macro == m[1:0]) || (rb_gnt && rb_macro == m[1:0]);
+        macro_ce[m] <= (wr_en && wr_buf == m[1]) || (ra_en && ra_macro == m[1:0]) || (rb_req && rb_macro == m[1:0]);
         macro_we[m] <= wr_en && wr_buf == m[1];
       end
 
@@ -101,7 +102,7 @@ module kiln_srcmem (
       rb_valid_access  <= 1'b0;
     end else begin
       ra_valid_request <= ra_en;
-      rb_valid_request <= rb_gnt;
+      rb_valid_request <= rb_req;
       ra_valid_access  <= ra_valid_request;
       rb_valid_access  <= rb_valid_request;
     end
@@ -119,8 +120,9 @@ module kiln_srcmem (
   // ----------------------------------------------------------------
 
   // Macro 2b holds the even column groups of buffer b, macro 2b+1 the
-  // odd ones. Bits 119:80 of an odd macro carry the packed left column
-  // from kiln_ingest, and every other unused bit is written as zero.
+  // odd ones. Bits 119:80 of both macros carry the packed left column
+  // from kiln_ingest, so that either can serve a packed word, and every
+  // other unused bit is written as zero.
   logic [127:0] macro_rdata [MACROS];
 
   for (genvar m = 0; m < MACROS; m++) begin : g_macro
@@ -129,7 +131,7 @@ module kiln_srcmem (
       .ce    (macro_ce[m]),
       .we    (macro_we[m]),
       .addr  (macro_addr[m]),
-      .wdata ((m % 2 == 0) ? {48'd0, even_data} : {8'd0, column_data, odd_data}),
+      .wdata ({8'd0, column_data, (m % 2 == 0) ? even_data : odd_data}),
       .rdata (macro_rdata[m])
     );
   end
