@@ -817,13 +817,18 @@ module kiln_refgen
   assign load_last_chunk = load_size == 2'd3 ? 2'd3 : {1'b0, load_size == 2'd2};
   assign load_end        = load_active && load_side && load_chunk == load_last_chunk;
 
+  // bl_done leads the last write by a cycle. The first product word then
+  // comes two cycles after that write at the earliest and reads the input
+  // vector four cycles after its issue, later than the three cycles a
+  // write takes to reach it.
+  assign bl_done = load_end;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       load_active <= 1'b0;
       load_side   <= 1'b0;
       load_chunk  <= 2'd0;
       bd_we       <= 1'b0;
-      bl_done     <= 1'b0;
     end else begin
       if (bl_valid) begin
         load_active <= 1'b1;
@@ -836,8 +841,7 @@ module kiln_refgen
       end else if (load_active) begin
         load_chunk <= load_chunk + 2'd1;
       end
-      bd_we   <= load_active;
-      bl_done <= load_end;
+      bd_we <= load_active;
     end
   end
 

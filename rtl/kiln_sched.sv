@@ -886,15 +886,16 @@ module kiln_sched
   // ----------------------------------------------------------------
 
   // The two boundary halves of kiln_mip are given to loading blocks in
-  // turn. A half is freed once its block has decided every matrix mode
+  // turn. A half is free once its block has decided every matrix mode
   // and each issued mode has had its last drain decision, and is loaded
-  // again three cycles later at the earliest. The upsampler reads the
+  // again two cycles later at the earliest. The upsampler reads the
   // boundary up to three cycles after a drain decision, and a load write
   // takes effect four cycles after the load starts. The drain count takes
   // the decision a cycle late, off the drain issue path. The clean flag holds
   // whether kiln_mip stayed out of isolation and reset since the load
   // started, for the keep decision.
   logic       boundary_busy [2];
+  logic       boundary_free [2];
   logic       boundary_closed [2];
   logic       boundary_clean [2];
   logic [5:0] boundary_issued [2];
@@ -914,8 +915,13 @@ module kiln_sched
       drained_boundary <= buffer_boundary[drain_buf];
   end
 
+  for (genvar b = 0; b < 2; b++) begin : g_boundary_free
+    assign boundary_free[b] = !boundary_busy[b]
+                           || (boundary_closed[b] && boundary_issued[b] == boundary_drained[b]);
+  end
+
   assign load_start = matrix_pending && !block_loaded[matrix_half] && !load_wait && matrix_allowed
-                   && !boundary_busy[boundary_next];
+                   && boundary_free[boundary_next];
 
   assign bl_valid = load_start;
   assign bl_slot  = matrix_half;
