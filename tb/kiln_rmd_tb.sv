@@ -1936,7 +1936,7 @@ module kiln_rmd_tb;
     wait_idle();
 
     // Isolation with every block the ports take in flight. The
-    // specification allows four blocks between acceptance and their last
+    // specification allows five blocks between acceptance and their last
     // record. With cand_ready held low the stream is fed until src_ready
     // has stayed low for 200 cycles, and the pulse comes while the records
     // are held, or 120 cycles after they are let go, while the blocks that
@@ -2505,19 +2505,36 @@ module kiln_rmd_tb;
     y4 = (place == 0 || place == 2) ? 4 * $urandom_range(2, 1) : 0;
   endfunction
 
-  // Kinds: 0 mode 18, 1 transposed matrix modes 6 and 7, 2 a random mix
-  // of modes 18 and 50, matrix modes 0, 1, 6 and 7, and DC
-  function automatic void phase_mode(int kind, output logic [66:0] modes, output logic [31:0] matrix);
-    int pick = (kind == 2) ? $urandom_range(4) : kind;
+  // Kinds: 0 mode 18, 1 transposed matrix modes 6 and 7 at random, 2 the
+  // cycle of MIXED_CYCLE, whose regular modes are followed by plain and
+  // transposed matrix modes, and a transposed mode by another
+  localparam int MIXED_CYCLE = 12;
+
+  // Values of 67 and above stand for matrix mode k = value - 67
+  function automatic void phase_mode(int kind, int index, output logic [66:0] modes, output logic [31:0] matrix);
+    int cycle_mode [MIXED_CYCLE] = '{18, 73, 50, 74, 73, 1, 74, 18, 67, 50, 68, 1};
+    int mode = (kind == 0) ? 18 : (kind == 1) ? 73 + $urandom_range(1) : cycle_mode[index % MIXED_CYCLE];
     modes  = '0;
     matrix = '0;
-    case (pick)
-      0:       modes[18] = 1'b1;
-      1:       matrix[6 + $urandom_range(1)] = 1'b1;
-      2:       modes[50] = 1'b1;
-      3:       matrix[$urandom_range(1)] = 1'b1;
-      default: modes[1] = 1'b1;
-    endcase
+    if (mode < 67) begin
+      modes[mode] = 1'b1;
+    end else begin
+      matrix[mode - 67] = 1'b1;
+    end
+  endfunction
+
+  function automatic string single_mode(block_entry entry);
+    for (int m = 0; m < 67; m++) begin
+      if (entry.command[m]) begin
+        return (m == 1) ? "DC" : $sformatf("mode %0d", m);
+      end
+    end
+    for (int k = 0; k < 32; k++) begin
+      if (entry.command[67 + k]) begin
+        return $sformatf("matrix %0d", k);
+      end
+    end
+    return "none";
   endfunction
 
   // Each stream runs PHASE_STALLS + 1 segments of PHASE_SEGMENT blocks.
@@ -2531,7 +2548,7 @@ module kiln_rmd_tb;
   // load, so that the figure reaches sign-off.
   task automatic one_mode_phase(bit load);
     string       place_name [PHASE_PLACES] = '{"inner", "top", "left", "corner"};
-    string       kind_name  [PHASE_KINDS]  = '{"mode 18", "transposed matrix", "mixed"};
+    string       kind_name  [PHASE_KINDS]  = '{"mode 18", "transposed matrix", "mixed cycle"};
     block_entry  blocks [$];
     kiln_tile    tile;
     logic [66:0] modes;
@@ -2545,6 +2562,8 @@ module kiln_rmd_tb;
     real         stream_worst;
     int          worst_stall;
     string       worst_case = "";
+    longint      longest = 0;
+    string       longest_case = "";
     string       line;
     if (load) begin
       randomize_weights(next_weights, 64, 32, 1);
@@ -2558,7 +2577,7 @@ module kiln_rmd_tb;
         for (int b = 0; b < per_stream; b++) begin
           bit last = kind == PHASE_KINDS - 1 && place == PHASE_PLACES - 1 && b == per_stream - 1;
           phase_place(place, x4, y4);
-          phase_mode(kind, modes, matrix);
+          phase_mode(kind, b, modes, matrix);
           blocks.push_back(queue_block(tile, 2, x4, y4, modes, matrix, last));
         end
       end
@@ -2606,12 +2625,20 @@ module kiln_rmd_tb;
         end
       end
       $display("%s", line);
+      for (int b = stream * per_stream + 1; b < (stream + 1) * per_stream; b++) begin
+        if (blocks[b].done_cycle - blocks[b - 1].done_cycle > longest) begin
+          longest      = blocks[b].done_cycle - blocks[b - 1].done_cycle;
+          longest_case = $sformatf("%s after %s, %s", single_mode(blocks[b]), single_mode(blocks[b - 1]),
+                                   place_name[place]);
+        end
+      end
       if (stream_worst > worst) begin
         worst      = stream_worst;
         worst_case = $sformatf("%s, %s, stall %0d", place_name[place], kind_name[kind], worst_stall);
       end
     end
     $display("slowest segment: %s", worst_case);
+    $display("longest time between the records of two blocks: %0d cycles, %s", longest, longest_case);
     $display("FIGURE cycles_per_mode_one_phase %0.3f", worst);
   endtask
 
