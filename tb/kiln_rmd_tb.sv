@@ -2625,8 +2625,9 @@ module kiln_rmd_tb;
         end
       end
       $display("%s", line);
+      // The first block of a segment has its records stalled
       for (int b = stream * per_stream + 1; b < (stream + 1) * per_stream; b++) begin
-        if (blocks[b].done_cycle - blocks[b - 1].done_cycle > longest) begin
+        if (b % PHASE_SEGMENT != 0 && blocks[b].done_cycle - blocks[b - 1].done_cycle > longest) begin
           longest      = blocks[b].done_cycle - blocks[b - 1].done_cycle;
           longest_case = $sformatf("%s after %s, %s", single_mode(blocks[b]), single_mode(blocks[b - 1]),
                                    place_name[place]);
