@@ -177,14 +177,16 @@ The findings on function and throughput are listed below.
        for angular, planar and DC, 32 to 37 for matrix), because the
        gather of a block takes about as long as the block while SATD
        reads every cycle, and the two reference halves let it run only
-       one block ahead. The figures stand in the specification
-       (section 4.2), and the rate is listed as open.
+       one block ahead. The change of R28 to R33 takes streams of one
+       kind of one-mode block to 32 (microarchitecture, section 7.4).
+       Streams that mix regular and matrix one-mode blocks still miss
+       the rate, and the specification (section 4.2) states it.
      - +test=matrix_order: sustained one-mode streams of angular, DC
        and matrix modes on the top row, the bottom row and inside the
        tile (FIGURE cycles_per_mode_one_top, _bottom and _inner, each
-       the slowest of the three kinds, sign-off goals at most 42), and
+       the slowest of the three kinds, sign-off goals at most 32), and
        one-mode lists at random positions (FIGURE
-       cycles_per_mode_lists, goal at most 32, open).
+       cycles_per_mode_lists, goal at most 32).
    * - R20
      - Utilization. The plan's three reference slots and boundary load
        added about 919 um2 of cells, 55.4% of the frozen outline, above
@@ -237,7 +239,7 @@ The findings on function and throughput are listed below.
        after a drain decision, and a write is visible two cycles after
        bd_we. A half may be written from the second cycle after its
        block's last drain decision, and kiln_sched loads it again from
-       the third at the earliest, with the first write in the fifth
+       the second at the earliest, with the first write in the fourth
        (microarchitecture, sections 4.5 and 4.6).
      - +test=matrix_drop: 24 back-to-back 8x8 blocks at distinct
        positions, 12 with all 16 matrix modes and 12 with modes 7 and
@@ -254,7 +256,7 @@ The findings on function and throughput are listed below.
      - +test=matrix_order: streams of one mode, and of one angular and
        one matrix mode, on the top row (by = 0), the bottom row (by =
        48) and inside the tile (FIGURE cycles_per_mode_one_top, _bottom
-       and _inner, goals at most 42, and cycles_per_mode_pairs_top,
+       and _inner, goals at most 32, and cycles_per_mode_pairs_top,
        _bottom and _inner, goals at most 32).
    * - R25
      - Matrix modes skipped late. Issue waits for the boundary load,
@@ -379,11 +381,11 @@ The findings on the change for 16x16 blocks of one mode are listed below.
        ahead from kiln_satd's registered request of the next cycle
        (ra_ahead_en, ra_ahead_buf, ra_ahead_odd), and registers it, so
        port B is never refused and no grant returns. A left word follows
-       the last top neighbor word. The new path has a budget of 405 ps
-       at SS (microarchitecture, sections 6 and 7.4.3).
+       the last top neighbor word. The new path has a budget of 642 ps
+       at SS against 750 ps (microarchitecture, sections 6 and 7.4.3).
      - STA at SS of the paths from u_satd's ra_ahead registers to
-       u_refgen's request registers, against 750 ps, on the
-       synthesized netlist (wire load only) and after placement.
+       u_refgen's registers: 497 ps on the synthesized netlist with
+       ideal wires (run r35); after placement, not run yet.
        +test=one_mode_phase: top-row, left-edge and corner one-mode
        streams against the model.
    * - R32

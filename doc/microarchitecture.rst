@@ -328,17 +328,19 @@ block's reference half into the boundary half, eight samples a cycle in the
 bd_we format of section 4.5. A side takes one write for 4x4 and 8x8 (a 4x4
 side in bits 39:0), two for 16x16 and four for 32x32, so a load takes 2, 2,
 4 or 8 cycles and uses no array cycle and no weight macro. bl_done comes
-with the last write, and the block's matrix modes are issued from the next
-cycle. The DC sum is still taken from the gather, which no longer writes
+a cycle before the last write, and the block's matrix modes are issued
+from the next cycle. The first product word is then issued a cycle after
+the last write at the earliest and reads the input vector three cycles
+later than the write reaches it (section 4.5). The DC sum is still taken from the gather, which no longer writes
 kiln_mip. A block whose matrix condition fails before its load skips its
 matrix modes and takes no boundary half.
 
 A boundary half is free once its block has decided every matrix mode and
 each issued mode has had its last drain decision. With that decision in
 cycle d, the half may be written from cycle d+2 (section 4.5). kiln_sched
-counts the decision in cycle d+1, frees the half in cycle d+3 and starts
-the next load then at the earliest, so the first write of that load comes
-in cycle d+5.
+counts the decision in cycle d+1 and starts the next load in cycle d+2 at
+the earliest, so the first write of that load comes in cycle d+4 and is
+visible from d+6, after the upsampler's last read in d+3.
 
 The interface between kiln_sched and kiln_refgen is listed below. Signals
 not listed keep their function.
@@ -354,7 +356,7 @@ bl_valid          in     1      Load the boundary of reference half bl_slot into
 bl_slot           in     1
 bl_half           in     1
 bl_size           in     2
-bl_done           out    1      The last bd_we of the load is sent in this cycle
+bl_done           out    1      The last bd_we of the load is sent in the next cycle
 ================  =====  =====  =========================================================
 
 kiln_sched also takes rd_pending_half, the boundary half of the reduced
@@ -454,7 +456,7 @@ testbench exercises.
   reset, because the word cannot be written then.
 * A reduced buffer may be refilled from the cycle of its last beat request.
   A boundary half may be written from the second cycle after the last drain
-  decision of its block, and is loaded again from the third at the
+  decision of its block, and is loaded again from the second at the
   earliest.
 
 The port B choice puts one new path across the floorplan, from kiln_satd's
@@ -463,17 +465,19 @@ registers (x of 103 to 205 um). It replaces the path from port A's
 registers through kiln_srcmem's grant back into kiln_refgen, and the
 request registers drive kiln_srcmem and kiln_nbrmem as before. Its budget
 at SS is listed below. It is held to 750 ps, three quarters of the period,
-to leave room for the detours of a path that crosses two units.
+to leave room for the detours of a path that crosses two units. The
+clock-to-output and logic figures are from the synthesized netlist with
+ideal wires (run r35), and the wire is an estimate.
 
 ==============================================  ====
 Item                                            ps
 ==============================================  ====
-ra_ahead register, clock to output              50
+ra_ahead register, clock to output              51
 Wire and buffers to kiln_refgen, up to 150 um   100
-Busy macro, list choice and priority, 6 levels  150
-Word select into the request registers          60
+Busy macro, list choice, priority and count     446
+update, 12 levels
 Setup, and 5% OCV on the data path              45
-Total                                           405
+Total                                           642
 ==============================================  ====
 
 The either-bank grant of the first plan would have put port A's macro onto
@@ -528,9 +532,11 @@ with matrix modes releases its half before its drains.
 A matrix product needs the boundary half freed by the block two matrix
 blocks earlier, at its last drain decision. The load of 4 cycles, the
 product of 16 words and, for a transposed mode, the storage of all 16
-words must then end before the first drain beat is needed. For a block of
-one transposed matrix mode that leaves about 4 cycles, and for longer
-lists at least 36.
+words must then end before the first drain beat is needed, 33 cycles after
+the last drain decision d of that earlier block when every block has one
+transposed matrix mode. The load starts in d+2, bl_done comes in d+6, the
+product's words are issued from d+8 to d+23 and the drain starts in d+33,
+on time (run r35). Longer lists leave at least 36 cycles more.
 
 7.2 Rate by mode list
 ---------------------
@@ -594,14 +600,15 @@ utilization of the frozen outline from 53.8% to about 54.4%.
 ----------------------
 
 This section is the design of the change for streams of 16x16 blocks of
-exactly one mode. It is not yet in the RTL. Its figures come from the
-trace of run r34 (commit d321171), which ran sustained streams of 14
+exactly one mode, which is in the RTL. The design before the change was
+traced in run r34 (commit d321171), which ran sustained streams of 14
 16x16 blocks of one mode inside the tile (bx and by of 16 or 32), on the
 top row and on the bottom row, with a cycle monitor on kiln_refgen,
-kiln_srcmem, kiln_sched, kiln_array's queue and kiln_satd.
-Figures after the change are estimates from the measured step times.
+kiln_srcmem, kiln_sched, kiln_array's queue and kiln_satd. The step times
+after the change in sections 7.4.3 and 7.4.7 are derived from that trace,
+and the measured rates are in section 7.4.10 (run r35).
 
-7.4.1 Present design
+7.4.1 Design before the change
 ~~~~~~~~~~~~~~~~~~~~
 
 With one angular, planar or DC mode a block, the two reference halves
@@ -710,13 +717,16 @@ kiln_refgen     The gather picks at most one request a cycle, one cycle
                 ahead, from the top side and the left side of the block
                 (section 7.4.3), and registers it. Each side keeps its
                 own counts. The return path, the reference register
-                writes and the DC sum are unchanged.
+                writes and the DC sum are unchanged. bl_done comes a
+                cycle before the last boundary write (section 4.6).
 kiln_sched      The reference half is released once the last beat of the
                 block's last regular mode has been issued and the block's
                 last descriptor has been picked, whichever comes later
                 (section 7.4.4). The array queue's push count is removed.
                 Blocks in flight rise to five, with sequence numbers of
-                four bits (section 7.4.5).
+                four bits (section 7.4.5). A boundary half is loaded
+                again in the cycle its drain count closes, a cycle
+                earlier than before (section 4.6).
 kiln_candout    15 records (CAND_BLOCKS of 5).
 ==============  ==========================================================
 
@@ -921,27 +931,35 @@ built.
 7.4.8 Cost
 ~~~~~~~~~~
 
-The cost is estimated from register and multiplexer bits, not
-synthesized. Areas use the 0.101 um2 per cell of section 7.3.
+The top's synthesis (make build/kiln_rmd/synth/kiln_rmd.v, four threads)
+gives the cell counts and areas below before the change (the RTL of
+commit d321171) and after it (run r35). Areas are in um2, macros
+excluded, flops at their synthesized size.
 
-============================  ======================================  ===========
-Unit                          Logic                                   Cells
-============================  ======================================  ===========
-kiln_srcmem                   Grant removed, column into both macros  about -10
-kiln_satd                     Second port A register, tracking stage  about 40
-kiln_refgen                   Two group lists, side counts and done   about 250
-                              flags, pick
-kiln_sched                    Last-regular flag, issue flags, wider   about -60
-                              sequence numbers; push counts removed
-kiln_candout                  Three records of 58 bits                about 300
-Total                                                                 about 520
-============================  ======================================  ===========
+===========  =============  =============  ======  =======================================
+Unit         Cells before   Cells after    um2     Change
+===========  =============  =============  ======  =======================================
+kiln_candout 1,466          1,861          +75.1   Three more records
+kiln_refgen  27,921         27,986         +8.3    Group lists, side counts, word choice;
+                                                   bl_done a cycle earlier
+kiln_satd    29,749         29,832         +6.6    Second port A register
+kiln_sched   5,965          5,872          -16.8   Push counts removed; issue flags,
+                                                   last-regular flag, sequence numbers
+                                                   of four bits
+kiln_srcmem  2,906          2,810          -5.3    Port B grant removed
+Other units  39,910         40,050         +24.5   RTL unchanged; kiln_sorter +193 cells,
+                                                   kiln_coef -51, kiln_array -2, moved
+                                                   between the two synthesis runs
+Total        107,917        108,411        +92.4
+===========  =============  =============  ======  =======================================
 
-The total is about 53 um2 of cells, and the utilization of the frozen
-outline rises from about 54.4% to about 54.5%. A third reference half
-would add 1,290 register bits and 33 clock gates with the selects on the
-window, fill and boundary load paths (about 3,400 cells, about 55.0%),
-and would still need a faster gather.
+The total is 494 cells (0.5%) and 92.4 um2 (0.6%) more, against the
+estimate of about 520 cells. 177 more flip-flops at scan size add about
+13 um2, so the utilization of the frozen outline rises by about 0.2
+points, an estimate until the next placement measures it. A third
+reference half would add 1,290 register bits and 33 clock gates with the
+selects on the window, fill and boundary load paths (about 3,400 cells,
+about 55.0%).
 
 7.4.9 Other cases
 ~~~~~~~~~~~~~~~~~
@@ -975,3 +993,54 @@ before. No new crossing is added.
 Neighbor writes (design review R4) still wait for cycles that the gather
 leaves free. The longest run of neighbor reads stays 18 cycles, on the
 corner block.
+
+7.4.10 Measured rates
+~~~~~~~~~~~~~~~~~~~~~
+
+The testbench's matrix_order run (seed 3) gives the figures below before
+the change (commit 955788d) and after it (run r35), in cycles per mode.
+
+==============================  ======  =====  =============================
+Figure                          Before  After  Streams
+==============================  ======  =====  =============================
+cycles_per_mode_lists           41.06   32.00  Slowest 16x16 list of one to
+                                               eight modes, nine kinds
+cycles_per_mode_one_top         40.50   32.00  One mode, top row
+cycles_per_mode_one_bottom      41.94   32.00  One mode, bottom row
+cycles_per_mode_one_inner       41.00   32.00  One mode, inside the tile
+cycles_per_mode_pairs           32.00   32.00  One angular and one matrix
+cycles_per_mode_8x8_two         16.07   13.34  8x8, two angular modes
+cycles_per_mode_4x4_two         10.80   9.57   4x4, two angular modes
+cycles_per_mode_4x4_four        5.46    5.20   4x4, four angular modes
+cycles_per_mode_4x4_six         3.75    3.43   4x4, six angular modes
+==============================  ======  =====  =============================
+
+The first build of the change left one-mode matrix streams at 32.25 to
+32.44. A block of one transposed matrix mode reuses the boundary half of
+the matrix block two places before it, and its drain started one cycle
+late, because the load began three cycles after the last drain decision
+and bl_done came with the last write. Loading the half a cycle earlier
+and giving bl_done a cycle earlier, both within the rules of sections 4.5
+and 4.6, put the drain on time. Five blocks in flight are enough: a
+build with six gave the same figures.
+
+7.4.11 Streams that mix regular and matrix blocks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A stream of one-mode blocks whose kinds alternate at random (modes 18
+and 50, DC, and matrix modes, transposed or not) runs at 32.0 to 37.2
+cycles per mode, and misses the rate. A matrix block n+2 behind a regular
+block n is accepted only when block n releases its half at its last
+issue. Its gather (23 cycles), load (5), product (18) and, for a
+transposed mode, the storage of its 16 words then take about 55 cycles
+before its first drain beat, while SATD needs that beat 33 cycles after
+block n's last issue plus the lead of the array over SATD, which is at
+most 24 beats. Streams of one kind are not affected: a regular block two
+places ahead needs only its gather in that time, and a matrix block two
+places ahead releases its half at its pick. A third reference half
+(about 3,400 cells) would let the matrix block be gathered a block
+earlier. Giving a free half to whichever block comes next, instead of
+the halves in turn, helps only where the block between is a matrix
+block, because two regular blocks still hold both halves. Neither is in
+this change, and the case stays open.
+

@@ -319,28 +319,29 @@ after an idle period, delays the SATD unit, by up to 16 cycles.
 Blocks with few modes take longer, because every block also has its
 references gathered, and at most five blocks may be in flight between their
 acceptance and their last record. The rates that the design gives for
-sustained streams of such blocks, measured by simulation, are listed below. A 16x16 block of one
-mode misses the required rate, which is listed as open.
+sustained streams of such blocks, measured by simulation, are listed below.
+A stream of 16x16 blocks of one mode each runs at 32 cycles per mode when
+its blocks are all regular (planar, DC or angular) or all matrix, at every
+position in the tile. A stream that mixes the two kinds misses the required
+rate: a matrix block two places behind a regular block waits for that
+block's last issue before its references are gathered, and such streams
+run at 32 to 37.2 cycles per mode. That case is listed as open.
 
 ==========  ===============================  ===============
 Size        Modes per block                  Cycles per mode
 ==========  ===============================  ===============
-16x16       1 (angular, planar or DC)        38 to 42
-16x16       1 (matrix)                       32 to 37
-8x8         2                                15.0 to 16.2
-8x8         3                                10.9
-8x8         4                                8.7 to 9.3
-8x8         5                                8.1
-8x8         6 or more                        8
-4x4         2                                10.4 to 10.9
-4x4         4                                5.3 to 5.5
-4x4         6                                3.7 to 3.9
-4x4         8                                3.1
-4x4         10                               2.6
-4x4         12                               2.3
-4x4         14                               2.2
-4x4         16                               2.03
-4x4         18 or more                       2
+16x16       1, all regular or all matrix     32
+16x16       1, regular and matrix mixed      32 to 37.2
+8x8         2                                12.6 to 13.4
+8x8         3                                9.0 to 9.3
+8x8         4 or more                        8
+4x4         2                                9.6 to 10.4
+4x4         4                                5.0 to 5.2
+4x4         6                                3.1 to 3.7
+4x4         8                                2.55 to 2.66
+4x4         10                               2.14 to 2.22
+4x4         12                               2.00 to 2.01
+4x4         14 or more                       2
 ==========  ===============================  ===============
 
 4.3 Order of evaluation

@@ -73,6 +73,7 @@ r31    92c502e     kiln_mip   clock tree      +5.81      0            +8.46     
 r31    92c502e     kiln_mip   global route    -2.45      -0.002       -4.03      0           n/a     7,220 um2, 81%, before
 r31    85745a0     kiln_mip   clock tree      +15.12     0            +10.00     n/a         n/a     taps tried, spread 43.6 ps at SS
 r31    85745a0     kiln_mip   global route    +35.41     0            +7.77      0           n/a     7,191 um2, 80%, spread 52.8 ps
+r35    da708ef     kiln_rmd   synthesis       n/a        n/a          n/a        n/a         n/a     108,411 cells and 6 macros
 =====  ==========  =========  ==============  =========  ===========  =========  ==========  ======  ================
 
 2 Records
@@ -112,3 +113,4 @@ The record of each run is in the file of that name:
 * r31_kiln_mip_tree.rst
 * r32_bench_survivors.rst (bench and mutants only)
 * r34_one_mode_trace.rst (bench trace only, no RTL change)
+* r35_one_mode_rtl.rst (bench and synthesis)

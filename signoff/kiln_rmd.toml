@@ -232,28 +232,28 @@ max    = 32.0
 # blocks of two modes and 4x4 blocks of two, four and six
 [[goal]]
 figure = "bench_cycles_per_mode_one_top"
-max    = 42.0
+max    = 32.0
 
 [[goal]]
 figure = "bench_cycles_per_mode_one_bottom"
-max    = 42.0
+max    = 32.0
 
 [[goal]]
 figure = "bench_cycles_per_mode_one_inner"
-max    = 42.0
+max    = 32.0
 
 [[goal]]
 figure = "bench_cycles_per_mode_8x8_two"
-max    = 16.2
+max    = 13.4
 
 [[goal]]
 figure = "bench_cycles_per_mode_4x4_two"
-max    = 10.9
+max    = 10.4
 
 [[goal]]
 figure = "bench_cycles_per_mode_4x4_four"
-max    = 5.5
+max    = 5.2
 
 [[goal]]
 figure = "bench_cycles_per_mode_4x4_six"
-max    = 3.9
+max    = 3.7

@@ -49,10 +49,10 @@ and 30 ps uncertainty, so every figure that involves an SRAM is an estimate.
 | Throughput, 16x16 sustained | 32 cycles per mode | 32.0 | bench workload, 700926d |
 | Throughput, matrix modes without DC | 32 cycles per mode | 32.0 (3 angular + 4 matrix a block) | bench matrix_order, 700926d |
 | Throughput, one angular and one matrix mode a block | 32 cycles per mode | 32.0 | bench matrix_order, 31136e7 |
-| Throughput, lists of one to eight modes a 16x16 block, nine kinds | 32 cycles per mode | 32.0 for every list of two to eight modes; **one mode 35.6 to 41.1, open** | bench matrix_order, df0b68a |
+| Throughput, lists of one to eight modes a 16x16 block, nine kinds | 32 cycles per mode | 32.0 for every list | bench matrix_order, r35 da708ef |
 | Throughput, one angular and one matrix mode a 16x16 block, by block row | 32 cycles per mode | 32.0 on the top row, the bottom row and inside | bench matrix_order, 45ea88e |
-| Throughput, one mode a 16x16 block, by block row | 38 to 42 cycles per mode (specification, section 4.2) | 40.5 top, 41.9 bottom, 41.0 inside (slowest of angular, DC and matrix) | bench matrix_order, 45ea88e |
-| Throughput, 8x8 two modes, 4x4 two, four and six modes, inside | 15.0 to 16.2; 10.4 to 10.9, 5.3 to 5.5, 3.7 to 3.9 (specification, section 4.2) | 16.07; 10.80, 5.46, 3.75 | bench matrix_order, 45ea88e |
+| Throughput, one mode a 16x16 block, by block row | 32 cycles per mode | 32.0 top, bottom and inside (slowest of angular, DC and matrix); **streams mixing regular and matrix blocks 32.0 to 37.2, open** | bench matrix_order, r35 da708ef |
+| Throughput, 8x8 two modes, 4x4 two, four and six modes, inside | 12.6 to 13.4; 9.6 to 10.4, 5.0 to 5.2, 3.1 to 3.7 (specification, section 4.2) | 13.34; 9.57, 5.20, 3.43 | bench matrix_order, r35 da708ef |
 | Peak phase (all-matrix 4x4) | array and SATD busy every cycle | 2.0 cycles per mode | bench workload, 700926d |
 | Cells at synthesis | about 44,000 top, 6,000 kiln_mip | 107,923 top, 12,449 kiln_mip (RTL with the rate change, names kept) | r30 447cca3 |
 | SLVT share | at most 35% | 16.7% of logic cells over both final databases (15.9% of all) | r22 ddc1614 |
@@ -118,8 +118,9 @@ Verilator, Icarus Verilog, OpenSTA and KLayout.
 ## Open items
 
 The open sign-off items stand in signoff/pending, each with its figure and
-cause. In short: the rate of 16x16 blocks of exactly one mode (35.6 to
-41.1 cycles per mode against 32, design review R19); clock insertion over
+cause. In short: the rate of streams of 16x16 one-mode blocks that mix
+regular and matrix modes (32.0 to 37.2 cycles per mode against 32,
+microarchitecture, section 7.4.11); clock insertion over
 both levels (392.8 ps at SS at global routing of run r25, against 350 ps),
 set by the trunk and distribution on the lower layers, and skew at SS,
 set inside kiln_mip (run r31 lowered its mean but not its spread); and
