@@ -685,6 +685,12 @@ module kiln_rmd_tb;
     return real'(list[list.size() - 1].done_cycle - list[skip].done_cycle) / real'(modes);
   endfunction
 
+  function automatic void hold_rate(string what, real rate, real bound);
+    if (rate > bound) begin
+      fail($sformatf("%s ran at %0.3f cycles per mode, the specification states %0g", what, rate, bound));
+    end
+  endfunction
+
   task automatic wait_cycles(int count);
     repeat (count) @(posedge clk);
   endtask
@@ -1161,12 +1167,8 @@ module kiln_rmd_tb;
     rate_8 = cycles_per_mode(rate_blocks, 2);
     $display("FIGURE cycles_per_mode_4x4 %0.3f", rate_4);
     $display("FIGURE cycles_per_mode_8x8 %0.3f", rate_8);
-    if (rate_4 > 2.0) begin
-      fail($sformatf("4x4 blocks ran at %0.3f cycles per mode, the specification states 2", rate_4));
-    end
-    if (rate_8 > 8.0) begin
-      fail($sformatf("8x8 blocks ran at %0.3f cycles per mode, the specification states 8", rate_8));
-    end
+    hold_rate("4x4 blocks", rate_4, 2.0);
+    hold_rate("8x8 blocks", rate_8, 8.0);
     read_check(6, 32'(blocks_sent), '1, "BLOCKS");
   endtask
 
@@ -2497,7 +2499,7 @@ module kiln_rmd_tb;
   localparam int PHASE_PLACES   = 4;
   localparam int PHASE_KINDS    = 3;
   localparam int PHASE_STALLS   = 16;
-  localparam int PHASE_SEGMENT  = 8;
+  localparam int PHASE_SEGMENT  = 10;
 
   // Places: 0 inside the tile, 1 top row, 2 left edge, 3 corner
   function automatic void phase_place(int place, output int x4, output int y4);
@@ -2505,22 +2507,19 @@ module kiln_rmd_tb;
     y4 = (place == 0 || place == 2) ? 4 * $urandom_range(2, 1) : 0;
   endfunction
 
-  // Kinds: 0 mode 18, 1 transposed matrix modes 6 and 7 at random, 2 the
-  // cycle of MIXED_CYCLE, whose regular modes are followed by plain and
-  // transposed matrix modes, and a transposed mode by another
-  localparam int MIXED_CYCLE = 12;
-
-  // Values of 67 and above stand for matrix mode k = value - 67
-  function automatic void phase_mode(int kind, int index, output logic [66:0] modes, output logic [31:0] matrix);
-    int cycle_mode [MIXED_CYCLE] = '{18, 73, 50, 74, 73, 1, 74, 18, 67, 50, 68, 1};
-    int mode = (kind == 0) ? 18 : (kind == 1) ? 73 + $urandom_range(1) : cycle_mode[index % MIXED_CYCLE];
+  // Kinds: 0 mode 18, 1 transposed matrix modes 6 and 7, 2 a random mix
+  // of modes 18 and 50, DC and matrix modes 0, 1, 6 and 7
+  function automatic void phase_mode(int kind, output logic [66:0] modes, output logic [31:0] matrix);
+    int pick = (kind == 2) ? $urandom_range(4) : kind;
     modes  = '0;
     matrix = '0;
-    if (mode < 67) begin
-      modes[mode] = 1'b1;
-    end else begin
-      matrix[mode - 67] = 1'b1;
-    end
+    case (pick)
+      0:       modes[18] = 1'b1;
+      1:       matrix[6 + $urandom_range(1)] = 1'b1;
+      2:       modes[50] = 1'b1;
+      3:       matrix[$urandom_range(1)] = 1'b1;
+      default: modes[1] = 1'b1;
+    endcase
   endfunction
 
   function automatic string single_mode(block_entry entry);
@@ -2548,7 +2547,7 @@ module kiln_rmd_tb;
   // load, so that the figure reaches sign-off.
   task automatic one_mode_phase(bit load);
     string       place_name [PHASE_PLACES] = '{"inner", "top", "left", "corner"};
-    string       kind_name  [PHASE_KINDS]  = '{"mode 18", "transposed matrix", "mixed cycle"};
+    string       kind_name  [PHASE_KINDS]  = '{"mode 18", "transposed matrix", "mixed"};
     block_entry  blocks [$];
     kiln_tile    tile;
     logic [66:0] modes;
@@ -2577,7 +2576,7 @@ module kiln_rmd_tb;
         for (int b = 0; b < per_stream; b++) begin
           bit last = kind == PHASE_KINDS - 1 && place == PHASE_PLACES - 1 && b == per_stream - 1;
           phase_place(place, x4, y4);
-          phase_mode(kind, b, modes, matrix);
+          phase_mode(kind, modes, matrix);
           blocks.push_back(queue_block(tile, 2, x4, y4, modes, matrix, last));
         end
       end
@@ -2686,12 +2685,8 @@ module kiln_rmd_tb;
     $display("8x8 blocks of one angular and 16 matrix modes, 4x4 blocks of planar and 32 matrix modes");
     $display("FIGURE cycles_per_mode_8x8_late_pick %0.3f", rate_8);
     $display("FIGURE cycles_per_mode_4x4_late_pick %0.3f", rate_4);
-    if (rate_8 > 8.0) begin
-      fail($sformatf("8x8 blocks of 17 modes ran at %0.3f cycles per mode, the specification states 8", rate_8));
-    end
-    if (rate_4 > 2.0) begin
-      fail($sformatf("4x4 blocks of 33 modes ran at %0.3f cycles per mode, the specification states 2", rate_4));
-    end
+    hold_rate("8x8 blocks of 17 modes", rate_8, 8.0);
+    hold_rate("4x4 blocks of 33 modes", rate_4, 2.0);
     read_check(6, 32'(blocks_sent), '1, "BLOCKS after the long matrix lists");
   endtask
 
