@@ -405,18 +405,20 @@ module kiln_refgen
       g_by   <= {gs_y4, 2'b00};
       g_size <= gs_size;
     end
-    if (state == GATHER) begin
-      req_nbr      <= next_nbr;
-      req_sel      <= next_sel;
-      req_nbr_addr <= next_nbr_addr;
-      req_odd      <= next_odd;
-      req_src_addr <= next_src_addr;
-      req_kind     <= next_kind;
-      req_index    <= next_index;
-      req_last     <= pick_last;
-      req_column   <= next_column;
-      req_beyond   <= next_beyond;
-    end
+  end
+
+  // The word fields run free, because they count only with req_valid
+  always_ff @(posedge clk) begin
+    req_nbr      <= next_nbr;
+    req_sel      <= next_sel;
+    req_nbr_addr <= next_nbr_addr;
+    req_odd      <= next_odd;
+    req_src_addr <= next_src_addr;
+    req_kind     <= next_kind;
+    req_index    <= next_index;
+    req_last     <= pick_last;
+    req_column   <= next_column;
+    req_beyond   <= next_beyond;
   end
 
   assign gs_busy = state != IDLE;

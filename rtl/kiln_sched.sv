@@ -386,6 +386,15 @@ module kiln_sched
   assign oldest_complete = half_busy[release_half] && pick_done[release_half]
                         && (issue_done[release_half] || (issue_final && beat_half == release_half));
 
+  // The issue flags need no reset: a flag is read only while its half is
+  // busy, and acceptance writes it.
+  always_ff @(posedge clk) begin
+    if (issue_final)
+      issue_done[beat_half] <= 1'b1;
+    if (accept)
+      issue_done[accept_half] <= ordered[66:0] == '0;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       accept_half  <= 1'b0;
@@ -396,18 +405,14 @@ module kiln_sched
         half_busy[h]    <= 1'b0;
         gathered[h]     <= 1'b0;
         pick_done[h]    <= 1'b0;
-        issue_done[h]   <= 1'b0;
         block_loaded[h] <= 1'b0;
       end
     end else begin
-      if (issue_final)
-        issue_done[beat_half] <= 1'b1;
       if (accept) begin
-        half_busy[accept_half]  <= 1'b1;
-        gathered[accept_half]   <= 1'b0;
-        pick_done[accept_half]  <= 1'b0;
-        issue_done[accept_half] <= ordered[66:0] == '0;
-        accept_half             <= !accept_half;
+        half_busy[accept_half] <= 1'b1;
+        gathered[accept_half]  <= 1'b0;
+        pick_done[accept_half] <= 1'b0;
+        accept_half            <= !accept_half;
       end
       if (gd_valid)
         gathered[gd_half] <= 1'b1;

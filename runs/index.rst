@@ -24,7 +24,8 @@ check passed. The r24 rows give the cell count at synthesis and sign-off's
 rtl check on the scan stage's database. The r26 row is the ECO stage's
 timing with its own extraction after rerouting, and the router's count.
 The r31 rows give the spread of kiln_mip's late clock arrivals at SS
-from the stage's database.
+from the stage's database. The r35 row gives the top's cells at synthesis
+without its macros.
 
 =====  ==========  =========  ==============  =========  ===========  =========  ==========  ======  ================
 Run    Commit      Level      Stage reached   WNS (ps)   TNS (ns)     Hold (ps)  Overflow    DRC     Area
