@@ -63,9 +63,10 @@ lib  = { SS = "build/kiln_mip/views/kiln_mip_SS.lib", TT = "build/kiln_mip/views
 # ----------------------------------------------------------------
 
 # design.json holds the twelve runs that the bench check takes, the most
-# it allows. These runs of the same bench count for coverage and
-# mutants only. The one-mode phase sweep (test=one_mode_phase) runs
-# inside the matrix_order run, so that its figure reaches the goals.
+# it allows. The runs below use the same bench and are run by the
+# coverage and mutants checks, not by the bench check, and their figures
+# reach no goal. The one-mode phase sweep (test=one_mode_phase) therefore
+# runs inside the matrix_order run.
 [[extra_bench]]
 top       = "kiln_rmd_tb"
 files     = ["tb/kiln_model.sv", "tb/kiln_rmd_tb.sv"]
