@@ -87,6 +87,13 @@ row, on the left edge and on the corner, with cand_ready stalls of 0 to
    top, mixed      33.6  32.2  35.4  32.0  34.2  32.6  34.6  33.2  32.2  37.2 ...
    slowest segment: top, mixed, stall 9
 
+Two trials on a copy of the RTL outside the repository probed the mixed
+streams. Raising gd_valid at the last reference write for a block with no
+regular mode, which skips the DC and corner steps that it does not use,
+took the slowest segment from 37.25 to 36.5. An array queue of 31 beats
+instead of 24 left the corner's mixed stream at 36.5 and failed a check of
+the bench. Neither was kept.
+
 The rates of the specification's table (section 4.2) for 8x8 lists of two
 to six modes, 4x4 lists of two to eighteen and one-mode blocks on the left
 edge and the corner were measured by a temporary run added to a copy of
@@ -140,12 +147,37 @@ points too. The worst path ends at a gather count:
 With a 100 ps wire estimate and OCV the path takes about 642 ps of the
 750 ps held for it (microarchitecture, section 6).
 
-4 Not checked
+4 Mutants and coverage
+======================
+
+sign-off's mutants check (signoff run signoff/kiln_rmd.toml --only
+mutants) caught 29 of 30 mutants overall and 16 of 20 in control logic on
+the first build, against 29 and 18 before (run r32). Two new control
+survivors had no effect at the ports: the reset of kiln_sched's issue
+flags, which acceptance writes before any read, and the GATHER enable of
+kiln_refgen's request fields, which count only with req_valid. The flags
+lost their reset and the fields now load every cycle. The check then gave
+29 of 30 and 18 of 20 again, with the two survivors of run r32 (the
+sorter's keep wait and kiln_mip_bdry's sum_side):
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 926 s
+           note: all: 96.7% by the design's own bench alone
+           note: control: 90.0% by the design's own bench alone
+
+Coverage (signoff run signoff/kiln_rmd.toml --only coverage) passed with
+99.9% of lines and 99.7% of branches, as before. Every line and branch
+left uncovered lies in kiln_mip_upsample and kiln_regs, which did not
+change. kiln_mip's configuration (--only bench,mutants,coverage) passed
+its 14 bench items and gave 28 of 30 and 19 of 20 mutants, as in run r32,
+and 100% of lines and 97.5% of branches.
+
+5 Not checked
 =============
 
 The path was not timed after placement, because the top was not placed
 with this RTL, and the synthesized netlist has no wires. The mixed
 one-mode streams miss the rate and stay open (signoff/pending). The
 short-list rates of the specification rest on four seeds of the
-temporary run and the bench's seed 3. Mutants and coverage are in the
-run table's notes once run.
+temporary run and the bench's seed 3.
