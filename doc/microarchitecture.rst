@@ -1013,6 +1013,8 @@ cycles_per_mode_8x8_two         16.07   13.34  8x8, two angular modes
 cycles_per_mode_4x4_two         10.80   9.57   4x4, two angular modes
 cycles_per_mode_4x4_four        5.46    5.20   4x4, four angular modes
 cycles_per_mode_4x4_six         3.75    3.43   4x4, six angular modes
+cycles_per_mode_one_phase       -       37.25  One mode, kinds mixed, with
+                                               cand_ready stalls (7.4.11)
 ==============================  ======  =====  =============================
 
 The first build of the change left one-mode matrix streams at 32.25 to
@@ -1021,8 +1023,8 @@ the matrix block two places before it, and its drain started one cycle
 late, because the load began three cycles after the last drain decision
 and bl_done came with the last write. Loading the half a cycle earlier
 and giving bl_done a cycle earlier, both within the rules of sections 4.5
-and 4.6, put the drain on time. Five blocks in flight are enough: a
-build with six gave the same figures.
+and 4.6, put the drain on time. Five blocks in flight are enough: before
+that fix, a build with six gave the same figures as one with five.
 
 7.4.11 Streams that mix regular and matrix blocks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
