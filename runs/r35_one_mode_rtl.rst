@@ -87,6 +87,13 @@ row, on the left edge and on the corner, with cand_ready stalls of 0 to
    top, mixed      33.6  32.2  35.4  32.0  34.2  32.6  34.6  33.2  32.2  37.2 ...
    slowest segment: top, mixed, stall 9
 
+The same build ran the bench with other seeds: sizes, gather, stalls,
+few_modes, matrix_drop, left_fixed, release_late_pick, tile_release_tail
+and core_reset with seeds 101 to 104, and workload, matrix_order,
+isolation, isolation_stream, registers and reg_reset with seeds 201 and
+202, 48 runs, all passed. The phase sweep gave 36.25 and 36.5 with seeds
+201 and 202.
+
 Two trials on a copy of the RTL outside the repository probed the mixed
 streams. Raising gd_valid at the last reference write for a block with no
 regular mode, which skips the DC and corner steps that it does not use,
