@@ -183,8 +183,13 @@ and 100% of lines and 97.5% of branches.
 5 Not checked
 =============
 
-The path was not timed after placement, because the top was not placed
-with this RTL, and the synthesized netlist has no wires. The mixed
+The synthesis and the STA are of commit da708ef. The later commit
+d56c2b2 (request fields without an enable, issue flags without a reset)
+was not synthesized, because the machine had no memory to spare while
+the top was routed beside it. The path was not timed after placement,
+because the top was not placed with this RTL, and the synthesized netlist
+has no wires. Gate-level simulation and the four-state reset check were
+not run on the new netlist. The mixed
 one-mode streams miss the rate and stay open (signoff/pending). The
 short-list rates of the specification rest on four seeds of the
 temporary run and the bench's seed 3.
