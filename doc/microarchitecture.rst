@@ -71,8 +71,10 @@ Columns 15, 31 and 47, the left columns of the 16x16 blocks inside the tile,
 are also stored packed. Bits [80+10j+9:80+10j] of the word of row 4r+3 and
 group g = 1, 3 or 5 hold column 8g+7 of row 4r+j, j = 0 to 3, so a left
 column of 2N rows takes N/2 reads instead of 2N. kiln_ingest holds rows 4r
-to 4r+2 of the three columns in 90 flip-flops until row 4r+3 arrives. Bits
-127:80 of every other word are not read.
+to 4r+2 of the three columns in 90 flip-flops until row 4r+3 arrives. The
+same 40 bits are also written into bits 119:80 of the even macro's word
+at the same address (group g - 1), so either macro of the buffer can serve
+a packed word. Bits 127:80 of every other word are not read.
 
 ====================  =====  =====  =========================================================
 Port                  Dir    Width  Function
@@ -80,21 +82,32 @@ Port                  Dir    Width  Function
 wr_en                 in     1      Write both macros of buffer wr_buf at wr_addr
 wr_buf, wr_addr       in     1, 8
 wr_even, wr_odd       in     80     Group 2(k mod 4) and group 2(k mod 4)+1 of ingest beat k
-wr_column             in     40     Packed column 16(k mod 4)+15, bits 119:80 of the odd macro
+wr_column             in     40     Packed column 16(k mod 4)+15, bits 119:80 of both macros
 ra_en                 in     1      Read port A (SATD), never refused
 ra_buf, ra_odd        in     1, 1
 ra_addr               in     8
 ra_data               out    80     Latency 3 (SRC_READ_LATENCY)
-rb_req                in     1      Read port B (reference gather)
-rb_buf, rb_odd        in     1, 1
+rb_req                in     1      Read port B (reference gather), never refused
+rb_buf, rb_odd        in     1, 1   Never the macro of port A in the same cycle
 rb_addr               in     8
-rb_gnt                out    1      Same cycle; refused when port A reads the same macro
-rb_data               out    80     Latency 3 after a granted request
-rb_column             out    40     Bits 119:80 of the same word
+rb_data               out    80     Latency 3
+rb_column             out    40     Bits 119:80 of the word, from the macro that served it
+====================  =====  =====  =========================================================
+
+kiln_refgen chooses port B's macro a cycle ahead from port A's request of
+the next cycle, which kiln_satd holds in registers and gives as the ports
+below (section 7.4.3). Port A's own ports follow one cycle later.
+
+====================  =====  =====  =========================================================
+Port                  Dir    Width  Function
+====================  =====  =====  =========================================================
+ra_ahead_en           out    1      From kiln_satd to kiln_refgen: ra_en of the next cycle
+ra_ahead_buf          out    1      ra_buf of the next cycle
+ra_ahead_odd          out    1      ra_odd of the next cycle
 ====================  =====  =====  =========================================================
 
 A write never meets a read of the same buffer, because a buffer is written
-only after its release.
+only after its release (section 7.4.6).
 
 3.2 kiln_nbrmem
 ---------------
@@ -206,8 +219,8 @@ rec_data          out    64     Candidate record
 blk_sent          out    1      candout: the rank 2 record of a block was accepted
 ================  =====  =====  =========================================================
 
-sched starts a block only while fewer than four blocks have been started and
-not sent (CAND_BLOCKS), so kiln_candout (12 records) never refuses a record.
+sched starts a block only while fewer than five blocks have been started and
+not sent (CAND_BLOCKS), so kiln_candout (15 records) never refuses a record.
 
 4.4 kiln_regs
 -------------
@@ -289,20 +302,23 @@ the boundaries of two blocks in two boundary halves. The two pairs are
 assigned separately.
 
 kiln_sched gives the reference halves to blocks in turn as it accepts them,
-and keeps each block's state (mode mask, matrix requests, beat counts) with
-its half. A block is accepted when its half is free, fewer than CAND_BLOCKS
-blocks are unsent and the gather is idle. A reference half is released when
-every descriptor of its block has been picked and every regular beat of it
-has been pushed into the array queue. Matrix drains read only the boundary
-half, so a block that ends with matrix modes releases its reference half
-before its drains, and the block after next is gathered during them.
+and keeps each block's state (mode mask, matrix requests, sequence number,
+issue flag) with its half. A block is accepted when its half is free, fewer
+than CAND_BLOCKS blocks are unsent and the gather is idle. A reference half
+is released in the later of the cycle in which the last beat of its
+block's last regular mode is issued and the cycle in which the block's
+last descriptor is picked (section 7.4.4). Matrix drains read only the
+boundary half, so a block that ends with matrix modes releases its
+reference half before its drains, and the block after next is gathered
+during them.
 
-The gather requests the top row first and then the left column. Port A
-reads the eight rows of a source sub-block from one macro in a row, so the
-source top row is requested even groups first, then odd groups. A packed
-left column (section 3.1) then follows on the odd macro with no change of
-macro. A 16x16 block inside the tile takes 13 requests (5 top words and 8
-packed words).
+The gather reads the top side of the block from two lists of source
+words, even groups and odd groups, or from neighbor words in order, and
+the left side from neighbor, packed or single-row words in order. It
+presents at most one word a cycle, a top word first, each on a macro that
+port A leaves free in that cycle, and a left word only after the last top
+neighbor word (section 7.4.3). A 16x16 block inside the tile takes 13
+requests (5 top words and 8 packed words).
 
 kiln_sched gives the boundary halves in block order. When its matrix picker
 reaches a block with a matrix mode still to decide and the matrix condition
@@ -312,17 +328,19 @@ block's reference half into the boundary half, eight samples a cycle in the
 bd_we format of section 4.5. A side takes one write for 4x4 and 8x8 (a 4x4
 side in bits 39:0), two for 16x16 and four for 32x32, so a load takes 2, 2,
 4 or 8 cycles and uses no array cycle and no weight macro. bl_done comes
-with the last write, and the block's matrix modes are issued from the next
-cycle. The DC sum is still taken from the gather, which no longer writes
+a cycle before the last write, and the block's matrix modes are issued
+from the next cycle. The first product word is then issued a cycle after
+the last write at the earliest and reads the input vector three cycles
+later than the write reaches it (section 4.5). The DC sum is still taken from the gather, which no longer writes
 kiln_mip. A block whose matrix condition fails before its load skips its
 matrix modes and takes no boundary half.
 
 A boundary half is free once its block has decided every matrix mode and
 each issued mode has had its last drain decision. With that decision in
 cycle d, the half may be written from cycle d+2 (section 4.5). kiln_sched
-counts the decision in cycle d+1, frees the half in cycle d+3 and starts
-the next load then at the earliest, so the first write of that load comes
-in cycle d+5.
+counts the decision in cycle d+1 and starts the next load in cycle d+2 at
+the earliest, so the first write of that load comes in cycle d+4 and is
+visible from d+6, after the upsampler's last read in d+3.
 
 The interface between kiln_sched and kiln_refgen is listed below. Signals
 not listed keep their function.
@@ -338,7 +356,7 @@ bl_valid          in     1      Load the boundary of reference half bl_slot into
 bl_slot           in     1
 bl_half           in     1
 bl_size           in     2
-bl_done           out    1      The last bd_we of the load is sent in this cycle
+bl_done           out    1      The last bd_we of the load is sent in the next cycle
 ================  =====  =====  =========================================================
 
 kiln_sched also takes rd_pending_half, the boundary half of the reduced
@@ -365,7 +383,10 @@ mode of the block has been issued or skipped. It carries ds_last_mode when
 the block issues no matrix mode, and a block with no mode left is closed by
 one ds_empty descriptor. The closing descriptor carries ds_last_block, so
 the tile buffer of a tile whose last block loses its matrix modes is
-released when SATD reads that descriptor, as for any other block. A load in
+released after that descriptor's source reads, as for any other block.
+The release comes when the data of the descriptor's last port A read has
+landed (section 7.4.6), which for a 16x16 or 32x32 block is after the
+last row of its last mode. A load in
 progress when the matrix condition fails completes, and the block's
 remaining modes are then skipped.
 
@@ -407,10 +428,20 @@ testbench exercises.
   so a regular beat can reach the array queue before its descriptor.
   kiln_satd holds such beats until the descriptor arrives. Matrix drains
   wait for their descriptor.
-* A reference half is released when every descriptor of its block has
-  been picked and every regular beat of it has been pushed into the array
-  queue. Every read of the half and its DC value ends before that push, and
-  the boundary load ends before the block's matrix modes are decided.
+* A reference half is released in the later of two cycles: the one in
+  which the last beat of its block's last regular mode is issued (at
+  acceptance for a block with no regular mode), and the one in which the
+  block's last descriptor is picked (section 7.4.4). Every read of the
+  half ends within five cycles of the issue and the read of its DC value
+  within eight, and the next gather's first write is visible eight cycles
+  after the issue at the earliest.
+* kiln_refgen never presents a port B request on the macro that port A
+  reads in the same cycle, which it knows a cycle ahead from kiln_satd's
+  ra_ahead_en, ra_ahead_buf and ra_ahead_odd. A top neighbor word and a
+  left word are never presented in the same cycle, and a left word
+  follows the last top neighbor word (section 7.4.3).
+* A tile buffer is released when the data of the last port A read of the
+  tile's closing descriptor has landed (section 7.4.6).
 * Reduced words wait in the array's queue (RD_FIFO_DEPTH) until their
   reduced buffer has been drained, so rd_we comes from the queue head.
 * A drain may start before its product has finished, once the reduced rows
@@ -425,8 +456,34 @@ testbench exercises.
   reset, because the word cannot be written then.
 * A reduced buffer may be refilled from the cycle of its last beat request.
   A boundary half may be written from the second cycle after the last drain
-  decision of its block, and is loaded again from the third at the
+  decision of its block, and is loaded again from the second at the
   earliest.
+
+The port B choice puts one new path across the floorplan, from kiln_satd's
+ra_ahead registers (x of 205 um and above) to kiln_refgen's request
+registers (x of 103 to 205 um). It replaces the path from port A's
+registers through kiln_srcmem's grant back into kiln_refgen, and the
+request registers drive kiln_srcmem and kiln_nbrmem as before. Its budget
+at SS is listed below. It is held to 750 ps, three quarters of the period,
+to leave room for the detours of a path that crosses two units. The
+clock-to-output and logic figures are from the synthesized netlist with
+ideal wires (run r35), and the wire is an estimate.
+
+==============================================  ====
+Item                                            ps
+==============================================  ====
+ra_ahead register, clock to output              51
+Wire and buffers to kiln_refgen, up to 150 um   100
+Busy macro, list choice, priority and count     446
+update, 12 levels
+Setup, and 5% OCV on the data path              45
+Total                                           642
+==============================================  ====
+
+The either-bank grant of the first plan would have put port A's macro onto
+the address select of both macros and onto the tag in the same cycle. With
+the choice made a cycle ahead, kiln_srcmem's address select takes only
+registered inputs, as before.
 
 7 Rate of 16x16 blocks
 ======================
@@ -445,34 +502,41 @@ SATD                        32 M beats                          Always (sets the
 Array                       32 per planar or angular mode,      Always
                             16 per matrix product, none for DC
 Odd source macro            16 M SATD reads, 3 top words and    M of 1 or more
-                            8 packed left words
-Gather                      13 requests, about 25 to 35 cycles  M of 2 or more
-                            with the refusals of port A
-Reference half              Gather, then beats up to 24 ahead   M of 2 or more
-                            of SATD, then release
+                            up to 8 packed left words
+Gather                      13 requests in 13 to 18 cycles,     M of 1 or more
+                            each presented on a free macro
+Reference half              Gather, then beats up to 24 ahead   M of 1 or more
+                            of SATD, then release at the last
+                            issue
 ==========================  ==================================  ==========================
 
-Port A reads every cycle while a 16x16 block is evaluated, eight rows on
-one macro and then eight on the other. A gather request to the macro that
-port A is reading waits, so the 11 odd-macro requests of an inner block
-take about 19 to 27 cycles, and the whole gather, with its 3-cycle read
-latency and 4-cycle final step, about 25 to 35 cycles.
+Port A reads every cycle while a 16x16 block is evaluated. For a block
+that is not transposed it reads eight rows on one macro and then eight
+on the other. A transposed block sends its beats in the raster order of
+the transposed block, so port A reads its two even-group sub-blocks, 16
+rows on the even macro, and then 16 rows on the odd macro. kiln_refgen
+knows port A's macro a cycle ahead and presents each gather word on a
+macro that port A leaves free, so the 13 requests of an inner block take
+13 cycles behind a block that is not transposed and at most 18 behind a
+transposed one (section 7.4.3).
 
 The reference half limits the rate through a loop of two blocks: block n+2
-is accepted when block n releases its half, and block n releases it when
-its regular beats have entered the array queue. For one angular mode a
-block, that loop is the gather of block n+2 (about 33 cycles), its first
-beats and the push of its 32 beats behind the 24 queued beats of block n+1
-(about 45 cycles), about 80 cycles for two blocks of 32. With two modes or
-more a block, the loop has 128 cycles or more, and a block that ends with
-matrix modes releases its half before its drains.
+is accepted when block n releases its half, and its first beat must be
+issued by the time block n+1's 32 beats are issued, 33 cycles after block
+n's last beat. The half is released in the cycle of the block's last
+regular issue, or at its last pick if that comes later (section 7.4.4),
+and the loop then takes 27 to 32 cycles (section 7.4.7). With two modes
+or more a block, the loop has 65 cycles or more, and a block that ends
+with matrix modes releases its half before its drains.
 
 A matrix product needs the boundary half freed by the block two matrix
 blocks earlier, at its last drain decision. The load of 4 cycles, the
 product of 16 words and, for a transposed mode, the storage of all 16
-words must then end before the first drain beat is needed. For a block of
-one transposed matrix mode that leaves about 4 cycles, and for longer
-lists at least 36.
+words must then end before the first drain beat is needed, 33 cycles after
+the last drain decision d of that earlier block when every block has one
+transposed matrix mode. The load starts in d+2, bl_done comes in d+6, the
+product's words are issued from d+8 to d+23 and the drain starts in d+33,
+on time (run r35). Longer lists leave at least 36 cycles more.
 
 7.2 Rate by mode list
 ---------------------
@@ -497,13 +561,8 @@ Seven or eight modes with planar, DC and matrix         32.0
 
 A stream of blocks of exactly one mode misses the rate, and the
 specification states the figures (section 4.2 of the specification).
-Meeting it would need a third reference half, so that the gather runs two
-blocks ahead, and a gather that issues to either macro out of order or
-overlaps the next block's requests, because a gather under the read load
-of a one-mode block takes about as long as the block. From their register
-and multiplexer bits, the two together come to about 3,400 cells. The
-matrix figures were measured but not traced, so their bound is inferred
-from the order of events.
+Section 7.4 gives the cause from a cycle trace and the change that is
+planned to meet the rate.
 
 The all-matrix 4x4 phase keeps 2 cycles per mode. Its blocks have 32
 matrix modes, so a boundary half is free about 60 cycles before the next
@@ -536,3 +595,454 @@ Total        103,462        106,887        +346.8
 The total is 3.3% more cells and 2.4% more cell area. With flip-flops at
 scan size the top's cells grow from 15,675 to about 16,043 um2, and the
 utilization of the frozen outline from 53.8% to about 54.4%.
+
+7.4 Blocks of one mode
+----------------------
+
+This section is the design of the change for streams of 16x16 blocks of
+exactly one mode, which is in the RTL. The design before the change was
+traced in run r34 (commit d321171), which ran sustained streams of 14
+16x16 blocks of one mode inside the tile (bx and by of 16 or 32), on the
+top row and on the bottom row, with a cycle monitor on kiln_refgen,
+kiln_srcmem, kiln_sched, kiln_array's queue and kiln_satd. The step times
+after the change in sections 7.4.3 and 7.4.7 are derived from that trace,
+and the measured rates are in section 7.4.10 (run r35).
+
+7.4.1 Design before the change
+~~~~~~~~~~~~~~~~~~~~
+
+With one angular, planar or DC mode a block, the two reference halves
+form a loop over two blocks. Block n+2 is accepted when block n releases
+its half, and its first beat must be issued by the time block n+1's 32
+beats are issued, 33 cycles after block n's last beat. The steps of that
+loop for a block gathered while SATD reads every cycle are listed below,
+counted from block n's last issued beat.
+
+==============================================  ===============  =========================
+Step                                            Cycles           Cause
+==============================================  ===============  =========================
+Last beat through the array into its queue,     11               Release counts pushes
+count, release
+Release to acceptance                           1
+Acceptance to the first gather request          2
+First to last of 13 requests (5 top words,      23 (12 to 31)    11 (0 to 19) refused by
+8 packed words)                                                  port A on the odd macro
+Last request to gathered (read, final step)     9
+Gathered to the first issued beat               3                Pick, descriptor
+Total                                           49 (38 to 57)    Limit 33
+==============================================  ===============  =========================
+
+The array therefore stops for 16 cycles in every second block (24 where
+19 requests were refused), and SATD with it: the next descriptor is late,
+and the first source sub-block is read 13 cycles after the descriptor.
+The block of the other
+half is gathered while SATD waits, with no refusal (23 cycles from
+acceptance to gathered), and is ready before it is needed. Two blocks
+take 80 cycles, 40.0 per block in the trace, and the testbench's streams
+give 39.3 to 41.9 cycles per mode by block row and at random positions.
+Angular, planar and DC give the same trace, because DC beats take the
+array's issue slots like other beats. SATD waits 2.7 cycles per block for
+a descriptor and 5.3 for its source.
+
+A block of one matrix mode releases its reference half two cycles after
+its pick, so the halves do not limit it. Its rate is set by the gather
+(23 to 45 cycles from acceptance to gathered, 0 to 22 requests refused)
+and by the limit of four blocks in flight: a block takes about 130
+cycles from acceptance to its records, and in the trace the gather sat
+idle with a free half for 43 cycles of ten blocks because four blocks
+were unsent. The trace gives 35.2 cycles per block, and the testbench
+33.9 to 36.1.
+
+Two parts of the change were tried on the present RTL in the same run.
+The release was counted at the array's issue (kiln_sched's push count fed
+from is_beat and is_dc, which accepts the next block four cycles after the
+last beat), and port B's grant was forced to 1, which gives a gather with
+no refusal but wrong data, so the second and third columns below are for
+timing only. The rates of those streams are listed below, in cycles per
+mode.
+
+=================  ========  ============  ============  ==============
+Mode, block row    Present   Release at    Port B never  Both
+                             issue         refused
+=================  ========  ============  ============  ==============
+Angular, inner     40.7      40.7          34.3          32.0
+Angular, top       41.5      38.6          36.3          32.6
+Angular, bottom    42.6      39.8          not run       32.0
+Angular, left      42.9      not run       not run       32.0
+Angular, corner    36.5      not run       not run       32.9
+DC, inner          39.3      39.3          not run       32.0
+Planar, inner      39.3      39.3          not run       32.0
+Matrix, inner      35.5      35.5          32.3          32.3
+Matrix, top        33.6      33.6          32.6          32.6
+Matrix, bottom     36.2      36.2          not run       32.4
+Matrix, left       33.9      not run       not run       32.3
+Matrix, corner     32.6      not run       not run       32.6
+=================  ========  ============  ============  ==============
+
+The earlier release alone gains nothing inside the tile, because the
+gather then starts while port A reads the odd macro for longer, and 19
+requests are refused instead of 11. Neither part alone is enough. With
+both, the top row still loses 0.6 cycles to its 17 requests in a row and
+the corner block 0.9 to its 18, and matrix blocks wait for the limit of
+four blocks in flight. With the release at issue and correct data, every
+testbench run passed, with 32.0 cycles per mode in the workload and 2.0
+in its peak phase.
+
+7.4.2 Change by unit
+~~~~~~~~~~~~~~~~~~~~
+
+The changes by unit are listed below. They take a block of one angular,
+planar or DC mode to 32 cycles at every position, and the fifth block in
+flight takes the matrix case there. kiln_mip and its ports are unchanged,
+and so are kiln_ingest, the two reference halves, the beat queues and the
+order of evaluation.
+
+==============  ==========================================================
+Unit            Change
+==============  ==========================================================
+kiln_srcmem     The packed left column of section 3.1 is written into
+                bits 119:80 of both macros of the buffer, at the same
+                address and in the same write. Port B is never refused,
+                because kiln_refgen never names the macro that port A
+                reads in the same cycle, and rb_gnt is removed. rb_column
+                still gives bits 119:80 of the macro that served the
+                request.
+kiln_satd       Port A's request passes two registers instead of one. The
+                first is an output (ra_ahead_en, ra_ahead_buf,
+                ra_ahead_odd) and names the macro that port A reads in
+                the next cycle. The latency from ra_en to ra_data is
+                unchanged, and kiln_satd's own read tracking takes one
+                more stage.
+kiln_refgen     The gather picks at most one request a cycle, one cycle
+                ahead, from the top side and the left side of the block
+                (section 7.4.3), and registers it. Each side keeps its
+                own counts. The return path, the reference register
+                writes and the DC sum are unchanged. bl_done comes a
+                cycle before the last boundary write (section 4.6).
+kiln_sched      The reference half is released once the last beat of the
+                block's last regular mode has been issued and the block's
+                last descriptor has been picked, whichever comes later
+                (section 7.4.4). The array queue's push count is removed.
+                Blocks in flight rise to five, with sequence numbers of
+                four bits (section 7.4.5). A boundary half is loaded
+                again in the cycle its drain count closes, a cycle
+                earlier than before (section 4.6).
+kiln_candout    15 records (CAND_BLOCKS of 5).
+==============  ==========================================================
+
+7.4.3 Gather order and port B
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The gather reads the top side of the block and then, or alongside it,
+the left side. The top side is either the source row above the block,
+kept as a list of even groups and a list of odd groups, or neighbor
+words in order (by = 0). The left side is a sequence of neighbor words
+(bx = 0), packed words (bx of 16, 32 or 48) or single-row words, which
+hold one sample of the left column each. Single-row words are used by
+8x8 blocks at bx = 8, 24, 40 and 56 and by 4x4 blocks away from columns
+15, 31 and 47. Each cycle kiln_refgen presents at most one word, chosen
+by the rules below from the next word of each list.
+
+===================  ===============  =============================================
+Word                 Memory, macro    Presented when
+===================  ===============  =============================================
+Top source, even     kiln_srcmem,     Port A does not read the even macro of the
+group                even             block's buffer in that cycle
+Top source, odd      kiln_srcmem,     Port A does not read the odd macro of the
+group                odd              buffer in that cycle
+Top neighbor         kiln_nbrmem      Always
+Left packed          kiln_srcmem,     Always, on the macro that port A does not
+                     either           read, and on the odd macro when both are free
+Left single-row      kiln_srcmem,     Port A does not read that macro in that cycle
+                     its own
+Left neighbor        kiln_nbrmem      Always
+===================  ===============  =============================================
+
+A top word goes before a left word. Between the two top lists, the one
+with more words left goes first, the odd list on a tie. When the top
+side is made of neighbor words, the left side starts only after the
+last top word. Neighbor words and single-row words of both sides share
+the holding registers of the return path (the previous neighbor slots,
+the column stage and the DC sum's even group), so they must not
+interleave. Source top words carry a whole chunk of eight samples and
+touch none of them, so in every other pairing the two sides interleave
+freely.
+
+The choice for cycle t is made in cycle t-1 from kiln_satd's
+ra_ahead_en, ra_ahead_buf and ra_ahead_odd, which are flip-flops and
+name port A's macro in cycle t, and the chosen word is registered. A
+word presented to kiln_srcmem is therefore always served, and no
+combinational path runs from kiln_srcmem's arbitration into kiln_refgen
+or kiln_nbrmem. nb_rd_en stays a flip-flop output, and kiln_nbrmem
+still gives the gather priority over the ingest beat buffer in the same
+cycle, as before. The timing budget of the new path is in section 6.
+
+Port A reads the source of a 16x16 block that is not transposed in runs
+of eight rows on one macro. A transposed block (horizontal modes and
+transposed matrix modes) sends its beats in the raster order of the
+transposed block, so port A reads source sub-blocks (0,0) and (1,0),
+16 rows on the even macro, and then (0,1) and (1,1) on the odd macro.
+Every 16x16 block starts on the even macro, because bx/8 is even. The
+sub-block order of transposed blocks is kept. Reading them in the
+source's raster order would halve the longest run, but it changes the
+beat order of kiln_sched's issue, the projection fill of kiln_coef and
+the drain order of kiln_mip, and the lists alone keep every case within
+the limit.
+
+The gather's first and last requests are counted below for a block of
+one mode in each position, with port A at the least favourable phase.
+The loop of section 7.4.1 adds 1 cycle for release and acceptance, 2 to
+the first request, 9 from the last request to gathered and 3 to the
+first beat, against a limit of 33.
+
+=================  ========  ============================================  =====  ====
+Block position     Requests  Worst phase of port A                         First  Loop
+                                                                           to
+                                                                           last
+=================  ========  ============================================  =====  ====
+Inside, bottom     13        Runs of eight, any phase: 13 in 13 cycles     12     27
+row
+Inside, behind a   13        16 even reads from the first request: odd     17     32
+transposed block             groups 1, 3, 5 in cycles 0 to 2, packed
+                             words 3 to 10, even groups 2, 4 in 16, 17
+Left edge          13        Runs of eight: 13 in 13 cycles                12     27
+Left edge, behind  13        Odd groups 1, 3 in cycles 0, 1, neighbor      17     32
+a transposed                 words 2 to 10, even groups 0, 2 in 16, 17
+block
+Top row            17        9 neighbor words, then 8 packed words,        16     31
+                             never waiting
+Corner             18        9 top and 9 left neighbor words               17     32
+=================  ========  ============================================  =====  ====
+
+A matrix block gathers in at most 2 + 17 + 9 = 28 cycles from its
+acceptance, within its 32.
+
+7.4.4 Reference half release
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each reference half has an issue flag. A regular mode is marked as the
+block's last regular mode when it is picked with no regular mode left
+in the block's mask, and the mark travels with it in the beat queue.
+The flag is set in the cycle in which the last beat of the marked mode
+is issued, or at acceptance for a block that requests no regular mode.
+The half is released in the first cycle in which the flag is set, or
+the marked beat is issued, and the block's last descriptor has been
+picked. Both events come in block order, so halves are still released
+in turn.
+
+The last beat can be issued before the block's last pick. An 8x8 block
+of one angular mode and 16 matrix modes has its angular descriptor
+picked after its matrix modes have been issued to the product engine,
+and its 8 beats issue in about 8 cycles. Its 16 matrix descriptors
+follow in pick order, and the local queue (4) and kiln_satd's descriptor
+queue (8) hold at most 12 of them, so the last ones are picked only
+after SATD has costed several more modes. The half is then released at
+the last pick. A 4x4 block of planar and 32 matrix modes behaves in the
+same way.
+
+The release is safe because the next gather writes later than every
+read of the released half. The last issued beat reads the half in the
+projection fill three cycles after issue, in window stage 1 four cycles
+after issue and its planar corners in window stage 2 a cycle later.
+kiln_array reads the DC value of the half eight cycles after issue. The
+next block is accepted in the cycle after the release at the earliest,
+its first group is written at the end of the sixth cycle after its
+acceptance and is visible eight cycles after the last issue, and its DC
+value and corners are written at the end of its gather, more than 15
+cycles after it. The boundary load copies from the reference half
+before the block's matrix modes are issued, and the block's last
+descriptor is picked only after them (section 4.7), so the load is
+complete before the release.
+
+7.4.5 Blocks in flight and sequence numbers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+kiln_sched accepts a block only while fewer than CAND_BLOCKS = 5 blocks
+are accepted and not sent, and kiln_candout holds 15 records, so it
+still never refuses a record. A block takes about 130 cycles from
+acceptance to its last record, so five blocks cover a window of 160
+cycles at 32 cycles a block.
+
+The sequence number orders blocks for the product policy of section
+6. kiln_sched counts acceptances in four bits and stores the count with
+the block's reference half. It is copied into every beat queue entry
+and every product queue entry of the block. The product at the head of
+the product queue may take an array cycle before the regular beat at
+the head of the beat queue when that beat belongs to a later block,
+that is when the beat's number minus the product's, modulo 16, is 1 to
+4. Blocks in flight are at most five consecutive acceptances, so any
+two numbers in flight differ by at most four, and four bits keep the
+sign of the difference (three bits would take a difference of four for
+minus four).
+
+7.4.6 Tile release
+~~~~~~~~~~~~~~~~~~
+
+A tile buffer is released when the last port A read of the tile's
+closing descriptor has returned its data, not when the descriptor is
+read. kiln_satd marks that read when it is issued and gives rel_valid
+when its data lands, SRC_READ_LATENCY + 1 cycles after ra_en. 16x16 and
+32x32 blocks read their source again for every mode, so a tile whose
+last command is a 32x32 block at (0,0) is released only after the last
+row of its last mode has been read. The next tile's writes into the
+buffer, which use both macros, the column copy included, therefore
+never meet a read of port A or port B.
+
+7.4.7 Trace after the change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The loop of section 7.4.1 after the change is listed below, in cycles
+from block n's last issued beat, for the favourable and the least
+favourable phase of port A (section 7.4.3).
+
+========================  =======  =======  =========  ======  ======
+Step                      Inner,   Left     Top row    Corner  Inner
+                          bottom   edge                        before
+========================  =======  =======  =========  ======  ======
+Release and acceptance    1        1        1          1       12
+To the first request      2        2        2          2       2
+First to last request     12, 17   12, 17   16         17      23
+Last request to gathered  9        9        9          9       9
+Gathered to the first     3        3        3          3       3
+beat
+First beat, after the     27, 32   27, 32   31         32      49
+last
+========================  =======  =======  =========  ======  ======
+
+Every case meets the limit of 33 cycles. SATD also needs the first
+source sub-block of block n+2, which is ready 14 cycles after the
+descriptor with the second port A register, and the descriptor goes out
+with the first beat at the latest. A first beat issued c cycles after
+block n's last beat is therefore in time for SATD while the array runs
+at least c - 19 beats ahead of it, 8 inside the tile and 13 on the
+corner block, against 13 to 14 in the trace. The expected figures are
+32.0 cycles per mode for angular, planar and DC at every position.
+
+A matrix block gathers in 23 to 28 cycles, so the gather stops limiting
+it. With four blocks in flight the timing-only trial of section 7.4.1
+left 32.3 to 32.6 cycles per mode, and with five the window is 160
+cycles against a latency of about 130, so the expected figure is 32.0.
+
+The rates in section 4.2 of the specification change with the RTL:
+one-mode 16x16 blocks to 32, and the short 8x8 and 4x4 lists, which the
+limit of blocks in flight sets, to the figures measured when the RTL is
+built.
+
+7.4.8 Cost
+~~~~~~~~~~
+
+The top's synthesis (make build/kiln_rmd/synth/kiln_rmd.v, four threads)
+gives the cell counts and areas below before the change (the RTL of
+commit d321171) and after it (run r35). Areas are in um2, macros
+excluded, flops at their synthesized size.
+
+===========  =============  =============  ======  =======================================
+Unit         Cells before   Cells after    um2     Change
+===========  =============  =============  ======  =======================================
+kiln_candout 1,466          1,861          +75.1   Three more records
+kiln_refgen  27,921         27,986         +8.3    Group lists, side counts, word choice;
+                                                   bl_done a cycle earlier
+kiln_satd    29,749         29,832         +6.6    Second port A register
+kiln_sched   5,965          5,872          -16.8   Push counts removed; issue flags,
+                                                   last-regular flag, sequence numbers
+                                                   of four bits
+kiln_srcmem  2,906          2,810          -5.3    Port B grant removed
+Other units  39,910         40,050         +24.5   RTL unchanged; kiln_sorter +193 cells,
+                                                   kiln_coef -51, kiln_array -2, moved
+                                                   between the two synthesis runs
+Total        107,917        108,411        +92.4
+===========  =============  =============  ======  =======================================
+
+The total is 494 cells (0.5%) and 92.4 um2 (0.6%) more, against the
+estimate of about 520 cells. 177 more flip-flops at scan size add about
+13 um2, so the utilization of the frozen outline rises by about 0.2
+points, an estimate until the next placement measures it. A third
+reference half would add 1,290 register bits and 33 clock gates with the
+selects on the window, fill and boundary load paths (about 3,400 cells,
+about 55.0%).
+
+7.4.9 Other cases
+~~~~~~~~~~~~~~~~~
+
+The column copy is written with its tile, and a buffer is written only
+after its release (section 7.4.6), so port A and port B never read a
+word that is being written.
+
+Boundary reuse (design review R2 and R23) is unchanged. Reduced buffers
+keep their own boundary halves.
+
+A matrix mode dropped on isolation is decided as before, by its keep
+record and the clean flag of its boundary half. Matrix modes are issued
+only to the blocks that hold one of the two boundary halves, so a fifth
+block in flight adds no undecided mode, and the 32 keep records stay.
+
+The all-matrix 4x4 phase keeps 2 cycles per mode. Its blocks have no
+regular mode, so their issue flags are set at acceptance and their
+halves are released at their last picks, as before, and array and SATD
+remain the bound.
+
+The weight-write hold-off is unchanged. A one-mode matrix block at 32
+cycles takes 16 product cycles, so the write buffer still finds a free
+cycle within one product time.
+
+A core reset clears the gather's lists and flags, the second port A
+register, the issue flags and the record queue with the rest of the
+core, and the column copy is tile data that is lost with the tiles, as
+before. No new crossing is added.
+
+Neighbor writes (design review R4) still wait for cycles that the gather
+leaves free. The longest run of neighbor reads stays 18 cycles, on the
+corner block.
+
+7.4.10 Measured rates
+~~~~~~~~~~~~~~~~~~~~~
+
+The testbench's matrix_order run (seed 3) gives the figures below before
+the change (commit 955788d) and after it (run r35), in cycles per mode.
+
+==============================  ======  =====  =============================
+Figure                          Before  After  Streams
+==============================  ======  =====  =============================
+cycles_per_mode_lists           41.06   32.00  Slowest 16x16 list of one to
+                                               eight modes, nine kinds
+cycles_per_mode_one_top         40.50   32.00  One mode, top row
+cycles_per_mode_one_bottom      41.94   32.00  One mode, bottom row
+cycles_per_mode_one_inner       41.00   32.00  One mode, inside the tile
+cycles_per_mode_pairs           32.00   32.00  One angular and one matrix
+cycles_per_mode_8x8_two         16.07   13.34  8x8, two angular modes
+cycles_per_mode_4x4_two         10.80   9.57   4x4, two angular modes
+cycles_per_mode_4x4_four        5.46    5.20   4x4, four angular modes
+cycles_per_mode_4x4_six         3.75    3.43   4x4, six angular modes
+cycles_per_mode_one_phase       -       37.25  One mode, kinds mixed, with
+                                               cand_ready stalls (7.4.11)
+==============================  ======  =====  =============================
+
+The first build of the change left one-mode matrix streams at 32.25 to
+32.44. A block of one transposed matrix mode reuses the boundary half of
+the matrix block two places before it, and its drain started one cycle
+late, because the load began three cycles after the last drain decision
+and bl_done came with the last write. Loading the half a cycle earlier
+and giving bl_done a cycle earlier, both within the rules of sections 4.5
+and 4.6, put the drain on time. Five blocks in flight are enough: before
+that fix, a build with six gave the same figures as one with five.
+
+7.4.11 Streams that mix regular and matrix blocks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A stream of one-mode blocks whose kinds alternate at random (modes 18
+and 50, DC, and matrix modes, transposed or not) runs at 32.0 to 37.2
+cycles per mode, and misses the rate. A matrix block n+2 behind a regular
+block n is accepted only when block n releases its half at its last
+issue. Its gather (23 cycles), load (5), product (18) and, for a
+transposed mode, the storage of its 16 words then take about 55 cycles
+before its first drain beat, while SATD needs that beat 33 cycles after
+block n's last issue plus the lead of the array over SATD, which is at
+most 24 beats. Streams of one kind are not affected: a regular block two
+places ahead needs only its gather in that time, and a matrix block two
+places ahead releases its half at its pick. A third reference half
+(about 3,400 cells) would let the matrix block be gathered a block
+earlier. Giving a free half to whichever block comes next, instead of
+the halves in turn, helps only where the block between is a matrix
+block, because two regular blocks still hold both halves. Neither is in
+this change, and the case stays open.
+

@@ -24,7 +24,8 @@ check passed. The r24 rows give the cell count at synthesis and sign-off's
 rtl check on the scan stage's database. The r26 row is the ECO stage's
 timing with its own extraction after rerouting, and the router's count.
 The r31 rows give the spread of kiln_mip's late clock arrivals at SS
-from the stage's database. The r36 row is CI's placement of the top,
+from the stage's database. The r35 row gives the top's cells at synthesis
+without its macros. The r36 row is CI's placement of the top,
 without repair, with the floorplan check's utilization. The r37 rows
 give the hand-off read-back's OpenSTA slacks (setup at SS, hold at FF)
 on databases with parasitics estimated from placement.
@@ -85,6 +86,7 @@ r33    b99e5c6     kiln_mip   sign-off        -13.97     n/a          +3.84     
 r33    d321171     kiln_rmd   global route    +4.13      0            +10.00     0           n/a     58%, 1,016 hold buffers
 r33    d321171     kiln_rmd   detailed route  n/a        n/a          n/a        n/a         0       2 h 29 min, 44.3 GB
 r33    b99e5c6     kiln_rmd   sign-off        +27.47     0            -0.09      n/a         0       58%, SIGNOFF FAIL
+r35    da708ef     kiln_rmd   synthesis       n/a        n/a          n/a        n/a         n/a     108,411 cells and 6 macros
 r36    c1b8657     kiln_rmd   CI placement    n/a        n/a          n/a        n/a         n/a     54.8%, no repair
 r37    4976a30     kiln_mip   hand-off        +15.1      n/a          +10.0      n/a         n/a     clock-tree stand-in, read-back pass
 r37    4976a30     kiln_rmd   hand-off        -60.4      n/a          +3.0       n/a         n/a     r33 global route stand-in, read-back fail

@@ -65,6 +65,23 @@ gds  = "build/kiln_mip/final/kiln_mip.gds"
 lib  = { SS = "build/kiln_mip/$mip_views/kiln_mip_SS.lib", TT = "build/kiln_mip/$mip_views/kiln_mip_TT.lib", FF = "build/kiln_mip/$mip_views/kiln_mip_FF.lib" }
 
 # ----------------------------------------------------------------
+# Further bench runs
+# ----------------------------------------------------------------
+
+# design.json holds the twelve runs that the bench check takes, the most
+# it allows. The runs below use the same bench and are run by the
+# coverage and mutants checks, not by the bench check, and their figures
+# reach no goal. The one-mode phase sweep (test=one_mode_phase) therefore
+# runs inside the matrix_order run.
+[[extra_bench]]
+top       = "kiln_rmd_tb"
+files     = ["tb/kiln_model.sv", "tb/kiln_rmd_tb.sv"]
+timescale = "1ns/1ps"
+plusargs  = ["+test=release_late_pick +seed=13",
+             "+test=left_fixed +seed=14",
+             "+test=tile_release_tail +seed=15"]
+
+# ----------------------------------------------------------------
 # Clock-domain crossings
 # ----------------------------------------------------------------
 
@@ -208,33 +225,42 @@ max    = 32.0
 figure = "bench_cycles_per_mode_pairs_inner"
 max    = 32.0
 
+# One-mode blocks inside the tile, on the top row, on the left edge and
+# in the corner, with horizontal, transposed matrix and mixed modes,
+# each stream with cand_ready stalls of 0 to 16 cycles that move
+# acceptance against the source reads. The figure is that of the
+# slowest segment.
+[[goal]]
+figure = "bench_cycles_per_mode_one_phase"
+max    = 32.0
+
 # Short lists, held to the upper end of the rates that the specification
 # states for them: the slowest one-mode 16x16 list in each block row, 8x8
 # blocks of two modes and 4x4 blocks of two, four and six
 [[goal]]
 figure = "bench_cycles_per_mode_one_top"
-max    = 42.0
+max    = 32.0
 
 [[goal]]
 figure = "bench_cycles_per_mode_one_bottom"
-max    = 42.0
+max    = 32.0
 
 [[goal]]
 figure = "bench_cycles_per_mode_one_inner"
-max    = 42.0
+max    = 32.0
 
 [[goal]]
 figure = "bench_cycles_per_mode_8x8_two"
-max    = 16.2
+max    = 13.4
 
 [[goal]]
 figure = "bench_cycles_per_mode_4x4_two"
-max    = 10.9
+max    = 10.4
 
 [[goal]]
 figure = "bench_cycles_per_mode_4x4_four"
-max    = 5.5
+max    = 5.2
 
 [[goal]]
 figure = "bench_cycles_per_mode_4x4_six"
-max    = 3.9
+max    = 3.7
