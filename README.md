@@ -9,19 +9,20 @@ matrix-intra section is the hardened partition kiln_mip on the switchable
 supply VDD_MIP. The specification, the interface description, the plan
 and the design review are in doc/.
 
-![kiln_mip after routing (run r20)](runs/kiln_mip_final_r20.png)
+![kiln_rmd after routing (run r33)](runs/kiln_rmd_final_r33.png)
 
-The design is **not signed off**. The last full sign-off on record is run
-r22 (kiln_mip SIGNOFF PASS, the top SIGNOFF FAIL on rtl, electrical, clocks
-and the rate goal). Since then the RTL carries the rate change of design
-review R15 (every 16x16 list of two or more modes at 32 cycles per mode),
-synthesis keeps the RTL's register names (the rtl check passes on the scan
-databases, run r24), placement splits data nets of more than 64 loads and
-estimates wires as they route (run r27), and the top's clock tree is laid
-out by level (run r25). Run r30 takes all of it through both levels'
-layouts; its figures are in the run table and its record.
-
-![kiln_rmd after routing (run r21)](runs/kiln_rmd_final_r21.png)
+The design is **not signed off**. Run r33 rebuilt both levels from an
+empty build folder (commit d321171, final stage b99e5c6) and ran
+sign-off on them. The top passed rtl, electrical and clocks for the
+first time, and failed on hold by 0.09 ps at one SRAM enable at FF, on
+levels (kiln_mip's own run failed) and on the one-mode rate goal of
+that RTL. kiln_mip failed output setup by 14.0 ps and the slew limit
+behind one buffer of 141 loads that its placement does not split. The
+project's own checks were not run on those files. The RTL on main has
+since taken the rate change of design review R28 to R33 (every 16x16
+list of one to eight modes at 32 cycles per mode, mixed streams of
+one-mode blocks at up to 37.25), which no layout has yet been built
+from.
 
 ## RTL freeze
 
@@ -44,8 +45,8 @@ and 30 ps uncertainty, so every figure that involves an SRAM is an estimate.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at SS | slack >= 0 | kiln_mip signed off: +18.4 ps; top (sign-off): +7.8 ps; flat timing across both levels +10.2 ps | r22 ddc1614 |
-| Hold at SS and FF | slack >= 0 | kiln_mip signed off: +3.7 ps (FF); top (sign-off): +2.4 ps (FF), in every mode; flat timing +2.4 ps (func, FF), **-8.5 ps in shift at FF, 85 ends (84 on scan flops' D pins), open** | r22 ddc1614 |
+| Core clock, setup at SS | slack >= 0 | **kiln_mip (sign-off): -14.0 ps on 6 wt_rdata outputs, open**; top (sign-off): +27.5 ps | r33 b99e5c6 |
+| Hold at SS and FF | slack >= 0 | kiln_mip (sign-off): +3.8 ps (FF); **top (sign-off): -0.09 ps at one SRAM enable at FF in every mode, open**; flat timing not run on r33 | r33 b99e5c6 |
 | Throughput, 16x16 sustained | 32 cycles per mode | 32.0 | bench workload, 700926d |
 | Throughput, matrix modes without DC | 32 cycles per mode | 32.0 (3 angular + 4 matrix a block) | bench matrix_order, 700926d |
 | Throughput, one angular and one matrix mode a block | 32 cycles per mode | 32.0 | bench matrix_order, 31136e7 |
@@ -59,13 +60,13 @@ and 30 ps uncertainty, so every figure that involves an SRAM is an estimate.
 | Utilization at RTL freeze | 54% | 54.4% (outline 340.7 x 170.4 um) | r09 36b7f36 |
 | Utilization of the fixed outline, rate change included | 54% at freeze (54 +- 4% in the floorplan check) | 54.4% at the floorplan, 58% after global routing | r30 447cca3 |
 | Clock skew, insertion | 80 ps, 350 ps | kiln_mip alone 70.7 ps (sign-off), 157.2 ps mean from its pin; top (sign-off) skew 97.2 ps, mean arrival 332.5 ps; **over both levels 126.1 ps and 411.6 ps at SS, open** | r16; r22 ddc1614 |
-| Clock slew at TT | 60 ps | kiln_mip: 42.7 ps; **top: 93.9 ps, 707 of 20,164 pins over, open** | r22 ddc1614 |
+| Clock slew at TT | 60 ps | both levels pass sign-off's clocks check | r33 b99e5c6 |
 | Static IR drop | 3% per rail at 1.25 x peak | kiln_mip: VSS 0.30%, VDD_MIP 0.27% (its share 0.4%); top: 1.73% (12.1 mV) at its worst rail, sign-off's ir check at its workload power with the bumps as sources | r22 ddc1614 |
 | Coverage | 90% of lines and branches | 99.9% and 99.7% top, 100% and 97.5% kiln_mip | 3383d49; r20 d289a39 |
-| Routing, DRC, LVS, gate simulation | clean | both levels pass | r22 ddc1614 |
-| kiln_mip sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | r22 ddc1614 (as r20) |
-| Top routing | clean | 0 router violations after ten passes, 0 antenna violations; sign-off's routing and drc pass | r21 57506e9; r22 ddc1614 |
-| Top sign-off | SIGNOFF PASS | **SIGNOFF FAIL: rtl fails; electrical (55 pins of one net at 0.365 ns), clocks (clock-pin slew) and goals (R15) open** | r22 ddc1614 |
+| Routing, DRC, LVS, gate simulation | clean | both levels pass | r33 b99e5c6 |
+| kiln_mip sign-off | SIGNOFF PASS | **SIGNOFF FAIL: slack (output setup) and electrical (91 pins over 0.32 ns behind one BUFx10)** | r33 b99e5c6 |
+| Top routing | clean | 0 router violations, 2 h 29 min at 14 threads, 44.3 GB peak; sign-off's routing, drc and lvs pass | r33 d321171 |
+| Top sign-off | SIGNOFF PASS | **SIGNOFF FAIL: slack (hold, 0.09 ps), levels; goals (one-mode lists of that RTL) open; rtl, electrical and clocks pass** | r33 b99e5c6 |
 
 ## Using the repository
 
@@ -164,10 +165,11 @@ regular and matrix modes (32.0 to 37.2 cycles per mode against 32,
 microarchitecture, section 7.4.11); clock insertion over
 both levels (392.8 ps at SS at global routing of run r25, against 350 ps),
 set by the trunk and distribution on the lower layers, and skew at SS,
-set inside kiln_mip (run r31 lowered its mean but not its spread); and
-the items that wait for a routed run's sign-off (rtl, electrical, clock
-slew, flat timing in shift). The cell count is 2.4 times the plan's
-estimate. Detailed routing of the top needs about 41 GB; its memory
+set inside kiln_mip (run r31 lowered its mean but not its spread); the
+top's hold at one SRAM enable (0.09 ps) and kiln_mip's output setup and
+slew behind one unsplit net of 141 loads (run r33); and the own checks,
+not yet run on run r33's files. The cell count is 2.4 times the plan's
+estimate. Detailed routing of the top peaked at 44.3 GB (run r33); its memory
 follows the routed area, and the largest single item is the power grid's
 M1 to M2 via arrays (run r29). The ECO stage (flow/scripts/eco.tcl) swaps cells on
 near-failing paths to their SLVT twins, which needs no new routing (run
