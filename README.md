@@ -56,10 +56,10 @@ and 30 ps uncertainty, so every figure that involves an SRAM is an estimate.
 | Throughput, 8x8 two modes, 4x4 two, four and six modes, inside | 12.6 to 13.4; 9.6 to 10.4, 5.0 to 5.2, 3.1 to 3.7 (specification, section 4.2) | 13.34; 9.57, 5.20, 3.43 | bench matrix_order, r35 da708ef |
 | Peak phase (all-matrix 4x4) | array and SATD busy every cycle | 2.0 cycles per mode | bench workload, 700926d |
 | Cells at synthesis | about 44,000 top, 6,000 kiln_mip | 107,923 top, 12,449 kiln_mip (RTL with the rate change, names kept) | r30 447cca3 |
-| SLVT share | at most 35% | 16.7% of logic cells over both final databases (15.9% of all) | r22 ddc1614 |
+| SLVT share | at most 35% | 15.6% of logic cells over both final databases (15.1% of all) | r33 b99e5c6 |
 | Utilization at RTL freeze | 54% | 54.4% (outline 340.7 x 170.4 um) | r09 36b7f36 |
 | Utilization of the fixed outline, rate change included | 54% at freeze (54 +- 4% in the floorplan check) | 54.4% at the floorplan, 58% after global routing | r30 447cca3 |
-| Clock skew, insertion | 80 ps, 350 ps | kiln_mip alone 70.7 ps (sign-off), 157.2 ps mean from its pin; top (sign-off) skew 97.2 ps, mean arrival 332.5 ps; **over both levels 126.1 ps and 411.6 ps at SS, open** | r16; r22 ddc1614 |
+| Clock skew, insertion | 80 ps, 350 ps | over both levels (scripts/clock_skew.tcl): **80.4 ps and 377.7 ps at SS, open**; 62.2 ps and 276.3 ps at FF | r33 b99e5c6 |
 | Clock slew at TT | 60 ps | both levels pass sign-off's clocks check | r33 b99e5c6 |
 | Static IR drop | 3% per rail at 1.25 x peak | kiln_mip: VSS 0.30%, VDD_MIP 0.27% (its share 0.4%); top: 1.73% (12.1 mV) at its worst rail, sign-off's ir check at its workload power with the bumps as sources | r22 ddc1614 |
 | Coverage | 90% of lines and branches | 99.9% and 99.7% top, 100% and 97.5% kiln_mip | 3383d49; r20 d289a39 |
@@ -166,8 +166,10 @@ microarchitecture, section 7.4.11); clock insertion over
 both levels (392.8 ps at SS at global routing of run r25, against 350 ps),
 set by the trunk and distribution on the lower layers, and skew at SS,
 set inside kiln_mip (run r31 lowered its mean but not its spread); the
-top's hold at one SRAM enable (0.09 ps) and kiln_mip's output setup and
-slew behind one unsplit net of 141 loads (run r33); and the own checks,
+top's hold at one SRAM enable (0.09 ps), clock insertion and skew at SS
+(377.7 ps and 80.4 ps over both levels), the placed top's utilization
+above the floorplan check's band (55.13%) and kiln_mip's output setup and
+slew behind one unsplit net of 141 loads (run r33); and the other own checks,
 not yet run on run r33's files. The cell count is 2.4 times the plan's
 estimate. Detailed routing of the top peaked at 44.3 GB (run r33); its memory
 follows the routed area, and the largest single item is the power grid's
