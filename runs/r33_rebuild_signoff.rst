@@ -71,6 +71,14 @@ has no repaired figure.
 4 Unchecked
 ===========
 
-Scan shift, the reset check, the isolated four-state run, the power
-cycle, the clamp check, flat timing, clock skew and cell share were not
-run on these files.
+Two own checks ran on these files after sign-off::
+
+   clock_skew mode=func corner=SS sinks=23316 insertion_ps=377.7 skew_ps=80.4 result=FAIL
+   clock_skew mode=func corner=FF sinks=23316 insertion_ps=276.3 skew_ps=62.2 result=PASS
+   cell_share level=both logic_share_pct=15.590 result=PASS
+   utilization level=kiln_rmd database=place utilization_pct=55.13 range=53.0..55.0 result=FAIL
+
+Insertion and skew at SS were 411.6 ps and 126.1 ps on run r22's
+files. Scan shift, the reset check, the isolated four-state run, the
+power cycle, the clamp check and flat timing were not run on these
+files.
