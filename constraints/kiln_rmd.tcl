@@ -35,7 +35,12 @@ if {!([info exists ::clock_tree_built] && $::clock_tree_built)} {
 # Surrounding logic
 # ----------------------------------------------------------------
 
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The flow sets TIMING_VIEWS while it writes the Liberty views for the
+# encoder, because write_timing_model would count the clock port's
+# driver into every arc.
+if {!([info exists ::env(TIMING_VIEWS)] && $::env(TIMING_VIEWS))} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 # ----------------------------------------------------------------

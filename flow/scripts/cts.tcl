@@ -43,7 +43,9 @@ set ::env(SCAN_ENABLE_FREE) 1
 read_sdc $sdc_file
 estimate_parasitics -placement
 unset_dont_use [get_lib_cells HB*]
+set_macro_hold_margin
 repair_timing -hold -hold_margin $hold_margin -skip_last_gasp
+clear_macro_hold_margin
 set_dont_use [get_lib_cells HB*]
 unset ::env(SCAN_ENABLE_FREE)
 read_sdc $sdc_file

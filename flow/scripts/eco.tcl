@@ -113,7 +113,9 @@ proc swap_failing_paths {setup_margin hold_margin} {
 # sign-off read -7.5 ps on the same weight outputs (run r16), so paths
 # within 15 ps of failing are taken as failing.
 set eco_setup_margin 15.0
+set_macro_hold_margin
 swap_failing_paths $eco_setup_margin $hold_margin
+clear_macro_hold_margin
 report_worst_slack -max
 report_worst_slack -min
 report_tns
@@ -158,7 +160,9 @@ repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
 set ::env(SCAN_ENABLE_FREE) 1
 read_sdc $sdc_file
 unset_dont_use [get_lib_cells HB*]
+set_macro_hold_margin
 repair_timing -hold -hold_margin $hold_margin -skip_last_gasp
+clear_macro_hold_margin
 set_dont_use [get_lib_cells HB*]
 unset ::env(SCAN_ENABLE_FREE)
 read_sdc $sdc_file

@@ -84,7 +84,9 @@ estimate_parasitics -global_routing
 unset_dont_use [get_lib_cells HB*]
 # Hold repair keeps the same setup margin: in run r15 two hold buffers
 # on a weight write input left it -5.0 ps short of setup at sign-off.
+set_macro_hold_margin
 repair_timing -hold -hold_margin $hold_margin -setup_margin $grt_setup_margin -skip_last_gasp
+clear_macro_hold_margin
 set_dont_use [get_lib_cells HB*]
 unset ::env(SCAN_ENABLE_FREE)
 read_sdc $sdc_file
@@ -94,7 +96,9 @@ if {[llength [move_crossings_off_hold_chains $crossing_slack]] > 0} {
     read_sdc $sdc_file
     estimate_parasitics -global_routing
     unset_dont_use [get_lib_cells HB*]
+    set_macro_hold_margin
     repair_timing -hold -hold_margin $hold_margin -setup_margin $grt_setup_margin -skip_last_gasp
+    clear_macro_hold_margin
     set_dont_use [get_lib_cells HB*]
     unset ::env(SCAN_ENABLE_FREE)
     read_sdc $sdc_file

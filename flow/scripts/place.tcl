@@ -97,8 +97,37 @@ if {$design eq "kiln_rmd"} {
 # Flops are grouped by clock, cut into vertical strips of equal count,
 # one a chain, and each strip is walked in 10 um bands from south to
 # north, alternating direction. A synchronizer's second stage follows
-# its first, so no chain ends on a first stage.
+# its first, so no chain ends on a first stage. Synthesis names a
+# register after the wire that it drives, so a second stage can carry
+# its output port's name (u_reg_reset_sync/rst_n_out, or q in kiln_sync)
+# rather than stage2: a first stage's partner is found by connection,
+# as the one flop whose D pin its QN reaches through at most two gates
+# (an inverter, and the synchronous reset's gate). A first stage
+# without exactly one such flop stops the stage.
 set band [expr {10.0 * $dbu}]
+
+proc flops_fed_by {net depth} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[string match SDFH* [$master getName]]} {
+            if {[[$iterm getMTerm] getName] eq "D"} {
+                lappend found [$inst getName]
+            }
+        } elseif {$depth > 0 && ![$master isBlock] && ![$master isSequential]} {
+            foreach out [$inst getITerms] {
+                if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                    lappend found {*}[flops_fed_by [$out getNet] [expr {$depth - 1}]]
+                }
+            }
+        }
+    }
+    return [lsort -unique $found]
+}
 
 set flops [dict create]
 set second_stages [dict create]
@@ -113,15 +142,27 @@ foreach inst [$block getInsts] {
     if {[llength $clocks] != 1} {
         error "place: flop $name has clocks {$clocks}"
     }
-    set first [string map {stage2 stage1} $name]
-    if {$first ne $name && [$block findInst $first] ne "NULL"} {
-        dict set second_stages $first $name
-        continue
-    }
     set box [$inst getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
     dict lappend flops $clocks [list $name $x $y]
+}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match SDFH* [[$inst getMaster] getName]] || ![string match *stage1* $name]} {
+        continue
+    }
+    set seconds [flops_fed_by [[$inst findITerm QN] getNet] 2]
+    if {[llength $seconds] != 1} {
+        error "place: synchronizer first stage $name feeds [llength $seconds] flops: $seconds"
+    }
+    dict set second_stages $name [lindex $seconds 0]
+}
+# Second stages leave the strips, to follow their first stages.
+dict for {clock members} $flops {
+    dict set flops $clock [lmap flop $members {
+        expr {[lindex $flop 0] in [dict values $second_stages] ? [continue] : $flop}
+    }]
 }
 
 set chain_report [open $build/reports/scan_chains$suffix.txt w]
@@ -277,7 +318,7 @@ foreach master [lsort -unique [lmap inst [$block getInsts] {
 # nearby loads, halving along the longer side of their box, and each
 # cluster gets a buffer at its centre. The repair after the split sizes
 # the new buffers. The split follows the tie repair, so that no constant
-# is buffered. kiln_mip has no limit and is placed as before.
+# is buffered.
 proc load_clusters {loads limit} {
     if {[llength $loads] <= $limit} {
         return [list $loads]

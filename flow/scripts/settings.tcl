@@ -169,8 +169,12 @@ set target_density(kiln_rmd) 0.62
 set target_density(kiln_mip) 0.70
 set setup_margin             0.0
 
-# Data nets of more loads are split behind buffers
+# Data nets of more loads are split behind buffers, at both levels:
+# kiln_mip's placement kept weights/read_select[1] on one BUFx10 of 141
+# loads, which missed output setup by 14.0 ps and the slew limit at 83
+# to 91 pins at sign-off (run r33).
 set fanout_limit(kiln_rmd)   64
+set fanout_limit(kiln_mip)   64
 set fanout_buffer            BUFx4_ASAP7_75t_R
 
 # ----------------------------------------------------------------
@@ -180,3 +184,37 @@ set fanout_buffer            BUFx4_ASAP7_75t_R
 # Hold is repaired to 10 ps, because flat timing across both levels
 # read hold inside a block some 5 ps worse than the block alone.
 set hold_margin              10.0
+
+# SRAM inputs get a further 10 ps. Repaired to 10 ps at global routing,
+# the top's SRAM inputs came out routed with less hold than any
+# register: at FF 42 of 544 below 10 ps and one at -0.09 ps (ce_in of
+# source macro 1), while none of 21,971 register D pins fell below 5 ps
+# (run r33). Hold repair gives the SRAMs' clock pins a hold uncertainty
+# of the constraints' 8 ps plus this margin, since a pin's uncertainty
+# replaces its clock's, and takes it off again before any report.
+set macro_hold_extra         10.0
+set clock_hold_uncertainty   8.0
+
+proc macro_clock_pins {} {
+    global design macro_masters
+    set pins {}
+    foreach master $macro_masters($design) {
+        set cells [get_cells -quiet -hierarchical -filter "ref_name==$master"]
+        if {[llength $cells] > 0} {
+            lappend pins {*}[get_pins -of_objects $cells -filter "lib_pin_name==clk"]
+        }
+    }
+    if {[llength $pins] == 0} {
+        error "settings: no SRAM clock pin found in $design"
+    }
+    return $pins
+}
+
+proc set_macro_hold_margin {} {
+    global macro_hold_extra clock_hold_uncertainty
+    set_clock_uncertainty -hold [expr {$clock_hold_uncertainty + $macro_hold_extra}] [macro_clock_pins]
+}
+
+proc clear_macro_hold_margin {} {
+    unset_clock_uncertainty -hold [macro_clock_pins]
+}
