@@ -115,7 +115,12 @@ with the least share of those cores, set the rest. Before, CI took 56 to
 of the placement stage's 37.5 minutes in the full build of commit
 d321171). On the 15 cores that CI has to itself, the stage times taken
 with the cores that each stage asks for give about 17 minutes, set by
-the flow (an estimate). CI no longer
+the flow (an estimate). The project's CI then ran `make ci` on commit
+df10ed7 in 1,016 s (16 min 56 s), measured by CI, and failed at the
+top's floorplan check: scan chain 16 (reg_clk) ended on the first stage
+of a synchronizer, because placement found second stages by the name
+stage2 while synthesis names them after their outputs (rst_n_out, q).
+Commit 1276fcc finds them by connection. CI no longer
 runs kiln_mip's clock tree or the repair half of the top's placement,
 which only the full build tries.
 
