@@ -185,15 +185,20 @@ set fanout_buffer            BUFx4_ASAP7_75t_R
 # read hold inside a block some 5 ps worse than the block alone.
 set hold_margin              10.0
 
-# SRAM inputs get a further 10 ps. Repaired to 10 ps at global routing,
-# the top's SRAM inputs came out routed with less hold than any
-# register: at FF 42 of 544 below 10 ps and one at -0.09 ps (ce_in of
-# source macro 1), while none of 21,971 register D pins fell below 5 ps
-# (run r33). Hold repair gives the SRAMs' clock pins a hold uncertainty
-# of the constraints' 8 ps plus this margin, since a pin's uncertainty
-# replaces its clock's, and takes it off again before any report.
-set macro_hold_extra         10.0
-set clock_hold_uncertainty   8.0
+# The top's SRAM inputs get a further 10 ps. Repaired to 10 ps at global
+# routing, they came out routed with less hold than any register: at FF
+# 42 of 544 below 10 ps and one at -0.09 ps (ce_in of source macro 1),
+# while none of 21,971 register D pins fell below 5 ps (run r33). Hold
+# repair gives the SRAMs' clock pins a hold uncertainty of the
+# constraints' 8 ps plus this margin, since a pin's uncertainty replaces
+# its clock's, and takes it off again before any report. kiln_mip gets
+# none: its weight macros' inputs come from its ports, whose hold held
+# at sign-off (+3.8 ps, run r33), and the further 10 ps put three HB4
+# delay cells on wt_waddr[6] to a weight macro's ce_in and cost 22 ps of
+# setup at its clock tree stage (run r38's first start).
+set macro_hold_extra(kiln_rmd) 10.0
+set macro_hold_extra(kiln_mip) 0.0
+set clock_hold_uncertainty     8.0
 
 proc macro_clock_pins {} {
     global design macro_masters
@@ -211,10 +216,16 @@ proc macro_clock_pins {} {
 }
 
 proc set_macro_hold_margin {} {
-    global macro_hold_extra clock_hold_uncertainty
-    set_clock_uncertainty -hold [expr {$clock_hold_uncertainty + $macro_hold_extra}] [macro_clock_pins]
+    global design macro_hold_extra clock_hold_uncertainty
+    if {$macro_hold_extra($design) > 0} {
+        set_clock_uncertainty -hold [expr {$clock_hold_uncertainty + $macro_hold_extra($design)}] \
+            [macro_clock_pins]
+    }
 }
 
 proc clear_macro_hold_margin {} {
-    unset_clock_uncertainty -hold [macro_clock_pins]
+    global design macro_hold_extra
+    if {$macro_hold_extra($design) > 0} {
+        unset_clock_uncertainty -hold [macro_clock_pins]
+    }
 }
