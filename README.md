@@ -120,7 +120,9 @@ df10ed7 in 1,016 s (16 min 56 s), measured by CI, and failed at the
 top's floorplan check: scan chain 16 (reg_clk) ended on the first stage
 of a synchronizer, because placement found second stages by the name
 stage2 while synthesis names them after their outputs (rst_n_out, q).
-Commit 1276fcc finds them by connection. CI no longer
+Commit 1276fcc finds them by connection. `.ci/run` then passed on a
+fresh clone of commit 471af9b in 1,020 s (17 min) on this machine, at
+low priority beside the first stages of run r38. CI no longer
 runs kiln_mip's clock tree or the repair half of the top's placement,
 which only the full build tries.
 
