@@ -387,25 +387,38 @@ sized to land the pin on that target.
 
 The budget of each level is listed below with the figures of run r25 at
 SS, placement parasitics for the top (clock wires estimated on M5) and
-routed parasitics for kiln_mip. The level figures are the stage's own mean
-arrivals, with the constraints' 5% derate. The latest sinks come from the
-flat skew and insertion script, without derates.
+routed parasitics for kiln_mip, and those of run r33's final files at SS,
+routed and extracted at both levels. Run r25's level figures are the
+tree stage's own mean arrivals, with the constraints' 5% derate. Run
+r33's come from the flat skew and insertion script (its tree stage
+lines), late arrivals without derates, a stage being the difference of
+the mean arrivals at its input and at the next stage's; the
+distribution's three levels are read together.
 
-==================================================  ============  ==========================
-Level                                               Budget (ps)   Measured, run r25 (ps)
-==================================================  ============  ==========================
-Trunk, clk pin to the root                          80            133
-Distribution, root to the tap level                 120           215
-Tap or tap-level gate                               35            36
-Leaf buffer or leaf-level gate to the registers     30            31
-Mean at the top's registers                         265           415
-Top's latest register past its mean                 35            30
-clk pin to kiln_mip's clock pin                     83            252
-kiln_mip's clock pin to its registers, mean         157           151 (early views)
-kiln_mip's latest register past its mean            54            latest 445.5 (flat)
-Latest sink of either level                         300           445.5
-Target                                              350           missed by 96
-==================================================  ============  ==========================
+==================================================  ============  ======================  ======================
+Level                                               Budget (ps)   Run r25 (ps)            Run r33, routed (ps)
+==================================================  ============  ======================  ======================
+Trunk, clk pin to the root                          80            133                     97.3
+Distribution, root to the tap level                 120           215                     184.8
+Tap or tap-level gate                               35            36                      29.1
+Leaf buffer or leaf-level gate to the registers     30            31                      29.4
+Mean at the top's sinks                             265           415                     340.6
+Top's latest sink past its mean                     35            30                      37.1
+clk pin to kiln_mip's clock pin                     83            252                     193.9
+kiln_mip's clock pin to its sinks, mean             157           151 (early views)       149.5
+kiln_mip's latest sink past its mean                54            latest 445.5 (flat)     27.0
+Latest sink of either level                         300           445.5                   377.7
+Target                                              350           missed by 96            missed by 27.7
+==================================================  ============  ======================  ======================
+
+The routed trunk and distribution together take 282 ps to the taps
+against a budget of 200, and they are where the miss lies: the stages
+below the taps meet their budgets. The distribution's lowest level is
+a third node stage only because the tree script takes
+round(log4(324 taps / 5)) = 3 levels; a node level fewer, each node of
+the last level driving about 20 taps, removes one BUFx24 stage of about
+45 ps routed for longer wire under the last nodes. That change has not
+been built or judged yet.
 
 After global routing of the same run, with the router's layers, the
 latest sink read 392.8 ps at SS and 287.1 ps at FF, and the skew 84.4 ps

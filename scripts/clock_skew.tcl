@@ -92,6 +92,53 @@ foreach entry [lrange $latest 0 4] {
 }
 
 # ----------------------------------------------------------------
+# Stages of the top's tree
+# ----------------------------------------------------------------
+
+# Mean late arrival at each stage of the tree that the top's flow lays
+# out (its cell names: clkbuf_node for the root, clkbuf_node<digits>
+# for the distribution, clkbuf_tap_, clkbuf_leaf_, clkbuf_mip_ for
+# kiln_mip's branch), at kiln_mip's clock pin and at each level's sinks, for the clock budget table of the
+# implementation plan. A stage that matches no pin stops the check.
+proc stage_arrivals {label pins} {
+    if {[llength $pins] == 0} {
+        error "no pin of the tree stage '$label'"
+    }
+    set times [lmap pin $pins {get_property $pin arrival_max_rise}]
+    foreach time $times {
+        if {![string is double -strict $time] || abs($time) > 1e6} {
+            error "a pin of the tree stage '$label' has no clock arrival"
+        }
+    }
+    puts [format "  %-28s %6d %8.1f %8.1f %8.1f" $label [llength $times] \
+              [tcl::mathfunc::min {*}$times] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] \
+              [tcl::mathfunc::max {*}$times]]
+}
+puts "Tree stages, late arrival in ps:"
+puts [format "  %-28s %6s %8s %8s %8s" stage pins min mean max]
+stage_arrivals "root input (trunk end)" [get_pins clkbuf_node/A]
+stage_arrivals "distribution inputs"    [lmap pin [get_pins -quiet clkbuf_node*/A] {
+    expr {[get_full_name $pin] eq "clkbuf_node/A" ? [continue] : $pin}
+}]
+stage_arrivals "tap inputs"             [get_pins -quiet clkbuf_tap_*/A]
+stage_arrivals "leaf buffer inputs"     [get_pins -quiet clkbuf_leaf_*/A]
+# u_mip/clk is a hierarchical pin in the flat session, so kiln_mip's
+# clock pin is read at the output of the branch's last repeater
+# (clkbuf_mip_<n>, beside the pin).
+set mip_repeaters [lsort -dictionary [lmap pin [get_pins -quiet clkbuf_mip_*/Y] {get_full_name $pin}]]
+if {[llength $mip_repeaters] == 0} {
+    error "no repeater of kiln_mip's clock branch"
+}
+stage_arrivals "kiln_mip pin (branch end)" [get_pins [lindex $mip_repeaters end]]
+set level_pins [dict create kiln_rmd {} kiln_mip {}]
+foreach pin $sinks {
+    dict lappend level_pins [expr {[string match u_mip/* [get_full_name $pin]] ? "kiln_mip" : "kiln_rmd"}] $pin
+}
+foreach level {kiln_rmd kiln_mip} {
+    stage_arrivals "$level sinks" [dict get $level_pins $level]
+}
+
+# ----------------------------------------------------------------
 # Launch and capture pairs
 # ----------------------------------------------------------------
 
