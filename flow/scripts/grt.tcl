@@ -12,6 +12,55 @@ set ::clock_tree_built 1
 read_sdc $sdc_file
 
 # ----------------------------------------------------------------
+# kiln_mip's outputs
+# ----------------------------------------------------------------
+
+# Nets out of kiln_mip reach their clamps unbuffered, because a buffer
+# there sees a floating input while VDD_MIP is off. The top's
+# timing-driven global placement keeps the resizer's buffers, and it put
+# one on each of kiln_mip's scan outputs before placement marked those
+# nets dont-touch (u_scan_clamp/place9093 and place9094 in run r33,
+# which the clamp check failed on its final files). Placement now marks
+# them before global placement; any buffer that still stands between a
+# kiln_mip output and its load is removed here, before global routing.
+if {$design eq "kiln_rmd"} {
+    set block [ord::get_db_block]
+    set mip_outputs {}
+    set mip_buffers {}
+    foreach iterm [[$block findInst u_mip] getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        set net [$iterm getNet]
+        lappend mip_outputs $net
+        foreach load [$net getITerms] {
+            set inst [$load getInst]
+            if {$inst ne [$iterm getInst] && [get_property [get_lib_cells -of_objects \
+                    [get_cells [$inst getName]]] is_buffer]} {
+                lappend mip_buffers [$inst getName]
+            }
+        }
+    }
+    if {[llength $mip_buffers] > 0} {
+        foreach net $mip_outputs {
+            $net setDoNotTouch 0
+        }
+        remove_buffers {*}$mip_buffers
+        foreach iterm [[$block findInst u_mip] getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                [$iterm getNet] setDoNotTouch 1
+            }
+        }
+        foreach name $mip_buffers {
+            if {[$block findInst $name] ne "NULL"} {
+                error "grt: buffer $name on a kiln_mip output was not removed"
+            }
+        }
+    }
+    puts "grt: [llength $mip_buffers] buffers removed from kiln_mip's outputs: $mip_buffers"
+}
+
+# ----------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------
 
