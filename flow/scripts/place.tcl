@@ -79,6 +79,20 @@ if {$design eq "kiln_rmd"} {
     create_blockage -region $congested_corner -max_density 40
 }
 
+# Nets out of kiln_mip reach their clamps unbuffered, because a buffer
+# there would see a floating input while VDD_MIP is off. They are marked
+# before global placement, whose timing-driven passes keep the
+# resizer's buffers: marked only after it, each of kiln_mip's scan
+# outputs got a buffer ahead of its clamp (runs r33 and r38; global
+# routing removes any that stands).
+if {$design eq "kiln_rmd"} {
+    foreach iterm [[$block findInst u_mip] getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            [$iterm getNet] setDoNotTouch 1
+        }
+    }
+}
+
 # Without repair (PLACE_REPAIR=0) the placement is not timing-driven,
 # because the timing-driven passes run and keep the resizer's repair.
 global_placement {*}[expr {$place_repair ? "-timing_driven" : ""}] \
@@ -271,16 +285,6 @@ if {!$place_repair} {
 }
 
 buffer_ports -buffer_cell $port_buffer
-
-# Nets out of kiln_mip reach their clamps unbuffered, because a buffer
-# there would see a floating input while VDD_MIP is off.
-if {$design eq "kiln_rmd"} {
-    foreach iterm [[$block findInst u_mip] getITerms] {
-        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-            [$iterm getNet] setDoNotTouch 1
-        }
-    }
-}
 
 # The resizer leaves a net under case analysis alone, so scan_en, which
 # reaches every flop, is freed while the nets are buffered.
