@@ -8,8 +8,8 @@ synthesis, the fanout split, the placement wire resistance, the top's
 designed tree with double spacing only, kiln_mip's tried taps). The
 final stage of commit b99e5c6, which names nets apart from instances,
 made both levels' final files. Sign-off ran on them at b99e5c6, kiln_mip
-at 3 cores and the top at 11. The project's own checks were not run on
-these files.
+at 3 cores and the top at 11. The project's own checks ran on these
+files afterwards, from commits 1276fcc and 6643eb9 (section 4).
 
 1 Figures
 =========
@@ -68,17 +68,44 @@ A rerouting ECO of kiln_mip (ECO_REROUTE=1) was started on this
 database and stopped unfinished at the end of the session, so kiln_mip
 has no repaired figure.
 
-4 Unchecked
-===========
+4 Own checks
+============
 
-Two own checks ran on these files after sign-off::
+Every own check ran on these files after sign-off (make final-checks
+at commit 1276fcc, clock_skew again at 6643eb9 for its stage lines)::
 
+   SCAN SHIFT PASS
+   RESET XCHECK PASS
+   XPROP PASS / XPROP CHECK PASS
+   POWER CYCLE PASS
+   FAIL  net mip_scan_out[0] of u_mip/scan_out[0] reaches u_scan_clamp/place9094/A (BUFx2_ASAP7_75t_L), not a clamp
+   FAIL  net mip_scan_out[1] of u_mip/scan_out[1] reaches u_scan_clamp/place9093/A (BUFx2_ASAP7_75t_SL), not a clamp
+   CLAMP CHECK FAIL
+   flat_timing mode=func corner=FF setup_wns_ps=219.5 hold_wns_ps=-0.1 hold_violations=1 result=FAIL
+   flat_timing mode=func_mip_off corner=FF hold_wns_ps=-0.1 hold_violations=1 result=FAIL
+   flat_timing mode=shift corner=FF setup_wns_ps=585.4 hold_wns_ps=-0.1 hold_violations=1 result=FAIL
+   flat_timing mode=func corner=SS setup_wns_ps=27.5 hold_wns_ps=6.9 result=PASS   (and func_mip_off, shift at SS)
    clock_skew mode=func corner=SS sinks=23316 insertion_ps=377.7 skew_ps=80.4 result=FAIL
    clock_skew mode=func corner=FF sinks=23316 insertion_ps=276.3 skew_ps=62.2 result=PASS
    cell_share level=both logic_share_pct=15.590 result=PASS
    utilization level=kiln_rmd database=place utilization_pct=55.13 range=53.0..55.0 result=FAIL
 
+Flat timing now misses only the one hold end that sign-off reports
+(the ce_in of source macro 1, -0.1 ps at FF in each mode); the 84 to 85
+shift-mode hold misses on src_data and src_type of runs r22 and r23 are
+gone with the input margin of hold repair. The clamp check fails
+because the top's timing-driven global placement put a BUFx2 on each of
+kiln_mip's scan outputs ahead of its clamp (a buffer there sees a
+floating input while VDD_MIP is off): placement marked kiln_mip's output
+nets dont-touch only after global placement. Global routing removes
+such buffers from commit 9bc947a on, and placement marks the nets
+before global placement from e0904b9 on.
+
 Insertion and skew at SS were 411.6 ps and 126.1 ps on run r22's
-files. Scan shift, the reset check, the isolated four-state run, the
-power cycle, the clamp check and flat timing were not run on these
-files.
+files. The tree's stages on these files, late arrival at SS without
+derates (mean at the stage's inputs): root 97.3 ps, distribution nodes
+231.1 (155.8 to 258.3), taps 282.1, leaf buffers 311.2, the top's
+sinks 340.6 (latest 377.7), kiln_mip's clock pin 193.9 and its sinks
+343.4 (latest 370.4). The trunk and distribution take 282 ps to the
+taps against a budget of 200; the stages below the taps meet theirs
+(implementation plan, section 5).
