@@ -17,8 +17,12 @@ sign-off on them. The top passed rtl, electrical and clocks for the
 first time, and failed on hold by 0.09 ps at one SRAM enable at FF, on
 levels (kiln_mip's own run failed) and on the one-mode rate goal of
 that RTL. kiln_mip failed output setup by 14.0 ps and the slew limit
-behind one buffer of 141 loads that its placement does not split. The
-project's own checks were not run on those files. The RTL on main has
+behind one buffer of 141 loads that its placement does not split. On
+those files the project's own checks later passed scan shift, the reset
+check, the isolated four-state run and the power cycle, and failed flat
+timing (the same SRAM hold end), the clamp check (a buffer that global
+placement put on each of kiln_mip's scan outputs), skew and insertion
+at SS, and the utilization band. The RTL on main has
 since taken the rate change of design review R28 to R33 (every 16x16
 list of one to eight modes at 32 cycles per mode, mixed streams of
 one-mode blocks at up to 37.25), which no layout has yet been built
@@ -46,7 +50,7 @@ and 30 ps uncertainty, so every figure that involves an SRAM is an estimate.
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Core clock, setup at SS | slack >= 0 | **kiln_mip (sign-off): -14.0 ps on 6 wt_rdata outputs, open**; top (sign-off): +27.5 ps | r33 b99e5c6 |
-| Hold at SS and FF | slack >= 0 | kiln_mip (sign-off): +3.8 ps (FF); **top (sign-off): -0.09 ps at one SRAM enable at FF in every mode, open**; flat timing not run on r33 | r33 b99e5c6 |
+| Hold at SS and FF | slack >= 0 | kiln_mip (sign-off): +3.8 ps (FF); **top (sign-off): -0.09 ps at one SRAM enable at FF in every mode, open**; flat timing over both levels: the same end, -0.1 ps at FF in func, func_mip_off and shift, every other end met | r33 b99e5c6 (flat timing 1276fcc) |
 | Throughput, 16x16 sustained | 32 cycles per mode | 32.0 | bench workload, 700926d |
 | Throughput, matrix modes without DC | 32 cycles per mode | 32.0 (3 angular + 4 matrix a block) | bench matrix_order, 700926d |
 | Throughput, one angular and one matrix mode a block | 32 cycles per mode | 32.0 | bench matrix_order, 31136e7 |
