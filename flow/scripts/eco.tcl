@@ -116,6 +116,57 @@ set eco_setup_margin 15.0
 set_macro_hold_margin
 swap_failing_paths $eco_setup_margin $hold_margin
 clear_macro_hold_margin
+
+# A driver of a net over the slew limit takes its SLVT twin too, which
+# keeps the routing as it stands. In run r38 the top's INVx1
+# u_refgen/_26407_ drove bd_data[46] over a long wire to one buffer at
+# 352 ps at SS against the limit of 320 ps, the only pins over it at
+# sign-off; this session's extraction read the same 352 ps, and the
+# twin gives 247 ps. A swap that leaves a hold path through the driver
+# below the hold margin, where it was not already, is undone. What is
+# left is reported, and judged by the final stage and sign-off.
+proc slew_violator_pins {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators
+    set text [sta::redirect_string_end]
+    set pins {}
+    foreach line [split $text \n] {
+        if {[regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> name]} {
+            lappend pins [string map {[ \\[ ] \\]} $name]
+        }
+    }
+    if {[llength $pins] != [regexp -all {\(VIOLATED\)} $text]} {
+        error "eco: [regexp -all {\(VIOLATED\)} $text] slew violations reported, [llength $pins] read"
+    }
+    return $pins
+}
+
+set slew_swapped 0
+set slew_undone 0
+foreach name [slew_violator_pins] {
+    set pin [get_pins $name]
+    set drivers [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    foreach driver $drivers {
+        set cell [get_cells -of_objects $driver]
+        set master [get_property $cell ref_name]
+        set twin [fastest_twin $master]
+        if {$twin eq ""} {
+            continue
+        }
+        set hold_before [output_hold_slack $cell]
+        replace_cell $cell [lindex [get_lib_cells */$twin] 0]
+        if {[output_hold_slack $cell] < min($hold_before, $hold_margin)} {
+            replace_cell $cell [lindex [get_lib_cells */$master] 0]
+            incr slew_undone
+            puts "eco: slew swap of [get_full_name $cell] undone for hold"
+        } else {
+            incr slew_swapped
+            puts "eco: swapped [get_full_name $cell] $master for slew"
+        }
+    }
+}
+puts "eco: $slew_swapped drivers swapped to SLVT for slew, $slew_undone undone for hold,\
+      [llength [slew_violator_pins]] pins still over the slew limit"
 report_worst_slack -max
 report_worst_slack -min
 report_tns
