@@ -11,22 +11,21 @@ and the design review are in doc/.
 
 ![kiln_rmd after routing (run r33)](runs/kiln_rmd_final_r33.png)
 
-The design is **not signed off**. Run r33 rebuilt both levels from an
-empty build folder (commit d321171, final stage b99e5c6) and ran
-sign-off on them. The top passed rtl, electrical and clocks for the
-first time, and failed on hold by 0.09 ps at one SRAM enable at FF, on
-levels (kiln_mip's own run failed) and on the one-mode rate goal of
-that RTL. kiln_mip failed output setup by 14.0 ps and the slew limit
-behind one buffer of 141 loads that its placement does not split. On
-those files the project's own checks later passed scan shift, the reset
-check, the isolated four-state run and the power cycle, and failed flat
-timing (the same SRAM hold end), the clamp check (a buffer that global
-placement put on each of kiln_mip's scan outputs), skew and insertion
-at SS, and the utilization band. The RTL on main has
-since taken the rate change of design review R28 to R33 (every 16x16
-list of one to eight modes at 32 cycles per mode, mixed streams of
-one-mode blocks at up to 37.25), which no layout has yet been built
-from.
+The design is **not signed off**. Run r38 rebuilt both levels of the
+RTL with the one-mode rate change from an empty build folder (commits
+1276fcc to ac2b34d; record runs/r38_rebuild_signoff.rst). **kiln_mip
+signs off (SIGNOFF PASS, run r38, commit dbf0d1a)** for the first time
+since its nets of more than 64 loads are split: setup +13.2 ps, hold
++7.8 ps, no pin over the slew limit. The top routed with 0 violations;
+its first sign-off run failed only the slew limit on one net (352 ps
+against 320 at SS), which the ECO stage now mends by a threshold swap,
+and its second sign-off run is recorded in the run record. Run r33's
+final files, of the RTL before the rate change, passed scan shift, the
+reset check, the isolated four-state run and the power cycle, and
+failed flat timing (one SRAM hold end, -0.1 ps), the clamp check (a
+buffer that global placement put on each of kiln_mip's scan outputs,
+removed from run r38 on), skew and insertion at SS, and the
+utilization band.
 
 ## RTL freeze
 
@@ -49,7 +48,7 @@ and 30 ps uncertainty, so every figure that involves an SRAM is an estimate.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at SS | slack >= 0 | **kiln_mip (sign-off): -14.0 ps on 6 wt_rdata outputs, open**; top (sign-off): +27.5 ps | r33 b99e5c6 |
+| Core clock, setup at SS | slack >= 0 | kiln_mip (sign-off): +13.2 ps (r38 dbf0d1a); top (sign-off, RTL before the rate change): +27.5 ps (r33 b99e5c6) | r38, r33 |
 | Hold at SS and FF | slack >= 0 | kiln_mip (sign-off): +3.8 ps (FF); **top (sign-off): -0.09 ps at one SRAM enable at FF in every mode, open**; flat timing over both levels: the same end, -0.1 ps at FF in func, func_mip_off and shift, every other end met | r33 b99e5c6 (flat timing 1276fcc) |
 | Throughput, 16x16 sustained | 32 cycles per mode | 32.0 | bench workload, 700926d |
 | Throughput, matrix modes without DC | 32 cycles per mode | 32.0 (3 angular + 4 matrix a block) | bench matrix_order, 700926d |
@@ -68,7 +67,7 @@ and 30 ps uncertainty, so every figure that involves an SRAM is an estimate.
 | Static IR drop | 3% per rail at 1.25 x peak | kiln_mip: VSS 0.30%, VDD_MIP 0.27% (its share 0.4%); top: 1.73% (12.1 mV) at its worst rail, sign-off's ir check at its workload power with the bumps as sources | r22 ddc1614 |
 | Coverage | 90% of lines and branches | 99.9% and 99.7% top, 100% and 97.5% kiln_mip | 3383d49; r20 d289a39 |
 | Routing, DRC, LVS, gate simulation | clean | both levels pass | r33 b99e5c6 |
-| kiln_mip sign-off | SIGNOFF PASS | **SIGNOFF FAIL: slack (output setup) and electrical (91 pins over 0.32 ns behind one BUFx10)** | r33 b99e5c6 |
+| kiln_mip sign-off | SIGNOFF PASS | SIGNOFF PASS (setup +13.2 ps, output setup +25.8 ps, hold +7.8 ps, worst slew 0.304 ns) | r38 dbf0d1a |
 | Top routing | clean | 0 router violations, 2 h 29 min at 14 threads, 44.3 GB peak; sign-off's routing, drc and lvs pass | r33 d321171 |
 | Top sign-off | SIGNOFF PASS | **SIGNOFF FAIL: slack (hold, 0.09 ps), levels; goals (one-mode lists of that RTL) open; rtl, electrical and clocks pass** | r33 b99e5c6 |
 
