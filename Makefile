@@ -15,10 +15,12 @@ export TMPDIR    ?= /tmp
 # routing (and the slew stage's) fourteen: its memory, about 38 GB at 80% of the first pass, was
 # the same at four and eight threads, at four the first pass alone took
 # over an hour (runs r09, r12), and its violation counts were the same at
-# four, eleven and fourteen threads (runs r12, r17, r18).
+# four, eleven and fourteen threads (runs r12, r17, r18). kiln_mip's
+# detailed routing takes seven (2 h 5 min and 9.3 GB in run r38), so
+# that it ends before the top's routing starts.
 NUM_CORES := 4
 OPENROAD  := openroad -exit -no_init -threads $(NUM_CORES)
-threads   = $(if $(filter kiln_rmd,$(1)),$(if $(filter route slew,$(2)),14,$(if $(filter grt final,$(2)),8,$(NUM_CORES))),$(NUM_CORES))
+threads   = $(if $(filter kiln_rmd,$(1)),$(if $(filter route slew,$(2)),14,$(if $(filter grt final,$(2)),8,$(NUM_CORES))),$(if $(filter route slew,$(2)),7,$(NUM_CORES)))
 
 LEVELS := kiln_mip kiln_rmd
 STAGES := floorplan scan pdn place cts grt route eco slew
