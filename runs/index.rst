@@ -90,6 +90,9 @@ r35    da708ef     kiln_rmd   synthesis       n/a        n/a          n/a       
 r36    c1b8657     kiln_rmd   CI placement    n/a        n/a          n/a        n/a         n/a     54.8%, no repair
 r37    4976a30     kiln_mip   hand-off        +15.1      n/a          +10.0      n/a         n/a     clock-tree stand-in, read-back pass
 r37    4976a30     kiln_rmd   hand-off        -60.4      n/a          +3.0       n/a         n/a     r33 global route stand-in, read-back fail
+r38    dbf0d1a     kiln_mip   sign-off        +13.17     0            +7.79      n/a         0       80%, SIGNOFF PASS
+r38    1276fcc+    kiln_rmd   global route    +2.82      0            +10.01     0           n/a     58%, 985 hold buffers
+r38    ac2b34d     kiln_rmd   ECO, final      +16.69     0            +1.87      n/a         0       routed clean, 2 h 8 min; no sign-off verdict
 =====  ==========  =========  ==============  =========  ===========  =========  ==========  ======  ================
 
 2 Records
@@ -134,3 +137,4 @@ The record of each run is in the file of that name:
 * r35_one_mode_rtl.rst
 * r36_ci_time.rst (the time of CI, and its steps side by side)
 * r37_handoff_views.rst (on stand-ins for run r33's final databases)
+* r38_rebuild_signoff.rst (cut off with its machine before the top's sign-off)

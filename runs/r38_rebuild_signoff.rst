@@ -98,17 +98,29 @@ gives 247 ps in a session on the final files (352.18 ps before, equal
 to sign-off's), so the ECO stage swaps such drivers (commit ac2b34d),
 and the routing stands.
 
-The top's second run is recorded in section 4.
+The top's second run did not take place (section 4).
 
 3 Own checks
 ============
 
-Recorded in section 4 with the second sign-off run. On the final files
+On the final files
 before the slew swap, which differ from the final ones in that one
 cell's threshold flavor, scan shift, the reset check and the isolated
 four-state run passed before the run was stopped.
 
-4 Results of the second sign-off
-================================
+4 End of the run
+================
 
-Not yet recorded.
+The run's machine was replaced while the top's views were being
+written after the ECO stage's slew swap, before the top's second
+sign-off run and the own checks on the final files had started. The
+build folder was lost with it, so the top has no sign-off verdict from
+this run, and the own checks ran only on the files before the swap
+(section 3). kiln_mip's verdict (section 2) stands for its database of
+this run, which is lost too.
+
+Run r39 builds both levels again from an empty build folder at commit
+b355241, which differs from this run's flow in placement marking
+kiln_mip's output nets dont-touch before global placement (e0904b9)
+and in the thread count of kiln_mip's detailed routing, pinned at
+seven in the Makefile as this run had it on the command line.

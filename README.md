@@ -14,18 +14,20 @@ and the design review are in doc/.
 The design is **not signed off**. Run r38 rebuilt both levels of the
 RTL with the one-mode rate change from an empty build folder (commits
 1276fcc to ac2b34d; record runs/r38_rebuild_signoff.rst). **kiln_mip
-signs off (SIGNOFF PASS, run r38, commit dbf0d1a)** for the first time
+signed off (SIGNOFF PASS, run r38, commit dbf0d1a)** for the first time
 since its nets of more than 64 loads are split: setup +13.2 ps, hold
 +7.8 ps, no pin over the slew limit. The top routed with 0 violations;
 its first sign-off run failed only the slew limit on one net (352 ps
-against 320 at SS), which the ECO stage now mends by a threshold swap,
-and its second sign-off run is recorded in the run record. Run r33's
-final files, of the RTL before the rate change, passed scan shift, the
-reset check, the isolated four-state run and the power cycle, and
-failed flat timing (one SRAM hold end, -0.1 ps), the clamp check (a
-buffer that global placement put on each of kiln_mip's scan outputs,
-removed from run r38 on), skew and insertion at SS, and the
-utilization band.
+against 320 at SS), which the ECO stage now mends by a threshold swap.
+The run's machine was replaced before the top's second sign-off run,
+and its build folder was lost, so the top has no verdict on this RTL.
+Run r39 builds both levels again from an empty build folder at commit
+b355241. Run r33's final files, of the RTL before the rate change,
+passed scan shift, the reset check, the isolated four-state run and the
+power cycle, and failed flat timing (one SRAM hold end, -0.1 ps), the
+clamp check (a buffer that global placement put on each of kiln_mip's
+scan outputs, removed from run r38 on), skew and insertion at SS, and
+the utilization band.
 
 ## RTL freeze
 
