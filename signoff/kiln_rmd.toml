@@ -179,6 +179,17 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "Scan flops are swapped in and stitched by location after placement; the RTL ties scan_out low"
 
+# Synthesis removes two registers of the reference generator that the
+# RTL keeps, so the rtl check finds them without a partner (run r39).
+# odd_group[0] is loaded with top_first | 1 and steps by 2, so it holds
+# 1 from its first load, which comes before any read. dc_sum[16] feeds
+# only its own sum and dc_result, which keeps ten bits after a shift of
+# at least three: at most 64 samples of 1,023 sum to 65,472, below
+# 2^16, and the bit reaches no output.
+[[retimed]]
+registers = ["u_refgen.odd_group[0]", "u_refgen.dc_sum[16]"]
+reason    = "Synthesis removes odd_group[0], 1 from its first load on, and dc_sum[16], which no output reads"
+
 # ----------------------------------------------------------------
 # Power and IR drop
 # ----------------------------------------------------------------
