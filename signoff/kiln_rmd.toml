@@ -184,8 +184,8 @@ reason = "Scan flops are swapped in and stitched by location after placement; th
 # odd_group[0] is loaded with top_first | 1 and steps by 2, so it holds
 # 1 from its first load, which comes before any read. dc_sum[16] feeds
 # only its own sum and dc_result, which keeps ten bits after a shift of
-# at least three: at most 64 samples of 1,023 sum to 65,472, below
-# 2^16, and the bit reaches no output.
+# three to six, so the bit lands at bit 10 or above and is cut (and at
+# most 64 samples of 1,023 sum to 65,472, below 2^16, so it stays 0).
 [[retimed]]
 registers = ["u_refgen.odd_group[0]", "u_refgen.dc_sum[16]"]
 reason    = "Synthesis removes odd_group[0], 1 from its first load on, and dc_sum[16], which no output reads"
