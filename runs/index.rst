@@ -93,6 +93,11 @@ r37    4976a30     kiln_rmd   hand-off        -60.4      n/a          +3.0      
 r38    dbf0d1a     kiln_mip   sign-off        +13.17     0            +7.79      n/a         0       80%, SIGNOFF PASS
 r38    1276fcc+    kiln_rmd   global route    +2.82      0            +10.01     0           n/a     58%, 985 hold buffers
 r38    ac2b34d     kiln_rmd   ECO, final      +16.69     0            +1.87      n/a         0       routed clean, 2 h 8 min; no sign-off verdict
+r39    b355241     kiln_mip   sign-off        +13.17     0            +7.79      n/a         0       80%, SIGNOFF PASS, as r38
+r39    b355241     kiln_rmd   placement       +12.96     0            n/a        n/a         n/a     18 nets split, 71 buffers, 55%
+r39    b355241     kiln_rmd   global route    +10.46     0            +10.00     0           n/a     58%, 887 hold buffers
+r39    b355241     kiln_rmd   detailed route  n/a        n/a          n/a        n/a         0       41 min at 14 threads, 43.2 GB
+r39    ba5a2e2     kiln_rmd   sign-off        +29.52     0            +2.18      n/a         0       58%, SIGNOFF OPEN (goals)
 =====  ==========  =========  ==============  =========  ===========  =========  ==========  ======  ================
 
 2 Records
@@ -138,3 +143,4 @@ The record of each run is in the file of that name:
 * r36_ci_time.rst (the time of CI, and its steps side by side)
 * r37_handoff_views.rst (on stand-ins for run r33's final databases)
 * r38_rebuild_signoff.rst (cut off with its machine before the top's sign-off)
+* r39_rebuild_signoff.rst

@@ -1,16 +1,17 @@
 name,figure,value
 kiln_mip,bench_cycles_per_mode,32
 kiln_mip,bench_cycles_per_mode_4x4,2
-kiln_mip,bench_cycles_per_mode_4x4_four,5.457
-kiln_mip,bench_cycles_per_mode_4x4_six,3.752
-kiln_mip,bench_cycles_per_mode_4x4_two,10.8
+kiln_mip,bench_cycles_per_mode_4x4_four,5.2
+kiln_mip,bench_cycles_per_mode_4x4_six,3.429
+kiln_mip,bench_cycles_per_mode_4x4_two,9.571
 kiln_mip,bench_cycles_per_mode_8x8,8
-kiln_mip,bench_cycles_per_mode_8x8_two,16.071
-kiln_mip,bench_cycles_per_mode_lists,41.062
+kiln_mip,bench_cycles_per_mode_8x8_two,13.343
+kiln_mip,bench_cycles_per_mode_lists,32
 kiln_mip,bench_cycles_per_mode_no_dc,32
-kiln_mip,bench_cycles_per_mode_one_bottom,41.938
-kiln_mip,bench_cycles_per_mode_one_inner,41
-kiln_mip,bench_cycles_per_mode_one_top,40.5
+kiln_mip,bench_cycles_per_mode_one_bottom,32
+kiln_mip,bench_cycles_per_mode_one_inner,32
+kiln_mip,bench_cycles_per_mode_one_phase,37.25
+kiln_mip,bench_cycles_per_mode_one_top,32
 kiln_mip,bench_cycles_per_mode_pairs,32
 kiln_mip,bench_cycles_per_mode_pairs_bottom,32
 kiln_mip,bench_cycles_per_mode_pairs_inner,32
@@ -18,30 +19,31 @@ kiln_mip,bench_cycles_per_mode_pairs_top,32
 kiln_mip,bench_cycles_per_mode_peak,2
 kiln_mip,bench_peak_end_ns,119766
 kiln_mip,bench_peak_start_ns,117654
-kiln_mip,cell_area_um2,2491.21
+kiln_mip,cell_area_um2,2495.51
 kiln_mip,core_area_um2,8943.31
 kiln_mip,die_area_um2,9041.82
 kiln_mip,excepted_endpoints,0
 kiln_mip,exceptions,2
-kiln_mip,hold_slack_ns,0.003839
+kiln_mip,hold_slack_ns,0.007787
 kiln_mip,period_ns,1
-kiln_mip,power_mw,24.9408
-kiln_mip,setup_slack_ns,-0.013965
+kiln_mip,power_mw,24.9008
+kiln_mip,setup_slack_ns,0.013166
 kiln_mip,synth_cells,12446
 kiln_mip,timed_endpoints,15202
-kiln_mip,wire_length_um,181701
+kiln_mip,wire_length_um,183108
 kiln_rmd,bench_cycles_per_mode,32
 kiln_rmd,bench_cycles_per_mode_4x4,2
-kiln_rmd,bench_cycles_per_mode_4x4_four,5.457
-kiln_rmd,bench_cycles_per_mode_4x4_six,3.752
-kiln_rmd,bench_cycles_per_mode_4x4_two,10.8
+kiln_rmd,bench_cycles_per_mode_4x4_four,5.2
+kiln_rmd,bench_cycles_per_mode_4x4_six,3.429
+kiln_rmd,bench_cycles_per_mode_4x4_two,9.571
 kiln_rmd,bench_cycles_per_mode_8x8,8
-kiln_rmd,bench_cycles_per_mode_8x8_two,16.071
-kiln_rmd,bench_cycles_per_mode_lists,41.062
+kiln_rmd,bench_cycles_per_mode_8x8_two,13.343
+kiln_rmd,bench_cycles_per_mode_lists,32
 kiln_rmd,bench_cycles_per_mode_no_dc,32
-kiln_rmd,bench_cycles_per_mode_one_bottom,41.938
-kiln_rmd,bench_cycles_per_mode_one_inner,41
-kiln_rmd,bench_cycles_per_mode_one_top,40.5
+kiln_rmd,bench_cycles_per_mode_one_bottom,32
+kiln_rmd,bench_cycles_per_mode_one_inner,32
+kiln_rmd,bench_cycles_per_mode_one_phase,37.25
+kiln_rmd,bench_cycles_per_mode_one_top,32
 kiln_rmd,bench_cycles_per_mode_pairs,32
 kiln_rmd,bench_cycles_per_mode_pairs_bottom,32
 kiln_rmd,bench_cycles_per_mode_pairs_inner,32
@@ -49,16 +51,16 @@ kiln_rmd,bench_cycles_per_mode_pairs_top,32
 kiln_rmd,bench_cycles_per_mode_peak,2
 kiln_rmd,bench_peak_end_ns,119766
 kiln_rmd,bench_peak_start_ns,117654
-kiln_rmd,cell_area_um2,17925.7
+kiln_rmd,cell_area_um2,17976.4
 kiln_rmd,core_area_um2,57794.5
 kiln_rmd,die_area_um2,58051.9
 kiln_rmd,excepted_endpoints,2924
 kiln_rmd,exceptions,11
-kiln_rmd,hold_slack_ns,-8.8e-05
+kiln_rmd,hold_slack_ns,0.002179
 kiln_rmd,max_delays_ns,1
 kiln_rmd,period_ns,1
-kiln_rmd,power_mw,72.4216
-kiln_rmd,setup_slack_ns,0.027465
-kiln_rmd,synth_cells,107916
-kiln_rmd,timed_endpoints,125148
-kiln_rmd,wire_length_um,856126
+kiln_rmd,power_mw,96.8123
+kiln_rmd,setup_slack_ns,0.02952
+kiln_rmd,synth_cells,108358
+kiln_rmd,timed_endpoints,126459
+kiln_rmd,wire_length_um,855364

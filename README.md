@@ -9,25 +9,23 @@ matrix-intra section is the hardened partition kiln_mip on the switchable
 supply VDD_MIP. The specification, the interface description, the plan
 and the design review are in doc/.
 
-![kiln_rmd after routing (run r33)](runs/kiln_rmd_final_r33.png)
+![kiln_rmd after routing (run r39)](runs/kiln_rmd_final_r39.png)
 
-The design is **not signed off**. Run r38 rebuilt both levels of the
-RTL with the one-mode rate change from an empty build folder (commits
-1276fcc to ac2b34d; record runs/r38_rebuild_signoff.rst). **kiln_mip
-signed off (SIGNOFF PASS, run r38, commit dbf0d1a)** for the first time
-since its nets of more than 64 loads are split: setup +13.2 ps, hold
-+7.8 ps, no pin over the slew limit. The top routed with 0 violations;
-its first sign-off run failed only the slew limit on one net (352 ps
-against 320 at SS), which the ECO stage now mends by a threshold swap.
-The run's machine was replaced before the top's second sign-off run,
-and its build folder was lost, so the top has no verdict on this RTL.
-Run r39 builds both levels again from an empty build folder at commit
-b355241. Run r33's final files, of the RTL before the rate change,
-passed scan shift, the reset check, the isolated four-state run and the
-power cycle, and failed flat timing (one SRAM hold end, -0.1 ps), the
-clamp check (a buffer that global placement put on each of kiln_mip's
-scan outputs, removed from run r38 on), skew and insertion at SS, and
-the utilization band.
+The design is **not signed off**. Run r39 rebuilt both levels from an
+empty build folder at commit b355241 (record runs/r39_rebuild_signoff.rst).
+**kiln_mip signs off (SIGNOFF PASS, run r39, commit b355241).** **The
+top's sign-off ends SIGNOFF OPEN (run r39, commit ba5a2e2): every check
+passes but one goal on the pending list**, the rate of 16x16 blocks of one
+mode whose kinds mix at random (37.25 cycles per mode against 32), a
+functional miss of the RTL that the specification states (section 4.2).
+Setup is +29.5 ps at SS and hold +2.2 ps at FF in every mode, no pin
+breaks the slew limit, and the rtl check passes with two registers that
+synthesis removes listed as such. On the same final files scan shift,
+the reset check, the isolated four-state run, the power cycle, the
+clamp check and flat timing pass; skew and insertion over both levels
+(88.0 ps and 378.1 ps at SS against 80 and 350) and the placed
+utilization band (55.36% against 53 to 55%) fail. These misses and the
+open goal are listed in signoff/pending with their figures and causes.
 
 ## RTL freeze
 
@@ -50,28 +48,50 @@ and 30 ps uncertainty, so every figure that involves an SRAM is an estimate.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at SS | slack >= 0 | kiln_mip (sign-off): +13.2 ps (r38 dbf0d1a); top (sign-off, RTL before the rate change): +27.5 ps (r33 b99e5c6) | r38, r33 |
-| Hold at SS and FF | slack >= 0 | kiln_mip (sign-off): +3.8 ps (FF); **top (sign-off): -0.09 ps at one SRAM enable at FF in every mode, open**; flat timing over both levels: the same end, -0.1 ps at FF in func, func_mip_off and shift, every other end met | r33 b99e5c6 (flat timing 1276fcc) |
-| Throughput, 16x16 sustained | 32 cycles per mode | 32.0 | bench workload, 700926d |
-| Throughput, matrix modes without DC | 32 cycles per mode | 32.0 (3 angular + 4 matrix a block) | bench matrix_order, 700926d |
-| Throughput, one angular and one matrix mode a block | 32 cycles per mode | 32.0 | bench matrix_order, 31136e7 |
-| Throughput, lists of one to eight modes a 16x16 block, nine kinds | 32 cycles per mode | 32.0 for every list | bench matrix_order, r35 da708ef |
-| Throughput, one angular and one matrix mode a 16x16 block, by block row | 32 cycles per mode | 32.0 on the top row, the bottom row and inside | bench matrix_order, 45ea88e |
-| Throughput, one mode a 16x16 block, by block row | 32 cycles per mode | 32.0 top, bottom and inside (slowest of angular, DC and matrix); **streams mixing regular and matrix blocks 32.0 to 37.2, open** | bench matrix_order, r35 da708ef |
-| Throughput, 8x8 two modes, 4x4 two, four and six modes, inside | 12.6 to 13.4; 9.6 to 10.4, 5.0 to 5.2, 3.1 to 3.7 (specification, section 4.2) | 13.34; 9.57, 5.20, 3.43 | bench matrix_order, r35 da708ef |
-| Peak phase (all-matrix 4x4) | array and SATD busy every cycle | 2.0 cycles per mode | bench workload, 700926d |
-| Cells at synthesis | about 44,000 top, 6,000 kiln_mip | 107,923 top, 12,449 kiln_mip (RTL with the rate change, names kept) | r30 447cca3 |
-| SLVT share | at most 35% | 15.6% of logic cells over both final databases (15.1% of all) | r33 b99e5c6 |
+| Core clock, setup at SS | slack >= 0 | top (sign-off): +29.5 ps in func and func_mip_off, +99.8 ps in shift; kiln_mip (sign-off): +13.2 ps | r39 ba5a2e2, b355241 |
+| Hold at SS and FF | slack >= 0 | top (sign-off): +2.2 ps at FF, +9.1 ps at SS, in every mode; kiln_mip (sign-off): +7.8 ps at FF; flat timing over both levels: every session passes (hold +2.2 ps at FF) | r39 ba5a2e2, b355241 |
+| Throughput, 16x16 sustained | 32 cycles per mode | 32.0 | bench workload, 700926d; sign-off bench r39 |
+| Throughput, matrix modes without DC | 32 cycles per mode | 32.0 (3 angular + 4 matrix a block) | bench matrix_order, 700926d; sign-off bench r39 |
+| Throughput, one angular and one matrix mode a block | 32 cycles per mode | 32.0 | bench matrix_order, 31136e7; sign-off bench r39 |
+| Throughput, lists of one to eight modes a 16x16 block, nine kinds | 32 cycles per mode | 32.0 for every list | bench matrix_order, r35 da708ef; sign-off bench r39 |
+| Throughput, one angular and one matrix mode a 16x16 block, by block row | 32 cycles per mode | 32.0 on the top row, the bottom row and inside | bench matrix_order, 45ea88e; sign-off bench r39 |
+| Throughput, one mode a 16x16 block, by block row | 32 cycles per mode | 32.0 top, bottom and inside (slowest of angular, DC and matrix); **streams mixing regular and matrix blocks 32.0 to 37.25, open** | bench matrix_order, r35 da708ef; sign-off goals r39 |
+| Throughput, 8x8 two modes, 4x4 two, four and six modes, inside | 12.6 to 13.4; 9.6 to 10.4, 5.0 to 5.2, 3.1 to 3.7 (specification, section 4.2) | 13.34; 9.57, 5.20, 3.43 | bench matrix_order, r35 da708ef; sign-off goals r39 |
+| Peak phase (all-matrix 4x4) | array and SATD busy every cycle | 2.0 cycles per mode | bench workload, 700926d; sign-off bench r39 |
+| Cells at synthesis | about 44,000 top, 6,000 kiln_mip | 108,358 top, 12,446 kiln_mip (RTL with the rate change, names kept); 120,034 placed at the top | r39 b355241 |
+| SLVT share | at most 35% | 14.8% of logic cells over both final databases (14.4% of all) | r39 b355241 |
 | Utilization at RTL freeze | 54% | 54.4% (outline 340.7 x 170.4 um) | r09 36b7f36 |
-| Utilization of the fixed outline, rate change included | 54% at freeze (54 +- 4% in the floorplan check) | 54.4% at the floorplan, 58% after global routing | r30 447cca3 |
-| Clock skew, insertion | 80 ps, 350 ps | over both levels (scripts/clock_skew.tcl): **80.4 ps and 377.7 ps at SS, open**; 62.2 ps and 276.3 ps at FF | r33 b99e5c6 |
-| Clock slew at TT | 60 ps | both levels pass sign-off's clocks check | r33 b99e5c6 |
-| Static IR drop | 3% per rail at 1.25 x peak | kiln_mip: VSS 0.30%, VDD_MIP 0.27% (its share 0.4%); top: 1.73% (12.1 mV) at its worst rail, sign-off's ir check at its workload power with the bumps as sources | r22 ddc1614 |
-| Coverage | 90% of lines and branches | 99.9% and 99.7% top, 100% and 97.5% kiln_mip | 3383d49; r20 d289a39 |
-| Routing, DRC, LVS, gate simulation | clean | both levels pass | r33 b99e5c6 |
-| kiln_mip sign-off | SIGNOFF PASS | SIGNOFF PASS (setup +13.2 ps, output setup +25.8 ps, hold +7.8 ps, worst slew 0.304 ns) | r38 dbf0d1a |
-| Top routing | clean | 0 router violations, 2 h 29 min at 14 threads, 44.3 GB peak; sign-off's routing, drc and lvs pass | r33 d321171 |
-| Top sign-off | SIGNOFF PASS | **SIGNOFF FAIL: slack (hold, 0.09 ps), levels; goals (one-mode lists of that RTL) open; rtl, electrical and clocks pass** | r33 b99e5c6 |
+| Utilization of the fixed outline, rate change included | 54% at freeze (53 to 55% placed, the project's band) | 54.4% at the floorplan; **55.36% placed, open**; 58% final | r39 b355241 |
+| Clock skew, insertion | 80 ps, 350 ps | over both levels (scripts/clock_skew.tcl): **88.0 ps and 378.1 ps at SS, 83.2 ps and 285.9 ps at FF, open** | r39 b355241 |
+| Clock slew at TT | 60 ps | top 54.8 ps, kiln_mip 46.2 ps (sign-off's clocks check) | r39 ba5a2e2, b355241 |
+| Static IR drop | 3% per rail at 1.25 x peak | at 1.25 x the peak window, both levels summed: VDD 1.92%, VSS 2.44%, VDD_MIP 1.14% (table below) | r39 ba5a2e2, b355241 |
+| Coverage | 90% of lines and branches | 99.9% and 99.7% top, 100% and 97.5% kiln_mip | r39 ba5a2e2, b355241 |
+| Mutants | caught by the bench | top 29 of 30 (96.7%), control 18 of 20 (90%); kiln_mip 28 of 30 (93.3%), control 19 of 20 (95%); survivors listed below | r39 ba5a2e2, b355241 |
+| Routing, DRC, LVS, gate simulation | clean | both levels pass | r39 ba5a2e2, b355241 |
+| kiln_mip sign-off | SIGNOFF PASS | SIGNOFF PASS (setup +13.2 ps, output setup +25.8 ps, hold +7.8 ps, worst slew 0.304 ns) | r39 b355241 |
+| Top routing | clean | 0 router violations, 41 min 27 s at 14 threads, 43.2 GB router peak; sign-off's routing, drc and lvs pass | r39 b355241 |
+| Top sign-off | SIGNOFF PASS | **SIGNOFF OPEN: 28 checks pass; goals open (bench_cycles_per_mode_one_phase 37.25, pending)** | r39 ba5a2e2 |
+
+Static IR drop per rail, from sign-off's ir check on the window of the
+workload's all-matrix 4x4 phase (each level's peak, at TT, with the
+bumps as the top's sources and kiln_mip's M7 pins as its own), scaled
+by 1.25 since drop is linear in current. The macros' power is the
+configuration's 3 and 1.5 mW and the SRAM views are typical only, so
+every figure is an estimate.
+
+| Rail | Top, at peak | kiln_mip, at peak | Sum at peak | Sum at 1.25 x peak | Limit | Run |
+|---|---|---|---|---|---|---|
+| VDD | 1.54% (10.8 mV) | n/a | 1.54% | 1.92% | 3% | r39 |
+| VSS | 1.71% (12.0 mV) | 0.24% (1.65 mV) | 1.95% | 2.44% | 3% | r39 |
+| VDD_MIP | 0.69% (4.9 mV) | 0.22% (1.52 mV) | 0.91% | 1.14% | 3% | r39 |
+
+Surviving mutants of run r39's sign-off: at the top, kiln_sorter's wait
+for a keep decision removed and kiln_mip_bdry's sum_side stuck at 1 in
+one left entry's write enable (both traced in run r32 to states that the
+ports cannot show), and an inverted clock pin of one clock gate in
+kiln_mip's upsampler; at kiln_mip, kiln_mip_bdry's write_valid and
+sum_valid stuck at 1 and the upsampler's request gate enable stuck at 1
+in beat_valid's clear. The last four have no better test yet.
 
 ## Using the repository
 
