@@ -220,7 +220,6 @@ set branch_gate_pins {}
 set leaf_level   {}
 set branch_level {}
 set branch_gates 0
-set cloned_gates 0
 foreach gate $gates {
     set output [$gate findITerm GCLK]
     set groups [split_by_location [located [concat $output [gate_sinks $gate]]] [expr {$leaf_sinks + 1}] $gate_span]
@@ -231,52 +230,16 @@ foreach gate $gates {
         continue
     }
     replace_cell [get_cells [$gate getName]] $branch_gate
+    lappend branch_gate_pins [$gate getName]/CLK
     set gated_net [[$gate findITerm GCLK] getNet]
-    set leaves {}
     foreach group [split_by_location [located [gate_sinks $gate]] $leaf_sinks $leaf_span] {
-        set leaf [add_driver $leaf_buffer clkbuf_leaf_$leaf_count {*}[centroid $group] \
-                      [lmap item $group {lindex $item 0}]]
-        [lindex $leaf 0] connect $gated_net
-        lappend leaves $leaf
+        lassign [add_driver $leaf_buffer clkbuf_leaf_$leaf_count {*}[centroid $group] \
+                     [lmap item $group {lindex $item 0}]] input
+        $input connect $gated_net
         incr leaf_count
     }
-    # A gate whose leaves lie further apart than a tap's group is cloned
-    # by location: the gate moves to the centre of its first cluster of
-    # leaves, and each other cluster gets a copy of the gate at its own
-    # centre, on the same enable, scan enable and clock. The placer can
-    # scatter one gate's registers over 110 um (u_refgen's store groups),
-    # where the gate's own stage took 128 ps at the tree's estimate
-    # against 35 for a tap (run r40).
-    set clusters [split_by_location $leaves $tap_loads $tap_span]
-    foreach cluster $clusters index [lsearch -all $clusters *] {
-        lassign [clear_of_macros {*}[centroid $cluster]] x y
-        if {$index == 0} {
-            set copy $gate
-        } else {
-            set copy [odb::dbInst_create $block [$gate getMaster] [$gate getName]_clone$index]
-            foreach pin {CLK ENA SE} {
-                set net [[$gate findITerm $pin] getNet]
-                if {$net ne "NULL"} {
-                    [$copy findITerm $pin] connect $net
-                }
-            }
-            set copy_net [odb::dbNet_create $block [$gated_net getName]_clone$index]
-            $copy_net setSigType CLOCK
-            [$copy findITerm GCLK] connect $copy_net
-            foreach leaf $cluster {
-                [lindex $leaf 0] disconnect
-                [lindex $leaf 0] connect $copy_net
-            }
-            incr cloned_gates
-        }
-        set master [$copy getMaster]
-        $copy setLocation [expr {round($x * $dbu - [$master getWidth] / 2.0)}] \
-                          [expr {round($y * $dbu - [$master getHeight] / 2.0)}]
-        $copy setPlacementStatus PLACED
-        lappend branch_gate_pins [$copy getName]/CLK
-        lappend branch_level [list [input_of $copy] {*}[pin_location [input_of $copy]]]
-        incr branch_gates
-    }
+    lappend branch_level [list [input_of $gate] {*}[pin_location [input_of $gate]]]
+    incr branch_gates
 }
 set gated_leaves $leaf_count
 
@@ -292,8 +255,8 @@ foreach iterm $macro_pins {
                             [list $iterm]]
     incr leaf_count
 }
-puts [format "cts: %d leaf buffers (%d behind gates), %d gates at the leaf level, %d at the tap level (%d of them clones)" \
-          $leaf_count $gated_leaves [expr {[llength $gates] - $branch_gates + $cloned_gates}] $branch_gates $cloned_gates]
+puts [format "cts: %d leaf buffers (%d behind gates), %d gates at the leaf level, %d at the tap level" \
+          $leaf_count $gated_leaves [expr {[llength $gates] - $branch_gates}] $branch_gates]
 
 # ----------------------------------------------------------------
 # Taps
