@@ -387,40 +387,55 @@ sized to land the pin on that target.
 
 The budget of each level is listed below with the figures of run r25 at
 SS, placement parasitics for the top (clock wires estimated on M5) and
-routed parasitics for kiln_mip, and those of run r33's final files at SS,
-routed and extracted at both levels. Run r25's level figures are the
-tree stage's own mean arrivals, with the constraints' 5% derate. Run
-r33's come from the flat skew and insertion script (its tree stage
+routed parasitics for kiln_mip, and those of the final files of runs
+r33 and r39 at SS, routed and extracted at both levels. Run r25's level
+figures are the tree stage's own mean arrivals, with the constraints' 5%
+derate. Runs r33 and r39's come from the flat skew and insertion script (its tree stage
 lines), late arrivals without derates, a stage being the difference of
 the mean arrivals at its input and at the next stage's; the
 distribution's three levels are read together.
 
-==================================================  ============  ======================  ======================
-Level                                               Budget (ps)   Run r25 (ps)            Run r33, routed (ps)
-==================================================  ============  ======================  ======================
-Trunk, clk pin to the root                          80            133                     97.3
-Distribution, root to the tap level                 120           215                     184.8
-Tap or tap-level gate                               35            36                      29.1
-Leaf buffer or leaf-level gate to the registers     30            31                      29.4
-Mean at the top's sinks                             265           415                     340.6
-Top's latest sink past its mean                     35            30                      37.1
-clk pin to kiln_mip's clock pin                     83            252                     193.9
-kiln_mip's clock pin to its sinks, mean             157           151 (early views)       149.5
-kiln_mip's latest sink past its mean                54            latest 445.5 (flat)     27.0
-Latest sink of either level                         300           445.5                   377.7
-Target                                              350           missed by 96            missed by 27.7
-==================================================  ============  ======================  ======================
+==================================================  ============  ==============  ==============  ==============
+Level                                               Budget (ps)   Run r25 (ps)    Run r33,        Run r39,
+                                                                                  routed (ps)     routed (ps)
+==================================================  ============  ==============  ==============  ==============
+Trunk, clk pin to the root                          80            133             97.3            98.5
+Distribution, root to the tap level                 120           215             184.8           173.8
+Tap or tap-level gate                               35            36              29.1            30.0
+Leaf buffer or leaf-level gate to the registers     30            31              29.4            29.3
+Mean at the top's sinks                             265           415             340.6           331.6
+Top's latest sink past its mean                     35            30              37.1            44.5
+clk pin to kiln_mip's clock pin                     83            252             193.9           192.4
+kiln_mip's clock pin to its sinks, mean             157           151 (early      149.5           149.6
+                                                                  views)
+kiln_mip's latest sink past its mean                54            latest 445.5    27.0            36.1
+                                                                  (flat)
+Latest sink of either level                         300           445.5           377.7           378.1
+Target                                              350           missed by 96    missed by 27.7  missed by 28.1
+==================================================  ============  ==============  ==============  ==============
 
-The routed trunk and distribution together take 282 ps to the taps
-against a budget of 200, and they are where the miss lies: the stages
-below the taps meet their budgets. The distribution's lowest level is
-a third node stage only because the tree script takes
-round(log4(324 taps / 5)) = 3 levels; a node level fewer, each node of
-the last level driving about 20 taps, removes one BUFx24 stage of about
-45 ps routed for longer wire under the last nodes. That change has not
-been built or judged yet.
+The routed trunk and distribution together take 272 to 282 ps to the
+taps against a budget of 200, and they are where the miss lies: the
+stages below the taps meet their budgets on average. Two changes were
+judged on run r39's placement (run r40), and neither is in the flow:
 
-After global routing of the same run, with the router's layers, the
+- One distribution level fewer (each last node driving about 20 taps)
+  brought the taps 18 ps earlier at the tree stage's estimate, but the
+  registers' mean by less than 6 ps, since each level is sized to its
+  own median and the longer wire under the last nodes slows the taps.
+- Clock gates at the tap level cloned by location, where a gate's
+  leaves spread over more than a tap's group (one of u_refgen's store
+  gates drove leaves over 110 um, 128 ps for its own stage). At global
+  routing the top's sinks narrowed from 66.7 to 47.4 ps, but the
+  latest moved 4 ps, and kiln_mip's branch, which picks a trunk stage
+  to leave from, landed its pin 35 ps earlier, so the skew over both
+  levels rose from 84.8 to 112.6 ps.
+
+The clones need a kiln_mip branch that can be aimed finer than a trunk
+stage, and the trunk and distribution need less resistance than M5's
+to meet their budgets.
+
+After global routing of run r25, with the router's layers, the
 latest sink read 392.8 ps at SS and 287.1 ps at FF, and the skew 84.4 ps
 and 74.1 ps. The top's own registers then spread over 57 ps at SS.
 

@@ -26,7 +26,8 @@ timing with its own extraction after rerouting, and the router's count.
 The r31 rows give the spread of kiln_mip's late clock arrivals at SS
 from the stage's database. The r35 row gives the top's cells at synthesis
 without its macros. The r36 row is CI's placement of the top,
-without repair, with the floorplan check's utilization. The r37 rows
+without repair, with the floorplan check's utilization. The r40 rows start from
+run r39's placed database. The r37 rows
 give the hand-off read-back's OpenSTA slacks (setup at SS, hold at FF)
 on databases with parasitics estimated from placement.
 
@@ -98,6 +99,8 @@ r39    b355241     kiln_rmd   placement       +12.96     0            n/a       
 r39    b355241     kiln_rmd   global route    +10.46     0            +10.00     0           n/a     58%, 887 hold buffers
 r39    b355241     kiln_rmd   detailed route  n/a        n/a          n/a        n/a         0       41 min at 14 threads, 43.2 GB
 r39    ba5a2e2     kiln_rmd   sign-off        +29.52     0            +2.18      n/a         0       58%, SIGNOFF OPEN (goals)
+r40    e9d63db     kiln_rmd   clock tree      -6.31      n/a          +9.88      n/a         n/a     52 gate clones; reverted
+r40    e9d63db     kiln_rmd   global route    +1.93      0            +9.40      n/a         n/a     insertion 425.9, skew 112.6 ps at SS
 =====  ==========  =========  ==============  =========  ===========  =========  ==========  ======  ================
 
 2 Records
@@ -144,3 +147,4 @@ The record of each run is in the file of that name:
 * r37_handoff_views.rst (on stand-ins for run r33's final databases)
 * r38_rebuild_signoff.rst (cut off with its machine before the top's sign-off)
 * r39_rebuild_signoff.rst
+* r40_tree_levels_clones.rst (experiments on run r39's placement, reverted in e6087e9)
