@@ -315,6 +315,30 @@ kiln_mip takes the smaller share because its grid stops at M7 and is fed
 over its whole area from the top's straps. The check is signoff ir at each
 level, on the window of the peak phase, with the bumps as the power sources.
 
+The measured drops of run r39 are listed below. The peak is the window
+of the workload's all-matrix 4x4 phase at TT (sign-off's power check
+finds it from the bench's peak_start_ns and peak_end_ns), with the
+SRAMs at the configuration's 3 and 1.5 mW on typical-only views, and
+kiln_mip counted at the top with the 24.9 mW of its own run, so every
+figure is an estimate. Drop is linear in current, so the column at 1.25
+times peak is the measured sum times 1.25.
+
+=========  =================  =================  ===========  ===============  =====
+Rail       kiln_rmd           kiln_mip           Sum at peak  Sum at 1.25 x    Limit
+                                                              peak
+=========  =================  =================  ===========  ===============  =====
+VDD        1.54% (10.8 mV)    n/a                1.54%        1.92%            3%
+VSS        1.71% (12.0 mV)    0.24% (1.65 mV)    1.95%        2.44%            3%
+VDD_MIP    0.69% (4.9 mV)     0.22% (1.52 mV)    0.91%        1.14%            3%
+=========  =================  =================  ===========  ===============  =====
+
+Each level's drop is within its share at the peak (2.0% and 0.4%). On
+the same run, the SLVT share over both levels is 14.8% of logic cells
+(scripts/cell_share.tcl, at most 35%), the top's placed utilization
+55.36% of its outline (54.4% at the floorplan, 58% final), and skew
+and insertion over both levels 88.0 ps and 378.1 ps at SS, 83.2 ps and
+285.9 ps at FF (scripts/clock_skew.tcl, against 80 and 350).
+
 5 Clocking
 ==========
 

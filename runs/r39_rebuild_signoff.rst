@@ -1,6 +1,6 @@
-============================================
+=============================================
 r39  Full rebuild and sign-off of both levels
-============================================
+=============================================
 
 Run r39 built both levels from an empty build folder in a checkout of
 commit b355241, with every fix of run r38 in the scripts (kiln_mip's

@@ -1,6 +1,6 @@
-==========================================================
+============================================================
 r40  The top's tree: a distribution level fewer, gate clones
-==========================================================
+============================================================
 
 Run r39's skew and insertion over both levels read 88.0 ps and 378.1
 ps at SS against 80 and 350 (runs/r39_rebuild_signoff.rst, section 3).
