@@ -42,7 +42,7 @@ the west and east edges and 0.27 um short of the south and north edges.
 
 Signal pins sit on the edges on M4 (west and east) and M5 (south and
 north), each group packed at the pitch given. They are listed below from
-the abstract written from the global-routing database of run r33. Pins
+the abstract written from the final database of run r39. Pins
 are placed with the floorplan and do not move after it.
 
 =====  =====  ================================================  =====  ==================  ========
@@ -129,21 +129,25 @@ Item                                           Figure              Source
 =============================================  ==================  =====================
 Peak at TT, plan (macros as the specification  59.0 mW VDD,        Implementation plan,
 gives them, logic by cell count)               15.0 mW VDD_MIP     section 4.2
-Workload power, sign-off's power check         105.0 mW, 56.7 mW   Run r22
+Workload peak window, sign-off's power check   96.8 mW, 56.8 mW    Run r39
                                                of it in the
-                                               macros
-Static drop at the workload power, top,        1.73% (12.1 mV)     Run r22
-worst rail
-Static drop, kiln_mip, VSS and VDD_MIP         0.30%, 0.27%        Run r16 (as r22)
+                                               macros and
+                                               kiln_mip
+kiln_mip alone, its own sign-off               24.9 mW             Run r39
+Static drop at the peak window, top            VDD 1.54%, VSS      Run r39
+                                               1.71%, VDD_MIP
+                                               0.69%
+Static drop at the peak window, kiln_mip       VSS 0.24%,          Run r39
+                                               VDD_MIP 0.22%
 =============================================  ==================  =====================
 
 The specification allows 3% static drop per rail at 1.25 times peak
 power. The drops of the two levels add, so the block shares its limit as
 2.0% for the top, from the bumps to the cells, and 0.4% for kiln_mip,
-from its M7 pins to its cells (implementation plan, section 4.4). The
-drop from the package to the bumps is the chip's. Run r33's sign-off had
-not ended when these notes were written, so its power and drop are not
-given here.
+from its M7 pins to its cells (implementation plan, section 4.4). Scaled
+to 1.25 times the peak window, the sums over both levels are VDD 1.92%,
+VSS 2.44% and VDD_MIP 1.14%. The drop from the package to the bumps is
+the chip's.
 
 4 Clocks
 ========
@@ -156,35 +160,35 @@ runs at 1.0 GHz. The block's tree starts at the pin, so the encoder's spine
 drives the pin itself. The arrival of clk at the block's registers,
 measured from the pin, is listed below. The figures are late arrivals
 with the constraints' 5% derate, which the view sessions
-(flow/scripts/views.tcl) printed in run r37 on the global-routing
-database of run r33, with clock wires estimated on M5, and on kiln_mip's
-clock-tree database of the same scripts. They are estimates. The routed
-databases of run r33 were not finished when these notes were written, so
-no routed arrival is given.
+(flow/scripts/views.tcl) printed on the final, extracted databases of run
+r39, one corner a session. kiln_mip's rows count from its own pin, and
+the last row adds the pin's arrival to them. They rest on typical-only
+SRAM views and are estimates.
 
 ==================================================  ================  ================  ================
 Arrival (ps)                                        SS                TT                FF
 ==================================================  ================  ================  ================
-Top's 20,204 clk registers, mean                    420.7             344.6             304.5
-Top's clk registers, earliest to latest             389.9 to 456.4    321.2 to 381.4    285.2 to 344.5
-Top's six SRAM clock pins                           417.4 to 438.7    341.0 to 359.8    301.3 to 321.2
-kiln_mip's clock pin (u_mip/clk)                    258.6             222.7             204.2
-kiln_mip's 3,103 registers after its pin, mean      150.8             119.0             102.5
-kiln_mip's registers after its pin, earliest to     125.7 to 171.4    99.6 to 135.3     86.1 to 116.9
+Top's 20,381 clk registers, mean                    337.8             275.0             242.1
+Top's clk registers, earliest to latest             311.3 to 384.5    250.8 to 325.2    216.9 to 295.5
+Top's six SRAM clock pins                           330.1 to 359.0    268.5 to 295.6    236.3 to 261.9
+kiln_mip's clock pin (u_mip/clk)                    194.3             167.6             154.0
+kiln_mip's 3,103 registers after its pin, mean      151.7             120.0             103.8
+kiln_mip's registers after its pin, earliest to     123.7 to 189.6    98.1 to 152.0     85.1 to 133.6
 latest
-kiln_mip's weight macros after its pin              140.3 to 149.1    113.5 to 122.5    100.0 to 109.1
-Both levels, earliest to latest register            384.3 to 456.4    321.2 to 381.4    285.2 to 344.5
+kiln_mip's weight macros after its pin              138.9 to 145.8    112.0 to 119.2    98.7 to 106.0
+Both levels, earliest to latest register            311.3 to 384.5    250.8 to 325.2    216.9 to 295.5
 ==================================================  ================  ================  ================
 
 The encoder should balance its spine against the mean arrival at the
-top's registers (420.7 ps at SS), because the port budgets of section 5
-count from it. The spread inside the block is 72.1 ps at SS over the
-registers of both levels, against the specification's 80 ps, and the
-latest register is 456.4 ps after the pin, against the specification's
-350 ps insertion. The insertion is an open item of the block (README,
-open items). kiln_mip's clock pin is driven from an early tap of the
-top's trunk, so that its registers, a mean 150.8 ps after its pin, are
-clocked 11.3 ps before the mean of the top's registers at SS.
+top's registers (337.8 ps at SS), because the port budgets of section 5
+count from it. Without the derate, the project's skew and insertion
+script over both levels reads 378.1 ps of insertion and 88.0 ps of skew
+at SS (285.9 ps and 83.2 ps at FF), against the specification's 350 ps
+and 80 ps: both are open items of the block (README, open items).
+kiln_mip's clock pin is driven from a branch of the top's trunk that
+aims its registers' mean 25 ps before the mean of the top's; routed,
+they land 8 ps after it at SS (194.3 + 151.7 = 346.0 ps against
+337.8, with the derate).
 
 4.2 Register port clock
 -----------------------
@@ -338,12 +342,13 @@ block of one mode misses the rate (README, open items).
 =======
 
 The block has 17 scan chains of SDFH flip-flops, stitched by location after
-placement. They are listed below with their lengths in run r33.
+placement. They are listed below with their lengths in run r39 (the
+scan shift simulation of its final netlists).
 
 =======  =========  =========  ===================================================
 Chain    Clock      Length     Cells
 =======  =========  =========  ===================================================
-0 to 13  clk        1,443      Top logic; chains 6 and 13 have 1,444
+0 to 13  clk        1,455      Top logic; chains 0, 3, 5, 6, 8, 10, 12 and 13 have 1,456, chain 1 1,458
 14       clk        1,551      kiln_mip's chain 0, scan_in[14] to scan_out[14]
 15       clk        1,552      kiln_mip's chain 1, scan_in[15] to scan_out[15]
 16       reg_clk    82         Register port
@@ -364,7 +369,7 @@ kiln_mip is delivered with its own view set, for the owner of the top that
 instantiates it. It has no clamps, switch or retention of its own, and its
 outputs are isolated in the parent (upf/kiln_rmd.upf). Its pins face the
 top's logic on its north edge, except the clock, reset and scan pins on its
-west edge, as listed below from its abstract of run r33.
+west edge, as listed below from its abstract of run r39.
 
 =====  =====  ================================================  =====  ==================
 Edge   Layer  Ports                                             Pins   Span (um)
@@ -459,54 +464,47 @@ without the weight macro (run r37).
 * KLayout opens each GDS and reports its top cell, its cell count and the
   references to each SRAM macro by name.
 
-The final databases of run r33 were not finished when these notes were
-written, so the views could not yet be read back from them, nor compared
-with sign-off's figures. The check ran instead on two stand-ins, with
-parasitics estimated from placement and written as SPEF by OpenROAD
-(run r37): kiln_mip's clock-tree database, rebuilt from run r33's
-synthesis netlist with the same scripts (its views equal run r33's byte
-for byte), and the top's global-routing database of run r33. The OpenSTA
-sessions are listed below beside the worst slacks of the OpenROAD session
-that wrote each mode's constraints, over SS and FF together.
+The check ran on the hand-off of run r39's final databases (``make
+handoff-check`` at commit e003a9d, 12 min at four threads, every item
+passing). The OpenSTA sessions are listed below beside sign-off's own
+figures of the same mode and corner.
 
 ==========  ============  ==================  ==================  =========================  =======
-Level       Mode          SS setup, hold      FF setup, hold      OpenROAD setup, hold       Result
-                          (ps)                (ps)                (ps)
+Level       Mode          SS setup, hold      FF setup, hold      Sign-off, SS setup and     Result
+                          (ps)                (ps)                FF hold (ps)
 ==========  ============  ==================  ==================  =========================  =======
-kiln_mip    func          +15.1, +29.8        +173.9, +10.0       +15.12, +10.00             pass
-kiln_mip    shift         +9053.5, +34.0      +9166.4, +5.6       +9053.49, +5.59            pass
-kiln_rmd    func          -60.4, +4.0         +128.7, +3.0        -60.38, +3.02              fail
-kiln_rmd    func_mip_off  -60.4, +4.0         +128.7, +3.0        -60.38, +3.02              fail
-kiln_rmd    shift         +107.3, +10.6       +588.0, +10.0       +107.33, +10.02            fail
+kiln_mip    func          +11.5, +29.4        +79.5, +7.8         +13.2, +7.8                pass
+kiln_mip    shift         +9013.9, +35.8      +9073.9, +4.3       n/a, +7.8 (any mode)       pass
+kiln_rmd    func          +29.5, +9.1         +219.5, +2.2        +29.5, +2.2                pass
+kiln_rmd    func_mip_off  +29.5, +9.1         +219.5, +2.2        +29.5, +2.2                pass
+kiln_rmd    shift         +99.8, +10.4        +584.8, +3.6        +99.8, +2.2                pass
 ==========  ============  ==================  ==================  =========================  =======
 
-The top's sessions fail on 23 drivers without parasitics, the buffers
-that placement puts on nets of more than 64 loads. Each such buffer and
-the net it drives share one name (u_satd/u_source/fanout_split11575 and
-so on), so OpenSTA reads the net's internal SPEF nodes (name:1) as pins
-of the instance and drops the net. The extraction of the routed top
-writes its nodes the same way, so the final SPEF is expected to show the
-same fault until placement names those nets apart. The slacks of the
-stand-ins are not the block's, and the top's rest on estimated clock
-wires.
+The top's sessions equal sign-off's figures, but for shift hold at FF
+(+3.6 ps against +2.2), and every loaded driver has parasitics, since
+the final stage names nets apart from instances. kiln_mip's setup reads
+1.7 ps under sign-off's, and its shift hold at FF 3.5 ps under
+sign-off's worst hold over all modes; these sessions read the hand-off
+SDC of each mode without sign-off's case analysis of the scan ports,
+which is one difference between the two that has not been traced
+further.
 
-The power netlist of each level held the plain netlist's instances and
-its taps and decaps (kiln_mip 15,934, of them 1,068 taps and decaps; the
-top 126,586, of them 6,607). The harness and KLayout results are listed
-below.
+The power netlist of each level holds the plain netlist's instances and
+its taps and decaps (kiln_mip 23,518, of them 8,444 taps and decaps;
+the top 235,365, of them 115,324). The harness and KLayout
+results are listed below.
 
 ==========  ==========================================  ============================================
 Level       Harness (LEF placed and routed, Liberty     KLayout
             timed)
 ==========  ==========================================  ============================================
-kiln_mip    903 pins in the LEF and in each Liberty     Top cell kiln_mip, 141 cells,
-            view, 903 nets routed globally without      124.956 x 72.36 um, fakeram7_64x256
-            overflow; 901 pins timed, scan_en has no    referenced 3 times
-            arc in the func views
-kiln_rmd    341 pins in the LEF and in each Liberty     Top cell kiln_rmd, 192 cells,
-            view, 341 nets routed without overflow;     340.74 x 170.37 um, fakeram_256x128 4,
-            328 pins timed, scan_en and the seven       fakeram7_128x64 2 and fakeram7_64x256 3
-            reserved candidate bits have no arc         times, kiln_mip merged in once
+kiln_mip    903 pins in the LEF and in each Liberty     Top cell kiln_mip, 172 cells,
+            view; 901 pins timed, scan_en has no arc    124.956 x 72.36 um, fakeram7_64x256
+            in the func views                           referenced 3 times
+kiln_rmd    341 pins in the LEF and in each Liberty     Top cell kiln_rmd, 225 cells,
+            view; 328 pins timed, scan_en and the       340.74 x 170.37 um, fakeram_256x128 4,
+            seven reserved candidate bits have no arc   fakeram7_128x64 2 and fakeram7_64x256 3
+                                                        times, kiln_mip merged in once
 ==========  ==========================================  ============================================
 
 Neither UPF file is read back. OpenROAD's read_upf, the one UPF reader on

@@ -147,7 +147,9 @@ of a synchronizer, because placement found second stages by the name
 stage2 while synthesis names them after their outputs (rst_n_out, q).
 Commit 1276fcc finds them by connection. `.ci/run` then passed on a
 fresh clone of commit 471af9b in 1,020 s (17 min) on this machine, at
-low priority beside the first stages of run r38. CI no longer
+low priority beside the first stages of run r38, and on a fresh clone
+of commit 7554c09 in 1,187 s (19 min 47 s), held to four cores
+(taskset) with an empty HOME beside the first stages of run r39. CI no longer
 runs kiln_mip's clock tree or the repair half of the top's placement,
 which only the full build tries.
 
@@ -192,33 +194,48 @@ Verilator, Icarus Verilog, OpenSTA and KLayout.
 ## Open items
 
 The open sign-off items stand in signoff/pending, each with its figure and
-cause. In short: the rate of streams of 16x16 one-mode blocks that mix
-regular and matrix modes (32.0 to 37.2 cycles per mode against 32,
-microarchitecture, section 7.4.11); clock insertion over
-both levels (392.8 ps at SS at global routing of run r25, against 350 ps),
-set by the trunk and distribution on the lower layers, and skew at SS,
-set inside kiln_mip (run r31 lowered its mean but not its spread); the
-top's hold at one SRAM enable (0.09 ps), clock insertion and skew at SS
-(377.7 ps and 80.4 ps over both levels), the placed top's utilization
-above the floorplan check's band (55.13%) and kiln_mip's output setup and
-slew behind one unsplit net of 141 loads (run r33); and the other own checks,
-not yet run on run r33's files. The cell count is 2.4 times the plan's
-estimate. Detailed routing of the top peaked at 44.3 GB (run r33); its memory
-follows the routed area, and the largest single item is the power grid's
-M1 to M2 via arrays (run r29). The ECO stage (flow/scripts/eco.tcl) swaps cells on
-near-failing paths to their SLVT twins, which needs no new routing (run
-r16). Repairs with new routing on a routed database (eco.tcl with
-ECO_REROUTE=1, and the slew stage, flow/scripts/slew.tcl) give new guides
-only to the nets that they change. They are then routed in a session of
-their own (flow/scripts/eco_route.tcl), which keeps every other wire and
-stops on any violation that the router leaves. On kiln_mip, the ECO stage
-with ECO_REROUTE=1 routed 145 changed nets to 0 violations in five passes
-and 20 minutes (run r26), but sign-off then read -0.8 ps of hold at FF on
-one weight-macro input. A repair of run r22 had ended at 2,865, because
-it retried in the session that had stopped. Neither stage is in the flow
-by default, and neither has been run on the top. The units' internal invariants
-(queue bounds, cost alignment) were checked by RTL assertions until the
-freeze and are now checked only through the ports.
+cause. On run r39's final files:
+
+- The rate of streams of 16x16 one-mode blocks that mix regular and
+  matrix modes: 32.0 to 37.25 cycles per mode against 32
+  (microarchitecture, section 7.4.11). The top's only open sign-off
+  goal, and an RTL change.
+- Clock insertion and skew over both levels: 378.1 ps and 88.0 ps at SS,
+  285.9 ps and 83.2 ps at FF, against 350 ps and 80 ps. The routed trunk
+  and distribution take 272 ps to the taps against a budget of 200; the
+  top's own sinks reach 44.5 ps past their mean, behind clock gates whose
+  leaves the placer scattered; and kiln_mip's branch lands its registers
+  10 ps after the top's mean instead of 25 ps before it. One node level
+  fewer and gate clones were tried on run r39's placement (run r40) and
+  are not in the flow.
+- The placed top's utilization, 55.36% against the project's band of 53
+  to 55% (54.4% at the floorplan), from the fanout split and repair.
+- Seven surviving mutants, four of them without a better test yet
+  (targets table).
+
+The hand-off views of run r39 build with `make handoff` and read back
+with every item passing (integration notes, section 13): OpenSTA gives
+sign-off's slacks for the top and within 1.7 ps of setup and 3.5 ps of
+hold for kiln_mip. The release bars of sign-off (`signoff run
+--release`) allow nothing open, so no release is tagged. The cell count
+is 2.4 times the plan's estimate. The top's detailed routing peaked at
+43.2 GB (run r39), most of it fixed by the routed area, the largest
+single item being the power grid's M1 to M2 via arrays (run r29), so it
+runs with nothing large beside it and with swap.
+
+The ECO stage (flow/scripts/eco.tcl) swaps cells on near-failing paths,
+and drivers of nets over the slew limit, to their SLVT twins, which
+needs no new routing (runs r16, r38). Repairs with new routing on a
+routed database (eco.tcl with ECO_REROUTE=1, and the slew stage,
+flow/scripts/slew.tcl) give new guides only to the nets that they
+change and route them in a session of their own
+(flow/scripts/eco_route.tcl), which keeps every other wire and stops on
+any violation that the router leaves. On kiln_mip, ECO_REROUTE=1 routed
+145 changed nets to 0 violations in five passes and 20 minutes (run
+r26). Neither rerouting stage is in the flow by default, and neither
+has been run on the top. The units' internal invariants (queue bounds,
+cost alignment) were checked by RTL assertions until the freeze and are
+now checked only through the ports.
 
 The top's detailed routing needs about 41 GB at its peak (run r12), and
 47.8 GB in its second pass (run r18); on a machine of 47 GB, run it with
