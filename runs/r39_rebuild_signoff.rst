@@ -65,10 +65,10 @@ kiln_mip::
 Its figures are those of run r38: setup +13.2 ps at SS, hold +7.8 ps
 at FF, worst slew 0.304 ns, clock pin slew 46.2 ps at TT, static drop
 0.236% (1.65 mV) at its worst rail, 24.9 mW at TT on the workload. The
-lock check reads "there is no ../shared/lock" in this run because the
-checkout stood in a worktree without the specification's lock beside
-it; the top's second run (below) ran from the main checkout and
-compared it.
+lock check is not applicable in this run (it found no lock to compare),
+because the checkout stood in a worktree without the specification's
+lock beside it; the top's second run (below) ran from the main checkout
+and compared it.
 
 The top's first run ended::
 
