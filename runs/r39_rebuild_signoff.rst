@@ -67,8 +67,14 @@ at FF, worst slew 0.304 ns, clock pin slew 46.2 ps at TT, static drop
 0.236% (1.65 mV) at its worst rail, 24.9 mW at TT on the workload. The
 lock check is not applicable in this run (it found no lock to compare),
 because the checkout stood in a worktree without the specification's
-lock beside it; the top's second run (below) ran from the main checkout
-and compared it.
+lock beside it. kiln_mip's sign-off ran again from the main checkout at
+commit 4170053, on the same build folder, with --record and six jobs,
+and compared the lock::
+
+   SIGNOFF PASS kiln_mip: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+with every figure as before. The top's second run (section 4) also ran
+from the main checkout.
 
 The top's first run ended::
 

@@ -13,7 +13,7 @@ and the design review are in doc/.
 
 The design is **not signed off**. Run r39 rebuilt both levels from an
 empty build folder at commit b355241 (record runs/r39_rebuild_signoff.rst).
-**kiln_mip signs off (SIGNOFF PASS, run r39, commit b355241).** **The
+**kiln_mip signs off (SIGNOFF PASS, run r39, files of commit b355241, sign-off at 4170053).** **The
 top's sign-off ends SIGNOFF OPEN (run r39, commit ba5a2e2): every check
 passes but one goal on the pending list**, the rate of 16x16 blocks of one
 mode whose kinds mix at random (37.25 cycles per mode against 32), a
@@ -68,7 +68,7 @@ and 30 ps uncertainty, so every figure that involves an SRAM is an estimate.
 | Coverage | 90% of lines and branches | 99.9% and 99.7% top, 100% and 97.5% kiln_mip | r39 ba5a2e2, b355241 |
 | Mutants | caught by the bench | top 29 of 30 (96.7%), control 18 of 20 (90%); kiln_mip 28 of 30 (93.3%), control 19 of 20 (95%); survivors listed below | r39 ba5a2e2, b355241 |
 | Routing, DRC, LVS, gate simulation | clean | both levels pass | r39 ba5a2e2, b355241 |
-| kiln_mip sign-off | SIGNOFF PASS | SIGNOFF PASS (setup +13.2 ps, output setup +25.8 ps, hold +7.8 ps, worst slew 0.304 ns) | r39 b355241 |
+| kiln_mip sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks (setup +13.2 ps, output setup +25.8 ps, hold +7.8 ps, worst slew 0.304 ns) | r39 4170053 (files of b355241) |
 | Top routing | clean | 0 router violations, 41 min 27 s at 14 threads, 43.2 GB router peak; sign-off's routing, drc and lvs pass | r39 b355241 |
 | Top sign-off | SIGNOFF PASS | **SIGNOFF OPEN: 28 checks pass; goals open (bench_cycles_per_mode_one_phase 37.25, pending)** | r39 ba5a2e2 |
 
@@ -89,9 +89,10 @@ Surviving mutants of run r39's sign-off: at the top, kiln_sorter's wait
 for a keep decision removed and kiln_mip_bdry's sum_side stuck at 1 in
 one left entry's write enable (both traced in run r32 to states that the
 ports cannot show), and an inverted clock pin of one clock gate in
-kiln_mip's upsampler; at kiln_mip, kiln_mip_bdry's write_valid and
+kiln_mip's upsampler (traced in run r42: no read meets that entry's
+store edge); at kiln_mip, kiln_mip_bdry's write_valid and
 sum_valid stuck at 1 and the upsampler's request gate enable stuck at 1
-in beat_valid's clear. The last four have no better test yet.
+in beat_valid's clear. The last three have no better test yet.
 
 ## Using the repository
 
@@ -210,8 +211,8 @@ cause. On run r39's final files:
   are not in the flow.
 - The placed top's utilization, 55.36% against the project's band of 53
   to 55% (54.4% at the floorplan), from the fanout split and repair.
-- Seven surviving mutants, four of them without a better test yet
-  (targets table).
+- Seven surviving mutants, three of them without a better test or a
+  trace yet (targets table).
 
 The hand-off views of run r39 build with `make handoff` and read back
 with every item passing (integration notes, section 13): OpenSTA gives
