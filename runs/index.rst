@@ -148,3 +148,4 @@ The record of each run is in the file of that name:
 * r38_rebuild_signoff.rst (cut off with its machine before the top's sign-off)
 * r39_rebuild_signoff.rst
 * r40_tree_levels_clones.rst (experiments on run r39's placement, reverted in e6087e9)
+* r41_kiln_mip_survivors.rst (bench and mutants only, no change to the bench)
