@@ -89,10 +89,12 @@ Surviving mutants of run r39's sign-off: at the top, kiln_sorter's wait
 for a keep decision removed and kiln_mip_bdry's sum_side stuck at 1 in
 one left entry's write enable (both traced in run r32 to states that the
 ports cannot show), and an inverted clock pin of one clock gate in
-kiln_mip's upsampler (traced in run r42: no read meets that entry's
-store edge); at kiln_mip, kiln_mip_bdry's write_valid and
-sum_valid stuck at 1 and the upsampler's request gate enable stuck at 1
-in beat_valid's clear. The last three have no better test yet.
+kiln_mip's upsampler (run r42: no read meets that entry's store edge);
+at kiln_mip, kiln_mip_bdry's write_valid and sum_valid stuck at 1 and
+the upsampler's beat_valid loaded out of reset (run r41: each differs
+only after a kiln_mip reset whose modes the clean flag drops). None can
+reach a port under legal stimulus, so none has a new test, and each
+record gives its trace and a probe run in a scratch copy of the RTL.
 
 ## Using the repository
 
@@ -211,8 +213,14 @@ cause. On run r39's final files:
   are not in the flow.
 - The placed top's utilization, 55.36% against the project's band of 53
   to 55% (54.4% at the floorplan), from the fanout split and repair.
-- Seven surviving mutants, three of them without a better test or a
-  trace yet (targets table).
+- The bench's rate figures depend on the registers' start values. The
+  bench check starts them at 0; with Verilator's random start
+  (+verilator+rand+reset+2) the matrix_order run gives 36.125 cycles per
+  mode in the one-mode phase (37.25 at 0), 12.786 for 8x8 two modes
+  (13.343), 9.714 and 5.071 for 4x4 two and four modes (9.571, 5.200),
+  and the workload's peak window starts 160 ns earlier, every run still
+  passing its checks. Some register without a reset therefore steers
+  the schedule; it has not been found.
 
 The hand-off views of run r39 build with `make handoff` and read back
 with every item passing (integration notes, section 13): OpenSTA gives
