@@ -150,3 +150,4 @@ The record of each run is in the file of that name:
 * r40_tree_levels_clones.rst (experiments on run r39's placement, reverted in e6087e9)
 * r41_kiln_mip_survivors.rst (bench and mutants only, no change to the bench)
 * r42_clock_gate_survivor.rst (bench and mutants only, no run added)
+* r43_start_state.rst (bench only, a testbench cause, no change)
