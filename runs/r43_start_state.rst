@@ -173,7 +173,14 @@ two lines of tb/kiln_rmd_tb.sv. The bench check would then print the same
 lines as now in every run, so no figure, goal or mutant count moves, and
 the RTL and layout stay as they are. Gate simulation, which starts from
 random values and from all ones, would then run the same stimulus as the
-bench check. The change is not applied in this run.
+bench check.
+
+The change followed as the next commit of the bench. Built with the bench
+check's Verilator options, matrix_order (seed 3) printed the same FIGURE
+lines from the start at 0, from all ones (+verilator+rand+reset+1) and
+from a random start (+verilator+rand+reset+2), equal to those of the
+bench as committed from the start at 0, and the workload run from a
+random start printed the workload's lines of the start at 0.
 
 7 Not checked
 =============

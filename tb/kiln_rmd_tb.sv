@@ -12,9 +12,12 @@ module kiln_rmd_tb;
   // Design under test
   // ----------------------------------------------------------------
 
-  logic         clk;
+  // Both clocks start at 0 in every start state, since a random start of
+  // 1 makes the first assignment a falling edge and shifts every later
+  // random draw of the run
+  logic         clk = 1'b0;
   logic         rst_n;
-  logic         reg_clk;
+  logic         reg_clk = 1'b0;
   logic         reg_rst_n;
   logic         src_valid;
   logic         src_ready;
