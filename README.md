@@ -213,14 +213,13 @@ cause. On run r39's final files:
   are not in the flow.
 - The placed top's utilization, 55.36% against the project's band of 53
   to 55% (54.4% at the floorplan), from the fanout split and repair.
-- The bench's rate figures depend on the registers' start values. The
-  bench check starts them at 0; with Verilator's random start
-  (+verilator+rand+reset+2) the matrix_order run gives 36.125 cycles per
-  mode in the one-mode phase (37.25 at 0), 12.786 for 8x8 two modes
-  (13.343), 9.714 and 5.071 for 4x4 two and four modes (9.571, 5.200),
-  and the workload's peak window starts 160 ns earlier, every run still
-  passing its checks. Some register without a reset therefore steers
-  the schedule; it has not been found.
+- Until commit 4873b77 the bench's rate figures depended on the start
+  state of the simulation: the bench's clk had no start value, so a
+  random start of 1 added a falling edge and a random draw at time 0,
+  which changed the whole run's stimulus (run r43). The bench's clocks
+  now start at 0, and matrix_order and workload print the same figures
+  from every start, equal to those that sign-off's bench check records.
+  No register of the design was found to steer the schedule.
 
 The hand-off views of run r39 build with `make handoff` and read back
 with every item passing (integration notes, section 13): OpenSTA gives
