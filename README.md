@@ -213,13 +213,6 @@ cause. On run r39's final files:
   are not in the flow.
 - The placed top's utilization, 55.36% against the project's band of 53
   to 55% (54.4% at the floorplan), from the fanout split and repair.
-- Until commit 4873b77 the bench's rate figures depended on the start
-  state of the simulation: the bench's clk had no start value, so a
-  random start of 1 added a falling edge and a random draw at time 0,
-  which changed the whole run's stimulus (run r43). The bench's clocks
-  now start at 0, and matrix_order and workload print the same figures
-  from every start, equal to those that sign-off's bench check records.
-  No register of the design was found to steer the schedule.
 
 The hand-off views of run r39 build with `make handoff` and read back
 with every item passing (integration notes, section 13): OpenSTA gives
