@@ -182,6 +182,16 @@ from a random start (+verilator+rand+reset+2), equal to those of the
 bench as committed from the start at 0, and the workload run from a
 random start printed the workload's lines of the start at 0.
 
+Sign-off's bench, coverage, mutants and gate simulation checks then ran
+on the changed bench at commit 2de338b, on run r39's final netlists
+(signoff run --only bench,coverage,mutants,gatesim, seven jobs a level)::
+
+   kiln_rmd  PASS bench 16 of 16, coverage 3 of 3, gatesim 24 of 24, mutants 2 of 2
+   kiln_mip  PASS bench 14 of 14, coverage 3 of 3, gatesim 22 of 22, mutants 2 of 2
+
+Every figure equals run r39's, and the mutants' survivors are the same
+(runs r41 and r42).
+
 7 Not checked
 =============
 
