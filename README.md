@@ -152,7 +152,9 @@ Commit 1276fcc finds them by connection. `.ci/run` then passed on a
 fresh clone of commit 471af9b in 1,020 s (17 min) on this machine, at
 low priority beside the first stages of run r38, and on a fresh clone
 of commit 7554c09 in 1,187 s (19 min 47 s), held to four cores
-(taskset) with an empty HOME beside the first stages of run r39. CI no longer
+(taskset) with an empty HOME beside the first stages of run r39. On a
+fresh clone of commit bc0ec05, with the machine's 15 cores to itself and
+an empty HOME, `.ci/run` passed in 427 s (7 min 7 s). CI no longer
 runs kiln_mip's clock tree or the repair half of the top's placement,
 which only the full build tries.
 
