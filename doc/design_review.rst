@@ -15,7 +15,8 @@ pass over the same plan. R19 to R27 come from a review of the rate change
 that R15 needed, made from the requirements, the specification and the
 changed plan. R28 to R33 come from a review of the change for blocks of
 one mode (microarchitecture, section 7.4), made from the specification
-and that section. Results of the runs are kept with the runs, not
+and that section, and R34 to R36 from a review of the third reference
+half (section 7.4.12) made the same way. Results of the runs are kept with the runs, not
 here.
 
 A finding is serious where the case gives wrong candidates, a hang or a
@@ -411,6 +412,54 @@ The findings on the change for 16x16 blocks of one mode are listed below.
        difference of 1 to 4 (microarchitecture, section 7.4.5). The
        specification allows five blocks in flight (section 4.2).
      - Document check. +test=isolation with five blocks in flight.
+   * - R34
+     - A stream of one-mode 16x16 blocks R, R, R, M with a transposed
+       matrix mode, with a third reference half and the array queue of
+       24. The matrix block is gathered and loaded early, but its 16
+       words may take an array cycle from block m-1's beats only while
+       13 beats are pushed or in flight, so with the queue full 12 words
+       go ahead and the last four follow the block's last beat. The
+       last word then issues about eight cycles before SATD needs the
+       first drain beat, which comes about nine cycles after it, and
+       SATD waits four cycles or more every four blocks.
+     - serious
+     - The array queue holds 31 beats, so a full queue lets 19 words go
+       ahead of the beats, and the drain beat reaches SATD about four
+       cycles early (microarchitecture, section 7.4.12). The product
+       policy is stated in section 6.
+     - +test=matrix_order: the one-mode phase sweep (section 7.4.11),
+       streams that mix modes 18 and 50, DC and matrix modes 0, 1, 6
+       and 7 at random inside the tile, on the top row, on the left
+       edge and in the corner, with cand_ready stalls of 0 to 16
+       cycles (FIGURE cycles_per_mode_one_phase, sign-off goal at most
+       32).
+   * - R35
+     - Utilization. The third reference half adds about 1,320
+       flip-flops, 33 clock gates and the selects on the window, fill
+       and boundary load paths, more than R20's three slots, which
+       were rejected at 55.4% of the frozen outline. The plan's
+       estimate of about 55.0% was low.
+     - serious
+     - Kept, because no smaller change meets the rate for every mode
+       list. A boundary-only third slot for matrix-only blocks would
+       need its own gather write and load select and does not remove
+       the array queue's seven entries. The area at synthesis is given
+       in section 7.4.12, and the placed utilization is measured by
+       the next full build and listed in signoff/pending with the
+       band.
+     - make build/kiln_rmd/synth/kiln_rmd.v (run r44), then the
+       floorplan check in CI and scripts/cell_share.tcl on the placed
+       top.
+   * - R36
+     - The section on the third half claimed that gather, load, product
+       and storage end in time with no step count, and put the
+       acceptance 33 cycles after block n-1's last issue where the
+       rules give one cycle after its release.
+     - minor
+     - Section 7.4.12 gives the steps for R, R, R, M with a transposed
+       matrix mode, from the release of block m-3's half to the first
+       drain beat at SATD.
+     - Document check, and the run of R34.
 
 2.3 Registers, resets and isolation
 -----------------------------------

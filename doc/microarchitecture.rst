@@ -19,7 +19,7 @@ kiln_ingest        top       Input register, beat decode, tile and neighbor writ
 kiln_srcmem        top       Four 256x128 macros, two tile buffers, two read ports
 kiln_nbrmem        top       Two 128x64 macros, top lines and left columns, ping-pong halves
 kiln_refgen        top       Reference gather, substitution, smoothing, reference register
-                             (two halves), window selection to the lanes, DC sum,
+                             (three halves), window selection to the lanes, DC sum,
                              boundary load into kiln_mip
 kiln_coef          top       Angular phase and taps (fC, fG), planar weights
 kiln_array         top       MULTIPLIERS signed 8x11 multipliers, operand mux, tap adder
@@ -153,7 +153,7 @@ rel_buf           in     1
 ----------------------------
 
 kiln_satd takes its work from three queues: mode descriptors (eight), beats
-from the array side (ARR_FIFO_DEPTH, 24) and beats from kiln_mip
+from the array side (ARR_FIFO_DEPTH, 31) and beats from kiln_mip
 (MIP_FIFO_DEPTH, 8). Regular modes (planar, DC, angular) take their beats from
 the array queue and matrix modes from the kiln_mip queue, in descriptor order.
 kiln_satd pops a beat only when it holds the source for it, so it may stall.
@@ -296,10 +296,11 @@ in cycle p+4.
 4.6 Reference halves and boundary halves
 ----------------------------------------
 
-kiln_refgen holds the references of two blocks in two reference halves of
-129 samples, each with its DC value and planar corners, and kiln_mip holds
-the boundaries of two blocks in two boundary halves. The two pairs are
-assigned separately.
+kiln_refgen holds the references of three blocks in three reference halves
+of 129 samples, each with its DC value and planar corners, and kiln_mip
+holds the boundaries of two blocks in two boundary halves. The two sets
+are assigned separately. The halves keep their name from the design with
+two (section 7.4.12).
 
 kiln_sched gives the reference halves to blocks in turn as it accepts them,
 and keeps each block's state (mode mask, matrix requests, sequence number,
@@ -309,8 +310,8 @@ is released in the later of the cycle in which the last beat of its
 block's last regular mode is issued and the cycle in which the block's
 last descriptor is picked (section 7.4.4). Matrix drains read only the
 boundary half, so a block that ends with matrix modes releases its
-reference half before its drains, and the block after next is gathered
-during them.
+reference half before its drains, and a later block is gathered during
+them.
 
 The gather reads the top side of the block from two lists of source
 words, even groups and odd groups, or from neighbor words in order, and
@@ -449,6 +450,13 @@ testbench exercises.
 * A matrix mode is issued to the product engine as soon as its block's
   boundary load is done, and the matrix condition of the specification
   (section 4.3) is sampled then.
+* A product word takes the array cycle ahead of the regular beat at the
+  head of the beat queue when no regular beat waits, when that beat is
+  a DC beat, when it belongs to a later block (section 7.4.5), or when 13
+  or more beats are pushed or in flight towards the array queue
+  (STEAL_LEVEL). The level covers the eleven-cycle credit loop of the
+  queue and two beats in reserve, so SATD never waits for a regular beat
+  that a product word has displaced.
 * kiln_satd returns a credit (arr_pop, mip_pop) one cycle after the pop,
   and a result (cs_valid) 26 cycles after a descriptor's last beat.
 * kiln_ingest holds a block command until the one-beat neighbor buffer is
@@ -505,7 +513,7 @@ Odd source macro            16 M SATD reads, 3 top words and    M of 1 or more
                             up to 8 packed left words
 Gather                      13 requests in 13 to 18 cycles,     M of 1 or more
                             each presented on a free macro
-Reference half              Gather, then beats up to 24 ahead   M of 1 or more
+Reference half              Gather, then beats up to 31 ahead   M of 1 or more
                             of SATD, then release at the last
                             issue
 ==========================  ==================================  ==========================
@@ -1029,20 +1037,97 @@ that fix, a build with six gave the same figures as one with five.
 7.4.11 Streams that mix regular and matrix blocks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A stream of one-mode blocks whose kinds alternate at random (modes 18
-and 50, DC, and matrix modes, transposed or not) runs at 32.0 to 37.2
-cycles per mode, and misses the rate. A matrix block n+2 behind a regular
-block n is accepted only when block n releases its half at its last
-issue. Its gather (23 cycles), load (5), product (18) and, for a
+With two reference halves and an array queue of 24, a stream of one-mode
+blocks whose kinds alternate at random (modes 18 and 50, DC, and matrix
+modes, transposed or not) ran at 32.0 to 37.2 cycles per mode and missed
+the rate (run r35). A matrix block n+2 behind a regular block n was
+accepted only when block n released its half at its last issue. Its
+gather (23 cycles), load (5), product (18) and, for a
 transposed mode, the storage of its 16 words then take about 55 cycles
 before its first drain beat, while SATD needs that beat 33 cycles after
 block n's last issue plus the lead of the array over SATD, which is at
 most 24 beats. Streams of one kind are not affected: a regular block two
 places ahead needs only its gather in that time, and a matrix block two
-places ahead releases its half at its pick. A third reference half
-(about 3,400 cells) would let the matrix block be gathered a block
-earlier. Giving a free half to whichever block comes next, instead of
-the halves in turn, helps only where the block between is a matrix
-block, because two regular blocks still hold both halves. Neither is in
-this change, and the case stays open.
+places ahead releases its half at its pick. Section 7.4.12 gives the
+change that takes these streams to 32.
 
+7.4.12 Third reference half and a deeper array queue
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two changes take the mixed streams of section 7.4.11 to 32 cycles per
+mode. kiln_refgen holds three reference halves, which kiln_sched gives to
+blocks in turn (0, 1, 2, 0), and the array queue of kiln_satd holds 31
+beats instead of 24 (ARR_FIFO_DEPTH). Neither alone is enough. With a
+queue of 31 and two halves the corner's mixed stream ran at 36.5 (run
+r35), and with three halves and a queue of 24 the slowest segment ran at
+35.0, with 33.0 for a queue of 28 (run r44).
+
+The third half lets a matrix block m be accepted at the release of block
+m-3's half, one block earlier than before, so its gather and boundary
+load end long before they are needed. What remains is the array. A
+transposed product of 16 words drains only once its last word is stored,
+about nine cycles after that word's issue. Behind a regular block m-1,
+the product must take its 16 array cycles while SATD still pops block
+m-1's beats, and a word may go ahead of an earlier block's beat only
+while 13 or more beats are pushed or in flight (STEAL_LEVEL, section 6).
+With the queue full, a product can therefore take (ARR_FIFO_DEPTH - 12)
+cycles from the beats. 24 gives 12 of the 16 words, and the last four
+follow the block's last beat. 31 gives 19.
+
+The steps for a stream of one-mode 16x16 blocks R, R, R, M with a
+transposed matrix mode are listed below in cycles from S, the cycle in
+which SATD needs the first drain beat of the matrix block. The array
+lead over SATD is full (31 beats) when SATD starts block m-1, because
+the array fills the queue during every matrix drain and keeps its lead
+through the regular blocks.
+
+=========================================================  =============
+Step                                                       Cycle
+=========================================================  =============
+Last issue of block m-3, release of its half               S - 95
+Acceptance of block m                                      S - 94
+Gathered (at most 28 cycles, section 7.4.3)                S - 66
+Boundary load done (bl_done) and first word possible       S - 60
+SATD starts block m-1, queue holds 31 beats                S - 32
+16 product words, the queue falling to 15 beats            S - 32 to S - 17
+Last beat of block m-1 issued                              S - 16
+Drain decision, transposed words stored                    S - 8
+First drain beat at SATD                                   S - 4
+=========================================================  =============
+
+With R, R, M the matrix block is accepted at the release of block m-3's
+half as well, which is a matrix block or a regular block, and the steps
+from S - 32 on are the same. A block of two modes or more leaves the
+array 32 idle cycles or more a block, as before.
+
+The half index widens from one bit to two on the ports below. Matrix
+words keep a one-bit boundary half on is_half, in bit 0 with bit 1 low,
+and kiln_array passes bit 0 to kiln_mip as pv_half and rd_half, so
+kiln_mip and its ports are unchanged.
+
+================  =====  =====  ===============================================
+Port              From   Width  Function
+================  =====  =====  ===============================================
+gs_half           sched  2      Reference half of the gather
+gd_half           refgen 2      Reference half that is gathered
+bl_slot           sched  2      Reference half that the boundary load reads
+is_half           sched  2      Reference half of a beat, boundary half of a
+                                matrix word in bit 0
+is_dc_half        sched  2      Reference half whose DC value a DC beat takes
+fl_half, wn_half  coef   2      Reference half of the projection fill and of
+                                the window
+dc_value          refgen 30     DC values of halves 0, 1 and 2, ten bits each
+================  =====  =====  ===============================================
+
+Every other rule stays as it is. A block is accepted when the next half
+in turn is free, fewer than CAND_BLOCKS (five) blocks are unsent and the
+gather is idle. Halves are picked, issued to the product engine and
+released in the order of acceptance, and each keeps the block state of
+section 4.6. A release is safe as before (section 7.4.4), because the
+next gather into a half follows its release by at least the eight cycles
+counted there. Five blocks in flight still bound the sequence numbers to
+a difference of four (section 7.4.5). kiln_mip keeps its two boundary
+halves. A reset clears the three busy flags and the index registers with
+the rest of kiln_sched. A block that is accepted into the third half
+while the other two hold regular blocks changes nothing for them, since
+the halves are read only through the index carried by each beat.

@@ -14,10 +14,13 @@ package kiln_pkg;
   // Queue sizes
   localparam int CMD_DEPTH        = 4;
   localparam int DS_DEPTH         = 8;
-  localparam int ARR_FIFO_DEPTH   = 24;
+  localparam int ARR_FIFO_DEPTH   = 31;
   localparam int MIP_FIFO_DEPTH   = 8;
   localparam int CAND_BLOCKS      = 5;
   localparam int RD_FIFO_DEPTH    = 12;
+
+  // Reference halves of kiln_refgen
+  localparam int HALVES           = 3;
 
   // Register map
   localparam logic [3:0] REG_ID          = 4'd0;

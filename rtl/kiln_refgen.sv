@@ -4,6 +4,7 @@
 
 module kiln_refgen
   import kiln_pkg::SRC_READ_LATENCY;
+  import kiln_pkg::HALVES;
 #(
   parameter int MULTIPLIERS = kiln_pkg::MULTIPLIERS
 ) (
@@ -14,13 +15,13 @@ module kiln_refgen
   // Gather command from kiln_sched
   input  logic                      gs_valid,
   output logic                      gs_busy,
-  input  logic                      gs_half,
+  input  logic [1:0]                gs_half,
   input  logic                      gs_buf,
   input  logic [3:0]                gs_x4,
   input  logic [3:0]                gs_y4,
   input  logic [1:0]                gs_size,
   output logic                      gd_valid,
-  output logic                      gd_half,
+  output logic [1:0]                gd_half,
 
   // Port A's request of the next cycle, from kiln_satd
   input  logic                      ra_ahead_en,
@@ -43,7 +44,7 @@ module kiln_refgen
 
   // Boundary load into kiln_mip
   input  logic                      bl_valid,
-  input  logic                      bl_slot,
+  input  logic [1:0]                bl_slot,
   input  logic                      bl_half,
   input  logic [1:0]                bl_size,
   output logic                      bl_done,
@@ -56,7 +57,7 @@ module kiln_refgen
 
   // Projection fill from kiln_coef
   input  logic                      fl_valid,
-  input  logic                      fl_half,
+  input  logic [1:0]                fl_half,
   input  logic                      fl_transposed,
   input  logic [1:0]                fl_size,
   input  logic [3:0]                fl_pair,
@@ -66,7 +67,7 @@ module kiln_refgen
   // Window description from kiln_coef
   input  logic                      wn_planar,
   input  logic [1:0]                wn_size,
-  input  logic                      wn_half,
+  input  logic [1:0]                wn_half,
   input  logic                      wn_transposed,
   input  logic                      wn_filtered,
   input  logic                      wn_ext,
@@ -80,7 +81,7 @@ module kiln_refgen
   output logic [11*MULTIPLIERS-1:0] lane_sample,
 
   // DC value of each half
-  output logic [19:0]               dc_value
+  output logic [10*HALVES-1:0]      dc_value
 );
 
   localparam int LANES = MULTIPLIERS / 4;
@@ -89,13 +90,13 @@ module kiln_refgen
   // corner and 65 + x for the top sample x.
   localparam int CHAIN = 129;
 
-  wire  [9:0] top_ref    [2][64];
-  wire  [9:0] left_ref   [2][64];
-  wire  [9:0] corner_ref [2];
-  logic [9:0] chain      [2][CHAIN];
+  wire  [9:0] top_ref    [HALVES][64];
+  wire  [9:0] left_ref   [HALVES][64];
+  wire  [9:0] corner_ref [HALVES];
+  logic [9:0] chain      [HALVES][CHAIN];
 
   always_comb begin
-    for (int h = 0; h < 2; h++) begin
+    for (int h = 0; h < HALVES; h++) begin
       for (int k = 0; k < 64; k++) begin
         chain[h][k]      = left_ref[h][63 - k];
         chain[h][65 + k] = top_ref[h][k];
@@ -121,7 +122,7 @@ module kiln_refgen
   localparam logic [1:0] KIND_LEFT_NBR = 2'd3;
 
   gather_state_t state;
-  logic          g_half;
+  logic [1:0]    g_half;
   logic          g_buf;
   logic [5:0]    g_bx;
   logic [5:0]    g_by;
@@ -565,7 +566,7 @@ module kiln_refgen
     endcase
   end
 
-  for (genvar h = 0; h < 2; h++) begin : g_store
+  for (genvar h = 0; h < HALVES; h++) begin : g_store
     for (genvar g = 0; g < 16; g++) begin : g_group
       logic       top_clk;
       logic       left_clk;
@@ -574,14 +575,14 @@ module kiln_refgen
 
       kiln_clock_gate u_top_gate (
         .clk         (clk),
-        .enable      (ret_valid && top_we[g] && g_half == 1'(h)),
+        .enable      (ret_valid && top_we[g] && g_half == 2'(h)),
         .test_enable (scan_en),
         .gated_clk   (top_clk)
       );
 
       kiln_clock_gate u_left_gate (
         .clk         (clk),
-        .enable      (ret_valid && left_we[g] && g_half == 1'(h)),
+        .enable      (ret_valid && left_we[g] && g_half == 2'(h)),
         .test_enable (scan_en),
         .gated_clk   (left_clk)
       );
@@ -603,7 +604,7 @@ module kiln_refgen
 
     kiln_clock_gate u_corner_gate (
       .clk         (clk),
-      .enable      (ret_valid && corner_we && g_half == 1'(h)),
+      .enable      (ret_valid && corner_we && g_half == 2'(h)),
       .test_enable (scan_en),
       .gated_clk   (corner_clk)
     );
@@ -640,9 +641,9 @@ module kiln_refgen
   logic [79:0] stream_data;
   logic [16:0] dc_sum;
   logic [16:0] dc_next;
-  logic [9:0]  dc_q [2];
-  logic [9:0]  top_n_q [2];
-  logic [9:0]  left_n_q [2];
+  logic [9:0]  dc_q [HALVES];
+  logic [9:0]  top_n_q [HALVES];
+  logic [9:0]  left_n_q [HALVES];
 
   // The DC sum takes the boundary in chunks of eight samples as the
   // gather writes them. A source word of the top row brings a whole chunk,
@@ -797,7 +798,7 @@ module kiln_refgen
   end
 
   assign gd_half  = g_half;
-  assign dc_value = {dc_q[1], dc_q[0]};
+  assign dc_value = {dc_q[2], dc_q[1], dc_q[0]};
 
   // ----------------------------------------------------------------
   // Boundary load into kiln_mip
@@ -808,7 +809,7 @@ module kiln_refgen
   // chunk of eight samples per cycle: one chunk a side up to 8x8, two for
   // 16x16 and four for 32x32. A 4x4 side uses the low four samples.
   logic       load_active;
-  logic       load_slot;
+  logic [1:0] load_slot;
   logic       load_half;
   logic [1:0] load_size;
   logic       load_side;
@@ -1026,7 +1027,7 @@ module kiln_refgen
   logic [2:0] w1_fine;
   logic       w1_planar;
   logic       w1_small_block;
-  logic       w1_half;
+  logic [1:0] w1_half;
   logic       w1_transposed;
   logic       w1_filtered;
 

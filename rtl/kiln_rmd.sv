@@ -4,6 +4,7 @@
 
 module kiln_rmd
   import kiln_pkg::UP_LATENCY;
+  import kiln_pkg::HALVES;
 #(
   parameter int MULTIPLIERS = kiln_pkg::MULTIPLIERS
 ) (
@@ -124,15 +125,15 @@ module kiln_rmd
   // Gather
   logic         gs_valid;
   logic         gs_busy;
-  logic         gs_half;
+  logic [1:0]   gs_half;
   logic         gs_buf;
   logic [3:0]   gs_x4;
   logic [3:0]   gs_y4;
   logic [1:0]   gs_size;
   logic         gd_valid;
-  logic         gd_half;
+  logic [1:0]   gd_half;
   logic         bl_valid;
-  logic         bl_slot;
+  logic [1:0]   bl_slot;
   logic         bl_half;
   logic [1:0]   bl_size;
   logic         bl_done;
@@ -142,12 +143,12 @@ module kiln_rmd
   logic         is_planar;
   logic [6:0]   is_mode;
   logic [1:0]   is_size;
-  logic         is_half;
+  logic [1:0]   is_half;
   logic [4:0]   is_row;
   logic [4:0]   is_x0;
   logic         is_first;
   logic         is_dc;
-  logic         is_dc_half;
+  logic [1:0]   is_dc_half;
   logic         is_mx;
   logic [7:0]   is_mx_addr;
   logic         is_mx_buf;
@@ -156,7 +157,7 @@ module kiln_rmd
 
   // Projection fill and window
   logic         fl_valid;
-  logic         fl_half;
+  logic [1:0]   fl_half;
   logic         fl_transposed;
   logic [1:0]   fl_size;
   logic [3:0]   fl_pair;
@@ -164,7 +165,7 @@ module kiln_rmd
   logic [10:0]  fl_index1;
   logic         wn_planar;
   logic [1:0]   wn_size;
-  logic         wn_half;
+  logic [1:0]   wn_half;
   logic         wn_transposed;
   logic         wn_filtered;
   logic         wn_ext;
@@ -176,7 +177,7 @@ module kiln_rmd
 
   logic [11*MULTIPLIERS-1:0] lane_sample;
   logic [8*MULTIPLIERS-1:0]  lane_coef;
-  logic [19:0]               dc_value;
+  logic [10*HALVES-1:0]      dc_value;
 
   // SATD
   logic         ds_valid;
@@ -516,7 +517,7 @@ module kiln_rmd
     .is_beat          (is_beat),
     .is_planar        (is_planar),
     .is_size          (is_size),
-    .is_half          (is_half),
+    .is_half          (is_half[0]),
     .is_dc            (is_dc),
     .is_dc_half       (is_dc_half),
     .is_mx            (is_mx),

@@ -8,6 +8,7 @@ module kiln_sched
   import kiln_pkg::CAND_BLOCKS;
   import kiln_pkg::UP_LATENCY;
   import kiln_pkg::RD_FIFO_DEPTH;
+  import kiln_pkg::HALVES;
 (
   input  logic         clk,
   input  logic         rst_n,
@@ -27,17 +28,17 @@ module kiln_sched
   // Reference gather
   output logic         gs_valid,
   input  logic         gs_busy,
-  output logic         gs_half,
+  output logic [1:0]   gs_half,
   output logic         gs_buf,
   output logic [3:0]   gs_x4,
   output logic [3:0]   gs_y4,
   output logic [1:0]   gs_size,
   input  logic         gd_valid,
-  input  logic         gd_half,
+  input  logic [1:0]   gd_half,
 
   // Boundary load into kiln_mip
   output logic         bl_valid,
-  output logic         bl_slot,
+  output logic [1:0]   bl_slot,
   output logic         bl_half,
   output logic [1:0]   bl_size,
   input  logic         bl_done,
@@ -47,12 +48,12 @@ module kiln_sched
   output logic         is_planar,
   output logic [6:0]   is_mode,
   output logic [1:0]   is_size,
-  output logic         is_half,
+  output logic [1:0]   is_half,
   output logic [4:0]   is_row,
   output logic [4:0]   is_x0,
   output logic         is_first,
   output logic         is_dc,
-  output logic         is_dc_half,
+  output logic [1:0]   is_dc_half,
   output logic         is_mx,
   output logic [7:0]   is_mx_addr,
   output logic         is_mx_buf,
@@ -166,23 +167,27 @@ module kiln_sched
     return index;
   endfunction
 
-  logic              half_busy [2];
-  logic              gathered  [2];
-  logic              pick_done [2];
-  logic [ORDER-1:0]  block_mask [2];
-  logic [3:0]        block_x4 [2];
-  logic [3:0]        block_y4 [2];
-  logic [1:0]        block_size [2];
-  logic [7:0]        block_tag [2];
-  logic              block_buf [2];
-  logic              block_last [2];
-  logic [31:0]       block_request [2];
-  logic              matrix_done [2];
-  logic [3:0]        block_sequence [2];
-  logic              block_loaded [2];
-  logic              block_boundary [2];
+  function automatic logic [1:0] next_half(input logic [1:0] half);
+    return half == 2'(HALVES - 1) ? 2'd0 : half + 2'd1;
+  endfunction
 
-  logic              accept_half;
+  logic              half_busy [HALVES];
+  logic              gathered  [HALVES];
+  logic              pick_done [HALVES];
+  logic [ORDER-1:0]  block_mask [HALVES];
+  logic [3:0]        block_x4 [HALVES];
+  logic [3:0]        block_y4 [HALVES];
+  logic [1:0]        block_size [HALVES];
+  logic [7:0]        block_tag [HALVES];
+  logic              block_buf [HALVES];
+  logic              block_last [HALVES];
+  logic [31:0]       block_request [HALVES];
+  logic              matrix_done [HALVES];
+  logic [3:0]        block_sequence [HALVES];
+  logic              block_loaded [HALVES];
+  logic              block_boundary [HALVES];
+
+  logic [1:0]        accept_half;
   logic [2:0]        outstanding;
   logic              accept;
   logic [ORDER-1:0]  ordered;
@@ -233,7 +238,7 @@ module kiln_sched
   // Mode picker
   // ----------------------------------------------------------------
 
-  logic             pick_half;
+  logic [1:0]       pick_half;
   logic             pick_active;
   logic [ORDER-1:0] pick_mask;
   logic [ORDER-1:0] pick_first_bit;
@@ -292,7 +297,7 @@ module kiln_sched
   // into a kiln_mip boundary half. The matrix condition is sampled as each
   // mode is issued, and a mode not issued is skipped. A block that skips
   // all its matrix modes before its load takes no boundary half.
-  logic        matrix_half;
+  logic [1:0]  matrix_half;
   logic        matrix_active;
   logic        matrix_pending;
   logic [31:0] matrix_request;
@@ -377,11 +382,11 @@ module kiln_sched
   // earliest. The boundary load ends before the block's matrix modes are
   // issued, and they are issued before its last pick. Both events come
   // in block order, so halves are released in turn.
-  logic issue_done [2];
-  logic issue_final;
-  logic beat_half;
-  logic release_half;
-  logic oldest_complete;
+  logic       issue_done [HALVES];
+  logic       issue_final;
+  logic [1:0] beat_half;
+  logic [1:0] release_half;
+  logic       oldest_complete;
 
   assign oldest_complete = half_busy[release_half] && pick_done[release_half]
                         && (issue_done[release_half] || (issue_final && beat_half == release_half));
@@ -397,11 +402,11 @@ module kiln_sched
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      accept_half  <= 1'b0;
-      pick_half    <= 1'b0;
-      matrix_half  <= 1'b0;
-      release_half <= 1'b0;
-      for (int h = 0; h < 2; h++) begin
+      accept_half  <= 2'd0;
+      pick_half    <= 2'd0;
+      matrix_half  <= 2'd0;
+      release_half <= 2'd0;
+      for (int h = 0; h < HALVES; h++) begin
         half_busy[h]    <= 1'b0;
         gathered[h]     <= 1'b0;
         pick_done[h]    <= 1'b0;
@@ -412,26 +417,26 @@ module kiln_sched
         half_busy[accept_half] <= 1'b1;
         gathered[accept_half]  <= 1'b0;
         pick_done[accept_half] <= 1'b0;
-        accept_half            <= !accept_half;
+        accept_half            <= next_half(accept_half);
       end
       if (gd_valid)
         gathered[gd_half] <= 1'b1;
-      for (int h = 0; h < 2; h++) begin
-        if (accept && accept_half == 1'(h))
+      for (int h = 0; h < HALVES; h++) begin
+        if (accept && accept_half == 2'(h))
           block_loaded[h] <= 1'b0;
-        else if (bl_done && matrix_half == 1'(h))
+        else if (bl_done && matrix_half == 2'(h))
           block_loaded[h] <= 1'b1;
       end
       if (pick_fire && (pick_empty || pick_last)) begin
         pick_done[pick_half] <= 1'b1;
-        pick_half            <= !pick_half;
+        pick_half            <= next_half(pick_half);
       end
       if (matrix_finish)
-        matrix_half <= !matrix_half;
+        matrix_half <= next_half(matrix_half);
 
       if (oldest_complete) begin
         half_busy[release_half] <= 1'b0;
-        release_half            <= !release_half;
+        release_half            <= next_half(release_half);
       end
     end
   end
@@ -448,23 +453,23 @@ module kiln_sched
     end
     if (load_start)
       block_boundary[matrix_half] <= boundary_next;
-    for (int h = 0; h < 2; h++) begin
-      if (accept && accept_half == 1'(h)) begin
+    for (int h = 0; h < HALVES; h++) begin
+      if (accept && accept_half == 2'(h)) begin
         block_mask[h]    <= ordered;
         block_request[h] <= requested;
         matrix_done[h]   <= 1'b0;
       end else begin
-        if (pick_fire && pick_half == 1'(h)) begin
-          if (matrix_issue && matrix_half == 1'(h))
+        if (pick_fire && pick_half == 2'(h)) begin
+          if (matrix_issue && matrix_half == 2'(h))
             block_mask[h] <= pick_rest | {pick_rest[98:67] | matrix_first_bit, 67'd0};
           else
             block_mask[h] <= pick_rest;
-        end else if (matrix_issue && matrix_half == 1'(h)) begin
+        end else if (matrix_issue && matrix_half == 2'(h)) begin
           block_mask[h] <= block_mask[h] | {matrix_first_bit, 67'd0};
         end
-        if ((matrix_issue || matrix_skip) && matrix_half == 1'(h))
+        if ((matrix_issue || matrix_skip) && matrix_half == 2'(h))
           block_request[h] <= matrix_request & ~matrix_first_bit;
-        if (matrix_finish && matrix_half == 1'(h))
+        if (matrix_finish && matrix_half == 2'(h))
           matrix_done[h] <= 1'b1;
       end
     end
@@ -478,7 +483,7 @@ module kiln_sched
 
   // Regular modes: sequence, last regular mode, DC flag, planar flag,
   // mode, half, size
-  logic [16:0] beat_queue [QUEUE];
+  logic [17:0] beat_queue [QUEUE];
   logic [2:0]  beat_count;
   logic [1:0]  beat_write;
   logic [1:0]  beat_read;
@@ -553,12 +558,12 @@ module kiln_sched
   logic [4:0]  next_x0;
 
   assign beat_valid    = beat_count != 3'd0;
-  assign beat_sequence = beat_queue[beat_read][16:13];
-  assign beat_final    = beat_queue[beat_read][12];
-  assign beat_dc       = beat_queue[beat_read][11];
-  assign beat_planar   = beat_queue[beat_read][10];
-  assign beat_mode     = beat_queue[beat_read][9:3];
-  assign beat_half     = beat_queue[beat_read][2];
+  assign beat_sequence = beat_queue[beat_read][17:14];
+  assign beat_final    = beat_queue[beat_read][13];
+  assign beat_dc       = beat_queue[beat_read][12];
+  assign beat_planar   = beat_queue[beat_read][11];
+  assign beat_mode     = beat_queue[beat_read][10:4];
+  assign beat_half     = beat_queue[beat_read][3:2];
   assign beat_size     = beat_queue[beat_read][1:0];
 
   always_comb begin
@@ -734,7 +739,7 @@ module kiln_sched
   always_ff @(posedge clk) begin
     if (product_issue) begin
       is_size          <= product_size;
-      is_half          <= product_half;
+      is_half          <= {1'b0, product_half};
       is_mx_addr       <= product_addr;
       is_mx_buf        <= product_buf;
       is_mx_word       <= issue_word;
