@@ -19,7 +19,8 @@ kiln_ingest        top       Input register, beat decode, tile and neighbor writ
 kiln_srcmem        top       Four 256x128 macros, two tile buffers, two read ports
 kiln_nbrmem        top       Two 128x64 macros, top lines and left columns, ping-pong halves
 kiln_refgen        top       Reference gather, substitution, smoothing, reference register
-                             (three halves), window selection to the lanes, DC sum,
+                             (two halves, two matrix slots), window selection to the lanes,
+                             DC sum,
                              boundary load into kiln_mip
 kiln_coef          top       Angular phase and taps (fC, fG), planar weights
 kiln_array         top       MULTIPLIERS signed 8x11 multipliers, operand mux, tap adder
@@ -296,16 +297,17 @@ in cycle p+4.
 4.6 Reference halves and boundary halves
 ----------------------------------------
 
-kiln_refgen holds the references of three blocks in three reference halves
-of 129 samples, each with its DC value and planar corners, and kiln_mip
-holds the boundaries of two blocks in two boundary halves. The two sets
-are assigned separately. The halves keep their name from the design with
-two (section 7.4.12).
+kiln_refgen holds the references of two blocks in two reference halves of
+129 samples, each with its DC value and planar corners, and two matrix
+slots for the boundaries of blocks with matrix modes only (section
+7.4.12). kiln_mip holds the boundaries of two blocks in two boundary
+halves. The two sets are assigned separately.
 
-kiln_sched gives the reference halves to blocks in turn as it accepts them,
-and keeps each block's state (mode mask, matrix requests, sequence number,
-issue flag) with its half. A block is accepted when its half is free, fewer
-than CAND_BLOCKS blocks are unsent and the gather is idle. A reference half
+kiln_sched gives a reference half or a matrix slot to each block as it
+accepts it (section 7.4.12.1), and keeps each block's state (mode mask,
+matrix requests, sequence number, issue flag) with its place. A block is
+accepted when a place for it is free, fewer than CAND_BLOCKS blocks are
+unsent and the gather is idle. A reference half
 is released in the later of the cycle in which the last beat of its
 block's last regular mode is issued and the cycle in which the block's
 last descriptor is picked (section 7.4.4). Matrix drains read only the
@@ -349,12 +351,15 @@ not listed keep their function.
 ================  =====  =====  =========================================================
 Port              Dir    Width  Function
 ================  =====  =====  =========================================================
-gs_valid          in     1      Start the gather of a block into reference half gs_half
+gs_valid          in     1      Start the gather of a block into place gs_half
+gs_half           in     2      Place: reference half 0 or 1, matrix slot 2 or 3
 gs_busy           out    1      The gather cannot take a command
 gd_valid          out    1      The block in gd_half is gathered, DC and corners written
-bl_valid          in     1      Load the boundary of reference half bl_slot into boundary
-                                half bl_half
-bl_slot           in     1
+                                for a reference half
+gd_half           out    2
+bl_valid          in     1      Load the boundary of place bl_slot into boundary half
+                                bl_half
+bl_slot           in     2
 bl_half           in     1
 bl_size           in     2
 bl_done           out    1      The last bd_we of the load is sent in the next cycle
@@ -1051,83 +1056,128 @@ places ahead needs only its gather in that time, and a matrix block two
 places ahead releases its half at its pick. Section 7.4.12 gives the
 change that takes these streams to 32.
 
-7.4.12 Third reference half and a deeper array queue
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+7.4.12 Matrix slots and a deeper array queue
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Two changes take the mixed streams of section 7.4.11 to 32 cycles per
-mode. kiln_refgen holds three reference halves, which kiln_sched gives to
-blocks in turn (0, 1, 2, 0), and the array queue of kiln_satd holds 31
-beats instead of 24 (ARR_FIFO_DEPTH). Neither alone is enough. With a
-queue of 31 and two halves the corner's mixed stream ran at 36.5 (run
-r35), and with three halves and a queue of 24 the slowest segment ran at
-35.0, with 33.0 for a queue of 28 (run r44).
+mode. kiln_refgen holds two matrix slots beside the two reference
+halves, each for the boundary of a block that has matrix modes only, and
+the array queue of kiln_satd holds 31 beats instead of 24
+(ARR_FIFO_DEPTH). Neither alone is enough. A trial in run r35 with the
+queue of 31 and two halves left the corner's mixed stream at 36.5. With
+a full third reference half and the queue of 24 the slowest segment ran
+at 35.0, and at 33.0 with a queue of 28 (run r44). A full third half
+with the queue of 31 met the rate but raised the floorplan's
+utilization from 54.6% to 57.1%, and a single matrix slot left
+corner streams at 32.5 with four of nine seeds (run r44).
 
-The third half lets a matrix block m be accepted at the release of block
-m-3's half, one block earlier than before, so its gather and boundary
-load end long before they are needed. What remains is the array. A
-transposed product of 16 words drains only once its last word is stored,
-about nine cycles after that word's issue. Behind a regular block m-1,
-the product must take its 16 array cycles while SATD still pops block
-m-1's beats, and a word may go ahead of an earlier block's beat only
-while 13 or more beats are pushed or in flight (STEAL_LEVEL, section 6).
-With the queue full, a product can therefore take (ARR_FIFO_DEPTH - 12)
-cycles from the beats. 24 gives 12 of the 16 words, and the last four
-follow the block's last beat. 31 gives 19.
+A block of matrix modes only reads its references once, in its boundary
+load. A slot holds exactly what that load reads: refT and refL of a
+block up to 16x16, 16 samples a side in four groups of four, with a
+clock gate a group. It has no corner, DC value or planar corners, and
+the window and the projection fill never read it. A 32x32 block, and a
+block with any regular mode (planar, DC or angular), takes a reference
+half as before.
 
-The steps for a stream of one-mode 16x16 blocks R, R, R, M with a
-transposed matrix mode are listed below in cycles from S, the cycle in
-which SATD needs the first drain beat of the matrix block. The array
-lead over SATD is full (31 beats) when SATD starts block m-1, because
-the array fills the queue during every matrix drain and keeps its lead
-through the regular blocks.
+7.4.12.1 Places and their order
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+kiln_sched keeps four places, 0 and 1 for the reference halves and 2
+and 3 for the slots, each with the block state of section 4.6. A block
+is accepted when a place for it is free, fewer than CAND_BLOCKS (five)
+blocks are unsent and the gather is idle. A block of matrix modes only,
+or of no mode, of 16x16 or smaller takes a free slot, and a free
+reference half when both slots are busy. Any other block takes a free
+reference half, half 0 when both are free.
+
+Blocks are picked, issued to the product engine and released in the
+order of acceptance, as before. The order is kept in a ring of four
+entries, each holding the place of one accepted block. Acceptance writes
+the next entry, and the pick, matrix and release pointers step through
+the ring, each reading the place of its block from it. A place is
+released only when its block is at the release pointer, so a slot
+behind a regular block is freed at that block's release at the
+earliest, even though its own flags are set earlier. Places are
+therefore released in ring order, the ring holds exactly the busy
+places, and it has room whenever a place is free.
+
+A pointer can stand on an entry whose block has moved on, when no
+block waits for it. The flags of the place tell the cases apart. The
+pick pointer acts only while the place is busy, gathered and not yet
+picked, and the matrix pointer only while it is busy, gathered and its
+matrix modes are not all decided. Every block behind a pointer has its
+flag set, so a stale entry never starts a second pick or load.
+
+7.4.12.2 Timing
+^^^^^^^^^^^^^^^
+
+A slot lets a matrix block m be accepted as soon as the blocks before it
+are accepted and the gather is idle, while two regular blocks hold both
+halves, so its gather and boundary load end before they are needed.
+What remains is the array. A transposed product of 16 words drains
+only once its last word is stored, about nine cycles after that word's
+issue. Behind a regular block m-1, the product must take its 16 array
+cycles while SATD still pops block m-1's beats, and a word may go ahead
+of an earlier block's beat only while 13 or more beats are pushed or in
+flight (STEAL_LEVEL, section 6). With the queue full, a product can
+therefore take (ARR_FIFO_DEPTH - 12) cycles from the beats. 24 gives 12
+of the 16 words, and the last four follow the block's last beat. 31
+gives 19.
+
+The steps for a stream of one-mode 16x16 blocks inside the tile, m-3
+and m-2 of mode 18, m-1 of mode 50 and m of transposed matrix mode 6,
+are listed below in cycles from S, the cycle in which SATD needs the
+first drain beat of block m. This is the least favourable order, since
+both gathers before block m's run behind transposed blocks and take 28
+cycles (section 7.4.3). The steps are counted from the rules of section
+6 and the drain timing of section 7.4.10.
 
 =========================================================  =============
 Step                                                       Cycle
 =========================================================  =============
 Last issue of block m-3, release of its half               S - 95
-Acceptance of block m                                      S - 94
-Gathered (at most 28 cycles, section 7.4.3)                S - 66
-Boundary load done (bl_done) and first word possible       S - 60
-SATD starts block m-1, queue holds 31 beats                S - 32
-16 product words, the queue falling to 15 beats            S - 32 to S - 17
-Last beat of block m-1 issued                              S - 16
-Drain decision, transposed words stored                    S - 8
-First drain beat at SATD                                   S - 4
+Acceptance of block m-1 into that half                     S - 94
+Block m-1 gathered, block m accepted into a slot           S - 66, S - 65
+Block m gathered                                           S - 37
+Boundary load done (bl_done)                               S - 31
+16 product words                                           S - 30 to S - 15
+Drain decision, transposed words stored                    S - 6
+First drain beat at SATD                                   S - 2
 =========================================================  =============
 
-With R, R, M the matrix block is accepted at the release of block m-3's
-half as well, which is a matrix block or a regular block, and the steps
-from S - 32 on are the same. A block of two modes or more leaves the
-array 32 idle cycles or more a block, as before.
+The margin in this order is two cycles, and a weight word that holds
+the write buffer at the first word's issue would use it. Other orders
+leave more. With R, R, M and R, M, R, M the matrix block is gathered
+before its predecessor's issue ends, and the products can take cycles
+from the queue while it is full. A stream of one kind is not affected:
+regular blocks use the two halves as before, and matrix blocks
+alternate between the slots. A block of no mode, or one whose matrix
+modes are skipped, still takes a slot and its gather, and the second
+slot keeps the next matrix block from waiting for it. A block of two
+modes or more leaves the array 32 idle cycles or more a block, as
+before.
 
-The half index widens from one bit to two on the ports below. Matrix
-words keep a one-bit boundary half on is_half, in bit 0 with bit 1 low,
-and kiln_array passes bit 0 to kiln_mip as pv_half and rd_half, so
-kiln_mip and its ports are unchanged.
+7.4.12.3 Ports, safety and cost
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The place index is two bits wide on the ports below. Every other port
+keeps its width, because only the boundary load reads a slot.
 
 ================  =====  =====  ===============================================
 Port              From   Width  Function
 ================  =====  =====  ===============================================
-gs_half           sched  2      Reference half of the gather
-gd_half           refgen 2      Reference half that is gathered
-bl_slot           sched  2      Reference half that the boundary load reads
-is_half           sched  2      Reference half of a beat, boundary half of a
-                                matrix word in bit 0
-is_dc_half        sched  2      Reference half whose DC value a DC beat takes
-fl_half, wn_half  coef   2      Reference half of the projection fill and of
-                                the window
-dc_value          refgen 30     DC values of halves 0, 1 and 2, ten bits each
+gs_half           sched  2      Place of the gather (2 or 3 for a slot)
+gd_half           refgen 2      Place that is gathered
+bl_slot           sched  2      Place that the boundary load reads
 ================  =====  =====  ===============================================
 
-Every other rule stays as it is. A block is accepted when the next half
-in turn is free, fewer than CAND_BLOCKS (five) blocks are unsent and the
-gather is idle. Halves are picked, issued to the product engine and
-released in the order of acceptance, and each keeps the block state of
-section 4.6. A release is safe as before (section 7.4.4), because the
-next gather into a half follows its release by at least the eight cycles
-counted there. Five blocks in flight still bound the sequence numbers to
-a difference of four (section 7.4.5). kiln_mip keeps its two boundary
-halves. A reset clears the three busy flags and the index registers with
-the rest of kiln_sched. A block that is accepted into the third half
-while the other two hold regular blocks changes nothing for them, since
-the halves are read only through the index carried by each beat.
+A gather into a slot writes only the groups that the slot holds, and
+its DC value and planar corners are not stored. A slot is released,
+like a half, once its block is at the release pointer and its last
+descriptor has been picked. The boundary load ends before the block's
+matrix modes are issued, and they are issued before its last pick
+(section 7.4.4), so the next gather into the slot never meets the load.
+Five blocks in flight still bound the sequence numbers to a difference
+of four (section 7.4.5). kiln_mip keeps its two boundary halves and its
+ports. A reset clears the four busy flags, the ring and its pointers
+with the rest of kiln_sched.

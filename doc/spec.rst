@@ -311,7 +311,7 @@ angular, planar, DC and matrix modes alike, and blocks follow each other with
 no idle cycle while commands are queued. A 32x32 mode takes 128 cycles, an
 8x8 mode 8 and a 4x4 mode 2. The SATD unit sets this rate. The array needs 32
 cycles for a 16x16 angular or planar mode, 16 for a matrix product and none
-for DC, and it runs ahead of the SATD unit by up to 24 beats, so for 16x16
+for DC, and it runs ahead of the SATD unit by up to 31 beats, so for 16x16
 blocks the rate holds for any mix of modes in blocks of two modes or more.
 Only a matrix product that is needed while the array queue is empty, as
 after an idle period, delays the SATD unit, by up to 16 cycles.
@@ -319,28 +319,29 @@ after an idle period, delays the SATD unit, by up to 16 cycles.
 Blocks with few modes take longer, because every block also has its
 references gathered, and at most five blocks may be in flight between their
 acceptance and their last record. The rates that the design gives for
-sustained streams of such blocks, measured by simulation, are listed below.
-A stream of 16x16 blocks of one mode each runs at 32 cycles per mode when
-its blocks are all regular (planar, DC or angular) or all matrix, at every
-position in the tile. A stream that mixes the two kinds misses the required
-rate: a matrix block two places behind a regular block waits for that
-block's last issue before its references are gathered, and such streams
-run at 32 to 37.2 cycles per mode. That case is listed as open.
+sustained streams of such blocks, measured by simulation, are listed
+below. Each list was run alone with four seeds, and the lists of 8x8 blocks
+of two modes and 4x4 blocks of two, four and six modes also after 16x16
+streams with nine seeds. A stream of
+16x16 blocks of one mode each runs at 32 cycles per mode at every position
+in the tile, whether its blocks are all regular (planar, DC or angular), all
+matrix or mixed at random. The rates of 8x8 and 4x4 blocks depend on the
+phase of the gather against the SATD unit's source reads, which the traffic
+before them sets.
 
 ==========  ===============================  ===============
 Size        Modes per block                  Cycles per mode
 ==========  ===============================  ===============
-16x16       1, all regular or all matrix     32
-16x16       1, regular and matrix mixed      32 to 37.2
-8x8         2                                12.6 to 13.4
+16x16       1, any kind or mix of kinds      32
+8x8         2                                12.1 to 13.7
 8x8         3                                9.0 to 9.3
 8x8         4 or more                        8
-4x4         2                                9.6 to 10.4
-4x4         4                                5.0 to 5.2
+4x4         2                                9.6 to 10.5
+4x4         4                                4.7 to 5.3
 4x4         6                                3.1 to 3.7
-4x4         8                                2.55 to 2.66
-4x4         10                               2.14 to 2.22
-4x4         12                               2.00 to 2.01
+4x4         8                                2.5 to 2.75
+4x4         10                               2.16 to 2.24
+4x4         12                               2.00 to 2.02
 4x4         14 or more                       2
 ==========  ===============================  ===============
 

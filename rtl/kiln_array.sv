@@ -4,7 +4,6 @@
 
 module kiln_array
   import kiln_pkg::RD_FIFO_DEPTH;
-  import kiln_pkg::HALVES;
 #(
   parameter int MULTIPLIERS = kiln_pkg::MULTIPLIERS
 ) (
@@ -18,7 +17,7 @@ module kiln_array
   input  logic [1:0]                is_size,
   input  logic                      is_half,
   input  logic                      is_dc,
-  input  logic [1:0]                is_dc_half,
+  input  logic                      is_dc_half,
   input  logic                      is_mx,
   input  logic [7:0]                is_mx_addr,
   input  logic                      is_mx_buf,
@@ -28,7 +27,7 @@ module kiln_array
   // Regular operands, in the operand cycle
   input  logic [11*MULTIPLIERS-1:0] lane_sample,
   input  logic [8*MULTIPLIERS-1:0]  lane_coef,
-  input  logic [10*HALVES-1:0]      dc_value,
+  input  logic [19:0]               dc_value,
 
   // kiln_mip, after the clamps
   output logic                      pv_half,
@@ -70,7 +69,7 @@ module kiln_array
   logic       stage_planar     [1:STAGES];
   logic [1:0] stage_size       [1:STAGES];
   logic       stage_half       [1:STAGES];
-  logic [1:0] stage_dc_half    [1:STAGES];
+  logic       stage_dc_half    [1:STAGES];
   logic [7:0] stage_addr       [1:STAGES];
   logic       stage_buf        [1:STAGES];
   logic [3:0] stage_word       [1:STAGES];

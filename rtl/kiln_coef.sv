@@ -14,14 +14,14 @@ module kiln_coef
   input  logic                     is_planar,
   input  logic [6:0]               is_mode,
   input  logic [1:0]               is_size,
-  input  logic [1:0]               is_half,
+  input  logic                     is_half,
   input  logic [4:0]               is_row,
   input  logic [4:0]               is_x0,
   input  logic                     is_first,
 
   // Projection fill, two entries per beat
   output logic                     fl_valid,
-  output logic [1:0]               fl_half,
+  output logic                     fl_half,
   output logic                     fl_transposed,
   output logic [1:0]               fl_size,
   output logic [3:0]               fl_pair,
@@ -31,7 +31,7 @@ module kiln_coef
   // Window description
   output logic                     wn_planar,
   output logic [1:0]               wn_size,
-  output logic [1:0]               wn_half,
+  output logic                     wn_half,
   output logic                     wn_transposed,
   output logic                     wn_filtered,
   output logic                     wn_ext,
@@ -168,7 +168,7 @@ module kiln_coef
   logic              s1_valid;
   logic              s1_planar;
   logic [1:0]        s1_size;
-  logic [1:0]        s1_half;
+  logic              s1_half;
   logic [4:0]        s1_row;
   logic [4:0]        s1_x0;
   logic              s1_first;
@@ -233,7 +233,7 @@ module kiln_coef
   logic               s2_valid;
   logic               s2_planar;
   logic [1:0]         s2_size;
-  logic [1:0]         s2_half;
+  logic               s2_half;
   logic [4:0]         s2_row;
   logic [4:0]         s2_x0;
   logic               s2_transposed;

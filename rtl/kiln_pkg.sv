@@ -19,9 +19,6 @@ package kiln_pkg;
   localparam int CAND_BLOCKS      = 5;
   localparam int RD_FIFO_DEPTH    = 12;
 
-  // Reference halves of kiln_refgen
-  localparam int HALVES           = 3;
-
   // Register map
   localparam logic [3:0] REG_ID          = 4'd0;
   localparam logic [3:0] REG_CONTROL     = 4'd1;

@@ -4,7 +4,6 @@
 
 module kiln_refgen
   import kiln_pkg::SRC_READ_LATENCY;
-  import kiln_pkg::HALVES;
 #(
   parameter int MULTIPLIERS = kiln_pkg::MULTIPLIERS
 ) (
@@ -57,7 +56,7 @@ module kiln_refgen
 
   // Projection fill from kiln_coef
   input  logic                      fl_valid,
-  input  logic [1:0]                fl_half,
+  input  logic                      fl_half,
   input  logic                      fl_transposed,
   input  logic [1:0]                fl_size,
   input  logic [3:0]                fl_pair,
@@ -67,7 +66,7 @@ module kiln_refgen
   // Window description from kiln_coef
   input  logic                      wn_planar,
   input  logic [1:0]                wn_size,
-  input  logic [1:0]                wn_half,
+  input  logic                      wn_half,
   input  logic                      wn_transposed,
   input  logic                      wn_filtered,
   input  logic                      wn_ext,
@@ -81,7 +80,7 @@ module kiln_refgen
   output logic [11*MULTIPLIERS-1:0] lane_sample,
 
   // DC value of each half
-  output logic [10*HALVES-1:0]      dc_value
+  output logic [19:0]               dc_value
 );
 
   localparam int LANES = MULTIPLIERS / 4;
@@ -90,13 +89,13 @@ module kiln_refgen
   // corner and 65 + x for the top sample x.
   localparam int CHAIN = 129;
 
-  wire  [9:0] top_ref    [HALVES][64];
-  wire  [9:0] left_ref   [HALVES][64];
-  wire  [9:0] corner_ref [HALVES];
-  logic [9:0] chain      [HALVES][CHAIN];
+  wire  [9:0] top_ref    [2][64];
+  wire  [9:0] left_ref   [2][64];
+  wire  [9:0] corner_ref [2];
+  logic [9:0] chain      [2][CHAIN];
 
   always_comb begin
-    for (int h = 0; h < HALVES; h++) begin
+    for (int h = 0; h < 2; h++) begin
       for (int k = 0; k < 64; k++) begin
         chain[h][k]      = left_ref[h][63 - k];
         chain[h][65 + k] = top_ref[h][k];
@@ -566,7 +565,7 @@ module kiln_refgen
     endcase
   end
 
-  for (genvar h = 0; h < HALVES; h++) begin : g_store
+  for (genvar h = 0; h < 2; h++) begin : g_store
     for (genvar g = 0; g < 16; g++) begin : g_group
       logic       top_clk;
       logic       left_clk;
@@ -615,6 +614,44 @@ module kiln_refgen
     assign corner_ref[h] = corner_sample;
   end
 
+  // Matrix slots: refT and refL of a block up to 16x16, nothing else
+  wire [9:0] slot_top  [2][16];
+  wire [9:0] slot_left [2][16];
+
+  for (genvar m = 0; m < 2; m++) begin : g_slot
+    for (genvar g = 0; g < 4; g++) begin : g_group
+      logic       top_clk;
+      logic       left_clk;
+      logic [9:0] top_sample  [4];
+      logic [9:0] left_sample [4];
+
+      kiln_clock_gate u_top_gate (
+        .clk         (clk),
+        .enable      (ret_valid && top_we[g] && g_half == 2'(2 + m)),
+        .test_enable (scan_en),
+        .gated_clk   (top_clk)
+      );
+
+      kiln_clock_gate u_left_gate (
+        .clk         (clk),
+        .enable      (ret_valid && left_we[g] && g_half == 2'(2 + m)),
+        .test_enable (scan_en),
+        .gated_clk   (left_clk)
+      );
+
+      always_ff @(posedge top_clk)
+        top_sample <= top_data[g];
+
+      always_ff @(posedge left_clk)
+        left_sample <= left_bus;
+
+      for (genvar s = 0; s < 4; s++) begin : g_sample
+        assign slot_top[m][4*g + s]  = top_sample[s];
+        assign slot_left[m][4*g + s] = left_sample[s];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (ret_valid && (ret_kind == KIND_TOP_NBR || ret_kind == KIND_LEFT_NBR)) begin
       previous_slot[1] <= slot[1];
@@ -641,9 +678,9 @@ module kiln_refgen
   logic [79:0] stream_data;
   logic [16:0] dc_sum;
   logic [16:0] dc_next;
-  logic [9:0]  dc_q [HALVES];
-  logic [9:0]  top_n_q [HALVES];
-  logic [9:0]  left_n_q [HALVES];
+  logic [9:0]  dc_q [2];
+  logic [9:0]  top_n_q [2];
+  logic [9:0]  left_n_q [2];
 
   // The DC sum takes the boundary in chunks of eight samples as the
   // gather writes them. A source word of the top row brings a whole chunk,
@@ -749,20 +786,20 @@ module kiln_refgen
       for (int m = 0; m < 3; m++) begin
         case (g_size)
           2'd0: begin
-            corner_pick_top[m]  <= chain[g_half][68 + m];
-            corner_pick_left[m] <= chain[g_half][60 - m];
+            corner_pick_top[m]  <= chain[g_half[0]][68 + m];
+            corner_pick_left[m] <= chain[g_half[0]][60 - m];
           end
           2'd1: begin
-            corner_pick_top[m]  <= chain[g_half][72 + m];
-            corner_pick_left[m] <= chain[g_half][56 - m];
+            corner_pick_top[m]  <= chain[g_half[0]][72 + m];
+            corner_pick_left[m] <= chain[g_half[0]][56 - m];
           end
           2'd2: begin
-            corner_pick_top[m]  <= chain[g_half][80 + m];
-            corner_pick_left[m] <= chain[g_half][48 - m];
+            corner_pick_top[m]  <= chain[g_half[0]][80 + m];
+            corner_pick_left[m] <= chain[g_half[0]][48 - m];
           end
           default: begin
-            corner_pick_top[m]  <= chain[g_half][96 + m];
-            corner_pick_left[m] <= chain[g_half][32 - m];
+            corner_pick_top[m]  <= chain[g_half[0]][96 + m];
+            corner_pick_left[m] <= chain[g_half[0]][32 - m];
           end
         endcase
       end
@@ -783,10 +820,11 @@ module kiln_refgen
   end
 
   always_ff @(posedge clk) begin
-    if (state == FINAL && final_wait == 2'd0) begin
-      dc_q[g_half]     <= dc_result;
-      top_n_q[g_half]  <= corner_top;
-      left_n_q[g_half] <= corner_left;
+    // A block in a matrix slot keeps no DC value or corners
+    if (state == FINAL && final_wait == 2'd0 && !g_half[1]) begin
+      dc_q[g_half[0]]     <= dc_result;
+      top_n_q[g_half[0]]  <= corner_top;
+      left_n_q[g_half[0]] <= corner_left;
     end
   end
 
@@ -798,7 +836,7 @@ module kiln_refgen
   end
 
   assign gd_half  = g_half;
-  assign dc_value = {dc_q[2], dc_q[1], dc_q[0]};
+  assign dc_value = {dc_q[1], dc_q[0]};
 
   // ----------------------------------------------------------------
   // Boundary load into kiln_mip
@@ -860,10 +898,14 @@ module kiln_refgen
       bd_group <= load_chunk;
       bd_size  <= load_size;
       for (int s = 0; s < 8; s++) begin
-        if (load_side)
-          bd_data[10*s +: 10] <= left_ref[load_slot][8*load_chunk + s];
+        if (load_slot[1] && load_side)
+          bd_data[10*s +: 10] <= slot_left[load_slot[0]][8*load_chunk[0] + s];
+        else if (load_slot[1])
+          bd_data[10*s +: 10] <= slot_top[load_slot[0]][8*load_chunk[0] + s];
+        else if (load_side)
+          bd_data[10*s +: 10] <= left_ref[load_slot[0]][8*load_chunk + s];
         else
-          bd_data[10*s +: 10] <= top_ref[load_slot][8*load_chunk + s];
+          bd_data[10*s +: 10] <= top_ref[load_slot[0]][8*load_chunk + s];
       end
     end
   end
@@ -1027,7 +1069,7 @@ module kiln_refgen
   logic [2:0] w1_fine;
   logic       w1_planar;
   logic       w1_small_block;
-  logic [1:0] w1_half;
+  logic       w1_half;
   logic       w1_transposed;
   logic       w1_filtered;
 

@@ -4,7 +4,6 @@
 
 module kiln_rmd
   import kiln_pkg::UP_LATENCY;
-  import kiln_pkg::HALVES;
 #(
   parameter int MULTIPLIERS = kiln_pkg::MULTIPLIERS
 ) (
@@ -143,12 +142,12 @@ module kiln_rmd
   logic         is_planar;
   logic [6:0]   is_mode;
   logic [1:0]   is_size;
-  logic [1:0]   is_half;
+  logic         is_half;
   logic [4:0]   is_row;
   logic [4:0]   is_x0;
   logic         is_first;
   logic         is_dc;
-  logic [1:0]   is_dc_half;
+  logic         is_dc_half;
   logic         is_mx;
   logic [7:0]   is_mx_addr;
   logic         is_mx_buf;
@@ -157,7 +156,7 @@ module kiln_rmd
 
   // Projection fill and window
   logic         fl_valid;
-  logic [1:0]   fl_half;
+  logic         fl_half;
   logic         fl_transposed;
   logic [1:0]   fl_size;
   logic [3:0]   fl_pair;
@@ -165,7 +164,7 @@ module kiln_rmd
   logic [10:0]  fl_index1;
   logic         wn_planar;
   logic [1:0]   wn_size;
-  logic [1:0]   wn_half;
+  logic         wn_half;
   logic         wn_transposed;
   logic         wn_filtered;
   logic         wn_ext;
@@ -177,7 +176,7 @@ module kiln_rmd
 
   logic [11*MULTIPLIERS-1:0] lane_sample;
   logic [8*MULTIPLIERS-1:0]  lane_coef;
-  logic [10*HALVES-1:0]      dc_value;
+  logic [19:0]               dc_value;
 
   // SATD
   logic         ds_valid;
@@ -517,7 +516,7 @@ module kiln_rmd
     .is_beat          (is_beat),
     .is_planar        (is_planar),
     .is_size          (is_size),
-    .is_half          (is_half[0]),
+    .is_half          (is_half),
     .is_dc            (is_dc),
     .is_dc_half       (is_dc_half),
     .is_mx            (is_mx),

@@ -8,7 +8,6 @@ module kiln_sched
   import kiln_pkg::CAND_BLOCKS;
   import kiln_pkg::UP_LATENCY;
   import kiln_pkg::RD_FIFO_DEPTH;
-  import kiln_pkg::HALVES;
 (
   input  logic         clk,
   input  logic         rst_n,
@@ -48,12 +47,12 @@ module kiln_sched
   output logic         is_planar,
   output logic [6:0]   is_mode,
   output logic [1:0]   is_size,
-  output logic [1:0]   is_half,
+  output logic         is_half,
   output logic [4:0]   is_row,
   output logic [4:0]   is_x0,
   output logic         is_first,
   output logic         is_dc,
-  output logic [1:0]   is_dc_half,
+  output logic         is_dc_half,
   output logic         is_mx,
   output logic [7:0]   is_mx_addr,
   output logic         is_mx_buf,
@@ -167,27 +166,31 @@ module kiln_sched
     return index;
   endfunction
 
-  function automatic logic [1:0] next_half(input logic [1:0] half);
-    return half == 2'(HALVES - 1) ? 2'd0 : half + 2'd1;
-  endfunction
+  // Places 0 and 1 are the reference halves, places 2 and 3 the matrix
+  // slots. The ring of places holds the accepted blocks in order.
+  localparam int PLACES = 4;
 
-  logic              half_busy [HALVES];
-  logic              gathered  [HALVES];
-  logic              pick_done [HALVES];
-  logic [ORDER-1:0]  block_mask [HALVES];
-  logic [3:0]        block_x4 [HALVES];
-  logic [3:0]        block_y4 [HALVES];
-  logic [1:0]        block_size [HALVES];
-  logic [7:0]        block_tag [HALVES];
-  logic              block_buf [HALVES];
-  logic              block_last [HALVES];
-  logic [31:0]       block_request [HALVES];
-  logic              matrix_done [HALVES];
-  logic [3:0]        block_sequence [HALVES];
-  logic              block_loaded [HALVES];
-  logic              block_boundary [HALVES];
+  logic              half_busy [PLACES];
+  logic              gathered  [PLACES];
+  logic              pick_done [PLACES];
+  logic [ORDER-1:0]  block_mask [PLACES];
+  logic [3:0]        block_x4 [PLACES];
+  logic [3:0]        block_y4 [PLACES];
+  logic [1:0]        block_size [PLACES];
+  logic [7:0]        block_tag [PLACES];
+  logic              block_buf [PLACES];
+  logic              block_last [PLACES];
+  logic [31:0]       block_request [PLACES];
+  logic              matrix_done [PLACES];
+  logic [3:0]        block_sequence [PLACES];
+  logic              block_loaded [PLACES];
+  logic              block_boundary [PLACES];
 
+  logic [1:0]        order [PLACES];
+  logic [1:0]        accept_entry;
   logic [1:0]        accept_half;
+  logic              slot_block;
+  logic              place_free;
   logic [2:0]        outstanding;
   logic              accept;
   logic [ORDER-1:0]  ordered;
@@ -209,7 +212,25 @@ module kiln_sched
       requested[k] = cmd_matrix[k] && 6'(k) < matrix_modes;
   end
 
-  assign accept    = cmd_valid && !half_busy[accept_half] && !gs_busy
+  // A block of matrix modes only, or of none, up to 16x16 takes a free
+  // matrix slot. Every other block, or one that finds both slots busy,
+  // takes a free reference half.
+  assign slot_block = ordered[66:0] == '0 && cmd_size != 2'd3;
+
+  always_comb begin
+    place_free  = 1'b1;
+    accept_half = 2'd0;
+    if (slot_block && !half_busy[2])
+      accept_half = 2'd2;
+    else if (slot_block && !half_busy[3])
+      accept_half = 2'd3;
+    else if (half_busy[0] && !half_busy[1])
+      accept_half = 2'd1;
+    else if (half_busy[0])
+      place_free = 1'b0;
+  end
+
+  assign accept    = cmd_valid && place_free && !gs_busy
                   && outstanding < 3'(CAND_BLOCKS);
   assign cmd_ready = accept;
 
@@ -238,6 +259,7 @@ module kiln_sched
   // Mode picker
   // ----------------------------------------------------------------
 
+  logic [1:0]       pick_entry;
   logic [1:0]       pick_half;
   logic             pick_active;
   logic [ORDER-1:0] pick_mask;
@@ -297,6 +319,7 @@ module kiln_sched
   // into a kiln_mip boundary half. The matrix condition is sampled as each
   // mode is issued, and a mode not issued is skipped. A block that skips
   // all its matrix modes before its load takes no boundary half.
+  logic [1:0]  matrix_entry;
   logic [1:0]  matrix_half;
   logic        matrix_active;
   logic        matrix_pending;
@@ -381,12 +404,17 @@ module kiln_sched
   // first write is visible eight cycles after the release at the
   // earliest. The boundary load ends before the block's matrix modes are
   // issued, and they are issued before its last pick. Both events come
-  // in block order, so halves are released in turn.
-  logic       issue_done [HALVES];
+  // in block order, so places are released in ring order.
+  logic       issue_done [PLACES];
   logic       issue_final;
   logic [1:0] beat_half;
+  logic [1:0] release_entry;
   logic [1:0] release_half;
   logic       oldest_complete;
+
+  assign pick_half    = order[pick_entry];
+  assign matrix_half  = order[matrix_entry];
+  assign release_half = order[release_entry];
 
   assign oldest_complete = half_busy[release_half] && pick_done[release_half]
                         && (issue_done[release_half] || (issue_final && beat_half == release_half));
@@ -402,11 +430,12 @@ module kiln_sched
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      accept_half  <= 2'd0;
-      pick_half    <= 2'd0;
-      matrix_half  <= 2'd0;
-      release_half <= 2'd0;
-      for (int h = 0; h < HALVES; h++) begin
+      accept_entry  <= 2'd0;
+      pick_entry    <= 2'd0;
+      matrix_entry  <= 2'd0;
+      release_entry <= 2'd0;
+      for (int h = 0; h < PLACES; h++) begin
+        order[h]        <= 2'd0;
         half_busy[h]    <= 1'b0;
         gathered[h]     <= 1'b0;
         pick_done[h]    <= 1'b0;
@@ -417,11 +446,12 @@ module kiln_sched
         half_busy[accept_half] <= 1'b1;
         gathered[accept_half]  <= 1'b0;
         pick_done[accept_half] <= 1'b0;
-        accept_half            <= next_half(accept_half);
+        order[accept_entry]    <= accept_half;
+        accept_entry           <= accept_entry + 2'd1;
       end
       if (gd_valid)
         gathered[gd_half] <= 1'b1;
-      for (int h = 0; h < HALVES; h++) begin
+      for (int h = 0; h < PLACES; h++) begin
         if (accept && accept_half == 2'(h))
           block_loaded[h] <= 1'b0;
         else if (bl_done && matrix_half == 2'(h))
@@ -429,14 +459,14 @@ module kiln_sched
       end
       if (pick_fire && (pick_empty || pick_last)) begin
         pick_done[pick_half] <= 1'b1;
-        pick_half            <= next_half(pick_half);
+        pick_entry           <= pick_entry + 2'd1;
       end
       if (matrix_finish)
-        matrix_half <= next_half(matrix_half);
+        matrix_entry <= matrix_entry + 2'd1;
 
       if (oldest_complete) begin
         half_busy[release_half] <= 1'b0;
-        release_half            <= next_half(release_half);
+        release_entry           <= release_entry + 2'd1;
       end
     end
   end
@@ -453,7 +483,7 @@ module kiln_sched
     end
     if (load_start)
       block_boundary[matrix_half] <= boundary_next;
-    for (int h = 0; h < HALVES; h++) begin
+    for (int h = 0; h < PLACES; h++) begin
       if (accept && accept_half == 2'(h)) begin
         block_mask[h]    <= ordered;
         block_request[h] <= requested;
@@ -630,7 +660,7 @@ module kiln_sched
       is_first   <= beat_index == 8'd0;
     end
     if (issue_dc)
-      is_dc_half <= beat_half;
+      is_dc_half <= beat_half[0];
   end
 
   // ----------------------------------------------------------------
@@ -739,14 +769,14 @@ module kiln_sched
   always_ff @(posedge clk) begin
     if (product_issue) begin
       is_size          <= product_size;
-      is_half          <= {1'b0, product_half};
+      is_half          <= product_half;
       is_mx_addr       <= product_addr;
       is_mx_buf        <= product_buf;
       is_mx_word       <= issue_word;
       is_mx_transposed <= product_transposed;
     end else if (issue_regular) begin
       is_size <= beat_size;
-      is_half <= beat_half;
+      is_half <= beat_half[0];
     end
   end
 
