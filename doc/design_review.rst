@@ -15,8 +15,9 @@ pass over the same plan. R19 to R27 come from a review of the rate change
 that R15 needed, made from the requirements, the specification and the
 changed plan. R28 to R33 come from a review of the change for blocks of
 one mode (microarchitecture, section 7.4), made from the specification
-and that section, and R34 to R36 from a review of the third reference
-half (section 7.4.12) made the same way. Results of the runs are kept with the runs, not
+and that section. R34 to R36 come from a review of a third reference half
+and R37 to R41 from a review of the matrix slots that replaced it
+(section 7.4.12), made the same way. Results of the runs are kept with the runs, not
 here.
 
 A finding is serious where the case gives wrong candidates, a hang or a
@@ -180,8 +181,9 @@ The findings on function and throughput are listed below.
        reads every cycle, and the two reference halves let it run only
        one block ahead. The change of R28 to R33 takes streams of one
        kind of one-mode block to 32 (microarchitecture, section 7.4).
-       Streams that mix regular and matrix one-mode blocks still miss
-       the rate, and the specification (section 4.2) states it.
+       Streams that mix regular and matrix one-mode blocks missed it
+       until two matrix slots and an array queue of 31 beats were added
+       (R34 to R41, section 7.4.12).
      - +test=matrix_order: sustained one-mode streams of angular, DC
        and matrix modes on the top row, the bottom row and inside the
        tile (FIGURE cycles_per_mode_one_top, _bottom and _inner, each
@@ -424,9 +426,8 @@ The findings on the change for 16x16 blocks of one mode are listed below.
        SATD waits four cycles or more every four blocks.
      - serious
      - The array queue holds 31 beats, so a full queue lets 19 words go
-       ahead of the beats, and the drain beat reaches SATD about four
-       cycles early (microarchitecture, section 7.4.12). The product
-       policy is stated in section 6.
+       ahead of the beats (microarchitecture, section 7.4.12.2). The
+       product policy is stated in section 6.
      - +test=matrix_order: the one-mode phase sweep (section 7.4.11),
        streams that mix modes 18 and 50, DC and matrix modes 0, 1, 6
        and 7 at random inside the tile, on the top row, on the left
@@ -434,32 +435,88 @@ The findings on the change for 16x16 blocks of one mode are listed below.
        cycles (FIGURE cycles_per_mode_one_phase, sign-off goal at most
        32).
    * - R35
-     - Utilization. The third reference half adds about 1,320
+     - Utilization. A third reference half adds about 1,320
        flip-flops, 33 clock gates and the selects on the window, fill
        and boundary load paths, more than R20's three slots, which
-       were rejected at 55.4% of the frozen outline. The plan's
-       estimate of about 55.0% was low.
+       were rejected at 55.4% of the frozen outline.
      - serious
-     - Kept, because no smaller change meets the rate for every mode
-       list. A boundary-only third slot for matrix-only blocks would
-       need its own gather write and load select and does not remove
-       the array queue's seven entries. The area at synthesis is given
-       in section 7.4.12, and the placed utilization is measured by
-       the next full build and listed in signoff/pending with the
-       band.
-     - make build/kiln_rmd/synth/kiln_rmd.v (run r44), then the
-       floorplan check in CI and scripts/cell_share.tcl on the placed
-       top.
+     - The third half is replaced by two matrix slots that hold only
+       what a boundary load reads, 16 samples a side (section 7.4.12).
+       The third half raised the floorplan's utilization from 54.6% to
+       57.1% (run r44). The slots' figure is given in section
+       7.4.12.3, and the placed utilization stands with its band in
+       signoff/pending.
+     - make build/kiln_rmd/synth/kiln_rmd.v and the top's floorplan
+       (run r44), the floorplan check in CI and scripts/cell_share.tcl
+       on the placed top.
    * - R36
      - The section on the third half claimed that gather, load, product
-       and storage end in time with no step count, and put the
-       acceptance 33 cycles after block n-1's last issue where the
-       rules give one cycle after its release.
+       and storage end in time with no step count.
      - minor
-     - Section 7.4.12 gives the steps for R, R, R, M with a transposed
-       matrix mode, from the release of block m-3's half to the first
-       drain beat at SATD.
+     - Section 7.4.12.2 gives the steps of the least favourable order
+       from the release of block m-3's half to the first drain beat at
+       SATD.
      - Document check, and the run of R34.
+   * - R37
+     - Release of a matrix slot. A matrix-only block B behind a regular
+       block A has its issue flag set at acceptance and its pick done
+       long before A's last beat. If a place were freed on its own
+       conditions, the slot would be free before half 0, a block D
+       could be accepted over A's ring entry, and A's half would never
+       be released.
+     - serious
+     - A place is released only when its block is at the ring's
+       release pointer, so places are freed in ring order and the ring
+       holds exactly the busy places (section 7.4.12.1).
+     - +test=place_order: streams of A (planar and mode 50), B (one
+       matrix mode), C (one angular mode), D (one matrix mode), and of
+       M, M, M, R and R, M, M, R, against the model.
+   * - R38
+     - Ring full and empty. With every place accepted and none picked,
+       and with every place picked and none released, the pick
+       pointer stands on the same entry, and the plan gave no rule to
+       tell the two apart.
+     - serious
+     - Each pointer acts only while the place of its entry is busy and
+       the pointer's own flag (gathered and not picked, or matrix
+       modes not all decided) says that the block waits for it. Every
+       block behind a pointer has its flag set, so a stale entry never
+       acts (section 7.4.12.1).
+     - +test=place_order: cand_ready held low for 100 to 200 cycles
+       with blocks of many modes queued, against the model.
+   * - R39
+     - The step table ignored the rule that a block is accepted only
+       while the gather is idle. With both gathers before the matrix
+       block behind transposed blocks, the block is gathered 37 cycles
+       before its first drain beat is needed, not 65, and the margin
+       is one to three cycles.
+     - minor
+     - The table in section 7.4.12.2 gives that order, with a margin of
+       two cycles. Every one-mode stream of the phase sweep runs at
+       32.0 with nine seeds (run r44).
+     - +test=matrix_order with seeds 3, 21 to 24 and 201 to 204
+       (FIGURE cycles_per_mode_one_phase).
+   * - R40
+     - Blocks of no mode, and matrix-only blocks whose modes are all
+       skipped, still take a slot and a gather. With one slot, R, E, M
+       put the matrix block into a reference half behind the empty
+       block's release, about 25 cycles late.
+     - minor
+     - Two slots, so the next matrix block takes the second
+       (section 7.4.12.2). A slot block with no mode is still
+       gathered.
+     - +test=place_order: R, E, M and E, E, M streams (FIGURE
+       cycles_per_mode_place_order, for information) and matrix-only
+       blocks while MATRIX_EN is clear, against the model.
+   * - R41
+     - The documents disagreed. The specification still gave an array
+       queue of 24, the port table of section 4.6 gave bl_slot one bit
+       wide and gs_half and gd_half no width, and the plan gave no
+       measured rate for the change.
+     - minor
+     - The specification (section 4.2) gives 31 beats and the measured
+       rates, and section 4.6 gives the two-bit place ports.
+     - Document check.
 
 2.3 Registers, resets and isolation
 -----------------------------------

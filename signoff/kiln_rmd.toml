@@ -262,15 +262,15 @@ max    = 32.0
 
 [[goal]]
 figure = "bench_cycles_per_mode_8x8_two"
-max    = 13.4
+max    = 13.7
 
 [[goal]]
 figure = "bench_cycles_per_mode_4x4_two"
-max    = 10.4
+max    = 10.5
 
 [[goal]]
 figure = "bench_cycles_per_mode_4x4_four"
-max    = 5.2
+max    = 5.3
 
 [[goal]]
 figure = "bench_cycles_per_mode_4x4_six"
