@@ -1181,3 +1181,27 @@ Five blocks in flight still bound the sequence numbers to a difference
 of four (section 7.4.5). kiln_mip keeps its two boundary halves and its
 ports. A reset clears the four busy flags, the ring and its pointers
 with the rest of kiln_sched.
+
+The top's synthesis (make build/kiln_rmd/synth/kiln_rmd.v, four threads)
+gives the areas below, in um2 with flops at their synthesized size, for
+the RTL before the change (run r39), with a full third reference half
+and with the two slots (run r44). Macros are excluded from the units
+and included in the total. kiln_array, kiln_coef and kiln_sorter did
+not change and moved between the runs.
+
+===========  ========  ==========  =========  ======================================
+Unit         Before    Third half  Two slots  Change
+===========  ========  ==========  =========  ======================================
+kiln_refgen  3,371.8   4,228.2     3,674.4    Two slots of 32 samples, 16 clock
+                                              gates, boundary load select
+kiln_satd    4,821.8   5,076.9     5,083.7    Seven more array queue entries
+kiln_sched   719.7     824.5       959.7      Places 2 and 3, ring of four entries
+Others       11,974.2  12,010.2    12,055.3   Unchanged RTL
+Total        20,887.5  22,139.8    21,773.1
+Cells        108,365   116,319     114,050
+===========  ========  ==========  =========  ======================================
+
+The floorplan's utilization of the fixed outline rises from 54.6% to
+56.4% with the slots, against 57.1% with the third half (run r44). Both
+are above the specification's 54% at RTL freeze, and the placed figure
+stands with its band in signoff/pending.

@@ -338,7 +338,7 @@ Size        Modes per block                  Cycles per mode
 8x8         4 or more                        8
 4x4         2                                9.6 to 10.5
 4x4         4                                4.7 to 5.3
-4x4         6                                3.1 to 3.7
+4x4         6                                3.1 to 3.6
 4x4         8                                2.5 to 2.75
 4x4         10                               2.16 to 2.24
 4x4         12                               2.00 to 2.02

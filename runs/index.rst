@@ -27,7 +27,8 @@ The r31 rows give the spread of kiln_mip's late clock arrivals at SS
 from the stage's database. The r35 row gives the top's cells at synthesis
 without its macros. The r36 row is CI's placement of the top,
 without repair, with the floorplan check's utilization. The r40 rows start from
-run r39's placed database. The r37 rows
+run r39's placed database. The r44 rows give the top's cells at synthesis
+and the floorplan's utilization of the fixed outline. The r37 rows
 give the hand-off read-back's OpenSTA slacks (setup at SS, hold at FF)
 on databases with parasitics estimated from placement.
 
@@ -101,6 +102,8 @@ r39    b355241     kiln_rmd   detailed route  n/a        n/a          n/a       
 r39    ba5a2e2     kiln_rmd   sign-off        +29.52     0            +2.18      n/a         0       58%, SIGNOFF OPEN (goals)
 r40    e9d63db     kiln_rmd   clock tree      -6.31      n/a          +9.88      n/a         n/a     52 gate clones; reverted
 r40    e9d63db     kiln_rmd   global route    +1.93      0            +9.40      n/a         n/a     insertion 425.9, skew 112.6 ps at SS
+r44    e5334a4     kiln_rmd   floorplan       n/a        n/a          n/a        n/a         n/a     third half: 116,319 cells, 57.1%
+r44    8147bb2     kiln_rmd   floorplan       n/a        n/a          n/a        n/a         n/a     two slots: 114,050 cells, 56.4%
 =====  ==========  =========  ==============  =========  ===========  =========  ==========  ======  ================
 
 2 Records
@@ -151,3 +154,4 @@ The record of each run is in the file of that name:
 * r41_kiln_mip_survivors.rst (bench and mutants only, no change to the bench)
 * r42_clock_gate_survivor.rst (bench and mutants only, no run added)
 * r43_start_state.rst (bench only, a testbench cause, no change)
+* r44_matrix_slots.rst (RTL, bench, synthesis and floorplan)

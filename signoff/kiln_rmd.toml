@@ -274,4 +274,4 @@ max    = 5.3
 
 [[goal]]
 figure = "bench_cycles_per_mode_4x4_six"
-max    = 3.7
+max    = 3.6
