@@ -79,7 +79,8 @@ files     = ["tb/kiln_model.sv", "tb/kiln_rmd_tb.sv"]
 timescale = "1ns/1ps"
 plusargs  = ["+test=release_late_pick +seed=13",
              "+test=left_fixed +seed=14",
-             "+test=tile_release_tail +seed=15"]
+             "+test=tile_release_tail +seed=15",
+             "+test=place_order +seed=16"]
 
 # ----------------------------------------------------------------
 # Clock-domain crossings

@@ -2811,6 +2811,146 @@ module kiln_rmd_tb;
   endtask
 
   // ----------------------------------------------------------------
+  // Place order, full and drained rings, blocks of no mode
+  // ----------------------------------------------------------------
+
+  localparam int PLACE_HOLDS_MIN = 100;
+  localparam int PLACE_HOLDS_MAX = 200;
+
+  // Shared with the stall process, which a fork inside a task cannot
+  // reach through the task's own variables
+  bit place_stalls_on   = 0;
+  bit place_stalls_done = 0;
+  int place_holds       = 0;
+
+  // Only matrices 0 and 1 of classes 1 and 2 are loaded, in both
+  // orientations
+  function automatic logic [31:0] loaded_matrix(int size_code, int count);
+    logic [31:0] mask = '0;
+    int          turn = (size_code == 1) ? 8 : 6;
+    while ($countones(mask) < count) begin
+      mask[$urandom_range(1) + turn * $urandom_range(1)] = 1'b1;
+    end
+    return mask;
+  endfunction
+
+  // Letters of a stream of 16x16 blocks inside the tile:
+  // A planar and mode 50, C and R one angular mode, B, D and M one
+  // matrix mode, N three matrix modes, E no mode
+  function automatic block_entry letter_block(kiln_tile tile, byte letter, bit last);
+    logic [66:0] modes  = '0;
+    logic [31:0] matrix = '0;
+    case (letter)
+      "A":           modes  = mode_mask('{0, 50});
+      "C", "R":      modes  = random_angular(1);
+      "B", "D", "M": matrix = loaded_matrix(2, 1);
+      "N":           matrix = loaded_matrix(2, 3);
+      default:       ;
+    endcase
+    return queue_block(tile, 2, 4 * $urandom_range(2, 1), 4 * $urandom_range(2, 1), modes, matrix, last);
+  endfunction
+
+  function automatic void queue_stream(kiln_tile tile, string pattern, int repeats, bit close,
+                                       ref block_entry blocks [$]);
+    for (int r = 0; r < repeats; r++) begin
+      for (int i = 0; i < pattern.len(); i++) begin
+        bit last = close && r == repeats - 1 && i == pattern.len() - 1;
+        blocks.push_back(letter_block(tile, pattern[i], last));
+      end
+    end
+  endfunction
+
+  task automatic test_place_order();
+    kiln_tile   tile;
+    block_entry blocks [$];
+    block_entry stream [$];
+    string      orders [3] = '{"ABCD", "MMMR", "RMMR"};
+    int         first  [3];
+    real        rate;
+    limit_ns = 150000;
+
+    randomize_weights(next_weights, 32, 8, 1);
+    randomize_weights(next_weights, 64, 32, 1);
+    enable_matrix('{32, 64}, '{8, 32});
+
+    // Release order. Each matrix block is picked, with its own release
+    // flags set, well before the last beat of the regular block ahead of
+    // it issues.
+    tile = new_tile(2);
+    queue_tile(tile, 0);
+    foreach (orders[s]) begin
+      first[s] = blocks.size();
+      queue_stream(tile, orders[s], 8, s == 2, blocks);
+    end
+    wait_idle(100000, QUIET_CYCLES);
+    foreach (orders[s]) begin
+      rate = cycles_per_mode(blocks[first[s] : first[s] + 31], 3);
+      $display("place order %s: %0.2f cycles per mode", orders[s], rate);
+    end
+
+    // Full and drained rings under record stalls
+    tile = new_tile(0);
+    queue_tile(tile, 2);
+    place_stalls_on = 1;
+    fork
+      begin
+        while (place_stalls_on) begin
+          wait_cycles($urandom_range(400, 150));
+          cand_hold = 1;
+          wait_cycles($urandom_range(PLACE_HOLDS_MAX, PLACE_HOLDS_MIN));
+          cand_hold = 0;
+          place_holds++;
+        end
+        place_stalls_done = 1;
+      end
+    join_none
+    for (int round = 0; round < 4; round++) begin
+      int matrix_size = 1 + round % 2;
+
+      // Two halves and two slots, each held by a long block
+      void'(queue_block(tile, 1, random_position(1), random_position(1), random_angular(20), '0, 0));
+      void'(queue_block(tile, 2, random_position(2), random_position(2), '0, loaded_matrix(2, 4), 0));
+      void'(queue_block(tile, 1, random_position(1), random_position(1), random_angular(20), '0, 0));
+      void'(queue_block(tile, matrix_size, random_position(matrix_size), random_position(matrix_size), '0,
+                        loaded_matrix(matrix_size, 4), 0));
+
+      // Every place picked behind a regular block still issuing
+      void'(queue_block(tile, 2, random_position(2), random_position(2), random_angular(4), '0, 0));
+      void'(queue_block(tile, 2, random_position(2), random_position(2), '0, loaded_matrix(2, 2), 0));
+      void'(queue_block(tile, 2, random_position(2), random_position(2), '0,
+                        (round % 2 == 0) ? loaded_matrix(2, 2) : '0, 0));
+      void'(queue_block(tile, 2, random_position(2), random_position(2), '0, '0, round == 3));
+    end
+    wait_idle(100000, QUIET_CYCLES);
+    place_stalls_on = 0;
+    while (!place_stalls_done) begin
+      @(posedge clk);
+    end
+    $display("place order: %0d holds of cand_ready of %0d to %0d cycles", place_holds, PLACE_HOLDS_MIN,
+             PLACE_HOLDS_MAX);
+
+    // Blocks of no mode between regular and matrix blocks
+    tile = new_tile(1);
+    queue_tile(tile, 0);
+    queue_stream(tile, "REM", 12, 0, stream);
+    wait_idle(100000, QUIET_CYCLES);
+    rate = cycles_per_mode(stream, 3);
+    $display("FIGURE cycles_per_mode_place_order %0.3f", rate);
+    stream.delete();
+    queue_stream(tile, "EEM", 8, 0, stream);
+    wait_idle(100000, QUIET_CYCLES);
+
+    // Matrix blocks with MATRIX_EN clear, then set again
+    write_control(0, 1);
+    queue_stream(tile, "MNRME", 4, 0, stream);
+    wait_idle(100000, QUIET_CYCLES);
+    write_control(1, 1);
+    queue_stream(tile, "MNRME", 4, 1, stream);
+    wait_idle(100000, QUIET_CYCLES);
+    read_check(6, 32'(blocks_sent), '1, "BLOCKS after the place order streams");
+  endtask
+
+  // ----------------------------------------------------------------
   // Run selection
   // ----------------------------------------------------------------
 
@@ -2847,7 +2987,8 @@ module kiln_rmd_tb;
       "one_mode_phase",
       "release_late_pick",
       "left_fixed",
-      "tile_release_tail": begin
+      "tile_release_tail",
+      "place_order": begin
       end
       default: begin
         fail($sformatf("unknown test %s", test_name));
@@ -2981,6 +3122,14 @@ module kiln_rmd_tb;
     wait (started);
     if (test_name == "tile_release_tail") begin
       test_tile_release_tail();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "place_order") begin
+      test_place_order();
       end_run();
     end
   end
