@@ -470,7 +470,11 @@ The findings on the change for 16x16 blocks of one mode are listed below.
        holds exactly the busy places (section 7.4.12.1).
      - +test=place_order: streams of A (planar and mode 50), B (one
        matrix mode), C (one angular mode), D (one matrix mode), and of
-       M, M, M, R and R, M, M, R, against the model.
+       M, M, M, R and R, M, M, R, against the model. It fails on a
+       mutant that frees the place at the pointer as soon as any place
+       meets its own conditions. A mutant that frees the place that
+       meets them changes only timing, since picks and loads still go
+       in ring order, and passes every run.
    * - R38
      - Ring full and empty. With every place accepted and none picked,
        and with every place picked and none released, the pick
@@ -506,8 +510,9 @@ The findings on the change for 16x16 blocks of one mode are listed below.
        (section 7.4.12.2). A slot block with no mode is still
        gathered.
      - +test=place_order: R, E, M and E, E, M streams (FIGURE
-       cycles_per_mode_place_order, for information) and matrix-only
-       blocks while MATRIX_EN is clear, against the model.
+       cycles_per_mode_place_order, 38.4 to 39.3 over seven seeds, for
+       information) and matrix-only blocks while MATRIX_EN is clear,
+       against the model.
    * - R41
      - The documents disagreed. The specification still gave an array
        queue of 24, the port table of section 4.6 gave bl_slot one bit

@@ -122,7 +122,31 @@ The floorplan stage reported:
    floorplan: utilization 57.1% of the fixed outline     (third half)
    floorplan: utilization 56.4% of the fixed outline     (two slots)
 
-5 Not checked
+5 Testbench run place_order
+===========================
+
+A run written for the second review's findings (+test=place_order, seed
+16, taken by the coverage and mutants checks) streams the orders of R37,
+holds cand_ready low for 100 to 200 cycles eight times with blocks of
+many modes queued, and runs R, E, M and E, E, M streams and matrix-only
+blocks with MATRIX_EN clear, every record against the model. It takes
+0.8 s. A probe bound into a copy of the RTL, not kept, showed that the
+states occur with seed 16: a place behind the release pointer met its
+own conditions for 1,737 cycles, all four places were busy with none
+picked for 877 cycles, and all four were picked with none released for
+251 cycles. Its FIGURE cycles_per_mode_place_order, for information,
+was 38.43 to 39.29 with seeds 16 to 22, since a block of no mode has no
+mode to count.
+
+A mutant in a scratch copy that sets the release as soon as any place
+meets its own conditions, while still freeing the place at the pointer,
+fails the run with 13 errors from the second A block on, and fails the
+sizes, matrix_order, few_modes and matrix_drop runs too. A mutant that
+frees whichever place meets its conditions passes every run: picks and
+boundary loads still go in ring order, so only the timing changes
+(38.571 to 38.381 cycles per mode with seed 16).
+
+6 Not checked
 =============
 
 The trials of section 1 ran the sign-off bench check once each with
