@@ -172,6 +172,90 @@ report_worst_slack -min
 report_tns
 
 # ----------------------------------------------------------------
+# Hold by slower twins
+# ----------------------------------------------------------------
+
+# A hold path below the limit at FF takes the RVT twin of a cell along
+# it, the startpoint first, which needs no new routing either. A swap
+# is kept only while every setup path through the cell keeps the setup
+# margin and the path's hold improves. In run r45 the only routed hold
+# miss (-4.1 ps) was a scan input fed straight from a flop 59 ps early.
+proc slowest_twin {master_name} {
+    if {![regexp {^(.*)_ASAP7_75t_(SL|L)$} $master_name -> base]} {
+        return ""
+    }
+    set twin ${base}_ASAP7_75t_R
+    set db [ord::get_db]
+    set from [$db findMaster $master_name]
+    set to [$db findMaster $twin]
+    if {$to eq "NULL" || [$to getWidth] != [$from getWidth] || [$to getHeight] != [$from getHeight]} {
+        return ""
+    }
+    return $twin
+}
+
+proc output_setup_slack {cell} {
+    set worst 1e30
+    foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+        set worst [expr {min($worst, [get_property $pin slack_max])}]
+    }
+    return $worst
+}
+
+proc swap_hold_paths {hold_limit setup_margin} {
+    set paths [find_timing_paths -path_delay min -scenes FF -group_path_count 200 \
+        -endpoint_path_count 1 -slack_max $hold_limit]
+    set ends {}
+    foreach path $paths {
+        lappend ends [string map {[ \\[ ] \\]} [get_full_name [get_property $path endpoint]]]
+    }
+    set kept 0
+    set tried 0
+    foreach name $ends {
+        set pin [get_pins $name]
+        set path [lindex [find_timing_paths -path_delay min -scenes FF -to $pin] 0]
+        set slack [get_property $path slack]
+        if {$slack >= $hold_limit} {
+            continue
+        }
+        foreach point [get_property $path points] {
+            set out [get_property $point pin]
+            if {[get_property $out direction] ne "output"} {
+                continue
+            }
+            set cell [get_cells -of_objects $out]
+            set master [get_property $cell ref_name]
+            set twin [slowest_twin $master]
+            if {$twin eq ""} {
+                continue
+            }
+            incr tried
+            replace_cell $cell [lindex [get_lib_cells */$twin] 0]
+            set after [get_property [lindex [find_timing_paths -path_delay min -scenes FF -to $pin] 0] slack]
+            if {$after <= $slack || [output_setup_slack $cell] < $setup_margin} {
+                replace_cell $cell [lindex [get_lib_cells */$master] 0]
+                continue
+            }
+            incr kept
+            puts [format "eco: %s %s to %s for hold, %s %.1f to %.1f ps" [get_full_name $cell] \
+                $master $twin $name $slack $after]
+            set slack $after
+            if {$slack >= $hold_limit} {
+                break
+            }
+        }
+    }
+    puts "eco: [llength $ends] hold ends under $hold_limit ps, $tried swaps tried, $kept kept"
+}
+
+# Sign-off reads the routed hold as this session does (run r39), so the
+# limit leaves 2 ps, and setup through a swapped cell keeps 15 ps.
+swap_hold_paths 2.0 15.0
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# ----------------------------------------------------------------
 # Repair with new routing
 # ----------------------------------------------------------------
 
