@@ -141,6 +141,10 @@ proc slew_violator_pins {} {
     return $pins
 }
 
+# Sign-off read a pin of run r45 at 324.2 ps that this session read
+# under the limit, so drivers of pins over 300 ps are swapped.
+set_max_transition 300 [current_design]
+
 set slew_swapped 0
 set slew_undone 0
 foreach name [slew_violator_pins] {
@@ -166,7 +170,8 @@ foreach name [slew_violator_pins] {
     }
 }
 puts "eco: $slew_swapped drivers swapped to SLVT for slew, $slew_undone undone for hold,\
-      [llength [slew_violator_pins]] pins still over the slew limit"
+      [llength [slew_violator_pins]] pins still over 300 ps"
+set_max_transition 320 [current_design]
 report_worst_slack -max
 report_worst_slack -min
 report_tns
