@@ -104,6 +104,13 @@ r40    e9d63db     kiln_rmd   clock tree      -6.31      n/a          +9.88     
 r40    e9d63db     kiln_rmd   global route    +1.93      0            +9.40      n/a         n/a     insertion 425.9, skew 112.6 ps at SS
 r44    e5334a4     kiln_rmd   floorplan       n/a        n/a          n/a        n/a         n/a     third half: 116,319 cells, 57.1%
 r44    8147bb2     kiln_rmd   floorplan       n/a        n/a          n/a        n/a         n/a     two slots: 114,050 cells, 56.4%
+r45    bc0e6ba     kiln_rmd   placement       -1.24      0            n/a        n/a         n/a     26 nets split, 103 buffers, 57%
+r45    bc0e6ba     kiln_rmd   clock tree      +0.64      n/a          -247.5     n/a         n/a     10,775 hold buffers, reg_clk scan left
+r45    bc0e6ba     kiln_rmd   global route    +0.18      0            +9.30      0           n/a     1,313 hold buffers
+r45    bc0e6ba     kiln_rmd   detailed route  n/a        n/a          n/a        n/a         0       46 min 37 s at 14 threads, 46.6 GB
+r45    833f898     kiln_rmd   ECO, final      +21.75     0            +3.43      n/a         0       87 SLVT, 3 slew, 1 RVT swap, 60%
+r45    833f898     kiln_mip   sign-off        +13.17     0            +7.79      n/a         0       80%, SIGNOFF PASS
+r45    833f898     kiln_rmd   sign-off        +21.75     0            +3.43      n/a         0       SIGNOFF FAIL (clocks, levels, goals)
 =====  ==========  =========  ==============  =========  ===========  =========  ==========  ======  ================
 
 2 Records
@@ -155,3 +162,4 @@ The record of each run is in the file of that name:
 * r42_clock_gate_survivor.rst (bench and mutants only, no run added)
 * r43_start_state.rst (bench only, a testbench cause, no change)
 * r44_matrix_slots.rst (RTL, bench, synthesis and floorplan)
+* r45_rebuild_signoff.rst

@@ -9,23 +9,28 @@ matrix-intra section is the hardened partition kiln_mip on the switchable
 supply VDD_MIP. The specification, the interface description, the plan
 and the design review are in doc/.
 
-![kiln_rmd after routing (run r39)](runs/kiln_rmd_final_r39.png)
+![kiln_rmd after routing (run r45)](runs/kiln_rmd_final_r45.png)
 
-The design is **not signed off**. Run r39 rebuilt both levels from an
-empty build folder at commit b355241 (record runs/r39_rebuild_signoff.rst).
-**kiln_mip signs off (SIGNOFF PASS, run r39, files of commit b355241, sign-off at 4170053).** **The
-top's sign-off ends SIGNOFF OPEN (run r39, commit ba5a2e2): every check
-passes but one goal on the pending list**, the rate of 16x16 blocks of one
-mode whose kinds mix at random (37.25 cycles per mode against 32), a
-functional miss of the RTL that the specification states (section 4.2).
-Setup is +29.5 ps at SS and hold +2.2 ps at FF in every mode, no pin
-breaks the slew limit, and the rtl check passes with two registers that
-synthesis removes listed as such. On the same final files scan shift,
-the reset check, the isolated four-state run, the power cycle, the
-clamp check and flat timing pass; skew and insertion over both levels
-(88.0 ps and 378.1 ps at SS against 80 and 350) and the placed
-utilization band (55.36% against 53 to 55%) fail. These misses and the
-open goal are listed in signoff/pending with their figures and causes.
+The design is **not signed off**. Run r45 rebuilt both levels from an
+empty build folder with the RTL of run r44, which adds two matrix slots
+and a deeper array queue so that 16x16 blocks of one mode run at 32
+cycles per mode for any mix of kinds (records runs/r44_matrix_slots.rst
+and runs/r45_rebuild_signoff.rst). **kiln_mip signs off (SIGNOFF PASS,
+27 checks, run r45, sign-off at 833f898).** **The top's first sign-off
+at 833f898 ended SIGNOFF FAIL on three checks.** Its clock pin slew is
+63.97 ps at TT against 60 at 8 of 22,019 pins, the worst behind one
+leaf buffer of kiln_array's reduced queue. This is a real miss, now on
+the pending list. The levels check failed because kiln_mip's own run,
+started beside it, had not yet judged the rewritten kiln_mip GDS. The
+goals check failed on a pending row that the run read before it was
+removed, and every goal figure passed, the one-mode phase rate at 32.0.
+A second run of the top's sign-off with the present pending list is
+described in runs/r45_rebuild_signoff.rst, section 5. Setup is +21.8
+ps at SS and hold +3.4 ps at FF in every mode, and no pin breaks the
+slew limit. On the same final files scan shift, the reset check, the
+isolated four-state run, the power cycle, the clamp check and flat
+timing pass. Skew and insertion over both levels and the placed
+utilization band stay on the pending list.
 
 ## RTL freeze
 
@@ -48,29 +53,29 @@ and 30 ps uncertainty, so every figure that involves an SRAM is an estimate.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at SS | slack >= 0 | top (sign-off): +29.5 ps in func and func_mip_off, +99.8 ps in shift; kiln_mip (sign-off): +13.2 ps | r39 ba5a2e2, b355241 |
-| Hold at SS and FF | slack >= 0 | top (sign-off): +2.2 ps at FF, +9.1 ps at SS, in every mode; kiln_mip (sign-off): +7.8 ps at FF; flat timing over both levels: every session passes (hold +2.2 ps at FF) | r39 ba5a2e2, b355241 |
-| Throughput, 16x16 sustained | 32 cycles per mode | 32.0 | bench workload, 700926d; sign-off bench r39 |
-| Throughput, matrix modes without DC | 32 cycles per mode | 32.0 (3 angular + 4 matrix a block) | bench matrix_order, 700926d; sign-off bench r39 |
-| Throughput, one angular and one matrix mode a block | 32 cycles per mode | 32.0 | bench matrix_order, 31136e7; sign-off bench r39 |
-| Throughput, lists of one to eight modes a 16x16 block, nine kinds | 32 cycles per mode | 32.0 for every list | bench matrix_order, r35 da708ef; sign-off bench r39 |
-| Throughput, one angular and one matrix mode a 16x16 block, by block row | 32 cycles per mode | 32.0 on the top row, the bottom row and inside | bench matrix_order, 45ea88e; sign-off bench r39 |
-| Throughput, one mode a 16x16 block, by block row | 32 cycles per mode | 32.0 top, bottom and inside (slowest of angular, DC and matrix); **streams mixing regular and matrix blocks 32.0 to 37.25, open** | bench matrix_order, r35 da708ef; sign-off goals r39 |
-| Throughput, 8x8 two modes, 4x4 two, four and six modes, inside | 12.6 to 13.4; 9.6 to 10.4, 5.0 to 5.2, 3.1 to 3.7 (specification, section 4.2) | 13.34; 9.57, 5.20, 3.43 | bench matrix_order, r35 da708ef; sign-off goals r39 |
-| Peak phase (all-matrix 4x4) | array and SATD busy every cycle | 2.0 cycles per mode | bench workload, 700926d; sign-off bench r39 |
-| Cells at synthesis | about 44,000 top, 6,000 kiln_mip | 108,358 top, 12,446 kiln_mip (RTL with the rate change, names kept); 120,034 placed at the top | r39 b355241 |
+| Core clock, setup at SS | slack >= 0 | top (sign-off): +21.8 ps in func and func_mip_off, +118.4 ps in shift; kiln_mip (sign-off): +13.2 ps | r45 833f898 |
+| Hold at SS and FF | slack >= 0 | top (sign-off): +3.4 ps at FF, +7.5 ps at SS, in every mode; kiln_mip (sign-off): +7.8 ps at FF; flat timing over both levels: every session of func and func_mip_off passes (hold +3.4 ps at FF) | r45 833f898 |
+| Throughput, 16x16 sustained | 32 cycles per mode | 32.0 | bench workload, 700926d; sign-off bench r45 |
+| Throughput, matrix modes without DC | 32 cycles per mode | 32.0 (3 angular + 4 matrix a block) | bench matrix_order, 700926d; sign-off bench r45 |
+| Throughput, one angular and one matrix mode a block | 32 cycles per mode | 32.0 | bench matrix_order, 31136e7; sign-off bench r45 |
+| Throughput, lists of one to eight modes a 16x16 block, nine kinds | 32 cycles per mode | 32.0 for every list | bench matrix_order, r35 da708ef; sign-off bench r45 |
+| Throughput, one angular and one matrix mode a 16x16 block, by block row | 32 cycles per mode | 32.0 on the top row, the bottom row and inside | bench matrix_order, 45ea88e; sign-off bench r45 |
+| Throughput, one mode a 16x16 block, by block row | 32 cycles per mode | 32.0 top, bottom and inside (slowest of angular, DC and matrix); streams mixing regular and matrix blocks at random, with stalls, 32.0 (was 37.25), and 32.0 with eight more seeds | bench matrix_order, r44 8147bb2; sign-off goals r45 833f898 |
+| Throughput, 8x8 two modes, 4x4 two, four and six modes, inside | 12.1 to 13.7; 9.6 to 10.5, 4.7 to 5.3, 3.1 to 3.6 (specification, section 4.2, measured again in run r44) | 13.66; 10.03, 4.99, 3.47 | bench matrix_order, r44 8147bb2; sign-off goals r45 833f898 |
+| Peak phase (all-matrix 4x4) | array and SATD busy every cycle | 2.0 cycles per mode | bench workload, 700926d; sign-off bench r45 |
+| Cells at synthesis | about 44,000 top, 6,000 kiln_mip | 114,043 top, 12,446 kiln_mip (RTL with the matrix slots, names kept); 127,410 placed at the top | r45 833f898 |
 | SLVT share | at most 35% | 14.8% of logic cells over both final databases (14.4% of all) | r39 b355241 |
 | Utilization at RTL freeze | 54% | 54.4% (outline 340.7 x 170.4 um) | r09 36b7f36 |
 | Utilization of the fixed outline, rate change included | 54% at freeze (53 to 55% placed, the project's band) | 54.4% at the floorplan; **55.36% placed, open**; 58% final | r39 b355241 |
 | Clock skew, insertion | 80 ps, 350 ps | over both levels (scripts/clock_skew.tcl): **88.0 ps and 378.1 ps at SS, 83.2 ps and 285.9 ps at FF, open** | r39 b355241 |
-| Clock slew at TT | 60 ps | top 54.8 ps, kiln_mip 46.2 ps (sign-off's clocks check) | r39 ba5a2e2, b355241 |
+| Clock slew at TT | 60 ps | **top 63.97 ps at 8 of 22,019 pins, open**; kiln_mip 46.2 ps (sign-off's clocks check) | r45 833f898 |
 | Static IR drop | 3% per rail at 1.25 x peak | at 1.25 x the peak window, both levels summed: VDD 1.92%, VSS 2.44%, VDD_MIP 1.14% (table below) | r39 ba5a2e2, b355241 |
-| Coverage | 90% of lines and branches | 99.9% and 99.7% top, 100% and 97.5% kiln_mip | r39 ba5a2e2, b355241 |
-| Mutants | caught by the bench | top 29 of 30 (96.7%), control 18 of 20 (90%); kiln_mip 28 of 30 (93.3%), control 19 of 20 (95%); survivors listed below | r39 ba5a2e2, b355241 |
-| Routing, DRC, LVS, gate simulation | clean | both levels pass | r39 ba5a2e2, b355241 |
-| kiln_mip sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks (setup +13.2 ps, output setup +25.8 ps, hold +7.8 ps, worst slew 0.304 ns) | r39 4170053 (files of b355241) |
-| Top routing | clean | 0 router violations, 41 min 27 s at 14 threads, 43.2 GB router peak; sign-off's routing, drc and lvs pass | r39 b355241 |
-| Top sign-off | SIGNOFF PASS | **SIGNOFF OPEN: 28 checks pass; goals open (bench_cycles_per_mode_one_phase 37.25, pending)** | r39 ba5a2e2 |
+| Coverage | 90% of lines and branches | 99.9% and 99.7% top, 100% and 97.5% kiln_mip | r45 833f898 |
+| Mutants | caught by the bench | top 96.7%, control 90%; kiln_mip 93.3%, control 95%; survivors listed below | r45 833f898 |
+| Routing, DRC, LVS, gate simulation | clean | both levels pass | r45 833f898 |
+| kiln_mip sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks (setup +13.2 ps, hold +7.8 ps) | r45 833f898 |
+| Top routing | clean | 0 router violations, 46 min 37 s at 14 threads, 46.6 GB router peak; sign-off's routing, drc and lvs pass | r45 bc0e6ba, sign-off 833f898 |
+| Top sign-off | SIGNOFF PASS | **first run SIGNOFF FAIL: 26 checks pass; clocks (slew 63.97 ps), levels and goals fail (section 3 of the record); second run in section 5** | r45 833f898 |
 
 Static IR drop per rail, from sign-off's ir check on the window of the
 workload's all-matrix 4x4 phase (each level's peak, at TT, with the
@@ -85,7 +90,7 @@ every figure is an estimate.
 | VSS | 1.71% (12.0 mV) | 0.24% (1.65 mV) | 1.95% | 2.44% | 3% | r39 |
 | VDD_MIP | 0.69% (4.9 mV) | 0.22% (1.52 mV) | 0.91% | 1.14% | 3% | r39 |
 
-Surviving mutants of run r39's sign-off: at the top, kiln_sorter's wait
+Surviving mutants of the sign-off runs r39 and r45, the same in both: at the top, kiln_sorter's wait
 for a keep decision removed and kiln_mip_bdry's sum_side stuck at 1 in
 one left entry's write enable (both traced in run r32 to states that the
 ports cannot show), and an inverted clock pin of one clock gate in
@@ -154,7 +159,10 @@ low priority beside the first stages of run r38, and on a fresh clone
 of commit 7554c09 in 1,187 s (19 min 47 s), held to four cores
 (taskset) with an empty HOME beside the first stages of run r39. On a
 fresh clone of commit bc0ec05, with the machine's 15 cores to itself and
-an empty HOME, `.ci/run` passed in 427 s (7 min 7 s). CI no longer
+an empty HOME, `.ci/run` passed in 427 s (7 min 7 s). On a fresh clone of
+commit 0e8ed6d, with the matrix slots, it passed in 1,333 s (22 min
+13 s), held to four cores (taskset) with an empty HOME beside run r45's
+detailed routing. CI no longer
 runs kiln_mip's clock tree or the repair half of the top's placement,
 which only the full build tries.
 
@@ -199,36 +207,39 @@ Verilator, Icarus Verilog, OpenSTA and KLayout.
 ## Open items
 
 The open sign-off items stand in signoff/pending, each with its figure and
-cause. On run r39's final files:
+cause. On run r45's final files:
 
-- The rate of streams of 16x16 one-mode blocks that mix regular and
-  matrix modes: 32.0 to 37.25 cycles per mode against 32
-  (microarchitecture, section 7.4.11). The top's only open sign-off
-  goal, and an RTL change.
-- Clock insertion and skew over both levels: 378.1 ps and 88.0 ps at SS,
-  285.9 ps and 83.2 ps at FF, against 350 ps and 80 ps. The routed trunk
-  and distribution take 272 ps to the taps against a budget of 200; the
-  top's own sinks reach 44.5 ps past their mean, behind clock gates whose
-  leaves the placer scattered; and kiln_mip's branch lands its registers
-  10 ps after the top's mean instead of 25 ps before it. One node level
-  fewer and gate clones were tried on run r39's placement (run r40) and
-  are not in the flow.
-- The placed top's utilization, 55.36% against the project's band of 53
-  to 55% (54.4% at the floorplan), from the fanout split and repair.
+- The top's clock pin slew at TT: 63.97 ps against 60 at 8 of 22,019
+  pins. The worst lies on a leaf whose BUFx4 SLVT buffer drives 22
+  registers of kiln_array's reduced queue over 17.5 x 15 um. No buffer of
+  that width drives harder, so the fix is a larger leaf buffer, placed
+  and routed again, or a cap on the leaf span at the tree stage. Run
+  r39's tree gave 54.8 ps.
+- Clock insertion and skew over both levels, against 350 ps and 80 ps
+  (scripts/clock_skew.tcl; figures in signoff/pending). Three designed
+  changes of the tree were tried (runs r25, r31, r40).
+- The placed top's utilization against the project's band of 53 to 55%.
+  The matrix slots and the deeper array queue raise it (56.4% at the
+  floorplan, 57% placed, 60.1% final), above the specification's 54% at
+  RTL freeze.
+- A single `make signoff` from a clean checkout of one commit has not
+  been run for this RTL. Run r45 built from an empty folder at bc0e6ba
+  and was brought forward by git pull, with make rerunning only the
+  stages whose inputs changed (record, section 1).
 
-The hand-off views of run r39 build with `make handoff` and read back
-with every item passing (integration notes, section 13): OpenSTA gives
-sign-off's slacks for the top and within 1.7 ps of setup and 3.5 ps of
-hold for kiln_mip. The release bars of sign-off (`signoff run
---release`) allow nothing open, so no release is tagged. The cell count
-is 2.4 times the plan's estimate. The top's detailed routing peaked at
-43.2 GB (run r39), most of it fixed by the routed area, the largest
-single item being the power grid's M1 to M2 via arrays (run r29), so it
-runs with nothing large beside it and with swap.
+The hand-off views and their read-back (integration notes, sections 12
+and 13) were last taken on run r39's files. The release bars of
+sign-off (`signoff run --release`) allow nothing open, so no release is
+tagged. The cell count is 2.6 times the plan's estimate. The top's
+detailed routing peaked at 46.6 GB in run r45 on a machine of 47 GB,
+most of it fixed by the routed area, the largest single item being the
+power grid's M1 to M2 via arrays (run r29), so it runs with nothing
+large beside it and with swap.
 
 The ECO stage (flow/scripts/eco.tcl) swaps cells on near-failing paths,
-and drivers of nets over the slew limit, to their SLVT twins, which
-needs no new routing (runs r16, r38). Repairs with new routing on a
+and drivers of pins over 300 ps, to their SLVT twins, and a cell on a
+hold path under 2 ps at FF to its RVT twin, none of which needs new
+routing (runs r16, r38, r45). Repairs with new routing on a
 routed database (eco.tcl with ECO_REROUTE=1, and the slew stage,
 flow/scripts/slew.tcl) give new guides only to the nets that they
 change and route them in a session of their own
