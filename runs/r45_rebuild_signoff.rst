@@ -130,6 +130,16 @@ make final-checks on the final files of 833f898 gave the results below.
    CLAMP CHECK PASS
    flat_timing mode=func corner=SS setup_wns_ps=19.9 ... hold_wns_ps=7.5 ... result=PASS
    flat_timing mode=func corner=FF setup_wns_ps=230.1 ... hold_wns_ps=3.4 ... result=PASS
+   flat_timing mode=shift corner=FF setup_wns_ps=593.4 ... hold_wns_ps=3.4 ... result=PASS
+   clock_skew mode=func corner=SS sinks=25049 insertion_ps=395.3 skew_ps=79.6 ... result=FAIL
+   clock_skew mode=func corner=FF sinks=25049 insertion_ps=294.2 skew_ps=65.8 ... result=PASS
+   cell_share level=both logic=142481 logic_slvt=23037 logic_share_pct=16.168 ... result=PASS
+   utilization level=kiln_rmd database=place ... utilization_pct=57.10 range=53.0..55.0 result=FAIL
+
+Every flat timing session passes. Skew now meets 80 ps at both corners,
+where run r39 had 88.0 ps at SS, but the insertion at SS rose from
+378.1 to 395.3 ps against 350. The placed utilization is 57.10%
+against the band of 53 to 55%. Both stay in signoff/pending.
 
 5 Second sign-off of the top
 ============================

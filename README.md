@@ -29,8 +29,10 @@ described in runs/r45_rebuild_signoff.rst, section 5. Setup is +21.8
 ps at SS and hold +3.4 ps at FF in every mode, and no pin breaks the
 slew limit. On the same final files scan shift, the reset check, the
 isolated four-state run, the power cycle, the clamp check and flat
-timing pass. Skew and insertion over both levels and the placed
-utilization band stay on the pending list.
+timing pass, and the SLVT share is 16.2%. Skew over both levels passes
+(79.6 ps at SS), while the insertion at SS (395.3 ps against 350) and
+the placed utilization band (57.10% against 53 to 55%) stay on the
+pending list.
 
 ## RTL freeze
 
@@ -64,10 +66,10 @@ and 30 ps uncertainty, so every figure that involves an SRAM is an estimate.
 | Throughput, 8x8 two modes, 4x4 two, four and six modes, inside | 12.1 to 13.7; 9.6 to 10.5, 4.7 to 5.3, 3.1 to 3.6 (specification, section 4.2, measured again in run r44) | 13.66; 10.03, 4.99, 3.47 | bench matrix_order, r44 8147bb2; sign-off goals r45 833f898 |
 | Peak phase (all-matrix 4x4) | array and SATD busy every cycle | 2.0 cycles per mode | bench workload, 700926d; sign-off bench r45 |
 | Cells at synthesis | about 44,000 top, 6,000 kiln_mip | 114,043 top, 12,446 kiln_mip (RTL with the matrix slots, names kept); 127,410 placed at the top | r45 833f898 |
-| SLVT share | at most 35% | 14.8% of logic cells over both final databases (14.4% of all) | r39 b355241 |
+| SLVT share | at most 35% | 16.2% of logic cells over both final databases (16.0% of all) | r45 833f898 |
 | Utilization at RTL freeze | 54% | 54.4% (outline 340.7 x 170.4 um) | r09 36b7f36 |
-| Utilization of the fixed outline, rate change included | 54% at freeze (53 to 55% placed, the project's band) | 54.4% at the floorplan; **55.36% placed, open**; 58% final | r39 b355241 |
-| Clock skew, insertion | 80 ps, 350 ps | over both levels (scripts/clock_skew.tcl): **88.0 ps and 378.1 ps at SS, 83.2 ps and 285.9 ps at FF, open** | r39 b355241 |
+| Utilization of the fixed outline, rate changes included | 54% at freeze (53 to 55% placed, the project's band) | 56.4% at the floorplan; **57.10% placed, open**; 60.1% final | r44, r45 833f898 |
+| Clock skew, insertion | 80 ps, 350 ps | over both levels (scripts/clock_skew.tcl): skew 79.6 ps at SS and 65.8 ps at FF; **insertion 395.3 ps at SS, open**, 294.2 ps at FF | r45 833f898 |
 | Clock slew at TT | 60 ps | **top 63.97 ps at 8 of 22,019 pins, open**; kiln_mip 46.2 ps (sign-off's clocks check) | r45 833f898 |
 | Static IR drop | 3% per rail at 1.25 x peak | at 1.25 x the peak window, both levels summed: VDD 1.92%, VSS 2.44%, VDD_MIP 1.14% (table below) | r39 ba5a2e2, b355241 |
 | Coverage | 90% of lines and branches | 99.9% and 99.7% top, 100% and 97.5% kiln_mip | r45 833f898 |
