@@ -146,8 +146,22 @@ against the band of 53 to 55%. Both stay in signoff/pending.
 
 See the README and signoff/pending for the outcome of the second run.
 
-6 Not checked
+6 Hand-off
+==========
+
+make handoff and make handoff-check on the final files of 833f898
+passed every item. The read-back gives sign-off's slacks for the top:
+
+.. code-block:: text
+
+   handoff_timing level=kiln_rmd mode=func corner=SS setup_ps=21.8 hold_ps=7.5 ... result=PASS
+   handoff_timing level=kiln_rmd mode=func corner=FF setup_ps=230.0 hold_ps=3.4 ... result=PASS
+   handoff_timing level=kiln_mip mode=func corner=SS setup_ps=11.5 hold_ps=29.4 ... result=PASS
+   handoff_timing level=kiln_mip mode=shift corner=FF setup_ps=9073.9 hold_ps=4.3 ... result=PASS
+   handoff_gds level=kiln_rmd top=kiln_rmd cells=227 size_um=340.740x170.370 ... result=PASS
+
+7 Not checked
 =============
 
 The seven clock pins over 60 ps other than the worst were not traced.
-The hand-off views were not built from this run's files.
+The integration notes were not updated with this run's figures.

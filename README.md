@@ -229,8 +229,12 @@ cause. On run r45's final files:
   and was brought forward by git pull, with make rerunning only the
   stages whose inputs changed (record, section 1).
 
-The hand-off views and their read-back (integration notes, sections 12
-and 13) were last taken on run r39's files. The release bars of
+The hand-off views of run r45 build with `make handoff` and read back
+with `make handoff-check`, every item passing: OpenSTA gives sign-off's
+slacks for the top (setup +21.8 ps at SS, hold +3.4 ps at FF) and, as in
+run r39, 11.5 ps of setup and 4.3 ps of shift-mode hold for kiln_mip
+against sign-off's 13.2 and 7.8. The integration notes still give run
+r39's figures (sections 12 and 13). The release bars of
 sign-off (`signoff run --release`) allow nothing open, so no release is
 tagged. The cell count is 2.6 times the plan's estimate. The top's
 detailed routing peaked at 46.6 GB in run r45 on a machine of 47 GB,
