@@ -111,6 +111,7 @@ r45    bc0e6ba     kiln_rmd   detailed route  n/a        n/a          n/a       
 r45    833f898     kiln_rmd   ECO, final      +21.75     0            +3.43      n/a         0       87 SLVT, 3 slew, 1 RVT swap, 60%
 r45    833f898     kiln_mip   sign-off        +13.17     0            +7.79      n/a         0       80%, SIGNOFF PASS
 r45    833f898     kiln_rmd   sign-off        +21.75     0            +3.43      n/a         0       SIGNOFF FAIL (clocks, levels, goals)
+r45    833f898     kiln_rmd   sign-off        +21.75     0            +3.43      n/a         0       60%, SIGNOFF OPEN (clocks), second run
 =====  ==========  =========  ==============  =========  ===========  =========  ==========  ======  ================
 
 2 Records

@@ -144,7 +144,18 @@ against the band of 53 to 55%. Both stay in signoff/pending.
 5 Second sign-off of the top
 ============================
 
-See the README and signoff/pending for the outcome of the second run.
+The top's sign-off ran again at 833f898 with --record, after kiln_mip's
+run had ended and with the clock slew rows on the pending list, from
+05:40 to 06:14 UTC. It recorded runs/signoff.csv.
+
+.. code-block:: text
+
+   SIGNOFF OPEN kiln_rmd (not signed off): 28 passed; open: clocks; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its figures equal the first run's, except for power, which now counts
+kiln_mip's own: 98.7 mW, with drops of 1.31% on VDD, 1.74% on VSS and
+0.69% on VDD_MIP at the top. The first run read 73.8 mW and 0% on
+VDD_MIP, because kiln_mip's judgement was not yet recorded.
 
 6 Hand-off
 ==========

@@ -1,16 +1,16 @@
 name,figure,value
 kiln_mip,bench_cycles_per_mode,32
 kiln_mip,bench_cycles_per_mode_4x4,2
-kiln_mip,bench_cycles_per_mode_4x4_four,5.2
-kiln_mip,bench_cycles_per_mode_4x4_six,3.429
-kiln_mip,bench_cycles_per_mode_4x4_two,9.571
+kiln_mip,bench_cycles_per_mode_4x4_four,4.986
+kiln_mip,bench_cycles_per_mode_4x4_six,3.467
+kiln_mip,bench_cycles_per_mode_4x4_two,10.029
 kiln_mip,bench_cycles_per_mode_8x8,8
-kiln_mip,bench_cycles_per_mode_8x8_two,13.343
+kiln_mip,bench_cycles_per_mode_8x8_two,13.657
 kiln_mip,bench_cycles_per_mode_lists,32
 kiln_mip,bench_cycles_per_mode_no_dc,32
 kiln_mip,bench_cycles_per_mode_one_bottom,32
 kiln_mip,bench_cycles_per_mode_one_inner,32
-kiln_mip,bench_cycles_per_mode_one_phase,37.25
+kiln_mip,bench_cycles_per_mode_one_phase,32
 kiln_mip,bench_cycles_per_mode_one_top,32
 kiln_mip,bench_cycles_per_mode_pairs,32
 kiln_mip,bench_cycles_per_mode_pairs_bottom,32
@@ -33,16 +33,16 @@ kiln_mip,timed_endpoints,15202
 kiln_mip,wire_length_um,183108
 kiln_rmd,bench_cycles_per_mode,32
 kiln_rmd,bench_cycles_per_mode_4x4,2
-kiln_rmd,bench_cycles_per_mode_4x4_four,5.2
-kiln_rmd,bench_cycles_per_mode_4x4_six,3.429
-kiln_rmd,bench_cycles_per_mode_4x4_two,9.571
+kiln_rmd,bench_cycles_per_mode_4x4_four,4.986
+kiln_rmd,bench_cycles_per_mode_4x4_six,3.467
+kiln_rmd,bench_cycles_per_mode_4x4_two,10.029
 kiln_rmd,bench_cycles_per_mode_8x8,8
-kiln_rmd,bench_cycles_per_mode_8x8_two,13.343
+kiln_rmd,bench_cycles_per_mode_8x8_two,13.657
 kiln_rmd,bench_cycles_per_mode_lists,32
 kiln_rmd,bench_cycles_per_mode_no_dc,32
 kiln_rmd,bench_cycles_per_mode_one_bottom,32
 kiln_rmd,bench_cycles_per_mode_one_inner,32
-kiln_rmd,bench_cycles_per_mode_one_phase,37.25
+kiln_rmd,bench_cycles_per_mode_one_phase,32
 kiln_rmd,bench_cycles_per_mode_one_top,32
 kiln_rmd,bench_cycles_per_mode_pairs,32
 kiln_rmd,bench_cycles_per_mode_pairs_bottom,32
@@ -51,16 +51,16 @@ kiln_rmd,bench_cycles_per_mode_pairs_top,32
 kiln_rmd,bench_cycles_per_mode_peak,2
 kiln_rmd,bench_peak_end_ns,119766
 kiln_rmd,bench_peak_start_ns,117654
-kiln_rmd,cell_area_um2,17976.4
+kiln_rmd,cell_area_um2,19174.3
 kiln_rmd,core_area_um2,57794.5
 kiln_rmd,die_area_um2,58051.9
 kiln_rmd,excepted_endpoints,2924
 kiln_rmd,exceptions,11
-kiln_rmd,hold_slack_ns,0.002179
+kiln_rmd,hold_slack_ns,0.003429
 kiln_rmd,max_delays_ns,1
 kiln_rmd,period_ns,1
-kiln_rmd,power_mw,96.8123
-kiln_rmd,setup_slack_ns,0.02952
-kiln_rmd,synth_cells,108358
-kiln_rmd,timed_endpoints,126459
-kiln_rmd,wire_length_um,855364
+kiln_rmd,power_mw,98.7229
+kiln_rmd,setup_slack_ns,0.021753
+kiln_rmd,synth_cells,114043
+kiln_rmd,timed_endpoints,135864
+kiln_rmd,wire_length_um,911424

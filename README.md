@@ -24,8 +24,9 @@ the pending list. The levels check failed because kiln_mip's own run,
 started beside it, had not yet judged the rewritten kiln_mip GDS. The
 goals check failed on a pending row that the run read before it was
 removed, and every goal figure passed, the one-mode phase rate at 32.0.
-A second run of the top's sign-off with the present pending list is
-described in runs/r45_rebuild_signoff.rst, section 5. Setup is +21.8
+**The second run of the top's sign-off, with the present pending list
+and after kiln_mip had been judged, ends SIGNOFF OPEN: 28 checks pass
+and only the clock slew is open.** Setup is +21.8
 ps at SS and hold +3.4 ps at FF in every mode, and no pin breaks the
 slew limit. On the same final files scan shift, the reset check, the
 isolated four-state run, the power cycle, the clamp check and flat
@@ -71,13 +72,13 @@ and 30 ps uncertainty, so every figure that involves an SRAM is an estimate.
 | Utilization of the fixed outline, rate changes included | 54% at freeze (53 to 55% placed, the project's band) | 56.4% at the floorplan; **57.10% placed, open**; 60.1% final | r44, r45 833f898 |
 | Clock skew, insertion | 80 ps, 350 ps | over both levels (scripts/clock_skew.tcl): skew 79.6 ps at SS and 65.8 ps at FF; **insertion 395.3 ps at SS, open**, 294.2 ps at FF | r45 833f898 |
 | Clock slew at TT | 60 ps | **top 63.97 ps at 8 of 22,019 pins, open**; kiln_mip 46.2 ps (sign-off's clocks check) | r45 833f898 |
-| Static IR drop | 3% per rail at 1.25 x peak | at 1.25 x the peak window, both levels summed: VDD 1.92%, VSS 2.44%, VDD_MIP 1.14% (table below) | r39 ba5a2e2, b355241 |
+| Static IR drop | 3% per rail at 1.25 x peak | at 1.25 x the peak window, both levels summed: VDD 1.64%, VSS 2.48%, VDD_MIP 1.14% (table below) | r45 833f898 |
 | Coverage | 90% of lines and branches | 99.9% and 99.7% top, 100% and 97.5% kiln_mip | r45 833f898 |
 | Mutants | caught by the bench | top 96.7%, control 90%; kiln_mip 93.3%, control 95%; survivors listed below | r45 833f898 |
 | Routing, DRC, LVS, gate simulation | clean | both levels pass | r45 833f898 |
 | kiln_mip sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks (setup +13.2 ps, hold +7.8 ps) | r45 833f898 |
 | Top routing | clean | 0 router violations, 46 min 37 s at 14 threads, 46.6 GB router peak; sign-off's routing, drc and lvs pass | r45 bc0e6ba, sign-off 833f898 |
-| Top sign-off | SIGNOFF PASS | **first run SIGNOFF FAIL: 26 checks pass; clocks (slew 63.97 ps), levels and goals fail (section 3 of the record); second run in section 5** | r45 833f898 |
+| Top sign-off | SIGNOFF PASS | **SIGNOFF OPEN: 28 checks pass; clocks open (slew 63.97 ps at TT, pending)**; the first run failed also levels and goals (record, section 3) | r45 833f898 |
 
 Static IR drop per rail, from sign-off's ir check on the window of the
 workload's all-matrix 4x4 phase (each level's peak, at TT, with the
@@ -88,9 +89,9 @@ every figure is an estimate.
 
 | Rail | Top, at peak | kiln_mip, at peak | Sum at peak | Sum at 1.25 x peak | Limit | Run |
 |---|---|---|---|---|---|---|
-| VDD | 1.54% (10.8 mV) | n/a | 1.54% | 1.92% | 3% | r39 |
-| VSS | 1.71% (12.0 mV) | 0.24% (1.65 mV) | 1.95% | 2.44% | 3% | r39 |
-| VDD_MIP | 0.69% (4.9 mV) | 0.22% (1.52 mV) | 0.91% | 1.14% | 3% | r39 |
+| VDD | 1.31% (9.19 mV) | n/a | 1.31% | 1.64% | 3% | r45 |
+| VSS | 1.74% (12.2 mV) | 0.24% (1.65 mV) | 1.98% | 2.48% | 3% | r45 |
+| VDD_MIP | 0.69% (4.86 mV) | 0.22% (1.52 mV, run r39) | 0.91% | 1.14% | 3% | r45 |
 
 Surviving mutants of the sign-off runs r39 and r45, the same in both: at the top, kiln_sorter's wait
 for a keep decision removed and kiln_mip_bdry's sum_side stuck at 1 in
