@@ -459,7 +459,11 @@ ci:
 
 # Every level to GDS, the sign-off command on each, then the project's
 # own checks. Each runs whatever failed before it, and any failure fails
-# the whole.
+# the whole. kiln_mip is judged first, since the top's levels check reads
+# kiln_mip's result. SIGNOFF_FLAGS passes flags to the sign-off command,
+# for example --record, which writes the run's figures to
+# runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 SIGNOFF_FILES = build/kiln_mip/final/kiln_mip.gds build/kiln_rmd/final/kiln_rmd.gds \
                 build/kiln_mip/views/done
 
@@ -467,7 +471,7 @@ SIGNOFF_FILES = build/kiln_mip/final/kiln_mip.gds build/kiln_rmd/final/kiln_rmd.
 signoff: $(SIGNOFF_FILES)
 	status=0; \
 	for level in $(LEVELS); do \
-	    signoff run signoff/$$level.toml --out build/signoff/$$level || status=1; \
+	    signoff run signoff/$$level.toml $(SIGNOFF_FLAGS) --out build/signoff/$$level || status=1; \
 	done; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status

@@ -390,8 +390,16 @@ tree is placed each distribution node, tap-level cell and leaf-level cell,
 level by level from the top, takes the size that brings the mean arrival
 at its registers nearest the median of its level. Sizing moves no cell in
 the tree and adds no stage. A size is taken only if it keeps the clock
-slew at the registers under 70 ps at SS. In run r25 no register clock pin
-read over 54.2 ps at TT after global routing. The trunk and distribution nets carry a non-default rule of double
+slew under 55 ps at SS, on the placement estimate, at the registers
+below the cell and at the clock pins that it drives itself (registers,
+clock gates and SRAMs). After all levels are sized, each cell whose own
+clock pins read over 55 ps steps up a size, from the leaves up, since a
+level is sized before the sizes of the loads under it are known. Run
+r45's tree allowed 70 ps and read only the registers: a BUFx4 leaf of 22
+registers, estimated at 65.8 ps, read 63.97 ps at TT routed, against
+sign-off's 60, and BUFx4 nodes drove clock gates' pins at 92.5 ps SS.
+Routed at TT, clock pins read at most 1.02 times the tree stage's SS
+estimate over the nets estimated at 45 to 55 ps (run r45). The trunk and distribution nets carry a non-default rule of double
 spacing on M2 to M7. A rule of double width as well left 168 Rect Only
 violations on those nets on M4 and M5 that the router did not clear
 (run r30), so the wires keep the layers' own width. reg_clk, with 82 registers, gets the tree

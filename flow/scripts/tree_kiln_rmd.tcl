@@ -406,13 +406,23 @@ foreach inst [$block getInsts] {
 # branches of one level do not arrive together. From the top level
 # down, each cell takes the size that brings the mean arrival at its
 # registers nearest the median of its level. This moves no cell in the
-# tree and adds no stage. The slew limit at SS keeps register clock
-# pins below the 60 ps of the typical corner.
+# tree and adds no stage.
+#
+# A size is allowed only where the slew at the clock pins that the cell
+# drives and at the registers below it stays within sizing_slew, read
+# at SS on the placement estimate. Routed and read at TT, as sign-off
+# reads the clock pin limit of 60 ps, the top's clock pins had up to
+# 1.02 times the tree stage's SS estimate over nets estimated at 45 to
+# 55 ps, and 0.97 times on a leaf of 22 registers estimated at 65.8 ps,
+# which read 63.97 ps (run r45). With 70 ps allowed, and only the
+# registers read, that leaf kept a BUFx4, and distribution nodes of
+# BUFx4 drove clock gates' pins at up to 92.5 ps SS (67.5 ps routed at
+# TT). 55 ps keeps the routed pins near 56 ps at TT.
 set buffer_sizes {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
                   BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set gate_sizes   {ICGx3_ASAP7_75t_SL ICGx4_ASAP7_75t_SL ICGx5_ASAP7_75t_SL ICGx6p67DC_ASAP7_75t_SL
                   ICGx8DC_ASAP7_75t_SL}
-set sizing_slew  70.0
+set sizing_slew  55.0
 unset_dont_use [get_lib_cells [concat $buffer_sizes $gate_sizes]]
 
 proc registers_below {inst} {
@@ -457,15 +467,41 @@ proc refresh_parasitics {cells} {
     sta::delays_invalid
 }
 
-proc register_figures {registers} {
-    return [list [mean [lmap pin $registers {arrival $pin}]] \
-                 [tcl::mathfunc::max {*}[lmap pin $registers {get_property [get_pins $pin] slew_max_rise}]]]
+# The clock pins of registers, clock gates and macros on a cell's own
+# output net. The inputs of the tree's own buffers are left to the
+# slew limit of every net, since no clock pin limit holds there and a
+# cap on them left the sizer too few sizes: the spread of mean arrivals
+# at the leaf level rose from 78.7 to 111.7 ps at the tree stage, on
+# run r45's placement.
+proc load_pins {inst} {
+    set output [$inst findITerm Y]
+    if {$output eq "NULL"} {
+        set output [$inst findITerm GCLK]
+    }
+    set pins {}
+    foreach iterm [[$output getNet] getITerms] {
+        if {[$iterm isInputSignal] && ![string match clkbuf_* [[$iterm getInst] getName]]} {
+            lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        }
+    }
+    return $pins
+}
+
+proc worst_slew {pins} {
+    return [tcl::mathfunc::max 0.0 {*}[lmap pin $pins {get_property [get_pins $pin] slew_max_rise}]]
+}
+
+# Mean arrival at the registers, and the worst slew there and at the
+# cell's own loads
+proc register_figures {registers {loads {}}} {
+    return [list [mean [lmap pin $registers {arrival $pin}]] [worst_slew [concat $registers $loads]]]
 }
 
 # Every cell of a level is tried at each size together, once for each
 # size, and then takes its best.
 proc size_level {label cells} {
     set registers [lmap inst $cells {registers_below $inst}]
+    set loads     [lmap inst $cells {load_pins $inst}]
     set originals [lmap inst $cells {$inst getMaster}]
     set means [lmap pins $registers {lindex [register_figures $pins] 0}]
     set target [lindex [lsort -real $means] [expr {[llength $means] / 2}]]
@@ -480,8 +516,8 @@ proc size_level {label cells} {
             }
         }
         refresh_parasitics $cells
-        set trials [lmap inst $cells pins $registers trial $trials {
-            concat $trial [list [list [$inst getMaster] {*}[register_figures $pins]]]
+        set trials [lmap inst $cells pins $registers own $loads trial $trials {
+            concat $trial [list [list [$inst getMaster] {*}[register_figures $pins $own]]]
         }]
     }
 
@@ -515,6 +551,39 @@ size_level "tap level" [concat [cells_named clkbuf_tap_*] \
     [lmap pin $branch_gate_pins {$block findInst [string range $pin 0 end-4]}]]
 size_level "leaf level" [concat [cells_named clkbuf_leaf_*] \
     [lmap pin $leaf_gate_pins {$block findInst [string range $pin 0 end-4]}]]
+
+# Each level was sized with the sizes below it still to come, which
+# change its loads. From the leaves up, a cell whose clock pins read
+# over sizing_slew steps up a size until they don't, or it is the
+# largest.
+proc repair_slew {label cells} {
+    set steps 0
+    set worst 0.0
+    foreach inst $cells {
+        set sizes [expr {[$inst findITerm GCLK] eq "NULL" ? $::buffer_sizes : $::gate_sizes}]
+        set pins  [load_pins $inst]
+        while {[worst_slew $pins] > $::sizing_slew} {
+            set index [lsearch -exact $sizes [[$inst getMaster] getName]]
+            if {$index < 0 || $index == [llength $sizes] - 1} {
+                break
+            }
+            $inst swapMaster [[ord::get_db] findMaster [lindex $sizes [incr index]]]
+            refresh_parasitics [list $inst]
+            incr steps
+        }
+        set worst [expr {max($worst, [worst_slew $pins])}]
+    }
+    puts [format "cts: %-18s %5d cells, %3d size steps for slew, worst slew at their clock pins %5.1f ps" \
+              $label [llength $cells] $steps $worst]
+}
+
+repair_slew "leaf level" [concat [cells_named clkbuf_leaf_*] \
+    [lmap pin $leaf_gate_pins {$block findInst [string range $pin 0 end-4]}]]
+repair_slew "tap level" [concat [cells_named clkbuf_tap_*] \
+    [lmap pin $branch_gate_pins {$block findInst [string range $pin 0 end-4]}]]
+for {set depth $levels} {$depth >= 0} {incr depth -1} {
+    repair_slew "distribution $depth" [cells_named clkbuf_node[string repeat {[0-3]} $depth]]
+}
 
 set mean_arrival [mean [lmap pin [concat $gated_pins $free_pins] {arrival $pin}]]
 
