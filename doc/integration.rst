@@ -44,7 +44,7 @@ the west and east edges and 0.27 um short of the south and north edges.
 In run r46 the top's cells and macros cover 57.10% of its core after
 placement and 60.07% in the final layout. The placed figure is above the
 project's band of 53 to 55%, and it stays an open item of the block
-(README, open items).
+(README, Closed and open).
 
 2.2 Pins
 --------
@@ -195,7 +195,7 @@ script over both levels reads 392.1 ps of insertion and 78.2 ps of skew
 at SS in run r46 (291.0 ps and 68.4 ps at FF), against the
 specification's 350 ps and 80 ps. Skew meets its target at both corners,
 but the insertion at SS misses it by 42.1 ps, and it stays an open item
-of the block (README, open items). kiln_mip's clock pin is driven from a
+of the block (README, Closed and open). kiln_mip's clock pin is driven from a
 branch of the top's trunk that aims its registers' mean 25 ps before the
 mean of the top's. Routed, they land 4.6 ps before it at SS (209.0 +
 151.7 = 360.7 ps against 365.3, with the derate).
@@ -345,8 +345,9 @@ Ranking and candidate records).
 
 A mode of a 16x16 block takes 32 cycles, of a 32x32 block 128, of an 8x8
 block 8 and of a 4x4 block 2, for blocks of enough modes. Blocks with few
-modes take longer, as the specification lists in section 4.2, and a 16x16
-block of one mode misses the rate (README, open items).
+modes take longer, as the specification lists in section 4.2. A 16x16
+block of one mode, and streams that mix regular and matrix 16x16 blocks,
+run at 32 cycles per mode (sign-off goals, run r46).
 
 10 Scan
 =======

@@ -315,29 +315,29 @@ kiln_mip takes the smaller share because its grid stops at M7 and is fed
 over its whole area from the top's straps. The check is signoff ir at each
 level, on the window of the peak phase, with the bumps as the power sources.
 
-The measured drops of run r39 are listed below. The peak is the window
-of the workload's all-matrix 4x4 phase at TT (sign-off's power check
-finds it from the bench's peak_start_ns and peak_end_ns), with the
-SRAMs at the configuration's 3 and 1.5 mW on typical-only views, and
-kiln_mip counted at the top with the 24.9 mW of its own run, so every
-figure is an estimate. Drop is linear in current, so the column at 1.25
-times peak is the measured sum times 1.25.
+The measured drops of run r46, the release run, are listed below. The
+peak is the window of the workload's all-matrix 4x4 phase at TT
+(sign-off's power check finds it from the bench's peak_start_ns and
+peak_end_ns), with the SRAMs at the configuration's 3 and 1.5 mW on
+typical-only views, and kiln_mip counted at the top with the 24.9 mW of
+its own run, so every figure is an estimate. Drop is linear in current,
+so the column at 1.25 times peak is the measured sum times 1.25.
 
 =========  =================  =================  ===========  ===============  =====
 Rail       kiln_rmd           kiln_mip           Sum at peak  Sum at 1.25 x    Limit
                                                               peak
 =========  =================  =================  ===========  ===============  =====
-VDD        1.54% (10.8 mV)    n/a                1.54%        1.92%            3%
-VSS        1.71% (12.0 mV)    0.24% (1.65 mV)    1.95%        2.44%            3%
-VDD_MIP    0.69% (4.9 mV)     0.22% (1.52 mV)    0.91%        1.14%            3%
+VDD        1.31% (9.18 mV)    n/a                1.31%        1.64%            3%
+VSS        1.74% (12.2 mV)    0.24% (1.65 mV)    1.98%        2.47%            3%
+VDD_MIP    0.69% (4.86 mV)    0.22% (1.52 mV)    0.91%        1.14%            3%
 =========  =================  =================  ===========  ===============  =====
 
 Each level's drop is within its share at the peak (2.0% and 0.4%). On
-the same run, the SLVT share over both levels is 14.8% of logic cells
+the same run, the SLVT share over both levels is 16.2% of logic cells
 (scripts/cell_share.tcl, at most 35%), the top's placed utilization
-55.36% of its outline (54.4% at the floorplan, 58% final), and skew
-and insertion over both levels 88.0 ps and 378.1 ps at SS, 83.2 ps and
-285.9 ps at FF (scripts/clock_skew.tcl, against 80 and 350).
+57.10% of its outline (56.4% at the floorplan, 60.1% final), and skew
+and insertion over both levels 78.2 ps and 392.1 ps at SS, 68.4 ps and
+291.0 ps at FF (scripts/clock_skew.tcl, against 80 and 350).
 
 5 Clocking
 ==========
@@ -399,7 +399,9 @@ r45's tree allowed 70 ps and read only the registers: a BUFx4 leaf of 22
 registers, estimated at 65.8 ps, read 63.97 ps at TT routed, against
 sign-off's 60, and BUFx4 nodes drove clock gates' pins at 92.5 ps SS.
 Routed at TT, clock pins read at most 1.02 times the tree stage's SS
-estimate over the nets estimated at 45 to 55 ps (run r45). The trunk and distribution nets carry a non-default rule of double
+estimate over the nets estimated at 45 to 55 ps (run r45). With the
+55 ps rule, the worst register clock pin read 48.1 ps at TT at sign-off
+(run r46). The trunk and distribution nets carry a non-default rule of double
 spacing on M2 to M7. A rule of double width as well left 168 Rect Only
 violations on those nets on M4 and M5 that the router did not clear
 (run r30), so the wires keep the layers' own width. reg_clk, with 82 registers, gets the tree
@@ -420,35 +422,36 @@ sized to land the pin on that target.
 The budget of each level is listed below with the figures of run r25 at
 SS, placement parasitics for the top (clock wires estimated on M5) and
 routed parasitics for kiln_mip, and those of the final files of runs
-r33 and r39 at SS, routed and extracted at both levels. Run r25's level
-figures are the tree stage's own mean arrivals, with the constraints' 5%
-derate. Runs r33 and r39's come from the flat skew and insertion script (its tree stage
-lines), late arrivals without derates, a stage being the difference of
-the mean arrivals at its input and at the next stage's; the
-distribution's three levels are read together.
+r39 and r46 (the release run) at SS, routed and extracted at both
+levels. Run r25's level figures are the tree stage's own mean arrivals,
+with the constraints' 5% derate. Runs r39 and r46's come from the flat
+skew and insertion script (its tree stage lines), late arrivals without
+derates, a stage being the difference of the mean arrivals at its input
+and at the next stage's. The distribution's three levels are read
+together.
 
 ==================================================  ============  ==============  ==============  ==============
-Level                                               Budget (ps)   Run r25 (ps)    Run r33,        Run r39,
+Level                                               Budget (ps)   Run r25 (ps)    Run r39,        Run r46,
                                                                                   routed (ps)     routed (ps)
 ==================================================  ============  ==============  ==============  ==============
-Trunk, clk pin to the root                          80            133             97.3            98.5
-Distribution, root to the tap level                 120           215             184.8           173.8
-Tap or tap-level gate                               35            36              29.1            30.0
-Leaf buffer or leaf-level gate to the registers     30            31              29.4            29.3
-Mean at the top's sinks                             265           415             340.6           331.6
-Top's latest sink past its mean                     35            30              37.1            44.5
-clk pin to kiln_mip's clock pin                     83            252             193.9           192.4
-kiln_mip's clock pin to its sinks, mean             157           151 (early      149.5           149.6
+Trunk, clk pin to the root                          80            133             98.5            109.1
+Distribution, root to the tap level                 120           215             173.8           189.0
+Tap or tap-level gate                               35            36              30.0            29.0
+Leaf buffer or leaf-level gate to the registers     30            31              29.3            30.7
+Mean at the top's sinks                             265           415             331.6           357.8
+Top's latest sink past its mean                     35            30              44.5            32.1
+clk pin to kiln_mip's clock pin                     83            252             192.4           206.4
+kiln_mip's clock pin to its sinks, mean             157           151 (early      149.6           149.6
                                                                   views)
-kiln_mip's latest sink past its mean                54            latest 445.5    27.0            36.1
+kiln_mip's latest sink past its mean                54            latest 445.5    36.1            36.1
                                                                   (flat)
-Latest sink of either level                         300           445.5           377.7           378.1
-Target                                              350           missed by 96    missed by 27.7  missed by 28.1
+Latest sink of either level                         300           445.5           378.1           392.1
+Target                                              350           missed by 96    missed by 28.1  missed by 42.1
 ==================================================  ============  ==============  ==============  ==============
 
-The routed trunk and distribution together take 272 to 282 ps to the
-taps against a budget of 200, and they are where the miss lies: the
-stages below the taps meet their budgets on average. Two changes were
+The routed trunk and distribution together take 272 to 298 ps to the
+taps against a budget of 200 (runs r39 and r46), and they are where
+the miss lies: the stages below the taps meet their budgets on average. Two changes were
 judged on run r39's placement (run r40), and neither is in the flow:
 
 - One distribution level fewer (each last node driving about 20 taps)

@@ -30,7 +30,8 @@ without repair, with the floorplan check's utilization. The r40 rows start from
 run r39's placed database. The r44 rows give the top's cells at synthesis
 and the floorplan's utilization of the fixed outline. The r37 rows
 give the hand-off read-back's OpenSTA slacks (setup at SS, hold at FF)
-on databases with parasitics estimated from placement.
+on databases with parasitics estimated from placement. The r46 rows are
+one make signoff from a clean checkout, the release run.
 
 =====  ==========  =========  ==============  =========  ===========  =========  ==========  ======  ================
 Run    Commit      Level      Stage reached   WNS (ps)   TNS (ns)     Hold (ps)  Overflow    DRC     Area
@@ -112,6 +113,12 @@ r45    833f898     kiln_rmd   ECO, final      +21.75     0            +3.43     
 r45    833f898     kiln_mip   sign-off        +13.17     0            +7.79      n/a         0       80%, SIGNOFF PASS
 r45    833f898     kiln_rmd   sign-off        +21.75     0            +3.43      n/a         0       SIGNOFF FAIL (clocks, levels, goals)
 r45    833f898     kiln_rmd   sign-off        +21.75     0            +3.43      n/a         0       60%, SIGNOFF OPEN (clocks), second run
+r46    2be120e     kiln_rmd   clock tree      +1.14      n/a          -247.5     n/a         n/a     10,461 hold buffers, slew sizing
+r46    2be120e     kiln_rmd   global route    -0.19      0            +10.00     0           n/a     1,637 hold buffers
+r46    2be120e     kiln_rmd   detailed route  n/a        n/a          n/a        n/a         0       38 min 58 s at 14 threads, 46.0 GB
+r46    2be120e     kiln_rmd   ECO, final      +17.26     0            +2.34      n/a         0       33 SLVT, 2 slew, 3 RVT swaps, 60%
+r46    2be120e     kiln_mip   sign-off        +13.17     0            +7.79      n/a         0       80%, SIGNOFF PASS
+r46    2be120e     kiln_rmd   sign-off        +17.26     0            +2.34      n/a         0       60%, SIGNOFF PASS, release run
 =====  ==========  =========  ==============  =========  ===========  =========  ==========  ======  ================
 
 2 Records
@@ -164,3 +171,4 @@ The record of each run is in the file of that name:
 * r43_start_state.rst (bench only, a testbench cause, no change)
 * r44_matrix_slots.rst (RTL, bench, synthesis and floorplan)
 * r45_rebuild_signoff.rst
+* r46_release.rst (the release run of 1.0, tagged v1.0)

@@ -51,16 +51,16 @@ kiln_rmd,bench_cycles_per_mode_pairs_top,32
 kiln_rmd,bench_cycles_per_mode_peak,2
 kiln_rmd,bench_peak_end_ns,119766
 kiln_rmd,bench_peak_start_ns,117654
-kiln_rmd,cell_area_um2,19174.3
+kiln_rmd,cell_area_um2,19142.4
 kiln_rmd,core_area_um2,57794.5
 kiln_rmd,die_area_um2,58051.9
 kiln_rmd,excepted_endpoints,2924
 kiln_rmd,exceptions,11
-kiln_rmd,hold_slack_ns,0.003429
+kiln_rmd,hold_slack_ns,0.002344
 kiln_rmd,max_delays_ns,1
 kiln_rmd,period_ns,1
-kiln_rmd,power_mw,98.7229
-kiln_rmd,setup_slack_ns,0.021753
+kiln_rmd,power_mw,98.8231
+kiln_rmd,setup_slack_ns,0.017261
 kiln_rmd,synth_cells,114043
 kiln_rmd,timed_endpoints,135864
-kiln_rmd,wire_length_um,911424
+kiln_rmd,wire_length_um,911165
