@@ -134,6 +134,15 @@ The layout pictures of this run are runs/kiln_rmd_final_r46.png and
 runs/kiln_mip_final_r46.png (the flow's image stage, reduced as in the
 run table). kiln_mip's layout is that of run r45.
 
+Both levels were then judged again with the release bars
+(`signoff run --release`, each with its own --out), from 09:38 to
+10:08 UTC, in the same folder with the recorded runs/signoff.csv:
+
+.. code-block:: text
+
+   SIGNOFF PASS kiln_mip: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+   SIGNOFF PASS kiln_rmd: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
 kiln_mip's figures equal run r45's: setup +13.2 ps, hold +7.8 ps, clock
 slew 46.2 ps, drop 0.24% on VSS and 0.22% on VDD_MIP. The run recorded
 runs/signoff.csv.

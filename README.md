@@ -18,7 +18,10 @@ runs/r46_release.rst), and it gave:
     SIGNOFF PASS kiln_mip: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
     SIGNOFF PASS kiln_rmd: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
-**Both levels are signed off.** Of the project's own checks, scan shift,
+Run again with the release bars (`signoff run --release`) on the same
+files, kiln_mip gave SIGNOFF PASS with 28 checks and the top SIGNOFF
+PASS with 30, the record check comparing runs/signoff.csv. **Both
+levels are signed off.** Of the project's own checks, scan shift,
 the reset check, the four-state run with kiln_mip's outputs unknown,
 the power cycle, the clamp check, flat timing and the SLVT share pass on
 the same final files. Two own checks fail and stay on the pending list,
@@ -126,8 +129,6 @@ Known limits of the flow and the design, none of them a sign-off item:
   nothing large beside it and with swap.
 - The smallest margin is the top's hold at FF, +2.3 ps, which rests on
   three RVT swaps of the ECO stage (record runs/r46_release.rst).
-- `signoff run --release` applies the release bars; its result for
-  this run is given in the record.
 
 ## Using the repository
 
