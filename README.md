@@ -18,9 +18,13 @@ runs/r46_release.rst), and it gave:
     SIGNOFF PASS kiln_mip: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
     SIGNOFF PASS kiln_rmd: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
-Run again with the release bars (`signoff run --release`) on the same
-files, kiln_mip gave SIGNOFF PASS with 28 checks and the top SIGNOFF
-PASS with 30, the record check comparing runs/signoff.csv. **Both
+The run's figures went to runs/signoff.csv (--record), which later
+commits hold. Run again with the release bars (`signoff run --release`)
+on the same files and that recorded runs/signoff.csv, kiln_mip gave
+SIGNOFF PASS with 28 checks and the top SIGNOFF PASS with 30. The
+commits after v1.0 change only documents, run records, runs/signoff.csv
+and the own checks' rows of signoff/pending, so they build the same
+layout. **Both
 levels are signed off.** Of the project's own checks, scan shift,
 the reset check, the four-state run with kiln_mip's outputs unknown,
 the power cycle, the clamp check, flat timing and the SLVT share pass on
