@@ -196,7 +196,9 @@ an empty HOME, `.ci/run` passed in 427 s (7 min 7 s). On a fresh clone of
 commit 0e8ed6d, with the matrix slots, it passed in 1,333 s (22 min
 13 s), held to four cores (taskset) with an empty HOME beside run r45's
 detailed routing. The project's CI ran on commit 2a30064 and passed in
-623 s (10 min 23 s), measured by CI. CI no longer
+623 s (10 min 23 s), measured by CI. On a fresh clone of commit
+abb535b, after the release run, with the machine's 15 cores to itself
+and an empty HOME, `.ci/run` passed in 452 s (7 min 32 s). CI no longer
 runs kiln_mip's clock tree or the repair half of the top's placement,
 which only the full build tries.
 
