@@ -248,7 +248,7 @@ Verilator, Icarus Verilog, OpenSTA and KLayout.
 The ECO stage (flow/scripts/eco.tcl) swaps cells on near-failing paths,
 and drivers of pins over 300 ps, to their SLVT twins, and a cell on a
 hold path under 2 ps at FF to its RVT twin, none of which needs new
-routing (runs r16, r38, r45). Repairs with new routing on a
+routing (runs r16, r38, r45, r46). Repairs with new routing on a
 routed database (eco.tcl with ECO_REROUTE=1, and the slew stage,
 flow/scripts/slew.tcl) give new guides only to the nets that they
 change and route them in a session of their own
@@ -274,7 +274,6 @@ took 3 h 6 min at 14 threads and 46.7 GB at its peak (run r21), and
 report by type, layer and square of the die. Do not edit a script that
 a running stage reads: OpenROAD reads on from the changed file (run r18).
 
-
 ## RTL freeze
 
 The RTL is frozen at commit 700926d. Its measured synthesis area is
@@ -287,3 +286,6 @@ layout of run r09 was made from the netlist of the RTL before the freeze,
 which differs only in fifteen immediate assertions that have since been
 taken out (they fired in gate simulation from a random start before reset
 had acted, and the bench may not reach inside the design to bind them).
+After the freeze, the RTL changed only to meet the specified rate of 32
+cycles per mode for every 16x16 mode list (runs r35 and r44), with the
+failing rate goals as the reason.
