@@ -53,6 +53,7 @@ module kiln_ingest
 
   localparam int CMD_WIDTH      = 119;
   localparam int CMD_PTR_WIDTH  = $clog2(CMD_DEPTH);
+  localparam logic [CMD_PTR_WIDTH-1:0] CMD_LAST = CMD_PTR_WIDTH'(CMD_DEPTH - 1);
 
   // ----------------------------------------------------------------
   // Input register and spare slot
@@ -70,22 +71,59 @@ module kiln_ingest
   logic         beat_fire;
   logic         head_load;
   logic         spare_load;
+  logic         slot_ready;
 
   assign accept     = src_valid && src_ready;
   assign head_load  = !spare_valid && (!beat_valid || beat_fire);
   assign spare_load = !spare_valid && beat_valid && !beat_fire;
+  assign slot_ready = spare_valid ? beat_fire : !(spare_load && accept);
+
+  // Command slots
+  // Every beat of a tile comes before its commands, and every command
+  // before the next tile's beats, so the type of the next beat is known
+  // from the count of the tile's beats taken. A command is taken only
+  // with a queue entry kept for it, so it never waits in the input
+  // register, and the next tile's beats never wait behind it.
+  localparam logic [8:0] TILE_BEATS = 9'd274;
+
+  logic [8:0]               tile_beats;
+  logic [8:0]               tile_beats_next;
+  logic [CMD_PTR_WIDTH:0]   cmd_kept;
+  logic                     accept_command;
+  logic                     cmd_pop;
+  logic                     command_next;
+  logic                     command_room;
+
+  assign accept_command = accept && src_type == TYPE_COMMAND;
+
+  always_comb begin
+    tile_beats_next = tile_beats;
+    if (accept_command && src_data[109]) begin
+      tile_beats_next = 9'd0;
+    end else if (accept && !accept_command && tile_beats != TILE_BEATS) begin
+      tile_beats_next = tile_beats + 9'd1;
+    end
+  end
+
+  // A queue entry freed in this cycle is counted from the next
+  assign command_next = tile_beats_next == TILE_BEATS;
+  assign command_room = cmd_kept + (CMD_PTR_WIDTH + 1)'(accept_command) < (CMD_PTR_WIDTH + 1)'(CMD_DEPTH);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       src_ready   <= 1'b0;
       beat_valid  <= 1'b0;
       spare_valid <= 1'b0;
+      tile_beats  <= 9'd0;
+      cmd_kept    <= '0;
     end else begin
+      src_ready  <= slot_ready && (!command_next || command_room);
+      tile_beats <= tile_beats_next;
+      cmd_kept   <= cmd_kept + (CMD_PTR_WIDTH + 1)'(accept_command) - (CMD_PTR_WIDTH + 1)'(cmd_pop);
+
       if (spare_valid) begin
-        src_ready   <= beat_fire;
         spare_valid <= !beat_fire;
       end else begin
-        src_ready   <= !(spare_load && accept);
         spare_valid <= spare_load && accept;
       end
 
@@ -270,7 +308,6 @@ module kiln_ingest
   logic [CMD_PTR_WIDTH-1:0] cmd_read_ptr;
   logic [CMD_PTR_WIDTH:0]   cmd_count;
   logic                     cmd_push;
-  logic                     cmd_pop;
   logic [CMD_WIDTH-1:0]     cmd_head;
 
   assign cmd_push  = beat_fire && is_command;
@@ -285,10 +322,10 @@ module kiln_ingest
       cmd_count     <= '0;
     end else begin
       if (cmd_push) begin
-        cmd_write_ptr <= cmd_write_ptr + 1'b1;
+        cmd_write_ptr <= cmd_write_ptr == CMD_LAST ? '0 : cmd_write_ptr + 1'b1;
       end
       if (cmd_pop) begin
-        cmd_read_ptr <= cmd_read_ptr + 1'b1;
+        cmd_read_ptr <= cmd_read_ptr == CMD_LAST ? '0 : cmd_read_ptr + 1'b1;
       end
       if (cmd_push && !cmd_pop) begin
         cmd_count <= cmd_count + 1'b1;

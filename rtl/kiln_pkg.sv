@@ -12,7 +12,7 @@ package kiln_pkg;
   localparam int UP_LATENCY       = 4;
 
   // Queue sizes
-  localparam int CMD_DEPTH        = 4;
+  localparam int CMD_DEPTH        = 12;
   localparam int DS_DEPTH         = 8;
   localparam int ARR_FIFO_DEPTH   = 31;
   localparam int MIP_FIFO_DEPTH   = 8;

@@ -57,36 +57,48 @@ module kiln_regs
   logic        request_we;
   logic [3:0]  request_addr;
   logic [31:0] request_wdata;
-  logic        core_running;
+  logic        reset_seen;
+  logic        reset_echo;
   logic        buffer_full_seen;
   logic        done_seen;
   logic        done;
+  logic        reset_mark;
   logic [31:0] read_data;
   logic        port_start;
+  logic        ack_hold;
+  logic        ack_shown;
 
-  // core_running resets to 0, so the port side starts nothing until the
+  // reset_seen resets to 1, so the port side starts nothing until the
   // synchronizer has filled.
   kiln_sync #(
     .WIDTH       (3),
-    .RESET_VALUE (3'b000)
+    .RESET_VALUE (3'b100)
   ) u_core_to_port (
     .clk   (reg_clk),
     .rst_n (reg_rst_n),
-    .d     ({rst_n, wb_full, done}),
-    .q     ({core_running, buffer_full_seen, done_seen})
+    .d     ({reset_mark, wb_full, done}),
+    .q     ({reset_seen, buffer_full_seen, done_seen})
   );
 
   // A weight part is passed on only while the write buffer is empty,
   // so the core never has to hold a request.
-  assign port_start = reg_req && core_running && !done_seen && !(reg_we && reg_addr == REG_WEIGHT_DATA && buffer_full_seen);
+  assign port_start = reg_req && !reset_seen && !done_seen && !(reg_we && reg_addr == REG_WEIGHT_DATA && buffer_full_seen);
+
+  // The core reset drops the acknowledge at once, without a further
+  // register stage, so that it falls within two reg_clk edges.
+  assign reg_ack = ack_hold && !reset_seen;
 
   always_ff @(posedge reg_clk) begin
     if (!reg_rst_n) begin
       port_state <= PORT_IDLE;
       request    <= 1'b0;
-      reg_ack    <= 1'b0;
+      ack_hold   <= 1'b0;
+      ack_shown  <= 1'b0;
+      reset_echo <= 1'b0;
       reg_rdata  <= '0;
     end else begin
+      reset_echo <= reset_seen;
+
       case (port_state)
         PORT_IDLE: begin
           if (port_start) begin
@@ -95,23 +107,31 @@ module kiln_regs
           end
         end
 
-        // A completion seen while the core is in reset is stale, since
-        // the core repeats the request after its reset.
+        // A completion is taken only while no core reset is seen. The
+        // core clears done in its reset and repeats the request after it.
         PORT_REQUEST: begin
-          if (done_seen && core_running) begin
+          if (done_seen && !reset_seen) begin
             port_state <= PORT_DONE;
             request    <= 1'b0;
-            reg_ack    <= 1'b1;
+            ack_hold   <= 1'b1;
+            ack_shown  <= 1'b0;
             reg_rdata  <= read_data;
           end
         end
 
+        // An acknowledge that the core reset hid before any edge saw it
+        // belongs to an access that the reset erased, so it runs again.
         PORT_DONE: begin
+          if (ack_hold && !reset_seen) begin
+            ack_shown <= 1'b1;
+          end
           if (!reg_req) begin
             port_state <= PORT_IDLE;
-            reg_ack    <= 1'b0;
-          end else begin
-            reg_ack <= core_running;
+            ack_hold   <= 1'b0;
+          end else if (reset_seen && !ack_shown) begin
+            port_state <= PORT_REQUEST;
+            request    <= 1'b1;
+            ack_hold   <= 1'b0;
           end
         end
 
@@ -143,6 +163,7 @@ module kiln_regs
 
   core_state_t core_state;
   logic        request_seen;
+  logic        echo_seen;
   logic [4:0]  wake_count;
   logic        awake;
   logic        access_we;
@@ -150,20 +171,20 @@ module kiln_regs
   logic [31:0] access_wdata;
 
   kiln_sync #(
-    .WIDTH       (1),
-    .RESET_VALUE (1'b0)
+    .WIDTH       (2),
+    .RESET_VALUE (2'b00)
   ) u_port_to_core (
     .clk   (clk),
     .rst_n (rst_n),
-    .d     (request),
-    .q     (request_seen)
+    .d     ({reset_echo, request}),
+    .q     ({echo_seen, request_seen})
   );
 
-  // After a core reset the port side may still act on a completion that
-  // it sampled before the reset. Requests therefore wait 31 cycles, more
-  // than a reg_clk period and its synchronizer, so that such a request
-  // is dropped before it could run again and read_data is stable when
-  // it is taken.
+  // The reset mark tells the port side of a core reset of any length.
+  // It stays set until the port side echoes it and for at least 31
+  // cycles after the reset, longer than a reg_clk period and its
+  // synchronizer, so that an echo of an earlier reset cannot clear it
+  // unseen. No access runs while it is set.
   assign awake = &wake_count;
 
   always_ff @(posedge clk) begin
@@ -176,12 +197,20 @@ module kiln_regs
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      reset_mark <= 1'b1;
+    end else if (echo_seen && awake) begin
+      reset_mark <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       core_state <= CORE_IDLE;
       done       <= 1'b0;
     end else begin
       case (core_state)
         CORE_IDLE: begin
-          if (request_seen && awake) begin
+          if (request_seen && !reset_mark) begin
             core_state <= CORE_EXECUTE;
           end
         end
@@ -209,7 +238,7 @@ module kiln_regs
 
   // Request fields are held by the port side while request is high
   always_ff @(posedge clk) begin
-    if (core_state == CORE_IDLE && request_seen && awake) begin
+    if (core_state == CORE_IDLE && request_seen && !reset_mark) begin
       access_we    <= request_we;
       access_addr  <= request_addr;
       access_wdata <= request_wdata;

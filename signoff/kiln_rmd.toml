@@ -122,25 +122,35 @@ from   = ["u_regs.request"]
 modes  = ["func", "func_mip_off"]
 reason = "Register request, reg_clk to clk"
 
+# done and the reset mark pass one synchronizer and are used together.
+# The core clears done in the cycle that sets the mark, and the port takes
+# done only while the mark reads clear. A done seen before the mark is a
+# completion from before the reset, shown at one of the first two edges,
+# or hidden at once by the mark and repeated. After the reset done rises
+# only once the mark has cleared.
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_regs.done"]
 modes  = ["func", "func_mip_off"]
-reason = "Register acknowledge, clk to reg_clk"
+reason = "Register acknowledge, clk to reg_clk; taken only while the reset mark, on the same synchronizer, reads clear"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.reset_mark"]
+modes  = ["func", "func_mip_off"]
+reason = "Core reset mark, clk to reg_clk; set by the core reset and held until echoed, so a reset of any length reaches the port"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.reset_echo"]
+modes  = ["func", "func_mip_off"]
+reason = "Echo of the reset mark, reg_clk to clk; the mark clears and the next access runs only after it, when the port's request is settled"
 
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_regs.wb_full"]
 modes  = ["func", "func_mip_off"]
 reason = "Write buffer full flag, clk to reg_clk; a weight write starts only while it is clear"
-
-# Synthesis names the second stage after the module's output, which it
-# drives: the register is u_core_reset_sync.rst_n_out in the netlist.
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_core_reset_sync.rst_n_out"]
-modes  = ["func", "func_mip_off"]
-reason = "Copy of the synchronized core reset in the reg_clk domain, which holds reg_ack low during a core reset"
 
 [[crossing]]
 scheme = "qualified"
@@ -246,9 +256,10 @@ max    = 32.0
 figure = "bench_cycles_per_mode_one_phase"
 max    = 32.0
 
-# Short lists, held to the upper end of the rates that the specification
-# states for them: the slowest one-mode 16x16 list in each block row, 8x8
-# blocks of two modes and 4x4 blocks of two, four and six
+# Short lists: the slowest one-mode 16x16 list in each block row, and the
+# bench's streams inside the tile of 8x8 blocks of two modes and 4x4
+# blocks of two, four and six, held to the rates measured for such
+# streams in run r44, below the specification's upper ends
 [[goal]]
 figure = "bench_cycles_per_mode_one_top"
 max    = 32.0

@@ -101,10 +101,25 @@ module kiln_rmd_tb;
     forever #(clk_period / 2.0) clk = ~clk;
   end
 
+  // reg_clk runs at 10 ns unless the core reset sweep sets another
+  // half period. A rise time set while reg_clk is high stretches the
+  // next low phase, which moves the phase against clk.
+  real reg_half    = 5.0;
+  real reg_rise_at = 0.0;
+
   initial begin
+    real low;
     reg_clk = 1'b0;
     #3.3;
-    forever #5.0 reg_clk = ~reg_clk;
+    forever begin
+      low = reg_half;
+      if (reg_rise_at > $realtime + 1.0) begin
+        low = reg_rise_at - $realtime;
+      end
+      reg_rise_at = 0.0;
+      #(low) reg_clk = 1'b1;
+      #(reg_half) reg_clk = 1'b0;
+    end
   end
 
   always @(posedge clk) begin
@@ -119,6 +134,9 @@ module kiln_rmd_tb;
   endfunction
 
   task automatic finish_run();
+    if (unlisted_refusals > 0) begin
+      $display("%0d cycles of src_ready low for no listed reason", unlisted_refusals);
+    end
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -499,6 +517,109 @@ module kiln_rmd_tb;
   end
 
   // ----------------------------------------------------------------
+  // Refusal monitor
+  // ----------------------------------------------------------------
+
+  // src_ready may be low only for a reason of interface description
+  // section 4.5, judged here from the ports: the core reset, a beat of
+  // tile n >= 2 before the last record of tile n-2's last block, a line
+  // beat still in the one-beat neighbor buffer, or a command while the
+  // twelve-entry command queue may be full. At most five blocks are in
+  // flight behind the queue, so the queue can be full only while twelve
+  // or more accepted commands lack their records.
+  //
+  // The core reset acts at every clk edge from the third after the pin
+  // falls to the second after it rises (specification, section 6). A
+  // port driven from a register shows the value of the last reset edge
+  // until the next one, so the third edge after the rise still counts.
+  localparam int COMMAND_QUEUE_DEPTH = 12;
+
+  // The neighbor buffer empties in the first cycle that the gather leaves
+  // free on the neighbor macro. A gather reads that macro for at most 18
+  // cycles in a row (the corner block), and no run has shown a wait of
+  // more than 16 cycles after a line beat, so 32 cycles are allowed.
+  localparam int LINE_WINDOW = 32;
+
+  int     core_rise_edges    = 4;
+  real    core_effect_ns     = -1.0;
+  real    core_end_ns        = -1.0;
+  int     core_fall_edges    = 0;
+  longint port_commands      = 0;
+  longint port_records       = 0;
+  int     port_tiles         = 0;
+  longint tile_last_command  [$];
+  longint last_line_cycle    = -1000;
+  longint unlisted_refusals  = 0;
+
+  function automatic string beat_name(logic [1:0] kind);
+    case (kind)
+      2'(BEAT_SOURCE): return "source";
+      2'(BEAT_TOP):    return "top line";
+      2'(BEAT_LEFT):   return "left column";
+      default:         return "command";
+    endcase
+  endfunction
+
+  always @(posedge clk) begin
+    bit     in_reset;
+    bit     listed;
+    longint blocks_done;
+    if (!rst_n) begin
+      core_fall_edges++;
+      if (core_fall_edges == 3) begin
+        core_effect_ns = $realtime;
+      end
+      core_rise_edges = 0;
+    end else begin
+      core_fall_edges = 0;
+      if (core_rise_edges < 4) begin
+        core_rise_edges++;
+        if (core_rise_edges == 2) begin
+          core_end_ns = $realtime;
+        end
+      end
+    end
+    in_reset    = !rst_n || core_rise_edges <= 3;
+    blocks_done = port_records / 3;
+
+    if (in_reset) begin
+      port_commands   = 0;
+      port_records    = 0;
+      port_tiles      = 0;
+      last_line_cycle = -1000;
+      tile_last_command.delete();
+    end else begin
+      if (monitors_on && src_valid && !src_ready) begin
+        listed = (port_tiles >= 2 && blocks_done < tile_last_command[port_tiles - 2])
+                 || (cycle - last_line_cycle <= LINE_WINDOW)
+                 || (src_type == 2'(BEAT_COMMAND) && port_commands - blocks_done >= COMMAND_QUEUE_DEPTH);
+        if (!listed) begin
+          if (unlisted_refusals == 0) begin
+            fail($sformatf("src_ready low for no listed reason: %s beat of tile %0d refused, %0d commands without records, last line beat %0d cycles before",
+                           beat_name(src_type), port_tiles, port_commands - blocks_done, cycle - last_line_cycle));
+          end
+          unlisted_refusals++;
+        end
+      end
+      if (src_valid && src_ready) begin
+        if (src_type == 2'(BEAT_TOP) || src_type == 2'(BEAT_LEFT)) begin
+          last_line_cycle = cycle;
+        end
+        if (src_type == 2'(BEAT_COMMAND)) begin
+          port_commands++;
+          if (src_data[109]) begin
+            tile_last_command.push_back(port_commands);
+            port_tiles++;
+          end
+        end
+      end
+      if (cand_valid && cand_ready) begin
+        port_records++;
+      end
+    end
+  end
+
+  // ----------------------------------------------------------------
   // Stimulus helpers
   // ----------------------------------------------------------------
 
@@ -846,16 +967,29 @@ module kiln_rmd_tb;
   endtask
 
   // reg_ack must only rise for a request, hold until the request falls
-  // and stay low in either reset
-  logic reg_ack_previous = 0;
-  logic reg_req_previous = 0;
+  // and stay low in either reset. A core reset may take it down up to two
+  // reg_clk edges after the reset takes effect, and this monitor sees the
+  // fall one edge later.
+  logic reg_ack_previous   = 0;
+  logic reg_req_previous   = 0;
+  real  effect_seen_ns     = -1.0;
+  int   edges_after_effect = 0;
   always @(posedge reg_clk) begin
-    if (monitors_on && reg_ack_previous && !reg_ack && reg_req && reg_req_previous && !reg_in_reset
-        && !core_in_reset && rst_n) begin
+    bit core_quiet;
+    if (core_effect_ns > effect_seen_ns) begin
+      effect_seen_ns     = core_effect_ns;
+      edges_after_effect = 0;
+    end
+    if (edges_after_effect < 1000) begin
+      edges_after_effect++;
+    end
+    core_quiet = rst_n && core_rise_edges > 3 && edges_after_effect > 3;
+    if (monitors_on && reg_ack_previous && !reg_ack && reg_req && reg_req_previous && !reg_in_reset && core_quiet)
+    begin
       fail("reg_ack fell while reg_req was high");
     end
-    if (monitors_on && reg_ack && !reg_ack_previous && !reg_req && !reg_in_reset) begin
-      fail($sformatf("reg_ack rose with no request (req %0b we %0b addr %0d)", reg_req, reg_we, reg_addr));
+    if (monitors_on && reg_ack && !reg_ack_previous && !reg_req_previous && !reg_in_reset) begin
+      fail($sformatf("reg_ack rose with no request (we %0b addr %0d)", reg_we, reg_addr));
     end
     if (monitors_on && reg_in_reset && reg_ack) begin
       fail("reg_ack high in register reset");
@@ -937,6 +1071,10 @@ module kiln_rmd_tb;
     beats_at_fall = beats_accepted;
     repeat (3) @(posedge clk);
     #(clk_period * 0.2);
+    core_reset_taken();
+  endtask
+
+  task automatic core_reset_taken();
     core_in_reset = 1;
     flush_bench();
     model_matrix_en = 0;
@@ -1055,6 +1193,8 @@ module kiln_rmd_tb;
     int         blocks_4  = 40;
     real        rate;
     real        peak_rate;
+    real        stream_rate;
+    real        tiles_rate;
     limit_ns = 400000;
 
     randomize_weights(next_weights, 0, 32, 1);
@@ -1085,9 +1225,8 @@ module kiln_rmd_tb;
 
     wait_idle();
     rate = cycles_per_mode(sustained, 2);
-    $display("sustained phase: %0d blocks of 16x16, %0d modes each on average", sustained.size(),
-             (sustained[1].regular_total + sustained[1].matrix_total));
-    $display("FIGURE cycles_per_mode %0.3f", rate);
+    $display("sustained phase: %0d blocks of 16x16, %0d modes each on average, %0.3f cycles per mode",
+             sustained.size(), (sustained[1].regular_total + sustained[1].matrix_total), rate);
     peak_rate = cycles_per_mode(peak, 3);
     $display("FIGURE peak_start_ns %0.1f", peak[3].done_ns);
     $display("FIGURE peak_end_ns %0.1f", peak[peak.size() - 4].done_ns);
@@ -1099,6 +1238,57 @@ module kiln_rmd_tb;
       fail($sformatf("sustained 16x16 phase ran at %0.3f cycles per mode, the specification states 32", rate));
     end
     read_check(6, 32'(blocks_sent), '1, "BLOCKS after the workload");
+
+    // One-mode blocks across tile changes, after the power window
+    tiles_rate = 0.0;
+    for (int variant = 0; variant < 3; variant++) begin
+      string variant_name [3] = '{"sources first, angular", "lines first, angular", "sources first, mixed kinds"};
+      tile_stream(variant == 1, variant == 2, stream_rate);
+      $display("tile stream, %s: %0.3f cycles per mode", variant_name[variant], stream_rate);
+      hold_rate($sformatf("one-mode 16x16 stream across tiles, %s,", variant_name[variant]), stream_rate, 32.0);
+      tiles_rate = (stream_rate > tiles_rate) ? stream_rate : tiles_rate;
+    end
+    read_check(6, 32'(blocks_sent), '1, "BLOCKS after the tile streams");
+    $display("FIGURE cycles_per_mode_tiles %0.3f", tiles_rate);
+    $display("FIGURE cycles_per_mode %0.3f", (tiles_rate > rate) ? tiles_rate : rate);
+  endtask
+
+  // Tiles sent back to back, each with its 274 beats and then sixteen
+  // 16x16 blocks of one mode in raster order. The rate runs from the
+  // records of the first tile's last block to those of the last block,
+  // so it spans every tile change. The first tile is left out as the
+  // fill, because the array queue gains its lead over SATD only on DC
+  // and matrix blocks, and until then a matrix product can delay SATD
+  // as after any idle period.
+  localparam int STREAM_TILES = 7;
+
+  task automatic tile_stream(bit lines_first, bit mixed, output real rate);
+    kiln_tile    tile;
+    block_entry  blocks [$];
+    logic [66:0] modes;
+    logic [31:0] matrix;
+    for (int t = 0; t < STREAM_TILES; t++) begin
+      tile = new_tile(t % 3);
+      queue_tile(tile, lines_first ? 1 : 0);
+      for (int b = 0; b < 16; b++) begin
+        modes  = random_angular(1);
+        matrix = '0;
+        if (mixed) begin
+          case ($urandom_range(3))
+            0:       ;
+            1:       modes = mode_mask('{0});
+            2:       modes = mode_mask('{1});
+            default: begin
+              modes  = '0;
+              matrix = random_matrix(2, 1);
+            end
+          endcase
+        end
+        blocks.push_back(queue_block(tile, 2, 4 * (b % 4), 4 * (b / 4), modes, matrix, b == 15));
+      end
+    end
+    wait_idle();
+    rate = cycles_per_mode(blocks, 15);
   endtask
 
   // ----------------------------------------------------------------
@@ -1607,7 +1797,7 @@ module kiln_rmd_tb;
     kiln_tile    tile;
     logic [31:0] data;
     bit          done;
-    limit_ns = 400000;
+    limit_ns = 1500000;
 
     randomize_weights(next_weights, 32, 8, 1);
     enable_matrix('{32}, '{8});
@@ -1693,6 +1883,401 @@ module kiln_rmd_tb;
       read_check(6, 32'd6, '1, "BLOCKS after core reset");
       if (round == 0) begin
         enable_matrix('{32}, '{8});
+      end
+    end
+
+    core_reset_sweep();
+  endtask
+
+  // ----------------------------------------------------------------
+  // Core reset swept over one register access
+  // ----------------------------------------------------------------
+
+  // Values at each reg_clk edge as the edge samples them
+  typedef struct {
+    real         time_ns;
+    bit          request;
+    bit          acknowledge;
+    logic [31:0] read_data;
+  } port_edge_t;
+
+  port_edge_t port_edges [$];
+  bit         port_recording = 0;
+  logic [7:0] lambda_now     = 8'd0;
+  real        reg_edge_ns    = 0.0;
+
+  // The fields are set one by one, because Verilator 5.046 rounds a real
+  // inside an assignment pattern to a whole number
+  always @(posedge reg_clk) begin
+    port_edge_t sample;
+    reg_edge_ns = $realtime;
+    if (port_recording) begin
+      sample.time_ns     = $realtime;
+      sample.request     = reg_req === 1'b1;
+      sample.acknowledge = reg_ack === 1'b1;
+      sample.read_data   = reg_rdata;
+      port_edges.push_back(sample);
+    end
+  end
+
+  typedef struct {
+    bit         write;
+    bit         hold;
+    int         hold_edges;
+    int         low_edges;
+    real        period;
+    real        phase;
+    bit         from_ack;
+    real        offset;
+    real        rise_delay;
+    logic [7:0] prior;
+    logic [7:0] data;
+  } reset_case_t;
+
+  // Checks of the sweep, each reported once with its first case
+  localparam int SWEEP_CHECKS = 6;
+  string sweep_check_name [SWEEP_CHECKS] = '{
+    "reg_ack high while the core reset is in effect",
+    "access acknowledged by the second edge not cleared or repeated",
+    "later access not completed on the reset state",
+    "no second acknowledge with reg_req still high after the reset",
+    "reg_rdata changed between acknowledges of one access",
+    "reg_ack high after an edge that sampled reg_req low"};
+  int sweep_misses [SWEEP_CHECKS] = '{0, 0, 0, 0, 0, 0};
+
+  function automatic void sweep_miss(int check, string where, string message);
+    if (sweep_misses[check] == 0) begin
+      fail($sformatf("core reset sweep, %s: %s (%s)", sweep_check_name[check], message, where));
+    end
+    sweep_misses[check]++;
+  endfunction
+
+  // A pin change at a clk edge would race the synchronizer
+  function automatic real clear_of_clk(real at);
+    real from_rise = at - clk_period / 2.0;
+    real phase     = from_rise - clk_period * $floor(from_rise / clk_period);
+    if (phase < 0.05 || phase > clk_period - 0.05) begin
+      return at + 0.1;
+    end
+    return at;
+  endfunction
+
+  // Literals of unequal length are kept apart, since a conditional
+  // between them pads the shorter one with spaces
+  function automatic string case_name(reset_case_t c);
+    string access  = "read";
+    string request = "dropped";
+    string anchor  = "request";
+    if (c.write) access = "write";
+    if (c.hold) request = "held";
+    if (c.from_ack) anchor = "acknowledge";
+    return $sformatf("%s, reg_req %s, pin low %0d clk edges, reg_clk %0.3f ns at %0.3f ns after a clk rise, pin falls %0.1f ns after the %s",
+                     access, request, c.low_edges, c.period, c.phase, c.offset, anchor);
+  endfunction
+
+  // Moves reg_clk to the case's period, with its next rise at the case's
+  // phase against clk, and returns that rise time. It is called early in
+  // the high phase, before the generator reads the rise time at the fall.
+  task automatic set_reg_clock(real period, real phase, output real rise_ns);
+    real old_half = reg_half;
+    real earliest;
+    if ($realtime - reg_edge_ns > 2.0) begin
+      @(posedge reg_clk);
+      #0.5;
+    end
+    reg_half    = period / 2.0;
+    earliest    = reg_edge_ns + old_half + reg_half - clk_period / 2.0 - phase;
+    reg_rise_at = clk_period / 2.0 + phase + clk_period * $ceil(earliest / clk_period);
+    rise_ns     = reg_rise_at;
+  endtask
+
+  // One access driven here rather than through the request queue, which
+  // adds edges at both ends. reg_ack is read just after each edge.
+  task automatic direct_access(bit write, int address, logic [31:0] data, output logic [31:0] read_data);
+    int waited = 0;
+    if ($realtime - reg_edge_ns > 2.0) begin
+      @(posedge reg_clk);
+    end
+    drive_request(1'b1, write, address, data);
+    do begin
+      @(posedge reg_clk);
+      #0.5;
+      waited++;
+    end while (!reg_ack && waited <= 2 * REG_ACCESS_BOUND);
+    read_data = reg_rdata;
+    if (!reg_ack) begin
+      fail($sformatf("core reset sweep: register access (write %0b) of index %0d not acknowledged", write, address));
+    end
+    drive_request(1'b0, write, address, data);
+    waited = 0;
+    do begin
+      @(posedge reg_clk);
+      #0.5;
+      waited++;
+    end while (reg_ack && waited <= REG_ACCESS_BOUND);
+    if (reg_ack) begin
+      fail("core reset sweep: reg_ack not lowered after reg_req fell");
+    end
+  endtask
+
+  // Returns 1 when the access was acknowledged by the second reg_clk edge
+  // after the reset took effect
+  task automatic reset_case(reset_case_t c, output bit completed_before);
+    string       where = case_name(c);
+    real         start_ns  = 0.0;
+    real         fall_ns   = -1.0;
+    real         effect_ns = -1.0;
+    real         end_ns    = -1.0;
+    int          first_ack = -1;
+    int          drop_edge = -1;
+    bit          given_up  = 0;
+    logic [31:0] first_data;
+    logic [31:0] after_data;
+    logic [31:0] expected;
+    int          effect_edge;
+    int          end_edge;
+    int          again;
+
+    while (reg_busy) begin
+      @(posedge reg_clk);
+    end
+    reg_busy = 1;
+    if (c.prior != lambda_now) begin
+      direct_access(1'b1, 3, 32'(c.prior), after_data);
+    end
+    set_reg_clock(c.period, c.phase, start_ns);
+    port_edges.delete();
+    port_recording = 1;
+
+    // The request rises after the second edge from here, so that the pin
+    // may fall up to a period before it
+    start_ns += c.period;
+    fork
+      // Initiator
+      begin
+        int  held = 0;
+        int  state = 0;
+        bit  waiting;
+        repeat (2) @(posedge reg_clk);
+        drive_request(1'b1, c.write, 3, 32'(c.data));
+        while (state < 3) begin
+          int k;
+          int past_end;
+          @(posedge reg_clk);
+          #0.5;
+          k        = port_edges.size() - 1;
+          past_end = (end_ns > 0.0) ? k - end_edge_of(end_ns) + 1 : 0;
+          case (state)
+            0: begin
+              if (port_edges[k].acknowledge) begin
+                first_ack  = k;
+                first_data = port_edges[k].read_data;
+                state      = c.hold ? 1 : 2;
+              end else if (k > REG_ACCESS_BOUND && (fall_ns < 0.0 || past_end > REG_ACCESS_BOUND)) begin
+                given_up = 1;
+                state    = 2;
+              end
+            end
+            1: begin
+              // An access acknowledged before the reset ended keeps reg_req
+              // high until reg_ack is seen again after the reset
+              held++;
+              waiting = fall_ns > 0.0 && (end_ns < 0.0 || port_edges[first_ack].time_ns <= end_ns)
+                        && !(end_ns > 0.0 && port_edges[k].time_ns > end_ns && port_edges[k].acknowledge
+                             && k > first_ack);
+              if (held >= c.hold_edges && (!waiting || past_end > REG_ACCESS_BOUND)) begin
+                state = 2;
+              end
+            end
+            default: begin
+              if (!port_edges[k].acknowledge || k - drop_edge > REG_ACCESS_BOUND) begin
+                state = 3;
+              end
+            end
+          endcase
+          if (state == 2 && drop_edge < 0) begin
+            drop_edge = k;
+            drive_request(1'b0, c.write, 3, 32'(c.data));
+          end
+        end
+      end
+
+      // Core reset pin
+      begin
+        real at;
+        if (c.from_ack) begin
+          wait (first_ack >= 0 || given_up);
+          at = port_edges[(first_ack >= 0) ? first_ack : 0].time_ns + c.offset;
+        end else begin
+          at = start_ns + c.offset;
+        end
+        at = clear_of_clk((at > $realtime) ? at : $realtime + 0.3);
+        #(at - $realtime);
+        rst_n   = 1'b0;
+        fall_ns = $realtime;
+        repeat (3) @(posedge clk);
+        effect_ns = $realtime;
+        #(clk_period * 0.2);
+        core_reset_taken();
+        repeat (c.low_edges - 3) @(posedge clk);
+        #(c.rise_delay);
+        rst_n = 1'b1;
+        repeat (2) @(posedge clk);
+        end_ns = $realtime;
+        #(clk_period * 0.1);
+        core_in_reset     = 0;
+        last_record_cycle = cycle;
+      end
+    join
+    #0.5;
+    port_recording = 0;
+    if (verbose) begin
+      $display("%s: pin falls at %0.1f ns, reset in effect from %0.1f to %0.1f ns", where, fall_ns - start_ns,
+               effect_ns - start_ns, end_ns - start_ns);
+      foreach (port_edges[k]) begin
+        $display("  %6.1f ns  reg_req %0b  reg_ack %0b  reg_rdata %08h", port_edges[k].time_ns - start_ns,
+                 port_edges[k].request, port_edges[k].acknowledge, port_edges[k].read_data);
+      end
+    end
+
+    effect_edge = end_edge_of(effect_ns);
+    end_edge    = end_edge_of(end_ns);
+    completed_before = first_ack >= 0 && first_ack <= effect_edge + 1;
+
+    // reg_ack low from the third edge after the reset took effect to its end
+    for (int k = effect_edge + 2; k < port_edges.size() && port_edges[k].time_ns <= end_ns; k++) begin
+      if (port_edges[k].acknowledge) begin
+        sweep_miss(0, where, $sformatf("reg_ack high at reg_clk edge %0d after the reset took effect, %0.1f ns after the request",
+                                       k - effect_edge + 1, port_edges[k].time_ns - start_ns));
+        break;
+      end
+    end
+
+    // One read value for every acknowledge, and none after reg_req fell
+    for (int k = 0; k < port_edges.size(); k++) begin
+      if (port_edges[k].acknowledge && port_edges[k].read_data !== first_data) begin
+        sweep_miss(4, where, $sformatf("reg_rdata %08h, first acknowledge %08h", port_edges[k].read_data, first_data));
+        break;
+      end
+    end
+    for (int k = 0; k + 1 < port_edges.size(); k++) begin
+      if (!port_edges[k].request && port_edges[k + 1].acknowledge) begin
+        sweep_miss(5, where, $sformatf("at %0.1f ns after the request", port_edges[k + 1].time_ns - start_ns));
+        break;
+      end
+    end
+
+    direct_access(1'b0, 3, '0, after_data);
+    reg_busy   = 0;
+    lambda_now = after_data[7:0];
+    if (first_ack < 0) begin
+      sweep_miss(2, where, "never acknowledged");
+    end else if (completed_before) begin
+      if (!c.write && first_data !== 32'(c.prior)) begin
+        sweep_miss(1, where, $sformatf("read returned %08h, LAMBDA before the reset %08h", first_data, c.prior));
+      end
+      if (after_data !== 32'd16) begin
+        sweep_miss(1, where, $sformatf("LAMBDA reads %08h after the reset, reset value 16", after_data));
+      end
+      if (c.hold && port_edges[first_ack].time_ns <= end_ns && end_edge < port_edges.size()
+          && port_edges[end_edge].request) begin
+        again = -1;
+        for (int k = first_ack + 1; k < port_edges.size() && k < end_edge + REG_ACCESS_BOUND; k++) begin
+          if (k >= end_edge && port_edges[k].acknowledge && port_edges[k].request) begin
+            again = k;
+            break;
+          end
+        end
+        if (again < 0) begin
+          sweep_miss(3, where, $sformatf("reg_ack low for %0d reg_clk edges after the reset", REG_ACCESS_BOUND));
+        end
+      end
+    end else begin
+      expected = c.write ? 32'(c.data) : 32'd16;
+      if (port_edges[first_ack].time_ns <= end_ns) begin
+        sweep_miss(2, where, $sformatf("acknowledged %0.1f ns after the request, before the reset ended at %0.1f ns",
+                                       port_edges[first_ack].time_ns - start_ns, end_ns - start_ns));
+      end else if (first_ack - end_edge + 1 > REG_ACCESS_BOUND) begin
+        sweep_miss(2, where, $sformatf("acknowledged %0d reg_clk edges after the reset ended", first_ack - end_edge + 1));
+      end
+      if (!c.write && first_data !== 32'd16) begin
+        sweep_miss(2, where, $sformatf("read returned %08h, reset value 16", first_data));
+      end
+      if (after_data !== expected) begin
+        sweep_miss(2, where, $sformatf("LAMBDA reads %08h after the reset, expected %08h", after_data, expected));
+      end
+    end
+  endtask
+
+  // Index of the first recorded edge after a time
+  function automatic int end_edge_of(real at);
+    for (int k = 0; k < port_edges.size(); k++) begin
+      if (port_edges[k].time_ns > at) begin
+        return k;
+      end
+    end
+    return port_edges.size();
+  endfunction
+
+  function automatic logic [7:0] lambda_value(logic [7:0] unlike);
+    logic [7:0] value;
+    do begin
+      value = 8'($urandom);
+    end while (value == 8'd16 || value == unlike);
+    return value;
+  endfunction
+
+  // The pin falls in steps of 1.3 ns from before reg_req rises to after
+  // reg_ack has risen, for reads and writes, with reg_req dropped at the
+  // acknowledge or held a few edges, after a short and a long reset. The
+  // register clock takes a period of 10.0 to 10.3 ns and a random phase
+  // against clk for each case.
+  task automatic core_reset_sweep();
+    reset_case_t c;
+    bit          early;
+    int          cases    = 0;
+    int          earlier  = 0;
+    real         last_offset;
+
+    // Two fixed cases, each as a write and a read: a three-edge reset
+    // 18.1 ns after the request with reg_clk on the clk edges, and a
+    // 40-edge reset 5.2 ns after an acknowledge that reg_req holds
+    for (int write = 1; write >= 0; write--) begin
+      c = '{write: 1'(write), hold: 0, hold_edges: 0, low_edges: 3, period: 10.0, phase: 0.0, from_ack: 0,
+            offset: 18.1, rise_delay: 1.2, prior: 8'h99, data: 8'hdd};
+      reset_case(c, early);
+      c = '{write: 1'(write), hold: 1, hold_edges: 4, low_edges: 40, period: 10.0, phase: 0.5, from_ack: 1,
+            offset: 5.2, rise_delay: 0.4, prior: 8'h99, data: 8'hdd};
+      reset_case(c, early);
+    end
+
+    for (int variant = 0; variant < 8; variant++) begin
+      c.write      = variant[0];
+      c.hold       = variant[1];
+      c.from_ack   = 0;
+      last_offset  = c.hold ? 100.0 : 60.0;
+      for (real offset = -4.0; offset <= last_offset; offset += 1.3) begin
+        c.low_edges  = variant[2] ? $urandom_range(60, 20) : 3;
+        c.hold_edges = $urandom_range(5, 2);
+        c.period     = 10.0 + real'($urandom_range(300)) / 1000.0;
+        c.phase      = clk_period * real'($urandom_range(999)) / 1000.0;
+        c.offset     = offset;
+        c.rise_delay = clk_period * real'($urandom_range(90, 10)) / 100.0;
+        c.prior      = c.write ? lambda_now : lambda_value(8'd16);
+        c.data       = lambda_value(c.prior);
+        reset_case(c, early);
+        cases++;
+        earlier += int'(early);
+      end
+    end
+
+    // reg_clk back to 10 ns
+    reg_half = 5.0;
+    $display("core reset sweep: %0d cases, %0d acknowledged by the second reg_clk edge after the reset took effect",
+             cases, earlier);
+    for (int check = 0; check < SWEEP_CHECKS; check++) begin
+      if (sweep_misses[check] > 0) begin
+        $display("core reset sweep: %s in %0d cases", sweep_check_name[check], sweep_misses[check]);
       end
     end
   endtask
