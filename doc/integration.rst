@@ -252,8 +252,8 @@ asserted alone, with the effects listed below (specification, section 6).
 ===========  ===========================================================
 Reset        Effect at the ports
 ===========  ===========================================================
-rst_n        src_ready and cand_valid are low from the third edge until
-             two edges after the pin rises. Tiles, commands, blocks in
+rst_n        src_ready and cand_valid are low from the third edge after
+             the pin falls until the third edge after it rises. Tiles, commands, blocks in
              flight and unsent records are lost. Beats accepted before
              the reset takes effect are lost. kiln_mip is held in reset,
              so the weights must be reloaded (section 8). reg_ack stays
@@ -316,7 +316,8 @@ If WEIGHTS_READY reads 0, kiln_mip was reset during the load, and the load
 must be repeated from step 1. A load interrupted by reg_rst_n must also be
 restarted, because the part count after the reset is not known. To change
 weights during traffic without mixing tables within a block, clear
-CONTROL.MATRIX_EN before the load and set it afterwards.
+CONTROL.MATRIX_EN before the load, and set it again only after every block
+accepted before the clear was acknowledged has sent its records.
 
 The load takes 1,284 accesses. At about eight reg_clk cycles an access, two
 synchronizer passes each way, it takes about 0.1 ms (estimate).

@@ -37,6 +37,10 @@ scan_in             in     17      Scan chain inputs, 0 to 15 on clk, 16 on
 scan_out            out    17      Scan chain outputs                          
 ==================  =====  ======  ==========================================  =========
 
+clk runs at 1.0 GHz and reg_clk at 100 MHz. Other frequencies are outside
+this specification, because the reset rules and the weight load depend on
+their ratio.
+
 Both streams transfer a beat in a cycle where valid and ready are both high.
 A source that raises valid holds the beat until it is accepted.
 
@@ -90,13 +94,15 @@ while kiln_mip is in reset. MIP_ISOLATED is the synchronized state of
 pwr_mip_iso_n (1 when low). MIP_RESET is 1 while kiln_mip is held in reset.
 WEIGHT_ADDR reads the address of the next word to be written. It is 8 bits
 wide and wraps from 255 to 0, and a write of it takes effect in any state of
-kiln_mip. A word whose address is 192 or above is dropped. Only WEIGHT_DATA
+kiln_mip. An isolation of kiln_mip leaves WEIGHT_ADDR and the part count
+unchanged. A word whose address is 192 or above is dropped. Only WEIGHT_DATA
 writes wait for the write buffer; reads and writes of other registers do not.
 Reserved bits read 0, and writes to read-only registers have no effect.
 
-An access completes within 40 cycles of reg_clk, except a WEIGHT_DATA write
-that waits for the write buffer (section 5.2) and an access that meets a
-reset. MIP_ISOLATED, MIP_RESET and WEIGHTS_LOST follow a change of
+reg_ack rises within 40 cycles of reg_clk after reg_req rises, and falls at
+the first reg_clk edge that samples reg_req low. A WEIGHT_DATA write that
+waits for the write buffer (section 5.2) takes longer. An access that meets
+a reset completes within 40 cycles of reg_clk after that reset ends. MIP_ISOLATED, MIP_RESET and WEIGHTS_LOST follow a change of
 pwr_mip_iso_n within 24 cycles of clk.
 
 4 Sample stream
@@ -182,6 +188,10 @@ src_ready is low for the following reasons:
   free cycle of its macro;
 * the beat is a block command and the command queue is full.
 
+The command queue holds twelve commands. A command counts from its
+acceptance until its block leaves the queue, so an accepted command never
+waits in front of the next tile's beats.
+
 Every command of a tile precedes the next tile's beats, so the commands
 that release a buffer are never behind a beat that waits for it. The stream
 cannot deadlock as long as the candidate stream is accepted without waiting
@@ -265,8 +275,8 @@ in the specification, section 6 (Resets).
        write of WEIGHT_ADDR.
    * - Request in the first cycle after either reset ends
      - Accepted as a new access. After reg_rst_n it waits until the core
-       has finished the access that was in progress, which takes a fixed
-       number of cycles.
+       has finished the access that was in progress. It completes within
+       40 cycles of reg_clk after the reset ends.
    * - Write of WEIGHT_ADDR while a word is half assembled
      - The part count restarts at 0 and the parts already written are
        discarded. The next WEIGHT_DATA write is part 0 of the word at the
@@ -279,7 +289,8 @@ in the specification, section 6 (Resets).
        5.3, Weight load).
    * - Write of WEIGHT_DATA or of WEIGHTS_READY while kiln_mip is in reset
      - Acknowledged without effect, so the part count and WEIGHT_ADDR do
-       not change. WEIGHTS_LOST is set.
+       not change. WEIGHTS_LOST is set. MATRIX_EN of the same CONTROL write
+       takes effect.
    * - Write of 1 to STATUS.WEIGHTS_LOST, then a write of 1 to
        CONTROL.WEIGHTS_READY
      - The second write sees the first one's result, so WEIGHTS_READY is

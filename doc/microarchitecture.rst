@@ -467,6 +467,18 @@ testbench exercises.
 * kiln_ingest holds a block command until the one-beat neighbor buffer is
   empty. kiln_regs clears the write buffer's full flag while kiln_mip is in
   reset, because the word cannot be written then.
+* kiln_ingest counts a tile's 274 line and source beats as they are
+  accepted, so it knows when the next beat is a block command. From then
+  until the tile's last command, src_ready also needs a free entry of the
+  twelve-entry command queue, counting commands still in the input register
+  or spare slot. An accepted command therefore never stalls for the queue,
+  and the next tile's beats never queue behind it.
+* kiln_regs sets a reset mark in every cycle of the core reset and clears
+  it once the reg_clk side has echoed it and 31 cycles have passed. The
+  port takes a completion only while it sees the mark clear, and gates
+  reg_ack with it directly. An acknowledge that the mark hides before any
+  reg_clk edge has seen it sends the request again, and the core runs no
+  access while the mark is set.
 * A reduced buffer may be refilled from the cycle of its last beat request.
   A boundary half may be written from the second cycle after the last drain
   decision of its block, and is loaded again from the second at the

@@ -317,32 +317,35 @@ Only a matrix product that is needed while the array queue is empty, as
 after an idle period, delays the SATD unit, by up to 16 cycles.
 
 Blocks with few modes take longer, because every block also has its
-references gathered, and at most five blocks may be in flight between their
-acceptance and their last record. The rates that the design gives for
-sustained streams of such blocks, measured by simulation, are listed
-below. Each list was run alone with four seeds, and the lists of 8x8 blocks
-of two modes and 4x4 blocks of two, four and six modes also after 16x16
-streams with nine seeds. A stream of
+references gathered, and at most five blocks may be in flight between
+leaving the command queue and their last record. A stream of
 16x16 blocks of one mode each runs at 32 cycles per mode at every position
-in the tile, whether its blocks are all regular (planar, DC or angular), all
-matrix or mixed at random. The rates of 8x8 and 4x4 blocks depend on the
-phase of the gather against the SATD unit's source reads, which the traffic
-before them sets.
+in the tile and across tile changes, whether its blocks are all regular
+(planar, DC or angular), all matrix or mixed at random.
+
+The rates of 8x8 and 4x4 blocks with few modes are listed below, for
+sustained streams of one block size and mode count with records always
+taken. The ranges were measured by simulation over streams in raster
+order, in column order, at random positions and at one repeated position,
+with angular, planar, DC and matrix modes, and cover every stream tried.
+The slowest streams repeat one position, and the rate also depends on the
+phase of the gather against the SATD unit's source reads, which the
+traffic before the stream sets.
 
 ==========  ===============================  ===============
 Size        Modes per block                  Cycles per mode
 ==========  ===============================  ===============
 16x16       1, any kind or mix of kinds      32
-8x8         2                                12.1 to 13.7
-8x8         3                                9.0 to 9.3
+8x8         2                                9.7 to 14.6
+8x8         3                                8.0 to 9.7
 8x8         4 or more                        8
-4x4         2                                9.6 to 10.5
-4x4         4                                4.7 to 5.3
-4x4         6                                3.1 to 3.6
-4x4         8                                2.5 to 2.75
-4x4         10                               2.16 to 2.24
-4x4         12                               2.00 to 2.02
-4x4         14 or more                       2
+4x4         2                                7.0 to 12.1
+4x4         4                                3.5 to 6.1
+4x4         6                                2.3 to 4.1
+4x4         8                                2.0 to 3.1
+4x4         10                               2.0 to 2.5
+4x4         12                               2.0 to 2.1
+4x4         14 or more                       2.0 to 2.01
 ==========  ===============================  ===============
 
 4.3 Order of evaluation
@@ -424,21 +427,30 @@ Reset        Effect
 rst_n        Clears the core: tiles, queued commands, blocks in flight, records not yet sent,
              and the registers of section 3 of the interface description. src_ready and
              cand_valid are low. kiln_mip is in reset, so WEIGHTS_LOST is set. Beats accepted
-             before the reset takes effect are lost. A register access in progress is
-             completed after the reset, on the reset register state.
+             before the reset takes effect are lost. A beat still offered when the reset takes
+             effect may be withdrawn, and after the reset the stream starts again with the
+             first beat of a tile. A register access in progress is completed after the
+             reset, on the reset register state.
 reg_rst_n    Clears the reg_clk side of the register port. reg_ack is low. A request already
-             passed to the core completes there, and the next request waits for it.
+             passed to the core completes there, and the next request waits for it. A request
+             raised, or still raised, after reg_rst_n takes effect is a new access, taken
+             after the reset ends.
 ===========  ===============================================================================
 
 reg_ack stays low while either reset is in effect, and src_ready and
 cand_valid stay low while rst_n is in effect, so no port accepts a transfer
 while the logic behind it is in reset. At the ports, a beat or record offered
 before the reset takes effect is still offered at the first three edges after
-the pin falls, and src_ready and cand_valid are low from the third edge until
-two edges after the pin rises. The register side sees the core reset
+the pin falls, and src_ready and cand_valid are low from the third edge after
+the pin falls until the third edge after it rises. The register side sees the core reset
 through a two-flop synchronizer, so an acknowledge that was already high falls
-within two reg_clk edges after rst_n takes effect. The first access after a
-core reset waits about 31 cycles of clk on the core side, so that a
-completion sampled before the reset cannot be taken twice. A block command
+within two reg_clk edges after rst_n takes effect. For the same reason an
+acknowledge may also rise in that time. An access whose reg_ack is high at
+either of the first two reg_clk edges after rst_n takes effect completed
+before the reset. The reset clears its write, and it is not repeated. If
+reg_req is still high after the reset, reg_ack rises again with the same
+reg_rdata. The core side marks every core reset, however short, until the
+register side has seen it, and takes no access until then, nor within 31
+cycles of clk after the reset. A block command
 waits until the one-beat neighbor buffer is empty, so that the gather of its
 block never reads a neighbor word that is still to be written.
