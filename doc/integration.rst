@@ -348,7 +348,8 @@ A mode of a 16x16 block takes 32 cycles, of a 32x32 block 128, of an 8x8
 block 8 and of a 4x4 block 2, for blocks of enough modes. Blocks with few
 modes take longer, as the specification lists in section 4.2. A 16x16
 block of one mode, and streams that mix regular and matrix 16x16 blocks,
-run at 32 cycles per mode (sign-off goals, run r46).
+run at 32 cycles per mode, also across tile changes (sign-off bench and
+goals, run r47).
 
 10 Scan
 =======

@@ -31,7 +31,9 @@ run r39's placed database. The r44 rows give the top's cells at synthesis
 and the floorplan's utilization of the fixed outline. The r37 rows
 give the hand-off read-back's OpenSTA slacks (setup at SS, hold at FF)
 on databases with parasitics estimated from placement. The r46 rows are
-one make signoff from a clean checkout, the release run.
+one make signoff from a clean checkout, the release run. The r47 rows
+start from synthesis of the mended RTL, with kiln_mip's layout of run
+r46.
 
 =====  ==========  =========  ==============  =========  ===========  =========  ==========  ======  ================
 Run    Commit      Level      Stage reached   WNS (ps)   TNS (ns)     Hold (ps)  Overflow    DRC     Area
@@ -119,6 +121,12 @@ r46    2be120e     kiln_rmd   detailed route  n/a        n/a          n/a       
 r46    2be120e     kiln_rmd   ECO, final      +17.26     0            +2.34      n/a         0       33 SLVT, 2 slew, 3 RVT swaps, 60%
 r46    2be120e     kiln_mip   sign-off        +13.17     0            +7.79      n/a         0       80%, SIGNOFF PASS
 r46    2be120e     kiln_rmd   sign-off        +17.26     0            +2.34      n/a         0       60%, SIGNOFF PASS, release run
+r47    f4c05c4     kiln_rmd   synthesis       n/a        n/a          n/a        n/a         n/a     119,633 cells, 57.7% at the floorplan
+r47    f4c05c4     kiln_rmd   placement       -34.32     -1.56        n/a        n/a         n/a     59%
+r47    f4c05c4     kiln_rmd   clock tree      -11.44     -0.04        -234.2     n/a         n/a     10,967 hold buffers
+r47    f4c05c4     kiln_rmd   global route    +0.92      0            +6.81      0           n/a     1,244 hold buffers
+r47    f4c05c4     kiln_rmd   detailed route  n/a        n/a          n/a        n/a         0       1 h 10 min at 14 threads, 47.4 GB
+r47    f4c05c4     kiln_rmd   ECO, final      +15.67     0            +2.84      n/a         0       173 SLVT, 4 slew, 1 RVT swap, 62%
 =====  ==========  =========  ==============  =========  ===========  =========  ==========  ======  ================
 
 2 Records
@@ -172,3 +180,4 @@ The record of each run is in the file of that name:
 * r44_matrix_slots.rst (RTL, bench, synthesis and floorplan)
 * r45_rebuild_signoff.rst
 * r46_release.rst (the release run of 1.0, tagged v1.0)
+* r47_port_mends.rst
