@@ -127,6 +127,8 @@ r47    f4c05c4     kiln_rmd   clock tree      -11.44     -0.04        -234.2    
 r47    f4c05c4     kiln_rmd   global route    +0.92      0            +6.81      0           n/a     1,244 hold buffers
 r47    f4c05c4     kiln_rmd   detailed route  n/a        n/a          n/a        n/a         0       1 h 10 min at 14 threads, 47.4 GB
 r47    f4c05c4     kiln_rmd   ECO, final      +15.67     0            +2.84      n/a         0       173 SLVT, 4 slew, 1 RVT swap, 62%
+r47    f4c05c4     kiln_mip   sign-off        +13.17     0            +7.79      n/a         0       80%, SIGNOFF PASS
+r47    f4c05c4     kiln_rmd   sign-off        +15.67     0            +2.84      n/a         0       62%, SIGNOFF FAIL (clocks: slew 60.678 ps)
 =====  ==========  =========  ==============  =========  ===========  =========  ==========  ======  ================
 
 2 Records

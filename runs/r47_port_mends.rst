@@ -140,3 +140,105 @@ Size        Modes  Lowest     Highest   Highest with matrix    Table
 ==========  =====  =========  ========  =====================  ==========
 
 These are the slowest streams tried, not a bound that was proved.
+
+5 Layout
+========
+
+Synthesis gave 119,626 cells at the top, against 114,043 in run r46,
+and the floorplan's utilization of the fixed outline rose from 56.4% to
+57.7%. The stages are listed below, setup at SS and hold at FF from each
+stage's own timing. A first layout of the RTL with eight queue entries
+was stopped at global routing when the tile streams missed their rate.
+
+==============  =========================================================
+Stage           r47
+==============  =========================================================
+Placement       setup -34.3 ps (estimate), worst in kiln_sched's pick
+                paths, 59%
+Clock tree      setup -11.4 ps, hold -234.2 ps, 10,967 hold buffers;
+                leaf level spread of mean arrivals 118.5 ps after sizing
+                (78.7 in run r46), worst leaf slew estimate 54.9 ps at SS
+Global route    +0.92 / +6.81 ps, 0 overflow, 1,244 hold buffers
+Detailed route  0 violations after 6 passes, 1 h 10 min at 14 threads,
+                47.4 GB peak
+ECO             -22.7 / +0.87 ps routed, then 173 SLVT, 4 slew and 1 RVT
+                swap, +15.67 / +2.84 ps
+Final           61.7%
+==============  =========================================================
+
+The layout picture of this run is runs/kiln_rmd_final_r47.png.
+
+6 Sign-off
+==========
+
+kiln_mip was judged first, then the top, each with --record:
+
+.. code-block:: text
+
+   SIGNOFF PASS kiln_mip: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+   FAIL  clocks       21 of 24 items passed, 2246 s
+           fail slew/func/TT: 60.678 ps (at most 60), u_satd/u_array_queue/slot[21].stored[20]$_DFF_P_/CLK; 3 of 22996 pins over
+   SIGNOFF FAIL kiln_rmd (not signed off): 28 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, faults, record
+
+The three pins are on the leaf net clknet_leaf_573, whose BUFx6f is
+already SLVT. A probe of the final database with its SPEF read 60.68 ps
+at TT and 70.09 ps at SS on the worst pin, and 63.7 ps at TT at the leaf
+buffer's input, which a long net from the slot's SLVT clock gate (an
+ICGx8DC) feeds. The tree stage had sized the leaf to 54.9 ps at SS on
+the placement estimate, and the routed TT came out 1.10 times that
+estimate, where run r45's probe had seen at most 1.02. The ECO stage's
+swaps keep the routing, so they cannot mend it. The miss is listed in
+signoff/pending. The next step is a lower estimate bound in the tree
+stage for leaves fed by long gate nets, or an upsized leaf buffer routed
+by the ECO stage's rerouting session, which has not yet run on the top.
+
+The top's sign-off figures are listed below beside run r46's.
+
+======================  ==================  ===================
+Figure                  r46                 r47
+======================  ==================  ===================
+Verdict                 SIGNOFF PASS        SIGNOFF FAIL (clocks)
+Setup at SS             +17.3 ps            +15.7 ps
+Setup in shift mode     +120.8 ps           +623.8 ps
+Hold at FF              +2.3 ps             +2.8 ps
+Hold at SS              +5.6 ps             +12.2 ps
+Clock pin slew at TT    48.1 ps             60.678 ps
+Port register skew      20.1 ps             28.2 ps (at most 50)
+Power, peak window      98.8 mW             100.9 mW
+IR drop, VDD/VSS/MIP    1.31, 1.74, 0.69%   1.33, 1.77, 0.70%
+Final utilization       60.1%               61.7%
+Mutants, all, control   96.7%, 90.0%        96.7%, 90.0%
+======================  ==================  ===================
+
+The project's own checks ran on the same final files (make own-checks):
+
+.. code-block:: text
+
+   SCAN SHIFT PASS, RESET XCHECK PASS, XPROP PASS, XPROP CHECK PASS, POWER CYCLE PASS, CLAMP CHECK PASS
+   flat_timing mode=func corner=SS setup_wns_ps=15.7 ... hold_wns_ps=12.2 ... result=PASS
+   flat_timing mode=func corner=FF setup_wns_ps=207.2 ... hold_wns_ps=2.8 ... result=PASS
+   clock_skew mode=func corner=SS sinks=26024 insertion_ps=403.0 skew_ps=82.2 pair_setup_skew_ps=110.8 pair_hold_skew_ps=88.7 result=FAIL
+   clock_skew mode=func corner=FF sinks=26024 insertion_ps=295.8 skew_ps=66.7 pair_setup_skew_ps=72.7 pair_hold_skew_ps=58.0 result=PASS
+   cell_share level=both logic=149018 logic_slvt=24633 logic_share_pct=16.530 ... result=PASS
+   utilization level=kiln_rmd database=place ... utilization_pct=58.61 range=53.0..55.0 result=FAIL
+
+The skew, which met 80 ps in run r46 (78.2 ps), now misses it, with
+the leaf level's spread of mean arrivals at 118.5 ps after the tree
+stage's sizing against 78.7 ps in run r46. Insertion misses 350 ps as
+before (392.1 ps in run r46).
+
+The hand-off was rebuilt and read back (make SESSIONS=2 handoff-check),
+and every item passed. OpenSTA's read-back of the top gives +15.7 ps
+setup at SS and +2.8 ps hold at FF in func, as sign-off.
+
+7 Not checked
+=============
+
+* The steps of make signoff ran one at a time, not as one make signoff
+  from a clean checkout.
+* The sweep's read-data half of the check of accesses completed before
+  the reset was not shown failing on its own.
+* The few-mode ranges are the slowest streams measured, not a proved
+  bound.
+* The bench's twelve runs take about 41 s, over the 40 s that sign-off
+  notes as slowing gate simulation and mutants.

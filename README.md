@@ -9,64 +9,70 @@ matrix-intra section is the hardened partition kiln_mip on the switchable
 supply VDD_MIP. The specification, the interface description, the plan
 and the design review are in doc/.
 
-<img src="runs/kiln_rmd_final_r46.png" width="400" alt="kiln_rmd after routing, release run r46">
+<img src="runs/kiln_rmd_final_r47.png" width="400" alt="kiln_rmd after routing, run r47">
 
-Release 1.0 is commit 2be120e, tagged v1.0. Its release run r46 was one
-`make signoff` from a clean checkout of that commit (record
-runs/r46_release.rst), and it gave:
+The current layout is run r47 (record runs/r47_port_mends.rst), built
+from the RTL of commit f4c05c4. That RTL mends two faults at the ports.
+A register access that met a short core reset could be acknowledged
+with its write erased, and a block command waiting for the command
+queue held back the next tile's beats, so one-mode 16x16 streams ran at
+about 42 cycles per mode across tile changes. kiln_mip did not change,
+and its layout is that of run r46. The sign-off command gave:
 
     SIGNOFF PASS kiln_mip: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
-    SIGNOFF PASS kiln_rmd: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF FAIL kiln_rmd (not signed off): 28 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, faults, record
 
-The run's figures went to runs/signoff.csv (--record), which later
-commits hold. Run again with the release bars (`signoff run --release`)
-on the same files and that recorded runs/signoff.csv, kiln_mip gave
-SIGNOFF PASS with 28 checks and the top SIGNOFF PASS with 30. The
-commits after v1.0 change only documents, run records, runs/signoff.csv
-and the own checks' rows of signoff/pending, so they build the same
-layout. **Both
-levels are signed off.** Of the project's own checks, scan shift,
-the reset check, the four-state run with kiln_mip's outputs unknown,
-the power cycle, the clamp check, flat timing and the SLVT share pass on
-the same final files. Two own checks fail and stay on the pending list,
-so make signoff ends with status 2 after both SIGNOFF PASS lines. Clock
-insertion at SS is 392.1 ps against 350 (skew meets 80 ps), and the
-placed utilization of the fixed outline is 57.10% against the project's
-band of 53 to 55%.
+**kiln_mip is signed off and the top is not.** The top misses the clock
+pin slew limit of 60 ps at TT at 3 of 22,996 register clock pins, at
+60.678 ps, on one leaf of kiln_satd's array queue. Every other check of
+the top passes, with setup +15.7 ps at SS and hold +2.8 ps at FF. The
+miss is listed in signoff/pending with its cause. Of the project's own
+checks, scan shift, the reset check and the four-state run with
+kiln_mip's outputs unknown, the power cycle, the clamp check, flat timing
+and the SLVT share pass on run r47's final files. Clock skew and
+insertion and the placed utilization band fail (section "Closed and
+open").
+
+Release 1.0 is commit 2be120e, tagged v1.0, with SIGNOFF PASS at both
+levels in its release run r46 (record runs/r46_release.rst). It predates
+the two mends, so its register port and command queue have the faults
+above.
 
 ## Targets and results
 
 Each figure names the run (the run table in runs/) and the commit that
-made it. r46 is the release run at commit 2be120e. Setup figures are at
+made it. r47 is the current layout, from commit f4c05c4, and r46 the
+release run at commit 2be120e. Setup figures are at
 SS with 5% OCV, 10% on the typical-only SRAM views and 30 ps
 uncertainty, so every figure that involves an SRAM is an estimate.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at SS | slack >= 0 | top (sign-off): +17.3 ps in func and func_mip_off, +120.8 ps in shift; kiln_mip (sign-off): +13.2 ps | r46 2be120e |
-| Hold at SS and FF | slack >= 0 | top (sign-off): +2.3 ps at FF, +5.6 ps at SS, in every mode; kiln_mip (sign-off): +7.8 ps at FF; flat timing over both levels: every session passes (hold +2.3 ps at FF) | r46 2be120e |
-| Throughput, 16x16 sustained | 32 cycles per mode | 32.0 | bench workload, 700926d; sign-off bench r46 |
-| Throughput, matrix modes without DC | 32 cycles per mode | 32.0 (3 angular + 4 matrix a block) | bench matrix_order, 700926d; sign-off bench r46 |
-| Throughput, one angular and one matrix mode a block | 32 cycles per mode | 32.0 | bench matrix_order, 31136e7; sign-off bench r46 |
-| Throughput, lists of one to eight modes a 16x16 block, nine kinds | 32 cycles per mode | 32.0 for every list | bench matrix_order, r35 da708ef; sign-off bench r46 |
-| Throughput, one angular and one matrix mode a 16x16 block, by block row | 32 cycles per mode | 32.0 on the top row, the bottom row and inside | bench matrix_order, 45ea88e; sign-off bench r46 |
-| Throughput, one mode a 16x16 block, by block row | 32 cycles per mode | 32.0 top, bottom and inside (slowest of angular, DC and matrix); streams mixing regular and matrix blocks at random, with stalls, 32.0 | bench matrix_order, r44 8147bb2; sign-off goals r46 2be120e |
-| Throughput, 8x8 two modes, 4x4 two, four and six modes, inside | 12.1 to 13.7; 9.6 to 10.5, 4.7 to 5.3, 3.1 to 3.6 (specification, section 4.2, measured again in run r44) | 13.66; 10.03, 4.99, 3.47 | bench matrix_order, r44 8147bb2; sign-off goals r46 2be120e |
-| Peak phase (all-matrix 4x4) | array and SATD busy every cycle | 2.0 cycles per mode | bench workload, 700926d; sign-off bench r46 |
-| Cells at synthesis | about 44,000 top, 6,000 kiln_mip | 114,043 top, 12,446 kiln_mip; 127,053 placed at the top | r46 2be120e |
-| SLVT share | at most 35% | 16.2% of logic cells over both final databases (16.0% of all) | r46 2be120e |
+| Core clock, setup at SS | slack >= 0 | top (sign-off): +15.7 ps in func and func_mip_off, +623.8 ps in shift; kiln_mip (sign-off): +13.2 ps | r47 f4c05c4 |
+| Hold at SS and FF | slack >= 0 | top (sign-off): +2.8 ps at FF, +12.2 ps at SS, in every mode; kiln_mip (sign-off): +7.8 ps at FF; flat timing over both levels: every session passes (hold +2.8 ps at FF) | r47 f4c05c4 |
+| Throughput, 16x16 sustained | 32 cycles per mode | 32.0 | bench workload, 700926d; sign-off bench r47 |
+| Throughput, one mode a 16x16 block across tile changes | 32 cycles per mode | 32.0 over seven tiles, sources first, lines first and mixed kinds (42 to 43 before the mend) | bench workload, f4c05c4; sign-off bench r47 |
+| Throughput, matrix modes without DC | 32 cycles per mode | 32.0 (3 angular + 4 matrix a block) | bench matrix_order, 700926d; sign-off bench r47 |
+| Throughput, one angular and one matrix mode a block | 32 cycles per mode | 32.0 | bench matrix_order, 31136e7; sign-off bench r47 |
+| Throughput, lists of one to eight modes a 16x16 block, nine kinds | 32 cycles per mode | 32.0 for every list | bench matrix_order, r35 da708ef; sign-off bench r47 |
+| Throughput, one angular and one matrix mode a 16x16 block, by block row | 32 cycles per mode | 32.0 on the top row, the bottom row and inside | bench matrix_order, 45ea88e; sign-off bench r47 |
+| Throughput, one mode a 16x16 block, by block row | 32 cycles per mode | 32.0 top, bottom and inside (slowest of angular, DC and matrix); streams mixing regular and matrix blocks at random, with stalls, 32.0 | bench matrix_order, r44 8147bb2; sign-off goals r47 f4c05c4 |
+| Throughput, 8x8 two modes, 4x4 two, four and six modes | 9.7 to 14.6; 7.0 to 12.1, 3.5 to 6.1, 2.3 to 4.1 (specification, section 4.2, any position, order and kind of mode measured) | the bench's streams inside the tile 13.17; 10.23, 4.93, 3.33; the slowest streams measured, one repeated position, 14.50; 12.00, 6.00, 4.00 (14.52; 12.01, 6.01, 4.01 with matrix modes) | sign-off goals r47 f4c05c4; probe of run r47 |
+| Peak phase (all-matrix 4x4) | array and SATD busy every cycle | 2.0 cycles per mode | bench workload, 700926d; sign-off bench r47 |
+| Cells at synthesis | about 44,000 top, 6,000 kiln_mip | 119,626 top, 12,446 kiln_mip; 133,947 placed at the top | r47 f4c05c4 |
+| SLVT share | at most 35% | 16.5% of logic cells over both final databases (16.6% of all) | r47 f4c05c4 |
 | Utilization at RTL freeze | 54% | 54.4% (outline 340.7 x 170.4 um) | r09 36b7f36 |
-| Utilization of the fixed outline, rate changes included | 54% at freeze (53 to 55% placed, the project's band) | 56.4% at the floorplan; **57.10% placed, open**; 60.1% final | r44, r46 2be120e |
-| Clock skew, insertion | 80 ps, 350 ps | over both levels (scripts/clock_skew.tcl): skew 78.2 ps at SS and 68.4 ps at FF; **insertion 392.1 ps at SS, open**, 291.0 ps at FF | r46 2be120e |
-| Clock slew at TT | 60 ps | top 48.1 ps (0 of 22,019 pins over), kiln_mip 46.2 ps (sign-off's clocks check) | r46 2be120e |
-| Static IR drop | 3% per rail at 1.25 x peak | at 1.25 x the peak window, both levels summed: VDD 1.64%, VSS 2.47%, VDD_MIP 1.14% (table below) | r46 2be120e |
-| Coverage | 90% of lines and branches | 99.9% and 99.7% top, 100% and 97.5% kiln_mip | r46 2be120e |
-| Mutants | caught by the bench | top 96.7%, control 90%; kiln_mip 93.3%, control 95%; survivors listed below | r46 2be120e |
-| Routing, DRC, LVS, gate simulation | clean | both levels pass | r46 2be120e |
-| Top routing | clean | 0 router violations, 38 min 58 s at 14 threads, 46.0 GB router peak | r46 2be120e |
-| kiln_mip sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | r46 2be120e |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | r46 2be120e |
-| Hand-off views | built and read back | every item passes; OpenSTA's read-back of the top equals sign-off's slacks | r46 2be120e |
+| Utilization of the fixed outline, rate changes included | 54% at freeze (53 to 55% placed, the project's band) | 57.7% at the floorplan; **58.61% placed, open**; 61.7% final | r47 f4c05c4 |
+| Clock skew, insertion | 80 ps, 350 ps | over both levels (scripts/clock_skew.tcl): **skew 82.2 ps and insertion 403.0 ps at SS, open**; 66.7 ps and 295.8 ps at FF | r47 f4c05c4 |
+| Clock slew at TT | 60 ps | **top 60.678 ps (3 of 22,996 pins over), open**; kiln_mip 46.2 ps (sign-off's clocks check) | r47 f4c05c4 |
+| Static IR drop | 3% per rail at 1.25 x peak | at 1.25 x the peak window, both levels summed: VDD 1.66%, VSS 2.51%, VDD_MIP 1.14% (table below) | r47 f4c05c4 |
+| Coverage | 90% of lines and branches | 99.9% and 99.7% top, 100% and 97.5% kiln_mip | r47 f4c05c4 |
+| Mutants | caught by the bench | top 96.7%, control 90%; kiln_mip 93.3%, control 95%; survivors listed below | r47 f4c05c4 |
+| Routing, DRC, LVS, gate simulation | clean | both levels pass | r47 f4c05c4 |
+| Top routing | clean | 0 router violations, 1 h 10 min at 14 threads, 47.4 GB router peak | r47 f4c05c4 |
+| kiln_mip sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | r47 f4c05c4 |
+| Top sign-off | SIGNOFF PASS | **SIGNOFF FAIL, 28 checks pass, clocks fails (slew)** | r47 f4c05c4 |
+| Hand-off views | built and read back | every item passes; OpenSTA's read-back of the top gives +15.7 ps setup at SS and +2.8 ps hold at FF, as sign-off | r47 f4c05c4 |
 | CI | about 20 minutes | 623 s (10 min 23 s), measured by the project's CI on commit 2a30064 | CI |
 
 Static IR drop per rail, from sign-off's ir check on the window of the
@@ -79,11 +85,11 @@ an estimate.
 
 | Rail | Top, at peak | kiln_mip, at peak | Sum at peak | Sum at 1.25 x peak | Limit | Run |
 |---|---|---|---|---|---|---|
-| VDD | 1.31% (9.18 mV) | n/a | 1.31% | 1.64% | 3% | r46 |
-| VSS | 1.74% (12.2 mV) | 0.24% (1.65 mV) | 1.98% | 2.47% | 3% | r46 |
-| VDD_MIP | 0.69% (4.86 mV) | 0.22% (1.52 mV) | 0.91% | 1.14% | 3% | r46 |
+| VDD | 1.33% (9.31 mV) | n/a | 1.33% | 1.66% | 3% | r47 |
+| VSS | 1.77% (12.4 mV) | 0.24% (1.66 mV) | 2.01% | 2.51% | 3% | r47 |
+| VDD_MIP | 0.70% (4.87 mV) | 0.22% (1.52 mV) | 0.91% | 1.14% | 3% | r47 |
 
-Surviving mutants of the sign-off runs r39, r45 and r46, the same in each: at the top, kiln_sorter's wait
+Surviving mutants of the sign-off runs r39, r45, r46 and r47, the same in each: at the top, kiln_sorter's wait
 for a keep decision removed and kiln_mip_bdry's sum_side stuck at 1 in
 one left entry's write enable (both traced in run r32 to states that the
 ports cannot show), and an inverted clock pin of one clock gate in
@@ -96,43 +102,62 @@ record gives its trace and a probe run in a scratch copy of the RTL.
 
 ## Closed and open
 
-Closed in release 1.0, on run r46's final files:
+Closed in run r47 (RTL of commit f4c05c4):
 
-- SIGNOFF PASS at kiln_mip and at kiln_rmd, from one `make signoff` of a
-  clean checkout.
-- The top's clock pin slew, open in run r45 at 63.97 ps, is 48.1 ps. The
-  tree stage now sizes each cell so that the clock pins it drives and
-  the registers below it stay under 55 ps at SS on the placement
-  estimate (plan, section 5, and record runs/r46_release.rst).
-- The one-mode and mixed 16x16 rates of 32 cycles per mode, with the
-  matrix slots and the deeper array queue (run r44).
-- The power-domain checks on the final netlists (four-state run with
-  kiln_mip's outputs unknown, clamp check, reset check, scan shift
-  through every chain, and the power cycle with weight reload), flat
-  timing across both levels, and the SLVT share.
-- The hand-off views, built with `make handoff` and read back with
+- A register access that meets a core reset of any length completes
+  after the reset on the reset register state, or, if its reg_ack was
+  high at the first or second reg_clk edge after the reset took effect,
+  completed before it and is not repeated. reg_ack falls within two
+  reg_clk edges (specification, section 6). The testbench's sweep of
+  524 cases failed before the mend and passes.
+- A beat whose buffer is free is taken unless interface section 4.5
+  lists a reason, and one-mode 16x16 streams run at 32 cycles per mode
+  across tile changes. The command queue holds twelve commands, counted
+  from acceptance.
+- kiln_mip is signed off again (SIGNOFF PASS, its layout of run r46),
+  and the top passes every sign-off check but the clock pin slew.
+- The hand-off views, rebuilt from run r47 and read back with
   `make handoff-check`.
+
+Closed in release 1.0, on run r46's final files: SIGNOFF PASS at both
+levels from one `make signoff` of a clean checkout, the clock pin slew
+of run r45, the one-mode and mixed 16x16 rates of run r44, and the
+power-domain checks on the final netlists (record runs/r46_release.rst).
 
 Open, each in signoff/pending with its figure and cause:
 
-- Clock insertion over both levels at SS: 392.1 ps against 350
-  (scripts/clock_skew.tcl). Three designed changes of the tree were
-  tried (runs r25, r31, r40). The routed trunk and distribution take
-  more than their budget (plan, section 5).
-- The placed top's utilization of the fixed outline: 57.10% against the
+- The top's clock pin slew at TT: 60.678 ps against 60 at 3 of 22,996
+  register clock pins, on one leaf of kiln_satd's array queue whose
+  input net from its clock gate is long. The leaf buffer is already
+  SLVT, so the ECO stage's swaps cannot mend it. The top is not signed
+  off at run r47.
+- Clock skew and insertion over both levels at SS: 82.2 ps against 80
+  and 403.0 ps against 350 (scripts/clock_skew.tcl). The skew met 80 ps
+  in run r46 (78.2 ps); the new placement's leaf level spread after the
+  tree stage's sizing is 118.5 ps (78.7 in run r46). The routed trunk
+  and distribution take more than their budget (plan, section 5), after
+  three designed changes of the tree (runs r25, r31, r40).
+- The placed top's utilization of the fixed outline: 58.61% against the
   project's band of 53 to 55%. The matrix slots and the deeper array
-  queue raise it (56.4% at the floorplan, 60.1% final), above the
-  specification's 54% at RTL freeze.
+  queue (run r44) and the twelve-entry command queue (run r47) raise it
+  (57.7% at the floorplan, 61.7% final), above the specification's 54%
+  at RTL freeze.
+
+Because of the top's clock slew and these two own checks, make signoff
+would end with a failure status. The own checks that pass on run r47's
+final files are scan shift, the reset check, the four-state run, the
+power cycle with weight reload, the clamp check, flat timing and the
+SLVT share.
 
 Known limits of the flow and the design, none of them a sign-off item:
 
 - The cell count is 2.6 times the plan's estimate.
-- The top's detailed routing peaks at 46 to 47 GB on a machine of
+- The top's detailed routing peaks at 46 to 47.4 GB on a machine of
   47 GB, most of it fixed by the routed area, the largest single item
   being the power grid's M1 to M2 via arrays (run r29), so it runs with
   nothing large beside it and with swap.
-- The smallest margin is the top's hold at FF, +2.3 ps, which rests on
-  three RVT swaps of the ECO stage (record runs/r46_release.rst).
+- The smallest margin is the top's hold at FF, +2.8 ps, which rests on
+  one RVT swap of the ECO stage (record runs/r47_port_mends.rst).
 
 ## Using the repository
 
@@ -212,7 +237,9 @@ netlists (scripts/power_cycle.py), the clamp and UPF check
 (scripts/flat_timing.tcl), skew and insertion over both levels
 (scripts/clock_skew.tcl) and the SLVT share and utilization
 (scripts/cell_share.tcl). Each was seen to fail on a damaged input. It takes
-about three hours (2 h 50 min in run r46, with -j2). kiln_mip is judged
+about three hours (2 h 50 min in run r46, with -j2). Run r47 ran its
+steps one at a time (the top's stages, GDS, the sign-off command at each
+level with --record and `make own-checks`), on the same rules. kiln_mip is judged
 before the top, whose levels check reads kiln_mip's result.
 `make signoff SIGNOFF_FLAGS=--record` writes the run's figures to
 runs/signoff.csv, as the release run did. `make final-checks` runs the same checks on final files kept
@@ -248,7 +275,7 @@ Verilator, Icarus Verilog, OpenSTA and KLayout.
 The ECO stage (flow/scripts/eco.tcl) swaps cells on near-failing paths,
 and drivers of pins over 300 ps, to their SLVT twins, and a cell on a
 hold path under 2 ps at FF to its RVT twin, none of which needs new
-routing (runs r16, r38, r45, r46). Repairs with new routing on a
+routing (runs r16, r38, r45, r46, r47). Repairs with new routing on a
 routed database (eco.tcl with ECO_REROUTE=1, and the slew stage,
 flow/scripts/slew.tcl) give new guides only to the nets that they
 change and route them in a session of their own
@@ -288,4 +315,6 @@ taken out (they fired in gate simulation from a random start before reset
 had acted, and the bench may not reach inside the design to bind them).
 After the freeze, the RTL changed only to meet the specified rate of 32
 cycles per mode for every 16x16 mode list (runs r35 and r44), with the
-failing rate goals as the reason.
+failing rate goals as the reason, and to mend the register port's
+handling of a core reset and the command queue's hold on the next
+tile's beats (run r47), with the failing tests as the reason.
