@@ -210,6 +210,13 @@ Final utilization       60.1%               61.7%
 Mutants, all, control   96.7%, 90.0%        96.7%, 90.0%
 ======================  ==================  ===================
 
+With the slew item in signoff/pending, a second run of the top's
+sign-off on the same files (its own --out, without --record) ended:
+
+.. code-block:: text
+
+   SIGNOFF OPEN kiln_rmd (not signed off): 29 passed; open: clocks; not applicable: frozen, antenna, rebuilt, faults
+
 The project's own checks ran on the same final files (make own-checks):
 
 .. code-block:: text
@@ -236,6 +243,9 @@ setup at SS and +2.8 ps hold at FF in func, as sign-off.
 
 * The steps of make signoff ran one at a time, not as one make signoff
   from a clean checkout.
+* .ci/run on a fresh clone of commit 80a2dc4 failed after 640 s at the
+  top's floorplan check, utilization 58.0% against 54 +- 4%, with every
+  other step passing.
 * The sweep's read-data half of the check of accesses completed before
   the reset was not shown failing on its own.
 * The few-mode ranges are the slowest streams measured, not a proved

@@ -71,9 +71,9 @@ uncertainty, so every figure that involves an SRAM is an estimate.
 | Routing, DRC, LVS, gate simulation | clean | both levels pass | r47 f4c05c4 |
 | Top routing | clean | 0 router violations, 1 h 10 min at 14 threads, 47.4 GB router peak | r47 f4c05c4 |
 | kiln_mip sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | r47 f4c05c4 |
-| Top sign-off | SIGNOFF PASS | **SIGNOFF FAIL, 28 checks pass, clocks fails (slew)** | r47 f4c05c4 |
+| Top sign-off | SIGNOFF PASS | **SIGNOFF FAIL, 28 checks pass, clocks fails (slew)**; SIGNOFF OPEN (29 passed, open: clocks) in a second run with the slew row in signoff/pending | r47 f4c05c4 |
 | Hand-off views | built and read back | every item passes; OpenSTA's read-back of the top gives +15.7 ps setup at SS and +2.8 ps hold at FF, as sign-off | r47 f4c05c4 |
-| CI | about 20 minutes | 623 s (10 min 23 s), measured by the project's CI on commit 2a30064 | CI |
+| CI | about 20 minutes, passing | **fails** at the top's floorplan check (utilization 58.0% against 54 +- 4%) in .ci/run on a fresh clone of commit 80a2dc4, 640 s, every other step passing; 623 s and passing on commit 2a30064, measured by the project's CI | r47, CI |
 
 Static IR drop per rail, from sign-off's ir check on the window of the
 workload's all-matrix 4x4 phase (each level's peak, at TT, with the
@@ -142,6 +142,10 @@ Open, each in signoff/pending with its figure and cause:
   queue (run r44) and the twelve-entry command queue (run r47) raise it
   (57.7% at the floorplan, 61.7% final), above the specification's 54%
   at RTL freeze.
+
+- CI's floorplan check of the top: 58.0% against 54 +- 4% on the
+  unrepaired placement, so `make ci` and .ci/run fail at that step. The
+  cause is the placed utilization above.
 
 Because of the top's clock slew and these two own checks, make signoff
 would end with a failure status. The own checks that pass on run r47's
