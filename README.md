@@ -26,7 +26,9 @@ and its layout is that of run r46. The sign-off command gave:
 pin slew limit of 60 ps at TT at 3 of 22,996 register clock pins, at
 60.678 ps, on one leaf of kiln_satd's array queue. Every other check of
 the top passes, with setup +15.7 ps at SS and hold +2.8 ps at FF. The
-miss is listed in signoff/pending with its cause. Of the project's own
+miss is listed in signoff/pending with its cause, and a second run on
+the same files then ended SIGNOFF OPEN. CI fails at the top's floorplan
+check, whose utilization of 58.0% is over the project's 54 +- 4%. Of the project's own
 checks, scan shift, the reset check and the four-state run with
 kiln_mip's outputs unknown, the power cycle, the clamp check, flat timing
 and the SLVT share pass on run r47's final files. Clock skew and
