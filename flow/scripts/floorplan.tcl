@@ -10,6 +10,21 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
 # ----------------------------------------------------------------
+# Synthesis buffers
+# ----------------------------------------------------------------
+
+# The top's synthesis buffers (about 9,500 cells, 800 um2) go before
+# placement, and the placement's repair buffers from real wire lengths.
+# Kept, they left placement at -34.3 ps and 33,872 um2 (run r47), and
+# removed at -8.2 ps and 33,710 um2 (run r48). kiln_mip keeps the
+# netlist that it was laid out from.
+if {$design eq "kiln_rmd"} {
+    set before [llength [$block getInsts]]
+    remove_buffers
+    puts "floorplan: [expr {$before - [llength [$block getInsts]]}] synthesis buffers removed"
+}
+
+# ----------------------------------------------------------------
 # Outline
 # ----------------------------------------------------------------
 

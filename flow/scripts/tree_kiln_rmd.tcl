@@ -418,11 +418,16 @@ foreach inst [$block getInsts] {
 # registers read, that leaf kept a BUFx4, and distribution nodes of
 # BUFx4 drove clock gates' pins at up to 92.5 ps SS (67.5 ps routed at
 # TT). 55 ps keeps the routed pins near 56 ps at TT.
+#
+# Leaves are held to 52 ps. A leaf fed over a clock gate's long net
+# has a slow input edge, and one such BUFx6f read 60.7 ps routed at TT
+# against 54.9 ps estimated, 1.10 times (run r47).
 set buffer_sizes {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
                   BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set gate_sizes   {ICGx3_ASAP7_75t_SL ICGx4_ASAP7_75t_SL ICGx5_ASAP7_75t_SL ICGx6p67DC_ASAP7_75t_SL
                   ICGx8DC_ASAP7_75t_SL}
 set sizing_slew  55.0
+set leaf_slew    52.0
 unset_dont_use [get_lib_cells [concat $buffer_sizes $gate_sizes]]
 
 proc registers_below {inst} {
@@ -499,7 +504,7 @@ proc register_figures {registers {loads {}}} {
 
 # Every cell of a level is tried at each size together, once for each
 # size, and then takes its best.
-proc size_level {label cells} {
+proc size_level {label cells bound} {
     set registers [lmap inst $cells {registers_below $inst}]
     set loads     [lmap inst $cells {load_pins $inst}]
     set originals [lmap inst $cells {$inst getMaster}]
@@ -526,7 +531,7 @@ proc size_level {label cells} {
         set best_error 1e30
         foreach entry $trial {
             lassign $entry master value slew
-            if {$slew <= $::sizing_slew && abs($value - $target) < $best_error} {
+            if {$slew <= $bound && abs($value - $target) < $best_error} {
                 set best $master
                 set best_error [expr {abs($value - $target)}]
             }
@@ -545,24 +550,24 @@ proc cells_named {pattern} {
 }
 
 for {set depth 1} {$depth <= $levels} {incr depth} {
-    size_level "distribution $depth" [cells_named clkbuf_node[string repeat {[0-3]} $depth]]
+    size_level "distribution $depth" [cells_named clkbuf_node[string repeat {[0-3]} $depth]] $sizing_slew
 }
 size_level "tap level" [concat [cells_named clkbuf_tap_*] \
-    [lmap pin $branch_gate_pins {$block findInst [string range $pin 0 end-4]}]]
+    [lmap pin $branch_gate_pins {$block findInst [string range $pin 0 end-4]}]] $sizing_slew
 size_level "leaf level" [concat [cells_named clkbuf_leaf_*] \
-    [lmap pin $leaf_gate_pins {$block findInst [string range $pin 0 end-4]}]]
+    [lmap pin $leaf_gate_pins {$block findInst [string range $pin 0 end-4]}]] $leaf_slew
 
 # Each level was sized with the sizes below it still to come, which
 # change its loads. From the leaves up, a cell whose clock pins read
-# over sizing_slew steps up a size until they don't, or it is the
+# over its level's bound steps up a size until they don't, or it is the
 # largest.
-proc repair_slew {label cells} {
+proc repair_slew {label cells bound} {
     set steps 0
     set worst 0.0
     foreach inst $cells {
         set sizes [expr {[$inst findITerm GCLK] eq "NULL" ? $::buffer_sizes : $::gate_sizes}]
         set pins  [load_pins $inst]
-        while {[worst_slew $pins] > $::sizing_slew} {
+        while {[worst_slew $pins] > $bound} {
             set index [lsearch -exact $sizes [[$inst getMaster] getName]]
             if {$index < 0 || $index == [llength $sizes] - 1} {
                 break
@@ -578,11 +583,11 @@ proc repair_slew {label cells} {
 }
 
 repair_slew "leaf level" [concat [cells_named clkbuf_leaf_*] \
-    [lmap pin $leaf_gate_pins {$block findInst [string range $pin 0 end-4]}]]
+    [lmap pin $leaf_gate_pins {$block findInst [string range $pin 0 end-4]}]] $leaf_slew
 repair_slew "tap level" [concat [cells_named clkbuf_tap_*] \
-    [lmap pin $branch_gate_pins {$block findInst [string range $pin 0 end-4]}]]
+    [lmap pin $branch_gate_pins {$block findInst [string range $pin 0 end-4]}]] $sizing_slew
 for {set depth $levels} {$depth >= 0} {incr depth -1} {
-    repair_slew "distribution $depth" [cells_named clkbuf_node[string repeat {[0-3]} $depth]]
+    repair_slew "distribution $depth" [cells_named clkbuf_node[string repeat {[0-3]} $depth]] $sizing_slew
 }
 
 set mean_arrival [mean [lmap pin [concat $gated_pins $free_pins] {arrival $pin}]]
