@@ -220,6 +220,7 @@ set branch_gate_pins {}
 set leaf_level   {}
 set branch_level {}
 set branch_gates 0
+set cloned_gates 0
 foreach gate $gates {
     set output [$gate findITerm GCLK]
     set groups [split_by_location [located [concat $output [gate_sinks $gate]]] [expr {$leaf_sinks + 1}] $gate_span]
@@ -230,16 +231,52 @@ foreach gate $gates {
         continue
     }
     replace_cell [get_cells [$gate getName]] $branch_gate
-    lappend branch_gate_pins [$gate getName]/CLK
     set gated_net [[$gate findITerm GCLK] getNet]
+    set leaves {}
     foreach group [split_by_location [located [gate_sinks $gate]] $leaf_sinks $leaf_span] {
-        lassign [add_driver $leaf_buffer clkbuf_leaf_$leaf_count {*}[centroid $group] \
-                     [lmap item $group {lindex $item 0}]] input
-        $input connect $gated_net
+        set leaf [add_driver $leaf_buffer clkbuf_leaf_$leaf_count {*}[centroid $group] \
+                      [lmap item $group {lindex $item 0}]]
+        [lindex $leaf 0] connect $gated_net
+        lappend leaves $leaf
         incr leaf_count
     }
-    lappend branch_level [list [input_of $gate] {*}[pin_location [input_of $gate]]]
-    incr branch_gates
+    # A gate whose leaves lie further apart than a tap's group is cloned
+    # by location: the gate moves to the centre of its first cluster of
+    # leaves, and each other cluster gets a copy of the gate at its own
+    # centre, on the same enable, scan enable and clock. The placer can
+    # scatter one gate's registers over 110 um (u_refgen's store groups),
+    # where the gate's own stage took 128 ps at the tree's estimate
+    # against 35 for a tap (run r40).
+    set clusters [split_by_location $leaves $tap_loads $tap_span]
+    foreach cluster $clusters index [lsearch -all $clusters *] {
+        lassign [clear_of_macros {*}[centroid $cluster]] x y
+        if {$index == 0} {
+            set copy $gate
+        } else {
+            set copy [odb::dbInst_create $block [$gate getMaster] [$gate getName]_clone$index]
+            foreach pin {CLK ENA SE} {
+                set net [[$gate findITerm $pin] getNet]
+                if {$net ne "NULL"} {
+                    [$copy findITerm $pin] connect $net
+                }
+            }
+            set copy_net [odb::dbNet_create $block [$gated_net getName]_clone$index]
+            $copy_net setSigType CLOCK
+            [$copy findITerm GCLK] connect $copy_net
+            foreach leaf $cluster {
+                [lindex $leaf 0] disconnect
+                [lindex $leaf 0] connect $copy_net
+            }
+            incr cloned_gates
+        }
+        set master [$copy getMaster]
+        $copy setLocation [expr {round($x * $dbu - [$master getWidth] / 2.0)}] \
+                          [expr {round($y * $dbu - [$master getHeight] / 2.0)}]
+        $copy setPlacementStatus PLACED
+        lappend branch_gate_pins [$copy getName]/CLK
+        lappend branch_level [list [input_of $copy] {*}[pin_location [input_of $copy]]]
+        incr branch_gates
+    }
 }
 set gated_leaves $leaf_count
 
@@ -255,8 +292,8 @@ foreach iterm $macro_pins {
                             [list $iterm]]
     incr leaf_count
 }
-puts [format "cts: %d leaf buffers (%d behind gates), %d gates at the leaf level, %d at the tap level" \
-          $leaf_count $gated_leaves [expr {[llength $gates] - $branch_gates}] $branch_gates]
+puts [format "cts: %d leaf buffers (%d behind gates), %d gates at the leaf level, %d at the tap level (%d of them clones)" \
+          $leaf_count $gated_leaves [expr {[llength $gates] - $branch_gates + $cloned_gates}] $branch_gates $cloned_gates]
 
 # ----------------------------------------------------------------
 # Taps
@@ -295,22 +332,40 @@ proc build_node {items levels name} {
         set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
                         [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
         set children {}
+        set index 0
         foreach half [halves $items $axis] {
             foreach quarter [halves $half [expr {3 - $axis}]] {
-                lappend children [build_node $quarter [expr {$levels - 1}] $name[llength $children]]
+                lappend children {*}[build_node $quarter [expr {$levels - 1}] $name$index]
+                incr index
             }
         }
-        set items $children
+        set groups [list $children]
+    } else {
+        set groups [split_by_location $items [llength $items] $::node_span]
     }
-    set node [add_driver $::node_buffer clkbuf_node$name {*}[centroid $items] \
-                  [lmap item $items {lindex $item 0}]]
-    lappend ::tree_nets [[[[lindex $node 0] getInst] findITerm Y] getNet]
-    return $node
+    set nodes {}
+    set index 0
+    foreach group $groups {
+        set suffix [expr {$index == 0 ? "" : "_$index"}]
+        set node [add_driver $::node_buffer clkbuf_node$name$suffix {*}[centroid $group] \
+                      [lmap item $group {lindex $item 0}]]
+        lappend ::tree_nets [[[[lindex $node 0] getInst] findITerm Y] getNet]
+        lappend nodes $node
+        incr index
+    }
+    return $nodes
 }
 
+# A median cut can leave a lowest node with loads on both sides of
+# kiln_mip, 150 um apart, which no buffer size brings under the slew
+# bound (run r48). Such a group gets a node for each part within
+# node_span.
+set node_span 60.0
 set levels [expr {max(0, round(log([llength $branch_level] / double($node_loads)) / log(4)))}]
-lassign [build_node $branch_level $levels ""] root_input root_x root_y
-puts [format "cts: %d nodes at the lowest level, root at %.1f %.1f um" [expr {1 << (2 * $levels)}] $root_x $root_y]
+lassign [lindex [build_node $branch_level $levels ""] 0] root_input root_x root_y
+set node_count [llength [lsearch -all -regexp [lmap inst [$block getInsts] {$inst getName}] \
+                    "^clkbuf_node\[0-3\]{$levels}(_\[0-9\]+)?\$"]]
+puts [format "cts: %d nodes at the lowest level, root at %.1f %.1f um" $node_count $root_x $root_y]
 
 # ----------------------------------------------------------------
 # Trunk
@@ -549,8 +604,13 @@ proc cells_named {pattern} {
     return [lmap inst [$::block getInsts] {expr {[string match $pattern [$inst getName]] ? $inst : [continue]}}]
 }
 
+proc level_nodes {depth} {
+    set digits [string repeat {[0-3]} $depth]
+    return [concat [cells_named clkbuf_node$digits] [cells_named clkbuf_node${digits}_*]]
+}
+
 for {set depth 1} {$depth <= $levels} {incr depth} {
-    size_level "distribution $depth" [cells_named clkbuf_node[string repeat {[0-3]} $depth]] $sizing_slew
+    size_level "distribution $depth" [level_nodes $depth] $sizing_slew
 }
 size_level "tap level" [concat [cells_named clkbuf_tap_*] \
     [lmap pin $branch_gate_pins {$block findInst [string range $pin 0 end-4]}]] $sizing_slew
@@ -587,7 +647,7 @@ repair_slew "leaf level" [concat [cells_named clkbuf_leaf_*] \
 repair_slew "tap level" [concat [cells_named clkbuf_tap_*] \
     [lmap pin $branch_gate_pins {$block findInst [string range $pin 0 end-4]}]] $sizing_slew
 for {set depth $levels} {$depth >= 0} {incr depth -1} {
-    repair_slew "distribution $depth" [cells_named clkbuf_node[string repeat {[0-3]} $depth]] $sizing_slew
+    repair_slew "distribution $depth" [level_nodes $depth] $sizing_slew
 }
 
 set mean_arrival [mean [lmap pin [concat $gated_pins $free_pins] {arrival $pin}]]
