@@ -146,7 +146,7 @@ $(foreach stage,$(ECO_STAGES),
 build/$(1)/$(stage).odb:
 	@mkdir -p build/$(1)/logs
 	rm -f build/$(1)/$(stage)_unrouted.odb build/$(1)/$(stage)_access_nets.txt
-	DESIGN=$(1) MIP_VIEWS=$$(call views_for,$(stage)) \
+	DESIGN=$(1) MIP_VIEWS=$$(call views_for,$(stage)) ECO_REROUTE=$$(ECO_REROUTE_$(1)) \
 	    openroad -exit -no_init -threads $$(call threads,$(1),$(stage)) flow/scripts/$(stage).tcl 2>&1 \
 	    | tee build/$(1)/logs/$(stage).log
 	if [ -f build/$(1)/$(stage)_unrouted.odb ]; then \
@@ -230,6 +230,13 @@ FINAL_VIEWS = $(addprefix build/kiln_mip/views/,$(VIEW_NAMES))
 EARLY_VIEWS_kiln_rmd = $(EARLY_VIEWS)
 
 views_for = build/kiln_mip/views_early
+
+# The top's ECO stage also repairs with new routing (eco.tcl with
+# ECO_REROUTE=1): the tree stage's clock gate copies leave scan_en's
+# branches unbuffered, and its hold chains can end a few ps short of
+# the reg_clk margin (run r48).
+ECO_REROUTE_kiln_mip := 0
+ECO_REROUTE_kiln_rmd := 1
 
 # The final stage starts from the routed database, or from its ECO.
 FINAL_SOURCE_kiln_mip := eco

@@ -294,7 +294,13 @@ global_route -start_incremental
 # Crossings off reg_clk's hold chains (hold_chains.tcl)
 set moved_nets [move_crossings_off_hold_chains 0]
 
+# The resizer leaves a net under case analysis alone, so scan_en is
+# freed while the nets are buffered. The tree stage's clock gate copies
+# join scan_en's branches after the placement's repair, and their SE
+# pins read up to 1.07 ns of slew at sign-off (run r48).
+unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
 
 set ::env(SCAN_ENABLE_FREE) 1
