@@ -29,6 +29,17 @@ insertion and the placed utilization. Every figure below names the run
 that made it (runs/index.rst). Figures that rest on the typical-only
 SRAM views or on an abstract are marked as estimates.
 
+Run r48 lays out the top again from the same RTL, with the synthesis
+buffers removed before placement, clock gate copies in the tree and
+leaves held to 52 ps of slew. Its sign-off ended SIGNOFF PASS for
+kiln_mip and SIGNOFF FAIL for kiln_rmd, on the slew of scan_en's
+branches to the clock gate copies and on one hold path of 4.6 ps at FF
+(runs/r48_buffers_clones.rst). Its floorplan covers 56.3% of the core,
+its placement 58.33% and its final layout 61.89%, and its skew and
+insertion over both levels read 95.2 ps and 401.9 ps at SS. The
+hand-off of section 12 and the clock arrivals and scan chain lengths
+below were not measured again for run r48, so they are run r47's.
+
 2 Outline and pins
 ==================
 

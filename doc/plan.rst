@@ -51,6 +51,13 @@ utilization that the new netlist gives. kiln_mip's outline is still
 computed from its own netlist, with its width and its place in the top
 unchanged.
 
+The top's floorplan stage removes the buffers that synthesis inserted
+before the cells are placed, and the placement's repair buffers the
+nets again from their placed lengths. These are about 9,500 cells and
+800 um2, 1.4 points of the core. The floorplan's figure and CI's
+placement therefore count the top's logic without them from run r48 on,
+while the freeze's figure of 53.8% counted them.
+
 ===================================================  ==============
 Item                                                 Value
 ===================================================  ==============

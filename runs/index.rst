@@ -33,7 +33,9 @@ give the hand-off read-back's OpenSTA slacks (setup at SS, hold at FF)
 on databases with parasitics estimated from placement. The r46 rows are
 one make signoff from a clean checkout, the release run. The r47 rows
 start from synthesis of the mended RTL, with kiln_mip's layout of run
-r46.
+r46. The r48 rows start from run r47's netlist; the
+rows of commit cda081e are the tree without gate copies, and the
+sign-off rows at bbf3810 judge the ECO stage's swaps alone.
 
 =====  ==========  =========  ==============  =========  ===========  =========  ==========  ======  ================
 Run    Commit      Level      Stage reached   WNS (ps)   TNS (ns)     Hold (ps)  Overflow    DRC     Area
@@ -129,6 +131,15 @@ r47    f4c05c4     kiln_rmd   detailed route  n/a        n/a          n/a       
 r47    f4c05c4     kiln_rmd   ECO, final      +15.67     0            +2.84      n/a         0       173 SLVT, 4 slew, 1 RVT swap, 62%
 r47    f4c05c4     kiln_mip   sign-off        +13.17     0            +7.79      n/a         0       80%, SIGNOFF PASS
 r47    f4c05c4     kiln_rmd   sign-off        +15.67     0            +2.84      n/a         0       62%, SIGNOFF FAIL (clocks: slew 60.678 ps)
+r48    cda081e     kiln_rmd   placement       -8.15      -0.02        n/a        n/a         n/a     58%, synthesis buffers removed
+r48    cda081e     kiln_rmd   clock tree      +0.26      n/a          -231.9     n/a         n/a     no gate copies, registers 395 to 674 ps
+r48    cda081e     kiln_rmd   global route    -1.77      0            +5.01      n/a         n/a     no gate copies, stopped here
+r48    bbf3810     kiln_rmd   clock tree      -5.33      -0.01        -231.9     n/a         n/a     353 gate copies, 10,171 hold buffers
+r48    bbf3810     kiln_rmd   global route    -2.27      0            -6.84      0           n/a     16 hold buffers at this stage
+r48    bbf3810     kiln_rmd   detailed route  n/a        n/a          n/a        n/a         0       1 h 21 min at 14 threads, 47.7 GB
+r48    bbf3810     kiln_rmd   ECO, final      +15.82     0            -4.61      n/a         0       swaps only, 62%
+r48    bbf3810     kiln_mip   sign-off        +13.17     0            +7.79      n/a         0       80%, SIGNOFF PASS
+r48    bbf3810     kiln_rmd   sign-off        +15.82     0            -4.61      n/a         0       62%, SIGNOFF FAIL (slack, electrical)
 =====  ==========  =========  ==============  =========  ===========  =========  ==========  ======  ================
 
 2 Records
@@ -183,3 +194,4 @@ The record of each run is in the file of that name:
 * r45_rebuild_signoff.rst
 * r46_release.rst (the release run of 1.0, tagged v1.0)
 * r47_port_mends.rst
+* r48_buffers_clones.rst

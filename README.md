@@ -9,73 +9,73 @@ matrix-intra section is the hardened partition kiln_mip on the switchable
 supply VDD_MIP. The specification, the interface description, the plan
 and the design review are in doc/.
 
-<img src="runs/kiln_rmd_final_r47.png" width="400" alt="kiln_rmd after routing, run r47">
+<img src="runs/kiln_rmd_final_r48.png" width="400" alt="kiln_rmd after routing, run r48">
 
-The current layout is run r47 (record runs/r47_port_mends.rst), built
-from the RTL of commit f4c05c4. That RTL mends two faults at the ports.
-A register access that met a short core reset could be acknowledged
-with its write erased, and a block command waiting for the command
-queue held back the next tile's beats, so one-mode 16x16 streams ran at
-about 42 cycles per mode across tile changes. kiln_mip did not change,
+The current layout is run r48 (record runs/r48_buffers_clones.rst),
+built from the RTL of commit f4c05c4 with the flow of commit bbf3810.
+The top's floorplan removes the synthesis buffers before placement, the
+top's clock tree clones a clock gate whose registers lie far apart, and
+its ECO stage swaps threshold voltages. kiln_mip did not change,
 and its layout is that of run r46. The sign-off command gave:
 
     SIGNOFF PASS kiln_mip: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
-    SIGNOFF FAIL kiln_rmd (not signed off): 28 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF FAIL kiln_rmd (not signed off): 26 passed; failed: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults, record
 
-**kiln_mip is signed off and the top is not.** The top misses the clock
-pin slew limit of 60 ps at TT at 3 of 22,996 register clock pins, at
-60.678 ps, on one leaf of kiln_satd's array queue. Every other check of
-the top passes, with setup +15.7 ps at SS and hold +2.8 ps at FF. The
-miss is listed in signoff/pending with its cause, and a second run on
-the same files then ended SIGNOFF OPEN. CI fails at the top's floorplan
-check, whose utilization of 58.0% is over the project's 54 +- 4%. Of the project's own
-checks, scan shift, the reset check and the four-state run with
-kiln_mip's outputs unknown, the power cycle, the clamp check, flat timing
-and the SLVT share pass on run r47's final files. Clock skew and
-insertion and the placed utilization band fail (section "Closed and
-open").
+**kiln_mip is signed off and the top is not.** The top's clock pin
+slew now passes (46.5 ps, clocks fails only because its pending row
+was still listed, and the row is gone). Two misses remain. The SE pins
+of the tree's clock gate copies, which hang on scan_en's unbuffered
+branches, read up to 1.07 ns of slew against 320 ps at 203 pins, and
+one scan hold path on reg_clk misses by 4.6 ps at FF. Both need new
+routing. Commit 2a9bd05 makes the top's ECO stage repair them with new
+routing, and its first run had not finished routing (541 violations
+after three passes) when this session's time ran out, so it is not
+judged. CI passes again. Of the project's own checks, scan shift, the
+reset check, the four-state run, the power cycle, the clamp check and
+the SLVT share pass on run r48's final files, and flat timing, clock
+skew and insertion and the placed utilization fail (section "Closed
+and open").
 
 Release 1.0 is commit 2be120e, tagged v1.0, with SIGNOFF PASS at both
 levels in its release run r46 (record runs/r46_release.rst). It predates
-the two mends, so its register port and command queue have the faults
-above.
+the register port and command queue mends of run r47.
 
 ## Targets and results
 
 Each figure names the run (the run table in runs/) and the commit that
-made it. r47 is the current layout, from commit f4c05c4, and r46 the
+made it. r48 is the current layout, from the RTL of commit f4c05c4, and r46 the
 release run at commit 2be120e. Setup figures are at
 SS with 5% OCV, 10% on the typical-only SRAM views and 30 ps
 uncertainty, so every figure that involves an SRAM is an estimate.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at SS | slack >= 0 | top (sign-off): +15.7 ps in func and func_mip_off, +623.8 ps in shift; kiln_mip (sign-off): +13.2 ps | r47 f4c05c4 |
-| Hold at SS and FF | slack >= 0 | top (sign-off): +2.8 ps at FF, +12.2 ps at SS, in every mode; kiln_mip (sign-off): +7.8 ps at FF; flat timing over both levels: every session passes (hold +2.8 ps at FF) | r47 f4c05c4 |
-| Throughput, 16x16 sustained | 32 cycles per mode | 32.0 | bench workload, 700926d; sign-off bench r47 |
-| Throughput, one mode a 16x16 block across tile changes | 32 cycles per mode | 32.0 over seven tiles, sources first, lines first and mixed kinds (42 to 43 before the mend) | bench workload, f4c05c4; sign-off bench r47 |
-| Throughput, matrix modes without DC | 32 cycles per mode | 32.0 (3 angular + 4 matrix a block) | bench matrix_order, 700926d; sign-off bench r47 |
-| Throughput, one angular and one matrix mode a block | 32 cycles per mode | 32.0 | bench matrix_order, 31136e7; sign-off bench r47 |
-| Throughput, lists of one to eight modes a 16x16 block, nine kinds | 32 cycles per mode | 32.0 for every list | bench matrix_order, r35 da708ef; sign-off bench r47 |
-| Throughput, one angular and one matrix mode a 16x16 block, by block row | 32 cycles per mode | 32.0 on the top row, the bottom row and inside | bench matrix_order, 45ea88e; sign-off bench r47 |
-| Throughput, one mode a 16x16 block, by block row | 32 cycles per mode | 32.0 top, bottom and inside (slowest of angular, DC and matrix); streams mixing regular and matrix blocks at random, with stalls, 32.0 | bench matrix_order, r44 8147bb2; sign-off goals r47 f4c05c4 |
-| Throughput, 8x8 two modes, 4x4 two, four and six modes | 9.7 to 14.6; 7.0 to 12.1, 3.5 to 6.1, 2.3 to 4.1 (specification, section 4.2, any position, order and kind of mode measured) | the bench's streams inside the tile 13.17; 10.23, 4.93, 3.33; the slowest streams measured, one repeated position, 14.50; 12.00, 6.00, 4.00 (14.52; 12.01, 6.01, 4.01 with matrix modes) | sign-off goals r47 f4c05c4; probe of run r47 |
-| Peak phase (all-matrix 4x4) | array and SATD busy every cycle | 2.0 cycles per mode | bench workload, 700926d; sign-off bench r47 |
-| Cells at synthesis | about 44,000 top, 6,000 kiln_mip | 119,626 top, 12,446 kiln_mip; 133,947 placed at the top | r47 f4c05c4 |
-| SLVT share | at most 35% | 16.5% of logic cells over both final databases (16.6% of all) | r47 f4c05c4 |
+| Core clock, setup at SS | slack >= 0 | top (sign-off): +15.8 ps in func and func_mip_off, +594.2 ps in shift; kiln_mip (sign-off): +13.2 ps; flat timing over both levels: **-2.1 ps at SS on one path into kiln_mip, open** | r48 bbf3810 |
+| Hold at SS and FF | slack >= 0 | top (sign-off): **-4.6 ps** (one scan path on reg_clk, open) at FF, +0.3 ps at SS, in every mode; kiln_mip (sign-off): +7.8 ps at FF; flat timing over both levels: **-4.6 ps at FF, the same path** | r48 bbf3810 |
+| Throughput, 16x16 sustained | 32 cycles per mode | 32.0 | bench workload, 700926d; sign-off bench r48 |
+| Throughput, one mode a 16x16 block across tile changes | 32 cycles per mode | 32.0 over seven tiles, sources first, lines first and mixed kinds (42 to 43 before the mend) | bench workload, f4c05c4; sign-off bench r48 |
+| Throughput, matrix modes without DC | 32 cycles per mode | 32.0 (3 angular + 4 matrix a block) | bench matrix_order, 700926d; sign-off bench r48 |
+| Throughput, one angular and one matrix mode a block | 32 cycles per mode | 32.0 | bench matrix_order, 31136e7; sign-off bench r48 |
+| Throughput, lists of one to eight modes a 16x16 block, nine kinds | 32 cycles per mode | 32.0 for every list | bench matrix_order, r35 da708ef; sign-off bench r48 |
+| Throughput, one angular and one matrix mode a 16x16 block, by block row | 32 cycles per mode | 32.0 on the top row, the bottom row and inside | bench matrix_order, 45ea88e; sign-off bench r48 |
+| Throughput, one mode a 16x16 block, by block row | 32 cycles per mode | 32.0 top, bottom and inside (slowest of angular, DC and matrix); streams mixing regular and matrix blocks at random, with stalls, 32.0 | bench matrix_order, r44 8147bb2; sign-off goals r48 f4c05c4 |
+| Throughput, 8x8 two modes, 4x4 two, four and six modes | 9.7 to 14.6; 7.0 to 12.1, 3.5 to 6.1, 2.3 to 4.1 (specification, section 4.2, any position, order and kind of mode measured) | the bench's streams inside the tile 13.17; 10.23, 4.93, 3.33; the slowest streams measured, one repeated position, 14.50; 12.00, 6.00, 4.00 (14.52; 12.01, 6.01, 4.01 with matrix modes) | sign-off goals r48 f4c05c4; probe of run r47 |
+| Peak phase (all-matrix 4x4) | array and SATD busy every cycle | 2.0 cycles per mode | bench workload, 700926d; sign-off bench r48 |
+| Cells at synthesis | about 44,000 top, 6,000 kiln_mip | 119,626 top, 12,446 kiln_mip; 133,085 logic cells in the final top placed at the top | r48 bbf3810 |
+| SLVT share | at most 35% | 17.3% of logic cells over both final databases (17.1% of all) | r48 bbf3810 |
 | Utilization at RTL freeze | 54% | 54.4% (outline 340.7 x 170.4 um) | r09 36b7f36 |
-| Utilization of the fixed outline, rate changes included | 54% at freeze (53 to 55% placed, the project's band) | 57.7% at the floorplan; **58.61% placed, open**; 61.7% final | r47 f4c05c4 |
-| Clock skew, insertion | 80 ps, 350 ps | over both levels (scripts/clock_skew.tcl): **skew 82.2 ps and insertion 403.0 ps at SS, open**; 66.7 ps and 295.8 ps at FF | r47 f4c05c4 |
-| Clock slew at TT | 60 ps | **top 60.678 ps (3 of 22,996 pins over), open**; kiln_mip 46.2 ps (sign-off's clocks check) | r47 f4c05c4 |
-| Static IR drop | 3% per rail at 1.25 x peak | at 1.25 x the peak window, both levels summed: VDD 1.66%, VSS 2.51%, VDD_MIP 1.14% (table below) | r47 f4c05c4 |
-| Coverage | 90% of lines and branches | 99.9% and 99.7% top, 100% and 97.5% kiln_mip | r47 f4c05c4 |
-| Mutants | caught by the bench | top 96.7%, control 90%; kiln_mip 93.3%, control 95%; survivors listed below | r47 f4c05c4 |
-| Routing, DRC, LVS, gate simulation | clean | both levels pass | r47 f4c05c4 |
-| Top routing | clean | 0 router violations, 1 h 10 min at 14 threads, 47.4 GB router peak | r47 f4c05c4 |
-| kiln_mip sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | r47 f4c05c4 |
-| Top sign-off | SIGNOFF PASS | **SIGNOFF FAIL, 28 checks pass, clocks fails (slew)**; SIGNOFF OPEN (29 passed, open: clocks) in a second run with the slew row in signoff/pending | r47 f4c05c4 |
-| Hand-off views | built and read back | every item passes; OpenSTA's read-back of the top gives +15.7 ps setup at SS and +2.8 ps hold at FF, as sign-off | r47 f4c05c4 |
-| CI | about 20 minutes, passing | **fails** at the top's floorplan check (utilization 58.0% against 54 +- 4%) in .ci/run on a fresh clone of commit 80a2dc4, 640 s, every other step passing; 623 s and passing on commit 2a30064, measured by the project's CI | r47, CI |
+| Utilization of the fixed outline, rate changes included | 54% at freeze (53 to 55% placed, the project's band) | 56.3% at the floorplan without the synthesis buffers (57.7% with them); 56.6% in CI's placement; **58.33% placed, open**; 61.89% final | r48 bbf3810 |
+| Clock skew, insertion | 80 ps, 350 ps | over both levels (scripts/clock_skew.tcl): **skew 95.2 ps and insertion 401.9 ps at SS; 80.3 ps and 304.8 ps at FF**, open | r48 bbf3810 |
+| Clock slew at TT | 60 ps | top 46.5 ps (sign-off's clocks check); kiln_mip 46.2 ps | r48 bbf3810 |
+| Static IR drop | 3% per rail at 1.25 x peak | at 1.25 x the peak window, both levels summed: VDD 1.71%, VSS 2.54%, VDD_MIP 1.14% (table below) | r48 bbf3810 |
+| Coverage | 90% of lines and branches | 99.9% and 99.7% top, 100% and 97.5% kiln_mip | r48 bbf3810 |
+| Mutants | caught by the bench | top 96.7%, control 90%; kiln_mip 93.3%, control 95%; survivors listed below | r48 bbf3810 |
+| Routing, DRC, LVS, gate simulation | clean | both levels pass | r48 bbf3810 |
+| Top routing | clean | 0 router violations, 1 h 21 min at 14 threads, 47.7 GB router peak; the ECO's rerouting stage of commit 2a9bd05 (1,245 nets) was stopped unfinished | r48 bbf3810 |
+| kiln_mip sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | r48 bbf3810 |
+| Top sign-off | SIGNOFF PASS | **SIGNOFF FAIL, 26 checks pass; slack (hold -4.6 ps), electrical (SE slew) and clocks (a stale pending row) fail** | r48 bbf3810 |
+| Hand-off views | built and read back | built and read back from run r47's databases (every item passed, +15.7 ps and +2.8 ps); not rebuilt for run r48 | r47 f4c05c4 |
+| CI | about 20 minutes, passing | passes in .ci/run on a fresh clone of commit cda081e, 647 s, with the floorplan check at 56.6%; failed at that check on commit 80a2dc4 (58.0%) | r48, CI |
 
 Static IR drop per rail, from sign-off's ir check on the window of the
 workload's all-matrix 4x4 phase (each level's peak, at TT, with the
@@ -87,11 +87,11 @@ an estimate.
 
 | Rail | Top, at peak | kiln_mip, at peak | Sum at peak | Sum at 1.25 x peak | Limit | Run |
 |---|---|---|---|---|---|---|
-| VDD | 1.33% (9.31 mV) | n/a | 1.33% | 1.66% | 3% | r47 |
-| VSS | 1.77% (12.4 mV) | 0.24% (1.66 mV) | 2.01% | 2.51% | 3% | r47 |
-| VDD_MIP | 0.70% (4.87 mV) | 0.22% (1.52 mV) | 0.91% | 1.14% | 3% | r47 |
+| VDD | 1.37% (9.58 mV) | n/a | 1.37% | 1.71% | 3% | r48 |
+| VSS | 1.79% (12.5 mV) | 0.24% (1.66 mV) | 2.03% | 2.54% | 3% | r48 |
+| VDD_MIP | 0.70% (4.87 mV) | 0.22% (1.52 mV) | 0.92% | 1.14% | 3% | r48 |
 
-Surviving mutants of the sign-off runs r39, r45, r46 and r47, the same in each: at the top, kiln_sorter's wait
+Surviving mutants of the sign-off runs r39, r45, r46, r47 and r48, the same in each: at the top, kiln_sorter's wait
 for a keep decision removed and kiln_mip_bdry's sum_side stuck at 1 in
 one left entry's write enable (both traced in run r32 to states that the
 ports cannot show), and an inverted clock pin of one clock gate in
@@ -104,22 +104,21 @@ record gives its trace and a probe run in a scratch copy of the RTL.
 
 ## Closed and open
 
-Closed in run r47 (RTL of commit f4c05c4):
+Closed in run r48 (flow of commit bbf3810, RTL of commit f4c05c4):
 
-- A register access that meets a core reset of any length completes
-  after the reset on the reset register state, or, if its reg_ack was
-  high at the first or second reg_clk edge after the reset took effect,
-  completed before it and is not repeated. reg_ack falls within two
-  reg_clk edges (specification, section 6). The testbench's sweep of
-  524 cases failed before the mend and passes.
-- A beat whose buffer is free is taken unless interface section 4.5
-  lists a reason, and one-mode 16x16 streams run at 32 cycles per mode
-  across tile changes. The command queue holds twelve commands, counted
-  from acceptance.
-- kiln_mip is signed off again (SIGNOFF PASS, its layout of run r46),
-  and the top passes every sign-off check but the clock pin slew.
-- The hand-off views, rebuilt from run r47 and read back with
-  `make handoff-check`.
+- CI's floorplan check of the top. The floorplan stage removes the
+  synthesis buffers before placement, and CI's placement covers 56.6%
+  of the core, against 58.0% in run r47. The repaired placement also
+  ended at -8.2 ps setup, against -34.3 ps (record, section 1).
+- The top's clock pin slew at TT, 46.5 ps against 60 ps. Leaves are
+  sized to 52 ps at the tree stage.
+- The read-data half of the core reset sweep's check of accesses
+  completed before the reset was seen failing on its own, on a mutant
+  of kiln_regs in a scratch copy.
+
+Closed in run r47 (RTL of commit f4c05c4): the register port's handling
+of a core reset, and the next tile's beats held behind a waiting block
+command (record runs/r47_port_mends.rst).
 
 Closed in release 1.0, on run r46's final files: SIGNOFF PASS at both
 levels from one `make signoff` of a clean checkout, the clock pin slew
@@ -128,32 +127,31 @@ power-domain checks on the final netlists (record runs/r46_release.rst).
 
 Open, each in signoff/pending with its figure and cause:
 
-- The top's clock pin slew at TT: 60.678 ps against 60 at 3 of 22,996
-  register clock pins, on one leaf of kiln_satd's array queue whose
-  input net from its clock gate is long. The leaf buffer is already
-  SLVT, so the ECO stage's swaps cannot mend it. The top is not signed
-  off at run r47.
-- Clock skew and insertion over both levels at SS: 82.2 ps against 80
-  and 403.0 ps against 350 (scripts/clock_skew.tcl). The skew met 80 ps
-  in run r46 (78.2 ps); the new placement's leaf level spread after the
-  tree stage's sizing is 118.5 ps (78.7 in run r46). The routed trunk
-  and distribution take more than their budget (plan, section 5), after
-  three designed changes of the tree (runs r25, r31, r40).
-- The placed top's utilization of the fixed outline: 58.61% against the
-  project's band of 53 to 55%. The matrix slots and the deeper array
-  queue (run r44) and the twelve-entry command queue (run r47) raise it
-  (57.7% at the floorplan, 61.7% final), above the specification's 54%
-  at RTL freeze.
+- The top's sign-off: 203 SE pins of the tree's clock gate copies at up
+  to 1.07 ns of slew (scan_en's branches, left unbuffered because the
+  resizer skips a net under case analysis), and the hold of one scan
+  path on reg_clk, -4.6 ps at FF, whose seven hold cells are all RVT.
+  The ECO stage with new routing (commit 2a9bd05) is meant for both and
+  has not yet finished a run on the top.
+- Clock skew and insertion over both levels at SS: skew 95.2 ps and insertion 401.9 ps at SS; 80.3 ps and 304.8 ps at FF against 80
+  and 350 ps (scripts/clock_skew.tcl). The clock gate copies narrowed
+  the tree stage's estimate, but a lowest node split across kiln_mip
+  hangs its far part on its parent's net, whose long wire the slew
+  bound does not judge, and the registers below it arrive late
+  (record, section 2).
+- Flat timing over both levels: setup -2.1 ps at SS on one path from
+  kiln_array into kiln_mip's upsampler (u_mip/upsampler/write_data[68]),
+  and the hold path above at FF. Timed by kiln_mip's views, the top's
+  sign-off passes the first.
+- The placed top's utilization of the fixed outline: 58.33%
+  against the project's band of 53 to 55%, above the specification's
+  54% at RTL freeze, with the matrix slots and the deeper array queue
+  (run r44) and the twelve-entry command queue (run r47).
 
-- CI's floorplan check of the top: 58.0% against 54 +- 4% on the
-  unrepaired placement, so `make ci` and .ci/run fail at that step. The
-  cause is the placed utilization above.
-
-Because of the top's clock slew and these two own checks, make signoff
-would end with a failure status. The own checks that pass on run r47's
-final files are scan shift, the reset check, the four-state run, the
-power cycle with weight reload, the clamp check, flat timing and the
-SLVT share.
+Because of these items make signoff would end with a failure status.
+The own checks that pass on run r48's final files are scan shift, the
+reset check, the four-state run, the power cycle with weight reload,
+the clamp check and the SLVT share.
 
 Known limits of the flow and the design, none of them a sign-off item:
 
@@ -162,8 +160,8 @@ Known limits of the flow and the design, none of them a sign-off item:
   47 GB, most of it fixed by the routed area, the largest single item
   being the power grid's M1 to M2 via arrays (run r29), so it runs with
   nothing large beside it and with swap.
-- The smallest margin is the top's hold at FF, +2.8 ps, which rests on
-  one RVT swap of the ECO stage (record runs/r47_port_mends.rst).
+- The smallest margin that passes is the top's hold at SS, +0.3 ps
+  (sign-off, run r48).
 
 ## Using the repository
 
@@ -243,8 +241,8 @@ netlists (scripts/power_cycle.py), the clamp and UPF check
 (scripts/flat_timing.tcl), skew and insertion over both levels
 (scripts/clock_skew.tcl) and the SLVT share and utilization
 (scripts/cell_share.tcl). Each was seen to fail on a damaged input. It takes
-about three hours (2 h 50 min in run r46, with -j2). Run r47 ran its
-steps one at a time (the top's stages, GDS, the sign-off command at each
+about three hours (2 h 50 min in run r46, with -j2). Runs r47 and r48
+ran its steps one at a time (the top's stages, GDS, the sign-off command at each
 level with --record and `make own-checks`), on the same rules. kiln_mip is judged
 before the top, whose levels check reads kiln_mip's result.
 `make signoff SIGNOFF_FLAGS=--record` writes the run's figures to
@@ -281,15 +279,21 @@ Verilator, Icarus Verilog, OpenSTA and KLayout.
 The ECO stage (flow/scripts/eco.tcl) swaps cells on near-failing paths,
 and drivers of pins over 300 ps, to their SLVT twins, and a cell on a
 hold path under 2 ps at FF to its RVT twin, none of which needs new
-routing (runs r16, r38, r45, r46, r47). Repairs with new routing on a
+routing (runs r16, r38, r45, r46, r47, r48). Repairs with new routing on a
 routed database (eco.tcl with ECO_REROUTE=1, and the slew stage,
 flow/scripts/slew.tcl) give new guides only to the nets that they
 change and route them in a session of their own
 (flow/scripts/eco_route.tcl), which keeps every other wire and stops on
 any violation that the router leaves. On kiln_mip, ECO_REROUTE=1 routed
 145 changed nets to 0 violations in five passes and 20 minutes (run
-r26). Neither rerouting stage is in the flow by default, and neither
-has been run on the top. The units' internal invariants (queue bounds,
+r26). From commit 2a9bd05 the top's ECO stage runs with ECO_REROUTE=1
+(ECO_REROUTE_kiln_rmd in the Makefile) and frees scan_en while
+repair_design buffers. Its first run on the top, from run r48's routed
+database, changed 625 cells and 1,245 nets, hit DRT-1231 on two nets in
+its first routing session and was still routing in its second (541
+violations after three passes) when it was stopped with the session;
+run r48's layout was made before that commit. The slew stage has not
+run on the top. The units' internal invariants (queue bounds,
 cost alignment) were checked by RTL assertions until the freeze and are
 now checked only through the ports.
 
