@@ -75,7 +75,7 @@ uncertainty, so every figure that involves an SRAM is an estimate.
 | kiln_mip sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | r48 bbf3810 |
 | Top sign-off | SIGNOFF PASS | **SIGNOFF FAIL, 26 checks pass; slack (hold -4.6 ps), electrical (SE slew) and clocks (a stale pending row) fail** | r48 bbf3810 |
 | Hand-off views | built and read back | built and read back from run r47's databases (every item passed, +15.7 ps and +2.8 ps); not rebuilt for run r48 | r47 f4c05c4 |
-| CI | about 20 minutes, passing | passes in .ci/run on a fresh clone of commit cda081e, 647 s, with the floorplan check at 56.6%; failed at that check on commit 80a2dc4 (58.0%) | r48, CI |
+| CI | about 20 minutes, passing | passes in .ci/run on fresh clones of commits cda081e (647 s) and 0859f50 (600 s), with the floorplan check at 56.6%; failed at that check on commit 80a2dc4 (58.0%) | r48, CI |
 
 Static IR drop per rail, from sign-off's ir check on the window of the
 workload's all-matrix 4x4 phase (each level's peak, at TT, with the
@@ -229,7 +229,10 @@ detailed routing. The project's CI ran on commit 2a30064 and passed in
 abb535b, after the release run, with the machine's 15 cores to itself
 and an empty HOME, `.ci/run` passed in 452 s (7 min 32 s). CI no longer
 runs kiln_mip's clock tree or the repair half of the top's placement,
-which only the full build tries.
+which only the full build tries. On fresh clones of commits cda081e and
+0859f50, with the synthesis buffers removed at the floorplan, `.ci/run`
+passed in 647 s and 600 s beside the layout runs of run r48, after
+failing at the top's floorplan check on commit 80a2dc4.
 
 `make signoff` rebuilds both levels to GDS, runs the sign-off command on
 each and then the project's own checks: scan shift through every chain
