@@ -266,8 +266,26 @@ report_tns
 
 # Sizing, buffering and hold repair need new routing, which runs in a
 # session of its own (eco_route.tcl) on eco_unrouted.odb. This part
-# runs only with ECO_REROUTE=1.
-if {!([info exists ::env(ECO_REROUTE)] && $::env(ECO_REROUTE))} {
+# runs only with ECO_REROUTE=1, and only where the swaps left a miss:
+# setup below 0 at SS, hold below the 2 ps limit at FF, or a pin over
+# the slew limit. On the top the new routing takes about an hour.
+proc worst_path_slack {delay scene} {
+    set path [lindex [find_timing_paths -path_delay $delay -scenes $scene -sort_by_slack] 0]
+    return [expr {$path eq "" ? 1e30 : [get_property $path slack]}]
+}
+set reroute [expr {[info exists ::env(ECO_REROUTE)] && $::env(ECO_REROUTE)}]
+if {$reroute} {
+    set swap_setup [worst_path_slack max SS]
+    set swap_hold  [worst_path_slack min FF]
+    set swap_slew  [llength [slew_violator_pins]]
+    puts [format "eco: after the swaps setup %.2f ps at SS, hold %.2f ps at FF, %d pins over the slew limit" \
+              $swap_setup $swap_hold $swap_slew]
+    if {$swap_setup >= 0.0 && $swap_hold >= 2.0 && $swap_slew == 0} {
+        puts "eco: the swaps left no miss, no repair with new routing"
+        set reroute 0
+    }
+}
+if {!$reroute} {
     write_db $build/eco.odb
     report_checks -path_delay max -scenes SS -group_path_count 10 -endpoint_path_count 1 \
         -fields {slew cap fanout} -digits 1 > $build/reports/eco_setup.txt
@@ -322,9 +340,18 @@ check_placement -verbose
 # New guides
 # ----------------------------------------------------------------
 
-eco_changed_nets $before
+set changed_nets [eco_changed_nets $before]
 foreach name $moved_nets {
     eco_destroy_wire [$block findNet $name]
+}
+
+# A repair that changed nothing needs no new routing, which on the top
+# takes about an hour: the swapped database is the stage's result.
+if {[llength $changed_nets] == 0 && [llength $moved_nets] == 0} {
+    global_route -end_incremental
+    puts "eco: the repair with new routing changed nothing, no routing session"
+    write_db $build/eco.odb
+    exit
 }
 
 # The guides restored from the database count some gcells over

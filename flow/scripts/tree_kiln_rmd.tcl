@@ -368,6 +368,72 @@ set node_count [llength [lsearch -all -regexp [lmap inst [$block getInsts] {$ins
 puts [format "cts: %d nodes at the lowest level, root at %.1f %.1f um" $node_count $root_x $root_y]
 
 # ----------------------------------------------------------------
+# Long input wires
+# ----------------------------------------------------------------
+
+# A node stands at the centre of what it drives, so the wire from its
+# parent lies on the parent's net. Where a node's loads lie far from
+# its siblings' (a split part, or a median cut that takes in both sides
+# of kiln_mip), that wire is long: clkbuf_node2030 stood 139 um from its
+# parent, and, routed round kiln_mip, its input read 145 ps of slew at
+# SS, which put its 100 registers 18 ps after any other of the top's
+# (run r48). From the root down, a node whose parent lies further from
+# it than node_reach beyond its own furthest load moves toward its
+# parent until the two wires are equally long, so that each wire of
+# the distribution is of the order of its driver's reach and the sizing
+# below judges both. A point inside a macro goes to the macro's nearest
+# edge, round which the router leads the wire.
+set node_reach 30.0
+set relocated  0
+
+proc cell_centre {inst} {
+    set master [$inst getMaster]
+    lassign [$inst getLocation] x y
+    return [list [expr {($x + [$master getWidth] / 2.0) / $::dbu}] \
+                 [expr {($y + [$master getHeight] / 2.0) / $::dbu}]]
+}
+
+proc load_reach {inst point} {
+    set reach 0.0
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            set reach [expr {max($reach, [distance $point [pin_location $iterm]])}]
+        }
+    }
+    return $reach
+}
+
+proc relocate_far_nodes {parent} {
+    set from [cell_centre $parent]
+    foreach iterm [[[$parent findITerm Y] getNet] getITerms] {
+        set child [$iterm getInst]
+        if {![$iterm isInputSignal] || ![string match clkbuf_node* [$child getName]]} {
+            continue
+        }
+        set point [cell_centre $child]
+        set wire  [distance $from $point]
+        set reach [load_reach $child $point]
+        if {$wire > $reach + $::node_reach} {
+            set fraction [expr {($wire - $reach) / (2.0 * $wire)}]
+            lassign $point x y
+            lassign [clear_of_macros [expr {$x + $fraction * ([lindex $from 0] - $x)}] \
+                                     [expr {$y + $fraction * ([lindex $from 1] - $y)}]] x y
+            set master [$child getMaster]
+            $child setLocation [expr {round($x * $::dbu - [$master getWidth] / 2.0)}] \
+                               [expr {round($y * $::dbu - [$master getHeight] / 2.0)}]
+            puts [format "cts: %-20s moved toward %-18s input wire %5.1f um, reach %5.1f um, now %5.1f and %5.1f um" \
+                      [$child getName] [$parent getName] $wire $reach [distance $from [list $x $y]] \
+                      [load_reach $child [list $x $y]]]
+            incr ::relocated
+        }
+        relocate_far_nodes $child
+    }
+}
+
+relocate_far_nodes [$root_input getInst]
+puts "cts: $relocated nodes moved toward their parents"
+
+# ----------------------------------------------------------------
 # Trunk
 # ----------------------------------------------------------------
 
@@ -528,23 +594,35 @@ proc refresh_parasitics {cells} {
 }
 
 # The clock pins of registers, clock gates and macros on a cell's own
-# output net. The inputs of the tree's own buffers are left to the
-# slew limit of every net, since no clock pin limit holds there and a
-# cap on them left the sizer too few sizes: the spread of mean arrivals
-# at the leaf level rose from 78.7 to 111.7 ps at the tree stage, on
-# run r45's placement.
-proc load_pins {inst} {
+# output net (load_pins), and the inputs of the tree's own buffers on
+# it (tree_pins). The buffers' inputs have a bound of their own,
+# tree_slew, looser than the clock pins': held to the clock pins' 55 ps,
+# they left the sizer too few sizes, and the spread of mean arrivals at
+# the leaf level rose from 78.7 to 111.7 ps at the tree stage, on run
+# r45's placement. Left unbounded, a distribution node's slow input
+# edge put its registers 18 ps after the rest, routed (run r48).
+set tree_slew 80.0
+
+proc output_pins {inst tree} {
     set output [$inst findITerm Y]
     if {$output eq "NULL"} {
         set output [$inst findITerm GCLK]
     }
     set pins {}
     foreach iterm [[$output getNet] getITerms] {
-        if {[$iterm isInputSignal] && ![string match clkbuf_* [[$iterm getInst] getName]]} {
+        if {[$iterm isInputSignal] && [string match clkbuf_* [[$iterm getInst] getName]] == $tree} {
             lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
         }
     }
     return $pins
+}
+
+proc load_pins {inst} {
+    return [output_pins $inst 0]
+}
+
+proc tree_pins {inst} {
+    return [output_pins $inst 1]
 }
 
 proc worst_slew {pins} {
@@ -562,6 +640,7 @@ proc register_figures {registers {loads {}}} {
 proc size_level {label cells bound} {
     set registers [lmap inst $cells {registers_below $inst}]
     set loads     [lmap inst $cells {load_pins $inst}]
+    set inputs    [lmap inst $cells {tree_pins $inst}]
     set originals [lmap inst $cells {$inst getMaster}]
     set means [lmap pins $registers {lindex [register_figures $pins] 0}]
     set target [lindex [lsort -real $means] [expr {[llength $means] / 2}]]
@@ -576,8 +655,8 @@ proc size_level {label cells bound} {
             }
         }
         refresh_parasitics $cells
-        set trials [lmap inst $cells pins $registers own $loads trial $trials {
-            concat $trial [list [list [$inst getMaster] {*}[register_figures $pins $own]]]
+        set trials [lmap inst $cells pins $registers own $loads tree $inputs trial $trials {
+            concat $trial [list [list [$inst getMaster] {*}[register_figures $pins $own] [worst_slew $tree]]]
         }]
     }
 
@@ -585,8 +664,8 @@ proc size_level {label cells bound} {
         set best $original
         set best_error 1e30
         foreach entry $trial {
-            lassign $entry master value slew
-            if {$slew <= $bound && abs($value - $target) < $best_error} {
+            lassign $entry master value slew tree_slew
+            if {$slew <= $bound && $tree_slew <= $::tree_slew && abs($value - $target) < $best_error} {
                 set best $master
                 set best_error [expr {abs($value - $target)}]
             }
@@ -624,10 +703,12 @@ size_level "leaf level" [concat [cells_named clkbuf_leaf_*] \
 proc repair_slew {label cells bound} {
     set steps 0
     set worst 0.0
+    set worst_tree 0.0
     foreach inst $cells {
         set sizes [expr {[$inst findITerm GCLK] eq "NULL" ? $::buffer_sizes : $::gate_sizes}]
         set pins  [load_pins $inst]
-        while {[worst_slew $pins] > $bound} {
+        set tree  [tree_pins $inst]
+        while {[worst_slew $pins] > $bound || [worst_slew $tree] > $::tree_slew} {
             set index [lsearch -exact $sizes [[$inst getMaster] getName]]
             if {$index < 0 || $index == [llength $sizes] - 1} {
                 break
@@ -637,9 +718,10 @@ proc repair_slew {label cells bound} {
             incr steps
         }
         set worst [expr {max($worst, [worst_slew $pins])}]
+        set worst_tree [expr {max($worst_tree, [worst_slew $tree])}]
     }
-    puts [format "cts: %-18s %5d cells, %3d size steps for slew, worst slew at their clock pins %5.1f ps" \
-              $label [llength $cells] $steps $worst]
+    puts [format "cts: %-18s %5d cells, %3d size steps for slew, worst slew at their clock pins %5.1f ps, at the tree's inputs %5.1f ps" \
+              $label [llength $cells] $steps $worst $worst_tree]
 }
 
 repair_slew "leaf level" [concat [cells_named clkbuf_leaf_*] \
@@ -764,3 +846,17 @@ foreach net $tree_nets {
     assign_ndr -ndr clock_spacing -net [$net getName]
 }
 puts "cts: [llength $tree_nets] trunk and distribution nets on the double rule"
+
+# ----------------------------------------------------------------
+# Scan enable of the gate copies
+# ----------------------------------------------------------------
+
+# Each clock gate copy joins its gate's scan enable branch, which the
+# placement's repair buffered for the original gate alone. The resizer
+# leaves a net under case analysis alone, so scan_en is freed while the
+# nets are buffered again: without this the copies' SE pins read up to
+# 1.07 ns of slew at sign-off (run r48).
+estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
