@@ -368,6 +368,85 @@ set node_count [llength [lsearch -all -regexp [lmap inst [$block getInsts] {$ins
 puts [format "cts: %d nodes at the lowest level, root at %.1f %.1f um" $node_count $root_x $root_y]
 
 # ----------------------------------------------------------------
+# Lowest nodes on a nearer parent
+# ----------------------------------------------------------------
+
+proc cells_named {pattern} {
+    return [lmap inst [$::block getInsts] {expr {[string match $pattern [$inst getName]] ? $inst : [continue]}}]
+}
+
+proc level_nodes {depth} {
+    set digits [string repeat {[0-3]} $depth]
+    return [concat [cells_named clkbuf_node$digits] [cells_named clkbuf_node${digits}_*]]
+}
+
+proc cell_centre {inst} {
+    set master [$inst getMaster]
+    lassign [$inst getLocation] x y
+    return [list [expr {($x + [$master getWidth] / 2.0) / $::dbu}] \
+                 [expr {($y + [$master getHeight] / 2.0) / $::dbu}]]
+}
+
+proc input_loads {inst} {
+    set loads {}
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    return $loads
+}
+
+# The median cuts group by count, so a lowest node can fall to a parent
+# whose other loads lie across kiln_mip: clkbuf_node2030's one tap stood
+# west of kiln_mip and its parent, clkbuf_node203, east of it, and the
+# tap's registers were the top's latest by 18 ps, routed (run r48). A
+# lowest node hangs instead on the nearest node of its parent's level
+# where that lies node_reach nearer, which keeps the stages of every
+# branch equal. Each node then moves to the centre of what it drives,
+# from the lowest level up.
+set node_reach 30.0
+set reparented 0
+if {$levels > 0} {
+    set parents [level_nodes [expr {$levels - 1}]]
+    foreach node [level_nodes $levels] {
+        set input  [$node findITerm A]
+        set parent [[[$input getNet] getFirstOutput] getInst]
+        if {[llength [input_loads $parent]] < 2} {
+            continue
+        }
+        set point   [centroid [located [input_loads $node]]]
+        set current [distance [cell_centre $parent] $point]
+        set best $parent
+        set best_distance $current
+        foreach other $parents {
+            set other_distance [distance [cell_centre $other] $point]
+            if {$other_distance < $best_distance} {
+                set best $other
+                set best_distance $other_distance
+            }
+        }
+        if {$best ne $parent && $best_distance < $current - $node_reach} {
+            $input disconnect
+            $input connect [[$best findITerm Y] getNet]
+            puts [format "cts: %-20s from %-18s (%5.1f um) to %-18s (%5.1f um)" [$node getName] \
+                      [$parent getName] $current [$best getName] $best_distance]
+            incr reparented
+        }
+    }
+    for {set depth [expr {$levels - 1}]} {$depth >= 0} {incr depth -1} {
+        foreach node [level_nodes $depth] {
+            lassign [clear_of_macros {*}[centroid [located [input_loads $node]]]] x y
+            set master [$node getMaster]
+            $node setLocation [expr {round($x * $dbu - [$master getWidth] / 2.0)}] \
+                              [expr {round($y * $dbu - [$master getHeight] / 2.0)}]
+        }
+    }
+    lassign [cell_centre [$root_input getInst]] root_x root_y
+}
+puts "cts: $reparented lowest nodes moved to a nearer parent"
+
+# ----------------------------------------------------------------
 # Long input wires
 # ----------------------------------------------------------------
 
@@ -383,15 +462,7 @@ puts [format "cts: %d nodes at the lowest level, root at %.1f %.1f um" $node_cou
 # the distribution is of the order of its driver's reach and the sizing
 # below judges both. A point inside a macro goes to the macro's nearest
 # edge, round which the router leads the wire.
-set node_reach 30.0
-set relocated  0
-
-proc cell_centre {inst} {
-    set master [$inst getMaster]
-    lassign [$inst getLocation] x y
-    return [list [expr {($x + [$master getWidth] / 2.0) / $::dbu}] \
-                 [expr {($y + [$master getHeight] / 2.0) / $::dbu}]]
-}
+set relocated 0
 
 proc load_reach {inst point} {
     set reach 0.0
@@ -677,15 +748,6 @@ proc size_level {label cells bound} {
     puts [format "cts: %-18s %5d cells, spread of mean arrivals %5.1f ps before sizing, %5.1f after" \
               $label [llength $cells] $spread_before \
               [expr {[tcl::mathfunc::max {*}$means] - [tcl::mathfunc::min {*}$means]}]]
-}
-
-proc cells_named {pattern} {
-    return [lmap inst [$::block getInsts] {expr {[string match $pattern [$inst getName]] ? $inst : [continue]}}]
-}
-
-proc level_nodes {depth} {
-    set digits [string repeat {[0-3]} $depth]
-    return [concat [cells_named clkbuf_node$digits] [cells_named clkbuf_node${digits}_*]]
 }
 
 for {set depth 1} {$depth <= $levels} {incr depth} {
