@@ -207,25 +207,37 @@ proc output_setup_slack {cell} {
     return $worst
 }
 
-proc swap_hold_paths {hold_limit setup_margin} {
-    set paths [find_timing_paths -path_delay min -scenes FF -group_path_count 200 \
+proc swap_hold_paths {scene hold_limit setup_margin} {
+    set paths [find_timing_paths -path_delay min -scenes $scene -group_path_count 200 \
         -endpoint_path_count 1 -slack_max $hold_limit]
+    # An end that is an output port (scan_out) is kept as the object,
+    # since get_pins does not find it by name.
     set ends {}
     foreach path $paths {
-        lappend ends [string map {[ \\[ ] \\]} [get_full_name [get_property $path endpoint]]]
+        set end [get_property $path endpoint]
+        if {[get_property $end is_port]} {
+            lappend ends [list port $end]
+        } else {
+            lappend ends [list pin [string map {[ \\[ ] \\]} [get_full_name $end]]]
+        }
     }
     set kept 0
     set tried 0
-    foreach name $ends {
-        set pin [get_pins $name]
-        set path [lindex [find_timing_paths -path_delay min -scenes FF -to $pin] 0]
+    foreach end $ends {
+        lassign $end kind name
+        if {$kind eq "pin"} {
+            set pin [get_pins $name]
+        } else {
+            set pin $name
+        }
+        set path [lindex [find_timing_paths -path_delay min -scenes $scene -to $pin] 0]
         set slack [get_property $path slack]
         if {$slack >= $hold_limit} {
             continue
         }
         foreach point [get_property $path points] {
             set out [get_property $point pin]
-            if {[get_property $out direction] ne "output"} {
+            if {[get_property $out direction] ne "output" || [get_property $out is_port]} {
                 continue
             }
             set cell [get_cells -of_objects $out]
@@ -236,26 +248,29 @@ proc swap_hold_paths {hold_limit setup_margin} {
             }
             incr tried
             replace_cell $cell [lindex [get_lib_cells */$twin] 0]
-            set after [get_property [lindex [find_timing_paths -path_delay min -scenes FF -to $pin] 0] slack]
+            set after [get_property [lindex [find_timing_paths -path_delay min -scenes $scene -to $pin] 0] slack]
             if {$after <= $slack || [output_setup_slack $cell] < $setup_margin} {
                 replace_cell $cell [lindex [get_lib_cells */$master] 0]
                 continue
             }
             incr kept
-            puts [format "eco: %s %s to %s for hold, %s %.1f to %.1f ps" [get_full_name $cell] \
-                $master $twin $name $slack $after]
+            puts [format "eco: %s %s to %s for hold at %s, %s %.1f to %.1f ps" [get_full_name $cell] \
+                $master $twin $scene [get_full_name $pin] $slack $after]
             set slack $after
             if {$slack >= $hold_limit} {
                 break
             }
         }
     }
-    puts "eco: [llength $ends] hold ends under $hold_limit ps, $tried swaps tried, $kept kept"
+    puts "eco: [llength $ends] hold ends under $hold_limit ps at $scene, $tried swaps tried, $kept kept"
 }
 
 # Sign-off reads the routed hold as this session does (run r39), so the
-# limit leaves 2 ps, and setup through a swapped cell keeps 15 ps.
-swap_hold_paths 2.0 15.0
+# limit leaves 2 ps, and setup through a swapped cell keeps 15 ps. Hold
+# is judged at both corners: in run r49 the swaps at FF left eight scan
+# paths of u_refgen under 0 at SS, the worst at -3.8 ps.
+swap_hold_paths FF 2.0 15.0
+swap_hold_paths SS 2.0 15.0
 report_worst_slack -max
 report_worst_slack -min
 report_tns
@@ -267,7 +282,7 @@ report_tns
 # Sizing, buffering and hold repair need new routing, which runs in a
 # session of its own (eco_route.tcl) on eco_unrouted.odb. This part
 # runs only with ECO_REROUTE=1, and only where the swaps left a miss:
-# setup below 0 at SS, hold below the 2 ps limit at FF, or a pin over
+# setup below 0 at SS, hold below the 2 ps limit at FF or SS, or a pin over
 # the slew limit. On the top the new routing takes about an hour.
 proc worst_path_slack {delay scene} {
     set path [lindex [find_timing_paths -path_delay $delay -scenes $scene -sort_by_slack] 0]
@@ -276,9 +291,9 @@ proc worst_path_slack {delay scene} {
 set reroute [expr {[info exists ::env(ECO_REROUTE)] && $::env(ECO_REROUTE)}]
 if {$reroute} {
     set swap_setup [worst_path_slack max SS]
-    set swap_hold  [worst_path_slack min FF]
+    set swap_hold  [expr {min([worst_path_slack min FF], [worst_path_slack min SS])}]
     set swap_slew  [llength [slew_violator_pins]]
-    puts [format "eco: after the swaps setup %.2f ps at SS, hold %.2f ps at FF, %d pins over the slew limit" \
+    puts [format "eco: after the swaps setup %.2f ps at SS, hold %.2f ps at FF and SS, %d pins over the slew limit" \
               $swap_setup $swap_hold $swap_slew]
     if {$swap_setup >= 0.0 && $swap_hold >= 2.0 && $swap_slew == 0} {
         puts "eco: the swaps left no miss, no repair with new routing"
