@@ -16,29 +16,17 @@ the function in the specification.
 
 Release 1.0 (tag v1.0, commit 2be120e) is run r46, in which the
 sign-off command ended SIGNOFF PASS for kiln_mip (27 checks passed) and
-SIGNOFF PASS for kiln_rmd (29 checks passed). Run r47 lays out the top
-again from the RTL of commit f4c05c4, which mends the register port's
-reset handling and holds twelve commands in the command queue, and keeps
-kiln_mip's layout of run r46. Its sign-off ended SIGNOFF PASS for
-kiln_mip (27 checks passed) and SIGNOFF FAIL for kiln_rmd, where 28
-checks passed and the clocks check failed on the clock pin slew at TT
-(section 4.1). The project's own checks of run r47 miss three targets,
-the clock skew and the clock insertion at SS (section 4.1) and the top's
-placed utilization (section 2.1). In run r46 they missed only the
-insertion and the placed utilization. Every figure below names the run
-that made it (runs/index.rst). Figures that rest on the typical-only
-SRAM views or on an abstract are marked as estimates.
-
-Run r48 lays out the top again from the same RTL, with the synthesis
-buffers removed before placement, clock gate copies in the tree and
-leaves held to 52 ps of slew. Its sign-off ended SIGNOFF PASS for
-kiln_mip and SIGNOFF FAIL for kiln_rmd, on the slew of scan_en's
-branches to the clock gate copies and on one hold path of 4.6 ps at FF
-(runs/r48_buffers_clones.rst). Its floorplan covers 56.3% of the core,
-its placement 58.33% and its final layout 61.89%, and its skew and
-insertion over both levels read 95.2 ps and 401.9 ps at SS. The
-hand-off of section 12 and the clock arrivals and scan chain lengths
-below were not measured again for run r48, so they are run r47's.
+SIGNOFF PASS for kiln_rmd (29 checks passed). The current layout is run
+r49: the RTL of commit f4c05c4, which mends the register port's reset
+handling and holds twelve commands in the command queue, laid out with
+the flow of commit c819a1a, and kiln_mip's layout of run r46.
+Its sign-off ended
+SIGNOFF PASS for kiln_mip (27 checks passed) and SIGNOFF PASS for
+kiln_rmd (29 checks passed). The project's own checks of run r49 miss
+two targets, the clock insertion at SS (section 4.1) and the top's placed
+utilization (section 2.1). Every figure below names the run that made
+it (runs/index.rst). Figures that rest on the typical-only SRAM views or
+on an abstract are marked as estimates.
 
 2 Outline and pins
 ==================
@@ -59,8 +47,8 @@ kiln_mip (u_mip)  148.08 to 273.036   0 to 72.36       124.956 x 72.36
 The core, where the rows and the cell grid lie, stops 0.216 um short of
 the west and east edges and 0.27 um short of the south and north edges.
 
-In run r47 the top's cells and macros cover 57.7% of its core at the
-floorplan, 58.61% after placement and 61.70% in the final layout. The
+In run r49 the top's cells and macros cover 56.3% of its core at the
+floorplan, 58.33% after placement and 61.89% in the final layout. The
 placed figure is above the project's band of 53 to 55%, and it stays an
 open item of the block (README, Closed and open).
 
@@ -69,7 +57,7 @@ open item of the block (README, Closed and open).
 
 Signal pins sit on the edges on M4 (west and east) and M5 (south and
 north), each group packed at the pitch given. They are listed below from
-the abstract written from the final database of run r47. Pins
+the abstract written from the final database of run r49. Pins
 are placed with the floorplan and do not move after it.
 
 =====  =====  ================================================  =====  ==================  ========
@@ -156,13 +144,13 @@ Item                                           Figure              Source
 =============================================  ==================  =====================
 Peak at TT, plan (macros as the specification  59.0 mW VDD,        Implementation plan,
 gives them, logic by cell count)               15.0 mW VDD_MIP     section 4.2
-Workload peak window, sign-off's power check   100.9 mW, 56.9 mW   Run r47
+Workload peak window, sign-off's power check   103.0 mW, 56.9 mW   Run r49
                                                of it in the
                                                macros and
                                                kiln_mip
-kiln_mip alone, its own sign-off               24.97 mW            Run r47
-Static drop at the peak window, top            VDD 1.33%, VSS      Run r47
-                                               1.77%, VDD_MIP
+kiln_mip alone, its own sign-off               24.97 mW            Run r49
+Static drop at the peak window, top            VDD 1.37%, VSS      Run r49
+                                               1.79%, VDD_MIP
                                                0.70%
 Static drop at the peak window, kiln_mip       VSS 0.24%,          Run r46
                                                VDD_MIP 0.22%
@@ -172,8 +160,8 @@ The specification allows 3% static drop per rail at 1.25 times peak
 power. The drops of the two levels add, so the block shares its limit as
 2.0% for the top, from the bumps to the cells, and 0.4% for kiln_mip,
 from its M7 pins to its cells (implementation plan, section 4.4). Scaled
-to 1.25 times the peak window, the sums of the top's drops in run r47 and
-kiln_mip's in run r46 are VDD 1.66%, VSS 2.51% and VDD_MIP 1.14%. The
+to 1.25 times the peak window, the sums of the top's drops in run r49 and
+kiln_mip's in run r46 are VDD 1.71%, VSS 2.53% and VDD_MIP 1.14%. The
 drop from the package to the bumps is the chip's.
 
 4 Clocks
@@ -188,43 +176,41 @@ drives the pin itself. The arrival of clk at the block's registers,
 measured from the pin, is listed below. The figures are late arrivals
 with the constraints' 5% derate, which the view sessions
 (flow/scripts/views.tcl) printed on the final, extracted databases, one
-corner a session. The top's rows are those of run r47. kiln_mip's rows
+corner a session. The top's rows are those of run r49. kiln_mip's rows
 count from its own pin on its layout of run r46, and the last row adds
-the pin's arrival of run r47 to them. They rest on typical-only
+the pin's arrival of run r49 to them. They rest on typical-only
 SRAM views and are estimates.
 
 ==================================================  ================  ================  ================
 Arrival (ps)                                        SS                TT                FF
 ==================================================  ================  ================  ================
-Top's 22,912 clk registers, mean                    374.1             308.0             273.0
-Top's clk registers, earliest to latest             343.0 to 412.8    280.0 to 342.8    245.9 to 305.9
-Top's six SRAM clock pins                           365.9 to 393.2    299.8 to 326.8    265.2 to 292.4
-kiln_mip's clock pin (u_mip/clk)                    214.8             185.2             169.5
+Top's 22,912 clk registers, mean                    336.9             273.4             240.5
+Top's clk registers, earliest to latest             317.2 to 365.6    257.5 to 289.7    224.7 to 260.3
+Top's six SRAM clock pins                           331.1 to 352.5    268.3 to 284.7    234.5 to 248.3
+kiln_mip's clock pin (u_mip/clk)                    173.8             147.3             133.6
 kiln_mip's 3,103 registers after its pin, mean      151.7             120.0             103.8
 kiln_mip's registers after its pin, earliest to     123.7 to 189.6    98.1 to 152.0     85.1 to 133.6
 latest
 kiln_mip's weight macros after its pin              138.9 to 145.8    112.0 to 119.2    98.7 to 106.0
-Both levels, earliest to latest register            338.5 to 412.8    280.0 to 342.8    245.9 to 305.9
+Both levels, earliest to latest register            297.5 to 365.6    245.4 to 299.3    218.7 to 267.2
 ==================================================  ================  ================  ================
 
 The encoder should balance its spine against the mean arrival at the
-top's registers (374.1 ps at SS), because the port budgets of section 5
+top's registers (336.9 ps at SS), because the port budgets of section 5
 count from it. Without the derate, the project's skew and insertion
-script over both levels reads 403.0 ps of insertion and 82.2 ps of skew
-at SS in run r47 (295.8 ps and 66.7 ps at FF), against the
-specification's 350 ps and 80 ps. Both meet their targets at FF. At SS
-the insertion misses its target by 53.0 ps and the skew by 2.2 ps (78.2
-ps in run r46), and both are open items of the block (README, Closed and
-open). kiln_mip's clock pin is driven from a branch of the top's trunk
-that aims its registers' mean 25 ps before the mean of the top's. Routed
-in run r47, they land 7.6 ps before it at SS (214.8 + 151.7 = 366.5 ps
-against 374.1, with the derate).
+script over both levels reads 359.0 ps of insertion and 76.5 ps of skew
+at SS in run r49 (260.0 ps and 54.7 ps at FF), against the
+specification's 350 ps and 80 ps. The skew meets its target at both
+corners. The insertion meets it at FF and misses it by 9.0 ps at SS, an
+open item of the block (README, Closed and open). kiln_mip's clock pin
+is driven from a branch of the top's trunk that aims its registers' mean
+25 ps before the mean of the top's. Routed in run r49, they land 11.4 ps
+before it at SS (173.8 + 151.7 = 325.5 ps against 336.9, with the
+derate).
 
-The sign-off clocks check of run r47 fails on the clock pin slew at TT
-alone. It reaches 60.678 ps against the limit of 60 ps at 3 of the
-22,996 register clock pins of the top, the worst at
-u_satd/u_array_queue/slot[21].stored[20]. Port skew passes in every mode
-and corner (28.2 ps at most, for clk at SS).
+The sign-off clocks check of run r49 passes. The worst register clock
+pin slew at TT is 56.2 ps against the limit of 60 ps, and port skew is
+19.0 ps at most.
 
 4.2 Register port clock
 -----------------------
@@ -375,13 +361,13 @@ block 8 and of a 4x4 block 2, for blocks of enough modes. Blocks with few
 modes take longer, as the specification lists in section 4.2. A 16x16
 block of one mode, and streams that mix regular and matrix 16x16 blocks,
 run at 32 cycles per mode, also across tile changes (sign-off bench and
-goals, run r47).
+goals, run r49).
 
 10 Scan
 =======
 
 The block has 17 scan chains of SDFH flip-flops, stitched by location after
-placement. They are listed below with their lengths in run r47 (the
+placement. They are listed below with their lengths in run r49 (the
 scan shift simulation of its final netlists, kiln_mip's from run r46).
 
 =======  =========  =========  ===================================================
@@ -503,7 +489,7 @@ without the weight macro (run r37).
 * KLayout opens each GDS and reports its top cell, its cell count and the
   references to each SRAM macro by name.
 
-The check ran on the hand-off of run r47's final databases, with
+The check ran on the hand-off of run r49's final databases, with
 kiln_mip's of run r46, and every item passed. The OpenSTA sessions are
 listed below beside sign-off's own figures of the same mode and corner.
 
@@ -513,13 +499,13 @@ Level       Mode          SS setup, hold      FF setup, hold      Sign-off, SS s
 ==========  ============  ==================  ==================  =========================  =======
 kiln_mip    func          +11.5, +29.4        +79.5, +7.8         +13.2, +7.8                pass
 kiln_mip    shift         +9013.9, +35.8      +9073.9, +4.3       +9013.2, +7.8              pass
-kiln_rmd    func          +15.7, +12.2        +206.6, +2.8        +15.7, +2.8                pass
-kiln_rmd    func_mip_off  +15.7, +12.2        +206.6, +2.8        +15.7, +2.8                pass
-kiln_rmd    shift         +623.8, +19.4       +807.5, +7.3        +623.8, +2.8               pass
+kiln_rmd    func          +21.1, +2.2         +215.6, +2.0        +21.1, +2.0                pass
+kiln_rmd    func_mip_off  +21.1, +2.2         +215.6, +2.0        +21.1, +2.0                pass
+kiln_rmd    shift         +610.2, +14.9       +813.8, +5.4        +610.2, +2.0               pass
 ==========  ============  ==================  ==================  =========================  =======
 
 The top's sessions equal sign-off's figures, but for shift hold at FF
-(+7.3 ps against +2.8), and every loaded driver has parasitics, since
+(+5.4 ps against +2.0), and every loaded driver has parasitics, since
 the final stage names nets apart from instances. kiln_mip's func setup
 reads 1.7 ps under sign-off's, its shift setup 0.7 ps over it, and its
 shift hold at FF 3.5 ps under it. These sessions read the hand-off SDC
@@ -528,7 +514,7 @@ is one difference between the two that has not been traced further.
 
 The power netlist of each level holds the plain netlist's instances and
 its taps and decaps (kiln_mip 23,518, of them 8,444 taps and decaps;
-the top 246,763, of them 112,809). The harness and KLayout
+the top 243,499, of them 110,397). The harness and KLayout
 results are listed below.
 
 ==========  ==========================================  ============================================
@@ -538,7 +524,7 @@ Level       Harness (LEF placed and routed, Liberty     KLayout
 kiln_mip    903 pins in the LEF and in each Liberty     Top cell kiln_mip, 173 cells,
             view; 901 pins timed, scan_en has no arc    124.956 x 72.36 um, fakeram7_64x256
             in the func views                           referenced 3 times
-kiln_rmd    341 pins in the LEF and in each Liberty     Top cell kiln_rmd, 234 cells,
+kiln_rmd    341 pins in the LEF and in each Liberty     Top cell kiln_rmd, 242 cells,
             view; 328 pins timed, scan_en and the       340.74 x 170.37 um, fakeram_256x128 4,
             seven reserved candidate bits have no arc   fakeram7_128x64 2 and fakeram7_64x256 3
                                                         times, kiln_mip merged in once

@@ -370,24 +370,42 @@ Level              Cells                                       Placed
 =================  ==========================================  ==============================
 Trunk              Two BUFx24 repeaters                        North from the pin, then east
                                                                to the root, one every 150 um
-Distribution       Root and three levels of BUFx24 nodes,      Each at the centre of what it
-                   each driving four (64 at the lowest level)  drives
-Tap level          Taps (BUFx16f) and the clock gates whose    Tap at the centre of its group
-                   registers need more than one leaf
+Distribution       Root and four levels of BUFx24 nodes, each  Each at the centre of what it
+                   driving four; a lowest node whose loads     drives, or moved toward its
+                   lie over 60 um apart is split by location   parent where its input wire is
+                                                               long
+Tap level          Taps (BUFx16f) and the clock gates whose    Tap at the centre of its group,
+                   registers need more than one leaf, copied   a gate or copy at the centre
+                   by location where their leaves lie apart    of its cluster of leaves
 Leaf level         Leaf buffers (BUFx12f) and the clock gates  Leaf at the centre of its group
                    whose registers form one leaf group
 =================  ==========================================  ==============================
 
 The distribution quarters the tap level at the median of its longer side
-and each half at the median of the other side, three times, so that every
+and each half at the median of the other side, four times, so that every
 node of a level drives a quarter of its parent's cells and the nodes of a
-level see wire of about the same length. Leaf groups hold at most 32
+level see wire of about the same length. A lowest group whose loads lie
+over 60 um apart (width plus height), which a median cut can leave on
+both sides of kiln_mip, gets one node for each part. A node stands at
+the centre of what it drives, so the wire from its parent lies on the
+parent's net. From the root down, a node whose parent lies more than
+30 um further from it than its own furthest load moves toward its
+parent until the two wires are equally long, and a point inside a macro
+goes to the macro's nearest edge, round which the router leads the
+wire. In run r48, before this rule, one lowest node stood 139 um from
+its parent, across kiln_mip, and its registers arrived 18 ps after the
+rest of the top's, routed. Leaf groups hold at most 32
 registers within 40 um (width plus height). A clock gate whose registers
 fit one group within 20 um, the gate's own pin included, drives them
 itself, as an ICGx8DC, and stands at the leaf level. Every other gate
 stands at the tap level, as an ICGx4, and drives one leaf buffer for each
-group of its registers. Taps group at most 16 ungated leaves and
-leaf-level gates within 60 um. The 60 store elements of u_satd/u_xform,
+group of its registers. Where those leaves lie further apart than a
+tap's group, the gate is copied by location: it moves to the centre of
+its first cluster of leaves, and each other cluster gets a copy on the
+same enable, scan enable and clock. The copies join the scan enable's
+branches after the placement's repair, so those nets are buffered
+again after the tree, with scan_en free of case analysis. Taps group at
+most 16 ungated leaves and leaf-level gates within 60 um. The 60 store elements of u_satd/u_xform,
 whose 14 registers lie up to 69 um apart, so mostly get two or more
 leaves. An SRAM clock pin takes a leaf buffer of its
 own beside the pin.
@@ -399,9 +417,13 @@ at its registers nearest the median of its level. Sizing moves no cell in
 the tree and adds no stage. A size is taken only if it keeps the clock
 slew under 55 ps at SS, on the placement estimate, at the registers
 below the cell and at the clock pins that it drives itself (registers,
-clock gates and SRAMs). After all levels are sized, each cell whose own
-clock pins read over 55 ps steps up a size, from the leaves up, since a
-level is sized before the sizes of the loads under it are known. Run
+clock gates and SRAMs; 52 ps for the leaves), and under 80 ps at the
+inputs of the tree's own cells that it drives. Held to 55 ps, those
+inputs left the sizer too few sizes (run r45); left unbounded, a slow
+input edge made a branch late (run r48). After all levels are sized,
+each cell whose pins read over these bounds steps up a size, from the
+leaves up, since a level is sized before the sizes of the loads under
+it are known. Run
 r45's tree allowed 70 ps and read only the registers: a BUFx4 leaf of 22
 registers, estimated at 65.8 ps, read 63.97 ps at TT routed, against
 sign-off's 60, and BUFx4 nodes drove clock gates' pins at 92.5 ps SS.
@@ -429,37 +451,38 @@ sized to land the pin on that target.
 The budget of each level is listed below with the figures of run r25 at
 SS, placement parasitics for the top (clock wires estimated on M5) and
 routed parasitics for kiln_mip, and those of the final files of runs
-r39 and r46 (the release run) at SS, routed and extracted at both
+r39, r46 (the release run) and r49 at SS, routed and extracted at both
 levels. Run r25's level figures are the tree stage's own mean arrivals,
-with the constraints' 5% derate. Runs r39 and r46's come from the flat
-skew and insertion script (its tree stage lines), late arrivals without
-derates, a stage being the difference of the mean arrivals at its input
-and at the next stage's. The distribution's three levels are read
+with the constraints' 5% derate. Runs r39, r46 and r49's come from the
+flat skew and insertion script (its tree stage lines), late arrivals
+without derates, a stage being the difference of the mean arrivals at
+its input and at the next stage's. The distribution's levels are read
 together.
 
-==================================================  ============  ==============  ==============  ==============
-Level                                               Budget (ps)   Run r25 (ps)    Run r39,        Run r46,
-                                                                                  routed (ps)     routed (ps)
-==================================================  ============  ==============  ==============  ==============
-Trunk, clk pin to the root                          80            133             98.5            109.1
-Distribution, root to the tap level                 120           215             173.8           189.0
-Tap or tap-level gate                               35            36              30.0            29.0
-Leaf buffer or leaf-level gate to the registers     30            31              29.3            30.7
-Mean at the top's sinks                             265           415             331.6           357.8
-Top's latest sink past its mean                     35            30              44.5            32.1
-clk pin to kiln_mip's clock pin                     83            252             192.4           206.4
-kiln_mip's clock pin to its sinks, mean             157           151 (early      149.6           149.6
+==================================================  ============  ==============  ==============  ==============  ==============
+Level                                               Budget (ps)   Run r25 (ps)    Run r39,        Run r46,        Run r49,
+                                                                                  routed (ps)     routed (ps)     routed (ps)
+==================================================  ============  ==============  ==============  ==============  ==============
+Trunk, clk pin to the root                          80            133             98.5            109.1           92.9
+Distribution, root to the tap level                 120           215             173.8           189.0           185.1
+Tap or tap-level gate                               35            36              30.0            29.0            29.5
+Leaf buffer or leaf-level gate to the registers     30            31              29.3            30.7            23.3
+Mean at the top's sinks                             265           415             331.6           357.8           330.8
+Top's latest sink past its mean                     35            30              44.5            32.1            27.3
+clk pin to kiln_mip's clock pin                     83            252             192.4           206.4           172.9
+kiln_mip's clock pin to its sinks, mean             157           151 (early      149.6           149.6           150.0
                                                                   views)
-kiln_mip's latest sink past its mean                54            latest 445.5    36.1            36.1
+kiln_mip's latest sink past its mean                54            latest 445.5    36.1            36.1            36.1
                                                                   (flat)
-Latest sink of either level                         300           445.5           378.1           392.1
-Target                                              350           missed by 96    missed by 28.1  missed by 42.1
-==================================================  ============  ==============  ==============  ==============
+Latest sink of either level                         300           445.5           378.1           392.1           359.0
+Target                                              350           missed by 96    missed by 28.1  missed by 42.1  missed by 9.0
+==================================================  ============  ==============  ==============  ==============  ==============
 
 The routed trunk and distribution together take 272 to 298 ps to the
-taps against a budget of 200 (runs r39 and r46), and they are where
+taps against a budget of 200 (runs r39, r46 and r49), and they are where
 the miss lies: the stages below the taps meet their budgets on average. Two changes were
-judged on run r39's placement (run r40), and neither is in the flow:
+judged on run r39's placement (run r40). The first is not in the flow,
+and the second is since run r48:
 
 - One distribution level fewer (each last node driving about 20 taps)
   brought the taps 18 ps earlier at the tree stage's estimate, but the
@@ -473,8 +496,9 @@ judged on run r39's placement (run r40), and neither is in the flow:
   to leave from, landed its pin 35 ps earlier, so the skew over both
   levels rose from 84.8 to 112.6 ps.
 
-The clones need a kiln_mip branch that can be aimed finer than a trunk
-stage, and the trunk and distribution need less resistance than M5's
+The copies needed a kiln_mip branch that is aimed finer than a trunk
+stage: the buffer beside kiln_mip's pin is now sized to land the pin on
+its target. The trunk and distribution need less resistance than M5's
 to meet their budgets.
 
 After global routing of run r25, with the router's layers, the
@@ -492,14 +516,13 @@ routing cannot hold a net to the upper layers.
 Skew is at most 80 ps over the same pins of both levels at every corner. The
 weight read counts the whole 80 ps between a weight macro and a lane
 register (section 6.1). The check is the flat skew and insertion script over
-both levels. kiln_mip's own registers spread over 85 ps at SS (from 140.5
-to 225.8 ps after its clock buffer, early against late arrival, on its
-final files),
-because the ten registers behind the gate of
-u_mip/upsampler/entry_line[0].entry_column[0].entry_buffer[0] arrive 40 ps
-after the rest of kiln_mip. The skew over both levels therefore cannot
-come under about 85 ps at SS until that branch of kiln_mip's tree is
-mended. The top's own registers spread over 64 ps in run r25.
+both levels. In run r49 kiln_mip's own registers spread over 76.5 ps at
+SS over both levels' arrivals (282.5 to 359.0 ps, early against late,
+from the clock pin of kiln_rmd), and the top's over 62.0 ps (296.1 to
+358.1 ps), inside kiln_mip's window, so kiln_mip's own spread sets the
+skew over both levels. The latest of kiln_mip's are in
+u_mip/boundary, and its earliest in u_mip/upsampler. The top's own
+registers spread over 64 ps in run r25.
 
 6 Timing budgets
 ================

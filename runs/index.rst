@@ -35,7 +35,9 @@ one make signoff from a clean checkout, the release run. The r47 rows
 start from synthesis of the mended RTL, with kiln_mip's layout of run
 r46. The r48 rows start from run r47's netlist; the
 rows of commit cda081e are the tree without gate copies, and the
-sign-off rows at bbf3810 judge the ECO stage's swaps alone.
+sign-off rows at bbf3810 judge the ECO stage's swaps alone. The r49
+rows start from run r48's placed database; their hold is at FF but for
+the top's sign-off row, whose worst hold is at TT.
 
 =====  ==========  =========  ==============  =========  ===========  =========  ==========  ======  ================
 Run    Commit      Level      Stage reached   WNS (ps)   TNS (ns)     Hold (ps)  Overflow    DRC     Area
@@ -140,6 +142,13 @@ r48    bbf3810     kiln_rmd   detailed route  n/a        n/a          n/a       
 r48    bbf3810     kiln_rmd   ECO, final      +15.82     0            -4.61      n/a         0       swaps only, 62%
 r48    bbf3810     kiln_mip   sign-off        +13.17     0            +7.79      n/a         0       80%, SIGNOFF PASS
 r48    bbf3810     kiln_rmd   sign-off        +15.82     0            -4.61      n/a         0       62%, SIGNOFF FAIL (slack, electrical)
+r49    583c6f4     kiln_rmd   clock tree      -8.43      -0.03        -231.9     n/a         n/a     nodes moved toward far parents, stopped in global route
+r49    6f2c591     kiln_rmd   clock tree      -0.05      0            -231.9     n/a         n/a     15 lowest nodes to a nearer parent, 10,512 hold buffers
+r49    6f2c591     kiln_rmd   global route    +0.43      0            +9.91      0           n/a     1,145 hold buffers at this stage
+r49    6f2c591     kiln_rmd   detailed route  n/a        n/a          n/a        n/a         0       1 h 35 min at 14 threads, 47.7 GB
+r49    c819a1a     kiln_rmd   ECO, final      +21.06     0            +2.01      n/a         0       swaps at FF and SS, no new routing, 62%
+r49    583c6f4     kiln_mip   sign-off        +13.17     0            +7.79      n/a         0       80%, SIGNOFF PASS, layout of run r46
+r49    c819a1a     kiln_rmd   sign-off        +21.06     0            +0.88      n/a         0       62%, SIGNOFF PASS
 =====  ==========  =========  ==============  =========  ===========  =========  ==========  ======  ================
 
 2 Records
@@ -195,3 +204,4 @@ The record of each run is in the file of that name:
 * r46_release.rst (the release run of 1.0, tagged v1.0)
 * r47_port_mends.rst
 * r48_buffers_clones.rst
+* r49_tree_parents.rst

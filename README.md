@@ -9,72 +9,70 @@ matrix-intra section is the hardened partition kiln_mip on the switchable
 supply VDD_MIP. The specification, the interface description, the plan
 and the design review are in doc/.
 
-<img src="runs/kiln_rmd_final_r48.png" width="400" alt="kiln_rmd after routing, run r48">
+<img src="runs/kiln_rmd_final_r49.png" width="400" alt="kiln_rmd after routing, run r49">
 
-The current layout is run r48 (record runs/r48_buffers_clones.rst),
-built from the RTL of commit f4c05c4 with the flow of commit bbf3810.
-The top's floorplan removes the synthesis buffers before placement, the
-top's clock tree clones a clock gate whose registers lie far apart, and
-its ECO stage swaps threshold voltages. kiln_mip did not change,
-and its layout is that of run r46. The sign-off command gave:
+The current layout is run r49 (record runs/r49_tree_parents.rst),
+built from the RTL of commit f4c05c4 with the flow of commit c819a1a,
+from run r48's placed top. The top's floorplan removes the synthesis
+buffers before placement. Its clock tree copies a clock gate whose
+registers lie far apart. A lowest node hangs on the nearest node of
+its parent's level, and a node far from its parent moves toward it.
+The tree then buffers scan_en's branches again. Its ECO stage swaps
+threshold voltages at both corners, and routes again only where a
+miss is left. kiln_mip did not change, and its layout is that of run
+r46. The sign-off command gave:
 
     SIGNOFF PASS kiln_mip: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
-    SIGNOFF FAIL kiln_rmd (not signed off): 26 passed; failed: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS kiln_rmd: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
-**kiln_mip is signed off and the top is not.** The top's clock pin
-slew now passes (46.5 ps, clocks fails only because its pending row
-was still listed, and the row is gone). Two misses remain. The SE pins
-of the tree's clock gate copies, which hang on scan_en's unbuffered
-branches, read up to 1.07 ns of slew against 320 ps at 203 pins, and
-one scan hold path on reg_clk misses by 4.6 ps at FF. Both need new
-routing. Commit 2a9bd05 makes the top's ECO stage repair them with new
-routing, and its first run had not finished routing (541 violations
-after three passes) when this session's time ran out, so it is not
-judged. CI passes again. Of the project's own checks, scan shift, the
-reset check, the four-state run, the power cycle, the clamp check and
-the SLVT share pass on run r48's final files, and flat timing, clock
-skew and insertion and the placed utilization fail (section "Closed
-and open").
+**Both levels are signed off.** Of the project's own checks,
+scan shift, the reset check, the four-state run, the power cycle, the
+clamp check, flat timing over both levels, the SLVT share and the clock
+skew at both corners pass on run r49's final files. Two targets stay
+open: the clock insertion at SS (359.0 ps against 350 ps) and the placed
+utilization (58.33% against the project's band of 53 to 55%), section
+"Closed and open".
 
 Release 1.0 is commit 2be120e, tagged v1.0, with SIGNOFF PASS at both
 levels in its release run r46 (record runs/r46_release.rst). It predates
-the register port and command queue mends of run r47.
+the register port and command queue mends of run r47 and the clock tree
+of run r49. No later release has been tagged.
 
 ## Targets and results
 
 Each figure names the run (the run table in runs/) and the commit that
-made it. r48 is the current layout, from the RTL of commit f4c05c4, and r46 the
+made it. r49 is the current layout, from the RTL of commit f4c05c4, and r46 the
 release run at commit 2be120e. Setup figures are at
 SS with 5% OCV, 10% on the typical-only SRAM views and 30 ps
 uncertainty, so every figure that involves an SRAM is an estimate.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at SS | slack >= 0 | top (sign-off): +15.8 ps in func and func_mip_off, +594.2 ps in shift; kiln_mip (sign-off): +13.2 ps; flat timing over both levels: **-2.1 ps at SS on one path into kiln_mip, open** | r48 bbf3810 |
-| Hold at SS and FF | slack >= 0 | top (sign-off): **-4.6 ps** (one scan path on reg_clk, open) at FF, +0.3 ps at SS, in every mode; kiln_mip (sign-off): +7.8 ps at FF; flat timing over both levels: **-4.6 ps at FF, the same path** | r48 bbf3810 |
-| Throughput, 16x16 sustained | 32 cycles per mode | 32.0 | bench workload, 700926d; sign-off bench r48 |
-| Throughput, one mode a 16x16 block across tile changes | 32 cycles per mode | 32.0 over seven tiles, sources first, lines first and mixed kinds (42 to 43 before the mend) | bench workload, f4c05c4; sign-off bench r48 |
-| Throughput, matrix modes without DC | 32 cycles per mode | 32.0 (3 angular + 4 matrix a block) | bench matrix_order, 700926d; sign-off bench r48 |
-| Throughput, one angular and one matrix mode a block | 32 cycles per mode | 32.0 | bench matrix_order, 31136e7; sign-off bench r48 |
-| Throughput, lists of one to eight modes a 16x16 block, nine kinds | 32 cycles per mode | 32.0 for every list | bench matrix_order, r35 da708ef; sign-off bench r48 |
-| Throughput, one angular and one matrix mode a 16x16 block, by block row | 32 cycles per mode | 32.0 on the top row, the bottom row and inside | bench matrix_order, 45ea88e; sign-off bench r48 |
-| Throughput, one mode a 16x16 block, by block row | 32 cycles per mode | 32.0 top, bottom and inside (slowest of angular, DC and matrix); streams mixing regular and matrix blocks at random, with stalls, 32.0 | bench matrix_order, r44 8147bb2; sign-off goals r48 f4c05c4 |
-| Throughput, 8x8 two modes, 4x4 two, four and six modes | 9.7 to 14.6; 7.0 to 12.1, 3.5 to 6.1, 2.3 to 4.1 (specification, section 4.2, any position, order and kind of mode measured) | the bench's streams inside the tile 13.17; 10.23, 4.93, 3.33; the slowest streams measured, one repeated position, 14.50; 12.00, 6.00, 4.00 (14.52; 12.01, 6.01, 4.01 with matrix modes) | sign-off goals r48 f4c05c4; probe of run r47 |
-| Peak phase (all-matrix 4x4) | array and SATD busy every cycle | 2.0 cycles per mode | bench workload, 700926d; sign-off bench r48 |
-| Cells at synthesis | about 44,000 top, 6,000 kiln_mip | 119,626 top, 12,446 kiln_mip; 133,085 logic cells in the final top placed at the top | r48 bbf3810 |
-| SLVT share | at most 35% | 17.3% of logic cells over both final databases (17.1% of all) | r48 bbf3810 |
+| Core clock, setup at SS | slack >= 0 | top (sign-off): +21.1 ps in func and func_mip_off, +610.2 ps in shift; kiln_mip (sign-off): +13.2 ps; flat timing over both levels: +21.1 ps | r49 c819a1a |
+| Hold at SS and FF | slack >= 0 | top (sign-off): +2.2 ps at SS, +0.9 ps at TT, +2.0 ps at FF, in every mode; kiln_mip (sign-off): +7.8 ps at FF; flat timing over both levels: +2.2 ps at SS, +2.0 ps at FF | r49 c819a1a |
+| Throughput, 16x16 sustained | 32 cycles per mode | 32.0 | bench workload, 700926d; sign-off bench r49 |
+| Throughput, one mode a 16x16 block across tile changes | 32 cycles per mode | 32.0 over seven tiles, sources first, lines first and mixed kinds (42 to 43 before the mend) | bench workload, f4c05c4; sign-off bench r49 |
+| Throughput, matrix modes without DC | 32 cycles per mode | 32.0 (3 angular + 4 matrix a block) | bench matrix_order, 700926d; sign-off bench r49 |
+| Throughput, one angular and one matrix mode a block | 32 cycles per mode | 32.0 | bench matrix_order, 31136e7; sign-off bench r49 |
+| Throughput, lists of one to eight modes a 16x16 block, nine kinds | 32 cycles per mode | 32.0 for every list | bench matrix_order, r35 da708ef; sign-off bench r49 |
+| Throughput, one angular and one matrix mode a 16x16 block, by block row | 32 cycles per mode | 32.0 on the top row, the bottom row and inside | bench matrix_order, 45ea88e; sign-off bench r49 |
+| Throughput, one mode a 16x16 block, by block row | 32 cycles per mode | 32.0 top, bottom and inside (slowest of angular, DC and matrix); streams mixing regular and matrix blocks at random, with stalls, 32.0 | bench matrix_order, r44 8147bb2; sign-off goals r49 f4c05c4 |
+| Throughput, 8x8 two modes, 4x4 two, four and six modes | 9.7 to 14.6; 7.0 to 12.1, 3.5 to 6.1, 2.3 to 4.1 (specification, section 4.2, any position, order and kind of mode measured) | the bench's streams inside the tile 13.17; 10.23, 4.93, 3.33; the slowest streams measured, one repeated position, 14.50; 12.00, 6.00, 4.00 (14.52; 12.01, 6.01, 4.01 with matrix modes) | sign-off goals r49 f4c05c4; probe of run r47 |
+| Peak phase (all-matrix 4x4) | array and SATD busy every cycle | 2.0 cycles per mode | bench workload, 700926d; sign-off bench r49 |
+| Cells at synthesis | about 44,000 top, 6,000 kiln_mip | 119,626 top, 12,446 kiln_mip; 133,095 logic cells in the final top | r48 bbf3810; r49 c819a1a |
+| SLVT share | at most 35% | 17.1% of logic cells over both final databases (17.0% of all) | r49 c819a1a |
 | Utilization at RTL freeze | 54% | 54.4% (outline 340.7 x 170.4 um) | r09 36b7f36 |
-| Utilization of the fixed outline, rate changes included | 54% at freeze (53 to 55% placed, the project's band) | 56.3% at the floorplan without the synthesis buffers (57.7% with them); 56.6% in CI's placement; **58.33% placed, open**; 61.89% final | r48 bbf3810 |
-| Clock skew, insertion | 80 ps, 350 ps | over both levels (scripts/clock_skew.tcl): **skew 95.2 ps and insertion 401.9 ps at SS; 80.3 ps and 304.8 ps at FF**, open | r48 bbf3810 |
-| Clock slew at TT | 60 ps | top 46.5 ps (sign-off's clocks check); kiln_mip 46.2 ps | r48 bbf3810 |
-| Static IR drop | 3% per rail at 1.25 x peak | at 1.25 x the peak window, both levels summed: VDD 1.71%, VSS 2.54%, VDD_MIP 1.14% (table below) | r48 bbf3810 |
-| Coverage | 90% of lines and branches | 99.9% and 99.7% top, 100% and 97.5% kiln_mip | r48 bbf3810 |
-| Mutants | caught by the bench | top 96.7%, control 90%; kiln_mip 93.3%, control 95%; survivors listed below | r48 bbf3810 |
-| Routing, DRC, LVS, gate simulation | clean | both levels pass | r48 bbf3810 |
-| Top routing | clean | 0 router violations, 1 h 21 min at 14 threads, 47.7 GB router peak; the ECO's rerouting stage of commit 2a9bd05 (1,245 nets) was stopped unfinished | r48 bbf3810 |
-| kiln_mip sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | r48 bbf3810 |
-| Top sign-off | SIGNOFF PASS | **SIGNOFF FAIL, 26 checks pass; slack (hold -4.6 ps), electrical (SE slew) and clocks (a stale pending row) fail** | r48 bbf3810 |
-| Hand-off views | built and read back | built and read back from run r47's databases (every item passed, +15.7 ps and +2.8 ps); not rebuilt for run r48 | r47 f4c05c4 |
+| Utilization of the fixed outline, rate changes included | 54% at freeze (53 to 55% placed, the project's band) | 56.3% at the floorplan without the synthesis buffers (57.7% with them); 56.6% in CI's placement; **58.33% placed, open**; 61.89% final | r48 bbf3810; r49 c819a1a |
+| Clock skew, insertion | 80 ps, 350 ps | over both levels (scripts/clock_skew.tcl): skew 76.5 ps and **insertion 359.0 ps at SS, open**; 54.7 ps and 260.0 ps at FF | r49 c819a1a |
+| Clock slew at TT | 60 ps | top 56.2 ps (sign-off's clocks check); kiln_mip 46.2 ps | r49 c819a1a |
+| Static IR drop | 3% per rail at 1.25 x peak | at 1.25 x the peak window, both levels summed: VDD 1.71%, VSS 2.53%, VDD_MIP 1.14% (table below) | r49 c819a1a |
+| Coverage | 90% of lines and branches | 99.9% and 99.7% top, 100% and 97.5% kiln_mip | r49 c819a1a |
+| Mutants | caught by the bench | top 96.7%, control 90%; kiln_mip 93.3%, control 95%; survivors listed below | r49 c819a1a |
+| Routing, DRC, LVS, gate simulation | clean | both levels pass | r49 c819a1a |
+| Top routing | clean | 0 router violations, 1 h 35 min at 14 threads, 47.7 GB router peak; the ECO stage's swaps left no miss, so it did not route again | r49 c819a1a |
+| kiln_mip sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | r49 583c6f4 (kiln_mip's layout of run r46) |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | r49 c819a1a |
+| Hand-off views | built and read back | built and read back from run r49's databases, every item passed (top +21.1 ps setup at SS, +2.0 ps hold at FF) | r49 c819a1a |
 | CI | about 20 minutes, passing | passes in .ci/run on fresh clones of commits cda081e (647 s) and 0859f50 (600 s), with the floorplan check at 56.6%; failed at that check on commit 80a2dc4 (58.0%) | r48, CI |
 
 Static IR drop per rail, from sign-off's ir check on the window of the
@@ -87,11 +85,11 @@ an estimate.
 
 | Rail | Top, at peak | kiln_mip, at peak | Sum at peak | Sum at 1.25 x peak | Limit | Run |
 |---|---|---|---|---|---|---|
-| VDD | 1.37% (9.58 mV) | n/a | 1.37% | 1.71% | 3% | r48 |
-| VSS | 1.79% (12.5 mV) | 0.24% (1.66 mV) | 2.03% | 2.54% | 3% | r48 |
-| VDD_MIP | 0.70% (4.87 mV) | 0.22% (1.52 mV) | 0.92% | 1.14% | 3% | r48 |
+| VDD | 1.37% (9.58 mV) | n/a | 1.37% | 1.71% | 3% | r49 |
+| VSS | 1.79% (12.5 mV) | 0.24% (1.66 mV) | 2.03% | 2.53% | 3% | r49 |
+| VDD_MIP | 0.70% (4.87 mV) | 0.22% (1.52 mV) | 0.92% | 1.14% | 3% | r49 |
 
-Surviving mutants of the sign-off runs r39, r45, r46, r47 and r48, the same in each: at the top, kiln_sorter's wait
+Surviving mutants of the sign-off runs r39, r45, r46, r47, r48 and r49, the same in each: at the top, kiln_sorter's wait
 for a keep decision removed and kiln_mip_bdry's sum_side stuck at 1 in
 one left entry's write enable (both traced in run r32 to states that the
 ports cannot show), and an inverted clock pin of one clock gate in
@@ -104,17 +102,26 @@ record gives its trace and a probe run in a scratch copy of the RTL.
 
 ## Closed and open
 
-Closed in run r48 (flow of commit bbf3810, RTL of commit f4c05c4):
+Closed in run r49 (flow of commit c819a1a, RTL of commit f4c05c4):
 
-- CI's floorplan check of the top. The floorplan stage removes the
-  synthesis buffers before placement, and CI's placement covers 56.6%
-  of the core, against 58.0% in run r47. The repaired placement also
-  ended at -8.2 ps setup, against -34.3 ps (record, section 1).
-- The top's clock pin slew at TT, 46.5 ps against 60 ps. Leaves are
-  sized to 52 ps at the tree stage.
-- The read-data half of the core reset sweep's check of accesses
-  completed before the reset was seen failing on its own, on a mutant
-  of kiln_regs in a scratch copy.
+- The top's sign-off, SIGNOFF PASS, and kiln_mip's again, so the mends
+  of run r47 (the register port's handling of a core reset, and the
+  next tile's beats held behind a waiting block command) are signed off
+  at both levels, and the hand-off views are rebuilt from run r49 and
+  read back.
+- Clock skew over both levels: 76.5 ps at SS and 54.7 ps at FF, against
+  80 ps (95.2 and 80.3 ps in run r48). A lowest node of the tree hangs
+  on the nearest node of its parent's level, and a node far from its
+  parent moves toward it, so no branch runs across kiln_mip and back
+  (record, section 1).
+- The slew of scan_en's branches to the clock gate copies, which the
+  tree stage now buffers again with scan_en free of case analysis.
+- Flat timing over both levels: +21.1 ps setup at SS, +2.0 ps hold at
+  FF, in every functional mode.
+
+Closed in run r48 (flow of commit bbf3810): CI's floorplan check of the
+top, with the synthesis buffers removed before placement, and the top's
+clock pin slew at TT (record runs/r48_buffers_clones.rst).
 
 Closed in run r47 (RTL of commit f4c05c4): the register port's handling
 of a core reset, and the next tile's beats held behind a waiting block
@@ -127,31 +134,20 @@ power-domain checks on the final netlists (record runs/r46_release.rst).
 
 Open, each in signoff/pending with its figure and cause:
 
-- The top's sign-off: 203 SE pins of the tree's clock gate copies at up
-  to 1.07 ns of slew (scan_en's branches, left unbuffered because the
-  resizer skips a net under case analysis), and the hold of one scan
-  path on reg_clk, -4.6 ps at FF, whose seven hold cells are all RVT.
-  The ECO stage with new routing (commit 2a9bd05) is meant for both and
-  has not yet finished a run on the top.
-- Clock skew and insertion over both levels at SS: skew 95.2 ps and insertion 401.9 ps at SS; 80.3 ps and 304.8 ps at FF against 80
-  and 350 ps (scripts/clock_skew.tcl). The clock gate copies narrowed
-  the tree stage's estimate, but a lowest node split across kiln_mip
-  hangs its far part on its parent's net, whose long wire the slew
-  bound does not judge, and the registers below it arrive late
-  (record, section 2).
-- Flat timing over both levels: setup -2.1 ps at SS on one path from
-  kiln_array into kiln_mip's upsampler (u_mip/upsampler/write_data[68]),
-  and the hold path above at FF. Timed by kiln_mip's views, the top's
-  sign-off passes the first.
+- Clock insertion over both levels at SS: 359.0 ps against 350 ps
+  (scripts/clock_skew.tcl; 260.0 ps at FF passes). The routed trunk and
+  distribution take 278 ps to the taps against their budget of 200 ps
+  (plan, section 5).
 - The placed top's utilization of the fixed outline: 58.33%
   against the project's band of 53 to 55%, above the specification's
   54% at RTL freeze, with the matrix slots and the deeper array queue
   (run r44) and the twelve-entry command queue (run r47).
 
-Because of these items make signoff would end with a failure status.
-The own checks that pass on run r48's final files are scan shift, the
-reset check, the four-state run, the power cycle with weight reload,
-the clamp check and the SLVT share.
+Because of these items make signoff would end with a failure status, in
+its own checks. Both sign-off runs pass, and every other own check
+passes on run r49's final files: scan shift, the reset check, the
+four-state run, the power cycle with weight reload, the clamp check,
+flat timing, the skew at both corners and the SLVT share.
 
 Known limits of the flow and the design, none of them a sign-off item:
 
@@ -160,8 +156,8 @@ Known limits of the flow and the design, none of them a sign-off item:
   47 GB, most of it fixed by the routed area, the largest single item
   being the power grid's M1 to M2 via arrays (run r29), so it runs with
   nothing large beside it and with swap.
-- The smallest margin that passes is the top's hold at SS, +0.3 ps
-  (sign-off, run r48).
+- The smallest margin that passes is the top's hold at TT, +0.9 ps
+  (sign-off, run r49).
 
 ## Using the repository
 
@@ -232,7 +228,7 @@ runs kiln_mip's clock tree or the repair half of the top's placement,
 which only the full build tries. On fresh clones of commits cda081e and
 0859f50, with the synthesis buffers removed at the floorplan, `.ci/run`
 passed in 647 s and 600 s beside the layout runs of run r48, after
-failing at the top's floorplan check on commit 80a2dc4.
+failing at the top's floorplan check on commit 80a2dc4. CI_RESULT_PLACEHOLDER
 
 `make signoff` rebuilds both levels to GDS, runs the sign-off command on
 each and then the project's own checks: scan shift through every chain
@@ -244,9 +240,9 @@ netlists (scripts/power_cycle.py), the clamp and UPF check
 (scripts/flat_timing.tcl), skew and insertion over both levels
 (scripts/clock_skew.tcl) and the SLVT share and utilization
 (scripts/cell_share.tcl). Each was seen to fail on a damaged input. It takes
-about three hours (2 h 50 min in run r46, with -j2). Runs r47 and r48
+about three hours (2 h 50 min in run r46, with -j2). Runs r47, r48 and r49
 ran its steps one at a time (the top's stages, GDS, the sign-off command at each
-level with --record and `make own-checks`), on the same rules. kiln_mip is judged
+level with --record and `make own-checks` or `make final-checks`), on the same rules. kiln_mip is judged
 before the top, whose levels check reads kiln_mip's result.
 `make signoff SIGNOFF_FLAGS=--record` writes the run's figures to
 runs/signoff.csv, as the release run did. `make final-checks` runs the same checks on final files kept
@@ -281,21 +277,23 @@ Verilator, Icarus Verilog, OpenSTA and KLayout.
 
 The ECO stage (flow/scripts/eco.tcl) swaps cells on near-failing paths,
 and drivers of pins over 300 ps, to their SLVT twins, and a cell on a
-hold path under 2 ps at FF to its RVT twin, none of which needs new
-routing (runs r16, r38, r45, r46, r47, r48). Repairs with new routing on a
+hold path under 2 ps at FF or at SS to its RVT twin, none of which needs new
+routing (runs r16, r38, r45, r46, r47, r48, r49). Repairs with new routing on a
 routed database (eco.tcl with ECO_REROUTE=1, and the slew stage,
 flow/scripts/slew.tcl) give new guides only to the nets that they
 change and route them in a session of their own
 (flow/scripts/eco_route.tcl), which keeps every other wire and stops on
 any violation that the router leaves. On kiln_mip, ECO_REROUTE=1 routed
 145 changed nets to 0 violations in five passes and 20 minutes (run
-r26). From commit 2a9bd05 the top's ECO stage runs with ECO_REROUTE=1
-(ECO_REROUTE_kiln_rmd in the Makefile) and frees scan_en while
-repair_design buffers. Its first run on the top, from run r48's routed
-database, changed 625 cells and 1,245 nets, hit DRT-1231 on two nets in
-its first routing session and was still routing in its second (541
-violations after three passes) when it was stopped with the session;
-run r48's layout was made before that commit. The slew stage has not
+r26). The top's ECO stage runs with ECO_REROUTE=1 (ECO_REROUTE_kiln_rmd
+in the Makefile), but repairs with new routing only where the swaps
+leave setup under 0 at SS, hold under 2 ps at FF or SS, or a pin over
+the slew limit. In run r49 they left none, so it did not route again.
+Its one run with new routing on the top, from run r48's routed
+database (commit 2a9bd05), changed 625 cells and 1,245 nets, hit
+DRT-1231 on two nets in its first routing session and was still
+routing in its second (541 violations after three passes) when it was
+stopped. The slew stage has not
 run on the top. The units' internal invariants (queue bounds,
 cost alignment) were checked by RTL assertions until the freeze and are
 now checked only through the ports.
