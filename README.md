@@ -73,7 +73,7 @@ uncertainty, so every figure that involves an SRAM is an estimate.
 | kiln_mip sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | r49 583c6f4 (kiln_mip's layout of run r46) |
 | Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | r49 c819a1a |
 | Hand-off views | built and read back | built and read back from run r49's databases, every item passed (top +21.1 ps setup at SS, +2.0 ps hold at FF) | r49 c819a1a |
-| CI | about 20 minutes, passing | passes in .ci/run on fresh clones of commits cda081e (647 s) and 0859f50 (600 s), with the floorplan check at 56.6%; failed at that check on commit 80a2dc4 (58.0%) | r48, CI |
+| CI | about 20 minutes, passing | passes in .ci/run on a fresh clone of commit 1ef0321 (613 s), and earlier of cda081e (647 s) and 0859f50 (600 s), with the floorplan check at 56.6%; failed at that check on commit 80a2dc4 (58.0%) | r49, CI |
 
 Static IR drop per rail, from sign-off's ir check on the window of the
 workload's all-matrix 4x4 phase (each level's peak, at TT, with the
@@ -228,7 +228,8 @@ runs kiln_mip's clock tree or the repair half of the top's placement,
 which only the full build tries. On fresh clones of commits cda081e and
 0859f50, with the synthesis buffers removed at the floorplan, `.ci/run`
 passed in 647 s and 600 s beside the layout runs of run r48, after
-failing at the top's floorplan check on commit 80a2dc4. CI_RESULT_PLACEHOLDER
+failing at the top's floorplan check on commit 80a2dc4. On a fresh clone
+of commit 1ef0321, the landing of run r49, it passed in 613 s.
 
 `make signoff` rebuilds both levels to GDS, runs the sign-off command on
 each and then the project's own checks: scan shift through every chain
