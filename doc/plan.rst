@@ -371,9 +371,9 @@ Level              Cells                                       Placed
 Trunk              Two BUFx24 repeaters                        North from the pin, then east
                                                                to the root, one every 150 um
 Distribution       Root and four levels of BUFx24 nodes, each  Each at the centre of what it
-                   driving four; a lowest node whose loads     drives, or moved toward its
-                   lie over 60 um apart is split by location   parent where its input wire is
-                                                               long
+                   driving about four; a lowest node whose     drives, or moved toward its
+                   loads lie over 60 um apart is split by      parent where its input wire is
+                   location                                    long
 Tap level          Taps (BUFx16f) and the clock gates whose    Tap at the centre of its group,
                    registers need more than one leaf, copied   a gate or copy at the centre
                    by location where their leaves lie apart    of its cluster of leaves
@@ -386,13 +386,18 @@ and each half at the median of the other side, four times, so that every
 node of a level drives a quarter of its parent's cells and the nodes of a
 level see wire of about the same length. A lowest group whose loads lie
 over 60 um apart (width plus height), which a median cut can leave on
-both sides of kiln_mip, gets one node for each part. A node stands at
-the centre of what it drives, so the wire from its parent lies on the
-parent's net. From the root down, a node whose parent lies more than
+both sides of kiln_mip, gets one node for each part. The cuts group by
+count, so a lowest node can fall to a parent whose other loads lie
+across kiln_mip: a lowest node therefore hangs on the nearest node of
+its parent's level where that lies over 30 um nearer than its own
+parent, which keeps every branch's stages equal, and each node then
+moves to the centre of what it drives, from the lowest level up. A node
+stands at the centre of what it drives, so the wire from its parent
+lies on the parent's net. From the root down, a node whose parent lies more than
 30 um further from it than its own furthest load moves toward its
 parent until the two wires are equally long, and a point inside a macro
 goes to the macro's nearest edge, round which the router leads the
-wire. In run r48, before this rule, one lowest node stood 139 um from
+wire. In run r48, before these rules, one lowest node stood 137 um from
 its parent, across kiln_mip, and its registers arrived 18 ps after the
 rest of the top's, routed. Leaf groups hold at most 32
 registers within 40 um (width plus height). A clock gate whose registers
