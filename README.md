@@ -25,7 +25,10 @@ r46. The sign-off command gave:
     SIGNOFF PASS kiln_mip: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
     SIGNOFF PASS kiln_rmd: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
-**Both levels are signed off.** Of the project's own checks,
+The design is not signed off. Both levels pass the sign-off command on
+run r49, but two of the project's own checks miss their targets (section
+"Closed and open"), and run r49 was built stage by stage, not by one
+make signoff from a clean checkout. Of the project's own checks,
 scan shift, the reset check, the four-state run, the power cycle, the
 clamp check, flat timing over both levels, the SLVT share and the clock
 skew at both corners pass on run r49's final files. Two targets stay
@@ -106,9 +109,9 @@ Closed in run r49 (flow of commit c819a1a, RTL of commit f4c05c4):
 
 - The top's sign-off, SIGNOFF PASS, and kiln_mip's again, so the mends
   of run r47 (the register port's handling of a core reset, and the
-  next tile's beats held behind a waiting block command) are signed off
-  at both levels, and the hand-off views are rebuilt from run r49 and
-  read back.
+  next tile's beats held behind a waiting block command) pass the
+  sign-off command at both levels, and the hand-off views are rebuilt
+  from run r49 and read back.
 - Clock skew over both levels: 76.5 ps at SS and 54.7 ps at FF, against
   80 ps (95.2 and 80.3 ps in run r48). A lowest node of the tree hangs
   on the nearest node of its parent's level, and a node far from its
