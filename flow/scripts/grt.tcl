@@ -85,8 +85,17 @@ if {$design eq "kiln_rmd"} {
     set_global_routing_layer_adjustment M3-M7 0.15
 }
 
+# The top routes without slack updates. With its clock nets on M6 and
+# M7, each overflow iteration updated the slacks and the route ran over
+# an hour without ending (run r50). Without them it ends in a minute
+# with no overflow, and the repair below reads the routes' parasitics.
+set route_options {}
+if {$design eq "kiln_rmd"} {
+    lappend route_options -critical_nets_percentage 0
+}
+
 utl::redirectStringBegin
-global_route -congestion_iterations 30 \
+global_route -congestion_iterations 30 {*}$route_options \
     -congestion_report_file $build/reports/grt_congestion.rpt -verbose
 set grt_messages [utl::redirectStringEnd]
 puts -nonewline $grt_messages

@@ -114,8 +114,14 @@ if {$design eq "kiln_rmd"} {
 }
 
 # Signals stay on M2 to M7 (M1 is the cells' own), M8 and M9 carry power.
+# The top's trunk, distribution and gate nets take M6 and M7, at 12
+# ohm/um against M4's and M5's 20, since their wire held the insertion
+# over its target (run r49). Leaf nets route as signals.
 set signal_layers {M2 M7}
 set clock_layers  {M4 M7}
+if {$design eq "kiln_rmd"} {
+    set clock_layers {M6 M7}
+}
 if {[llength [[ord::get_db_block] getTrackGrids]] > 0} {
     set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 }
