@@ -110,11 +110,11 @@ build/$(1)/hash/route.sha: FORCE
 
 build/$(1)/hash/eco.sha: FORCE
 	$$(call stamp,$$(STAGE_TCL) flow/scripts/eco.tcl flow/scripts/eco_common.tcl flow/scripts/eco_route.tcl \
-	    flow/scripts/extract.tcl flow/scripts/hold_chains.tcl $$(call SDC_FILES,$(1)))
+	    flow/scripts/extract.tcl flow/scripts/hold_chains.tcl $$(call SDC_FILES,$(1)) $$(ECO_VIEWS_$(1)))
 
 build/$(1)/hash/slew.sha: FORCE
 	$$(call stamp,$$(STAGE_TCL) flow/scripts/slew.tcl flow/scripts/eco_common.tcl flow/scripts/eco_route.tcl \
-	    flow/scripts/extract.tcl $$(call SDC_FILES,$(1)))
+	    flow/scripts/extract.tcl $$(call SDC_FILES,$(1)) $$(ECO_VIEWS_$(1)))
 
 build/$(1)/hash/final.sha: FORCE
 	$$(call stamp,$$(STAGE_TCL) flow/scripts/final.tcl $$(call SDC_FILES,$(1)),$$(FINAL_SOURCE_$(1)))
@@ -132,7 +132,7 @@ build/$(1)/slew.odb:      build/$(1)/eco.odb build/$(1)/hash/slew.sha
 $(foreach stage,$(filter-out $(ECO_STAGES),$(STAGES)),
 build/$(1)/$(stage).odb:
 	@mkdir -p build/$(1)/logs
-	DESIGN=$(1) MIP_VIEWS=$$(call views_for,$(stage)) \
+	DESIGN=$(1) MIP_VIEWS=$$(call views_for,$(stage),$(1)) \
 	    openroad -exit -no_init -threads $$(call threads,$(1),$(stage)) flow/scripts/$(stage).tcl 2>&1 \
 	    | tee build/$(1)/logs/$(stage).log
 )
@@ -146,13 +146,13 @@ $(foreach stage,$(ECO_STAGES),
 build/$(1)/$(stage).odb:
 	@mkdir -p build/$(1)/logs
 	rm -f build/$(1)/$(stage)_unrouted.odb build/$(1)/$(stage)_access_nets.txt
-	DESIGN=$(1) MIP_VIEWS=$$(call views_for,$(stage)) ECO_REROUTE=$$(ECO_REROUTE_$(1)) \
+	DESIGN=$(1) MIP_VIEWS=$$(call views_for,$(stage),$(1)) ECO_REROUTE=$$(ECO_REROUTE_$(1)) \
 	    openroad -exit -no_init -threads $$(call threads,$(1),$(stage)) flow/scripts/$(stage).tcl 2>&1 \
 	    | tee build/$(1)/logs/$(stage).log
 	if [ -f build/$(1)/$(stage)_unrouted.odb ]; then \
 	    for attempt in 1 2 3 4; do \
 	        status=0; \
-	        DESIGN=$(1) ECO_STAGE=$(stage) MIP_VIEWS=$$(call views_for,$(stage)) \
+	        DESIGN=$(1) ECO_STAGE=$(stage) MIP_VIEWS=$$(call views_for,$(stage),$(1)) \
 	            openroad -exit -no_init -threads $$(call threads,$(1),route) flow/scripts/eco_route.tcl 2>&1 \
 	            | tee -a build/$(1)/logs/$(stage).log || status=$$$$?; \
 	        if [ $$$$status -ne 3 ]; then exit $$$$status; fi; \
@@ -229,7 +229,11 @@ EARLY_VIEWS = $(addprefix build/kiln_mip/views_early/,$(VIEW_NAMES))
 FINAL_VIEWS = $(addprefix build/kiln_mip/views/,$(VIEW_NAMES))
 EARLY_VIEWS_kiln_rmd = $(EARLY_VIEWS)
 
-views_for = build/kiln_mip/views_early
+# The top's ECO stages time with kiln_mip's final views, as sign-off
+# does. On the early views the driver of kiln_mip's up_beat[2] read
+# 288.8 ps of slew, where sign-off read 326.2 ps against 320 (run r50).
+views_for = $(if $(and $(filter kiln_rmd,$(2)),$(filter eco slew,$(1))),build/kiln_mip/views,build/kiln_mip/views_early)
+ECO_VIEWS_kiln_rmd = $(FINAL_VIEWS)
 
 # The top's ECO stage also repairs with new routing (eco.tcl with
 # ECO_REROUTE=1): the tree stage's clock gate copies leave scan_en's
@@ -309,6 +313,7 @@ views: build/kiln_mip/views_early/done build/kiln_mip/views/done
 build/kiln_rmd/hash/floorplan.sha build/kiln_rmd/hash/place.sha build/kiln_rmd/hash/cts.sha: \
     | build/kiln_mip/views_early/done
 build/kiln_rmd/final/kiln_rmd.gds: build/kiln_mip/views/done
+build/kiln_rmd/hash/eco.sha build/kiln_rmd/hash/slew.sha: | build/kiln_mip/views/done
 
 # ----------------------------------------------------------------
 # Hand-off
