@@ -17,14 +17,13 @@ the function in the specification.
 Release 1.0 (tag v1.0, commit 2be120e) is run r46, in which the
 sign-off command ended SIGNOFF PASS for kiln_mip (27 checks passed) and
 SIGNOFF PASS for kiln_rmd (29 checks passed). The current layout is run
-r49: the RTL of commit f4c05c4, which mends the register port's reset
+r50: the RTL of commit f4c05c4, which mends the register port's reset
 handling and holds twelve commands in the command queue, laid out with
-the flow of commit c819a1a, and kiln_mip's layout of run r46.
-Its sign-off ended
-SIGNOFF PASS for kiln_mip (27 checks passed) and SIGNOFF PASS for
-kiln_rmd (29 checks passed). The project's own checks of run r49 miss
-two targets, the clock insertion at SS (section 4.1) and the top's placed
-utilization (section 2.1). Every figure below names the run that made
+the flow of commit 7ff698b, and kiln_mip's layout of run r46.
+Its sign-off ended SIGNOFF PASS for kiln_rmd (29 checks passed), and
+kiln_mip's, on the same files in run r49, SIGNOFF PASS (27 checks
+passed). The project's own checks of run r50 miss one target, the top's
+placed utilization (section 2.1). Every figure below names the run that made
 it (runs/index.rst). Figures that rest on the typical-only SRAM views or
 on an abstract are marked as estimates.
 
@@ -47,8 +46,9 @@ kiln_mip (u_mip)  148.08 to 273.036   0 to 72.36       124.956 x 72.36
 The core, where the rows and the cell grid lie, stops 0.216 um short of
 the west and east edges and 0.27 um short of the south and north edges.
 
-In run r49 the top's cells and macros cover 56.3% of its core at the
-floorplan, 58.33% after placement and 61.89% in the final layout. The
+In runs r49 and r50, from the placement of run r48, the top's cells and
+macros cover 56.3% of its core at the floorplan and 58.33% after
+placement, and 61.92% in the final layout of run r50. The
 placed figure is above the project's band of 53 to 55%, and it stays an
 open item of the block (README, Closed and open).
 
@@ -57,7 +57,7 @@ open item of the block (README, Closed and open).
 
 Signal pins sit on the edges on M4 (west and east) and M5 (south and
 north), each group packed at the pitch given. They are listed below from
-the abstract written from the final database of run r49. Pins
+the abstract written from the final database of run r50. Pins
 are placed with the floorplan and do not move after it.
 
 =====  =====  ================================================  =====  ==================  ========
@@ -144,12 +144,12 @@ Item                                           Figure              Source
 =============================================  ==================  =====================
 Peak at TT, plan (macros as the specification  59.0 mW VDD,        Implementation plan,
 gives them, logic by cell count)               15.0 mW VDD_MIP     section 4.2
-Workload peak window, sign-off's power check   103.0 mW, 56.9 mW   Run r49
+Workload peak window, sign-off's power check   103.0 mW, 56.9 mW   Run r50
                                                of it in the
                                                macros and
                                                kiln_mip
 kiln_mip alone, its own sign-off               24.97 mW            Run r49
-Static drop at the peak window, top            VDD 1.37%, VSS      Run r49
+Static drop at the peak window, top            VDD 1.37%, VSS      Run r50
                                                1.79%, VDD_MIP
                                                0.70%
 Static drop at the peak window, kiln_mip       VSS 0.24%,          Run r46
@@ -160,7 +160,7 @@ The specification allows 3% static drop per rail at 1.25 times peak
 power. The drops of the two levels add, so the block shares its limit as
 2.0% for the top, from the bumps to the cells, and 0.4% for kiln_mip,
 from its M7 pins to its cells (implementation plan, section 4.4). Scaled
-to 1.25 times the peak window, the sums of the top's drops in run r49 and
+to 1.25 times the peak window, the sums of the top's drops in run r50 and
 kiln_mip's in run r46 are VDD 1.71%, VSS 2.53% and VDD_MIP 1.14%. The
 drop from the package to the bumps is the chip's.
 
@@ -176,41 +176,39 @@ drives the pin itself. The arrival of clk at the block's registers,
 measured from the pin, is listed below. The figures are late arrivals
 with the constraints' 5% derate, which the view sessions
 (flow/scripts/views.tcl) printed on the final, extracted databases, one
-corner a session. The top's rows are those of run r49. kiln_mip's rows
+corner a session. The top's rows are those of run r50. kiln_mip's rows
 count from its own pin on its layout of run r46, and the last row adds
-the pin's arrival of run r49 to them. They rest on typical-only
+the pin's arrival of run r50 to them. They rest on typical-only
 SRAM views and are estimates.
 
 ==================================================  ================  ================  ================
 Arrival (ps)                                        SS                TT                FF
 ==================================================  ================  ================  ================
-Top's 22,912 clk registers, mean                    336.9             273.4             240.5
-Top's clk registers, earliest to latest             317.2 to 365.6    257.5 to 289.7    224.7 to 260.3
-Top's six SRAM clock pins                           331.1 to 352.5    268.3 to 284.7    234.5 to 248.3
-kiln_mip's clock pin (u_mip/clk)                    173.8             147.3             133.6
+Top's 22,912 clk registers, mean                    320.9             257.4             224.1
+Top's clk registers, earliest to latest             302.2 to 349.8    242.2 to 274.1    210.2 to 238.0
+Top's six SRAM clock pins                           323.3 to 335.1    260.4 to 267.2    225.5 to 230.6
+kiln_mip's clock pin (u_mip/clk)                    160.0             133.4             119.6
 kiln_mip's 3,103 registers after its pin, mean      151.7             120.0             103.8
 kiln_mip's registers after its pin, earliest to     123.7 to 189.6    98.1 to 152.0     85.1 to 133.6
 latest
 kiln_mip's weight macros after its pin              138.9 to 145.8    112.0 to 119.2    98.7 to 106.0
-Both levels, earliest to latest register            297.5 to 365.6    245.4 to 299.3    218.7 to 267.2
+Both levels, earliest to latest register            283.7 to 349.8    231.5 to 285.4    204.7 to 253.2
 ==================================================  ================  ================  ================
 
 The encoder should balance its spine against the mean arrival at the
-top's registers (336.9 ps at SS), because the port budgets of section 5
+top's registers (320.9 ps at SS), because the port budgets of section 5
 count from it. Without the derate, the project's skew and insertion
-script over both levels reads 359.0 ps of insertion and 76.5 ps of skew
-at SS in run r49 (260.0 ps and 54.7 ps at FF), against the
-specification's 350 ps and 80 ps. The skew meets its target at both
-corners. The insertion meets it at FF and misses it by 9.0 ps at SS, an
-open item of the block (README, Closed and open). kiln_mip's clock pin
-is driven from a branch of the top's trunk that aims its registers' mean
-25 ps before the mean of the top's. Routed in run r49, they land 11.4 ps
-before it at SS (173.8 + 151.7 = 325.5 ps against 336.9, with the
-derate).
+script over both levels reads 345.4 ps of insertion and 75.4 ps of skew
+at SS in run r50 (246.5 ps and 53.7 ps at FF), against the
+specification's 350 ps and 80 ps, so both meet their targets at both
+corners. kiln_mip's clock pin is driven from a branch of the top's trunk
+that aims its registers' mean 25 ps before the mean of the top's.
+Routed in run r50, they land 9.2 ps before it at SS (160.0 + 151.7 =
+311.7 ps against 320.9, with the derate).
 
-The sign-off clocks check of run r49 passes. The worst register clock
-pin slew at TT is 56.2 ps against the limit of 60 ps, and port skew is
-19.0 ps at most.
+The sign-off clocks check of run r50 passes. The worst register clock
+pin slew at TT is 55.3 ps against the limit of 60 ps, and port skew is
+19.4 ps at most.
 
 4.2 Register port clock
 -----------------------
@@ -361,13 +359,13 @@ block 8 and of a 4x4 block 2, for blocks of enough modes. Blocks with few
 modes take longer, as the specification lists in section 4.2. A 16x16
 block of one mode, and streams that mix regular and matrix 16x16 blocks,
 run at 32 cycles per mode, also across tile changes (sign-off bench and
-goals, run r49).
+goals, run r50).
 
 10 Scan
 =======
 
 The block has 17 scan chains of SDFH flip-flops, stitched by location after
-placement. They are listed below with their lengths in run r49 (the
+placement. They are listed below with their lengths in run r50 (the
 scan shift simulation of its final netlists, kiln_mip's from run r46).
 
 =======  =========  =========  ===================================================
@@ -489,7 +487,7 @@ without the weight macro (run r37).
 * KLayout opens each GDS and reports its top cell, its cell count and the
   references to each SRAM macro by name.
 
-The check ran on the hand-off of run r49's final databases, with
+The check ran on the hand-off of run r50's final databases, with
 kiln_mip's of run r46, and every item passed. The OpenSTA sessions are
 listed below beside sign-off's own figures of the same mode and corner.
 
@@ -499,14 +497,13 @@ Level       Mode          SS setup, hold      FF setup, hold      Sign-off, SS s
 ==========  ============  ==================  ==================  =========================  =======
 kiln_mip    func          +11.5, +29.4        +79.5, +7.8         +13.2, +7.8                pass
 kiln_mip    shift         +9013.9, +35.8      +9073.9, +4.3       +9013.2, +7.8              pass
-kiln_rmd    func          +21.1, +2.2         +215.6, +2.0        +21.1, +2.0                pass
-kiln_rmd    func_mip_off  +21.1, +2.2         +215.6, +2.0        +21.1, +2.0                pass
-kiln_rmd    shift         +610.2, +14.9       +813.8, +5.4        +610.2, +2.0               pass
+kiln_rmd    func          +18.9, +3.0         +220.2, +2.9        +18.9, +2.9                pass
+kiln_rmd    func_mip_off  +18.9, +3.0         +220.2, +2.9        +18.9, +2.9                pass
+kiln_rmd    shift         +604.9, +13.7       +810.2, +2.9        +604.9, +2.9               pass
 ==========  ============  ==================  ==================  =========================  =======
 
-The top's sessions equal sign-off's figures, but for shift hold at FF
-(+5.4 ps against +2.0), and every loaded driver has parasitics, since
-the final stage names nets apart from instances. kiln_mip's func setup
+The top's sessions equal sign-off's figures, and every loaded driver
+has parasitics, since the final stage names nets apart from instances. kiln_mip's func setup
 reads 1.7 ps under sign-off's, its shift setup 0.7 ps over it, and its
 shift hold at FF 3.5 ps under it. These sessions read the hand-off SDC
 of each mode without sign-off's case analysis of the scan ports, which
@@ -514,7 +511,7 @@ is one difference between the two that has not been traced further.
 
 The power netlist of each level holds the plain netlist's instances and
 its taps and decaps (kiln_mip 23,518, of them 8,444 taps and decaps;
-the top 243,499, of them 110,397). The harness and KLayout
+the top 243,589, of them 110,350). The harness and KLayout
 results are listed below.
 
 ==========  ==========================================  ============================================
@@ -524,7 +521,7 @@ Level       Harness (LEF placed and routed, Liberty     KLayout
 kiln_mip    903 pins in the LEF and in each Liberty     Top cell kiln_mip, 173 cells,
             view; 901 pins timed, scan_en has no arc    124.956 x 72.36 um, fakeram7_64x256
             in the func views                           referenced 3 times
-kiln_rmd    341 pins in the LEF and in each Liberty     Top cell kiln_rmd, 242 cells,
+kiln_rmd    341 pins in the LEF and in each Liberty     Top cell kiln_rmd, 239 cells,
             view; 328 pins timed, scan_en and the       340.74 x 170.37 um, fakeram_256x128 4,
             seven reserved candidate bits have no arc   fakeram7_128x64 2 and fakeram7_64x256 3
                                                         times, kiln_mip merged in once

@@ -174,7 +174,9 @@ North       up_* (upsampling)                                89     x 110 to 123
 ------------------
 
 Signals use M1 to M7, and M8 and M9 carry power only. kiln_mip has its own
-grid up to M7, so top signals route around it and never over it.
+grid up to M7, so top signals route around it and never over it. The
+top's clock nets that drive other tree cells route on M6 and M7 (section
+5).
 
 Every top route between the west and east halves south of y = 86 um
 therefore passes the band north of kiln_mip, and at kiln_mip's northwest
@@ -456,38 +458,42 @@ sized to land the pin on that target.
 The budget of each level is listed below with the figures of run r25 at
 SS, placement parasitics for the top (clock wires estimated on M5) and
 routed parasitics for kiln_mip, and those of the final files of runs
-r39, r46 (the release run) and r49 at SS, routed and extracted at both
+r46 (the release run), r49 and r50 at SS, routed and extracted at both
 levels. Run r25's level figures are the tree stage's own mean arrivals,
-with the constraints' 5% derate. Runs r39, r46 and r49's come from the
+with the constraints' 5% derate. Runs r46, r49 and r50's come from the
 flat skew and insertion script (its tree stage lines), late arrivals
 without derates, a stage being the difference of the mean arrivals at
 its input and at the next stage's. The distribution's levels are read
-together.
+together. In runs r46 and r49 the top's trunk, distribution and gate
+nets routed on M4 to M7, in run r50 on M6 and M7.
 
 ==================================================  ============  ==============  ==============  ==============  ==============
-Level                                               Budget (ps)   Run r25 (ps)    Run r39,        Run r46,        Run r49,
+Level                                               Budget (ps)   Run r25 (ps)    Run r46,        Run r49,        Run r50,
                                                                                   routed (ps)     routed (ps)     routed (ps)
 ==================================================  ============  ==============  ==============  ==============  ==============
-Trunk, clk pin to the root                          80            133             98.5            109.1           92.9
-Distribution, root to the tap level                 120           215             173.8           189.0           185.1
-Tap or tap-level gate                               35            36              30.0            29.0            29.5
-Leaf buffer or leaf-level gate to the registers     30            31              29.3            30.7            23.3
-Mean at the top's sinks                             265           415             331.6           357.8           330.8
-Top's latest sink past its mean                     35            30              44.5            32.1            27.3
-clk pin to kiln_mip's clock pin                     83            252             192.4           206.4           172.9
-kiln_mip's clock pin to its sinks, mean             157           151 (early      149.6           149.6           150.0
+Trunk, clk pin to the root                          80            133             109.1           92.9            85.9
+Distribution, root to the tap level                 120           215             189.0           185.1           177.7
+Tap or tap-level gate                               35            36              29.0            29.5            28.7
+Leaf buffer or leaf-level gate to the registers     30            31              30.7            23.3            23.1
+Mean at the top's sinks                             265           415             357.8           330.8           315.4
+Top's latest sink past its mean                     35            30              32.1            27.3            27.6
+clk pin to kiln_mip's clock pin                     83            252             206.4           172.9           160.4
+kiln_mip's clock pin to its sinks, mean             157           151 (early      149.6           150.0           148.9
                                                                   views)
 kiln_mip's latest sink past its mean                54            latest 445.5    36.1            36.1            36.1
                                                                   (flat)
-Latest sink of either level                         300           445.5           378.1           392.1           359.0
-Target                                              350           missed by 96    missed by 28.1  missed by 42.1  missed by 9.0
+Latest sink of either level                         300           445.5           392.1           359.0           345.4
+Target                                              350           missed by 96    missed by 42.1  missed by 9.0   met by 4.6
 ==================================================  ============  ==============  ==============  ==============  ==============
 
-The routed trunk and distribution together take 272 to 298 ps to the
-taps against a budget of 200 (runs r39, r46 and r49), and they are where
-the miss lies: the stages below the taps meet their budgets on average. Two changes were
-judged on run r39's placement (run r40). The first is not in the flow,
-and the second is since run r48:
+The routed trunk and distribution together take 264 ps to the taps in
+run r50, against a budget of 200 (272 to 298 ps in runs r39, r46 and
+r49), and they are where the insertion is spent: the stages below the
+taps meet their budgets on average. The latest sink meets the target
+because kiln_mip's own latest sink lies only 36 ps past its mean, not
+the 54 ps that the budget allows. Two changes were judged on run r39's
+placement (run r40). The first is not in the flow, and the second is
+since run r48:
 
 - One distribution level fewer (each last node driving about 20 taps)
   brought the taps 18 ps earlier at the tree stage's estimate, but the
@@ -503,28 +509,29 @@ and the second is since run r48:
 
 The copies needed a kiln_mip branch that is aimed finer than a trunk
 stage: the buffer beside kiln_mip's pin is now sized to land the pin on
-its target. The trunk and distribution need less resistance than M5's
-to meet their budgets.
+its target.
 
-After global routing of run r25, with the router's layers, the
-latest sink read 392.8 ps at SS and 287.1 ps at FF, and the skew 84.4 ps
-and 74.1 ps. The top's own registers then spread over 57 ps at SS.
-
-The budgets follow from the stage figures measured. A stage costs 25 ps
-or more at SS however light its load, and a 140 um stage of trunk
-estimated on M5 costs about 65 ps, about half of it in the wire, so the
-budgets of trunk and distribution hold only where those nets see less
-than half the resistance of M5. A double width on M6 and M7 would give
-that, but it broke the Rect Only rule on M4 and M5 (run r30), and global
-routing cannot hold a net to the upper layers.
+A stage costs 25 ps or more at SS however light its load, and a 140 um
+stage of trunk estimated on M5 costs about 65 ps, about half of it in
+the wire. The top's trunk, distribution and gate nets therefore route
+on M6 and M7, whose resistance (about 12 ohm/um) is 40% under that of
+M4 and M5. The router holds the clock nets that drive other tree cells
+to its clock layers, and the leaf nets into the registers route as
+signals.
+Double width on M6 and M7 is not used, since with it the trunk's wires
+and via pads on M4 and M5 broke the Rect Only rule (run r30). The tree
+stage still estimates clock wires on M5, so its arrivals are high by
+the wire's share. On the same tree, the flat check on global-route
+parasitics read the latest sink 32 ps earlier at SS (371.4 against
+403.3 ps) and the skew 7.6 ps lower (run r50).
 
 Skew is at most 80 ps over the same pins of both levels at every corner. The
 weight read counts the whole 80 ps between a weight macro and a lane
 register (section 6.1). The check is the flat skew and insertion script over
-both levels. In run r49 kiln_mip's own registers spread over 76.5 ps at
-SS over both levels' arrivals (282.5 to 359.0 ps, early against late,
-from the clock pin of kiln_rmd), and the top's over 62.0 ps (296.1 to
-358.1 ps), inside kiln_mip's window, so kiln_mip's own spread sets the
+both levels. In run r50 kiln_mip's own registers spread over 75.4 ps at
+SS over both levels' arrivals (270.0 to 345.4 ps, early against late,
+from the clock pin of kiln_rmd), and the top's over 60.0 ps (283.0 to
+343.0 ps), inside kiln_mip's window, so kiln_mip's own spread sets the
 skew over both levels. The latest of kiln_mip's are in
 u_mip/boundary, and its earliest in u_mip/upsampler. The top's own
 registers spread over 64 ps in run r25.

@@ -37,7 +37,8 @@ r46. The r48 rows start from run r47's netlist; the
 rows of commit cda081e are the tree without gate copies, and the
 sign-off rows at bbf3810 judge the ECO stage's swaps alone. The r49
 rows start from run r48's placed database; their hold is at FF but for
-the top's sign-off row, whose worst hold is at TT.
+the top's sign-off row, whose worst hold is at TT. The r50 rows start
+from run r49's tree stage.
 
 =====  ==========  =========  ==============  =========  ===========  =========  ==========  ======  ================
 Run    Commit      Level      Stage reached   WNS (ps)   TNS (ns)     Hold (ps)  Overflow    DRC     Area
@@ -149,6 +150,13 @@ r49    6f2c591     kiln_rmd   detailed route  n/a        n/a          n/a       
 r49    c819a1a     kiln_rmd   ECO, final      +21.06     0            +2.01      n/a         0       swaps at FF and SS, no new routing, 62%
 r49    583c6f4     kiln_mip   sign-off        +13.17     0            +7.79      n/a         0       80%, SIGNOFF PASS, layout of run r46
 r49    c819a1a     kiln_rmd   sign-off        +21.06     0            +0.88      n/a         0       62%, SIGNOFF PASS
+r50    3179521     kiln_rmd   global route    n/a        n/a          n/a        n/a         n/a     clock nets on M6 and M7, with slack updates, stopped after 45 min
+r50    3179521     kiln_rmd   global route    +0.35      0            +10.01     0           n/a     the same without slack updates, 71 s, 1,276 hold buffers
+r50    3179521     kiln_rmd   detailed route  n/a        n/a          n/a        n/a         0       1 h 17 min at 14 threads, 47.8 GB
+r50    3179521     kiln_rmd   ECO, final      +18.86     0            +2.75      n/a         0       2 slew swaps on kiln_mip's early views, 62%
+r50    3179521     kiln_rmd   sign-off        +18.86     0            +2.92      n/a         0       62%, SIGNOFF FAIL, one pin at 326.2 ps slew
+r50    7ff698b     kiln_rmd   ECO, final      +18.86     0            +2.75      n/a         0       3 slew swaps on kiln_mip's final views, 62%
+r50    7ff698b     kiln_rmd   sign-off        +18.86     0            +2.92      n/a         0       62%, SIGNOFF PASS
 =====  ==========  =========  ==============  =========  ===========  =========  ==========  ======  ================
 
 2 Records
@@ -205,3 +213,4 @@ The record of each run is in the file of that name:
 * r47_port_mends.rst
 * r48_buffers_clones.rst
 * r49_tree_parents.rst
+* r50_clock_layers.rst

@@ -53,16 +53,16 @@ kiln_rmd,bench_cycles_per_mode_peak,2
 kiln_rmd,bench_cycles_per_mode_tiles,32
 kiln_rmd,bench_peak_end_ns,119936
 kiln_rmd,bench_peak_start_ns,117824
-kiln_rmd,cell_area_um2,20195.8
+kiln_rmd,cell_area_um2,20211.5
 kiln_rmd,core_area_um2,57794.5
 kiln_rmd,die_area_um2,58051.9
 kiln_rmd,excepted_endpoints,2930
 kiln_rmd,exceptions,11
-kiln_rmd,hold_slack_ns,0.000878
+kiln_rmd,hold_slack_ns,0.002924
 kiln_rmd,max_delays_ns,1
 kiln_rmd,period_ns,1
-kiln_rmd,power_mw,103.01
-kiln_rmd,setup_slack_ns,0.021061
+kiln_rmd,power_mw,102.967
+kiln_rmd,setup_slack_ns,0.018862
 kiln_rmd,synth_cells,119626
 kiln_rmd,timed_endpoints,142785
-kiln_rmd,wire_length_um,905834
+kiln_rmd,wire_length_um,908377

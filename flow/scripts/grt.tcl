@@ -86,9 +86,10 @@ if {$design eq "kiln_rmd"} {
 }
 
 # The top routes without slack updates. With its clock nets on M6 and
-# M7, each overflow iteration updated the slacks and the route ran over
-# an hour without ending (run r50). Without them it ends in a minute
-# with no overflow, and the repair below reads the routes' parasitics.
+# M7, each overflow iteration updated the slacks and the route was
+# stopped after 45 minutes without an end (run r50). Without them it
+# ends in a minute with no overflow, and the repair below reads the
+# routes' parasitics.
 set route_options {}
 if {$design eq "kiln_rmd"} {
     lappend route_options -critical_nets_percentage 0

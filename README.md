@@ -9,50 +9,50 @@ matrix-intra section is the hardened partition kiln_mip on the switchable
 supply VDD_MIP. The specification, the interface description, the plan
 and the design review are in doc/.
 
-<img src="runs/kiln_rmd_final_r49.png" width="400" alt="kiln_rmd after routing, run r49">
+<img src="runs/kiln_rmd_final_r50.png" width="400" alt="kiln_rmd after routing, run r50">
 
-The current layout is run r49 (record runs/r49_tree_parents.rst),
-built from the RTL of commit f4c05c4 with the flow of commit c819a1a,
+The current layout is run r50 (record runs/r50_clock_layers.rst),
+built from the RTL of commit f4c05c4 with the flow of commit 7ff698b,
 from run r48's placed top. The top's floorplan removes the synthesis
 buffers before placement. Its clock tree copies a clock gate whose
-registers lie far apart. A lowest node hangs on the nearest node of
-its parent's level, and a node far from its parent moves toward it.
-The tree then buffers scan_en's branches again. Its ECO stage swaps
-threshold voltages at both corners, and routes again only where a
-miss is left. kiln_mip did not change, and its layout is that of run
-r46. The sign-off command gave:
+registers lie far apart, hangs a lowest node on the nearest node of its
+parent's level and moves a node far from its parent toward it. The
+tree's nets above the leaves route on M6 and M7. Its ECO stage swaps
+threshold voltages at both corners with kiln_mip's final views, and
+routes again only where a miss is left. kiln_mip did not change, and
+its layout is that of run r46. The sign-off command gave (kiln_mip in
+run r49, on the same files):
 
     SIGNOFF PASS kiln_mip: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
     SIGNOFF PASS kiln_rmd: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
-The design is not signed off. Both levels pass the sign-off command on
-run r49, but two of the project's own checks miss their targets (section
-"Closed and open"), and run r49 was built stage by stage, not by one
-make signoff from a clean checkout. Of the project's own checks,
-scan shift, the reset check, the four-state run, the power cycle, the
-clamp check, flat timing over both levels, the SLVT share and the clock
-skew at both corners pass on run r49's final files. Two targets stay
-open: the clock insertion at SS (359.0 ps against 350 ps) and the placed
-utilization (58.33% against the project's band of 53 to 55%), section
-"Closed and open".
+The design is not signed off. Both levels pass the sign-off command,
+but one of the project's own checks misses its target (section "Closed
+and open"), and run r50 was built stage by stage, not by one make
+signoff from a clean checkout. Of the project's own checks, scan shift,
+the reset check, the four-state run, the power cycle, the clamp check,
+flat timing over both levels, the SLVT share and the clock skew and
+insertion at both corners pass on run r50's final files. The placed
+utilization stays open (58.33% against the project's band of 53 to
+55%).
 
 Release 1.0 is commit 2be120e, tagged v1.0, with SIGNOFF PASS at both
 levels in its release run r46 (record runs/r46_release.rst). It predates
-the register port and command queue mends of run r47 and the clock tree
-of run r49. No later release has been tagged.
+the register port and command queue mends of run r47 and the clock trees
+of runs r49 and r50. No later release has been tagged.
 
 ## Targets and results
 
 Each figure names the run (the run table in runs/) and the commit that
-made it. r49 is the current layout, from the RTL of commit f4c05c4, and r46 the
+made it. r50 is the current layout, from the RTL of commit f4c05c4, and r46 the
 release run at commit 2be120e. Setup figures are at
 SS with 5% OCV, 10% on the typical-only SRAM views and 30 ps
 uncertainty, so every figure that involves an SRAM is an estimate.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at SS | slack >= 0 | top (sign-off): +21.1 ps in func and func_mip_off, +610.2 ps in shift; kiln_mip (sign-off): +13.2 ps; flat timing over both levels: +21.1 ps | r49 c819a1a |
-| Hold at SS and FF | slack >= 0 | top (sign-off): +2.2 ps at SS, +0.9 ps at TT, +2.0 ps at FF, in every mode; kiln_mip (sign-off): +7.8 ps at FF; flat timing over both levels: +2.2 ps at SS, +2.0 ps at FF | r49 c819a1a |
+| Core clock, setup at SS | slack >= 0 | top (sign-off): +18.9 ps in func and func_mip_off, +604.9 ps in shift; kiln_mip (sign-off, r49): +13.2 ps; flat timing over both levels: +11.5 ps | r50 7ff698b |
+| Hold at SS and FF | slack >= 0 | top (sign-off): +3.0 ps at SS, +3.9 ps at TT, +2.9 ps at FF, in every mode; kiln_mip (sign-off, r49): +7.8 ps at FF; flat timing over both levels: +3.0 ps at SS, +2.9 ps at FF | r50 7ff698b |
 | Throughput, 16x16 sustained | 32 cycles per mode | 32.0 | bench workload, 700926d; sign-off bench r49 |
 | Throughput, one mode a 16x16 block across tile changes | 32 cycles per mode | 32.0 over seven tiles, sources first, lines first and mixed kinds (42 to 43 before the mend) | bench workload, f4c05c4; sign-off bench r49 |
 | Throughput, matrix modes without DC | 32 cycles per mode | 32.0 (3 angular + 4 matrix a block) | bench matrix_order, 700926d; sign-off bench r49 |
@@ -62,20 +62,20 @@ uncertainty, so every figure that involves an SRAM is an estimate.
 | Throughput, one mode a 16x16 block, by block row | 32 cycles per mode | 32.0 top, bottom and inside (slowest of angular, DC and matrix); streams mixing regular and matrix blocks at random, with stalls, 32.0 | bench matrix_order, r44 8147bb2; sign-off goals r49 f4c05c4 |
 | Throughput, 8x8 two modes, 4x4 two, four and six modes | 9.7 to 14.6; 7.0 to 12.1, 3.5 to 6.1, 2.3 to 4.1 (specification, section 4.2, any position, order and kind of mode measured) | the bench's streams inside the tile 13.17; 10.23, 4.93, 3.33; the slowest streams measured, one repeated position, 14.50; 12.00, 6.00, 4.00 (14.52; 12.01, 6.01, 4.01 with matrix modes) | sign-off goals r49 f4c05c4; probe of run r47 |
 | Peak phase (all-matrix 4x4) | array and SATD busy every cycle | 2.0 cycles per mode | bench workload, 700926d; sign-off bench r49 |
-| Cells at synthesis | about 44,000 top, 6,000 kiln_mip | 119,626 top, 12,446 kiln_mip; 133,095 logic cells in the final top | r48 bbf3810; r49 c819a1a |
-| SLVT share | at most 35% | 17.1% of logic cells over both final databases (17.0% of all) | r49 c819a1a |
+| Cells at synthesis | about 44,000 top, 6,000 kiln_mip | 119,626 top, 12,446 kiln_mip; 133,232 placed cells in the final top (sign-off) | r48 bbf3810; r50 7ff698b |
+| SLVT share | at most 35% | 17.1% of logic cells over both final databases (16.9% of all) | r50 7ff698b |
 | Utilization at RTL freeze | 54% | 54.4% (outline 340.7 x 170.4 um) | r09 36b7f36 |
-| Utilization of the fixed outline, rate changes included | 54% at freeze (53 to 55% placed, the project's band) | 56.3% at the floorplan without the synthesis buffers (57.7% with them); 56.6% in CI's placement; **58.33% placed, open**; 61.89% final | r48 bbf3810; r49 c819a1a |
-| Clock skew, insertion | 80 ps, 350 ps | over both levels (scripts/clock_skew.tcl): skew 76.5 ps and **insertion 359.0 ps at SS, open**; 54.7 ps and 260.0 ps at FF | r49 c819a1a |
-| Clock slew at TT | 60 ps | top 56.2 ps (sign-off's clocks check); kiln_mip 46.2 ps | r49 c819a1a |
-| Static IR drop | 3% per rail at 1.25 x peak | at 1.25 x the peak window, both levels summed: VDD 1.71%, VSS 2.53%, VDD_MIP 1.14% (table below) | r49 c819a1a |
-| Coverage | 90% of lines and branches | 99.9% and 99.7% top, 100% and 97.5% kiln_mip | r49 c819a1a |
-| Mutants | caught by the bench | top 96.7%, control 90%; kiln_mip 93.3%, control 95%; survivors listed below | r49 c819a1a |
-| Routing, DRC, LVS, gate simulation | clean | both levels pass | r49 c819a1a |
-| Top routing | clean | 0 router violations, 1 h 35 min at 14 threads, 47.7 GB router peak; the ECO stage's swaps left no miss, so it did not route again | r49 c819a1a |
+| Utilization of the fixed outline, rate changes included | 54% at freeze (53 to 55% placed, the project's band) | 56.3% at the floorplan without the synthesis buffers (57.7% with them); 56.6% in CI's placement; **58.33% placed, open**; 61.92% final | r48 bbf3810; r49 c819a1a (placement); r50 7ff698b |
+| Clock skew, insertion | 80 ps, 350 ps | over both levels (scripts/clock_skew.tcl): skew 75.4 ps and insertion 345.4 ps at SS; 53.7 ps and 246.5 ps at FF | r50 7ff698b |
+| Clock slew at TT | 60 ps | top 55.3 ps (sign-off's clocks check); kiln_mip 46.2 ps (r49) | r50 7ff698b |
+| Static IR drop | 3% per rail at 1.25 x peak | at 1.25 x the peak window, both levels summed: VDD 1.71%, VSS 2.53%, VDD_MIP 1.14% (table below) | r50 7ff698b |
+| Coverage | 90% of lines and branches | 99.9% and 99.7% top, 100% and 97.5% kiln_mip (r49) | r50 7ff698b |
+| Mutants | caught by the bench | top 96.7%, control 90%; kiln_mip 93.3%, control 95% (r49); survivors listed below | r50 7ff698b |
+| Routing, DRC, LVS, gate simulation | clean | both levels pass (kiln_mip in r49) | r50 7ff698b |
+| Top routing | clean | 0 router violations, 1 h 17 min at 14 threads, 47.8 GB router peak; the ECO stage's swaps left no miss, so it did not route again | r50 7ff698b |
 | kiln_mip sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | r49 583c6f4 (kiln_mip's layout of run r46) |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | r49 c819a1a |
-| Hand-off views | built and read back | built and read back from run r49's databases, every item passed (top +21.1 ps setup at SS, +2.0 ps hold at FF) | r49 c819a1a |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | r50 7ff698b |
+| Hand-off views | built and read back | built and read back from run r50's databases, every item passed (top +18.9 ps setup at SS, +2.9 ps hold at FF) | r50 7ff698b |
 | CI | about 20 minutes, passing | passes in .ci/run on a fresh clone of commit 1ef0321 (613 s), and earlier of cda081e (647 s) and 0859f50 (600 s), with the floorplan check at 56.6%; failed at that check on commit 80a2dc4 (58.0%) | r49, CI |
 
 Static IR drop per rail, from sign-off's ir check on the window of the
@@ -88,11 +88,11 @@ an estimate.
 
 | Rail | Top, at peak | kiln_mip, at peak | Sum at peak | Sum at 1.25 x peak | Limit | Run |
 |---|---|---|---|---|---|---|
-| VDD | 1.37% (9.58 mV) | n/a | 1.37% | 1.71% | 3% | r49 |
-| VSS | 1.79% (12.5 mV) | 0.24% (1.66 mV) | 2.03% | 2.53% | 3% | r49 |
-| VDD_MIP | 0.70% (4.87 mV) | 0.22% (1.52 mV) | 0.92% | 1.14% | 3% | r49 |
+| VDD | 1.37% (9.57 mV) | n/a | 1.37% | 1.71% | 3% | r50 |
+| VSS | 1.79% (12.5 mV) | 0.24% (1.66 mV) | 2.03% | 2.53% | 3% | r50 (kiln_mip r49) |
+| VDD_MIP | 0.70% (4.87 mV) | 0.22% (1.52 mV) | 0.92% | 1.14% | 3% | r50 (kiln_mip r49) |
 
-Surviving mutants of the sign-off runs r39, r45, r46, r47, r48 and r49, the same in each: at the top, kiln_sorter's wait
+Surviving mutants of the sign-off runs r39, r45, r46, r47, r48, r49 and r50, the same in each: at the top, kiln_sorter's wait
 for a keep decision removed and kiln_mip_bdry's sum_side stuck at 1 in
 one left entry's write enable (both traced in run r32 to states that the
 ports cannot show), and an inverted clock pin of one clock gate in
@@ -104,6 +104,17 @@ reach a port under legal stimulus, so none has a new test, and each
 record gives its trace and a probe run in a scratch copy of the RTL.
 
 ## Closed and open
+
+Closed in run r50 (flow of commit 7ff698b, RTL of commit f4c05c4):
+
+- Clock insertion over both levels: 345.4 ps at SS against 350 ps
+  (359.0 ps in run r49), and 246.5 ps at FF, with the skew at 75.4 ps
+  and 53.7 ps. The top's clock nets above the leaves route on M6 and
+  M7, and the trunk and distribution take 264 ps to the taps, against
+  278 ps (record, section 1).
+- The top's sign-off, SIGNOFF PASS, after the ECO stage swapped the
+  driver of kiln_mip's up_beat[2], which the stage now times with
+  kiln_mip's final views (record, section 2).
 
 Closed in run r49 (flow of commit c819a1a, RTL of commit f4c05c4):
 
@@ -135,22 +146,18 @@ levels from one `make signoff` of a clean checkout, the clock pin slew
 of run r45, the one-mode and mixed 16x16 rates of run r44, and the
 power-domain checks on the final netlists (record runs/r46_release.rst).
 
-Open, each in signoff/pending with its figure and cause:
+Open, in signoff/pending with its figure and cause:
 
-- Clock insertion over both levels at SS: 359.0 ps against 350 ps
-  (scripts/clock_skew.tcl; 260.0 ps at FF passes). The routed trunk and
-  distribution take 278 ps to the taps against their budget of 200 ps
-  (plan, section 5).
 - The placed top's utilization of the fixed outline: 58.33%
   against the project's band of 53 to 55%, above the specification's
   54% at RTL freeze, with the matrix slots and the deeper array queue
   (run r44) and the twelve-entry command queue (run r47).
 
-Because of these items make signoff would end with a failure status, in
+Because of this item make signoff would end with a failure status, in
 its own checks. Both sign-off runs pass, and every other own check
-passes on run r49's final files: scan shift, the reset check, the
+passes on run r50's final files: scan shift, the reset check, the
 four-state run, the power cycle with weight reload, the clamp check,
-flat timing, the skew at both corners and the SLVT share.
+flat timing, the skew and insertion at both corners and the SLVT share.
 
 Known limits of the flow and the design, none of them a sign-off item:
 
@@ -159,8 +166,8 @@ Known limits of the flow and the design, none of them a sign-off item:
   47 GB, most of it fixed by the routed area, the largest single item
   being the power grid's M1 to M2 via arrays (run r29), so it runs with
   nothing large beside it and with swap.
-- The smallest margin that passes is the top's hold at TT, +0.9 ps
-  (sign-off, run r49).
+- The smallest margin that passes is the top's hold at FF, +2.9 ps
+  (sign-off, run r50).
 
 ## Using the repository
 
@@ -244,7 +251,7 @@ netlists (scripts/power_cycle.py), the clamp and UPF check
 (scripts/flat_timing.tcl), skew and insertion over both levels
 (scripts/clock_skew.tcl) and the SLVT share and utilization
 (scripts/cell_share.tcl). Each was seen to fail on a damaged input. It takes
-about three hours (2 h 50 min in run r46, with -j2). Runs r47, r48 and r49
+about three hours (2 h 50 min in run r46, with -j2). Runs r47 to r50
 ran its steps one at a time (the top's stages, GDS, the sign-off command at each
 level with --record and `make own-checks` or `make final-checks`), on the same rules. kiln_mip is judged
 before the top, whose levels check reads kiln_mip's result.
@@ -282,7 +289,8 @@ Verilator, Icarus Verilog, OpenSTA and KLayout.
 The ECO stage (flow/scripts/eco.tcl) swaps cells on near-failing paths,
 and drivers of pins over 300 ps, to their SLVT twins, and a cell on a
 hold path under 2 ps at FF or at SS to its RVT twin, none of which needs new
-routing (runs r16, r38, r45, r46, r47, r48, r49). Repairs with new routing on a
+routing (runs r16, r38, r45 to r50). On the top it times with kiln_mip's
+final views, as sign-off does (run r50). Repairs with new routing on a
 routed database (eco.tcl with ECO_REROUTE=1, and the slew stage,
 flow/scripts/slew.tcl) give new guides only to the nets that they
 change and route them in a session of their own
@@ -292,7 +300,7 @@ any violation that the router leaves. On kiln_mip, ECO_REROUTE=1 routed
 r26). The top's ECO stage runs with ECO_REROUTE=1 (ECO_REROUTE_kiln_rmd
 in the Makefile), but repairs with new routing only where the swaps
 leave setup under 0 at SS, hold under 2 ps at FF or SS, or a pin over
-the slew limit. In run r49 they left none, so it did not route again.
+the slew limit. In runs r49 and r50 they left none, so it did not route again.
 Its one run with new routing on the top, from run r48's routed
 database (commit 2a9bd05), changed 625 cells and 1,245 nets, hit
 DRT-1231 on two nets in its first routing session and was still
