@@ -76,7 +76,7 @@ uncertainty, so every figure that involves an SRAM is an estimate.
 | kiln_mip sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | r49 583c6f4 (kiln_mip's layout of run r46) |
 | Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | r50 7ff698b |
 | Hand-off views | built and read back | built and read back from run r50's databases, every item passed (top +18.9 ps setup at SS, +2.9 ps hold at FF) | r50 7ff698b |
-| CI | about 20 minutes, passing | passes in .ci/run on a fresh clone of commit 1ef0321 (613 s), and earlier of cda081e (647 s) and 0859f50 (600 s), with the floorplan check at 56.6%; failed at that check on commit 80a2dc4 (58.0%) | r49, CI |
+| CI | about 20 minutes, passing | passes in .ci/run on a fresh clone of commit 25e30b6 (581 s), and earlier of 1ef0321 (613 s), cda081e (647 s) and 0859f50 (600 s), with the floorplan check at 56.6%; failed at that check on commit 80a2dc4 (58.0%) | r50, CI |
 
 Static IR drop per rail, from sign-off's ir check on the window of the
 workload's all-matrix 4x4 phase (each level's peak, at TT, with the
@@ -239,7 +239,9 @@ which only the full build tries. On fresh clones of commits cda081e and
 0859f50, with the synthesis buffers removed at the floorplan, `.ci/run`
 passed in 647 s and 600 s beside the layout runs of run r48, after
 failing at the top's floorplan check on commit 80a2dc4. On a fresh clone
-of commit 1ef0321, the landing of run r49, it passed in 613 s.
+of commit 1ef0321, the landing of run r49, it passed in 613 s, and on
+one of commit 25e30b6, the landing of run r50, in 581 s, with an empty
+HOME.
 
 `make signoff` rebuilds both levels to GDS, runs the sign-off command on
 each and then the project's own checks: scan shift through every chain
